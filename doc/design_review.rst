@@ -1,0 +1,168 @@
+===========================
+weft-rco Design Review
+===========================
+
+:Block: ``weft_rco``
+:Status: RTL freeze: not yet declared
+
+1 Findings
+==========
+
+The plan was reviewed twice before the RTL, each time by reviewers who had no
+part in it and who worked concrete cases through it. The table lists each
+finding with its failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. R1 to R13 come from the review of the
+plan, and C1 to C5 from the review of the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - After reset a completion enters segment 0 while segment 3 has never
+       written. Its field named segment 3's empty open epoch, which never
+       closes, so the completion waited forever.
+     - serious
+     - A field names the open epoch only when that epoch holds writes, and
+       the snapshot then closes it. Otherwise it names the epoch before.
+     - ``model/messages.m``, ``bench run +test=review``
+   * - R2
+     - A write is tagged with epoch 5 in the cycle that 5 closes. The last
+       acknowledgement of the earlier writes sets flag 5 before the late
+       increment arrives, and a later completion passes the write.
+     - serious
+     - The closing row's zero flag stays clear, and the row stays in
+       flip-flops, until the last increment that can carry its epoch.
+     - ``model/tracker_pipeline.m``, ``bench run +test=review``
+   * - R3
+     - A released completion takes egress 1 while its data waits in the
+       bridge behind a posted write to egress 1, which waits for the egress.
+     - serious
+     - A header waits at its switch input for its first beat, an egress is
+       granted only to a packet whose first beat is present, and the bridge
+       returns completion data in release order, never inside a packet.
+     - ``bench run +test=review``, ``bench run +test=ordering``
+   * - R4
+     - Acknowledgements at full rate keep the macro's write port busy, so a
+       closed row waits about 250 cycles to be written, and every completion
+       waits for it.
+     - serious
+     - A row register applies consecutive updates to one row, the macro is
+       written only when it takes another row, and the closing row takes the
+       write port first.
+     - ``model/tracker_pipeline.m``, ``bench run +test=review``, ``bench run +test=workload``
+   * - R5
+     - Writes to segments 1 and 2 share epoch 7 and are acknowledged in one
+       cycle. The merged update lowers one counter only, and epoch 7 never
+       retires.
+     - serious
+     - A merged update lowers each counter by its own number.
+     - ``bench run +test=review``
+   * - R6
+     - The last acknowledgements of epochs 40, 41 and 42 reach tracker 0
+       together. With one read port the third row is read two cycles late,
+       and the release comes in cycle 10.
+     - serious
+     - A saturating count of outstanding writes per epoch in flip-flops sets
+       the zero flag without a row read. The bound has no exception for load.
+     - release-bound check in every run, ``bench run +test=review``, collisions in ``bench run +test=ordering``
+   * - R7
+     - Segment 1 has reached its wrap limit. Its oldest write waits on a
+       device whose credit depends on a posted write stuck behind a
+       completion that waits for a close.
+     - serious
+     - ``segN_cpl_stop`` is raised while the hold queue has reached its stop
+       level or any segment's oldest referred epoch lies more than 98 behind its current one.
+     - ``bench run +test=limits``
+   * - R8
+     - Writes W2 and W3 to the sibling share an epoch across a ``clk_d2d``
+       reset. W2's late acknowledgement cancels W3's count, and a completion
+       passes W3.
+     - serious
+     - The link reset closes every open epoch that holds writes, flips a
+       generation carried in the tag, clears the sibling counters and
+       discards acknowledgements of the old generation.
+     - ``bench run +test=review``, ``bench run +test=resets``
+   * - R9
+     - A core reset on die A loses a write from die B, whose oldest epoch
+       then never retires. A's FIFO halves also disagree on their pointers.
+     - serious
+     - Either reset resets both halves of both FIFOs, and a core reset sends
+       a link-reset message.
+     - ``bench run +test=review``, ``bench run +test=resets``, ``model/messages.m``
+   * - R10
+     - A window of 4 x 16 full entries needs 8,192 flip-flops and reaches
+       15,360 instances before the picker, past the hold-queue budget.
+     - serious
+     - Only half A is kept in the window, and half B is read by slot on
+       release. The depth follows the placed count.
+     - first synthesis count and placement in runs/
+   * - R11
+     - A tree of about 290 ps plus a late 100 ps offset gives 390 ps of
+       insertion, and late tracker macros take hold buffers past 8% of the
+       cell area.
+     - serious
+     - Offsets are early only, taken from the trunk, the tracker macros are
+       early and the retire pointer has none.
+     - skew, insertion and hold-share scripts on the routed run in runs/
+   * - R12
+     - About 100 gated branches below a hand-listed trunk are left
+       unbalanced, and the macros get a tree of their own.
+     - moderate
+     - The trunk ends at one tap per quadrant, the builder balances all
+       below, and macro clock pins join the register tree after it is built.
+     - skew script after the clock tree and after routing, in runs/
+   * - R13
+     - Updates e, f, e come in consecutive cycles. The third read meets the
+       first write on the same edge and returns the old row, so a decrement
+       is lost.
+     - serious
+     - The row read at one edge is loaded into the row register at the next,
+       and a read of a row written on the same edge takes the written data.
+     - ``model/tracker_pipeline.m``, ``bench run +test=review``
+   * - C1
+     - An epoch holds four writes, and its count saturates at 3. Three
+       acknowledgements bring the count to 0, and the zero flag is set while
+       one write is still in flight.
+     - serious
+     - 3 means three or more. The count is reloaded from the exact row total
+       whenever the row is in the row register, and the flag is set only from
+       an exact count.
+     - ``model/tracker_pipeline.m``, ``bench run +test=review``, ``bench run +test=ordering``
+   * - C2
+     - A memory read at the head of a switch input waits for a bridge without
+       non-posted credit, and the posted writes behind it wait too, so the
+       hub deadlocks.
+     - serious
+     - Memory reads wait in a side queue of four per input, ``segN_np_stop``
+       and ``segN_out_np_stop`` hold back reads, and writes pass them.
+     - ``bench run +test=review``, ``bench run +test=ordering``
+   * - C3
+     - After a core reset the generation returns to 0, and an acknowledgement
+       of a write sent before the reset lowers the count of a new write with
+       the same tag.
+     - serious
+     - Open. A one-bit generation covers one link reset only. The hole is
+       stated in the specification, and the integration notes ask for the
+       bridges to be reset with the block.
+     - ``bench run +test=stale_acks`` shows the hole
+   * - C4
+     - A field names an epoch that its snapshot has just closed, while the
+       window still holds pointers from before the close. The half-open range
+       shows it retired, and the completion leaves early.
+     - serious
+     - The pending range is closed, from oldest-open to current, and an entry
+       is eligible only once the broadcast pipeline has passed its snapshot.
+     - ``model/messages.m``, ``bench run +test=review``
+   * - C5
+     - A ``clk_d2d`` reset alone on die A loses A's acknowledgements of B's
+       writes in the FIFO, and B's epochs never retire.
+     - serious
+     - After either reset a link-reset message is sent. A received one is
+       handled as a ``clk_d2d`` reset and never answered.
+     - ``model/messages.m``, ``bench run +test=review``, ``bench run +test=resets``

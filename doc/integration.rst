@@ -1,0 +1,152 @@
+===============================
+weft-rco Integration Notes
+===============================
+
+:Block: ``weft_rco``
+:Status: RTL freeze: not yet declared. No hand-off view has been produced yet.
+
+1 Placement in the hub
+======================
+
+weft-rco is one flat hard block with an L-shaped outline of 236 um x 236 um
+less its northeast quarter of 118 um x 118 um. The four segment bridges abut it, segments 0 and
+1 on the south edge and segments 2 and 3 on the west edge. The die-to-die
+adapter sits in the notch and abuts the notch's inner edges, where the
+message port's pins are. The notch is kept free of cells, wires and power
+straps on every layer of the block, so the adapter may use all of it.
+
+Signal pins use M3 and M5 on the horizontal edges and M4 and M6 on the
+vertical edges. The block's signals use M1 to M7, and its supply pins are on
+M9.
+
+2 Clocks
+========
+
+The block needs the clocks in the table. Each enters at a root mux that
+selects ``scan_clk`` in shift mode.
+
+============  ============================  =========  =================================
+Pin           Source                        Period     Pin location
+============  ============================  =========  =================================
+``clk_core``  hub PLL                       1.000 ns   notch corner
+``clk_d2d``   sibling-die adapter           0.8889 ns  notch inner edge
+``scan_clk``  tester                        10 ns      north edge of the west arm
+============  ============================  =========  =================================
+
+``clk_core`` and ``clk_d2d`` are asynchronous to each other, and the block
+crosses between them only through its message FIFOs and their reset
+synchronizers. The insertion delay of
+``clk_core`` from its pin to the registers is at most 350 ps, so the hub can
+balance it with the bridges and the adapter. The figures measured on the
+routed block are recorded in runs/ and are not yet available.
+
+3 Resets
+========
+
+``rst_core_n`` resets the ``clk_core`` domain and ``rst_d2d_n`` the
+``clk_d2d`` domain. Both are active low and may change at any time relative
+to either clock, because each is synchronized inside the block. Each must
+be held low for at least 16 ``clk_core`` cycles and 16 ``clk_d2d`` cycles
+(16 ns), with both clocks running, because each reset also resets the far
+halves of the message FIFOs through the other clock. The two may be
+asserted and released in any order.
+
+The segment bridges should be reset together with ``rst_core_n``. A bridge
+that is not must return no acknowledgement of a write that it received
+before the block's reset, because such an acknowledgement can lower the
+count of a new write with the same tag. The specification, weft-rco
+Specification, section 10.6, states this ordering hole and the one that
+remains for the sibling die.
+
+4 Port budgets
+==============
+
+The port budgets are the external delays that the block's constraints
+assume, in func mode, counted from the mean arrival of the port's clock at
+the block's registers. The table gives them.
+
+===================  ===========  ==========  ===========  ==========
+Ports                Clock        Input       Output       Load
+===================  ===========  ==========  ===========  ==========
+``seg*``             clk_core     450 ps      450 ps       4 fF
+``d2d_*``            clk_d2d      360 ps      360 ps       4 fF
+all, shift mode      scan_clk     3.0 ns      3.0 ns       4 fF
+===================  ===========  ==========  ===========  ==========
+
+Each input is assumed to be driven by a BUFx4 of the kit. Every output comes
+straight from a port register and every input goes straight into one, with
+no register offset on either. The hub's own paths to and from these pins
+must therefore fit in the budgets above, measured from the same mean clock
+arrival.
+
+5 Power and IR drop
+===================
+
+The block's grid is a mesh on M8 and M9 with supply pins on the M9 straps.
+Its static IR drop of at most 3% per rail is judged with feed points on the
+M9 straps at a 40 um pitch for each rail, which stand for the hub's bumps,
+and with 1.5 mW in each of the 12 macros. The hub must feed each rail at
+least that densely on the block's M9 straps. The 3% is the block's own share
+of the supply drop. The drops of the hub's levels add to it, so the hub's
+budget must leave it free.
+
+6 What the bridges must do
+==========================
+
+Each segment bridge must do the following:
+
+* Return the data of a completion (kind CplD) only after its release on
+  ``segN_cpl_rel``, in release order, marked with ``segN_in_beat_cpl``, and
+  never inside another packet.
+* Present no completion while ``segN_cpl_stop`` is 1, and no memory read while
+  ``segN_np_stop`` is 1. Posted writes and other headers may still be
+  presented.
+* Raise ``segN_out_np_stop`` while it can still take two more memory reads,
+  because the block registers it. A read already presented stays presented,
+  and one more can follow in the next cycle.
+* Return the own tag of every posted write that it takes from the block on an
+  acknowledgement, with the foreign tag when ``segN_out_hdr_ftag_valid`` was
+  1, once the write has been accepted by its destination.
+* Present the sibling die's tag of a write that came from the sibling on
+  ``segN_in_hdr_ftag``, and the bridge's own handle of every completion on
+  ``segN_in_hdr_handle``.
+* Discard a packet that was cut short by a reset of the block.
+
+The die-link bridge, named by the DIE_LINK register, also forwards writes
+for the sibling die with their tags, and presents on its ingress the traffic
+that comes from the sibling.
+
+7 What the sibling die must do
+==============================
+
+The sibling die carries its own copy of the block, and the two message ports
+are connected through the adapter. The sibling must handle a received
+link-reset message as a reset of its ``clk_d2d`` domain: close every open
+epoch, flip its link generation, clear the sibling counter of every closed
+epoch and discard later acknowledgements of the old generation. It must
+never answer a link-reset message with another. After either of its own
+resets, it must send a link-reset message before any other message. It
+returns the own tags of this die's writes in acknowledgement messages once
+those writes have been accepted on the sibling die.
+
+8 Hand-off views
+================
+
+The Makefile builds the views in the table from the routed database. None
+has been produced yet, and the table says so.
+
+===========  ============================================  ============
+View         Contents                                      State
+===========  ============================================  ============
+GDS          layout, with the kit's cells and macros       not produced
+LEF          abstract with pins and obstructions           not produced
+Liberty      timing model at SS, TT and FF, one file each  not produced
+netlist      final Verilog netlist                         not produced
+SPEF         extracted parasitics, one file per corner     not produced
+SDC          constraints for func and shift mode           not produced
+===========  ============================================  ============
+
+Timing through the register-file macros rests on a typical-only view with a
+10% derate, so every view's timing through them is an estimate. The Liberty
+files are written from constraints without a driving cell on the clock pin,
+one corner per session, so that each corner keeps its own clock-to-output.

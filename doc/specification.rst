@@ -1,0 +1,840 @@
+==========================
+weft-rco Specification
+==========================
+
+:Block: ``weft_rco``
+:Process: ASAP7, 1.0 GHz at SS (0.63 V, 100 C)
+:Status: RTL freeze: not yet declared
+
+1 Function
+==========
+
+weft-rco keeps PCIe ordering across the four segments of the root complex on
+one I/O die of a server hub. Each segment bridge hands the block 128-bit TLP
+headers and 256-bit payload beats on valid/ready channels, and the block
+switches them to the other segments. A completion that crosses a segment
+boundary is never delivered ahead of a posted write that entered the hub
+before it, in any segment. Each of the hub's two I/O dies carries one copy,
+and the two copies exchange write acknowledgements over a 64-bit message port
+on the die-to-die clock.
+
+Ordering is kept with epochs. Every posted write that leaves a segment is
+tagged with that segment's current 7-bit epoch and counted in the segment's
+tracker until its destination acknowledges it. A completion takes a vector of
+the newest epoch that it must wait for in each segment, closes those epochs
+that are still open, and waits in its own segment's hold queue until every
+epoch in its vector has retired. Memory reads are switched without a tag.
+
+The block is one flat level with 12 two-port register-file macros, planned
+at about 50,000 placed instances. Its first synthesis counted 142,301 cells
+(section 14.1). Each segment accepts one header, one beat and one
+acknowledgement per cycle, which is 32 GB/s of payload per segment
+(section 12). The ports, formats and registers are given in the interface
+specification, weft-rco Interface.
+
+2 Units and pipeline
+====================
+
+The block is built from the units in the table, each one module per file.
+The budget column gives each group's share of the planned 50,000 instances.
+
+============  ======  ====================================================  ==============
+Unit          Copies  Contents                                              Budget
+============  ======  ====================================================  ==============
+ingress       4       port registers, route decode, epoch tagging,          14,000 with
+                      acknowledgement registers, payload steering           the switch
+switch        1       4x4 header and payload crossbar, side queues for      with ingress
+                      memory reads, egress arbiters and port registers
+tracker       4       concentrator, counter macro, row register, open and   10,000 with
+                      closing rows, outstanding counts, zero flags          retire
+retire        4       rotating find-first, oldest-open pointer              with tracker
+epoch_ctrl    1       current epochs, closes, vector snapshot, wrap rule    with d2d_port
+hold_queue    4       two queue macros, release window, release picker      15,000
+d2d_port      1       message packing, two asynchronous FIFOs, dispatch     11,000 with
+                                                                            epoch_ctrl and
+                                                                            config_regs
+config_regs   1       in-band configuration, routing windows, status        with d2d_port
+============  ======  ====================================================  ==============
+
+A posted write is registered at its segment port, where the ingress decodes
+its destination from the routing windows and tags it with the current epoch
+of its segment (cycle T). The increment reaches the segment's tracker in
+cycle T+1, and the header enters the switch. The egress presents the tag
+beside the header. The destination bridge returns the tag with its
+acknowledgement, which is registered at that segment's port and routed by the
+tag's source field to the tracker that counted the write.
+
+A completion is registered at its segment port, where the ingress requests a
+vector from ``epoch_ctrl`` in cycle T and receives it, registered, in cycle
+T+1. The compressed header and vector are pushed into the segment's hold
+queue. The completion leaves the queue when its vector has retired and its
+egress is free. The bridge then sends the completion's data beats, if it has
+any, and the switch forwards the completion.
+
+A memory read is registered at its port, decoded and placed in the
+memory-read side queue of its switch input. It carries no tag and no vector.
+
+Traffic for the sibling die leaves through the egress of the die-link
+segment, which a configuration register names. A write to the sibling die is
+counted like any other, and its tag's destination index is its own source
+segment. A segment never writes to itself on the die, so that index is free.
+
+3 Epochs
+========
+
+3.1 Tagging
+-----------
+
+Each segment t has a current epoch current(t), the open epoch, and an
+oldest-open epoch oldest(t), both 7 bits wide. Epoch numbers wrap modulo 128.
+A posted write accepted at segment s is tagged in its port cycle T with
+current(s) as it stands in T, with its destination index and with the link
+generation (section 8.3). The tag is 12 bits wide and its format is given in
+the interface specification.
+
+A segment's open epoch is said to hold writes from the cycle in which a write
+is tagged with it. This flag lives in ``epoch_ctrl`` and is set at tagging,
+so a write whose increment has not yet reached the tracker already counts.
+
+3.2 Vector snapshot (rule R1)
+-----------------------------
+
+A completion's vector has one 7-bit field for each segment. ``epoch_ctrl``
+forms it in one step for field t as follows:
+
+* When the open epoch of segment t holds writes, the field is current(t), and
+  a close of that epoch is requested.
+* Otherwise the field is current(t) - 1, which is already closed.
+
+A field therefore names the open epoch only while that epoch's close is still
+pending, and an empty open epoch is never waited for.
+
+A header is tagged or snapshot in its port cycle, which always follows the
+edge that accepted it, so both take place a fixed cycle after acceptance. A
+write tagged in the snapshot cycle counts as ahead of the completion. A
+completion therefore waits for every posted write accepted at any segment
+port at the same edge as the completion or at an earlier one.
+
+3.3 Pending test
+----------------
+
+Field v for segment t is pending while it lies in the closed range from
+oldest(t) to current(t):
+
+  (v - oldest(t)) mod 128  <=  (current(t) - oldest(t)) mod 128
+
+An entry is ready when none of its four fields is pending. The closed range
+is needed because a field may name current(t) in the interval before the
+close has been accepted, and the entry must wait for that close.
+
+The pointers that a window compares against reach it through registers, so a
+window could see pointers older than an entry's own snapshot. Such stale
+pointers can show a current(t) below a field that names a newly closed
+epoch, and the field would then look retired. An entry therefore becomes
+eligible only after the broadcast pipeline's length has passed since its
+snapshot. The current epochs reach the window's broadcast register straight
+from the register in ``epoch_ctrl``, so the pointers that an entry meets in
+the cycle after its push are never older than its snapshot. The hold
+queue's SNAPSHOT_WAIT is therefore 0, and an entry is compared from the
+cycle after it is pushed.
+
+3.4 Close sharing
+-----------------
+
+At most one close of a segment's epoch is outstanding at a time. A close is
+requested by ``epoch_ctrl`` and accepted when the tracker's closing row is
+free (section 4.3) and the wrap rule allows it, and never in two consecutive
+cycles. current(t) advances at the edge that ends the accepting cycle, which
+is at the earliest the edge that ends the snapshot cycle. Until then the
+open epoch keeps its number and the close stays pending. A completion whose
+snapshot finds a close pending shares it and takes current(t) as its field,
+and writes tagged meanwhile join the closing epoch. Several completions that
+request vectors in one cycle receive the same vector.
+
+3.5 Wrap rule and cpl_stop margin
+---------------------------------
+
+An epoch number must never be referred to in two laps. For each segment t,
+``epoch_ctrl`` measures how far behind current(t) the oldest epoch lies that
+is still referred to, either as oldest(t) or as field t of any hold-queue
+head:
+
+  behind(t) = max over those epochs e of (current(t) - e) mod 128
+
+The measure passes two registers. A close of segment t is accepted only
+while the measured behind(t) is 124 or less, so that with the two cycles of
+delay current(t) stays at most 126 epochs ahead and never advances onto an
+epoch still referred to. A close that is refused stays pending, and
+completions share it (section 3.4).
+
+A waiting completion would block posted writes in its header channel, and a
+posted write may be what retires the limit. ``segN_cpl_stop`` therefore tells
+each bridge to present no completion while the measured behind(t) of any
+segment exceeds 98, or while its own hold queue's occupancy has reached the
+stop level. Because the measure may be one close stale, at least 24 closes
+remain between 98 and the limit of 124. The margin must cover every close
+that can still be asked for after the distance was sampled in cycle k.
+Closes of one segment come at most one per cycle, and only from vector
+requests, counter overflow and link resets. The table counts them.
+
+======  ==============================================================
+Closes  Source of a further close
+======  ==============================================================
+6       vector requests in cycles k to k+5, because the stop flag is
+        high from k+3 and ``segN_cpl_stop`` from k+4, with one more
+        cycle allowed for a bridge to react
+8       completions already in the ingresses, one presented and one in
+        the port register at each of the four segments, each asking in
+        a cycle of its own
+1       a link-reset close
+1       a close forced by a counter near overflow
+16      total, against the 24 available
+======  ==============================================================
+
+The stop is one flag for all segments, so every ``segN_cpl_stop`` rises
+together. The hold queue's stop level of at most 60 of 64 entries leaves
+room in the same way for the completions that can still arrive after its
+own stop.
+
+4 Tracker
+=========
+
+Each segment's tracker counts that segment's posted writes in flight, per
+epoch and destination. The counts of closed epochs live in one 128x64
+macro, one row per epoch of four 16-bit counters, counter d for destination
+index d. The open row, the closing row, a 2-bit outstanding count per epoch
+and 128 zero flags are flip-flops.
+
+4.1 Concentrator
+----------------
+
+Every tracker sees the registered acknowledgements of all four segment ports
+and the four slots of each received message, and keeps those whose tag names
+its segment as source. Each cycle the concentrator chooses the oldest epoch
+among the port registers, the heads of the source queues and the message
+slots, counting from oldest(t), and takes every candidate of that epoch.
+Epochs whose count is three or more are served ahead of those with an exact
+count, oldest first within each class, because only their zero flags wait
+for the row. A queued update of an epoch whose zero flag is already set is
+dropped, because that row is rewritten from the open-row flip-flops when
+the epoch next closes. The merged update lowers each of the row's four
+counters by its own number of acknowledgements. Updates for the open or
+closing row are applied in their flip-flops, and others go to the row
+register (section 4.2).
+
+An acknowledgement that is not taken in the cycle its register is valid
+waits in a source queue of four entries for its port. Its outstanding count
+must still be lowered in that cycle (section 4.4), because the release bound
+of section 11 allows no cycle for the queue. When a queue holds two entries,
+or when the message port's transmit FIFO is nearly full, ``segN_ack_ready``
+of that port is lowered, because two acknowledgements can still arrive
+through the ready register and the port register.
+
+4.2 Row read and row register
+-----------------------------
+
+An update for a row in the macro reads that row at one clock edge (218 ps to
+data), lowers it, and loads the result into the row register at the next
+edge. Further updates to the row held in the register are applied there
+without a read. The macro is written only when the register takes another
+row, with the row that it gives up.
+
+A read of the row being written at the same edge takes the written data
+(same-edge bypass). Updates to epochs e, f and e in consecutive cycles
+therefore give the third update the row that the first one wrote.
+
+4.3 Closing row and late increments
+-----------------------------------
+
+A close moves the open row into the closing-row flip-flops and starts a new
+open row at zero. An increment carries its epoch, so an increment that
+arrives after its epoch has closed still lands in the right row. The
+increment arrives in cycle T+1 for a write tagged in T. The closing row's
+zero flag is held clear, and the row stays in flip-flops, until the last
+increment that can carry its epoch has arrived. A write tagged in the cycle
+of the close sends its increment in the next cycle, the cycle in which the
+open row moves into the closing row, and that increment is folded in as it
+moves, so the closing row is complete from its first cycle. The settled row is written to the macro in the first cycle without a
+row update, and if updates keep it waiting, the concentrator leaves out one
+cycle to free the write port. A further close is accepted only when the
+closing row has been written.
+
+4.4 Outstanding counts
+----------------------
+
+The 2-bit outstanding count of an epoch means 0, 1 or 2 writes exactly, and
+3 means three or more. An increment raises it and saturates at 3. A
+decrement lowers an exact count exactly and leaves 3 at 3. While an epoch is
+open its count reads 3. The count is reloaded from the exact total of the
+four counters when the epoch's closing row settles and whenever its row is
+in the row register.
+
+4.5 Zero flags
+--------------
+
+A zero flag says that its closed epoch has no writes in flight. It is set
+only from an exact count. When an update brings an exact count to zero, the
+flag is set in the concentrator cycle, without waiting for the row read.
+When the count was 3, the flag is set in the cycle after the row read, from
+the row total. The zero flag of the closing row stays clear until its late
+increments have arrived, and a flag is cleared when its epoch opens again.
+
+An update that would take a counter below zero leaves it at zero, and the
+tracker counts one underflow in the ERRORS register for that cycle.
+
+4.6 Overflow close
+------------------
+
+A counter of the open row that reaches 0xFFF0 forces a close of the open
+epoch, which leaves 15 writes of headroom for those tagged before the close
+is accepted. The close takes the same path as a close requested by a snapshot
+and obeys the wrap rule.
+
+5 Retire
+========
+
+Each cycle, the retire unit of segment t advances oldest(t) past every closed
+epoch whose zero flag is set, and stops at the first closed epoch whose flag
+is clear or at the open epoch. This is a rotating find-first over the 128
+flags, starting at oldest(t), and it is fixed at one cycle. The oldest-open
+pointers of the four segments and their current epochs (56 bits) are
+broadcast to the four hold queues, where each window registers them.
+
+6 Hold queue
+============
+
+6.1 Compression
+---------------
+
+A completion's header is compressed into a 128-bit entry across the segment's
+two 64x64 macros. Half A holds what the release decides on: the vector, the
+requester ID and tag, the destination egress, the bridge's handle and
+whether data follows. Half B holds header bits [95:32]. On release the
+header is rebuilt, and header bits [124:120] and [31:0] come out as zero. The
+entry format is given in the interface specification.
+
+6.2 Window
+----------
+
+The oldest RELEASE_WINDOW_DEPTH entries of half A are also kept in
+flip-flops. The depth is 16, within an accepted range of 8 to 24, and it is
+set from the placed instance count, because it moves the size most. The
+window entries are compared in parallel against the registered pointers with
+the pending test of section 3.3. Every entry's ready bit is registered.
+Entries enter the window in arrival order as older ones leave. Vectors only
+grow along a queue, because the snapshots are taken in arrival order, so the
+ready entries form a prefix of the window.
+
+6.3 Picker
+----------
+
+Each cycle the picker releases the oldest ready entry whose egress is free,
+provided the completion side of the segment's switch input has room and the
+``segN_cpl_rel`` channel can take the handle. A released entry leaves a hole
+in the window, which the window head passes one per cycle, and slots are
+reused in queue order.
+
+Completions with the same requester ID and tag have the same destination and
+vectors that only grow, so an older one is ready and eligible no later than
+a younger one, and the oldest-first picker releases them in arrival order. A
+bus range changed between two such completions can send them to different
+egresses, and their order is then free.
+
+6.4 Release and completion data
+-------------------------------
+
+On release the entry's half B is read from its macro by slot, the header is
+rebuilt and placed in the completion side of the segment's switch input, and
+the handle is presented on ``segN_cpl_rel_handle``. Completion data stays in
+the bridge until then. For a completion with data, the bridge sends its
+beats, marked with ``segN_in_beat_cpl``, in release order, and never inside
+another packet.
+
+7 Switch
+========
+
+7.1 Inputs and headers
+----------------------
+
+Each switch input holds a queue of posted-write headers, a queue of released
+completion headers, a side queue of four memory reads, and a FIFO of the
+payload beats from its ingress. A header waits
+at its switch input until the first beat of its packet is present. Beats
+marked as completion data belong to released completions in release order,
+and the other beats belong to posted writes in header order.
+
+7.2 Egress grant
+----------------
+
+Each switch input offers one packet at a time, taking its posted stream,
+its completion side and its memory-read side queue in rotation among those
+that are eligible. A packet with payload is eligible only when its first
+beat heads the input's beat FIFO, and the beat's completion mark tells which
+of the two streams it belongs to. Each egress grants in rotation over the
+inputs that offer it a packet, with the configuration response as a fifth
+requester at egress 0. A granted packet holds its egress until its last beat
+has left, so packets never interleave at an egress.
+
+An egress grants no memory read while its registered copy of
+``segN_out_np_stop`` is 1. Because the pin is registered, one read can still
+be granted in the cycle in which it rises.
+
+7.3 Memory-read side queue
+--------------------------
+
+Memory reads wait in their input's side queue of four entries, so posted
+writes and completions pass a read that its egress cannot take. Each read
+records the posted writes of its input that were ahead of it, and it is not
+offered until every one of them has been taken at its egress port, so a read
+never passes a posted write that entered the same ingress before it.
+
+``segN_np_stop`` is registered. It is 1 while the reads in the side queue,
+the read in the ingress port stage and a read accepted at that edge number
+four or more. With the bridge presenting a read only while ``segN_np_stop``
+is 0, the queue can never overflow.
+
+8 Message port
+==============
+
+8.1 Messages
+------------
+
+The message port exchanges 64-bit messages with the sibling die on
+``clk_d2d``. An acknowledgement message carries up to four 12-bit tags and a
+valid mask. A link-reset message carries none. The format is given in the
+interface specification.
+
+``d2d_tx`` carries acknowledgements of the sibling's tags, which are the
+foreign tags of writes that came from the sibling and were acknowledged on
+this die. Each cycle, the foreign tags of that cycle's acknowledgements are
+packed into one message. ``d2d_rx`` carries acknowledgements of this die's
+own tags for writes sent to the sibling. Each tag of a received message is
+routed by its source field to a tracker.
+
+8.2 FIFOs
+---------
+
+Each direction crosses between ``clk_core`` and ``clk_d2d`` through an
+asynchronous FIFO of 16 messages, whose pointers cross in Gray code through
+two-flop synchronizers. Bits [61:52] of a message are zero by format and
+are not stored. The transmit FIFO raises the hold on every acknowledgement
+port while four or fewer entries are free, and ``d2d_rx_ready`` falls while
+fewer than three are free. Every crossing is a Gray pointer or data qualified by one.
+Each pointer bus is held to a delay under one destination period
+(0.8889 ns) and 150 ps between its bits.
+
+8.3 Link generation
+-------------------
+
+Bit 0 of every tag is the link generation at tagging. A received
+acknowledgement whose generation differs from the current one is discarded
+and counted in the ERRORS register. The generation is compared only for
+acknowledgements received on ``d2d_rx``, because a link reset clears only
+the sibling counters. Acknowledgements at segment ports always count.
+
+8.4 Link reset
+--------------
+
+A link reset is what the end of a ``clk_d2d`` reset, or a received link-reset
+message, does to the ordering state on this die:
+
+1. Every open epoch that holds writes is closed. The close is requested like
+   any other and may stay pending (section 3.4).
+2. The generation is flipped, and writes tagged from then on carry the new
+   one.
+3. The sibling counter of the open row and of the closing row is cleared in
+   the cycle after the flip, together with the increments of writes tagged
+   before it. The tracker then walks the closed rows in the macro, from the
+   newest down to oldest(t), one row per cycle, and clears their sibling
+   counters. Acknowledgements wait in the source queues during the walk,
+   which takes at most 126 cycles.
+4. Later acknowledgements of the old generation are discarded.
+
+After either reset ends, the message port first sends a link-reset message,
+so the sibling die forgets the writes that this die lost. Foreign tags of
+acknowledgements in the cycle in which that message is queued are dropped,
+because the sibling clears their counts when it handles it. A received
+link-reset message is handled as a link reset and is never answered with
+another, so two dies never exchange resets in a loop.
+
+9 Configuration
+===============
+
+Configuration arrives as in-band requests (kind Cfg) on segment 0, and each
+is answered on segment 0's egress with a completion header and never
+forwarded. The registers program the memory window and bus-number range of
+each segment, the die-link segment and the hold-queue stop level, and read
+back each segment's epochs, occupancy and stop, and the error counts. Cfg
+headers on segments 1 to 3, and the reserved kinds on any segment, are
+accepted, dropped and counted.
+
+A configuration write takes effect for every header accepted at any segment
+after the write's response header has been presented. Headers accepted
+between the request's acceptance and its response may see either value.
+
+10 Resets
+=========
+
+10.1 Structure
+--------------
+
+Each functional domain has its own active-low reset, ``rst_core_n`` and
+``rst_d2d_n``. Each pin may change at any time, and each is synchronized
+into its domain by a three-flop reset synchronizer, which asserts and
+releases the domain's reset three cycles after the pin. The logic behind it
+resets synchronously, because the kit's scan flip-flops have no asynchronous
+reset. Every control register takes its reset on an ungated clock, and the
+registers behind clock gates hold data only. No port accepts a transfer while
+the logic behind it is in reset. Its ready outputs are 0, its valid outputs
+are 0, and its stop outputs are 1.
+
+Either reset resets both halves of both message FIFOs. Each side of the
+message port is held in reset while its own domain's reset or the other
+domain's synchronized reset is asserted, and the other domain's reset
+reaches it through a two-flop synchronizer. A half resets its pointer one
+cycle after its reset flag changes, and the pointer crosses through a
+two-flop synchronizer as well, so the far half always sees the reset no
+later than the pointer's jump to zero and never reads or writes against it.
+
+10.2 Core reset alone
+---------------------
+
+A ``clk_core`` reset clears all ordering state. Every epoch restarts at 0
+with oldest-open equal to current, the hold queues and side queues are
+emptied, the generation returns to 0 and the configuration registers take
+their reset values. Headers, beats and acknowledgements in flight are lost,
+and an egress may stop in the middle of a packet. The ``clk_d2d`` halves of
+the FIFOs are reset with it, and the message port is idle. When the reset
+ends, the message port sends a link-reset message first.
+
+10.3 Die-to-die reset alone
+---------------------------
+
+A ``clk_d2d`` reset resets the message port and both halves of both FIFOs.
+Messages in flight are lost in both directions. When it ends, the core
+domain performs a link reset (section 8.4), and the message port sends a
+link-reset message first. The segment ports keep working throughout.
+Foreign tags of acknowledgements accepted meanwhile are dropped, because
+the sibling will clear the counts they would have lowered.
+
+10.4 Both resets
+----------------
+
+When both resets are asserted, the block does what a core reset does. The
+two may be asserted and released in either order. The link comes up when
+both have ended, and the first time it comes up after a core reset it needs
+no link reset, because the core reset cleared every count. One link-reset
+message is sent each time the link comes up, so resets that overlap send
+one, and the sibling's generation flips once.
+
+10.5 Minimum lengths
+--------------------
+
+While a reset pin is low, its own domain must take the reset, the far half
+of each FIFO must be reset, and the far half's reset pointer must have
+reached the near half before the near domain leaves reset. The pin's
+synchronizer delays the release as much as the assertion, so the pin's low
+time must cover this round trip. The table gives the worst case, with each
+step counted in cycles of the clock that it runs on.
+
+==========  =========  ====================================================
+Near clock  Far clock  Step
+==========  =========  ====================================================
+1                      capture uncertainty of the near reset synchronizer
+            3          two-flop synchronizer of the reset flag into the far
+                       domain, with its capture edge
+            1          far FIFO half resets its pointer
+3                      two-flop pointer synchronizer back into the near
+                       domain, with its capture edge
+==========  =========  ====================================================
+
+For ``rst_core_n`` this is 4 clk_core and 4 clk_d2d cycles, or
+4 x 1.0 + 4 x 0.8889 = 7.56 ns, which is 8 clk_core cycles. For
+``rst_d2d_n`` it is the same 7.56 ns, which is 9 clk_d2d cycles. The rest of
+each domain needs less, because every control register takes its
+synchronous reset at the first edge after the synchronizer's output falls.
+
+Each reset pin must therefore be low for at least 16 clk_core cycles and 16
+clk_d2d cycles, with both clocks running. Because clk_core is the slower
+clock, this is 16 ns (18 clk_d2d cycles). It leaves 8 clk_core cycles of
+margin for ``rst_core_n`` and 7 clk_d2d cycles for ``rst_d2d_n``, counted in
+the pin's own clock. The same
+figures hold for both resets together, and for either reset asserted in any
+cycle of a transfer between the clocks. After the pin rises, a port accepts
+a transfer in the first cycle in which its ready output is 1.
+
+10.6 Ordering hole across resets
+--------------------------------
+
+The link generation is one bit, so it covers exactly one link reset. Two
+cases remain open:
+
+* Acknowledgements from before a core reset. The generation returns to 0 and
+  the epochs restart at 0, so an acknowledgement of a write sent before the
+  reset can match the tag of a new write and lower its count. A completion
+  can then pass that write. This applies to acknowledgements on ``d2d_rx``
+  and, unless the bridges are reset with the block, on the segment ports.
+* A second link reset before the acknowledgements of the first are gone. The
+  generation returns to its earlier value, and late acknowledgements from two
+  resets back are accepted.
+
+In both cases writes sent before the reset are no longer waited for, so a
+completion that arrives after the reset can be released ahead of them.
+
+11 Latency budget
+=================
+
+The release bound is 8 cycles, with no exception for load. It is counted
+from the cycle in which the last acknowledgement that a completion waited
+for is taken at a segment port (``segN_ack_valid`` and ``segN_ack_ready``
+high) to the first cycle in which that completion's ``segN_cpl_rel_valid``
+is high, while its egress and ``segN_cpl_rel_ready`` are free. In the table
+the acknowledgement's cycle is cycle 1, so the release must show by cycle 9.
+Each stage loads its register at the end of its cycle. The pipeline shows
+the release in cycle 7 with an exact count and in cycle 8 with a count of
+three or more, which leaves 2 and 1 cycles of margin.
+
+=====  ======================================  ======================================  ==========
+Cycle  Exact count                             Count of three or more                  Placed at
+=====  ======================================  ======================================  ==========
+1      acknowledgement port register           acknowledgement port register           segment
+2      concentrator, count, zero flag          concentrator, count, row read           centre
+3      find-first, oldest-open register        row register, zero flag                 centre
+4      broadcast register                      find-first, oldest-open register        window
+5      compare, ready register                 broadcast register                      window
+6      picker, release register                compare, ready register                 window
+7      ``segN_cpl_rel_valid`` high             picker, release register                window
+8                                              ``segN_cpl_rel_valid`` high             segment
+=====  ======================================  ======================================  ==========
+
+The count starts later in three cases, because the completion cannot be
+released earlier:
+
+* A completion that arrives after its last acknowledgement reaches its
+  window and is compared within 8 cycles of the edge that accepted its
+  header, and the count starts there.
+* Further completions freed by the same acknowledgement in one hold queue
+  leave one per cycle, and each count starts at the transfer of the
+  segment's previous release.
+* An acknowledgement received on ``d2d_rx`` crosses the message FIFO first
+  (port register and FIFO write, 2 clk_d2d cycles, then the Gray pointer
+  register and synchronizer and the pop, 4 clk_core cycles, about 5.8 ns),
+  so its bound is 16 cycles, counted from the first clk_core edge after it
+  is accepted at ``d2d_rx``.
+
+The bound does not apply during a link reset's walk of the closed rows
+(section 8.4).
+
+12 Throughput
+=============
+
+Each segment moves one 256-bit beat per clk_core cycle in each direction.
+At 1.0 GHz this is 256 bits x 10^9 /s = 256 Gb/s = 32 GB/s, which matches a
+x8 PCIe port at 32 GT/s (8 lanes x 32 Gb/s). A header, a beat and an
+acknowledgement can be accepted in every cycle, and each tracker serves one
+row update per cycle, which keeps up because a segment tags at most one
+write per cycle. The figure holds while no egress is asked for more than one
+beat per cycle. The sustained workload offers traffic in a rotating
+permutation and reports the lowest segment's accepted payload bandwidth as
+``FIGURE segment_gbps``. Its measured value is recorded in runs/.
+
+13 Memories
+===========
+
+All 12 macros are the kit's two-port register files, with separate read and
+write clocks and a bit write mask. Each macro sits behind a wrapper, and its
+read and write clocks come through their own clock-gate wrappers. The kit's
+simulation model has the wrong ports, so the project uses its own
+behavioural model with the kit's pin names. The table lists the macros.
+
+==================  ======  ==============  =========  ============================
+Macro               Copies  Size (um)       Area each  Use
+==================  ======  ==============  =========  ============================
+fakeregfile_128x64  4       8.36 x 33.60    280.9 um2  tracker counter rows
+fakeregfile_64x64   8       8.36 x 28.00    234.1 um2  hold-queue halves A and B
+==================  ======  ==============  =========  ============================
+
+The macros take 4 x 280.9 + 8 x 234.1 = 2,996 um2. Their pins lie on the
+west edge on M4, and each macro is placed with that edge toward the logic
+that drives it. The kit ships only a typical timing view for them, with a
+read clock-to-data of 218 ps. Timing through the macros is therefore an
+estimate, and it carries the 10% derate for such views (218 ps becomes
+240 ps).
+
+14 Floorplan
+============
+
+14.1 Outline
+------------
+
+The outline is an L: a square bounding box with its northeast quarter
+removed for the die-to-die adapter. The notch is kept free of cells, wires
+and power straps on every layer. The size follows from the cell and macro
+area at 53% utilization, with the L taking three quarters of the box. The
+table gives the plan's figures and those of the first synthesis, whose
+counts are recorded in runs/.
+
+==================  ================================  ================================
+Quantity            Plan                              First synthesis
+==================  ================================  ================================
+standard cells      11,000 um2 (50,000 instances      19,054 um2 (142,301 cells)
+                    at about 0.22 um2)
+macros              2,996 um2                         2,996 um2
+core area at 53%    13,996 / 0.53 = 26,408 um2        22,050 / 0.53 = 41,604 um2
+bounding box        26,408 / 0.75 = 35,211 um2        41,604 / 0.75 = 55,472 um2
+side                187.6 um, rounded to 188 um       235.5 um, rounded to 236 um
+arm width           94 um                             118 um
+==================  ================================  ================================
+
+The first synthesis came out at 1.7 times the plan's cell area and nearly
+three times its instance count, so the outline is set from it, at 236 um
+with arms and notch 118 um wide. Placement, scan and repair still add area,
+and the placed figures are recorded in runs/.
+
+14.2 Unit placement
+-------------------
+
+The three quadrants of the L meet at the notch corner, where ``clk_core``
+enters. The units that every segment shares sit around that corner. Each
+segment's ingress, egress and hold queue lie between its pins and the
+centre. The table gives the placement.
+
+===============================================  ======================================
+Units                                            Region
+===============================================  ======================================
+segment 0 slice, hold queue 0 macros             southwest quadrant, along the south edge
+segment 2 slice, hold queue 2 macros             southwest quadrant, along the west edge
+switch                                           southwest quadrant, at the corner
+segment 1 slice, hold queue 1 macros             southeast quadrant, along the south edge
+segment 3 slice, hold queue 3 macros             northwest quadrant, along the west edge
+trackers 0 and 1 with macros, retire 0 and 1     southeast quadrant, at the corner
+trackers 2 and 3 with macros, retire 2 and 3     northwest quadrant, at the corner
+epoch_ctrl, config_regs                          at the notch corner
+d2d_port                                         along the notch's inner edges
+===============================================  ======================================
+
+The southwest quadrant holds two segment slices and the switch, so the
+trackers are placed in the other two quadrants, beside the corner. Each
+tracker sits in the quadrant next to its own segment's ingress, which sends
+it an increment in the cycle after tagging. From the corner the retire
+broadcast reaches all four windows in one registered stage.
+
+14.3 Pins
+---------
+
+Signal pins use M3 and M5 on a horizontal edge and M4 and M6 on a vertical
+one, at three tracks' spacing. Signals route on M1 to M7, and power on M8
+and M9. The table gives the pin edges.
+
+===============================================  ===================================
+Pins                                             Edge
+===============================================  ===================================
+segment 0 (865)                                  south edge, west half
+segment 1 (865)                                  south edge, east half
+segment 2 (865)                                  west edge, south half
+segment 3 (865)                                  west edge, north half
+``d2d_*`` (132), ``clk_d2d``, ``rst_d2d_n``      notch inner edges
+``clk_core``                                     notch corner
+``rst_core_n``, ``scan_*``, ``test_mode``        north edge of the west arm
+===============================================  ===================================
+
+A segment has 865 signal pins on a 118 um half edge, 7.3 pins per um. M3 and
+M5 at three tracks give 1 / 0.108 + 1 / 0.144 = 16.2 pins per um on a
+horizontal edge. M4 and M6 give 1 / 0.144 + 1 / 0.192 = 12.2 pins per um on
+a vertical edge. The block has 3,615 signal pins in all.
+
+14.4 Power
+----------
+
+The grid has followpin rails, via stacks and a mesh on M8 and M9, with
+supply pins on M9. A macro grid of M5 straps crosses the macros' M4 supply
+pins. Static IR drop is at most 3% per rail, with 1.5 mW in each macro. It is
+judged with feed points on the M9 straps at a 40 um pitch for each rail,
+which stand for the hub's bumps.
+
+15 Clocking
+===========
+
+15.1 Tree
+---------
+
+A clock mux at each functional root, beside the notch corner, selects
+``scan_clk`` when ``test_mode`` is 1. A hand-built ``clk_core`` trunk on M5
+to M7, under a non-default rule, runs from the mux to one tap in each of the
+three quadrants. The tree builder balances everything below the taps, gated
+branches included. Macro clock pins are moved onto the register tree after
+it is built. ``clk_d2d`` has its own small tree along the notch edges.
+
+The table gives the clock targets for ``clk_core``.
+
+==================================================  ==============
+Target                                              Limit
+==================================================  ==============
+insertion delay                                     at most 350 ps
+skew outside scheduled offsets                      at most 80 ps
+share of skew allotted to the trunk                 30 ps
+each scheduled offset                               at most 100 ps
+==================================================  ==============
+
+15.2 Skew schedule
+------------------
+
+Offsets are early only. They are taken from the trunk ahead of the balance
+point, so they never add insertion delay. The tracker macros' clocks are
+planned early, which gives the row read more time and lowers the hold cost
+on the macro inputs. The retire pointer gets no offset, because its
+find-first starts and ends in the same register. Port registers get none,
+because the port budgets count from the mean clock arrival. The skew
+schedule, kept with the routed runs in runs/, records each offset, the path
+that it serves, and its routed setup and hold slack at SS and FF.
+
+16 Modes and scan
+=================
+
+The block has two modes. The table gives the pin settings.
+
+=====  =============  ===========  ===============================
+Mode   ``test_mode``  ``scan_en``  Clocks
+=====  =============  ===========  ===============================
+func   0              0            ``clk_core``, ``clk_d2d``
+shift  1              1            ``scan_clk`` at both roots
+=====  =============  ===========  ===============================
+
+Every flip-flop is a scan flip-flop, on one of 8 chains between
+``scan_in[k]`` and ``scan_out[k]``. A chain never mixes the two functional
+domains, and none ends on a synchronizer's first stage. In shift mode
+``test_mode`` opens every clock gate.
+
+17 Protocol models
+==================
+
+The ordering protocol is checked in two Murphi models before its RTL, run by
+``make model`` outside CI. Each checks that no completion is released before
+every posted write that it must wait for has been acknowledged, and that
+every completion is released and every count drains.
+
+``model/messages.m`` models the messages between two segments of this die
+and the sibling die, with both resets, at 4 epochs, 2 writes and 2
+completions. It leaves out segments 2 and 3, payload and memory reads,
+counter overflow, the packing of four tags in one message, and the sibling
+die's own trackers, which it reduces to one count of the sibling's writes to
+this die. Its writer decided that a link reset closes only an open epoch that
+holds writes, since an empty one has nothing to clear, and that
+acknowledgements already past this die's FIFO halves survive a ``clk_d2d``
+reset with the old generation. Acknowledgements from before a core reset are
+left out by a switch, because the hole of section 10.6 stays open.
+
+``model/tracker_pipeline.m`` models one tracker cycle by cycle, with its
+macro, row register, open and closing rows, outstanding counts and zero
+flags, and only the stalls and bypasses of section 4, at 3 epochs, 2
+destinations, 2 ports and 2-bit counters with at most 3 writes outstanding.
+It leaves out destinations 2 and 3, the other ports and the message port as
+sources, counter overflow, the retire broadcast, the hold queues and resets.
+It checks that each epoch's count is where the pipeline says it is, that a
+zero flag is set only for a closed epoch with no count and no increment in
+flight, and that the 2-bit count is exact below 3. Its writer decided that
+a row still in the row register from the previous lap of an epoch number is
+dropped when that number opens again, so it never overwrites the new row.
+It runs the increments two cycles behind tagging with the closing row held
+one cycle, which is one cycle longer than the RTL's increment path. The
+results of both models are recorded in runs/.

@@ -1,0 +1,60 @@
+# ============================================================================
+# model.mk : Murphi models of the ordering protocol
+# ============================================================================
+
+MODEL_SOURCE  := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MODEL_BUILD   ?= build/model
+RUMUR         ?= rumur
+MODEL_CC      ?= cc
+MODEL_THREADS ?= 2
+
+RUMUR_FLAGS   := --deadlock-detection off --threads $(MODEL_THREADS)
+MODEL_CFLAGS  := -O2 -mcx16
+
+# ----------------------------------------------------------------------------
+# Verifiers
+# ----------------------------------------------------------------------------
+
+$(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
+	mkdir -p $(MODEL_BUILD)
+	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
+
+# Progress runs at 3 epochs. The two covers below need a fourth epoch, so
+# they are taken out of this copy.
+$(MODEL_BUILD)/tracker_progress.m: $(MODEL_SOURCE)/tracker_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  EPOCHS       : 4;/  EPOCHS       : 3;/' \
+	    -e 's/^  CHECK_PROGRESS : false;/  CHECK_PROGRESS : true;/' \
+	    -e '/cover "row register write waits"/d' \
+	    -e '/cover "read takes written row"/d' $< > $@
+	grep -q '^  CHECK_PROGRESS : true;' $@
+
+$(MODEL_BUILD)/tracker_progress.c: $(MODEL_BUILD)/tracker_progress.m
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
+	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
+
+MODEL_RUNS := messages tracker_pipeline tracker_progress
+
+$(addprefix $(MODEL_BUILD)/,$(MODEL_RUNS)): %: %.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+.PHONY: model
+model: $(addprefix $(MODEL_BUILD)/,$(MODEL_RUNS))
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
+	@status=0; \
+	for run in $(MODEL_RUNS); do \
+	  echo "model: $$run"; \
+	  if $(MODEL_BUILD)/$$run > $(MODEL_BUILD)/$$run.log 2>&1; then \
+	    grep -A2 '^State Space Explored' $(MODEL_BUILD)/$$run.log | tail -1; \
+	  else \
+	    tail -40 $(MODEL_BUILD)/$$run.log; \
+	    echo "model: $$run FAILED (log in $(MODEL_BUILD)/$$run.log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -1,0 +1,569 @@
+// ============================================================================
+// switch.sv : 4x4 header and payload crossbar with egress ports
+// ============================================================================
+
+module switch (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_mode,
+
+  // Header push from each ingress
+  input  logic [3:0]        push_valid,
+  input  logic [3:0]        push_read,
+  input  logic [3:0][124:0] push_hdr,
+  input  logic [3:0][11:0]  push_tag,
+  input  logic [3:0][11:0]  push_ftag,
+  input  logic [3:0]        push_ftag_valid,
+  input  logic [3:0][1:0]   push_egress,
+  output logic [3:0][2:0]   posted_count,
+  output logic [3:0][2:0]   read_count,
+
+  // Beat FIFO heads
+  input  logic [3:0]        beat_valid,
+  input  logic [3:0][255:0] beat_data,
+  input  logic [3:0]        beat_last,
+  input  logic [3:0]        beat_cpl,
+  output logic [3:0]        beat_pop,
+
+  // Released completions
+  input  logic [3:0]        rel_valid,
+  input  logic [3:0]        rel_has_data,
+  input  logic [3:0][15:0]  rel_rid,
+  input  logic [3:0][7:0]   rel_tag,
+  input  logic [3:0][1:0]   rel_egress,
+  input  logic [3:0][63:0]  rel_half_b,
+  output logic [3:0]        cpl_credit,
+  output logic [3:0]        egress_free,
+
+  // Configuration response
+  input  logic              cfg_rsp_valid,
+  input  logic [127:0]      cfg_rsp_hdr,
+  output logic              cfg_rsp_taken,
+
+  // Egress ports
+  output logic [3:0]        out_hdr_valid,
+  input  logic [3:0]        out_hdr_ready,
+  output logic [3:0][127:0] out_hdr_data,
+  output logic [3:0][11:0]  out_hdr_tag,
+  output logic [3:0][11:0]  out_hdr_ftag,
+  output logic [3:0]        out_hdr_ftag_valid,
+  output logic [3:0]        out_beat_valid,
+  input  logic [3:0]        out_beat_ready,
+  output logic [3:0][255:0] out_beat_data,
+  output logic [3:0]        out_beat_last,
+  input  logic [3:0]        out_np_stop
+);
+
+  localparam int POSTED = 4;
+  localparam int READS  = 4;
+  localparam int CPLS   = 4;
+
+  // Rotating priority: the first request above the last grant, else the lowest
+  function automatic logic [4:0] rotate_pick(input logic [4:0] request, input logic [4:0] last);
+    logic [4:0] above;
+    logic [4:0] upper;
+    above = ~(last | (last - 5'd1));
+    upper = request & above;
+    if (upper != 5'd0) begin
+      rotate_pick = upper & (~upper + 5'd1);
+    end else begin
+      rotate_pick = request & (~request + 5'd1);
+    end
+  endfunction
+
+  // Per input offer to the egress arbiters
+  logic [3:0]         offer_valid;
+  logic [3:0][1:0]    offer_egress;
+  logic [3:0]         offer_payload;
+  logic [3:0][127:0]  offer_hdr;
+  logic [3:0][11:0]   offer_tag;
+  logic [3:0][11:0]   offer_ftag;
+  logic [3:0]         offer_ftag_valid;
+  logic [3:0][2:0]    offer_class;
+  logic [3:0]         taken;
+  logic [3:0]         posted_class;
+
+  // Egress state
+  logic [3:0]         lock_valid;
+  logic [3:0][3:0]    lock_source;
+  logic [3:0]         np_stop_seen;
+  logic [3:0]         in_packet;
+  logic [3:0][3:0]    posted_source;
+  logic [3:0]         hdr_handshake;
+
+  // ==========================================================================
+  // Input side
+  // ==========================================================================
+
+  for (genvar s = 0; s < 4; s++) begin : g_input
+
+    // ------------------------------------------------------------------------
+    // Posted header queue
+    // ------------------------------------------------------------------------
+
+    logic                    posted_push;
+    logic                    posted_pop;
+    logic [POSTED-1:0]       posted_write_slot;
+    logic [POSTED-1:0]       posted_read_slot;
+    logic [POSTED-1:0]       posted_held;
+    logic [POSTED-1:0]       posted_pop_slots;
+    logic [2:0]              posted_number;
+    logic [POSTED-1:0][151:0] posted_entry;
+    logic [POSTED-1:0]       posted_clock;
+    logic [151:0]            posted_head;
+
+    assign posted_push      = push_valid[s] & ~push_read[s];
+    assign posted_pop       = taken[s] & offer_class[s][0];
+    assign posted_pop_slots = posted_read_slot & {POSTED{posted_pop}};
+
+    for (genvar i = 0; i < POSTED; i++) begin : g_posted
+      weft_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (posted_push & posted_write_slot[i]),
+        .test_mode (test_mode),
+        .gclk      (posted_clock[i])
+      );
+
+      logic [151:0] stored;
+
+      always_ff @(posedge posted_clock[i]) begin
+        stored <= {push_egress[s], push_ftag_valid[s], push_ftag[s], push_tag[s], push_hdr[s]};
+      end
+
+      assign posted_entry[i] = stored;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        posted_write_slot <= 4'b0001;
+        posted_read_slot  <= 4'b0001;
+        posted_held       <= '0;
+        posted_number     <= 3'd0;
+      end else begin
+        if (posted_push) begin
+          posted_write_slot <= {posted_write_slot[2:0], posted_write_slot[3]};
+        end
+        if (posted_pop) begin
+          posted_read_slot <= {posted_read_slot[2:0], posted_read_slot[3]};
+        end
+        posted_held   <= (posted_held | (posted_write_slot & {POSTED{posted_push}})) & ~posted_pop_slots;
+        posted_number <= posted_count[s];
+      end
+    end
+
+    assign posted_count[s] = posted_number + 3'(posted_push) - 3'(posted_pop);
+
+    always_comb begin
+      posted_head = '0;
+      for (int i = 0; i < POSTED; i++) begin
+        posted_head = posted_head | (posted_entry[i] & {152{posted_read_slot[i]}});
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Memory-read side queue
+    // ------------------------------------------------------------------------
+
+    // Each read keeps a mask of the posted slots that were filled when it
+    // arrived. A masked write that leaves the queue moves into the mask of
+    // egress registers, and the read waits until every one of those writes
+    // has been taken at its egress port.
+    logic                    read_push;
+    logic                    read_pop;
+    logic [READS-1:0]        read_write_slot;
+    logic [READS-1:0]        read_read_slot;
+    logic [2:0]              read_number;
+    logic [READS-1:0][126:0] read_entry;
+    logic [READS-1:0][POSTED-1:0] read_mask;
+    logic [READS-1:0][3:0]   read_wait;
+    logic [3:0]              read_head_wait;
+    logic [3:0]              posted_shown;
+    logic [3:0]              posted_pop_egress;
+    logic [READS-1:0]        read_clock;
+    logic [126:0]            read_head;
+    logic [POSTED-1:0]       read_head_mask;
+
+    assign read_push = push_valid[s] & push_read[s];
+
+    for (genvar e = 0; e < 4; e++) begin : g_shown
+      assign posted_shown[e]      = posted_source[e][s] & ~hdr_handshake[e];
+      assign posted_pop_egress[e] = posted_pop & (offer_egress[s] == 2'(e));
+    end
+    assign read_pop  = taken[s] & offer_class[s][2];
+
+    for (genvar i = 0; i < READS; i++) begin : g_read
+      weft_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (read_push & read_write_slot[i]),
+        .test_mode (test_mode),
+        .gclk      (read_clock[i])
+      );
+
+      logic [126:0] stored;
+
+      always_ff @(posedge read_clock[i]) begin
+        stored <= {push_egress[s], push_hdr[s]};
+      end
+
+      assign read_entry[i] = stored;
+
+      logic [POSTED-1:0] base_slots;
+      logic [3:0]        base_egress;
+
+      assign base_slots  = (read_push & read_write_slot[i]) ? posted_held : read_mask[i];
+      assign base_egress = (read_push & read_write_slot[i]) ? posted_shown : read_wait[i];
+
+      always_ff @(posedge clk) begin
+        read_mask[i] <= base_slots & ~posted_pop_slots;
+        read_wait[i] <= (base_egress & ~hdr_handshake) | (posted_pop_egress & {4{|(base_slots & posted_pop_slots)}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_write_slot <= 4'b0001;
+        read_read_slot  <= 4'b0001;
+        read_number     <= 3'd0;
+      end else begin
+        if (read_push) begin
+          read_write_slot <= {read_write_slot[2:0], read_write_slot[3]};
+        end
+        if (read_pop) begin
+          read_read_slot <= {read_read_slot[2:0], read_read_slot[3]};
+        end
+        read_number <= read_count[s];
+      end
+    end
+
+    assign read_count[s] = read_number + 3'(read_push) - 3'(read_pop);
+
+    always_comb begin
+      read_head      = '0;
+      read_head_mask = '0;
+      read_head_wait = '0;
+      for (int i = 0; i < READS; i++) begin
+        read_head_wait = read_head_wait | (read_wait[i] & {4{read_read_slot[i]}});
+        read_head      = read_head | (read_entry[i] & {127{read_read_slot[i]}});
+        read_head_mask = read_head_mask | (read_mask[i] & {POSTED{read_read_slot[i]}});
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Released completion queue
+    // ------------------------------------------------------------------------
+
+    logic                   cpl_pop;
+    logic [CPLS-1:0]        cpl_write_slot;
+    logic [CPLS-1:0]        cpl_read_slot;
+    logic [2:0]             cpl_number;
+    logic [CPLS-1:0][90:0]  cpl_entry;
+    logic [CPLS-1:0]        cpl_clock;
+    logic [90:0]            cpl_head;
+
+    assign cpl_pop = taken[s] & offer_class[s][1];
+
+    for (genvar i = 0; i < CPLS; i++) begin : g_cpl
+      weft_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (rel_valid[s] & cpl_write_slot[i]),
+        .test_mode (test_mode),
+        .gclk      (cpl_clock[i])
+      );
+
+      logic [90:0] stored;
+
+      always_ff @(posedge cpl_clock[i]) begin
+        stored <= {rel_egress[s], rel_has_data[s], rel_rid[s], rel_tag[s], rel_half_b[s]};
+      end
+
+      assign cpl_entry[i] = stored;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cpl_write_slot <= 4'b0001;
+        cpl_read_slot  <= 4'b0001;
+        cpl_number     <= 3'd0;
+        cpl_credit[s]  <= 1'b0;
+      end else begin
+        if (rel_valid[s]) begin
+          cpl_write_slot <= {cpl_write_slot[2:0], cpl_write_slot[3]};
+        end
+        if (cpl_pop) begin
+          cpl_read_slot <= {cpl_read_slot[2:0], cpl_read_slot[3]};
+        end
+        cpl_number    <= cpl_number + 3'(rel_valid[s]) - 3'(cpl_pop);
+        cpl_credit[s] <= cpl_pop;
+      end
+    end
+
+    always_comb begin
+      cpl_head = '0;
+      for (int i = 0; i < CPLS; i++) begin
+        cpl_head = cpl_head | (cpl_entry[i] & {91{cpl_read_slot[i]}});
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Offer
+    // ------------------------------------------------------------------------
+
+    // A payload packet is offered only when its first beat heads the beat
+    // FIFO. The completion mark of that beat tells which header it belongs to.
+    logic        first_beat;
+    logic        eligible_posted;
+    logic        eligible_cpl;
+    logic        eligible_read;
+    logic [2:0]  class_last;
+    logic [2:0]  class_pick;
+    logic [1:0]  posted_egress;
+    logic [1:0]  read_egress;
+    logic [1:0]  cpl_egress;
+    logic        cpl_has_data;
+    logic [127:0] cpl_rebuilt;
+
+    assign posted_egress = posted_head[151:150];
+    assign read_egress   = read_head[126:125];
+    assign cpl_egress    = cpl_head[90:89];
+    assign cpl_has_data  = cpl_head[88];
+    assign first_beat    = beat_valid[s] & ~in_packet[s];
+
+    assign eligible_posted = (posted_number != 3'd0) & first_beat & ~beat_cpl[s] & ~lock_valid[posted_egress];
+    assign eligible_cpl    = (cpl_number != 3'd0) & (~cpl_has_data | (first_beat & beat_cpl[s])) & ~lock_valid[cpl_egress];
+    assign eligible_read   = (read_number != 3'd0) & ~|read_head_mask & ~|read_head_wait & ~np_stop_seen[read_egress] & ~lock_valid[read_egress];
+
+    assign class_pick = 3'(rotate_pick({2'b00, eligible_read, eligible_cpl, eligible_posted}, {2'b00, class_last}));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        class_last <= 3'b100;
+      end else if (taken[s]) begin
+        class_last <= class_pick;
+      end
+    end
+
+    // Completion header rebuilt from its two halves
+    assign cpl_rebuilt = {2'b01, cpl_has_data, 5'd0, cpl_head[87:72], cpl_head[71:64], cpl_head[63:0], 32'd0};
+
+    assign offer_class[s]      = class_pick;
+    assign offer_valid[s]      = |class_pick;
+    assign offer_payload[s]    = class_pick[0] | (class_pick[1] & cpl_has_data);
+    assign offer_egress[s]     = (posted_egress & {2{class_pick[0]}})
+                               | (cpl_egress & {2{class_pick[1]}})
+                               | (read_egress & {2{class_pick[2]}});
+    assign offer_hdr[s]        = ({3'b000, posted_head[124:0]} & {128{class_pick[0]}})
+                               | (cpl_rebuilt & {128{class_pick[1]}})
+                               | ({3'b001, read_head[124:0]} & {128{class_pick[2]}});
+    assign offer_tag[s]        = posted_head[136:125] & {12{class_pick[0]}};
+    assign offer_ftag[s]       = posted_head[148:137] & {12{class_pick[0]}};
+    assign offer_ftag_valid[s] = posted_head[149] & class_pick[0];
+    assign posted_class[s]     = class_pick[0];
+
+  end
+
+  // ==========================================================================
+  // Egress side
+  // ==========================================================================
+
+  logic [3:0][3:0] taken_by_egress;
+  logic [3:0][3:0] stream_by_egress;
+  logic            cfg_taken;
+
+  for (genvar e = 0; e < 4; e++) begin : g_egress
+
+    logic [4:0]   request;
+    logic [4:0]   grant;
+    logic [4:0]   last;
+    logic         hdr_free;
+    logic         beat_free;
+    logic         payload;
+    logic         winner_last;
+    logic         stream_last;
+    logic         stream_beat;
+    logic         move_new;
+    logic         move_stream;
+    logic [3:0]   beat_select;
+    logic [127:0] hdr_mux;
+    logic [11:0]  tag_mux;
+    logic [11:0]  ftag_mux;
+    logic         ftag_valid_mux;
+    logic [255:0] beat_mux;
+
+    always_comb begin
+      for (int s = 0; s < 4; s++) begin
+        request[s] = offer_valid[s] & (offer_egress[s] == 2'(e));
+      end
+      request[4] = (e == 0) & cfg_rsp_valid & ~lock_valid[e];
+    end
+
+    assign grant       = rotate_pick(request, last);
+    assign payload     = |(grant[3:0] & offer_payload);
+    assign winner_last = |(grant[3:0] & beat_last);
+    assign stream_beat = |(lock_source[e] & beat_valid);
+    assign stream_last = |(lock_source[e] & beat_last);
+
+    // Ready inputs reach only the load enables, never the arbiter
+    assign hdr_free    = ~out_hdr_valid[e] | out_hdr_ready[e];
+    assign hdr_handshake[e] = out_hdr_valid[e] & out_hdr_ready[e];
+    assign beat_free   = ~out_beat_valid[e] | out_beat_ready[e];
+    assign move_new    = |grant & hdr_free & (~payload | beat_free);
+    assign move_stream = lock_valid[e] & stream_beat & beat_free;
+
+    assign taken_by_egress[e]     = grant[3:0] & {4{move_new}};
+    assign stream_by_egress[e]    = lock_source[e] & {4{move_stream}};
+    if (e == 0) begin : g_cfg
+      assign cfg_taken = grant[4] & move_new;
+    end
+
+    always_comb begin
+      hdr_mux        = cfg_rsp_hdr & {128{grant[4]}};
+      tag_mux        = '0;
+      ftag_mux       = '0;
+      ftag_valid_mux = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        hdr_mux        = hdr_mux | (offer_hdr[s] & {128{grant[s]}});
+        tag_mux        = tag_mux | (offer_tag[s] & {12{grant[s]}});
+        ftag_mux       = ftag_mux | (offer_ftag[s] & {12{grant[s]}});
+        ftag_valid_mux = ftag_valid_mux | (offer_ftag_valid[s] & grant[s]);
+      end
+    end
+
+    assign beat_select = lock_valid[e] ? lock_source[e] : grant[3:0];
+
+    always_comb begin
+      beat_mux = '0;
+      for (int s = 0; s < 4; s++) begin
+        beat_mux = beat_mux | (beat_data[s] & {256{beat_select[s]}});
+      end
+    end
+
+    // Arbiter and packet lock
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last           <= 5'b10000;
+        lock_valid[e]  <= 1'b0;
+        lock_source[e] <= 4'd0;
+      end else begin
+        if (move_new) begin
+          last <= grant;
+        end
+        if (move_new & payload & ~winner_last) begin
+          lock_valid[e]  <= 1'b1;
+          lock_source[e] <= grant[3:0];
+        end else if (move_stream & stream_last) begin
+          lock_valid[e] <= 1'b0;
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Egress port registers
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_hdr_valid[e]  <= 1'b0;
+        out_beat_valid[e] <= 1'b0;
+        egress_free[e]    <= 1'b0;
+        np_stop_seen[e]   <= 1'b1;
+        posted_source[e]  <= 4'd0;
+      end else begin
+        if (move_new) begin
+          out_hdr_valid[e] <= 1'b1;
+        end else if (out_hdr_ready[e]) begin
+          out_hdr_valid[e] <= 1'b0;
+        end
+        if ((move_new & payload) | move_stream) begin
+          out_beat_valid[e] <= 1'b1;
+        end else if (out_beat_ready[e]) begin
+          out_beat_valid[e] <= 1'b0;
+        end
+        egress_free[e]  <= hdr_free;
+        np_stop_seen[e] <= out_np_stop[e];
+        if (move_new) begin
+          posted_source[e] <= grant[3:0] & posted_class;
+        end else if (out_hdr_ready[e]) begin
+          posted_source[e] <= 4'd0;
+        end
+      end
+    end
+
+    // The data registers load whenever their port is free, valid or not, so
+    // the gate enables come from the ready inputs through one gate only.
+    logic hdr_clock;
+    logic beat_clock;
+
+    weft_clock_gate u_hdr_gate (
+      .clk       (clk),
+      .enable    (hdr_free),
+      .test_mode (test_mode),
+      .gclk      (hdr_clock)
+    );
+
+    weft_clock_gate u_beat_gate (
+      .clk       (clk),
+      .enable    (beat_free),
+      .test_mode (test_mode),
+      .gclk      (beat_clock)
+    );
+
+    logic [127:0] hdr_out;
+    logic [11:0]  tag_out;
+    logic [11:0]  ftag_out;
+    logic         ftag_valid_out;
+    logic [255:0] beat_out;
+    logic         last_out;
+
+    always_ff @(posedge hdr_clock) begin
+      hdr_out        <= hdr_mux;
+      tag_out        <= tag_mux;
+      ftag_out       <= ftag_mux;
+      ftag_valid_out <= ftag_valid_mux;
+    end
+
+    always_ff @(posedge beat_clock) begin
+      beat_out <= beat_mux;
+      last_out <= lock_valid[e] ? stream_last : winner_last;
+    end
+
+    assign out_hdr_data[e]       = hdr_out;
+    assign out_hdr_tag[e]        = tag_out;
+    assign out_hdr_ftag[e]       = ftag_out;
+    assign out_hdr_ftag_valid[e] = ftag_valid_out;
+    assign out_beat_data[e]      = beat_out;
+    assign out_beat_last[e]      = last_out;
+
+  end
+
+  // ==========================================================================
+  // Pops
+  // ==========================================================================
+
+  for (genvar s = 0; s < 4; s++) begin : g_pop
+    logic [3:0] taken_here;
+    logic [3:0] stream_here;
+
+    for (genvar e = 0; e < 4; e++) begin : g_egress_bit
+      assign taken_here[e]  = taken_by_egress[e][s];
+      assign stream_here[e] = stream_by_egress[e][s];
+    end
+
+    assign taken[s]    = |taken_here;
+    assign beat_pop[s] = (|stream_here) | (taken[s] & offer_payload[s]);
+  end
+
+  assign cfg_rsp_taken = cfg_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_packet <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (beat_pop[s]) begin
+          in_packet[s] <= ~beat_last[s];
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,2095 @@
+// ============================================================================
+// weft_rco_tb.sv : self-checking top-level testbench of weft_rco
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module weft_rco_tb;
+
+  import weft_tb_pkg::*;
+
+  // ----------------------------------------------------------------------------
+  // Clocks, resets and test pins
+  // ----------------------------------------------------------------------------
+  real  period_ns;
+  logic clk_core;
+  logic clk_d2d;
+  logic rst_core_n;
+  logic rst_d2d_n;
+  logic scan_clk;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  // ----------------------------------------------------------------------------
+  // Segment ports, indexed by segment
+  // ----------------------------------------------------------------------------
+  logic         in_hdr_valid[4];
+  logic         in_hdr_ready[4];
+  logic [127:0] in_hdr_data[4];
+  logic [11:0]  in_hdr_ftag[4];
+  logic         in_hdr_ftag_valid[4];
+  logic [7:0]   in_hdr_handle[4];
+  logic         in_beat_valid[4];
+  logic         in_beat_ready[4];
+  logic [255:0] in_beat_data[4];
+  logic         in_beat_last[4];
+  logic         in_beat_cpl[4];
+  logic         out_hdr_valid[4];
+  logic         out_hdr_ready[4];
+  logic [127:0] out_hdr_data[4];
+  logic [11:0]  out_hdr_tag[4];
+  logic [11:0]  out_hdr_ftag[4];
+  logic         out_hdr_ftag_valid[4];
+  logic         out_beat_valid[4];
+  logic         out_beat_ready[4];
+  logic [255:0] out_beat_data[4];
+  logic         out_beat_last[4];
+  logic         out_np_stop[4];
+  logic         ack_valid[4];
+  logic         ack_ready[4];
+  logic [11:0]  ack_tag[4];
+  logic [11:0]  ack_ftag[4];
+  logic         ack_ftag_valid[4];
+  logic         cpl_rel_valid[4];
+  logic         cpl_rel_ready[4];
+  logic [7:0]   cpl_rel_handle[4];
+  logic         cpl_stop[4];
+  logic         np_stop[4];
+
+  logic         d2d_tx_valid;
+  logic         d2d_tx_ready;
+  logic [63:0]  d2d_tx_data;
+  logic         d2d_rx_valid;
+  logic         d2d_rx_ready;
+  logic [63:0]  d2d_rx_data;
+
+  // ----------------------------------------------------------------------------
+  // Design under test
+  // ----------------------------------------------------------------------------
+`define WEFT_SEGMENT(N) \
+    .seg``N``_in_hdr_valid       (in_hdr_valid[N]), \
+    .seg``N``_in_hdr_ready       (in_hdr_ready[N]), \
+    .seg``N``_in_hdr_data        (in_hdr_data[N]), \
+    .seg``N``_in_hdr_ftag        (in_hdr_ftag[N]), \
+    .seg``N``_in_hdr_ftag_valid  (in_hdr_ftag_valid[N]), \
+    .seg``N``_in_hdr_handle      (in_hdr_handle[N]), \
+    .seg``N``_in_beat_valid      (in_beat_valid[N]), \
+    .seg``N``_in_beat_ready      (in_beat_ready[N]), \
+    .seg``N``_in_beat_data       (in_beat_data[N]), \
+    .seg``N``_in_beat_last       (in_beat_last[N]), \
+    .seg``N``_in_beat_cpl        (in_beat_cpl[N]), \
+    .seg``N``_out_hdr_valid      (out_hdr_valid[N]), \
+    .seg``N``_out_hdr_ready      (out_hdr_ready[N]), \
+    .seg``N``_out_hdr_data       (out_hdr_data[N]), \
+    .seg``N``_out_hdr_tag        (out_hdr_tag[N]), \
+    .seg``N``_out_hdr_ftag       (out_hdr_ftag[N]), \
+    .seg``N``_out_hdr_ftag_valid (out_hdr_ftag_valid[N]), \
+    .seg``N``_out_beat_valid     (out_beat_valid[N]), \
+    .seg``N``_out_beat_ready     (out_beat_ready[N]), \
+    .seg``N``_out_beat_data      (out_beat_data[N]), \
+    .seg``N``_out_beat_last      (out_beat_last[N]), \
+    .seg``N``_out_np_stop        (out_np_stop[N]), \
+    .seg``N``_ack_valid          (ack_valid[N]), \
+    .seg``N``_ack_ready          (ack_ready[N]), \
+    .seg``N``_ack_tag            (ack_tag[N]), \
+    .seg``N``_ack_ftag           (ack_ftag[N]), \
+    .seg``N``_ack_ftag_valid     (ack_ftag_valid[N]), \
+    .seg``N``_cpl_rel_valid      (cpl_rel_valid[N]), \
+    .seg``N``_cpl_rel_ready      (cpl_rel_ready[N]), \
+    .seg``N``_cpl_rel_handle     (cpl_rel_handle[N]), \
+    .seg``N``_cpl_stop           (cpl_stop[N]), \
+    .seg``N``_np_stop            (np_stop[N]),
+
+  weft_rco dut (
+    .clk_core     (clk_core),
+    .clk_d2d      (clk_d2d),
+    .rst_core_n   (rst_core_n),
+    .rst_d2d_n    (rst_d2d_n),
+    .scan_clk     (scan_clk),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    `WEFT_SEGMENT(0)
+    `WEFT_SEGMENT(1)
+    `WEFT_SEGMENT(2)
+    `WEFT_SEGMENT(3)
+    .d2d_tx_valid (d2d_tx_valid),
+    .d2d_tx_ready (d2d_tx_ready),
+    .d2d_tx_data  (d2d_tx_data),
+    .d2d_rx_valid (d2d_rx_valid),
+    .d2d_rx_ready (d2d_rx_ready),
+    .d2d_rx_data  (d2d_rx_data)
+  );
+
+`undef WEFT_SEGMENT
+
+  // ----------------------------------------------------------------------------
+  // Model, scoreboard and stimulus
+  // ----------------------------------------------------------------------------
+  weft_ref_model  m;
+  weft_scoreboard sb;
+  weft_stimulus   stim;
+
+  string           test_name;
+  int              seed;
+
+  // ----------------------------------------------------------------------------
+  // Bench settings, changed by the tests
+  // ----------------------------------------------------------------------------
+  int  hdr_gap;
+  int  beat_gap;
+  int  out_hdr_stall;
+  int  out_beat_stall;
+  int  rel_stall;
+  int  ack_delay_max;
+  bit  ack_shuffle;
+  int  runahead;
+  int  tx_stall;
+  bit  tx_block;
+  int  sib_delay_max;
+  bit  sib_silent;
+  bit  keep_stale;
+  int  np_toggle;
+  bit  np_force[4];
+  bit  np_random;
+  int  cpl_data_first;
+
+  // ----------------------------------------------------------------------------
+  // Bridge and sibling state
+  // ----------------------------------------------------------------------------
+  longint cyc;
+  longint dcyc;
+  int     hdr_cur[4];
+  int     mwr_accepted[4];
+  int     mwr_beat_started[4];
+  int     beat_pkt[4];
+  int     beat_index[4];
+  bit     beat_is_cpl[4];
+  int     ack_cur[4];
+  longint beats_accepted[4];
+  longint beat_idle[4];
+  longint trace_from;
+  longint trace_to;
+  longint beat_refused[4];
+  longint header_refused[4];
+  longint ack_refused[4];
+  int     quiet_from;
+
+  bit          rx_busy;
+  logic [63:0] rx_message;
+  int          rx_ids[$];
+  logic [63:0] rx_extra[$];
+  longint      rx_hold_until;
+
+  // reset control
+  int     core_reset_request;
+  int     core_reset_left;
+  int     core_reset_age;
+  int     d2d_reset_request;
+  int     d2d_reset_left;
+  int     d2d_reset_age;
+  longint core_reset_events;
+  longint d2d_reset_events;
+  longint last_rx_transfer;
+  longint last_tx_ack;
+
+  // ----------------------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------------------
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    clk_core = 1'b0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_d2d = 1'b0;
+    #0.2;
+    forever begin
+      #0.4444 clk_d2d = 1'b1;
+      #0.4445 clk_d2d = 1'b0;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Ingress side of one bridge
+  // ----------------------------------------------------------------------------
+  function automatic void choose_header(int s);
+    bit np_blocked;
+    bit cpl_blocked;
+    hdr_cur[s]  = -1;
+    np_blocked  = 1'b0;
+    cpl_blocked = 1'b0;
+    for (int i = 0; i < stim.stream[s].size(); i++) begin
+      weft_packet p;
+      p = m.pkts[stim.stream[s][i]];
+      if (p.not_before > cyc) return;
+      if (p.kind == 1) begin
+        if (!np_blocked && !np_stop[s]) begin
+          hdr_cur[s] = i;
+          return;
+        end
+        np_blocked = 1'b1;
+      end else if (p.kind == 2 || p.kind == 3) begin
+        if (!cpl_blocked && !cpl_stop[s]) begin
+          hdr_cur[s] = i;
+          return;
+        end
+        cpl_blocked = 1'b1;
+      end else begin
+        hdr_cur[s] = i;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void drive_ingress(int s);
+    weft_packet p;
+    // header
+    if (hdr_cur[s] < 0 && !stim.chance(hdr_gap)) choose_header(s);
+    if (hdr_cur[s] >= 0) begin
+      p = m.pkts[stim.stream[s][hdr_cur[s]]];
+      in_hdr_valid[s]      = 1'b1;
+      in_hdr_data[s]       = p.hdr;
+      in_hdr_ftag[s]       = p.ftag;
+      in_hdr_ftag_valid[s] = p.ftag_valid;
+      in_hdr_handle[s]     = p.handle;
+    end else begin
+      in_hdr_valid[s]      = 1'b0;
+      in_hdr_data[s]       = '0;
+      in_hdr_ftag[s]       = '0;
+      in_hdr_ftag_valid[s] = 1'b0;
+      in_hdr_handle[s]     = '0;
+    end
+
+    // beats, completion data only between packets
+    if (beat_pkt[s] < 0) begin
+      bit cpl_ready;
+      bit mwr_ready;
+      cpl_ready = sb.cpl_data[s].size() > 0;
+      mwr_ready = stim.mwr_beats[s].size() > 0 && mwr_beat_started[s] < mwr_accepted[s] + runahead;
+      if (cpl_ready && (!mwr_ready || stim.chance(cpl_data_first))) begin
+        beat_pkt[s]    = sb.cpl_data[s].pop_front();
+        beat_is_cpl[s] = 1'b1;
+        beat_index[s]  = 0;
+      end else if (mwr_ready) begin
+        beat_pkt[s]    = stim.mwr_beats[s].pop_front();
+        beat_is_cpl[s] = 1'b0;
+        beat_index[s]  = 0;
+        mwr_beat_started[s]++;
+      end
+    end
+    if (beat_pkt[s] >= 0 && !stim.chance(beat_gap)) begin
+      p = m.pkts[beat_pkt[s]];
+      in_beat_valid[s] = 1'b1;
+      in_beat_data[s]  = m.beat_data(p.id, beat_index[s]);
+      in_beat_last[s]  = (beat_index[s] == p.beats - 1);
+      in_beat_cpl[s]   = beat_is_cpl[s];
+    end else begin
+      in_beat_valid[s] = 1'b0;
+      in_beat_data[s]  = '0;
+      in_beat_last[s]  = 1'b0;
+      in_beat_cpl[s]   = 1'b0;
+    end
+  endfunction
+
+  function automatic void ingress_transfers(int s);
+    weft_packet p;
+    if (in_hdr_valid[s] && in_hdr_ready[s]) begin
+      p = m.pkts[stim.stream[s][hdr_cur[s]]];
+      stim.stream[s].delete(hdr_cur[s]);
+      hdr_cur[s] = -1;
+      m.accept(p, cyc);
+      if (p.kind == 0) mwr_accepted[s]++;
+    end
+    if (!in_beat_valid[s])                   beat_idle[s]++;
+    if (in_beat_valid[s] && !in_beat_ready[s]) beat_refused[s]++;
+    if (in_hdr_valid[s] && !in_hdr_ready[s])   header_refused[s]++;
+    if (in_beat_valid[s] && in_beat_ready[s]) begin
+      p = m.pkts[beat_pkt[s]];
+      beats_accepted[s]++;
+      beat_index[s]++;
+      if (beat_index[s] >= p.beats) beat_pkt[s] = -1;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Egress side of one bridge
+  // ----------------------------------------------------------------------------
+  function automatic void choose_ack(int t);
+    int n;
+    ack_cur[t] = -1;
+    n = sb.ack_pending[t].size();
+    if (n > 32) n = 32;
+    for (int i = 0; i < n; i++) begin
+      weft_packet p;
+      int         k;
+      k = ack_shuffle ? stim.rnd(n) : i;
+      p = m.pkts[sb.ack_pending[t][k]];
+      if (p.ack_at < 0 && !p.hold_ack) p.ack_at = p.delivered + 1 + stim.rnd(ack_delay_max + 1);
+      if (!p.hold_ack && p.ack_at >= 0 && p.ack_at <= cyc) begin
+        ack_cur[t] = k;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void drive_egress(int t);
+    weft_packet p;
+    out_hdr_ready[t]  = !stim.chance(out_hdr_stall);
+    out_beat_ready[t] = !stim.chance(out_beat_stall);
+    cpl_rel_ready[t]  = !stim.chance(rel_stall);
+    if (np_random && stim.chance(np_toggle)) out_np_stop[t] = !out_np_stop[t];
+    if (!np_random) out_np_stop[t] = np_force[t];
+
+    if (ack_cur[t] < 0) choose_ack(t);
+    if (ack_cur[t] >= 0) begin
+      p = m.pkts[sb.ack_pending[t][ack_cur[t]]];
+      ack_valid[t]      = 1'b1;
+      ack_tag[t]        = p.tag;
+      ack_ftag[t]       = p.ftag;
+      ack_ftag_valid[t] = p.ftag_valid;
+    end else begin
+      ack_valid[t]      = 1'b0;
+      ack_tag[t]        = '0;
+      ack_ftag[t]       = '0;
+      ack_ftag_valid[t] = 1'b0;
+    end
+  endfunction
+
+  function automatic void egress_transfers(int t);
+    sb.header_seen(t, out_hdr_valid[t], out_hdr_ready[t], out_hdr_data[t], cyc);
+    if (out_hdr_valid[t] && out_hdr_ready[t]) begin
+      sb.header_taken(t, out_hdr_data[t], out_hdr_tag[t], out_hdr_ftag[t], out_hdr_ftag_valid[t], cyc);
+    end
+    if (out_beat_valid[t] && out_beat_ready[t]) begin
+      sb.beat_taken(t, out_beat_data[t], out_beat_last[t], cyc);
+    end
+    if (ack_valid[t] && !ack_ready[t]) ack_refused[t]++;
+    if (ack_valid[t] && ack_ready[t]) begin
+      int id;
+      id = sb.ack_pending[t][ack_cur[t]];
+      sb.ack_pending[t].delete(ack_cur[t]);
+      ack_cur[t] = -1;
+      sb.ack_given(id, cyc, 1'b0);
+      if (m.pkts[id].ftag_valid) last_tx_ack = cyc;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Quiet bench: reset and idle values
+  // ----------------------------------------------------------------------------
+  function automatic void idle_core_inputs();
+    for (int s = 0; s < 4; s++) begin
+      in_hdr_valid[s]      = 1'b0;
+      in_hdr_data[s]       = '0;
+      in_hdr_ftag[s]       = '0;
+      in_hdr_ftag_valid[s] = 1'b0;
+      in_hdr_handle[s]     = '0;
+      in_beat_valid[s]     = 1'b0;
+      in_beat_data[s]      = '0;
+      in_beat_last[s]      = 1'b0;
+      in_beat_cpl[s]       = 1'b0;
+      out_hdr_ready[s]     = 1'b0;
+      out_beat_ready[s]    = 1'b0;
+      ack_valid[s]         = 1'b0;
+      ack_tag[s]           = '0;
+      ack_ftag[s]          = '0;
+      ack_ftag_valid[s]    = 1'b0;
+      cpl_rel_ready[s]     = 1'b0;
+    end
+  endfunction
+
+  // everything the bridges held is gone with the core reset
+  function automatic void flush_bridges();
+    for (int s = 0; s < 4; s++) begin
+      foreach (stim.stream[s][i]) m.pkts[stim.stream[s][i]].lost = 1'b1;
+      stim.stream[s].delete();
+      stim.mwr_beats[s].delete();
+      hdr_cur[s]          = -1;
+      mwr_accepted[s]     = 0;
+      mwr_beat_started[s] = 0;
+      beat_pkt[s]         = -1;
+      ack_cur[s]          = -1;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // One clk_core cycle of every bridge, 0.1 ns after the edge
+  // ----------------------------------------------------------------------------
+  // The ports are checked from RESET_GRACE cycles after the reset is
+  // asserted, because the assertion may pass a synchronizer first. The
+  // bench takes no output during a reset and presents requests only after
+  // the grace period, so that nothing is half-accepted at the assertion.
+  localparam int RESET_GRACE = 5;
+
+  function automatic void core_step();
+    shortint unsigned stalls;
+    byte unsigned     stops;
+    cyc++;
+
+    // reset sequence
+    if (core_reset_request > 0 && rst_core_n) begin
+      rst_core_n         = 1'b0;
+      core_reset_left    = core_reset_request;
+      core_reset_request = 0;
+      core_reset_age     = 0;
+      core_reset_events++;
+      m.core_reset(cyc);
+      sb.core_reset(keep_stale);
+      flush_bridges();
+      if (!keep_stale) begin
+        foreach (rx_ids[i]) m.pkts[rx_ids[i]].lost = 1'b1;
+        rx_ids.delete();
+        rx_busy = 1'b0;
+      end
+    end else if (!rst_core_n) begin
+      core_reset_age++;
+      if (core_reset_age >= RESET_GRACE) begin
+        for (int s = 0; s < 4; s++) begin
+          if (in_hdr_ready[s] || in_beat_ready[s] || ack_ready[s] || out_hdr_valid[s] || out_beat_valid[s] ||
+              cpl_rel_valid[s]) begin
+            m.fail($sformatf("segment %0d port active at cycle %0d while rst_core_n is low", s, cyc));
+          end
+        end
+      end
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        rst_core_n = 1'b1;
+        sb.local_reset_ended();
+      end
+    end
+
+    if (rst_core_n) begin
+      for (int s = 0; s < 4; s++) drive_ingress(s);
+      for (int t = 0; t < 4; t++) drive_egress(t);
+      if (cyc >= trace_from && cyc <= trace_to) begin
+        for (int t = 0; t < 4; t++) begin
+          $display("trace %0d seg%0d rel %0d/%0d h%0d  out %0d/%0d kind %0d id %0d  stop %0d", cyc, t, cpl_rel_valid[t],
+                   cpl_rel_ready[t], cpl_rel_handle[t], out_hdr_valid[t], out_hdr_ready[t], out_hdr_data[t][127:125],
+                   (out_hdr_data[t][127:125] >= 2) ? out_hdr_data[t][63:32] : out_hdr_data[t][95:64], cpl_stop[t]);
+        end
+      end
+      for (int t = 0; t < 4; t++) sb.release_seen(t, cpl_rel_valid[t], cpl_rel_ready[t], cpl_rel_handle[t], cyc);
+      for (int t = 0; t < 4; t++) egress_transfers(t);
+      for (int s = 0; s < 4; s++) ingress_transfers(s);
+    end else begin
+      idle_core_inputs();
+      if (core_reset_age >= RESET_GRACE) begin
+        for (int s = 0; s < 4; s++) drive_ingress(s);
+      end
+    end
+
+    stalls = '0;
+    stops  = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (!cpl_rel_ready[s]) stalls[s] = 1'b1;
+      if (!out_hdr_ready[s]) stalls[4 + s] = 1'b1;
+      if (!in_hdr_ready[s])  stalls[8 + s] = 1'b1;
+      if (out_np_stop[s])    stops[s] = 1'b1;
+    end
+    m.stall_hist.push_back(stalls);
+    m.np_hist.push_back(stops);
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Sibling die, one clk_d2d cycle 0.1 ns after the edge
+  // ----------------------------------------------------------------------------
+  function automatic bit sibling_gen_known(output int current);
+    if (m.gen_base < 0) begin
+      current = 0;
+      return 1'b0;
+    end
+    current = m.gen_base ^ (m.links_before(cyc + 1) & 1);
+    return 1'b1;
+  endfunction
+
+  function automatic void build_rx_message();
+    logic [11:0] slot[4];
+    logic [3:0]  mask;
+    int          n;
+    int          scan;
+    rx_ids.delete();
+    if (rx_extra.size() > 0) begin
+      rx_message = rx_extra.pop_front();
+      rx_busy    = 1'b1;
+      return;
+    end
+    if (sib_silent || cyc < rx_hold_until || sb.sib_pending.size() == 0) return;
+    mask = '0;
+    for (int k = 0; k < 4; k++) slot[k] = 12'(stim.rnd(4096));
+    n    = 1 + stim.rnd(4);
+    scan = sb.sib_pending.size();
+    if (scan > 32) scan = 32;
+    for (int i = 0; i < scan && rx_ids.size() < n; i++) begin
+      weft_packet p;
+      p = m.pkts[sb.sib_pending[i]];
+      if (p.ack_at < 0 && !p.hold_ack) p.ack_at = p.delivered + 1 + stim.rnd(sib_delay_max + 1);
+      if (!p.hold_ack && p.ack_at >= 0 && p.ack_at <= cyc) rx_ids.push_back(p.id);
+    end
+    if (rx_ids.size() == 0) return;
+    foreach (rx_ids[i]) begin
+      int k;
+      do k = stim.rnd(4); while (mask[k]);
+      mask[k] = 1'b1;
+      slot[k] = m.pkts[rx_ids[i]].tag;
+      for (int j = 0; j < sb.sib_pending.size(); j++) begin
+        if (sb.sib_pending[j] == rx_ids[i]) begin
+          sb.sib_pending.delete(j);
+          break;
+        end
+      end
+    end
+    rx_message = m.message(0, mask, slot);
+    rx_busy    = 1'b1;
+  endfunction
+
+  function automatic void rx_transfer();
+    int current;
+    if (rx_message[63:62] == 2'd1) begin
+      $display("bench: sibling link reset taken at cycle %0d", cyc);
+      m.link_event(cyc, cyc + 40);
+      rx_hold_until = cyc + 60;
+      m.errors_uncertain = 1'b1;
+      drop_old_sibling_acks();
+      sb.forgive_ftags();
+    end
+    foreach (rx_ids[i]) begin
+      weft_packet p;
+      p = m.pkts[rx_ids[i]];
+      if (p.era != m.era) continue;
+      if (!sibling_gen_known(current) || m.near_link_event(cyc - 8, cyc + 8)) begin
+        m.errors_uncertain = 1'b1;
+      end else if (p.tag[0] != current[0]) begin
+        m.exp_stale++;
+      end
+      sb.ack_given(p.id, cyc, 1'b1);
+    end
+    rx_ids.delete();
+    rx_busy          = 1'b0;
+    last_rx_transfer = cyc;
+  endfunction
+
+  // a sibling acknowledgement older than one generation flip is dropped
+  function automatic void drop_old_sibling_acks();
+    for (int i = sb.sib_pending.size() - 1; i >= 0; i--) begin
+      weft_packet p;
+      int         n;
+      p = m.pkts[sb.sib_pending[i]];
+      n = 0;
+      foreach (m.link_start[k]) if (m.link_start[k] > p.accepted) n++;
+      if (n >= 2 || p.era != m.era) begin
+        p.lost = 1'b1;
+        sb.sib_pending.delete(i);
+      end
+    end
+  endfunction
+
+  function automatic void d2d_step();
+    dcyc++;
+    if (d2d_reset_request > 0 && rst_d2d_n) begin
+      rst_d2d_n         = 1'b0;
+      d2d_reset_left    = d2d_reset_request;
+      d2d_reset_request = 0;
+      d2d_reset_age     = 0;
+      d2d_reset_events++;
+      m.link_event(cyc, cyc + longint'(d2d_reset_left) + 40);
+      m.errors_uncertain = 1'b1;
+      rx_hold_until      = cyc + longint'(d2d_reset_left) + 60;
+      foreach (rx_ids[i]) m.pkts[rx_ids[i]].lost = 1'b1;
+      rx_ids.delete();
+      rx_busy = 1'b0;
+      sb.forgive_ftags();
+      drop_old_sibling_acks();
+    end else if (!rst_d2d_n) begin
+      d2d_reset_age++;
+      if (d2d_reset_age >= RESET_GRACE && (d2d_tx_valid || d2d_rx_ready)) begin
+        m.fail($sformatf("message port active at cycle %0d while rst_d2d_n is low", cyc));
+      end
+      d2d_reset_left--;
+      if (d2d_reset_left == 0) begin
+        rst_d2d_n = 1'b1;
+        sb.local_reset_ended();
+      end
+    end
+    if (!rst_core_n && core_reset_age >= 2 * RESET_GRACE && (d2d_tx_valid || d2d_rx_ready)) begin
+      m.fail($sformatf("message port active at cycle %0d while rst_core_n is low", cyc));
+    end
+
+    d2d_tx_ready = rst_d2d_n && !tx_block && !stim.chance(tx_stall);
+    if (d2d_tx_valid && d2d_tx_ready) sb.message_taken(d2d_tx_data, cyc);
+
+    if (!rx_busy && (rst_d2d_n || d2d_reset_age >= RESET_GRACE)) build_rx_message();
+    d2d_rx_valid = rx_busy && (rst_d2d_n || d2d_reset_age >= RESET_GRACE);
+    d2d_rx_data  = rx_busy ? rx_message : '0;
+    if (d2d_rx_valid && d2d_rx_ready && rst_d2d_n) rx_transfer();
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      #0.1;
+      core_step();
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk_d2d);
+      #0.1;
+      d2d_step();
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Waiting
+  // ----------------------------------------------------------------------------
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  function automatic bit finished(weft_packet p);
+    if (p.lost || p.dropped)                               return 1'b1;
+    if (p.accepted < 0)                                    return 1'b0;
+    if (p.kind == 4)                                       return p.delivered >= 0;
+    if (p.delivered < 0 || p.beats_seen < p.beats)         return 1'b0;
+    if (p.kind == 0 && p.acked < 0 && !p.hold_ack)         return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit quiet();
+    for (int s = 0; s < 4; s++) begin
+      if (stim.stream[s].size() > 0 || hdr_cur[s] >= 0 || beat_pkt[s] >= 0 || sb.cpl_data[s].size() > 0 || ack_cur[s] >= 0) begin
+        return 1'b0;
+      end
+    end
+    if (rx_busy || rx_extra.size() > 0 || sb.ftag_expected.size() > 0) return 1'b0;
+    if (!rst_core_n || !rst_d2d_n) return 1'b0;
+    while (quiet_from < m.pkts.size() && finished(m.pkts[quiet_from])) quiet_from++;
+    for (int i = quiet_from; i < m.pkts.size(); i++) begin
+      if (!finished(m.pkts[i])) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void report_stuck();
+    int n;
+    n = 0;
+    for (int i = quiet_from; i < m.pkts.size() && n < 6; i++) begin
+      weft_packet p;
+      p = m.pkts[i];
+      if (!finished(p)) begin
+        $display("bench: waiting for packet %0d kind %0d segment %0d accepted %0d delivered %0d beats %0d/%0d acked %0d released %0d/%0d",
+                 p.id, p.kind, p.src, p.accepted, p.delivered, p.beats_seen, p.beats, p.acked, p.rel_valid, p.rel_taken);
+        n++;
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      $display("bench: segment %0d stream %0d header %0d beat %0d cpl_stop %0d np_stop %0d", s, stim.stream[s].size(), hdr_cur[s],
+               beat_pkt[s], cpl_stop[s], np_stop[s]);
+    end
+  endfunction
+
+  task automatic wait_quiet(int limit, string what);
+    int n;
+    n = 0;
+    while (!quiet()) begin
+      cycles(4);
+      n += 4;
+      if (n >= limit) begin
+        m.fail($sformatf("bench not quiet %0d cycles after %s (cycle %0d)", limit, what, cyc));
+        report_stuck();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(int id, int limit = 2000);
+    int n;
+    n = 0;
+    while (m.pkts[id].accepted < 0) begin
+      cycles(1);
+      n++;
+      if (n >= limit) begin
+        m.fail($sformatf("packet %0d not accepted within %0d cycles (cycle %0d)", id, limit, cyc));
+        report_stuck();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(int id, int limit = 2000);
+    int n;
+    n = 0;
+    while (m.pkts[id].delivered < 0) begin
+      cycles(1);
+      n++;
+      if (n >= limit) begin
+        m.fail($sformatf("packet %0d not delivered within %0d cycles (cycle %0d)", id, limit, cyc));
+        report_stuck();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_released(int id, int limit = 2000);
+    int n;
+    n = 0;
+    while (m.pkts[id].rel_valid < 0) begin
+      cycles(1);
+      n++;
+      if (n >= limit) begin
+        m.fail($sformatf("completion %0d not released within %0d cycles (cycle %0d)", id, limit, cyc));
+        report_stuck();
+        return;
+      end
+    end
+  endtask
+
+  function automatic void release_ack(int id, longint at);
+    m.pkts[id].hold_ack = 1'b0;
+    m.pkts[id].ack_at   = at;
+  endfunction
+
+  function automatic void check_held(int id, string what);
+    if (m.pkts[id].rel_valid >= 0 || m.pkts[id].delivered >= 0) begin
+      m.fail($sformatf("%s: completion %0d released at cycle %0d while its write is unacknowledged", what, id,
+                       m.pkts[id].rel_valid));
+    end
+  endfunction
+
+  function automatic void check_release_within(int id, longint ack_cycle, int bound, string what);
+    if (m.pkts[id].rel_valid < 0 || m.pkts[id].rel_valid - ack_cycle > bound) begin
+      m.fail($sformatf("%s: completion %0d released at cycle %0d, last acknowledgement at cycle %0d", what, id,
+                       m.pkts[id].rel_valid, ack_cycle));
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Configuration access on segment 0
+  // ----------------------------------------------------------------------------
+  task automatic wait_answer(int id);
+    int n;
+    n = 0;
+    while (m.pkts[id].delivered < 0) begin
+      cycles(1);
+      n++;
+      if (n >= 3000 || m.pkts[id].lost) begin
+        m.fail($sformatf("configuration request %0d not answered (cycle %0d)", m.pkts[id].cfg_seq, cyc));
+        return;
+      end
+    end
+  endtask
+
+  task automatic cfg_write(int index, logic [31:0] data);
+    int id;
+    id = stim.send_cfg(1'b1, index, data);
+    wait_answer(id);
+  endtask
+
+  task automatic cfg_read(int index, output logic [31:0] data, output int status);
+    int id;
+    id = stim.send_cfg(1'b0, index, 32'h0);
+    wait_answer(id);
+    data   = m.pkts[id].cfg_answer;
+    status = m.pkts[id].cfg_answer_status;
+  endtask
+
+  // windows [256(t+1), 256(t+1)+255] of address[51:20], buses [16(t+1), 16(t+1)+15]
+  task automatic program_standard(int link);
+    for (int t = 0; t < 4; t++) begin
+      cfg_write('h10 + 2 * t, 32'h100 * (t + 1));
+      cfg_write('h11 + 2 * t, 32'h100 * (t + 1) + 32'hFF);
+      cfg_write('h18 + t, {16'd0, 8'(16 * (t + 1) + 15), 8'(16 * (t + 1))});
+    end
+    cfg_write('h001, 32'(link));
+  endtask
+
+  // quiet block: each hold queue empty and every epoch retired
+  task automatic check_status_idle(string what);
+    logic [31:0] v;
+    int          st;
+    for (int t = 0; t < 4; t++) begin
+      cfg_read('h20 + t, v, st);
+      if (st != 0 || v[6:0] != v[14:8] || v[22:16] != 0 || v[24]) begin
+        m.fail($sformatf("%s: STATUS_%0d reads %h in a quiet block (current, oldest-open, occupancy, cpl_stop)", what, t, v));
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------------------
+  task automatic start_core_reset(int length);
+    core_reset_request = length;
+    do cycles(1); while (core_reset_request != 0);
+  endtask
+
+  task automatic wait_core_reset_end();
+    while (!rst_core_n) cycles(1);
+  endtask
+
+  task automatic start_d2d_reset(int length);
+    d2d_reset_request = length;
+    do cycles(1); while (d2d_reset_request != 0);
+  endtask
+
+  task automatic wait_d2d_reset_end();
+    while (!rst_d2d_n) cycles(1);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Random traffic
+  // ----------------------------------------------------------------------------
+  bit  traffic_on;
+  int  traffic_load;
+  int  sibling_share;
+  int  hold_share;
+  bit  bad_headers;
+  int  last_rid_tag[4];
+  int  hold_ids[$];
+  longint hold_until[$];
+
+  function automatic void random_packet(int s);
+    int r;
+    int t;
+    int id;
+    r = stim.rnd(100);
+    t = stim.other_segment(s);
+    if (r < 55) begin
+      bit foreign;
+      foreign = (s == int'(m.die_link)) && stim.chance(30);
+      if (!foreign && stim.chance(sibling_share)) t = -1;
+      id = stim.send_write(s, t, 1 + stim.rnd(4), foreign);
+      if (stim.chance(hold_share)) begin
+        m.pkts[id].hold_ack = 1'b1;
+        hold_ids.push_back(id);
+        hold_until.push_back(cyc + 50 + stim.rnd(250));
+      end
+    end else if (r < 65) begin
+      if (stim.chance(sibling_share)) t = -1;
+      void'(stim.send_read(s, t));
+    end else if (r < 97) begin
+      if (stim.chance(sibling_share)) t = -1;
+      if (stim.chance(10) && last_rid_tag[s] >= 0) begin
+        id = stim.send_cpl(s, -2, stim.rnd(4), last_rid_tag[s]);
+      end else begin
+        id = stim.send_cpl(s, t, stim.rnd(4));
+        if (id >= 0) last_rid_tag[s] = m.pkts[id].hdr[119:96];
+      end
+    end else if (bad_headers) begin
+      void'(stim.send_dropped(s, (s == 0) ? 5 + stim.rnd(3) : 4 + stim.rnd(4)));
+    end else begin
+      void'(stim.send_write(s, t, 1));
+    end
+  endfunction
+
+  initial begin
+    traffic_on = 1'b0;
+    forever begin
+      @(posedge clk_core);
+      if (traffic_on && rst_core_n) begin
+        for (int s = 0; s < 4; s++) begin
+          if (stim.stream[s].size() < 6 && stim.chance(traffic_load)) random_packet(s);
+        end
+      end
+      for (int i = hold_ids.size() - 1; i >= 0; i--) begin
+        if (hold_until[i] <= cyc) begin
+          m.pkts[hold_ids[i]].hold_ack = 1'b0;
+          hold_ids.delete(i);
+          hold_until.delete(i);
+        end
+      end
+    end
+  end
+
+  function automatic void release_all_holds();
+    foreach (m.pkts[i]) m.pkts[i].hold_ack = 1'b0;
+    hold_ids.delete();
+    hold_until.delete();
+  endfunction
+
+  function automatic void calm();
+    hdr_gap        = 0;
+    beat_gap       = 0;
+    out_hdr_stall  = 0;
+    out_beat_stall = 0;
+    rel_stall      = 0;
+    ack_delay_max  = 2;
+    ack_shuffle    = 1'b0;
+    tx_stall       = 0;
+    tx_block       = 1'b0;
+    sib_delay_max  = 4;
+    sib_silent     = 1'b0;
+    np_random      = 1'b0;
+    np_toggle      = 0;
+    np_force       = '{1'b0, 1'b0, 1'b0, 1'b0};
+    runahead       = 1;
+    cpl_data_first = 50;
+    traffic_on     = 1'b0;
+    hold_share     = 0;
+    sibling_share  = 0;
+    bad_headers    = 1'b0;
+  endfunction
+
+  function automatic void stormy();
+    hdr_gap        = 20;
+    beat_gap       = 15;
+    out_hdr_stall  = 20;
+    out_beat_stall = 20;
+    rel_stall      = 15;
+    ack_delay_max  = 30;
+    ack_shuffle    = 1'b1;
+    tx_stall       = 20;
+    sib_delay_max  = 40;
+    np_random      = 1'b1;
+    np_toggle      = 3;
+    runahead       = stim.rnd(3);
+    traffic_load   = 70;
+    sibling_share  = 8;
+    hold_share     = 2;
+    bad_headers    = 1'b1;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Sustained workload and throughput figure
+  // ----------------------------------------------------------------------------
+  task automatic test_workload();
+    longint next_cpl[4];
+    longint window_start;
+    longint start_beats[4];
+    longint start_idle[4];
+    longint start_refused[4];
+    longint start_header[4];
+    longint window;
+    real    lowest;
+    calm();
+    program_standard(2);
+    runahead       = 6;
+    ack_delay_max  = 0;
+    cpl_data_first = 100;
+    if ($value$plusargs("runahead=%d", runahead)) $display("bench: beats run %0d packets ahead of headers", runahead);
+    for (int s = 0; s < 4; s++) next_cpl[s] = cyc + 100 + 13 * s;
+    if ($test$plusargs("writes_only")) begin
+      for (int s = 0; s < 4; s++) next_cpl[s] = 64'h7FFF_FFFF_FFFF;
+    end
+    window       = 2000;
+    window_start = cyc + 400;
+    for (int k = 0; k < 2600; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        while (stim.stream[s].size() < 6) begin
+          if (cyc >= next_cpl[s]) begin
+            void'(stim.send_cpl(s, (s + 1) % 4, 1));
+            next_cpl[s] += 52;
+          end else begin
+            void'(stim.send_write(s, (s + 1) % 4, 1));
+          end
+        end
+      end
+      if (cyc == window_start) begin
+        for (int s = 0; s < 4; s++) begin
+          start_beats[s]   = beats_accepted[s];
+          start_idle[s]    = beat_idle[s];
+          start_refused[s] = beat_refused[s];
+          start_header[s]  = header_refused[s];
+        end
+      end
+      if (cyc == window_start + window) begin
+        lowest = 1.0e9;
+        for (int s = 0; s < 4; s++) begin
+          real gbps;
+          gbps = real'(beats_accepted[s] - start_beats[s]) * 32.0 / (real'(window) * period_ns);
+          $display("bench: segment %0d accepted %0d beats in %0d cycles, %0.2f GB/s (beat idle %0d, beat refused %0d, header refused %0d, acknowledgement refused %0d, %0d waiting)",
+                   s, beats_accepted[s] - start_beats[s], window, gbps, beat_idle[s] - start_idle[s],
+                   beat_refused[s] - start_refused[s], header_refused[s] - start_header[s], ack_refused[s],
+                   sb.ack_pending[s].size());
+          if (gbps < lowest) lowest = gbps;
+        end
+        $display("FIGURE segment_gbps %0.2f", lowest);
+      end
+      cycles(1);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Directed cases of the plan review and its second round
+  // ----------------------------------------------------------------------------
+  task automatic case_r1();
+    int w;
+    int c;
+    int c2;
+    int w3;
+    int ca;
+    int cb;
+    // segment 3 never wrote, segment 1 holds an unacknowledged write
+    w = stim.send_write(1, 2, 1, 1'b0, 1'b1);
+    wait_delivered(w);
+    c = stim.send_cpl(0, 1, 1);
+    wait_accepted(c);
+    cycles(30);
+    check_held(c, "R1");
+    release_ack(w, cyc + 2);
+    wait_released(c, 100);
+    check_release_within(c, m.pkts[w].acked, 8, "R1");
+    c2 = stim.send_cpl(3, 0, 0);
+    wait_released(c2, 100);
+    wait_quiet(500, "R1");
+
+    // empty open epoch after a close: the field falls back to the closed one
+    w3 = stim.send_write(3, 0, 1, 1'b0, 1'b1);
+    wait_delivered(w3);
+    ca = stim.send_cpl(0, 2, 0);
+    wait_accepted(ca);
+    cycles(12);
+    cb = stim.send_cpl(1, 2, 0);
+    wait_accepted(cb);
+    cycles(30);
+    check_held(ca, "R1 closed epoch");
+    check_held(cb, "R1 empty open epoch");
+    release_ack(w3, cyc + 2);
+    wait_released(cb, 100);
+    wait_quiet(500, "R1 closed epoch");
+  endtask
+
+  // a write tagged in the cycle its epoch closes
+  task automatic case_r2();
+    for (int d = -3; d <= 3; d++) begin
+      int     pre;
+      int     edge_write;
+      int     c;
+      longint at;
+      pre = stim.send_write(0, 1, 1);
+      wait_delivered(pre);
+      cycles(4);
+      at = cyc + 10;
+      edge_write = stim.send_write(0, 1, 1, 1'b0, 1'b1);
+      m.pkts[edge_write].not_before = at + d;
+      c = stim.send_cpl(2, 3, 0);
+      m.pkts[c].not_before = at;
+      wait_accepted(c);
+      wait_delivered(edge_write);
+      cycles(30);
+      if (m.pkts[edge_write].epoch == m.pkts[pre].epoch || m.pkts[edge_write].accepted < m.pkts[c].accepted) begin
+        check_held(c, $sformatf("R2 offset %0d", d));
+      end
+      release_ack(edge_write, cyc + 1);
+      wait_quiet(500, "R2");
+    end
+  endtask
+
+  // released completion data while posted writes head for the same egress
+  task automatic case_r3();
+    out_beat_stall = 30;
+    for (int k = 0; k < 40; k++) begin
+      void'(stim.send_write(0, 1, 4));
+      if (k % 4 == 1) void'(stim.send_cpl(0, 1, 3));
+      if (k % 5 == 2) void'(stim.send_cpl(2, 1, 2));
+      void'(stim.send_write(2, 1, 3));
+    end
+    wait_quiet(3000, "R3");
+    out_beat_stall = 0;
+  endtask
+
+  // in-order acknowledgements at full rate, a completion every 50 cycles
+  task automatic case_r4();
+    ack_delay_max = 0;
+    for (int k = 0; k < 600; k++) begin
+      while (stim.stream[0].size() < 4) void'(stim.send_write(0, 1, 1));
+      if (k % 50 == 10) void'(stim.send_cpl(2, 3, 1));
+      cycles(1);
+    end
+    wait_quiet(1000, "R4");
+    ack_delay_max = 2;
+  endtask
+
+  // two ports acknowledge the same epoch in one cycle
+  task automatic case_r5();
+    int     w1;
+    int     w2;
+    int     c;
+    longint at;
+    w1 = stim.send_write(0, 1, 1, 1'b0, 1'b1);
+    w2 = stim.send_write(0, 2, 1, 1'b0, 1'b1);
+    wait_delivered(w1);
+    wait_delivered(w2);
+    c = stim.send_cpl(3, 0, 0);
+    wait_accepted(c);
+    cycles(20);
+    check_held(c, "R5");
+    at = cyc + 3;
+    release_ack(w1, at);
+    release_ack(w2, at);
+    wait_released(c, 100);
+    if (m.pkts[w1].acked != m.pkts[w2].acked) begin
+      m.fail($sformatf("R5: acknowledgements not taken in one cycle (%0d, %0d)", m.pkts[w1].acked, m.pkts[w2].acked));
+    end
+    check_release_within(c, m.pkts[w2].acked, 8, "R5");
+    wait_quiet(500, "R5");
+  endtask
+
+  // last acknowledgements of three epochs collide at tracker 0
+  task automatic case_r6();
+    int     guard;
+    int     wa;
+    int     wb;
+    int     wc;
+    int     ca;
+    int     cb;
+    int     cc;
+    longint at;
+    int     w;
+    int     c;
+    guard = 0;
+    do begin
+      w = stim.send_write(0, 1, 1);
+      wait_delivered(w);
+      c = stim.send_cpl(1, 3, 0);
+      wait_released(c, 200);
+      guard++;
+    end while (m.pkts[w].epoch != 39 && guard < 140);
+    wait_quiet(500, "R6 preamble");
+    wa = stim.send_write(0, 1, 1, 1'b0, 1'b1);
+    wait_delivered(wa);
+    ca = stim.send_cpl(1, 3, 0);
+    wait_accepted(ca);
+    cycles(12);
+    wb = stim.send_write(0, 2, 1, 1'b0, 1'b1);
+    wait_delivered(wb);
+    cb = stim.send_cpl(2, 3, 0);
+    wait_accepted(cb);
+    cycles(12);
+    wc = stim.send_write(0, 3, 1, 1'b0, 1'b1);
+    wait_delivered(wc);
+    cc = stim.send_cpl(3, 1, 0);
+    wait_accepted(cc);
+    cycles(20);
+    check_held(ca, "R6");
+    check_held(cb, "R6");
+    check_held(cc, "R6");
+    $display("bench: R6 epochs %0d %0d %0d", m.pkts[wa].epoch, m.pkts[wb].epoch, m.pkts[wc].epoch);
+    at = cyc + 3;
+    release_ack(wa, at);
+    release_ack(wb, at);
+    release_ack(wc, at);
+    wait_released(cc, 100);
+    wait_released(ca, 100);
+    wait_released(cb, 100);
+    check_release_within(ca, at, 8, "R6");
+    check_release_within(cb, at, 8, "R6");
+    check_release_within(cc, at, 8, "R6");
+    wait_quiet(500, "R6");
+  endtask
+
+  // e, f, e row updates on consecutive cycles, and the saturated count
+  task automatic case_r13();
+    int     we[5];
+    int     wf[5];
+    int     ce;
+    int     cf;
+    int     cg;
+    int     wg;
+    longint at;
+    for (int k = 0; k < 5; k++) we[k] = stim.send_write(0, 1 + (k % 3), 1, 1'b0, 1'b1);
+    wait_delivered(we[4]);
+    ce = stim.send_cpl(1, 2, 0);
+    wait_accepted(ce);
+    cycles(12);
+    for (int k = 0; k < 5; k++) wf[k] = stim.send_write(0, 1 + (k % 3), 1, 1'b0, 1'b1);
+    wait_delivered(wf[4]);
+    cf = stim.send_cpl(2, 3, 0);
+    wait_accepted(cf);
+    cycles(12);
+    wg = stim.send_write(0, 1, 1);
+    wait_delivered(wg);
+    cg = stim.send_cpl(3, 1, 0);
+    wait_accepted(cg);
+    cycles(20);
+    check_held(ce, "R13");
+    check_held(cf, "R13");
+    at = cyc + 3;
+    for (int k = 0; k < 5; k++) begin
+      release_ack(we[k], at + 2 * k);
+      release_ack(wf[k], at + 2 * k + 1);
+    end
+    wait_released(cf, 200);
+    check_release_within(ce, at + 8, 8, "R13");
+    check_release_within(cf, at + 9, 8, "R13");
+    wait_quiet(500, "R13");
+  endtask
+
+  // saturated outstanding count: three acknowledgements, then two
+  task automatic case_saturated();
+    int     w[5];
+    int     c;
+    longint at;
+    for (int k = 0; k < 5; k++) w[k] = stim.send_write(0, 1 + (k % 3), 1, 1'b0, 1'b1);
+    wait_delivered(w[4]);
+    c = stim.send_cpl(1, 3, 0);
+    wait_accepted(c);
+    cycles(20);
+    check_held(c, "saturated count");
+    at = cyc + 3;
+    release_ack(w[0], at);
+    release_ack(w[1], at);
+    release_ack(w[2], at);
+    release_ack(w[3], at + 1);
+    release_ack(w[4], at + 1);
+    wait_released(c, 100);
+    check_release_within(c, at + 1, 8, "saturated count");
+    wait_quiet(500, "saturated count");
+
+    // and two then three
+    for (int k = 0; k < 5; k++) w[k] = stim.send_write(0, 1 + (k % 3), 1, 1'b0, 1'b1);
+    wait_delivered(w[4]);
+    c = stim.send_cpl(2, 3, 0);
+    wait_accepted(c);
+    cycles(20);
+    at = cyc + 3;
+    release_ack(w[0], at);
+    release_ack(w[1], at);
+    release_ack(w[2], at + 1);
+    release_ack(w[3], at + 1);
+    release_ack(w[4], at + 1);
+    wait_released(c, 100);
+    check_release_within(c, at + 1, 8, "saturated count");
+    wait_quiet(500, "saturated count");
+  endtask
+
+  // exact-count flags while three row updates wait, then a count of three
+  task automatic case_queued_rows();
+    int     single[3];
+    int     triple[3];
+    int     c[4];
+    longint at;
+    for (int k = 0; k < 3; k++) begin
+      single[k] = stim.send_write(0, 1 + k, 1, 1'b0, 1'b1);
+      wait_delivered(single[k]);
+      c[k] = stim.send_cpl(1 + k, (k == 0) ? 2 : 0, 0);
+      wait_accepted(c[k]);
+      cycles(12);
+    end
+    for (int k = 0; k < 3; k++) triple[k] = stim.send_write(0, 1 + k, 1, 1'b0, 1'b1);
+    for (int k = 0; k < 3; k++) wait_delivered(triple[k]);
+    c[3] = stim.send_cpl(0, 1, 0);
+    wait_accepted(c[3]);
+    cycles(20);
+    foreach (c[k]) check_held(c[k], "queued row updates");
+    at = cyc + 3;
+    for (int k = 0; k < 3; k++) begin
+      release_ack(single[k], at);
+      release_ack(triple[k], at + 1);
+    end
+    wait_released(c[3], 100);
+    for (int k = 0; k < 3; k++) check_release_within(c[k], at, 8, "queued row updates");
+    check_release_within(c[3], at + 1, 8, "queued row updates");
+    wait_quiet(500, "queued row updates");
+  endtask
+
+  // old-generation acknowledgements right behind a received link reset
+  task automatic case_link_reset_burst();
+    int          w[4];
+    int          c;
+    logic [11:0] slot[4];
+    logic [11:0] none[4];
+    logic [31:0] v;
+    int          st;
+    for (int k = 0; k < 4; k++) w[k] = stim.send_write(k % 2, -1, 1, 1'b0, 1'b1);
+    for (int k = 0; k < 4; k++) wait_delivered(w[k]);
+    c = stim.send_cpl(3, 0, 0);
+    wait_accepted(c);
+    cycles(20);
+    check_held(c, "link reset burst");
+    cfg_read('h024, v, st);
+    for (int k = 0; k < 4; k++) slot[k] = m.pkts[w[k]].tag;
+    none = '{12'h0, 12'h0, 12'h0, 12'h0};
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    rx_extra.push_back(m.message(0, 4'b1111, slot));
+    while (rx_extra.size() > 0 || rx_busy) cycles(1);
+    wait_released(c, 300);
+    cycles(60);
+    cfg_read('h024, v, st);
+    if (v[15:8] != 8'd4 || v[23:16] != 8'd0) begin
+      m.fail($sformatf("link reset burst: ERRORS reads %h, expected 4 discarded and no unmatched acknowledgements", v));
+    end
+    wait_quiet(1000, "link reset burst");
+  endtask
+
+  // a blocked memory read at an egress: writes and completions pass it
+  task automatic case_np_passing();
+    int  r;
+    int  w;
+    int  c;
+    int  reads[$];
+    bit  stopped;
+    np_force[1] = 1'b1;
+    cycles(4);
+    r = stim.send_read(0, 1);
+    wait_accepted(r);
+    w = stim.send_write(0, 1, 2);
+    c = stim.send_cpl(0, 1, 2);
+    wait_delivered(w, 200);
+    wait_delivered(c, 200);
+    cycles(20);
+    if (m.pkts[r].delivered >= 0) m.fail("np passing: memory read delivered under segN_out_np_stop");
+    stopped = 1'b0;
+    for (int k = 0; k < 12; k++) reads.push_back(stim.send_read(0, 1));
+    for (int k = 0; k < 20; k++) void'(stim.send_write(0, 1, 1));
+    for (int k = 0; k < 200; k++) begin
+      if (np_stop[0]) stopped = 1'b1;
+      cycles(1);
+    end
+    if (!stopped) m.fail("np passing: seg0_np_stop never asserted with 13 reads blocked at egress 1");
+    np_force[1] = 1'b0;
+    wait_quiet(1000, "np passing");
+  endtask
+
+  // close pending while a completion enters an empty hold queue
+  task automatic case_close_pending();
+    for (int d = 0; d <= 8; d++) begin
+      int     wa;
+      int     c0;
+      int     late;
+      int     c2;
+      longint at;
+      wa = stim.send_write(0, 1, 1);
+      wait_delivered(wa);
+      at = cyc + 6;
+      c0 = stim.send_cpl(3, 1, 0);
+      m.pkts[c0].not_before = at;
+      late = stim.send_write(0, 1, 1, 1'b0, 1'b1);
+      m.pkts[late].not_before = at + 1;
+      c2 = stim.send_cpl(2, 3, 0);
+      m.pkts[c2].not_before = at + 1 + d;
+      wait_accepted(c2);
+      wait_delivered(late);
+      cycles(25);
+      if (m.pkts[late].accepted < m.pkts[c2].accepted) check_held(c2, $sformatf("close pending, spacing %0d", d));
+      release_ack(late, cyc + 1);
+      wait_quiet(500, "close pending");
+    end
+  endtask
+
+  // link reset both ways: own clk_d2d reset, and one announced by the sibling
+  task automatic case_link_reset(bit own);
+    int          w[6];
+    int          c;
+    int          c_after;
+    int          w_after;
+    logic [31:0] v;
+    int          st;
+    longint      base;
+    logic [11:0] none[4];
+    tx_block = 1'b1;
+    for (int k = 0; k < 6; k++) w[k] = stim.send_write(k % 2, -1, 1, 1'b0, 1'b1);
+    for (int k = 0; k < 4; k++) void'(stim.send_write(2, (k % 2) ? 3 : 1, 1, 1'b1));
+    for (int k = 0; k < 6; k++) wait_delivered(w[k]);
+    c = stim.send_cpl(3, 0, 0);
+    wait_accepted(c);
+    cycles(20);
+    check_held(c, "link reset");
+    // sibling acknowledges two of them before the reset, the rest after it
+    release_ack(w[0], cyc);
+    release_ack(w[1], cyc);
+    cycles(10);
+    if (own) begin
+      start_d2d_reset(18);
+      wait_d2d_reset_end();
+    end else begin
+      none = '{12'h0, 12'h0, 12'h0, 12'h0};
+      rx_extra.push_back(m.message(1, 4'b0000, none));
+      while (rx_extra.size() > 0 || rx_busy) cycles(1);
+    end
+    cycles(4);
+    tx_block = 1'b0;
+    wait_released(c, 300);
+    cycles(80);
+    cfg_read('h024, v, st);
+
+    // old-generation acknowledgements after the reset are discarded and counted
+    for (int k = 2; k < 6; k++) release_ack(w[k], cyc);
+    cycles(60);
+    w_after = stim.send_write(0, -1, 1, 1'b0, 1'b1);
+    wait_delivered(w_after);
+    c_after = stim.send_cpl(1, 3, 0);
+    wait_accepted(c_after);
+    cycles(30);
+    check_held(c_after, "link reset, new generation");
+    release_ack(w_after, cyc + 1);
+    wait_quiet(1000, own ? "own link reset" : "sibling link reset");
+    cfg_read('h024, v, st);
+    if (v[15:8] != 8'd4) m.fail($sformatf("%s link reset: ERRORS reads %h, expected 4 discarded acknowledgements",
+                                          own ? "own" : "sibling", v));
+  endtask
+
+  // core reset alone in mid-traffic (R9) and clk_d2d reset alone (R8)
+  task automatic case_mid_traffic_resets();
+    traffic_load  = 60;
+    sibling_share = 15;
+    traffic_on    = 1'b1;
+    cycles(300);
+    traffic_on    = 1'b0;
+    tx_block      = 1'b1;
+    cycles(10);
+    start_d2d_reset(18);
+    tx_block      = 1'b0;
+    wait_d2d_reset_end();
+    wait_quiet(3000, "R8 clk_d2d reset");
+    traffic_on = 1'b1;
+    cycles(300);
+    start_core_reset(16);
+    traffic_on = 1'b0;
+    wait_core_reset_end();
+    cycles(8);
+    program_standard(2);
+    wait_quiet(3000, "R9 core reset");
+    traffic_on = 1'b1;
+    cycles(200);
+    traffic_on = 1'b0;
+    wait_quiet(3000, "R9 traffic after reset");
+  endtask
+
+  task automatic test_review();
+    calm();
+    program_standard(2);
+    case_r1();
+    $display("bench: R1 done at cycle %0d", cyc);
+    case_r2();
+    $display("bench: R2 done at cycle %0d", cyc);
+    case_r3();
+    $display("bench: R3 done at cycle %0d", cyc);
+    case_r4();
+    $display("bench: R4 done at cycle %0d", cyc);
+    case_r5();
+    $display("bench: R5 done at cycle %0d", cyc);
+    case_r6();
+    $display("bench: R6 done at cycle %0d", cyc);
+    case_r13();
+    $display("bench: R13 done at cycle %0d", cyc);
+    case_saturated();
+    $display("bench: saturated count done at cycle %0d", cyc);
+    case_queued_rows();
+    $display("bench: queued row updates done at cycle %0d", cyc);
+    case_np_passing();
+    $display("bench: read passing done at cycle %0d", cyc);
+    case_close_pending();
+    $display("bench: close pending done at cycle %0d", cyc);
+    case_link_reset(1'b1);
+    case_link_reset(1'b0);
+    case_link_reset_burst();
+    $display("bench: link resets done at cycle %0d", cyc);
+    case_mid_traffic_resets();
+    $display("bench: R8 and R9 done at cycle %0d", cyc);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Resets alone and together in mid-traffic, access right after each
+  // ----------------------------------------------------------------------------
+  int first_read;
+
+  // requests presented from inside the reset, taken in its first free cycle
+  function automatic void first_cycle_accesses();
+    first_read = stim.send_cfg(1'b0, 'h000, 32'h0);
+    void'(stim.send_write(1, -1, 2));
+    void'(stim.send_cpl(2, -1, 1));
+    void'(stim.send_read(3, -1));
+  endfunction
+
+  task automatic test_resets();
+    int          wh;
+    int          ch;
+    logic [11:0] slot[4];
+    calm();
+    program_standard(2);
+    traffic_load  = 60;
+    sibling_share = 15;
+    ack_delay_max = 10;
+    tx_stall      = 10;
+    traffic_on    = 1'b1;
+    cycles(400);
+
+    // core reset alone
+    start_core_reset(16 + stim.rnd(8));
+    traffic_on = 1'b0;
+    first_cycle_accesses();
+    wait_core_reset_end();
+    wait_quiet(2000, "core reset alone");
+    program_standard(2);
+    $display("bench: core reset alone done at cycle %0d", cyc);
+
+    // clk_d2d reset alone; a reserved message naming a held write comes first after it
+    wh = stim.send_write(0, 1, 1, 1'b0, 1'b1);
+    wait_delivered(wh);
+    ch = stim.send_cpl(3, 2, 0);
+    wait_accepted(ch);
+    traffic_on = 1'b1;
+    cycles(300);
+    start_d2d_reset(18 + stim.rnd(8));
+    slot = '{m.pkts[wh].tag, m.pkts[wh].tag, m.pkts[wh].tag, m.pkts[wh].tag};
+    rx_extra.push_back(m.message(2, 4'b1111, slot));
+    wait_d2d_reset_end();
+    cycles(300);
+    check_held(ch, "reserved message after clk_d2d reset");
+    release_ack(wh, cyc + 1);
+    traffic_on = 1'b0;
+    wait_quiet(3000, "clk_d2d reset alone");
+    $display("bench: clk_d2d reset alone done at cycle %0d", cyc);
+
+    // both together
+    traffic_on = 1'b1;
+    cycles(300);
+    core_reset_request = 16;
+    d2d_reset_request  = 18;
+    do cycles(1); while (core_reset_request != 0 || d2d_reset_request != 0);
+    traffic_on = 1'b0;
+    first_cycle_accesses();
+    wait_core_reset_end();
+    wait_d2d_reset_end();
+    wait_quiet(2000, "both resets");
+    program_standard(2);
+    $display("bench: both resets done at cycle %0d", cyc);
+
+    // link reset announced by the sibling in mid-traffic
+    traffic_on = 1'b1;
+    cycles(300);
+    slot = '{12'h0, 12'h0, 12'h0, 12'h0};
+    rx_extra.push_back(m.message(1, 4'b0000, slot));
+    cycles(300);
+    traffic_on = 1'b0;
+    wait_quiet(3000, "sibling link reset");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Minimum-length resets in each cycle of a transfer between the clocks
+  // ----------------------------------------------------------------------------
+  task automatic test_reset_lengths();
+    int iterations;
+    calm();
+    program_standard(2);
+    traffic_load  = 70;
+    sibling_share = 25;
+    ack_delay_max = 6;
+    sib_delay_max = 6;
+    iterations    = 36;
+    for (int it = 0; it < iterations; it++) begin
+      int     kind;
+      int     direction;
+      int     offset;
+      longint mark;
+      int     n;
+      kind      = it % 3;
+      direction = (it / 3) % 2;
+      offset    = (it / 3 + 7 * seed) % 16;
+      out_hdr_stall = stim.rnd(30);
+      beat_gap      = stim.rnd(20);
+      traffic_on    = 1'b1;
+      cycles(40 + stim.rnd(160));
+
+      // wait for a transfer between the clocks, then the offset
+      n = 0;
+      if (direction == 0) begin
+        mark = last_tx_ack;
+        while (last_tx_ack == mark && n < 600) begin
+          cycles(1);
+          n++;
+        end
+        repeat (offset) @(posedge clk_core);
+      end else begin
+        mark = last_rx_transfer;
+        while (last_rx_transfer == mark && n < 600) begin
+          cycles(1);
+          n++;
+        end
+        repeat (offset) @(posedge clk_d2d);
+      end
+      if (kind != 1) core_reset_request = 16;
+      if (kind != 0) d2d_reset_request  = 18;
+      do cycles(1); while (core_reset_request != 0 || d2d_reset_request != 0);
+      if (kind != 1) traffic_on = 1'b0;
+      wait_core_reset_end();
+      wait_d2d_reset_end();
+      traffic_on = 1'b0;
+      wait_quiet(3000, $sformatf("minimum reset %0d (kind %0d, direction %0d, offset %0d)", it, kind, direction, offset));
+      if (kind != 1) program_standard(2);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Limits
+  // ----------------------------------------------------------------------------
+  function automatic int held_completions(int s);
+    int n;
+    n = 0;
+    foreach (m.completions[i]) begin
+      weft_packet c;
+      c = m.pkts[m.completions[i]];
+      if (c.src == s && c.rel_valid < 0 && !c.lost) n++;
+    end
+    return n;
+  endfunction
+
+  task automatic hold_queue_full(int level, int count);
+    int          w;
+    int          late;
+    int          max_held;
+    bit          stopped;
+    int          writes_ids[$];
+    logic [31:0] v;
+    int          st;
+    w = stim.send_write(1, 2, 1, 1'b0, 1'b1);
+    wait_delivered(w);
+    for (int k = 0; k < count; k++) void'(stim.send_cpl(0, 3, k % 2));
+    max_held = 0;
+    stopped  = 1'b0;
+    late     = 0;
+    for (int k = 0; k < 400; k++) begin
+      int held;
+      if (k % 8 == 0) writes_ids.push_back(stim.send_write(0, 1, 1));
+      held = held_completions(0);
+      if (held > max_held) max_held = held;
+      if (held > 64) m.fail($sformatf("hold queue full: %0d completions held at segment 0", held));
+      if (cpl_stop[0]) stopped = 1'b1;
+      if (held >= level + 4 && !cpl_stop[0]) late++;
+      else                                    late = 0;
+      if (late > 3) begin
+        m.fail($sformatf("hold queue level %0d: %0d completions held and seg0_cpl_stop low at cycle %0d", level, held, cyc));
+        late = -1000;
+      end
+      cycles(1);
+    end
+    if (!stopped) m.fail($sformatf("hold queue level %0d: seg0_cpl_stop never asserted", level));
+    foreach (writes_ids[i]) begin
+      if (m.pkts[writes_ids[i]].delivered < 0 && m.pkts[writes_ids[i]].accepted >= 0 &&
+          cyc - m.pkts[writes_ids[i]].accepted > 100) begin
+        m.fail($sformatf("hold queue full: posted write %0d stuck behind waiting completions", writes_ids[i]));
+      end
+    end
+    cfg_read('h020, v, st);
+    if (v[22:16] != 7'(held_completions(0)) || !v[24]) begin
+      m.fail($sformatf("hold queue full: STATUS_0 reads %h with %0d completions held", v, held_completions(0)));
+    end
+    $display("bench: hold queue level %0d held at most %0d completions", level, max_held);
+    release_ack(w, cyc + 1);
+    wait_quiet(3000, "hold queue full");
+  endtask
+
+  // 127 epochs open at segment 0 behind one unacknowledged write (R7)
+  task automatic epochs_full();
+    int     w0;
+    int     last;
+    int     i;
+    int     c;
+    bit     all_stopped;
+    int     flow[$];
+    longint distance;
+    w0 = stim.send_write(0, 1, 1, 1'b0, 1'b1);
+    wait_delivered(w0);
+    i = 0;
+    all_stopped = 1'b0;
+    while (i < 140 && !all_stopped) begin
+      int s;
+      last = stim.send_write(0, 1 + (i % 3), 1);
+      wait_delivered(last);
+      s = 1 + (i % 3);
+      if (!cpl_stop[s]) begin
+        c = stim.send_cpl(s, 0, 0);
+        wait_accepted(c, 200);
+        cycles(4);
+      end
+      all_stopped = cpl_stop[0] && cpl_stop[1] && cpl_stop[2] && cpl_stop[3];
+      i++;
+    end
+    distance = (m.pkts[last].epoch - m.pkts[w0].epoch + 128) % 128;
+    $display("bench: 127 epochs: %0d closes, newest epoch %0d, held epoch %0d, cpl_stop %0d%0d%0d%0d", i,
+             m.pkts[last].epoch, m.pkts[w0].epoch, cpl_stop[0], cpl_stop[1], cpl_stop[2], cpl_stop[3]);
+    if (!all_stopped) m.fail("127 epochs: segN_cpl_stop not asserted on every segment near the wrap limit");
+
+    // posted writes keep flowing while every completion is stopped
+    for (int k = 0; k < 30; k++) begin
+      for (int s = 0; s < 4; s++) flow.push_back(stim.send_write(s, stim.other_segment(s), 1));
+    end
+    foreach (flow[k]) wait_delivered(flow[k], 400);
+    for (int k = 0; k < flow.size(); k++) begin
+      if (m.pkts[flow[k]].epoch == m.pkts[w0].epoch && m.pkts[flow[k]].src == 0) begin
+        m.fail($sformatf("127 epochs: write %0d reuses the oldest open epoch %0d", flow[k], m.pkts[w0].epoch));
+        break;
+      end
+    end
+    release_ack(w0, cyc + 1);
+    wait_quiet(4000, "127 epochs");
+  endtask
+
+  task automatic test_limits();
+    int ids[$];
+    calm();
+    program_standard(2);
+    hold_queue_full(60, 72);
+    $display("bench: hold queue at level 60 done at cycle %0d", cyc);
+    cfg_write('h002, 32'd8);
+    hold_queue_full(8, 20);
+    cfg_write('h002, 32'd63);
+    hold_queue_full(60, 72);
+    cfg_write('h002, 32'h3C);
+    $display("bench: hold queue at level 8 done at cycle %0d", cyc);
+    epochs_full();
+    $display("bench: 127 epochs done at cycle %0d", cyc);
+
+    // message FIFO full: d2d_tx_ready held low
+    tx_block = 1'b1;
+    for (int k = 0; k < 80; k++) begin
+      void'(stim.send_write(2, (k % 2) ? 3 : 1, 1, 1'b1));
+      void'(stim.send_write(0, 1, 1));
+    end
+    cycles(500);
+    foreach (m.writes[0][k]) begin
+      weft_packet p;
+      p = m.pkts[m.writes[0][k]];
+      if (p.accepted >= 0 && p.delivered < 0 && cyc - p.accepted > 200) begin
+        m.fail($sformatf("message FIFO full: write %0d between segments stuck", p.id));
+        break;
+      end
+    end
+    tx_block = 1'b0;
+    wait_quiet(3000, "message FIFO full");
+    $display("bench: message FIFO full done at cycle %0d", cyc);
+
+    // sibling die silent
+    sib_silent = 1'b1;
+    ids.delete();
+    for (int k = 0; k < 6; k++) void'(stim.send_write(k % 2, -1, 1));
+    cycles(40);
+    for (int k = 0; k < 6; k++) ids.push_back(stim.send_cpl(3, 1, k % 2));
+    for (int k = 0; k < 60; k++) void'(stim.send_write(2, 3, 1));
+    cycles(400);
+    foreach (ids[k]) check_held(ids[k], "sibling silent");
+    foreach (m.writes[2][k]) begin
+      weft_packet p;
+      p = m.pkts[m.writes[2][k]];
+      if (p.accepted >= 0 && p.delivered < 0) begin
+        m.fail($sformatf("sibling silent: write %0d between segments stuck", p.id));
+        break;
+      end
+    end
+    sib_silent = 1'b0;
+    wait_quiet(3000, "sibling silent");
+  endtask
+
+  // counter overflow forces a close
+  task automatic test_overflow();
+    int first;
+    int last;
+    int c;
+    int total;
+    calm();
+    program_standard(2);
+    ack_delay_max = 0;
+    total = 65535 + 64;
+    first = -1;
+    for (int k = 0; k < total; k++) begin
+      last = stim.send_write(0, 1, 1, 1'b0, 1'b1);
+      if (first < 0) first = last;
+      while (stim.stream[0].size() > 8) cycles(1);
+    end
+    wait_delivered(last, 500);
+    if (m.pkts[last].epoch == m.pkts[first].epoch) begin
+      m.fail($sformatf("counter overflow: %0d writes for one destination all in epoch %0d", total, m.pkts[first].epoch));
+    end
+    begin
+      int run_epoch;
+      int run_length;
+      run_epoch  = m.pkts[first].epoch;
+      run_length = 0;
+      foreach (m.writes[0][k]) begin
+        if (m.pkts[m.writes[0][k]].epoch != run_epoch) begin
+          $display("bench: overflow run of %0d writes in epoch %0d", run_length, run_epoch);
+          run_epoch  = m.pkts[m.writes[0][k]].epoch;
+          run_length = 0;
+        end
+        run_length++;
+      end
+      $display("bench: overflow run of %0d writes in epoch %0d", run_length, run_epoch);
+    end
+    c = stim.send_cpl(2, 3, 0);
+    wait_accepted(c);
+    cycles(20);
+    check_held(c, "counter overflow");
+    release_all_holds();
+    wait_released(c, 70000);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Configuration registers
+  // ----------------------------------------------------------------------------
+  task automatic test_config();
+    logic [31:0] v;
+    int          st;
+    int          w;
+    weft_packet  bogus;
+    int          bad_index[4];
+    calm();
+
+    // reset values, unknown indices
+    for (int i = 0; i <= 2; i++) cfg_read(i, v, st);
+    for (int i = 'h10; i <= 'h1B; i++) cfg_read(i, v, st);
+    bad_index = '{'h003, 'h00F, 'h025, 'h3FF};
+    foreach (bad_index[k]) cfg_read(bad_index[k], v, st);
+    cfg_write('h3FE, 32'hDEAD_BEEF);
+    cfg_read('h024, v, st);
+
+    // programming and read-back
+    program_standard(1);
+    cfg_write('h002, 32'h0000_0021);
+    for (int i = 0; i <= 2; i++) cfg_read(i, v, st);
+    for (int i = 'h10; i <= 'h1B; i++) cfg_read(i, v, st);
+    check_status_idle("after programming");
+
+    // dropped headers are counted, and the count clears on read
+    void'(stim.send_dropped(1, 4));
+    void'(stim.send_dropped(2, 4));
+    void'(stim.send_dropped(3, 4));
+    void'(stim.send_dropped(0, 5));
+    void'(stim.send_dropped(2, 7));
+    wait_quiet(500, "dropped headers");
+    cfg_read('h024, v, st);
+    if (v[7:0] != 8'd5) m.fail($sformatf("ERRORS reads %h after five dropped headers", v));
+    cfg_read('h024, v, st);
+
+    // an acknowledgement with no count behind it
+    w = stim.send_write(3, 1, 1);
+    wait_delivered(w);
+    wait_quiet(500, "underflow setup");
+    bogus          = stim.make(0, 3);
+    // the open epoch of segment 3 holds no write for segment 2
+    bogus.tag      = {2'd3, 2'd2, 7'(m.pkts[w].epoch), m.pkts[w].tag[0]};
+    bogus.accepted = cyc;
+    bogus.delivered = cyc;
+    bogus.beats    = 0;
+    bogus.dropped  = 1'b1;
+    sb.ack_pending[2].push_back(bogus.id);
+    m.exp_underflow++;
+    cycles(20);
+    cfg_read('h024, v, st);
+    if (v[23:16] != 8'd1) m.fail($sformatf("ERRORS reads %h after one acknowledgement with no count", v));
+    for (int k = 0; k < 10; k++) begin
+      int c;
+      w = stim.send_write(3, 1, 1);
+      wait_delivered(w);
+      c = stim.send_cpl(0, 2, 0);
+      wait_released(c, 300);
+    end
+    wait_quiet(1000, "underflow");
+    check_status_idle("after underflow");
+
+    // configuration writes in mid-traffic
+    traffic_load  = 60;
+    sibling_share = 10;
+    bad_headers   = 1'b1;
+    ack_delay_max = 8;
+    traffic_on    = 1'b1;
+    cycles(200);
+    cfg_write('h012, 32'h300);
+    cfg_write('h013, 32'h3FF);
+    cfg_write('h014, 32'h200);
+    cfg_write('h015, 32'h2FF);
+    cycles(200);
+    cfg_write('h019, 32'h0000_3F30);
+    cfg_write('h01A, 32'h0000_2F20);
+    cycles(200);
+    cfg_write('h001, 32'd3);
+    cycles(200);
+    cfg_write('h002, 32'd40);
+    cfg_write('h010, 32'h100);
+    cfg_write('h011, 32'h1FF);
+    cycles(200);
+    traffic_on = 1'b0;
+    wait_quiet(3000, "configuration in mid-traffic");
+    for (int i = 0; i <= 2; i++) cfg_read(i, v, st);
+    for (int i = 'h10; i <= 'h1B; i++) cfg_read(i, v, st);
+    check_status_idle("after traffic");
+    cfg_read('h024, v, st);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Acknowledgements from before a core reset (stated ordering hole)
+  // ----------------------------------------------------------------------------
+  task automatic test_stale_acks();
+    int ws;
+    int wl;
+    int ns;
+    int nl;
+    int c;
+    calm();
+    keep_stale = 1'b1;
+    program_standard(2);
+    ws = stim.send_write(0, -1, 1, 1'b0, 1'b1);
+    wl = stim.send_write(0, 1, 1, 1'b0, 1'b1);
+    wait_delivered(ws);
+    wait_delivered(wl);
+    start_core_reset(16);
+    wait_core_reset_end();
+    program_standard(2);
+    ns = stim.send_write(0, -1, 1, 1'b0, 1'b1);
+    nl = stim.send_write(0, 1, 1, 1'b0, 1'b1);
+    wait_delivered(ns);
+    wait_delivered(nl);
+    $display("bench: tags before the core reset %h %h, after it %h %h", m.pkts[ws].tag, m.pkts[wl].tag,
+             m.pkts[ns].tag, m.pkts[nl].tag);
+    c = stim.send_cpl(3, 2, 0);
+    wait_accepted(c);
+    cycles(20);
+    release_ack(ws, cyc);
+    release_ack(wl, cyc);
+    cycles(60);
+    check_held(c, "acknowledgements from before a core reset");
+    release_ack(ns, cyc);
+    release_ack(nl, cyc);
+    wait_quiet(1000, "stale acknowledgements");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Random traffic with stalls on every channel
+  // ----------------------------------------------------------------------------
+  task automatic test_ordering();
+    logic [31:0] v;
+    int          st;
+    calm();
+    program_standard(stim.rnd(4));
+    stormy();
+    traffic_on = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      cycles(400 + stim.rnd(200));
+      if (stim.chance(50)) begin
+        tx_block = 1'b1;
+        cycles(60);
+        tx_block = 1'b0;
+      end
+      if (stim.chance(50)) begin
+        rel_stall = 90;
+        cycles(40);
+        rel_stall = 15;
+      end
+      cfg_read('h020 + stim.rnd(4), v, st);
+    end
+    traffic_on = 1'b0;
+    release_all_holds();
+    wait_quiet(6000, "random traffic");
+    calm();
+    check_status_idle("after random traffic");
+    cfg_read('h024, v, st);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run
+  // ----------------------------------------------------------------------------
+  task automatic finish_test();
+    wait_quiet(20000, "the end of the test");
+    cycles(20);
+    m.evaluate(1'b1);
+    sb.final_check();
+    $display("bench: %0d packets, %0d completions checked for order, release bound measured on %0d (worst %0d cycles), %0d not measured",
+             m.pkts.size(), m.order_checked, m.latency_checked, m.latency_worst, m.latency_waived);
+    $display("bench: %0d core resets, %0d clk_d2d resets, %0d messages, %0d cycles", core_reset_events,
+             d2d_reset_events, sb.messages_seen, cyc);
+    if (m.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", m.errors, test_name);
+    end
+    $finish(0);
+  endtask
+
+  initial begin
+    real limit_ns;
+    m  = new();
+    sb = new(m);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
+    stim = new(m, sb, seed);
+
+    cyc               = -1;
+    dcyc              = -1;
+    quiet_from        = 0;
+    rx_busy           = 1'b0;
+    rx_message        = '0;
+    rx_hold_until     = 0;
+    keep_stale        = 1'b0;
+    traffic_load      = 50;
+    last_tx_ack       = -1;
+    last_rx_transfer  = -1;
+    core_reset_events = 0;
+    d2d_reset_events  = 0;
+    for (int s = 0; s < 4; s++) begin
+      hdr_cur[s]          = -1;
+      mwr_accepted[s]     = 0;
+      mwr_beat_started[s] = 0;
+      beat_pkt[s]         = -1;
+      beat_index[s]       = 0;
+      beat_is_cpl[s]      = 1'b0;
+      ack_cur[s]          = -1;
+      beats_accepted[s]   = 0;
+      beat_idle[s]        = 0;
+      beat_refused[s]     = 0;
+      header_refused[s]   = 0;
+      ack_refused[s]      = 0;
+      last_rid_tag[s]     = -1;
+      out_np_stop[s]      = 1'b0;
+    end
+    calm();
+    idle_core_inputs();
+    scan_en            = 1'b0;
+    test_mode          = 1'b0;
+    scan_in            = '0;
+    d2d_tx_ready       = 1'b0;
+    d2d_rx_valid       = 1'b0;
+    d2d_rx_data        = '0;
+
+    // power-on reset of both domains
+    rst_core_n         = 1'b0;
+    rst_d2d_n          = 1'b0;
+    core_reset_request = 0;
+    d2d_reset_request  = 0;
+    core_reset_left    = 20;
+    d2d_reset_left     = 24;
+    core_reset_age     = 0;
+    d2d_reset_age      = 0;
+
+    limit_ns = 400000.0;
+    if (test_name == "overflow") limit_ns = 400000.0;
+    fork
+      begin
+        #(limit_ns);
+        m.fail($sformatf("watchdog: test %s still running at %0.0f ns (cycle %0d)", test_name, limit_ns, cyc));
+        report_stuck();
+        $display("BENCH FAIL: watchdog");
+        $finish(0);
+      end
+    join_none
+
+    while (!rst_core_n || !rst_d2d_n) cycles(1);
+    cycles(4);
+    $display("bench: test %s, seed %0d, clk_core %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":      test_workload();
+      "review":        test_review();
+      "resets":        test_resets();
+      "reset_lengths": test_reset_lengths();
+      "limits":        test_limits();
+      "overflow":      test_overflow();
+      "config":        test_config();
+      "stale_acks":    test_stale_acks();
+      "ordering":      test_ordering();
+      default:         m.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule

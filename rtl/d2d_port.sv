@@ -172,9 +172,16 @@ module d2d_port
   );
 
   // Generation check
+  logic generation_next;
+
+  // A message popped in the cycle after a link reset is compared with the
+  // generation after the flip, which epoch_ctrl makes only at the end of
+  // that cycle.
+  assign generation_next = generation ^ link_reset;
+
   always_comb begin
     for (int k = 0; k < MESSAGE_SLOTS; k++) begin
-      slot_current[k] = rx_entry[TAG_W*k] == generation;
+      slot_current[k] = rx_entry[TAG_W*k] == generation_next;
     end
   end
 

@@ -44,6 +44,8 @@ module epoch_ctrl
   logic [SEGMENTS-1:0]              writes_now;
   logic [SEGMENTS-1:0]              wants_close;
   logic [SEGMENTS-1:0]              advance_now;
+  logic [SEGMENTS-1:0]              advance_last;
+  logic [SEGMENTS-1:0]              overflow;
   logic [SEGMENTS-1:0]              room;
   logic                             request_now;
   logic [SEGMENTS-1:0][EPOCH_W-1:0] behind;
@@ -73,8 +75,12 @@ module epoch_ctrl
     // ------------------------------------------------------------------------
     // Close and advance
     // ------------------------------------------------------------------------
+    // The tracker's force_close is a flop of its open row, so for two
+    // cycles after an advance it still describes the row that just closed.
+    // It is ignored then, which keeps one overflow from closing twice.
+    assign overflow[t]    = force_close[t] && !advance[t] && !advance_last[t];
     assign wants_close[t] = close_pending[t]
-                         || (writes_now[t] && (request_now || force_close[t] || link_reset));
+                         || (writes_now[t] && (request_now || overflow[t] || link_reset));
     assign room[t]        = behind[t] <= ROOM_LIMIT;
     assign advance_now[t] = wants_close[t] && close_ready[t] && room[t] && !advance[t];
 
@@ -84,11 +90,13 @@ module epoch_ctrl
         has_writes[t]                 <= 1'b0;
         close_pending[t]              <= 1'b0;
         advance[t]                    <= 1'b0;
+        advance_last[t]               <= 1'b0;
       end else begin
         current[EPOCH_W*t +: EPOCH_W] <= epoch + EPOCH_W'(advance_now[t]);
         has_writes[t]                 <= writes_now[t] && !advance_now[t];
         close_pending[t]              <= wants_close[t] && !advance_now[t];
         advance[t]                    <= advance_now[t];
+        advance_last[t]               <= advance[t];
       end
     end
 
@@ -99,11 +107,17 @@ module epoch_ctrl
     // Every epoch still referred to, by the tracker (oldest-open) or by a
     // hold-queue head, is measured by how far it lies behind current(t).
     // The largest distance bounds how far current(t) may advance.
+    logic [SEGMENTS-1:0][EPOCH_W-1:0] head_field;
+
+    for (genvar q = 0; q < SEGMENTS; q++) begin : head
+      assign head_field[q] = head_vector[q][EPOCH_W*t +: EPOCH_W];
+    end
+
     always_ff @(posedge clk) begin
       distance[t][0] <= epoch - oldest[EPOCH_W*t +: EPOCH_W];
       for (int q = 0; q < SEGMENTS; q++) begin
         if (head_valid[q]) begin
-          distance[t][q+1] <= epoch - head_vector[q][EPOCH_W*t +: EPOCH_W];
+          distance[t][q+1] <= epoch - head_field[q];
         end else begin
           distance[t][q+1] <= '0;
         end

@@ -1,0 +1,77 @@
+# ============================================================================
+# Makefile : weft_rco build, bench, flow and sign-off targets
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/weft_rco.toml
+SIGNOFF_JOBS   ?= 8
+
+.PHONY: all lint bench mutants coverage early check-floorplan signoff views clean-signoff
+
+all: bench
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+lint:
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD scripts/lint.vlt -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Irtl --top-module weft_rco \
+	    -v $(KIT_CELL_MODELS) -v models/fakeregfile_128x64.sv -v models/fakeregfile_64x64.sv \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_JOBS)
+
+include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------------
+
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_STEPS := ci-bench ci-place ci-early ci-floorplan
+
+.PHONY: ci $(CI_STEPS)
+
+# Every step runs, so one failure does not hide the others
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-bench -j $(SIGNOFF_JOBS)
+
+ci-place: global-place
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_GLOBAL_ODB) --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+
+ci-floorplan:
+	scripts/check_floorplan.sh $(FLOW_GLOBAL_ODB) flow/config.mk

@@ -1,0 +1,121 @@
+# ============================================================================
+# flow.mk : ORFS stages through placement, restarted by content
+# ============================================================================
+
+FLOW_DIR        := build/flow
+FLOW_RESULTS    := $(FLOW_DIR)/results/asap7/weft_rco/base
+FLOW_STAMPS     := $(FLOW_DIR)/stamps
+FLOW_CORES      := 8
+
+FLOW_SYNTH_V       := $(FLOW_DIR)/synth.v
+FLOW_FLOORPLAN_ODB := $(FLOW_DIR)/floorplan.odb
+FLOW_PLACED_ODB    := $(FLOW_DIR)/placed.odb
+FLOW_GLOBAL_ODB    := $(FLOW_DIR)/global_placed.odb
+
+# The platform overwrites DONT_USE_CELLS, so it is passed on the command
+# line. Every flop must have a scan twin: DFFHQN maps to SDFH later.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* \
+                 ASYNC_DFFH* DHLx* DLLx*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+       NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: synth floorplan global-place place place-report check-floorplan flow-force
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# they differ, so a stage restarts on a change of content, never of time
+define content_stamp
+	@mkdir -p $(@D)
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv))
+FLOORPLAN_INPUTS = $(FLOW_SYNTH_V) flow/config.mk flow/flow.sdc constraints/func.sdc \
+                   flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.md5 flow/pins.tcl flow/connect_supplies.tcl
+
+# Synthesis reads the settings above the floorplan section and the cell list
+$(FLOW_STAMPS)/synth.md5: $(FLOW_STAMPS)/synth.settings flow-force
+	$(call content_stamp,$(SYNTH_INPUTS) $(FLOW_STAMPS)/synth.settings)
+
+$(FLOW_STAMPS)/synth.settings: flow-force
+	@mkdir -p $(@D)
+	@{ sed '/^# Floorplan$$/,$$d' flow/config.mk; echo '$(FLOW_DONT_USE)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_STAMPS)/floorplan.md5: $(FLOW_SYNTH_V) flow-force
+	$(call content_stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW_STAMPS)/place.md5: $(FLOW_FLOORPLAN_ODB) flow-force
+	$(call content_stamp,$(PLACE_INPUTS))
+
+flow-force:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(FLOW_SYNTH_V)
+
+$(FLOW_SYNTH_V): $(FLOW_STAMPS)/synth.md5
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $@
+	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_DIR)/synth.odb
+	$(call ORFS_RUN,report_units,1_3_units)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+floorplan: $(FLOW_FLOORPLAN_ODB)
+
+# The synthesis database is rebuilt first, so that a changed SDC is read
+$(FLOW_FLOORPLAN_ODB): $(FLOW_STAMPS)/floorplan.md5
+	cp flow/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+global-place: $(FLOW_GLOBAL_ODB)
+
+# Global placement alone, for CI: the stages up to 3_3 of the same run
+$(FLOW_GLOBAL_ODB): $(FLOW_STAMPS)/place.md5
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb $@
+
+place: $(FLOW_PLACED_ODB)
+
+$(FLOW_PLACED_ODB): $(FLOW_STAMPS)/place.md5
+	$(ORFS) do-place
+	cp $(FLOW_RESULTS)/3_place.odb $@
+
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+FLOW_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef
+
+# Timing, area, a trial global route and a picture of the placed block
+place-report: $(FLOW_PLACED_ODB)
+	$(call ORFS_RUN,report_place,3_6_report)
+	$(call ORFS_RUN,trial_route,3_7_trial_route)
+	klayout -b -r flow/placed_image.py -rd layout=$(FLOW_RESULTS)/3_place.def \
+	  -rd image=$(FLOW_DIR)/placed.png -rd width=800 -rd lefs="$(FLOW_LEFS)"
+
+# ----------------------------------------------------------------------------
+# Floorplan rules
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(FLOW_PLACED_ODB)
+	scripts/check_floorplan.sh $(FLOW_PLACED_ODB) flow/config.mk

@@ -1,0 +1,39 @@
+# ============================================================================
+# flow.sdc : flow constraints with the test controls left free
+# ============================================================================
+
+source $::env(WEFT_ROOT)/constraints/func.sdc
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# test_mode and scan_en stay free here, so that repair also sees the shift
+# paths; sign-off fixes them per mode by case analysis
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# test_mode is set before either mode starts and held, so the root muxes
+# get no clock gating check on it; else hold repair would delay it by a
+# half scan period
+set_disable_clock_gating_check [get_cells {u_core_clock_mux/* u_d2d_clock_mux/*}]
+
+# ----------------------------------------------------------------------------
+# Scan clock
+# ----------------------------------------------------------------------------
+
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8.0   [get_clocks scan_clk]
+
+# The root muxes give every register either scan_clk or its functional clock,
+# never both at once
+set_clock_groups -physically_exclusive -group scan_clk -group {clk_core clk_d2d}
+
+set shift_outside [at_mean_arrival scan_clk]
+set test_inputs   [get_ports {scan_in* scan_en test_mode}]
+
+set_input_delay  {*}$shift_outside -max 3000.0 $test_inputs
+set_input_delay  {*}$shift_outside -min 0.0    $test_inputs
+set_output_delay {*}$shift_outside -max 3000.0 [get_ports scan_out*]
+set_output_delay {*}$shift_outside -min 0.0    [get_ports scan_out*]

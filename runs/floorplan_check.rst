@@ -1,0 +1,48 @@
+=========================
+Floorplan check on faults
+=========================
+
+1. Method
+=========
+
+``scripts/check_floorplan.sh`` reads a placed database and ``flow/config.mk``
+and prints one PASS or FAIL line per rule, then a count, and exits 1 when a
+rule fails. It was run on the database of place-1, on a copy of it that
+``tests/cases/floorplan_faults.tcl`` had damaged, and on the clean database
+with a wrong setting given on the command line.
+
+The damaged copy was made as follows.
+
+.. code-block:: sh
+
+   CASE_IN=build/flow/place-1/placed.odb CASE_OUT=build/flow/place-1/faults.odb \
+     openroad -no_init -exit tests/cases/floorplan_faults.tcl
+   scripts/check_floorplan.sh build/flow/place-1/faults.odb flow/config.mk
+
+2. Results
+==========
+
+The clean database passed all 16 rules (utilization 57.5% of the L's core).
+The three planted faults each failed their rule, and the script exited 1.
+
+.. code-block:: text
+
+   FAIL notch_cells: 1 instances in the notch _414_
+   FAIL pin_sides: 1 pins off their interface's edge {seg0_in_hdr_valid (west)}
+   FAIL pin_layers: 1 pins on a layer not of their edge {seg0_in_hdr_valid (M5 on west)}
+   FAIL macros: 12 macros {u_tracker0/u_counters/u_macro pins face away from the notch corner (MY)} ...
+   12 passed, 4 failed
+
+A signal layer above M7 in the settings failed the routing rule.
+
+.. code-block:: text
+
+   $ scripts/check_floorplan.sh build/flow/place-1/placed.odb flow/config.mk MAX_ROUTING_LAYER=M9
+   FAIL routing_settings: signals on M2 to M9
+   15 passed, 1 failed
+
+3. Not covered
+==============
+
+Scan chains are not stitched yet, so the check holds no chain rule. Signal
+wires are judged only once a routed database is given to it.

@@ -1,0 +1,7 @@
+run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,record
+synth-1,synthesis,,,,,,19054,142301,outline.rst
+synth-2,synthesis,,,,,,16347,117255,outline.rst
+synth-3,synthesis,,,,,,16387,115864,outline.rst
+place-1,detailed placement of synth-3,-130.4,-118359,-4878,0.099,,20232,128338,placement.rst
+synth-4,synthesis,,,,,,16334,115202,placement.rst
+place-2,detailed placement of synth-4,-71.8,-9262,-4878,0,,20002,125407,placement.rst

@@ -12,10 +12,11 @@ source $::env(WEFT_ROOT)/constraints/func.sdc
 # paths; sign-off fixes them per mode by case analysis
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# test_mode is set before either mode starts and held, so the root muxes
-# get no clock gating check on it; else hold repair would delay it by a
-# half scan period
-set_disable_clock_gating_check [get_cells {u_core_clock_mux/* u_d2d_clock_mux/*}]
+# test_mode is set before either mode starts and held, so its paths,
+# the clock gating checks at the root muxes among them, are not timed in the
+# flow; else hold repair would delay it by a half scan period. Sign-off
+# holds it by case analysis in each mode instead.
+set_false_path -from [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Scan clock

@@ -6,7 +6,7 @@ module tracker
   import weft_pkg::*;
 #(
   parameter int SEGMENT     = 0,
-  parameter int QUEUE_DEPTH = 4,
+  parameter int QUEUE_DEPTH = 5,
   parameter int LATE_CYCLES = 0
 ) (
   input  logic                                   clk,
@@ -40,7 +40,9 @@ module tracker
   output logic                                   err_underflow
 );
 
-  localparam int CANDIDATES   = SEGMENTS + MESSAGE_SLOTS;
+  localparam int CANDIDATES   = SEGMENTS + 1;
+  localparam int ARRIVALS     = SEGMENTS + MESSAGE_SLOTS;
+  localparam int PAIRS        = MESSAGE_SLOTS * (MESSAGE_SLOTS - 1) / 2;
   localparam int QUEUE_W      = $clog2(QUEUE_DEPTH);
   localparam int ENTRY_W      = SEGMENT_W + EPOCH_W;
   localparam int DECREMENT_W  = 4;
@@ -58,21 +60,87 @@ module tracker
   // Counter arithmetic
   // --------------------------------------------------------------------------
 
-  // An acknowledgement without a matching count leaves the counter at zero
+  // An acknowledgement without a matching count leaves the counter at zero.
+  // The low nibble takes the arithmetic, the upper bits only step by one.
   function automatic logic [COUNTER_W:0] lower(
     input logic [COUNTER_W-1:0]   count,
     input logic                   increment,
     input logic [DECREMENT_W-1:0] decrement
   );
-    logic [COUNTER_W+1:0] wide;
-    wide = {2'b00, count} + (COUNTER_W+2)'(increment) - (COUNTER_W+2)'(decrement);
-    if (wide[COUNTER_W+1]) begin
-      lower = {1'b1, {COUNTER_W{1'b0}}};
-    end else if (wide[COUNTER_W]) begin
-      lower = {1'b0, {COUNTER_W{1'b1}}};
+    logic [DECREMENT_W+1:0]           low;
+    logic [COUNTER_W-DECREMENT_W-1:0] high;
+    low  = {2'b00, count[DECREMENT_W-1:0]} + (DECREMENT_W+2)'(increment) - {2'b00, decrement};
+    high = count[COUNTER_W-1:DECREMENT_W];
+    if (low[DECREMENT_W+1]) begin
+      if (high == '0) begin
+        lower = {1'b1, {COUNTER_W{1'b0}}};
+      end else begin
+        lower = {1'b0, high - 1'b1, low[DECREMENT_W-1:0]};
+      end
+    end else if (low[DECREMENT_W]) begin
+      if (&high) begin
+        lower = {1'b0, {COUNTER_W{1'b1}}};
+      end else begin
+        lower = {1'b0, high + 1'b1, low[DECREMENT_W-1:0]};
+      end
     end else begin
-      lower = {1'b0, wide[COUNTER_W-1:0]};
+      lower = {1'b0, high, low[DECREMENT_W-1:0]};
     end
+  endfunction
+
+
+  function automatic logic [DECREMENT_W-1:0] count_four(input logic [3:0] bits);
+    count_four = (DECREMENT_W'(bits[0]) + DECREMENT_W'(bits[1]))
+               + (DECREMENT_W'(bits[2]) + DECREMENT_W'(bits[3]));
+  endfunction
+
+  // Equal epochs among the slots of one message, pair (k, m) for k < m
+  function automatic logic [PAIRS-1:0] slot_pairs(
+    input logic [MESSAGE_SLOTS-1:0][EPOCH_W-1:0] epochs
+  );
+    int pair;
+    pair = 0;
+    for (int k = 0; k < MESSAGE_SLOTS; k++) begin
+      for (int m = k + 1; m < MESSAGE_SLOTS; m++) begin
+        slot_pairs[pair] = epochs[k] == epochs[m];
+        pair++;
+      end
+    end
+  endfunction
+
+  // First waiting slot of a message, the slots that share its epoch and
+  // their number
+  function automatic logic [EPOCH_W+MESSAGE_SLOTS+DECREMENT_W-1:0] slot_pick(
+    input logic [MESSAGE_SLOTS-1:0]              mask,
+    input logic [MESSAGE_SLOTS-1:0][EPOCH_W-1:0] epochs,
+    input logic [PAIRS-1:0]                      pairs
+  );
+    logic [MESSAGE_SLOTS*MESSAGE_SLOTS-1:0] same;
+    logic [MESSAGE_SLOTS-1:0]               group;
+    logic [EPOCH_W-1:0]                     epoch;
+    logic                                   found;
+    int                                     pair;
+    pair = 0;
+    same = '0;
+    for (int k = 0; k < MESSAGE_SLOTS; k++) begin
+      same[k*MESSAGE_SLOTS+k] = 1'b1;
+      for (int m = k + 1; m < MESSAGE_SLOTS; m++) begin
+        same[k*MESSAGE_SLOTS+m] = pairs[pair];
+        same[m*MESSAGE_SLOTS+k] = pairs[pair];
+        pair++;
+      end
+    end
+    group = '0;
+    epoch = '0;
+    found = 1'b0;
+    for (int k = 0; k < MESSAGE_SLOTS; k++) begin
+      if (mask[k] && !found) begin
+        group = same[k*MESSAGE_SLOTS +: MESSAGE_SLOTS] & mask;
+        epoch = epochs[k];
+        found = 1'b1;
+      end
+    end
+    slot_pick = {epoch, group, count_four(group)};
   endfunction
 
   function automatic logic [1:0] total_class(
@@ -105,17 +173,31 @@ module tracker
     end
   endfunction
 
-  function automatic logic [1:0] count_after(
-    input logic [1:0] count,
-    input logic       by_one
+  function automatic logic [3:0] lowered_status(
+    input row_t       row,
+    input decrement_t decrement,
+    input logic       clear
   );
-    if (count == MANY) begin
-      count_after = MANY;
-    end else if (count == 2'd2 && by_one) begin
-      count_after = 2'd1;
-    end else begin
-      count_after = 2'd0;
+    logic [SEGMENTS-1:0] zero;
+    logic [SEGMENTS-1:0] one;
+    logic [SEGMENTS-1:0] two;
+    logic [SEGMENTS-1:0] under;
+    for (int d = 0; d < SEGMENTS; d++) begin
+      counter_t count;
+      logic     high_zero;
+      count     = row[d];
+      high_zero = count[COUNTER_W-1:DECREMENT_W] == '0;
+      zero[d]   = high_zero && (count[DECREMENT_W-1:0] <= decrement[d]);
+      under[d]  = high_zero && (count[DECREMENT_W-1:0] < decrement[d]);
+      one[d]    = high_zero && (count[DECREMENT_W-1:0] == decrement[d] + DECREMENT_W'(1));
+      two[d]    = high_zero && (count[DECREMENT_W-1:0] == decrement[d] + DECREMENT_W'(2));
+      if (clear && d == SEGMENT) begin
+        zero[d] = 1'b1;
+        one[d]  = 1'b0;
+        two[d]  = 1'b0;
+      end
     end
+    lowered_status = {under != '0, &zero, total_class(zero, one, two)};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -133,6 +215,8 @@ module tracker
   row_t                 closing_row;
   logic [LATE_W-1:0]    closing_wait;
   logic                 closing_settled;
+  logic                 release_row;
+  logic                 evict;
 
   // ==========================================================================
   // Source queues
@@ -141,59 +225,80 @@ module tracker
   logic [SEGMENTS-1:0][EPOCH_W-1:0]     port_epoch;
   logic [SEGMENTS-1:0][SEGMENT_W-1:0]   port_dest;
   logic [SEGMENTS-1:0]                  port_taken;
+  logic [SEGMENTS-1:0]                  port_done;
+  logic [SEGMENTS-1:0]                  port_fresh;
+  logic [SEGMENTS-1:0]                  port_dropped;
+  logic [SEGMENTS-1:0]                  port_arrive;
+  logic [SEGMENTS-1:0][EPOCH_W-1:0]     port_arrive_epoch;
 
-  // Each queue shifts towards entry 0, so its head is read from a fixed
-  // register ahead of the concentrator.
+  // Every arrival is written into a ring that never moves, and the head
+  // entry has its own register. The concentrator starts from that register,
+  // and its choice only steers the head register's input. Each
+  // acknowledgement spends at least a cycle in its queue, so the queue has
+  // one entry more than a queue with a same-cycle bypass would need, beside
+  // the two that ack_hold keeps in reserve.
   for (genvar p = 0; p < SEGMENTS; p++) begin : port_queue
     logic                                arrive;
     logic [ENTRY_W-1:0]                  arrive_entry;
     logic [QUEUE_DEPTH-1:0][ENTRY_W-1:0] entries;
+    logic [ENTRY_W-1:0]                  head_entry;
+    logic [ENTRY_W-1:0]                  next_entry;
+    logic [QUEUE_W-1:0]                  head;
+    logic [QUEUE_W-1:0]                  head_after;
+    logic [QUEUE_W-1:0]                  tail;
+    logic [QUEUE_W-1:0]                  tail_after;
     logic [QUEUE_W:0]                    count;
     logic [QUEUE_W:0]                    count_next;
-    logic [QUEUE_W:0]                    push_index;
-    logic                                stored;
-    logic                                push;
-    logic                                drain;
     logic                                storage_clock;
 
     assign arrive       = ack_valid[p] && (ack_tag[p][TAG_SOURCE_LSB +: SEGMENT_W] == OWN);
     assign arrive_entry = ack_tag[p][TAG_EPOCH_LSB +: ENTRY_W];
-    assign stored       = count != '0;
 
-    assign port_valid[p]                 = stored || arrive;
-    assign {port_dest[p], port_epoch[p]} = stored ? entries[0] : arrive_entry;
+    assign port_arrive[p]       = arrive;
+    assign port_arrive_epoch[p] = arrive_entry[EPOCH_W-1:0];
 
-    // An arrival taken in its own cycle is never stored
-    assign drain      = stored && port_taken[p];
-    assign push       = arrive && (stored || !port_taken[p]);
-    assign count_next = count + (QUEUE_W+1)'(push) - (QUEUE_W+1)'(drain);
-    assign push_index = count - (QUEUE_W+1)'(drain);
+    assign port_valid[p]                 = count != '0;
+    assign {port_dest[p], port_epoch[p]} = head_entry;
+
+    assign head_after = (head == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : head + 1'b1;
+    assign tail_after = (tail == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : tail + 1'b1;
+    assign next_entry = (count > (QUEUE_W+1)'(1)) ? entries[head_after] : arrive_entry;
+    assign port_done[p] = port_taken[p] || port_dropped[p];
+    assign count_next   = count + (QUEUE_W+1)'(arrive) - (QUEUE_W+1)'(port_done[p]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count       <= '0;
-        ack_hold[p] <= 1'b1;
+        count         <= '0;
+        head          <= '0;
+        tail          <= '0;
+        ack_hold[p]   <= 1'b1;
+        port_fresh[p] <= 1'b0;
       end else begin
-        count       <= count_next;
-        ack_hold[p] <= count_next >= (QUEUE_W+1)'(QUEUE_DEPTH - 2);
+        count         <= count_next;
+        head          <= port_done[p] ? head_after : head;
+        tail          <= arrive ? tail_after : tail;
+        ack_hold[p]   <= count_next >= (QUEUE_W+1)'(QUEUE_DEPTH - 2);
+        port_fresh[p] <= arrive && (count == '0 || (port_done[p] && count == (QUEUE_W+1)'(1)));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (port_done[p]) begin
+        head_entry <= next_entry;
+      end else if (count == '0) begin
+        head_entry <= arrive_entry;
       end
     end
 
     weft_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push || drain),
+      .enable    (arrive),
       .test_mode (test_mode),
       .gclk      (storage_clock)
     );
 
     always_ff @(posedge storage_clock) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (push && push_index == (QUEUE_W+1)'(i)) begin
-          entries[i] <= arrive_entry;
-        end else if (drain && i < QUEUE_DEPTH - 1) begin
-          entries[i] <= entries[i+1];
-        end
-      end
+      entries[tail] <= arrive_entry;
     end
   end
 
@@ -201,87 +306,123 @@ module tracker
   // Sibling-die queue
   // --------------------------------------------------------------------------
 
-  // Two messages deep: remote_hold stops the port at once, and one message
-  // can still be in its output register.
-  logic [MESSAGE_SLOTS-1:0]                  slot_arrive;
-  logic [MESSAGE_SLOTS-1:0][EPOCH_W-1:0]     slot_arrive_epoch;
-  logic [MESSAGE_SLOTS-1:0]                  slot_valid;
-  logic [MESSAGE_SLOTS-1:0][EPOCH_W-1:0]     slot_epoch;
-  logic [MESSAGE_SLOTS-1:0]                  slot_taken;
-  logic [MESSAGE_SLOTS-1:0]                  slot_left;
-  logic [1:0][MESSAGE_SLOTS-1:0]             remote_masks;
-  logic [1:0][MESSAGE_SLOTS-1:0][EPOCH_W-1:0] remote_epochs;
-  logic [1:0]                                remote_count;
-  logic [1:0]                                remote_count_next;
-  logic                                      remote_stored;
-  logic                                      remote_push;
-  logic                                      remote_drain;
-  logic                                      remote_push_high;
-  logic [MESSAGE_SLOTS-1:0]                  remote_push_mask;
-  logic                                      remote_clock;
+  // Three messages deep: remote_hold stops the port at once, and one message
+  // can still be in its output register. The head message stays in the ring,
+  // and its own mask keeps the slots that are still waiting.
+  localparam int REMOTE_DEPTH = 3;
+
+  // The head message offers the concentrator one candidate: the epoch of its
+  // first waiting slot, with every slot of the same epoch. Equal slots are
+  // found when the message arrives and kept as pair bits, and the next
+  // candidate is prepared a cycle ahead, so the concentrator starts from
+  // registers.
+  logic [MESSAGE_SLOTS-1:0]                                slot_counted;
+  logic [MESSAGE_SLOTS-1:0]                                slot_arrive;
+  logic [MESSAGE_SLOTS-1:0][EPOCH_W-1:0]                   slot_arrive_epoch;
+  logic [PAIRS-1:0]                                        slot_arrive_pairs;
+  logic [REMOTE_DEPTH-1:0][MESSAGE_SLOTS-1:0]              remote_masks;
+  logic [REMOTE_DEPTH-1:0][MESSAGE_SLOTS-1:0][EPOCH_W-1:0] remote_epochs;
+  logic [REMOTE_DEPTH-1:0][PAIRS-1:0]                      remote_pairs;
+  logic [MESSAGE_SLOTS-1:0]                                head_mask;
+  logic [MESSAGE_SLOTS-1:0][EPOCH_W-1:0]                   head_epochs;
+  logic [PAIRS-1:0]                                        head_pairs;
+  logic [MESSAGE_SLOTS-1:0]                                head_remaining;
+  logic [MESSAGE_SLOTS-1:0]                                taken_mask;
+  logic [EPOCH_W+MESSAGE_SLOTS+DECREMENT_W-1:0]            taken_pick;
+  logic [MESSAGE_SLOTS-1:0]                                next_mask;
+  logic [MESSAGE_SLOTS-1:0][EPOCH_W-1:0]                   next_epochs;
+  logic [PAIRS-1:0]                                        next_pairs;
+  logic [EPOCH_W-1:0]                                      slot_epoch;
+  logic [MESSAGE_SLOTS-1:0]                                slot_group;
+  logic [DECREMENT_W-1:0]                                  slot_size;
+  logic [EPOCH_W+MESSAGE_SLOTS+DECREMENT_W-1:0]            remaining_pick;
+  logic [EPOCH_W+MESSAGE_SLOTS+DECREMENT_W-1:0]            next_pick;
+  logic                                                    slot_taken;
+  logic [1:0]                                              remote_head;
+  logic [1:0]                                              remote_head_after;
+  logic [1:0]                                              remote_tail;
+  logic [1:0]                                              remote_count;
+  logic [1:0]                                              remote_count_kept;
+  logic [1:0]                                              remote_count_next;
+  logic                                                    remote_stored;
+  logic                                                    remote_push;
+  logic                                                    remote_drain;
+  logic                                                    remote_clock;
 
   // Acknowledgements checked against the old generation are dropped in the
   // flip cycle, together with everything already queued.
-  always_comb begin
-    for (int k = 0; k < MESSAGE_SLOTS; k++) begin
-      slot_arrive[k]       = remote_valid
-                          && !link_flip
-                          && remote_slot_valid[k]
-                          && (remote_slot_tag[k][TAG_SOURCE_LSB +: SEGMENT_W] == OWN)
-                          && (remote_slot_tag[k][TAG_DEST_LSB +: SEGMENT_W] == OWN);
-      slot_arrive_epoch[k] = remote_slot_tag[k][TAG_EPOCH_LSB +: EPOCH_W];
-    end
+  // Those acknowledgements are still real, so they lower their counts.
+  for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : slot_decode
+    assign slot_counted[k]      = remote_valid
+                               && remote_slot_valid[k]
+                               && (remote_slot_tag[k][TAG_SOURCE_LSB +: SEGMENT_W] == OWN)
+                               && (remote_slot_tag[k][TAG_DEST_LSB +: SEGMENT_W] == OWN);
+    assign slot_arrive[k]       = slot_counted[k] && !link_flip;
+    assign slot_arrive_epoch[k] = remote_slot_tag[k][TAG_EPOCH_LSB +: EPOCH_W];
   end
 
-  assign remote_stored = remote_count != '0;
-  assign slot_valid    = remote_stored ? remote_masks[0] : slot_arrive;
-  assign slot_epoch    = remote_stored ? remote_epochs[0] : slot_arrive_epoch;
-  assign slot_left     = slot_valid & ~slot_taken;
+  assign slot_arrive_pairs = slot_pairs(slot_arrive_epoch);
 
-  assign remote_drain      = remote_stored && (slot_left == '0);
-  assign remote_push       = (slot_arrive != '0) && (remote_stored || (slot_left != '0));
-  assign remote_push_mask  = remote_stored ? slot_arrive : slot_left;
-  assign remote_push_high  = (remote_count - 2'(remote_drain)) != '0;
-  assign remote_count_next = remote_count + 2'(remote_push) - 2'(remote_drain);
+  assign remote_stored     = remote_count != '0;
+  assign head_remaining    = head_mask & ~slot_group;
+  assign remote_drain      = slot_taken && (head_remaining == '0);
+  assign remote_push       = slot_arrive != '0;
+  assign remote_count_kept = remote_count + 2'(remote_push);
+  assign remote_count_next = remote_drain ? remote_count_kept - 1'b1 : remote_count_kept;
+  assign remote_head_after = (remote_head == 2'(REMOTE_DEPTH - 1)) ? '0 : remote_head + 1'b1;
+
+  assign next_mask   = (remote_count > 2'd1) ? remote_masks[remote_head_after] : slot_arrive;
+  assign next_epochs = (remote_count > 2'd1) ? remote_epochs[remote_head_after] : slot_arrive_epoch;
+  assign next_pairs  = (remote_count > 2'd1) ? remote_pairs[remote_head_after] : slot_arrive_pairs;
+
+  assign head_epochs    = remote_epochs[remote_head];
+  assign head_pairs     = remote_pairs[remote_head];
+  assign remaining_pick = slot_pick(head_remaining, head_epochs, head_pairs);
+  assign next_pick      = slot_pick(next_mask, next_epochs, next_pairs);
+
+  // Both outcomes of the concentrator's choice are ready ahead of it
+  assign taken_mask = (head_remaining == '0) ? next_mask : head_remaining;
+  assign taken_pick = (head_remaining == '0) ? next_pick : remaining_pick;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || link_flip) begin
       remote_count <= '0;
-      remote_hold  <= 1'b1;
-    end else if (link_flip) begin
-      remote_count <= '0;
-      remote_hold  <= 1'b0;
+      remote_head  <= '0;
+      remote_tail  <= '0;
+      remote_hold  <= rst_n == 1'b0;
     end else begin
       remote_count <= remote_count_next;
-      remote_hold  <= remote_count_next != '0;
+      remote_hold  <= remote_drain ? (remote_count_kept > 2'd2) : (remote_count_kept >= 2'd2);
+      if (remote_drain) begin
+        remote_head <= remote_head_after;
+      end
+      if (remote_push) begin
+        remote_tail <= (remote_tail == 2'(REMOTE_DEPTH - 1)) ? '0 : remote_tail + 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (remote_drain) begin
-      remote_masks[0] <= remote_masks[1];
-    end else if (remote_stored) begin
-      remote_masks[0] <= slot_left;
-    end
-    if (remote_push) begin
-      remote_masks[remote_push_high] <= remote_push_mask;
+    if (slot_taken) begin
+      head_mask                           <= taken_mask;
+      {slot_epoch, slot_group, slot_size} <= taken_pick;
+    end else if (!remote_stored) begin
+      head_mask                           <= next_mask;
+      {slot_epoch, slot_group, slot_size} <= next_pick;
     end
   end
 
   weft_clock_gate u_remote_gate (
     .clk       (clk),
-    .enable    (remote_push || remote_drain),
+    .enable    (remote_push),
     .test_mode (test_mode),
     .gclk      (remote_clock)
   );
 
   always_ff @(posedge remote_clock) begin
-    if (remote_drain) begin
-      remote_epochs[0] <= remote_epochs[1];
-    end
-    if (remote_push) begin
-      remote_epochs[remote_push_high] <= slot_arrive_epoch;
-    end
+    remote_masks[remote_tail]  <= slot_arrive;
+    remote_epochs[remote_tail] <= slot_arrive_epoch;
+    remote_pairs[remote_tail]  <= slot_arrive_pairs;
   end
 
   // ==========================================================================
@@ -289,28 +430,23 @@ module tracker
   // ==========================================================================
   logic [CANDIDATES-1:0]                  candidate_valid;
   logic [CANDIDATES-1:0][EPOCH_W-1:0]     candidate_epoch;
-  logic [CANDIDATES-1:0][SEGMENT_W-1:0]   candidate_dest;
   logic [CANDIDATES-1:0]                  not_wrapped;
   logic [CANDIDATES-1:0]                  selected;
   logic [EPOCH_W-1:0]                     select_epoch;
   decrement_t                             select_decrement;
-  logic [DECREMENT_W-1:0]                 select_total;
   logic                                   conc_valid;
   logic [EPOCH_W-1:0]                     conc_epoch;
-  logic                                   by_one;
 
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
       if (i < SEGMENTS) begin
         candidate_valid[i] = port_valid[i];
         candidate_epoch[i] = port_epoch[i];
-        candidate_dest[i]  = port_dest[i];
       end else begin
-        candidate_valid[i] = slot_valid[i-SEGMENTS] && !link_flip;
-        candidate_epoch[i] = slot_epoch[i-SEGMENTS];
-        candidate_dest[i]  = OWN;
+        candidate_valid[i] = remote_stored && !link_flip;
+        candidate_epoch[i] = slot_epoch;
       end
-      candidate_valid[i] = candidate_valid[i] && !bubble && !sweep_active;
+      candidate_valid[i] = candidate_valid[i] && !sweep_active;
       not_wrapped[i]     = candidate_epoch[i] >= oldest;
     end
   end
@@ -333,41 +469,103 @@ module tracker
   end
 
   assign port_taken = selected[SEGMENTS-1:0];
-  assign slot_taken = selected[CANDIDATES-1:SEGMENTS];
+  assign slot_taken = selected[SEGMENTS];
 
-  always_comb begin
-    select_epoch     = '0;
-    select_decrement = '0;
-    select_total     = '0;
-    for (int i = 0; i < CANDIDATES; i++) begin
-      select_epoch = select_epoch | (selected[i] ? candidate_epoch[i] : '0);
-      select_total = select_total + DECREMENT_W'(selected[i]);
-      for (int d = 0; d < SEGMENTS; d++) begin
-        select_decrement[d] = select_decrement[d]
-                            + DECREMENT_W'(selected[i] && (candidate_dest[i] == SEGMENT_W'(d)));
+  // Every candidate sums the decrements of all candidates that share its
+  // epoch, ahead of the selection. The chosen candidates then agree on the
+  // sum, which is picked by a plain OR.
+  decrement_t [CANDIDATES-1:0] candidate_decrement;
+
+  for (genvar i = 0; i < CANDIDATES; i++) begin : candidate_sum
+    logic [CANDIDATES-1:0] same;
+
+    for (genvar j = 0; j < CANDIDATES; j++) begin : pair
+      assign same[j] = candidate_valid[j] && (candidate_epoch[i] == candidate_epoch[j]);
+    end
+
+    for (genvar d = 0; d < SEGMENTS; d++) begin : counter
+      logic [SEGMENTS-1:0] port_for;
+
+      for (genvar p = 0; p < SEGMENTS; p++) begin : port
+        assign port_for[p] = same[p] && (port_dest[p] == SEGMENT_W'(d));
+      end
+
+      if (d == SEGMENT) begin : own
+        assign candidate_decrement[i][d] = count_four(port_for) + (same[SEGMENTS] ? slot_size : '0);
+      end else begin : other
+        assign candidate_decrement[i][d] = count_four(port_for);
       end
     end
   end
 
-  assign by_one     = select_total == DECREMENT_W'(1);
+  always_comb begin
+    select_epoch     = '0;
+    select_decrement = '0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      select_epoch     = select_epoch | (selected[i] ? candidate_epoch[i] : '0);
+      select_decrement = select_decrement | (selected[i] ? candidate_decrement[i] : '0);
+    end
+  end
+
   assign sweep_go   = sweep_active && !sweep_retired && !bubble;
   assign conc_valid = (selected != '0) || sweep_go;
   assign conc_epoch = sweep_go ? sweep_epoch : select_epoch;
 
+  // Row path of the update, decided against the open and closing epochs
+  // that hold after this edge. Each candidate is compared ahead of the
+  // selection, so the update register carries the path as a flop.
+  logic [EPOCH_W-1:0]    open_after;
+  logic [EPOCH_W-1:0]    closing_after;
+  logic                  closing_valid_after;
+  logic [CANDIDATES-1:0] candidate_open;
+  logic [CANDIDATES-1:0] candidate_closing;
+  logic                  conc_open;
+  logic                  conc_closing;
+
+  assign open_after          = advance ? current_epoch : open_epoch;
+  assign closing_after       = advance ? open_epoch : closing_epoch;
+  assign closing_valid_after = advance || (closing_valid && !release_row);
+
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      candidate_open[i]    = candidate_epoch[i] == open_after;
+      candidate_closing[i] = candidate_epoch[i] == closing_after;
+    end
+  end
+
+  assign conc_open    = sweep_go ? (sweep_epoch == open_after) : ((selected & candidate_open) != '0);
+  assign conc_closing = closing_valid_after && !conc_open
+                     && (sweep_go ? (sweep_epoch == closing_after) : ((selected & candidate_closing) != '0));
+
   // --------------------------------------------------------------------------
   // Update register
   // --------------------------------------------------------------------------
-  logic               update_valid;
   logic [EPOCH_W-1:0] update_epoch;
   decrement_t         update_decrement;
   logic               update_clear;
+  logic               path_open;
+  logic               path_closing;
+  logic               path_row;
+
+  // The count array takes its own copy of the row path, away from the row
+  // register's wide fan-out. The copy has no reset, so that synthesis keeps
+  // it apart, and the count array is held in reset meanwhile.
+  logic               load_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      update_valid <= 1'b0;
+      path_open    <= 1'b0;
+      path_closing <= 1'b0;
+      path_row     <= 1'b0;
     end else begin
-      update_valid <= conc_valid;
+      path_open    <= conc_valid && conc_open;
+      path_closing <= conc_valid && conc_closing;
+      path_row     <= conc_valid && !conc_open && !conc_closing;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    load_row <= conc_valid && !conc_open && !conc_closing;
   end
 
   always_ff @(posedge clk) begin
@@ -379,15 +577,8 @@ module tracker
   // ==========================================================================
   // Row update
   // ==========================================================================
-  logic path_open;
-  logic path_closing;
-  logic path_row;
   logic inc_open;
   logic inc_closing;
-
-  assign path_open    = update_valid && (update_epoch == open_epoch);
-  assign path_closing = update_valid && closing_valid && (update_epoch == closing_epoch) && !path_open;
-  assign path_row     = update_valid && !path_open && !path_closing;
 
   assign inc_open     = inc_valid && (inc_epoch == open_epoch);
   assign inc_closing  = inc_valid && closing_valid && (inc_epoch == closing_epoch) && !inc_open;
@@ -438,7 +629,7 @@ module tracker
       end
       force_close <= 1'b0;
       for (int d = 0; d < SEGMENTS; d++) begin
-        if (&open_row[d][COUNTER_W-1:4]) begin
+        if (open_row[d] >= {{(COUNTER_W-4){1'b1}}, 4'd0}) begin
           force_close <= 1'b1;
         end
       end
@@ -450,7 +641,6 @@ module tracker
   // --------------------------------------------------------------------------
   row_t                closing_next;
   logic [SEGMENTS-1:0] closing_underflow;
-  logic                release_row;
   logic                closing_clock;
   logic [1:0]          closing_class;
 
@@ -481,14 +671,16 @@ module tracker
     logic [SEGMENTS-1:0] one_lowered;
     logic [SEGMENTS-1:0] two_lowered;
     for (int d = 0; d < SEGMENTS; d++) begin
+      counter_t count;
       logic high_zero;
-      high_zero       = closing_row[d][COUNTER_W-1:DECREMENT_W] == '0;
-      zero[d]         = high_zero && (closing_row[d][DECREMENT_W-1:0] == '0);
-      one[d]          = high_zero && (closing_row[d][DECREMENT_W-1:0] == DECREMENT_W'(1));
-      two[d]          = high_zero && (closing_row[d][DECREMENT_W-1:0] == DECREMENT_W'(2));
-      zero_lowered[d] = high_zero && (closing_row[d][DECREMENT_W-1:0] <= update_decrement[d]);
-      one_lowered[d]  = high_zero && (closing_row[d][DECREMENT_W-1:0] == update_decrement[d] + DECREMENT_W'(1));
-      two_lowered[d]  = high_zero && (closing_row[d][DECREMENT_W-1:0] == update_decrement[d] + DECREMENT_W'(2));
+      count           = closing_row[d];
+      high_zero       = count[COUNTER_W-1:DECREMENT_W] == '0;
+      zero[d]         = high_zero && (count[DECREMENT_W-1:0] == '0);
+      one[d]          = high_zero && (count[DECREMENT_W-1:0] == DECREMENT_W'(1));
+      two[d]          = high_zero && (count[DECREMENT_W-1:0] == DECREMENT_W'(2));
+      zero_lowered[d] = high_zero && (count[DECREMENT_W-1:0] <= update_decrement[d]);
+      one_lowered[d]  = high_zero && (count[DECREMENT_W-1:0] == update_decrement[d] + DECREMENT_W'(1));
+      two_lowered[d]  = high_zero && (count[DECREMENT_W-1:0] == update_decrement[d] + DECREMENT_W'(2));
       if (link_flip && d == SEGMENT) begin
         zero[d]         = 1'b1;
         one[d]          = 1'b0;
@@ -505,8 +697,9 @@ module tracker
   assign closing_class = path_closing ? closing_class_lowered : closing_class_held;
 
   // The settled closing row takes the write port in a cycle without a row
-  // update, so its flops need no bypass. If updates keep it waiting, the
-  // concentrator leaves out one cycle.
+  // update, so its flops need no bypass. Acknowledgement updates never wait
+  // for it. Only the link-reset sweep, which updates a row in every cycle,
+  // leaves out a cycle for it.
   assign release_row = closing_settled && !path_row && !path_closing && !link_flip;
 
   weft_clock_gate u_closing_gate (
@@ -552,60 +745,112 @@ module tracker
   logic [EPOCH_W-1:0]  row_epoch;
   logic                row_valid;
   row_t                written_data;
-  logic [EPOCH_W-1:0]  written_epoch;
-  logic                written_valid;
   row_t                read_data;
-  row_t                row_base;
   row_t                row_next;
-  logic [SEGMENTS-1:0] row_underflow;
+  logic                row_underflow;
   logic                row_hit;
-  logic                written_hit;
-  logic                evict;
   logic                write_enable;
   logic [EPOCH_W-1:0]  write_epoch;
   row_t                write_data;
   logic                row_clock;
   logic                written_clock;
   logic [1:0]          row_class_next;
+  logic                row_zero_next;
 
-  assign row_hit     = row_valid && (row_epoch == update_epoch);
-  assign written_hit = written_valid && (written_epoch == update_epoch);
+  logic                row_valid_after;
+  logic [EPOCH_W-1:0]  row_epoch_after;
 
-  // A row written on the edge that read it comes from the written copy
-  assign row_base = row_hit ? row_data : (written_hit ? written_data : read_data);
+  // Bypass hits are registered with the update, against the row register
+  // and the written copy as they stand after this edge. Each candidate is
+  // compared ahead of the selection.
+  assign row_valid_after     = path_row ? !(advance && (update_epoch == current_epoch))
+                                        : row_valid && !(advance && (row_epoch == current_epoch));
+  assign row_epoch_after     = path_row ? update_epoch : row_epoch;
+
+  logic [CANDIDATES-1:0] candidate_row;
+  logic [CANDIDATES-1:0] candidate_written;
+  logic                  conc_row_hit;
+  logic                  conc_written_hit;
+
+  // The written copy is compared with each possible write epoch, and the
+  // late write decision only picks the result.
+  logic [CANDIDATES-1:0] candidate_closing_row;
+  logic [CANDIDATES-1:0] candidate_row_register;
 
   always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      candidate_row[i]          = candidate_epoch[i] == row_epoch_after;
+      candidate_closing_row[i]  = candidate_epoch[i] == closing_epoch;
+      candidate_row_register[i] = candidate_epoch[i] == row_epoch;
+      candidate_written[i]      = release_row ? candidate_closing_row[i] : candidate_row_register[i];
+    end
+  end
+
+  assign conc_row_hit     = row_valid_after
+                         && (sweep_go ? (sweep_epoch == row_epoch_after) : ((selected & candidate_row) != '0));
+  assign conc_written_hit = write_enable
+                         && (sweep_go ? (sweep_epoch == write_epoch) : ((selected & candidate_written) != '0));
+
+  // The 64-bit bypass select is split between two copies of each hit. The
+  // second copy is kept inverted and without reset, so that synthesis does
+  // not merge it with the first.
+  logic row_miss;
+  logic written_hit;
+  logic written_miss;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_hit     <= 1'b0;
+      written_hit <= 1'b0;
+    end else begin
+      row_hit     <= conc_row_hit;
+      written_hit <= conc_written_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_miss     <= !conc_row_hit;
+    written_miss <= !conc_written_hit;
+  end
+
+  // Lowered counter, clamped at zero
+  always_comb begin
     for (int d = 0; d < SEGMENTS; d++) begin
-      row_next[d] = (row_base[d] < COUNTER_W'(update_decrement[d]))
-                  ? '0
-                  : row_base[d] - COUNTER_W'(update_decrement[d]);
+      counter_t                         base;
+      logic [DECREMENT_W:0]             low;
+      logic [COUNTER_W-DECREMENT_W-1:0] high;
+      if (d < SEGMENTS / 2) begin
+        base = row_hit ? row_data[d] : (written_hit ? written_data[d] : read_data[d]);
+      end else begin
+        base = !row_miss ? row_data[d] : (!written_miss ? written_data[d] : read_data[d]);
+      end
+      low  = {1'b0, base[DECREMENT_W-1:0]} - {1'b0, update_decrement[d]};
+      high = base[COUNTER_W-1:DECREMENT_W];
+      if (!low[DECREMENT_W]) begin
+        row_next[d] = {high, low[DECREMENT_W-1:0]};
+      end else if (high == '0) begin
+        row_next[d] = '0;
+      end else begin
+        row_next[d] = {high - 1'b1, low[DECREMENT_W-1:0]};
+      end
     end
     if (update_clear) begin
       row_next[SEGMENT] = '0;
     end
   end
 
-  // Exact class of the lowered row, from the base and the decrement so that
-  // the subtraction stays off the path behind the macro read.
-  always_comb begin
-    logic [SEGMENTS-1:0] zero;
-    logic [SEGMENTS-1:0] one;
-    logic [SEGMENTS-1:0] two;
-    for (int d = 0; d < SEGMENTS; d++) begin
-      logic high_zero;
-      high_zero = row_base[d][COUNTER_W-1:DECREMENT_W] == '0;
-      zero[d]   = high_zero && (row_base[d][DECREMENT_W-1:0] <= update_decrement[d]);
-      row_underflow[d] = high_zero && (row_base[d][DECREMENT_W-1:0] < update_decrement[d]);
-      one[d]    = high_zero && (row_base[d][DECREMENT_W-1:0] == update_decrement[d] + DECREMENT_W'(1));
-      two[d]    = high_zero && (row_base[d][DECREMENT_W-1:0] == update_decrement[d] + DECREMENT_W'(2));
-      if (update_clear && d == SEGMENT) begin
-        zero[d] = 1'b1;
-        one[d]  = 1'b0;
-        two[d]  = 1'b0;
-      end
-    end
-    row_class_next = total_class(zero, one, two);
-  end
+  // Exact class, zero test and underflow of the lowered row are formed for
+  // each source ahead of the bypass select, so the macro data meets only a
+  // few gates on its way to the count array.
+  logic [3:0] row_status_next;
+
+  assign row_status_next = row_hit     ? lowered_status(row_data, update_decrement, update_clear)
+                         : written_hit ? lowered_status(written_data, update_decrement, update_clear)
+                         :               lowered_status(read_data, update_decrement, update_clear);
+
+  assign row_underflow  = row_status_next[3];
+  assign row_zero_next  = row_status_next[2];
+  assign row_class_next = row_status_next[1:0];
 
   assign evict        = path_row && row_valid && !row_hit;
   assign write_enable = evict || release_row;
@@ -629,10 +874,8 @@ module tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_valid <= 1'b0;
-    end else if (path_row) begin
-      row_valid <= !(advance && (update_epoch == current_epoch));
-    end else if (advance && (row_epoch == current_epoch)) begin
-      row_valid <= 1'b0;
+    end else begin
+      row_valid <= row_valid_after;
     end
   end
 
@@ -644,16 +887,7 @@ module tracker
   );
 
   always_ff @(posedge written_clock) begin
-    written_data  <= write_data;
-    written_epoch <= write_epoch;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      written_valid <= 1'b0;
-    end else begin
-      written_valid <= write_enable;
-    end
+    written_data <= write_data;
   end
 
   weft_regfile_128x64 u_counters (
@@ -671,7 +905,7 @@ module tracker
     if (!rst_n) begin
       err_underflow <= 1'b0;
     end else begin
-      err_underflow <= (path_row && !update_clear && (row_underflow != '0))
+      err_underflow <= (path_row && !update_clear && row_underflow)
                     || (open_underflow != '0)
                     || (closing_underflow != '0);
     end
@@ -684,41 +918,98 @@ module tracker
   logic [EPOCH_W-1:0] load_epoch;
   logic [1:0]         load_class;
   logic [1:0]         held_class;
-  logic [1:0]         central_class;
 
-  // The row register and the settled closing row give exact counts. They
-  // are registered before they reach the count array, which keeps the
-  // macro read and the class test off the wide fan-out. A registered count
-  // can miss one concentrator update of its epoch and then overstates it,
-  // which never sets a flag early, and the next load is exact again. A load
-  // for an epoch that opens meanwhile is dropped.
-  assign load_valid    = (path_row || (closing_settled && !advance))
-                      && !(advance && (load_epoch == current_epoch));
-  assign load_epoch    = path_row ? update_epoch : closing_epoch;
-  assign load_class    = path_row ? row_class_next : closing_class;
-  assign central_class = sweep_go ? MANY : count_after(held_class, by_one);
+  // The row register and the settled closing row give exact counts. A zero
+  // total of the row register clears the count in the cycle of the row read,
+  // through a single late bit. Other loads are registered first, which keeps
+  // the macro read off the wide fan-out. A registered class can miss
+  // acknowledgements that arrived after its row was read and then
+  // overstates, which never sets a flag early, and the later update of those
+  // acknowledgements loads it again. A load for an epoch that opens
+  // meanwhile is dropped.
+  assign load_valid = (load_row || (closing_settled && !advance))
+                   && !(advance && (load_epoch == current_epoch));
+  assign load_epoch = load_row ? update_epoch : closing_epoch;
+  assign load_class = load_row ? row_class_next : closing_class;
 
-  // Epoch decoders, split in two predecoded halves. The concentrator
-  // epoch is decoded per candidate ahead of the selection, because every
-  // selected candidate carries the same epoch.
-  logic [CANDIDATES-1:0][EPOCHS/8-1:0] candidate_high;
-  logic [CANDIDATES-1:0][7:0]          candidate_low;
+  // --------------------------------------------------------------------------
+  // Arrival decode
+  // --------------------------------------------------------------------------
+
+  // Every arriving acknowledgement lowers its epoch's count in its own cycle,
+  // straight from the ack registers and apart from the row-update service.
+  // Arrivals that share an epoch are found by pairwise compares, so each
+  // entry needs only "one" and "two or more" from the decoded hits.
+  logic [ARRIVALS-1:0]               arrive_valid;
+  logic [ARRIVALS-1:0][EPOCH_W-1:0]  arrive_epoch;
+  logic [EPOCHS/8-1:0][ARRIVALS-1:0] group_arrive;
+  logic [EPOCHS/8-1:0][ARRIVALS-1:0] group_shared;
+  logic [7:0][ARRIVALS-1:0]          index_arrive;
 
   always_comb begin
-    for (int i = 0; i < CANDIDATES; i++) begin
-      for (int h = 0; h < EPOCHS / 8; h++) begin
-        candidate_high[i][h] = candidate_epoch[i][EPOCH_W-1:3] == (EPOCH_W-3)'(h);
-      end
-      for (int l = 0; l < 8; l++) begin
-        candidate_low[i][l] = candidate_epoch[i][2:0] == 3'(l);
-      end
+    for (int p = 0; p < SEGMENTS; p++) begin
+      arrive_valid[p] = port_arrive[p];
+      arrive_epoch[p] = port_arrive_epoch[p];
+    end
+    for (int k = 0; k < MESSAGE_SLOTS; k++) begin
+      arrive_valid[SEGMENTS+k] = slot_counted[k];
+      arrive_epoch[SEGMENTS+k] = slot_arrive_epoch[k];
     end
   end
 
-  logic [EPOCHS/8-1:0] conc_high;
-  logic [7:0]          conc_low;
+  for (genvar i = 0; i < ARRIVALS; i++) begin : arrival
+    logic [ARRIVALS-1:0] same;
+
+    for (genvar j = 0; j < ARRIVALS; j++) begin : pair
+      if (j == i) begin : self
+        assign same[j] = 1'b0;
+      end else begin : other
+        assign same[j] = arrive_valid[j] && (arrive_epoch[j] == arrive_epoch[i]);
+      end
+    end
+
+    for (genvar h = 0; h < EPOCHS / 8; h++) begin : high
+      assign group_arrive[h][i] = arrive_valid[i] && (arrive_epoch[i][EPOCH_W-1:3] == (EPOCH_W-3)'(h));
+      assign group_shared[h][i] = group_arrive[h][i] && (same != '0);
+    end
+
+    for (genvar l = 0; l < 8; l++) begin : low
+      assign index_arrive[l][i] = arrive_epoch[i][2:0] == 3'(l);
+    end
+  end
+
+  // An acknowledgement that went straight to the head of its queue keeps its
+  // decode for one cycle. If its epoch is flagged by then, mostly by this
+  // acknowledgement itself, the head is dropped, so the row update of a
+  // finished epoch does not hold up the updates queued behind it.
+  for (genvar p = 0; p < SEGMENTS; p++) begin : fresh_head
+    logic [EPOCHS/8-1:0] group_next;
+    logic [7:0]          index_next;
+    logic [EPOCHS/8-1:0] group;
+    logic [7:0]          index;
+    logic [EPOCHS/8-1:0] flagged;
+
+    for (genvar h = 0; h < EPOCHS / 8; h++) begin : high
+      assign group_next[h] = group_arrive[h][p];
+      assign flagged[h]    = group[h] && ((index & zero_flags[8*h +: 8]) != '0);
+    end
+
+    for (genvar l = 0; l < 8; l++) begin : low
+      assign index_next[l] = index_arrive[l][p];
+    end
+
+    always_ff @(posedge clk) begin
+      group <= group_next;
+      index <= index_next;
+    end
+
+    assign port_dropped[p] = port_fresh[p] && (flagged != '0);
+  end
+
   logic [EPOCHS/8-1:0] load_high;
   logic [7:0]          load_low;
+  logic [EPOCHS/8-1:0] direct_high;
+  logic [7:0]          direct_low;
   logic [EPOCHS/8-1:0] held_high;
   logic [7:0]          held_low;
   logic [EPOCHS/8-1:0] open_high;
@@ -737,60 +1028,66 @@ module tracker
     held_class <= load_class;
   end
 
-  always_comb begin
-    for (int h = 0; h < EPOCHS / 8; h++) begin
-      conc_high[h] = sweep_go && (sweep_epoch[EPOCH_W-1:3] == (EPOCH_W-3)'(h));
-      for (int i = 0; i < CANDIDATES; i++) begin
-        conc_high[h] = conc_high[h] || (selected[i] && candidate_high[i][h]);
-      end
-      load_high[h] = load_valid && (load_epoch[EPOCH_W-1:3] == (EPOCH_W-3)'(h));
-      open_high[h] = advance && (current_epoch[EPOCH_W-1:3] == (EPOCH_W-3)'(h));
-    end
-    for (int l = 0; l < 8; l++) begin
-      conc_low[l] = sweep_go && (sweep_epoch[2:0] == 3'(l));
-      for (int i = 0; i < CANDIDATES; i++) begin
-        conc_low[l] = conc_low[l] || (selected[i] && candidate_low[i][l]);
-      end
-      load_low[l] = load_epoch[2:0] == 3'(l);
-      open_low[l] = current_epoch[2:0] == 3'(l);
-    end
+  for (genvar h = 0; h < EPOCHS / 8; h++) begin : group_decode
+    assign load_high[h]   = load_valid && (load_epoch[EPOCH_W-1:3] == (EPOCH_W-3)'(h));
+    assign direct_high[h] = load_row && row_zero_next && (update_epoch[EPOCH_W-1:3] == (EPOCH_W-3)'(h));
+    assign open_high[h]   = advance && (current_epoch[EPOCH_W-1:3] == (EPOCH_W-3)'(h));
   end
 
+  for (genvar l = 0; l < 8; l++) begin : index_decode
+    assign load_low[l]   = load_epoch[2:0] == 3'(l);
+    assign direct_low[l] = update_epoch[2:0] == 3'(l);
+    assign open_low[l]   = current_epoch[2:0] == 3'(l);
+  end
+
+  // --------------------------------------------------------------------------
+  // Count array
+  // --------------------------------------------------------------------------
+
+  // A zero count is final until the epoch opens again, so the zero flag is
+  // the decoded count and loads never touch it.
   for (genvar e = 0; e < EPOCHS; e++) begin : epoch_state
     logic       opening;
-    logic       conc_hit;
+    logic       direct_hit;
     logic       load_hit;
+    logic       hit_one;
+    logic       hit_two;
     logic [1:0] count;
-    logic [1:0] lowered;
+    logic [1:0] base;
     logic [1:0] count_next;
 
-    assign opening  = open_high[e/8] && open_low[e%8];
-    assign conc_hit = conc_high[e/8] && conc_low[e%8];
-    assign load_hit = held_high[e/8] && held_low[e%8];
+    assign opening    = open_high[e/8] && open_low[e%8];
+    assign direct_hit = direct_high[e/8] && direct_low[e%8];
+    assign load_hit   = held_high[e/8] && held_low[e%8];
 
-    assign lowered = {count[1] && count[0], count[1] && (count[0] || by_one)};
+    assign hit_one = (group_arrive[e/8] & index_arrive[e%8]) != '0;
+    assign hit_two = (group_shared[e/8] & index_arrive[e%8]) != '0;
 
-    // Both hits on one epoch mean the load and the concentrator update
-    // meet, which is decided here from the early load decode.
+    assign base = load_hit ? held_class : count;
+
     always_comb begin
-      if (conc_hit) begin
-        count_next = (load_hit || sweep_go) ? central_class : lowered;
-      end else if (load_hit) begin
-        count_next = held_class;
+      if (count == 2'd0 || direct_hit) begin
+        count_next = 2'd0;
+      end else if (base == MANY) begin
+        count_next = MANY;
+      end else if (hit_two) begin
+        count_next = 2'd0;
+      end else if (hit_one) begin
+        count_next = {1'b0, base[1]};
       end else begin
-        count_next = count;
+        count_next = base;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n || opening) begin
-        count         <= MANY;
-        zero_flags[e] <= 1'b0;
+        count <= MANY;
       end else begin
-        count         <= count_next;
-        zero_flags[e] <= zero_flags[e] || (count_next == 2'd0);
+        count <= count_next;
       end
     end
+
+    assign zero_flags[e] = count == 2'd0;
   end
 
   // ==========================================================================
@@ -800,6 +1097,8 @@ module tracker
   // After a generation flip every closed row in the macro loses its sibling
   // counter. The sweep walks down from the newest such row and stops at
   // oldest-open, because older rows have retired and may be reused.
+  // Each swept row goes through the row register, and its load brings the
+  // outstanding count down to the cleared total.
   logic [EPOCH_W-1:0] sweep_top;
   logic [EPOCH_W-1:0] sweep_first;
   logic               sweep_empty;

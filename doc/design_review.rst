@@ -166,3 +166,46 @@ plan, and C1 to C5 from the review of the fixed plan.
      - After either reset a link-reset message is sent. A received one is
        handled as a ``clk_d2d`` reset and never answered.
      - ``model/messages.m``, ``bench run +test=review``, ``bench run +test=resets``
+   * - D1
+     - Ports 1 to 3 acknowledge the only writes of epochs 17, 18 and 19, and
+       in the next cycle the three writes of epoch 20. With oldest-first
+       service the row of epoch 20 is read after three queued updates, and
+       the release comes in cycle 10.
+     - serious
+     - Every acknowledgement lowers its count at once, and an update whose
+       epoch is already flagged is dropped at the head of its queue. Entries
+       further back are not checked (specification section 18).
+     - ``bench run +test=review`` (queued row updates)
+   * - D2
+     - A message popped in the cycle after a received link-reset message is
+       compared with the old generation, so old acknowledgements right behind
+       the link reset are counted.
+     - serious
+     - Received tags are compared with the generation as it will be after
+       the flip.
+     - ``bench run +test=review`` (link reset burst)
+   * - D3
+     - A write to the sibling is tagged just before a link reset, and its
+       increment arrives after the sibling counter was cleared. Its
+       acknowledgement carries the old generation and is discarded, so the
+       epoch never retires.
+     - serious
+     - The open and closing rows' sibling counters are cleared at the
+       generation flip, after the increments of writes tagged before it.
+     - ``model/messages.m`` counterexample behind a switch; no directed bench
+       case yet
+   * - D4
+     - Two ``clk_d2d`` resets flip the generation back, and an acknowledgement
+       from before the first matches again.
+     - moderate
+     - Open, as C3. Covered by the same stated condition of the guarantee.
+     - ``model/messages.m`` counterexample behind a switch
+   * - D5
+     - Each tracker left out one concentrator cycle at every close, so at one
+       acknowledgement per cycle the source queues filled, acknowledgements
+       were refused and a beat was lost every few completions.
+     - serious
+     - The closing row is written in the first cycle without a row update,
+       and the concentrator never stops for it.
+     - ``bench run +test=workload`` (32.00 GB/s, release bound)
+

@@ -210,25 +210,28 @@ and 128 zero flags are flip-flops.
 
 Every tracker sees the registered acknowledgements of all four segment ports
 and the four slots of each received message, and keeps those whose tag names
-its segment as source. Each cycle the concentrator chooses the oldest epoch
-among the port registers, the heads of the source queues and the message
-slots, counting from oldest(t), and takes every candidate of that epoch.
-Epochs whose count is three or more are served ahead of those with an exact
-count, oldest first within each class, because only their zero flags wait
-for the row. A queued update of an epoch whose zero flag is already set is
-dropped, because that row is rewritten from the open-row flip-flops when
-the epoch next closes. The merged update lowers each of the row's four
-counters by its own number of acknowledgements. Updates for the open or
-closing row are applied in their flip-flops, and others go to the row
-register (section 4.2).
+its segment as source. Each kept acknowledgement lowers its epoch's
+outstanding count in the cycle its register is valid (section 4.4), and is
+then stored for its row update: in a source queue of five entries for its
+port, or in a queue of three messages for the message port.
 
-An acknowledgement that is not taken in the cycle its register is valid
-waits in a source queue of four entries for its port. Its outstanding count
-must still be lowered in that cycle (section 4.4), because the release bound
-of section 11 allows no cycle for the queue. When a queue holds two entries,
-or when the message port's transmit FIFO is nearly full, ``segN_ack_ready``
-of that port is lowered, because two acknowledgements can still arrive
-through the ready register and the port register.
+Each cycle the concentrator chooses the oldest epoch, counting from
+oldest(t), among five candidates: the head of each port queue, and the first
+waiting slot of the head message. It takes every candidate and every slot of
+the head message with that epoch. The merged update lowers each of the row's
+four counters by its own number of acknowledgements. Updates for the open or
+closing row are applied in their flip-flops, and others go to the row
+register (section 4.2). An acknowledgement that reaches the head of an empty
+queue is dropped there when its epoch's zero flag is already set, because
+that row is rewritten from the open-row flip-flops when the epoch next
+closes. Entries further back in a queue are not checked, and epochs whose
+count is three or more are not served ahead of others (section 18).
+
+When a port queue has two free entries left, or when the message port's
+transmit FIFO is nearly full, ``segN_ack_ready`` of that port is lowered,
+because two acknowledgements can still arrive through the ready register and
+the port register. The message queue stops the message port when two
+messages are stored.
 
 4.2 Row read and row register
 -----------------------------
@@ -254,10 +257,12 @@ zero flag is held clear, and the row stays in flip-flops, until the last
 increment that can carry its epoch has arrived. A write tagged in the cycle
 of the close sends its increment in the next cycle, the cycle in which the
 open row moves into the closing row, and that increment is folded in as it
-moves, so the closing row is complete from its first cycle. The settled row is written to the macro in the first cycle without a
-row update, and if updates keep it waiting, the concentrator leaves out one
-cycle to free the write port. A further close is accepted only when the
-closing row has been written.
+moves, so the closing row is complete from its first cycle. The settled
+row is written to the macro in the first cycle without a row update. The
+concentrator never leaves out a cycle for it, so a long run of updates can
+delay the write. A further close is accepted only when the closing row has
+been written. Only the sweep after a link reset (section 8) takes cycles
+from the concentrator.
 
 4.4 Outstanding counts
 ----------------------
@@ -272,11 +277,14 @@ in the row register.
 4.5 Zero flags
 --------------
 
-A zero flag says that its closed epoch has no writes in flight. It is set
-only from an exact count. When an update brings an exact count to zero, the
-flag is set in the concentrator cycle, without waiting for the row read.
-When the count was 3, the flag is set in the cycle after the row read, from
-the row total. The zero flag of the closing row stays clear until its late
+A zero flag says that its closed epoch has no writes in flight. It is
+decoded from the outstanding count (count zero and the epoch closed and
+settled), so it is set only from an exact count. When acknowledgements bring
+an exact count to zero, the flag is set at the edge after their port
+registers, without waiting for the row read. When the count was 3, the row
+is read at the second edge after the port registers, and a zero row total
+clears the count at the third. A nonzero exact total reaches the count at
+the fourth edge. The zero flag of the closing row stays clear until its late
 increments have arrived, and a flag is cleared when its epoch opens again.
 
 An update that would take a counter below zero leaves it at zero, and the
@@ -591,20 +599,21 @@ high) to the first cycle in which that completion's ``segN_cpl_rel_valid``
 is high, while its egress and ``segN_cpl_rel_ready`` are free. In the table
 the acknowledgement's cycle is cycle 1, so the release must show by cycle 9.
 Each stage loads its register at the end of its cycle. The pipeline shows
-the release in cycle 7 with an exact count and in cycle 8 with a count of
-three or more, which leaves 2 and 1 cycles of margin.
+the release in cycle 7 with an exact count and in cycle 9 with a count of
+three or more, which leaves 2 cycles and no cycle of margin.
 
 =====  ======================================  ======================================  ==========
 Cycle  Exact count                             Count of three or more                  Placed at
 =====  ======================================  ======================================  ==========
 1      acknowledgement port register           acknowledgement port register           segment
-2      concentrator, count, zero flag          concentrator, count, row read           centre
-3      find-first, oldest-open register        row register, zero flag                 centre
-4      broadcast register                      find-first, oldest-open register        window
-5      compare, ready register                 broadcast register                      window
-6      picker, release register                compare, ready register                 window
-7      ``segN_cpl_rel_valid`` high             picker, release register                window
-8                                              ``segN_cpl_rel_valid`` high             segment
+2      count, zero flag                        source queue, update register           centre
+3      find-first, oldest-open register        row read                                centre
+4      broadcast register                      row total, count, zero flag             centre
+5      compare, ready register                 find-first, oldest-open register        centre
+6      picker, release register                broadcast register                      window
+7      ``segN_cpl_rel_valid`` high             compare, ready register                 window
+8                                              picker, release register                window
+9                                              ``segN_cpl_rel_valid`` high             segment
 =====  ======================================  ======================================  ==========
 
 The count starts later in three cases, because the completion cannot be
@@ -837,4 +846,31 @@ a row still in the row register from the previous lap of an epoch number is
 dropped when that number opens again, so it never overwrites the new row.
 It runs the increments two cycles behind tagging with the closing row held
 one cycle, which is one cycle longer than the RTL's increment path. The
-results of both models are recorded in runs/.
+results of both models, with their run times and state counts, are given in
+the models' own notes (``model/README.rst``).
+
+18 Known weaknesses
+===================
+
+The points below are open in the current RTL. Each is also listed in the
+README.
+
+* Acknowledgements of writes sent before a reset can release a completion
+  early (section 10.6). The bench run ``stale_acks`` shows it and stays
+  failing on the open list.
+* The tracker checks a queued row update against its epoch's zero flag only
+  when the update reaches the head of an empty queue, and it does not serve
+  counts of three or more ahead of exact ones. The release bound of
+  section 11 therefore has no margin when a count of three or more drains,
+  and it can be missed when older row updates are queued in the same
+  tracker. No bench run has shown a miss.
+* The release bound is suspended for up to 126 cycles while a tracker sweeps
+  its closed rows after a link reset.
+* The tracker pipeline model runs the increments one cycle later than the
+  RTL and selects among every port register, so it does not check the RTL's
+  own concentrator timing.
+* The block is about 2.3 times the planned instance count (section 2 and the
+  run records), mostly in flip-flops of the switch, the trackers and the
+  message FIFOs.
+* The egress ready inputs reach the switch arbitration through logic, which
+  is among the longest paths at placement.

@@ -68,10 +68,12 @@ ci:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-bench -j $(SIGNOFF_JOBS)
 
-ci-place: global-place
+# Global placement, repair and detailed placement: the floorplan rules hold
+# for legal positions, which global placement alone does not give
+ci-place: place
 
 ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_GLOBAL_ODB) --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
 
 ci-floorplan:
-	scripts/check_floorplan.sh $(FLOW_GLOBAL_ODB) flow/config.mk
+	scripts/check_floorplan.sh $(FLOW_PLACED_ODB) flow/config.mk

@@ -91,15 +91,16 @@ $(FLOW_FLOORPLAN_ODB): $(FLOW_STAMPS)/floorplan.md5
 
 global-place: $(FLOW_GLOBAL_ODB)
 
-# Global placement alone, for CI: the stages up to 3_3 of the same run
+# Global placement, then repair and detailed placement from it: the stages
+# of ORFS's own place step, split so that each database is kept
 $(FLOW_GLOBAL_ODB): $(FLOW_STAMPS)/place.md5
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $@
 
 place: $(FLOW_PLACED_ODB)
 
-$(FLOW_PLACED_ODB): $(FLOW_STAMPS)/place.md5
-	$(ORFS) do-place
+$(FLOW_PLACED_ODB): $(FLOW_GLOBAL_ODB)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(FLOW_RESULTS)/3_place.odb $@
 
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef

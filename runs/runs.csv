@@ -5,3 +5,6 @@ synth-3,synthesis,,,,,,16387,115864,outline.rst
 place-1,detailed placement of synth-3,-130.4,-118359,-4878,0.099,,20232,128338,placement.rst
 synth-4,synthesis,,,,,,16334,115202,placement.rst
 place-2,detailed placement of synth-4,-71.8,-9262,-4878,0,,20002,125407,placement.rst
+synth-5,synthesis,,,,,,17499,125021,place3.rst
+ci-gpl-1,global placement of synth-5 (CI check on the unlegalized database),,,,0.193,,,125826,place3.rst
+place-3,detailed placement of synth-5,-94.3,-3288,,0.193,,17800,125838,place3.rst

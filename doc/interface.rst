@@ -140,8 +140,10 @@ The bridge must follow these rules at each segment port:
   may be presented meanwhile.
 * ``segN_out_np_stop`` is registered at the egress. After it rises, the
   egress still presents a memory read that it already presents, and it can
-  load one more in the next cycle. The bridge must raise it while it can
-  still take both.
+  present one more, which it loaded in the cycle of the rise or holds in its
+  skid entry. That one can come any number of cycles later, once the header
+  ahead of it is taken. The bridge must raise it while it can still take
+  both.
 * The beats of a posted write follow its header in header order, and the
   header may be presented before its first beat.
 * The data beats of a completion with data are sent after its release, in

@@ -383,9 +383,18 @@ inputs that offer it a packet, with the configuration response as a fifth
 requester at egress 0. A granted packet holds its egress until its last beat
 has left, so packets never interleave at an egress.
 
+Each egress has a port register and one skid entry for headers, and the
+same pair for beats. The arbiter sees only whether the skid entry is empty,
+so the ready inputs reach the load enables and never the arbitration. A
+word granted while the port register is held waits in the skid entry and
+moves to the port register when the bridge takes the word ahead of it. With
+the ready inputs high, every word goes straight to the port register, so the
+skid adds no latency.
+
 An egress grants no memory read while its registered copy of
 ``segN_out_np_stop`` is 1. Because the pin is registered, one read can still
-be granted in the cycle in which it rises.
+be granted in the cycle in which it rises, and a read that waits in the skid
+entry is presented when the header ahead of it is taken.
 
 7.3 Memory-read side queue
 --------------------------

@@ -88,8 +88,10 @@ module switch (
   logic [3:0][3:0]    lock_source;
   logic [3:0]         np_stop_seen;
   logic [3:0]         in_packet;
-  logic [3:0][3:0]    posted_source;
-  logic [3:0]         hdr_handshake;
+  logic [3:0][3:0]    main_source;
+  logic [3:0][3:0]    skid_source;
+  logic [3:0]         hdr_take;
+  logic [3:0]         hdr_main_open;
 
   // ==========================================================================
   // Input side
@@ -165,9 +167,10 @@ module switch (
     // ------------------------------------------------------------------------
 
     // Each read keeps a mask of the posted slots that were filled when it
-    // arrived. A masked write that leaves the queue moves into the mask of
-    // egress registers, and the read waits until every one of those writes
-    // has been taken at its egress port.
+    // arrived. A masked write that leaves the queue moves into the read's
+    // mask of egress registers (main or skid), follows its header from skid
+    // to main, and the read waits until every one of those writes has been
+    // taken at its egress port.
     logic                    read_push;
     logic                    read_pop;
     logic [READS-1:0]        read_write_slot;
@@ -175,9 +178,11 @@ module switch (
     logic [2:0]              read_number;
     logic [READS-1:0][126:0] read_entry;
     logic [READS-1:0][POSTED-1:0] read_mask;
-    logic [READS-1:0][3:0]   read_wait;
+    logic [READS-1:0][3:0]   read_wait_main;
+    logic [READS-1:0][3:0]   read_wait_skid;
     logic [3:0]              read_head_wait;
-    logic [3:0]              posted_shown;
+    logic [3:0]              main_from_input;
+    logic [3:0]              skid_from_input;
     logic [3:0]              posted_pop_egress;
     logic [READS-1:0]        read_clock;
     logic [126:0]            read_head;
@@ -186,7 +191,8 @@ module switch (
     assign read_push = push_valid[s] & push_read[s];
 
     for (genvar e = 0; e < 4; e++) begin : g_shown
-      assign posted_shown[e]      = posted_source[e][s] & ~hdr_handshake[e];
+      assign main_from_input[e]   = main_source[e][s];
+      assign skid_from_input[e]   = skid_source[e][s];
       assign posted_pop_egress[e] = posted_pop & (offer_egress[s] == 2'(e));
     end
     assign read_pop  = taken[s] & offer_class[s][2];
@@ -208,14 +214,19 @@ module switch (
       assign read_entry[i] = stored;
 
       logic [POSTED-1:0] base_slots;
-      logic [3:0]        base_egress;
+      logic [3:0]        base_main;
+      logic [3:0]        base_skid;
+      logic [3:0]        masked_pop;
 
-      assign base_slots  = (read_push & read_write_slot[i]) ? posted_held : read_mask[i];
-      assign base_egress = (read_push & read_write_slot[i]) ? posted_shown : read_wait[i];
+      assign base_slots = (read_push & read_write_slot[i]) ? posted_held : read_mask[i];
+      assign base_main  = (read_push & read_write_slot[i]) ? main_from_input : read_wait_main[i];
+      assign base_skid  = (read_push & read_write_slot[i]) ? skid_from_input : read_wait_skid[i];
+      assign masked_pop = posted_pop_egress & {4{|(base_slots & posted_pop_slots)}};
 
       always_ff @(posedge clk) begin
-        read_mask[i] <= base_slots & ~posted_pop_slots;
-        read_wait[i] <= (base_egress & ~hdr_handshake) | (posted_pop_egress & {4{|(base_slots & posted_pop_slots)}});
+        read_mask[i]      <= base_slots & ~posted_pop_slots;
+        read_wait_main[i] <= (base_main & ~hdr_take) | (base_skid & hdr_take) | (masked_pop & hdr_main_open);
+        read_wait_skid[i] <= (base_skid & ~hdr_take) | (masked_pop & ~hdr_main_open);
       end
     end
 
@@ -242,7 +253,7 @@ module switch (
       read_head_mask = '0;
       read_head_wait = '0;
       for (int i = 0; i < READS; i++) begin
-        read_head_wait = read_head_wait | (read_wait[i] & {4{read_read_slot[i]}});
+        read_head_wait = read_head_wait | ((read_wait_main[i] | read_wait_skid[i]) & {4{read_read_slot[i]}});
         read_head      = read_head | (read_entry[i] & {127{read_read_slot[i]}});
         read_head_mask = read_head_mask | (read_mask[i] & {POSTED{read_read_slot[i]}});
       end
@@ -376,6 +387,8 @@ module switch (
     logic [4:0]   last;
     logic         hdr_free;
     logic         beat_free;
+    logic         beat_main_open;
+    logic         beat_move;
     logic         payload;
     logic         winner_last;
     logic         stream_last;
@@ -383,11 +396,15 @@ module switch (
     logic         move_new;
     logic         move_stream;
     logic [3:0]   beat_select;
+    logic [3:0]   new_source;
     logic [127:0] hdr_mux;
     logic [11:0]  tag_mux;
     logic [11:0]  ftag_mux;
     logic         ftag_valid_mux;
     logic [255:0] beat_mux;
+    logic         last_mux;
+    logic         hdr_skid_valid;
+    logic         beat_skid_valid;
 
     always_comb begin
       for (int s = 0; s < 4; s++) begin
@@ -402,12 +419,17 @@ module switch (
     assign stream_beat = |(lock_source[e] & beat_valid);
     assign stream_last = |(lock_source[e] & beat_last);
 
-    // Ready inputs reach only the load enables, never the arbiter
-    assign hdr_free    = ~out_hdr_valid[e] | out_hdr_ready[e];
-    assign hdr_handshake[e] = out_hdr_valid[e] & out_hdr_ready[e];
-    assign beat_free   = ~out_beat_valid[e] | out_beat_ready[e];
-    assign move_new    = |grant & hdr_free & (~payload | beat_free);
-    assign move_stream = lock_valid[e] & stream_beat & beat_free;
+    // The arbiter sees only the skid flags, so no ready input reaches it.
+    // A word moved while the port register is held goes into the skid.
+    assign hdr_free          = ~hdr_skid_valid;
+    assign beat_free         = ~beat_skid_valid;
+    assign hdr_take[e]       = out_hdr_valid[e] & out_hdr_ready[e];
+    assign hdr_main_open[e]  = ~out_hdr_valid[e] | out_hdr_ready[e];
+    assign beat_main_open    = ~out_beat_valid[e] | out_beat_ready[e];
+    assign move_new          = |grant & hdr_free & (~payload | beat_free);
+    assign move_stream       = lock_valid[e] & stream_beat & beat_free;
+    assign beat_move         = (move_new & payload) | move_stream;
+    assign new_source        = grant[3:0] & posted_class;
 
     assign taken_by_egress[e]     = grant[3:0] & {4{move_new}};
     assign stream_by_egress[e]    = lock_source[e] & {4{move_stream}};
@@ -429,6 +451,7 @@ module switch (
     end
 
     assign beat_select = lock_valid[e] ? lock_source[e] : grant[3:0];
+    assign last_mux    = lock_valid[e] ? stream_last : winner_last;
 
     always_comb begin
       beat_mux = '0;
@@ -457,81 +480,114 @@ module switch (
     end
 
     // ------------------------------------------------------------------------
-    // Egress port registers
+    // Egress port registers and skid entries
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_hdr_valid[e]  <= 1'b0;
         out_beat_valid[e] <= 1'b0;
+        hdr_skid_valid    <= 1'b0;
+        beat_skid_valid   <= 1'b0;
         egress_free[e]    <= 1'b0;
         np_stop_seen[e]   <= 1'b1;
-        posted_source[e]  <= 4'd0;
+        main_source[e]    <= 4'd0;
+        skid_source[e]    <= 4'd0;
       end else begin
-        if (move_new) begin
-          out_hdr_valid[e] <= 1'b1;
-        end else if (out_hdr_ready[e]) begin
-          out_hdr_valid[e] <= 1'b0;
+        if (hdr_main_open[e]) begin
+          out_hdr_valid[e] <= hdr_skid_valid | move_new;
+          main_source[e]   <= hdr_skid_valid ? skid_source[e] : (new_source & {4{move_new}});
         end
-        if ((move_new & payload) | move_stream) begin
-          out_beat_valid[e] <= 1'b1;
-        end else if (out_beat_ready[e]) begin
-          out_beat_valid[e] <= 1'b0;
+        if (hdr_skid_valid) begin
+          hdr_skid_valid <= ~hdr_main_open[e];
+          if (hdr_main_open[e]) begin
+            skid_source[e] <= 4'd0;
+          end
+        end else begin
+          hdr_skid_valid <= move_new & ~hdr_main_open[e];
+          skid_source[e] <= new_source & {4{move_new & ~hdr_main_open[e]}};
+        end
+        if (beat_main_open) begin
+          out_beat_valid[e] <= beat_skid_valid | beat_move;
+        end
+        if (beat_skid_valid) begin
+          beat_skid_valid <= ~beat_main_open;
+        end else begin
+          beat_skid_valid <= beat_move & ~beat_main_open;
         end
         egress_free[e]  <= hdr_free;
         np_stop_seen[e] <= out_np_stop[e];
-        if (move_new) begin
-          posted_source[e] <= grant[3:0] & posted_class;
-        end else if (out_hdr_ready[e]) begin
-          posted_source[e] <= 4'd0;
-        end
       end
     end
 
-    // The data registers load whenever their port is free, valid or not, so
-    // the gate enables come from the ready inputs through one gate only.
+    // The port registers load whenever their port is free, valid or not, so
+    // the gate enables come from the ready inputs through one gate only. A
+    // skid entry loads every cycle while it is empty.
     logic hdr_clock;
     logic beat_clock;
+    logic hdr_skid_clock;
+    logic beat_skid_clock;
 
     weft_clock_gate u_hdr_gate (
       .clk       (clk),
-      .enable    (hdr_free),
+      .enable    (hdr_main_open[e]),
       .test_mode (test_mode),
       .gclk      (hdr_clock)
     );
 
     weft_clock_gate u_beat_gate (
       .clk       (clk),
-      .enable    (beat_free),
+      .enable    (beat_main_open),
       .test_mode (test_mode),
       .gclk      (beat_clock)
     );
 
-    logic [127:0] hdr_out;
-    logic [11:0]  tag_out;
-    logic [11:0]  ftag_out;
-    logic         ftag_valid_out;
-    logic [255:0] beat_out;
-    logic         last_out;
+    weft_clock_gate u_hdr_skid_gate (
+      .clk       (clk),
+      .enable    (hdr_free),
+      .test_mode (test_mode),
+      .gclk      (hdr_skid_clock)
+    );
+
+    weft_clock_gate u_beat_skid_gate (
+      .clk       (clk),
+      .enable    (beat_free),
+      .test_mode (test_mode),
+      .gclk      (beat_skid_clock)
+    );
+
+    logic [152:0] hdr_word;
+    logic [152:0] hdr_skid;
+    logic [152:0] hdr_out;
+    logic [256:0] beat_word;
+    logic [256:0] beat_skid;
+    logic [256:0] beat_out;
+
+    assign hdr_word  = {ftag_valid_mux, ftag_mux, tag_mux, hdr_mux};
+    assign beat_word = {last_mux, beat_mux};
+
+    always_ff @(posedge hdr_skid_clock) begin
+      hdr_skid <= hdr_word;
+    end
+
+    always_ff @(posedge beat_skid_clock) begin
+      beat_skid <= beat_word;
+    end
 
     always_ff @(posedge hdr_clock) begin
-      hdr_out        <= hdr_mux;
-      tag_out        <= tag_mux;
-      ftag_out       <= ftag_mux;
-      ftag_valid_out <= ftag_valid_mux;
+      hdr_out <= hdr_skid_valid ? hdr_skid : hdr_word;
     end
 
     always_ff @(posedge beat_clock) begin
-      beat_out <= beat_mux;
-      last_out <= lock_valid[e] ? stream_last : winner_last;
+      beat_out <= beat_skid_valid ? beat_skid : beat_word;
     end
 
-    assign out_hdr_data[e]       = hdr_out;
-    assign out_hdr_tag[e]        = tag_out;
-    assign out_hdr_ftag[e]       = ftag_out;
-    assign out_hdr_ftag_valid[e] = ftag_valid_out;
-    assign out_beat_data[e]      = beat_out;
-    assign out_beat_last[e]      = last_out;
+    assign out_hdr_data[e]       = hdr_out[127:0];
+    assign out_hdr_tag[e]        = hdr_out[139:128];
+    assign out_hdr_ftag[e]       = hdr_out[151:140];
+    assign out_hdr_ftag_valid[e] = hdr_out[152];
+    assign out_beat_data[e]      = beat_out[255:0];
+    assign out_beat_last[e]      = beat_out[256];
 
   end
 

@@ -15,6 +15,7 @@ class weft_scoreboard;
   longint       last_cpl_release[4][4];
   int           first_open[4];
   bit           hdr_waiting[4];
+  int           late_reads[4];
   logic [127:0] hdr_previous[4];
 
   // ----------------------------------------------------------------------------
@@ -60,6 +61,7 @@ class weft_scoreboard;
       first_open[s]   = 0;
       first_waiting   = 0;
       hdr_waiting[s]  = 1'b0;
+      late_reads[s]   = 0;
       rel_waiting[s]  = 1'b0;
       for (int t = 0; t < 4; t++) begin
         last_mwr_order[s][t]   = -1;
@@ -99,10 +101,16 @@ class weft_scoreboard;
     if (valid && hdr_waiting[t] && h !== hdr_previous[t]) begin
       m.fail($sformatf("egress %0d header changed while waiting for ready at cycle %0d", t, cyc));
     end
+    // Past the registered pin's two cycles, only the read held in the skid
+    // entry may still come out, once in each stop interval
+    if (cyc >= 1 && !m.np_hist[cyc - 1][t]) late_reads[t] = 0;
     if (valid && !hdr_waiting[t] && h[127:125] == 3'd1 && cyc >= 3) begin
       if (m.np_hist[cyc - 1][t] && m.np_hist[cyc - 2][t] && m.np_hist[cyc - 3][t]) begin
-        m.fail($sformatf("egress %0d presents memory read %0d at cycle %0d under segN_out_np_stop",
-                         t, h[95:64], cyc));
+        late_reads[t]++;
+        if (late_reads[t] > 1) begin
+          m.fail($sformatf("egress %0d presents memory read %0d at cycle %0d under segN_out_np_stop",
+                           t, h[95:64], cyc));
+        end
       end
     end
     hdr_waiting[t]  = valid && !ready;

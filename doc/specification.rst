@@ -688,26 +688,27 @@ estimate, and it carries the 10% derate for such views (218 ps becomes
 The outline is an L: a square bounding box with its northeast quarter
 removed for the die-to-die adapter. The notch is kept free of cells, wires
 and power straps on every layer. The size follows from the cell and macro
-area at 53% utilization, with the L taking three quarters of the box. The
-table gives the plan's figures and those of the first synthesis, whose
-counts are recorded in runs/.
+area at 53% utilization, with the L taking three quarters of the core's
+square. The table gives the plan's figures and those of the floorplan of
+run place-6, whose cells include the scan flops swapped in there.
 
 ==================  ================================  ================================
-Quantity            Plan                              First synthesis
+Quantity            Plan                              Floorplan of place-6
 ==================  ================================  ================================
-standard cells      11,000 um2 (50,000 instances      19,054 um2 (142,301 cells)
-                    at about 0.22 um2)
+standard cells      11,000 um2 (50,000 instances      20,396 um2 (131,034 cells,
+                    at about 0.22 um2)                27,409 scan flops)
 macros              2,996 um2                         2,996 um2
-core area at 53%    13,996 / 0.53 = 26,408 um2        22,050 / 0.53 = 41,604 um2
-bounding box        26,408 / 0.75 = 35,211 um2        41,604 / 0.75 = 55,472 um2
-side                187.6 um, rounded to 188 um       235.5 um, rounded to 236 um
-arm width           94 um                             118 um
+L at 53%            13,996 / 0.53 = 26,408 um2        23,392 / 0.53 = 44,136 um2
+core square         26,408 / 0.75 = 35,211 um2        44,136 / 0.75 = 58,848 um2
+side                187.6 um, rounded to 188 um       242.6 um, core set to 241.68 um
+arm width           94 um                             123 um (die 246 um)
 ==================  ================================  ================================
 
-The first synthesis came out at 1.7 times the plan's cell area and nearly
-three times its instance count, so the outline is set from it, at 236 um
-with arms and notch 118 um wide. Placement, scan and repair still add area,
-and the placed figures are recorded in runs/.
+The cell area came out at 1.9 times the plan's and the instance count at
+2.6 times, so the outline is set from the floorplan, with a die of 246 um, a
+core inset of 2.16 um and arms and notch 123 um wide. The core's L is
+43,806 um2, which gives a starting utilization of 53.4%. Repair and the
+clock tree still add area, and the placed figures are recorded in runs/.
 
 14.2 Unit placement
 -------------------

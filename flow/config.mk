@@ -58,11 +58,13 @@ export ADDER_MAP_FILE =
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# L outline: bounding box of 221 um with the northeast quarter cut away.
-# Synthesis gives 16,347 um2 of cells beside 2,996 um2 of macros, which at
-# 53% need 36,496 um2 of L: three quarters of a 220.6 um square.
-export DIE_AREA  = 0 0 221.0 221.0
-export CORE_AREA = 2.16 2.16 218.84 218.84
+# L outline: bounding box of 246 um with the northeast quarter cut away.
+# At the floorplan the cells take 20,427 um2 (18,412 um2 from synthesis
+# and 2,015 um2 for the scan flops), which at 53% need 38,540 um2 of rows
+# beside 2,996 um2 of macros. The rows of the L lose about 2,350 um2 to
+# the notch keep-out and the macro halos, so the core is 241.7 um square.
+export DIE_AREA  = 0 0 246.0 246.0
+export CORE_AREA = 2.16 2.16 243.84 243.84
 
 # Rows stop six row heights short of the notch, leaving room for the
 # notch pins and their access
@@ -94,9 +96,16 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
-export POST_GLOBAL_PLACE_TCL  = $(WEFT_ROOT)/flow/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL  = $(WEFT_ROOT)/flow/global_place.tcl
 export POST_RESIZE_TCL        = $(WEFT_ROOT)/flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL  = $(WEFT_ROOT)/flow/connect_supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 0
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -104,3 +113,11 @@ export POST_DETAIL_PLACE_TCL  = $(WEFT_ROOT)/flow/connect_supplies.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+export PRE_GLOBAL_ROUTE_TCL = $(WEFT_ROOT)/flow/global_route.tcl
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(WEFT_ROOT)/flow/final_report.tcl

@@ -115,3 +115,9 @@ foreach port [concat d2d_rx_valid d2d_rx_ready [port_names d2d_rx_data*]] {
   place_notch_pin $port M5 south $position
   set position [expr {$position + $pitch}]
 }
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+source $::env(WEFT_ROOT)/flow/scan_insert.tcl

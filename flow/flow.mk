@@ -11,6 +11,11 @@ FLOW_SYNTH_V       := $(FLOW_DIR)/synth.v
 FLOW_FLOORPLAN_ODB := $(FLOW_DIR)/floorplan.odb
 FLOW_PLACED_ODB    := $(FLOW_DIR)/placed.odb
 FLOW_GLOBAL_ODB    := $(FLOW_DIR)/global_placed.odb
+FLOW_CTS_ODB       := $(FLOW_DIR)/cts.odb
+FLOW_GRT_ODB       := $(FLOW_DIR)/global_routed.odb
+FLOW_ROUTED_ODB    := $(FLOW_DIR)/routed.odb
+FLOW_FINAL_ODB     := $(FLOW_DIR)/final.odb
+FLOW_FINAL_GDS     := $(FLOW_DIR)/final.gds
 
 # The platform overwrites DONT_USE_CELLS, so it is passed on the command
 # line. Every flop must have a scan twin: DFFHQN maps to SDFH later.
@@ -23,7 +28,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan global-place place place-report check-floorplan flow-force
+.PHONY: synth floorplan global-place place place-report check-floorplan flow-force \
+        cts global-route route final
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -39,8 +45,12 @@ endef
 
 SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv))
 FLOORPLAN_INPUTS = $(FLOW_SYNTH_V) flow/config.mk flow/flow.sdc constraints/func.sdc \
-                   flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.md5 flow/pins.tcl flow/connect_supplies.tcl
+                   flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_insert.tcl
+PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.md5 flow/pins.tcl flow/connect_supplies.tcl \
+                   flow/global_place.tcl flow/scan_stitch.tcl
+CTS_INPUTS       = $(FLOW_STAMPS)/place.md5 flow/cts.tcl
+ROUTE_INPUTS     = $(FLOW_STAMPS)/cts.md5 flow/global_route.tcl
+FINAL_INPUTS     = $(FLOW_STAMPS)/route.md5 flow/final_report.tcl
 
 # Synthesis reads the settings above the floorplan section and the cell list
 $(FLOW_STAMPS)/synth.md5: $(FLOW_STAMPS)/synth.settings flow-force
@@ -56,6 +66,15 @@ $(FLOW_STAMPS)/floorplan.md5: $(FLOW_SYNTH_V) flow-force
 
 $(FLOW_STAMPS)/place.md5: $(FLOW_FLOORPLAN_ODB) flow-force
 	$(call content_stamp,$(PLACE_INPUTS))
+
+$(FLOW_STAMPS)/cts.md5: $(FLOW_PLACED_ODB) flow-force
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(FLOW_STAMPS)/route.md5: $(FLOW_CTS_ODB) flow-force
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_STAMPS)/final.md5: $(FLOW_ROUTED_ODB) flow-force
+	$(call content_stamp,$(FINAL_INPUTS))
 
 flow-force:
 
@@ -113,6 +132,46 @@ place-report: $(FLOW_PLACED_ODB)
 	$(call ORFS_RUN,trial_route,3_7_trial_route)
 	klayout -b -r flow/placed_image.py -rd layout=$(FLOW_RESULTS)/3_place.def \
 	  -rd image=$(FLOW_DIR)/placed.png -rd width=800 -rd lefs="$(FLOW_LEFS)"
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: $(FLOW_CTS_ODB)
+
+# The project's own tree, repair and legalization in one session
+$(FLOW_CTS_ODB): $(FLOW_STAMPS)/cts.md5
+	$(call ORFS_RUN,cts,4_1_cts)
+	$(ORFS) do-4_cts
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+global-route: $(FLOW_GRT_ODB)
+
+$(FLOW_GRT_ODB): $(FLOW_STAMPS)/route.md5
+	$(ORFS) do-5_1_grt
+	cp $(FLOW_RESULTS)/5_1_grt.odb $@
+
+route: $(FLOW_ROUTED_ODB)
+
+$(FLOW_ROUTED_ODB): $(FLOW_GRT_ODB)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+# ----------------------------------------------------------------------------
+# Fill, final report and GDS
+# ----------------------------------------------------------------------------
+
+final: $(FLOW_FINAL_GDS)
+
+$(FLOW_FINAL_GDS): $(FLOW_STAMPS)/final.md5
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_FINAL_ODB)
+	cp $(FLOW_RESULTS)/6_final.gds $@
 
 # ----------------------------------------------------------------------------
 # Floorplan rules

@@ -98,10 +98,14 @@ $(FLOW_SYNTH_V): $(FLOW_STAMPS)/synth.md5
 floorplan: $(FLOW_FLOORPLAN_ODB)
 
 # The synthesis database is rebuilt first, so that a changed SDC is read
+# The scan swap rebuilds every flop, which empties the pin lists of the
+# crossing exceptions in the floorplan's own write_sdc, leaving blanket
+# max-delay and hold false paths from each clock. The source SDC replaces it.
 $(FLOW_FLOORPLAN_ODB): $(FLOW_STAMPS)/floorplan.md5
 	cp flow/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(ORFS) do-floorplan
+	cp flow/flow.sdc $(FLOW_RESULTS)/2_floorplan.sdc
 	cp $(FLOW_RESULTS)/2_floorplan.odb $@
 
 # ----------------------------------------------------------------------------

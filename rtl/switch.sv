@@ -71,6 +71,27 @@ module switch (
     end
   endfunction
 
+  // Routing bits of the entry that heads a queue in the next cycle. The pop
+  // comes late from the arbiters, so it only picks between two values taken
+  // from the entries and this cycle's push.
+  function automatic logic [2:0] next_head(input logic [3:0][2:0] fields, input logic [3:0] read_slot,
+                                           input logic [3:0] write_slot, input logic push,
+                                           input logic [2:0] pushed, input logic pop);
+    logic [3:0] after_slot;
+    logic [2:0] field;
+    logic [2:0] stay;
+    logic [2:0] after;
+    after_slot = {read_slot[2:0], read_slot[3]};
+    stay       = '0;
+    after      = '0;
+    for (int i = 0; i < 4; i++) begin
+      field = (push & write_slot[i]) ? pushed : fields[i];
+      stay  = stay | (field & {3{read_slot[i]}});
+      after = after | (field & {3{after_slot[i]}});
+    end
+    next_head = pop ? after : stay;
+  endfunction
+
   // Per input offer to the egress arbiters
   logic [3:0]         offer_valid;
   logic [3:0][1:0]    offer_egress;
@@ -160,6 +181,19 @@ module switch (
       for (int i = 0; i < POSTED; i++) begin
         posted_head = posted_head | (posted_entry[i] & {152{posted_read_slot[i]}});
       end
+    end
+
+    // Registered egress of the head entry
+    logic [POSTED-1:0][2:0] posted_fields;
+    logic [2:0]             posted_route;
+
+    for (genvar i = 0; i < POSTED; i++) begin : g_posted_field
+      assign posted_fields[i] = {1'b0, posted_entry[i][151:150]};
+    end
+
+    always_ff @(posedge clk) begin
+      posted_route <= next_head(posted_fields, posted_read_slot, posted_write_slot, posted_push,
+                                {1'b0, push_egress[s]}, posted_pop);
     end
 
     // ------------------------------------------------------------------------
@@ -259,6 +293,19 @@ module switch (
       end
     end
 
+    // Registered egress of the head entry
+    logic [READS-1:0][2:0] read_fields;
+    logic [2:0]            read_route;
+
+    for (genvar i = 0; i < READS; i++) begin : g_read_field
+      assign read_fields[i] = {1'b0, read_entry[i][126:125]};
+    end
+
+    always_ff @(posedge clk) begin
+      read_route <= next_head(read_fields, read_read_slot, read_write_slot, read_push,
+                              {1'b0, push_egress[s]}, read_pop);
+    end
+
     // ------------------------------------------------------------------------
     // Released completion queue
     // ------------------------------------------------------------------------
@@ -315,6 +362,19 @@ module switch (
       end
     end
 
+    // Registered egress and data flag of the head entry
+    logic [CPLS-1:0][2:0] cpl_fields;
+    logic [2:0]           cpl_route;
+
+    for (genvar i = 0; i < CPLS; i++) begin : g_cpl_field
+      assign cpl_fields[i] = cpl_entry[i][90:88];
+    end
+
+    always_ff @(posedge clk) begin
+      cpl_route <= next_head(cpl_fields, cpl_read_slot, cpl_write_slot, rel_valid[s],
+                             {rel_egress[s], rel_has_data[s]}, cpl_pop);
+    end
+
     // ------------------------------------------------------------------------
     // Offer
     // ------------------------------------------------------------------------
@@ -333,10 +393,10 @@ module switch (
     logic        cpl_has_data;
     logic [127:0] cpl_rebuilt;
 
-    assign posted_egress = posted_head[151:150];
-    assign read_egress   = read_head[126:125];
-    assign cpl_egress    = cpl_head[90:89];
-    assign cpl_has_data  = cpl_head[88];
+    assign posted_egress = posted_route[1:0];
+    assign read_egress   = read_route[1:0];
+    assign cpl_egress    = cpl_route[2:1];
+    assign cpl_has_data  = cpl_route[0];
     assign first_beat    = beat_valid[s] & ~in_packet[s];
 
     assign eligible_posted = (posted_number != 3'd0) & first_beat & ~beat_cpl[s] & ~lock_valid[posted_egress];
@@ -405,6 +465,12 @@ module switch (
     logic         last_mux;
     logic         hdr_skid_valid;
     logic         beat_skid_valid;
+    logic [152:0] hdr_word;
+    logic [152:0] hdr_skid;
+    logic [152:0] hdr_out;
+    logic [256:0] beat_word;
+    logic [256:0] beat_skid;
+    logic [256:0] beat_out;
 
     always_comb begin
       for (int s = 0; s < 4; s++) begin
@@ -450,11 +516,13 @@ module switch (
       end
     end
 
-    assign beat_select = lock_valid[e] ? lock_source[e] : grant[3:0];
-    assign last_mux    = lock_valid[e] ? stream_last : winner_last;
+    // A full skid entry is a fifth source of the beat mux, so the late grant
+    // passes one select mux and no mux after the data
+    assign beat_select = (lock_valid[e] | beat_skid_valid) ? (lock_source[e] & {4{~beat_skid_valid}}) : grant[3:0];
+    assign last_mux    = beat_skid_valid ? beat_skid[256] : (lock_valid[e] ? stream_last : winner_last);
 
     always_comb begin
-      beat_mux = '0;
+      beat_mux = beat_skid[255:0] & {256{beat_skid_valid}};
       for (int s = 0; s < 4; s++) begin
         beat_mux = beat_mux | (beat_data[s] & {256{beat_select[s]}});
       end
@@ -556,13 +624,6 @@ module switch (
       .gclk      (beat_skid_clock)
     );
 
-    logic [152:0] hdr_word;
-    logic [152:0] hdr_skid;
-    logic [152:0] hdr_out;
-    logic [256:0] beat_word;
-    logic [256:0] beat_skid;
-    logic [256:0] beat_out;
-
     assign hdr_word  = {ftag_valid_mux, ftag_mux, tag_mux, hdr_mux};
     assign beat_word = {last_mux, beat_mux};
 
@@ -579,7 +640,7 @@ module switch (
     end
 
     always_ff @(posedge beat_clock) begin
-      beat_out <= beat_skid_valid ? beat_skid : beat_word;
+      beat_out <= beat_word;
     end
 
     assign out_hdr_data[e]       = hdr_out[127:0];

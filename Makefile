@@ -44,8 +44,38 @@ include flow/flow.mk
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Rebuilds the block to GDS, then runs the sign-off command and the own
+# checks; every step runs, so one miss does not hide the others
+signoff: final
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+OWN_RESULTS   ?= $(FLOW_RESULTS)
+OWN_ODB       ?= $(OWN_RESULTS)/6_final.odb
+OWN_FLOORPLAN ?= $(OWN_RESULTS)/2_1_floorplan.odb
+OWN_NETLIST   ?= $(OWN_RESULTS)/6_final.v
+OWN_SPEF      ?=
+
+.PHONY: own-checks test-own-checks
+
+own-checks:
+	@failed=0; \
+	for check in clock gray cells; do \
+	  scripts/own_check.sh $$check $(OWN_ODB) SPEF=$(OWN_SPEF) || failed=1; \
+	done; \
+	scripts/own_check.sh utilization $(OWN_FLOORPLAN) || failed=1; \
+	scripts/reset_sim.sh $(OWN_NETLIST) || failed=1; \
+	scripts/scan_shift.sh $(OWN_NETLIST) || failed=1; \
+	test $$failed -eq 0
+
+test-own-checks:
+	tests/cases/own_check_faults.sh $(OWN_ODB) $(OWN_FLOORPLAN) $(OWN_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -8,3 +8,5 @@ place-2,detailed placement of synth-4,-71.8,-9262,-4878,0,,20002,125407,placemen
 synth-5,synthesis,,,,,,17499,125021,place3.rst
 ci-gpl-1,global placement of synth-5 (CI check on the unlegalized database),,,,0.193,,,125826,place3.rst
 place-3,detailed placement of synth-5,-94.3,-3288,,0.193,,17800,125838,place3.rst
+synth-6,synthesis,,,,,,18412,130918,place6.rst
+place-6,detailed placement of synth-6 with scan,-134.8,-22839,,0.193,,20808,133857,place6.rst

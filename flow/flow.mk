@@ -48,7 +48,7 @@ FLOORPLAN_INPUTS = $(FLOW_SYNTH_V) flow/config.mk flow/flow.sdc constraints/func
                    flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_insert.tcl
 PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.md5 flow/pins.tcl flow/connect_supplies.tcl \
                    flow/global_place.tcl flow/scan_stitch.tcl
-CTS_INPUTS       = $(FLOW_STAMPS)/place.md5 flow/cts.tcl flow/flow.sdc constraints/func.sdc
+CTS_INPUTS       = $(FLOW_STAMPS)/place.md5 flow/cts.tcl flow/scan_ports.tcl flow/flow.sdc constraints/func.sdc
 ROUTE_INPUTS     = $(FLOW_STAMPS)/cts.md5 flow/global_route.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/route.md5 flow/final_report.tcl
 
@@ -147,7 +147,6 @@ cts: $(FLOW_CTS_ODB)
 $(FLOW_CTS_ODB): $(FLOW_STAMPS)/cts.md5
 	cp flow/flow.sdc $(FLOW_RESULTS)/3_place.sdc
 	$(call ORFS_RUN,cts,4_1_cts)
-	$(ORFS) do-4_cts
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # ----------------------------------------------------------------------------

@@ -9,7 +9,7 @@
 set odb_file    $::env(CHECK_ODB)
 set config_file $::env(CHECK_CONFIG)
 
-set settings [dict create UTILIZATION_PLAN 0.53 UTILIZATION_BAND 0.07 CLOCK_CORNER_UM 2.0]
+set settings [dict create UTILIZATION_PLAN 0.53 UTILIZATION_BAND 0.07 CLOCK_CORNER_UM 2.0 SCAN_CHAINS 8 SCAN_SPREAD 2]
 
 set config [open $config_file]
 while {[gets $config line] >= 0} {
@@ -428,6 +428,189 @@ foreach inst [$block getInsts] {
 }
 rule supply_pins [expr {![llength $floating]}] \
   "[llength $floating] supply pins off their supply net [lrange $floating 0 4]"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each chain is followed from scan_in[k] through buffers and inverters, from
+# SI to QN, until it reaches scan_out[k]. A flop's domain is the root mux
+# that its clock comes from, through buffers, inverters and clock gates.
+proc single_input_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [regexp {^(BUF|INV|HB)} $master]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Scan inputs and ports that a net reaches through buffers and inverters
+proc scan_targets {net} {
+  set found {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend found [list flop $inst]
+      } elseif {[single_input_cell $inst]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Roots are kept by clock net, since a net's driver search walks its loads
+set ::root_of_net [dict create]
+
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return none
+  }
+  set name [$net getName]
+  if {![dict exists $::root_of_net $name]} {
+    dict set ::root_of_net $name [net_root $net]
+  }
+  return [dict get $::root_of_net $name]
+}
+
+proc net_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set owner [$driver getInst]
+    if {[regexp {^(u_core_clock_mux|u_d2d_clock_mux)/} [$owner getName] -> root]} {
+      return $root
+    }
+    set next [$owner findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$owner findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return none
+    }
+    set net [$next getNet]
+  }
+  return none
+}
+
+set chain_count [dict get $settings SCAN_CHAINS]
+set on_chain  [dict create]
+set problems  {}
+set lengths   {}
+set domains   {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set port [$block findBTerm "scan_in\[$k\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend problems "scan_in\[$k\] unconnected"
+    lappend lengths 0
+    lappend domains none
+    continue
+  }
+  set net    [$port getNet]
+  set length 0
+  set roots  {}
+  set tail   {}
+  set ended  0
+  while {1} {
+    set targets [scan_targets $net]
+    if {[llength $targets] != 1} {
+      lappend problems "chain $k breaks after $length flops ([llength $targets] successors)"
+      break
+    }
+    lassign [lindex $targets 0] kind target
+    if {$kind eq "port"} {
+      if {$target ne "scan_out\[$k\]"} {
+        lappend problems "chain $k ends at $target"
+      }
+      set ended 1
+      break
+    }
+    if {[dict exists $on_chain [$target getName]]} {
+      lappend problems "chain $k meets [$target getName] twice"
+      break
+    }
+    dict set on_chain [$target getName] $k
+    incr length
+    lappend roots [clock_root $target]
+    set tail [$target getName]
+    set net [[$target findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      lappend problems "chain $k stops at $tail with an open QN"
+      break
+    }
+  }
+  set roots [lsort -unique $roots]
+  if {[llength $roots] != 1} {
+    lappend problems "chain $k mixes clock roots $roots"
+  }
+  if {$ended && [string match */first_stage* $tail]} {
+    lappend problems "chain $k ends on synchronizer stage $tail"
+  }
+  lappend lengths $length
+  lappend domains [lindex $roots 0]
+}
+
+set flops 0
+set off_chain {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr flops
+    if {![dict exists $on_chain [$inst getName]]} {
+      lappend off_chain [$inst getName]
+    }
+  }
+}
+rule scan_chains [expr {![llength $problems] && ![llength $off_chain]}] \
+  "$chain_count chains, lengths $lengths, roots $domains, $flops scan flops, [llength $off_chain] off every chain [lrange $off_chain 0 2] [lrange $problems 0 3]"
+
+set spread {}
+foreach root [lsort -unique $domains] {
+  set of_root {}
+  foreach length $lengths domain $domains {
+    if {$domain eq $root} {
+      lappend of_root $length
+    }
+  }
+  set of_root [lsort -integer $of_root]
+  lappend spread [expr {[lindex $of_root end] - [lindex $of_root 0]}]
+}
+set worst_spread [expr {[llength $spread] ? [tcl::mathfunc::max {*}$spread] : 0}]
+rule scan_balance [expr {$worst_spread <= [dict get $settings SCAN_SPREAD]}] \
+  "chains of one clock root differ by at most $worst_spread flops (limit [dict get $settings SCAN_SPREAD])"
 
 # ----------------------------------------------------------------------------
 # Verdict

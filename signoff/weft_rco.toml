@@ -2,35 +2,13 @@
 # weft_rco.toml : sign-off configuration of the weft_rco block
 # ============================================================================
 
-include = "signoff/weft_rco.limits.toml"
+include = ["signoff/weft_rco.limits.toml", "signoff/weft_rco.common.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
 odb   = "build/flow/results/asap7/weft_rco/base/6_final.odb"
 gds   = "build/flow/results/asap7/weft_rco/base/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# ----------------------------------------------------------------------------
-# Regfiles
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
 # Modes

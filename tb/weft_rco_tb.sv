@@ -154,6 +154,7 @@ module weft_rco_tb;
   bit  keep_stale;
   int  np_toggle;
   bit  np_force[4];
+  bit  hdr_block[4];
   bit  np_random;
   int  cpl_data_first;
 
@@ -199,17 +200,21 @@ module weft_rco_tb;
   // ----------------------------------------------------------------------------
   // Clocks
   // ----------------------------------------------------------------------------
+  // functional clocks, held low by clocks_held
+  bit clocks_held;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    clk_core = 1'b0;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    clocks_held = 1'b0;
+    clk_core    = 1'b0;
+    forever #(period_ns / 2.0) clk_core = clocks_held ? 1'b0 : ~clk_core;
   end
 
   initial begin
     clk_d2d = 1'b0;
     #0.2;
     forever begin
-      #0.4444 clk_d2d = 1'b1;
+      #0.4444 clk_d2d = !clocks_held;
       #0.4445 clk_d2d = 1'b0;
     end
   end
@@ -344,7 +349,7 @@ module weft_rco_tb;
 
   function automatic void drive_egress(int t);
     weft_packet p;
-    out_hdr_ready[t]  = !stim.chance(out_hdr_stall);
+    out_hdr_ready[t]  = !hdr_block[t] && !stim.chance(out_hdr_stall);
     out_beat_ready[t] = !stim.chance(out_beat_stall);
     cpl_rel_ready[t]  = !stim.chance(rel_stall);
     if (np_random && stim.chance(np_toggle)) out_np_stop[t] = !out_np_stop[t];
@@ -431,6 +436,21 @@ module weft_rco_tb;
   // the grace period, so that nothing is half-accepted at the assertion.
   localparam int RESET_GRACE = 5;
 
+  function automatic void assert_core_reset(int length);
+    rst_core_n      = 1'b0;
+    core_reset_left = length;
+    core_reset_age  = 0;
+    core_reset_events++;
+    m.core_reset(cyc);
+    sb.core_reset(keep_stale);
+    flush_bridges();
+    if (!keep_stale) begin
+      foreach (rx_ids[i]) m.pkts[rx_ids[i]].lost = 1'b1;
+      rx_ids.delete();
+      rx_busy = 1'b0;
+    end
+  endfunction
+
   function automatic void core_step();
     shortint unsigned stalls;
     byte unsigned     stops;
@@ -438,19 +458,8 @@ module weft_rco_tb;
 
     // reset sequence
     if (core_reset_request > 0 && rst_core_n) begin
-      rst_core_n         = 1'b0;
-      core_reset_left    = core_reset_request;
+      assert_core_reset(core_reset_request);
       core_reset_request = 0;
-      core_reset_age     = 0;
-      core_reset_events++;
-      m.core_reset(cyc);
-      sb.core_reset(keep_stale);
-      flush_bridges();
-      if (!keep_stale) begin
-        foreach (rx_ids[i]) m.pkts[rx_ids[i]].lost = 1'b1;
-        rx_ids.delete();
-        rx_busy = 1'b0;
-      end
     end else if (!rst_core_n) begin
       core_reset_age++;
       if (core_reset_age >= RESET_GRACE) begin
@@ -593,22 +602,26 @@ module weft_rco_tb;
     end
   endfunction
 
+  function automatic void assert_d2d_reset(int length);
+    rst_d2d_n      = 1'b0;
+    d2d_reset_left = length;
+    d2d_reset_age  = 0;
+    d2d_reset_events++;
+    m.link_event(cyc, cyc + longint'(length) + 40);
+    m.errors_uncertain = 1'b1;
+    rx_hold_until      = cyc + longint'(length) + 60;
+    foreach (rx_ids[i]) m.pkts[rx_ids[i]].lost = 1'b1;
+    rx_ids.delete();
+    rx_busy = 1'b0;
+    sb.forgive_ftags();
+    drop_old_sibling_acks();
+  endfunction
+
   function automatic void d2d_step();
     dcyc++;
     if (d2d_reset_request > 0 && rst_d2d_n) begin
-      rst_d2d_n         = 1'b0;
-      d2d_reset_left    = d2d_reset_request;
+      assert_d2d_reset(d2d_reset_request);
       d2d_reset_request = 0;
-      d2d_reset_age     = 0;
-      d2d_reset_events++;
-      m.link_event(cyc, cyc + longint'(d2d_reset_left) + 40);
-      m.errors_uncertain = 1'b1;
-      rx_hold_until      = cyc + longint'(d2d_reset_left) + 60;
-      foreach (rx_ids[i]) m.pkts[rx_ids[i]].lost = 1'b1;
-      rx_ids.delete();
-      rx_busy = 1'b0;
-      sb.forgive_ftags();
-      drop_old_sibling_acks();
     end else if (!rst_d2d_n) begin
       d2d_reset_age++;
       if (d2d_reset_age >= RESET_GRACE && (d2d_tx_valid || d2d_rx_ready)) begin
@@ -932,6 +945,7 @@ module weft_rco_tb;
     np_random      = 1'b0;
     np_toggle      = 0;
     np_force       = '{1'b0, 1'b0, 1'b0, 1'b0};
+    hdr_block      = '{1'b0, 1'b0, 1'b0, 1'b0};
     runahead       = 1;
     cpl_data_first = 50;
     traffic_on     = 1'b0;
@@ -1429,6 +1443,221 @@ module weft_rco_tb;
                                           own ? "own" : "sibling", v));
   endtask
 
+  // a read waits for every posted write ahead of it at its input, whether
+  // the write still waits for its beat or sits at another egress port.
+  // Three reads per pair move the side-queue slot on by three each time,
+  // so every slot meets every pair of egresses.
+  task automatic case_read_behind_write();
+    for (int held_at_port = 0; held_at_port < 2; held_at_port++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 1; k < 4; k++) begin
+          for (int j = 1; j < 4; j++) begin
+            int w;
+            int r[3];
+            int e;
+            int f;
+            e = (s + k) % 4;
+            f = (s + j) % 4;
+            if (held_at_port == 0 || e != f) begin
+              if (held_at_port == 1) hdr_block[e] = 1'b1;
+              else                   beat_gap     = 100;
+              w = stim.send_write(s, e, 1);
+              if (held_at_port == 1) begin
+                wait_accepted(w);
+                cycles(8);
+              end
+              foreach (r[i]) r[i] = stim.send_read(s, f);
+              foreach (r[i]) wait_accepted(r[i]);
+              cycles(24);
+              foreach (r[i]) begin
+                if (m.pkts[r[i]].delivered >= 0) begin
+                  m.fail($sformatf("read behind a write: read %0d from segment %0d to egress %0d left ahead of write %0d to egress %0d (%s)",
+                                   r[i], s, f, w, e, held_at_port ? "header held at its egress" : "beat held"));
+                end
+              end
+              hdr_block[e] = 1'b0;
+              beat_gap     = 0;
+              wait_quiet(500, "read behind a write");
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // every start position of the retire find-first, at every segment
+  task automatic case_epoch_sweep();
+    logic [31:0] v;
+    int          st;
+    int          w[4];
+    int          c;
+    longint      last;
+    for (int k = 0; k < 128; k++) begin
+      for (int s = 0; s < 4; s++) w[s] = stim.send_write(s, (s + 1 + k % 3) % 4, 1, 1'b0, 1'b1);
+      for (int s = 0; s < 4; s++) wait_delivered(w[s]);
+      c = stim.send_cpl(k % 4, (k + 2) % 4, 0);
+      wait_accepted(c);
+      cycles(6);
+      for (int s = 0; s < 4; s++) begin
+        cfg_read('h20 + s, v, st);
+        if (v[14:8] != 7'(m.pkts[w[s]].epoch) || v[6:0] != 7'(m.pkts[w[s]].epoch + 1)) begin
+          m.fail($sformatf("epoch sweep: STATUS_%0d reads %h with write %0d held in epoch %0d", s, v, w[s],
+                           m.pkts[w[s]].epoch));
+        end
+      end
+      check_held(c, "epoch sweep");
+      for (int s = 0; s < 4; s++) release_ack(w[s], cyc + 1);
+      wait_released(c, 100);
+      last = 0;
+      for (int s = 0; s < 4; s++) if (m.pkts[w[s]].acked > last) last = m.pkts[w[s]].acked;
+      check_release_within(c, last, 8, "epoch sweep");
+      wait_quiet(300, "epoch sweep");
+    end
+  endtask
+
+  // every segment brought to one current epoch
+  task automatic align_epochs();
+    logic [31:0] v;
+    int          st;
+    int          now[4];
+    int          need[4];
+    int          target;
+    int          best;
+    for (int t = 0; t < 4; t++) begin
+      cfg_read('h20 + t, v, st);
+      now[t] = v[6:0];
+    end
+    best   = 128;
+    target = now[0];
+    for (int t = 0; t < 4; t++) begin
+      int worst;
+      worst = 0;
+      for (int u = 0; u < 4; u++) begin
+        if ((now[t] - now[u] + 128) % 128 > worst) worst = (now[t] - now[u] + 128) % 128;
+      end
+      if (worst < best) begin
+        best   = worst;
+        target = now[t];
+      end
+    end
+    for (int u = 0; u < 4; u++) need[u] = (target - now[u] + 128) % 128;
+    for (int step = 0; step < best; step++) begin
+      int w[$];
+      int c;
+      for (int u = 0; u < 4; u++) begin
+        if (need[u] > step) w.push_back(stim.send_write(u, (u + 1) % 4, 1));
+      end
+      foreach (w[i]) wait_delivered(w[i]);
+      c = stim.send_cpl(0, 1, 0);
+      wait_released(c, 200);
+    end
+    wait_quiet(500, "epoch alignment");
+    for (int t = 0; t < 4; t++) begin
+      cfg_read('h20 + t, v, st);
+      if (v[6:0] != 7'(target)) m.fail($sformatf("epoch alignment: STATUS_%0d reads %h, expected epoch %0d", t, v, target));
+    end
+  endtask
+
+  // acknowledgements of a message that the bench built, recorded as rx_transfer does
+  function automatic void sibling_acked(int id, longint at);
+    for (int j = 0; j < sb.sib_pending.size(); j++) begin
+      if (sb.sib_pending[j] == id) begin
+        sb.sib_pending.delete(j);
+        break;
+      end
+    end
+    m.pkts[id].hold_ack = 1'b0;
+    sb.ack_given(id, at, 1'b1);
+  endfunction
+
+  // sibling acknowledgements of every segment in every slot, one epoch number
+  task automatic case_sibling_slots();
+    logic [31:0] v;
+    int          st;
+    align_epochs();
+    cfg_read('h024, v, st);
+    for (int r = 0; r < 4; r++) begin
+      int          sib[4];
+      int          port[4];
+      int          c;
+      logic [11:0] slot[4];
+      // two writes per epoch keep every count exact
+      for (int s = 0; s < 4; s++) begin
+        sib[s]  = stim.send_write(s, -1, 1, 1'b0, 1'b1);
+        port[s] = stim.send_write(s, (s + 1 + r % 3) % 4, 1, 1'b0, 1'b1);
+      end
+      foreach (sib[s]) wait_delivered(sib[s]);
+      foreach (port[k]) wait_delivered(port[k]);
+      for (int s = 1; s < 4; s++) begin
+        if (m.pkts[sib[s]].epoch != m.pkts[sib[0]].epoch) begin
+          m.fail($sformatf("sibling slots: segment %0d tags epoch %0d, segment 0 epoch %0d", s, m.pkts[sib[s]].epoch,
+                           m.pkts[sib[0]].epoch));
+        end
+      end
+      c = stim.send_cpl(r, (r + 1) % 4, 0);
+      wait_accepted(c);
+      cycles(10);
+      for (int s = 0; s < 4; s++) slot[(s + r) % 4] = m.pkts[sib[s]].tag;
+      rx_extra.push_back(m.message(0, 4'b1111, slot));
+      while (rx_extra.size() > 0 || rx_busy) cycles(1);
+      foreach (sib[s]) sibling_acked(sib[s], last_rx_transfer);
+      cycles(30);
+      check_held(c, $sformatf("sibling slots, rotation %0d", r));
+      foreach (port[k]) release_ack(port[k], cyc + 1);
+      wait_released(c, 100);
+      wait_quiet(500, "sibling slots");
+      cfg_read('h024, v, st);
+      if (v[23:16] != 8'd0) m.fail($sformatf("sibling slots, rotation %0d: ERRORS reads %h", r, v));
+    end
+  endtask
+
+  // acknowledgements queued at tracker 3 while it walks its closed rows
+  task automatic case_walk_queues();
+    int          held;
+    int          w[$];
+    int          c;
+    int          n;
+    longint      refused;
+    bit          waiting;
+    logic [11:0] none[4];
+    held = stim.send_write(3, 0, 1, 1'b0, 1'b1);
+    wait_delivered(held);
+    for (int k = 0; k < 60; k++) begin
+      int filler;
+      filler = stim.send_write(3, k % 3, 1);
+      wait_delivered(filler);
+      c = stim.send_cpl(k % 3, (k % 3 + 1) % 3, 0);
+      wait_accepted(c);
+      cycles(4);
+    end
+    for (int k = 0; k < 36; k++) w.push_back(stim.send_write(3, k % 3, 1, 1'b0, 1'b1));
+    foreach (w[k]) wait_delivered(w[k]);
+    c = stim.send_cpl(0, 1, 0);
+    wait_accepted(c);
+    cycles(10);
+    refused = ack_refused[0] + ack_refused[1] + ack_refused[2];
+    none = '{12'h0, 12'h0, 12'h0, 12'h0};
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    while (rx_extra.size() > 0 || rx_busy) cycles(1);
+    foreach (w[k]) release_ack(w[k], cyc + 10);
+    n       = 0;
+    waiting = 1'b1;
+    while (waiting && n < 1000) begin
+      cycles(1);
+      n++;
+      waiting = 1'b0;
+      foreach (w[k]) if (m.pkts[w[k]].acked < 0) waiting = 1'b1;
+    end
+    if (waiting) m.fail("walk with queued acknowledgements: acknowledgements not taken within 1000 cycles");
+    if (ack_refused[0] + ack_refused[1] + ack_refused[2] == refused) begin
+      m.fail("walk with queued acknowledgements: segN_ack_ready never fell while tracker 3 walked its rows");
+    end
+    cycles(20);
+    check_held(c, "walk with queued acknowledgements");
+    release_ack(held, cyc + 1);
+    wait_quiet(2000, "walk with queued acknowledgements");
+  endtask
+
   // core reset alone in mid-traffic (R9) and clk_d2d reset alone (R8)
   task automatic case_mid_traffic_resets();
     traffic_load  = 60;
@@ -1485,6 +1714,14 @@ module weft_rco_tb;
     case_link_reset(1'b0);
     case_link_reset_burst();
     $display("bench: link resets done at cycle %0d", cyc);
+    case_read_behind_write();
+    $display("bench: reads behind writes done at cycle %0d", cyc);
+    case_epoch_sweep();
+    $display("bench: epoch sweep done at cycle %0d", cyc);
+    case_sibling_slots();
+    $display("bench: sibling slots done at cycle %0d", cyc);
+    case_walk_queues();
+    $display("bench: walk with queued acknowledgements done at cycle %0d", cyc);
     case_mid_traffic_resets();
     $display("bench: R8 and R9 done at cycle %0d", cyc);
   endtask
@@ -1781,40 +2018,44 @@ module weft_rco_tb;
     wait_quiet(3000, "sibling silent");
   endtask
 
-  // counter overflow forces a close
+  // counter overflow forces a close, at every segment at once
   task automatic test_overflow();
-    int first;
-    int last;
+    int first[4];
+    int last[4];
     int c;
     int total;
     calm();
     program_standard(2);
     ack_delay_max = 0;
     total = 65535 + 64;
-    first = -1;
+    first = '{-1, -1, -1, -1};
     for (int k = 0; k < total; k++) begin
-      last = stim.send_write(0, 1, 1, 1'b0, 1'b1);
-      if (first < 0) first = last;
-      while (stim.stream[0].size() > 8) cycles(1);
+      for (int s = 0; s < 4; s++) begin
+        last[s] = stim.send_write(s, (s + 1) % 4, 1, 1'b0, 1'b1);
+        if (first[s] < 0) first[s] = last[s];
+      end
+      while (stim.stream[0].size() > 8 || stim.stream[1].size() > 8 || stim.stream[2].size() > 8 ||
+             stim.stream[3].size() > 8) cycles(1);
     end
-    wait_delivered(last, 500);
-    if (m.pkts[last].epoch == m.pkts[first].epoch) begin
-      m.fail($sformatf("counter overflow: %0d writes for one destination all in epoch %0d", total, m.pkts[first].epoch));
-    end
-    begin
+    for (int s = 0; s < 4; s++) begin
       int run_epoch;
       int run_length;
-      run_epoch  = m.pkts[first].epoch;
+      wait_delivered(last[s], 500);
+      if (m.pkts[last[s]].epoch == m.pkts[first[s]].epoch) begin
+        m.fail($sformatf("counter overflow: %0d writes from segment %0d for one destination all in epoch %0d", total, s,
+                         m.pkts[first[s]].epoch));
+      end
+      run_epoch  = m.pkts[first[s]].epoch;
       run_length = 0;
-      foreach (m.writes[0][k]) begin
-        if (m.pkts[m.writes[0][k]].epoch != run_epoch) begin
-          $display("bench: overflow run of %0d writes in epoch %0d", run_length, run_epoch);
-          run_epoch  = m.pkts[m.writes[0][k]].epoch;
+      foreach (m.writes[s][k]) begin
+        if (m.pkts[m.writes[s][k]].epoch != run_epoch) begin
+          $display("bench: segment %0d overflow run of %0d writes in epoch %0d", s, run_length, run_epoch);
+          run_epoch  = m.pkts[m.writes[s][k]].epoch;
           run_length = 0;
         end
         run_length++;
       end
-      $display("bench: overflow run of %0d writes in epoch %0d", run_length, run_epoch);
+      $display("bench: segment %0d overflow run of %0d writes in epoch %0d", s, run_length, run_epoch);
     end
     c = stim.send_cpl(2, 3, 0);
     wait_accepted(c);
@@ -1822,6 +2063,102 @@ module weft_rco_tb;
     check_held(c, "counter overflow");
     release_all_holds();
     wait_released(c, 70000);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Reset taken on scan_clk with both functional clocks stopped
+  // ----------------------------------------------------------------------------
+  // test_mode changes only while scan_clk and both held clocks are low, so
+  // the root muxes pass no edge at the switch. scan_en stays 0, so the
+  // registers take their functional inputs on scan_clk.
+  task automatic scan_clock_reset();
+    wait_quiet(1000, "scan clock reset setup");
+    clocks_held = 1'b1;
+    #(2.0 * period_ns);
+    @(negedge scan_clk);
+    #1.0;
+    test_mode = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      if (!in_hdr_ready[s] || !ack_ready[s] || cpl_stop[s]) begin
+        m.fail($sformatf("scan clock reset: segment %0d not idle before the reset (ready %0d, ack ready %0d, cpl_stop %0d)",
+                         s, in_hdr_ready[s], ack_ready[s], cpl_stop[s]));
+      end
+    end
+
+    // both resets asserted with only scan_clk running
+    assert_core_reset(20);
+    assert_d2d_reset(24);
+    core_reset_age = RESET_GRACE;
+    d2d_reset_age  = RESET_GRACE;
+    idle_core_inputs();
+    d2d_tx_ready = 1'b0;
+    d2d_rx_valid = 1'b0;
+    repeat (8) @(posedge scan_clk);
+    #1.0;
+    for (int s = 0; s < 4; s++) begin
+      if (in_hdr_ready[s] || in_beat_ready[s] || ack_ready[s] || out_hdr_valid[s] || out_beat_valid[s] ||
+          cpl_rel_valid[s] || !cpl_stop[s] || !np_stop[s]) begin
+        m.fail($sformatf("scan clock reset: segment %0d ports not in reset after 8 scan_clk cycles", s));
+      end
+    end
+    if (d2d_tx_valid || d2d_rx_ready) m.fail("scan clock reset: message port not in reset after 8 scan_clk cycles");
+
+    // functional clocks back, resets released by the clock steps
+    @(negedge scan_clk);
+    #1.0;
+    test_mode   = 1'b0;
+    clocks_held = 1'b0;
+    wait_core_reset_end();
+    wait_d2d_reset_end();
+    wait_quiet(2000, "reset on scan_clk");
+  endtask
+
+  // an acknowledgement whose tag no write carries, presented from cycle at
+  function automatic int bogus_ack(int port, logic [11:0] tag, longint at);
+    weft_packet p;
+    p           = stim.make(0, tag[11:10]);
+    p.tag       = tag;
+    p.accepted  = cyc;
+    p.delivered = cyc;
+    p.beats     = 0;
+    p.dropped   = 1'b1;
+    p.ack_at    = at;
+    sb.ack_pending[port].push_back(p.id);
+    m.exp_underflow++;
+    return p.id;
+  endfunction
+
+  // acknowledgements with no count in the open and closing rows of every tracker
+  task automatic case_underflow_rows();
+    logic [31:0] v;
+    int          st;
+    for (int s = 0; s < 4; s++) begin
+      for (int d = -2; d <= 6; d++) begin
+        int     w[3];
+        int     c;
+        longint at;
+        longint last;
+        // three writes keep the epoch's count at three or more
+        for (int k = 0; k < 3; k++) w[k] = stim.send_write(s, (s + 1) % 4, 1, 1'b0, 1'b1);
+        for (int k = 0; k < 3; k++) wait_delivered(w[k]);
+        at = cyc + 4;
+        c  = stim.send_cpl((s + 1) % 4, (s + 2) % 4, 0);
+        m.pkts[c].not_before = at;
+        void'(bogus_ack((s + 2) % 4, {2'(s), 2'((s + 2) % 4), 7'(m.pkts[w[0]].epoch), m.pkts[w[0]].tag[0]}, at + d));
+        wait_accepted(c);
+        cycles(20);
+        check_held(c, $sformatf("underflow at segment %0d, offset %0d", s, d));
+        for (int k = 0; k < 3; k++) release_ack(w[k], cyc + 1);
+        wait_released(c, 100);
+        last = 0;
+        for (int k = 0; k < 3; k++) if (m.pkts[w[k]].acked > last) last = m.pkts[w[k]].acked;
+        check_release_within(c, last, 8, $sformatf("underflow at segment %0d, offset %0d", s, d));
+        wait_quiet(500, "underflow rows");
+      end
+      cycles(10);
+      cfg_read('h024, v, st);
+      if (v[23:16] != 8'd9) m.fail($sformatf("underflow rows: ERRORS reads %h after nine unmatched acknowledgements at segment %0d", v, s));
+    end
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1861,6 +2198,15 @@ module weft_rco_tb;
     if (v[7:0] != 8'd5) m.fail($sformatf("ERRORS reads %h after five dropped headers", v));
     cfg_read('h024, v, st);
 
+    // the dropped count stops at 0xFF
+    for (int k = 0; k < 300; k++) void'(stim.send_dropped(1 + k % 3, 4 + (k / 3) % 4));
+    wait_quiet(1000, "dropped headers past the count limit");
+    cycles(20);
+    cfg_read('h024, v, st);
+    if (v[7:0] != 8'hFF) m.fail($sformatf("ERRORS reads %h after 300 dropped headers", v));
+    cfg_read('h024, v, st);
+    if (v[7:0] != 8'h00) m.fail($sformatf("ERRORS reads %h after the clearing read", v));
+
     // an acknowledgement with no count behind it
     w = stim.send_write(3, 1, 1);
     wait_delivered(w);
@@ -1886,6 +2232,8 @@ module weft_rco_tb;
     end
     wait_quiet(1000, "underflow");
     check_status_idle("after underflow");
+    case_underflow_rows();
+    check_status_idle("after underflow in every row");
 
     // configuration writes in mid-traffic
     traffic_load  = 60;
@@ -1913,6 +2261,13 @@ module weft_rco_tb;
     for (int i = 0; i <= 2; i++) cfg_read(i, v, st);
     for (int i = 'h10; i <= 'h1B; i++) cfg_read(i, v, st);
     check_status_idle("after traffic");
+    cfg_read('h024, v, st);
+
+    // every register back at its reset value after a reset on scan_clk
+    scan_clock_reset();
+    for (int i = 0; i <= 2; i++) cfg_read(i, v, st);
+    for (int i = 'h10; i <= 'h1B; i++) cfg_read(i, v, st);
+    check_status_idle("after a reset on scan_clk");
     cfg_read('h024, v, st);
   endtask
 

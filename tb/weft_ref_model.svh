@@ -192,6 +192,11 @@ class weft_ref_model;
     end
   endfunction
 
+  // each ERRORS count stops at 0xFF
+  function automatic logic [7:0] saturated(int count);
+    return (count > 255) ? 8'hFF : 8'(count);
+  endfunction
+
   function automatic void config_access(weft_packet p);
     int idx;
     idx          = p.cfg_index;
@@ -211,7 +216,7 @@ class weft_ref_model;
     end else if (idx >= 'h20 && idx <= 'h23) begin
       p.cfg_checked = 1'b0;
     end else if (idx == 'h24) begin
-      p.cfg_expect  = {8'd0, 8'(exp_underflow), 8'(exp_stale), 8'(exp_dropped)};
+      p.cfg_expect  = {8'd0, saturated(exp_underflow), saturated(exp_stale), saturated(exp_dropped)};
       p.cfg_checked = !errors_uncertain;
       exp_dropped      = 0;
       exp_stale        = 0;

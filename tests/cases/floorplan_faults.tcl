@@ -4,8 +4,8 @@
 
 # Reads $CASE_IN, writes $CASE_OUT with one fault of each kind that the
 # floorplan check must report: a regfile turned away from the logic, a
-# segment 0 pin moved to the west edge, a cell dropped into the notch and
-# one cell's ground pin cut from its net.
+# segment 0 pin moved to the west edge, a cell dropped into the notch, one
+# cell's ground pin cut from its net and one scan chain cut.
 
 read_db $::env(CASE_IN)
 
@@ -45,6 +45,14 @@ foreach inst [$block getInsts] {
         $iterm disconnect
       }
     }
+    break
+  }
+}
+
+# A scan chain cut at one flop's scan input
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
     break
   }
 }

@@ -1,0 +1,506 @@
+# ============================================================================
+# cts.tcl : clock trunk, trees, offsets and repair after the tree
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+source $::env(WEFT_ROOT)/flow/scan_ports.tcl
+source /opt/signoff/sdc.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer M5
+
+set buffer_name  BUFx12f_ASAP7_75t_SL
+set buffer       [[ord::get_db] findMaster $buffer_name]
+set first_insts  [llength [$block getInsts]]
+
+if {![env_var_exists_and_non_empty HOLD_SLACK_MARGIN]} {
+  utl::error FLW 910 "HOLD_SLACK_MARGIN is not set"
+}
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+# Quadrant of the L that holds a point, from the notch corner at the
+# bounding box's centre
+set corner_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set corner_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+proc quadrant {x y} {
+  if {$y >= $::corner_y} {
+    return nw
+  }
+  return [expr {$x < $::corner_x ? "sw" : "se"}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Nets of the buffered tree below a net, and the pins that end it. The
+# builder's dummy loads are buffers with an open output.
+proc tree_below {net} {
+  set nets  {}
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+# Clock gate that drives a regfile clock pin, or an empty string
+proc macro_of_gate {gate} {
+  foreach iterm [[[$gate getFirstOutput] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Tree nets with their driver's arrival, for hanging a pin by arrival
+proc tree_candidates {roots} {
+  set candidates {}
+  foreach root $roots {
+    lassign [tree_below $root] nets sinks
+    foreach net $nets {
+      set points {}
+      foreach iterm [$net getITerms] {
+        lappend points {*}[centre [$iterm getInst]]
+      }
+      lappend candidates [list $net [arrival [$net getFirstOutput]] $points]
+    }
+  }
+  return $candidates
+}
+
+# Move a clock pin onto the nearby tree net whose arrival is closest to the
+# wanted one; the search widens only when nothing lies close
+proc hang {pin wanted candidates} {
+  lassign [centre [$pin getInst]] x y
+  set best ""
+  foreach radius {15 30 60 120} {
+    set limit [expr {$radius * $::dbu}]
+    set best_cost 1e9
+    foreach candidate $candidates {
+      lassign $candidate net time points
+      set distance 1e12
+      foreach {point_x point_y} $points {
+        set distance [expr {min($distance, abs($point_x - $x) + abs($point_y - $y))}]
+      }
+      if {$distance > $limit} {
+        continue
+      }
+      set cost [expr {abs($time - $wanted) + 0.2 * $distance / $::dbu}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {$best ne "" && $best_cost < 15.0} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 911 "no clock net near [$pin getName]"
+  }
+  if {[$pin getNet] ne $best} {
+    $pin disconnect
+    $pin connect $best
+  }
+}
+
+# One round of gate balancing under the roots: each gate's registers (or
+# regfile pin) are brought to the mean of all registers less the gate's
+# scheduled offset, by hanging the gate's clock pin higher or lower
+proc balance_gates {roots gates offsets} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach root $roots {
+    lassign [tree_below $root] nets sinks
+    foreach sink $sinks {
+      set inst [$sink getInst]
+      set registers [list $sink]
+      if {[is_gate $inst]} {
+        if {[macro_of_gate $inst] ne ""} {
+          continue
+        }
+        lassign [tree_below [[$inst getFirstOutput] getNet]] gated_nets registers
+      }
+      foreach register $registers {
+        set total [expr {$total + [arrival $register]}]
+        incr count
+      }
+    }
+  }
+  set balance [expr {$total / $count}]
+
+  set moves {}
+  set worst 0.0
+  foreach gate $gates {
+    lassign [tree_below [[$gate getFirstOutput] getNet]] nets sinks
+    set late 0.0
+    foreach sink $sinks {
+      set late [expr {$late + [arrival $sink]}]
+    }
+    set late [expr {$late / [llength $sinks] - $balance + [dict get $offsets $gate]}]
+    set worst [expr {max($worst, abs($late))}]
+    set pin [$gate findITerm CLK]
+    lappend moves $pin [expr {[arrival $pin] - $late}] $late
+  }
+
+  set candidates [tree_candidates $roots]
+  set moved 0
+  foreach {pin wanted late} $moves {
+    if {abs($late) > 10.0} {
+      hang $pin $wanted $candidates
+      incr moved
+    }
+  }
+  puts [format "balance %-14s mean %6.1f ps  worst gate %6.1f ps off  moved %d" \
+    [[lindex $roots 0] getName] $balance $worst $moved]
+  return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Roots
+# ----------------------------------------------------------------------------
+
+# Each functional clock port enters one gate of its root mux, and the net
+# that gate drives is the root of the clock's tree
+foreach clock {clk_core clk_d2d} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set mux_gate [[lindex [$port_net getITerms] 0] getInst]
+  set root($clock) [[$mux_gate getFirstOutput] getNet]
+  puts "root $clock [$root($clock) getName] at [centre $mux_gate]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Scheduled offsets in ps, early, by regfile instance (see the skew schedule)
+set schedule {
+  u_tracker*/u_counters/u_macro  50.0
+}
+
+set gates(clk_core) {}
+set gates(clk_d2d)  {}
+set macro_gates     {}
+set offsets         [dict create]
+foreach clock {clk_core clk_d2d} {
+  foreach iterm [$root($clock) getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_gate $inst]} {
+      continue
+    }
+    lappend gates($clock) $inst
+    dict set offsets $inst 0.0
+    set macro [macro_of_gate $inst]
+    if {$macro eq ""} {
+      continue
+    }
+    lappend macro_gates $inst
+    foreach {pattern offset} $schedule {
+      if {[string match $pattern [$macro getName]]} {
+        dict set offsets $inst $offset
+      }
+    }
+  }
+}
+
+# The netlist's gates are the kit's smallest, and one of them would drive a
+# whole branch slowly enough for the builder to delay every free register to
+# match. Each gate therefore gets the four-times cell, which has the same pins.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach clock {clk_core clk_d2d} {
+  foreach gate $gates($clock) {
+    $gate swapMaster $gate_master
+  }
+}
+
+# The regfiles' gates stay off the tree while it is built, so that the
+# builder sees no macro sink; they are hung on the register tree afterwards
+foreach gate $macro_gates {
+  [$gate findITerm CLK] disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# Three drivers at the root mux, each with one wire to a tap at the centroid
+# of its quadrant's sinks
+create_ndr -name clock_trunk -width *2 -spacing *2
+
+set root_driver [[$root(clk_core) getFirstOutput] getInst]
+lassign [centre $root_driver] root_x root_y
+
+foreach name {sw se nw} {
+  set moving($name) {}
+}
+foreach iterm [$root(clk_core) getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [centre [$iterm getInst]] x y
+    lappend moving([quadrant $x $y]) $iterm
+  }
+}
+
+set tap_nets {}
+foreach name {sw se nw} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $moving($name) {
+    lassign [centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set tap_x [expr {round($sum_x / [llength $moving($name)])}]
+  set tap_y [expr {round($sum_y / [llength $moving($name)])}]
+
+  set driver [odb::dbInst_create $block $buffer clock_trunk_$name]
+  set tap    [odb::dbInst_create $block $buffer clock_tap_$name]
+  $driver setLocation $root_x $root_y
+  $tap    setLocation $tap_x $tap_y
+  $driver setPlacementStatus PLACED
+  $tap    setPlacementStatus PLACED
+
+  set trunk_net [odb::dbNet_create $block clock_trunk_$name]
+  set tap_net   [odb::dbNet_create $block clock_tap_$name]
+  $trunk_net setSigType CLOCK
+  $tap_net   setSigType CLOCK
+
+  [$driver findITerm A] connect $root(clk_core)
+  [$driver findITerm Y] connect $trunk_net
+  [$tap findITerm A] connect $trunk_net
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $moving($name) {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  assign_ndr -ndr clock_trunk -net clock_trunk_$name
+
+  lappend tap_nets $tap_net
+  puts [format "tap %s at %.1f %.1f um, %d sinks" $name \
+    [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}] [llength $moving($name)]]
+}
+
+# ----------------------------------------------------------------------------
+# Trees below the taps and the d2d root
+# ----------------------------------------------------------------------------
+
+# The builder starts from the clocks it finds, so for its run each tap and
+# the d2d root carry a clock of their own in place of the port clocks. The
+# trunk above the taps is then left as it is, and every gated branch below
+# a tap is built and balanced with its free registers.
+delete_clock -all
+foreach name {sw se nw} {
+  create_clock -name tree_$name -period 1000.0 [get_pins clock_tap_$name/Y]
+}
+create_clock -name tree_d2d -period 888.9 [get_pins [[$root(clk_d2d) getFirstOutput] getName]]
+
+# The builder's own non-default rule on root nets stops repair later (ODB-0445)
+clock_tree_synthesis -buf_list $buffer_name -root_buf $buffer_name \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -apply_ndr none
+
+delete_clock -all
+
+# ----------------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------------
+
+# Port delays are referred to the mean register arrival once the tree exists
+set ::clock_tree_built 1
+source $::env(WEFT_ROOT)/flow/flow.sdc
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# ----------------------------------------------------------------------------
+# Regfile clocks
+# ----------------------------------------------------------------------------
+
+# Regfile gates first go where their pin lands near the balance point less
+# its offset, taking the gate's own delay as 35 ps, and are then corrected
+# on the measured pin arrival
+set candidates [tree_candidates $tap_nets]
+lassign [tree_below [lindex $tap_nets 0]] nets sinks
+set leaf_total 0.0
+set leaf_count 0
+foreach sink $sinks {
+  if {![is_gate [$sink getInst]]} {
+    set leaf_total [expr {$leaf_total + [arrival $sink]}]
+    incr leaf_count
+  }
+}
+set leaf_time [expr {$leaf_total / $leaf_count}]
+foreach gate $macro_gates {
+  hang [$gate findITerm CLK] [expr {$leaf_time - 35.0 - [dict get $offsets $gate]}] $candidates
+}
+
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  balance_gates $tap_nets $macro_gates $offsets
+}
+
+set clock_insts [expr {[llength [$block getInsts]] - $first_insts}]
+
+# ----------------------------------------------------------------------------
+# Legal placement of the tree
+# ----------------------------------------------------------------------------
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+proc slack_summary {delay scene} {
+  set worst 0.0
+  set total 0.0
+  set count 0
+  foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0.0] {
+    set slack [get_property $end slack]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+    incr count
+  }
+  return [list $worst $total $count]
+}
+
+set before_setup [slack_summary max slow]
+set before_hold  [slack_summary min fast]
+
+repair_timing_helper -setup
+
+# The kit's delay cells are released for hold repair only
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+set before_hold_insts [llength [$block getInsts]]
+repair_timing_helper -hold
+set hold_buffers [expr {[llength [$block getInsts]] - $before_hold_insts}]
+set_dont_use $delay_cells
+
+detailed_placement
+check_placement -verbose
+
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced} {
+  utl::error FLW 912 "$unplaced instances are not placed"
+}
+
+source $::env(WEFT_ROOT)/flow/connect_supplies.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/4_cts.sdc
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+foreach clock {clk_core clk_d2d} {
+  foreach name {all sw se nw} {
+    set times($clock,$name) {}
+  }
+  dict for {pin corners} [dict get $latencies $clock] {
+    set time [expr {[dict get $corners slow] * 1e12}]
+    lappend times($clock,all) $time
+    if {$clock eq "clk_core"} {
+      lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+      lappend times($clock,[quadrant $x $y]) $time
+    }
+  }
+  set mean($clock) [expr {[tcl::mathop::+ {*}$times($clock,all)] / [llength $times($clock,all)]}]
+  set slew($clock) 0.0
+  dict for {pin corners} [dict get $latencies $clock] {
+    set slew($clock) [expr {max($slew($clock), [get_property $pin slew_max_rise])}]
+  }
+}
+
+puts "\nClock tree at SS (mean of early and late arrival)"
+foreach {clock name} {clk_core all clk_core sw clk_core se clk_core nw clk_d2d all} {
+  set list $times($clock,$name)
+  set low  [tcl::mathfunc::min {*}$list]
+  set high [tcl::mathfunc::max {*}$list]
+  puts [format "  %-8s %-4s registers %6d  insertion %6.1f to %6.1f ps  skew %5.1f ps" \
+    $clock $name [llength $list] $low $high [expr {$high - $low}]]
+}
+foreach clock {clk_core clk_d2d} {
+  puts [format "  %-8s register clock pin slew at most %5.1f ps" $clock $slew($clock)]
+}
+
+puts "\nRegfile clock pins at SS against the clk_core register mean"
+foreach gate $macro_gates {
+  set macro [macro_of_gate $gate]
+  foreach iterm [[[$gate getFirstOutput] getNet] getITerms] {
+    if {[$iterm getInst] ne $macro} {
+      continue
+    }
+    set pin  [get_pins [$iterm getName]]
+    set time [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core slow] * 1e12}]
+    puts [format "  %-40s offset %6.1f ps early  scheduled %5.1f" [$iterm getName] \
+      [expr {$mean(clk_core) - $time}] [dict get $offsets $gate]]
+  }
+}
+
+set setup [slack_summary max slow]
+set hold  [slack_summary min fast]
+puts "\nClock buffers and trunk cells  $clock_insts"
+puts [format "Setup at SS   wns %7.1f ps  tns %10.1f ps  failing %d  (before repair %.1f, %.1f, %d)" \
+  {*}$setup {*}$before_setup]
+puts [format "Hold at FF    wns %7.1f ps  tns %10.1f ps  failing %d  (before repair %.1f, %.1f, %d)" \
+  {*}$hold {*}$before_hold]
+puts "Hold buffers  $hold_buffers"

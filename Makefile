@@ -92,7 +92,7 @@ test-own-checks:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-bench ci-place ci-early ci-floorplan
+CI_STEPS := ci-bench ci-coverage ci-scan-cases ci-place ci-early ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -108,6 +108,12 @@ ci:
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-bench -j $(SIGNOFF_JOBS)
+
+ci-coverage: passing-design
+	signoff run $(FUNCTION_CONFIG) --only coverage --out build/signoff/ci-coverage -j $(SIGNOFF_JOBS)
+
+ci-scan-cases:
+	tests/cases/scan_broken_chain.sh
 
 # Global placement, repair and detailed placement: the floorplan rules hold
 # for legal positions, which global placement alone does not give

@@ -10,3 +10,5 @@ ci-gpl-1,global placement of synth-5 (CI check on the unlegalized database),,,,0
 place-3,detailed placement of synth-5,-94.3,-3288,,0.193,,17800,125838,place3.rst
 synth-6,synthesis,,,,,,18412,130918,place6.rst
 place-6,detailed placement of synth-6 with scan,-134.8,-22839,,0.193,,20808,133857,place6.rst
+synth-8,synthesis,,,,,,18332,130049,place8.rst
+place-8,detailed placement of synth-8 with scan,-47.5,-5207,,,,20655,132272,place8.rst

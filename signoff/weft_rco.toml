@@ -5,10 +5,14 @@
 include = ["signoff/weft_rco.limits.toml", "signoff/weft_rco.common.toml"]
 design  = "design.json"
 
+# -D layout=... judges another database of the flow while it runs
+[vars]
+layout = "build/flow/results/asap7/weft_rco/base/6_final"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/results/asap7/weft_rco/base/6_final.odb"
-gds   = "build/flow/results/asap7/weft_rco/base/6_final.gds"
+odb   = "$layout.odb"
+gds   = "$layout.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -209,3 +209,23 @@ plan, and C1 to C5 from the review of the fixed plan.
        and the concentrator never stops for it.
      - ``bench run +test=workload`` (32.00 GB/s, release bound)
 
+   * - D6
+     - Every failing endpoint of place-3 ran from a ready pin through the
+       switch arbitration, so the ready inputs set the clock.
+     - moderate
+     - A skid entry behind each egress port register. The arbiter sees only
+       the skid flags. A read waiting in the skid can still be presented
+       after ``segN_out_np_stop`` rises, at most one in each stop interval.
+     - ``bench run +test=ordering +seed=5`` and ``+test=review``; place-8
+   * - D7
+     - A sibling die that sends many link resets behind one held write can
+       drive the current epoch to the wrap limit. The overflow close is then
+       refused by the wrap rule, the open row's counter saturates at 0xFFFF,
+       and a completion is released before the last write that it waited
+       for is acknowledged.
+     - moderate
+     - Open. The 15 writes of headroom of specification section 4.6 hold
+       only while the wrap rule accepts the overflow close. Listed in
+       specification section 18.
+     - A throwaway probe bench (not kept). No bench run covers it, and the
+       counter's saturation is the one uncovered line of the bench.

@@ -876,6 +876,12 @@ README.
   tracker. No bench run has shown a miss.
 * The release bound is suspended for up to 126 cycles while a tracker sweeps
   its closed rows after a link reset.
+* The 15 writes of headroom of section 4.6 hold only while the wrap rule
+  accepts the overflow close. A sibling die that sends many link resets
+  behind one held write can bring the current epoch to the wrap limit, and
+  about 65,500 writes into the open epoch then saturate its counter, so a
+  completion can be released ahead of its last write. A probe bench showed
+  it (review table row D7), and no bench run covers it.
 * The tracker pipeline model runs the increments one cycle later than the
   RTL and selects among every port register, so it does not check the RTL's
   own concentrator timing.

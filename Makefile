@@ -92,7 +92,7 @@ test-own-checks:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-bench ci-coverage ci-scan-cases ci-place ci-early ci-floorplan
+CI_STEPS := ci-bench ci-coverage ci-mutants ci-scan-cases ci-place ci-early ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -111,6 +111,9 @@ ci-bench:
 
 ci-coverage: passing-design
 	signoff run $(FUNCTION_CONFIG) --only coverage --out build/signoff/ci-coverage -j $(SIGNOFF_JOBS)
+
+ci-mutants: passing-design
+	signoff run $(FUNCTION_CONFIG) --only mutants --out build/signoff/ci-mutants -j $(SIGNOFF_JOBS)
 
 ci-scan-cases:
 	tests/cases/scan_broken_chain.sh

@@ -59,12 +59,16 @@ weft-rco Specification, section 15.1.
 
 The table gives the scheduled offsets.
 
-=================  ============================================  ===========  =============================================
-Offset             Clock pins                                    Early by     Path served
-=================  ============================================  ===========  =============================================
-tracker read       ``u_tracker[0-3]/u_counters/u_macro/rclk``    50 ps        row read, ``rdata_out`` to the count and zero-flag registers
-tracker write      ``u_tracker[0-3]/u_counters/u_macro/wclk``    50 ps        hold on the write port (``wdata_in``, ``waddr_in``, ``wen_in``)
-=================  ============================================  ===========  =============================================
+=============  ========================================  ===========  ===========================================
+Name           Clock pins                                Offset (ps)  Path served
+=============  ========================================  ===========  ===========================================
+tracker_read   ``u_tracker*/u_counters/u_macro/rclk``    -50          row read, ``rdata_out`` to the count and
+                                                                      zero-flag registers
+tracker_write  ``u_tracker*/u_counters/u_macro/wclk``    -50          hold on the write port (``wdata_in``,
+                                                                      ``waddr_in``, ``wen_in``)
+=============  ========================================  ===========  ===========================================
+
+An offset is negative when the pins are clocked early.
 
 The read offset gives the row read its time back at SS and costs the same
 amount on the read address, whose source is the retire pointer. The write
@@ -79,4 +83,38 @@ regfiles are balanced to the register mean like the flip-flops.
 3 Measured figures
 ==================
 
-RESULTS_PLACEHOLDER
+The figures below come from trial run cts-0 of ``flow/cts.tcl`` on the placed
+database of commit 990da4e (no scan flip-flops yet), after timing repair
+and detailed placement, with placement parasitics and clock wires estimated
+on M5. Latencies are the mean of early and late arrival at SS, from the
+``clk_core`` pin.
+
+The table gives the insertion delay and skew of the registers.
+
+==============  ==========  ===================  ========
+Tree            Registers   Insertion (ps)       Skew
+==============  ==========  ===================  ========
+``clk_core``    24,668      240.9 to 321.0       80.1 ps
+tap southwest   10,198      243.5 to 316.3       72.8 ps
+tap southeast   7,313       240.9 to 296.3       55.4 ps
+tap northwest   7,157       260.6 to 321.0       60.4 ps
+``clk_d2d``     1,017       210.9 to 231.6       20.7 ps
+==============  ==========  ===================  ========
+
+The ``clk_core`` skew misses its limit by 0.1 ps in this run. The run before
+it, with one balancing round fewer for the regfiles, gave 78.1 ps.
+
+The table gives the measured offsets of the regfile clock pins against the
+``clk_core`` register mean, as the range over the four trackers or the
+eight hold-queue regfiles.
+
+===================  ===========  ==================
+Pins                 Scheduled    Measured (early)
+===================  ===========  ==================
+tracker ``rclk``     50 ps        31.5 to 39.6 ps
+tracker ``wclk``     50 ps        28.6 to 37.7 ps
+hold-queue clocks    none         -37.6 to 8.5 ps
+===================  ===========  ==================
+
+The setup and hold slack of each offset's paths at SS and FF has not been
+measured yet, and neither has any routed figure.

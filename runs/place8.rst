@@ -1,6 +1,6 @@
-==================================
+=====================================
 Placement with registered queue heads
-==================================
+=====================================
 
 1. Run
 ======

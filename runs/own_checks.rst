@@ -1,0 +1,70 @@
+=============================
+Own checks on faulty inputs
+=============================
+
+1. Method
+=========
+
+Each of the project's own checks was run on a clean input and on inputs
+with a planted fault, and a check counts as shown only when it failed on
+its fault. The inputs were copies of the databases of the flow while it
+ran: the trial clock tree cts-0 (place-3 database, RTL 990da4e), the
+floorplan of place-6 and place-8, the netlist ``build/flow/synth.v``, and
+the placed database of place-8.
+
+.. code-block:: sh
+
+   tests/cases/own_check_faults.sh CTS.odb FLOORPLAN.odb NETLIST.v
+   tests/cases/scan_broken_chain.sh
+   CASE_IN=build/flow/placed.odb CASE_OUT=build/scratch/faults.odb \
+     openroad -no_init -exit tests/cases/floorplan_faults.tcl
+   scripts/check_floorplan.sh build/scratch/faults.odb flow/config.mk
+
+2. Results
+==========
+
+The table gives each check, its planted fault and what it printed.
+
+=======================  ============================================  ==================================
+Check                    Fault                                         Result on the fault
+=======================  ============================================  ==================================
+clock skew, offsets,     missing database; unreadable schedule row     all three keys fail
+insertion
+clock skew, insertion    six hold buffers ahead of one switch          skew 581 ps, insertion 1,142 ps
+                         register's clock pin
+clock offsets            a -150 ps row and a row matching no pin       both rows fail
+Gray pointer skew,       twenty hold buffers in ``write_gray`` bit 0   skew 2,222.8 ps, delay 2,622.7 ps
+delay
+hold-buffer share        9% of the cell area renamed ``hold<N>``       9.09%
+SLVT share               cells swapped to SLVT                         59.34%
+starting utilization     cells added to the floorplan                  76.5%
+reset simulation         driver of ``seg0_cpl_stop`` cut               output Z, fails
+scan shift               one flop's scan enable tied low               48 of 48 bits wrong on chain 4
+scan shift               one flop skipped in the chain                 trace fails
+scan shift               missing netlist                               fails
+floorplan scan_chains    one flop's SI disconnected                    chain 2 breaks after 579 flops,
+                                                                       3,195 flops off every chain
+floorplan scan_balance   same                                          spread 3,196 flops (limit 2)
+=======================  ============================================  ==================================
+
+On clean inputs the checks gave these figures. The clock and Gray figures
+are from trial run cts-0 with placement parasitics and no offsets built,
+and are not the design's figures.
+
+.. code-block:: text
+
+   FAIL clock_skew         136.1 ps (trial tree without repair)
+   FAIL clock_insertion    467.0 ps (trial tree without repair)
+   PASS gray_skew          worst 55.4 ps (u_tx_write/write_gray), 4 pointers found
+   PASS gray_delay         worst 338.1 ps against 888.9 ps
+   PASS start_utilization  53.2% of the L (plan 53%), 20318 um2 of cells and 2996 um2 of regfiles in 43800 um2
+   PASS slvt_share         15.94% of standard-cell instances (limit 35%), 21084 SLVT of 132272
+   PASS reset_sim          42 control outputs known for 64 cycles after reset
+   PASS scan_shift         8 chains, 60,592 bits checked (place-6 netlist, 26.5 minutes)
+
+3. Not checked
+==============
+
+No own check has run on a routed database yet. The reset simulation uses
+the kit's zero-delay models and releases both resets together. The scan
+shift simulation covers the shift cone only, without capture or timing.

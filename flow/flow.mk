@@ -155,8 +155,11 @@ $(FLOW_CTS_ODB): $(FLOW_STAMPS)/cts.md5
 
 global-route: $(FLOW_GRT_ODB)
 
+# Setup repair after the tree takes over half an hour at this size, so
+# global route repeats none, and what remains is left to an ECO on the
+# routed database
 $(FLOW_GRT_ODB): $(FLOW_STAMPS)/route.md5
-	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
 route: $(FLOW_ROUTED_ODB)

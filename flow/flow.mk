@@ -144,9 +144,11 @@ place-report: $(FLOW_PLACED_ODB)
 cts: $(FLOW_CTS_ODB)
 
 # The project's own tree, repair and legalization in one session
+# Setup repair after the tree works on the worst 5% of the failing
+# endpoints: over all 3,546 of place-8 it had not ended after 40 minutes
 $(FLOW_CTS_ODB): $(FLOW_STAMPS)/cts.md5
 	cp flow/flow.sdc $(FLOW_RESULTS)/3_place.sdc
-	$(call ORFS_RUN,cts,4_1_cts)
+	$(call ORFS_RUN,cts,4_1_cts) TNS_END_PERCENT=5
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # ----------------------------------------------------------------------------

@@ -873,7 +873,9 @@ README.
   counts of three or more ahead of exact ones. The release bound of
   section 11 therefore has no margin when a count of three or more drains,
   and it can be missed when older row updates are queued in the same
-  tracker. No bench run has shown a miss.
+  tracker. No kept bench run shows a miss, but one trial build of the bench,
+  whose random traffic in the review run was drawn differently, released a
+  completion 11 cycles after its last acknowledgement.
 * The release bound is suspended for up to 126 cycles while a tracker sweeps
   its closed rows after a link reset.
 * The 15 writes of headroom of section 4.6 hold only while the wrap rule

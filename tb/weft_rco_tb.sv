@@ -183,6 +183,7 @@ module weft_rco_tb;
   logic [63:0] rx_message;
   int          rx_ids[$];
   logic [63:0] rx_extra[$];
+  longint      rx_taken[$];
   longint      rx_hold_until;
 
   // reset control
@@ -585,6 +586,7 @@ module weft_rco_tb;
     rx_ids.delete();
     rx_busy          = 1'b0;
     last_rx_transfer = cyc;
+    rx_taken.push_back(cyc);
   endfunction
 
   // a sibling acknowledgement older than one generation flip is dropped
@@ -1277,34 +1279,74 @@ module weft_rco_tb;
     wait_quiet(500, "saturated count");
   endtask
 
-  // exact-count flags while three row updates wait, then a count of three
-  task automatic case_queued_rows();
+  // the bridge of another segment returns a held acknowledgement
+  function automatic void move_ack(int id, int port);
+    for (int t = 0; t < 4; t++) begin
+      for (int i = 0; i < sb.ack_pending[t].size(); i++) begin
+        if (sb.ack_pending[t][i] == id) begin
+          if (ack_cur[t] >= 0) m.fail($sformatf("bench moved acknowledgement %0d while port %0d was busy", id, t));
+          sb.ack_pending[t].delete(i);
+          sb.ack_pending[port].push_back(id);
+          return;
+        end
+      end
+    end
+    m.fail($sformatf("bench found no pending acknowledgement of write %0d to move", id));
+  endfunction
+
+  // Exact-count flags while three row updates wait, then a count of three.
+  // The singles of segment s go to the three other ports in an order set by
+  // turn. With own_port, one acknowledgement of the count of three comes
+  // back on the port of its own source segment.
+  task automatic case_queued_rows(int s = 0, int turn = 0, bit own_port = 1'b0);
     int     single[3];
     int     triple[3];
     int     c[4];
     longint at;
+    longint last;
     for (int k = 0; k < 3; k++) begin
-      single[k] = stim.send_write(0, 1 + k, 1, 1'b0, 1'b1);
+      int port;
+      port      = (s + 1 + (k + turn) % 3) % 4;
+      single[k] = stim.send_write(s, port, 1, 1'b0, 1'b1);
       wait_delivered(single[k]);
-      c[k] = stim.send_cpl(1 + k, (k == 0) ? 2 : 0, 0);
+      c[k] = stim.send_cpl(port, (k == 0) ? (port + 1) % 4 : s, 0);
       wait_accepted(c[k]);
       cycles(12);
     end
-    for (int k = 0; k < 3; k++) triple[k] = stim.send_write(0, 1 + k, 1, 1'b0, 1'b1);
+    for (int k = 0; k < 3; k++) triple[k] = stim.send_write(s, (s + 1 + k) % 4, 1, 1'b0, 1'b1);
     for (int k = 0; k < 3; k++) wait_delivered(triple[k]);
-    c[3] = stim.send_cpl(0, 1, 0);
+    if (own_port) move_ack(triple[turn], s);
+    c[3] = stim.send_cpl(s, (s + 1) % 4, 0);
     wait_accepted(c[3]);
     cycles(20);
-    foreach (c[k]) check_held(c[k], "queued row updates");
+    foreach (c[k]) check_held(c[k], $sformatf("queued row updates at segment %0d", s));
     at = cyc + 3;
     for (int k = 0; k < 3; k++) begin
       release_ack(single[k], at);
       release_ack(triple[k], at + 1);
     end
     wait_released(c[3], 100);
-    for (int k = 0; k < 3; k++) check_release_within(c[k], at, 8, "queued row updates");
-    check_release_within(c[3], at + 1, 8, "queued row updates");
+    last = 0;
+    for (int k = 0; k < 3; k++) if (m.pkts[triple[k]].acked > last) last = m.pkts[triple[k]].acked;
+    for (int k = 0; k < 3; k++) check_release_within(c[k], m.pkts[single[k]].acked, 8, $sformatf("queued row updates at segment %0d", s));
+    check_release_within(c[3], last, 8, $sformatf("queued row updates at segment %0d, turn %0d", s, turn));
     wait_quiet(500, "queued row updates");
+  endtask
+
+  // the same at every tracker, with the waiting heads on every port and
+  // over a full lap of epoch numbers
+  task automatic case_queued_rows_sweep();
+    logic [31:0] v;
+    int          st;
+    cfg_read('h024, v, st);
+    for (int s = 0; s < 4; s++) begin
+      for (int lap = 0; lap < 32; lap++) case_queued_rows(s, lap % 3, 1'b1);
+    end
+
+    // every acknowledgement matched a count, and each lowered it once
+    cycles(10);
+    cfg_read('h024, v, st);
+    if (v[23:16] != 8'd0) m.fail($sformatf("queued row updates: ERRORS reads %h with every acknowledgement matched", v));
   endtask
 
   // old-generation acknowledgements right behind a received link reset
@@ -1611,6 +1653,43 @@ module weft_rco_tb;
     end
   endtask
 
+  // e, f, e row updates from sibling-die acknowledgements at every tracker,
+  // one message per acknowledgement and back to back
+  task automatic case_r13_messages();
+    for (int s = 0; s < 4; s++) begin
+      int          we[5];
+      int          wf[5];
+      int          ce;
+      int          cf;
+      int          mark;
+      logic [11:0] slot[4];
+      for (int k = 0; k < 5; k++) we[k] = stim.send_write(s, -1, 1, 1'b0, 1'b1);
+      foreach (we[k]) wait_delivered(we[k]);
+      ce = stim.send_cpl((s + 1) % 4, (s + 2) % 4, 0);
+      wait_accepted(ce);
+      cycles(12);
+      for (int k = 0; k < 5; k++) wf[k] = stim.send_write(s, -1, 1, 1'b0, 1'b1);
+      foreach (wf[k]) wait_delivered(wf[k]);
+      cf = stim.send_cpl((s + 2) % 4, (s + 3) % 4, 0);
+      wait_accepted(cf);
+      cycles(20);
+      check_held(ce, $sformatf("R13 through the message port at segment %0d", s));
+      check_held(cf, $sformatf("R13 through the message port at segment %0d", s));
+
+      mark = rx_taken.size();
+      for (int k = 0; k < 10; k++) begin
+        slot         = '{12'h0, 12'h0, 12'h0, 12'h0};
+        slot[k % 4]  = m.pkts[(k % 2) ? wf[k / 2] : we[k / 2]].tag;
+        rx_extra.push_back(m.message(0, 4'(1 << (k % 4)), slot));
+      end
+      while (rx_extra.size() > 0 || rx_busy) cycles(1);
+      for (int k = 0; k < 10; k++) sibling_acked((k % 2) ? wf[k / 2] : we[k / 2], rx_taken[mark + k]);
+      wait_released(ce, 200);
+      wait_released(cf, 200);
+      wait_quiet(500, "R13 through the message port");
+    end
+  endtask
+
   // acknowledgements queued at tracker 3 while it walks its closed rows
   task automatic case_walk_queues();
     int          held;
@@ -1724,6 +1803,10 @@ module weft_rco_tb;
     $display("bench: walk with queued acknowledgements done at cycle %0d", cyc);
     case_mid_traffic_resets();
     $display("bench: R8 and R9 done at cycle %0d", cyc);
+    case_queued_rows_sweep();
+    $display("bench: queued row updates at every tracker done at cycle %0d", cyc);
+    case_r13_messages();
+    $display("bench: R13 through the message port done at cycle %0d", cyc);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1963,6 +2046,88 @@ module weft_rco_tb;
     wait_quiet(4000, "127 epochs");
   endtask
 
+  // Segment s driven to the wrap limit behind one unacknowledged write in
+  // held_epoch. Completions close epochs until every segN_cpl_stop is high,
+  // and link-reset messages from the sibling die close the rest until the
+  // wrap rule refuses a close, so the newest epoch wraps round to just
+  // below the held one.
+  task automatic wrap_limit(int s, int held_epoch);
+    logic [31:0] v;
+    int          st;
+    int          w0;
+    int          c;
+    int          closes;
+    int          distance;
+    int          previous;
+    int          waiting[$];
+    logic [11:0] none[4];
+
+    // current epoch brought to the held one
+    cfg_read('h20 + s, v, st);
+    for (int k = (held_epoch - int'(v[6:0]) + 128) % 128; k > 0; k--) begin
+      int w;
+      w = stim.send_write(s, (s + 1) % 4, 1);
+      wait_delivered(w);
+      c = stim.send_cpl((s + 1) % 4, (s + 2) % 4, 0);
+      wait_released(c, 200);
+    end
+    wait_quiet(500, "wrap limit setup");
+    w0 = stim.send_write(s, (s + 1) % 4, 1, 1'b0, 1'b1);
+    wait_delivered(w0);
+    if (m.pkts[w0].epoch != held_epoch) begin
+      m.fail($sformatf("wrap limit: held write %0d tagged with epoch %0d, not %0d", w0, m.pkts[w0].epoch, held_epoch));
+    end
+
+    // completions close epochs until every segment stops them
+    closes = 0;
+    while (closes < 140 && !(cpl_stop[0] && cpl_stop[1] && cpl_stop[2] && cpl_stop[3])) begin
+      int q;
+      int w;
+      int n;
+      q = (s + 1 + closes % 3) % 4;
+      w = stim.send_write(s, q, 1);
+      wait_delivered(w);
+      if (!cpl_stop[q]) begin
+        c = stim.send_cpl(q, (q + 1) % 4, 0);
+        waiting.push_back(c);
+        n = 0;
+        while (m.pkts[c].accepted < 0 && n < 20) begin
+          cycles(1);
+          n++;
+        end
+        cycles(4);
+      end
+      closes++;
+    end
+
+    // link resets close the rest
+    none     = '{12'h0, 12'h0, 12'h0, 12'h0};
+    previous = -1;
+    distance = 0;
+    for (int k = 0; k < 40; k++) begin
+      int w;
+      w = stim.send_write(s, (s + 1) % 4, 1);
+      wait_delivered(w);
+      rx_extra.push_back(m.message(1, 4'b0000, none));
+      while (rx_extra.size() > 0 || rx_busy) cycles(1);
+      cycles(180);
+      cfg_read('h20 + s, v, st);
+      distance = (int'(v[6:0]) - int'(v[14:8]) + 128) % 128;
+      if (v[14:8] != 7'(held_epoch) || distance > 126) begin
+        m.fail($sformatf("wrap limit: STATUS_%0d reads %h after link reset %0d with epoch %0d held", s, v, k, held_epoch));
+        break;
+      end
+      if (distance >= 124 && distance == previous) break;
+      previous = distance;
+    end
+    $display("bench: wrap limit at segment %0d: %0d closes by completions, newest epoch %0d ahead of held epoch %0d",
+             s, closes, distance, held_epoch);
+    if (distance < 124) m.fail($sformatf("wrap limit: segment %0d stopped %0d epochs ahead of its held write", s, distance));
+    foreach (waiting[i]) check_held(waiting[i], "wrap limit");
+    release_ack(w0, cyc + 1);
+    wait_quiet(6000, "wrap limit");
+  endtask
+
   task automatic test_limits();
     int ids[$];
     calm();
@@ -1977,6 +2142,8 @@ module weft_rco_tb;
     $display("bench: hold queue at level 8 done at cycle %0d", cyc);
     epochs_full();
     $display("bench: 127 epochs done at cycle %0d", cyc);
+    wrap_limit(2, 102);
+    $display("bench: wrap limit done at cycle %0d", cyc);
 
     // message FIFO full: d2d_tx_ready held low
     tx_block = 1'b1;
@@ -2128,6 +2295,46 @@ module weft_rco_tb;
     return p.id;
   endfunction
 
+  // an acknowledgement with no count in the open row, for every counter of every tracker
+  task automatic case_underflow_open();
+    logic [31:0] v;
+    int          st;
+    for (int s = 0; s < 4; s++) begin
+      for (int index = 0; index < 4; index++) begin
+        int          w;
+        int          c;
+        int          id;
+        logic [11:0] tag;
+        logic [11:0] slot[4];
+        if (index != (s + 1) % 4) begin
+          w = stim.send_write(s, (s + 1) % 4, 1);
+          wait_quiet(500, "open-row underflow setup");
+          tag = {2'(s), 2'(index), 7'(m.pkts[w].epoch), m.pkts[w].tag[0]};
+
+          // the sibling counter is acknowledged through the message port
+          if (index == s) begin
+            slot = '{tag, 12'h0, 12'h0, 12'h0};
+            rx_extra.push_back(m.message(0, 4'b0001, slot));
+            m.exp_underflow++;
+            while (rx_extra.size() > 0 || rx_busy) cycles(1);
+          end else begin
+            id = bogus_ack(index, tag, cyc);
+            while (m.pkts[id].acked < 0) cycles(1);
+          end
+          cycles(20);
+
+          // the counter stays at zero, so the epoch retires once closed
+          c = stim.send_cpl((s + 1) % 4, (s + 2) % 4, 0);
+          wait_released(c, 100);
+          wait_quiet(500, $sformatf("open-row underflow at segment %0d, index %0d", s, index));
+        end
+      end
+      cycles(10);
+      cfg_read('h024, v, st);
+      if (v[23:16] != 8'd3) m.fail($sformatf("open-row underflow: ERRORS reads %h after three unmatched acknowledgements at segment %0d", v, s));
+    end
+  endtask
+
   // acknowledgements with no count in the open and closing rows of every tracker
   task automatic case_underflow_rows();
     logic [31:0] v;
@@ -2232,6 +2439,7 @@ module weft_rco_tb;
     end
     wait_quiet(1000, "underflow");
     check_status_idle("after underflow");
+    case_underflow_open();
     case_underflow_rows();
     check_status_idle("after underflow in every row");
 

@@ -24,8 +24,8 @@ setup at SS, last seen      -29.8 ps after 181 iterations    +0.2 ps on the repa
                             (40 min), stopped                iterations (75 min), 313 resized, 21
                                                              buffers inserted
 hold at FF, start           not reached                      -85.0 ps, 29,170 endpoints
-hold at FF, last seen       not reached                      -21.6 ps after 11,740 iterations
-                                                             (35 min), still running at landing
+hold at FF, last seen       not reached                      -21.6 ps after 18,560 iterations
+                                                             (60 min, +6.7% area), stopped
 ==========================  ===============================  =====================================
 
 The taps stood at (72.0, 71.9), (181.9, 64.5) and (66.9, 177.7) um with

@@ -13,4 +13,4 @@ place-6,detailed placement of synth-6 with scan,-134.8,-22839,,0.193,,20808,1338
 synth-8,synthesis,,,,,,18332,130049,place8.rst
 place-8,detailed placement of synth-8 with scan,-47.5,-5207,,,,20655,132272,place8.rst
 cts-1,clock tree of place-8 (setup repair stopped),-29.8,,,,,,,cts.rst
-cts-2,clock tree of place-8 (hold repair unfinished at landing),0.2,-9084,-21.6,,,,,cts.rst
+cts-2,clock tree of place-8 (hold repair stopped),0.2,-9084,-21.6,,,,,cts.rst

@@ -70,6 +70,27 @@ set_output_delay {*}$d2d_outside -max 360.0 $d2d_outputs
 set_output_delay {*}$d2d_outside -min 0.0   $d2d_outputs
 
 # ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# The chains do not shift in this mode, but their ports still reach flops'
+# scan inputs and the chain tails, so each is timed against its chain's
+# clock with the segment budget. Chain 7 holds the clk_d2d flops and the
+# other seven the clk_core flops.
+set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay  {*}$core_outside -max 450.0 $scan_core_inputs
+set_input_delay  {*}$core_outside -min 0.0   $scan_core_inputs
+set_output_delay {*}$core_outside -max 450.0 $scan_core_outputs
+set_output_delay {*}$core_outside -min 0.0   $scan_core_outputs
+
+set_input_delay  {*}$d2d_outside -max 450.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$d2d_outside -min 0.0   [get_ports {scan_in[7]}]
+set_output_delay {*}$d2d_outside -max 450.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$d2d_outside -min 0.0   [get_ports {scan_out[7]}]
+
+# ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 

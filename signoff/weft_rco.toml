@@ -18,6 +18,14 @@ gds   = "$layout.gds"
 # Modes
 # ----------------------------------------------------------------------------
 
+# The scan ports stand still in function but reach flops, so they are
+# held to the segment budget there
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]

@@ -66,8 +66,10 @@ Open, each with its reason:
   RTL and does not model the final concentrator (specification section 18).
 - Clock tree: `flow/cts.tcl` ran end to end only on the trial database
   of place-3 (cts-0). On place-8, run cts-1 was stopped after 40 minutes of
-  setup repair over all 3,546 failing endpoints, and cts-2 (worst 5%) was
-  still repairing at this landing. The trial tree's clock-pin slew reached
+  setup repair over all 3,546 failing endpoints, and cts-2 (worst 5%, which
+  reached +0.2 ps on that set) was stopped after an hour of hold repair
+  over 29,170 endpoints at FF, mostly scan inputs, at -21.6 ps
+  (`runs/cts.rst`). The trial tree's clock-pin slew reached
   84.7 ps against sign-off's 60 ps at TT, which was not checked, and the
   southwest tap's mean latency of 397 ps in cts-2 is over the 350 ps limit
   for insertion delay.
@@ -78,6 +80,12 @@ Open, each with its reason:
   database have not run.
 - Some new bench checks (read order on every egress pair, the epoch sweep,
   sibling slots) have not been seen to fail on a bad design.
+- CI now runs coverage, mutants and the scan fault case as well, about 90
+  minutes in all; that `make ci` was not run end to end before this landing.
+  Its steps were run one by one here on the same commits. Place-8 ran
+  before the scan ports got their input and output delays in `func.sdc`
+  and their budget in `signoff/weft_rco.toml`, which the early run of
+  place-8 found missing; the early run passed once they were added.
 
 ## Targets and results
 
@@ -95,7 +103,7 @@ the mutant figures are those of the bench of commit e34e9f6.
 | Starting utilization of the L | 53% | 53.2% | place-8 |
 | Setup at placement, clk_core | -50 ps | -47.5 ps, ideal clocks | place-8 |
 | Setup, clk_d2d | 0 ps | met at placement | place-8 |
-| Hold at SS and FF, both modes | 0 ps | not run on this design (tree stage cts-2 was still repairing setup at this landing) | |
+| Hold at SS and FF, both modes | 0 ps | not run on this design; cts-2 was stopped in hold repair at -21.6 ps at FF | cts-2 |
 | clk_core skew outside offsets | 80 ps | not run on this design; trial tree cts-0 on place-3 gave 80.1 ps | cts-0 |
 | clk_core insertion delay | 350 ps | not run on this design; cts-0 gave 321 ps, and cts-2's southwest tap mean is 397 ps before repair | cts-0, cts-2 |
 | Hold buffers | under 8% of cell area | not run on this design | |

@@ -104,8 +104,16 @@ export POST_DETAIL_PLACE_TCL  = $(WEFT_ROOT)/flow/connect_supplies.tcl
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN  = 20
+# Hold margin above the SDC's 8 ps hold uncertainty. At 20 ps, cts-2 on
+# place-8 found 29,170 failing endpoints at FF with a mean slack of -4.4 ps,
+# nearly all scan inputs, and repaired 18,560 of them in an hour; 10 ps
+# keeps a margin for the routed parasitics without that bulk.
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+
+# The flow's per-stage metrics reports take time at this size; the
+# project's own reports and sign-off give the figures
+export SKIP_REPORT_METRICS = 1
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -32,9 +32,15 @@ set_clock_uncertainty -hold  8.0   [get_clocks scan_clk]
 set_clock_groups -physically_exclusive -group scan_clk -group {clk_core clk_d2d}
 
 set shift_outside [at_mean_arrival scan_clk]
-set test_inputs   [get_ports {scan_in* scan_en test_mode}]
+set test_controls [get_ports {scan_en test_mode}]
 
-set_input_delay  {*}$shift_outside -max 3000.0 $test_inputs
-set_input_delay  {*}$shift_outside -min 0.0    $test_inputs
-set_output_delay {*}$shift_outside -max 3000.0 [get_ports scan_out*]
-set_output_delay {*}$shift_outside -min 0.0    [get_ports scan_out*]
+set_input_delay  {*}$shift_outside -max 3000.0 $test_controls
+set_input_delay  {*}$shift_outside -min 0.0    $test_controls
+
+# The scan ports already have their function-mode delays from func.sdc, so
+# the shift delays are added beside them: once the tree is built both carry
+# a reference pin, which a second plain set_input_delay cannot replace
+set_input_delay  {*}$shift_outside -max 3000.0 -add_delay [get_ports scan_in*]
+set_input_delay  {*}$shift_outside -min 0.0    -add_delay [get_ports scan_in*]
+set_output_delay {*}$shift_outside -max 3000.0 -add_delay [get_ports scan_out*]
+set_output_delay {*}$shift_outside -min 0.0    -add_delay [get_ports scan_out*]

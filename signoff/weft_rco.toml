@@ -46,7 +46,7 @@ reason = "Gray pointers of the two message FIFOs, each into a two-flop synchroni
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_d2d_port/u_tx_write/storage*", "u_d2d_port/u_rx_write/storage*"]
+from   = ["u_d2d_port/u_tx_write/entry*", "u_d2d_port/u_rx_write/entry*"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
@@ -125,3 +125,38 @@ sources.VSS = [
   ["M9",  212.16,    72.0],
   ["M9",  212.16,   112.0],
 ]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The message format (interface section 2.4) holds bits [61:52] at 0, and
+# the block sends only kinds 0 and 1, so bit 63 is 0 as well
+[[allow]]
+what   = "constant_output"
+names  = ["d2d_tx_data[52]", "d2d_tx_data[53]", "d2d_tx_data[54]", "d2d_tx_data[55]",
+          "d2d_tx_data[56]", "d2d_tx_data[57]", "d2d_tx_data[58]", "d2d_tx_data[59]",
+          "d2d_tx_data[60]", "d2d_tx_data[61]", "d2d_tx_data[63]"]
+reason = "message bits [61:52] are 0 by format, and only kinds 0 and 1 are sent (interface section 2.4)"
+
+# The egresses carry kinds 0 to 3 only: a configuration request (kind 4)
+# ends at segment 0's registers, so header bit 127 of every egress is 0
+[[allow]]
+what   = "constant_output"
+names  = ["seg0_out_hdr_data[127]", "seg1_out_hdr_data[127]", "seg2_out_hdr_data[127]", "seg3_out_hdr_data[127]"]
+reason = "kinds 0 to 3 only leave an egress, so the top kind bit is 0 (interface section 2.1)"
+
+# Received message bits [61:52] are not checked (interface section 2.4), and
+# the generation bit of an acknowledgement at a segment port is not compared
+# (specification section 8.3)
+[[allow]]
+what   = "unread_input"
+names  = ["d2d_rx_data[52]", "d2d_rx_data[53]", "d2d_rx_data[54]", "d2d_rx_data[55]",
+          "d2d_rx_data[56]", "d2d_rx_data[57]", "d2d_rx_data[58]", "d2d_rx_data[59]",
+          "d2d_rx_data[60]", "d2d_rx_data[61]"]
+reason = "message bits [61:52] are 0 by format and not checked on receipt (interface section 2.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["seg0_ack_tag[0]", "seg1_ack_tag[0]", "seg2_ack_tag[0]", "seg3_ack_tag[0]"]
+reason = "an acknowledgement at a segment port always counts, so its generation bit is not compared (specification section 8.3)"

@@ -47,6 +47,23 @@ the regfile pin at the balance point, less its scheduled offset, and the
 choice is corrected once on the measured pin arrival. Clock wires are
 estimated on M5 (19 ohm/um) during the stage.
 
+The tree builder balances each tap's tree on its own. On place-8 it put a
+chain of six delay buffers (88 ps) ahead of a northwest group of free
+registers to match that tap's deepest gated branch, while a southwest gated
+branch stayed 92 ps earlier; the worst setup path after the tree,
+-132.9 ps, ran from the first to the second. The script therefore balances
+every branch unit of ``clk_core`` across the three taps after the regfile
+gates are hung: a unit is a clock gate or the builder's root buffer of a
+free register group, and three rounds hang each unit whose registers are
+more than 10 ps off the register mean on the tree net that brings them
+nearest it, never on a net of its own branch. Delay buffers left without a
+load are removed. In a trial on place-8's built tree, the step took the
+worst setup slack from -132.9 to -100.6 ps, but raised the failing hold
+endpoints under the 10 ps margin at FF from 12,074 to 14,050, and the
+worst unit was still 36.5 ps off after four rounds. Run cts-3 on place-9
+started setup repair at -108.5 ps over 3,082 endpoints, against -132.9 ps
+over 3,546 in cts-2 on place-8 without the step.
+
 2 Offsets
 =========
 

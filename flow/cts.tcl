@@ -110,7 +110,7 @@ proc tree_candidates {roots} {
 
 # Move a clock pin onto the nearby tree net whose arrival is closest to the
 # wanted one; the search widens only when nothing lies close
-proc hang {pin wanted candidates} {
+proc hang {pin wanted candidates {excluded {}}} {
   lassign [centre [$pin getInst]] x y
   set best ""
   foreach radius {15 30 60 120} {
@@ -118,6 +118,9 @@ proc hang {pin wanted candidates} {
     set best_cost 1e9
     foreach candidate $candidates {
       lassign $candidate net time points
+      if {[dict exists $excluded $net]} {
+        continue
+      }
       set distance 1e12
       foreach {point_x point_y} $points {
         set distance [expr {min($distance, abs($point_x - $x) + abs($point_y - $y))}]
@@ -144,9 +147,20 @@ proc hang {pin wanted candidates} {
   }
 }
 
-# One round of gate balancing under the roots: each gate's registers (or
-# regfile pin) are brought to the mean of all registers less the gate's
-# scheduled offset, by hanging the gate's clock pin higher or lower
+# Input pin of a branch unit: a clock gate's clock pin or a buffer's input
+proc unit_pin {unit} {
+  if {[is_gate $unit]} {
+    return [$unit findITerm CLK]
+  }
+  return [$unit findITerm A]
+}
+
+# One round of branch balancing under the roots. A branch unit is a clock
+# gate, or the builder's root buffer of a group of free registers behind
+# its latency-balancing delay chain. Each unit's registers (or regfile pin)
+# are brought to the mean of all registers less the unit's scheduled
+# offset, by hanging the unit's input pin higher or lower on the tree. A
+# unit is never hung on a net of its own branch.
 proc balance_gates {roots gates offsets} {
   sta::worst_slack_cmd max
   set total 0.0
@@ -174,27 +188,67 @@ proc balance_gates {roots gates offsets} {
   set worst 0.0
   foreach gate $gates {
     lassign [tree_below [[$gate getFirstOutput] getNet]] nets sinks
-    set late 0.0
+    set registers {}
     foreach sink $sinks {
-      set late [expr {$late + [arrival $sink]}]
+      set inst [$sink getInst]
+      if {[is_gate $inst] && [macro_of_gate $inst] eq ""} {
+        lappend registers {*}[lindex [tree_below [[$inst getFirstOutput] getNet]] 1]
+      } elseif {![is_gate $inst]} {
+        lappend registers $sink
+      }
     }
-    set late [expr {$late / [llength $sinks] - $balance + [dict get $offsets $gate]}]
+    if {![llength $registers]} {
+      continue
+    }
+    set late 0.0
+    foreach register $registers {
+      set late [expr {$late + [arrival $register]}]
+    }
+    set late [expr {$late / [llength $registers] - $balance + [dict get $offsets $gate]}]
     set worst [expr {max($worst, abs($late))}]
-    set pin [$gate findITerm CLK]
-    lappend moves $pin [expr {[arrival $pin] - $late}] $late
+    set excluded [dict create]
+    foreach net $nets {
+      dict set excluded $net 1
+    }
+    set pin [unit_pin $gate]
+    lappend moves $pin [expr {[arrival $pin] - $late}] $late $excluded
   }
 
   set candidates [tree_candidates $roots]
   set moved 0
-  foreach {pin wanted late} $moves {
+  foreach {pin wanted late excluded} $moves {
     if {abs($late) > 10.0} {
-      hang $pin $wanted $candidates
+      hang $pin $wanted $candidates $excluded
       incr moved
     }
   }
-  puts [format "balance %-14s mean %6.1f ps  worst gate %6.1f ps off  moved %d" \
-    [[lindex $roots 0] getName] $balance $worst $moved]
+  puts [format "balance %-14s mean %6.1f ps  worst unit %6.1f ps off  moved %d of %d" \
+    [[lindex $roots 0] getName] $balance $worst $moved [llength $gates]]
   return $moved
+}
+
+# Buffers left without a load once their branch unit was hung elsewhere,
+# the builder's delay chains among them, are removed
+proc remove_idle_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![is_buffer $inst]} {
+        continue
+      }
+      set net [[$inst getFirstOutput] getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1
+          && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set again 1
+      }
+    }
+  }
+  puts "removed $removed idle clock buffers"
 }
 
 # ----------------------------------------------------------------------------
@@ -375,10 +429,23 @@ foreach gate $macro_gates {
   hang [$gate findITerm CLK] [expr {$leaf_time - 35.0 - [dict get $offsets $gate]}] $candidates
 }
 
+# Every branch unit of clk_core is then balanced across the three taps:
+# the builder balances each tap alone, and in place-8's tree it delayed a
+# northwest group of free registers by six buffers (88 ps) to match that
+# tap's deepest gated branch, while a southwest gated branch stayed 92 ps
+# earlier, which cost the worst ingress-to-switch path as much
+set units $gates(clk_core)
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_regs_*_tree_* [$inst getName]] && ![string match *_tree_d2d [$inst getName]]} {
+    lappend units $inst
+    dict set offsets $inst 0.0
+  }
+}
 foreach round {1 2 3} {
   estimate_parasitics -placement
-  balance_gates $tap_nets $macro_gates $offsets
+  balance_gates $tap_nets $units $offsets
 }
+remove_idle_buffers
 
 set clock_insts [expr {[llength [$block getInsts]] - $first_insts}]
 
@@ -413,13 +480,28 @@ proc slack_summary {delay scene} {
 set before_setup [slack_summary max slow]
 set before_hold  [slack_summary min fast]
 
-repair_timing_helper -setup
+# Setup repair is capped: in cts-2 on place-8 it took the worst slack from
+# -133 to -36 ps in its first 80 iterations and then spent 700 more, over
+# an hour, on the last 36 ps. In cts-3 it reached -21 ps after 118
+# iterations and -12 ps after 273 (23 minutes for 300). What the cap
+# leaves goes to the ECO stage.
+repair_timing_helper -setup -max_iterations 120
+write_db $::env(RESULTS_DIR)/4_cts_setup.odb
 
 # The kit's delay cells are released for hold repair only
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 set before_hold_insts [llength [$block getInsts]]
-repair_timing_helper -hold
+# Hold repair is capped too: in cts-3 it took the failing endpoints' total
+# from -221.8 ns to -14.7 ns in 8,230 iterations (+2.2% area), then spent
+# 11,000 more and 4.4% more area without gain, at a worst of -87.3 ps on
+# one scan input, and was stopped. In cts-4 -max_iterations 8000 did not
+# stop it (12,760 iterations seen). The cap is therefore on buffers: at 5%
+# of the instances the resizer stops with RSZ-0060, which is caught, and
+# what is left goes to the ECO stage and the open list.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
+  puts "hold repair stopped: $message"
+}
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold_insts}]
 set_dont_use $delay_cells
 

@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth floorplan global-place place place-report check-floorplan flow-force \
-        cts global-route route final
+        cts global-route route final final-picture
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -166,8 +166,12 @@ $(FLOW_GRT_ODB): $(FLOW_STAMPS)/route.md5
 
 route: $(FLOW_ROUTED_ODB)
 
+# Detailed routing is bounded at 20 iterations and two rounds of antenna
+# repair, each of which reruns the router; what is left shows in the
+# routing, antenna and drc checks of sign-off
 $(FLOW_ROUTED_ODB): $(FLOW_GRT_ODB)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  DETAILED_ROUTE_END_ITERATION=20 MAX_REPAIR_ANTENNAS_ITER_DRT=2
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # ----------------------------------------------------------------------------
@@ -181,6 +185,13 @@ $(FLOW_FINAL_GDS): $(FLOW_STAMPS)/final.md5
 	$(ORFS) do-gds
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_FINAL_ODB)
 	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# Picture of the final database: outlines, signal layers M4 to M7 and the
+# supply straps above them
+final-picture: $(FLOW_FINAL_GDS)
+	klayout -b -r flow/placed_image.py -rd layout=$(FLOW_RESULTS)/6_final.def \
+	  -rd image=$(FLOW_DIR)/final.png -rd width=800 -rd lefs="$(FLOW_LEFS)" \
+	  -rd layers="OUTLINE M4 M5 M6 M7 M8 M9"
 
 # ----------------------------------------------------------------------------
 # Floorplan rules

@@ -1,5 +1,5 @@
 # ============================================================================
-# placed_image.py : PNG of a placed DEF with KLayout
+# placed_image.py : PNG of a placed or routed DEF with KLayout
 # ============================================================================
 
 import pya
@@ -19,8 +19,12 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.max_hier()
 
-# Cell outlines and pins, every supply strap above M7, signal layers off
-shown = {"OUTLINE", "M8", "M9"}
+# Cell outlines and pins, every supply strap above M7, signal layers off,
+# unless -rd layers="..." names the layers to show
+try:
+    shown = set(layers.split())
+except NameError:
+    shown = {"OUTLINE", "M8", "M9"}
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()

@@ -1,6 +1,6 @@
-===========================
-Clock tree stage on place-8
-===========================
+===================================
+Clock tree stage on place-8 and -9
+===================================
 
 1. Runs
 =======
@@ -64,3 +64,43 @@ hold-buffer share against the 8% limit. Bring the southwest branch's
 insertion delay under 350 ps, which the 246 um die makes harder than the
 221 um trial. None of the clock, Gray-pointer or hold-buffer checks has
 run on place-8's tree.
+
+4. Runs on place-9
+==================
+
+Place-9 is place-8's flow rerun after the scan ports got their function
+delays (commit 412f926) and the flow SDC its fix (commit fd0a53d); its taps
+got the same 2,099, 1,830 and 1,895 sinks. Two changes to ``flow/cts.tcl``
+came from a trial on place-8's built tree (trial databases outside the
+flow, not kept):
+
+* The latencies there, mean of early and late at SS, were 245.6 to 330.7 ps
+  (mean 282.6), 269.3 to 294.5 ps between the taps' means. The worst setup
+  path, -132.9 ps from ``u_ingress3/beat_count[2]`` to
+  ``u_switch/g_egress[2].hdr_out[65]``, was launched at 325.8 ps behind six
+  of the builder's delay buffers in the northwest tap and captured at
+  233.8 ps behind a southwest clock gate. The new balancing step
+  (``doc/skew_schedule.rst``, section 1) took the trial's worst setup to
+  -100.6 ps and its latencies to 238.6 to 346.1 ps, and raised the hold
+  endpoints under 10 ps at FF from 12,074 to 14,050.
+* A hold margin of 10 ps (``flow/config.mk``), and caps on both repairs.
+
+================================  ==========================================
+Step                              cts-3 (place-9, 8 threads)
+================================  ==========================================
+balancing                         4 rounds, worst unit 67.4 -> 42.0 ps off,
+                                  29 idle delay buffers removed
+setup at SS, start                -108.5 ps, 3,082 endpoints, TNS -84.9 ns
+setup at SS, end                  +0.07 ps on the repaired 5% after 300
+                                  iterations (23 min); start-point TNS
+                                  -9.1 ns over the rest
+hold at FF, start                 -136.9 ps, 23,514 endpoints, TNS -221.8 ns
+hold at FF, last seen             -87.3 ps, TNS -12.3 ns after 19,250
+                                  iterations (+6.6% area), stopped
+================================  ==========================================
+
+Hold repair in cts-3 reached a total of -14.7 ns after 8,230 iterations
+(+2.2% area) and then gained nothing in 11,000 more while area grew, with
+its worst endpoint fixed at ``u_hold_queue1/g_entry[10].half_a[28]/SI``
+(-87.3 ps). It was stopped, and run cts-4 caps setup repair at 200
+iterations and hold repair at 8,000.

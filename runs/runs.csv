@@ -14,3 +14,5 @@ synth-8,synthesis,,,,,,18332,130049,place8.rst
 place-8,detailed placement of synth-8 with scan,-47.5,-5207,,,,20655,132272,place8.rst
 cts-1,clock tree of place-8 (setup repair stopped),-29.8,,,,,,,cts.rst
 cts-2,clock tree of place-8 (hold repair stopped),0.2,-9084,-21.6,,,,,cts.rst
+place-9,detailed placement of synth-8 with scan (scan port delays and flow SDC fix),,,,,,,,cts.rst
+cts-3,clock tree of place-9 with branch balancing (hold repair stopped),0.07,-9108,-87.3,,,,,cts.rst

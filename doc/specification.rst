@@ -4,7 +4,7 @@ weft-rco Specification
 
 :Block: ``weft_rco``
 :Process: ASAP7, 1.0 GHz at SS (0.63 V, 100 C)
-:Status: RTL freeze: not yet declared
+:Status: RTL freeze declared on the RTL of commit 2ad2e75 (section 19)
 
 1 Function
 ==========
@@ -890,5 +890,18 @@ README.
 * The block is about 2.3 times the planned instance count (section 2 and the
   run records), mostly in flip-flops of the switch, the trackers and the
   message FIFOs.
-* The egress ready inputs reach the switch arbitration through logic, which
-  is among the longest paths at placement.
+* The longest paths after the clock tree run from the ingress beat counters
+  and beat registers through the switch's input selection to the egress
+  header and beat registers (run records of the clock tree stage). The
+  egress ready inputs reach only load enables since the egress skid entry.
+
+19 RTL freeze
+=============
+
+RTL freeze is declared on the RTL of commit 2ad2e75 (every file in
+``rtl/``), on which the first full pass to GDS and sign-off ran. The runs of
+that pass called for no RTL change: the worst setup paths after the clock
+tree are closed or missed in the flow, and coverage over the passing bench
+runs stands at 99.80% of lines and 99.74% of branches against the 90% limit
+(run cov-1). From the freeze on, an RTL change needs a reason from a report,
+a review or a failing test, and its commit message gives that reason.

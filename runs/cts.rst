@@ -104,3 +104,45 @@ Hold repair in cts-3 reached a total of -14.7 ns after 8,230 iterations
 its worst endpoint fixed at ``u_hold_queue1/g_entry[10].half_a[28]/SI``
 (-87.3 ps). It was stopped, and run cts-4 caps setup repair at 200
 iterations and hold repair at 8,000.
+
+Run cts-4 repeated cts-3 exactly up to hold repair (same balancing and
+setup figures) with caps of 200 setup and 8,000 hold iterations; the hold
+cap did not stop the resizer (12,760 iterations seen, total -12.4 ns, +4.0%
+area), and the run was stopped.
+
+Run cts-5 (three balancing rounds, setup cap 120 iterations, hold repair
+stopped at 5% of the instances in buffers) ended and wrote ``4_cts.odb``
+and ``4_cts_setup.odb``. Its own report, with placement parasitics and
+clock wires estimated on M5, both corners loaded:
+
+.. code-block:: text
+
+   balance clock_tap_sw   mean  411.1 ps  worst unit   46.0 ps off  moved 97 of 223
+   removed 32 idle clock buffers
+   Took 1421 seconds: repair_timing ... -setup -max_iterations 120
+   [ERROR RSZ-0060] Max buffer count reached.
+   hold repair stopped: RSZ-0060
+   Clock tree at SS (mean of early and late arrival)
+     clk_core all  registers  26420  insertion  240.6 to  335.2 ps  skew  94.6 ps
+     clk_core sw   registers  11269  insertion  262.0 to  333.9 ps  skew  71.9 ps
+     clk_core se   registers   7481  insertion  240.6 to  335.2 ps  skew  94.6 ps
+     clk_core nw   registers   7670  insertion  271.4 to  316.0 ps  skew  44.5 ps
+     clk_d2d  all  registers   1017  insertion  217.7 to  235.1 ps  skew  17.4 ps
+     clk_core register clock pin slew at most  54.1 ps
+   Clock buffers and trunk cells  4144
+   Setup at SS   wns     0.0 ps  tns        0.0 ps  failing 0  (before repair -100.4, -89783.4, 2727)
+   Hold at FF    wns   -26.9 ps  tns     -785.8 ps  failing 74  (before repair -72.8, -289183.4, 16510)
+   Hold buffers  9487
+
+The setup repair ran 232 iterations (the cap of 120 did not bind in the
+form given) and 24 minutes. The ``clk_core`` skew of 94.6 ps (southeast tap)
+is over the 80 ps limit, and 9,487 hold buffers were inserted, whose area
+share has not been measured. The tracker regfiles came out 25.8 to 59.3 ps
+early against the scheduled 50 ps, and the hold-queue regfiles -17.7 to
+6.3 ps. These are stage figures, not sign-off's.
+
+5. Next
+=======
+
+Global route of cts-5 started at landing; detailed routing, fill, GDS, the
+full sign-off run and the own checks on the routed database have not run.

@@ -16,3 +16,5 @@ cts-1,clock tree of place-8 (setup repair stopped),-29.8,,,,,,,cts.rst
 cts-2,clock tree of place-8 (hold repair stopped),0.2,-9084,-21.6,,,,,cts.rst
 place-9,detailed placement of synth-8 with scan (scan port delays and flow SDC fix),,,,,,,,cts.rst
 cts-3,clock tree of place-9 with branch balancing (hold repair stopped),0.07,-9108,-87.3,,,,,cts.rst
+cts-4,clock tree of place-9 (hold repair stopped),,,,,,,,cts.rst
+cts-5,clock tree of place-9 with branch balancing and capped repairs,0.0,0.0,-26.9,,,,,cts.rst

@@ -20,9 +20,12 @@ northeast, kept free of cells, wires and straps.
 
 The block is **not signed off**. The RTL, its testbench and reference model,
 the two protocol models, the constraints, full scan and the flow through
-the clock tree exist at full size. Routing, GDS and a full `signoff` run are
-not done yet, so every routed timing, power, drop, DRC and LVS target is
-open. RTL freeze is not declared.
+the clock tree exist at full size, and RTL freeze is declared on the RTL of
+commit 2ad2e75 (specification section 19). Detailed routing, GDS and a full
+`signoff` run are not done yet, so every routed timing, power, drop, DRC
+and LVS target is open. Figures below come from the runs named, on the
+RTL of commit 2ad2e75 and the flow of commit cdb8236 (clock tree run
+cts-5).
 
 Closed:
 - Bench: 11 of the 12 runs pass on the RTL, with the 8-cycle release bound
@@ -64,20 +67,31 @@ Open, each with its reason:
   of three or more drains.
 - The tracker pipeline model runs the increments one cycle later than the
   RTL and does not model the final concentrator (specification section 18).
-- Clock tree: `flow/cts.tcl` ran end to end only on the trial database
-  of place-3 (cts-0). On place-8, run cts-1 was stopped after 40 minutes of
-  setup repair over all 3,546 failing endpoints, and cts-2 (worst 5%, which
-  reached +0.2 ps on that set) was stopped after an hour of hold repair
-  over 29,170 endpoints at FF, mostly scan inputs, at -21.6 ps
-  (`runs/cts.rst`). The trial tree's clock-pin slew reached
-  84.7 ps against sign-off's 60 ps at TT, which was not checked, and the
-  southwest tap's mean latency of 397 ps in cts-2 is over the 350 ps limit
-  for insertion delay.
+- Clock tree: run cts-5 on place-9 ended (`runs/cts.rst`), with setup met
+  and hold at -26.9 ps on 74 endpoints at FF in its own report (placement
+  parasitics). Its `clk_core` skew of 94.6 ps is over the 80 ps limit;
+  insertion 240.6 to 335.2 ps is inside 350 ps at the stage. Hold repair
+  stopped at its cap of 5% of the instances in buffers (9,487 hold buffers,
+  share not measured). The `-max_iterations` caps given to setup and hold
+  repair did not stop either resizer as expected (cts-4, cts-5). The
+  tracker regfiles came out 25.8 to 59.3 ps early against the scheduled
+  50 ps.
+- The branch balancing step of `flow/cts.tcl` raised the hold work (trial
+  on place-8: hold endpoints under 10 ps from 12,074 to 14,050) while it
+  cut the worst setup path after the tree from -132.9 to -100.6 ps.
 - The release bound: one trial build of the bench, with the review run's
   random traffic drawn differently, released a completion 11 cycles after
   its last acknowledgement (specification section 18).
-- Routing, GDS, the full sign-off run and the own checks on a routed
-  database have not run.
+- Global route of cts-5 was running at this landing; detailed routing,
+  fill, GDS, the full sign-off run and the own checks on a routed database
+  have not run. Issue 3 stays open.
+- A dry run of size, structure, crossings, equiv, rtl and gatesim on
+  place-9's database passed all but gatesim's two `stale_acks` runs (the
+  stated hole, now pending rows); it first found a crossing entry that
+  named no register and unlisted constant outputs and unread inputs, now
+  fixed in `signoff/weft_rco.toml`.
+- The coverage and mutant 'tool:' rows were tried again with signoff 1.6d
+  and are unchanged.
 - Some new bench checks (read order on every egress pair, the epoch sweep,
   sibling slots) have not been seen to fail on a bad design.
 - CI now runs coverage, mutants and the scan fault case as well, about 90
@@ -91,8 +105,9 @@ Open, each with its reason:
 
 The table compares the specification's targets with the latest measured
 figure and the run that gave it. Figures come from the runs named
-in the table, on the RTL of commit 2ad2e75 and the flow of commit 4520087;
-the mutant figures are those of the bench of commit e34e9f6.
+in the table, on the RTL of commit 2ad2e75 and the flow of commit cdb8236
+(cts-5; earlier runs on the flow of commit 4520087); the mutant figures are
+those of the bench of commit e34e9f6.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -103,9 +118,10 @@ the mutant figures are those of the bench of commit e34e9f6.
 | Starting utilization of the L | 53% | 53.2% | place-8 |
 | Setup at placement, clk_core | -50 ps | -47.5 ps, ideal clocks | place-8 |
 | Setup, clk_d2d | 0 ps | met at placement | place-8 |
-| Hold at SS and FF, both modes | 0 ps | not run on this design; cts-2 was stopped in hold repair at -21.6 ps at FF | cts-2 |
-| clk_core skew outside offsets | 80 ps | not run on this design; trial tree cts-0 on place-3 gave 80.1 ps | cts-0 |
-| clk_core insertion delay | 350 ps | not run on this design; cts-0 gave 321 ps, and cts-2's southwest tap mean is 397 ps before repair | cts-0, cts-2 |
+| Setup at SS after the tree | 0 ps | met with placement parasitics (not signed off) | cts-5 |
+| Hold at SS and FF, both modes | 0 ps | not signed off; -26.9 ps at FF on 74 endpoints after the tree (placement parasitics) | cts-5 |
+| clk_core skew outside offsets | 80 ps | 94.6 ps at the tree stage (own check not run on a routed database) | cts-5 |
+| clk_core insertion delay | 350 ps | 240.6 to 335.2 ps at the tree stage (own check not run on a routed database) | cts-5 |
 | Hold buffers | under 8% of cell area | not run on this design | |
 | Gray pointer bit-to-bit skew | 150 ps | not run on this netlist | |
 | SLVT share of instances | at most 35% | 15.94% of placed instances | place-8 |

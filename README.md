@@ -82,9 +82,10 @@ Open, each with its reason:
 - The release bound: one trial build of the bench, with the review run's
   random traffic drawn differently, released a completion 11 cycles after
   its last acknowledgement (specification section 18).
-- Global route of cts-5 was running at this landing; detailed routing,
-  fill, GDS, the full sign-off run and the own checks on a routed database
-  have not run. Issue 3 stays open.
+- Global route of cts-5 (grt-5) ended with no overflow, 36.8% usage and
+  1.62 m of wire (`runs/route.rst`); its timing was not measured. Detailed
+  routing, fill, GDS, the full sign-off run and the own checks on a routed
+  database have not run. Issue 3 stays open.
 - A dry run of size, structure, crossings, equiv, rtl and gatesim on
   place-9's database passed all but gatesim's two `stale_acks` runs (the
   stated hole, now pending rows); it first found a crossing entry that

@@ -22,7 +22,27 @@ ended with no overflow on any layer.
    [INFO GRT-0014] Routed nets: 147134
    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
 
-Not measured here: timing with global-route parasitics (the stage's
-metrics report is skipped), the congestion map and a picture. Detailed
-routing has not started; the database ``build/flow/global_routed.odb`` is
-where it restarts.
+Timing with global-route parasitics
+===================================
+
+A session of its own on ``5_1_grt.odb`` (ORFS ``load_design`` with the
+stage's SDC, both corners, ``estimate_parasitics -global_routing``; the
+script was run from outside the repository and is not kept):
+
+.. code-block:: text
+
+   worst slack max -391.2
+   tns max -399777.2
+   worst slack min -109.2
+   tns min -25041.0
+
+The worst setup path, ``u_switch/lock_valid[2]`` to
+``u_switch/g_egress[1].hdr_out[58]``, is launched at 346.7 ps and captured
+at 251.1 ps (95.6 ps of skew against it), and its OR3x1 ``_28984_``
+drives 31.1 fF with a slew of 503.8 ps, where placement parasitics had
+seen none of that: the repair after the tree met setup on placement
+estimates only. Timing is therefore far from met, and detailed routing
+was not started. What the next run needs, from this path: repair of slew,
+capacitance and setup at global route (the stage runs without its
+incremental repair), and the tree's skew of 94.6 ps brought under the
+80 ps limit. The congestion map and a picture were not made.

@@ -18,4 +18,4 @@ place-9,detailed placement of synth-8 with scan (scan port delays and flow SDC f
 cts-3,clock tree of place-9 with branch balancing (hold repair stopped),0.07,-9108,-87.3,,,,,cts.rst
 cts-4,clock tree of place-9 (hold repair stopped),,,,,,,,cts.rst
 cts-5,clock tree of place-9 with branch balancing and capped repairs,0.0,0.0,-26.9,,,,,cts.rst
-grt-5,global route of cts-5,,,,0,,,,route.rst
+grt-5,global route of cts-5,-391.2,-399777,-109.2,0,,,,route.rst

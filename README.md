@@ -83,9 +83,11 @@ Open, each with its reason:
   random traffic drawn differently, released a completion 11 cycles after
   its last acknowledgement (specification section 18).
 - Global route of cts-5 (grt-5) ended with no overflow, 36.8% usage and
-  1.62 m of wire (`runs/route.rst`); its timing was not measured. Detailed
-  routing, fill, GDS, the full sign-off run and the own checks on a routed
-  database have not run. Issue 3 stays open.
+  1.62 m of wire, but with global-route parasitics setup is -391.2 ps
+  (TNS -399.8 ns) and hold -109.2 ps (`runs/route.rst`): a 503.8 ps slew on
+  an unrepaired net and 95.6 ps of clock skew on the worst path. Detailed
+  routing was therefore not started; fill, GDS, the full sign-off run and
+  the own checks on a routed database have not run. Issue 3 stays open.
 - A dry run of size, structure, crossings, equiv, rtl and gatesim on
   place-9's database passed all but gatesim's two `stale_acks` runs (the
   stated hole, now pending rows); it first found a crossing entry that
@@ -119,7 +121,7 @@ those of the bench of commit e34e9f6.
 | Starting utilization of the L | 53% | 53.2% | place-8 |
 | Setup at placement, clk_core | -50 ps | -47.5 ps, ideal clocks | place-8 |
 | Setup, clk_d2d | 0 ps | met at placement | place-8 |
-| Setup at SS after the tree | 0 ps | met with placement parasitics (not signed off) | cts-5 |
+| Setup at SS after the tree | 0 ps | met with placement parasitics; -391.2 ps with global-route parasitics (not signed off) | cts-5, grt-5 |
 | Hold at SS and FF, both modes | 0 ps | not signed off; -26.9 ps at FF on 74 endpoints after the tree (placement parasitics) | cts-5 |
 | clk_core skew outside offsets | 80 ps | 94.6 ps at the tree stage (own check not run on a routed database) | cts-5 |
 | clk_core insertion delay | 350 ps | 240.6 to 335.2 ps at the tree stage (own check not run on a routed database) | cts-5 |

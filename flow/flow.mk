@@ -49,7 +49,7 @@ FLOORPLAN_INPUTS = $(FLOW_SYNTH_V) flow/config.mk flow/flow.sdc constraints/func
 PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.md5 flow/pins.tcl flow/connect_supplies.tcl \
                    flow/global_place.tcl flow/scan_stitch.tcl
 CTS_INPUTS       = $(FLOW_STAMPS)/place.md5 flow/cts.tcl flow/scan_ports.tcl flow/flow.sdc constraints/func.sdc
-ROUTE_INPUTS     = $(FLOW_STAMPS)/cts.md5 flow/global_route.tcl
+ROUTE_INPUTS     = $(FLOW_STAMPS)/cts.md5 flow/global_route.tcl flow/grt_repair.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/route.md5 flow/final_report.tcl
 
 # Synthesis reads the settings above the floorplan section and the cell list
@@ -157,11 +157,13 @@ $(FLOW_CTS_ODB): $(FLOW_STAMPS)/cts.md5
 
 global-route: $(FLOW_GRT_ODB)
 
-# Setup repair after the tree takes over half an hour at this size, so
-# global route repeats none, and what remains is left to an ECO on the
-# routed database
+# The stock stage's incremental repair works on every failing endpoint,
+# so the route is taken without it, and the project's own script repairs
+# slew and capacitance on its wires
 $(FLOW_GRT_ODB): $(FLOW_STAMPS)/route.md5
 	$(ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_unrepaired.odb
+	$(call ORFS_RUN,grt_repair,5_1_grt_repair)
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
 route: $(FLOW_ROUTED_ODB)

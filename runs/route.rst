@@ -46,3 +46,42 @@ was not started. What the next run needs, from this path: repair of slew,
 capacitance and setup at global route (the stage runs without its
 incremental repair), and the tree's skew of 94.6 ps brought under the
 80 ps limit. The congestion map and a picture were not made.
+
+Global route repair of grt-5 (grt-6)
+====================================
+
+``flow/grt_repair.tcl`` on grt-5's database (flow of this commit, 6
+threads pinned by the script): ``repair_design`` with global-route
+parasitics, ``detailed_placement`` and an incremental global route. It ran
+outside the build folder, from a copy of ``5_1_grt.odb`` byte-identical to
+grt-5's, and its database then took that place in ``build/flow``; the
+route stamp was written by hand for it. The stage took 4 minutes.
+
+.. code-block:: text
+
+   GRT-REPAIR start  setup_wns -391.2 setup_tns -399777.2 hold_wns -109.2 hold_tns -25041.0
+   GRT-REPAIR design setup_wns -295.9 setup_tns -339051.2 hold_wns -109.2 hold_tns -25539.8
+   [INFO RSZ-0034] Found 157 slew violations.
+   [INFO RSZ-0039] Resized 14 instances.
+   [INFO RSZ-0038] Inserted 302 buffers in 157 nets.
+
+Of the 788 lines of slew, capacitance and fanout misses, six remain: the
+input of ``scan_out_buffer_0`` (402.1 ps against 320 ps), ``output3128``
+(331.4 ps), and the inputs of four tree buffers behind the clock gate of
+``u_switch/g_input[0].read_clock[1]`` (364.1 to 372.6 ps). repair_design
+does not touch clock nets, and that branch is also the latest of the tree:
+its registers are clocked at 351.8 ps at FF, against 214.1 ps for the
+ingress registers that feed their scan inputs, which gives the worst hold
+misses (-109.2 ps, ``u_ingress0/port_hdr[73]`` to
+``u_switch/g_input[0].g_read[1].stored[97]``, SI pin). At global route,
+3,626 endpoints miss hold at FF, nearly all scan inputs of the switch and
+ingress storage.
+
+A trial of setup repair after these steps (``repair_timing -setup
+-repair_tns 5 -setup_margin 0``, the same database, 6 threads) took the
+worst setup slack from -295.9 ps to -97.2 ps in 50 iterations, -44.0 ps
+in 170 and -37.6 ps in 240, and had not ended after 110 minutes and 310
+iterations (3,619 failing endpoints). A second trial with
+``-max_iterations 40`` ran past 53 iterations on the same figures, so the
+cap does not stop it. Detailed routing could not wait for either, so
+grt-6 carries no setup repair, and its setup misses go to sign-off.

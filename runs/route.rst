@@ -82,6 +82,6 @@ A trial of setup repair after these steps (``repair_timing -setup
 worst setup slack from -295.9 ps to -97.2 ps in 50 iterations, -44.0 ps
 in 170 and -37.6 ps in 240, and had not ended after 110 minutes and 310
 iterations (3,619 failing endpoints). A second trial with
-``-max_iterations 40`` ran past 53 iterations on the same figures, so the
+``-max_iterations 40`` ran past 53 iterations (-106.3 ps at iteration 52), so the
 cap does not stop it. Detailed routing could not wait for either, so
 grt-6 carries no setup repair, and its setup misses go to sign-off.

@@ -80,8 +80,9 @@ ingress storage.
 A trial of setup repair after these steps (``repair_timing -setup
 -repair_tns 5 -setup_margin 0``, the same database, 6 threads) took the
 worst setup slack from -295.9 ps to -97.2 ps in 50 iterations, -44.0 ps
-in 170 and -37.6 ps in 240, and had not ended after 110 minutes and 310
-iterations (3,619 failing endpoints). A second trial with
+in 170, -37.6 ps in 240 and -31.1 ps in 634, and had not ended after
+137 minutes (3,619 failing endpoints at the start); it was stopped there,
+since detailed routing needs 39 GB of the machine's 47. A second trial with
 ``-max_iterations 40`` ran past 53 iterations (-106.3 ps at iteration 52), so the
 cap does not stop it. Detailed routing could not wait for either, so
 grt-6 carries no setup repair, and its setup misses go to sign-off.

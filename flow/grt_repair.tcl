@@ -12,8 +12,8 @@
 # -repair_tns 5' after these steps, on the same database, took the worst
 # slack from -295.9 to -37.6 ps in its first 240 iterations and to -31.1 ps
 # in 634, but had not ended after 137 minutes, and -max_iterations 40 did
-# not stop it either (run grt-6 in the global route record). Hold stays with the tree stage's
-# buffers. What is left shows in sign-off.
+# not stop it either (run grt-6 in the global route record). Hold stays
+# with the tree stage's buffers. What is left shows in sign-off.
 #
 # The thread count is pinned here, so that the repair repeats exactly
 # whatever NUM_CORES the make call gives.

@@ -23,7 +23,8 @@ the two protocol models, the constraints, full scan and the flow through
 the clock tree exist at full size, and RTL freeze is declared on the RTL of
 commit 2ad2e75 (specification section 19). Detailed routing, GDS and a full
 `signoff` run are not done yet, so every routed timing, power, drop, DRC
-and LVS target is open. Figures below come from the runs named, on the
+and LVS target is open; detailed routing of run grt-6 was running at this
+landing. Figures below come from the runs named, on the
 RTL of commit 2ad2e75 and the flow of commit cdb8236 (clock tree run
 cts-5).
 
@@ -83,11 +84,16 @@ Open, each with its reason:
   random traffic drawn differently, released a completion 11 cycles after
   its last acknowledgement (specification section 18).
 - Global route of cts-5 (grt-5) ended with no overflow, 36.8% usage and
-  1.62 m of wire, but with global-route parasitics setup is -391.2 ps
-  (TNS -399.8 ns) and hold -109.2 ps (`runs/route.rst`): a 503.8 ps slew on
-  an unrepaired net and 95.6 ps of clock skew on the worst path. Detailed
-  routing was therefore not started; fill, GDS, the full sign-off run and
-  the own checks on a routed database have not run. Issue 3 stays open.
+  1.62 m of wire, but with global-route parasitics setup was -391.2 ps
+  (TNS -399.8 ns) and hold -109.2 ps, with 788 slew, capacitance and
+  fanout misses (`runs/route.rst`). The global-route repair stage
+  (`flow/grt_repair.tcl`, run grt-6) repaired them down to six (one scan
+  output buffer, one output buffer and four tree-buffer inputs behind one
+  switch clock gate, which repair_design does not touch) and took setup to
+  -295.9 ps. It runs no setup repair: a trial of it reached -31.1 ps after
+  634 iterations but had not ended after 137 minutes. Hold at FF stays
+  -109.2 ps on 3,626 endpoints, nearly all scan inputs behind the latest
+  gated branch of the switch (351.8 ps against 214.1 ps at FF).
 - A dry run of size, structure, crossings, equiv, rtl and gatesim on
   place-9's database passed all but gatesim's two `stale_acks` runs (the
   stated hole, now pending rows); it first found a crossing entry that

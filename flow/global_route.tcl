@@ -3,4 +3,15 @@
 # ============================================================================
 
 source $::env(FASTROUTE_TCL)
+
+# The platform takes a quarter of every layer's capacity. After the first
+# iteration of detailed routing on grt-6, M2 held 47,000 of the 72,070
+# violations (end-of-line keep-out, shorts, end-of-line spacing) and M3
+# 17,000, while global route had used M2 to 47.6%, M3 to 50.6% and M4 to M7
+# to 13 to 37%. Global route therefore leaves more of M2 and M3 to the pin
+# access of the cells and moves wire to the layers above.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.30
+
 source $::env(WEFT_ROOT)/flow/connect_supplies.tcl

@@ -86,3 +86,39 @@ since detailed routing needs 39 GB of the machine's 47. A second trial with
 ``-max_iterations 40`` ran past 53 iterations (-106.3 ps at iteration 52), so the
 cap does not stop it. Detailed routing could not wait for either, so
 grt-6 carries no setup repair, and its setup misses go to sign-off.
+
+Detailed route of grt-6 (drt-6), stopped
+========================================
+
+``make route`` on grt-6's database (8 threads, at most 20 iterations).
+Pin access took 14.5 minutes, and the first (0th) iteration 52.7 minutes,
+after which the router held 45.2 GB (peak 46.9 GB) of the machine's
+48.3 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 72070.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      1      0      1      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0      0    701      0    261      0     65      0     31      0
+   EOL                  0      0   4589      0    957      0    397      0     23      0      4      0      3
+   Metal Spacing      397      0   1793      0   3474      0    510      0     70      0     15      0      3
+   Recheck             43      0   9278      0   6577      0   2049      0    474      0    122      0     13
+   Rect Only            0      0      6      0      0      0      9      0      0      0      0      0      0
+   Short                0      1   6777    291   2231     59    682     36    240     24    203     16     23
+   eolKeepOut           0      0  24379      0   3099      0   1964      0    158      0     12      0      9
+   Total wire length = 1334506 um.
+   Total number of vias = 1812108.
+
+The first optimization iteration had reached 10% after 7.3 minutes at
+46.4 GB and was stopped at 11.6 minutes: at that pace and memory the
+bounded route could not end in the session, and the machine had no
+memory left for anything beside it. M2 holds 47,000 of the violations
+and M3 17,000, though global route had used them to 47.6% and 50.6%; the
+layers above were 13 to 37% used. A count of cell area in 10 um bins on
+grt-6's database (a script run from outside the repository, not kept)
+gave 59.4% of the row area in cells, 54 of 469 bins over 70% and none
+over 90%; the fullest, 80 to 85%, lie along the south edge between x = 90
+and 160 um. The next global route (grt-7) therefore leaves more of M2 and
+M3 to pin access (``flow/global_route.tcl``). No routed database, GDS or
+sign-off run came from drt-6.

@@ -23,8 +23,9 @@ the two protocol models, the constraints, full scan and the flow through
 the clock tree exist at full size, and RTL freeze is declared on the RTL of
 commit 2ad2e75 (specification section 19). Detailed routing, GDS and a full
 `signoff` run are not done yet, so every routed timing, power, drop, DRC
-and LVS target is open; detailed routing of run grt-6 was running at this
-landing. Figures below come from the runs named, on the
+and LVS target is open. Detailed routing of run grt-6 (drt-6) was stopped
+after its first iteration, with 72,070 violations, most of them on M2,
+and the router at 45 GB of the machine's 48 GB (`runs/route.rst`). Figures below come from the runs named, on the
 RTL of commit 2ad2e75 and the flow of commit cdb8236 (clock tree run
 cts-5).
 
@@ -94,6 +95,13 @@ Open, each with its reason:
   634 iterations but had not ended after 137 minutes. Hold at FF stays
   -109.2 ps on 3,626 endpoints, nearly all scan inputs behind the latest
   gated branch of the switch (351.8 ps against 214.1 ps at FF).
+- Detailed routing of grt-6 (drt-6) was stopped after one iteration:
+  72,070 violations, 47,000 of them on M2 (end-of-line keep-out, shorts,
+  end-of-line spacing) and 17,000 on M3, 53 minutes an iteration, and
+  45 GB of memory (peak 46.9 GB of 48.3 GB). `flow/global_route.tcl` now
+  leaves more of M2 and M3 to pin access (layer adjustments 0.55, 0.40 and
+  0.30 on M2 to M4, run grt-7); whether that cuts the router's violations
+  has not been measured.
 - A dry run of size, structure, crossings, equiv, rtl and gatesim on
   place-9's database passed all but gatesim's two `stale_acks` runs (the
   stated hole, now pending rows); it first found a crossing entry that
@@ -127,7 +135,7 @@ those of the bench of commit e34e9f6.
 | Starting utilization of the L | 53% | 53.2% | place-8 |
 | Setup at placement, clk_core | -50 ps | -47.5 ps, ideal clocks | place-8 |
 | Setup, clk_d2d | 0 ps | met at placement | place-8 |
-| Setup at SS after the tree | 0 ps | met with placement parasitics; -391.2 ps with global-route parasitics (not signed off) | cts-5, grt-5 |
+| Setup at SS after the tree | 0 ps | met with placement parasitics; -391.2 ps with global-route parasitics, -295.9 ps after drive repair there (not signed off) | cts-5, grt-5, grt-6 |
 | Hold at SS and FF, both modes | 0 ps | not signed off; -26.9 ps at FF on 74 endpoints after the tree (placement parasitics) | cts-5 |
 | clk_core skew outside offsets | 80 ps | 94.6 ps at the tree stage (own check not run on a routed database) | cts-5 |
 | clk_core insertion delay | 350 ps | 240.6 to 335.2 ps at the tree stage (own check not run on a routed database) | cts-5 |
@@ -138,7 +146,7 @@ those of the bench of commit e34e9f6.
 | Mutants, all and control | 26 of 30, 14 of 20 | 29, 20 (11 passing runs) | mut-2 |
 | Static IR drop per rail | 3% | not run | |
 | Signal layers M1 to M7, supply M8 and M9 | | held by the flow settings and the floorplan rules | floorplan check |
-| DRC, LVS, full sign-off | SIGNOFF PASS | not run | |
+| DRC, LVS, full sign-off | SIGNOFF PASS | not run: detailed routing stopped with 72,070 violations after its first iteration | drt-6 |
 
 ## Use
 

@@ -19,3 +19,5 @@ cts-3,clock tree of place-9 with branch balancing (hold repair stopped),0.07,-91
 cts-4,clock tree of place-9 (hold repair stopped),,,,,,,,cts.rst
 cts-5,clock tree of place-9 with branch balancing and capped repairs,0.0,0.0,-26.9,,,,,cts.rst
 grt-5,global route of cts-5,-391.2,-399777,-109.2,0,,,,route.rst
+grt-6,drive repair at global route of grt-5 (repair_design only),-295.9,-339051,-109.2,,,,,route.rst
+drt-6,detailed route of grt-6 (stopped after the first iteration),,,,,72070,,,route.rst

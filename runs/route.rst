@@ -122,3 +122,30 @@ over 90%; the fullest, 80 to 85%, lie along the south edge between x = 90
 and 160 um. The next global route (grt-7) therefore leaves more of M2 and
 M3 to pin access (``flow/global_route.tcl``). No routed database, GDS or
 sign-off run came from drt-6.
+
+Global route with M2 to M4 adjusted (grt-7), congested
+======================================================
+
+``make global-route`` on cts-5's database with the layer adjustments of
+commit be6cad7 in ``flow/global_route.tcl`` (M2 0.55, M3 0.40,
+M4 0.30, the platform's 0.25 above; 8 threads). The stage took 66
+minutes, ran all 30 extra congestion iterations (grt-5 needed 14) and
+stopped with GRT-0116:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              560659        319375           56.96%             1 /  0 / 10
+   M3             1123346        677562           60.32%             0 /  0 /  0
+   M4             1006901        550433           54.67%             1 /  0 / 21
+   M5             1112958        505473           45.42%             0 /  1 /  2
+   M6              738394        239275           32.40%             1 /  0 / 29
+   M7              745059        160343           21.52%             0 /  0 /  0
+   Total          5287317       2452461           46.38%             3 /  1 / 62
+   [INFO GRT-0018] Total wirelength: 1770569 um
+
+Against grt-5, M2's demand fell by 34% (480,897 to 319,375) and M3's by
+9%, M4's rose by 34%, and the wire grew by 9.4%. The 62 overflowing
+edges are on M2, M4, M5 and M6, so the setting takes too much capacity.
+The flow now carries a setting between the two (M2 0.45, M3 0.35, M4 at
+the platform's 0.25), which has not been run.

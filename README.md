@@ -27,7 +27,8 @@ and LVS target is open. Detailed routing of run grt-6 (drt-6) was stopped
 after its first iteration, with 72,070 violations, most of them on M2,
 and the router at 45 GB of the machine's 48 GB (`runs/route.rst`). Figures below come from the runs named, on the
 RTL of commit 2ad2e75 and the flow of commit cdb8236 (clock tree run
-cts-5).
+cts-5); grt-6, drt-6 and grt-7 ran the flow of commits ccfe79a to
+be6cad7.
 
 Closed:
 - Bench: 11 of the 12 runs pass on the RTL, with the 8-cycle release bound
@@ -100,8 +101,14 @@ Open, each with its reason:
   end-of-line spacing) and 17,000 on M3, 53 minutes an iteration, and
   45 GB of memory (peak 46.9 GB of 48.3 GB). `flow/global_route.tcl` now
   leaves more of M2 and M3 to pin access (layer adjustments 0.55, 0.40 and
-  0.30 on M2 to M4, run grt-7); whether that cuts the router's violations
-  has not been measured.
+  0.30 on M2 to M4, run grt-7): M2's demand fell by a third, but global
+  route ended with 62 overflowing edges on M2, M4, M5 and M6 and stopped
+  (GRT-0116). The flow now carries a setting between that and the
+  platform's (M2 0.45, M3 0.35), which has not been run; whether any
+  setting cuts the router's violations has not been measured. Setup repair
+  at global route is not run (a trial had not ended after 137 minutes,
+  at -31.1 ps), and the placement estimates that the tree stage repairs on
+  are far more optimistic than the global route (0 against -391.2 ps).
 - A dry run of size, structure, crossings, equiv, rtl and gatesim on
   place-9's database passed all but gatesim's two `stale_acks` runs (the
   stated hole, now pending rows); it first found a crossing entry that

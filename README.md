@@ -25,8 +25,8 @@ commit 2ad2e75 (specification section 19). Detailed routing, GDS and a full
 `signoff` run are not done yet, so every routed timing, power, drop, DRC
 and LVS target is open. Detailed routing of run grt-6 (drt-6) was stopped
 after its first iteration, with 72,070 violations, most of them on M2,
-and the router at 45 GB of the machine's 48 GB (`runs/route.rst`). Figures below come from the runs named, on the
-RTL of commit 2ad2e75 and the flow of commit cdb8236 (clock tree run
+and the router at 45 GB of the machine's 48 GB (`runs/route.rst`).
+Figures below come from the runs named, on the RTL of commit 2ad2e75 and the flow of commit cdb8236 (clock tree run
 cts-5); grt-6, drt-6 and grt-7 ran the flow of commits ccfe79a to
 be6cad7.
 
@@ -99,9 +99,9 @@ Open, each with its reason:
 - Detailed routing of grt-6 (drt-6) was stopped after one iteration:
   72,070 violations, 47,000 of them on M2 (end-of-line keep-out, shorts,
   end-of-line spacing) and 17,000 on M3, 53 minutes an iteration, and
-  45 GB of memory (peak 46.9 GB of 48.3 GB). `flow/global_route.tcl` now
-  leaves more of M2 and M3 to pin access (layer adjustments 0.55, 0.40 and
-  0.30 on M2 to M4, run grt-7): M2's demand fell by a third, but global
+  45 GB of memory (peak 46.9 GB of 48.3 GB). Global route was then run
+  leaving more of M2 and M3 to pin access (layer adjustments 0.55, 0.40
+  and 0.30 on M2 to M4, run grt-7): M2's demand fell by a third, but global
   route ended with 62 overflowing edges on M2, M4, M5 and M6 and stopped
   (GRT-0116). The flow now carries a setting between that and the
   platform's (M2 0.45, M3 0.35), which has not been run; whether any

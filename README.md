@@ -26,9 +26,9 @@ commit 2ad2e75 (specification section 19). Detailed routing, GDS and a full
 and LVS target is open. Detailed routing of run grt-6 (drt-6) was stopped
 after its first iteration, with 72,070 violations, most of them on M2,
 and the router at 45 GB of the machine's 48 GB (`runs/route.rst`).
-Figures below come from the runs named, on the RTL of commit 2ad2e75 and the flow of commit cdb8236 (clock tree run
-cts-5); grt-6, drt-6 and grt-7 ran the flow of commits ccfe79a to
-be6cad7.
+Figures below come from the runs named, on the RTL of commit 2ad2e75
+and the flow of commit cdb8236 (clock tree run cts-5); grt-6, drt-6 and
+grt-7 ran the flow of commits ccfe79a to be6cad7.
 
 Closed:
 - Bench: 11 of the 12 runs pass on the RTL, with the 8-cycle release bound

@@ -11,8 +11,8 @@ source $::env(FASTROUTE_TCL)
 # to 13 to 37%. Global route therefore leaves more of M2 and M3 to the pin
 # access of the cells and moves wire to the layers above. With M2 0.55,
 # M3 0.40 and M4 0.30 (grt-7), M2's demand fell by a third but 62 edges
-# overflowed on M2, M4, M5 and M6. The setting below lies between the two
-# and has not been run yet.
+# overflowed on M2, M4, M5 and M6. The setting below, between the two,
+# overflowed 8 edges on M4 and M6 (grt-8).
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 

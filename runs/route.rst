@@ -149,3 +149,24 @@ Against grt-5, M2's demand fell by 34% (480,897 to 319,375) and M3's by
 edges are on M2, M4, M5 and M6, so the setting takes too much capacity.
 The flow now carries a setting between the two (M2 0.45, M3 0.35, M4 at
 the platform's 0.25), which has not been run.
+
+Global route with the middle setting (grt-8), congested
+=======================================================
+
+``make global-route`` on cts-5's database with M2 0.45 and M3 0.35 (flow
+of commit 29fff8c's ``flow/global_route.tcl``, 8 threads). It ran all 30
+extra iterations in 58 minutes and stopped with GRT-0116:
+
+.. code-block:: text
+
+   M2              719698        369233           51.30%             0 /  0 /  0
+   M3             1222414        703403           57.54%             0 /  0 /  0
+   M4             1126115        524444           46.57%             1 /  0 /  2
+   M5             1112958        440563           39.58%             0 /  0 /  0
+   M6              738394        210398           28.49%             1 /  0 /  6
+   M7              745059        128724           17.28%             0 /  0 /  0
+   Total          5664638       2376765           41.96%             2 /  0 /  8
+   [INFO GRT-0018] Total wirelength: 1703977 um
+
+M2's demand is 23% below grt-5's, with 8 overflowing edges on M4 and M6
+left. The congestion map was not read.

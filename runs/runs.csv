@@ -22,3 +22,4 @@ grt-5,global route of cts-5,-391.2,-399777,-109.2,0,,,,route.rst
 grt-6,drive repair at global route of grt-5 (repair_design only),-295.9,-339051,-109.2,,,,,route.rst
 drt-6,detailed route of grt-6 (stopped after the first iteration),,,,,72070,,,route.rst
 grt-7,global route of cts-5 with M2 to M4 adjusted (stopped congested),,,,62,,,,route.rst
+grt-8,global route of cts-5 with M2 0.45 and M3 0.35 (stopped congested),,,,8,,,,route.rst

@@ -28,7 +28,8 @@ after its first iteration, with 72,070 violations, most of them on M2,
 and the router at 45 GB of the machine's 48 GB (`runs/route.rst`).
 Figures below come from the runs named, on the RTL of commit 2ad2e75
 and the flow of commit cdb8236 (clock tree run cts-5); grt-6, drt-6 and
-grt-7 ran the flow of commits ccfe79a to be6cad7.
+grt-7 and grt-8 ran the flow of commits ccfe79a to be6cad7 and its
+successor.
 
 Closed:
 - Bench: 11 of the 12 runs pass on the RTL, with the 8-cycle release bound
@@ -104,7 +105,8 @@ Open, each with its reason:
   and 0.30 on M2 to M4, run grt-7): M2's demand fell by a third, but global
   route ended with 62 overflowing edges on M2, M4, M5 and M6 and stopped
   (GRT-0116). The flow now carries a setting between that and the
-  platform's (M2 0.45, M3 0.35), which has not been run; whether any
+  platform's (M2 0.45, M3 0.35): run grt-8 cut M2's demand by 23% and
+  still stopped, with 8 overflowing edges on M4 and M6; whether any
   setting cuts the router's violations has not been measured. Setup repair
   at global route is not run (a trial had not ended after 137 minutes,
   at -31.1 ps), and the placement estimates that the tree stage repairs on

@@ -6,12 +6,18 @@ FLOW_DIR        := build/flow
 FLOW_RESULTS    := $(FLOW_DIR)/results/asap7/weft_rco/base
 FLOW_STAMPS     := $(FLOW_DIR)/stamps
 FLOW_CORES      := 8
+# Global route runs with five threads, so that three layer settings can
+# be judged side by side on the 15-core machine with the same figures that
+# the build gives; detailed routing runs alone and takes twelve
+FLOW_GRT_CORES   := 5
+FLOW_ROUTE_CORES := 12
 
 FLOW_SYNTH_V       := $(FLOW_DIR)/synth.v
 FLOW_FLOORPLAN_ODB := $(FLOW_DIR)/floorplan.odb
 FLOW_PLACED_ODB    := $(FLOW_DIR)/placed.odb
 FLOW_GLOBAL_ODB    := $(FLOW_DIR)/global_placed.odb
 FLOW_CTS_ODB       := $(FLOW_DIR)/cts.odb
+FLOW_GRT_RAW_ODB   := $(FLOW_DIR)/global_routed_unrepaired.odb
 FLOW_GRT_ODB       := $(FLOW_DIR)/global_routed.odb
 FLOW_ROUTED_ODB    := $(FLOW_DIR)/routed.odb
 FLOW_FINAL_ODB     := $(FLOW_DIR)/final.odb
@@ -49,7 +55,8 @@ FLOORPLAN_INPUTS = $(FLOW_SYNTH_V) flow/config.mk flow/flow.sdc constraints/func
 PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.md5 flow/pins.tcl flow/connect_supplies.tcl \
                    flow/global_place.tcl flow/scan_stitch.tcl
 CTS_INPUTS       = $(FLOW_STAMPS)/place.md5 flow/cts.tcl flow/scan_ports.tcl flow/flow.sdc constraints/func.sdc
-ROUTE_INPUTS     = $(FLOW_STAMPS)/cts.md5 flow/global_route.tcl flow/grt_repair.tcl
+GRT_INPUTS       = $(FLOW_STAMPS)/cts.md5 flow/global_route.tcl
+REPAIR_INPUTS    = $(FLOW_STAMPS)/grt.md5 flow/grt_repair.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/route.md5 flow/final_report.tcl
 
 # Synthesis reads the settings above the floorplan section and the cell list
@@ -70,8 +77,11 @@ $(FLOW_STAMPS)/place.md5: $(FLOW_FLOORPLAN_ODB) flow-force
 $(FLOW_STAMPS)/cts.md5: $(FLOW_PLACED_ODB) flow-force
 	$(call content_stamp,$(CTS_INPUTS))
 
-$(FLOW_STAMPS)/route.md5: $(FLOW_CTS_ODB) flow-force
-	$(call content_stamp,$(ROUTE_INPUTS))
+$(FLOW_STAMPS)/grt.md5: $(FLOW_CTS_ODB) flow-force
+	$(call content_stamp,$(GRT_INPUTS))
+
+$(FLOW_STAMPS)/route.md5: $(FLOW_GRT_RAW_ODB) flow-force
+	$(call content_stamp,$(REPAIR_INPUTS))
 
 $(FLOW_STAMPS)/final.md5: $(FLOW_ROUTED_ODB) flow-force
 	$(call content_stamp,$(FINAL_INPUTS))
@@ -159,10 +169,15 @@ global-route: $(FLOW_GRT_ODB)
 
 # The stock stage's incremental repair works on every failing endpoint,
 # so the route is taken without it, and the project's own script repairs
-# slew and capacitance on its wires
-$(FLOW_GRT_ODB): $(FLOW_STAMPS)/route.md5
-	$(ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
+# on its wires. The route and the repair are two stages with a database
+# each, so that a change of the repair does not route again.
+$(FLOW_GRT_RAW_ODB): $(FLOW_STAMPS)/grt.md5
+	$(ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1 NUM_CORES=$(FLOW_GRT_CORES)
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_unrepaired.odb
+	cp $(FLOW_RESULTS)/5_1_grt.odb $@
+
+$(FLOW_GRT_ODB): $(FLOW_STAMPS)/route.md5
+	cp $(FLOW_GRT_RAW_ODB) $(FLOW_RESULTS)/5_1_grt_unrepaired.odb
 	$(call ORFS_RUN,grt_repair,5_1_grt_repair)
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@
 
@@ -173,7 +188,7 @@ route: $(FLOW_ROUTED_ODB)
 # routing, antenna and drc checks of sign-off
 $(FLOW_ROUTED_ODB): $(FLOW_GRT_ODB)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-	  DETAILED_ROUTE_END_ITERATION=20 MAX_REPAIR_ANTENNAS_ITER_DRT=2
+	  DETAILED_ROUTE_END_ITERATION=20 MAX_REPAIR_ANTENNAS_ITER_DRT=2 NUM_CORES=$(FLOW_ROUTE_CORES)
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # ----------------------------------------------------------------------------

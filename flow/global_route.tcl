@@ -9,11 +9,16 @@ source $::env(FASTROUTE_TCL)
 # violations (end-of-line keep-out, shorts, end-of-line spacing) and M3
 # 17,000, while global route had used M2 to 47.6%, M3 to 50.6% and M4 to M7
 # to 13 to 37%. Global route therefore leaves more of M2 and M3 to the pin
-# access of the cells and moves wire to the layers above. With M2 0.55,
-# M3 0.40 and M4 0.30 (grt-7), M2's demand fell by a third but 62 edges
-# overflowed on M2, M4, M5 and M6. The setting below, between the two,
-# overflowed 8 edges on M4 and M6 (grt-8).
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
+# access of the cells and moves wire to the layers above, which keep more
+# of their capacity than the platform gives them. With M2 0.55, M3 0.40
+# and M4 0.30 (grt-7), and with M2 0.45 and M3 0.35 (grt-8), the layers
+# above kept the platform's 0.25 or less and overflowed (62 and 8 edges).
+# Three settings with M4 to M7 at 0.10 to 0.20 then all routed without
+# overflow (runs grt-9a to grt-9c, global route record); the one below cut
+# M2's demand by a quarter against grt-5, used the least wire, and gave the
+# best setup and hold slack at the start of the repair stage.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.10
 
 source $::env(WEFT_ROOT)/flow/connect_supplies.tcl

@@ -170,3 +170,70 @@ extra iterations in 58 minutes and stopped with GRT-0116:
 
 M2's demand is 23% below grt-5's, with 8 overflowing edges on M4 and M6
 left. The congestion map was not read.
+
+Three layer settings side by side (grt-9a, grt-9b, grt-9c)
+==========================================================
+
+The session's machine was new, so the build was redone from an empty
+folder: synthesis, floorplan and placement (place-10) and the tree stage
+(cts-6) ran on the flow of commit e41b7b8 and gave the figures of synth-8,
+place-9 and cts-5 again (130,049 cells; clk_core skew 94.6 ps, insertion
+240.6 to 335.2 ps, setup 0.0 ps, hold -26.9 ps on 74 endpoints at FF,
+9,487 hold buffers). On cts-6's database, three global routes then ran at
+once, each in a work tree of its own with five threads (pin access 12
+minutes, then global route), all with M2 to M7:
+
+========  ====  ====  =====  ========  ========  ===========  =======================
+run       M2    M3    M4-M7  overflow  extra     wire (um)    repair start: setup, hold
+========  ====  ====  =====  ========  ========  ===========  =======================
+grt-9a    0.45  0.35  0.15   0         13        1,614,197    -312.5 ps, -48.4 ps
+grt-9b    0.50  0.40  0.10   0         11        1,596,539    -239.0 ps, -52.3 ps
+grt-9c    0.35  0.30  0.20   0         13        1,628,113    -395.0 ps, -65.7 ps
+========  ====  ====  =====  ========  ========  ===========  =======================
+
+'extra' counts the global router's congestion iterations; the slack is the
+repair stage's first status line (global-route parasitics, SS for setup and
+FF for hold). Demand by layer:
+
+.. code-block:: text
+
+             grt-9a              grt-9b              grt-9c
+   M2   374,413  52.0%     356,714  53.2%     427,668  50.6%
+   M3   641,061  52.4%     596,587  53.1%     713,173  52.8%
+   M4   487,435  38.8%     495,949  39.2%     462,436  40.7%
+   M5   426,797  34.3%     438,394  34.9%     367,643  32.8%
+   M6   223,560  26.6%     231,105  24.2%     197,931  23.6%
+   M7   121,903  14.3%     128,552  13.3%     110,567  13.0%
+
+grt-9b cut M2's demand by 26% and M3's by 20% against grt-5 (480,897 and
+741,911), with 1.3% less wire, and started the repair 73 ps better in
+setup than grt-9a. The layers above M3 had overflowed in grt-7 and grt-8
+only because they kept the platform's 0.25; at 0.10 they take the wire
+that M2 and M3 give up. ``flow/global_route.tcl`` now carries grt-9b's
+setting, and ``make global-route`` was run with it in the build (grt-10),
+so that the database comes from the committed flow. The other two runs
+were stopped in their repair stage.
+
+Why the tree stage sees no setup miss
+=====================================
+
+The same nets of grt-9b's worst path, with the placement estimate and with
+the global route (one session, ``report_net``):
+
+=========================  ===============  ==============  ===================
+driver                     loads            wire, placement  wire, global route
+=========================  ===============  ==============  ===================
+``_27695_`` (OR3x1)        4                4.35 fF         17.96 fF
+``_23908_`` (INVx1)        6                5.42 fF         16.86 fF
+``place28072`` (BUFx2)     9                8.25 fF         19.52 fF
+``place22510`` (BUFx5)     27               20.21 fF        20.45 fF
+``place21130`` (BUFx6f)    2                9.61 fF         23.46 fF
+=========================  ===============  ==============  ===================
+
+Nets of a few pins carry two to four times the wire capacitance at global
+route that the placement estimate gives them, while a net of 27 loads
+agrees; weak drivers sized on the estimate then make slews of 200 to
+310 ps. Where the difference comes from (routing on the gcell grid, the
+upper layers, or detours) was not traced. The tree stage's repair works on
+the placement estimate, so its setup result (0.0 ps) says little about the
+routed block.

@@ -23,3 +23,10 @@ grt-6,drive repair at global route of grt-5 (repair_design only),-295.9,-339051,
 drt-6,detailed route of grt-6 (stopped after the first iteration),,,,,72070,,,route.rst
 grt-7,global route of cts-5 with M2 to M4 adjusted (stopped congested),,,,62,,,,route.rst
 grt-8,global route of cts-5 with M2 0.45 and M3 0.35 (stopped congested),,,,8,,,,route.rst
+synth-9,synthesis on a new machine (same RTL and flow as synth-8),,,,,,18332,130049,route.rst
+place-10,detailed placement of synth-9 (repeats place-9),-47.5,,,,,,,route.rst
+cts-6,clock tree of place-10 (repeats cts-5),0.0,0.0,-26.9,,,,,route.rst
+grt-9a,global route of cts-6 with M2 0.45 M3 0.35 M4-M7 0.15 (repair stopped),-312.5,-289612,-48.4,0,,,,route.rst
+grt-9b,global route of cts-6 with M2 0.50 M3 0.40 M4-M7 0.10,-239.0,-185899,-52.3,0,,,,route.rst
+grt-9c,global route of cts-6 with M2 0.35 M3 0.30 M4-M7 0.20 (repair stopped),-395.0,-361432,-65.7,0,,,,route.rst
+grt-10,global route of cts-6 in the build with grt-9b's setting and drive repair,-206.5,-177156,-52.7,0,,,,route.rst

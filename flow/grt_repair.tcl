@@ -2,18 +2,21 @@
 # grt_repair.tcl : slew and capacitance repair on global-route wires
 # ============================================================================
 
-# The tree stage repairs on placement estimates, which saw none of the long
-# global-route wires: on grt-5, 788 slew, capacitance and fanout misses and
-# a setup slack of -391.2 ps. This stage repairs slew, capacitance and
-# fanout with global-route parasitics (repair_design, legalization,
-# incremental route), as the stock stage does first.
+# The tree stage repairs on placement estimates, which give nets of a few
+# pins a quarter to a half of the wire capacitance that global route gives
+# them (global route record, grt-9b). This stage repairs on global-route
+# parasitics: slew, capacitance and fanout first (repair_design), then
+# setup, then hold, each followed by legalization and an incremental route.
 #
-# Setup repair is not run here. A trial of 'repair_timing -setup
-# -repair_tns 5' after these steps, on the same database, took the worst
-# slack from -295.9 to -37.6 ps in its first 240 iterations and to -31.1 ps
-# in 634, but had not ended after 137 minutes, and -max_iterations 40 did
-# not stop it either (run grt-6 in the global route record). Hold stays
-# with the tree stage's buffers. What is left shows in sign-off.
+# Setup repair runs the resizer's LEGACY phase on the worst 5% of the
+# failing endpoints. On grt-9b's database it took the worst slack from
+# -206.5 to -16.7 ps and ended by itself in 20 minutes; the default phase
+# sequence, tried on grt-6, had not ended after 137 minutes, and neither
+# form stops at -max_iterations (global route record).
+#
+# Hold repair uses the kit's delay cells, released for it only, with a
+# margin of 5 ps, and is capped at 2% of the instances in buffers; the
+# resizer then stops with RSZ-0060, which is caught and printed.
 #
 # The thread count is pinned here, so that the repair repeats exactly
 # whatever NUM_CORES the make call gives.
@@ -43,6 +46,27 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 grt_repair_status design
+
+global_route -start_incremental
+repair_timing -setup -phases LEGACY -repair_tns 5 -setup_margin 0
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+grt_repair_status setup
+
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+set before_hold [llength [[ord::get_db_block] getInsts]]
+global_route -start_incremental
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
+  puts "hold repair stopped: $message"
+}
+detailed_placement
+global_route -end_incremental
+set_dont_use $delay_cells
+puts "GRT-REPAIR hold buffers [expr {[llength [[ord::get_db_block] getInsts]] - $before_hold}]"
+estimate_parasitics -global_routing
+grt_repair_status hold
 
 
 report_checks -path_delay max -fields {fanout cap slew} -digits 1

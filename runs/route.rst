@@ -237,3 +237,45 @@ agrees; weak drivers sized on the estimate then make slews of 200 to
 upper layers, or detours) was not traced. The tree stage's repair works on
 the placement estimate, so its setup result (0.0 ps) says little about the
 routed block.
+
+Setup repair at global route, two forms (grt-9b)
+================================================
+
+Sessions of their own on grt-9b's repaired database (after repair_design,
+4 threads each, side by side), each with ``repair_timing -setup -repair_tns
+5 -setup_margin 0`` inside an incremental route, then legalization:
+
+=====================================  ===========  ===========  ==========
+form                                   worst setup  total setup  time
+=====================================  ===========  ===========  ==========
+start                                  -206.5 ps    -177,156 ps
+``-phases WNS``                        -21.3 ps     -69.4 ps     33 minutes
+``-phases LEGACY -max_iterations 100`` -16.7 ps     -67.1 ps     21 minutes
+=====================================  ===========  ===========  ==========
+
+Both ended by themselves; the LEGACY form ran 190 iterations, so its cap of
+100 did not bind either. Hold at FF stayed at -52.7 ps (total -10.1 ns).
+A third session, setup and then hold repair, was stopped before its hold
+step to free the cores. ``flow/grt_repair.tcl`` now runs the LEGACY form
+and then hold repair capped at 2% of the instances in buffers.
+
+Repair stage with setup and hold (grt-11)
+=========================================
+
+``make global-route`` with the new ``flow/grt_repair.tcl`` reran only the
+repair stage on grt-10's route (6 threads pinned), 38 minutes in all:
+
+.. code-block:: text
+
+   GRT-REPAIR start  01:18:25 setup_wns -239.0 setup_tns -185898.7 hold_wns -52.3 hold_tns -10038.0
+   GRT-REPAIR design 01:20:30 setup_wns -206.5 setup_tns -177155.7 hold_wns -52.7 hold_tns -10111.0
+   GRT-REPAIR setup  01:41:45 setup_wns  -14.5 setup_tns    -23.8 hold_wns -69.2 hold_tns -10332.4
+   [INFO RSZ-0046] Found 5737 endpoints with hold violations.
+   [ERROR RSZ-0060] Max buffer count reached.
+   GRT-REPAIR hold buffers 3060
+   GRT-REPAIR hold   01:56:12 setup_wns  -14.5 setup_tns    -43.6 hold_wns  -7.1 hold_tns   -124.1
+
+Setup repair resized 581 cells and inserted 10 buffers; hold repair stopped
+at its cap of 2% of the instances (3,060 buffers) with 7.1 ps left. These
+are stage figures with global-route parasitics, not sign-off's. Detailed
+routing (drt-11) started on this database with 12 threads.

@@ -20,16 +20,16 @@ northeast, kept free of cells, wires and straps.
 
 The block is **not signed off**. The RTL, its testbench and reference model,
 the two protocol models, the constraints, full scan and the flow through
-the clock tree exist at full size, and RTL freeze is declared on the RTL of
-commit 2ad2e75 (specification section 19). Detailed routing, GDS and a full
-`signoff` run are not done yet, so every routed timing, power, drop, DRC
-and LVS target is open. Detailed routing of run grt-6 (drt-6) was stopped
-after its first iteration, with 72,070 violations, most of them on M2,
-and the router at 45 GB of the machine's 48 GB (`runs/route.rst`).
-Figures below come from the runs named, on the RTL of commit 2ad2e75
-and the flow of commit cdb8236 (clock tree run cts-5); grt-6, drt-6 and
-grt-7 and grt-8 ran the flow of commits ccfe79a to be6cad7 and its
-successor.
+global route and its repair exist at full size, and RTL freeze is declared
+on the RTL of commit 2ad2e75 (specification section 19). Detailed routing
+of the repaired global route (run drt-11) was running at this landing; GDS
+and a full `signoff` run do not exist yet, so every routed timing, power,
+drop, DRC and LVS target is open (`runs/route.rst`).
+Figures below come from the runs named, on the RTL of commit 2ad2e75.
+The build was redone from empty on a new machine with the flow of commit
+e41b7b8 (place-10 and cts-6, which gave place-9's and cts-5's figures
+exactly); the global routes grt-9a to grt-11 ran the flow of commits
+3b44fe7 and e389919.
 
 Closed:
 - Bench: 11 of the 12 runs pass on the RTL, with the 8-cycle release bound
@@ -86,38 +86,37 @@ Open, each with its reason:
 - The release bound: one trial build of the bench, with the review run's
   random traffic drawn differently, released a completion 11 cycles after
   its last acknowledgement (specification section 18).
-- Global route of cts-5 (grt-5) ended with no overflow, 36.8% usage and
-  1.62 m of wire, but with global-route parasitics setup was -391.2 ps
-  (TNS -399.8 ns) and hold -109.2 ps, with 788 slew, capacitance and
-  fanout misses (`runs/route.rst`). The global-route repair stage
-  (`flow/grt_repair.tcl`, run grt-6) repaired them down to six (one scan
-  output buffer, one output buffer and four tree-buffer inputs behind one
-  switch clock gate, which repair_design does not touch) and took setup to
-  -295.9 ps. It runs no setup repair: a trial of it reached -31.1 ps after
-  634 iterations but had not ended after 137 minutes. Hold at FF stays
-  -109.2 ps on 3,626 endpoints, nearly all scan inputs behind the latest
-  gated branch of the switch (351.8 ps against 214.1 ps at FF).
-- Detailed routing of grt-6 (drt-6) was stopped after one iteration:
-  72,070 violations, 47,000 of them on M2 (end-of-line keep-out, shorts,
-  end-of-line spacing) and 17,000 on M3, 53 minutes an iteration, and
-  45 GB of memory (peak 46.9 GB of 48.3 GB). Global route was then run
-  leaving more of M2 and M3 to pin access (layer adjustments 0.55, 0.40
-  and 0.30 on M2 to M4, run grt-7): M2's demand fell by a third, but global
-  route ended with 62 overflowing edges on M2, M4, M5 and M6 and stopped
-  (GRT-0116). The flow now carries a setting between that and the
-  platform's (M2 0.45, M3 0.35): run grt-8 cut M2's demand by 23% and
-  still stopped, with 8 overflowing edges on M4 and M6; whether any
-  setting cuts the router's violations has not been measured. Setup repair
-  at global route is not run (a trial had not ended after 137 minutes,
-  at -31.1 ps), and the placement estimates that the tree stage repairs on
-  are far more optimistic than the global route (0 against -391.2 ps).
+- Global route: the platform's layer setting (grt-5) routed without
+  overflow, but its detailed route (drt-6, old machine) had 72,070
+  violations after the first iteration, 47,000 of them on M2. Settings that
+  left more of M2 and M3 to pin access overflowed while the layers above
+  kept the platform's 0.25 (grt-7, grt-8). With M2 0.50, M3 0.40 and
+  M4 to M7 0.10 (grt-9b, repeated in the build as grt-10), global route
+  has no overflow, M2's demand is 26% below grt-5's and the wire 1.3%
+  shorter. Whether this cuts the detailed router's violations enough is
+  being measured (drt-11: 61,411 after the first iteration, against
+  72,070).
+- Timing at global route: nets of a few pins carry two to four times the
+  wire capacitance at global route that the placement estimate gives them
+  (grt-9b), so the tree stage's setup result (0.0 ps) says little. The
+  global-route repair stage (`flow/grt_repair.tcl`) now repairs drive,
+  then setup (the resizer's LEGACY phase, worst 5% of endpoints) and
+  hold (capped at 2% of the instances in buffers); on grt-10 (run
+  grt-11) setup went from -239.0 to -14.5 ps (TNS -43.6 ps) and hold from
+  -52.3 to -7.1 ps, with 3,060 hold buffers, in 38 minutes. These are
+  stage figures with global-route parasitics, not sign-off's; the setup
+  repair's -max_iterations does not bind, and the stage relies on the
+  LEGACY phase ending by itself.
+- Detailed routing takes about 45 GB of the machine's 48 GB (drt-6 at 8
+  threads, drt-11 at 12); for drt-11 a 32 GB swap file was added to the
+  machine by hand, which the build does not do.
 - A dry run of size, structure, crossings, equiv, rtl and gatesim on
   place-9's database passed all but gatesim's two `stale_acks` runs (the
   stated hole, now pending rows); it first found a crossing entry that
   named no register and unlisted constant outputs and unread inputs, now
   fixed in `signoff/weft_rco.toml`.
 - The coverage and mutant 'tool:' rows were tried again with signoff 1.6d
-  and are unchanged.
+  in two sessions and are unchanged.
 - Some new bench checks (read order on every egress pair, the epoch sweep,
   sibling slots) have not been seen to fail on a bad design.
 - CI now runs coverage, mutants and the scan fault case as well, about 90
@@ -132,8 +131,10 @@ Open, each with its reason:
 The table compares the specification's targets with the latest measured
 figure and the run that gave it. Figures come from the runs named
 in the table, on the RTL of commit 2ad2e75 and the flow of commit cdb8236
-(cts-5; earlier runs on the flow of commit 4520087); the mutant figures are
-those of the bench of commit e34e9f6.
+(cts-5; cts-6 repeated it with the same flow as of commit e41b7b8; earlier
+runs on the flow of commit 4520087), and for grt-10 and grt-11 the flow of
+commits 3b44fe7 and e389919; the mutant figures are those of the bench of
+commit e34e9f6.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -144,8 +145,8 @@ those of the bench of commit e34e9f6.
 | Starting utilization of the L | 53% | 53.2% | place-8 |
 | Setup at placement, clk_core | -50 ps | -47.5 ps, ideal clocks | place-8 |
 | Setup, clk_d2d | 0 ps | met at placement | place-8 |
-| Setup at SS after the tree | 0 ps | met with placement parasitics; -391.2 ps with global-route parasitics, -295.9 ps after drive repair there (not signed off) | cts-5, grt-5, grt-6 |
-| Hold at SS and FF, both modes | 0 ps | not signed off; -26.9 ps at FF on 74 endpoints after the tree (placement parasitics) | cts-5 |
+| Setup at SS after the tree | 0 ps | met with placement parasitics (cts-6); with global-route parasitics -239.0 ps, -14.5 ps after the repair stage (not signed off) | cts-6, grt-10, grt-11 |
+| Hold at SS and FF, both modes | 0 ps | not signed off; -26.9 ps at FF on 74 endpoints after the tree (placement parasitics); -7.1 ps at FF after the global-route repair | cts-6, grt-11 |
 | clk_core skew outside offsets | 80 ps | 94.6 ps at the tree stage (own check not run on a routed database) | cts-5 |
 | clk_core insertion delay | 350 ps | 240.6 to 335.2 ps at the tree stage (own check not run on a routed database) | cts-5 |
 | Hold buffers | under 8% of cell area | not run on this design | |
@@ -155,7 +156,7 @@ those of the bench of commit e34e9f6.
 | Mutants, all and control | 26 of 30, 14 of 20 | 29, 20 (11 passing runs) | mut-2 |
 | Static IR drop per rail | 3% | not run | |
 | Signal layers M1 to M7, supply M8 and M9 | | held by the flow settings and the floorplan rules | floorplan check |
-| DRC, LVS, full sign-off | SIGNOFF PASS | not run: detailed routing stopped with 72,070 violations after its first iteration | drt-6 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | not run: detailed routing of grt-11 (drt-11) was running at this landing | drt-11 |
 
 ## Use
 

@@ -20,6 +20,7 @@ FLOW_CTS_ODB       := $(FLOW_DIR)/cts.odb
 FLOW_GRT_RAW_ODB   := $(FLOW_DIR)/global_routed_unrepaired.odb
 FLOW_GRT_ODB       := $(FLOW_DIR)/global_routed.odb
 FLOW_ROUTED_ODB    := $(FLOW_DIR)/routed.odb
+FLOW_ECO_ODB       := $(FLOW_DIR)/routed_eco.odb
 FLOW_FINAL_ODB     := $(FLOW_DIR)/final.odb
 FLOW_FINAL_GDS     := $(FLOW_DIR)/final.gds
 
@@ -35,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth floorplan global-place place place-report check-floorplan flow-force \
-        cts global-route route final final-picture
+        cts global-route route eco final final-picture
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -57,7 +58,8 @@ PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.md5 flow/pins.tcl flow/connect_suppl
 CTS_INPUTS       = $(FLOW_STAMPS)/place.md5 flow/cts.tcl flow/scan_ports.tcl flow/flow.sdc constraints/func.sdc
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.md5 flow/global_route.tcl
 REPAIR_INPUTS    = $(FLOW_STAMPS)/grt.md5 flow/grt_repair.tcl
-FINAL_INPUTS     = $(FLOW_STAMPS)/route.md5 flow/final_report.tcl
+ECO_INPUTS       = $(FLOW_STAMPS)/route.md5 flow/eco.tcl
+FINAL_INPUTS     = $(FLOW_STAMPS)/eco.md5 flow/final_report.tcl
 
 # Synthesis reads the settings above the floorplan section and the cell list
 $(FLOW_STAMPS)/synth.md5: $(FLOW_STAMPS)/synth.settings flow-force
@@ -83,7 +85,10 @@ $(FLOW_STAMPS)/grt.md5: $(FLOW_CTS_ODB) flow-force
 $(FLOW_STAMPS)/route.md5: $(FLOW_GRT_RAW_ODB) flow-force
 	$(call content_stamp,$(REPAIR_INPUTS))
 
-$(FLOW_STAMPS)/final.md5: $(FLOW_ROUTED_ODB) flow-force
+$(FLOW_STAMPS)/eco.md5: $(FLOW_ROUTED_ODB) flow-force
+	$(call content_stamp,$(ECO_INPUTS))
+
+$(FLOW_STAMPS)/final.md5: $(FLOW_ECO_ODB) flow-force
 	$(call content_stamp,$(FINAL_INPUTS))
 
 flow-force:
@@ -189,6 +194,15 @@ route: $(FLOW_ROUTED_ODB)
 $(FLOW_ROUTED_ODB): $(FLOW_GRT_ODB)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  DETAILED_ROUTE_END_ITERATION=20 MAX_REPAIR_ANTENNAS_ITER_DRT=2 NUM_CORES=$(FLOW_ROUTE_CORES)
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+eco: $(FLOW_ECO_ODB)
+
+# Net names and the routing violations that detailed routing left, on the
+# routed database (flow/eco.tcl); rerouting is off for now (ECO_REROUTE)
+$(FLOW_ECO_ODB): $(FLOW_STAMPS)/eco.md5
+	cp $(FLOW_ROUTED_ODB) $(FLOW_RESULTS)/5_route_pre_eco.odb
+	$(call ORFS_RUN,eco,5_4_eco) ECO_THREADS=$(FLOW_ROUTE_CORES) ECO_REROUTE=0
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # ----------------------------------------------------------------------------

@@ -279,3 +279,33 @@ Setup repair resized 581 cells and inserted 10 buffers; hold repair stopped
 at its cap of 2% of the instances (3,060 buffers) with 7.1 ps left. These
 are stage figures with global-route parasitics, not sign-off's. Detailed
 routing (drt-11) started on this database with 12 threads.
+
+Detailed route of grt-11 (drt-11)
+=================================
+
+``make route`` on grt-11's database (12 threads, at most 20 iterations).
+It took 73 minutes for pin access and routing (``detailed_route`` 4,380 s)
+and ended with six violations. The router held 45.2 GB after the first
+iteration, peak 47.8 GB of the machine's 48.3 GB; a 32 GB swap file was
+added to the machine by hand during the first iteration (about 4 GB of it
+used), which the build does not do.
+
+.. code-block:: text
+
+   iteration   violations   elapsed
+   0           61,411       16:14
+   1           11,940       19:23
+   2            9,342       13:08
+   3              597        7:04
+   4               70        1:17
+   5               18        1:11
+   9                6        4:00
+   10 to 20         6        under 1 minute each
+
+The first iteration's table still had most violations on M2 (end-of-line
+keep-out 20,763, against 24,379 in drt-6), but from the third on the
+router cleared them. The six that remain are 'Rect Only' markers on M5,
+all on ``clock_trunk_sw``, the southwest trunk wire that carries the
+project's double-width rule (``flow/cts.tcl``), at two of its bends
+(near x = 120.6, y = 118.0 um and x = 84.0, y = 86.5 um). The antenna
+check after routing found nothing (ASAP7 has no antenna rules).

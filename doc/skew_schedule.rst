@@ -3,8 +3,9 @@ weft-rco Clock Skew Schedule
 =============================
 
 :Block: ``weft_rco``
-:Status: Figures from the clock-tree stage with placement parasitics. The
-         routed figures have not been measured yet.
+:Status: Figures from the clock-tree stage with placement parasitics
+         (section 3) and from the routed database of run drt-11 with
+         sign-off's extracted parasitics (section 4).
 
 1 Clock tree
 ============
@@ -133,5 +134,47 @@ tracker ``wclk``     50 ps        28.6 to 37.7 ps
 hold-queue clocks    none         -37.6 to 8.5 ps
 ===================  ===========  ==================
 
-The setup and hold slack of each offset's paths at SS and FF has not been
-measured yet, and neither has any routed figure.
+The setup and hold slack of each offset's paths was not measured on cts-0;
+section 4 gives it on the routed block.
+
+4 Routed figures
+================
+
+The figures below come from the final database of run drt-11 (flow of
+commit 2bc7eba, RTL of commit 2ad2e75), with the parasitics that the
+sign-off run on it extracted (``SS.spef`` and ``FF.spef``).
+``scripts/offset_slack.tcl`` loads one corner a session with
+``constraints/func.sdc``; the own clock check (``scripts/check_clock.tcl``)
+reads the SS views and SPEF alone.
+
+Offsets, from the own clock check at SS:
+
+===================  ===========  ==================  ============
+Pins                 Scheduled    Measured (early)    Limit
+===================  ===========  ==================  ============
+tracker ``rclk``     50 ps        57.6 ps (4 pins)    within 100 ps
+tracker ``wclk``     50 ps        57.6 ps (4 pins)    within 100 ps
+===================  ===========  ==================  ============
+
+The registers without an offset spread over 146.9 ps (limit 80 ps), from
+``u_tracker0/epoch_state[44].count[0]`` (earliest) to
+``u_ingress0/g_beat[0].stored[77]`` (latest), and the latest insertion
+delay is 409.0 ps (limit 350 ps): both miss, where the tree stage had
+estimated 94.6 ps and 335.2 ps (cts-6). The routed clock wires are slower
+than the tree stage's estimate on M5.
+
+Worst slack of the paths that each offset serves:
+
+===============  ======  ============  ============
+Offset paths     Corner  Setup         Hold
+===============  ======  ============  ============
+tracker read     SS      122.4 ps      184.1 ps
+tracker write    SS      126.7 ps      72.6 ps
+tracker read     FF      414.8 ps      173.1 ps
+tracker write    FF      423.3 ps      16.8 ps
+===============  ======  ============  ============
+
+The read paths run from a regfile's ``rdata_out`` to the epoch counters
+(setup) and the row register (hold); the write paths end at ``wdata_in``,
+with the worst hold from the row register at FF (16.8 ps). All four have
+positive slack in function mode at both corners.

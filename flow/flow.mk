@@ -217,12 +217,13 @@ $(FLOW_FINAL_GDS): $(FLOW_STAMPS)/final.md5
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_FINAL_ODB)
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
-# Picture of the final database: outlines, signal layers M4 to M7 and the
-# supply straps above them
+# Picture of the final database: signal layers M4 to M7, the supply straps
+# above them and the pins; cell outlines are left out, since the filled
+# rows would cover the wires
 final-picture: $(FLOW_FINAL_GDS)
 	klayout -b -r flow/placed_image.py -rd layout=$(FLOW_RESULTS)/6_final.def \
 	  -rd image=$(FLOW_DIR)/final.png -rd width=800 -rd lefs="$(FLOW_LEFS)" \
-	  -rd layers="OUTLINE M4 M5 M6 M7 M8 M9"
+	  -rd layers="M4 M5 M6 M7 M8 M9"
 
 # ----------------------------------------------------------------------------
 # Floorplan rules

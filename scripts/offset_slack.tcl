@@ -16,9 +16,11 @@ set corner $::env(OFFSET_CORNER)
 if {$corner ni {SS FF}} {
   error "OFFSET_CORNER must be SS or FF, not $corner"
 }
-foreach group {AO INVBUF OA SEQ SIMPLE} {
+# The views that the platform's corner lists name, by date: the kit also
+# ships a later SIMPLE RVT FF view (250407), which the flow does not read
+foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
   foreach vt {LVT RVT SLVT} {
-    set views [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+    set views [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
     if {[llength $views] != 1} {
       error "expected one $corner view of $group $vt, found [llength $views]"
     }

@@ -62,9 +62,34 @@ and are not the design's figures.
    PASS reset_sim          42 control outputs known for 64 cycles after reset
    PASS scan_shift         8 chains, 60,592 bits checked (place-6 netlist, 26.5 minutes)
 
-3. Not checked
+3. The routed database of drt-11
+================================
+
+``make own-checks OWN_SPEF=.../SS.spef`` on the final database of run
+drt-11 (flow of commit 2bc7eba), with the SS parasitics that sign-off run
+so-1 extracted from it, and the final netlist (about 25 minutes, most of
+it the scan shift simulation). The make target ends with status 1, since
+the two clock checks fail; both misses are rows of ``signoff/pending``
+(``clock_skew``, ``clock_insertion``).
+
+.. code-block:: text
+
+   FAIL clock_skew  146.9 ps outside the scheduled offsets (limit 80), 146.9 ps among the 26436 sinks without one, earliest u_tracker0/epoch_state[44].count[0]$_SDFF_PP1_/CLK, latest u_ingress0/g_beat[0].stored[77]$_DFF_P_/CLK, SPEF SS.spef
+   PASS clock_offsets  2 scheduled (limit 100.0 ps each) tracker_read -57.6 ps for -50.0 over 4 pins, tracker_write -57.6 ps for -50.0 over 4 pins
+   FAIL clock_insertion  409.0 ps at u_ingress0/g_beat[0].stored[77]$_DFF_P_/CLK (limit 350), 26420 register and 24 regfile clock pins
+   PASS gray_skew  worst 74.2 ps on u_d2d_port/u_rx_write/write_gray (limit 150), u_rx_write/write_gray 74.2, u_rx_read/read_gray 23.3, u_tx_write/write_gray 54.2, u_tx_read/read_gray 44.5 ps, SPEF SS.spef
+   PASS gray_delay  245.7 ps on u_d2d_port/u_tx_write/write_gray[4] against clk_d2d's 888.9 ps, margin 643.2 ps, longest from the launch clock pin 330.3 ps
+   PASS hold_buffer_share  5.61% of standard-cell area (limit under 8%), 12545 hold buffers (1984 named hold) of 1280.3 um2 in 22834.9 um2
+   PASS slvt_share  17.09% of standard-cell instances (limit 35%), 25490 SLVT of 149113
+   PASS start_utilization  53.2% of the L (plan 53%), 20318 um2 of cells and 2996 um2 of regfiles in 43800 um2
+   PASS reset_sim  42 control outputs known in each of 64 clk_core cycles after both resets (40 cycles) ended, 42 unknown in the first cycle
+   scan_shift: PASS 8 chains, 60656 bits checked
+
+The faulty-input cases of section 2 were not run again on this database.
+
+4. Not checked
 ==============
 
-No own check has run on a routed database yet. The reset simulation uses
+The reset simulation uses
 the kit's zero-delay models and releases both resets together. The scan
 shift simulation covers the shift cone only, without capture or timing.

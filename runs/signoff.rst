@@ -1,0 +1,81 @@
+==========================
+Full sign-off runs
+==========================
+
+so-0: first attempt on drt-11, stopped
+======================================
+
+``signoff run signoff/weft_rco.toml -j 8 --record`` on the final database
+and GDS of drt-11 before the ECO stage existed. rtl, structure, crossings,
+equiv, power and ir stopped at once: the final netlist that signoff writes
+from the database had a wire and a cell both named ``clock_tap_nw`` (and
+five more such pairs: the trunk and tap nets of ``flow/cts.tcl`` carry the
+names of their buffers), which Yosys refuses. The run was stopped after
+five minutes and its record was not kept; ``flow/eco.tcl`` now renames
+such nets, and the final stage was run again.
+
+so-1: the final database of drt-11
+==================================
+
+The same command on the final database and GDS of drt-11 after the ECO
+stage (flow of commit 2bc7eba, RTL of commit 2ad2e75), 8 jobs. Its lines,
+in the order signoff printed them (notes left out):
+
+.. code-block:: text
+
+   signoff 1.6d: weft_rco (block, asap7); logs in /var/cache/weft-rco/build/signoff/weft_rco
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  placement    4 of 4 items passed, 65 s
+   PASS  structure    7 of 7 items passed, 88 s
+   PASS  design       14 of 14 items passed, 89 s
+   PASS  grid         7 of 7 items passed, 100 s
+   OPEN  coverage     1 of 2 items passed, 121 s
+           error run: run test=stale_acks of weft_rco_tb does not pass: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/weft-rco/build/signoff/weft_rco/coverage/line0/te
+   OPEN  bench        16 of 17 items passed, 122 s
+           fail run/test=stale_acks: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/weft-rco/build/signoff/weft_rco/bench/run.test=stale_acks.log [open: acknowledgement
+   PASS  equiv        6 of 6 items passed, 164 s
+   PASS  macros       11 of 11 items passed, 176 s
+   OPEN  mutants      0 of 1 items passed, 201 s
+           error run: with no mutant on, run test=stale_acks of weft_rco_tb does not pass on the RTL as Yosys reads it: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/w
+   PASS  crossings    6 of 6 items passed, 206 s
+   PASS  lvs          7 of 7 items passed, 656 s
+   PASS  power        5 of 5 items passed, 1067 s
+   PASS  parasitics   3 of 3 items passed, 1302 s
+   FAIL  electrical   6 of 13 items passed, 1302 s
+           fail slew/func/SS: 234 pins over; worst u_switch/_32395_/B1 0.3833 ns (at most 0.32), u_switch/place24254/A 0.3832 ns (at most 0.32)
+           fail slew/func/TT: 62 pins over; worst u_switch/_38233_/B2 0.3472 ns (at most 0.32), u_switch/_38260_/B2 0.3472 ns (at most 0.32)
+           fail slew/func/FF: 65 pins over; worst u_switch/_38233_/B2 0.3662 ns (at most 0.32), u_switch/_38260_/B2 0.3662 ns (at most 0.32)
+           fail slew/shift/SS: 234 pins over; worst u_switch/_32395_/B1 0.3833 ns (at most 0.32), u_switch/place24254/A 0.3832 ns (at most 0.32)
+           fail slew/shift/TT: 62 pins over; worst u_switch/_38233_/B2 0.3472 ns (at most 0.32), u_switch/_38260_/B2 0.3472 ns (at most 0.32)
+           fail slew/shift/FF: 65 pins over; worst u_switch/_38233_/B2 0.3662 ns (at most 0.32), u_switch/_38260_/B2 0.3662 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk
+   FAIL  slack        30 of 36 items passed, 1309 s
+           fail setup/func/SS: -0.075021 ns (at least 0), seg0_out_beat_ready to u_switch/g_egress[0].u_beat_gate/u_icg/ENA; 91 of 56050 endpoints miss, by 1.153 ns in all
+           fail hold/func/FF: -0.012035 ns (at least 0), u_switch/g_input[0].g_cpl[3].stored[49]$_DFF_P_/QN to u_switch/g_input[0].g_posted[1].stored[79]$_DFF_P_/SI; 181 of 56026 endpoints miss, by 0.442 ns in all
+           fail hold/shift/SS: -0.02311 ns (at least 0), rst_core_n to u_core_reset_sync/stages[0]$_DFF_P_/D; 1 of 56050 endpoints miss, by 0.02311 ns in all
+           fail hold/shift/TT: -0.022106 ns (at least 0), rst_core_n to u_core_reset_sync/stages[0]$_DFF_P_/D; 1 of 56050 endpoints miss, by 0.02211 ns in all
+           fail hold/shift/FF: -0.023112 ns (at least 0), rst_core_n to u_core_reset_sync/stages[0]$_DFF_P_/D; 197 of 56050 endpoints miss, by 0.4767 ns in all
+           fail output_hold/shift/FF: -0.00037 ns (at least 0), u_d2d_port/d2d_tx_data[43]$_DFFE_PP_/QN to d2d_tx_data[43]; 1 of 1763 endpoints miss, by 0.00037 ns in all
+   PASS  corners      11 of 11 items passed, 1309 s
+   OPEN  gatesim      22 of 24 items passed, 1475 s
+           fail synth/test=stale_acks: fails from seed1, seed2, seed3, ones: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/weft-rco/build/signoff/weft_rco/gatesim/synt
+           fail final/test=stale_acks: fails from seed1, seed2, seed3, ones: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/weft-rco/build/signoff/weft_rco/gatesim/fina
+   FAIL  ir           0 of 2 items passed, 1499 s
+           fail drop/VDD: 3.1623 % (at most 3), 22.1 mV at clkbuf_4_2_0_u_switch/g_egress[2].hdr_clock (6.588, 48.33)
+           fail drop/VSS: 7.0064 % (at most 3), 49 mV at clkbuf_leaf_9_u_switch/g_egress[1].beat_clock (42.012, 4.86)
+   FAIL  drc          3 of 7 items passed, 1786 s
+           fail rule/M4.W.3: 6 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (175.17, 62.22) in weft_rco, (175.00, 62.22) in weft_rco, (120.61, 123.13) in weft_rco and 3 more; stock blocks have none
+           fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (120.62, 118.01) in weft_rco, (120.65, 118.01) in weft_rco; stock blocks have none
+           fail rule/M5.W.3: 2 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (175.02, 62.24) in weft_rco, (175.02, 62.00) in weft_rco; stock blocks have none
+           fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (120.67, 118.03) in weft_rco, (120.24, 118.03) in weft_rco; stock blocks have none
+   PASS  rtl          6 of 6 items passed, 2032 s
+
+At this landing the run had not ended: the routing check (the router's
+checker in tiles, then the trace of opens and shorts) and the timing audit
+of both modes at SS, which serves clocks, sdc, constrained and exceptions,
+were still running after 60 minutes, and goals, faults and record follow
+them. The record (``runs/signoff.csv``) is written only at the end.

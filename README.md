@@ -19,17 +19,24 @@ northeast, kept free of cells, wires and straps.
 ## Status
 
 The block is **not signed off**. The RTL, its testbench and reference model,
-the two protocol models, the constraints, full scan and the flow through
-global route and its repair exist at full size, and RTL freeze is declared
-on the RTL of commit 2ad2e75 (specification section 19). Detailed routing
-of the repaired global route (run drt-11) was running at this landing; GDS
-and a full `signoff` run do not exist yet, so every routed timing, power,
-drop, DRC and LVS target is open (`runs/route.rst`).
+the two protocol models, the constraints, full scan and the whole flow to
+GDS exist at full size, and RTL freeze is declared on the RTL of commit
+2ad2e75 (specification section 19). The routed database of run drt-11 and
+its GDS exist, and the first full `signoff` run on them (run so-1,
+`runs/signoff.rst`) gives the figures below: function, logic, LVS, power,
+placement, macros and grid pass; setup (-75.0 ps), hold (-23.1 ps),
+slew, static drop (7.0% on VSS), 12 DRC markers on the clock trunk and
+the own clock skew and insertion checks miss, each a row of
+`signoff/pending`. Nothing is signed off until every row is closed.
+At this landing so-1 had not ended: its routing check and the timing
+audit behind clocks, sdc, constrained and exceptions were still running,
+and goals, faults and record come after them.
 Figures below come from the runs named, on the RTL of commit 2ad2e75.
 The build was redone from empty on a new machine with the flow of commit
 e41b7b8 (place-10 and cts-6, which gave place-9's and cts-5's figures
 exactly); the global routes grt-9a to grt-11 ran the flow of commits
-3b44fe7 and e389919.
+3b44fe7 and e389919, drt-11 that of commit e389919, and its ECO stage,
+the final stage and so-1 that of commit 2bc7eba.
 
 Closed:
 - Bench: 11 of the 12 runs pass on the RTL, with the 8-cycle release bound
@@ -93,9 +100,8 @@ Open, each with its reason:
   kept the platform's 0.25 (grt-7, grt-8). With M2 0.50, M3 0.40 and
   M4 to M7 0.10 (grt-9b, repeated in the build as grt-10), global route
   has no overflow, M2's demand is 26% below grt-5's and the wire 1.3%
-  shorter. Whether this cuts the detailed router's violations enough is
-  being measured (drt-11: 61,411 after the first iteration, against
-  72,070).
+  shorter. Its detailed route (drt-11) had 61,411 violations after the
+  first iteration (72,070 in drt-6) and 6 after the twentieth.
 - Timing at global route: nets of a few pins carry two to four times the
   wire capacitance at global route that the placement estimate gives them
   (grt-9b), so the tree stage's setup result (0.0 ps) says little. The
@@ -107,9 +113,31 @@ Open, each with its reason:
   stage figures with global-route parasitics, not sign-off's; the setup
   repair's -max_iterations does not bind, and the stage relies on the
   LEGACY phase ending by itself.
-- Detailed routing takes about 45 GB of the machine's 48 GB (drt-6 at 8
-  threads, drt-11 at 12); for drt-11 a 32 GB swap file was added to the
-  machine by hand, which the build does not do.
+- Detailed routing (drt-11, 12 threads) took 73 minutes and left six
+  'Rect Only' markers on M5 of the southwest clock trunk; it takes about
+  45 GB of the machine's 48 GB (peak 47.8 GB), and a 32 GB swap file was
+  added to the machine by hand for it, which the build does not do. The
+  new ECO stage (`flow/eco.tcl`, `make eco`) renames the six trunk and tap
+  nets that shared their buffer's name (Yosys refused the netlist in a
+  first sign-off attempt); its reroute of violating nets is written but
+  off, since a trial assigned tracks to every wire again like a full route.
+- First full sign-off (so-1, on drt-11; `runs/signoff.rst`), each miss a
+  row of `signoff/pending`: setup at SS -75.0 ps on 91 endpoints (worst
+  from the input seg0_out_beat_ready to a clock-gate enable); hold at FF
+  -12.0 ps on 181 endpoints in function (scan inputs in the switch) and
+  -23.1 ps in shift (rst_core_n into the reset synchronizer); 234 pins
+  over the slew limit at SS; no buffer on the scan_clk port; static drop
+  3.16% on VDD and 7.0% on VSS against 3%; 12 DRC markers (M4 to M6
+  width and bend rules) where the clock trunk runs, whose double-width
+  rule is an even multiple of the minimum width that the deck forbids.
+  The tree's naming of trunk nets and its width rule are to be fixed in
+  `flow/cts.tcl` at the next tree run, which reruns every later stage.
+- Own checks on drt-11 with sign-off's SS parasitics (`runs/own_checks.rst`):
+  clk_core skew 146.9 ps (limit 80) and insertion 409.0 ps (limit 350)
+  miss, against the tree stage's estimate of 94.6 and 335.2 ps; offsets,
+  Gray pointers, hold-buffer share (5.61%), SLVT share (17.09%),
+  utilization, the reset simulation and the scan shift simulation
+  (8 chains, 60,656 bits on the final netlist) pass.
 - A dry run of size, structure, crossings, equiv, rtl and gatesim on
   place-9's database passed all but gatesim's two `stale_acks` runs (the
   stated hole, now pending rows); it first found a crossing entry that
@@ -129,12 +157,12 @@ Open, each with its reason:
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figure and the run that gave it. Figures come from the runs named
-in the table, on the RTL of commit 2ad2e75 and the flow of commit cdb8236
-(cts-5; cts-6 repeated it with the same flow as of commit e41b7b8; earlier
-runs on the flow of commit 4520087), and for grt-10 and grt-11 the flow of
-commits 3b44fe7 and e389919; the mutant figures are those of the bench of
-commit e34e9f6.
+figure and the run that gave it. Figures come from the runs named in the
+table, on the RTL of commit 2ad2e75: the placement rows from the flow of
+commit 4520087, cts-6 from that of commit e41b7b8 (repeating cts-5 of
+commit cdb8236), grt-11 from commit e389919, and drt-11's final database,
+the own checks on it and the sign-off run so-1 from commit 2bc7eba; the
+mutant figures are those of the bench of commit e34e9f6.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -145,18 +173,18 @@ commit e34e9f6.
 | Starting utilization of the L | 53% | 53.2% | place-8 |
 | Setup at placement, clk_core | -50 ps | -47.5 ps, ideal clocks | place-8 |
 | Setup, clk_d2d | 0 ps | met at placement | place-8 |
-| Setup at SS after the tree | 0 ps | met with placement parasitics (cts-6); with global-route parasitics -239.0 ps, -14.5 ps after the repair stage (not signed off) | cts-6, grt-10, grt-11 |
-| Hold at SS and FF, both modes | 0 ps | not signed off; -26.9 ps at FF on 74 endpoints after the tree (placement parasitics); -7.1 ps at FF after the global-route repair | cts-6, grt-11 |
-| clk_core skew outside offsets | 80 ps | 94.6 ps at the tree stage (own check not run on a routed database) | cts-5 |
-| clk_core insertion delay | 350 ps | 240.6 to 335.2 ps at the tree stage (own check not run on a routed database) | cts-5 |
-| Hold buffers | under 8% of cell area | not run on this design | |
-| Gray pointer bit-to-bit skew | 150 ps | not run on this netlist | |
-| SLVT share of instances | at most 35% | 15.94% of placed instances | place-8 |
+| Setup at SS after the tree | 0 ps | -75.0 ps on 91 endpoints, function mode, extracted (global-route stage: -14.5 ps) | so-1 (grt-11) |
+| Hold at SS and FF, both modes | 0 ps | -12.0 ps at FF in function (181 endpoints); -23.1 ps in shift at SS, TT and FF | so-1 |
+| clk_core skew outside offsets | 80 ps | 146.9 ps routed, SS (94.6 ps estimated at the tree stage) | own check on drt-11 |
+| clk_core insertion delay | 350 ps | 409.0 ps routed, SS (240.6 to 335.2 ps estimated at the tree stage) | own check on drt-11 |
+| Hold buffers | under 8% of cell area | 5.61% (12,545 buffers) | own check on drt-11 |
+| Gray pointer bit-to-bit skew | 150 ps | 74.2 ps worst (u_rx_write) | own check on drt-11 |
+| SLVT share of instances | at most 35% | 17.09% | own check on drt-11 |
 | Coverage, lines and branches | 90% | 99.80%, 99.74% (11 passing runs) | cov-1 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29, 20 (11 passing runs) | mut-2 |
-| Static IR drop per rail | 3% | not run | |
+| Static IR drop per rail | 3% | VDD 3.16%, VSS 7.01% | so-1 |
 | Signal layers M1 to M7, supply M8 and M9 | | held by the flow settings and the floorplan rules | floorplan check |
-| DRC, LVS, full sign-off | SIGNOFF PASS | not run: detailed routing of grt-11 (drt-11) was running at this landing | drt-11 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | LVS passes; 12 DRC markers on the clock trunk; not signed off | so-1 |
 
 ## Use
 

@@ -320,7 +320,11 @@ foreach gate $macro_gates {
 
 # Three drivers at the root mux, each with one wire to a tap at the centroid
 # of its quadrant's sinks
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk wires keep twice the spacing at the minimum width. At twice the
+# width (run drt-11) the kit's deck found 12 markers where they ran: widths
+# that are an even multiple of the minimum (M4.W.3, M5.W.3, M6.W.3) and a
+# bend on M5 (M5.AUX.3, the router's 'Rect Only').
+create_ndr -name clock_trunk -width *1 -spacing *2
 
 set root_driver [[$root(clk_core) getFirstOutput] getInst]
 lassign [centre $root_driver] root_x root_y
@@ -354,8 +358,10 @@ foreach name {sw se nw} {
   $driver setPlacementStatus PLACED
   $tap    setPlacementStatus PLACED
 
-  set trunk_net [odb::dbNet_create $block clock_trunk_$name]
-  set tap_net   [odb::dbNet_create $block clock_tap_$name]
+  # A net never takes its driver's name: a wire and a cell of one name
+  # make the final netlist unreadable to Yosys (first sign-off attempt)
+  set trunk_net [odb::dbNet_create $block clock_trunk_net_$name]
+  set tap_net   [odb::dbNet_create $block clock_tap_net_$name]
   $trunk_net setSigType CLOCK
   $tap_net   setSigType CLOCK
 
@@ -367,7 +373,7 @@ foreach name {sw se nw} {
     $iterm disconnect
     $iterm connect $tap_net
   }
-  assign_ndr -ndr clock_trunk -net clock_trunk_$name
+  assign_ndr -ndr clock_trunk -net clock_trunk_net_$name
 
   lappend tap_nets $tap_net
   puts [format "tap %s at %.1f %.1f um, %d sinks" $name \

@@ -31,3 +31,5 @@ grt-9b,global route of cts-6 with M2 0.50 M3 0.40 M4-M7 0.10,-239.0,-185899,-52.
 grt-9c,global route of cts-6 with M2 0.35 M3 0.30 M4-M7 0.20 (repair stopped),-395.0,-361432,-65.7,0,,,,route.rst
 grt-10,global route of cts-6 in the build with grt-9b's setting and drive repair,-206.5,-177156,-52.7,0,,,,route.rst
 grt-11,repair stage on grt-10: drive, setup (LEGACY) and capped hold repair,-14.5,-43.6,-7.1,,,,,route.rst
+drt-11,detailed route of grt-11 (20 iterations; 6 Rect Only markers left),,,,,6,,,route.rst
+so-1,full sign-off run on drt-11's final database (ECO stage renames only),-75.0,-1153,-23.1,,12,,149113,signoff.rst

@@ -16,6 +16,12 @@ The picture is the placed database of run place-8: standard cells in green,
 the twelve regfiles, and the notch for the die-to-die adapter in the
 northeast, kept free of cells, wires and straps.
 
+![routed weft_rco](runs/final.png)
+
+The second picture is the final database of run drt-11 (`make
+final-picture`): the signal wires on M4 to M7 and the supply straps on M8
+and M9 over the L, without cell outlines.
+
 ## Status
 
 The block is **not signed off**. The RTL, its testbench and reference model,
@@ -195,8 +201,9 @@ mutant figures are those of the bench of commit e34e9f6.
 | `make coverage`, `make mutants` | the two checks on `signoff/weft_rco_function.toml` (11 passing runs) |
 | `make lint` | Verilator lint of the RTL against the kit's cell models |
 | `make model` | both Murphi models with rumur (outside CI, about 5 minutes) |
-| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make final` | flow stages; each restarts when its inputs' content changes |
+| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each restarts when its inputs' content changes (`make eco` renames nets that share a cell's name on the routed database) |
 | `make place-report` | timing, area, a trial global route and the picture of the placed block |
+| `make final-picture` | the picture of the final database (`runs/final.png`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan-chain rules on the placed database |
 | `make own-checks` | the project's clock, Gray-pointer, cell-share, utilization, reset and scan-shift checks on the final database and netlist; `make test-own-checks` shows each failing on a bad input |

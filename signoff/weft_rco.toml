@@ -5,6 +5,12 @@
 include = ["signoff/weft_rco.limits.toml", "signoff/weft_rco.common.toml"]
 design  = "design.json"
 
+# The timing audit behind clocks, sdc, constrained and exceptions times each
+# of the 3,615 ports twice, about a second a port at SS on the routed block;
+# in run so-1 it had reached 3,581 ports of the first pass and 232 of the
+# second when the 60-minute time-out stopped it. Patience 3 gives 180.
+patience = 3
+
 # -D layout=... judges another database of the flow while it runs
 [vars]
 layout = "build/flow/results/asap7/weft_rco/base/6_final"

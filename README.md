@@ -34,9 +34,11 @@ placement, macros and grid pass; setup (-75.0 ps), hold (-23.1 ps),
 slew, static drop (7.0% on VSS), 12 DRC markers on the clock trunk and
 the own clock skew and insertion checks miss, each a row of
 `signoff/pending`. Nothing is signed off until every row is closed.
-At this landing so-1 had not ended: its routing check and the timing
-audit behind clocks, sdc, constrained and exceptions were still running,
-and goals, faults and record come after them.
+clocks, sdc, constrained and exceptions gave no verdict: the timing
+audit that they read did not end within sign-off's 60-minute time-out
+(about a second for each of 3,615 ports, twice), so the configuration now
+sets patience 3 for the next run. At this landing so-1's routing check
+was still running, and goals, faults and record come after it.
 Figures below come from the runs named, on the RTL of commit 2ad2e75.
 The build was redone from empty on a new machine with the flow of commit
 e41b7b8 (place-10 and cts-6, which gave place-9's and cts-5's figures

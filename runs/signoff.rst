@@ -34,13 +34,13 @@ in the order signoff printed them (notes left out):
    PASS  design       14 of 14 items passed, 89 s
    PASS  grid         7 of 7 items passed, 100 s
    OPEN  coverage     1 of 2 items passed, 121 s
-           error run: run test=stale_acks of weft_rco_tb does not pass: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/weft-rco/build/signoff/weft_rco/coverage/line0/te
+           error run: run test=stale_acks of weft_rco_tb does not pass: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/weft-rco/build/signoff/weft_rco/coverage/line0/test=
    OPEN  bench        16 of 17 items passed, 122 s
-           fail run/test=stale_acks: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/weft-rco/build/signoff/weft_rco/bench/run.test=stale_acks.log [open: acknowledgement
+           fail run/test=stale_acks: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/weft-rco/build/signoff/weft_rco/bench/run.test=stale_acks.log [open: acknowledgements o
    PASS  equiv        6 of 6 items passed, 164 s
    PASS  macros       11 of 11 items passed, 176 s
    OPEN  mutants      0 of 1 items passed, 201 s
-           error run: with no mutant on, run test=stale_acks of weft_rco_tb does not pass on the RTL as Yosys reads it: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/w
+           error run: with no mutant on, run test=stale_acks of weft_rco_tb does not pass on the RTL as Yosys reads it: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/weft
    PASS  crossings    6 of 6 items passed, 206 s
    PASS  lvs          7 of 7 items passed, 656 s
    PASS  power        5 of 5 items passed, 1067 s
@@ -62,8 +62,8 @@ in the order signoff printed them (notes left out):
            fail output_hold/shift/FF: -0.00037 ns (at least 0), u_d2d_port/d2d_tx_data[43]$_DFFE_PP_/QN to d2d_tx_data[43]; 1 of 1763 endpoints miss, by 0.00037 ns in all
    PASS  corners      11 of 11 items passed, 1309 s
    OPEN  gatesim      22 of 24 items passed, 1475 s
-           fail synth/test=stale_acks: fails from seed1, seed2, seed3, ones: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/weft-rco/build/signoff/weft_rco/gatesim/synt
-           fail final/test=stale_acks: fails from seed1, seed2, seed3, ones: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/weft-rco/build/signoff/weft_rco/gatesim/fina
+           fail synth/test=stale_acks: fails from seed1, seed2, seed3, ones: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/weft-rco/build/signoff/weft_rco/gatesim/synth/r
+           fail final/test=stale_acks: fails from seed1, seed2, seed3, ones: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core reset 000 100, after it 000 100; see /var/cache/weft-rco/build/signoff/weft_rco/gatesim/final/r
    FAIL  ir           0 of 2 items passed, 1499 s
            fail drop/VDD: 3.1623 % (at most 3), 22.1 mV at clkbuf_4_2_0_u_switch/g_egress[2].hdr_clock (6.588, 48.33)
            fail drop/VSS: 7.0064 % (at most 3), 49 mV at clkbuf_leaf_9_u_switch/g_egress[1].beat_clock (42.012, 4.86)
@@ -73,9 +73,40 @@ in the order signoff printed them (notes left out):
            fail rule/M5.W.3: 2 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (175.02, 62.24) in weft_rco, (175.02, 62.00) in weft_rco; stock blocks have none
            fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (120.67, 118.03) in weft_rco, (120.24, 118.03) in weft_rco; stock blocks have none
    PASS  rtl          6 of 6 items passed, 2032 s
+   ERROR sdc          0 of 1 items passed, 5021 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/weft-rco/build/signoff/weft_rco/timing/func/SS/audit.log
+   ERROR exceptions   0 of 1 items passed, 5021 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/weft-rco/build/signoff/weft_rco/timing/func/SS/audit.log
+   ERROR clocks       0 of 1 items passed, 5021 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/weft-rco/build/signoff/weft_rco/timing/func/SS/audit.log
+   ERROR constrained  0 of 1 items passed, 5021 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see /var/cache/weft-rco/build/signoff/weft_rco/timing/func/SS/audit.log
+   FAIL  routing      5 of 6 items passed, 6215 s
+           fail rules/Rect_Only/M5: 6 in /var/cache/weft-rco/build/signoff/weft_rco/routing/violations.txt: clock_trunk_sw_net at 120.630 118.020 um, clock_trunk_sw_net at 120.636 118.018 um, clock_trunk_sw_net at 120.642 118.020 um and 3 more
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       10 figures were written to runs/signoff.csv, not compared
+   figures: bench_segment_gbps=32 synth_cells=1.3005e+05 die_area_um2=60516 core_area_um2=58395 cell_area_um2=22835 wire_length_um=1.3069e+06 power_mw=82.845 period_ns=1 setup_slack_ns=-0.075021 hold_slack_ns=-0.023112
+   SIGNOFF FAIL weft_rco (not signed off): 15 passed; failed: routing, ir, drc, slack, clocks, electrical, sdc, constrained, exceptions; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-At this landing the run had not ended: the routing check (the router's
-checker in tiles, then the trace of opens and shorts) and the timing audit
-of both modes at SS, which serves clocks, sdc, constrained and exceptions,
-were still running after 60 minutes, and goals, faults and record follow
-them. The record (``runs/signoff.csv``) is written only at the end.
+The run took about 110 minutes (8 jobs); the routing check, the last to
+end, gave its verdict at 6,215 s. Its
+verdict is SIGNOFF FAIL: 15 checks pass, routing, ir, drc, slack,
+clocks, electrical, sdc, constrained and exceptions fail, and bench,
+coverage, mutants and gatesim are open on the rows of the stated
+``stale_acks`` hole. ``runs/signoff.csv`` holds the figures that
+``--record`` wrote (power 82.8 mW at the workload, wire 1.307 m, cell
+area 22,835 um2, setup -75.0 ps, hold -23.1 ps).
+
+- clocks, sdc, constrained and exceptions ended in ERROR: the timing
+  audit that they read, one OpenROAD session a mode at SS, had timed
+  3,581 of the 3,615 ports once and 232 a second time when sign-off's
+  60-minute time-out stopped it. ``signoff/weft_rco.toml`` now sets
+  ``patience = 3``.
+- The pending rows for slack, electrical, ir, drc and the own checks were
+  written while the run went on, after those checks had printed, so this
+  run counts them as failures; each miss is a row of ``signoff/pending``
+  now.
+- The own checks ran beside it on the same database with its SS
+  parasitics (``runs/own_checks.rst``).

@@ -33,12 +33,13 @@ its GDS exist, and the first full `signoff` run on them (run so-1,
 placement, macros and grid pass; setup (-75.0 ps), hold (-23.1 ps),
 slew, static drop (7.0% on VSS), 12 DRC markers on the clock trunk and
 the own clock skew and insertion checks miss, each a row of
-`signoff/pending`. Nothing is signed off until every row is closed.
+`signoff/pending`; its verdict is SIGNOFF FAIL (15 checks pass).
+Routing fails only on the router's six markers on the clock trunk.
 clocks, sdc, constrained and exceptions gave no verdict: the timing
 audit that they read did not end within sign-off's 60-minute time-out
 (about a second for each of 3,615 ports, twice), so the configuration now
-sets patience 3 for the next run. At this landing so-1's routing check
-was still running, and goals, faults and record come after it.
+sets patience 3 for the next run. Nothing is signed off until every row
+of `signoff/pending` is closed.
 Figures below come from the runs named, on the RTL of commit 2ad2e75.
 The build was redone from empty on a new machine with the flow of commit
 e41b7b8 (place-10 and cts-6, which gave place-9's and cts-5's figures
@@ -170,7 +171,8 @@ table, on the RTL of commit 2ad2e75: the placement rows from the flow of
 commit 4520087, cts-6 from that of commit e41b7b8 (repeating cts-5 of
 commit cdb8236), grt-11 from commit e389919, and drt-11's final database,
 the own checks on it and the sign-off run so-1 from commit 2bc7eba; the
-mutant figures are those of the bench of commit e34e9f6.
+mutant figures are those of the bench of commit e34e9f6. `runs/signoff.csv`
+is written by `signoff run --record` (so-1).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -190,6 +192,7 @@ mutant figures are those of the bench of commit e34e9f6.
 | SLVT share of instances | at most 35% | 17.09% | own check on drt-11 |
 | Coverage, lines and branches | 90% | 99.80%, 99.74% (11 passing runs) | cov-1 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29, 20 (11 passing runs) | mut-2 |
+| Power at the workload | | 82.8 mW (sign-off's default corner; regfiles at 1.5 mW each) | so-1 |
 | Static IR drop per rail | 3% | VDD 3.16%, VSS 7.01% | so-1 |
 | Signal layers M1 to M7, supply M8 and M9 | | held by the flow settings and the floorplan rules | floorplan check |
 | DRC, LVS, full sign-off | SIGNOFF PASS | LVS passes; 12 DRC markers on the clock trunk; not signed off | so-1 |

@@ -139,8 +139,11 @@ Open, each with its reason:
   3.16% on VDD and 7.0% on VSS against 3%; 12 DRC markers (M4 to M6
   width and bend rules) where the clock trunk runs, whose double-width
   rule is an even multiple of the minimum width that the deck forbids.
-  The tree's naming of trunk nets and its width rule are to be fixed in
-  `flow/cts.tcl` at the next tree run, which reruns every later stage.
+  The tree's naming of trunk nets and its width rule are fixed in
+  `flow/cts.tcl` as of commit 432ad66 (minimum width at twice the spacing,
+  nets named apart from their buffers); that change reruns every later
+  stage, and its tree run (cts-7) had not ended at this landing, so no
+  figure here comes from it.
 - Own checks on drt-11 with sign-off's SS parasitics (`runs/own_checks.rst`):
   clk_core skew 146.9 ps (limit 80) and insertion 409.0 ps (limit 350)
   miss, against the tree stage's estimate of 94.6 and 335.2 ps; offsets,

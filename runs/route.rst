@@ -309,3 +309,36 @@ all on ``clock_trunk_sw``, the southwest trunk wire that carries the
 project's double-width rule (``flow/cts.tcl``), at two of its bends
 (near x = 120.6, y = 118.0 um and x = 84.0, y = 86.5 um). The antenna
 check after routing found nothing (ASAP7 has no antenna rules).
+
+Clock path of the latest register, estimate against extraction
+==============================================================
+
+The clock path to ``u_ingress0/g_beat[0].stored[77]`` (the latest
+register in the own clock check), read in two sessions with the SS views
+and ``constraints/func.sdc``: on cts-6's database with the tree stage's
+estimate (clock wires on M5), and on drt-11's final database with so-1's
+SS parasitics (scripts run from outside the repository, not kept):
+
+.. code-block:: text
+
+                                              estimate          extracted
+                                              cap    arrival    cap    arrival
+   clock_trunk_sw/Y                           16.3   1051.2     12.1   1048.8
+   clock_tap_sw/Y                              6.1   1076.1      6.2   1074.3
+   delaybuf_15 .. clkbuf_regs_0 (6 buffers)          1158.2            1157.2
+   clkbuf_0_clock_tap_sw_regs/Y               18.5   1176.1     22.2   1175.7
+   clkbuf_2_1_0_clock_tap_sw_regs/Y           22.7   1199.6     42.3   1203.0
+   u_ingress0/g_beat[0].u_gate/u_icg/GCLK      2.1   1240.6      2.0   1274.2
+   clkbuf_1_0__f_u_ingress0/beat_clock[0]/Y   17.4   1276.1     24.9   1312.8
+   clkbuf_leaf_0_u_ingress0/beat_clock[0]/Y   15.5   1299.8     16.4   1343.1
+   register CLK                                      1301.3            1347.2
+
+(capacitance in fF, arrival in ps from the edge at 1000 ps.) The trunk
+agrees; below the tap, the net that drives the clock gate carries 42.3 fF
+where the estimate gave 22.7, its slew rises from 28.2 to 44.4 ps, and
+the gate's delay grows from 41.0 to 71.3 ps. Of the 45.9 ps by which this
+register comes later, 30 ps are that gate. The six buffers in series
+above it (about 80 ps) are the builder's delay chain that holds the free
+registers back to the gated branches. The tree stage's wire estimate on
+M5 therefore misses the lower tree levels, as the placement estimate
+misses short signal nets.

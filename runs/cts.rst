@@ -144,5 +144,43 @@ early against the scheduled 50 ps, and the hold-queue regfiles -17.7 to
 5. Next
 =======
 
-Global route of cts-5 started at landing; detailed routing, fill, GDS, the
-full sign-off run and the own checks on the routed database have not run.
+Global route of cts-5 started at that landing. cts-6 repeated cts-5 on a
+new machine; its global and detailed routes, the final database, the own
+checks and the sign-off run so-1 are in the route and sign-off records.
+
+6. cts-7: the tree stage of commit 432ad66
+==========================================
+
+On the machine of the route record's grt-9 runs, ``make global-route``
+reran the tree stage on place-10 with the trunk rule at minimum width and
+twice the spacing, and with the trunk and tap nets named apart from their
+buffers (``clock_trunk_net_sw`` and so on). The stage took 40 minutes.
+Its own report, with placement parasitics and clock wires estimated on M5,
+both corners loaded:
+
+.. code-block:: text
+
+   balance clock_tap_net_sw mean  405.9 ps  worst unit   65.3 ps off  moved 125 of 223
+   balance clock_tap_net_sw mean  413.2 ps  worst unit   47.4 ps off  moved 94 of 223
+   balance clock_tap_net_sw mean  416.6 ps  worst unit   40.1 ps off  moved 92 of 223
+   removed 34 idle clock buffers
+   Clock tree at SS (mean of early and late arrival)
+     clk_core all  registers  26420  insertion  265.2 to  328.6 ps  skew  63.4 ps
+     clk_core sw   registers  11269  insertion  277.3 to  323.1 ps  skew  45.8 ps
+     clk_core se   registers   7481  insertion  265.2 to  328.6 ps  skew  63.4 ps
+     clk_core nw   registers   7670  insertion  277.8 to  322.4 ps  skew  44.5 ps
+     clk_d2d  all  registers   1017  insertion  217.7 to  235.1 ps  skew  17.4 ps
+   Clock buffers and trunk cells  4142
+   Setup at SS   wns     0.0 ps  tns        0.0 ps  failing 0  (before repair -93.6, -81702.4, 3082)
+   Hold at FF    wns    -3.0 ps  tns       -9.1 ps  failing 3  (before repair -85.7, -210416.7, 13260)
+   Hold buffers  7168
+
+The tracker regfiles came out 21.9 to 52.7 ps early against the scheduled
+50 ps. The rule's width does not enter this estimate, but the balancing
+ran differently from cts-6 from its first round (mean 405.9 against
+397.0 ps, 125 against 135 units moved): the tree builder's result
+depends on the names, which changed its order. The stage's skew fell
+from 94.6 to 63.4 ps and its hold buffers from 9,487 to 7,168; the same
+estimate gave 94.6 ps for cts-6, whose routed skew was 146.9 ps, so the
+routed figure of cts-7 is not known. Its global route had started at the
+session's landing.

@@ -33,3 +33,4 @@ grt-10,global route of cts-6 in the build with grt-9b's setting and drive repair
 grt-11,repair stage on grt-10: drive, setup (LEGACY) and capped hold repair,-14.5,-43.6,-7.1,,,,,route.rst
 drt-11,detailed route of grt-11 (20 iterations; 6 Rect Only markers left),,,,,6,,,route.rst
 so-1,full sign-off run on drt-11's final database (ECO stage renames only),-75.0,-1153,-23.1,,12,,149113,signoff.rst
+cts-7,clock tree of place-10 with the trunk rule and net names of commit 432ad66,0.0,0.0,-3.0,,,,,cts.rst

@@ -178,8 +178,9 @@ both corners loaded:
 The tracker regfiles came out 21.9 to 52.7 ps early against the scheduled
 50 ps. The rule's width does not enter this estimate, but the balancing
 ran differently from cts-6 from its first round (mean 405.9 against
-397.0 ps, 125 against 135 units moved): the tree builder's result
-depends on the names, which changed its order. The stage's skew fell
+397.0 ps, 125 against 135 units moved). The names are the only input that
+changed for this estimate, so the builder's result most likely follows
+them through the order it visits nets in; this was not traced. The stage's skew fell
 from 94.6 to 63.4 ps and its hold buffers from 9,487 to 7,168; the same
 estimate gave 94.6 ps for cts-6, whose routed skew was 146.9 ps, so the
 routed figure of cts-7 is not known. Its global route had started at the

@@ -144,7 +144,8 @@ Open, each with its reason:
   nets named apart from their buffers); that change reruns every later
   stage. Its tree run (cts-7, `runs/cts.rst`) gave a stage skew of
   63.4 ps and 7,168 hold buffers against cts-6's 94.6 ps and 9,487, since
-  the builder's result follows the net names; its global route had
+  the builder's result most likely follows the net names (not traced);
+  its global route had
   started at this landing, and no routed figure comes from it.
 - Own checks on drt-11 with sign-off's SS parasitics (`runs/own_checks.rst`):
   clk_core skew 146.9 ps (limit 80) and insertion 409.0 ps (limit 350)

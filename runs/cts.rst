@@ -183,5 +183,5 @@ changed for this estimate, so the builder's result most likely follows
 them through the order it visits nets in; this was not traced. The stage's skew fell
 from 94.6 to 63.4 ps and its hold buffers from 9,487 to 7,168; the same
 estimate gave 94.6 ps for cts-6, whose routed skew was 146.9 ps, so the
-routed figure of cts-7 is not known. Its global route had started at the
-session's landing.
+routed figure of cts-7 is not known. Its global route is grt-12 in the
+route record.

@@ -342,3 +342,21 @@ above it (about 80 ps) are the builder's delay chain that holds the free
 registers back to the gated branches. The tree stage's wire estimate on
 M5 therefore misses the lower tree levels, as the placement estimate
 misses short signal nets.
+
+Global route of cts-7 (grt-12), at the landing
+==============================================
+
+``make global-route`` after cts-7 (flow of commit 432ad66): global route
+without overflow, 11 extra iterations, 1,592,261 um of wire, and usage
+within 0.5 points of grt-10 on every layer (M2 53.1%, M3 53.3%, M4 39.4%,
+M5 34.6%, M6 23.6%, M7 13.1%). The repair stage's first lines:
+
+.. code-block:: text
+
+   GRT-REPAIR start  06:37:00 setup_wns -235.3 setup_tns -197361.5 hold_wns -50.5 hold_tns -5905.4
+   GRT-REPAIR design 06:39:12 setup_wns -164.9 setup_tns -185330.1 hold_wns -50.5 hold_tns -5933.1
+
+Against grt-10 the total hold miss at the start is 41% smaller (-5.9 ns
+against -10.0 ns). The setup and hold repairs were still running at the
+session's landing and had not written a database; the routed stages of
+cts-7 have not run.

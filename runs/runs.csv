@@ -34,3 +34,4 @@ grt-11,repair stage on grt-10: drive, setup (LEGACY) and capped hold repair,-14.
 drt-11,detailed route of grt-11 (20 iterations; 6 Rect Only markers left),,,,,6,,,route.rst
 so-1,full sign-off run on drt-11's final database (ECO stage renames only),-75.0,-1153,-23.1,,12,,149113,signoff.rst
 cts-7,clock tree of place-10 with the trunk rule and net names of commit 432ad66,0.0,0.0,-3.0,,,,,cts.rst
+grt-12,global route of cts-7 and drive repair (setup and hold repair still running at landing),-164.9,-185330,-50.5,0,,,,route.rst

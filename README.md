@@ -145,8 +145,8 @@ Open, each with its reason:
   stage. Its tree run (cts-7, `runs/cts.rst`) gave a stage skew of
   63.4 ps and 7,168 hold buffers against cts-6's 94.6 ps and 9,487, since
   the builder's result most likely follows the net names (not traced);
-  its global route had
-  started at this landing, and no routed figure comes from it.
+  its global route (grt-12) has no overflow, and its repair stage was
+  still running at this landing, so no routed figure comes from it.
 - Own checks on drt-11 with sign-off's SS parasitics (`runs/own_checks.rst`):
   clk_core skew 146.9 ps (limit 80) and insertion 409.0 ps (limit 350)
   miss, against the tree stage's estimate of 94.6 and 335.2 ps; offsets,

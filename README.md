@@ -29,8 +29,10 @@ the two protocol models, the constraints, full scan and the whole flow to
 GDS exist at full size, and RTL freeze is declared on the RTL of commit
 2ad2e75 (specification section 19). The routed database of run drt-11 and
 its GDS exist, and the first full `signoff` run on them (run so-1,
-`runs/signoff.rst`) gives the figures below: function, logic, LVS, power,
-placement, macros and grid pass; setup (-75.0 ps), hold (-23.1 ps),
+`runs/signoff.rst`) gives the figures below: design, size, equiv, rtl,
+structure, crossings, LVS, power, placement, macros, grid, corners,
+parasitics and goals pass; bench, coverage, mutants and gatesim are open
+on the stated `stale_acks` hole; setup (-75.0 ps), hold (-23.1 ps),
 slew, static drop (7.0% on VSS), 12 DRC markers on the clock trunk and
 the own clock skew and insertion checks miss, each a row of
 `signoff/pending`; its verdict is SIGNOFF FAIL (15 checks pass).

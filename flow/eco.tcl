@@ -1,5 +1,6 @@
 # ============================================================================
-# eco.tcl : net names and the nets that detailed routing left with violations
+# eco.tcl : net names, the nets that detailed routing left with violations,
+#           and the upper supply straps
 # ============================================================================
 
 # The tree stage (flow/cts.tcl) gives each trunk and tap net the name of the
@@ -93,4 +94,8 @@ if {[llength $nets] && $::env(ECO_REROUTE)} {
 if {![design_is_routed]} {
   utl::error FLW 923 "the block has unrouted nets after the ECO"
 }
+# A second M9 and M8 strap beside each one of the core grid, for the drop
+# (flow/pdn_upper.tcl); no signal wire is touched
+source $::env(WEFT_ROOT)/flow/pdn_upper.tcl
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

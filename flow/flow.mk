@@ -58,7 +58,7 @@ PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.md5 flow/pins.tcl flow/connect_suppl
 CTS_INPUTS       = $(FLOW_STAMPS)/place.md5 flow/cts.tcl flow/scan_ports.tcl flow/flow.sdc constraints/func.sdc
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.md5 flow/global_route.tcl
 REPAIR_INPUTS    = $(FLOW_STAMPS)/grt.md5 flow/grt_repair.tcl
-ECO_INPUTS       = $(FLOW_STAMPS)/route.md5 flow/eco.tcl
+ECO_INPUTS       = $(FLOW_STAMPS)/route.md5 flow/eco.tcl flow/pdn_upper.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/eco.md5 flow/final_report.tcl
 
 # Synthesis reads the settings above the floorplan section and the cell list
@@ -198,8 +198,9 @@ $(FLOW_ROUTED_ODB): $(FLOW_GRT_ODB)
 
 eco: $(FLOW_ECO_ODB)
 
-# Net names and the routing violations that detailed routing left, on the
-# routed database (flow/eco.tcl); rerouting is off for now (ECO_REROUTE)
+# Net names, the routing violations that detailed routing left and the
+# upper supply straps, on the routed database (flow/eco.tcl); rerouting is
+# off for now (ECO_REROUTE)
 $(FLOW_ECO_ODB): $(FLOW_STAMPS)/eco.md5
 	cp $(FLOW_ROUTED_ODB) $(FLOW_RESULTS)/5_route_pre_eco.odb
 	$(call ORFS_RUN,eco,5_4_eco) ECO_THREADS=$(FLOW_ROUTE_CORES) ECO_REROUTE=0

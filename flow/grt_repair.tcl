@@ -18,6 +18,19 @@
 # margin of 5 ps, and is capped at 2% of the instances in buffers; the
 # resizer then stops with RSZ-0060, which is caught and printed.
 #
+# Run so-1 (drt-11) called for four more steps, all here:
+# - a buffer at the scan_clk port, which the flow's port buffering leaves
+#   alone (sign-off's port_buffers check);
+# - a delay cell on rst_core_n ahead of its synchronizer: func.sdc takes
+#   the reset off hold, so the flow never repairs it, but shift mode times
+#   it against scan_clk and so-1 read -23.1 ps there at every corner, while
+#   the path's own bound (888.9 ps) has hundreds of ps to spare;
+# - slew and capacitance margins of 20%, since extraction gave some nets up
+#   to 20% more slew than global route (so-1: 383 ps against 320);
+# - setup and hold margins of 10 ps and a hold cap of 3%, since extraction
+#   moved the worst setup slack from -14.5 to -75.0 ps and hold from -7.1
+#   to -12.0 ps, and hold buffers stood at 5.61% of the cell area (limit 8).
+#
 # The thread count is pinned here, so that the repair repeats exactly
 # whatever NUM_CORES the make call gives.
 
@@ -41,14 +54,41 @@ proc grt_repair_status {tag} {
 grt_repair_status start
 
 global_route -start_incremental
-repair_design -verbose
+# insert_buffer stops with a floating-point exception inside the detailed
+# placer's legality check while the placer has not run in the session, and
+# cells made by odb leave the estimator's parasitics inconsistent (EST-0104
+# at the next repair_design); so the placer runs once first
+detailed_placement
+
+# scan_clk: one clock buffer between the port and the root muxes
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net scan_clk \
+  -buffer_name scan_clk_port_buffer -net_name scan_clk_port_net
+
+# rst_core_n: a delay cell in front of the first synchronizer stage
+set reset_d [get_pins {u_core_reset_sync/stages\[0\]$_DFF_P_/D}]
+if {[llength $reset_d] != 1} { error "rst_core_n synchronizer input not found" }
+puts "GRT-REPAIR reset path before:"
+report_checks -path_delay max -to $reset_d -digits 1
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $reset_d \
+  -buffer_name rst_core_hold_1 -net_name rst_core_hold_net_1
+set_dont_use $delay_cells
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "GRT-REPAIR reset path after:"
+report_checks -path_delay max -to $reset_d -digits 1
+
+global_route -start_incremental
+repair_design -verbose -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 grt_repair_status design
 
 global_route -start_incremental
-repair_timing -setup -phases LEGACY -repair_tns 5 -setup_margin 0
+repair_timing -setup -phases LEGACY -repair_tns 5 -setup_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -58,7 +98,7 @@ set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 set before_hold [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3} message]} {
   puts "hold repair stopped: $message"
 }
 detailed_placement

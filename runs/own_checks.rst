@@ -87,6 +87,10 @@ the two clock checks fail; both misses are rows of ``signoff/pending``
 
 The faulty-input cases of section 2 were not run again on this database.
 
+Run own-2 repeated the same command on the same database and netlist with
+the SS parasitics of the complete sign-off run so-2 (whose body is the same
+as so-1's), on 2026-12-24: every line above came out the same.
+
 4. Not checked
 ==============
 

@@ -360,3 +360,37 @@ Against grt-10 the total hold miss at the start is 41% smaller (-5.9 ns
 against -10.0 ns). The setup and hold repairs were still running at the
 session's landing and had not written a database; the routed stages of
 cts-7 have not run.
+
+Repair stage of grt-12 with the so-1 fixes (grt-13)
+===================================================
+
+The repair stage of grt-12 was run again with the flow of this record's
+commit, whose ``flow/grt_repair.tcl`` adds what run so-1 called for: a
+BUFx12f at the scan_clk port (sign-off's port_buffers), one HB4xp67 delay
+cell in front of the first stage of the core reset synchronizer (shift-mode
+hold of rst_core_n, -23.1 ps in so-1), slew and capacitance margins of 20%
+in the drive repair, setup and hold margins of 10 ps and a hold cap of 3%
+of the instances. Two first attempts stopped: insert_buffer with a
+floating-point exception in the detailed placer's legality check (the
+placer had not run in the session), and cells made by odb with EST-0104
+(inconsistent parasitics) at the next repair_design; the stage now runs
+the detailed placer once before insert_buffer. Status lines (6 threads,
+ps):
+
+.. code-block:: text
+
+   GRT-REPAIR start  09:26:55 setup_wns -235.3 setup_tns -197361.5 hold_wns -50.5 hold_tns -5905.4
+   GRT-REPAIR design 09:30:27 setup_wns -148.2 setup_tns  -84170.7 hold_wns -51.2 hold_tns -6105.3
+   GRT-REPAIR setup  09:57:47 setup_wns   10.7 setup_tns       0.0 hold_wns -51.2 hold_tns -6167.5
+   hold repair stopped: RSZ-0060
+   GRT-REPAIR hold buffers 4529
+   GRT-REPAIR hold   10:24:21 setup_wns    7.1 setup_tns       0.0 hold_wns -16.1 hold_tns   -73.7
+
+The slew, capacitance and fanout violators (report_check_types) went from
+336 at the start to none after the drive repair and stayed at none. The
+reset path's arrival at SS rose from 48.4 to 153.7 ps against its bound of
+888.9 ps (the delay cell gives 104 ps at SS). Setup ends 7.1 ps above zero
+on global-route parasitics, where grt-11 ended at -14.5 ps; hold stopped at
+the cap with -16.1 ps (total -73.7 ps) left, where grt-11 stopped at
+-7.1 ps after 3,060 buffers. All figures are the stage's own, on global-route
+parasitics. Its detailed route is drt-12.

@@ -35,3 +35,9 @@ drt-11,detailed route of grt-11 (20 iterations; 6 Rect Only markers left),,,,,6,
 so-1,full sign-off run on drt-11's final database (ECO stage renames only),-75.0,-1153,-23.1,,12,,149113,signoff.rst
 cts-7,clock tree of place-10 with the trunk rule and net names of commit 432ad66,0.0,0.0,-3.0,,,,,cts.rst
 grt-12,global route of cts-7 and drive repair (setup and hold repair still running at landing),-164.9,-185330,-50.5,0,,,,route.rst
+so-2,complete sign-off run on drt-11's final database (as so-1 with patience 3),-75.0,-1153,-23.1,,12,22835,149113,signoff.rst
+grt-13,repair stage of grt-12 with the so-1 fixes (port buffer; reset delay cell; 20% slew margin; 10 ps margins; hold cap 3%),7.1,0.0,-16.1,0,,,,route.rst
+ir-1,drop probe on a copy of drt-11: M9 doubled (VDD 3.14% VSS 6.44%),,,,,,,,power_grid.rst
+ir-2,drop probe: ir-1 and M8 doubled without M7-M8 vias (VDD 3.08% VSS 2.24%),,,,,,,,power_grid.rst
+ir-3,drop probe: ir-1 and M5-M7 twice as wide (VDD 2.75% VSS 5.58%),,,,,,,,power_grid.rst
+ir-4,drop probe: flow/pdn_upper.tcl on a copy of drt-11 (VDD 2.80% VSS 1.76%),,,,,,,,power_grid.rst

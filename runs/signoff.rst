@@ -110,3 +110,97 @@ area 22,835 um2, setup -75.0 ps, hold -23.1 ps).
   now.
 - The own checks ran beside it on the same database with its SS
   parasitics (``runs/own_checks.rst``).
+
+so-2: the final database of drt-11, complete
+============================================
+
+``signoff run signoff/weft_rco.toml -j 8 --record -D layout=<copy of
+drt-11's final database and GDS> --out build/signoff/so-2`` (database of
+the flow of commit 2bc7eba, configuration of commit e4acf24, RTL of commit
+2ad2e75, sign-off 1.6d, 2026-12-24, 2 h 24 min). The
+database and GDS are those of so-1, and every figure that so-1 gave came
+out the same (the extracted SS parasitics differ from so-1's only in their
+date line). With patience 3 the timing audit ended after 129 minutes, so
+clocks, sdc, constrained and exceptions gave verdicts for the first time:
+sdc, constrained and exceptions passed every item and failed only because
+their pending rows (for the time-out of so-1) had nothing left to hold;
+those rows are removed. clocks misses port skew at every corner and the
+clock slew at TT; both have pending rows now. Its lines, notes left out,
+each pending row's text shortened to '[pending row]':
+
+.. code-block:: text
+
+   signoff 1.6d: weft_rco (block, asap7); logs in /var/cache/weft-rco/build/signoff/so-2
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  grid         7 of 7 items passed, 82 s
+   PASS  design       14 of 14 items passed, 84 s
+   OPEN  coverage     1 of 2 items passed, 112 s
+           error run: run test=stale_acks of weft_rco_tb does not pass: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, af...
+   OPEN  bench        16 of 17 items passed, 112 s
+           fail run/test=stale_acks: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledged, after: bench: tags before the core re...
+   PASS  equiv        6 of 6 items passed, 142 s
+   PASS  crossings    6 of 6 items passed, 164 s
+   OPEN  mutants      0 of 1 items passed, 171 s
+           error run: with no mutant on, run test=stale_acks of weft_rco_tb does not pass on the RTL as Yosys reads it: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at...
+   PASS  lvs          7 of 7 items passed, 476 s
+   PASS  power        5 of 5 items passed, 807 s
+   PASS  macros       11 of 11 items passed, 872 s
+   PASS  parasitics   3 of 3 items passed, 970 s
+   OPEN  electrical   6 of 13 items passed, 970 s
+           fail slew/func/SS: 234 pins over; worst u_switch/_32395_/B1 0.3833 ns (at most 0.32), u_switch/place24254/A 0.3832 ns (at most 0.32) [pending row]
+           fail slew/func/TT: 62 pins over; worst u_switch/_38233_/B2 0.3472 ns (at most 0.32), u_switch/_38260_/B2 0.3472 ns (at most 0.32) [pending row]
+           fail slew/func/FF: 65 pins over; worst u_switch/_38233_/B2 0.3662 ns (at most 0.32), u_switch/_38260_/B2 0.3662 ns (at most 0.32) [pending row]
+           fail slew/shift/SS: 234 pins over; worst u_switch/_32395_/B1 0.3833 ns (at most 0.32), u_switch/place24254/A 0.3832 ns (at most 0.32) [pending row]
+           fail slew/shift/TT: 62 pins over; worst u_switch/_38233_/B2 0.3472 ns (at most 0.32), u_switch/_38260_/B2 0.3472 ns (at most 0.32) [pending row]
+           fail slew/shift/FF: 65 pins over; worst u_switch/_38233_/B2 0.3662 ns (at most 0.32), u_switch/_38260_/B2 0.3662 ns (at most 0.32) [pending row]
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk [pending row]
+   OPEN  slack        30 of 36 items passed, 973 s
+           fail setup/func/SS: -0.075021 ns (at least 0), seg0_out_beat_ready to u_switch/g_egress[0].u_beat_gate/u_icg/ENA; 91 of 56050 endpoints miss, by 1.153 ns in all [pending row]
+           fail hold/func/FF: -0.012035 ns (at least 0), u_switch/g_input[0].g_cpl[3].stored[49]$_DFF_P_/QN to u_switch/g_input[0].g_posted[1].stored[79]$_DFF_P_/SI; 181 of 56026 endpoints miss, by 0....
+           fail hold/shift/SS: -0.02311 ns (at least 0), rst_core_n to u_core_reset_sync/stages[0]$_DFF_P_/D; 1 of 56050 endpoints miss, by 0.02311 ns in all [pending row]
+           fail hold/shift/TT: -0.022106 ns (at least 0), rst_core_n to u_core_reset_sync/stages[0]$_DFF_P_/D; 1 of 56050 endpoints miss, by 0.02211 ns in all [pending row]
+           fail hold/shift/FF: -0.023112 ns (at least 0), rst_core_n to u_core_reset_sync/stages[0]$_DFF_P_/D; 197 of 56050 endpoints miss, by 0.4767 ns in all [pending row]
+           fail output_hold/shift/FF: -0.00037 ns (at least 0), u_d2d_port/d2d_tx_data[43]$_DFFE_PP_/QN to d2d_tx_data[43]; 1 of 1763 endpoints miss, by 0.00037 ns in all [pending row]
+   PASS  corners      11 of 11 items passed, 973 s
+   OPEN  ir           0 of 2 items passed, 1110 s
+           fail drop/VDD: 3.1623 % (at most 3), 22.1 mV at clkbuf_4_2_0_u_switch/g_egress[2].hdr_clock (6.588, 48.33) [pending row]
+           fail drop/VSS: 7.0064 % (at most 3), 49 mV at clkbuf_leaf_9_u_switch/g_egress[1].beat_clock (42.012, 4.86) [pending row]
+   OPEN  gatesim      22 of 24 items passed, 1457 s
+           fail synth/test=stale_acks: fails from seed1, seed2, seed3, ones: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledge...
+           fail final/test=stale_acks: fails from seed1, seed2, seed3, ones: BENCH FAIL: acknowledgements from before a core reset: completion 30 released at cycle 190 while its write is unacknowledge...
+   OPEN  drc          3 of 7 items passed, 1663 s
+           fail rule/M4.W.3: 6 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (175.17, 62.22) in weft_rco, (175.00, 62.22) in weft_rco, (120.61, 123.13) in weft_rco...
+           fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (120.62, 118.01) in weft_rco, (120.65, 118.01) in weft_rco; stock blocks have none [pending row]
+           fail rule/M5.W.3: 2 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (175.02, 62.24) in weft_rco, (175.02, 62.00) in weft_rco; stock blocks have none [pe...
+           fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (120.67, 118.03) in weft_rco, (120.24, 118.03) in weft_rco; stock blocks have none [pe...
+   PASS  rtl          6 of 6 items passed, 1904 s
+   FAIL  exceptions   3 of 4 items passed, 7732 s
+           fail pending/run: nothing fails under the pending row weft_rco:exceptions:run: remove the row
+   FAIL  constrained  19 of 20 items passed, 7732 s
+           fail pending/run: nothing fails under the pending row weft_rco:constrained:run: remove the row
+   FAIL  clocks       8 of 14 items passed, 7732 s
+           fail port_skew/func/SS/clk_core: 0.076146 ns (at most 0.05), u_ingress0/g_beat[1].stored[168]$_DFF_P_/CLK at 0.3781, mean 0.302; 1032 of 6777 port registers over
+           fail slew/func/TT: 128.27 ps (at most 60), u_switch/g_input[1].g_posted[2].stored[127]$_DFF_P_/CLK; 11 of 27437 pins over
+           fail port_skew/func/TT/clk_core: 0.065042 ns (at most 0.05), u_ingress0/g_beat[0].stored[77]$_DFF_P_/CLK at 0.3019, mean 0.2368; 1028 of 6777 port registers over
+           fail port_skew/func/FF/clk_core: 0.059261 ns (at most 0.05), u_ingress0/g_beat[0].stored[77]$_DFF_P_/CLK at 0.2625, mean 0.2032; 563 of 6777 port registers over
+           fail slew/shift/TT: 128.27 ps (at most 60), u_switch/g_input[1].g_posted[2].stored[127]$_DFF_P_/CLK; 11 of 27437 pins over
+           fail pending/run: nothing fails under the pending row weft_rco:clocks:run: remove the row
+   FAIL  sdc          24 of 25 items passed, 7735 s
+           fail pending/run: nothing fails under the pending row weft_rco:sdc:run: remove the row
+   OPEN  routing      5 of 6 items passed, 8646 s
+           fail rules/Rect_Only/M5: 6 in /var/cache/weft-rco/build/signoff/so-2/routing/violations.txt: clock_trunk_sw_net at 120.630 118.020 um, clock_trunk_sw_net at 120.636 118.018 um, clock_trunk_...
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL weft_rco (not signed off): 15 passed; failed: clocks, sdc, constrained, exceptions; open: bench, coverage, mutants, gatesim, routing, ir, drc, slack, electrical; not applicable: frozen...
+
+The figures that --record wrote are in runs/signoff.csv. The project's own
+checks ran on the same database with so-2's SS parasitics (own-2, section 3
+of 'Own checks on faulty inputs') and gave the figures of own-1.

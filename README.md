@@ -28,26 +28,26 @@ The block is **not signed off**. The RTL, its testbench and reference model,
 the two protocol models, the constraints, full scan and the whole flow to
 GDS exist at full size, and RTL freeze is declared on the RTL of commit
 2ad2e75 (specification section 19). The routed database of run drt-11 and
-its GDS exist, and the first full `signoff` run on them (run so-1,
-`runs/signoff.rst`) gives the figures below: design, size, equiv, rtl,
-structure, crossings, LVS, power, placement, macros, grid, corners,
-parasitics and goals pass; bench, coverage, mutants and gatesim are open
-on the stated `stale_acks` hole; setup (-75.0 ps), hold (-23.1 ps),
-slew, static drop (7.0% on VSS), 12 DRC markers on the clock trunk and
-the own clock skew and insertion checks miss, each a row of
-`signoff/pending`; its verdict is SIGNOFF FAIL (15 checks pass).
-Routing fails only on the router's six markers on the clock trunk.
-clocks, sdc, constrained and exceptions gave no verdict: the timing
-audit that they read did not end within sign-off's 60-minute time-out
-(about a second for each of 3,615 ports, twice), so the configuration now
-sets patience 3 for the next run. Nothing is signed off until every row
-of `signoff/pending` is closed.
+its GDS exist, and the first complete `signoff` run on them (run so-2,
+`runs/signoff.rst`; so-1 before it lacked the timing audit) gives the
+figures below: design, size, equiv, rtl, structure, crossings, LVS, power,
+placement, macros, grid, corners, parasitics and goals pass, and sdc,
+constrained and exceptions pass every item (they failed in so-2 only on
+their stale pending rows, now removed); bench, coverage, mutants and
+gatesim are open on the stated `stale_acks` hole; clocks (port skew
+76.1 ps against 50, clock slew at TT), setup (-75.0 ps), hold (-23.1 ps),
+slew, static drop (7.0% on VSS), 12 DRC markers and six routing markers
+on the clock trunk, and the own clock skew and insertion checks miss,
+each a row of `signoff/pending`; its verdict is SIGNOFF FAIL (15 checks
+pass). Nothing is signed off until every row of `signoff/pending` is
+closed.
 Figures below come from the runs named, on the RTL of commit 2ad2e75.
 The build was redone from empty on a new machine with the flow of commit
 e41b7b8 (place-10 and cts-6, which gave place-9's and cts-5's figures
 exactly); the global routes grt-9a to grt-11 ran the flow of commits
 3b44fe7 and e389919, drt-11 that of commit e389919, and its ECO stage,
-the final stage and so-1 that of commit 2bc7eba.
+the final stage and so-1 that of commit 2bc7eba; so-2 judged the same
+database with the configuration of commit e4acf24.
 
 Closed:
 - Bench: 11 of the 12 runs pass on the RTL, with the 8-cycle release bound
@@ -149,6 +149,21 @@ Open, each with its reason:
   the builder's result most likely follows the net names (not traced);
   its global route (grt-12) has no overflow, and its repair stage was
   still running at this landing, so no routed figure comes from it.
+- Complete sign-off so-2 (same database, patience 3): the timing audit
+  ended after 129 minutes; clocks misses the port registers' skew at
+  every corner (76.1 ps at SS against 50) and the clock slew at TT
+  (128.3 ps against 60 on 11 pins, driving net not traced); sdc,
+  constrained and exceptions pass every item.
+- Drop: probes on copies of drt-11 judged by sign-off's drop check alone
+  (`runs/power_grid.rst`) put the VSS drop in the M8 spread; a second M9
+  and M8 strap beside each one (`flow/pdn_upper.tcl`, sourced by the ECO
+  stage) gave 2.80% on VDD and 1.76% on VSS (run ir-4). The deck has not
+  run on those straps yet; their first routed run is drt-12.
+- The repair stage with so-1's fixes (grt-13, `runs/route.rst`): port
+  buffer on scan_clk, a delay cell on rst_core_n, no slew or capacitance
+  violator left, setup +7.1 ps and hold -16.1 ps at its cap on
+  global-route parasitics. Its detailed route drt-12 was running at this
+  commit.
 - Own checks on drt-11 with sign-off's SS parasitics (`runs/own_checks.rst`):
   clk_core skew 146.9 ps (limit 80) and insertion 409.0 ps (limit 350)
   miss, against the tree stage's estimate of 94.6 and 335.2 ps; offsets,
@@ -178,9 +193,10 @@ figure and the run that gave it. Figures come from the runs named in the
 table, on the RTL of commit 2ad2e75: the placement rows from the flow of
 commit 4520087, cts-6 from that of commit e41b7b8 (repeating cts-5 of
 commit cdb8236), grt-11 from commit e389919, and drt-11's final database,
-the own checks on it and the sign-off run so-1 from commit 2bc7eba; the
-mutant figures are those of the bench of commit e34e9f6. `runs/signoff.csv`
-is written by `signoff run --record` (so-1).
+the own checks on it and the sign-off runs so-1 and so-2 from commit
+2bc7eba (so-2 with the configuration of commit e4acf24); the mutant
+figures are those of the bench of commit e34e9f6. `runs/signoff.csv` is
+written by `signoff run --record` (so-2).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -191,19 +207,20 @@ is written by `signoff run --record` (so-1).
 | Starting utilization of the L | 53% | 53.2% | place-8 |
 | Setup at placement, clk_core | -50 ps | -47.5 ps, ideal clocks | place-8 |
 | Setup, clk_d2d | 0 ps | met at placement | place-8 |
-| Setup at SS after the tree | 0 ps | -75.0 ps on 91 endpoints, function mode, extracted (global-route stage: -14.5 ps) | so-1 (grt-11) |
-| Hold at SS and FF, both modes | 0 ps | -12.0 ps at FF in function (181 endpoints); -23.1 ps in shift at SS, TT and FF | so-1 |
+| Setup at SS after the tree | 0 ps | -75.0 ps on 91 endpoints, function mode, extracted (global-route stage: -14.5 ps) | so-2 (grt-11) |
+| Hold at SS and FF, both modes | 0 ps | -12.0 ps at FF in function (181 endpoints); -23.1 ps in shift at SS, TT and FF | so-2 |
 | clk_core skew outside offsets | 80 ps | 146.9 ps routed, SS (94.6 ps estimated at the tree stage) | own check on drt-11 |
 | clk_core insertion delay | 350 ps | 409.0 ps routed, SS (240.6 to 335.2 ps estimated at the tree stage) | own check on drt-11 |
 | Hold buffers | under 8% of cell area | 5.61% (12,545 buffers) | own check on drt-11 |
+| clk_core port registers' skew (sign-off clocks) | 50 ps | 76.1 ps SS, 65.0 TT, 59.3 FF | so-2 |
 | Gray pointer bit-to-bit skew | 150 ps | 74.2 ps worst (u_rx_write) | own check on drt-11 |
 | SLVT share of instances | at most 35% | 17.09% | own check on drt-11 |
 | Coverage, lines and branches | 90% | 99.80%, 99.74% (11 passing runs) | cov-1 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29, 20 (11 passing runs) | mut-2 |
-| Power at the workload | | 82.8 mW (sign-off's default corner; regfiles at 1.5 mW each) | so-1 |
-| Static IR drop per rail | 3% | VDD 3.16%, VSS 7.01% | so-1 |
+| Power at the workload | | 82.8 mW (sign-off's default corner; regfiles at 1.5 mW each) | so-2 |
+| Static IR drop per rail | 3% | VDD 3.16%, VSS 7.01% (2.80% and 1.76% with the straps of `flow/pdn_upper.tcl` on a copy, run ir-4) | so-2 |
 | Signal layers M1 to M7, supply M8 and M9 | | held by the flow settings and the floorplan rules | floorplan check |
-| DRC, LVS, full sign-off | SIGNOFF PASS | LVS passes; 12 DRC markers on the clock trunk; not signed off | so-1 |
+| DRC, LVS, full sign-off | SIGNOFF PASS | LVS passes; 12 DRC markers on the clock trunk; not signed off | so-2 |
 
 ## Use
 

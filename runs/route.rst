@@ -394,3 +394,14 @@ on global-route parasitics, where grt-11 ended at -14.5 ps; hold stopped at
 the cap with -16.1 ps (total -73.7 ps) left, where grt-11 stopped at
 -7.1 ps after 3,060 buffers. All figures are the stage's own, on global-route
 parasitics. Its detailed route is drt-12.
+
+Detailed route of grt-13 (drt-12)
+=================================
+
+``make route`` on grt-13's database (12 threads, 20 iterations): 61,673
+violations after iteration 0 (drt-11: 61,411) and 0 at the end; 81
+minutes, peak 47.8 GB (swap file of the machine in use). The trunk rule of
+cts-7 (minimum width, twice the spacing) left none of drt-11's six
+'Rect Only' markers. The ECO stage (with the straps of flow/pdn_upper.tcl),
+the final stage and sign-off had not run on it at this landing, so no
+extracted or sign-off figure comes from drt-12 yet.

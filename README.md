@@ -162,8 +162,9 @@ Open, each with its reason:
 - The repair stage with so-1's fixes (grt-13, `runs/route.rst`): port
   buffer on scan_clk, a delay cell on rst_core_n, no slew or capacitance
   violator left, setup +7.1 ps and hold -16.1 ps at its cap on
-  global-route parasitics. Its detailed route drt-12 was running at this
-  commit.
+  global-route parasitics. Its detailed route drt-12 ended with no
+  violation (81 minutes); its ECO stage with the new straps, the final
+  stage and a full sign-off run have not run on it yet.
 - Own checks on drt-11 with sign-off's SS parasitics (`runs/own_checks.rst`):
   clk_core skew 146.9 ps (limit 80) and insertion 409.0 ps (limit 350)
   miss, against the tree stage's estimate of 94.6 and 335.2 ps; offsets,

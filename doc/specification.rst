@@ -325,7 +325,7 @@ entry format is given in the interface specification.
 ----------
 
 The oldest RELEASE_WINDOW_DEPTH entries of half A are also kept in
-flip-flops. The depth is 16, within an accepted range of 8 to 24, and it is
+flip-flops. The depth is 8, within an accepted range of 8 to 24, and it is
 set from the placed instance count, because it moves the size most. The
 window entries are compared in parallel against the registered pointers with
 the pending test of section 3.3. Every entry's ready bit is registered.

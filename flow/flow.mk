@@ -2,7 +2,7 @@
 # flow.mk : ORFS stages through placement, restarted by content
 # ============================================================================
 
-FLOW_DIR        := build/flow
+FLOW_DIR        ?= build/flow
 FLOW_RESULTS    := $(FLOW_DIR)/results/asap7/weft_rco/base
 FLOW_STAMPS     := $(FLOW_DIR)/stamps
 FLOW_CORES      := 8

@@ -588,27 +588,12 @@ module switch (
       end
     end
 
-    // The port registers load whenever their port is free, valid or not, so
-    // the gate enables come from the ready inputs through one gate only. A
-    // skid entry loads every cycle while it is empty.
-    logic hdr_clock;
-    logic beat_clock;
+    // The port registers load whenever their port is free, valid or not. They
+    // take a load enable on the free clock, not a clock gate, because the
+    // ready inputs arrive too late for a gate's early clock. A skid entry
+    // loads every cycle while it is empty.
     logic hdr_skid_clock;
     logic beat_skid_clock;
-
-    weft_clock_gate u_hdr_gate (
-      .clk       (clk),
-      .enable    (hdr_main_open[e]),
-      .test_mode (test_mode),
-      .gclk      (hdr_clock)
-    );
-
-    weft_clock_gate u_beat_gate (
-      .clk       (clk),
-      .enable    (beat_main_open),
-      .test_mode (test_mode),
-      .gclk      (beat_clock)
-    );
 
     weft_clock_gate u_hdr_skid_gate (
       .clk       (clk),
@@ -635,12 +620,16 @@ module switch (
       beat_skid <= beat_word;
     end
 
-    always_ff @(posedge hdr_clock) begin
-      hdr_out <= hdr_skid_valid ? hdr_skid : hdr_word;
+    always_ff @(posedge clk) begin
+      if (hdr_main_open[e]) begin
+        hdr_out <= hdr_skid_valid ? hdr_skid : hdr_word;
+      end
     end
 
-    always_ff @(posedge beat_clock) begin
-      beat_out <= beat_word;
+    always_ff @(posedge clk) begin
+      if (beat_main_open) begin
+        beat_out <= beat_word;
+      end
     end
 
     assign out_hdr_data[e]       = hdr_out[127:0];

@@ -16,7 +16,7 @@ package weft_pkg;
   localparam int BEAT_W               = 256;
   localparam int HANDLE_W             = 8;
   localparam int VECTOR_W             = 28;
-  localparam int RELEASE_WINDOW_DEPTH = 16;
+  localparam int RELEASE_WINDOW_DEPTH = 8;
   localparam int HOLD_ENTRIES         = 64;
   localparam int COUNTER_W            = 16;
   localparam int MESSAGE_W            = 64;

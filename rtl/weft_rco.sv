@@ -159,7 +159,7 @@ module weft_rco (
   input  logic [63:0]    d2d_rx_data
 );
 
-  localparam int RELEASE_WINDOW_DEPTH = 16;
+  localparam int RELEASE_WINDOW_DEPTH = 8;
 
   // --------------------------------------------------------------------------
   // Clock roots and resets

@@ -57,10 +57,13 @@ early: place
 
 # Rebuilds the block to GDS, then runs the sign-off command and the own
 # checks; every step runs, so one miss does not hide the others
+STEP_TIME = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' -o
+
 signoff: final
-	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed=1; \
-	$(MAKE) --no-print-directory own-checks || failed=1; \
+	@mkdir -p build/times; failed=0; \
+	$(STEP_TIME) build/times/7_signoff.time signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed=1; \
+	$(STEP_TIME) build/times/8_own_checks.time $(MAKE) --no-print-directory own-checks || failed=1; \
+	scripts/stage_times.py $(FLOW_LOGS) build/times || failed=1; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------

@@ -26,10 +26,10 @@ that are still open, and waits in its own segment's hold queue until every
 epoch in its vector has retired. Memory reads are switched without a tag.
 
 The block is one flat level with 12 two-port register-file macros, planned
-at about 50,000 placed instances. Its first synthesis counted 142,301 cells
-(section 14.1). Each segment accepts one header, one beat and one
-acknowledgement per cycle, which is 32 GB/s of payload per segment
-(section 12). The ports, formats and registers are given in the interface
+at about 50,000 placed instances. Synthesis counts 124,947 standard cells
+(run synth-10), 2.5 times the plan, for the reasons given in section 2.
+Each segment accepts one header, one beat and one acknowledgement per
+cycle, which is 32 GB/s of payload per segment (section 12). The ports, formats and registers are given in the interface
 specification, weft-rco Interface.
 
 2 Units and pipeline
@@ -78,6 +78,37 @@ Traffic for the sibling die leaves through the egress of the die-link
 segment, which a configuration register names. A write to the sibling die is
 counted like any other, and its tag's destination index is its own source
 segment. A segment never writes to itself on the die, so that index is free.
+
+The plan's budget was an estimate made before the RTL. The table sets it
+beside the synthesized cells and flops of each group (run synth-10, RTL of
+commit 32be507, window depth 8, regfiles not counted) and gives the main cause of each excess.
+No function was cut to meet the budget.
+
+==================  ======  ================  ======  ==================================================
+Group               Budget  Cells (synth-10)  Flops   Main cause of the excess
+==================  ======  ================  ======  ==================================================
+ingress, switch     14,000  44,946            14,802  four 258-bit beat registers in each ingress
+                                                      (4,128 flops), the switch's input queues for
+                                                      posted writes, reads and completions (5,900
+                                                      flops), and the egress header and beat port
+                                                      registers with their skid entries (3,272 flops),
+                                                      each with its selection muxes
+tracker, retire     10,000  54,719            4,512   the per-epoch outstanding counts and zero flags
+                                                      of 128 epochs in each tracker (1,024 count flops
+                                                      in all), the concentrator's source queues (720
+                                                      flops) and the per-epoch compare and update
+                                                      logic around them
+hold_queue          15,000  12,532            3,232   none, the window holds 8 entries
+d2d_port,           11,000  12,702            2,709   the words of the two message FIFOs (1,712 flops)
+epoch_ctrl,
+config_regs
+other               0       48                6       clock muxes and reset synchronizers
+total               50,000  124,947           25,261
+==================  ======  ================  ======  ==================================================
+
+The window depth is the one size parameter of the RTL. It was set to the
+lowest depth of its range (section 6.2), because every depth from 8 to 24
+leaves the block above the plan.
 
 3 Epochs
 ========
@@ -690,24 +721,25 @@ removed for the die-to-die adapter. The notch is kept free of cells, wires
 and power straps on every layer. The size follows from the cell and macro
 area at 53% utilization, with the L taking three quarters of the core's
 square. The table gives the plan's figures and those of the floorplan of
-run place-6, whose cells include the scan flops swapped in there.
+run place-12, at window depth 8, whose cells include the scan flops swapped
+in there.
 
 ==================  ================================  ================================
-Quantity            Plan                              Floorplan of place-6
+Quantity            Plan                              Floorplan of place-12
 ==================  ================================  ================================
-standard cells      11,000 um2 (50,000 instances      20,396 um2 (131,034 cells,
-                    at about 0.22 um2)                27,409 scan flops)
+standard cells      11,000 um2 (50,000 instances      19,101 um2 (124,947 cells of
+                    at about 0.22 um2)                synth-10, 25,261 scan flops)
 macros              2,996 um2                         2,996 um2
-L at 53%            13,996 / 0.53 = 26,408 um2        23,392 / 0.53 = 44,136 um2
-core square         26,408 / 0.75 = 35,211 um2        44,136 / 0.75 = 58,848 um2
-side                187.6 um, rounded to 188 um       242.6 um, core set to 241.68 um
-arm width           94 um                             123 um (die 246 um)
+L at 53%            13,996 / 0.53 = 26,408 um2        22,097 / 0.53 = 41,692 um2
+core square         26,408 / 0.75 = 35,211 um2        41,692 / 0.75 = 55,589 um2
+side                187.6 um, rounded to 188 um       235.8 um, core set to 235.68 um
+arm width           94 um                             120 um (die 240 um)
 ==================  ================================  ================================
 
-The cell area came out at 1.9 times the plan's and the instance count at
-2.6 times, so the outline is set from the floorplan, with a die of 246 um, a
-core inset of 2.16 um and arms and notch 123 um wide. The core's L is
-43,806 um2, which gives a starting utilization of 53.4%. Repair and the
+The cell area came out at 1.7 times the plan's and the instance count at
+2.5 times, so the outline is set from the floorplan, with a die of 240 um, a
+core inset of 2.16 um and arms and notch 120 um wide. The core's L is
+41,628 um2, which gives a starting utilization of 53.1%. Repair and the
 clock tree still add area, and the placed figures are recorded in runs/.
 
 14.2 Unit placement
@@ -721,7 +753,8 @@ centre. The table gives the placement.
 ===============================================  ======================================
 Units                                            Region
 ===============================================  ======================================
-segment 0 slice, hold queue 0 macros             southwest quadrant, along the south edge
+segment 0 slice                                  southwest quadrant, along the south edge
+hold queue 0 macros                              southeast quadrant, below trackers 0 and 1
 segment 2 slice, hold queue 2 macros             southwest quadrant, along the west edge
 switch                                           southwest quadrant, at the corner
 segment 1 slice, hold queue 1 macros             southeast quadrant, along the south edge
@@ -733,7 +766,10 @@ d2d_port                                         along the notch's inner edges
 ===============================================  ======================================
 
 The southwest quadrant holds two segment slices and the switch, so the
-trackers are placed in the other two quadrants, beside the corner. Each
+trackers are placed in the other two quadrants, beside the corner. Hold
+queue 0's macros are placed in the southeast quadrant too. Each macro
+blocks M1 to M4, and a stack of them in segment 0's slice stood between the
+switch and segment 1, where every overflow of global route lay. Each
 tracker sits in the quadrant next to its own segment's ingress, which sends
 it an increment in the cycle after tagging. From the corner the retire
 broadcast reaches all four windows in one registered stage.
@@ -765,11 +801,13 @@ a vertical edge. The block has 3,615 signal pins in all.
 14.4 Power
 ----------
 
-The grid has followpin rails, via stacks and a mesh on M8 and M9, with
-supply pins on M9. A macro grid of M5 straps crosses the macros' M4 supply
-pins. Static IR drop is at most 3% per rail, with 1.5 mW in each macro. It is
-judged with feed points on the M9 straps at a 40 um pitch for each rail,
-which stand for the hub's bumps.
+The grid has followpin rails, via stacks and a mesh on M5 to M9, with
+supply pins on M9. Each rail has a pair of 1.6 um M9 straps 10 um apart
+every 40 um, and a pair of 1.6 um M8 straps 5 um apart every 20 um. A macro
+grid of M5 straps crosses the macros' M4 supply pins. Static IR drop is at
+most 3% per rail, with 1.5 mW in each macro. It is judged with feed points
+that stand for the hub's bumps, one on the first M9 strap of each pair
+every 40 um, on the same rows for both rails.
 
 15 Clocking
 ===========

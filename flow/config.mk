@@ -58,13 +58,13 @@ export ADDER_MAP_FILE =
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# L outline: bounding box of 246 um with the northeast quarter cut away.
-# At the floorplan the cells take 20,427 um2 (18,412 um2 from synthesis
-# and 2,015 um2 for the scan flops), which at 53% need 38,540 um2 of rows
-# beside 2,996 um2 of macros. The rows of the L lose about 2,350 um2 to
-# the notch keep-out and the macro halos, so the core is 241.7 um square.
-export DIE_AREA  = 0 0 246.0 246.0
-export CORE_AREA = 2.16 2.16 243.84 243.84
+# L outline: bounding box of 240 um with the northeast quarter cut away.
+# The L's core is three quarters of the core box. At the floorplan the
+# cells take about 19,100 um2 (17,288 um2 from synthesis and about
+# 1,810 um2 for the scan flops) beside 2,996 um2 of regfiles, which at
+# 53% need 41,690 um2, so the core box is 235.7 um square.
+export DIE_AREA  = 0 0 240.0 240.0
+export CORE_AREA = 2.16 2.16 237.84 237.84
 
 # Rows stop six row heights short of the notch, leaving room for the
 # notch pins and their access

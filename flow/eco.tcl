@@ -1,6 +1,5 @@
 # ============================================================================
-# eco.tcl : net names, the nets that detailed routing left with violations,
-#           and the upper supply straps
+# eco.tcl : net names, repair on extracted parasitics, route violations
 # ============================================================================
 
 # The tree stage (flow/cts.tcl) gives each trunk and tap net the name of the
@@ -91,11 +90,81 @@ if {[llength $nets] && $::env(ECO_REROUTE)} {
     -droute_end_iter 10 -verbose 1
 }
 
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Global-route parasitics miss the detailed route's detours and coupling,
+# so drive, setup and hold are repaired once more on the block's own
+# extraction. Placed cells are locked around legalization, so that only new
+# and resized cells move, and only the nets of cells that changed are
+# routed again.
+proc eco_report {label} {
+  puts [format "ECO-REPAIR %-8s setup_wns %8.1f setup_tns %10.1f hold_wns %8.1f slew %5d cap %5d" $label \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+if {$::env(ECO_REPAIR)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+  eco_report extracted
+
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design -slew_margin 10 -cap_margin 10
+  eco_report design
+  repair_timing -setup -sequence "sizeup,swap,buffer" -setup_margin 0 -repair_tns 0
+  eco_report setup
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+  eco_report hold
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
+        [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "ECO-REPAIR $changed cells added, resized or moved"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 10 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
 if {![design_is_routed]} {
   utl::error FLW 923 "the block has unrouted nets after the ECO"
 }
-# A second M9 and M8 strap beside each one of the core grid, for the drop
-# (flow/pdn_upper.tcl); no signal wire is touched
-source $::env(WEFT_ROOT)/flow/pdn_upper.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -11,6 +11,8 @@ FLOW_CORES      := 8
 # the build gives; detailed routing runs alone and takes twelve
 FLOW_GRT_CORES   := 5
 FLOW_ROUTE_CORES := 12
+# The ECO stage repairs on its own extraction of the routed block
+FLOW_ECO_REPAIR  := 1
 
 FLOW_SYNTH_V       := $(FLOW_DIR)/synth.v
 FLOW_FLOORPLAN_ODB := $(FLOW_DIR)/floorplan.odb
@@ -33,7 +35,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
        NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+# Own steps get the same time and memory line as the platform's steps
+FLOW_LOGS = $(FLOW_DIR)/logs/asap7/weft_rco/base
+ORFS_RUN  = mkdir -p $(FLOW_LOGS) && /usr/bin/time -o $(FLOW_LOGS)/$(2).time \
+            -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
+            $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth floorplan global-place place place-report check-floorplan flow-force \
         cts global-route route eco final final-picture
@@ -58,7 +64,7 @@ PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.md5 flow/pins.tcl flow/connect_suppl
 CTS_INPUTS       = $(FLOW_STAMPS)/place.md5 flow/cts.tcl flow/scan_ports.tcl flow/flow.sdc constraints/func.sdc
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.md5 flow/global_route.tcl
 REPAIR_INPUTS    = $(FLOW_STAMPS)/grt.md5 flow/grt_repair.tcl
-ECO_INPUTS       = $(FLOW_STAMPS)/route.md5 flow/eco.tcl flow/pdn_upper.tcl
+ECO_INPUTS       = $(FLOW_STAMPS)/route.md5 flow/eco.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/eco.md5 flow/final_report.tcl
 
 # Synthesis reads the settings above the floorplan section and the cell list
@@ -198,12 +204,12 @@ $(FLOW_ROUTED_ODB): $(FLOW_GRT_ODB)
 
 eco: $(FLOW_ECO_ODB)
 
-# Net names, the routing violations that detailed routing left and the
-# upper supply straps, on the routed database (flow/eco.tcl); rerouting is
+# Net names and the routing violations that detailed routing left, on the
+# routed database (flow/eco.tcl); rerouting is
 # off for now (ECO_REROUTE)
 $(FLOW_ECO_ODB): $(FLOW_STAMPS)/eco.md5
 	cp $(FLOW_ROUTED_ODB) $(FLOW_RESULTS)/5_route_pre_eco.odb
-	$(call ORFS_RUN,eco,5_4_eco) ECO_THREADS=$(FLOW_ROUTE_CORES) ECO_REROUTE=0
+	$(call ORFS_RUN,eco,5_4_eco) ECO_THREADS=$(FLOW_ROUTE_CORES) ECO_REROUTE=0 ECO_REPAIR=$(FLOW_ECO_REPAIR)
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # ----------------------------------------------------------------------------

@@ -44,3 +44,27 @@ set_input_delay  {*}$shift_outside -max 3000.0 -add_delay [get_ports scan_in*]
 set_input_delay  {*}$shift_outside -min 0.0    -add_delay [get_ports scan_in*]
 set_output_delay {*}$shift_outside -max 3000.0 -add_delay [get_ports scan_out*]
 set_output_delay {*}$shift_outside -min 0.0    -add_delay [get_ports scan_out*]
+
+# Every other port is held to the shift budget too, so that hold repair sees
+# the shift paths out of the message port and the segment ports. The reset
+# inputs are left out: their max-delay bound from the function constraints
+# would count the 3 ns shift input delay against 888.9 ps. Their shift hold
+# is met by the delay cell of the repair stage.
+set shift_inputs  {}
+set shift_outputs {}
+foreach port [all_inputs] {
+  set name [get_name $port]
+  if {$name ni {scan_clk clk_core clk_d2d scan_en test_mode rst_core_n rst_d2d_n} && ![string match scan_in* $name]} {
+    lappend shift_inputs $port
+  }
+}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_name $port]]} {
+    lappend shift_outputs $port
+  }
+}
+
+set_input_delay  {*}$shift_outside -max 3000.0 -add_delay $shift_inputs
+set_input_delay  {*}$shift_outside -min 0.0    -add_delay $shift_inputs
+set_output_delay {*}$shift_outside -max 3000.0 -add_delay $shift_outputs
+set_output_delay {*}$shift_outside -min 0.0    -add_delay $shift_outputs

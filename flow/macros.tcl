@@ -33,16 +33,18 @@ set y_step [expr {double($row_dbu / $common * $m4_step) / $dbu}]
 # ----------------------------------------------------------------------------
 
 # Macro centres in arm widths from the die's lower left corner. Trackers
-# sit in a row on each side of the notch corner. Each hold queue pair sits
-# in its segment's slice between the pins and the centre, stacked along
-# the flow for the south segments and side by side for the west ones.
+# sit in a row on each side of the notch corner. Hold queues 1 to 3 sit in
+# their segment's slice between the pins and the centre. Hold queue 0 sits
+# in the southeast quadrant below trackers 0 and 1, because a stack in its
+# own slice stood between the switch and segment 1, where the macros' M2
+# and M4 blockage left global route its only overflow (route record).
 set plan {
   u_tracker0     0  1.204 0.768
   u_tracker1     0  1.453 0.768
   u_tracker2     0  0.796 1.232
   u_tracker3     0  0.548 1.232
-  u_hold_queue0  0  0.726 0.298
-  u_hold_queue0  1  0.726 0.638
+  u_hold_queue0  0  1.204 0.298
+  u_hold_queue0  1  1.453 0.298
   u_hold_queue1  0  1.747 0.298
   u_hold_queue1  1  1.747 0.638
   u_hold_queue2  0  0.257 0.702

@@ -27,6 +27,12 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 8.400 -pitch 20.0 -offset 5.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 18.40 -pitch 40.0 -offset 10.00
 
+# A second M8 strap 5 um north and a second M9 strap 10 um east of each one.
+# With single straps, run so-1 read 7.01% of drop on VSS, because current
+# spread poorly through M8 (power grid record).
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 8.400 -pitch 20.0 -offset 10.00
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 18.40 -pitch 40.0 -offset 20.00
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -84,3 +84,14 @@ flow/pdn_upper.tcl is sourced by the ECO stage, since no signal is routed
 above M7 and its M7-M8 vias lie inside the M7 supply straps. The first
 routed run with it is drt-12 (route record); its DRC and drop are those of
 the sign-off run on drt-12 (sign-off record).
+
+Drop check on drt-12 with the new feed points (p12)
+===================================================
+
+drt-12's final database carries the straps of the ECO script. With the
+feed points written by ``scripts/feed_points.py`` (VSS on the same rows as
+VDD, so that the south edge gets a VSS feed point 12 um in, as VDD always
+had), sign-off's drop check in run p12 read 2.80% on VDD and 1.68% on VSS,
+so the drop rows left ``signoff/pending``. The straps are drawn by
+``flow/pdn.tcl`` from the floorplan on as of the trial rebuild
+(rebuild record); no drop check has yet run on a database drawn that way.

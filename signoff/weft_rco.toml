@@ -2,7 +2,7 @@
 # weft_rco.toml : sign-off configuration of the weft_rco block
 # ============================================================================
 
-include = ["signoff/weft_rco.limits.toml", "signoff/weft_rco.common.toml"]
+include = ["signoff/weft_rco.limits.toml", "signoff/weft_rco.common.toml", "signoff/weft_rco.power.toml"]
 design  = "design.json"
 
 # The timing audit behind clocks, sdc, constrained and exceptions times each
@@ -70,67 +70,8 @@ reason = "outside pins, asynchronous to both clocks, each into its own reset syn
 # Power
 # ----------------------------------------------------------------------------
 
-# Feed points stand for the hub's bumps: one on each rail's M9 strap every
-# 40 um, VSS offset from VDD by half a pitch
-[power]
-sources.VDD = [
-  ["M9",   32.16,    12.0],
-  ["M9",   32.16,    52.0],
-  ["M9",   32.16,    92.0],
-  ["M9",   32.16,   132.0],
-  ["M9",   32.16,   172.0],
-  ["M9",   32.16,   212.0],
-  ["M9",   72.16,    12.0],
-  ["M9",   72.16,    52.0],
-  ["M9",   72.16,    92.0],
-  ["M9",   72.16,   132.0],
-  ["M9",   72.16,   172.0],
-  ["M9",   72.16,   212.0],
-  ["M9",  112.16,    12.0],
-  ["M9",  112.16,    52.0],
-  ["M9",  112.16,    92.0],
-  ["M9",  112.16,   132.0],
-  ["M9",  112.16,   172.0],
-  ["M9",  112.16,   212.0],
-  ["M9",  152.16,    12.0],
-  ["M9",  152.16,    52.0],
-  ["M9",  152.16,    92.0],
-  ["M9",  192.16,    12.0],
-  ["M9",  192.16,    52.0],
-  ["M9",  192.16,    92.0],
-  ["M9",  232.16,    12.0],
-  ["M9",  232.16,    52.0],
-  ["M9",  232.16,    92.0],
-]
-sources.VSS = [
-  ["M9",   12.16,    32.0],
-  ["M9",   12.16,    72.0],
-  ["M9",   12.16,   112.0],
-  ["M9",   12.16,   152.0],
-  ["M9",   12.16,   192.0],
-  ["M9",   12.16,   232.0],
-  ["M9",   52.16,    32.0],
-  ["M9",   52.16,    72.0],
-  ["M9",   52.16,   112.0],
-  ["M9",   52.16,   152.0],
-  ["M9",   52.16,   192.0],
-  ["M9",   52.16,   232.0],
-  ["M9",   92.16,    32.0],
-  ["M9",   92.16,    72.0],
-  ["M9",   92.16,   112.0],
-  ["M9",   92.16,   152.0],
-  ["M9",   92.16,   192.0],
-  ["M9",   92.16,   232.0],
-  ["M9",  132.16,    32.0],
-  ["M9",  132.16,    72.0],
-  ["M9",  132.16,   112.0],
-  ["M9",  172.16,    32.0],
-  ["M9",  172.16,    72.0],
-  ["M9",  172.16,   112.0],
-  ["M9",  212.16,    32.0],
-  ["M9",  212.16,    72.0],
-  ["M9",  212.16,   112.0],
-]
+# Feed points stand for the hub's bumps, in their own file written by
+# scripts/feed_points.py from the outline
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -1,0 +1,138 @@
+====================================
+Rebuild at window depth 8 (trial)
+====================================
+
+This record follows the trial rebuild that takes every physical fix of the
+closure work ahead of the function fixes. It starts from synthesis of the
+RTL of commit 32be507 (window depth 8, egress port registers on the free
+clock) and is judged at placement, tree and global route before any
+detailed route.
+
+Synthesis (synth-10)
+====================
+
+``make synth`` with ``FLOW_DIR=build/trial``: 124,947 standard cells,
+25,261 flops and 12 regfiles, against 130,049 cells and 27,673 flops in
+synth-9 at depth 16. The hold queues lost 2,213 cells each, and the switch
+gained 3,687 cells for the load-enable muxes of its egress port registers.
+The specification's section 2 gives the cells and flops of each group
+beside the plan's budget.
+
+Outline and grid (place-11, place-12)
+=====================================
+
+At 53% of the L the new size needs a core square of 235.8 um, so the die
+is 240 um with the core at 2.16 to 237.84 um. The own utilization check on
+the floorplan of place-11 read:
+
+.. code-block:: text
+
+   PASS start_utilization  53.1% of the L (plan 53%), 19101 um2 of cells and 2996 um2 of regfiles in 41628 um2
+
+The second M8 and M9 strap of each pair, which the ECO stage added by
+script in drt-12, is now drawn by ``flow/pdn.tcl`` with a second stripe
+pattern on each layer. The floorplan of place-11 holds 12 VSS and 11 VDD
+M9 straps (the twelfth VDD strap would fall outside the core) and 24 VSS and
+23 VDD M8 straps, at the positions of the ECO script. The feed points of
+the drop check are written by ``scripts/feed_points.py`` from the outline,
+with VSS on the same rows as VDD. Sign-off's drop check on drt-12's final
+database (straps added by the ECO stage) with these feed points, in a run
+of its own (``--only parasitics,drc,routing,ir,antenna``, run p12):
+
+.. code-block:: text
+
+   VDD  Worstcase IR drop: 1.96e-02 V   Percentage drop  : 2.80 %
+   VSS  Worstcase IR drop: 1.17e-02 V   Percentage drop  : 1.68 %
+
+so both rails are inside 3% (so-2 on drt-11: 3.16% and 7.01%).
+
+Clock wires: estimate, global route and extraction
+==================================================
+
+``scripts/clock_wire_rc.tcl`` sums the clock nets' wire capacitance and
+the spread of the ``clk_core`` register clock arrivals at SS under three
+parasitics of the same tree (drt-11's, cts-6): the tree stage's estimate
+(``set_wire_rc -clock -layer M5``, placement), global route, and sign-off's
+extraction of the routed block.
+
+==========================  ========  ===========  =============  ========
+Parasitics                  Wire fF   Latest ps    Earliest ps    Spread
+==========================  ========  ===========  =============  ========
+estimate, M5                15,221.5  363.7        252.3          111.4
+estimate, twice M5's R      15,412.2  409.4        276.9          132.5
+global route (drt-11)       17,376.1  416.8        257.6          159.2
+extraction, so-2 SS.spef    15,895.0  409.0        251.8          157.2
+==========================  ========  ===========  =============  ========
+
+The extraction agrees with global route within 12 ps at 95% of the
+registers, and the total wire agrees with the estimate within 5%. The
+miss lies in a few nets. The twelve nets with the largest excess all sit in
+the switch, where a two-pin net that the estimate gives 3.2 fF carries
+18.8 fF. Its global-route guides run 40 um north and back again on M5 to
+M7. A uniform resistance factor on the estimate moves the latest register
+but not the spread, so no layer setting of the estimate can make it true.
+The detours come from global route's overflow iterations.
+
+Where global route overflows
+============================
+
+``scripts/congestion_map.py`` sums the overflow of each congestion report
+in 20 um cells. On grt-12 (cts-7) and on a global route of place-11's
+placement (probe base), every overflow lies at x 80 to 100 um, y 0 to
+60 um, and is horizontal. Hold queue 0's two regfiles were stacked there,
+at x 87 um and y 21 to 98 um. Each blocks M1 to M4, so the horizontal
+wires between the switch and segment 1 had only M6 across a 77 um stack and
+crowded into the channel below it.
+
+Two probes moved the pair and ran placement and global route alone
+(``scripts/grt_probe.tcl`` on the placed database, FastRoute, 4 threads):
+
+============================  ==========  ===========  ==========  ========
+Hold queue 0 regfiles         Iteration   Extra        Wire um     Route
+                              2 overflow  iterations               time
+============================  ==========  ===========  ==========  ========
+stacked at x 87 um (base)     693         10           1,422,760   8:46
+southeast, below trackers     22          3            1,383,120   3:11
+0 and 1 (probe A)
+southwest, below hold         148         5            1,393,521   3:23
+queue 2 (probe B)
+============================  ==========  ===========  ==========  ========
+
+Placement timing with the estimate (SS, ideal clocks) was -61.9 ps worst
+and -9,173 ps in all for probe A, against -80.7 and -10,818 ps for the
+base. ``flow/macros.tcl`` takes probe A's plan. The tree and global route
+of that placement follow (place-12).
+
+A global route with the CUGR router on cts-7 took 38 s, but left 4,378
+of wire overflow on 20,065 nets, so it was not taken further.
+
+Shift constraints in the flow
+=============================
+
+The flow's constraints now hold every segment and message port to the
+shift budget against ``scan_clk`` too, so that hold repair sees the shift
+paths that so-2 missed at the outputs. The first version included the
+reset inputs, whose function-mode max-delay bound then counted the 3 ns
+shift input delay against 888.9 ps and gave the tree stage's setup repair
+a -2,550.8 ps endpoint at ``u_core_reset_sync/stages[0]``. That run was
+stopped, and the reset inputs are left out. Their shift hold is met by the
+repair stage's delay cell.
+
+The floorplan and placement of place-11 ran with the constraints before
+the shift lines. Their stamps were written by hand afterwards, so that the
+tree stage could start from that placement. place-12 ran with the current
+constraints from the floorplan on.
+
+ECO repair on extracted parasitics (test on drt-12)
+===================================================
+
+The ECO stage (``flow/eco.tcl``, ``ECO_REPAIR``) extracts the routed block,
+repairs drive, setup and hold on that extraction with placed cells locked,
+and routes again only the nets of cells that changed. Its first test on
+drt-12's routed database (4 threads):
+
+.. code-block:: text
+
+   ECO-REPAIR extracted setup_wns    -25.4 setup_tns     -125.4 hold_wns    -27.2 slew     4 cap     0
+   ECO-REPAIR design   setup_wns    -25.4 setup_tns     -125.4 hold_wns    -27.2 slew     0 cap     0
+   ECO-REPAIR setup    setup_wns      1.3 setup_tns        0.0 hold_wns    -27.2 slew     0 cap     0

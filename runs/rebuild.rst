@@ -46,6 +46,31 @@ of its own (``--only parasitics,drc,routing,ir,antenna``, run p12):
 
 so both rails are inside 3% (so-2 on drt-11: 3.16% and 7.01%).
 
+Checks on drt-12 (p12)
+======================
+
+Run p12 judged drt-12's final database (cts-7's trunk rule at the minimum
+width, straps of the ECO script) with ``--only
+parasitics,drc,routing,ir,antenna``. The deck and the routing check found
+nothing on the trunk or the new straps, so the four W.3 and AUX.3 rows and
+the Rect Only row left ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 1289 s
+   FAIL  routing      6 of 7 items passed, 2716 s
+           fail pending/rules/Rect_Only/M5: nothing fails under the pending row ...: remove the row
+   FAIL  drc          3 of 7 items passed, 3328 s
+           fail pending/rule/M4.W.3: nothing fails under the pending row ...: remove the row
+           (M5.AUX.3, M5.W.3 and M6.W.3 the same)
+           note: the deck ran on 125 of the die's 625 windows; --seed draws others
+
+The deck samples 125 of 625 windows, so a marker outside them is not
+excluded. The own clock check on the same database with p12's SS
+parasitics read 130.5 ps of skew and 403.4 ps of insertion (drt-11:
+146.9 and 409.0 ps), latest again in the switch
+(``u_switch/g_input[0].g_read[3].stored[67]``).
+
 Clock wires: estimate, global route and extraction
 ==================================================
 

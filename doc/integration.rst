@@ -132,21 +132,62 @@ those writes have been accepted on the sibling die.
 8 Hand-off views
 ================
 
-The Makefile builds the views in the table from the routed database. None
-has been produced yet, and the table says so.
+``make handoff`` writes the views in the table into ``build/handoff/``
+from one final database of the flow, and nothing in them is edited by hand.
+The database, its GDS and its netlist are the make variables
+``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``, which default to
+the flow's own final results. ``make handoff-check`` reads each view back in
+the tool that consumes it. The run record Hand-off views of drt-12 gives
+the results of the first database.
 
-===========  ============================================  ============
-View         Contents                                      State
-===========  ============================================  ============
-GDS          layout, with the kit's cells and macros       not produced
-LEF          abstract with pins and obstructions           not produced
-Liberty      timing model at SS, TT and FF, one file each  not produced
-netlist      final Verilog netlist                         not produced
-SPEF         extracted parasitics, one file per corner     not produced
-SDC          constraints for func and shift mode           not produced
-===========  ============================================  ============
+=========  ===========================  ==========================================
+View       File                         Made by
+=========  ===========================  ==========================================
+GDS        ``weft_rco.gds``             the flow's final GDS, copied
+LEF        ``weft_rco.lef``             ``write_abstract_lef``, then a script that
+                                        cuts the obstructions to the L
+netlist    ``weft_rco.v``               the flow's final Verilog netlist, copied
+SPEF       ``weft_rco_ss.spef``,        ``extract_parasitics`` with the kit's RCX
+           ``_tt``, ``_ff``             rules
+SDC        ``weft_rco_func.sdc``,       ``write_sdc`` after the project's SDC is
+           ``weft_rco_shift.sdc``       read on the routed database at SS
+Liberty    ``weft_rco_ss.lib``,         ``write_timing_model`` in func mode, one
+           ``_tt``, ``_ff``             corner per session
+=========  ===========================  ==========================================
 
-Timing through the register-file macros rests on a typical-only view with a
-10% derate, so every view's timing through them is an estimate. The Liberty
-files are written from constraints without a driving cell on the clock pin,
-one corner per session, so that each corner keeps its own clock-to-output.
+The GDS holds the kit's cell layouts. The 12 regfiles are empty cells in
+it, because the kit has only their abstracts, so their layout must be
+merged before any full-chip check.
+
+The LEF macro is the 246 um bounding box, and the L is given by its
+obstructions. M1 to M8 are obstructed over the whole L, with a window of
+one track pitch around each signal pin on the pin's layer, and the notch is
+left free on every layer. The supply pins are the M9 straps. A placer that
+sees only the bounding box will not let the adapter into the notch, so the
+adapter must be placed by hand or with overlap allowed.
+
+The kit's RCX rules hold one process corner, so one extraction serves all
+three corners and the three SPEF files are equal. The names in the SPEF are
+the flat names of the netlist.
+
+The hand-off SDC holds resolved numbers only and needs no procedure of the
+sign-off tool. The port budgets count from the mean clock arrival at the
+registers, which the SDC states as the arrival at one register's clock pin
+(``-reference_pin``), chosen as the register nearest the mean at SS. The
+comments of the project's SDC are not carried over. The driving cell of
+every input (BUFx4) stays in the SDC.
+
+Each Liberty model holds one corner. The models are written from the func
+SDC without its driving cells, because ``write_timing_model`` adds a port's
+driving cell to every arc from that port, the clock ports included. The
+clock insertion delay is inside the model's arcs, with its early and late
+values as clock tree path attributes of each clock pin. Each output has one
+clock-to-output table, which is the late path and serves as the early one
+too, so a hold check at the receiving end with the fast model is
+optimistic by that path's spread (up to 18.9 ps on the compared ports at
+FF in run ho-1). The models hold no derate, although their SDC sets the 5%
+derates, so the hub must apply its own derates to the block's arcs.
+
+Every figure that times a path through the regfiles (the SPEF-based timing,
+the reference arrivals of the SDC and the Liberty arcs) rests on their
+typical-only view with a 10% derate and is an estimate.

@@ -8,7 +8,7 @@ read_corner_views $::env(HANDOFF_CORNER)
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 
-# As in sign-off: the budgets are measured on the built tree
+# The budgets are measured on the built tree, as in sign-off
 set ::clock_tree_built 1
 source $::env(HANDOFF_SDC_SOURCE)
 set_propagated_clock [all_clocks]

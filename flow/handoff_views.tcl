@@ -7,8 +7,8 @@
 proc read_corner_views {corner} {
   set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-  # Releases as in the platform's own lists; the kit holds a later SIMPLE
-  # RVT view at FF beside them
+  # Releases follow the platform's lists. The kit holds a later SIMPLE RVT
+  # view at FF beside them, which the flow does not use.
   set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
   foreach {group release} $releases {
     foreach vt {LVT RVT SLVT} {

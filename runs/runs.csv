@@ -42,3 +42,4 @@ ir-2,drop probe: ir-1 and M8 doubled without M7-M8 vias (VDD 3.08% VSS 2.24%),,,
 ir-3,drop probe: ir-1 and M5-M7 twice as wide (VDD 2.75% VSS 5.58%),,,,,,,,power_grid.rst
 ir-4,drop probe: flow/pdn_upper.tcl on a copy of drt-11 (VDD 2.80% VSS 1.76%),,,,,,,,power_grid.rst
 drt-12,detailed route of grt-13 (20 iterations; 0 violations left; ECO and final stages not run),,,,,0,,,route.rst
+ho-1,hand-off views of drt-12 (slacks at SS under the source SDC in func mode),-25.4,-146,,,,,,handoff.rst

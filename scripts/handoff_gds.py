@@ -77,7 +77,7 @@ if not {"VDD", "VSS"} <= labels:
 # ----------------------------------------------------------------------------
 
 # The adapter may use the whole notch, so nothing but the die area box and
-# the floorplan's own marker of the notch may reach into it
+# a box of exactly the notch may reach into it
 inside = db.DBox(notch, notch, size, size).enlarged(-0.001, -0.001)
 marker = db.DBox(notch, notch, size, size)
 intruders = {}

@@ -160,10 +160,11 @@ it, because the kit has only their abstracts, so their layout must be
 merged before any full-chip check.
 
 The LEF macro is the 246 um bounding box, and the L is given by its
-obstructions. M1 to M8 are obstructed over the whole L, with a window of
-one track pitch around each signal pin on the pin's layer, and the notch is
-left free on every layer. The supply pins are the M9 straps. A placer that
-sees only the bounding box will not let the adapter into the notch, so the
+obstructions. M1 to M8 are obstructed over the whole L, M8 for the block's
+supply mesh, with a window of one track pitch on either side of each
+signal pin along its edge on the pin's layer. The notch is left free on
+every layer, and the supply pins are the M9 straps. A placer that sees
+only the bounding box will not let the adapter into the notch, so the
 adapter must be placed by hand or with overlap allowed.
 
 The kit's RCX rules hold one process corner, so one extraction serves all

@@ -78,14 +78,23 @@ def subtract(boxes, hole):
     return kept
 
 
-# Each signal pin keeps a window of one pitch around it on its own layer,
-# so that a wire of the hub can reach it along its track
+# Each signal pin keeps a window of one pitch on either side along its
+# edge, so that a wire of the hub can reach it along its track. The window
+# stops at the pin's inner end, where the block's own wire goes on.
+def window(box, gap):
+    x0, y0, x1, y1 = box
+    if y0 == die[1] or y1 == die[3] or y1 == notch[1]:
+        return (x0 - gap, y0, x1 + gap, y1)
+    if x0 == die[0] or x1 == notch[0]:
+        return (x0, y0 - gap, x1, y1 + gap)
+    sys.exit(f"pin {box} is on no edge of the L")
+
+
 lines = ["  OBS"]
 for layer in OBSTRUCTED:
     boxes = [south_arm, west_arm]
-    gap = pitch[layer]
-    for x0, y0, x1, y1 in sorted(pin_boxes[layer]):
-        boxes = subtract(boxes, (x0 - gap, y0 - gap, x1 + gap, y1 + gap))
+    for box in sorted(pin_boxes[layer]):
+        boxes = subtract(boxes, window(box, pitch[layer]))
     lines.append(f"    LAYER {layer} ;")
     for box in sorted(boxes, key=lambda box: (box[1], box[0])):
         lines.append("      RECT " + " ".join(f"{value:.4f}".rstrip("0").rstrip(".") for value in box) + " ;")

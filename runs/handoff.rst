@@ -27,22 +27,23 @@ The sources, as ``build/handoff/work/source.md5`` records them:
 2. Views
 ========
 
-Each view took the time in the table, on two threads a session, with two
-sessions at a time. The whole build takes about 15 minutes this way. Peak
-memory is the resident size of the session.
+Each view took the time in the table, on two threads a session, in the
+last build, which ran its sessions one at a time. With two at a time
+(``make -j2``) the whole build takes about 15 minutes. Peak memory is the
+resident size of the session.
 
 ===========  ================================  =========  ======  ===========
 View         File                              Size       Time    Peak memory
 ===========  ================================  =========  ======  ===========
 GDS          ``weft_rco.gds``                  238 MB     0.4 s   copy
-LEF          ``weft_rco.lef``                  0.8 MB     15 s    1.1 GB
+LEF          ``weft_rco.lef``                  0.8 MB     16 s    1.1 GB
 netlist      ``weft_rco.v``                    28 MB      0.0 s   copy
 SPEF         ``weft_rco_{ss,tt,ff}.spef``      292 MB     97 s    0.8 GB
-SDC func     ``weft_rco_func.sdc``             1.8 MB     270 s   2.9 GB
-SDC shift    ``weft_rco_shift.sdc``            1.6 MB     251 s   2.9 GB
-Liberty SS   ``weft_rco_ss.lib``               3.0 MB     281 s   2.3 GB
-Liberty TT   ``weft_rco_tt.lib``               3.0 MB     275 s   2.3 GB
-Liberty FF   ``weft_rco_ff.lib``               3.0 MB     266 s   2.3 GB
+SDC func     ``weft_rco_func.sdc``             1.8 MB     212 s   2.9 GB
+SDC shift    ``weft_rco_shift.sdc``            1.6 MB     222 s   2.9 GB
+Liberty SS   ``weft_rco_ss.lib``               3.0 MB     276 s   2.3 GB
+Liberty TT   ``weft_rco_tt.lib``               3.0 MB     281 s   2.3 GB
+Liberty FF   ``weft_rco_ff.lib``               3.0 MB     257 s   2.3 GB
 ===========  ================================  =========  ======  ===========
 
 One extraction gave the three SPEF files, since the kit's RCX rules hold
@@ -64,8 +65,11 @@ the 1,392 drivers without a load that the ``/`` file leaves.
 ``write_abstract_lef`` gives a square macro whose obstructions cover the
 whole die on every layer from the implants to Pad, the notch included.
 ``flow/handoff_lef.py`` replaces them by the L on M1 to M8, with a window
-of one track pitch around each signal pin on its layer, and leaves M9 to
-the supply pins.
+of one track pitch on either side of each signal pin along its edge, on
+the pin's layer, and leaves M9 to the supply pins. The window stops at the
+pin's inner end, so the block's own wire beyond the pin stays obstructed. M8
+is obstructed too, because the block's supply mesh uses it, although no
+signal of the block does.
 
 ``write_sdc`` keeps every constraint of the project's SDC, with the port
 budgets' reference registers resolved to pins and the wildcard pin lists of
@@ -108,7 +112,7 @@ and so does a missing result line or a non-zero exit.
 .. code-block:: text
 
    PASS gds  top cell weft_rco 246.0 x 246.0 um, empty cells fakeregfile_128x64, fakeregfile_64x64 (12 placed), 3615 of 3615 port labels
-   PASS lef  BLOCK 246.0 x 246.0 um, 3615 signal pins, obstruction boxes M1 2, M2 2, M3 2246, M4 1027, M5 1294, M6 781, M7 2, M8 2
+   PASS lef  BLOCK 246.0 x 246.0 um, 3615 signal pins, obstruction boxes M1 2, M2 2, M3 2246, M4 1028, M5 1294, M6 781, M7 2, M8 2
    PASS netlist  linked: 148566 instances, 12 regfiles, 3615 of 3615 declared ports
    PASS spef_ss  1392 drivers without parasitics, 0 of them with a load, 0 partly annotated
    PASS liberty_ss  cell weft_rco with 3615 of 3615 netlist ports

@@ -183,7 +183,7 @@ with those derates in its SDC.
 
 ``make test-handoff-check`` copies one view at a time with a fault,
 beside links to the other views, and runs the checks that read it. Every
-check failed on its damaged view, and the test took 384 s. The damaged
+check failed on its damaged view, and the test took 392 s. The damaged
 copies take 832 MB in ``build/handoff_damaged/``. The table gives each
 case and its damage.
 

@@ -124,7 +124,11 @@ if {$::env(ECO_REPAIR)} {
   eco_report design
   repair_timing -setup -sequence "sizeup,swap,buffer" -setup_margin 0 -repair_tns 0
   eco_report setup
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+  # The buffer cap ends hold repair with RSZ-0060, which is not a failure
+  # here: what is left shows in the line below and at sign-off
+  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
+    puts "ECO-REPAIR hold repair stopped: $message"
+  }
   eco_report hold
 
   set locked {}

@@ -417,9 +417,20 @@ is 0, the queue can never overflow.
 ------------
 
 The message port exchanges 64-bit messages with the sibling die on
-``clk_d2d``. An acknowledgement message carries up to four 12-bit tags and a
-valid mask. A link-reset message carries none. The format is given in the
+``clk_d2d``. The table lists the kinds. Their encoding is given in the
 interface specification.
+
+=================  =========================================================
+Kind               Meaning
+=================  =========================================================
+acknowledgements   up to four 12-bit tags with a valid mask
+link reset         this die has performed a link reset (section 8.4). A
+                   reply is the answer to a received link reset and causes
+                   none
+link-reset done    every write received from the sibling before its last
+                   link reset or reply has been acknowledged, and those
+                   acknowledgements were sent ahead of this message
+=================  =========================================================
 
 ``d2d_tx`` carries acknowledgements of the sibling's tags, which are the
 foreign tags of writes that came from the sibling and were acknowledged on
@@ -444,21 +455,23 @@ Each pointer bus is held to a delay under one destination period
 -------------------
 
 Bit 0 of every tag is the link generation at tagging. A received
-acknowledgement whose generation differs from the current one is discarded
-and counted in the ERRORS register. The generation is compared only for
-acknowledgements received on ``d2d_rx``, because a link reset clears only
-the sibling counters. Acknowledgements at segment ports always count.
+acknowledgement whose generation differs from the current one, or that is
+received while the link is quiet (section 10.6), is discarded and counted in
+the ERRORS register. The generation is compared only for acknowledgements
+received on ``d2d_rx``, because a link reset clears only the sibling
+counters. Acknowledgements at segment ports always count.
 
 8.4 Link reset
 --------------
 
 A link reset is what the end of a ``clk_d2d`` reset, or a received link-reset
-message, does to the ordering state on this die:
+message that is not a reply, does to the ordering state on this die:
 
-1. Every open epoch that holds writes is closed. The close is requested like
-   any other and may stay pending (section 3.4).
-2. The generation is flipped, and writes tagged from then on carry the new
-   one.
+1. The link becomes quiet (section 10.6), and one cycle later every open
+   epoch that holds writes is closed. The close is requested like any other
+   and may stay pending (section 3.4).
+2. The generation is flipped in the same cycle, and writes tagged from then
+   on carry the new one.
 3. The sibling counter of the open row and of the closing row is cleared in
    the cycle after the flip, together with the increments of writes tagged
    before it. The tracker then walks the closed rows in the macro, from the
@@ -467,12 +480,13 @@ message, does to the ordering state on this die:
    which takes at most 126 cycles.
 4. Later acknowledgements of the old generation are discarded.
 
-After either reset ends, the message port first sends a link-reset message,
-so the sibling die forgets the writes that this die lost. Foreign tags of
-acknowledgements in the cycle in which that message is queued are dropped,
-because the sibling clears their counts when it handles it. A received
-link-reset message is handled as a link reset and is never answered with
-another, so two dies never exchange resets in a loop.
+After either reset ends, the message port sends a link-reset message before
+any other, so the sibling die forgets the writes that this die lost. Foreign
+tags of acknowledgements accepted until it is queued are dropped, because
+the sibling clears their counts when it handles it. A received link-reset
+message is handled as a link reset and answered with a reply, and a reply is
+never answered with a link reset, so two dies never exchange resets in a
+loop. The handshake that follows is described in section 10.6.
 
 9 Configuration
 ===============
@@ -521,8 +535,10 @@ with oldest-open equal to current, the hold queues and side queues are
 emptied, the generation returns to 0 and the configuration registers take
 their reset values. Headers, beats and acknowledgements in flight are lost,
 and an egress may stop in the middle of a packet. The ``clk_d2d`` halves of
-the FIFOs are reset with it, and the message port is idle. When the reset
-ends, the message port sends a link-reset message first.
+the FIFOs are reset with it, and the message port is idle. The link leaves
+the reset quiet, and when the reset ends, the message port sends a
+link-reset message first. The header ports other than the die-link
+segment's open when the sibling's done arrives (section 10.6).
 
 10.3 Die-to-die reset alone
 ---------------------------
@@ -530,9 +546,11 @@ ends, the message port sends a link-reset message first.
 A ``clk_d2d`` reset resets the message port and both halves of both FIFOs.
 Messages in flight are lost in both directions. When it ends, the core
 domain performs a link reset (section 8.4), and the message port sends a
-link-reset message first. The segment ports keep working throughout.
-Foreign tags of acknowledgements accepted meanwhile are dropped, because
-the sibling will clear the counts they would have lowered.
+link-reset message first. The segment ports keep working during the reset.
+From the link reset until the sibling's done, the header ports other than
+the die-link segment's are closed (section 10.6). Foreign tags of
+acknowledgements accepted meanwhile are dropped, because the sibling will
+clear the counts they would have lowered.
 
 10.4 Both resets
 ----------------
@@ -580,23 +598,63 @@ figures hold for both resets together, and for either reset asserted in any
 cycle of a transfer between the clocks. After the pin rises, a port accepts
 a transfer in the first cycle in which its ready output is 1.
 
-10.6 Ordering hole across resets
---------------------------------
+10.6 Ordering across resets
+---------------------------
 
-The link generation is one bit, so it covers exactly one link reset. Two
-cases remain open:
+No acknowledgement of a write tagged before a reset of either die may lower
+the count of a write tagged after it. The one-bit generation cannot ensure
+this alone, because a core reset returns it to 0 and two link resets return
+it to its earlier value. The two dies therefore close every reset with a
+handshake of their own. Both carry this block.
 
-* Acknowledgements from before a core reset. The generation returns to 0 and
-  the epochs restart at 0, so an acknowledgement of a write sent before the
-  reset can match the tag of a new write and lower its count. A completion
-  can then pass that write. This applies to acknowledgements on ``d2d_rx``
-  and, unless the bridges are reset with the block, on the segment ports.
-* A second link reset before the acknowledgements of the first are gone. The
-  generation returns to its earlier value, and late acknowledgements from two
-  resets back are accepted.
+The link of a die is quiet from each of its link resets, and from its core
+reset, until the sibling's link-reset done arrives. While the link is quiet:
 
-In both cases writes sent before the reset are no longer waited for, so a
-completion that arrives after the reset can be released ahead of them.
+* every acknowledgement received on ``d2d_rx`` is discarded and counted as
+  in section 8.3, and
+* the header ports of every segment but the die-link segment are closed, so
+  that no write for the sibling is tagged. The die-link port stays open for
+  the sibling's writes, and the hub brings no write for the sibling through
+  it. The ports close one cycle before the generation flips, so a header
+  taken in that cycle is tagged with the old generation and counted before
+  the flip.
+
+The link-reset message, or the reply, is queued only once every write to the
+sibling tagged before the link reset has left the die-link egress. A counter
+of such writes in the block is raised at tagging and lowered when a posted
+write for the sibling is taken at the die-link egress. It needs 5 bits,
+because at most 4 x 4 posted entries and the egress port and skid registers
+can hold them.
+
+A die that receives a link-reset message or a reply owes the sibling a done.
+The done is queued once no write from the sibling is unacknowledged on this
+die, which a 16-bit counter of foreign writes follows from tagging to the
+acknowledgement at a segment port. A done received while this die's own
+link-reset message or reply still waits to be queued is ignored, and one
+received after it ends the quiet. The acknowledgement ports are held for the
+few cycles that a ready link-reset message or done needs to pass the
+acknowledgement messages in the packing register.
+
+The closure follows from four facts. Every write to the sibling tagged
+before a link reset left this die ahead of the link-reset message, and the
+hub delivers it at the sibling ahead of that message or drops it
+(weft-rco Integration Notes, section 3). The sibling's done follows the
+acknowledgements of every write it had received, so all those from before
+the reset arrive while the link is quiet. No write to the sibling is tagged
+while the link is quiet. Segment-port acknowledgements of writes from before
+a core reset never arrive, because the bridges are reset with
+``rst_core_n``. A second link reset while the link is quiet keeps it quiet
+and leads to another link-reset message or reply, so the two-generation aliasing of section 8.3
+cannot arise.
+
+The handshake also serves liveness. Once the resets stop, both links leave
+the quiet state and every count drains, because a write for the sibling is
+tagged only outside the quiet state and its acknowledgement is then counted.
+
+When the sibling resets, its reset sends a link-reset message that this die
+answers, so a done lost in the sibling's reset is owed again. Each die
+answers at most once per received message, and neither answers a reply
+with a link reset.
 
 11 Latency budget
 =================
@@ -641,7 +699,8 @@ released earlier:
   is accepted at ``d2d_rx``.
 
 The bound does not apply during a link reset's walk of the closed rows
-(section 8.4).
+(section 8.4), nor while the link is quiet (section 10.6), because the
+acknowledgement ports may then be held for a handshake message.
 
 12 Throughput
 =============
@@ -833,15 +892,19 @@ every posted write that it must wait for has been acknowledged, and that
 every completion is released and every count drains.
 
 ``model/messages.m`` models the messages between two segments of this die
-and the sibling die, with both resets, at 4 epochs, 2 writes and 2
-completions. It leaves out segments 2 and 3, payload and memory reads,
-counter overflow, the packing of four tags in one message, and the sibling
-die's own trackers, which it reduces to one count of the sibling's writes to
-this die. Its writer decided that a link reset closes only an open epoch that
-holds writes, since an empty one has nothing to clear, and that
-acknowledgements already past this die's FIFO halves survive a ``clk_d2d``
-reset with the old generation. Acknowledgements from before a core reset are
-left out by a switch, because the hole of section 10.6 stays open.
+and the sibling die, with both resets of both dies and the handshake of
+section 10.6, at 2 writes and 2 completions. It leaves out segments 2 and 3,
+payload and memory reads, counter overflow, the packing of four tags in one
+message, and the sibling die's own trackers, which it reduces to one count
+of the sibling's writes to this die and its half of the handshake. Besides
+the order of completions, it checks that no acknowledgement of a write
+tagged before a reset lowers a count on either die. Its writer decided that
+a link reset closes only an open epoch that holds writes, since an empty one
+has nothing to clear, that acknowledgements already past this die's FIFO
+halves survive a ``clk_d2d`` reset with the old generation, and that
+acknowledgements of this die's writes held at the sibling survive a core
+reset of this die. The run with repeated resets leaves out the completions,
+so that it ends within five minutes.
 
 ``model/tracker_pipeline.m`` models one tracker cycle by cycle, with its
 macro, row register, open and closing rows, outstanding counts and zero
@@ -865,9 +928,6 @@ the models' own notes (``model/README.rst``).
 The points below are open in the current RTL. Each is also listed in the
 README.
 
-* Acknowledgements of writes sent before a reset can release a completion
-  early (section 10.6). The bench run ``stale_acks`` shows it and stays
-  failing on the open list.
 * The tracker checks a queued row update against its epoch's zero flag only
   when the update reaches the head of an empty queue, and it does not serve
   counts of three or more ahead of exact ones. The release bound of
@@ -877,7 +937,11 @@ README.
   whose random traffic in the review run was drawn differently, released a
   completion 11 cycles after its last acknowledgement.
 * The release bound is suspended for up to 126 cycles while a tracker sweeps
-  its closed rows after a link reset.
+  its closed rows after a link reset, and while the link is quiet.
+* While the link is quiet, the header ports of three segments stay closed
+  for as long as the sibling takes to acknowledge the writes it holds from
+  this die. The block cannot tell a write for the sibling before it is
+  tagged, so it closes the whole port.
 * The 15 writes of headroom of section 4.6 hold only while the wrap rule
   accepts the overflow close. A sibling die that sends many link resets
   behind one held write can bring the current epoch to the wrap limit, and

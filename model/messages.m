@@ -5,7 +5,8 @@
 -- one atomic action of a unit. Left out: segments 2 and 3, the data path and
 -- payload, memory reads, counter overflow and its forced close, the packing
 -- of up to four tags in one die-to-die message, and the sibling die's own
--- trackers, which are reduced to one counter of its writes to this die.
+-- trackers, which are reduced to one counter of its writes to this die and
+-- its half of the link-reset handshake.
 
 -- ----------------------------------------------------------------------------
 -- Sizes and switches
@@ -17,19 +18,28 @@ const
   WRITES            : 2;
   COMPLETIONS       : 2;
 
-  -- A second link reset before the acknowledgements from before the first
-  -- have arrived is outside the guarantee, so one reset is taken per run.
+  -- Resets of either kind on either die, in any order. The run with repeated
+  -- resets takes the completions out to stay within five minutes.
   RESETS            : 1;
+  COMPLETIONS_ARRIVE : true;
   CHANNEL_DEPTH     : 2;
   DIE_LINK          : 1;
   SIBLING           : 2;
 
-  -- Acknowledgements of writes tagged before a core reset may still arrive
-  -- after it. The specification leaves this open, so it stays off by default.
-  CORE_RESET_ACKS   : false;
+  -- Sibling acknowledgements of writes tagged before a core reset of this
+  -- die may still arrive after it.
+  CORE_RESET_ACKS   : true;
 
-  -- An increment to the sibling that still carries the generation before a
-  -- link reset is dropped, because the reset already cleared its count.
+  -- The segment bridges are reset with rst_core_n, so no segment-port
+  -- acknowledgement of a write from before a core reset arrives after it.
+  BRIDGES_RESET_WITH_CORE : true;
+
+  -- Link-reset handshake: link-reset and link-reset-done messages, sibling
+  -- writes held and received acknowledgements discarded until done.
+  HANDSHAKE         : true;
+
+  -- An increment to the sibling of a write tagged before a link reset is
+  -- dropped, because the reset already cleared its count.
   DROP_STALE_INCREMENTS : true;
 
 -- ----------------------------------------------------------------------------
@@ -46,8 +56,9 @@ type
   count_t      : 0..WRITES;
   depth_t      : 0..CHANNEL_DEPTH;
 
-  write_phase  : enum { W_IDLE, W_AT_SIBLING, W_INCREMENT, W_DELIVERED,
-                        W_ACKED, W_DONE, W_LOST };
+  -- W_INSIDE: a write to the sibling that has not yet left the die-link egress
+  write_phase  : enum { W_IDLE, W_AT_SIBLING, W_INCREMENT, W_INSIDE,
+                        W_DELIVERED, W_ACKED, W_DONE, W_LOST };
 
   write_t: record
     phase        : write_phase;
@@ -58,6 +69,8 @@ type
     generation   : boolean;
     foreign_gen  : boolean;
     excused      : boolean;
+    stale        : boolean;
+    sibling_stale: boolean;
   end;
 
   completion_phase : enum { C_IDLE, C_HELD, C_RELEASED, C_LOST };
@@ -70,20 +83,26 @@ type
     before   : array [write_id] of boolean;
   end;
 
-  message_kind : enum { M_ACK, M_LINK_RESET };
+  message_kind : enum { M_ACK, M_LINK_RESET, M_LINK_REPLY, M_LINK_DONE };
 
-  -- acknowledgement of this die's tag, sibling to here
+  -- announced link reset still to be sent
+  announce_t   : enum { A_NONE, A_RESET, A_REPLY };
+
+  -- acknowledgement of this die's tag, sibling to here. stale is a check
+  -- field: the write's count was cleared by a reset after it was tagged.
   rx_message: record
     kind       : message_kind;
     segment    : segment_t;
     epoch      : epoch_t;
     generation : boolean;
+    stale      : boolean;
   end;
 
   -- acknowledgement of the sibling's tag, here to sibling
   tx_message: record
     kind       : message_kind;
     generation : boolean;
+    stale      : boolean;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -108,11 +127,15 @@ var
   rx_fill      : depth_t;
   tx_queue     : array [0..CHANNEL_DEPTH-1] of tx_message;
   tx_fill      : depth_t;
-  link_reset_to_send : boolean;
+  announce     : announce_t;
+  quiet        : boolean;
+  done_owed    : boolean;
 
   sibling_gen       : boolean;
   sibling_count     : count_t;
-  sibling_reset_to_send : boolean;
+  sibling_announce  : announce_t;
+  sibling_quiet     : boolean;
+  sibling_done_owed : boolean;
 
   resets_left  : 0..RESETS;
 
@@ -181,6 +204,53 @@ begin
   return w.phase = W_ACKED | w.phase = W_DONE | w.phase = W_LOST | w.excused;
 end;
 
+
+-- writes of this die to the sibling that have not left the die-link egress
+function sibling_writes_inside(): boolean;
+begin
+  for w: write_id do
+    if (writes[w].phase = W_INCREMENT | writes[w].phase = W_INSIDE)
+       & !writes[w].from_sibling & writes[w].dest = SIBLING then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- writes from the sibling on this die whose acknowledgement is not yet sent
+function foreign_writes_open(): boolean;
+begin
+  for w: write_id do
+    if (writes[w].phase = W_INCREMENT | writes[w].phase = W_DELIVERED
+        | writes[w].phase = W_ACKED) & writes[w].from_sibling then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- writes of this die held at the sibling and not yet acknowledged there
+function writes_at_sibling_open(): boolean;
+begin
+  for w: write_id do
+    if writes[w].phase = W_DELIVERED & !writes[w].from_sibling & writes[w].dest = SIBLING then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- sibling writes still between the sibling's egress and this die's port
+function writes_from_sibling_in_flight(): boolean;
+begin
+  for w: write_id do
+    if writes[w].phase = W_AT_SIBLING then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
 procedure clear_write(w: write_id; phase: write_phase);
 begin
   writes[w].phase := phase;
@@ -191,6 +261,8 @@ begin
   undefine writes[w].generation;
   undefine writes[w].foreign_gen;
   undefine writes[w].excused;
+  undefine writes[w].stale;
+  undefine writes[w].sibling_stale;
 end;
 
 procedure clear_completion(c: completion_id; phase: completion_phase);
@@ -249,11 +321,49 @@ end;
 -- tracker decrement for one acknowledgement
 procedure decrement(s: segment_t; e: epoch_t; t: target_t);
 begin
-  if counts[s][e][t] = 0 then
-    assert CORE_RESET_ACKS "acknowledgement with no matching count";
-  else
-    counts[s][e][t] := counts[s][e][t] - 1;
-  endif;
+  assert counts[s][e][t] > 0 "acknowledgement with no matching count";
+  counts[s][e][t] := counts[s][e][t] - 1;
+end;
+
+-- Every acknowledgement of a write of this die that is still on its way
+-- becomes stale: the write's count is gone.
+procedure mark_own_stale();
+begin
+  for w: write_id do
+    if writes[w].phase != W_IDLE & writes[w].phase != W_AT_SIBLING
+       & writes[w].phase != W_DONE & writes[w].phase != W_LOST
+       & !writes[w].from_sibling & writes[w].dest = SIBLING then
+      writes[w].stale := true;
+    endif;
+  endfor;
+  for i: 0..CHANNEL_DEPTH-1 do
+    if i < rx_fill then
+      if rx_queue[i].kind = M_ACK then
+        rx_queue[i].stale := true;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- the same for the sibling's writes to this die
+procedure mark_sibling_stale();
+begin
+  for w: write_id do
+    if writes[w].phase = W_AT_SIBLING then
+      writes[w].sibling_stale := true;
+    elsif writes[w].phase != W_IDLE & writes[w].phase != W_DONE & writes[w].phase != W_LOST then
+      if writes[w].from_sibling then
+        writes[w].sibling_stale := true;
+      endif;
+    endif;
+  endfor;
+  for i: 0..CHANNEL_DEPTH-1 do
+    if i < tx_fill then
+      if tx_queue[i].kind = M_ACK then
+        tx_queue[i].stale := true;
+      endif;
+    endif;
+  endfor;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -266,16 +376,15 @@ end;
 procedure link_reset();
 begin
   for s: segment_t do
-    if holds_writes[s] then
-      assert may_advance(s) "link reset closes onto a referred epoch";
+    if holds_writes[s] & may_advance(s) then
       current[s] := next_epoch(current[s]);
       holds_writes[s] := false;
       close_pending[s] := false;
+    elsif holds_writes[s] then
+      close_pending[s] := true;
     endif;
     for e: epoch_t do
-      if e != current[s] then
-        counts[s][e][1] := 0;
-      endif;
+      counts[s][e][1] := 0;
     endfor;
   endfor;
 
@@ -288,7 +397,22 @@ begin
     endif;
   endfor;
 
+  mark_own_stale();
   generation := !generation;
+  if HANDSHAKE then
+    quiet := true;
+  endif;
+end;
+
+-- the sibling's link reset, reduced to its count of writes to this die
+procedure sibling_link_reset();
+begin
+  mark_sibling_stale();
+  sibling_gen := !sibling_gen;
+  sibling_count := 0;
+  if HANDSHAKE then
+    sibling_quiet := true;
+  endif;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -319,10 +443,14 @@ begin
   generation := false;
   clear_rx();
   clear_tx();
-  link_reset_to_send := false;
+  announce := A_NONE;
+  quiet := false;
+  done_owed := false;
   sibling_gen := false;
   sibling_count := 0;
-  sibling_reset_to_send := false;
+  sibling_announce := A_NONE;
+  sibling_quiet := false;
+  sibling_done_owed := false;
   resets_left := RESETS;
 end;
 
@@ -330,9 +458,13 @@ end;
 -- Posted writes
 -- ----------------------------------------------------------------------------
 
+-- While the die is quiet every header port is closed but the die-link
+-- segment's, which never brings a write addressed to the sibling.
 ruleset w: write_id; s: segment_t; d: node_t do
   rule "tag own write"
     writes[w].phase = W_IDLE & d != s
+    & (s = DIE_LINK -> d != SIBLING)
+    & (!quiet | s = DIE_LINK)
   ==>
   begin
     writes[w].phase := W_INCREMENT;
@@ -342,17 +474,19 @@ ruleset w: write_id; s: segment_t; d: node_t do
     writes[w].epoch := current[s];
     writes[w].generation := generation;
     writes[w].excused := false;
+    writes[w].stale := false;
     holds_writes[s] := true;
   end;
 end;
 
 ruleset w: write_id do
   rule "sibling sends write"
-    writes[w].phase = W_IDLE
+    writes[w].phase = W_IDLE & !sibling_quiet
   ==>
   begin
     writes[w].phase := W_AT_SIBLING;
     writes[w].foreign_gen := sibling_gen;
+    writes[w].sibling_stale := false;
     sibling_count := sibling_count + 1;
   end;
 
@@ -367,11 +501,12 @@ ruleset w: write_id do
     writes[w].epoch := current[DIE_LINK];
     writes[w].generation := generation;
     writes[w].excused := false;
+    writes[w].stale := false;
     holds_writes[DIE_LINK] := true;
   end;
 
   -- The increment reaches the tracker before the write can leave its
-  -- egress, so the write is delivered in the same step.
+  -- egress. A write between segments is delivered in the same step.
   rule "increment arrives"
     writes[w].phase = W_INCREMENT
   ==>
@@ -380,10 +515,23 @@ ruleset w: write_id do
     s := writes[w].ingress;
     e := writes[w].epoch;
     t := target_of(writes[w]);
-    if !(DROP_STALE_INCREMENTS & t = 1 & writes[w].generation != generation) then
+    if !(DROP_STALE_INCREMENTS & t = 1 & writes[w].stale) then
       assert counts[s][e][t] < WRITES "counter overflow";
       counts[s][e][t] := counts[s][e][t] + 1;
     endif;
+    if t = 1 then
+      writes[w].phase := W_INSIDE;
+    else
+      writes[w].phase := W_DELIVERED;
+    endif;
+  end;
+
+  -- The adapter delivers the write at the sibling ahead of any message that
+  -- this die sends later.
+  rule "write leaves for the sibling"
+    writes[w].phase = W_INSIDE
+  ==>
+  begin
     writes[w].phase := W_DELIVERED;
   end;
 
@@ -394,17 +542,22 @@ ruleset w: write_id do
     writes[w].phase := W_ACKED;
   end;
 
+  -- Acknowledgements are dropped while a link reset of the die's own waits to
+  -- be announced, because the die that receives it clears their counts.
   rule "sibling acknowledges"
-    writes[w].phase = W_DELIVERED & writes[w].dest = SIBLING
-    & !sibling_reset_to_send & rx_fill < CHANNEL_DEPTH
+    writes[w].phase = W_DELIVERED & writes[w].dest = SIBLING & !writes[w].from_sibling
+    & (sibling_announce = A_RESET | rx_fill < CHANNEL_DEPTH)
   ==>
   var m: rx_message;
   begin
-    m.kind := M_ACK;
-    m.segment := writes[w].ingress;
-    m.epoch := writes[w].epoch;
-    m.generation := writes[w].generation;
-    push_rx(m);
+    if sibling_announce != A_RESET then
+      m.kind := M_ACK;
+      m.segment := writes[w].ingress;
+      m.epoch := writes[w].epoch;
+      m.generation := writes[w].generation;
+      m.stale := writes[w].stale;
+      push_rx(m);
+    endif;
     writes[w].phase := W_DONE;
   end;
 
@@ -412,14 +565,16 @@ ruleset w: write_id do
   -- reset never clears the count of a write between segments of this die.
   rule "segment port acknowledgement"
     writes[w].phase = W_ACKED
-    & (!writes[w].from_sibling | (!link_reset_to_send & tx_fill < CHANNEL_DEPTH))
+    & (!writes[w].from_sibling | announce = A_RESET | tx_fill < CHANNEL_DEPTH)
   ==>
   var m: tx_message;
   begin
+    assert !writes[w].stale "stale segment-port acknowledgement counted";
     decrement(writes[w].ingress, writes[w].epoch, target_of(writes[w]));
-    if writes[w].from_sibling then
+    if writes[w].from_sibling & announce != A_RESET then
       m.kind := M_ACK;
       m.generation := writes[w].foreign_gen;
+      m.stale := writes[w].sibling_stale;
       push_tx(m);
     endif;
     writes[w].phase := W_DONE;
@@ -427,7 +582,7 @@ ruleset w: write_id do
 end;
 
 -- ----------------------------------------------------------------------------
--- Message port
+-- Message port of this die
 -- ----------------------------------------------------------------------------
 
 rule "receive from sibling"
@@ -439,28 +594,67 @@ begin
   pop_rx();
   switch m.kind
   case M_ACK:
-    if m.generation = generation then
+    if m.generation = generation & !quiet then
+      assert !m.stale "stale acknowledgement counted";
       decrement(m.segment, m.epoch, 1);
     endif;
   case M_LINK_RESET:
     link_reset();
+    if HANDSHAKE then
+      done_owed := true;
+      if announce != A_RESET then
+        announce := A_REPLY;
+      endif;
+    endif;
+  case M_LINK_REPLY:
+    assert HANDSHAKE "link-reset reply without handshake";
+    done_owed := true;
+  case M_LINK_DONE:
+    assert HANDSHAKE "link-reset done without handshake";
+    if announce = A_NONE then
+      quiet := false;
+    endif;
   else
     error "unexpected message from sibling";
   endswitch;
 end;
 
+-- Sent only once every write to the sibling tagged before the link reset has
+-- left the die-link egress, so that the sibling's done covers it.
 rule "send link reset"
-  link_reset_to_send & tx_fill < CHANNEL_DEPTH
+  announce != A_NONE & tx_fill < CHANNEL_DEPTH
+  & (HANDSHAKE -> !sibling_writes_inside())
 ==>
 var m: tx_message;
 begin
-  m.kind := M_LINK_RESET;
+  if announce = A_RESET then
+    m.kind := M_LINK_RESET;
+  else
+    m.kind := M_LINK_REPLY;
+  endif;
   undefine m.generation;
+  undefine m.stale;
   push_tx(m);
-  link_reset_to_send := false;
+  announce := A_NONE;
 end;
 
--- a link reset message is never answered with another
+rule "send link-reset done"
+  done_owed & !foreign_writes_open() & tx_fill < CHANNEL_DEPTH
+==>
+var m: tx_message;
+begin
+  m.kind := M_LINK_DONE;
+  undefine m.generation;
+  undefine m.stale;
+  push_tx(m);
+  done_owed := false;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Message port of the sibling
+-- ----------------------------------------------------------------------------
+
+-- a link-reset message is never answered with another link-reset message
 rule "sibling receives"
   tx_fill > 0
 ==>
@@ -470,29 +664,61 @@ begin
   pop_tx();
   switch m.kind
   case M_ACK:
-    if m.generation = sibling_gen then
+    if m.generation = sibling_gen & !sibling_quiet then
+      assert !m.stale "sibling counts a stale acknowledgement";
       assert sibling_count > 0 "sibling acknowledgement with no matching count";
       sibling_count := sibling_count - 1;
     endif;
   case M_LINK_RESET:
-    sibling_gen := !sibling_gen;
-    sibling_count := 0;
+    sibling_link_reset();
+    if HANDSHAKE then
+      sibling_done_owed := true;
+      if sibling_announce != A_RESET then
+        sibling_announce := A_REPLY;
+      endif;
+    endif;
+  case M_LINK_REPLY:
+    sibling_done_owed := true;
+  case M_LINK_DONE:
+    if sibling_announce = A_NONE then
+      sibling_quiet := false;
+    endif;
   else
     error "unexpected message at sibling";
   endswitch;
 end;
 
 rule "sibling sends link reset"
-  sibling_reset_to_send & rx_fill < CHANNEL_DEPTH
+  sibling_announce != A_NONE & rx_fill < CHANNEL_DEPTH
+  & (HANDSHAKE -> !writes_from_sibling_in_flight())
 ==>
 var m: rx_message;
 begin
-  m.kind := M_LINK_RESET;
+  if sibling_announce = A_RESET then
+    m.kind := M_LINK_RESET;
+  else
+    m.kind := M_LINK_REPLY;
+  endif;
   undefine m.segment;
   undefine m.epoch;
   undefine m.generation;
+  undefine m.stale;
   push_rx(m);
-  sibling_reset_to_send := false;
+  sibling_announce := A_NONE;
+end;
+
+rule "sibling sends link-reset done"
+  sibling_done_owed & !writes_at_sibling_open() & rx_fill < CHANNEL_DEPTH
+==>
+var m: rx_message;
+begin
+  m.kind := M_LINK_DONE;
+  undefine m.segment;
+  undefine m.epoch;
+  undefine m.generation;
+  undefine m.stale;
+  push_rx(m);
+  sibling_done_owed := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -501,7 +727,7 @@ end;
 
 ruleset c: completion_id; s: segment_t do
   rule "completion takes vector"
-    completions[c].phase = C_IDLE
+    COMPLETIONS_ARRIVE & completions[c].phase = C_IDLE & (!quiet | s = DIE_LINK)
   ==>
   begin
     completions[c].phase := C_HELD;
@@ -517,6 +743,7 @@ ruleset c: completion_id; s: segment_t do
     endfor;
     for w: write_id do
       completions[c].before[w] := writes[w].phase = W_INCREMENT
+                                | writes[w].phase = W_INSIDE
                                 | writes[w].phase = W_DELIVERED
                                 | writes[w].phase = W_ACKED;
     endfor;
@@ -579,7 +806,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Resets
+-- Resets of this die
 -- ----------------------------------------------------------------------------
 
 -- Acknowledgements already past this die's FIFO halves survive, and carry the
@@ -591,7 +818,7 @@ begin
   resets_left := resets_left - 1;
   clear_tx();
   link_reset();
-  link_reset_to_send := true;
+  announce := A_RESET;
 end;
 
 rule "clk_core reset"
@@ -602,19 +829,26 @@ begin
 
   for w: write_id do
     switch writes[w].phase
-    case W_INCREMENT:
+    case W_INCREMENT, W_INSIDE:
       clear_write(w, W_LOST);
     case W_ACKED:
-      if !CORE_RESET_ACKS then
+      if BRIDGES_RESET_WITH_CORE | writes[w].from_sibling then
         clear_write(w, W_LOST);
       else
         writes[w].excused := true;
+        writes[w].stale := true;
       endif;
     case W_DELIVERED:
-      if !CORE_RESET_ACKS then
+      if writes[w].from_sibling then
         clear_write(w, W_LOST);
-      else
+      elsif writes[w].dest = SIBLING & CORE_RESET_ACKS then
         writes[w].excused := true;
+        writes[w].stale := true;
+      elsif writes[w].dest != SIBLING & !BRIDGES_RESET_WITH_CORE then
+        writes[w].excused := true;
+        writes[w].stale := true;
+      else
+        clear_write(w, W_LOST);
       endif;
     else
     endswitch;
@@ -642,27 +876,58 @@ begin
   generation := false;
 
   clear_tx();
-  if !CORE_RESET_ACKS then
+  if CORE_RESET_ACKS then
+    mark_own_stale();
+  else
     clear_rx();
   endif;
-  link_reset_to_send := true;
+  announce := A_RESET;
+  done_owed := false;
+  if HANDSHAKE then
+    quiet := true;
+  endif;
 end;
 
--- the sibling's own reset of either clock
-rule "sibling reset"
+-- ----------------------------------------------------------------------------
+-- Resets of the sibling
+-- ----------------------------------------------------------------------------
+
+-- A core reset of the sibling loses this die's writes held there, since its
+-- bridges are reset with it. Messages beyond its FIFO halves survive.
+rule "sibling core reset"
   resets_left > 0
 ==>
 begin
   resets_left := resets_left - 1;
   for w: write_id do
-    if writes[w].phase = W_DELIVERED & writes[w].dest = SIBLING then
+    if writes[w].phase = W_DELIVERED & writes[w].dest = SIBLING & !writes[w].from_sibling then
       writes[w].phase := W_LOST;
       writes[w].excused := true;
     endif;
   endfor;
-  sibling_gen := !sibling_gen;
-  sibling_count := 0;
-  sibling_reset_to_send := true;
+  sibling_link_reset();
+  sibling_gen := false;
+  sibling_done_owed := false;
+  sibling_announce := A_RESET;
+end;
+
+-- A clk_d2d reset of the sibling loses the messages on their way to this
+-- die, and keeps this die's writes.
+rule "sibling clk_d2d reset"
+  resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  for i: 0..CHANNEL_DEPTH-1 do
+    if i < rx_fill then
+      if rx_queue[i].kind = M_ACK then
+        rx_queue[i].stale := true;
+      endif;
+    endif;
+  endfor;
+  clear_rx();
+  sibling_link_reset();
+  sibling_announce := A_RESET;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -689,4 +954,5 @@ liveness "counts drain"
     endforall
     & oldest[s] = current[s]
   endforall
-  & sibling_count = 0 & rx_fill = 0 & tx_fill = 0;
+  & sibling_count = 0 & rx_fill = 0 & tx_fill = 0
+  & !quiet & !sibling_quiet;

@@ -34,7 +34,22 @@ $(MODEL_BUILD)/tracker_progress.c: $(MODEL_BUILD)/tracker_progress.m
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
 	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
 
-MODEL_RUNS := messages tracker_pipeline tracker_progress
+# Repeated resets on both dies run at 3 epochs and without completions. The
+# order of completions then rests on the counts, which the run still checks
+# against stale acknowledgements.
+$(MODEL_BUILD)/messages_resets.m: $(MODEL_SOURCE)/messages.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  EPOCHS            : 4;/  EPOCHS            : 3;/' \
+	    -e 's/^  COMPLETIONS       : 2;/  COMPLETIONS       : 1;/' \
+	    -e 's/^  RESETS            : 1;/  RESETS            : 3;/' \
+	    -e 's/^  COMPLETIONS_ARRIVE : true;/  COMPLETIONS_ARRIVE : false;/' $< > $@
+	grep -q '^  RESETS            : 3;' $@
+
+$(MODEL_BUILD)/messages_resets.c: $(MODEL_BUILD)/messages_resets.m
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
+	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
+
+MODEL_RUNS := messages messages_resets tracker_pipeline tracker_progress
 
 $(addprefix $(MODEL_BUILD)/,$(MODEL_RUNS)): %: %.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread

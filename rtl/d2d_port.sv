@@ -21,7 +21,11 @@ module d2d_port
   input  logic                             remote_hold,
   input  logic                             generation,
   output logic                             link_reset,
+  output logic                             link_quiet,
   output logic [MESSAGE_SLOTS-1:0]         err_stale_ack,
+  input  logic [SEGMENTS-1:0]              sibling_tagged,
+  input  logic                             sibling_sent,
+  input  logic [SEGMENTS-1:0]              foreign_tagged,
 
   // Die-to-die side
   input  logic                             clk_d2d,
@@ -46,6 +50,15 @@ module d2d_port
   // Entries in flight at the die-to-die input once rx_ready is lowered
   localparam int RX_RESERVE = 3;
 
+  // Writes to the sibling that can be inside the block: four posted entries
+  // at each switch input and the die-link egress port and skid registers.
+  localparam int INSIDE_W  = 5;
+  localparam int FOREIGN_W = 16;
+
+  function automatic logic [2:0] count_ones(input logic [SEGMENTS-1:0] bits);
+    count_ones = (3'(bits[0]) + 3'(bits[1])) + (3'(bits[2]) + 3'(bits[3]));
+  endfunction
+
   logic [DEPTH-1:0][ENTRY_W-1:0] tx_storage;
   logic [DEPTH-1:0][ENTRY_W-1:0] rx_storage;
   logic [INDEX_W:0]              tx_write_gray;
@@ -64,7 +77,21 @@ module d2d_port
   logic link_up;
   logic link_up_last;
   logic core_fresh;
+  logic own_up;
+  logic own_reset_due;
   logic announce;
+  logic announce_pending;
+  logic announce_reply;
+  logic done_push;
+  logic done_owed;
+  logic announce_ready;
+  logic done_ready;
+  logic control_due;
+  logic link_event;
+  logic link_event_now;
+  logic reset_popped;
+  logic start_popped;
+  logic done_popped;
 
   weft_sync u_d2d_alive (
     .clk      (clk),
@@ -88,6 +115,9 @@ module d2d_port
     end
   end
 
+  assign own_up        = link_up && !link_up_last;
+  assign own_reset_due = own_up || (announce_pending && !announce_reply);
+
   // --------------------------------------------------------------------------
   // Acknowledgement packing
   // --------------------------------------------------------------------------
@@ -98,8 +128,10 @@ module d2d_port
   logic [ENTRY_W-1:0]   tx_entry;
   logic [INDEX_W:0]     tx_free;
 
+  // Foreign tags are dropped until the link-reset message of an own reset
+  // has been queued, because the sibling clears their counts when it takes it.
   always_ff @(posedge clk) begin
-    if (!link_up) begin
+    if (!link_up || own_reset_due) begin
       message_valid <= 1'b0;
     end else begin
       message_valid <= |(ack_valid & ack_ftag_valid);
@@ -111,19 +143,18 @@ module d2d_port
     message_slots <= ack_ftag;
   end
 
-  // The link-reset message goes first. Acknowledgements that meet it are
-  // dropped, because the sibling clears their counts when it handles it.
-  assign announce = !link_up_last;
+  assign tx_push  = link_up && (announce || done_push || message_valid);
+  assign tx_entry = announce  ? {MESSAGE_LINK_RESET, 3'b000, announce_reply, {SLOTS_W{1'b0}}}
+                  : done_push ? {MESSAGE_LINK_DONE, 4'b0000, {SLOTS_W{1'b0}}}
+                  :             {MESSAGE_ACKS, message_mask, message_slots};
 
-  assign tx_push  = link_up && (announce || message_valid);
-  assign tx_entry = announce ? {MESSAGE_LINK_RESET, 4'b0000, {SLOTS_W{1'b0}}}
-                             : {MESSAGE_ACKS, message_mask, message_slots};
-
+  // The acknowledgement ports are also held while a handshake message is
+  // ready, so that the message register empties and the message goes out.
   always_ff @(posedge clk) begin
     if (!link_up) begin
       tx_hold <= 1'b0;
     end else begin
-      tx_hold <= tx_free <= (INDEX_W+1)'(TX_RESERVE);
+      tx_hold <= (tx_free <= (INDEX_W+1)'(TX_RESERVE)) || control_due;
     end
   end
 
@@ -151,6 +182,7 @@ module d2d_port
   logic [1:0]           rx_kind;
   logic [SEGMENTS-1:0]  rx_mask;
   logic [MESSAGE_SLOTS-1:0] slot_current;
+  logic [MESSAGE_SLOTS-1:0] slot_counted;
   logic [MESSAGE_SLOTS-1:0] slot_stale;
 
   assign rx_pop  = rx_not_empty && !remote_hold;
@@ -185,7 +217,9 @@ module d2d_port
     end
   end
 
-  assign slot_stale = rx_mask & ~slot_current;
+  // Every acknowledgement received while the link is quiet is discarded
+  assign slot_counted = link_quiet ? '0 : slot_current;
+  assign slot_stale   = rx_mask & ~slot_counted;
 
   always_ff @(posedge clk) begin
     if (!link_up) begin
@@ -193,8 +227,8 @@ module d2d_port
       remote_slot_valid <= '0;
       err_stale_ack     <= '0;
     end else begin
-      remote_valid      <= rx_pop && (rx_kind == MESSAGE_ACKS) && |(rx_mask & slot_current);
-      remote_slot_valid <= rx_pop && (rx_kind == MESSAGE_ACKS) ? rx_mask & slot_current : '0;
+      remote_valid      <= rx_pop && (rx_kind == MESSAGE_ACKS) && |(rx_mask & slot_counted);
+      remote_slot_valid <= rx_pop && (rx_kind == MESSAGE_ACKS) ? rx_mask & slot_counted : '0;
       err_stale_ack     <= rx_pop && (rx_kind == MESSAGE_ACKS) ? slot_stale : '0;
     end
   end
@@ -203,14 +237,84 @@ module d2d_port
     remote_slot_tag <= rx_entry[SLOTS_W-1:0];
   end
 
+  // --------------------------------------------------------------------------
+  // Link-reset handshake
+  // --------------------------------------------------------------------------
+  logic [INSIDE_W-1:0]  sibling_inside;
+  logic [FOREIGN_W-1:0] foreign_open;
+  logic [FOREIGN_W+1:0] foreign_next;
+
+  assign reset_popped   = link_up && rx_pop && (rx_kind == MESSAGE_LINK_RESET);
+  assign start_popped   = reset_popped && !rx_mask[0];
+  assign done_popped    = link_up && rx_pop && (rx_kind == MESSAGE_LINK_DONE);
+  assign link_event_now = (own_up && !core_fresh) || start_popped;
+
+  // The flip comes one cycle after the ports close, so a header accepted
+  // in that cycle is tagged with the old generation and drained with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      link_event <= 1'b0;
       link_reset <= 1'b0;
     end else begin
-      link_reset <= (link_up && !link_up_last && !core_fresh)
-                 || (link_up && rx_pop && (rx_kind == MESSAGE_LINK_RESET));
+      link_event <= link_event_now;
+      link_reset <= link_event;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_quiet       <= 1'b1;
+      announce_pending <= 1'b1;
+      announce_reply   <= 1'b0;
+      done_owed        <= 1'b0;
+    end else begin
+      if (link_event_now) begin
+        link_quiet <= 1'b1;
+      end else if (done_popped && !announce_pending) begin
+        link_quiet <= 1'b0;
+      end
+
+      if (own_up && !core_fresh) begin
+        announce_pending <= 1'b1;
+        announce_reply   <= 1'b0;
+      end else if (start_popped) begin
+        announce_pending <= 1'b1;
+        announce_reply   <= !announce_pending || announce_reply;
+      end else if (announce) begin
+        announce_pending <= 1'b0;
+      end
+
+      if (reset_popped) begin
+        done_owed <= 1'b1;
+      end else if (done_push) begin
+        done_owed <= 1'b0;
+      end
+    end
+  end
+
+  // The link-reset message waits until every write to the sibling tagged
+  // before the flip has left the die-link egress.
+  assign announce_ready = announce_pending && !link_event && !link_reset && (sibling_inside == '0);
+  assign done_ready     = done_owed && (foreign_open == '0);
+  assign control_due    = link_up && (announce_ready || done_ready) && (tx_free > (INDEX_W+1)'(TX_RESERVE));
+  assign announce       = control_due && announce_ready && !message_valid;
+  assign done_push      = control_due && done_ready && !announce_ready && !message_valid;
+
+  // Writes to the sibling inside the block, and writes from it not yet
+  // acknowledged
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sibling_inside <= '0;
+      foreign_open   <= '0;
+    end else begin
+      sibling_inside <= sibling_inside + INSIDE_W'(count_ones(sibling_tagged))
+                      - INSIDE_W'(sibling_sent);
+      foreign_open   <= foreign_next[FOREIGN_W+1] ? '0 : foreign_next[FOREIGN_W-1:0];
+    end
+  end
+
+  assign foreign_next = {2'b00, foreign_open} + (FOREIGN_W+2)'(count_ones(foreign_tagged))
+                      - (FOREIGN_W+2)'(count_ones(ack_valid & ack_ftag_valid));
 
   // ==========================================================================
   // Die-to-die side

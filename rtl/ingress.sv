@@ -10,6 +10,7 @@ module ingress
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         hold_headers,
 
   // Header port
   input  logic         in_hdr_valid,
@@ -280,7 +281,7 @@ module ingress
       in_hdr_ready <= 1'b0;
       np_stop      <= 1'b1;
     end else begin
-      in_hdr_ready <= posted_room & hold_room & cfg_room;
+      in_hdr_ready <= posted_room & hold_room & cfg_room & ~hold_headers;
       np_stop      <= read_ahead >= 4'd4;
     end
   end

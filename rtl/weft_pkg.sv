@@ -44,6 +44,7 @@ package weft_pkg;
   // --------------------------------------------------------------------------
   localparam logic [1:0] MESSAGE_ACKS       = 2'd0;
   localparam logic [1:0] MESSAGE_LINK_RESET = 2'd1;
+  localparam logic [1:0] MESSAGE_LINK_DONE  = 2'd3;
 
   // --------------------------------------------------------------------------
   // Shared types

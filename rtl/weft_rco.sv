@@ -479,6 +479,32 @@ module weft_rco (
   assign remote_hold = |tracker_remote_hold;
 
   // --------------------------------------------------------------------------
+  // Link-reset handshake
+  // --------------------------------------------------------------------------
+  logic              link_quiet;
+  logic [3:0]        hold_headers;
+  logic [3:0]        sibling_tagged;
+  logic [3:0]        foreign_tagged;
+  logic              sibling_sent;
+  logic [2:0]        link_out_kind;
+  logic [11:0]       link_out_tag;
+
+  // The die-link port stays open, since the sibling never sends a write
+  // that routes back to it.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      hold_headers[s]   = link_quiet && (die_link != 2'(s));
+      sibling_tagged[s] = push_valid[s] && !push_read[s] && (push_tag[s][11:10] == push_tag[s][9:8]);
+      foreign_tagged[s] = push_valid[s] && push_ftag_valid[s];
+    end
+  end
+
+  assign link_out_kind = out_hdr_data[die_link][127:125];
+  assign link_out_tag  = out_hdr_tag[die_link];
+  assign sibling_sent  = out_hdr_valid[die_link] && out_hdr_ready[die_link] && (link_out_kind == weft_pkg::KIND_MWR)
+                      && (link_out_tag[11:10] == link_out_tag[9:8]);
+
+  // --------------------------------------------------------------------------
   // Ingress
   // --------------------------------------------------------------------------
 
@@ -488,6 +514,7 @@ module weft_rco (
     .clk                (clk),
     .rst_n              (rst_n),
     .test_mode          (test_mode),
+    .hold_headers       (hold_headers[0]),
     .in_hdr_valid       (in_hdr_valid[0]),
     .in_hdr_ready       (in_hdr_ready[0]),
     .in_hdr_data        (in_hdr_data[0]),
@@ -560,6 +587,7 @@ module weft_rco (
     .clk                (clk),
     .rst_n              (rst_n),
     .test_mode          (test_mode),
+    .hold_headers       (hold_headers[1]),
     .in_hdr_valid       (in_hdr_valid[1]),
     .in_hdr_ready       (in_hdr_ready[1]),
     .in_hdr_data        (in_hdr_data[1]),
@@ -632,6 +660,7 @@ module weft_rco (
     .clk                (clk),
     .rst_n              (rst_n),
     .test_mode          (test_mode),
+    .hold_headers       (hold_headers[2]),
     .in_hdr_valid       (in_hdr_valid[2]),
     .in_hdr_ready       (in_hdr_ready[2]),
     .in_hdr_data        (in_hdr_data[2]),
@@ -704,6 +733,7 @@ module weft_rco (
     .clk                (clk),
     .rst_n              (rst_n),
     .test_mode          (test_mode),
+    .hold_headers       (hold_headers[3]),
     .in_hdr_valid       (in_hdr_valid[3]),
     .in_hdr_ready       (in_hdr_ready[3]),
     .in_hdr_data        (in_hdr_data[3]),
@@ -1149,7 +1179,11 @@ module weft_rco (
     .remote_hold       (remote_hold),
     .generation        (generation),
     .link_reset        (link_reset),
+    .link_quiet        (link_quiet),
     .err_stale_ack     (err_stale_ack),
+    .sibling_tagged    (sibling_tagged),
+    .sibling_sent      (sibling_sent),
+    .foreign_tagged    (foreign_tagged),
     .clk_d2d           (clk_link),
     .rst_d2d_n         (rst_link_n),
     .d2d_tx_valid      (d2d_tx_valid),

@@ -181,6 +181,8 @@ module weft_rco_tb;
 
   bit          rx_busy;
   logic [63:0] rx_message;
+  bit          sib_done_owed;
+  longint      sib_done_mark;
   int          rx_ids[$];
   logic [63:0] rx_extra[$];
   longint      rx_taken[$];
@@ -533,6 +535,13 @@ module weft_rco_tb;
       rx_busy    = 1'b1;
       return;
     end
+    if (!sib_silent && sib_done_owed && sibling_done_due()) begin
+      foreach (slot[k]) slot[k] = '0;
+      rx_message    = m.message(3, 4'b0000, slot);
+      rx_busy       = 1'b1;
+      sib_done_owed = 1'b0;
+      return;
+    end
     if (sib_silent || cyc < rx_hold_until || sb.sib_pending.size() == 0) return;
     mask = '0;
     for (int k = 0; k < 4; k++) slot[k] = 12'(stim.rnd(4096));
@@ -562,9 +571,35 @@ module weft_rco_tb;
     rx_busy    = 1'b1;
   endfunction
 
+  // The sibling answers a link reset with done once every write that it
+  // received from this die before the link reset is acknowledged.
+  function automatic bit sibling_done_due();
+    foreach (sb.sib_pending[i]) begin
+      weft_packet p;
+      p = m.pkts[sb.sib_pending[i]];
+      if (p.delivered >= 0 && p.delivered <= sib_done_mark) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // the sibling's side of the link-reset handshake
+  function automatic void sibling_takes_message(logic [63:0] msg);
+    logic [11:0] slot[4];
+    foreach (slot[k]) slot[k] = '0;
+    if (msg[63:62] != 2'd1) return;
+    if (!msg[48]) rx_extra.push_back(m.message(1, 4'b0001, slot));
+    sib_done_owed = 1'b1;
+    sib_done_mark = cyc;
+  endfunction
+
   function automatic void rx_transfer();
     int current;
-    if (rx_message[63:62] == 2'd1) begin
+    if (rx_message[63:62] == 2'd1 && rx_message[48]) begin
+      $display("bench: sibling link-reset reply taken at cycle %0d", cyc);
+    end else if (rx_message[63:62] == 2'd3) begin
+      $display("bench: sibling link-reset done taken at cycle %0d", cyc);
+    end else if (rx_message[63:62] == 2'd1) begin
+      sb.link_resets_sent++;
       $display("bench: sibling link reset taken at cycle %0d", cyc);
       m.link_event(cyc, cyc + 40);
       rx_hold_until = cyc + 60;
@@ -640,7 +675,10 @@ module weft_rco_tb;
     end
 
     d2d_tx_ready = rst_d2d_n && !tx_block && !stim.chance(tx_stall);
-    if (d2d_tx_valid && d2d_tx_ready) sb.message_taken(d2d_tx_data, cyc);
+    if (d2d_tx_valid && d2d_tx_ready) begin
+      sb.message_taken(d2d_tx_data, cyc);
+      sibling_takes_message(d2d_tx_data);
+    end
 
     if (!rx_busy && (rst_d2d_n || d2d_reset_age >= RESET_GRACE)) build_rx_message();
     d2d_rx_valid = rx_busy && (rst_d2d_n || d2d_reset_age >= RESET_GRACE);
@@ -882,7 +920,8 @@ module weft_rco_tb;
     if (r < 55) begin
       bit foreign;
       foreign = (s == int'(m.die_link)) && stim.chance(30);
-      if (!foreign && stim.chance(sibling_share)) t = -1;
+      // no write for the sibling arrives at the die-link port
+      if (!foreign && stim.chance(sibling_share) && s != int'(m.die_link)) t = -1;
       id = stim.send_write(s, t, 1 + stim.rnd(4), foreign);
       if (stim.chance(hold_share)) begin
         m.pkts[id].hold_ack = 1'b1;
@@ -1369,6 +1408,7 @@ module weft_rco_tb;
     rx_extra.push_back(m.message(1, 4'b0000, none));
     rx_extra.push_back(m.message(0, 4'b1111, slot));
     while (rx_extra.size() > 0 || rx_busy) cycles(1);
+    foreach (w[k]) sibling_acked(w[k], last_rx_transfer);
     wait_released(c, 300);
     cycles(60);
     cfg_read('h024, v, st);
@@ -1451,6 +1491,11 @@ module weft_rco_tb;
     wait_accepted(c);
     cycles(20);
     check_held(c, "link reset");
+
+    // The sibling answers the link reset only once it has acknowledged every
+    // write, and segment 0 is closed until then, so ERRORS is cleared here.
+    cfg_read('h024, v, st);
+
     // sibling acknowledges two of them before the reset, the rest after it
     release_ack(w[0], cyc);
     release_ack(w[1], cyc);
@@ -1467,7 +1512,6 @@ module weft_rco_tb;
     tx_block = 1'b0;
     wait_released(c, 300);
     cycles(80);
-    cfg_read('h024, v, st);
 
     // old-generation acknowledgements after the reset are discarded and counted
     for (int k = 2; k < 6; k++) release_ack(w[k], cyc);
@@ -2480,14 +2524,20 @@ module weft_rco_tb;
   endtask
 
   // ----------------------------------------------------------------------------
-  // Acknowledgements from before a core reset (stated ordering hole)
+  // Acknowledgements from before a core reset
   // ----------------------------------------------------------------------------
+  // The bridges are reset with the block, so the acknowledgement of the write
+  // between segments from before the reset never comes. The sibling's
+  // acknowledgement does, and the new writes wait at their port until the
+  // handshake has discarded it.
   task automatic test_stale_acks();
-    int ws;
-    int wl;
-    int ns;
-    int nl;
-    int c;
+    int          ws;
+    int          wl;
+    int          ns;
+    int          nl;
+    int          c;
+    logic [31:0] v;
+    int          st;
     calm();
     keep_stale = 1'b1;
     program_standard(2);
@@ -2500,20 +2550,25 @@ module weft_rco_tb;
     program_standard(2);
     ns = stim.send_write(0, -1, 1, 1'b0, 1'b1);
     nl = stim.send_write(0, 1, 1, 1'b0, 1'b1);
+    c  = stim.send_cpl(3, 2, 0);
+    cycles(40);
+    if (m.pkts[ns].accepted >= 0 || m.pkts[nl].accepted >= 0 || m.pkts[c].accepted >= 0) begin
+      m.fail("stale acknowledgements: a header was taken before the sibling answered the link reset");
+    end
+    release_ack(ws, cyc);
     wait_delivered(ns);
     wait_delivered(nl);
+    wait_accepted(c);
     $display("bench: tags before the core reset %h %h, after it %h %h", m.pkts[ws].tag, m.pkts[wl].tag,
              m.pkts[ns].tag, m.pkts[nl].tag);
-    c = stim.send_cpl(3, 2, 0);
-    wait_accepted(c);
-    cycles(20);
-    release_ack(ws, cyc);
-    release_ack(wl, cyc);
     cycles(60);
     check_held(c, "acknowledgements from before a core reset");
     release_ack(ns, cyc);
     release_ack(nl, cyc);
     wait_quiet(1000, "stale acknowledgements");
+    m.errors_uncertain = 1'b1;
+    cfg_read('h024, v, st);
+    if (v[15:8] != 8'd1) m.fail($sformatf("stale acknowledgements: ERRORS reads %h, one discarded acknowledgement expected", v));
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2584,6 +2639,8 @@ module weft_rco_tb;
     rx_busy           = 1'b0;
     rx_message        = '0;
     rx_hold_until     = 0;
+    sib_done_owed     = 1'b0;
+    sib_done_mark     = 0;
     keep_stale        = 1'b0;
     traffic_load      = 50;
     last_tx_ack       = -1;

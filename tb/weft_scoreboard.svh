@@ -23,6 +23,9 @@ class weft_scoreboard;
   // ----------------------------------------------------------------------------
   int           ack_pending[4][$];
   int           sib_pending[$];
+  int           link_resets_sent;
+  int           link_replies_seen;
+  int           link_dones_seen;
   int           cpl_data[4][$];
   int           handle_owner[4][256];
 
@@ -48,6 +51,9 @@ class weft_scoreboard;
     expect_link_reset = 1'b0;
     resets_ended      = 0;
     link_resets_seen  = 0;
+    link_resets_sent  = 0;
+    link_replies_seen = 0;
+    link_dones_seen   = 0;
     messages_seen     = 0;
     clear_egress();
   endfunction
@@ -351,12 +357,19 @@ class weft_scoreboard;
       m.fail($sformatf("first message after a reset is of kind %0d, not a link reset (cycle %0d)", kind, cyc));
     end
     expect_link_reset = 1'b0;
-    if (kind == 1) begin
+    if (kind == 1 && !msg[48]) begin
       link_resets_seen++;
       if (link_resets_seen > resets_ended) begin
         m.fail($sformatf("link reset sent at cycle %0d without a local reset", cyc));
       end
       forgive_ftags();
+    end else if (kind == 1) begin
+      link_replies_seen++;
+      if (link_replies_seen > link_resets_sent) begin
+        m.fail($sformatf("link-reset reply sent at cycle %0d without a link reset from the sibling", cyc));
+      end
+    end else if (kind == 3) begin
+      link_dones_seen++;
     end else if (kind == 0) begin
       if (msg[61:52] != 10'd0) m.fail($sformatf("message bits [61:52] not zero: %h", msg));
       for (int k = 0; k < 4; k++) begin

@@ -16,10 +16,11 @@ const
   EPOCHS            : 4;
   SEGMENTS          : 2;
   WRITES            : 2;
-  COMPLETIONS       : 2;
+  COMPLETIONS       : 1;
 
-  -- Resets of either kind on either die, in any order. The run with repeated
-  -- resets takes the completions out to stay within five minutes.
+  -- Resets of either kind on either die, in any order. Two completions run
+  -- without resets, and two resets without completions, to stay within five
+  -- minutes.
   RESETS            : 1;
   COMPLETIONS_ARRIVE : true;
   CHANNEL_DEPTH     : 2;

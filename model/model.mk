@@ -34,22 +34,32 @@ $(MODEL_BUILD)/tracker_progress.c: $(MODEL_BUILD)/tracker_progress.m
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
 	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
 
-# Repeated resets on both dies run at 3 epochs and without completions. The
+# Two resets on either die run at 3 epochs and without completions. The
 # order of completions then rests on the counts, which the run still checks
 # against stale acknowledgements.
 $(MODEL_BUILD)/messages_resets.m: $(MODEL_SOURCE)/messages.m
 	mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  EPOCHS            : 4;/  EPOCHS            : 3;/' \
-	    -e 's/^  COMPLETIONS       : 2;/  COMPLETIONS       : 1;/' \
-	    -e 's/^  RESETS            : 1;/  RESETS            : 3;/' \
+	    -e 's/^  RESETS            : 1;/  RESETS            : 2;/' \
 	    -e 's/^  COMPLETIONS_ARRIVE : true;/  COMPLETIONS_ARRIVE : false;/' $< > $@
-	grep -q '^  RESETS            : 3;' $@
+	grep -q '^  RESETS            : 2;' $@
 
 $(MODEL_BUILD)/messages_resets.c: $(MODEL_BUILD)/messages_resets.m
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
 	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
 
-MODEL_RUNS := messages messages_resets tracker_pipeline tracker_progress
+# Two completions collide without resets
+$(MODEL_BUILD)/messages_completions.m: $(MODEL_SOURCE)/messages.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  COMPLETIONS       : 1;/  COMPLETIONS       : 2;/' \
+	    -e 's/^  RESETS            : 1;/  RESETS            : 0;/' $< > $@
+	grep -q '^  COMPLETIONS       : 2;' $@
+
+$(MODEL_BUILD)/messages_completions.c: $(MODEL_BUILD)/messages_completions.m
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
+	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
+
+MODEL_RUNS := messages messages_completions messages_resets tracker_pipeline tracker_progress
 
 $(addprefix $(MODEL_BUILD)/,$(MODEL_RUNS)): %: %.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread

@@ -147,10 +147,19 @@ plan, and C1 to C5 from the review of the fixed plan.
        of a write sent before the reset lowers the count of a new write with
        the same tag.
      - serious
-     - Open. A one-bit generation covers one link reset only. The hole is
-       stated in the specification, and the integration notes ask for the
-       bridges to be reset with the block.
-     - ``bench run +test=stale_acks`` shows the hole
+     - Closed for up to two resets in flight by the link-reset handshake of
+       specification section 10.6. The link is quiet from each reset until
+       the sibling's done, which follows the acknowledgement of every write
+       the sibling held, and the bridges are reset with ``rst_core_n``
+       (integration notes, section 3). Three resets in flight are row D9.
+       The run ``stale_acks`` changed where that requirement makes it
+       illegal: the acknowledgement of the write between segments from
+       before the core reset is no longer returned. The new writes and the
+       completion are now presented before the sibling's stale
+       acknowledgement and wait at their closed ports until it has been
+       discarded, because the handshake holds them.
+     - ``bench run +test=stale_acks`` (failed before the handshake, passes
+       now), ``model/messages.m`` with ``CORE_RESET_ACKS`` true
    * - C4
      - A field names an epoch that its snapshot has just closed, while the
        window still holds pointers from before the close. The half-open range
@@ -198,8 +207,16 @@ plan, and C1 to C5 from the review of the fixed plan.
      - Two ``clk_d2d`` resets flip the generation back, and an acknowledgement
        from before the first matches again.
      - moderate
-     - Open, as C3. Covered by the same stated condition of the guarantee.
-     - ``model/messages.m`` counterexample behind a switch
+     - Closed as C3. A link reset while the link is quiet keeps it quiet and
+       is answered again, and the link-reset message waits until the writes
+       for the sibling have left. Random traffic in the bench no longer
+       presents a write for the sibling at the die-link port (row D8). The
+       review run clears ERRORS before its link reset and removes the
+       writes of its hand-made acknowledgement message from the sibling's
+       pending list, because segment 0 stays closed and the sibling's done
+       waits until those writes are acknowledged.
+     - ``model/messages.m`` run ``messages_resets`` (two resets of either
+       kind on either die), ``bench run +test=review``, ``+test=resets``
    * - D5
      - Each tracker left out one concentrator cycle at every close, so at one
        acknowledgement per cycle the source queues filled, acknowledgements
@@ -229,3 +246,29 @@ plan, and C1 to C5 from the review of the fixed plan.
        specification section 18.
      - A throwaway probe bench (not kept). No bench run covers it, and the
        counter's saturation is the one uncovered line of the bench.
+   * - D8
+     - The handshake needs guarantees from the hub. Without them a write for
+       the sibling passes the link-reset message, a write from the sibling
+       arrives at the die-link port while it is quiet, or a bridge returns
+       an acknowledgement from before a core reset.
+     - serious
+     - Stated as the hub's requirements in the integration notes,
+       section 3: bridges reset with ``rst_core_n``, writes delivered ahead
+       of a link-reset message or dropped, the die-link bridge draining
+       during a link reset, no write for the sibling at the die-link port
+       while the link is quiet, at most 65,535 unacknowledged writes from
+       the sibling.
+     - ``model/messages.m`` (``BRIDGES_RESET_WITH_CORE``, drain before the
+       link-reset message), ``bench run +test=stale_acks``
+   * - D9
+     - A core reset of this die crosses a ``clk_d2d`` reset of the sibling.
+       After the handshake the sibling sends a write that this die
+       acknowledges right behind a done. A core reset of the sibling makes
+       that acknowledgement stale, and the sibling takes the older done as
+       the answer to its new link-reset message and counts it.
+     - serious
+     - Open. A done does not name the link reset it answers. A value that
+       survives a core reset, or a hub that drops messages in flight to a
+       die in reset, would close it. Listed in specification section 18.
+     - ``model/messages.m`` run ``messages_resets`` with ``RESETS`` 3 finds
+       it. No bench run covers it.

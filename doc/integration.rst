@@ -51,12 +51,35 @@ be held low for at least 16 ``clk_core`` cycles and 16 ``clk_d2d`` cycles
 halves of the message FIFOs through the other clock. The two may be
 asserted and released in any order.
 
-The segment bridges should be reset together with ``rst_core_n``. A bridge
-that is not must return no acknowledgement of a write that it received
-before the block's reset, because such an acknowledgement can lower the
-count of a new write with the same tag. The specification, weft-rco
-Specification, section 10.6, states this ordering hole and the one that
-remains for the sibling die.
+The block keeps posted-write order across any sequence of resets on either
+die only with the guarantees in the table, which the hub must give. The
+handshake that relies on them is described in weft-rco Specification,
+section 10.6.
+
+==  ==========================================================================
+#   Requirement
+==  ==========================================================================
+1   The segment bridges are reset with ``rst_core_n``. A bridge returns no
+    acknowledgement of a write that it took before the block's reset,
+    because such an acknowledgement can lower the count of a new write with
+    the same tag.
+2   The die-to-die adapter delivers every write that the die-link egress
+    handed over before a link-reset message was presented on ``d2d_tx`` at
+    the sibling's die-link port ahead of that message, or drops it.
+3   The die-link bridge keeps taking headers and beats from the die-link
+    egress during a link reset, delivering or dropping them, so that the
+    writes for the sibling drain before the link-reset message is sent.
+4   No write for the sibling arrives at the die-link port while the link is
+    quiet. The hub meets this by never routing a write from the sibling back
+    to it.
+5   At most 65,535 writes from the sibling are unacknowledged on this die at
+    a time, the range of the block's counter of them.
+==  ==========================================================================
+
+While the link is quiet, the header ports of the three segments other than
+the die-link segment are closed. The handshake ends when the sibling has
+acknowledged every write that it holds from this die, so a slow bridge on
+the sibling lengthens it.
 
 4 Port budgets
 ==============
@@ -123,11 +146,14 @@ The sibling die carries its own copy of the block, and the two message ports
 are connected through the adapter. The sibling must handle a received
 link-reset message as a reset of its ``clk_d2d`` domain: close every open
 epoch, flip its link generation, clear the sibling counter of every closed
-epoch and discard later acknowledgements of the old generation. It must
-never answer a link-reset message with another. After either of its own
-resets, it must send a link-reset message before any other message. It
-returns the own tags of this die's writes in acknowledgement messages once
-those writes have been accepted on the sibling die.
+epoch, hold its writes for this die and discard received acknowledgements
+until this die's link-reset done arrives. It answers a link-reset message
+with a reply, never with another link-reset message, and answers both with
+a link-reset done once it has acknowledged every write that it received
+from this die. After either of its own resets, it must send a link-reset
+message before any other message. It returns the own tags of this die's
+writes in acknowledgement messages once those writes have been accepted on
+the sibling die. Both copies of the block do all of this themselves.
 
 8 Hand-off views
 ================

@@ -167,7 +167,10 @@ with it. A ``clk_d2d`` reset affects only the ``d2d_*`` ports. A port
 accepts a transfer in the first cycle in which its ready is 1 after the
 reset. Each reset pin must be low for at least 16 ``clk_core`` cycles and 16
 ``clk_d2d`` cycles, with both clocks running. After either reset, the first
-message on ``d2d_tx`` is a link-reset message.
+message on ``d2d_tx`` is a link-reset message. After a ``clk_core`` reset, and
+after every link reset, the header ports of every segment but the die-link
+segment stay at ready 0 until the sibling's link-reset done has arrived
+(weft-rco Specification, section 10.6).
 
 2 Formats
 =========
@@ -243,18 +246,22 @@ Both directions of the message port use the 64-bit format in the table.
 =======  ==============================================================
 Bits     Field
 =======  ==============================================================
-[63:62]  kind: 0 acknowledgements, 1 link reset, 2 and 3 reserved
+[63:62]  kind: 0 acknowledgements, 1 link reset, 2 reserved, 3
+         link-reset done
 [61:52]  0
-[51:48]  valid mask of the four tag slots
+[51:48]  valid mask of the four tag slots. In a link-reset message, bit
+         [48] is 1 for a reply and [51:49] are 0
 [47:0]   tag slots 0 to 3, slot k in [12k+11:12k]
 =======  ==============================================================
 
 A message on ``d2d_tx`` carries the foreign tags of acknowledgements
 accepted in one ``clk_core`` cycle, the tag from segment port k in slot k.
 A message on ``d2d_rx`` carries own tags of writes sent to the sibling die,
-and each valid slot is one acknowledgement. A link-reset message has mask
-and slots at 0. A received message of kind 2 or 3 is ignored, and the fields
-marked 0 are not checked.
+and each valid slot is one acknowledgement. A link-reset message has its
+slots at 0, and a link-reset done has mask and slots at 0. A received
+message of kind 2 is ignored, and the fields marked 0 are not checked. A
+link-reset done is sent once no write from the sibling is unacknowledged on
+this die, after every received link-reset message or reply.
 
 2.5 Hold-queue entry
 --------------------
@@ -300,8 +307,9 @@ Index        Name             Access                 Reset         Contents
 0x020+t      STATUS_t         RO                     see contents  [6:0] current epoch, [14:8] oldest-open,
                                                                    [22:16] hold-queue occupancy, [24] cpl_stop
 0x024        ERRORS           RO, clear on read      0x0000_0000   [7:0] dropped headers, [15:8] discarded
-                                                                   old-generation acknowledgements, [23:16]
-                                                                   acknowledgements without a count (underflow)
+                                                                   acknowledgements (old generation or quiet
+                                                                   link), [23:16] acknowledgements without a
+                                                                   count (underflow)
 ===========  ===============  =====================  ============  ============================================
 
 Bits not named in a register read as 0 and ignore writes. After reset every
@@ -400,8 +408,10 @@ A release and a push in one hold queue
 
 A link-reset message among acknowledgements
   Messages are handled in arrival order. Acknowledgements received before a
-  link-reset message count, and those received after it count only if they
-  carry the new generation.
+  link-reset message that is not a reply count. Those received after it are
+  discarded until a link-reset done has arrived after this die's own
+  link-reset message or reply, and from then on count only if they carry the
+  current generation.
 
 A reset during a transfer
   A transfer either completed at an edge before the port's reset took effect
@@ -409,6 +419,6 @@ A reset during a transfer
   middle of a packet, and the rest of that packet is lost. Packets, releases
   and acknowledgements held in the block are lost with a ``clk_core`` reset,
   and messages in either FIFO with either reset. A ``clk_d2d`` reset alone
-  leaves the segment ports running, and foreign tags of acknowledgements
-  accepted meanwhile are dropped. The ordering hole that this leaves is
-  stated in the specification, weft-rco Specification, section 10.6.
+  leaves the segment ports running until the link comes up, and foreign tags
+  of acknowledgements accepted until the link-reset message is queued are
+  dropped. The header ports then close until the handshake ends.

@@ -644,8 +644,14 @@ the reset arrive while the link is quiet. No write to the sibling is tagged
 while the link is quiet. Segment-port acknowledgements of writes from before
 a core reset never arrive, because the bridges are reset with
 ``rst_core_n``. A second link reset while the link is quiet keeps it quiet
-and leads to another link-reset message or reply, so the two-generation aliasing of section 8.3
-cannot arise.
+and leads to another link-reset message or reply, so the two-generation
+aliasing of section 8.3 does not arise from two link resets.
+
+A done carries nothing that names the link reset it answers, and messages
+beyond a die's FIFO halves survive its resets. A done sent before the
+sibling took this die's latest link-reset message can therefore end the
+quiet state too early. The message model finds no such case with up to two
+resets of either kind on either die, and finds one with three (section 18).
 
 The handshake also serves liveness. Once the resets stop, both links leave
 the quiet state and every count drains, because a write for the sibling is
@@ -893,7 +899,7 @@ every completion is released and every count drains.
 
 ``model/messages.m`` models the messages between two segments of this die
 and the sibling die, with both resets of both dies and the handshake of
-section 10.6, at 2 writes and 2 completions. It leaves out segments 2 and 3,
+section 10.6, at 2 writes and up to 2 completions. It leaves out segments 2 and 3,
 payload and memory reads, counter overflow, the packing of four tags in one
 message, and the sibling die's own trackers, which it reduces to one count
 of the sibling's writes to this die and its half of the handshake. Besides
@@ -903,8 +909,9 @@ a link reset closes only an open epoch that holds writes, since an empty one
 has nothing to clear, that acknowledgements already past this die's FIFO
 halves survive a ``clk_d2d`` reset with the old generation, and that
 acknowledgements of this die's writes held at the sibling survive a core
-reset of this die. The run with repeated resets leaves out the completions,
-so that it ends within five minutes.
+reset of this die. Two completions run without resets. The run with
+repeated resets, two of either kind on either die, leaves out the
+completions and runs at 3 epochs, so that each run ends within five minutes.
 
 ``model/tracker_pipeline.m`` models one tracker cycle by cycle, with its
 macro, row register, open and closing rows, outstanding counts and zero
@@ -936,6 +943,16 @@ README.
   tracker. No kept bench run shows a miss, but one trial build of the bench,
   whose random traffic in the review run was drawn differently, released a
   completion 11 cycles after its last acknowledgement.
+* A done that answers an earlier link reset can end the quiet state too
+  early (section 10.6). In the message model's run with three resets, a
+  core reset of this die crossing a ``clk_d2d`` reset of the sibling,
+  followed by a core reset of the sibling, lets the sibling take an older
+  done after its own link-reset message and then count this die's
+  acknowledgement of a write tagged before its core reset. The
+  closure therefore holds for up to two resets in flight at a time. A done
+  must name the link reset it answers with a value that survives a core
+  reset, or the hub must drop the messages in flight to a die in reset. No
+  bench run covers the case.
 * The release bound is suspended for up to 126 cycles while a tracker sweeps
   its closed rows after a link reset, and while the link is quiet.
 * While the link is quiet, the header ports of three segments stay closed

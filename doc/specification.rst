@@ -635,7 +635,7 @@ received after it ends the quiet. The acknowledgement ports are held for the
 few cycles that a ready link-reset message or done needs to pass the
 acknowledgement messages in the packing register.
 
-The closure follows from four facts. Every write to the sibling tagged
+The closure follows from the facts below. Every write to the sibling tagged
 before a link reset left this die ahead of the link-reset message, and the
 hub delivers it at the sibling ahead of that message or drops it
 (weft-rco Integration Notes, section 3). The sibling's done follows the
@@ -647,20 +647,19 @@ a core reset never arrive, because the bridges are reset with
 and leads to another link-reset message or reply, so the two-generation
 aliasing of section 8.3 does not arise from two link resets.
 
+The handshake also serves liveness. Once the resets stop, both links leave
+the quiet state and every count drains, because a write for the sibling is
+tagged only outside the quiet state and its acknowledgement is then counted.
+When the sibling resets, its reset sends a link-reset message that this die
+answers, so a done lost in the sibling's reset is owed again. Each die
+answers at most once per received message, and neither answers a reply
+with a link reset.
+
 A done carries nothing that names the link reset it answers, and messages
 beyond a die's FIFO halves survive its resets. A done sent before the
 sibling took this die's latest link-reset message can therefore end the
 quiet state too early. The message model finds no such case with up to two
 resets of either kind on either die, and finds one with three (section 18).
-
-The handshake also serves liveness. Once the resets stop, both links leave
-the quiet state and every count drains, because a write for the sibling is
-tagged only outside the quiet state and its acknowledgement is then counted.
-
-When the sibling resets, its reset sends a link-reset message that this die
-answers, so a done lost in the sibling's reset is owed again. Each die
-answers at most once per received message, and neither answers a reply
-with a link reset.
 
 11 Latency budget
 =================

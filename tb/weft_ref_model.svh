@@ -377,6 +377,8 @@ class weft_ref_model;
     longint unwrapped[4][$];
     longint prefix[4][$];
     int     witness[4][$];
+    longint due[4][$];
+    int     due_witness[4][$];
 
     // unwrapped epochs, counter limit and close causes per segment
     for (int s = 0; s < 4; s++) begin
@@ -387,6 +389,8 @@ class weft_ref_model;
       int     per_index[4];
       longint best;
       int     best_id;
+      longint best_due;
+      int     best_due_id;
       previous        = -1;
       u               = 0;
       steps           = 0;
@@ -394,6 +398,8 @@ class weft_ref_model;
       per_index       = '{0, 0, 0, 0};
       best            = -1;
       best_id         = -1;
+      best_due        = -1;
+      best_due_id     = -1;
       foreach (writes[s][i]) begin
         weft_packet p;
         longint     need;
@@ -445,6 +451,16 @@ class weft_ref_model;
         end
         prefix[s].push_back(best);
         witness[s].push_back(best_id);
+
+        // the release bound of an acknowledgement by message starts once it
+        // has crossed the FIFO, so it may end after that of a later one
+        if (need >= 0 && need != NEVER && p.ack_by_message) need += MESSAGE_EXTRA;
+        if (need > best_due) begin
+          best_due    = need;
+          best_due_id = p.id;
+        end
+        due[s].push_back(best_due);
+        due_witness[s].push_back(best_due_id);
       end
     end
 
@@ -454,6 +470,8 @@ class weft_ref_model;
       longint     observed;
       longint     last_ack;
       int         last_id;
+      longint     last_due;
+      int         last_due_id;
       int         open_id;
       longint     epoch_of[4];
       int         earlier[4];
@@ -462,9 +480,11 @@ class weft_ref_model;
       observed = -1;
       if (c.rel_valid >= 0)                                        observed = c.rel_valid;
       if (c.delivered >= 0 && (observed < 0 || c.delivered < observed)) observed = c.delivered;
-      last_ack = -1;
-      last_id  = -1;
-      open_id  = -1;
+      last_ack    = -1;
+      last_id     = -1;
+      last_due    = -1;
+      last_due_id = -1;
+      open_id     = -1;
       for (int t = 0; t < 4; t++) begin
         int k;
         earlier[t]   = count_before(t, c.accepted);
@@ -478,6 +498,25 @@ class weft_ref_model;
           end else if (prefix[t][k] > last_ack) begin
             last_ack = prefix[t][k];
             last_id  = witness[t][k];
+          end
+        end
+
+        // a write tagged at the completion's own edge is waited for too
+        // (rule R1), so the release bound counts its acknowledgement
+        begin
+          int     same;
+          int     j;
+          longint waited;
+          same = count_before(t, c.accepted + 1);
+          if (same > 0) begin
+            waited = unwrapped[t][same - 1];
+            if (epoch_of[t] > waited) waited = epoch_of[t];
+            j = same - 1;
+            while (j + 1 < writes[t].size() && unwrapped[t][j + 1] <= waited) j++;
+            if (due[t][j] != NEVER && due[t][j] > last_due) begin
+              last_due    = due[t][j];
+              last_due_id = due_witness[t][j];
+            end
           end
         end
       end
@@ -515,7 +554,7 @@ class weft_ref_model;
       end
 
       if (c.rel_valid >= 0 && last_ack >= 0) begin
-        if (!check_latency(ci, c, last_ack, last_id)) begin
+        if (!check_latency(ci, c, last_due, last_due_id)) begin
           for (int t = 0; t < 4; t++) begin
             int k;
             k = count_before(t, c.accepted);
@@ -542,9 +581,10 @@ class weft_ref_model;
   // accepted within ISOLATION cycles of another, near a link event, or with
   // cpl_rel_ready or the egress header ready low in the interval are not
   // measured, because their snapshot or their path is not determined from
-  // the ports. An
-  // acknowledgement that arrived in a die-to-die message is given
-  // MESSAGE_EXTRA more cycles for the clock crossing.
+  // the ports. The clock of an acknowledgement that arrived in a die-to-die
+  // message starts MESSAGE_EXTRA cycles after the message was taken, for the
+  // clock crossing, so the start is the latest of those of every
+  // acknowledgement that the completion waited for.
   function automatic bit check_latency(int index, weft_packet c, longint last_ack, int last_id);
     longint start;
     longint entry;
@@ -586,12 +626,17 @@ class weft_ref_model;
         end
       end
     end
-    bound = pkts[last_id].ack_by_message ? RELEASE_BOUND + MESSAGE_EXTRA : RELEASE_BOUND;
+    bound = RELEASE_BOUND;
     latency_checked++;
-    if (c.rel_valid - start > latency_worst && !pkts[last_id].ack_by_message) latency_worst = int'(c.rel_valid - start);
+    if (c.rel_valid - start > latency_worst && !pkts[last_id].ack_by_message) begin
+      latency_worst = int'(c.rel_valid - start);
+      $display("bench: release of completion %0d (segment %0d) %0d cycles after cycle %0d, the acknowledgement of write %0d",
+               c.id, c.src, latency_worst, start, last_id);
+    end
     if (c.rel_valid - start > bound) begin
-      fail($sformatf("completion %0d (segment %0d, accepted cycle %0d) released at cycle %0d, %0d cycles after cycle %0d (acknowledgement of write %0d at cycle %0d, bound %0d)",
-                     c.id, c.src, c.accepted, c.rel_valid, c.rel_valid - start, start, last_id, last_ack, bound));
+      fail($sformatf("completion %0d (segment %0d, accepted cycle %0d) released at cycle %0d, %0d cycles after cycle %0d (acknowledgement of write %0d at cycle %0d%s, bound %0d)",
+                     c.id, c.src, c.accepted, c.rel_valid, c.rel_valid - start, start, last_id, pkts[last_id].acked,
+                     pkts[last_id].ack_by_message ? " by message" : "", bound));
       return 1'b0;
     end
     return 1'b1;

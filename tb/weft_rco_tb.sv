@@ -1329,7 +1329,9 @@ module weft_rco_tb;
     last = 0;
     for (int k = 0; k < 3; k++) if (m.pkts[triple[k]].acked > last) last = m.pkts[triple[k]].acked;
     for (int k = 0; k < 3; k++) check_release_within(c[k], m.pkts[single[k]].acked, 8, $sformatf("queued row updates at segment %0d", s));
-    check_release_within(c[3], last, 8, $sformatf("queued row updates at segment %0d, turn %0d", s, turn));
+    // the count of three is served from the port registers, one cycle
+    // inside the bound
+    check_release_within(c[3], last, 7, $sformatf("queued row updates at segment %0d, turn %0d", s, turn));
     wait_quiet(500, "queued row updates");
   endtask
 
@@ -1737,6 +1739,50 @@ module weft_rco_tb;
     wait_quiet(2000, "walk with queued acknowledgements");
   endtask
 
+  // A write to the sibling tagged at each offset from a received link reset
+  // (D3). One tagged in the last cycle before the flip sends its increment
+  // after the sibling counter was cleared, and its epoch must still retire
+  // without the acknowledgement, which carries the old generation.
+  task automatic case_late_increment();
+    logic [11:0] none[4];
+    int          old_generation;
+    int          last_old;
+    none     = '{12'h0, 12'h0, 12'h0, 12'h0};
+    last_old = -1;
+    for (int offset = 0; offset < 10; offset++) begin
+      int     s;
+      int     reference;
+      int     w;
+      int     c;
+      longint at;
+      s         = offset % 4;
+      reference = stim.send_write(s, -1, 1);
+      wait_quiet(500, "late increment setup");
+      old_generation = m.pkts[reference].tag[0];
+      rx_extra.push_back(m.message(1, 4'b0000, none));
+      while (rx_extra.size() > 0 || rx_busy) cycles(1);
+      at = last_rx_transfer;
+      w  = stim.send_write(s, -1, 1, 1'b0, 1'b1);
+      m.pkts[w].not_before = at + offset;
+      wait_delivered(w);
+      c = stim.send_cpl((s + 1) % 4, (s + 2) % 4, 0);
+      wait_accepted(c);
+      if (m.pkts[w].tag[0] == old_generation) begin
+        last_old = offset;
+        wait_released(c, 300);
+        release_ack(w, cyc + 1);
+      end else begin
+        cycles(30);
+        check_held(c, $sformatf("late increment, offset %0d", offset));
+        release_ack(w, cyc + 1);
+        wait_released(c, 300);
+      end
+      wait_quiet(1000, "late increment");
+    end
+    $display("bench: late increment: writes up to offset %0d carried the old generation", last_old);
+    if (last_old < 0 || last_old >= 9) m.fail($sformatf("late increment: the offsets never crossed the generation flip (last old offset %0d)", last_old));
+  endtask
+
   // core reset alone in mid-traffic (R9) and clk_d2d reset alone (R8)
   task automatic case_mid_traffic_resets();
     traffic_load  = 60;
@@ -1807,6 +1853,8 @@ module weft_rco_tb;
     $display("bench: queued row updates at every tracker done at cycle %0d", cyc);
     case_r13_messages();
     $display("bench: R13 through the message port done at cycle %0d", cyc);
+    case_late_increment();
+    $display("bench: late increment done at cycle %0d", cyc);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2051,10 +2099,9 @@ module weft_rco_tb;
   // and link-reset messages from the sibling die close the rest until the
   // wrap rule refuses a close, so the newest epoch wraps round to just
   // below the held one.
-  task automatic wrap_limit(int s, int held_epoch);
+  task automatic reach_wrap_limit(int s, int held_epoch, output int w0);
     logic [31:0] v;
     int          st;
-    int          w0;
     int          c;
     int          closes;
     int          distance;
@@ -2124,6 +2171,11 @@ module weft_rco_tb;
              s, closes, distance, held_epoch);
     if (distance < 124) m.fail($sformatf("wrap limit: segment %0d stopped %0d epochs ahead of its held write", s, distance));
     foreach (waiting[i]) check_held(waiting[i], "wrap limit");
+  endtask
+
+  task automatic wrap_limit(int s, int held_epoch);
+    int w0;
+    reach_wrap_limit(s, held_epoch, w0);
     release_ack(w0, cyc + 1);
     wait_quiet(6000, "wrap limit");
   endtask
@@ -2230,6 +2282,60 @@ module weft_rco_tb;
     check_held(c, "counter overflow");
     release_all_holds();
     wait_released(c, 70000);
+    wait_quiet(3000, "counter overflow");
+    $display("bench: counter overflow at every segment done at cycle %0d", cyc);
+    overflow_at_wrap_limit(1);
+  endtask
+
+  // Segment s held at the wrap limit while a counter of its open row
+  // reaches the overflow limit (D7). The wrap rule refuses the overflow
+  // close until the held write is acknowledged, so the segment's header
+  // port must stop before a count is lost. Every write keeps its
+  // acknowledgement until then, the last 16 also after it, and a completion
+  // after them must wait for them.
+  task automatic overflow_at_wrap_limit(int s);
+    logic [31:0] v;
+    int          st;
+    int          w0;
+    int          c;
+    int          total;
+    int          idle;
+    int          first;
+    int          ids[$];
+    cfg_read('h20 + s, v, st);
+    reach_wrap_limit(s, int'(v[6:0]), w0);
+    ack_delay_max = 0;
+    total = 65535 + 64;
+    idle  = 0;
+    first = m.writes[s].size();
+    while (ids.size() < total && idle < 300) begin
+      if (stim.stream[s].size() > 8) begin
+        cycles(1);
+        idle++;
+      end else begin
+        ids.push_back(stim.send_write(s, (s + 1) % 4, 1, 1'b0, 1'b1));
+        idle = 0;
+      end
+    end
+    cfg_read('h20 + s, v, st);
+    $display("bench: overflow at the wrap limit: %0d of %0d writes accepted, header port ready %0d, STATUS_%0d %h",
+             m.writes[s].size() - first, total, in_hdr_ready[s], s, v);
+    release_ack(w0, cyc + 1);
+    while (ids.size() < total) begin
+      if (stim.stream[s].size() > 8) cycles(1);
+      else                            ids.push_back(stim.send_write(s, (s + 1) % 4, 1, 1'b0, 1'b1));
+    end
+    wait_delivered(ids[total - 1], 2000);
+    for (int k = 0; k < total - 16; k++) m.pkts[ids[k]].hold_ack = 1'b0;
+    while (m.pkts[ids[total - 17]].acked < 0) cycles(1);
+    while (cpl_stop[(s + 1) % 4]) cycles(1);
+    c = stim.send_cpl((s + 1) % 4, (s + 2) % 4, 0);
+    wait_accepted(c, 2000);
+    cycles(40);
+    check_held(c, "overflow at the wrap limit");
+    release_all_holds();
+    wait_released(c, 2000);
+    wait_quiet(6000, "overflow at the wrap limit");
   endtask
 
   // ----------------------------------------------------------------------------

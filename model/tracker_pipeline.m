@@ -194,7 +194,22 @@ begin
   return false;
 end;
 
--- oldest epoch among the ack port registers
+-- A closed epoch whose count reads three or more waits for a row total to
+-- set its zero flag, so the concentrator serves it ahead of exact counts.
+function urgent(e: epoch_t): boolean;
+begin
+  return e != current & outstanding[e] = COUNT_MAX;
+end;
+
+function served_before(a: epoch_t; b: epoch_t): boolean;
+begin
+  if urgent(a) != urgent(b) then
+    return urgent(a);
+  endif;
+  return age(a) < age(b);
+end;
+
+-- urgent epochs first, then the oldest among the ack port registers
 function concentrator_epoch(): epoch_t;
 var pick: epoch_t; found: boolean;
 begin
@@ -205,7 +220,7 @@ begin
       if !found then
         found := true;
         pick := ports[p].epoch;
-      elsif age(ports[p].epoch) < age(pick) then
+      elsif served_before(ports[p].epoch, pick) then
         pick := ports[p].epoch;
       endif;
     endif;
@@ -385,7 +400,7 @@ begin
       if !update_valid then
         update_valid := true;
         update_epoch := ports[p].epoch;
-      elsif age(ports[p].epoch) < age(update_epoch) then
+      elsif served_before(ports[p].epoch, update_epoch) then
         update_epoch := ports[p].epoch;
       endif;
     endif;

@@ -200,6 +200,26 @@ module tracker
     lowered_status = {under != '0, &zero, total_class(zero, one, two)};
   endfunction
 
+  // Epoch decoded in two one-hot parts, eight epochs to a group
+  function automatic logic [EPOCHS/8-1:0] group_of(input logic [EPOCH_W-1:0] epoch);
+    group_of = (EPOCHS/8)'(1) << epoch[EPOCH_W-1:3];
+  endfunction
+
+  function automatic logic [7:0] index_of(input logic [EPOCH_W-1:0] epoch);
+    index_of = 8'(1) << epoch[2:0];
+  endfunction
+
+  function automatic logic flag_lookup(
+    input logic [EPOCHS/8-1:0] group,
+    input logic [7:0]          index,
+    input logic [EPOCHS-1:0]   flags
+  );
+    flag_lookup = 1'b0;
+    for (int h = 0; h < EPOCHS / 8; h++) begin
+      flag_lookup = flag_lookup || (group[h] && ((index & flags[8*h +: 8]) != '0));
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // State shared across sections
   // --------------------------------------------------------------------------
@@ -217,28 +237,36 @@ module tracker
   logic                 closing_settled;
   logic                 release_row;
   logic                 evict;
+  logic [EPOCHS-1:0]    many_flags;
+  logic [EPOCHS-1:0]    zero_next;
 
   // ==========================================================================
   // Source queues
   // ==========================================================================
   logic [SEGMENTS-1:0]                  port_valid;
+  logic [SEGMENTS-1:0]                  port_offered;
   logic [SEGMENTS-1:0][EPOCH_W-1:0]     port_epoch;
   logic [SEGMENTS-1:0][SEGMENT_W-1:0]   port_dest;
+  logic [SEGMENTS-1:0]                  port_many;
   logic [SEGMENTS-1:0]                  port_taken;
   logic [SEGMENTS-1:0]                  port_done;
-  logic [SEGMENTS-1:0]                  port_fresh;
   logic [SEGMENTS-1:0]                  port_dropped;
   logic [SEGMENTS-1:0]                  port_arrive;
   logic [SEGMENTS-1:0][EPOCH_W-1:0]     port_arrive_epoch;
 
-  // Every arrival is written into a ring that never moves, and the head
-  // entry has its own register. The concentrator starts from that register,
-  // and its choice only steers the head register's input. Each
-  // acknowledgement spends at least a cycle in its queue, so the queue has
-  // one entry more than a queue with a same-cycle bypass would need, beside
-  // the two that ack_hold keeps in reserve.
+  // Every stored arrival is written into a ring that never moves, and the
+  // head entry has its own register. The arrival in the port register is
+  // offered to the concentrator in its own cycle instead of the head when
+  // the queue is empty, when the head is dropped, or when only the arrival
+  // has a count of three or more. It is stored only when it is not taken,
+  // at the tail, since row updates may be served in any order. This saves
+  // the row update of a count of three or more a cycle. ack_hold keeps two
+  // entries in reserve.
   for (genvar p = 0; p < SEGMENTS; p++) begin : port_queue
     logic                                arrive;
+    logic                                arrive_first;
+    logic                                bypass;
+    logic                                store;
     logic [ENTRY_W-1:0]                  arrive_entry;
     logic [QUEUE_DEPTH-1:0][ENTRY_W-1:0] entries;
     logic [ENTRY_W-1:0]                  head_entry;
@@ -250,6 +278,16 @@ module tracker
     logic [QUEUE_W:0]                    count;
     logic [QUEUE_W:0]                    count_next;
     logic                                storage_clock;
+    logic [EPOCHS/8-1:0]                 arrive_group;
+    logic [7:0]                          arrive_index;
+    logic [EPOCHS/8-1:0]                 head_group;
+    logic [7:0]                          head_index;
+    logic                                arrive_many;
+    logic                                arrive_last;
+    logic                                head_many;
+    logic                                head_zero;
+    logic                                arrive_urgent;
+    logic                                head_urgent;
 
     assign arrive       = ack_valid[p] && (ack_tag[p][TAG_SOURCE_LSB +: SEGMENT_W] == OWN);
     assign arrive_entry = ack_tag[p][TAG_EPOCH_LSB +: ENTRY_W];
@@ -257,42 +295,64 @@ module tracker
     assign port_arrive[p]       = arrive;
     assign port_arrive_epoch[p] = arrive_entry[EPOCH_W-1:0];
 
-    assign port_valid[p]                 = count != '0;
-    assign {port_dest[p], port_epoch[p]} = head_entry;
+    // Flag lookups
+    assign arrive_group  = group_of(arrive_entry[EPOCH_W-1:0]);
+    assign arrive_index  = index_of(arrive_entry[EPOCH_W-1:0]);
+    assign arrive_many   = flag_lookup(arrive_group, arrive_index, many_flags);
+    assign arrive_last   = flag_lookup(arrive_group, arrive_index, zero_next);
+    assign head_many     = flag_lookup(head_group, head_index, many_flags);
+    assign head_zero     = flag_lookup(head_group, head_index, zero_flags);
+    assign arrive_urgent = arrive_many && (arrive_entry[EPOCH_W-1:0] != open_epoch);
+    assign head_urgent   = head_many && (head_entry[EPOCH_W-1:0] != open_epoch);
 
-    assign head_after = (head == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : head + 1'b1;
-    assign tail_after = (tail == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : tail + 1'b1;
-    assign next_entry = (count > (QUEUE_W+1)'(1)) ? entries[head_after] : arrive_entry;
-    assign port_done[p] = port_taken[p] || port_dropped[p];
-    assign count_next   = count + (QUEUE_W+1)'(arrive) - (QUEUE_W+1)'(port_done[p]);
+    // Candidate
+    assign port_valid[p]   = count != '0;
+    assign port_dropped[p] = port_valid[p] && head_zero;
+    assign arrive_first    = arrive && (!port_valid[p] || head_zero || (arrive_urgent && !head_urgent));
+    assign port_offered[p] = arrive_first || (port_valid[p] && !head_zero);
+    assign port_many[p]    = arrive_first ? arrive_many : head_many;
+    assign {port_dest[p], port_epoch[p]} = arrive_first ? arrive_entry : head_entry;
+
+    // An acknowledgement that brings an exact count to zero is not stored,
+    // because its epoch's row is rewritten when the epoch next closes
+    assign bypass       = arrive_first && port_taken[p];
+    assign store        = arrive && !bypass && !arrive_last;
+    assign head_after   = (head == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : head + 1'b1;
+    assign tail_after   = (tail == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : tail + 1'b1;
+    assign next_entry   = (count > (QUEUE_W+1)'(1)) ? entries[head_after] : arrive_entry;
+    assign port_done[p] = port_valid[p] && ((port_taken[p] && !arrive_first) || port_dropped[p]);
+    assign count_next   = count + (QUEUE_W+1)'(store) - (QUEUE_W+1)'(port_done[p]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count         <= '0;
-        head          <= '0;
-        tail          <= '0;
-        ack_hold[p]   <= 1'b1;
-        port_fresh[p] <= 1'b0;
+        count       <= '0;
+        head        <= '0;
+        tail        <= '0;
+        ack_hold[p] <= 1'b1;
       end else begin
-        count         <= count_next;
-        head          <= port_done[p] ? head_after : head;
-        tail          <= arrive ? tail_after : tail;
-        ack_hold[p]   <= count_next >= (QUEUE_W+1)'(QUEUE_DEPTH - 2);
-        port_fresh[p] <= arrive && (count == '0 || (port_done[p] && count == (QUEUE_W+1)'(1)));
+        count       <= count_next;
+        head        <= port_done[p] ? head_after : head;
+        tail        <= store ? tail_after : tail;
+        ack_hold[p] <= count_next >= (QUEUE_W+1)'(QUEUE_DEPTH - 2);
       end
     end
 
+    // The head keeps its epoch decoded, so the flag lookups start from flops
     always_ff @(posedge clk) begin
       if (port_done[p]) begin
         head_entry <= next_entry;
+        head_group <= group_of(next_entry[EPOCH_W-1:0]);
+        head_index <= index_of(next_entry[EPOCH_W-1:0]);
       end else if (count == '0) begin
         head_entry <= arrive_entry;
+        head_group <= arrive_group;
+        head_index <= arrive_index;
       end
     end
 
     weft_clock_gate u_gate (
       .clk       (clk),
-      .enable    (arrive),
+      .enable    (store),
       .test_mode (test_mode),
       .gclk      (storage_clock)
     );
@@ -338,6 +398,11 @@ module tracker
   logic [EPOCH_W+MESSAGE_SLOTS+DECREMENT_W-1:0]            remaining_pick;
   logic [EPOCH_W+MESSAGE_SLOTS+DECREMENT_W-1:0]            next_pick;
   logic                                                    slot_taken;
+  logic                                                    slot_dropped;
+  logic                                                    slot_done;
+  logic                                                    slot_many;
+  logic [EPOCHS/8-1:0]                                     slot_epoch_group;
+  logic [7:0]                                              slot_epoch_index;
   logic [1:0]                                              remote_head;
   logic [1:0]                                              remote_head_after;
   logic [1:0]                                              remote_tail;
@@ -365,7 +430,7 @@ module tracker
 
   assign remote_stored     = remote_count != '0;
   assign head_remaining    = head_mask & ~slot_group;
-  assign remote_drain      = slot_taken && (head_remaining == '0);
+  assign remote_drain      = slot_done && (head_remaining == '0);
   assign remote_push       = slot_arrive != '0;
   assign remote_count_kept = remote_count + 2'(remote_push);
   assign remote_count_next = remote_drain ? remote_count_kept - 1'b1 : remote_count_kept;
@@ -403,14 +468,24 @@ module tracker
   end
 
   always_ff @(posedge clk) begin
-    if (slot_taken) begin
+    if (slot_done) begin
       head_mask                           <= taken_mask;
       {slot_epoch, slot_group, slot_size} <= taken_pick;
+      slot_epoch_group                    <= group_of(taken_pick[MESSAGE_SLOTS+DECREMENT_W +: EPOCH_W]);
+      slot_epoch_index                    <= index_of(taken_pick[MESSAGE_SLOTS+DECREMENT_W +: EPOCH_W]);
     end else if (!remote_stored) begin
       head_mask                           <= next_mask;
       {slot_epoch, slot_group, slot_size} <= next_pick;
+      slot_epoch_group                    <= group_of(next_pick[MESSAGE_SLOTS+DECREMENT_W +: EPOCH_W]);
+      slot_epoch_index                    <= index_of(next_pick[MESSAGE_SLOTS+DECREMENT_W +: EPOCH_W]);
     end
   end
+
+  // Slots of a flagged epoch are dropped without a row update
+  assign slot_many    = flag_lookup(slot_epoch_group, slot_epoch_index, many_flags);
+  assign slot_dropped = remote_stored && !link_flip
+                     && flag_lookup(slot_epoch_group, slot_epoch_index, zero_flags);
+  assign slot_done    = slot_taken || slot_dropped;
 
   weft_clock_gate u_remote_gate (
     .clk       (clk),
@@ -430,6 +505,8 @@ module tracker
   // ==========================================================================
   logic [CANDIDATES-1:0]                  candidate_valid;
   logic [CANDIDATES-1:0][EPOCH_W-1:0]     candidate_epoch;
+  logic [CANDIDATES-1:0]                  candidate_many;
+  logic [CANDIDATES-1:0]                  candidate_urgent;
   logic [CANDIDATES-1:0]                  not_wrapped;
   logic [CANDIDATES-1:0]                  selected;
   logic [EPOCH_W-1:0]                     select_epoch;
@@ -440,25 +517,32 @@ module tracker
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
       if (i < SEGMENTS) begin
-        candidate_valid[i] = port_valid[i];
+        candidate_valid[i] = port_offered[i];
         candidate_epoch[i] = port_epoch[i];
+        candidate_many[i]  = port_many[i];
       end else begin
-        candidate_valid[i] = remote_stored && !link_flip;
+        candidate_valid[i] = remote_stored && !link_flip && !slot_dropped;
         candidate_epoch[i] = slot_epoch;
+        candidate_many[i]  = slot_many;
       end
-      candidate_valid[i] = candidate_valid[i] && !sweep_active;
-      not_wrapped[i]     = candidate_epoch[i] >= oldest;
+      candidate_valid[i]  = candidate_valid[i] && !sweep_active;
+      candidate_urgent[i] = candidate_many[i] && (candidate_epoch[i] != open_epoch);
+      not_wrapped[i]      = candidate_epoch[i] >= oldest;
     end
   end
 
-  // Oldest epoch first. Epochs at or above oldest-open come before those
-  // that wrapped below it, and every candidate of the chosen epoch is taken.
+  // A closed epoch whose count reads three or more waits for its row total
+  // to set its zero flag, so it is served first. Among equals the oldest
+  // epoch goes first, epochs at or above oldest-open before those that
+  // wrapped below it, and every candidate of the chosen epoch is taken.
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
       selected[i] = candidate_valid[i];
       for (int j = 0; j < CANDIDATES; j++) begin
         if (j != i && candidate_valid[j]) begin
-          if (not_wrapped[i] != not_wrapped[j]) begin
+          if (candidate_urgent[i] != candidate_urgent[j]) begin
+            selected[i] = selected[i] && candidate_urgent[i];
+          end else if (not_wrapped[i] != not_wrapped[j]) begin
             selected[i] = selected[i] && not_wrapped[i];
           end else begin
             selected[i] = selected[i] && (candidate_epoch[i] <= candidate_epoch[j]);
@@ -978,34 +1062,6 @@ module tracker
     end
   end
 
-  // An acknowledgement that went straight to the head of its queue keeps its
-  // decode for one cycle. If its epoch is flagged by then, mostly by this
-  // acknowledgement itself, the head is dropped, so the row update of a
-  // finished epoch does not hold up the updates queued behind it.
-  for (genvar p = 0; p < SEGMENTS; p++) begin : fresh_head
-    logic [EPOCHS/8-1:0] group_next;
-    logic [7:0]          index_next;
-    logic [EPOCHS/8-1:0] group;
-    logic [7:0]          index;
-    logic [EPOCHS/8-1:0] flagged;
-
-    for (genvar h = 0; h < EPOCHS / 8; h++) begin : high
-      assign group_next[h] = group_arrive[h][p];
-      assign flagged[h]    = group[h] && ((index & zero_flags[8*h +: 8]) != '0);
-    end
-
-    for (genvar l = 0; l < 8; l++) begin : low
-      assign index_next[l] = index_arrive[l][p];
-    end
-
-    always_ff @(posedge clk) begin
-      group <= group_next;
-      index <= index_next;
-    end
-
-    assign port_dropped[p] = port_fresh[p] && (flagged != '0);
-  end
-
   logic [EPOCHS/8-1:0] load_high;
   logic [7:0]          load_low;
   logic [EPOCHS/8-1:0] direct_high;
@@ -1088,6 +1144,8 @@ module tracker
     end
 
     assign zero_flags[e] = count == 2'd0;
+    assign zero_next[e]  = count_next == 2'd0;
+    assign many_flags[e] = count == MANY;
   end
 
   // ==========================================================================

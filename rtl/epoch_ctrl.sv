@@ -19,6 +19,7 @@ module epoch_ctrl
 
   // Trackers and retire
   output logic [SEGMENTS-1:0]                  advance,
+  output logic [SEGMENTS-1:0]                  tag_hold,
   output logic                                 link_flip,
   input  logic [SEGMENTS-1:0]                  close_ready,
   input  logic [SEGMENTS-1:0]                  force_close,
@@ -91,12 +92,18 @@ module epoch_ctrl
         close_pending[t]              <= 1'b0;
         advance[t]                    <= 1'b0;
         advance_last[t]               <= 1'b0;
+        tag_hold[t]                   <= 1'b0;
       end else begin
         current[EPOCH_W*t +: EPOCH_W] <= epoch + EPOCH_W'(advance_now[t]);
         has_writes[t]                 <= writes_now[t] && !advance_now[t];
         close_pending[t]              <= wants_close[t] && !advance_now[t];
         advance[t]                    <= advance_now[t];
         advance_last[t]               <= advance[t];
+
+        // An overflow close that the wrap rule refuses stays pending while
+        // the oldest write is held. The segment's header port is held too,
+        // so the open row's counters never pass their limit.
+        tag_hold[t]                   <= overflow[t] && !advance_now[t];
       end
     end
 

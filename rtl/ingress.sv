@@ -47,6 +47,7 @@ module ingress
   // Epoch control and tracker
   input  logic [6:0]   current_epoch,
   input  logic         generation,
+  input  logic         tag_hold,
   output logic         write_tagged,
   output logic         vector_request,
   output logic         inc_valid,
@@ -280,7 +281,7 @@ module ingress
       in_hdr_ready <= 1'b0;
       np_stop      <= 1'b1;
     end else begin
-      in_hdr_ready <= posted_room & hold_room & cfg_room;
+      in_hdr_ready <= posted_room & hold_room & cfg_room & ~tag_hold;
       np_stop      <= read_ahead >= 4'd4;
     end
   end

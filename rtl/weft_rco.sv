@@ -383,6 +383,7 @@ module weft_rco (
   logic [3:0]        ack_ftag_valid;
   logic [3:0]        ack_hold;
   logic [3:0]        write_tagged;
+  logic [3:0]        tag_hold;
   logic [3:0]        vector_request;
   logic [3:0]        inc_valid;
   logic [3:0][1:0]   inc_dest;
@@ -515,6 +516,7 @@ module weft_rco (
     .bus_range          (bus_range),
     .current_epoch      (current[6:0]),
     .generation         (generation),
+    .tag_hold           (tag_hold[0]),
     .write_tagged       (write_tagged[0]),
     .vector_request     (vector_request[0]),
     .inc_valid          (inc_valid[0]),
@@ -587,6 +589,7 @@ module weft_rco (
     .bus_range          (bus_range),
     .current_epoch      (current[13:7]),
     .generation         (generation),
+    .tag_hold           (tag_hold[1]),
     .write_tagged       (write_tagged[1]),
     .vector_request     (vector_request[1]),
     .inc_valid          (inc_valid[1]),
@@ -659,6 +662,7 @@ module weft_rco (
     .bus_range          (bus_range),
     .current_epoch      (current[20:14]),
     .generation         (generation),
+    .tag_hold           (tag_hold[2]),
     .write_tagged       (write_tagged[2]),
     .vector_request     (vector_request[2]),
     .inc_valid          (inc_valid[2]),
@@ -731,6 +735,7 @@ module weft_rco (
     .bus_range          (bus_range),
     .current_epoch      (current[27:21]),
     .generation         (generation),
+    .tag_hold           (tag_hold[3]),
     .write_tagged       (write_tagged[3]),
     .vector_request     (vector_request[3]),
     .inc_valid          (inc_valid[3]),
@@ -1121,6 +1126,7 @@ module weft_rco (
     .current        (current),
     .generation     (generation),
     .advance        (advance),
+    .tag_hold       (tag_hold),
     .link_flip      (link_flip),
     .close_ready    (close_ready),
     .force_close    (force_close),

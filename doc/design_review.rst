@@ -172,10 +172,15 @@ plan, and C1 to C5 from the review of the fixed plan.
        service the row of epoch 20 is read after three queued updates, and
        the release comes in cycle 10.
      - serious
-     - Every acknowledgement lowers its count at once, and an update whose
-       epoch is already flagged is dropped at the head of its queue. Entries
-       further back are not checked (specification section 18).
-     - ``bench run +test=review`` (queued row updates)
+     - Every acknowledgement lowers its count at once. One that brings an
+       exact count to zero is not stored, and a queue head whose epoch is
+       flagged is dropped beside the served update. A closed epoch whose
+       count reads three or more is served first, and straight from the port
+       register when its queue is empty, so its release shows in cycle 8 of
+       the bound (specification sections 4.1 and 11).
+     - ``bench run +test=review`` (queued row updates, where the count of
+       three must release within 7 cycles and the RTL before the fix took
+       8), the release-bound check, ``model/tracker_pipeline.m``
    * - D2
      - A message popped in the cycle after a received link-reset message is
        compared with the old generation, so old acknowledgements right behind
@@ -192,8 +197,9 @@ plan, and C1 to C5 from the review of the fixed plan.
      - serious
      - The open and closing rows' sibling counters are cleared at the
        generation flip, after the increments of writes tagged before it.
-     - ``model/messages.m`` counterexample behind a switch; no directed bench
-       case yet
+     - ``model/messages.m`` counterexample behind a switch, and the late
+       increment case of ``bench run +test=review``, a write to the sibling
+       at ten offsets from a received link reset
    * - D4
      - Two ``clk_d2d`` resets flip the generation back, and an acknowledgement
        from before the first matches again.
@@ -224,8 +230,9 @@ plan, and C1 to C5 from the review of the fixed plan.
        and a completion is released before the last write that it waited
        for is acknowledged.
      - moderate
-     - Open. The 15 writes of headroom of specification section 4.6 hold
-       only while the wrap rule accepts the overflow close. Listed in
-       specification section 18.
-     - A throwaway probe bench (not kept). No bench run covers it, and the
-       counter's saturation is the one uncovered line of the bench.
+     - While an overflow close is wanted and not accepted, the segment's
+       header port is held, so at most five writes enter the full epoch
+       after its counter reaches 0xFFF0 and no count is lost (specification
+       section 4.6). The held port is listed in specification section 18.
+     - ``bench run +test=overflow`` (overflow close under the wrap limit),
+       which fails on the RTL before the fix

@@ -157,6 +157,11 @@ The acknowledgement channel is ready in every cycle outside reset, except
 while a tracker's source queue for that port, or the message port's transmit
 FIFO, is nearly full.
 
+``segN_in_hdr_ready`` is also held at 0 while a counter of the segment's
+open epoch is at its limit and the wrap rule refuses that epoch's close. The
+hold ends once the segment's oldest posted write is acknowledged (weft-rco
+Specification, section 4.6).
+
 1.5 Reset behaviour at the ports
 --------------------------------
 

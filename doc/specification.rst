@@ -211,21 +211,40 @@ and 128 zero flags are flip-flops.
 Every tracker sees the registered acknowledgements of all four segment ports
 and the four slots of each received message, and keeps those whose tag names
 its segment as source. Each kept acknowledgement lowers its epoch's
-outstanding count in the cycle its register is valid (section 4.4), and is
-then stored for its row update: in a source queue of five entries for its
-port, or in a queue of three messages for the message port.
+outstanding count in the cycle its register is valid (section 4.4). Its row
+update is then served by the concentrator, or waits for it in a source queue
+of five entries for its port, or in a queue of three messages for the
+message port.
 
-Each cycle the concentrator chooses the oldest epoch, counting from
-oldest(t), among five candidates: the head of each port queue, and the first
-waiting slot of the head message. It takes every candidate and every slot of
-the head message with that epoch. The merged update lowers each of the row's
-four counters by its own number of acknowledgements. Updates for the open or
+Each cycle the concentrator chooses one epoch among five candidates. For
+each port the candidate is the head of its queue or the acknowledgement in
+the port register. The port register is offered instead of the head when
+the queue is empty, when the head is dropped in that cycle, or when only the
+port register belongs to a count of three or more. An offered
+acknowledgement that is not taken is stored at the tail of its queue, since
+row updates only lower counters and may be served in any order. The fifth
+candidate is the first waiting slot of the head message. Candidates are
+ranked as follows:
+
+1. A candidate of a closed epoch whose outstanding count reads three or more
+   comes first, because only its row total can set its zero flag.
+2. Among candidates of equal rank the oldest epoch, counting from oldest(t),
+   comes first.
+
+The concentrator takes every candidate and every slot of the head message
+with the chosen epoch. The merged update lowers each of the row's four
+counters by its own number of acknowledgements. Updates for the open or
 closing row are applied in their flip-flops, and others go to the row
-register (section 4.2). An acknowledgement that reaches the head of an empty
-queue is dropped there when its epoch's zero flag is already set, because
-that row is rewritten from the open-row flip-flops when the epoch next
-closes. Entries further back in a queue are not checked, and epochs whose
-count is three or more are not served ahead of others (section 18).
+register (section 4.2).
+
+A row update of a finished epoch is not needed, because that row is
+rewritten from the open-row flip-flops when the epoch next closes. An
+acknowledgement that brings an exact count to zero is therefore not stored,
+and a queue head whose epoch's zero flag is set is dropped in the same cycle
+as the update that the concentrator serves, without being offered. Each
+queue drops at most one entry per cycle, so a flagged entry further back is
+dropped when it reaches the head. Each head keeps its epoch decoded in
+flip-flops for the flag lookups.
 
 When a port queue has two free entries left, or when the message port's
 transmit FIFO is nearly full, ``segN_ack_ready`` of that port is lowered,
@@ -297,6 +316,16 @@ A counter of the open row that reaches 0xFFF0 forces a close of the open
 epoch, which leaves 15 writes of headroom for those tagged before the close
 is accepted. The close takes the same path as a close requested by a snapshot
 and obeys the wrap rule.
+
+The wrap rule can refuse the close for as long as the segment's oldest write
+is held. While an overflow close is wanted and not accepted, ``epoch_ctrl``
+therefore asks the segment's ingress to hold ``segN_in_hdr_ready`` low. The
+request is registered, and so is the ready flag, so at most five writes are
+tagged into the full epoch after its counter reaches 0xFFF0 and no count is
+ever lost. The hold ends at the edge that accepts the close. A close that is
+accepted when it is asked for holds nothing. Note that the hold stops every
+header of that segment, completions and memory reads included, until its
+oldest write is acknowledged.
 
 5 Retire
 ========
@@ -602,28 +631,35 @@ completion that arrives after the reset can be released ahead of them.
 =================
 
 The release bound is 8 cycles, with no exception for load. It is counted
-from the cycle in which the last acknowledgement that a completion waited
-for is taken at a segment port (``segN_ack_valid`` and ``segN_ack_ready``
-high) to the first cycle in which that completion's ``segN_cpl_rel_valid``
-is high, while its egress and ``segN_cpl_rel_ready`` are free. In the table
-the acknowledgement's cycle is cycle 1, so the release must show by cycle 9.
+from the cycle in which the last acknowledgement that a completion waited for
+is taken at a segment port (``segN_ack_valid`` and ``segN_ack_ready`` high) to
+the first cycle in which that completion's ``segN_cpl_rel_valid`` is high,
+while its egress and ``segN_cpl_rel_ready`` are free. In the table the
+acknowledgement's cycle is cycle 1, so the release must show by cycle 9.
 Each stage loads its register at the end of its cycle. The pipeline shows
-the release in cycle 7 with an exact count and in cycle 9 with a count of
-three or more, which leaves 2 cycles and no cycle of margin.
+the release in cycle 7 with an exact count. With a count of three or more
+the concentrator takes the acknowledgement from its port register (section
+4.1), and the release shows in cycle 8, one cycle inside the bound.
 
 =====  ======================================  ======================================  ==========
 Cycle  Exact count                             Count of three or more                  Placed at
 =====  ======================================  ======================================  ==========
 1      acknowledgement port register           acknowledgement port register           segment
-2      count, zero flag                        source queue, update register           centre
-3      find-first, oldest-open register        row read                                centre
-4      broadcast register                      row total, count, zero flag             centre
-5      compare, ready register                 find-first, oldest-open register        centre
-6      picker, release register                broadcast register                      window
-7      ``segN_cpl_rel_valid`` high             compare, ready register                 window
-8                                              picker, release register                window
-9                                              ``segN_cpl_rel_valid`` high             segment
+2      count, zero flag                        concentrator, update register           centre
+3      find-first, oldest-open register        row read, row total, count, zero flag   centre
+4      broadcast register                      find-first, oldest-open register        centre
+5      compare, ready register                 broadcast register                      window
+6      picker, release register                compare, ready register                 window
+7      ``segN_cpl_rel_valid`` high             picker, release register                window
+8                                              ``segN_cpl_rel_valid`` high             segment
 =====  ======================================  ======================================  ==========
+
+The spare cycle covers an acknowledgement of a count of three or more that
+is stored in its queue rather than taken at once, which happens when
+another epoch of the same rank is chosen in its cycle. It then waits behind
+the entries already in its queue. Two or more cycles of waiting miss the
+bound, which needs the last acknowledgements of several counts of three or
+more at once on the same tracker.
 
 The count starts later in three cases, because the completion cannot be
 released earlier:
@@ -638,7 +674,8 @@ released earlier:
   (port register and FIFO write, 2 clk_d2d cycles, then the Gray pointer
   register and synchronizer and the pop, 4 clk_core cycles, about 5.8 ns),
   so its bound is 16 cycles, counted from the first clk_core edge after it
-  is accepted at ``d2d_rx``.
+  is accepted at ``d2d_rx``. A completion that waits for acknowledgements of
+  both kinds is held to the later of their limits.
 
 The bound does not apply during a link reset's walk of the closed rows
 (section 8.4).
@@ -868,25 +905,25 @@ README.
 * Acknowledgements of writes sent before a reset can release a completion
   early (section 10.6). The bench run ``stale_acks`` shows it and stays
   failing on the open list.
-* The tracker checks a queued row update against its epoch's zero flag only
-  when the update reaches the head of an empty queue, and it does not serve
-  counts of three or more ahead of exact ones. The release bound of
-  section 11 therefore has no margin when a count of three or more drains,
-  and it can be missed when older row updates are queued in the same
-  tracker. No kept bench run shows a miss, but one trial build of the bench,
-  whose random traffic in the review run was drawn differently, released a
-  completion 11 cycles after its last acknowledgement.
+* The release bound of section 11 has one cycle of margin for a count of
+  three or more. An acknowledgement that waits two cycles or more in its
+  source queue misses it, which needs updates of several epochs at once on
+  one tracker. Over 200 seeds of the review run and 100 of the ordering run
+  (run rb-2) no release came later than 7 cycles.
 * The release bound is suspended for up to 126 cycles while a tracker sweeps
   its closed rows after a link reset.
-* The 15 writes of headroom of section 4.6 hold only while the wrap rule
-  accepts the overflow close. A sibling die that sends many link resets
-  behind one held write can bring the current epoch to the wrap limit, and
-  about 65,500 writes into the open epoch then saturate its counter, so a
-  completion can be released ahead of its last write. A probe bench showed
-  it (review table row D7), and no bench run covers it.
+* An overflow close that the wrap rule refuses holds the whole header port
+  of its segment, completions and memory reads included, until the oldest
+  write of that segment is acknowledged (section 4.6). A device whose
+  acknowledgement of that write waits for a later request of the same
+  segment would deadlock.
 * The tracker pipeline model runs the increments one cycle later than the
-  RTL and selects among every port register, so it does not check the RTL's
-  own concentrator timing.
+  RTL and selects among every port register, with the rank of section 4.1
+  but without source queues, so it does not check the RTL's own concentrator
+  timing or its dropped updates.
+* The concentrator's path from the acknowledgement port registers through
+  the count lookup and the selection to the macro's read address has not
+  yet been through synthesis and timing.
 * The block is about 2.3 times the planned instance count (section 2 and the
   run records), mostly in flip-flops of the switch, the trackers and the
   message FIFOs.

@@ -47,7 +47,11 @@ e41b7b8 (place-10 and cts-6, which gave place-9's and cts-5's figures
 exactly); the global routes grt-9a to grt-11 ran the flow of commits
 3b44fe7 and e389919, drt-11 that of commit e389919, and its ECO stage,
 the final stage and so-1 that of commit 2bc7eba; so-2 judged the same
-database with the configuration of commit e4acf24.
+database with the configuration of commit e4acf24. The tracker, epoch
+control and ingress changes for review rows D1 and D7 (commits a4b66af and
+a670b33) came after drt-11
+and have not been through synthesis or the flow, so every layout and
+timing figure below is of the earlier RTL.
 
 Closed:
 - Bench: 11 of the 12 runs pass on the RTL, with the 8-cycle release bound
@@ -76,19 +80,20 @@ Open, each with its reason:
   `signoff/weft_rco_function.toml` (the same configuration over the 11
   passing runs, written by `scripts/passing_runs.py`) stands in. Survivor 1
   has no test, since only an illegal sibling message could show it.
-- Overflow headroom: a sibling die that sends many link resets behind one
-  held write can bring an epoch to the wrap limit, where the overflow close
-  is refused and a completion can leave early (specification section 18,
-  review row D7). No bench run covers it.
+- Overflow at the wrap limit (review row D7): an overflow close that the
+  wrap rule refuses now holds the segment's whole header port until its
+  oldest write is acknowledged (specification sections 4.6 and 18).
 - Size: 132,272 standard cells placed against the specification's estimate
   of about 50,000 instances. `RELEASE_WINDOW_DEPTH` stays at 16, because no
   depth from 8 to 24 comes near 50,000 (each window entry is about 230
   cells).
-- The tracker keeps two of the concentrator rules only in part
-  (specification section 18); the release bound has no margin when a count
-  of three or more drains.
+- Release bound (review row D1): a count of three or more now releases in
+  7 cycles, one inside the bound, and a second cycle of waiting in a source
+  queue would miss it (specification section 18, `runs/release_bound.rst`).
+  The concentrator's new path from the acknowledgement port registers to
+  the counter macro's read address has not been timed.
 - The tracker pipeline model runs the increments one cycle later than the
-  RTL and does not model the final concentrator (specification section 18).
+  RTL and has no source queues (specification section 18).
 - Clock tree: run cts-5 on place-9 ended (`runs/cts.rst`), with setup met
   and hold at -26.9 ps on 74 endpoints at FF in its own report (placement
   parasitics). Its `clk_core` skew of 94.6 ps is over the 80 ps limit;
@@ -101,9 +106,12 @@ Open, each with its reason:
 - The branch balancing step of `flow/cts.tcl` raised the hold work (trial
   on place-8: hold endpoints under 10 ps from 12,074 to 14,050) while it
   cut the worst setup path after the tree from -132.9 to -100.6 ps.
-- The release bound: one trial build of the bench, with the review run's
-  random traffic drawn differently, released a completion 11 cycles after
-  its last acknowledgement (specification section 18).
+- The release bound: the over-bound releases that earlier bench builds
+  reported on random traffic came from the bench's own count, which ignored
+  the message crossing and writes tagged at the completion's edge; the
+  corrected bench finds none on either RTL over 200 review and 100
+  ordering seeds, and a directed case shows the old concentrator's miss
+  (`runs/release_bound.rst`).
 - Global route: the platform's layer setting (grt-5) routed without
   overflow, but its detailed route (drt-6, old machine) had 72,070
   violations after the first iteration, 47,000 of them on M2. Settings that
@@ -202,7 +210,7 @@ written by `signoff run --record` (so-2).
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Payload per segment | 32 GB/s | 32.00 GB/s | bench `+test=workload` |
-| Release after the last acknowledgement | 8 cycles | met in 11 of 12 runs; `stale_acks` fails (stated hole) | bench, all runs |
+| Release after the last acknowledgement | 8 cycles | met in 11 of 12 runs, worst 7 cycles over 300 seeds (rb-2); `stale_acks` fails (stated hole) | bench, all runs; `runs/release_bound.rst` |
 | Placed instances | about 50,000 | 132,272 | place-8 |
 | Synthesized cells (sign-off bar 150,000) | 1.5 x 100,000 | 130,049 | synth-8 |
 | Starting utilization of the L | 53% | 53.2% | place-8 |

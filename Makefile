@@ -23,22 +23,11 @@ lint:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
-# Coverage and mutants judge nothing while a run fails, so they run on the
-# stand-in configuration of the passing runs (see signoff/pending)
-FUNCTION_CONFIG := signoff/weft_rco_function.toml
-PASSING_DESIGN  := build/signoff/passing/design.json
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
 
-.PHONY: passing-design
-
-passing-design:
-	@mkdir -p $(dir $(PASSING_DESIGN))
-	python3 scripts/passing_runs.py design.json signoff/pending $(PASSING_DESIGN)
-
-mutants: passing-design
-	signoff run $(FUNCTION_CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
-
-coverage: passing-design
-	signoff run $(FUNCTION_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_JOBS)
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_JOBS)
 
 include model/model.mk
 
@@ -113,11 +102,11 @@ ci:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-bench -j $(SIGNOFF_JOBS)
 
-ci-coverage: passing-design
-	signoff run $(FUNCTION_CONFIG) --only coverage --out build/signoff/ci-coverage -j $(SIGNOFF_JOBS)
+ci-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/ci-coverage -j $(SIGNOFF_JOBS)
 
-ci-mutants: passing-design
-	signoff run $(FUNCTION_CONFIG) --only mutants --out build/signoff/ci-mutants -j $(SIGNOFF_JOBS)
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/ci-mutants -j $(SIGNOFF_JOBS)
 
 ci-scan-cases:
 	tests/cases/scan_broken_chain.sh

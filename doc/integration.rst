@@ -3,14 +3,16 @@ weft-rco Integration Notes
 ===============================
 
 :Block: ``weft_rco``
-:Status: RTL freeze: not yet declared. No hand-off view has been produced yet.
+:Status: Not signed off. Hand-off views are built by ``make handoff``
+          (section 8); the figures below name the runs that gave them.
 
 1 Placement in the hub
 ======================
 
-weft-rco is one flat hard block with an L-shaped outline of 236 um x 236 um
-less its northeast quarter of 118 um x 118 um. The four segment bridges abut it, segments 0 and
-1 on the south edge and segments 2 and 3 on the west edge. The die-to-die
+weft-rco is one flat hard block with an L-shaped outline of 240 um x 240 um
+less its northeast quarter of 120 um x 120 um (flow of commit 030aee4 on).
+The four segment bridges abut it, segments 0 and 1 on the south edge and
+segments 2 and 3 on the west edge. The die-to-die
 adapter sits in the notch and abuts the notch's inner edges, where the
 message port's pins are. The notch is kept free of cells, wires and power
 straps on every layer of the block, so the adapter may use all of it.
@@ -105,13 +107,26 @@ arrival.
 5 Power and IR drop
 ===================
 
-The block's grid is a mesh on M8 and M9 with supply pins on the M9 straps.
-Its static IR drop of at most 3% per rail is judged with feed points on the
-M9 straps at a 40 um pitch for each rail, which stand for the hub's bumps,
-and with 1.5 mW in each of the 12 macros. The hub must feed each rail at
-least that densely on the block's M9 straps. The 3% is the block's own share
-of the supply drop. The drops of the hub's levels add to it, so the hub's
-budget must leave it free.
+The block's grid is a mesh on M5 to M9 with supply pins on the M9 straps.
+Each rail has a pair of M9 straps 10 um apart every 40 um. Its static IR
+drop of at most 3% per rail is judged with feed points that stand for the
+hub's bumps: one on the first M9 strap of each pair every 40 um, on the
+same rows for both rails, with 1.5 mW in each of the 12 macros. The hub
+must feed each rail at least that densely on the block's M9 straps. The
+table gives the measured drop, which is the block's own share of the
+supply drop. The drops of the hub's levels add to it, so the hub's budget
+must leave it free.
+
+=====  ===========  ===================================================
+Rail   Static drop  Run
+=====  ===========  ===================================================
+VDD    2.80%        p12, drt-12's final database with the second straps
+VSS    1.68%        p12, as VDD
+=====  ===========  ===================================================
+
+The workload's power was 82.8 mW at sign-off's default corner (run so-2,
+drt-11's database). Both figures rest on the regfiles' typical-only model
+and on the fixed 1.5 mW per regfile, so they are estimates.
 
 6 What the bridges must do
 ==========================

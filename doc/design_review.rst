@@ -206,9 +206,16 @@ plan, and C1 to C5 from the review of the fixed plan.
      - serious
      - The open and closing rows' sibling counters are cleared at the
        generation flip, after the increments of writes tagged before it.
+       The late increment case changed with the link-reset handshake. Its
+       write no longer comes from the die-link segment, because no write for
+       the sibling may arrive there while the link is quiet (integration
+       notes, section 3). Its completion now comes through the die-link
+       port, because the other ports stay closed until the sibling's done,
+       and the done waits for the write's held acknowledgement.
      - ``model/messages.m`` counterexample behind a switch, and the late
        increment case of ``bench run +test=review``, a write to the sibling
-       at ten offsets from a received link reset
+       at ten offsets from a received link reset (offsets 0 to 5 old, and a
+       tracker that keeps the increment of the flip cycle fails it)
    * - D4
      - Two ``clk_d2d`` resets flip the generation back, and an acknowledgement
        from before the first matches again.

@@ -1787,19 +1787,25 @@ module weft_rco_tb;
   // (D3). One tagged in the last cycle before the flip sends its increment
   // after the sibling counter was cleared, and its epoch must still retire
   // without the acknowledgement, which carries the old generation.
+  // The write comes from the three segments other than the die-link segment,
+  // which takes no write for the sibling while the link is quiet. The
+  // completion comes through the die-link port, the only one open until the
+  // sibling's done, and the done waits for the held acknowledgement.
   task automatic case_late_increment();
     logic [11:0] none[4];
     int          old_generation;
     int          last_old;
+    int          link;
     none     = '{12'h0, 12'h0, 12'h0, 12'h0};
     last_old = -1;
+    link     = int'(m.die_link);
     for (int offset = 0; offset < 10; offset++) begin
       int     s;
       int     reference;
       int     w;
       int     c;
       longint at;
-      s         = offset % 4;
+      s         = (link + 1 + offset % 3) % 4;
       reference = stim.send_write(s, -1, 1);
       wait_quiet(500, "late increment setup");
       old_generation = m.pkts[reference].tag[0];
@@ -1809,7 +1815,7 @@ module weft_rco_tb;
       w  = stim.send_write(s, -1, 1, 1'b0, 1'b1);
       m.pkts[w].not_before = at + offset;
       wait_delivered(w);
-      c = stim.send_cpl((s + 1) % 4, (s + 2) % 4, 0);
+      c = stim.send_cpl(link, s, 0);
       wait_accepted(c);
       if (m.pkts[w].tag[0] == old_generation) begin
         last_old = offset;

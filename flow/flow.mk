@@ -8,9 +8,11 @@ FLOW_STAMPS     := $(FLOW_DIR)/stamps
 FLOW_CORES      := 8
 # Global route runs with five threads, so that three layer settings can
 # be judged side by side on the 15-core machine with the same figures that
-# the build gives; detailed routing runs alone and takes twelve
+# the build gives. Detailed routing and the ECO stage load the whole block
+# (about 39 GB at 4 threads, 47 GB at 12 with swap) and run alone on the
+# 47 GB machine at eight threads.
 FLOW_GRT_CORES   := 5
-FLOW_ROUTE_CORES := 12
+FLOW_ROUTE_CORES := 8
 # The ECO stage repairs on its own extraction of the routed block
 FLOW_ECO_REPAIR  := 1
 

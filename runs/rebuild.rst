@@ -161,3 +161,21 @@ drt-12's routed database (4 threads):
    ECO-REPAIR extracted setup_wns    -25.4 setup_tns     -125.4 hold_wns    -27.2 slew     4 cap     0
    ECO-REPAIR design   setup_wns    -25.4 setup_tns     -125.4 hold_wns    -27.2 slew     0 cap     0
    ECO-REPAIR setup    setup_wns      1.3 setup_tns        0.0 hold_wns    -27.2 slew     0 cap     0
+
+The hold repair stopped at its buffer cap (RSZ-0060), which the first
+version did not catch. With the catch, the second test read:
+
+.. code-block:: text
+
+   ECO-REPAIR hold     setup_wns      1.3 setup_tns        0.0 hold_wns      3.4 slew     0 cap     0
+   ECO-REPAIR 1599 cells added, resized or moved
+
+so the repair itself closes drt-12's setup, hold and slew on its own
+extraction, with 1,556 hold buffers. Its detailed route, which must route
+only the nets of the 1,599 cells, still held 38.8 GB at 4 threads in its
+first iteration and had passed 20% of it after 13 minutes with no
+violation. The machine then ran out of memory (19 GB of swap in use beside
+the trial's global route), and the test was stopped there. The router
+loads the whole block whatever the change, so the ECO stage costs about as
+much memory as detailed routing and must run alone. Its routed result has
+not been seen.

@@ -179,3 +179,50 @@ the trial's global route), and the test was stopped there. The router
 loads the whole block whatever the change, so the ECO stage costs about as
 much memory as detailed routing and must run alone. Its routed result has
 not been seen.
+
+Tree and global route of place-12 (cts-8, grt-14)
+=================================================
+
+The tree stage on place-12 (hold queue 0's regfiles in the southeast, flow
+constraints with the shift ports) took 46 minutes at 8 threads. Its own
+report, placement parasitics with clock wires on M5:
+
+.. code-block:: text
+
+   clk_core all  registers  24048  insertion  271.7 to  329.4 ps  skew  57.7 ps
+   clk_d2d  all  registers   1017  insertion  215.9 to  233.8 ps  skew  17.8 ps
+   clk_core register clock pin slew at most  56.6 ps
+   Setup at SS   wns   -42.6 ps  tns    -8010.0 ps  failing 645  (before repair -152.3, -130267.1, 2967)
+   Hold at FF    wns   -27.1 ps  tns      -77.3 ps  failing 4  (before repair -75.6, -336139.0, 16695)
+   Hold buffers  6871
+
+Global route of it (grt-14) needed 4 extra iterations where grt-12 needed
+11, took 2 min 24 s against 6 min 56 s, and used 1,463,643 um of wire
+against 1,592,261 um. The repair stage started from -72.7 ps of setup and
+-26.9 ps of hold, against -235.3 and -50.5 ps on grt-12, and its setup
+repair reached +0.7 ps in 14 minutes:
+
+.. code-block:: text
+
+   GRT-REPAIR start 17:26:42 setup_wns -72.7 setup_tns -21988.3 hold_wns -26.9 hold_tns -908.6
+   GRT-REPAIR setup 17:44:34 setup_wns 0.7 setup_tns 0.0 hold_wns -25.1 hold_tns -1583.7
+
+The clock wire comparison of the same tree now agrees between the tree
+stage's estimate and global route:
+
+==========================  ========  ===========  =============  ========
+Parasitics                  Wire fF   Latest ps    Earliest ps    Spread
+==========================  ========  ===========  =============  ========
+cts-7, estimate             15,189.5  358.4        264.4          94.0
+grt-12, global route        17,271.8  395.7        270.5          125.2
+cts-8, estimate             13,748.1  357.3        260.4          96.9
+grt-14, global route        15,463.8  369.0        267.5          101.5
+==========================  ========  ===========  =============  ========
+
+With the overflow gone, global route adds 11.7 ps to the latest register
+and 4.6 ps to the spread, where it added 37.3 and 31.2 ps before. The
+figures are late arrivals with the 5% derates, as the own clock check
+takes them. The latest register at 369.0 ps is still over the 350 ps
+insertion limit, and the spread of 101.5 ps includes registers that the
+own check's 80 ps limit counts, so the tree itself must come down by about
+20 ps of insertion and skew. That is not yet done.

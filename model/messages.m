@@ -39,6 +39,18 @@ const
   -- writes held and received acknowledgements discarded until done.
   HANDSHAKE         : true;
 
+  -- The hub drops every message in flight to a die while either reset of
+  -- that die is asserted. This alone does not close three resets.
+  HUB_DROPS_IN_RESET : false;
+
+  -- A link-reset message or reply carries the sender's sequence value, a
+  -- done echoes the value of the last one received, and a done with another
+  -- value is ignored. The value counts modulo SEQUENCES, and no reset of
+  -- either kind clears it.
+  ECHO              : true;
+  SEQUENCES         : 8;
+  SEQUENCE_KEPT     : true;
+
   -- An increment to the sibling of a write tagged before a link reset is
   -- dropped, because the reset already cleared its count.
   DROP_STALE_INCREMENTS : true;
@@ -56,6 +68,7 @@ type
   completion_id: scalarset(COMPLETIONS);
   count_t      : 0..WRITES;
   depth_t      : 0..CHANNEL_DEPTH;
+  sequence_t   : 0..SEQUENCES-1;
 
   -- W_INSIDE: a write to the sibling that has not yet left the die-link egress
   write_phase  : enum { W_IDLE, W_AT_SIBLING, W_INCREMENT, W_INSIDE,
@@ -97,6 +110,7 @@ type
     epoch      : epoch_t;
     generation : boolean;
     stale      : boolean;
+    sequence   : sequence_t;
   end;
 
   -- acknowledgement of the sibling's tag, here to sibling
@@ -104,6 +118,7 @@ type
     kind       : message_kind;
     generation : boolean;
     stale      : boolean;
+    sequence   : sequence_t;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -131,12 +146,16 @@ var
   announce     : announce_t;
   quiet        : boolean;
   done_owed    : boolean;
+  sequence     : sequence_t;
+  done_echo    : sequence_t;
 
   sibling_gen       : boolean;
   sibling_count     : count_t;
   sibling_announce  : announce_t;
   sibling_quiet     : boolean;
   sibling_done_owed : boolean;
+  sibling_sequence  : sequence_t;
+  sibling_done_echo : sequence_t;
 
   resets_left  : 0..RESETS;
 
@@ -447,11 +466,15 @@ begin
   announce := A_NONE;
   quiet := false;
   done_owed := false;
+  sequence := 0;
+  undefine done_echo;
   sibling_gen := false;
   sibling_count := 0;
   sibling_announce := A_NONE;
   sibling_quiet := false;
   sibling_done_owed := false;
+  sibling_sequence := 0;
+  undefine sibling_done_echo;
   resets_left := RESETS;
 end;
 
@@ -603,6 +626,9 @@ begin
     link_reset();
     if HANDSHAKE then
       done_owed := true;
+      if ECHO then
+        done_echo := m.sequence;
+      endif;
       if announce != A_RESET then
         announce := A_REPLY;
       endif;
@@ -610,9 +636,12 @@ begin
   case M_LINK_REPLY:
     assert HANDSHAKE "link-reset reply without handshake";
     done_owed := true;
+    if ECHO then
+      done_echo := m.sequence;
+    endif;
   case M_LINK_DONE:
     assert HANDSHAKE "link-reset done without handshake";
-    if announce = A_NONE then
+    if announce = A_NONE & (ECHO -> m.sequence = sequence) then
       quiet := false;
     endif;
   else
@@ -635,6 +664,10 @@ begin
   endif;
   undefine m.generation;
   undefine m.stale;
+  if ECHO then
+    sequence := (sequence + 1) % SEQUENCES;
+    m.sequence := sequence;
+  endif;
   push_tx(m);
   announce := A_NONE;
 end;
@@ -647,8 +680,12 @@ begin
   m.kind := M_LINK_DONE;
   undefine m.generation;
   undefine m.stale;
+  if ECHO then
+    m.sequence := done_echo;
+  endif;
   push_tx(m);
   done_owed := false;
+  undefine done_echo;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -674,14 +711,20 @@ begin
     sibling_link_reset();
     if HANDSHAKE then
       sibling_done_owed := true;
+      if ECHO then
+        sibling_done_echo := m.sequence;
+      endif;
       if sibling_announce != A_RESET then
         sibling_announce := A_REPLY;
       endif;
     endif;
   case M_LINK_REPLY:
     sibling_done_owed := true;
+    if ECHO then
+      sibling_done_echo := m.sequence;
+    endif;
   case M_LINK_DONE:
-    if sibling_announce = A_NONE then
+    if sibling_announce = A_NONE & (ECHO -> m.sequence = sibling_sequence) then
       sibling_quiet := false;
     endif;
   else
@@ -704,6 +747,10 @@ begin
   undefine m.epoch;
   undefine m.generation;
   undefine m.stale;
+  if ECHO then
+    sibling_sequence := (sibling_sequence + 1) % SEQUENCES;
+    m.sequence := sibling_sequence;
+  endif;
   push_rx(m);
   sibling_announce := A_NONE;
 end;
@@ -718,8 +765,12 @@ begin
   undefine m.epoch;
   undefine m.generation;
   undefine m.stale;
+  if ECHO then
+    m.sequence := sibling_done_echo;
+  endif;
   push_rx(m);
   sibling_done_owed := false;
+  undefine sibling_done_echo;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -818,6 +869,10 @@ rule "clk_d2d reset"
 begin
   resets_left := resets_left - 1;
   clear_tx();
+  if HUB_DROPS_IN_RESET then
+    mark_own_stale();
+    clear_rx();
+  endif;
   link_reset();
   announce := A_RESET;
 end;
@@ -879,11 +934,16 @@ begin
   clear_tx();
   if CORE_RESET_ACKS then
     mark_own_stale();
-  else
+  endif;
+  if HUB_DROPS_IN_RESET | !CORE_RESET_ACKS then
     clear_rx();
   endif;
   announce := A_RESET;
   done_owed := false;
+  undefine done_echo;
+  if !SEQUENCE_KEPT then
+    sequence := 0;
+  endif;
   if HANDSHAKE then
     quiet := true;
   endif;
@@ -907,8 +967,15 @@ begin
     endif;
   endfor;
   sibling_link_reset();
+  if HUB_DROPS_IN_RESET then
+    clear_tx();
+  endif;
   sibling_gen := false;
   sibling_done_owed := false;
+  undefine sibling_done_echo;
+  if !SEQUENCE_KEPT then
+    sibling_sequence := 0;
+  endif;
   sibling_announce := A_RESET;
 end;
 
@@ -928,6 +995,9 @@ begin
   endfor;
   clear_rx();
   sibling_link_reset();
+  if HUB_DROPS_IN_RESET then
+    clear_tx();
+  endif;
   sibling_announce := A_RESET;
 end;
 

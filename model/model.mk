@@ -34,9 +34,11 @@ $(MODEL_BUILD)/tracker_progress.c: $(MODEL_BUILD)/tracker_progress.m
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
 	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
 
-# Two resets on either die run at 3 epochs and without completions. The
-# order of completions then rests on the counts, which the run still checks
-# against stale acknowledgements.
+# Resets on either die run at 3 epochs and without completions. The order of
+# completions then rests on the counts, which the runs still check against
+# stale acknowledgements. Two resets are checked with the progress
+# properties. Three are checked without them, because their liveness pass
+# alone takes over ten minutes.
 $(MODEL_BUILD)/messages_resets.m: $(MODEL_SOURCE)/messages.m
 	mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  EPOCHS            : 4;/  EPOCHS            : 3;/' \
@@ -44,7 +46,16 @@ $(MODEL_BUILD)/messages_resets.m: $(MODEL_SOURCE)/messages.m
 	    -e 's/^  COMPLETIONS_ARRIVE : true;/  COMPLETIONS_ARRIVE : false;/' $< > $@
 	grep -q '^  RESETS            : 2;' $@
 
-$(MODEL_BUILD)/messages_resets.c: $(MODEL_BUILD)/messages_resets.m
+$(MODEL_BUILD)/messages_resets3.m: $(MODEL_SOURCE)/messages.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  EPOCHS            : 4;/  EPOCHS            : 3;/' \
+	    -e 's/^  RESETS            : 1;/  RESETS            : 3;/' \
+	    -e 's/^  COMPLETIONS_ARRIVE : true;/  COMPLETIONS_ARRIVE : false;/' \
+	    -e '/^liveness/,$$d' $< > $@
+	grep -q '^  RESETS            : 3;' $@
+	! grep -q '^liveness' $@
+
+$(MODEL_BUILD)/messages_resets%.c: $(MODEL_BUILD)/messages_resets%.m
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
 	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
 
@@ -59,7 +70,8 @@ $(MODEL_BUILD)/messages_completions.c: $(MODEL_BUILD)/messages_completions.m
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
 	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
 
-MODEL_RUNS := messages messages_completions messages_resets tracker_pipeline tracker_progress
+MODEL_RUNS := messages messages_completions messages_resets messages_resets3 \
+              tracker_pipeline tracker_progress
 
 $(addprefix $(MODEL_BUILD)/,$(MODEL_RUNS)): %: %.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread

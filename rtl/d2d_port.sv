@@ -55,6 +55,9 @@ module d2d_port
   localparam int INSIDE_W  = 5;
   localparam int FOREIGN_W = 16;
 
+  // Sequence value of link-reset messages, in bits [7:0] of slot 0
+  localparam int SEQUENCE_W = 8;
+
   function automatic logic [2:0] count_ones(input logic [SEGMENTS-1:0] bits);
     count_ones = (3'(bits[0]) + 3'(bits[1])) + (3'(bits[2]) + 3'(bits[3]));
   endfunction
@@ -92,6 +95,9 @@ module d2d_port
   logic reset_popped;
   logic start_popped;
   logic done_popped;
+  logic [SEQUENCE_W-1:0] link_sequence;
+  logic [SEQUENCE_W-1:0] link_sequence_next;
+  logic [SEQUENCE_W-1:0] done_echo;
 
   weft_sync u_d2d_alive (
     .clk      (clk),
@@ -144,8 +150,10 @@ module d2d_port
   end
 
   assign tx_push  = link_up && (announce || done_push || message_valid);
-  assign tx_entry = announce  ? {MESSAGE_LINK_RESET, 3'b000, announce_reply, {SLOTS_W{1'b0}}}
-                  : done_push ? {MESSAGE_LINK_DONE, 4'b0000, {SLOTS_W{1'b0}}}
+  assign tx_entry = announce  ? {MESSAGE_LINK_RESET, 3'b000, announce_reply,
+                                 {(SLOTS_W-SEQUENCE_W){1'b0}}, link_sequence_next}
+                  : done_push ? {MESSAGE_LINK_DONE, 4'b0000,
+                                 {(SLOTS_W-SEQUENCE_W){1'b0}}, done_echo}
                   :             {MESSAGE_ACKS, message_mask, message_slots};
 
   // The acknowledgement ports are also held while a handshake message is
@@ -243,10 +251,12 @@ module d2d_port
   logic [INSIDE_W-1:0]  sibling_inside;
   logic [FOREIGN_W-1:0] foreign_open;
   logic [FOREIGN_W+1:0] foreign_next;
+  logic                 done_matches;
 
   assign reset_popped   = link_up && rx_pop && (rx_kind == MESSAGE_LINK_RESET);
   assign start_popped   = reset_popped && !rx_mask[0];
   assign done_popped    = link_up && rx_pop && (rx_kind == MESSAGE_LINK_DONE);
+  assign done_matches   = rx_entry[SEQUENCE_W-1:0] == link_sequence;
   assign link_event_now = (own_up && !core_fresh) || start_popped;
 
   // The flip comes one cycle after the ports close, so a header accepted
@@ -270,7 +280,7 @@ module d2d_port
     end else begin
       if (link_event_now) begin
         link_quiet <= 1'b1;
-      end else if (done_popped && !announce_pending) begin
+      end else if (done_popped && done_matches && !announce_pending) begin
         link_quiet <= 1'b0;
       end
 
@@ -299,6 +309,23 @@ module d2d_port
   assign control_due    = link_up && (announce_ready || done_ready) && (tx_free > (INDEX_W+1)'(TX_RESERVE));
   assign announce       = control_due && announce_ready && !message_valid;
   assign done_push      = control_due && done_ready && !announce_ready && !message_valid;
+
+  // The sequence register has no reset, because a value that a reset brings
+  // back can match a done that the sibling still owes. Any power-up value
+  // will do.
+  always_ff @(posedge clk) begin
+    if (announce) begin
+      link_sequence <= link_sequence_next;
+    end
+  end
+
+  assign link_sequence_next = link_sequence + SEQUENCE_W'(1);
+
+  always_ff @(posedge clk) begin
+    if (reset_popped) begin
+      done_echo <= rx_entry[SEQUENCE_W-1:0];
+    end
+  end
 
   // Writes to the sibling inside the block, and writes from it not yet
   // acknowledged

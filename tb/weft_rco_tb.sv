@@ -183,6 +183,7 @@ module weft_rco_tb;
   logic [63:0] rx_message;
   bit          sib_done_owed;
   longint      sib_done_mark;
+  logic [7:0]  sib_done_echo;
   int          rx_ids[$];
   logic [63:0] rx_extra[$];
   longint      rx_taken[$];
@@ -537,6 +538,7 @@ module weft_rco_tb;
     end
     if (!sib_silent && sib_done_owed && sibling_done_due()) begin
       foreach (slot[k]) slot[k] = '0;
+      slot[0][7:0]  = sib_done_echo;
       rx_message    = m.message(3, 4'b0000, slot);
       rx_busy       = 1'b1;
       sib_done_owed = 1'b0;
@@ -590,6 +592,7 @@ module weft_rco_tb;
     if (!msg[48]) rx_extra.push_back(m.message(1, 4'b0001, slot));
     sib_done_owed = 1'b1;
     sib_done_mark = cyc;
+    sib_done_echo = msg[7:0];
   endfunction
 
   function automatic void rx_transfer();
@@ -2641,6 +2644,7 @@ module weft_rco_tb;
     rx_hold_until     = 0;
     sib_done_owed     = 1'b0;
     sib_done_mark     = 0;
+    sib_done_echo     = '0;
     keep_stale        = 1'b0;
     traffic_load      = 50;
     last_tx_ack       = -1;

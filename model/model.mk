@@ -55,7 +55,7 @@ $(MODEL_BUILD)/messages_resets3.m: $(MODEL_SOURCE)/messages.m
 	grep -q '^  RESETS            : 3;' $@
 	! grep -q '^liveness' $@
 
-$(MODEL_BUILD)/messages_resets%.c: $(MODEL_BUILD)/messages_resets%.m
+$(MODEL_BUILD)/messages_resets.c $(MODEL_BUILD)/messages_resets3.c: $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
 	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
 

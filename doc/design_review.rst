@@ -147,11 +147,11 @@ plan, and C1 to C5 from the review of the fixed plan.
        of a write sent before the reset lowers the count of a new write with
        the same tag.
      - serious
-     - Closed for up to two resets in flight by the link-reset handshake of
-       specification section 10.6. The link is quiet from each reset until
+     - Closed by the link-reset handshake of specification section 10.6. The link is quiet from each reset until
        the sibling's done, which follows the acknowledgement of every write
        the sibling held, and the bridges are reset with ``rst_core_n``
-       (integration notes, section 3). Three resets in flight are row D9.
+       (integration notes, section 3). The done names the link reset it
+       answers since row D9.
        The run ``stale_acks`` changed where that requirement makes it
        illegal: the acknowledgement of the write between segments from
        before the core reset is no longer returned. The new writes and the
@@ -267,8 +267,14 @@ plan, and C1 to C5 from the review of the fixed plan.
        that acknowledgement stale, and the sibling takes the older done as
        the answer to its new link-reset message and counts it.
      - serious
-     - Open. A done does not name the link reset it answers. A value that
-       survives a core reset, or a hub that drops messages in flight to a
-       die in reset, would close it. Listed in specification section 18.
-     - ``model/messages.m`` run ``messages_resets`` with ``RESETS`` 3 finds
-       it. No bench run covers it.
+     - Closed by a sequence value that each link-reset message and reply
+       carries and each done echoes (specification, section 10.6). A done
+       with another value is ignored. The value is held in a register
+       without reset, because one cleared by ``rst_core_n`` repeats after a
+       core reset. A hub that drops the messages in flight to a die in reset
+       does not close the case, because the older done can be sent after
+       the reset.
+     - ``model/messages.m`` run ``messages_resets3`` (three resets of either
+       kind on either die, no error). The same run finds the case with
+       ``ECHO`` false or ``SEQUENCE_KEPT`` false, and with ``ECHO`` false
+       and ``HUB_DROPS_IN_RESET`` true. No bench run takes an older done.

@@ -76,6 +76,10 @@ section 10.6.
     a time, the range of the block's counter of them.
 ==  ==========================================================================
 
+Messages in flight to a die in reset need not be dropped. Every link-reset
+done echoes the sequence value of the link-reset message or reply it
+answers, and the block ignores a done left over from before a reset.
+
 While the link is quiet, the header ports of the three segments other than
 the die-link segment are closed. The handshake ends when the sibling has
 acknowledged every write that it holds from this die, so a slow bridge on

@@ -257,11 +257,14 @@ Bits     Field
 A message on ``d2d_tx`` carries the foreign tags of acknowledgements
 accepted in one ``clk_core`` cycle, the tag from segment port k in slot k.
 A message on ``d2d_rx`` carries own tags of writes sent to the sibling die,
-and each valid slot is one acknowledgement. A link-reset message has its
-slots at 0, and a link-reset done has mask and slots at 0. A received
-message of kind 2 is ignored, and the fields marked 0 are not checked. A
-link-reset done is sent once no write from the sibling is unacknowledged on
-this die, after every received link-reset message or reply.
+and each valid slot is one acknowledgement. A link-reset message carries
+the sender's sequence value in bits [7:0] and has the other slot bits at 0.
+A link-reset done has its mask at 0 and echoes in bits [7:0] the sequence
+value of the last link-reset message or reply received, with the other
+slot bits at 0. A received message of kind 2 is ignored, and the fields
+marked 0 are not checked. A link-reset done is sent once no write from the
+sibling is unacknowledged on this die, after every received link-reset
+message or reply.
 
 2.5 Hold-queue entry
 --------------------
@@ -409,9 +412,9 @@ A release and a push in one hold queue
 A link-reset message among acknowledgements
   Messages are handled in arrival order. Acknowledgements received before a
   link-reset message that is not a reply count. Those received after it are
-  discarded until a link-reset done has arrived after this die's own
-  link-reset message or reply, and from then on count only if they carry the
-  current generation.
+  discarded until a link-reset done that echoes the sequence value of this
+  die's own last link-reset message or reply has arrived after it, and from
+  then on count only if they carry the current generation.
 
 A reset during a transfer
   A transfer either completed at an edge before the port's reset took effect

@@ -457,10 +457,11 @@ Kind               Meaning
 acknowledgements   up to four 12-bit tags with a valid mask
 link reset         this die has performed a link reset (section 8.4). A
                    reply is the answer to a received link reset and causes
-                   none
+                   none. Both carry the sender's sequence value
 link-reset done    every write received from the sibling before its last
                    link reset or reply has been acknowledged, and those
-                   acknowledgements were sent ahead of this message
+                   acknowledgements were sent ahead of this message. It
+                   echoes the sequence value of that link reset or reply
 =================  =========================================================
 
 ``d2d_tx`` carries acknowledgements of the sibling's tags, which are the
@@ -546,7 +547,8 @@ into its domain by a three-flop reset synchronizer, which asserts and
 releases the domain's reset three cycles after the pin. The logic behind it
 resets synchronously, because the kit's scan flip-flops have no asynchronous
 reset. Every control register takes its reset on an ungated clock, and the
-registers behind clock gates hold data only. No port accepts a transfer while
+registers behind clock gates hold data only. The sequence register of the
+message port has no reset (section 10.6). No port accepts a transfer while
 the logic behind it is in reset. Its ready outputs are 0, its valid outputs
 are 0, and its stop outputs are 1.
 
@@ -662,9 +664,10 @@ The done is queued once no write from the sibling is unacknowledged on this
 die, which a 16-bit counter of foreign writes follows from tagging to the
 acknowledgement at a segment port. A done received while this die's own
 link-reset message or reply still waits to be queued is ignored, and one
-received after it ends the quiet. The acknowledgement ports are held for the
-few cycles that a ready link-reset message or done needs to pass the
-acknowledgement messages in the packing register.
+received after it ends the quiet if it echoes that message's sequence value.
+The acknowledgement ports are held for the few cycles that a ready
+link-reset message or done needs to pass the acknowledgement messages in the
+packing register.
 
 The closure follows from the facts below. Every write to the sibling tagged
 before a link reset left this die ahead of the link-reset message, and the
@@ -676,7 +679,8 @@ while the link is quiet. Segment-port acknowledgements of writes from before
 a core reset never arrive, because the bridges are reset with
 ``rst_core_n``. A second link reset while the link is quiet keeps it quiet
 and leads to another link-reset message or reply, so the two-generation
-aliasing of section 8.3 does not arise from two link resets.
+aliasing of section 8.3 does not arise from two link resets. Only the done
+that answers the latest link-reset message or reply ends the quiet state.
 
 The handshake also serves liveness. Once the resets stop, both links leave
 the quiet state and every count drains, because a write for the sibling is
@@ -686,11 +690,28 @@ answers, so a done lost in the sibling's reset is owed again. Each die
 answers at most once per received message, and neither answers a reply
 with a link reset.
 
-A done carries nothing that names the link reset it answers, and messages
-beyond a die's FIFO halves survive its resets. A done sent before the
-sibling took this die's latest link-reset message can therefore end the
-quiet state too early. The message model finds no such case with up to two
-resets of either kind on either die, and finds one with three (section 18).
+A done must name the link reset it answers, because a done sent before the
+sibling took this die's latest link-reset message or reply would otherwise
+end the quiet state too early. Such a done is still owed, or still on its
+way, when this die resets, and it covers none of the writes that this die
+sent before the reset and the sibling has not yet received. Each
+link-reset message and reply therefore carries an 8-bit sequence value in
+bits [7:0] of slot 0, which the sender raises by one for each one it
+queues. A die stores the value of the last link-reset message or reply it
+received and echoes it in its done. A done whose value differs from that of
+this die's last link-reset message or reply is ignored, and the latest one
+is answered with another done, so the quiet state still ends.
+
+The sequence register has no reset. A register cleared by ``rst_core_n``
+would return to the same value after every core reset, and the message
+model shows an older done with that value ending the quiet state. The
+register starts from its power-up value, which both dies accept because the
+first done echoes whatever was sent. A value repeats only after 256
+link-reset messages and replies of one die, and an older done would have to
+stay owed or on its way across all of them. No hub guarantee on messages in
+flight is needed for this. Dropping the
+messages in flight to a die in reset does not close the case alone, because
+the sibling can send the older done after the reset has ended.
 
 11 Latency budget
 =================
@@ -946,9 +967,10 @@ a link reset closes only an open epoch that holds writes, since an empty one
 has nothing to clear, that acknowledgements already past this die's FIFO
 halves survive a ``clk_d2d`` reset with the old generation, and that
 acknowledgements of this die's writes held at the sibling survive a core
-reset of this die. Two completions run without resets. The run with
-repeated resets, two of either kind on either die, leaves out the
-completions and runs at 3 epochs, so that each run ends within five minutes.
+reset of this die. Two completions run without resets. The runs with
+repeated resets, two and three of either kind on either die, leave out the
+completions and run at 3 epochs, and the run with three leaves out the
+progress properties, so that each run ends within five minutes.
 
 ``model/tracker_pipeline.m`` models one tracker cycle by cycle, with its
 macro, row register, open and closing rows, outstanding counts and zero
@@ -980,16 +1002,11 @@ README.
   tracker. No kept bench run shows a miss, but one trial build of the bench,
   whose random traffic in the review run was drawn differently, released a
   completion 11 cycles after its last acknowledgement.
-* A done that answers an earlier link reset can end the quiet state too
-  early (section 10.6). In the message model's run with three resets, a
-  core reset of this die crossing a ``clk_d2d`` reset of the sibling,
-  followed by a core reset of the sibling, lets the sibling take an older
-  done after its own link-reset message and then count this die's
-  acknowledgement of a write tagged before its core reset. The
-  closure therefore holds for up to two resets in flight at a time. A done
-  must name the link reset it answers with a value that survives a core
-  reset, or the hub must drop the messages in flight to a die in reset. No
-  bench run covers the case.
+* The message model shows the closure of section 10.6 for up to three
+  resets of either kind on either die. A run with four stopped unfinished
+  at its time limit. The sequence value repeats after 256 link-reset
+  messages and replies of one die. No bench run takes an older done after a
+  reset.
 * The release bound is suspended for up to 126 cycles while a tracker sweeps
   its closed rows after a link reset, and while the link is quiet.
 * While the link is quiet, the header ports of three segments stay closed

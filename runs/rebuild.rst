@@ -226,3 +226,49 @@ takes them. The latest register at 369.0 ps is still over the 350 ps
 insertion limit, and the spread of 101.5 ps includes registers that the
 own check's 80 ps limit counts, so the tree itself must come down by about
 20 ps of insertion and skew. That is not yet done.
+
+The repair stage of grt-14 then ran its hold repair to the cap of 3% of
+the instances:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 4331 hold buffers.
+   GRT-REPAIR hold buffers 6887
+   GRT-REPAIR hold 18:12:51 setup_wns -12.0 setup_tns -38.1 hold_wns -16.5 hold_tns -51.3
+
+so setup lost 12.7 ps to the hold buffers and hold stopped 16.5 ps short,
+both on global-route parasitics. Most of the hold work was on shift paths
+of the flow's constraints, in which ``scan_en`` is free, so that the
+message FIFO's word registers (clocked from the ``clk_d2d`` tree) feed the
+``clk_core`` registers under ``scan_clk``. The stage's worst hold endpoint,
+``u_d2d_port/remote_slot_tag[42]``, stayed at -25.1 ps through the tree
+and repair stages. Sign-off's shift mode holds ``scan_en`` at 1, where that
+path is not timed, so the flow repairs more than sign-off asks here; this
+was not changed in the trial.
+
+Function fixes and their size (fn-1, synth-11)
+==============================================
+
+The link-reset handshake (specification section 10.6) and the concentrator
+rules (section 4.1) were merged onto the trial's RTL. All twelve bench runs
+pass on the merged RTL, ``stale_acks`` included. Sign-off's coverage and
+mutant checks, now judged over every run (run fn-1, RTL of commit 265ceb1):
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 142 s
+   PASS  coverage     4 of 4 items passed, 198 s
+   FAIL  mutants      1 of 2 items passed, 805 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+The survivors are listed in ``signoff/pending`` and get bench cases of
+their own.
+
+Synthesis of the merged RTL (synth-11, before the sequence echo of review
+row D9) counted 144,440 cells and 19,306 um2, against synth-10's 124,947
+cells and 17,288 um2. Each tracker grew from about 12,400 to about 17,000
+cells with the concentrator's flag look-ups. At 53% of the L that needs a
+die of about 250.7 um, over the die-area goal of 60,516 um2 (246 um), so
+the rebuild that had started from synth-11 was stopped at placement and
+the look-ups are being made smaller. The 240 um outline of the trial does
+not fit synth-11 (58% of the L).

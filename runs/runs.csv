@@ -43,3 +43,12 @@ ir-3,drop probe: ir-1 and M5-M7 twice as wide (VDD 2.75% VSS 5.58%),,,,,,,,power
 ir-4,drop probe: flow/pdn_upper.tcl on a copy of drt-11 (VDD 2.80% VSS 1.76%),,,,,,,,power_grid.rst
 drt-12,detailed route of grt-13 (20 iterations; 0 violations left; ECO and final stages not run),,,,,0,,,route.rst
 ho-1,hand-off views of drt-12 (slacks at SS under the source SDC in func mode),-25.4,-146,,,,,,handoff.rst
+synth-10,synthesis at window depth 8 with the egress port registers on the free clock (commit 32be507),,,,,,17288,124947,rebuild.rst
+place-11,detailed placement of synth-10 in the 240 um outline (trial; floorplan 53.1% of the L),,,,,,,,rebuild.rst
+p12,sign-off parasitics drc routing ir antenna on drt-12's final database with the new feed points (VDD 2.80% VSS 1.68%; drc and routing clean),,,,,,,,rebuild.rst
+place-12,detailed placement of synth-10 with hold queue 0's regfiles in the southeast (trial; placed WNS -61.9 ps estimate),-61.9,-9173,,,,,,rebuild.rst
+cts-8,clock tree of place-12 (trial; skew 57.7 ps insertion 271.7 to 329.4 ps at the stage),-42.6,-8010,-27.1,,,,,rebuild.rst
+grt-14,global route and repair of cts-8 (trial; 4 extra iterations; hold at its 3% cap),-12.0,-38.1,-16.5,0,,,,rebuild.rst
+eco-1,ECO repair test on drt-12's routed database (repair closes setup hold slew; reroute stopped for memory),1.3,0.0,3.4,,,,,rebuild.rst
+fn-1,coverage and mutants over all 12 bench runs after the handshake and concentrator merges (coverage passes; mutants 24 of 30),,,,,,,,rebuild.rst
+synth-11,synthesis of the merged function RTL (handshake and concentrator; commit 265ceb1),,,,,,19306,144440,rebuild.rst

@@ -235,18 +235,18 @@ written by `signoff run --record` (so-2).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): bench, coverage and mutants over the passing runs, the scan fault case, the flow through detailed placement, early sign-off and the floorplan and scan-chain rules on the placed database |
+| `make ci` | the test command (what `.ci/run` calls): bench, coverage and mutants over every bench run, the scan fault case, the flow through detailed placement, early sign-off and the floorplan and scan-chain rules on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
-| `make coverage`, `make mutants` | the two checks on `signoff/weft_rco_function.toml` (11 passing runs) |
+| `make coverage`, `make mutants` | `signoff run --only coverage` and `--only mutants` over every bench run |
 | `make lint` | Verilator lint of the RTL against the kit's cell models |
-| `make model` | both Murphi models with rumur (outside CI, about 5 minutes) |
-| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each restarts when its inputs' content changes (`make eco` renames nets that share a cell's name on the routed database) |
+| `make model` | the Murphi models with rumur, each run under five minutes (outside CI, about 7 minutes in all) |
+| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each restarts when its inputs' content changes; `FLOW_DIR` names another build folder for a trial (`make eco` renames nets that share a cell's name and repairs drive, setup and hold on its own extraction of the routed block) |
 | `make place-report` | timing, area, a trial global route and the picture of the placed block |
 | `make final-picture` | the picture of the final database (`runs/final.png`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan-chain rules on the placed database |
 | `make own-checks` | the project's clock, Gray-pointer, cell-share, utilization, reset and scan-shift checks on the final database and netlist; `make test-own-checks` shows each failing on a bad input |
-| `make signoff` | rebuilds to GDS, then runs `signoff` in full and the own checks (outside CI) |
+| `make signoff` | rebuilds to GDS, then runs `signoff` in full and the own checks, and prints the wall time and peak memory of every step (`scripts/stage_times.py`; outside CI) |
 | `make handoff` | the hand-off views (GDS, LEF, netlist, SPEF, SDC, Liberty) in `build/handoff/` from the final database named by `HANDOFF_ODB`, `HANDOFF_GDS` and `HANDOFF_NETLIST` (about 15 minutes with `-j2`) |
 | `make handoff-check` | reads each hand-off view back in its consumer and compares the timing models with the block; `make test-handoff-check` shows each read-back failing on a damaged view |
 
@@ -264,7 +264,8 @@ The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts
 (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, OpenROAD,
 Verilator, Icarus Verilog for the reset and scan-shift simulations, KLayout
-for the picture, and, for `make model`, the Debian package `rumur`.
+for the picture and the GDS read-back, GNU `time` for the step times, and,
+for `make model`, the Debian package `rumur`.
 
 ## Repository
 

@@ -12,7 +12,8 @@ The plan was reviewed twice before the RTL, each time by reviewers who had no
 part in it and who worked concrete cases through it. The table lists each
 finding with its failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. R1 to R13 come from the review of the
-plan, and C1 to C5 from the review of the fixed plan.
+plan, and C1 to C5 from the review of the fixed plan. The E rows come from
+a review of the reset-ordering closure by a reviewer who had no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +293,114 @@ plan, and C1 to C5 from the review of the fixed plan.
        kind on either die, no error). The same run finds the case with
        ``ECHO`` false or ``SEQUENCE_KEPT`` false, and with ``ECHO`` false
        and ``HUB_DROPS_IN_RESET`` true. No bench run takes an older done.
+   * - E1
+     - A write to the sibling has left the die-link egress and waits at the
+       sibling's die-link header port, whose ready is low because its switch
+       input is full or its overflow hold is on. A core reset of this die
+       follows. Its link-reset message passes the write on the message port,
+       and the sibling's done follows at once, because the write is not yet
+       tagged there and its counter of foreign writes is zero. This die leaves
+       the quiet state. The write, tagged with generation 0 before the
+       reset, is then taken and acknowledged, and the acknowledgement lowers
+       the count of a new write with the same tag. Requirement 2 of integration notes section 3 cannot mean
+       that the block has taken the write, because that ready is the block's
+       own, and delivery at the port alone leaves this gap.
+     - serious
+     - Open
+     - A copy of ``model/messages.m`` in which a write waits at the sibling's
+       port between leaving the egress and being tagged fails with a stale
+       acknowledgement counted (34,375 states, under 1 s, one core reset). A
+       bench case that holds the die-link header ready low while the
+       link-reset message is answered would cover it.
+   * - E2
+     - The die-link segment has devices of its own, and a write of theirs
+       whose address hits no window goes to the sibling through the same
+       segment (interface specification, section 2.2). While the link is
+       quiet the die-link port stays open, so such a write is tagged for the
+       sibling. Its acknowledgement arrives while the link is still quiet and
+       is discarded, its epoch never retires, and every completion that waits
+       for it is held for good. Requirement 4 of integration notes section 3
+       covers only writes from the sibling, and the die-link bridge sees
+       neither the quiet state nor the routing, so a hub cannot hold such
+       writes back. The message model and the bench never present a write
+       for the sibling at the die-link port, even outside the quiet state.
+     - serious
+     - Open
+     - The message model with that restriction lifted fails ``counts drain``
+       and ``completions released`` (3,861,679 states, 93 s, one
+       ``clk_d2d`` reset). A bench run with writes from the die-link segment
+       to the sibling across a link reset would cover it.
+   * - E3
+     - The sibling is held in either reset for a long time while this die's
+       bridges acknowledge writes that came from it. The sibling's receive
+       port is not ready, so this die's transmit FIFO fills, and with four
+       entries free ``tx_hold`` lowers the ready of every acknowledgement
+       port. Writes between this die's own segments then stop retiring, and
+       every completion on the die waits until the sibling leaves reset. The
+       foreign tags that fill the FIFO are of no use, because the sibling's
+       reset clears the counts they would lower. Neither the specification
+       (sections 10 and 18) nor the integration notes say that a reset of
+       the sibling stops this die.
+     - moderate
+     - Open
+     - A bench run that holds ``d2d_tx_ready`` low for some thousands of
+       cycles under traffic between segments and checks that completions
+       between segments are still released, or a stated limit in the
+       integration notes on how long the sibling may stay in reset.
+   * - E4
+     - The sequence register starts from an arbitrary value whenever its die
+       is powered up, or its scan chains shifted, while the sibling keeps
+       running. A done that waits in the adapter or in the sibling's transmit
+       FIFO echoes the last value sent before, and with one chance in 256 it
+       equals the first value that the restarted die sends. It then ends the
+       quiet state before the sibling has answered the new link-reset
+       message, and the sibling's acknowledgements of writes from before the
+       power loss, which carry generation 0, count against new writes as in
+       row D9. Specification section 10.6 says that no hub guarantee on
+       messages in flight is needed, and the integration notes do not require
+       both dies to be powered and scanned together.
+     - moderate
+     - Open
+     - A hub requirement in the integration notes that both dies are powered
+       up and leave scan together, or that messages to an unpowered die are
+       dropped, and a run of the message model that starts one die with a
+       done in flight and an arbitrary sequence value.
+   * - E5
+     - The ``clk_d2d`` domain of this die is reset again and again, as in
+       repeated link training, while the adapter keeps a done from the
+       sibling in its buffer. Each time the link comes up this die queues a
+       link-reset message and raises its sequence value, so after 256 of them
+       the old done matches and ends the quiet state before the sibling has
+       handled the latest message. The argument of specification section
+       10.6 that an older done would have to stay on its way across 256
+       messages holds only if the adapter bounds how long it keeps a
+       message, which the integration notes do not require.
+     - minor
+     - Open
+     - A stated bound in the integration notes on how long the adapter may
+       hold a message, for example that it drops the messages to a die while
+       that die's ``rst_d2d_n`` is low.
+   * - E6
+     - Specification section 11 suspends the release bound for the whole
+       quiet state, which lasts as long as the sibling takes to acknowledge
+       the writes it holds, with no upper limit. The reason given, that the
+       acknowledgement ports may be held for a handshake message, does not
+       call for it, because the bound counts from the cycle in which the
+       acknowledgement is taken. The die-link segment keeps taking
+       completions and acknowledgements meanwhile, and the required bound of
+       8 cycles has no exception for resets, so a late release there is
+       neither bounded nor checked.
+     - minor
+     - Open
+     - The release-bound check of the bench kept on during the quiet state,
+       outside the link event and the sweep of the closed rows.
+   * - E7
+     - Integration notes section 7 lists what the sibling die must do for
+       the handshake, but not that its link-reset messages and replies carry
+       a sequence value and that its done echoes the last value received. A
+       sibling built to that list sends dones with bits [7:0] at 0, and this
+       die then stays quiet unless its own value happens to be 0.
+     - minor
+     - Open
+     - Section 7 of the integration notes brought in line with the message
+       format of the interface specification, section 2.4.

@@ -1374,6 +1374,96 @@ module weft_rco_tb;
     wait_quiet(500, "queued row updates");
   endtask
 
+  // Concentrator priority at tracker s, port p. Epochs a to e close in
+  // turn: a holds two writes, b to e three each. In consecutive cycles:
+  //   0  b on the other ports, the first of a on p, stored
+  //   1  c on the other ports, the last of a on p behind its head
+  //   2  d on the other ports, the first of e on p, stored
+  //   3  the rest of e on two other ports, with the head of e on p
+  // Each count of three is served from its port registers in its own cycle,
+  // e's head with it, so each must release within 7 cycles. A count of
+  // three that loses a cycle to the exact count of a misses the 7.
+  task automatic case_priority_epochs(int s, int p);
+    int     q[3];
+    int     w[5][3];
+    int     c[5];
+    int     ports[5][3];
+    int     sizes[5];
+    int     slot;
+    longint base;
+    longint at;
+    longint last[5];
+    string  what;
+    what = $sformatf("count of three first at tracker %0d, port %0d", s, p);
+    slot = 0;
+    for (int t = 0; t < 4; t++) if (t != p) q[slot++] = t;
+    sizes = '{2, 3, 3, 3, 3};
+    ports[0] = '{p, p, 0};
+    for (int r = 1; r < 4; r++) ports[r] = q;
+    ports[4] = '{p, q[0], q[1]};
+
+    // one closed epoch each, writes to the port that acknowledges them
+    base = cyc + 2;
+    for (int r = 0; r < 5; r++) begin
+      for (int k = 0; k < sizes[r]; k++) begin
+        w[r][k] = stim.send_write(s, (ports[r][k] == s) ? (s + 1) % 4 : ports[r][k], 1, 1'b0, 1'b1);
+        m.pkts[w[r][k]].not_before = base + 8 * r + k;
+      end
+      c[r] = stim.send_cpl((s + r) % 4, (s + r + 1) % 4, 0);
+      m.pkts[c[r]].not_before = base + 8 * r + 4;
+    end
+    for (int r = 0; r < 5; r++) begin
+      for (int k = 0; k < sizes[r]; k++) wait_delivered(w[r][k]);
+      wait_accepted(c[r]);
+    end
+    for (int r = 0; r < 5; r++) begin
+      if (m.pkts[w[r][0]].epoch != (m.pkts[w[0][0]].epoch + r) % 128 ||
+          m.pkts[w[r][sizes[r] - 1]].epoch != m.pkts[w[r][0]].epoch) begin
+        m.fail($sformatf("%s: writes of epoch %0d tagged %0d to %0d", what, r, m.pkts[w[r][0]].epoch,
+                         m.pkts[w[r][sizes[r] - 1]].epoch));
+      end
+    end
+    for (int r = 0; r < 5; r++) begin
+      for (int k = 0; k < sizes[r]; k++) if (ports[r][k] == s) move_ack(w[r][k], s);
+    end
+    cycles(16);
+    foreach (c[r]) check_held(c[r], what);
+
+    at = cyc + 3;
+    for (int r = 0; r < 5; r++) begin
+      for (int k = 0; k < sizes[r]; k++) begin
+        longint when;
+        case (r)
+          0:       when = at + k;
+          4:       when = (k == 0) ? at + 2 : at + 3;
+          default: when = at + r - 1;
+        endcase
+        release_ack(w[r][k], when);
+      end
+    end
+    foreach (c[r]) wait_released(c[r], 100);
+    for (int r = 0; r < 5; r++) begin
+      last[r] = 0;
+      for (int k = 0; k < sizes[r]; k++) if (m.pkts[w[r][k]].acked > last[r]) last[r] = m.pkts[w[r][k]].acked;
+    end
+    if (m.pkts[w[0][0]].acked != at || last[1] != at || last[4] != at + 3) begin
+      m.fail($sformatf("%s: acknowledgements taken at cycles %0d, %0d and %0d, not %0d, %0d and %0d", what,
+                       m.pkts[w[0][0]].acked, last[1], last[4], at, at, at + 3));
+    end
+    check_release_within(c[0], last[0], 8, what);
+    for (int r = 1; r < 5; r++) check_release_within(c[r], last[r], 7, what);
+    wait_quiet(500, what);
+  endtask
+
+  // every port queue of every tracker, with both flagged epochs over a lap
+  task automatic case_priority_sweep();
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int lap = 0; lap < 26; lap++) case_priority_epochs(s, p);
+      end
+    end
+  endtask
+
   // the same at every tracker, with the waiting heads on every port and
   // over a full lap of epoch numbers
   task automatic case_queued_rows_sweep();
@@ -1571,6 +1661,41 @@ module weft_rco_tb;
         end
       end
     end
+  endtask
+
+  // A read with no write ahead of it at its input is eligible at once, so
+  // it reaches its idle egress in a few cycles even while another egress
+  // takes a header in every cycle. Four reads in turn use every slot of the
+  // side queue, for every input and every busy egress.
+  task automatic case_read_beside_busy_egress();
+    runahead = 6;
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        int f;
+        int r;
+        int last;
+        f = 0;
+        while (f == s || f == b) f++;
+        for (int k = 0; k < 60; k++) begin
+          for (int t = 0; t < 4; t++) if (t != s && t != b) last = stim.send_write(t, b, 1);
+        end
+        cycles(12);
+        for (int k = 0; k < 4; k++) begin
+          r = stim.send_read(s, f);
+          wait_accepted(r);
+          wait_delivered(r, 40);
+          if (m.pkts[r].delivered - m.pkts[r].accepted > 8) begin
+            m.fail($sformatf("read beside a busy egress: read %0d from segment %0d to egress %0d accepted at cycle %0d, delivered at %0d while egress %0d was busy",
+                             r, s, f, m.pkts[r].accepted, m.pkts[r].delivered, b));
+          end
+        end
+        if (m.pkts[last].delivered >= 0) begin
+          m.fail($sformatf("read beside a busy egress: the stream to egress %0d ended before the reads of segment %0d", b, s));
+        end
+        wait_quiet(1000, "read beside a busy egress");
+      end
+    end
+    runahead = 1;
   endtask
 
   // every start position of the retire find-first, at every segment
@@ -1891,6 +2016,8 @@ module weft_rco_tb;
     $display("bench: link resets done at cycle %0d", cyc);
     case_read_behind_write();
     $display("bench: reads behind writes done at cycle %0d", cyc);
+    case_read_beside_busy_egress();
+    $display("bench: reads beside a busy egress done at cycle %0d", cyc);
     case_epoch_sweep();
     $display("bench: epoch sweep done at cycle %0d", cyc);
     case_sibling_slots();
@@ -1905,6 +2032,8 @@ module weft_rco_tb;
     $display("bench: R13 through the message port done at cycle %0d", cyc);
     case_late_increment();
     $display("bench: late increment done at cycle %0d", cyc);
+    case_priority_sweep();
+    $display("bench: count of three first at every port queue done at cycle %0d", cyc);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2642,6 +2771,33 @@ module weft_rco_tb;
   // between segments from before the reset never comes. The sibling's
   // acknowledgement does, and the new writes wait at their port until the
   // handshake has discarded it.
+  // A done owed after a received link reset waits for the acknowledgement
+  // of every write from the sibling, here one held at its egress bridge
+  task automatic case_done_waits_for_foreign();
+    logic [11:0] none[4];
+    int          link;
+    int          w;
+    int          dones;
+    link = int'(m.die_link);
+    none = '{12'h0, 12'h0, 12'h0, 12'h0};
+    w    = stim.send_write(link, (link + 1) % 4, 1, 1'b1, 1'b1);
+    wait_delivered(w);
+    cycles(10);
+    dones = sb.link_dones_seen;
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    while (rx_extra.size() > 0 || rx_busy) cycles(1);
+    cycles(80);
+    if (sb.link_dones_seen != dones) begin
+      m.fail($sformatf("done waits for the sibling's writes: done sent by cycle %0d with write %0d unacknowledged", cyc, w));
+    end
+    release_ack(w, cyc + 1);
+    wait_quiet(1000, "done waits for the sibling's writes");
+    if (sb.link_dones_seen != dones + 1) begin
+      m.fail($sformatf("done waits for the sibling's writes: %0d dones sent after the acknowledgement, one expected",
+                       sb.link_dones_seen - dones));
+    end
+  endtask
+
   task automatic test_stale_acks();
     int          ws;
     int          wl;
@@ -2681,6 +2837,7 @@ module weft_rco_tb;
     m.errors_uncertain = 1'b1;
     cfg_read('h024, v, st);
     if (v[15:8] != 8'd1) m.fail($sformatf("stale acknowledgements: ERRORS reads %h, one discarded acknowledgement expected", v));
+    case_done_waits_for_foreign();
   endtask
 
   // ----------------------------------------------------------------------------

@@ -272,3 +272,37 @@ die of about 250.7 um, over the die-area goal of 60,516 um2 (246 um), so
 the rebuild that had started from synth-11 was stopped at placement and
 the look-ups are being made smaller. The 240 um outline of the trial does
 not fit synth-11 (58% of the L).
+
+After the merges (fn-2)
+=======================
+
+With the sequence echo of review row D9 and the bench cases for the
+mutants' survivors merged (RTL and bench of commit 2c1a796), every function
+check of sign-off passes (run fn-2, ``--only
+lock,design,bench,coverage,mutants``):
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 171 s
+   PASS  coverage     4 of 4 items passed, 184 s
+   PASS  mutants      2 of 2 items passed, 636 s
+           note: survivor 1 (all): rtl/tracker.sv:423: u_d2d_port.remote_slot_tag[35] stuck at 0 ...
+           note: survivor 18 (all): rtl/tracker.sv:219: ... stuck at 0, in the logic of u_tracker3.port_queue[2].head_many
+
+Survivor 1 is reached by no legal message and survivor 18 has no case yet
+(test plan, section 4).
+
+Tracker area probe
+==================
+
+Synthesis of the tracker alone with the flow's settings (16,825 cells,
+1,925.4 um2) with groups of the concentrator's flag look-ups removed in
+turn put about 3,800 of the 4,600 added cells in the 18 look-ups, each
+128 wide (the RTL before the concentrator rules had 4). A version that
+reads the counts by a binary select on the stored epoch gave 143,094 cells
+and 18,884 um2 for the block in the flow's synthesis (422 um2 less), which
+still needs a die of about 248.3 um at 53%. It was not committed: part of
+it was not proven equivalent by Yosys, and the message model was not run
+on it. The die-area goal and the 53% starting utilization therefore do not
+both hold on the current RTL, and the outline of ``flow/config.mk`` (240 um)
+has not been set for it.

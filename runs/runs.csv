@@ -52,3 +52,4 @@ grt-14,global route and repair of cts-8 (trial; 4 extra iterations; hold at its 
 eco-1,ECO repair test on drt-12's routed database (repair closes setup hold slew; reroute stopped for memory),1.3,0.0,3.4,,,,,rebuild.rst
 fn-1,coverage and mutants over all 12 bench runs after the handshake and concentrator merges (coverage passes; mutants 24 of 30),,,,,,,,rebuild.rst
 synth-11,synthesis of the merged function RTL (handshake and concentrator; commit 265ceb1),,,,,,19306,144440,rebuild.rst
+fn-2,coverage and mutants over all 12 bench runs on the merged RTL and bench (commit 2c1a796; all pass; mutants 28 of 30 and 20 of 20),,,,,,,,rebuild.rst

@@ -9,8 +9,8 @@ weft-rco Integration Notes
 1 Placement in the hub
 ======================
 
-weft-rco is one flat hard block with an L-shaped outline of 240 um x 240 um
-less its northeast quarter of 120 um x 120 um (flow of commit 030aee4 on).
+weft-rco is one flat hard block with an L-shaped outline of 246 um x 246 um
+less its northeast quarter of 123 um x 123 um.
 The four segment bridges abut it, segments 0 and 1 on the south edge and
 segments 2 and 3 on the west edge. The die-to-die
 adapter sits in the notch and abuts the notch's inner edges, where the

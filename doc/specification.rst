@@ -26,8 +26,8 @@ that are still open, and waits in its own segment's hold queue until every
 epoch in its vector has retired. Memory reads are switched without a tag.
 
 The block is one flat level with 12 two-port register-file macros, planned
-at about 50,000 placed instances. Synthesis counts 124,947 standard cells
-(run synth-10), 2.5 times the plan, for the reasons given in section 2.
+at about 50,000 placed instances. Synthesis counts 144,440 standard cells
+(run synth-11), 2.9 times the plan, for the reasons given in section 2.
 Each segment accepts one header, one beat and one acknowledgement per
 cycle, which is 32 GB/s of payload per segment (section 12). The ports, formats and registers are given in the interface
 specification, weft-rco Interface.
@@ -105,6 +105,10 @@ config_regs
 other               0       48                6       clock muxes and reset synchronizers
 total               50,000  124,947           25,261
 ==================  ======  ================  ======  ==================================================
+
+The concentrator rules of section 4.1 came after synth-10 and add about
+4,600 cells to each tracker, 18 look-ups of a 128-wide flag vector in
+place of 4 (run synth-11: 144,440 cells and 25,396 flops in all).
 
 The window depth is the one size parameter of the RTL. It was set to the
 lowest depth of its range (section 6.2), because every depth from 8 to 24
@@ -864,6 +868,12 @@ core inset of 2.16 um and arms and notch 120 um wide. The core's L is
 41,628 um2, which gives a starting utilization of 53.1%. Repair and the
 clock tree still add area, and the placed figures are recorded in runs/.
 
+The concentrator rules of section 4.1 then grew each tracker by about 4,600
+cells (run synth-11: 144,440 cells, 19,306 um2). At 53% that needs a die of
+about 250.7 um, above the die-area goal of 60,516 um2, so the outline is
+set at the goal's 246 um (arms and notch 123 um wide), where the L starts
+at about 55%. The excess is open (section 18).
+
 14.2 Unit placement
 -------------------
 
@@ -1059,7 +1069,10 @@ README.
 * The concentrator's path from the acknowledgement port registers through
   the count lookup and the selection to the macro's read address has not
   yet been through synthesis and timing.
-* The block is about 2.5 times the planned instance count (section 2), mostly
+* At window depth 8 the cells need a die of about 250.7 um for 53% of the
+  L, above the die-area goal of 246 um, mostly for the concentrator's flag
+  look-ups (section 14.1). The outline is set at 246 um.
+* The block is about 2.9 times the planned instance count (section 2), mostly
   in flip-flops and selection logic of the switch, the trackers and the
   message FIFOs.
 * The longest paths after the clock tree run from the ingress beat counters

@@ -58,13 +58,14 @@ export ADDER_MAP_FILE =
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# L outline: bounding box of 240 um with the northeast quarter cut away.
-# The L's core is three quarters of the core box. At the floorplan the
-# cells take about 19,100 um2 (17,288 um2 from synthesis and about
-# 1,810 um2 for the scan flops) beside 2,996 um2 of regfiles, which at
-# 53% need 41,690 um2, so the core box is 235.7 um square.
-export DIE_AREA  = 0 0 240.0 240.0
-export CORE_AREA = 2.16 2.16 237.84 237.84
+# L outline: bounding box of 246 um with the northeast quarter cut away,
+# the largest that the die-area goal of 60,516 um2 allows. The L's core is
+# three quarters of the core box. Synthesis of the current RTL (synth-11)
+# gives 19,306 um2 of cells, about 21,140 um2 with the scan flops, beside
+# 2,996 um2 of regfiles, which at 53% would need a 250.7 um die; at 246 um
+# the L starts at about 55%, an open item of the closure work.
+export DIE_AREA  = 0 0 246.0 246.0
+export CORE_AREA = 2.16 2.16 243.84 243.84
 
 # Rows stop six row heights short of the notch, leaving room for the
 # notch pins and their access

@@ -24,212 +24,126 @@ and M9 over the L, without cell outlines.
 
 ## Status
 
-The block is **not signed off**. The RTL, its testbench and reference model,
-the two protocol models, the constraints, full scan and the whole flow to
-GDS exist at full size, and RTL freeze is declared on the RTL of commit
-2ad2e75 (specification section 19). The routed database of run drt-11 and
-its GDS exist, and the first complete `signoff` run on them (run so-2,
-`runs/signoff.rst`; so-1 before it lacked the timing audit) gives the
-figures below: design, size, equiv, rtl, structure, crossings, LVS, power,
-placement, macros, grid, corners, parasitics and goals pass, and sdc,
-constrained and exceptions pass every item (they failed in so-2 only on
-their stale pending rows, now removed); bench, coverage, mutants and
-gatesim are open on the stated `stale_acks` hole; clocks (port skew
-76.1 ps against 50, clock slew at TT), setup (-75.0 ps), hold (-23.1 ps),
-slew, static drop (7.0% on VSS), 12 DRC markers and six routing markers
-on the clock trunk, and the own clock skew and insertion checks miss,
-each a row of `signoff/pending`; its verdict is SIGNOFF FAIL (15 checks
-pass). Nothing is signed off until every row of `signoff/pending` is
-closed.
-Figures below come from the runs named, on the RTL of commit 2ad2e75.
-The build was redone from empty on a new machine with the flow of commit
-e41b7b8 (place-10 and cts-6, which gave place-9's and cts-5's figures
-exactly); the global routes grt-9a to grt-11 ran the flow of commits
-3b44fe7 and e389919, drt-11 that of commit e389919, and its ECO stage,
-the final stage and so-1 that of commit 2bc7eba; so-2 judged the same
-database with the configuration of commit e4acf24. The tracker, epoch
-control and ingress changes for review rows D1 and D7 (commits a4b66af and
-a670b33) came after drt-11
-and have not been through synthesis or the flow, so every layout and
-timing figure below is of the earlier RTL.
+The block is **not signed off**. The last complete `signoff` run (so-2,
+`runs/signoff.rst`) judged drt-11's database, built from the RTL of commit
+2ad2e75; it gave SIGNOFF FAIL with 15 checks passing. Since then the
+function was closed in the RTL and the flow took the fixes that the
+reports called for, but no database of the current RTL has been routed or
+signed off. The rows of `signoff/pending` hold every open sign-off item
+with its figure and cause; nothing is signed off until all are closed.
+Figures below name their runs; the runs since so-2 are recorded in
+`runs/rebuild.rst` (commits 32be507 to 2c1a796 and after).
 
 Closed:
-- Bench: 11 of the 12 runs pass on the RTL, with the 8-cycle release bound
-  asserted in every run, and the workload measures 32.00 GB/s per segment.
-- Models: both Murphi models pass (`make model`).
-- Placed timing (issue of the trial netlist): clk_core WNS -47.5 ps at
-  placement with scan flops, clock gates and 5% OCV, inside the aim of
-  -50 ps; clk_d2d met (place-8).
-- Scan: all 27,437 flops are scan flops in 8 chains, seven of 3,774 or 3,775
-  `clk_core` flops and one of 1,017 `clk_d2d` flops, none ending on a
-  synchronizer's first stage (place-8, held by the floorplan check). The
-  shift simulation passed on the place-6 netlist.
-- Starting utilization 53.2% of the L with a 246 um die (place-8).
-- Coverage and mutants over the 11 passing runs (see the open list for why
-  not over all 12): 99.80% of lines, 99.74% of branches; 29 of 30 and 20 of
-  20 mutants caught (run mut-2); survivor 1 is reachable by no legal message.
-- Early sign-off and the 19 floorplan rules pass on the placed database.
+- Function: the link-reset handshake with a sequence echo (specification
+  section 10.6) closes the ordering hole across resets that `stale_acks`
+  showed; the concentrator serves counts of three or more first and drops
+  flagged updates anywhere in its queues (release bound with a cycle of
+  margin, review row D1); an overflow close refused at the wrap limit holds
+  the segment's header port (D7); the D3 case is in the bench. On the RTL
+  of commit 2c1a796 all 12 bench runs pass, and sign-off's coverage and
+  mutant checks pass over every run (run fn-2: mutants 28 of 30 and 20 of
+  20). The stand-in configuration of the 11 passing runs is gone.
+- Message model: `make model` passes every run under five minutes,
+  including three resets of either kind on either die; with the echo, the
+  kept sequence value or the bridges' reset switched off it finds the
+  counterexamples (`model/README.rst`).
+- Release bound over 200 `review` and 100 `ordering` seeds: worst 7 cycles
+  (run rb-2, `runs/release_bound.rst`).
+- Size: window depth 8; the specification's section 2 gives cells and
+  flops by unit from synthesis beside the plan's budget (synth-10).
+- Setup fix at its cause: the egress port registers take a load enable on
+  the free clock instead of a clock gate whose enable came from the ready
+  input (so-2's worst path, -75.0 ps).
+- Congestion and clock estimate: hold queue 0's regfiles moved out from
+  between the switch and segment 1, where all global-route overflow lay
+  (probes A and B). Global route now needs 4 extra iterations instead of
+  11, the repair stage starts at -72.7 ps instead of -235.3 ps, and the
+  tree stage's clock estimate agrees with global route within 12 ps of
+  insertion (37 ps before) (cts-8, grt-14).
+- Supply grid: the second M8 and M9 straps are drawn by `flow/pdn.tcl`;
+  the feed points come from `scripts/feed_points.py` with VSS on the same
+  rows as VDD. Sign-off's drop check read 2.80% on VDD and 1.68% on VSS
+  on drt-12 (run p12), whose straps the ECO stage had added.
+- DRC and routing on drt-12 (p12, minimum-width trunk rule): no marker in
+  the deck's sampled windows and no routing marker, so the W.3, AUX.3 and
+  Rect Only rows are closed.
+- Hand-off: `make handoff` builds GDS, LEF of the L, netlist, SPEF, SDC per
+  mode and Liberty per corner from a final database; `make handoff-check`
+  reads each back in its consumer and compares the models with the block
+  on ten ports (5 ps); `make test-handoff-check` fails on 11 damaged views
+  (run ho-1 on drt-12, `runs/handoff.rst`).
 
 Open, each with its reason:
-- `stale_acks`: acknowledgements of writes sent before a core reset can
-  release a completion early. This is the ordering hole that the
-  specification states (section 10.6), kept as a failing run on the open
-  list (`signoff/pending`).
-- Coverage and mutants: signoff's checks judge nothing while any run fails,
-  so both are pending rows whose reason starts with `tool:`, and
-  `signoff/weft_rco_function.toml` (the same configuration over the 11
-  passing runs, written by `scripts/passing_runs.py`) stands in. Survivor 1
-  has no test, since only an illegal sibling message could show it.
-- Overflow at the wrap limit (review row D7): an overflow close that the
-  wrap rule refuses now holds the segment's whole header port until its
-  oldest write is acknowledged (specification sections 4.6 and 18).
-- Size: 132,272 standard cells placed against the specification's estimate
-  of about 50,000 instances. `RELEASE_WINDOW_DEPTH` stays at 16, because no
-  depth from 8 to 24 comes near 50,000 (each window entry is about 230
-  cells).
-- Release bound (review row D1): a count of three or more now releases in
-  7 cycles, one inside the bound, and a second cycle of waiting in a source
-  queue would miss it (specification section 18, `runs/release_bound.rst`).
-  The concentrator's new path from the acknowledgement port registers to
-  the counter macro's read address has not been timed.
-- The tracker pipeline model runs the increments one cycle later than the
-  RTL and has no source queues (specification section 18).
-- Clock tree: run cts-5 on place-9 ended (`runs/cts.rst`), with setup met
-  and hold at -26.9 ps on 74 endpoints at FF in its own report (placement
-  parasitics). Its `clk_core` skew of 94.6 ps is over the 80 ps limit;
-  insertion 240.6 to 335.2 ps is inside 350 ps at the stage. Hold repair
-  stopped at its cap of 5% of the instances in buffers (9,487 hold buffers,
-  share not measured). The `-max_iterations` caps given to setup and hold
-  repair did not stop either resizer as expected (cts-4, cts-5). The
-  tracker regfiles came out 25.8 to 59.3 ps early against the scheduled
-  50 ps.
-- The branch balancing step of `flow/cts.tcl` raised the hold work (trial
-  on place-8: hold endpoints under 10 ps from 12,074 to 14,050) while it
-  cut the worst setup path after the tree from -132.9 to -100.6 ps.
-- The release bound: the over-bound releases that earlier bench builds
-  reported on random traffic came from the bench's own count, which ignored
-  the message crossing and writes tagged at the completion's edge; the
-  corrected bench finds none on either RTL over 200 review and 100
-  ordering seeds, and a directed case shows the old concentrator's miss
-  (`runs/release_bound.rst`).
-- Global route: the platform's layer setting (grt-5) routed without
-  overflow, but its detailed route (drt-6, old machine) had 72,070
-  violations after the first iteration, 47,000 of them on M2. Settings that
-  left more of M2 and M3 to pin access overflowed while the layers above
-  kept the platform's 0.25 (grt-7, grt-8). With M2 0.50, M3 0.40 and
-  M4 to M7 0.10 (grt-9b, repeated in the build as grt-10), global route
-  has no overflow, M2's demand is 26% below grt-5's and the wire 1.3%
-  shorter. Its detailed route (drt-11) had 61,411 violations after the
-  first iteration (72,070 in drt-6) and 6 after the twentieth.
-- Timing at global route: nets of a few pins carry two to four times the
-  wire capacitance at global route that the placement estimate gives them
-  (grt-9b), so the tree stage's setup result (0.0 ps) says little. The
-  global-route repair stage (`flow/grt_repair.tcl`) now repairs drive,
-  then setup (the resizer's LEGACY phase, worst 5% of endpoints) and
-  hold (capped at 2% of the instances in buffers); on grt-10 (run
-  grt-11) setup went from -239.0 to -14.5 ps (TNS -43.6 ps) and hold from
-  -52.3 to -7.1 ps, with 3,060 hold buffers, in 38 minutes. These are
-  stage figures with global-route parasitics, not sign-off's; the setup
-  repair's -max_iterations does not bind, and the stage relies on the
-  LEGACY phase ending by itself.
-- Detailed routing (drt-11, 12 threads) took 73 minutes and left six
-  'Rect Only' markers on M5 of the southwest clock trunk; it takes about
-  45 GB of the machine's 48 GB (peak 47.8 GB), and a 32 GB swap file was
-  added to the machine by hand for it, which the build does not do. The
-  new ECO stage (`flow/eco.tcl`, `make eco`) renames the six trunk and tap
-  nets that shared their buffer's name (Yosys refused the netlist in a
-  first sign-off attempt); its reroute of violating nets is written but
-  off, since a trial assigned tracks to every wire again like a full route.
-- First full sign-off (so-1, on drt-11; `runs/signoff.rst`), each miss a
-  row of `signoff/pending`: setup at SS -75.0 ps on 91 endpoints (worst
-  from the input seg0_out_beat_ready to a clock-gate enable); hold at FF
-  -12.0 ps on 181 endpoints in function (scan inputs in the switch) and
-  -23.1 ps in shift (rst_core_n into the reset synchronizer); 234 pins
-  over the slew limit at SS; no buffer on the scan_clk port; static drop
-  3.16% on VDD and 7.0% on VSS against 3%; 12 DRC markers (M4 to M6
-  width and bend rules) where the clock trunk runs, whose double-width
-  rule is an even multiple of the minimum width that the deck forbids.
-  The tree's naming of trunk nets and its width rule are fixed in
-  `flow/cts.tcl` as of commit 432ad66 (minimum width at twice the spacing,
-  nets named apart from their buffers); that change reruns every later
-  stage. Its tree run (cts-7, `runs/cts.rst`) gave a stage skew of
-  63.4 ps and 7,168 hold buffers against cts-6's 94.6 ps and 9,487, since
-  the builder's result most likely follows the net names (not traced);
-  its global route (grt-12) has no overflow, and its repair stage was
-  still running at this landing, so no routed figure comes from it.
-- Complete sign-off so-2 (same database, patience 3): the timing audit
-  ended after 129 minutes; clocks misses the port registers' skew at
-  every corner (76.1 ps at SS against 50) and the clock slew at TT
-  (128.3 ps against 60 on 11 pins, driving net not traced); sdc,
-  constrained and exceptions pass every item.
-- Drop: probes on copies of drt-11 judged by sign-off's drop check alone
-  (`runs/power_grid.rst`) put the VSS drop in the M8 spread; a second M9
-  and M8 strap beside each one (`flow/pdn_upper.tcl`, sourced by the ECO
-  stage) gave 2.80% on VDD and 1.76% on VSS (run ir-4). The deck has not
-  run on those straps yet; their first routed run is drt-12.
-- The repair stage with so-1's fixes (grt-13, `runs/route.rst`): port
-  buffer on scan_clk, a delay cell on rst_core_n, no slew or capacitance
-  violator left, setup +7.1 ps and hold -16.1 ps at its cap on
-  global-route parasitics. Its detailed route drt-12 ended with no
-  violation (81 minutes); its ECO stage with the new straps, the final
-  stage and a full sign-off run have not run on it yet.
-- Own checks on drt-11 with sign-off's SS parasitics (`runs/own_checks.rst`):
-  clk_core skew 146.9 ps (limit 80) and insertion 409.0 ps (limit 350)
-  miss, against the tree stage's estimate of 94.6 and 335.2 ps; offsets,
-  Gray pointers, hold-buffer share (5.61%), SLVT share (17.09%),
-  utilization, the reset simulation and the scan shift simulation
-  (8 chains, 60,656 bits on the final netlist) pass.
-- A dry run of size, structure, crossings, equiv, rtl and gatesim on
-  place-9's database passed all but gatesim's two `stale_acks` runs (the
-  stated hole, now pending rows); it first found a crossing entry that
-  named no register and unlisted constant outputs and unread inputs, now
-  fixed in `signoff/weft_rco.toml`.
-- The coverage and mutant 'tool:' rows were tried again with signoff 1.6d
-  in two sessions and are unchanged.
-- Some new bench checks (read order on every egress pair, the epoch sweep,
-  sibling slots) have not been seen to fail on a bad design.
-- CI now runs coverage, mutants and the scan fault case as well, about 90
-  minutes in all; that `make ci` was not run end to end before this landing.
-  Its steps were run one by one here on the same commits. Place-8 ran
-  before the scan ports got their input and output delays in `func.sdc`
-  and their budget in `signoff/weft_rco.toml`, which the early run of
-  place-8 found missing; the early run passed once they were added.
+- Reset review (rows E1 to E7 of `doc/design_review.rst`, from a review of
+  the closure by a reviewer with no part in it): a write to the sibling
+  still waiting at the sibling's die-link port when a core reset's message
+  overtakes it (E1, serious), and writes of the die-link segment's own
+  devices to the sibling while the link is quiet (E2, serious), break the
+  closure; E3 to E7 are moderate or minor. None is fixed, and no bench run
+  shows E1 or E2. Four resets in flight are not shown by the model.
+- Mutant survivor 18 (a count-of-three flag of one head) has no case that
+  shows it; survivor 1 is reached by no legal message (test plan,
+  section 4).
+- Size against the die-area goal: the concentrator's flag look-ups grew
+  each tracker by about 4,600 cells (synth-11: 144,440 cells, 19,306 um2).
+  At 53% of the L that needs a 250.7 um die, over the locked goal of
+  60,516 um2 (246 um). A smaller version (248.3 um) is held back unproven.
+  The outline in `flow/config.mk` is therefore set at the goal's 246 um,
+  where the L starts at about 55% and the own utilization check (53%)
+  would miss; no layout of it has been built yet.
+- Clock tree: on grt-14 the latest register reads 369.0 ps against the
+  350 ps insertion limit (hold queue 3's gated entries) and the spread is
+  101.5 ps (own skew limit 80 ps); so-2's port-register skew (76.1 ps
+  against 50) and TT clock slew rows stand until a routed run of the new
+  tree is judged.
+- Timing: grt-14's repair stage ended at -12.0 ps setup and -16.5 ps hold
+  (at its 3% buffer cap) on global-route parasitics. The concentrator's new
+  path has not been timed in the flow. The flow's constraints leave
+  `scan_en` free, so hold repair also works on shift paths that sign-off
+  does not time (worst `u_d2d_port/remote_slot_tag[42]`).
+- ECO stage: its repair on extraction closed drt-12's setup (+1.3 ps),
+  hold (+3.4 ps) and slew, but its reroute loads the whole block (38.8 GB
+  at 4 threads) and was stopped; no routed ECO result exists.
+- Machine: detailed routing at 8 threads (drt-13 on grt-14, running at
+  this landing) reached 46.7 GB in use on the 47 GB machine with other
+  jobs beside it; the build does not yet avoid swap, and `make signoff`
+  from a clean checkout has not been run or timed.
+- The pictures above are of place-8 and drt-11, before the current
+  outline.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figure and the run that gave it. Figures come from the runs named in the
-table, on the RTL of commit 2ad2e75: the placement rows from the flow of
-commit 4520087, cts-6 from that of commit e41b7b8 (repeating cts-5 of
-commit cdb8236), grt-11 from commit e389919, and drt-11's final database,
-the own checks on it and the sign-off runs so-1 and so-2 from commit
-2bc7eba (so-2 with the configuration of commit e4acf24); the mutant
-figures are those of the bench of commit e34e9f6. `runs/signoff.csv` is
+figure and the run that gave it. The function rows are on the RTL of
+commit 2c1a796; the layout rows name their run, and runs before synth-10
+are on the RTL of commit 2ad2e75 (so-2 and drt-11 with the flow of commit
+2bc7eba, drt-12 with that of commit 02eb962, the trial runs place-11 to
+grt-14 with that of commits 030aee4 to e1d853a). `runs/signoff.csv` is
 written by `signoff run --record` (so-2).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Payload per segment | 32 GB/s | 32.00 GB/s | bench `+test=workload` |
-| Release after the last acknowledgement | 8 cycles | met in 11 of 12 runs, worst 7 cycles over 300 seeds (rb-2); `stale_acks` fails (stated hole) | bench, all runs; `runs/release_bound.rst` |
-| Placed instances | about 50,000 | 132,272 | place-8 |
-| Synthesized cells (sign-off bar 150,000) | 1.5 x 100,000 | 130,049 | synth-8 |
-| Starting utilization of the L | 53% | 53.2% | place-8 |
-| Setup at placement, clk_core | -50 ps | -47.5 ps, ideal clocks | place-8 |
-| Setup, clk_d2d | 0 ps | met at placement | place-8 |
-| Setup at SS after the tree | 0 ps | -75.0 ps on 91 endpoints, function mode, extracted (global-route stage: -14.5 ps) | so-2 (grt-11) |
-| Hold at SS and FF, both modes | 0 ps | -12.0 ps at FF in function (181 endpoints); -23.1 ps in shift at SS, TT and FF | so-2 |
-| clk_core skew outside offsets | 80 ps | 146.9 ps routed, SS (94.6 ps estimated at the tree stage) | own check on drt-11 |
-| clk_core insertion delay | 350 ps | 409.0 ps routed, SS (240.6 to 335.2 ps estimated at the tree stage) | own check on drt-11 |
-| Hold buffers | under 8% of cell area | 5.61% (12,545 buffers) | own check on drt-11 |
-| clk_core port registers' skew (sign-off clocks) | 50 ps | 76.1 ps SS, 65.0 TT, 59.3 FF | so-2 |
-| Gray pointer bit-to-bit skew | 150 ps | 74.2 ps worst (u_rx_write) | own check on drt-11 |
+| Payload per segment | 32 GB/s | 32.00 GB/s | fn-2 (`workload`) |
+| Bench runs | all pass | 12 of 12 | fn-2 |
+| Release after the last acknowledgement | 8 cycles | worst 7 cycles over 300 seeds | rb-2 |
+| Coverage, lines and branches | 90% | passes (599 of 601 points) | fn-2 |
+| Mutants, all and control | 85% | 28 of 30, 20 of 20 | fn-2 |
+| Synthesized cells | about 50,000 instances planned | 144,440 (124,947 before the concentrator rules) | synth-11 (synth-10) |
+| Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) set in the flow; 53% of the L would need about 62,850 um2 for synth-11 | synth-11 |
+| Starting utilization of the L | 53% | 53.1% (synth-10) | place-11 |
+| Setup at SS | 0 ps | -75.0 ps routed (so-2); -12.0 ps on global-route parasitics after repair (grt-14) | so-2, grt-14 |
+| Hold at SS and FF, both modes | 0 ps | -23.1 ps routed (so-2); -16.5 ps on global-route parasitics (grt-14) | so-2, grt-14 |
+| clk_core skew outside offsets | 80 ps | 130.5 ps routed (drt-12); spread 101.5 ps on global route (grt-14) | own check on drt-12, grt-14 |
+| clk_core insertion delay | 350 ps | 403.4 ps routed (drt-12); 369.0 ps on global route (grt-14) | own check on drt-12, grt-14 |
+| clk_core port registers' skew | 50 ps | 76.1 ps SS, 65.0 TT, 59.3 FF | so-2 |
+| Clock-pin slew at TT | 60 ps | 128.3 ps on 11 pins | so-2 |
+| Static IR drop per rail | 3% | VDD 2.80%, VSS 1.68% | p12 (drt-12) |
+| DRC and routing markers | none | none found (125 of 625 windows) | p12 (drt-12) |
+| Power at the workload | | 82.8 mW (regfiles at 1.5 mW each) | so-2 |
+| Hold buffers | under 8% of cell area | 5.61% | own check on drt-11 |
 | SLVT share of instances | at most 35% | 17.09% | own check on drt-11 |
-| Coverage, lines and branches | 90% | 99.80%, 99.74% (11 passing runs) | cov-1 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29, 20 (11 passing runs) | mut-2 |
-| Power at the workload | | 82.8 mW (sign-off's default corner; regfiles at 1.5 mW each) | so-2 |
-| Static IR drop per rail | 3% | VDD 3.16%, VSS 7.01% (2.80% and 1.76% with the straps of `flow/pdn_upper.tcl` on a copy, run ir-4) | so-2 |
-| Signal layers M1 to M7, supply M8 and M9 | | held by the flow settings and the floorplan rules | floorplan check |
-| DRC, LVS, full sign-off | SIGNOFF PASS | LVS passes; 12 DRC markers on the clock trunk; not signed off | so-2 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 15 checks pass | so-2 |
 
 ## Use
 

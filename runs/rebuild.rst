@@ -306,3 +306,28 @@ it was not proven equivalent by Yosys, and the message model was not run
 on it. The die-area goal and the 53% starting utilization therefore do not
 both hold on the current RTL, and the outline of ``flow/config.mk`` (240 um)
 has not been set for it.
+
+Detailed route of grt-14 at 8 threads (drt-13, running at the landing)
+======================================================================
+
+``make route`` with ``FLOW_ROUTE_CORES=8`` on grt-14 started at 18:25. A
+sampler of ``free -m`` every 30 s (``/var/cache`` log, not kept) and the
+process table gave:
+
+=============================  ==========================================
+Figure                         Value
+=============================  ==========================================
+iteration 0                    40 minutes, 61,021 violations
+iteration 1                    12,532 violations
+iteration 2                    10,183 violations (at 19:58)
+router's resident memory       41.3 GB at 8 threads (iteration 3)
+machine memory in use, peak    48.1 GB with 2.4 GB of swap, while a
+                               4-thread placement, sign-off's function
+                               checks and three testbench sessions ran
+                               beside it
+=============================  ==========================================
+
+The router alone at 8 threads takes 41.3 GB of the machine's 47 GB, so it
+fits without swap only when nothing else of size runs beside it; the ECO
+stage's router took 38.8 GB at 4 threads. The run had not ended at this
+record's landing, so no routed figure of the trial exists.

@@ -105,10 +105,11 @@ Open, each with its reason:
 - ECO stage: its repair on extraction closed drt-12's setup (+1.3 ps),
   hold (+3.4 ps) and slew, but its reroute loads the whole block (38.8 GB
   at 4 threads) and was stopped; no routed ECO result exists.
-- Machine: detailed routing at 8 threads (drt-13 on grt-14, running at
-  this landing) reached 46.7 GB in use on the 47 GB machine with other
-  jobs beside it; the build does not yet avoid swap, and `make signoff`
-  from a clean checkout has not been run or timed.
+- Machine: the detailed router alone takes 41.3 GB at 8 threads (drt-13
+  on grt-14, still running at this landing with 10,183 violations after
+  its third iteration), so the build fits the 47 GB machine without swap
+  only with nothing else of size beside it; `make signoff` from a clean
+  checkout has not been run or timed.
 - The pictures above are of place-8 and drt-11, before the current
   outline.
 

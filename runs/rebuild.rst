@@ -331,3 +331,11 @@ The router alone at 8 threads takes 41.3 GB of the machine's 47 GB, so it
 fits without swap only when nothing else of size runs beside it; the ECO
 stage's router took 38.8 GB at 4 threads. The run had not ended at this
 record's landing, so no routed figure of the trial exists.
+
+Step times
+==========
+
+``scripts/stage_times.py`` reads the time and peak-memory line of every
+step log. On the logs of drt-12's build, whose own steps had no such line
+yet, it listed the four steps without one as FAIL and exited with 1; the
+own steps now write a ``.time`` file beside their log.

@@ -310,7 +310,8 @@ foreach inst $macros {
   lappend placed_boxes [list $name $mbox]
 
   # Trackers beside the notch corner in the northwest and southeast quadrants,
-  # hold queues in their own segment's quadrant
+  # hold queues in their own segment's quadrant, except hold queue 0's,
+  # which sit in the southeast (specification section 14.2)
   set west  [expr {$centre_x < $corner_x}]
   set south [expr {$centre_y < $corner_y}]
   if {[regexp {^u_tracker[0-3]/} $name]} {
@@ -319,9 +320,9 @@ foreach inst $macros {
       lappend problems "$name ($master) not beside the notch corner in the northwest or southeast"
     }
   } elseif {[regexp {^u_hold_queue([0-3])/} $name -> segment]} {
-    set quadrant [lindex {{1 1} {0 1} {1 1} {1 0}} $segment]
+    set quadrant [lindex {{0 1} {0 1} {1 1} {1 0}} $segment]
     if {$master ne "fakeregfile_64x64" || [list $west $south] ne $quadrant} {
-      lappend problems "$name ($master) outside segment $segment's quadrant"
+      lappend problems "$name ($master) outside its planned quadrant"
     }
   } else {
     lappend problems "$name ($master) belongs to no tracker or hold queue"

@@ -339,3 +339,20 @@ Step times
 step log. On the logs of drt-12's build, whose own steps had no such line
 yet, it listed the four steps without one as FAIL and exited with 1; the
 own steps now write a ``.time`` file beside their log.
+
+Placement of the current RTL at 246 um (place-13)
+=================================================
+
+``make place`` (4 threads) on the RTL of commit 2c1a796 in the 246 um
+outline, then ``scripts/check_floorplan.sh``: the macro rule failed on
+hold queue 0's regfiles, because it still held them to segment 0's
+quadrant:
+
+.. code-block:: text
+
+   FAIL macros: 12 macros {u_hold_queue0/u_half_a/u_macro (fakeregfile_64x64) outside segment 0's quadrant} ...
+   18 passed, 1 failed
+
+With the rule following the specification's section 14.2, all 19 rules
+pass, utilization 59.8% of the L after placement (band 53 +- 7 points).
+No tree or route of place-13 has run.

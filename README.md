@@ -91,7 +91,8 @@ Open, each with its reason:
   60,516 um2 (246 um). A smaller version (248.3 um) is held back unproven.
   The outline in `flow/config.mk` is therefore set at the goal's 246 um,
   where the L starts at about 55% and the own utilization check (53%)
-  would miss; no layout of it has been built yet.
+  would miss; its placement (place-13) passes the 19 floorplan rules at
+  59.8% of the L, and nothing later has run.
 - Clock tree: on grt-14 the latest register reads 369.0 ps against the
   350 ps insertion limit (hold queue 3's gated entries) and the spread is
   101.5 ps (own skew limit 80 ps); so-2's port-register skew (76.1 ps

@@ -77,14 +77,13 @@ reason = "outside pins, asynchronous to both clocks, each into its own reset syn
 # Structure
 # ----------------------------------------------------------------------------
 
-# The message format (interface section 2.4) holds bits [61:52] at 0, and
-# the block sends only kinds 0 and 1, so bit 63 is 0 as well
+# The message format (interface section 2.4) holds bits [61:52] at 0
 [[allow]]
 what   = "constant_output"
 names  = ["d2d_tx_data[52]", "d2d_tx_data[53]", "d2d_tx_data[54]", "d2d_tx_data[55]",
           "d2d_tx_data[56]", "d2d_tx_data[57]", "d2d_tx_data[58]", "d2d_tx_data[59]",
-          "d2d_tx_data[60]", "d2d_tx_data[61]", "d2d_tx_data[63]"]
-reason = "message bits [61:52] are 0 by format, and only kinds 0 and 1 are sent (interface section 2.4)"
+          "d2d_tx_data[60]", "d2d_tx_data[61]"]
+reason = "message bits [61:52] are 0 by format (interface section 2.4)"
 
 # The egresses carry kinds 0 to 3 only: a configuration request (kind 4)
 # ends at segment 0's registers, so header bit 127 of every egress is 0

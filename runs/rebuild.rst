@@ -307,8 +307,8 @@ on it. The die-area goal and the 53% starting utilization therefore do not
 both hold on the current RTL, and the outline of ``flow/config.mk`` (240 um)
 has not been set for it.
 
-Detailed route of grt-14 at 8 threads (drt-13, running at the landing)
-======================================================================
+Detailed route of grt-14 at 8 threads (drt-13)
+===============================================
 
 ``make route`` with ``FLOW_ROUTE_CORES=8`` on grt-14 started at 18:25. A
 sampler of ``free -m`` every 30 s (``/var/cache`` log, not kept) and the
@@ -329,8 +329,33 @@ machine memory in use, peak    48.1 GB with 2.4 GB of swap, while a
 
 The router alone at 8 threads takes 41.3 GB of the machine's 47 GB, so it
 fits without swap only when nothing else of size runs beside it; the ECO
-stage's router took 38.8 GB at 4 threads. The run had not ended at this
-record's landing, so no routed figure of the trial exists.
+stage's router took 38.8 GB at 4 threads.
+
+The run ended after the landing with 2 violations left, in 106 minutes of
+detailed route and fill. Its step line read a peak of 46.6 GB, which the
+machine held only with the swap file. The router's memory grows during
+iteration 0 with the share of the block routed (5.1 GB before it, 19.8 GB
+at 10%, 29.5 GB at 20%, 43.0 GB at its end) and stays there.
+
+The tree's estimate now holds on the routed wires. OpenROAD's extraction
+(``extract_parasitics`` with the platform's rules) of the routed database,
+read by ``scripts/clock_wire_rc.tcl``, gave the ``clk_core`` arrivals at SS
+in the table, beside the tree stage's estimate of cts-8.
+
+=====================  =========  ===========  ========
+Parasitics             Latest ps  Earliest ps  Spread
+=====================  =========  ===========  ========
+estimate, M5 (cts-8)   357.3      260.4        96.9
+extraction (drt-13)    348.3      248.4        99.8
+=====================  =========  ===========  ========
+
+The earliest pins are the trackers' regfiles, which the schedule places
+50 ps early. Among the 24,048 registers the arrivals run from 272.9 to
+348.3 ps (75.4 ps). The free registers below the southeast tap are the
+earliest (``u_d2d_port/remote_slot_tag``), and the latest are hold queue
+3's gated entries, whose gates hang below the northwest tap's latency
+chain of four buffers (58 ps). This is the trial's RTL (commit 32be507) at
+240 um, so the figures judge the method, not the current block.
 
 Step times
 ==========
@@ -356,3 +381,31 @@ quadrant:
 With the rule following the specification's section 14.2, all 19 rules
 pass, utilization 59.8% of the L after placement (band 53 +- 7 points).
 No tree or route of place-13 has run.
+
+Placement timing of the current RTL (place-13, cts-9)
+======================================================
+
+The tree stage on place-13 (cts-9) began its setup repair at -450.0 ps
+with 4,412 failing endpoints, the worst at the enable of
+``u_tracker0/u_counters/u_read_gate/u_icg``; the trial's tree stage
+(cts-8, before the concentrator rules) began at -152.3 ps. The run was
+stopped in its repair. A timing report on place-13's placement at SS with
+ideal clocks and placement parasitics gave:
+
+.. code-block:: text
+
+   Startpoint: u_ingress0/ack_tag[2]$_DFF_P_
+   Endpoint: u_tracker2/slot_epoch_index[4]$_SDFFCE_PN0P_
+   ...
+     1304.5   data arrival time
+   wns max -356.97
+   tns max -378097.69
+   failing endpoints 2659
+
+The path crosses about 30 logic levels of the tracker: the
+acknowledgement port queue, the concentrator's selection, the drop of a
+flagged update and the pick of the next sibling-die candidate. Probe A's
+placement of the trial RTL read -61.9 ps on the same report, so the
+concentrator rules of review row D1 added about 300 ps. The RTL is
+restructured before the next tree stage, which makes this RTL's tree and
+route of no further use.

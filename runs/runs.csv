@@ -53,5 +53,5 @@ eco-1,ECO repair test on drt-12's routed database (repair closes setup hold slew
 fn-1,coverage and mutants over all 12 bench runs after the handshake and concentrator merges (coverage passes; mutants 24 of 30),,,,,,,,rebuild.rst
 synth-11,synthesis of the merged function RTL (handshake and concentrator; commit 265ceb1),,,,,,19306,144440,rebuild.rst
 fn-2,coverage and mutants over all 12 bench runs on the merged RTL and bench (commit 2c1a796; all pass; mutants 28 of 30 and 20 of 20),,,,,,,,rebuild.rst
-drt-13,detailed route of grt-14 at 8 threads (trial; running at the landing: 10183 violations after iteration 2; router 41.3 GB),,,,,,,,rebuild.rst
+drt-13,detailed route of grt-14 at 8 threads (trial; 2 violations; 106 min; peak 46.6 GB with swap; extracted clk_core registers 272.9 to 348.3 ps),,,,,2,,,rebuild.rst
 place-13,detailed placement of the current RTL (commit 2c1a796) at 246 um (59.8% of the L placed; floorplan rules pass),,,,,,,,rebuild.rst

@@ -55,6 +55,14 @@ const
   -- dropped, because the reset already cleared its count.
   DROP_STALE_INCREMENTS : true;
 
+  -- A die owes no done while a write from its sibling waits untaken at its
+  -- die-link header port (review row E1).
+  DONE_WAITS_FOR_PORT : true;
+
+  -- No posted write for the sibling is tagged while the link is quiet,
+  -- whichever port it enters by (review row E2).
+  HOLD_SIBLING_WRITES : true;
+
 -- ----------------------------------------------------------------------------
 -- Types
 -- ----------------------------------------------------------------------------
@@ -71,7 +79,8 @@ type
   sequence_t   : 0..SEQUENCES-1;
 
   -- W_INSIDE: a write to the sibling that has not yet left the die-link egress
-  write_phase  : enum { W_IDLE, W_AT_SIBLING, W_INCREMENT, W_INSIDE,
+  -- W_AT_PORT: it has left and waits untaken at the sibling's die-link port
+  write_phase  : enum { W_IDLE, W_AT_SIBLING, W_INCREMENT, W_INSIDE, W_AT_PORT,
                         W_DELIVERED, W_ACKED, W_DONE, W_LOST };
 
   write_t: record
@@ -254,6 +263,17 @@ function writes_at_sibling_open(): boolean;
 begin
   for w: write_id do
     if writes[w].phase = W_DELIVERED & !writes[w].from_sibling & writes[w].dest = SIBLING then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- writes of this die waiting untaken at the sibling's die-link port
+function writes_at_sibling_port(): boolean;
+begin
+  for w: write_id do
+    if writes[w].phase = W_AT_PORT then
       return true;
     endif;
   endfor;
@@ -483,12 +503,12 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- While the die is quiet every header port is closed but the die-link
--- segment's, which never brings a write addressed to the sibling.
+-- segment's. The die-link segment's own devices write to the sibling too.
 ruleset w: write_id; s: segment_t; d: node_t do
   rule "tag own write"
     writes[w].phase = W_IDLE & d != s
-    & (s = DIE_LINK -> d != SIBLING)
     & (!quiet | s = DIE_LINK)
+    & (HOLD_SIBLING_WRITES & d = SIBLING -> !quiet)
   ==>
   begin
     writes[w].phase := W_INCREMENT;
@@ -550,10 +570,18 @@ ruleset w: write_id do
     endif;
   end;
 
-  -- The adapter delivers the write at the sibling ahead of any message that
-  -- this die sends later.
+  -- The adapter delivers the write at the sibling's die-link port ahead of
+  -- any message that this die sends later. The sibling's port may take it
+  -- at any later time.
   rule "write leaves for the sibling"
     writes[w].phase = W_INSIDE
+  ==>
+  begin
+    writes[w].phase := W_AT_PORT;
+  end;
+
+  rule "sibling port takes write"
+    writes[w].phase = W_AT_PORT
   ==>
   begin
     writes[w].phase := W_DELIVERED;
@@ -674,6 +702,7 @@ end;
 
 rule "send link-reset done"
   done_owed & !foreign_writes_open() & tx_fill < CHANNEL_DEPTH
+  & (DONE_WAITS_FOR_PORT -> !writes_from_sibling_in_flight())
 ==>
 var m: tx_message;
 begin
@@ -732,9 +761,10 @@ begin
   endswitch;
 end;
 
+-- The sibling's writes to this die have left its egress when they are sent,
+-- so its link-reset message may pass those still waiting at this die's port.
 rule "sibling sends link reset"
   sibling_announce != A_NONE & rx_fill < CHANNEL_DEPTH
-  & (HANDSHAKE -> !writes_from_sibling_in_flight())
 ==>
 var m: rx_message;
 begin
@@ -757,6 +787,7 @@ end;
 
 rule "sibling sends link-reset done"
   sibling_done_owed & !writes_at_sibling_open() & rx_fill < CHANNEL_DEPTH
+  & (DONE_WAITS_FOR_PORT -> !writes_at_sibling_port())
 ==>
 var m: rx_message;
 begin
@@ -796,6 +827,7 @@ ruleset c: completion_id; s: segment_t do
     for w: write_id do
       completions[c].before[w] := writes[w].phase = W_INCREMENT
                                 | writes[w].phase = W_INSIDE
+                                | writes[w].phase = W_AT_PORT
                                 | writes[w].phase = W_DELIVERED
                                 | writes[w].phase = W_ACKED;
     endfor;
@@ -894,6 +926,13 @@ begin
         writes[w].excused := true;
         writes[w].stale := true;
       endif;
+    case W_AT_PORT:
+      if CORE_RESET_ACKS then
+        writes[w].excused := true;
+        writes[w].stale := true;
+      else
+        clear_write(w, W_LOST);
+      endif;
     case W_DELIVERED:
       if writes[w].from_sibling then
         clear_write(w, W_LOST);
@@ -961,7 +1000,8 @@ rule "sibling core reset"
 begin
   resets_left := resets_left - 1;
   for w: write_id do
-    if writes[w].phase = W_DELIVERED & writes[w].dest = SIBLING & !writes[w].from_sibling then
+    if (writes[w].phase = W_DELIVERED | writes[w].phase = W_AT_PORT)
+       & writes[w].dest = SIBLING & !writes[w].from_sibling then
       writes[w].phase := W_LOST;
       writes[w].excused := true;
     endif;

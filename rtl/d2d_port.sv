@@ -26,6 +26,7 @@ module d2d_port
   input  logic [SEGMENTS-1:0]              sibling_tagged,
   input  logic                             sibling_sent,
   input  logic [SEGMENTS-1:0]              foreign_tagged,
+  input  logic                             foreign_waiting,
 
   // Die-to-die side
   input  logic                             clk_d2d,
@@ -303,9 +304,11 @@ module d2d_port
   end
 
   // The link-reset message waits until every write to the sibling tagged
-  // before the flip has left the die-link egress.
+  // before the flip has left the die-link egress. The done also waits while
+  // a write from the sibling is presented at the die-link port, because one
+  // that arrived ahead of the sibling's message may not be taken yet.
   assign announce_ready = announce_pending && !link_event && !link_reset && (sibling_inside == '0);
-  assign done_ready     = done_owed && (foreign_open == '0);
+  assign done_ready     = done_owed && (foreign_open == '0) && !foreign_waiting;
   assign control_due    = link_up && (announce_ready || done_ready) && (tx_free > (INDEX_W+1)'(TX_RESERVE));
   assign announce       = control_due && announce_ready && !message_valid;
   assign done_push      = control_due && done_ready && !announce_ready && !message_valid;

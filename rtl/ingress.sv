@@ -11,6 +11,8 @@ module ingress
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         hold_headers,
+  input  logic         hold_own_writes,
+  output logic         foreign_presented,
 
   // Header port
   input  logic         in_hdr_valid,
@@ -277,13 +279,26 @@ module ingress
   assign hold_room    = hold_ahead <= 8'd63;
   assign cfg_room     = (SEGMENT != 0) | ~(next_cfg | port_cfg | cfg_busy);
 
+  // Quiet link at the die-link port
+  logic own_write;
+  logic seen_header;
+
+  // While the link is quiet the port opens only for a header seen one cycle
+  // earlier and still presented, so a posted write of the segment's own
+  // devices is never taken then. The header after a take waits one cycle.
+  assign own_write   = in_hdr_valid & (in_kind == KIND_MWR) & ~in_hdr_ftag_valid;
+  assign seen_header = in_hdr_valid & ~hdr_take & ~own_write;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_hdr_ready <= 1'b0;
-      np_stop      <= 1'b1;
+      in_hdr_ready      <= 1'b0;
+      np_stop           <= 1'b1;
+      foreign_presented <= 1'b0;
     end else begin
-      in_hdr_ready <= posted_room & hold_room & cfg_room & ~hold_headers & ~tag_hold;
-      np_stop      <= read_ahead >= 4'd4;
+      in_hdr_ready      <= posted_room & hold_room & cfg_room & ~hold_headers & ~tag_hold
+                         & (~hold_own_writes | seen_header);
+      np_stop           <= read_ahead >= 4'd4;
+      foreign_presented <= in_hdr_valid & (in_kind == KIND_MWR) & in_hdr_ftag_valid;
     end
   end
 

@@ -484,17 +484,20 @@ module weft_rco (
   // --------------------------------------------------------------------------
   logic              link_quiet;
   logic [3:0]        hold_headers;
+  logic [3:0]        hold_own_writes;
+  logic [3:0]        foreign_presented;
   logic [3:0]        sibling_tagged;
   logic [3:0]        foreign_tagged;
   logic              sibling_sent;
   logic [2:0]        link_out_kind;
   logic [11:0]       link_out_tag;
 
-  // The die-link port stays open, since the sibling never sends a write
-  // that routes back to it.
+  // The die-link port stays open for the sibling's headers, and holds the
+  // posted writes of its own devices.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      hold_headers[s]   = link_quiet && (die_link != 2'(s));
+      hold_headers[s]    = link_quiet && (die_link != 2'(s));
+      hold_own_writes[s] = link_quiet && (die_link == 2'(s));
       sibling_tagged[s] = push_valid[s] && !push_read[s] && (push_tag[s][11:10] == push_tag[s][9:8]);
       foreign_tagged[s] = push_valid[s] && push_ftag_valid[s];
     end
@@ -516,6 +519,8 @@ module weft_rco (
     .rst_n              (rst_n),
     .test_mode          (test_mode),
     .hold_headers       (hold_headers[0]),
+    .hold_own_writes    (hold_own_writes[0]),
+    .foreign_presented  (foreign_presented[0]),
     .in_hdr_valid       (in_hdr_valid[0]),
     .in_hdr_ready       (in_hdr_ready[0]),
     .in_hdr_data        (in_hdr_data[0]),
@@ -590,6 +595,8 @@ module weft_rco (
     .rst_n              (rst_n),
     .test_mode          (test_mode),
     .hold_headers       (hold_headers[1]),
+    .hold_own_writes    (hold_own_writes[1]),
+    .foreign_presented  (foreign_presented[1]),
     .in_hdr_valid       (in_hdr_valid[1]),
     .in_hdr_ready       (in_hdr_ready[1]),
     .in_hdr_data        (in_hdr_data[1]),
@@ -664,6 +671,8 @@ module weft_rco (
     .rst_n              (rst_n),
     .test_mode          (test_mode),
     .hold_headers       (hold_headers[2]),
+    .hold_own_writes    (hold_own_writes[2]),
+    .foreign_presented  (foreign_presented[2]),
     .in_hdr_valid       (in_hdr_valid[2]),
     .in_hdr_ready       (in_hdr_ready[2]),
     .in_hdr_data        (in_hdr_data[2]),
@@ -738,6 +747,8 @@ module weft_rco (
     .rst_n              (rst_n),
     .test_mode          (test_mode),
     .hold_headers       (hold_headers[3]),
+    .hold_own_writes    (hold_own_writes[3]),
+    .foreign_presented  (foreign_presented[3]),
     .in_hdr_valid       (in_hdr_valid[3]),
     .in_hdr_ready       (in_hdr_ready[3]),
     .in_hdr_data        (in_hdr_data[3]),
@@ -1190,6 +1201,7 @@ module weft_rco (
     .sibling_tagged    (sibling_tagged),
     .sibling_sent      (sibling_sent),
     .foreign_tagged    (foreign_tagged),
+    .foreign_waiting   (foreign_presented[die_link]),
     .clk_d2d           (clk_link),
     .rst_d2d_n         (rst_link_n),
     .d2d_tx_valid      (d2d_tx_valid),

@@ -2844,6 +2844,69 @@ module weft_rco_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Link reset with writes at the die-link port
+  // ----------------------------------------------------------------------------
+  // Six own writes behind a blocked egress fill the die-link input, so the
+  // sibling's write waits at the port when its link-reset message arrives.
+  task automatic test_sibling_port();
+    logic [11:0] none[4];
+    int          link;
+    int          w;
+    int          dones;
+    calm();
+    link = 1;
+    none = '{12'h0, 12'h0, 12'h0, 12'h0};
+    program_standard(link);
+    hdr_block[2] = 1'b1;
+    for (int i = 0; i < 6; i++) void'(stim.send_write(link, 2));
+    w = stim.send_write(link, 3, 1, 1'b1);
+    cycles(60);
+    if (m.pkts[w].accepted >= 0) m.fail("sibling port: the write was taken before the link reset, so the case is not set up");
+    dones = sb.link_dones_seen;
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    while (rx_extra.size() > 0 || rx_busy) cycles(1);
+    cycles(100);
+    if (sb.link_dones_seen != dones) begin
+      m.fail($sformatf("sibling port: done sent by cycle %0d while write %0d waits at the die-link port", cyc, w));
+    end
+    hdr_block[2] = 1'b0;
+    wait_quiet(2000, "sibling port");
+    if (sb.link_dones_seen != dones + 1) begin
+      m.fail($sformatf("sibling port: %0d dones sent, one expected", sb.link_dones_seen - dones));
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Own writes to the sibling while the link is quiet
+  // ----------------------------------------------------------------------------
+  // The reply waits in the transmit FIFO, so the sibling's done follows the
+  // acknowledgement of every write that left the die-link egress meanwhile.
+  task automatic test_quiet_writes();
+    logic [11:0] none[4];
+    int          link;
+    int          w;
+    int          c;
+    calm();
+    link = 1;
+    none = '{12'h0, 12'h0, 12'h0, 12'h0};
+    program_standard(link);
+    tx_block = 1'b1;
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    while (rx_extra.size() > 0 || rx_busy) cycles(1);
+    cycles(20);
+    w = stim.send_write(link, -1);
+    c = stim.send_cpl(link, 2);
+    cycles(200);
+    if (m.pkts[w].accepted >= 0) begin
+      m.fail($sformatf("quiet writes: write %0d for the sibling taken at cycle %0d while the link is quiet", w,
+                       m.pkts[w].accepted));
+    end
+    tx_block = 1'b0;
+    wait_released(c, 3000);
+    wait_quiet(2000, "quiet writes");
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Random traffic with stalls on every channel
   // ----------------------------------------------------------------------------
   task automatic test_ordering();
@@ -2979,6 +3042,8 @@ module weft_rco_tb;
       "overflow":      test_overflow();
       "config":        test_config();
       "stale_acks":    test_stale_acks();
+      "sibling_port":  test_sibling_port();
+      "quiet_writes":  test_quiet_writes();
       "ordering":      test_ordering();
       default:         m.fail($sformatf("unknown test %s", test_name));
     endcase

@@ -306,12 +306,29 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        that the block has taken the write, because that ready is the block's
        own, and delivery at the port alone leaves this gap.
      - serious
-     - Open
-     - A copy of ``model/messages.m`` in which a write waits at the sibling's
-       port between leaving the egress and being tagged fails with a stale
-       acknowledgement counted (34,375 states, under 1 s, one core reset). A
-       bench case that holds the die-link header ready low while the
-       link-reset message is answered would cover it.
+     - Closed in the block with a hub requirement (specification section
+       10.6, integration notes section 3). A done also waits while the
+       die-link header port presents a write from the sibling, and the
+       die-link bridge presents the sibling's writes ahead of every other
+       header, without a gap, and in place of an untaken header of its own
+       devices (requirement 6). Requirement 2 now asks only for delivery to
+       the sibling's die-link bridge ahead of the message, so the adapter
+       never holds it. The done waits only for writes that the quiet state
+       never holds and that pass the segment's own headers, so it waits for
+       no handshake message and cannot deadlock as such a hold could.
+       Still open: the model takes a die's knowledge of the waiting writes
+       as given and has no order at the port, so neither it nor the bench
+       checks requirement 6 or a bridge that breaks it. The end of an
+       overflow hold during the quiet state is argued, not modelled,
+       because the model has no overflow. A bridge that keeps a header of
+       its own in front of the sibling's writes reopens the case.
+     - ``model/messages.m`` with ``DONE_WAITS_FOR_PORT`` (run messages of
+       ``make model``, 3,997,688 states, no error). With it false the model
+       counts a stale acknowledgement after one core reset (192,578 states,
+       under 1 s). ``bench run +test=sibling_port`` in the extra bench
+       failed on the RTL before the fix (run e-old: done sent by cycle 237
+       while the write waited at the port) and passes on the fixed RTL
+       (runs e-new and fn-3).
    * - E2
      - The die-link segment has devices of its own, and a write of theirs
        whose address hits no window goes to the sibling through the same
@@ -325,11 +342,27 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        writes back. The message model and the bench never present a write
        for the sibling at the die-link port, even outside the quiet state.
      - serious
-     - Open
-     - The message model with that restriction lifted fails ``counts drain``
-       and ``completions released`` (3,861,679 states, 93 s, one
-       ``clk_d2d`` reset). A bench run with writes from the die-link segment
-       to the sibling across a link reset would cover it.
+     - Closed in the block. While the link is quiet the die-link port takes
+       no posted write without a foreign tag, so no write for the sibling is
+       tagged at any port (specification section 10.6). A write from the
+       sibling always carries a foreign tag (integration notes section 3,
+       requirement 4), so the rule needs no second route decode at the port
+       and also holds the own devices' writes to other segments, whose
+       ports are closed meanwhile. The port's ready is registered, so while
+       quiet it opens only for a header seen one cycle earlier and still
+       presented, and takes at most one header every two cycles. The held
+       writes wait in the bridge, which lets the sibling's writes pass them
+       (requirement 6), so they stop neither the done nor the sibling. The
+       bench's own bridge does not reorder its headers, so no run shows a
+       held write of its own in front of a write from the sibling.
+     - ``model/messages.m`` with ``HOLD_SIBLING_WRITES`` and the die-link
+       segment's writes to the sibling in every state (run messages of
+       ``make model``, no error). With it false the model fails ``counts
+       drain`` and ``completions released`` (4,555,144 states, 125 s, one
+       ``clk_d2d`` reset). ``bench run +test=quiet_writes`` in the extra
+       bench failed on the RTL before the fix (run e-old: the write taken at
+       cycle 98 while quiet, its completion never released) and passes on
+       the fixed RTL (runs e-new and fn-3).
    * - E3
      - The sibling is held in either reset for a long time while this die's
        bridges acknowledge writes that came from it. The sibling's receive

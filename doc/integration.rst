@@ -66,16 +66,25 @@ section 10.6.
     because such an acknowledgement can lower the count of a new write with
     the same tag.
 2   The die-to-die adapter delivers every write that the die-link egress
-    handed over before a link-reset message was presented on ``d2d_tx`` at
-    the sibling's die-link port ahead of that message, or drops it.
+    handed over before a link-reset message was presented on ``d2d_tx`` to
+    the sibling's die-link bridge ahead of that message, or drops it. The
+    adapter need not wait until the sibling's block has taken the write.
 3   The die-link bridge keeps taking headers and beats from the die-link
     egress during a link reset, delivering or dropping them, so that the
     writes for the sibling drain before the link-reset message is sent.
-4   No write for the sibling arrives at the die-link port while the link is
-    quiet. The hub meets this by never routing a write from the sibling back
-    to it.
+4   Every write from the sibling carries its foreign tag at the die-link
+    port, and none is for the sibling, because the hub never routes a write
+    from the sibling back to it. The block takes a posted write without a
+    foreign tag to be one of the die-link segment's own devices.
 5   At most 65,535 writes from the sibling are unacknowledged on this die at
     a time, the range of the block's counter of them.
+6   The die-link bridge presents the posted writes from the sibling in
+    arrival order, ahead of every other header and without a gap, one in
+    each cycle while it holds one. It replaces a presented header of its
+    own devices that the block has not taken by such a write. The block
+    then knows that every write from the sibling is taken once none is
+    presented, and the own posted writes that it holds while the link is
+    quiet never stop the sibling's.
 ==  ==========================================================================
 
 Messages in flight to a die in reset need not be dropped. Every link-reset
@@ -83,7 +92,9 @@ done echoes the sequence value of the link-reset message or reply it
 answers, and the block ignores a done left over from before a reset.
 
 While the link is quiet, the header ports of the three segments other than
-the die-link segment are closed. The handshake ends when the sibling has
+the die-link segment are closed, and the die-link port holds the posted
+writes of its own devices and takes at most one header every two cycles.
+The handshake ends when the sibling has
 acknowledged every write that it holds from this die, so a slow bridge on
 the sibling lengthens it.
 

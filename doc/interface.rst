@@ -152,6 +152,10 @@ The bridge must follow these rules at each segment port:
 * The own tag of every posted write is returned on an acknowledgement, with
   the foreign tag when ``segN_out_hdr_ftag_valid`` was 1. Acknowledgements
   may come in any order and on any segment's port.
+* The die-link bridge presents the posted writes from the sibling in
+  arrival order, ahead of every other header and without a gap. It may
+  replace a presented header of its own devices that the block has not
+  taken by such a write (weft-rco Integration Notes, section 3).
 
 The acknowledgement channel is ready in every cycle outside reset, except
 while a tracker's source queue for that port, or the message port's transmit
@@ -175,7 +179,9 @@ reset. Each reset pin must be low for at least 16 ``clk_core`` cycles and 16
 message on ``d2d_tx`` is a link-reset message. After a ``clk_core`` reset, and
 after every link reset, the header ports of every segment but the die-link
 segment stay at ready 0 until the sibling's link-reset done has arrived
-(weft-rco Specification, section 10.6).
+(weft-rco Specification, section 10.6). Meanwhile the die-link port takes
+no posted write without a foreign tag, and raises its ready only for a
+header that it saw presented in the cycle before.
 
 2 Formats
 =========
@@ -268,8 +274,8 @@ A link-reset done has its mask at 0 and echoes in bits [7:0] the sequence
 value of the last link-reset message or reply received, with the other
 slot bits at 0. A received message of kind 2 is ignored, and the fields
 marked 0 are not checked. A link-reset done is sent once no write from the
-sibling is unacknowledged on this die, after every received link-reset
-message or reply.
+sibling is unacknowledged on this die and none is presented at the
+die-link port, after every received link-reset message or reply.
 
 2.5 Hold-queue entry
 --------------------

@@ -678,12 +678,17 @@ reset, until the sibling's link-reset done arrives. While the link is quiet:
 
 * every acknowledgement received on ``d2d_rx`` is discarded and counted as
   in section 8.3, and
-* the header ports of every segment but the die-link segment are closed, so
-  that no write for the sibling is tagged. The die-link port stays open for
-  the sibling's writes, and the hub brings no write for the sibling through
-  it. The ports close one cycle before the generation flips, so a header
-  taken in that cycle is tagged with the old generation and counted before
-  the flip.
+* the header ports of every segment but the die-link segment are closed,
+  and the die-link port takes no posted write of the die-link segment's own
+  devices, so that no write for the sibling is tagged at any port. The
+  die-link port stays open for the sibling's headers and for the other
+  headers of its own devices. A posted write without a foreign tag is taken
+  to be the segment's own, whatever its route, because a write from the
+  sibling always carries one. The port takes a header only in a cycle after
+  the one in which it was first presented, so it takes at most one header
+  every two cycles. The ports close one cycle before the generation flips,
+  so a header taken in that cycle is tagged with the old generation and
+  counted before the flip.
 
 The link-reset message, or the reply, is queued only once every write to the
 sibling tagged before the link reset has left the die-link egress. A counter
@@ -695,7 +700,15 @@ can hold them.
 A die that receives a link-reset message or a reply owes the sibling a done.
 The done is queued once no write from the sibling is unacknowledged on this
 die, which a 16-bit counter of foreign writes follows from tagging to the
-acknowledgement at a segment port. A done received while this die's own
+acknowledgement at a segment port, and once no write from the sibling is
+presented at the die-link header port. A write that arrived ahead of the
+sibling's message may still wait there untaken, because the port's ready
+also falls while its switch input is full, its overflow hold is on, or the
+quiet state spaces its headers. The hub presents the sibling's writes
+ahead of every other header and without a gap (weft-rco Integration Notes,
+section 3), so a cycle without one at the port means that every such write
+has been taken and counted. The presented flag is registered from the
+port, so the done waits one cycle longer than the port needs. A done received while this die's own
 link-reset message or reply still waits to be queued is ignored, and one
 received after it ends the quiet if it echoes that message's sequence value.
 The acknowledgement ports are held for the few cycles that a ready
@@ -704,11 +717,12 @@ packing register.
 
 The closure follows from the facts below. Every write to the sibling tagged
 before a link reset left this die ahead of the link-reset message, and the
-hub delivers it at the sibling ahead of that message or drops it
-(weft-rco Integration Notes, section 3). The sibling's done follows the
-acknowledgements of every write it had received, so all those from before
-the reset arrive while the link is quiet. No write to the sibling is tagged
-while the link is quiet. Segment-port acknowledgements of writes from before
+hub delivers it at the sibling's die-link bridge ahead of that message or
+drops it (weft-rco Integration Notes, section 3). The sibling takes it
+before its done, and its done follows the acknowledgements of every write
+it had taken, so all those from before the reset arrive while the link is
+quiet. No write to the sibling is tagged while the link is quiet, at any
+port. Segment-port acknowledgements of writes from before
 a core reset never arrive, because the bridges are reset with
 ``rst_core_n``. A second link reset while the link is quiet keeps it quiet
 and leads to another link-reset message or reply, so the two-generation
@@ -718,6 +732,14 @@ that answers the latest link-reset message or reply ends the quiet state.
 The handshake also serves liveness. Once the resets stop, both links leave
 the quiet state and every count drains, because a write for the sibling is
 tagged only outside the quiet state and its acknowledgement is then counted.
+The done waits only for writes from the sibling at the die-link port. The
+quiet state never holds them, and the hub lets them pass the die-link
+segment's own headers, so they are taken once the die-link switch input
+has room and no overflow hold is on, and neither waits for the handshake.
+A hub that held the link-reset message until the block had taken the write
+could deadlock instead, because an acknowledgement behind that message can
+be what ends the overflow hold. The own posted writes that the die-link
+port holds wait in its bridge and stop none of the sibling's writes.
 When the sibling resets, its reset sends a link-reset message that this die
 answers, so a done lost in the sibling's reset is owed again. Each die
 answers at most once per received message, and neither answers a reply
@@ -1056,7 +1078,15 @@ README.
 * While the link is quiet, the header ports of three segments stay closed
   for as long as the sibling takes to acknowledge the writes it holds from
   this die. The block cannot tell a write for the sibling before it is
-  tagged, so it closes the whole port.
+  tagged, so it closes the whole port. The die-link port holds every posted
+  write of its own devices, whatever its route, and takes at most one
+  header every two cycles.
+* The done's wait for the sibling's writes at the die-link port rests on
+  the die-link bridge presenting them ahead of its own headers (weft-rco
+  Integration Notes, section 3). A bridge that keeps a header of its own in
+  front of them lets a done pass a write that arrived ahead of the
+  sibling's link-reset message. Neither the message model nor the bench
+  checks that requirement.
 * An overflow close that the wrap rule refuses holds the whole header port
   of its segment, completions and memory reads included, until the oldest
   write of that segment is acknowledged (section 4.6). A device whose

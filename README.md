@@ -79,9 +79,12 @@ Open, each with its reason:
   the closure by a reviewer with no part in it): a write to the sibling
   still waiting at the sibling's die-link port when a core reset's message
   overtakes it (E1, serious), and writes of the die-link segment's own
-  devices to the sibling while the link is quiet (E2, serious), break the
-  closure; E3 to E7 are moderate or minor. None is fixed, and no bench run
-  shows E1 or E2. Four resets in flight are not shown by the model.
+  devices to the sibling while the link is quiet (E2, serious), broke the
+  closure. Both are fixed in the RTL and the model, with a new hub
+  requirement on the die-link bridge that neither the model nor the bench
+  checks, and the extra bench runs `sibling_port` and `quiet_writes` show
+  them (review rows E1 and E2). E3 to E7 are moderate or minor and open.
+  Four resets in flight are not shown by the model.
 - Mutant survivor 18 (a count-of-three flag of one head) has no case that
   shows it; survivor 1 is reached by no legal message (test plan,
   section 4).

@@ -158,7 +158,7 @@ written by `signoff run --record` (so-2).
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make coverage`, `make mutants` | `signoff run --only coverage` and `--only mutants` over every bench run |
 | `make lint` | Verilator lint of the RTL against the kit's cell models |
-| `make model` | the Murphi models with rumur, each run under five minutes (outside CI, about 7 minutes in all) |
+| `make model` | the Murphi models with rumur (outside CI, about 15 minutes in all on two threads, of which `messages_resets3` takes 9) |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each restarts when its inputs' content changes; `FLOW_DIR` names another build folder for a trial (`make eco` renames nets that share a cell's name and repairs drive, setup and hold on its own extraction of the routed block) |
 | `make place-report` | timing, area, a trial global route and the picture of the placed block |
 | `make final-picture` | the picture of the final database (`runs/final.png`) |

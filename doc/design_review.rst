@@ -328,7 +328,9 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        under 1 s). ``bench run +test=sibling_port`` in the extra bench
        failed on the RTL before the fix (run e-old: done sent by cycle 237
        while the write waited at the port) and passes on the fixed RTL
-       (runs e-new and fn-3).
+       (runs e-new and fn-3). In fn-3 the twelve runs of the bench pass,
+       coverage passes over them and the extra bench, and the mutants
+       catch 28 of 30 and 20 of 20 (survivors 1 and 18 as before).
    * - E2
      - The die-link segment has devices of its own, and a write of theirs
        whose address hits no window goes to the sibling through the same

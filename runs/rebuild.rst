@@ -356,3 +356,27 @@ quadrant:
 With the rule following the specification's section 14.2, all 19 rules
 pass, utilization 59.8% of the L after placement (band 53 +- 7 points).
 No tree or route of place-13 has run.
+
+Die-link port of the handshake (fn-3)
+=====================================
+
+With the RTL of review rows E1 and E2 (commit b13a7fd) and the extra bench
+of runs ``sibling_port`` and ``quiet_writes``, the function checks of
+sign-off gave the results below, each on two jobs of a shared machine
+(``make bench``, ``make coverage`` and ``make mutants``):
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 97 s
+   PASS  coverage     4 of 4 items passed, 186 s
+   PASS  mutants      2 of 2 items passed, 898 s
+           note: survivor 1 (all): rtl/tracker.sv:423: u_d2d_port.remote_slot_tag[35] stuck at 0 ...
+           note: survivor 18 (all): rtl/tracker.sv:219: ... stuck at 0, in the logic of u_tracker3.port_queue[2].head_many
+
+``make bench`` does not run the extra bench, so its two runs ran in the
+coverage and mutant checks. On the RTL before the fix (commit 6c3ece2)
+with the same bench (run e-old), ``sibling_port`` failed with a done sent
+by cycle 237 while the sibling's write waited at the die-link port, and
+``quiet_writes`` failed with the write for the sibling taken at cycle 98
+while the link was quiet and its completion never released. On the fixed
+RTL both pass (run e-new).

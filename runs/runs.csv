@@ -55,3 +55,4 @@ synth-11,synthesis of the merged function RTL (handshake and concentrator; commi
 fn-2,coverage and mutants over all 12 bench runs on the merged RTL and bench (commit 2c1a796; all pass; mutants 28 of 30 and 20 of 20),,,,,,,,rebuild.rst
 drt-13,detailed route of grt-14 at 8 threads (trial; running at the landing: 10183 violations after iteration 2; router 41.3 GB),,,,,,,,rebuild.rst
 place-13,detailed placement of the current RTL (commit 2c1a796) at 246 um (59.8% of the L placed; floorplan rules pass),,,,,,,,rebuild.rst
+fn-3,bench coverage and mutants with the die-link port fix of review rows E1 and E2 (commit b13a7fd; all pass; mutants 28 of 30 and 20 of 20),,,,,,,,rebuild.rst

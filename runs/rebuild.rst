@@ -383,7 +383,7 @@ pass, utilization 59.8% of the L after placement (band 53 +- 7 points).
 No tree or route of place-13 has run.
 
 Placement timing of the current RTL (place-13, cts-9)
-===============================================
+======================================================
 
 The tree stage on place-13 (cts-9) began its setup repair at -450.0 ps
 with 4,412 failing endpoints, the worst at the enable of
@@ -409,7 +409,7 @@ placement of the trial RTL read -61.9 ps on the same report, so the
 concentrator rules of review row D1 added about 300 ps. The RTL is
 restructured before the next tree stage, which makes this RTL's tree and
 route of no further use.
-=======
+
 Die-link port of the handshake (fn-3)
 =====================================
 

@@ -158,21 +158,73 @@ The die-link bridge, named by the DIE_LINK register, also forwards writes
 for the sibling die with their tags, and presents on its ingress the traffic
 that comes from the sibling.
 
-7 What the sibling die must do
-==============================
+7 The sibling die and the adapter
+=================================
+
+7.1 Handshake of the sibling die
+--------------------------------
 
 The sibling die carries its own copy of the block, and the two message ports
-are connected through the adapter. The sibling must handle a received
-link-reset message as a reset of its ``clk_d2d`` domain: close every open
-epoch, flip its link generation, clear the sibling counter of every closed
-epoch, hold its writes for this die and discard received acknowledgements
-until this die's link-reset done arrives. It answers a link-reset message
-with a reply, never with another link-reset message, and answers both with
-a link-reset done once it has acknowledged every write that it received
-from this die. After either of its own resets, it must send a link-reset
+are connected through the adapter. Both copies do all that this section
+asks of the sibling themselves. A sibling of another design must do the
+same.
+
+The sibling handles a received link-reset message as a reset of its
+``clk_d2d`` domain. It closes every open epoch, flips its link generation,
+clears the sibling counter of every closed epoch, holds its writes for this
+die and discards received acknowledgements until this die's link-reset done
+arrives. It answers a link-reset message with a reply, never with another
+link-reset message. After either of its own resets, it sends a link-reset
 message before any other message. It returns the own tags of this die's
 writes in acknowledgement messages once those writes have been accepted on
-the sibling die. Both copies of the block do all of this themselves.
+the sibling die.
+
+Every link-reset message and reply of the sibling carries its sequence
+value in bits [7:0], with bit 48 set in a reply and the other slot and mask
+bits at 0. The value is raised by one for each message or reply sent, and
+it is kept across the sibling's resets. Once it has acknowledged every
+write that it received from this die, the sibling sends a link-reset done
+with its mask at 0, echoing in bits [7:0] the sequence value of the last
+link-reset message or reply that it received from this die. The block
+ignores a done whose value differs from that of its own last message or
+reply, so a sibling that sends a done with bits [7:0] at 0 keeps this die
+quiet. The encoding is given in weft-rco Interface, section 2.4.
+
+7.2 Power-up, scan and the adapter
+----------------------------------
+
+The sequence register of each die has no reset (weft-rco Specification,
+section 10.6), so it takes an arbitrary value at power-up and whenever its
+scan chains are shifted. The acknowledgement ports of every segment stop
+while the transmit FIFO holds 12 or more messages, and the FIFO gains a
+message in each ``clk_core`` cycle in which a write from the sibling is
+acknowledged on this die. The hub must therefore give the guarantees in the
+table.
+
+==  ==========================================================================
+#   Requirement
+==  ==========================================================================
+1   Both dies are powered up together, and their scan chains are shifted
+    together. ``rst_core_n`` of both dies is low from the start of either
+    die's power-up or scan shift until both are powered and back in
+    function mode. A done sent before would otherwise match the arbitrary
+    value of the restarted die with a chance of 1 in 256, end its quiet
+    state early and let the sibling's acknowledgements of its older writes
+    count against new ones.
+2   The adapter takes and drops every message to a die while either reset
+    of that die is low or the die is unpowered, and meanwhile keeps
+    ``d2d_tx_ready`` of the other die high. A done held in the adapter is
+    therefore dropped at the next reset of the die it was sent to, and a
+    sibling in reset does not stop this die's acknowledgements.
+3   Outside those times the adapter holds ``d2d_tx_ready`` of a die low only
+    while ``d2d_rx_ready`` of the other die is low.
+==  ==========================================================================
+
+While ``d2d_tx_ready`` stays low with 12 messages waiting, no acknowledgement
+is taken at any segment port, so no write on this die retires and every
+completion waits, those between its own segments included. The block
+cannot tell a sibling in reset from a slow one, and it keeps every foreign
+tag, because a live sibling needs them all.
 
 8 Hand-off views
 ================

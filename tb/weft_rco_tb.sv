@@ -1458,6 +1458,83 @@ module weft_rco_tb;
     wait_quiet(500, what);
   endtask
 
+  // A stored count of three at the head of queue p against a newer count of
+  // three arriving behind it on the same port. Epochs d, e and f close in
+  // turn with three writes each, and in consecutive cycles:
+  //   0  two of e on other ports, served
+  //   1  d on the other ports, the last of e on p, stored
+  //   2  the first of f on p
+  // The head must be offered ahead of the arrival, so e's completion, which
+  // does not wait for f, releases within 8 cycles of its last
+  // acknowledgement. The rest of f follows much later.
+  task automatic case_head_before_arrival(int s, int p);
+    int     q[3];
+    int     w[3][3];
+    int     c[3];
+    int     ports[3][3];
+    int     slot;
+    longint base;
+    longint at;
+    longint last;
+    string  what;
+    what = $sformatf("stored count of three ahead of an arrival at tracker %0d, port %0d", s, p);
+    slot = 0;
+    for (int t = 0; t < 4; t++) if (t != p) q[slot++] = t;
+    ports[0] = q;
+    ports[1] = '{q[0], q[1], p};
+    ports[2] = '{p, q[0], q[1]};
+
+    base = cyc + 2;
+    for (int r = 0; r < 3; r++) begin
+      for (int k = 0; k < 3; k++) begin
+        w[r][k] = stim.send_write(s, (ports[r][k] == s) ? (s + 1) % 4 : ports[r][k], 1, 1'b0, 1'b1);
+        m.pkts[w[r][k]].not_before = base + 8 * r + k;
+      end
+      c[r] = stim.send_cpl((s + r) % 4, (s + r + 1) % 4, 0);
+      m.pkts[c[r]].not_before = base + 8 * r + 4;
+    end
+    for (int r = 0; r < 3; r++) begin
+      for (int k = 0; k < 3; k++) wait_delivered(w[r][k]);
+      wait_accepted(c[r]);
+    end
+    for (int r = 0; r < 3; r++) begin
+      if (m.pkts[w[r][0]].epoch != (m.pkts[w[0][0]].epoch + r) % 128 || m.pkts[w[r][2]].epoch != m.pkts[w[r][0]].epoch) begin
+        m.fail($sformatf("%s: writes of epoch %0d tagged %0d to %0d", what, r, m.pkts[w[r][0]].epoch, m.pkts[w[r][2]].epoch));
+      end
+    end
+    for (int r = 0; r < 3; r++) begin
+      for (int k = 0; k < 3; k++) if (ports[r][k] == s) move_ack(w[r][k], s);
+    end
+    cycles(16);
+    foreach (c[r]) check_held(c[r], what);
+
+    at = cyc + 3;
+    release_ack(w[1][0], at);
+    release_ack(w[1][1], at);
+    for (int k = 0; k < 3; k++) release_ack(w[0][k], at + 1);
+    release_ack(w[1][2], at + 1);
+    release_ack(w[2][0], at + 2);
+    release_ack(w[2][1], at + 40);
+    release_ack(w[2][2], at + 40);
+    wait_released(c[1], 100);
+    if (m.pkts[w[1][2]].acked != at + 1 || m.pkts[w[0][2]].acked != at + 1 || m.pkts[w[2][0]].acked != at + 2) begin
+      m.fail($sformatf("%s: acknowledgements taken at cycles %0d, %0d and %0d, not %0d, %0d and %0d", what,
+                       m.pkts[w[1][2]].acked, m.pkts[w[0][2]].acked, m.pkts[w[2][0]].acked, at + 1, at + 1, at + 2));
+    end
+    last = at + 1;
+    check_release_within(c[1], last, 8, $sformatf("%s, epoch %0d", what, m.pkts[w[1][0]].epoch));
+    wait_quiet(500, what);
+  endtask
+
+  // every port queue of every tracker, e stepping by three over a lap
+  task automatic case_head_sweep();
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int lap = 0; lap < 43; lap++) case_head_before_arrival(s, p);
+      end
+    end
+  endtask
+
   // every port queue of every tracker, with both flagged epochs over a lap
   task automatic case_priority_sweep();
     for (int s = 0; s < 4; s++) begin
@@ -2037,6 +2114,8 @@ module weft_rco_tb;
     $display("bench: late increment done at cycle %0d", cyc);
     case_priority_sweep();
     $display("bench: count of three first at every port queue done at cycle %0d", cyc);
+    case_head_sweep();
+    $display("bench: stored count of three ahead of an arrival done at cycle %0d", cyc);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2801,6 +2880,75 @@ module weft_rco_tb;
     end
   endtask
 
+  // Release bound while the link is quiet. The sibling holds a write from
+  // segment 0 after its link reset, so the die-link segment alone takes
+  // headers for some thousands of cycles. Its completions wait on writes
+  // acknowledged at segment ports, an exact count, a count of three and a
+  // write from the sibling in turn, and each must release within 8 cycles
+  // of its last acknowledgement.
+  task automatic case_quiet_release_bound();
+    logic [11:0] none[4];
+    logic [31:0] v;
+    int          st;
+    int          link;
+    int          held;
+    int          measured;
+    int          worst;
+    string       what;
+    link = int'(m.die_link);
+    none = '{12'h0, 12'h0, 12'h0, 12'h0};
+    what = "release bound while the link is quiet";
+    cfg_read('h024, v, st);
+    held = stim.send_write((link + 2) % 4, -1, 1, 1'b0, 1'b1);
+    wait_delivered(held);
+    cycles(10);
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    while (rx_extra.size() > 0 || rx_busy) cycles(1);
+
+    // past the link event and the sweep of the closed rows
+    cycles(200);
+    measured = 0;
+    worst    = 0;
+    for (int round = 0; round < 24; round++) begin
+      int     w[3];
+      int     size;
+      int     c;
+      longint last;
+      size = (round % 3 == 1) ? 3 : 1;
+      for (int k = 0; k < size; k++) begin
+        int t;
+        t    = (link + 1 + k) % 4;
+        w[k] = stim.send_write(link, t, 1, round % 3 == 2, 1'b1);
+      end
+      for (int k = 0; k < size; k++) wait_delivered(w[k]);
+      c = stim.send_cpl(link, (link + 1 + round % 3) % 4, 0);
+      wait_accepted(c);
+      cycles(120);
+      check_held(c, what);
+      for (int k = 0; k < size; k++) release_ack(w[k], cyc + 2);
+      wait_released(c, 200);
+      last = 0;
+      for (int k = 0; k < size; k++) if (m.pkts[w[k]].acked > last) last = m.pkts[w[k]].acked;
+      check_release_within(c, last, 8, what);
+      if (m.pkts[c].rel_valid >= 0) begin
+        measured++;
+        if (m.pkts[c].rel_valid - last > worst) worst = int'(m.pkts[c].rel_valid - last);
+      end
+      cycles(20);
+    end
+    if (!sib_done_owed) begin
+      m.fail($sformatf("%s: the sibling answered by cycle %0d with write %0d still held", what, cyc, held));
+    end
+    $display("bench: %0d releases measured while the link was quiet, to cycle %0d, worst %0d cycles", measured, cyc, worst);
+
+    // the held write's acknowledgement is discarded, and its done ends the quiet
+    release_ack(held, cyc + 1);
+    wait_quiet(1000, what);
+    m.errors_uncertain = 1'b1;
+    cfg_read('h024, v, st);
+    if (v[15:8] != 8'd1) m.fail($sformatf("%s: ERRORS reads %h, one discarded acknowledgement expected", what, v));
+  endtask
+
   task automatic test_stale_acks();
     int          ws;
     int          wl;
@@ -2841,6 +2989,7 @@ module weft_rco_tb;
     cfg_read('h024, v, st);
     if (v[15:8] != 8'd1) m.fail($sformatf("stale acknowledgements: ERRORS reads %h, one discarded acknowledgement expected", v));
     case_done_waits_for_foreign();
+    case_quiet_release_bound();
   endtask
 
   // ----------------------------------------------------------------------------

@@ -2441,6 +2441,41 @@ module weft_rco_tb;
     wait_quiet(6000, "wrap limit");
   endtask
 
+  // A sibling in reset whose adapter keeps its messages holds d2d_tx_ready
+  // low. Writes from the sibling are acknowledged here meanwhile, so the
+  // transmit FIFO fills, and traffic between this die's own segments goes
+  // on for some thousands of cycles.
+  task automatic case_sibling_reset_hold();
+    int     c[8];
+    int     w[8];
+    int     released;
+    longint start;
+    string  what;
+    what  = "long d2d_tx_ready hold";
+    start = cyc;
+    tx_block = 1'b1;
+    for (int k = 0; k < 16; k++) void'(stim.send_write(m.die_link, (k % 2) ? 3 : 1, 1, 1'b1));
+    cycles(100);
+    released = 0;
+    for (int round = 0; round < 8; round++) begin
+      w[round] = stim.send_write(0, 1, 1);
+      wait_delivered(w[round]);
+      c[round] = stim.send_cpl(1, 3, 0);
+      wait_accepted(c[round]);
+      for (int n = 0; n < 400 && m.pkts[c[round]].rel_valid < 0; n++) cycles(1);
+      if (m.pkts[c[round]].rel_valid >= 0) released++;
+    end
+    $display("bench: %s of %0d cycles, %0d of 8 completions between segments released during it", what, cyc - start, released);
+    foreach (c[k]) begin
+      if (m.pkts[c[k]].rel_valid < 0) begin
+        m.fail($sformatf("%s: completion %0d between segments 1 and 3 not released within 400 cycles (write %0d %s)", what,
+                         c[k], w[k], (m.pkts[w[k]].acked < 0) ? "unacknowledged" : "acknowledged"));
+      end
+    end
+    tx_block = 1'b0;
+    wait_quiet(3000, what);
+  endtask
+
   task automatic test_limits();
     int ids[$];
     calm();
@@ -2476,6 +2511,8 @@ module weft_rco_tb;
     tx_block = 1'b0;
     wait_quiet(3000, "message FIFO full");
     $display("bench: message FIFO full done at cycle %0d", cyc);
+    case_sibling_reset_hold();
+    $display("bench: long d2d_tx_ready hold done at cycle %0d", cyc);
 
     // sibling die silent
     sib_silent = 1'b1;

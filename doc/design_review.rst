@@ -342,11 +342,21 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        (sections 10 and 18) nor the integration notes say that a reset of
        the sibling stops this die.
      - moderate
-     - Open
-     - A bench run that holds ``d2d_tx_ready`` low for some thousands of
-       cycles under traffic between segments and checks that completions
-       between segments are still released, or a stated limit in the
-       integration notes on how long the sibling may stay in reset.
+     - Stated as a hub requirement, and the block's stall stays a listed
+       miss. Integration notes section 7.2 requires the adapter to take and
+       drop the messages to a die in either reset, and otherwise to hold
+       ``d2d_tx_ready`` low only while the sibling's ``d2d_rx_ready`` is
+       low. The block relies on that, because it cannot tell a sibling in
+       reset from a slow one. Outside it the stall is unbounded, so the
+       failing run is kept and listed in ``signoff/pending``. While it
+       fails, the coverage and mutant checks judge nothing (run rn-5 and
+       rn-6). Specification section 18 lists the stall.
+     - ``bench run +test=limits`` (long ``d2d_tx_ready`` hold): 16 writes
+       from the sibling acknowledged with ``d2d_tx_ready`` low, then eight
+       completions between segments 1 and 3, each behind a write from
+       segment 0. None of the eight was released during the hold of 3,340
+       cycles, and each of their writes stayed unacknowledged. All drained
+       once the ready returned (run rn-4, listed miss).
    * - E4
      - The sequence register starts from an arbitrary value whenever its die
        is powered up, or its scan chains shifted, while the sibling keeps
@@ -360,11 +370,17 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        messages in flight is needed, and the integration notes do not require
        both dies to be powered and scanned together.
      - moderate
-     - Open
-     - A hub requirement in the integration notes that both dies are powered
-       up and leave scan together, or that messages to an unpowered die are
-       dropped, and a run of the message model that starts one die with a
-       done in flight and an arbitrary sequence value.
+     - Stated as hub requirements 1 and 2 of integration notes section 7.2.
+       Both dies are powered up and shifted together with both
+       ``rst_core_n`` low across it, which clears the owed dones and both
+       FIFOs, and the adapter drops the messages to a die in reset, which
+       clears its buffer. The block relies on both. The sentences of
+       specification section 10.6 and integration notes section 3 that
+       need no hub guarantee on messages in flight now disagree with
+       requirement 2 and are still to be brought in line. Open until then.
+     - No run. The message model has no power-up with an arbitrary
+       sequence value and a done in flight, and the bench never starts a
+       die with one.
    * - E5
      - The ``clk_d2d`` domain of this die is reset again and again, as in
        repeated link training, while the adapter keeps a done from the
@@ -376,10 +392,16 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        messages holds only if the adapter bounds how long it keeps a
        message, which the integration notes do not require.
      - minor
-     - Open
-     - A stated bound in the integration notes on how long the adapter may
-       hold a message, for example that it drops the messages to a die while
-       that die's ``rst_d2d_n`` is low.
+     - Stated as hub requirement 2 of integration notes section 7.2. The
+       adapter drops every message to a die while either of its resets is
+       low, taking from the sibling's transmit FIFO meanwhile, so no done
+       outlasts the next ``clk_d2d`` reset of the die it was sent to. A done
+       queued after that reset echoes a value that has reached the sibling,
+       which lags the latest only by the messages still on their way to it.
+       The block relies on this bound, and the
+       same disagreement with specification section 10.6 and integration
+       notes section 3 as in row E4 stays open.
+     - No run. The bench's adapter never keeps a message across a reset.
    * - E6
      - Specification section 11 suspends the release bound for the whole
        quiet state, which lasts as long as the sibling takes to acknowledge
@@ -391,9 +413,19 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        8 cycles has no exception for resets, so a late release there is
        neither bounded nor checked.
      - minor
-     - Open
-     - The release-bound check of the bench kept on during the quiet state,
-       outside the link event and the sweep of the closed rows.
+     - Closed. Specification section 11 keeps the bound of 8 cycles from a
+       segment-port acknowledgement while the link is quiet, and suspends it
+       only for the link event and the walk of the closed rows. A held port
+       delays only the cycle from which the bound counts, and
+       acknowledgements on ``d2d_rx`` are discarded then and start no
+       count. The RTL meets the bound there.
+     - ``bench run +test=stale_acks`` (release bound while the link is
+       quiet): the sibling holds a write from segment 0 after its link
+       reset, so the link stays quiet for about 3,900 cycles. 24
+       completions of the die-link segment wait on exact counts, counts of
+       three and writes from the sibling in turn, each checked against 8
+       cycles and by the release-bound check of every run. Worst 7 cycles
+       (run rn-1 on commit 631a6a1, and rn-4).
    * - E7
      - Integration notes section 7 lists what the sibling die must do for
        the handshake, but not that its link-reset messages and replies carry
@@ -401,6 +433,10 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        sibling built to that list sends dones with bits [7:0] at 0, and this
        die then stays quiet unless its own value happens to be 0.
      - minor
-     - Open
-     - Section 7 of the integration notes brought in line with the message
-       format of the interface specification, section 2.4.
+     - Closed. Integration notes section 7.1 states that every link-reset
+       message and reply carries the sender's sequence value in bits [7:0],
+       raised by one for each and kept across resets, and that the done
+       echoes the value of the last one received, with the encoding of the
+       interface specification, section 2.4.
+     - Document only. The bench's sibling echoes the value in every run,
+       and a done with another value is not sent by any run.

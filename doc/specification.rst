@@ -797,8 +797,11 @@ released earlier:
   both kinds is held to the later of their limits.
 
 The bound does not apply during a link reset's walk of the closed rows
-(section 8.4), nor while the link is quiet (section 10.6), because the
-acknowledgement ports may then be held for a handshake message.
+(section 8.4), which takes the concentrator's cycles. It holds while the
+link is quiet (section 10.6). A port held for a handshake message only
+delays the cycle from which the bound counts, and an acknowledgement
+received on ``d2d_rx`` in the quiet state is discarded and starts no
+count.
 
 12 Throughput
 =============
@@ -1052,7 +1055,13 @@ README.
   messages and replies of one die. No bench run takes an older done after a
   reset.
 * The release bound is suspended for up to 126 cycles while a tracker sweeps
-  its closed rows after a link reset, and while the link is quiet.
+  its closed rows after a link reset.
+* Every acknowledgement port stops while the transmit FIFO holds 12
+  messages. If ``d2d_tx_ready`` stays low while writes from the sibling are
+  acknowledged, no write on the die retires and every completion waits,
+  those between its own segments included, for as long as it stays low.
+  The hub keeps it from a sibling in reset (weft-rco Integration Notes,
+  section 7.2). The limits run holds it low for 3,340 cycles and fails (run rn-4).
 * While the link is quiet, the header ports of three segments stay closed
   for as long as the sibling takes to acknowledge the writes it holds from
   this die. The block cannot tell a write for the sibling before it is

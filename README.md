@@ -80,11 +80,21 @@ Open, each with its reason:
   still waiting at the sibling's die-link port when a core reset's message
   overtakes it (E1, serious), and writes of the die-link segment's own
   devices to the sibling while the link is quiet (E2, serious), break the
-  closure; E3 to E7 are moderate or minor. None is fixed, and no bench run
-  shows E1 or E2. Four resets in flight are not shown by the model.
-- Mutant survivor 18 (a count-of-three flag of one head) has no case that
-  shows it; survivor 1 is reached by no legal message (test plan,
-  section 4).
+  closure; E3 to E7 are moderate or minor (next item). Neither E1 nor E2
+  is fixed, and no bench run shows them. Four resets in flight are not
+  shown by the model.
+- Reset review, rows E3 to E7: E6 and E7 are closed (release bound kept
+  through the quiet state, worst 7 cycles over about 3,900 quiet cycles in
+  `stale_acks`; the sibling's sequence echo in the integration notes).
+  E4 and E5 rest on new hub requirements (integration notes, section
+  7.2), which the sentences on messages in flight in specification section
+  10.6 and integration notes section 3 do not yet match. E3 is a listed
+  miss: with `d2d_tx_ready` held low the `limits` run releases none of
+  eight completions between segments in 3,340 cycles, and while it fails
+  the coverage and mutant checks judge nothing.
+- Mutant survivor 1 is reached by no legal message (test plan, section
+  4). Survivor 18 is caught by the `review` run since its stored count of
+  three case (run rn-3).
 - Size against the die-area goal: the concentrator's flag look-ups grew
   each tracker by about 4,600 cells (synth-11: 144,440 cells, 19,306 um2).
   At 53% of the L that needs a 250.7 um die, over the locked goal of

@@ -356,3 +356,39 @@ quadrant:
 With the rule following the specification's section 14.2, all 19 rules
 pass, utilization 59.8% of the L after placement (band 53 +- 7 points).
 No tree or route of place-13 has run.
+
+Reset review rows E3 to E7 (rn-1 to rn-6)
+=========================================
+
+Sign-off's function checks at 4 jobs on the RTL of commit 2c1a796, which
+these runs leave unchanged. Runs rn-1 to rn-3 judge the bench of commit
+631a6a1, with the release bound checked through a quiet state and the
+stored count of three ahead of an arrival:
+
+.. code-block:: text
+
+   rn-1  PASS  bench        17 of 17 items passed, 82 s
+   rn-2  PASS  coverage     4 of 4 items passed, 99 s
+                            lines 99.811 % (1059 of 1061), branches 99.518 % (413 of 415)
+   rn-3  PASS  mutants      2 of 2 items passed, 477 s
+                            all 29 of 30 caught, control 20 of 20 caught
+                            survivor 1 only; 18 caught by test=review
+
+In rn-1 the stale_acks run measured 24 releases while the link was quiet
+for about 3,900 cycles, worst 7 cycles. Runs rn-4 to rn-6 are ``make
+bench``, ``make coverage`` and ``make mutants`` on commit 885ae95, which
+adds the long ``d2d_tx_ready`` hold to the limits run:
+
+.. code-block:: text
+
+   rn-4  OPEN  bench        16 of 17 items passed, 70 s
+                            fail run/test=limits: 0 of 8 completions between
+                            segments released during a 3,340-cycle hold
+   rn-5  OPEN  coverage     1 of 2 items passed, 88 s
+                            error run: run test=limits does not pass
+   rn-6  OPEN  mutants      0 of 1 items passed, 148 s
+                            error run: with no mutant on, run test=limits
+                            does not pass
+
+Each is open on its row of ``signoff/pending`` (review row E3). The wall
+times of the make targets were 1 min 12 s, 1 min 29 s and 2 min 30 s.

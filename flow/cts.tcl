@@ -414,6 +414,63 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # ----------------------------------------------------------------------------
+# Tap alignment
+# ----------------------------------------------------------------------------
+
+# The builder balances each tap's tree alone, so the taps' register means
+# differ (place-13: 421.9, 407.7 and 378.4 ps). Early taps get buffers in
+# their trunk until every tap sits within half a buffer of the latest. On
+# place-13 this gave 52.5 ps of skew and 326.1 ps of insertion, against
+# 96.0 and 349.2 ps when each gated branch and register group was hung
+# anew by arrival (probes base and tapalign, run record of the rebuild).
+proc register_mean {roots} {
+  set total 0.0
+  set count 0
+  foreach root $roots {
+    lassign [tree_below $root] nets sinks
+    foreach sink $sinks {
+      set inst [$sink getInst]
+      set registers [list $sink]
+      if {[is_gate $inst]} {
+        lassign [tree_below [[$inst getFirstOutput] getNet]] gated_nets registers
+      }
+      foreach register $registers {
+        set total [expr {$total + [arrival $register]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+set buffer_delay 15.0
+set latest_tap 0.0
+foreach name {sw se nw} net $tap_nets {
+  set tap_time($name) [register_mean [list $net]]
+  set latest_tap [expr {max($latest_tap, $tap_time($name))}]
+}
+foreach name {sw se nw} {
+  set tap      [$block findInst clock_tap_$name]
+  lassign [$tap getLocation] tap_x tap_y
+  set count    [expr {int(round(($latest_tap - $tap_time($name)) / $buffer_delay))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [odb::dbInst_create $block $buffer clock_pad_${name}_$index]
+    set net [odb::dbNet_create $block clock_pad_net_${name}_$index]
+    $net setSigType CLOCK
+    $pad setLocation $tap_x $tap_y
+    $pad setPlacementStatus PLACED
+    set input [[$tap findITerm A] getNet]
+    [$tap findITerm A] disconnect
+    [$pad findITerm A] connect $input
+    [$pad findITerm Y] connect $net
+    [$tap findITerm A] connect $net
+  }
+  puts [format "tap %s mean %.1f ps, %d trunk buffers added" $name $tap_time($name) $count]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# ----------------------------------------------------------------------------
 # Regfile clocks
 # ----------------------------------------------------------------------------
 
@@ -435,21 +492,10 @@ foreach gate $macro_gates {
   hang [$gate findITerm CLK] [expr {$leaf_time - 35.0 - [dict get $offsets $gate]}] $candidates
 }
 
-# Every branch unit of clk_core is then balanced across the three taps:
-# the builder balances each tap alone, and in place-8's tree it delayed a
-# northwest group of free registers by six buffers (88 ps) to match that
-# tap's deepest gated branch, while a southwest gated branch stayed 92 ps
-# earlier, which cost the worst ingress-to-switch path as much
-set units $gates(clk_core)
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_regs_*_tree_* [$inst getName]] && ![string match *_tree_d2d [$inst getName]]} {
-    lappend units $inst
-    dict set offsets $inst 0.0
-  }
-}
+# Correction rounds
 foreach round {1 2 3} {
   estimate_parasitics -placement
-  balance_gates $tap_nets $units $offsets
+  balance_gates $tap_nets $macro_gates $offsets
 }
 remove_idle_buffers
 

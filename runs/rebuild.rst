@@ -469,3 +469,57 @@ adds the long ``d2d_tx_ready`` hold to the limits run:
 
 Each is open on its row of ``signoff/pending`` (review row E3). The wall
 times of the make targets were 1 min 12 s, 1 min 29 s and 2 min 30 s.
+
+Tree method on place-13 (probes base, raw, tapalign, new)
+=========================================================
+
+Four runs of the tree stage's construction on place-13's placement, each
+stopped before timing repair, compared ways of balancing the three taps
+(``clk_core`` registers at SS under the tree stage's M5 estimate, mean of
+early and late arrival):
+
+==========  ============================================  ==============  ========
+Probe       Balancing after the builder                   Insertion ps    Skew ps
+==========  ============================================  ==============  ========
+base        every gate and register group hung anew by    253.2 to 349.2  96.0
+            arrival, three rounds (the stage until now)
+raw         none                                          248.2 to 318.6  70.4
+tapalign    trunk buffers on the early taps               273.6 to 326.1  52.5
+new         trunk buffers, then the regfile gates hung    273.6 to 330.9  57.3
+            by arrival (the stage now)
+==========  ============================================  ==============  ========
+
+The builder balances each tap's tree alone within 43 to 51 ps, and its
+latency chains already match the gated branches to the free registers. The
+rounds that hung every unit anew by arrival moved 89 to 153 of 183 units a
+round without settling (worst unit still 50 ps off after three), and lost
+26 ps of skew to the builder's own tree. The taps' register means differed
+(421.9, 407.7 and 378.4 ps on the stage's arrival measure), so the
+southeast and northwest trunks now take one and three buffers. The regfile
+gates alone are then hung by arrival, three rounds: the hold queues' pins
+end within 9.4 ps of the register mean and the trackers' 29.8 to 37.3 ps
+early for a scheduled 50. The probe of the method that the extraction of
+drt-13 judged (trial RTL) read 75.4 ps among its registers after routing.
+Probe ``nodelay``, which removed the builder's 48 latency-chain buffers
+before the old rounds, gave 124.0 ps.
+
+Router memory (drtmem)
+======================
+
+Three starts of the detailed router on grt-14 at 8 threads, each stopped
+in iteration 0, looked for the cause of its 43 GB:
+
+==========================================  ===========  ===========
+Router start                                10% routed   20% routed
+==========================================  ===========  ===========
+the flow's (drt-13)                         19.8 GB      29.5 GB
+jemalloc in place of the C library's heap   17.8 GB      27.0 GB
+without the maze log (-output_maze)         not read     28.4 GB
+==========================================  ===========  ===========
+
+A run with the C library's heap limited to two arenas (MALLOC_ARENA_MAX)
+spent over 40 minutes in pin access, against 6 for the others, and was
+stopped there. Neither the heap nor the maze log explains the growth, so
+the router's memory is taken as its own: the flow runs it at 8 threads
+with nothing else of size beside it, and the machine's 47 GB hold it
+(peak 45.5 GB in drt-13's own log).

@@ -106,15 +106,3 @@ reason = "message bits [61:52] are 0 by format and not checked on receipt (inter
 what   = "unread_input"
 names  = ["seg0_ack_tag[0]", "seg1_ack_tag[0]", "seg2_ack_tag[0]", "seg3_ack_tag[0]"]
 reason = "an acknowledgement at a segment port always counts, so its generation bit is not compared (specification section 8.3)"
-
-# ----------------------------------------------------------------------------
-# Directed runs beyond the twelve of design.json
-# ----------------------------------------------------------------------------
-
-# Link-reset cases at the die-link port (review rows E1 and E2)
-[[extra_bench]]
-top      = "weft_rco_tb"
-files    = ["tb/weft_tb_pkg.sv", "tb/weft_rco_tb.sv"]
-inc      = ["tb"]
-plusargs = ["+test=sibling_port", "+test=quiet_writes"]
-timescale = "1ns/1ps"

@@ -3227,9 +3227,11 @@ module weft_rco_tb;
       "limits":        test_limits();
       "overflow":      test_overflow();
       "config":        test_config();
-      "stale_acks":    test_stale_acks();
-      "sibling_port":  test_sibling_port();
-      "quiet_writes":  test_quiet_writes();
+      "stale_acks": begin
+        test_stale_acks();
+        test_sibling_port();
+        test_quiet_writes();
+      end
       "ordering":      test_ordering();
       default:         m.fail($sformatf("unknown test %s", test_name));
     endcase

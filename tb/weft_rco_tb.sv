@@ -810,6 +810,12 @@ module weft_rco_tb;
     end
   endtask
 
+  // A done pushed as the bench turns quiet still crosses the transmit FIFO,
+  // so a count of dones is read only after a short wait for it.
+  task automatic wait_dones(int count, int limit = 100);
+    for (int n = 0; n < limit && sb.link_dones_seen < count; n++) cycles(1);
+  endtask
+
   function automatic void release_ack(int id, longint at);
     m.pkts[id].hold_ack = 1'b0;
     m.pkts[id].ack_at   = at;
@@ -2911,6 +2917,7 @@ module weft_rco_tb;
     end
     release_ack(w, cyc + 1);
     wait_quiet(1000, "done waits for the sibling's writes");
+    wait_dones(dones + 1);
     if (sb.link_dones_seen != dones + 1) begin
       m.fail($sformatf("done waits for the sibling's writes: %0d dones sent after the acknowledgement, one expected",
                        sb.link_dones_seen - dones));
@@ -2919,10 +2926,12 @@ module weft_rco_tb;
 
   // Release bound while the link is quiet. The sibling holds a write from
   // segment 0 after its link reset, so the die-link segment alone takes
-  // headers for some thousands of cycles. Its completions wait on writes
-  // acknowledged at segment ports, an exact count, a count of three and a
-  // write from the sibling in turn, and each must release within 8 cycles
-  // of its last acknowledgement.
+  // headers for some thousands of cycles. The quiet port takes no posted
+  // write of its own devices, so every write there comes from the sibling.
+  // Completions wait on an exact count, a count of three acknowledged at
+  // three ports in one cycle, and a count of three acknowledged at one port
+  // in turn, and each must release within 8 cycles of its last
+  // acknowledgement.
   task automatic case_quiet_release_bound();
     logic [11:0] none[4];
     logic [31:0] v;
@@ -2951,11 +2960,11 @@ module weft_rco_tb;
       int     size;
       int     c;
       longint last;
-      size = (round % 3 == 1) ? 3 : 1;
+      size = (round % 3 == 0) ? 1 : 3;
       for (int k = 0; k < size; k++) begin
         int t;
-        t    = (link + 1 + k) % 4;
-        w[k] = stim.send_write(link, t, 1, round % 3 == 2, 1'b1);
+        t    = (round % 3 == 2) ? (link + 1) % 4 : (link + 1 + k) % 4;
+        w[k] = stim.send_write(link, t, 1, 1'b1, 1'b1);
       end
       for (int k = 0; k < size; k++) wait_delivered(w[k]);
       c = stim.send_cpl(link, (link + 1 + round % 3) % 4, 0);
@@ -3057,6 +3066,7 @@ module weft_rco_tb;
     end
     hdr_block[2] = 1'b0;
     wait_quiet(2000, "sibling port");
+    wait_dones(dones + 1);
     if (sb.link_dones_seen != dones + 1) begin
       m.fail($sformatf("sibling port: %0d dones sent, one expected", sb.link_dones_seen - dones));
     end

@@ -2450,18 +2450,36 @@ module weft_rco_tb;
   // A sibling in reset whose adapter keeps its messages holds d2d_tx_ready
   // low. Writes from the sibling are acknowledged here meanwhile, so the
   // transmit FIFO fills, and traffic between this die's own segments goes
-  // on for some thousands of cycles.
+  // on for some thousands of cycles. The sibling's writes all go to segment
+  // 3, because acknowledgements taken in one cycle share a message. One port
+  // takes one a cycle, so each forms a message of its own, and twelve fill
+  // the FIFO to its hold level.
   task automatic case_sibling_reset_hold();
     int     c[8];
     int     w[8];
+    int     foreign[16];
+    int     messages;
     int     released;
+    longint last;
     longint start;
     string  what;
     what  = "long d2d_tx_ready hold";
     start = cyc;
     tx_block = 1'b1;
-    for (int k = 0; k < 16; k++) void'(stim.send_write(m.die_link, (k % 2) ? 3 : 1, 1, 1'b1));
+    foreach (foreign[k]) foreign[k] = stim.send_write(m.die_link, 3, 1, 1'b1);
     cycles(100);
+
+    // acknowledgement messages queued
+    messages = 0;
+    last     = -1;
+    foreach (foreign[k]) begin
+      if (m.pkts[foreign[k]].acked >= 0 && m.pkts[foreign[k]].acked != last) messages++;
+      if (m.pkts[foreign[k]].acked >= 0) last = m.pkts[foreign[k]].acked;
+    end
+    if (messages < 12) begin
+      m.fail($sformatf("%s: %0d acknowledgement messages queued, too few to fill the transmit FIFO", what, messages));
+    end
+
     released = 0;
     for (int round = 0; round < 8; round++) begin
       w[round] = stim.send_write(0, 1, 1);
@@ -2471,7 +2489,8 @@ module weft_rco_tb;
       for (int n = 0; n < 400 && m.pkts[c[round]].rel_valid < 0; n++) cycles(1);
       if (m.pkts[c[round]].rel_valid >= 0) released++;
     end
-    $display("bench: %s of %0d cycles, %0d of 8 completions between segments released during it", what, cyc - start, released);
+    $display("bench: %s of %0d cycles, %0d acknowledgement messages queued, %0d of 8 completions between segments released during it",
+             what, cyc - start, messages, released);
     foreach (c[k]) begin
       if (m.pkts[c[k]].rel_valid < 0) begin
         m.fail($sformatf("%s: completion %0d between segments 1 and 3 not released within 400 cycles (write %0d %s)", what,

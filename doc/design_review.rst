@@ -325,12 +325,19 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
      - ``model/messages.m`` with ``DONE_WAITS_FOR_PORT`` (run messages of
        ``make model``, 3,997,688 states, no error). With it false the model
        counts a stale acknowledgement after one core reset (192,578 states,
-       under 1 s). ``bench run +test=sibling_port`` in the extra bench
-       failed on the RTL before the fix (run e-old: done sent by cycle 237
-       while the write waited at the port) and passes on the fixed RTL
-       (runs e-new and fn-3). In fn-3 the twelve runs of the bench pass,
-       coverage passes over them and the extra bench, and the mutants
-       catch 28 of 30 and 20 of 20 (survivors 1 and 18 as before).
+       under 1 s). The case ``sibling_port`` failed on the RTL before the
+       fix (run e-old: done sent by cycle 237 while the write waited at the
+       port) and passed on the fixed RTL in an extra bench (runs e-new and
+       fn-3). In fn-3 the twelve runs of the bench pass, coverage passes
+       over them and the extra bench, and the mutants catch 28 of 30 and
+       20 of 20 (survivors 1 and 18 as before). The bench allows twelve
+       runs, so the case now runs at the end of ``bench run
+       +test=stale_acks`` and passes there (run fn-4). Its count of dones
+       was read in the cycle in which the bench turned quiet, and there the
+       done pushed at cycle 4670 reached the sibling two cycles later, so
+       the count now waits up to 100 cycles for a done in flight. The
+       done-waits case of the same run read its count in the same way and
+       waits likewise.
    * - E2
      - The die-link segment has devices of its own, and a write of theirs
        whose address hits no window goes to the sibling through the same
@@ -361,10 +368,11 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        segment's writes to the sibling in every state (run messages of
        ``make model``, no error). With it false the model fails ``counts
        drain`` and ``completions released`` (4,555,144 states, 125 s, one
-       ``clk_d2d`` reset). ``bench run +test=quiet_writes`` in the extra
-       bench failed on the RTL before the fix (run e-old: the write taken at
-       cycle 98 while quiet, its completion never released) and passes on
-       the fixed RTL (runs e-new and fn-3).
+       ``clk_d2d`` reset). The case ``quiet_writes`` failed on the RTL
+       before the fix (run e-old: the write taken at cycle 98 while quiet,
+       its completion never released) and passed on the fixed RTL in an
+       extra bench (runs e-new and fn-3). It now runs at the end of
+       ``bench run +test=stale_acks`` and passes there (run fn-4).
    * - E3
      - The sibling is held in either reset for a long time while this die's
        bridges acknowledge writes that came from it. The sibling's receive
@@ -384,14 +392,25 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        low. The block relies on that, because it cannot tell a sibling in
        reset from a slow one. Outside it the stall is unbounded, so the
        failing run is kept and listed in ``signoff/pending``. While it
-       fails, the coverage and mutant checks judge nothing (run rn-5 and
-       rn-6). Specification section 18 lists the stall.
+       fails, the coverage and mutant checks judge nothing (runs rn-5 and
+       rn-6, and fn-5 and fn-6 on the RTL of rows E1 and E2). Gate level
+       was not run with the case, so no gate-level row is listed for it.
+       Specification section 18 lists the stall.
      - ``bench run +test=limits`` (long ``d2d_tx_ready`` hold): 16 writes
-       from the sibling acknowledged with ``d2d_tx_ready`` low, then eight
-       completions between segments 1 and 3, each behind a write from
-       segment 0. None of the eight was released during the hold of 3,340
-       cycles, and each of their writes stayed unacknowledged. All drained
-       once the ready returned (run rn-4, listed miss).
+       from the sibling to segment 3 acknowledged with ``d2d_tx_ready``
+       low, each in a message of its own, then eight completions between
+       segments 1 and 3, each behind a write from segment 0. None of the
+       eight was released during the hold of 3,340 cycles, and each of
+       their writes stayed unacknowledged. All drained once the ready
+       returned (runs rn-4 and fn-4, listed miss, 16 messages queued in
+       fn-4). The writes first went to segments 1 and 3 in turn, and
+       acknowledgements taken in one cycle share a message. Their
+       acknowledgement delays are drawn from the bench's random stream,
+       which moves with the RTL's timing, and on the RTL of rows E1 and E2
+       the run's first case already ends two cycles later. There the 16
+       acknowledgements formed 11 messages, seven entries stayed free, the hold level was never
+       reached, and all eight completions were released in a hold of 212
+       cycles. The case now fails if fewer than 12 messages are queued.
    * - E4
      - The sequence register starts from an arbitrary value whenever its die
        is powered up, or its scan chains shifted, while the sibling keeps
@@ -457,10 +476,22 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
      - ``bench run +test=stale_acks`` (release bound while the link is
        quiet): the sibling holds a write from segment 0 after its link
        reset, so the link stays quiet for about 3,900 cycles. 24
-       completions of the die-link segment wait on exact counts, counts of
-       three and writes from the sibling in turn, each checked against 8
-       cycles and by the release-bound check of every run. Worst 7 cycles
-       (run rn-1 on commit 631a6a1, and rn-4).
+       completions of the die-link segment wait in turn on one write from
+       the sibling, on three acknowledged at three ports in one cycle, and
+       on three acknowledged at one port in turn, each checked against 8
+       cycles. Worst 7 cycles (run fn-4). The earlier rounds of one and of
+       three writes sent own writes of the die-link segment, which the
+       quiet port holds since row E2, so the case failed at its first round
+       with write 35 never taken. Only the sibling's posted writes are
+       taken there now, so every round sends writes from the sibling. The
+       third kind of round already did and became the count of three at
+       one port, so that no two kinds are alike. Runs rn-1 and rn-4 gave
+       worst 7 cycles with the earlier stimulus on the RTL before row E2.
+       Still open: the release-bound check of every run no longer measures
+       these completions. The quiet port's ready is low in every cycle
+       after one without a header, and the check takes each such cycle as
+       a stall of the completion's entry, so its count starts only at the
+       next round (25 measured in fn-4, worst 0 cycles).
    * - E7
      - Integration notes section 7 lists what the sibling die must do for
        the handshake, but not that its link-reset messages and replies carry

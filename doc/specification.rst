@@ -1083,7 +1083,8 @@ README.
   acknowledged, no write on the die retires and every completion waits,
   those between its own segments included, for as long as it stays low.
   The hub keeps it from a sibling in reset (weft-rco Integration Notes,
-  section 7.2). The limits run holds it low for 3,340 cycles and fails (run rn-4).
+  section 7.2). The limits run holds it low for 3,340 cycles and fails (runs
+  rn-4 and fn-4).
 * While the link is quiet, the header ports of three segments stay closed
   for as long as the sibling takes to acknowledge the writes it holds from
   this die. The block cannot tell a write for the sibling before it is

@@ -469,3 +469,55 @@ adds the long ``d2d_tx_ready`` hold to the limits run:
 
 Each is open on its row of ``signoff/pending`` (review row E3). The wall
 times of the make targets were 1 min 12 s, 1 min 29 s and 2 min 30 s.
+
+Die-link port cases in stale_acks (fn-4 to fn-6)
+================================================
+
+With the RTL of review rows E1 and E2 and the rows E3 to E7 merged, the
+cases ``sibling_port`` and ``quiet_writes`` run at the end of
+``stale_acks`` and the extra bench is gone. Runs fn-4 to fn-6 are ``make
+bench``, ``make coverage`` and ``make mutants`` at 4 jobs on the bench of
+commit 3d4cf64, with the RTL unchanged:
+
+.. code-block:: text
+
+   fn-4  OPEN  bench        16 of 17 items passed, 96 s
+                            fail run/test=limits: 0 of 8 completions between
+                            segments released during a 3,340-cycle hold,
+                            16 acknowledgement messages queued
+   fn-5  OPEN  coverage     1 of 2 items passed, 100 s
+                            error run: run test=limits does not pass
+   fn-6  OPEN  mutants      0 of 1 items passed, 161 s
+                            error run: with no mutant on, run test=limits
+                            does not pass
+
+Each is open on its row of ``signoff/pending`` (review row E3). The wall
+times of the make targets were 1 min 38 s, 1 min 42 s and 2 min 44 s. In
+fn-4 ``stale_acks`` passes, with 24 releases measured while the link was
+quiet, worst 7 cycles, and both die-link port cases after them.
+
+The table gives the wall time of each run in fn-4, on a machine with a
+load of about 10 on 15 cores.
+
+==========================  ========
+Run                         Time (s)
+==========================  ========
+test=workload               0.30
+test=review                 9.86
+test=resets,seed=1          0.21
+test=resets,seed=3          0.21
+test=reset_lengths,seed=2   0.68
+test=reset_lengths,seed=3   0.85
+test=limits                 0.91
+test=overflow               22.52
+test=config                 0.25
+test=stale_acks             0.44
+test=ordering,seed=4        0.36
+test=ordering,seed=5        0.46
+All runs                    36.92
+==========================  ========
+
+The runs stay under the bench's 40 seconds by 3.1 s, and the overflow run
+takes 61% of the time. On the merged bench before commit 95f8166 the runs
+took 42.4 s, because the failing ``stale_acks`` run waited out its
+time-outs for 10.6 s.

@@ -56,3 +56,6 @@ fn-2,coverage and mutants over all 12 bench runs on the merged RTL and bench (co
 drt-13,detailed route of grt-14 at 8 threads (trial; 2 violations; 106 min; peak 46.6 GB with swap; extracted clk_core registers 272.9 to 348.3 ps),,,,,2,,,rebuild.rst
 place-13,detailed placement of the current RTL (commit 2c1a796) at 246 um (59.8% of the L placed; floorplan rules pass),,,,,,,,rebuild.rst
 fn-3,bench coverage and mutants with the die-link port fix of review rows E1 and E2 (commit b13a7fd; all pass; mutants 28 of 30 and 20 of 20),,,,,,,,rebuild.rst
+fn-4,bench on the merged RTL of review rows E1 and E2 with the die-link port cases in stale_acks (commit 3d4cf64; limits open on review row E3; runs 36.9 s),,,,,,,,rebuild.rst
+fn-5,coverage on the bench of fn-4 (open: judges nothing while limits fails),,,,,,,,rebuild.rst
+fn-6,mutants on the bench of fn-4 (open: draws no mutant while limits fails),,,,,,,,rebuild.rst

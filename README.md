@@ -82,16 +82,19 @@ Open, each with its reason:
   devices to the sibling while the link is quiet (E2, serious), broke the
   closure. Both are fixed in the RTL and the model, with a new hub
   requirement on the die-link bridge that neither the model nor the bench
-  checks, and the bench runs `sibling_port` and `quiet_writes` show them
-  (review rows E1 and E2). Four resets in flight are not shown by the
-  model.
+  checks, and the cases `sibling_port` and `quiet_writes`, now at the end
+  of the `stale_acks` run, show them (review rows E1 and E2, run fn-4).
+  Four resets in flight are not shown by the model.
 - Reset review, rows E3 to E7: E6 and E7 are closed (release bound kept
   through the quiet state, worst 7 cycles over about 3,900 quiet cycles in
-  `stale_acks`; the sibling's sequence echo in the integration notes).
-  E4 and E5 rest on new hub requirements (integration notes, section
-  7.2). E3 is a listed miss: with `d2d_tx_ready` held low the `limits` run
-  releases none of eight completions between segments in 3,340 cycles,
-  and while it fails the coverage and mutant checks judge nothing.
+  `stale_acks`, run fn-4; the sibling's sequence echo in the integration
+  notes). The every-run release-bound check measures no completion of the
+  die-link segment while the link is quiet (row E6). E4 and E5 rest on new
+  hub requirements (integration notes, section 7.2). E3 is a listed miss:
+  with `d2d_tx_ready` held low and 16 acknowledgement messages queued, the
+  `limits` run releases none of eight completions between segments in
+  3,340 cycles (run fn-4), and while it fails the coverage and mutant
+  checks judge nothing (fn-5, fn-6).
 - Mutant survivor 1 is reached by no legal message (test plan, section
   4). Survivor 18 is caught by the `review` run since its stored count of
   three case (run rn-3).

@@ -518,6 +518,6 @@ All runs                    36.92
 ==========================  ========
 
 The runs stay under the bench's 40 seconds by 3.1 s, and the overflow run
-takes 61% of the time. On the merged bench before commit 95f8166 the runs
-took 42.4 s, because the failing ``stale_acks`` run waited out its
-time-outs for 10.6 s.
+takes 61% of the time. ``make bench`` on commit 782cc79, before the E6
+case was changed, took 42.4 s in its runs, because the failing
+``stale_acks`` run waited out its time-outs for 10.6 s.

@@ -810,6 +810,12 @@ module weft_rco_tb;
     end
   endtask
 
+  // A done pushed as the bench turns quiet still crosses the transmit FIFO,
+  // so a count of dones is read only after a short wait for it.
+  task automatic wait_dones(int count, int limit = 100);
+    for (int n = 0; n < limit && sb.link_dones_seen < count; n++) cycles(1);
+  endtask
+
   function automatic void release_ack(int id, longint at);
     m.pkts[id].hold_ack = 1'b0;
     m.pkts[id].ack_at   = at;
@@ -2444,18 +2450,36 @@ module weft_rco_tb;
   // A sibling in reset whose adapter keeps its messages holds d2d_tx_ready
   // low. Writes from the sibling are acknowledged here meanwhile, so the
   // transmit FIFO fills, and traffic between this die's own segments goes
-  // on for some thousands of cycles.
+  // on for some thousands of cycles. The sibling's writes all go to segment
+  // 3, because acknowledgements taken in one cycle share a message. One port
+  // takes one a cycle, so each forms a message of its own, and twelve fill
+  // the FIFO to its hold level.
   task automatic case_sibling_reset_hold();
     int     c[8];
     int     w[8];
+    int     foreign[16];
+    int     messages;
     int     released;
+    longint last;
     longint start;
     string  what;
     what  = "long d2d_tx_ready hold";
     start = cyc;
     tx_block = 1'b1;
-    for (int k = 0; k < 16; k++) void'(stim.send_write(m.die_link, (k % 2) ? 3 : 1, 1, 1'b1));
+    foreach (foreign[k]) foreign[k] = stim.send_write(m.die_link, 3, 1, 1'b1);
     cycles(100);
+
+    // acknowledgement messages queued
+    messages = 0;
+    last     = -1;
+    foreach (foreign[k]) begin
+      if (m.pkts[foreign[k]].acked >= 0 && m.pkts[foreign[k]].acked != last) messages++;
+      if (m.pkts[foreign[k]].acked >= 0) last = m.pkts[foreign[k]].acked;
+    end
+    if (messages < 12) begin
+      m.fail($sformatf("%s: %0d acknowledgement messages queued, too few to fill the transmit FIFO", what, messages));
+    end
+
     released = 0;
     for (int round = 0; round < 8; round++) begin
       w[round] = stim.send_write(0, 1, 1);
@@ -2465,7 +2489,8 @@ module weft_rco_tb;
       for (int n = 0; n < 400 && m.pkts[c[round]].rel_valid < 0; n++) cycles(1);
       if (m.pkts[c[round]].rel_valid >= 0) released++;
     end
-    $display("bench: %s of %0d cycles, %0d of 8 completions between segments released during it", what, cyc - start, released);
+    $display("bench: %s of %0d cycles, %0d acknowledgement messages queued, %0d of 8 completions between segments released during it",
+             what, cyc - start, messages, released);
     foreach (c[k]) begin
       if (m.pkts[c[k]].rel_valid < 0) begin
         m.fail($sformatf("%s: completion %0d between segments 1 and 3 not released within 400 cycles (write %0d %s)", what,
@@ -2911,6 +2936,7 @@ module weft_rco_tb;
     end
     release_ack(w, cyc + 1);
     wait_quiet(1000, "done waits for the sibling's writes");
+    wait_dones(dones + 1);
     if (sb.link_dones_seen != dones + 1) begin
       m.fail($sformatf("done waits for the sibling's writes: %0d dones sent after the acknowledgement, one expected",
                        sb.link_dones_seen - dones));
@@ -2919,10 +2945,12 @@ module weft_rco_tb;
 
   // Release bound while the link is quiet. The sibling holds a write from
   // segment 0 after its link reset, so the die-link segment alone takes
-  // headers for some thousands of cycles. Its completions wait on writes
-  // acknowledged at segment ports, an exact count, a count of three and a
-  // write from the sibling in turn, and each must release within 8 cycles
-  // of its last acknowledgement.
+  // headers for some thousands of cycles. The quiet port takes no posted
+  // write of its own devices, so every write there comes from the sibling.
+  // Completions wait on an exact count, a count of three acknowledged at
+  // three ports in one cycle, and a count of three acknowledged at one port
+  // in turn, and each must release within 8 cycles of its last
+  // acknowledgement.
   task automatic case_quiet_release_bound();
     logic [11:0] none[4];
     logic [31:0] v;
@@ -2951,11 +2979,11 @@ module weft_rco_tb;
       int     size;
       int     c;
       longint last;
-      size = (round % 3 == 1) ? 3 : 1;
+      size = (round % 3 == 0) ? 1 : 3;
       for (int k = 0; k < size; k++) begin
         int t;
-        t    = (link + 1 + k) % 4;
-        w[k] = stim.send_write(link, t, 1, round % 3 == 2, 1'b1);
+        t    = (round % 3 == 2) ? (link + 1) % 4 : (link + 1 + k) % 4;
+        w[k] = stim.send_write(link, t, 1, 1'b1, 1'b1);
       end
       for (int k = 0; k < size; k++) wait_delivered(w[k]);
       c = stim.send_cpl(link, (link + 1 + round % 3) % 4, 0);
@@ -3057,6 +3085,7 @@ module weft_rco_tb;
     end
     hdr_block[2] = 1'b0;
     wait_quiet(2000, "sibling port");
+    wait_dones(dones + 1);
     if (sb.link_dones_seen != dones + 1) begin
       m.fail($sformatf("sibling port: %0d dones sent, one expected", sb.link_dones_seen - dones));
     end
@@ -3227,9 +3256,11 @@ module weft_rco_tb;
       "limits":        test_limits();
       "overflow":      test_overflow();
       "config":        test_config();
-      "stale_acks":    test_stale_acks();
-      "sibling_port":  test_sibling_port();
-      "quiet_writes":  test_quiet_writes();
+      "stale_acks": begin
+        test_stale_acks();
+        test_sibling_port();
+        test_quiet_writes();
+      end
       "ordering":      test_ordering();
       default:         m.fail($sformatf("unknown test %s", test_name));
     endcase

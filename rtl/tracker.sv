@@ -13,9 +13,10 @@ module tracker
   input  logic                                   rst_n,
   input  logic                                   test_mode,
 
-  // Acknowledgements from the segment ports
-  input  logic [SEGMENTS-1:0]                    ack_valid,
-  input  logic [SEGMENTS-1:0][TAG_W-1:0]         ack_tag,
+  // Acknowledgements at the segment ports
+  input  logic [SEGMENTS-1:0]                    ack_in_valid,
+  input  logic [SEGMENTS-1:0]                    ack_in_ready,
+  input  logic [SEGMENTS-1:0][TAG_W-1:0]         ack_in_tag,
   output logic [SEGMENTS-1:0]                    ack_hold,
 
   // Acknowledgements from the sibling die
@@ -40,7 +41,6 @@ module tracker
   output logic                                   err_underflow
 );
 
-  localparam int CANDIDATES   = SEGMENTS + 1;
   localparam int ARRIVALS     = SEGMENTS + MESSAGE_SLOTS;
   localparam int PAIRS        = MESSAGE_SLOTS * (MESSAGE_SLOTS - 1) / 2;
   localparam int QUEUE_W      = $clog2(QUEUE_DEPTH);
@@ -238,21 +238,61 @@ module tracker
   logic                 release_row;
   logic                 evict;
   logic [EPOCHS-1:0]    many_flags;
-  logic [EPOCHS-1:0]    zero_next;
+  logic [EPOCHS-1:0]    count_low;
+  logic [EPOCHS-1:0]    count_high;
+  logic [EPOCHS/8-1:0]  held_high;
+  logic [7:0]           held_low;
+  logic [1:0]           held_class;
+  logic [EPOCHS/8-1:0]  direct_high;
+  logic [7:0]           direct_low;
+  logic [ARRIVALS-1:0]  arrive_shared;
+  logic                 load_row;
+  logic [EPOCH_W-1:0]   update_epoch;
+  logic                 row_zero_next;
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+  logic [SEGMENTS-1:0]            ack_valid;
+  logic [SEGMENTS-1:0][TAG_W-1:0] ack_tag;
+
+  // Each tracker loads its own copy of the four acknowledgement port
+  // registers from the segment ports, as the ingresses load theirs. The
+  // ingresses sit at their segments and the trackers at the centre, so the
+  // copy takes that wire in the port cycle and the concentrator starts from
+  // flops beside it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_valid <= '0;
+    end else begin
+      ack_valid <= ack_in_valid & ack_in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_tag <= ack_in_tag;
+  end
 
   // ==========================================================================
   // Source queues
   // ==========================================================================
-  logic [SEGMENTS-1:0]                  port_valid;
-  logic [SEGMENTS-1:0]                  port_offered;
-  logic [SEGMENTS-1:0][EPOCH_W-1:0]     port_epoch;
-  logic [SEGMENTS-1:0][SEGMENT_W-1:0]   port_dest;
-  logic [SEGMENTS-1:0]                  port_many;
-  logic [SEGMENTS-1:0]                  port_taken;
-  logic [SEGMENTS-1:0]                  port_done;
-  logic [SEGMENTS-1:0]                  port_dropped;
+  localparam int SOURCES = 2 * SEGMENTS + 1;
+  localparam int HEADS   = SEGMENTS;
+  localparam int SLOT    = 2 * SEGMENTS;
+
+  // Concentrator sources: the port registers, the queue heads and the head
+  // message of the sibling-die queue
+  logic [SOURCES-1:0]                   source_valid;
+  logic [SOURCES-1:0][EPOCH_W-1:0]      source_epoch;
+  logic [SOURCES-1:0]                   source_urgent;
+  logic [SOURCES-1:0]                   taken;
+
   logic [SEGMENTS-1:0]                  port_arrive;
   logic [SEGMENTS-1:0][EPOCH_W-1:0]     port_arrive_epoch;
+  logic [SEGMENTS-1:0][SEGMENT_W-1:0]   arrive_dest;
+  logic [SEGMENTS-1:0][SEGMENT_W-1:0]   head_dest;
+  logic [SEGMENTS-1:0]                  head_live;
+  logic [SEGMENTS-1:0]                  port_done;
 
   // Every stored arrival is written into a ring that never moves, and the
   // head entry has its own register. The arrival in the port register is
@@ -265,9 +305,10 @@ module tracker
   for (genvar p = 0; p < SEGMENTS; p++) begin : port_queue
     logic                                arrive;
     logic                                arrive_first;
-    logic                                bypass;
+    logic                                port_valid;
     logic                                store;
     logic [ENTRY_W-1:0]                  arrive_entry;
+    logic [EPOCH_W-1:0]                  ack_epoch;
     logic [QUEUE_DEPTH-1:0][ENTRY_W-1:0] entries;
     logic [ENTRY_W-1:0]                  head_entry;
     logic [ENTRY_W-1:0]                  next_entry;
@@ -276,52 +317,79 @@ module tracker
     logic [QUEUE_W-1:0]                  tail;
     logic [QUEUE_W-1:0]                  tail_after;
     logic [QUEUE_W:0]                    count;
+    logic [QUEUE_W:0]                    count_kept;
+    logic [QUEUE_W:0]                    count_stored;
     logic [QUEUE_W:0]                    count_next;
     logic                                storage_clock;
     logic [EPOCHS/8-1:0]                 arrive_group;
     logic [7:0]                          arrive_index;
     logic [EPOCHS/8-1:0]                 head_group;
     logic [7:0]                          head_index;
-    logic                                arrive_many;
+    logic [1:0]                          arrive_count;
+    logic [1:0]                          arrive_base;
+    logic                                arrive_held;
+    logic                                arrive_emptied;
+    logic                                arrive_update;
     logic                                arrive_last;
+    logic                                arrive_urgent;
     logic                                head_many;
     logic                                head_zero;
-    logic                                arrive_urgent;
     logic                                head_urgent;
 
     assign arrive       = ack_valid[p] && (ack_tag[p][TAG_SOURCE_LSB +: SEGMENT_W] == OWN);
     assign arrive_entry = ack_tag[p][TAG_EPOCH_LSB +: ENTRY_W];
+    assign ack_epoch    = arrive_entry[EPOCH_W-1:0];
 
     assign port_arrive[p]       = arrive;
-    assign port_arrive_epoch[p] = arrive_entry[EPOCH_W-1:0];
+    assign port_arrive_epoch[p] = ack_epoch;
+    assign arrive_dest[p]       = arrive_entry[EPOCH_W +: SEGMENT_W];
+    assign head_dest[p]         = head_entry[EPOCH_W +: SEGMENT_W];
 
     // Flag lookups
-    assign arrive_group  = group_of(arrive_entry[EPOCH_W-1:0]);
-    assign arrive_index  = index_of(arrive_entry[EPOCH_W-1:0]);
-    assign arrive_many   = flag_lookup(arrive_group, arrive_index, many_flags);
-    assign arrive_last   = flag_lookup(arrive_group, arrive_index, zero_next);
-    assign head_many     = flag_lookup(head_group, head_index, many_flags);
-    assign head_zero     = flag_lookup(head_group, head_index, zero_flags);
-    assign arrive_urgent = arrive_many && (arrive_entry[EPOCH_W-1:0] != open_epoch);
-    assign head_urgent   = head_many && (head_entry[EPOCH_W-1:0] != open_epoch);
-
-    // Candidate
-    assign port_valid[p]   = count != '0;
-    assign port_dropped[p] = port_valid[p] && head_zero;
-    assign arrive_first    = arrive && (!port_valid[p] || head_zero || (arrive_urgent && !head_urgent));
-    assign port_offered[p] = arrive_first || (port_valid[p] && !head_zero);
-    assign port_many[p]    = arrive_first ? arrive_many : head_many;
-    assign {port_dest[p], port_epoch[p]} = arrive_first ? arrive_entry : head_entry;
+    assign arrive_group    = group_of(ack_epoch);
+    assign arrive_index    = index_of(ack_epoch);
+    assign arrive_count[0] = flag_lookup(arrive_group, arrive_index, count_low);
+    assign arrive_count[1] = flag_lookup(arrive_group, arrive_index, count_high);
+    assign head_many       = flag_lookup(head_group, head_index, many_flags);
+    assign head_zero       = flag_lookup(head_group, head_index, zero_flags);
+    assign arrive_urgent   = arrive_count == MANY && ack_epoch != open_epoch;
+    assign head_urgent     = head_many && head_entry[EPOCH_W-1:0] != open_epoch;
 
     // An acknowledgement that brings an exact count to zero is not stored,
-    // because its epoch's row is rewritten when the epoch next closes
-    assign bypass       = arrive_first && port_taken[p];
-    assign store        = arrive && !bypass && !arrive_last;
+    // because its epoch's row is rewritten when the epoch next closes. The
+    // count after this edge is formed here as the count array forms it,
+    // from the count, the held load and the other arrivals of the epoch, so
+    // the arrival needs no lookup of the whole array. The zero total of the
+    // row register comes in last.
+    assign arrive_held    = (held_high & arrive_group) != '0 && (held_low & arrive_index) != '0;
+    assign arrive_base    = arrive_held ? held_class : arrive_count;
+    assign arrive_emptied = arrive_count == 2'd0 || !arrive_base[1] || (!arrive_base[0] && arrive_shared[p]);
+    assign arrive_update  = load_row && update_epoch == ack_epoch;
+    assign arrive_last    = arrive_emptied || (arrive_update && row_zero_next);
+
+    // Offer
+    assign port_valid     = count != '0;
+    assign head_live[p]   = port_valid && !head_zero;
+    assign arrive_first   = arrive && (!head_live[p] || (arrive_urgent && !head_urgent));
+
+    assign source_valid[p]        = arrive_first && !sweep_active;
+    assign source_epoch[p]        = ack_epoch;
+    assign source_urgent[p]       = arrive_urgent;
+    assign source_valid[HEADS+p]  = head_live[p] && !arrive_first && !sweep_active;
+    assign source_epoch[HEADS+p]  = head_entry[EPOCH_W-1:0];
+    assign source_urgent[HEADS+p] = head_urgent;
+
+    // Queue
+    assign store        = arrive && !taken[p] && !arrive_last;
     assign head_after   = (head == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : head + 1'b1;
     assign tail_after   = (tail == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : tail + 1'b1;
     assign next_entry   = (count > (QUEUE_W+1)'(1)) ? entries[head_after] : arrive_entry;
-    assign port_done[p] = port_valid[p] && ((port_taken[p] && !arrive_first) || port_dropped[p]);
-    assign count_next   = count + (QUEUE_W+1)'(store) - (QUEUE_W+1)'(port_done[p]);
+    assign port_done[p] = taken[HEADS+p] || (port_valid && head_zero);
+
+    // Both outcomes of the store are formed ahead of it
+    assign count_kept   = count - (QUEUE_W+1)'(port_done[p]);
+    assign count_stored = count_kept + 1'b1;
+    assign count_next   = store ? count_stored : count_kept;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -333,7 +401,8 @@ module tracker
         count       <= count_next;
         head        <= port_done[p] ? head_after : head;
         tail        <= store ? tail_after : tail;
-        ack_hold[p] <= count_next >= (QUEUE_W+1)'(QUEUE_DEPTH - 2);
+        ack_hold[p] <= store ? count_stored >= (QUEUE_W+1)'(QUEUE_DEPTH - 2)
+                             : count_kept >= (QUEUE_W+1)'(QUEUE_DEPTH - 2);
       end
     end
 
@@ -350,9 +419,12 @@ module tracker
       end
     end
 
+    // Every arrival is written at the tail, stored or not, and only a store
+    // moves the tail. The tail entry is free, and so is the ring entry of the
+    // head, whose copy is never read, so the write waits for no decision.
     weft_clock_gate u_gate (
       .clk       (clk),
-      .enable    (store),
+      .enable    (arrive),
       .test_mode (test_mode),
       .gclk      (storage_clock)
     );
@@ -503,106 +575,91 @@ module tracker
   // ==========================================================================
   // Concentrator
   // ==========================================================================
-  logic [CANDIDATES-1:0]                  candidate_valid;
-  logic [CANDIDATES-1:0][EPOCH_W-1:0]     candidate_epoch;
-  logic [CANDIDATES-1:0]                  candidate_many;
-  logic [CANDIDATES-1:0]                  candidate_urgent;
-  logic [CANDIDATES-1:0]                  not_wrapped;
-  logic [CANDIDATES-1:0]                  selected;
+  logic [SOURCES-1:0]                     not_wrapped;
+  logic [SOURCES-1:0][SOURCES-1:0]        older;
   logic [EPOCH_W-1:0]                     select_epoch;
   decrement_t                             select_decrement;
   logic                                   conc_valid;
   logic [EPOCH_W-1:0]                     conc_epoch;
 
-  always_comb begin
-    for (int i = 0; i < CANDIDATES; i++) begin
-      if (i < SEGMENTS) begin
-        candidate_valid[i] = port_offered[i];
-        candidate_epoch[i] = port_epoch[i];
-        candidate_many[i]  = port_many[i];
-      end else begin
-        candidate_valid[i] = remote_stored && !link_flip && !slot_dropped;
-        candidate_epoch[i] = slot_epoch;
-        candidate_many[i]  = slot_many;
-      end
-      candidate_valid[i]  = candidate_valid[i] && !sweep_active;
-      candidate_urgent[i] = candidate_many[i] && (candidate_epoch[i] != open_epoch);
-      not_wrapped[i]      = candidate_epoch[i] >= oldest;
-    end
-  end
+  assign source_valid[SLOT]  = remote_stored && !link_flip && !slot_dropped && !sweep_active;
+  assign source_epoch[SLOT]  = slot_epoch;
+  assign source_urgent[SLOT] = slot_many && slot_epoch != open_epoch;
 
   // A closed epoch whose count reads three or more waits for its row total
   // to set its zero flag, so it is served first. Among equals the oldest
   // epoch goes first, epochs at or above oldest-open before those that
-  // wrapped below it, and every candidate of the chosen epoch is taken.
+  // wrapped below it, and every source of the chosen epoch is taken.
+  // The age order needs only the epochs, so it is formed beside the flag
+  // lookups, and the urgent flags meet it in the last gates.
   always_comb begin
-    for (int i = 0; i < CANDIDATES; i++) begin
-      selected[i] = candidate_valid[i];
-      for (int j = 0; j < CANDIDATES; j++) begin
-        if (j != i && candidate_valid[j]) begin
-          if (candidate_urgent[i] != candidate_urgent[j]) begin
-            selected[i] = selected[i] && candidate_urgent[i];
-          end else if (not_wrapped[i] != not_wrapped[j]) begin
-            selected[i] = selected[i] && not_wrapped[i];
+    for (int x = 0; x < SOURCES; x++) begin
+      not_wrapped[x] = source_epoch[x] >= oldest;
+    end
+    for (int x = 0; x < SOURCES; x++) begin
+      for (int y = 0; y < SOURCES; y++) begin
+        if (not_wrapped[x] != not_wrapped[y]) begin
+          older[x][y] = not_wrapped[x];
+        end else begin
+          older[x][y] = source_epoch[x] <= source_epoch[y];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < SOURCES; x++) begin
+      taken[x] = source_valid[x];
+      for (int y = 0; y < SOURCES; y++) begin
+        if (y != x) begin
+          if (source_urgent[x] != source_urgent[y]) begin
+            taken[x] = taken[x] && (!source_valid[y] || source_urgent[x]);
           end else begin
-            selected[i] = selected[i] && (candidate_epoch[i] <= candidate_epoch[j]);
+            taken[x] = taken[x] && (!source_valid[y] || older[x][y]);
           end
         end
       end
     end
   end
 
-  assign port_taken = selected[SEGMENTS-1:0];
-  assign slot_taken = selected[SEGMENTS];
+  assign slot_taken = taken[SLOT];
 
-  // Every candidate sums the decrements of all candidates that share its
-  // epoch, ahead of the selection. The chosen candidates then agree on the
-  // sum, which is picked by a plain OR.
-  decrement_t [CANDIDATES-1:0] candidate_decrement;
-
-  for (genvar i = 0; i < CANDIDATES; i++) begin : candidate_sum
-    logic [CANDIDATES-1:0] same;
-
-    for (genvar j = 0; j < CANDIDATES; j++) begin : pair
-      assign same[j] = candidate_valid[j] && (candidate_epoch[i] == candidate_epoch[j]);
-    end
-
-    for (genvar d = 0; d < SEGMENTS; d++) begin : counter
-      logic [SEGMENTS-1:0] port_for;
-
-      for (genvar p = 0; p < SEGMENTS; p++) begin : port
-        assign port_for[p] = same[p] && (port_dest[p] == SEGMENT_W'(d));
-      end
-
-      if (d == SEGMENT) begin : own
-        assign candidate_decrement[i][d] = count_four(port_for) + (same[SEGMENTS] ? slot_size : '0);
-      end else begin : other
-        assign candidate_decrement[i][d] = count_four(port_for);
-      end
-    end
-  end
-
+  // The taken sources share one epoch, so the update lowers each counter by
+  // the number of taken sources for its destination
   always_comb begin
     select_epoch     = '0;
     select_decrement = '0;
-    for (int i = 0; i < CANDIDATES; i++) begin
-      select_epoch     = select_epoch | (selected[i] ? candidate_epoch[i] : '0);
-      select_decrement = select_decrement | (selected[i] ? candidate_decrement[i] : '0);
+    for (int x = 0; x < SOURCES; x++) begin
+      select_epoch = select_epoch | (taken[x] ? source_epoch[x] : '0);
+    end
+    for (int d = 0; d < SEGMENTS; d++) begin
+      logic [SEGMENTS-1:0] port_for;
+      for (int p = 0; p < SEGMENTS; p++) begin
+        port_for[p] = (taken[p] && arrive_dest[p] == SEGMENT_W'(d))
+                   || (taken[HEADS+p] && head_dest[p] == SEGMENT_W'(d));
+      end
+      select_decrement[d] = count_four(port_for);
+    end
+    if (taken[SLOT]) begin
+      select_decrement[SEGMENT] = select_decrement[SEGMENT] + slot_size;
     end
   end
 
+  // Some source is taken whenever one is offered. Each port offers its
+  // arrival or its head, so the read enable needs no flag lookup.
   assign sweep_go   = sweep_active && !sweep_retired && !bubble;
-  assign conc_valid = (selected != '0) || sweep_go;
+  assign conc_valid = sweep_go
+                   || (!sweep_active && (port_arrive != '0 || head_live != '0 || source_valid[SLOT]));
   assign conc_epoch = sweep_go ? sweep_epoch : select_epoch;
 
   // Row path of the update, decided against the open and closing epochs
-  // that hold after this edge. Each candidate is compared ahead of the
+  // that hold after this edge. Each source is compared ahead of the
   // selection, so the update register carries the path as a flop.
   logic [EPOCH_W-1:0]    open_after;
   logic [EPOCH_W-1:0]    closing_after;
   logic                  closing_valid_after;
-  logic [CANDIDATES-1:0] candidate_open;
-  logic [CANDIDATES-1:0] candidate_closing;
+  logic [SOURCES-1:0]    source_open;
+  logic [SOURCES-1:0]    source_closing;
   logic                  conc_open;
   logic                  conc_closing;
 
@@ -611,30 +668,24 @@ module tracker
   assign closing_valid_after = advance || (closing_valid && !release_row);
 
   always_comb begin
-    for (int i = 0; i < CANDIDATES; i++) begin
-      candidate_open[i]    = candidate_epoch[i] == open_after;
-      candidate_closing[i] = candidate_epoch[i] == closing_after;
+    for (int x = 0; x < SOURCES; x++) begin
+      source_open[x]    = source_epoch[x] == open_after;
+      source_closing[x] = source_epoch[x] == closing_after;
     end
   end
 
-  assign conc_open    = sweep_go ? (sweep_epoch == open_after) : ((selected & candidate_open) != '0);
+  assign conc_open    = sweep_go ? (sweep_epoch == open_after) : ((taken & source_open) != '0);
   assign conc_closing = closing_valid_after && !conc_open
-                     && (sweep_go ? (sweep_epoch == closing_after) : ((selected & candidate_closing) != '0));
+                     && (sweep_go ? (sweep_epoch == closing_after) : ((taken & source_closing) != '0));
 
   // --------------------------------------------------------------------------
   // Update register
   // --------------------------------------------------------------------------
-  logic [EPOCH_W-1:0] update_epoch;
   decrement_t         update_decrement;
   logic               update_clear;
   logic               path_open;
   logic               path_closing;
   logic               path_row;
-
-  // The count array takes its own copy of the row path, away from the row
-  // register's wide fan-out. The copy has no reset, so that synthesis keeps
-  // it apart, and the count array is held in reset meanwhile.
-  logic               load_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -648,6 +699,9 @@ module tracker
     end
   end
 
+  // The count array takes its own copy of the row path, away from the row
+  // register's wide fan-out. The copy has no reset, so that synthesis keeps
+  // it apart, and the count array is held in reset meanwhile.
   always_ff @(posedge clk) begin
     load_row <= conc_valid && !conc_open && !conc_closing;
   end
@@ -839,41 +893,40 @@ module tracker
   logic                row_clock;
   logic                written_clock;
   logic [1:0]          row_class_next;
-  logic                row_zero_next;
 
   logic                row_valid_after;
   logic [EPOCH_W-1:0]  row_epoch_after;
 
   // Bypass hits are registered with the update, against the row register
-  // and the written copy as they stand after this edge. Each candidate is
+  // and the written copy as they stand after this edge. Each source is
   // compared ahead of the selection.
   assign row_valid_after     = path_row ? !(advance && (update_epoch == current_epoch))
                                         : row_valid && !(advance && (row_epoch == current_epoch));
   assign row_epoch_after     = path_row ? update_epoch : row_epoch;
 
-  logic [CANDIDATES-1:0] candidate_row;
-  logic [CANDIDATES-1:0] candidate_written;
-  logic                  conc_row_hit;
-  logic                  conc_written_hit;
+  logic [SOURCES-1:0] source_row;
+  logic [SOURCES-1:0] source_written;
+  logic               conc_row_hit;
+  logic               conc_written_hit;
 
   // The written copy is compared with each possible write epoch, and the
   // late write decision only picks the result.
-  logic [CANDIDATES-1:0] candidate_closing_row;
-  logic [CANDIDATES-1:0] candidate_row_register;
+  logic [SOURCES-1:0] source_closing_row;
+  logic [SOURCES-1:0] source_row_register;
 
   always_comb begin
-    for (int i = 0; i < CANDIDATES; i++) begin
-      candidate_row[i]          = candidate_epoch[i] == row_epoch_after;
-      candidate_closing_row[i]  = candidate_epoch[i] == closing_epoch;
-      candidate_row_register[i] = candidate_epoch[i] == row_epoch;
-      candidate_written[i]      = release_row ? candidate_closing_row[i] : candidate_row_register[i];
+    for (int x = 0; x < SOURCES; x++) begin
+      source_row[x]          = source_epoch[x] == row_epoch_after;
+      source_closing_row[x]  = source_epoch[x] == closing_epoch;
+      source_row_register[x] = source_epoch[x] == row_epoch;
+      source_written[x]      = release_row ? source_closing_row[x] : source_row_register[x];
     end
   end
 
   assign conc_row_hit     = row_valid_after
-                         && (sweep_go ? (sweep_epoch == row_epoch_after) : ((selected & candidate_row) != '0));
+                         && (sweep_go ? (sweep_epoch == row_epoch_after) : ((taken & source_row) != '0));
   assign conc_written_hit = write_enable
-                         && (sweep_go ? (sweep_epoch == write_epoch) : ((selected & candidate_written) != '0));
+                         && (sweep_go ? (sweep_epoch == write_epoch) : ((taken & source_written) != '0));
 
   // The 64-bit bypass select is split between two copies of each hit. The
   // second copy is kept inverted and without reset, so that synthesis does
@@ -1001,7 +1054,6 @@ module tracker
   logic               load_valid;
   logic [EPOCH_W-1:0] load_epoch;
   logic [1:0]         load_class;
-  logic [1:0]         held_class;
 
   // The row register and the settled closing row give exact counts. A zero
   // total of the row register clears the count in the cycle of the row read,
@@ -1052,9 +1104,11 @@ module tracker
       end
     end
 
+    assign arrive_shared[i] = same != '0;
+
     for (genvar h = 0; h < EPOCHS / 8; h++) begin : high
       assign group_arrive[h][i] = arrive_valid[i] && (arrive_epoch[i][EPOCH_W-1:3] == (EPOCH_W-3)'(h));
-      assign group_shared[h][i] = group_arrive[h][i] && (same != '0);
+      assign group_shared[h][i] = group_arrive[h][i] && arrive_shared[i];
     end
 
     for (genvar l = 0; l < 8; l++) begin : low
@@ -1064,10 +1118,6 @@ module tracker
 
   logic [EPOCHS/8-1:0] load_high;
   logic [7:0]          load_low;
-  logic [EPOCHS/8-1:0] direct_high;
-  logic [7:0]          direct_low;
-  logic [EPOCHS/8-1:0] held_high;
-  logic [7:0]          held_low;
   logic [EPOCHS/8-1:0] open_high;
   logic [7:0]          open_low;
 
@@ -1144,8 +1194,9 @@ module tracker
     end
 
     assign zero_flags[e] = count == 2'd0;
-    assign zero_next[e]  = count_next == 2'd0;
     assign many_flags[e] = count == MANY;
+    assign count_low[e]  = count[0];
+    assign count_high[e] = count[1];
   end
 
   // ==========================================================================

@@ -45,8 +45,9 @@ ingress       4       port registers, route decode, epoch tagging,          14,0
                       acknowledgement registers, payload steering           the switch
 switch        1       4x4 header and payload crossbar, side queues for      with ingress
                       memory reads, egress arbiters and port registers
-tracker       4       concentrator, counter macro, row register, open and   10,000 with
-                      closing rows, outstanding counts, zero flags          retire
+tracker       4       copies of the acknowledgement port registers,         10,000 with
+                      concentrator, counter macro, row register, open and   retire
+                      closing rows, outstanding counts, zero flags
 retire        4       rotating find-first, oldest-open pointer              with tracker
 epoch_ctrl    1       current epochs, closes, vector snapshot, wrap rule    with d2d_port
 hold_queue    4       two queue macros, release window, release picker      15,000
@@ -243,13 +244,16 @@ and 128 zero flags are flip-flops.
 4.1 Concentrator
 ----------------
 
-Every tracker sees the registered acknowledgements of all four segment ports
-and the four slots of each received message, and keeps those whose tag names
-its segment as source. Each kept acknowledgement lowers its epoch's
-outstanding count in the cycle its register is valid (section 4.4). Its row
-update is then served by the concentrator, or waits for it in a source queue
-of five entries for its port, or in a queue of three messages for the
-message port.
+Every tracker loads its own copy of the acknowledgement port registers of
+all four segment ports from the segment ports, as the ingresses load theirs,
+and sees the four slots of each received message. It keeps those
+acknowledgements whose tag names its segment as source. The copies sit with
+the trackers at the centre, so the wire from each segment's pins is taken in
+the port cycle and the concentrator starts from flip-flops beside it. Each
+kept acknowledgement lowers its epoch's outstanding count in the cycle its
+register is valid (section 4.4). Its row update is then served by the
+concentrator, or waits for it in a source queue of five entries for its
+port, or in a queue of three messages for the message port.
 
 Each cycle the concentrator chooses one epoch among five candidates. For
 each port the candidate is the head of its queue or the acknowledgement in
@@ -763,7 +767,7 @@ the concentrator takes the acknowledgement from its port register (section
 =====  ======================================  ======================================  ==========
 Cycle  Exact count                             Count of three or more                  Placed at
 =====  ======================================  ======================================  ==========
-1      acknowledgement port register           acknowledgement port register           segment
+1      port register copies in the trackers    port register copies in the trackers    centre
 2      count, zero flag                        concentrator, update register           centre
 3      find-first, oldest-open register        row read, row total, count, zero flag   centre
 4      broadcast register                      find-first, oldest-open register        centre

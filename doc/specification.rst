@@ -1049,7 +1049,8 @@ README.
   three or more. An acknowledgement that waits two cycles or more in its
   source queue misses it, which needs updates of several epochs at once on
   one tracker. Over 200 seeds of the review run and 100 of the ordering run
-  (run rb-2) no release came later than 7 cycles.
+  no release came later than 7 cycles, before the trackers' port register
+  copies (run rb-2) and after them (run tt-2).
 * The message model shows the closure of section 10.6 for up to three
   resets of either kind on either die. A run with four stopped unfinished
   at its time limit. The sequence value repeats after 256 link-reset
@@ -1070,9 +1071,13 @@ README.
   RTL and selects among every port register, with the rank of section 4.1
   but without source queues, so it does not check the RTL's own concentrator
   timing or its dropped updates.
-* The concentrator's path from the acknowledgement port registers through
-  the count lookup and the selection to the macro's read address has not
-  yet been through synthesis and timing.
+* At placement with ideal clocks (run tt-1) the tracker paths miss setup
+  by at most 97.1 ps, on 183 endpoints. The worst run in tracker 1 from
+  the message head's flag look-ups through the rank to ``remote_hold`` and
+  the message head registers. The registers of ``d2d_port`` that read
+  words of the receive FIFO outside the crossing bound of the constraints
+  (``done_echo`` among them) are timed as a same-cycle path and miss by
+  319.4 ps.
 * At window depth 8 the cells need a die of about 250.7 um for 53% of the
   L, above the die-area goal of 246 um, mostly for the concentrator's flag
   look-ups (section 14.1). The outline is set at 246 um.

@@ -356,3 +356,128 @@ quadrant:
 With the rule following the specification's section 14.2, all 19 rules
 pass, utilization 59.8% of the L after placement (band 53 +- 7 points).
 No tree or route of place-13 has run.
+
+Tracker timing at placement (tt-1 to tt-5)
+==========================================
+
+With ideal clocks and placement parasitics at SS, place-13 missed setup by
+357.0 ps, -378.1 ns in all over 2,659 endpoints. The table groups its
+failing endpoints by register, with the four trackers taken together.
+
+==========================================  ========  ========  ========
+Endpoints (place-13)                        Failing   Worst ps  Total ns
+==========================================  ========  ========  ========
+tracker sibling-queue head registers        188       -357.0    -57.5
+tracker queue pointers and ``ack_hold``     192       -347.1    -54.4
+tracker queue head registers                528       -336.8    -153.1
+tracker update register                     112       -334.7    -32.4
+tracker macro read port                     36        -333.6    -11.4
+``d2d_port`` registers reading FIFO words   18        -335.2    -4.9
+switch egress registers                     1,337     -173.7    -59.5
+ingress, other switch and ``d2d_port``      248       -83.9     -4.6
+==========================================  ========  ========  ========
+
+Every failing tracker path started at an ingress's acknowledgement port
+register. On the worst one, from ``u_ingress0/ack_tag[2]`` to
+``u_tracker2/slot_epoch_index[4]``, the tag reached the tracker after
+351 ps of wire and buffers, the flag look-up took another 260 ps, and the
+five-way rank, the queue decisions and the sibling queue's pick took the
+rest. The ``d2d_port`` endpoints (``done_echo``, ``done_owed``,
+``announce_reply``, ``link_quiet`` and others) read words of the receive
+FIFO across the clocks and are not among the FIFO words that the crossing
+bound of the constraints names, so they are timed from the nearest
+``clk_d2d`` edge, 110 ps earlier. They are not tracker paths.
+
+The tracker was changed as follows (RTL of commit 0cd2fd1):
+
+* Each tracker loads its own copy of the four acknowledgement port
+  registers from the segment ports, so the wire to the centre falls in the
+  port cycle. The copies are 52 flip-flops per tracker.
+* The concentrator ranks nine sources (the four port registers, the four
+  queue heads and the message head) in place of five candidates. The age
+  order is formed from the epochs alone, beside the flag look-ups.
+* The read enable of the counter macro and the write enable of each
+  queue's storage no longer wait for a look-up or for the rank.
+* An arrival that empties its count is found from a look-up of its own
+  2-bit count, the held load and the other arrivals of its epoch, instead
+  of from the next state of all 128 counts.
+
+The latencies of specification section 11 are unchanged, and so is the
+function at the ports, cycle for cycle. A lockstep simulation (tt-5) ran
+the tracker of commit c0bcfec and the new one side by side under random
+acknowledgements that respect ``ack_hold``, increments, closes, retirement
+and link resets. Outputs, update register, row path and queue state
+matched in each of 4,000,000 cycles (seeds 1 to 10 at each of the four
+segment numbers). Two faults put by hand into an earlier revision of the
+new tracker (the shared-epoch term of an emptied count, and the held-load
+term) each showed a difference within 35,000 cycles on most seeds. The
+bench's twelve runs, built once with each tracker, print the same lines.
+
+The tracker alone was synthesized with the flow's settings and timed at
+SS without wires (tt-4, Yosys and OpenSTA, inputs from other units at
+100 ps to 300 ps, port register inputs at 300 ps for the old tracker and
+segment port inputs at 650 ps for the new one). The table gives the worst
+slack and the cells of each.
+
+=====================  ==============  ========  ================================
+Tracker                Worst slack ps  Cells     Worst endpoint
+=====================  ==============  ========  ================================
+commit c0bcfec         -95.1           16,677    macro read address
+commit 0cd2fd1         +132.6          16,721    queue count, from macro read data
+=====================  ==============  ========  ================================
+
+``make place`` (4 threads, 30 min 40 s, peak 3.0 GB) then built tt-1 from
+synthesis. Synthesis gave 143,014 cells, 19,166.7 um2 and 25,560 flops,
+against 145,601 cells, 19,429.0 um2 and 25,412 flops in place-13's build.
+The table gives the setup figures with ideal clocks and placement
+parasitics at SS.
+
+==========================================  =============  =============
+Figure                                      place-13       tt-1
+==========================================  =============  =============
+worst slack                                 -357.0 ps      -319.4 ps
+total negative slack                        -378.1 ns      -29.9 ns
+failing endpoints                           2,659          1,174
+tracker endpoints failing                   1,056          183
+worst tracker slack                         -357.0 ps      -97.1 ps
+worst slack outside the FIFO-word reads     -357.0 ps      -114.1 ps
+switch egress, worst and failing            -173.7, 1,337  -114.1, 875
+==========================================  =============  =============
+
+The worst path of tt-1 is the ``d2d_port`` crossing above, at -319.4 ps
+(-335.2 ps in place-13). Outside it the worst runs from ``u_ingress3/beat_read_slot[1]``
+through the switch to ``u_switch/g_egress[3].hdr_out[126]``. The worst
+tracker path, and 127 of the 183 tracker endpoints, lie in tracker 1 alone:
+from ``slot_epoch_index[3]`` through the message head's flag look-ups
+(420 ps with its buffers and weak AND4 cells), the rank and
+``slot_done`` to ``remote_hold`` and the message head registers. Trackers
+0, 2 and 3 have the same logic and fail by 1.3 ps, 24.5 ps and 76.3 ps,
+the last from the macro read data to ``ack_hold``.
+
+The release bound (tt-2) was measured with the bench of commit c0bcfec,
+built with Verilator 5.046 as for rb-2, over ``review`` seeds 1 to 200 and
+``ordering`` seeds 1 to 100. Every run passes, with a worst of 7 and 6
+cycles, as in rb-2. Sign-off's function checks on commit 0cd2fd1 (tt-3,
+4 jobs) all pass. Coverage reaches 99.81% of lines and 99.52% of
+branches, and the mutants check catches 28 of 30 and 18 of 20 in control
+logic.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 87 s
+   PASS  coverage     4 of 4 items passed, 109 s
+   PASS  mutants      2 of 2 items passed, 630 s
+
+The new expressions of the tracker moved the draw. Survivor 1 stays the
+source bit that no legal message reaches, and survivor 18 of fn-2 is no
+longer drawn. Survivors 24, 92 and 105 are new, in the message head's urgent
+flag, one age order and the zero-count term of the emptied-count decision
+(test plan, section 4).
+
+Still open after tt-1: tracker 1's message-head path, the ``d2d_port``
+reads of FIFO words outside the crossing bound, and the switch egress
+paths that place-13 already had. The copies add 208 port registers at the
+centre, whose clock arrival joins the port-register skew that sign-off
+judges. ``scripts/check_floorplan.sh`` passes all 19 rules on tt-1, with
+56.7% of the L used after placement (59.8% in place-13). No tree or route
+of tt-1 has run.

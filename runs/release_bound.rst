@@ -10,7 +10,9 @@ The bench runs below were built with Verilator 5.046 (``--binary
 at a time. Run rb-1 is the RTL of commit 8b44d1a and rb-2 the RTL of commit
 a670b33, both with the bench of commit a670b33, except that in rb-1 the
 count-of-three check of the queued row updates case was still at 8 cycles,
-so that its random traffic is judged by the release-bound check alone. Each
+so that its random traffic is judged by the release-bound check alone. Run
+tt-2 is the RTL of commit 0cd2fd1, whose trackers keep their own copies of
+the acknowledgement port registers, with the bench of commit c0bcfec. Each
 took the ``review`` run with seeds 1 to 200 and the ``ordering`` run with
 seeds 1 to 100.
 
@@ -65,12 +67,12 @@ The table gives the worst release latency, in cycles from the last
 acknowledgement at a segment port, over each sweep. Releases that a message
 acknowledgement bounds are checked but not counted in the worst figure.
 
-=========================  ============  ============
-Sweep                      rb-1          rb-2
-=========================  ============  ============
-``review``, seeds 1-200    8, 200 pass   7, 200 pass
-``ordering``, seeds 1-100  6, 100 pass   6, 100 pass
-=========================  ============  ============
+=========================  ============  ============  ============
+Sweep                      rb-1          rb-2          tt-2
+=========================  ============  ============  ============
+``review``, seeds 1-200    8, 200 pass   7, 200 pass   7, 200 pass
+``ordering``, seeds 1-100  6, 100 pass   6, 100 pass   6, 100 pass
+=========================  ============  ============  ============
 
 3. Overflow close at the wrap limit
 ===================================

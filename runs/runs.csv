@@ -55,3 +55,8 @@ synth-11,synthesis of the merged function RTL (handshake and concentrator; commi
 fn-2,coverage and mutants over all 12 bench runs on the merged RTL and bench (commit 2c1a796; all pass; mutants 28 of 30 and 20 of 20),,,,,,,,rebuild.rst
 drt-13,detailed route of grt-14 at 8 threads (trial; running at the landing: 10183 violations after iteration 2; router 41.3 GB),,,,,,,,rebuild.rst
 place-13,detailed placement of the current RTL (commit 2c1a796) at 246 um (59.8% of the L placed; floorplan rules pass),,,,,,,,rebuild.rst
+tt-1,placement of the RTL with the trackers' port register copies (commit 0cd2fd1) at 246 um (ideal clocks; worst on d2d_port FIFO-word reads; trackers -97.1 ps on 183 endpoints; 56.7% of the L; floorplan rules pass),-319.4,-29912,,,,19167,143014,rebuild.rst
+tt-2,release bound over review seeds 1-200 and ordering seeds 1-100 on commit 0cd2fd1 (all pass; worst 7 and 6 cycles),,,,,,,,release_bound.rst
+tt-4,synthesis and timing of the tracker alone without wires (commit c0bcfec -95.1 ps; commit 0cd2fd1 +132.6 ps),132.6,,,,,,16721,rebuild.rst
+tt-3,bench coverage and mutants on commit 0cd2fd1 (all pass; coverage 99.81% of lines and 99.52% of branches; mutants 28 of 30 and 18 of 20),,,,,,,,rebuild.rst
+tt-5,lockstep simulation of the trackers of commits c0bcfec and 0cd2fd1 (4000000 cycles at four segment numbers; no difference),,,,,,,,rebuild.rst

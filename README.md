@@ -49,7 +49,8 @@ Closed:
   kept sequence value or the bridges' reset switched off it finds the
   counterexamples (`model/README.rst`).
 - Release bound over 200 `review` and 100 `ordering` seeds: worst 7 cycles
-  (run rb-2, `runs/release_bound.rst`).
+  (run rb-2, `runs/release_bound.rst`), and the same on the RTL with the
+  trackers' own copies of the acknowledgement port registers (tt-2).
 - Size: window depth 8; the specification's section 2 gives cells and
   flops by unit from synthesis beside the plan's budget (synth-10).
 - Setup fix at its cause: the egress port registers take a load enable on
@@ -82,9 +83,10 @@ Open, each with its reason:
   devices to the sibling while the link is quiet (E2, serious), break the
   closure; E3 to E7 are moderate or minor. None is fixed, and no bench run
   shows E1 or E2. Four resets in flight are not shown by the model.
-- Mutant survivor 18 (a count-of-three flag of one head) has no case that
-  shows it; survivor 1 is reached by no legal message (test plan,
-  section 4).
+- Mutant survivors 24, 92 and 105 of tt-3 (the message head's urgent flag,
+  one age order and one emptied-count term of the concentrator) have no case
+  that shows them; survivor 1 is reached by no legal message (test plan,
+  section 4). The check passes with 28 of 30 and 18 of 20.
 - Size against the die-area goal: the concentrator's flag look-ups grew
   each tracker by about 4,600 cells (synth-11: 144,440 cells, 19,306 um2).
   At 53% of the L that needs a 250.7 um die, over the locked goal of
@@ -99,8 +101,13 @@ Open, each with its reason:
   against 50) and TT clock slew rows stand until a routed run of the new
   tree is judged.
 - Timing: grt-14's repair stage ended at -12.0 ps setup and -16.5 ps hold
-  (at its 3% buffer cap) on global-route parasitics. The concentrator's new
-  path has not been timed in the flow. The flow's constraints leave
+  (at its 3% buffer cap) on global-route parasitics. At placement of the
+  current RTL with ideal clocks (tt-1) setup misses by 319.4 ps on the
+  `d2d_port` registers that read receive-FIFO words outside the crossing
+  bound of the constraints, by 114.1 ps on the switch egress and by 97.1 ps
+  on one tracker's message head; -29.9 ns over 1,174 endpoints, against
+  place-13's -357.0 ps and -378.1 ns over 2,659 (`runs/rebuild.rst`). No
+  tree or route of tt-1 has run. The flow's constraints leave
   `scan_en` free, so hold repair also works on shift paths that sign-off
   does not time (worst `u_d2d_port/remote_slot_tag[42]`).
 - ECO stage: its repair on extraction closed drt-12's setup (+1.3 ps),
@@ -134,7 +141,7 @@ written by `signoff run --record` (so-2).
 | Synthesized cells | about 50,000 instances planned | 144,440 (124,947 before the concentrator rules) | synth-11 (synth-10) |
 | Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) set in the flow; 53% of the L would need about 62,850 um2 for synth-11 | synth-11 |
 | Starting utilization of the L | 53% | 53.1% (synth-10) | place-11 |
-| Setup at SS | 0 ps | -75.0 ps routed (so-2); -12.0 ps on global-route parasitics after repair (grt-14) | so-2, grt-14 |
+| Setup at SS | 0 ps | -75.0 ps routed (so-2); -12.0 ps on global-route parasitics after repair (grt-14); -319.4 ps at placement of the current RTL | so-2, grt-14, tt-1 |
 | Hold at SS and FF, both modes | 0 ps | -23.1 ps routed (so-2); -16.5 ps on global-route parasitics (grt-14) | so-2, grt-14 |
 | clk_core skew outside offsets | 80 ps | 130.5 ps routed (drt-12); spread 101.5 ps on global route (grt-14) | own check on drt-12, grt-14 |
 | clk_core insertion delay | 350 ps | 403.4 ps routed (drt-12); 369.0 ps on global route (grt-14) | own check on drt-12, grt-14 |

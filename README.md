@@ -43,7 +43,9 @@ Closed:
   the segment's header port (D7); the D3 case is in the bench. On the RTL
   of commit 2c1a796 all 12 bench runs pass, and sign-off's coverage and
   mutant checks pass over every run (run fn-2: mutants 28 of 30 and 20 of
-  20). The stand-in configuration of the 11 passing runs is gone.
+  20). They pass again on the tracker timing RTL of commit 0cd2fd1 (tt-3:
+  mutants 28 of 30 and 18 of 20). The stand-in configuration of the 11
+  passing runs is gone.
 - Message model: `make model` passes every run under five minutes,
   including three resets of either kind on either die; with the echo, the
   kept sequence value or the bridges' reset switched off it finds the
@@ -125,7 +127,7 @@ Open, each with its reason:
 
 The table compares the specification's targets with the latest measured
 figure and the run that gave it. The function rows are on the RTL of
-commit 2c1a796; the layout rows name their run, and runs before synth-10
+commit 0cd2fd1 (the tracker timing RTL); the layout rows name their run, and runs before synth-10
 are on the RTL of commit 2ad2e75 (so-2 and drt-11 with the flow of commit
 2bc7eba, drt-12 with that of commit 02eb962, the trial runs place-11 to
 grt-14 with that of commits 030aee4 to e1d853a). `runs/signoff.csv` is
@@ -133,11 +135,11 @@ written by `signoff run --record` (so-2).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Payload per segment | 32 GB/s | 32.00 GB/s | fn-2 (`workload`) |
-| Bench runs | all pass | 12 of 12 | fn-2 |
-| Release after the last acknowledgement | 8 cycles | worst 7 cycles over 300 seeds | rb-2 |
-| Coverage, lines and branches | 90% | passes (599 of 601 points) | fn-2 |
-| Mutants, all and control | 85% | 28 of 30, 20 of 20 | fn-2 |
+| Payload per segment | 32 GB/s | 32.00 GB/s | tt-3 (`workload`) |
+| Bench runs | all pass | 12 of 12 | tt-3 |
+| Release after the last acknowledgement | 8 cycles | worst 7 cycles over 300 seeds | tt-2 |
+| Coverage, lines and branches | 90% | passes (99.81% of lines, 99.52% of branches) | tt-3 |
+| Mutants, all and control | 85% | 28 of 30, 18 of 20 | tt-3 |
 | Synthesized cells | about 50,000 instances planned | 144,440 (124,947 before the concentrator rules) | synth-11 (synth-10) |
 | Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) set in the flow; 53% of the L would need about 62,850 um2 for synth-11 | synth-11 |
 | Starting utilization of the L | 53% | 53.1% (synth-10) | place-11 |

@@ -59,3 +59,8 @@ fn-3,bench coverage and mutants with the die-link port fix of review rows E1 and
 fn-4,bench on the merged RTL of review rows E1 and E2 with the die-link port cases in stale_acks (commit 3d4cf64; limits open on review row E3; runs 36.9 s),,,,,,,,rebuild.rst
 fn-5,coverage on the bench of fn-4 (open: judges nothing while limits fails),,,,,,,,rebuild.rst
 fn-6,mutants on the bench of fn-4 (open: draws no mutant while limits fails),,,,,,,,rebuild.rst
+tt-1,placement of the RTL with the trackers' port register copies (commit 0cd2fd1) at 246 um (ideal clocks; worst on d2d_port FIFO-word reads; trackers -97.1 ps on 183 endpoints; 56.7% of the L; floorplan rules pass),-319.4,-29912,,,,19167,143014,rebuild.rst
+tt-2,release bound over review seeds 1-200 and ordering seeds 1-100 on commit 0cd2fd1 (all pass; worst 7 and 6 cycles),,,,,,,,release_bound.rst
+tt-4,synthesis and timing of the tracker alone without wires (commit c0bcfec -95.1 ps; commit 0cd2fd1 +132.6 ps),132.6,,,,,,16721,rebuild.rst
+tt-3,bench coverage and mutants on commit 0cd2fd1 (all pass; coverage 99.81% of lines and 99.52% of branches; mutants 28 of 30 and 18 of 20),,,,,,,,rebuild.rst
+tt-5,lockstep simulation of the trackers of commits c0bcfec and 0cd2fd1 (4000000 cycles at four segment numbers; no difference),,,,,,,,rebuild.rst

@@ -43,13 +43,16 @@ Closed:
   the segment's header port (D7); the D3 case is in the bench. On the RTL
   of commit 2c1a796 all 12 bench runs pass, and sign-off's coverage and
   mutant checks pass over every run (run fn-2: mutants 28 of 30 and 20 of
-  20). The stand-in configuration of the 11 passing runs is gone.
+  20). They pass again on the tracker timing RTL of commit 0cd2fd1 (tt-3:
+  mutants 28 of 30 and 18 of 20). The stand-in configuration of the 11
+  passing runs is gone.
 - Message model: `make model` passes every run under five minutes,
   including three resets of either kind on either die; with the echo, the
   kept sequence value or the bridges' reset switched off it finds the
   counterexamples (`model/README.rst`).
 - Release bound over 200 `review` and 100 `ordering` seeds: worst 7 cycles
-  (run rb-2, `runs/release_bound.rst`).
+  (run rb-2, `runs/release_bound.rst`), and the same on the RTL with the
+  trackers' own copies of the acknowledgement port registers (tt-2).
 - Size: window depth 8; the specification's section 2 gives cells and
   flops by unit from synthesis beside the plan's budget (synth-10).
 - Setup fix at its cause: the egress port registers take a load enable on
@@ -95,9 +98,10 @@ Open, each with its reason:
   `limits` run releases none of eight completions between segments in
   3,340 cycles (run fn-4), and while it fails the coverage and mutant
   checks judge nothing (fn-5, fn-6).
-- Mutant survivor 1 is reached by no legal message (test plan, section
-  4). Survivor 18 is caught by the `review` run since its stored count of
-  three case (run rn-3).
+- Mutant survivors 24, 92 and 105 of tt-3 (the message head's urgent flag,
+  one age order and one emptied-count term of the concentrator) have no case
+  that shows them; survivor 1 is reached by no legal message (test plan,
+  section 4). The check passes with 28 of 30 and 18 of 20.
 - Size against the die-area goal: the concentrator's flag look-ups grew
   each tracker by about 4,600 cells (synth-11: 144,440 cells, 19,306 um2).
   At 53% of the L that needs a 250.7 um die, over the locked goal of
@@ -112,8 +116,13 @@ Open, each with its reason:
   against 50) and TT clock slew rows stand until a routed run of the new
   tree is judged.
 - Timing: grt-14's repair stage ended at -12.0 ps setup and -16.5 ps hold
-  (at its 3% buffer cap) on global-route parasitics. The concentrator's new
-  path has not been timed in the flow. The flow's constraints leave
+  (at its 3% buffer cap) on global-route parasitics. At placement of the
+  current RTL with ideal clocks (tt-1) setup misses by 319.4 ps on the
+  `d2d_port` registers that read receive-FIFO words outside the crossing
+  bound of the constraints, by 114.1 ps on the switch egress and by 97.1 ps
+  on one tracker's message head; -29.9 ns over 1,174 endpoints, against
+  place-13's -357.0 ps and -378.1 ns over 2,659 (`runs/rebuild.rst`). No
+  tree or route of tt-1 has run. The flow's constraints leave
   `scan_en` free, so hold repair also works on shift paths that sign-off
   does not time (worst `u_d2d_port/remote_slot_tag[42]`).
 - ECO stage: its repair on extraction closed drt-12's setup (+1.3 ps),
@@ -131,7 +140,7 @@ Open, each with its reason:
 
 The table compares the specification's targets with the latest measured
 figure and the run that gave it. The function rows are on the RTL of
-commit 2c1a796; the layout rows name their run, and runs before synth-10
+commit 0cd2fd1 (the tracker timing RTL); the layout rows name their run, and runs before synth-10
 are on the RTL of commit 2ad2e75 (so-2 and drt-11 with the flow of commit
 2bc7eba, drt-12 with that of commit 02eb962, the trial runs place-11 to
 grt-14 with that of commits 030aee4 to e1d853a). `runs/signoff.csv` is
@@ -139,15 +148,15 @@ written by `signoff run --record` (so-2).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Payload per segment | 32 GB/s | 32.00 GB/s | fn-2 (`workload`) |
-| Bench runs | all pass | 12 of 12 | fn-2 |
-| Release after the last acknowledgement | 8 cycles | worst 7 cycles over 300 seeds | rb-2 |
-| Coverage, lines and branches | 90% | passes (599 of 601 points) | fn-2 |
-| Mutants, all and control | 85% | 28 of 30, 20 of 20 | fn-2 |
+| Payload per segment | 32 GB/s | 32.00 GB/s | tt-3 (`workload`) |
+| Bench runs | all pass | 12 of 12 | tt-3 |
+| Release after the last acknowledgement | 8 cycles | worst 7 cycles over 300 seeds | tt-2 |
+| Coverage, lines and branches | 90% | passes (99.81% of lines, 99.52% of branches) | tt-3 |
+| Mutants, all and control | 85% | 28 of 30, 18 of 20 | tt-3 |
 | Synthesized cells | about 50,000 instances planned | 144,440 (124,947 before the concentrator rules) | synth-11 (synth-10) |
 | Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) set in the flow; 53% of the L would need about 62,850 um2 for synth-11 | synth-11 |
 | Starting utilization of the L | 53% | 53.1% (synth-10) | place-11 |
-| Setup at SS | 0 ps | -75.0 ps routed (so-2); -12.0 ps on global-route parasitics after repair (grt-14) | so-2, grt-14 |
+| Setup at SS | 0 ps | -75.0 ps routed (so-2); -12.0 ps on global-route parasitics after repair (grt-14); -319.4 ps at placement of the current RTL | so-2, grt-14, tt-1 |
 | Hold at SS and FF, both modes | 0 ps | -23.1 ps routed (so-2); -16.5 ps on global-route parasitics (grt-14) | so-2, grt-14 |
 | clk_core skew outside offsets | 80 ps | 130.5 ps routed (drt-12); spread 101.5 ps on global route (grt-14) | own check on drt-12, grt-14 |
 | clk_core insertion delay | 350 ps | 403.4 ps routed (drt-12); 369.0 ps on global route (grt-14) | own check on drt-12, grt-14 |

@@ -499,8 +499,6 @@ foreach round {1 2 3} {
 }
 remove_idle_buffers
 
-set clock_insts [expr {[llength [$block getInsts]] - $first_insts}]
-
 # ----------------------------------------------------------------------------
 # Legal placement of the tree
 # ----------------------------------------------------------------------------
@@ -508,6 +506,71 @@ set clock_insts [expr {[llength [$block getInsts]] - $first_insts}]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Far clock sinks
+# ----------------------------------------------------------------------------
+
+# The builder leaves a few leaf buffers far from some of their sinks (in
+# place-13's tree, six egress skid registers 100 um from their buffer, 84.7
+# ps of slew at TT against sign-off's 60 ps). Sinks more than 40 um from
+# the buffer get a buffer of their own at their centroid, once the tree is
+# legal, because legalization moves some leaf buffers out of the macros. The trunk and tap
+# nets are left alone, because the repairer's buffers on them undid the tap
+# alignment (probe repair60: 100.6 ps of skew). Only the leaf nets of the
+# clk_core taps are looked at.
+set far_limit [expr {40 * $dbu}]
+set far_nets  0
+set queue     $tap_nets
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set driver ""
+  set far    {}
+  set leaf   1
+  set sum_x  0.0
+  set sum_y  0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {[is_buffer $inst] || ([is_gate $inst] && [macro_of_gate $inst] eq "")} {
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+        set leaf 0
+      }
+      continue
+    }
+    lappend far $iterm
+  }
+  if {!$leaf || $driver eq "" || ![is_buffer $driver]} {
+    continue
+  }
+  lassign [centre $driver] driver_x driver_y
+  set pins {}
+  foreach iterm $far {
+    lassign [centre [$iterm getInst]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend pins [get_pins [$iterm getName]]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+  insert_buffer -buffer_cell $buffer_name -load_pins $pins -location $location \
+    -buffer_name clock_far_$far_nets -net_name clock_far_net_$far_nets
+  incr far_nets
+}
+puts "far clock sinks: $far_nets nets given a buffer"
+set clock_insts [expr {[llength [$block getInsts]] - $first_insts}]
+
 detailed_placement
 estimate_parasitics -placement
 

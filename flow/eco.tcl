@@ -95,11 +95,13 @@ if {[llength $nets] && $::env(ECO_REROUTE)} {
 # ----------------------------------------------------------------------------
 
 # Global-route parasitics miss the detailed route's detours and coupling,
-# so drive, setup and hold are repaired once more on the block's own
-# extraction. Placed cells are locked around legalization, so that only new
-# and resized cells move, and only the nets of cells that changed are
-# routed again.
+# so setup and hold are repaired once more on the block's own extraction.
+# The repair swaps threshold-voltage flavours only (flow/eco_vt.tcl), so
+# that nothing is placed or routed again: a detailed route of the ECO on a
+# routed block held 41.5 GB at a fifth of its first iteration (eco-2 on
+# drt-13), more than the machine leaves beside it.
 proc eco_report {label} {
+  sta::delays_invalid
   puts [format "ECO-REPAIR %-8s setup_wns %8.1f setup_tns %10.1f hold_wns %8.1f slew %5d cap %5d" $label \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
     [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -114,57 +116,27 @@ if {$::env(ECO_REPAIR)} {
 
   set cells_before [dict create]
   foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getWidth]]
   }
 
-  remove_fillers
-  global_route -start_incremental
-  set_dont_use $::env(DONT_USE_CELLS)
-  repair_design -slew_margin 10 -cap_margin 10
-  eco_report design
-  repair_timing -setup -sequence "sizeup,swap,buffer" -setup_margin 0 -repair_tns 0
+  source $::env(WEFT_ROOT)/flow/eco_vt.tcl
+  set faster [vt_repair_setup 8 2.0 30.0]
   eco_report setup
-  # The buffer cap ends hold repair with RSZ-0060, which is not a failure
-  # here: what is left shows in the line below and at sign-off
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
-    puts "ECO-REPAIR hold repair stopped: $message"
-  }
+  set slower [vt_repair_hold 8 15.0]
   eco_report hold
-
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  puts [format "ECO-REPAIR %d cells faster, %d slower, SLVT %.1f%% of the cells" $faster $slower [vt_slvt_share]]
 
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
-        [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
+        [list [$inst getLocation] [[$inst getMaster] getWidth]]} {
+      incr changed
     }
   }
-  puts "ECO-REPAIR $changed cells added, resized or moved"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 10 -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
+  if {$changed || [llength [$block getInsts]] != [dict size $cells_before]} {
+    utl::error FLW 925 "the ECO moved, resized or added $changed cells"
+  }
 }
 
 if {![design_is_routed]} {

@@ -1,0 +1,206 @@
+# ============================================================================
+# eco_vt.tcl : timing repair by threshold-voltage swaps
+# ============================================================================
+
+# The kit's three flavours of a cell share one layout above the implant
+# layers, so a swap needs no new placement or routing. Setup paths get
+# faster flavours, hold paths slower ones, each undone where it breaks the
+# other check. Each pass reads its paths' cells before the first swap,
+# because a swap rebuilds the timing graph's edges under the paths (the
+# timer stopped in a vector's range check on drt-13). Timing is invalidated before each figure is read, because
+# the worst slack kept by the timer read -625.7 ps after one pass of swaps
+# whose paths all read -1.0 ps (trial on drt-13).
+
+set vt_order {R L SL}
+
+proc vt_flavour {name} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name match stem flavour]} {
+    return [list $stem $flavour]
+  }
+  return {}
+}
+
+proc vt_usable {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The next flavour in a direction (+1 faster, -1 slower) with the same
+# width, or an empty string
+proc vt_next {inst step} {
+  set master [$inst getMaster]
+  set parts  [vt_flavour [$master getName]]
+  if {![llength $parts]} {
+    return ""
+  }
+  lassign $parts stem flavour
+  set index [expr {[lsearch $::vt_order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::vt_order]} {
+    return ""
+  }
+  set name "$stem[lindex $::vt_order $index]"
+  set next [[ord::get_db] findMaster $name]
+  if {$next eq "NULL" || ![vt_usable $name] || [$next getWidth] != [$master getWidth]
+      || ![llength [get_lib_cells -quiet */$name]]} {
+    return ""
+  }
+  return $next
+}
+
+# Standard cells on a path's data pins
+proc vt_path_insts {path_end} {
+  set insts {}
+  foreach pin [[$path_end path] pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc vt_output_slack {inst kind} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins [$iterm getName]] slack_$kind]
+      if {$slack ne "" && $slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc vt_slvt_share {} {
+  set total 0
+  set slvt  0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    incr total
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / $total}]
+}
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+# Every cell on a failing path moves one flavour faster a pass; a swap that
+# leaves its output under the hold floor is undone
+proc vt_repair_setup {passes hold_floor slvt_limit} {
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.0]
+    if {![llength $ends]} {
+      break
+    }
+    set paths {}
+    foreach path_end $ends {
+      lappend paths [vt_path_insts $path_end]
+    }
+    set swapped {}
+    set seen [dict create]
+    set slvt_full [expr {[vt_slvt_share] >= $slvt_limit}]
+    foreach insts $paths {
+      foreach inst $insts {
+        if {[dict exists $seen $inst]} {
+          continue
+        }
+        dict set seen $inst 1
+        set next [vt_next $inst 1]
+        if {$next eq "" || ($slvt_full && [string match *_SL [$next getName]])} {
+          continue
+        }
+        lappend swapped $inst [$inst getMaster]
+        $inst swapMaster $next
+      }
+    }
+    set undone 0
+    foreach {inst master} $swapped {
+      if {[vt_output_slack $inst min] < $hold_floor} {
+        $inst swapMaster $master
+        incr undone
+      }
+    }
+    set count [expr {[llength $swapped] / 2 - $undone}]
+    incr total $count
+    sta::delays_invalid
+    puts [format "ECO-VT setup pass %d: %d failing endpoints, %d cells faster, %d undone for hold, worst %.1f ps" \
+      $pass [llength $ends] $count $undone [expr {1e12 * [sta::worst_slack_cmd max]}]]
+    if {!$count} {
+      break
+    }
+  }
+  return $total
+}
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# On each failing hold path the cell with the most setup slack moves one
+# flavour slower a pass; a swap that leaves its output under the setup
+# floor is undone
+proc vt_repair_hold {passes setup_floor} {
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.0]
+    if {![llength $ends]} {
+      break
+    }
+    set paths {}
+    foreach path_end $ends {
+      lappend paths [vt_path_insts $path_end]
+    }
+    set swapped {}
+    set seen [dict create]
+    foreach insts $paths {
+      set best ""
+      set best_slack $setup_floor
+      foreach inst $insts {
+        if {[dict exists $seen $inst] || [vt_next $inst -1] eq ""} {
+          continue
+        }
+        set slack [vt_output_slack $inst max]
+        if {$slack > $best_slack} {
+          set best $inst
+          set best_slack $slack
+        }
+      }
+      if {$best ne ""} {
+        dict set seen $best 1
+        lappend swapped $best [$best getMaster]
+        $best swapMaster [vt_next $best -1]
+      }
+    }
+    set undone 0
+    foreach {inst master} $swapped {
+      if {[vt_output_slack $inst max] < 0.0} {
+        $inst swapMaster $master
+        incr undone
+      }
+    }
+    set count [expr {[llength $swapped] / 2 - $undone}]
+    incr total $count
+    sta::delays_invalid
+    puts [format "ECO-VT hold pass %d: %d failing endpoints, %d cells slower, %d undone for setup, worst %.1f ps" \
+      $pass [llength $ends] $count $undone [expr {1e12 * [sta::worst_slack_cmd min]}]]
+    if {!$count} {
+      break
+    }
+  }
+  return $total
+}

@@ -700,3 +700,67 @@ centre, whose clock arrival joins the port-register skew that sign-off
 judges. ``scripts/check_floorplan.sh`` passes all 19 rules on tt-1, with
 56.7% of the L used after placement (59.8% in place-13). No tree or route
 of tt-1 has run.
+
+ECO stage without a new route (eco-2 to eco-4)
+==============================================
+
+The ECO stage repaired on its own extraction and then routed the changed
+nets again. On drt-13 (trial, extraction by the platform's rules) it read:
+
+.. code-block:: text
+
+   ECO-REPAIR extracted setup_wns    -71.1 setup_tns    -1506.4 hold_wns     -8.2
+   ECO-REPAIR setup    setup_wns      0.7 setup_tns        0.0 hold_wns     -8.2
+   ECO-REPAIR hold     setup_wns      0.7 setup_tns        0.0 hold_wns      5.0
+   ECO-REPAIR 613 cells added, resized or moved
+
+Its detailed route (eco-2) then held 41.5 GB at a fifth of its first
+iteration, against 29.5 GB for the full route at the same point, and the
+machine went 17.9 GB into swap with the helpers' runs beside it. The run
+was stopped. A route of the whole block is needed for any placement
+change, so the stage now swaps threshold-voltage flavours only
+(``flow/eco_vt.tcl``): the kit's R, L and SL cells share their layout
+above the implant layers, so nothing is placed or routed again, and the
+stage stops if a cell moved, changed width or was added.
+
+OpenROAD's own swap move (``repair_timing -sequence vt_swap``) stopped
+with a segmentation fault in its first pass on drt-13, so the swaps are
+the project's: each setup pass moves every cell on a failing path one
+flavour faster and undoes a swap that leaves its output under 2 ps of hold
+slack; each hold pass moves the cell with the most setup slack on a
+failing hold path one flavour slower. Two faults of the first version
+showed on the way and are fixed in it: the timer's kept worst slack read
+-625.7 ps after a pass whose paths all read -1.0 ps, so timing is now
+invalidated before each figure (eco-3), and the timer stopped in a range
+check when a path was read after a swap had rebuilt its edges, so each
+pass reads its paths' cells before the first swap (eco-3).
+
+.. code-block:: text
+
+   ECO-REPAIR extracted setup_wns    -71.1 setup_tns    -1506.4 hold_wns     -8.2
+   ECO-VT setup pass 1: 84 failing endpoints, 260 cells faster, 0 undone for hold, worst -1.0 ps
+   ECO-VT setup pass 2: 1 failing endpoints, 1 cells faster, 0 undone for hold, worst -0.2 ps
+   ECO-VT setup pass 3: 1 failing endpoints, 1 cells faster, 0 undone for hold, worst 0.4 ps
+   ECO-REPAIR setup    setup_wns      0.4 setup_tns        0.0 hold_wns     -8.2
+
+The hold passes of eco-4 had not ended at this record. Slew and
+capacitance are no longer repaired after routing, because a buffer needs a
+route; the tree and global-route stages keep their repair.
+
+Far clock sinks (probes repair, repair60, far to far3)
+======================================================
+
+On place-13's tree (probe new) seven register clock pins read over 60 ps
+of slew at TT under the estimate, six of them the egress skid registers of
+segment 3, 100 um from their leaf buffer, which legalization had moved
+out of a macro (84.7 ps). ``repair_clock_nets`` at its default length of
+151 um changed nothing (probe repair); at 60 um it inserted 33 buffers in
+25 nets, trunk and tap nets among them, and the skew rose to 100.6 ps
+(probe repair60). The tree stage now gives every leaf net of the
+``clk_core`` taps whose sinks lie more than 40 um from the buffer a buffer
+at their centroid, after the tree is legalized. Probes far to far3 missed
+the fault in their first versions (STA pins looked up from a list of
+database names found none, RSZ-3015); with the pins looked up one by one,
+33 nets took a buffer on far3's tree and no clock pin was over 60 ps at TT
+(worst 48.7 ps). The stage's skew with these buffers is first measured by
+the next tree run.

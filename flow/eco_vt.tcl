@@ -51,12 +51,25 @@ proc vt_next {inst step} {
   return $next
 }
 
+# Cells of the clock muxes sit on test-mode data paths too, and a swap
+# there moves the clock (hold passes on drt-13 worsened from -8.2 to -14.5
+# ps before they were left out)
+proc vt_drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Standard cells on a path's data pins
 proc vt_path_insts {path_end} {
   set insts {}
   foreach pin [[$path_end path] pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
+        || [vt_drives_clock $inst]} {
       continue
     }
     if {[lsearch -exact $insts $inst] < 0} {
@@ -152,8 +165,8 @@ proc vt_repair_setup {passes hold_floor slvt_limit} {
 # ----------------------------------------------------------------------------
 
 # On each failing hold path the cell with the most setup slack moves one
-# flavour slower a pass; a swap that leaves its output under the setup
-# floor is undone
+# flavour slower a pass, all chosen on one timing before any swap; a swap
+# that leaves its output without setup slack is undone
 proc vt_repair_hold {passes setup_floor} {
   set total 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -165,13 +178,12 @@ proc vt_repair_hold {passes setup_floor} {
     foreach path_end $ends {
       lappend paths [vt_path_insts $path_end]
     }
-    set swapped {}
-    set seen [dict create]
+    set chosen [dict create]
     foreach insts $paths {
       set best ""
       set best_slack $setup_floor
       foreach inst $insts {
-        if {[dict exists $seen $inst] || [vt_next $inst -1] eq ""} {
+        if {[dict exists $chosen $inst] || [vt_next $inst -1] eq ""} {
           continue
         }
         set slack [vt_output_slack $inst max]
@@ -181,10 +193,13 @@ proc vt_repair_hold {passes setup_floor} {
         }
       }
       if {$best ne ""} {
-        dict set seen $best 1
-        lappend swapped $best [$best getMaster]
-        $best swapMaster [vt_next $best -1]
+        dict set chosen $best 1
       }
+    }
+    set swapped {}
+    foreach inst [dict keys $chosen] {
+      lappend swapped $inst [$inst getMaster]
+      $inst swapMaster [vt_next $inst -1]
     }
     set undone 0
     foreach {inst master} $swapped {

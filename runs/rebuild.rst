@@ -764,3 +764,32 @@ database names found none, RSZ-3015); with the pins looked up one by one,
 33 nets took a buffer on far3's tree and no clock pin was over 60 ps at TT
 (worst 48.7 ps). The stage's skew with these buffers is first measured by
 the next tree run.
+
+Placement of the merged RTL (place-14)
+======================================
+
+``make place`` on commit f37d810 (review rows E1 to E7, the trackers'
+own port registers, the handshake registers under the FIFO words'
+crossing bound) in the 246 um outline: all 19 floorplan rules pass, at
+56.6% of the L's core. At SS with ideal clocks and placement parasitics
+setup read -183.7 ps, -7.27 ns in all over 506 endpoints (place-13:
+-357.0 ps, -378.1 ns over 2,659). The worst path ran from the input
+``seg3_out_hdr_ready`` (450 ps of input delay) across the die to
+``u_d2d_port/sibling_inside``:
+
+.. code-block:: text
+
+   450.0  450.0 ^ input external delay
+    55.9  505.9 ^ seg3_out_hdr_ready (in)
+    ...
+     0.0 1125.1 ^ u_d2d_port/sibling_inside[3]$_SDFF_PN0_/D
+   -183.7   slack (VIOLATED)
+
+The count of the block's writes to the sibling now takes the egress
+handshake from a register (commit a773a47), so the link-reset message
+waits one cycle longer after the last of them. With that change the bench
+gives the same verdict as before (16 of 17 runs; only the listed miss of
+``limits`` fails). The tree stage on place-14 (cts-10) was stopped after
+its construction (taps 383.9, 376.4 and 384.8 ps before alignment, one
+trunk buffer on the southeast tap, 56 leaf nets given a buffer for far
+sinks) so that the placement of the changed RTL could take its place.

@@ -743,7 +743,21 @@ pass reads its paths' cells before the first swap (eco-3).
    ECO-VT setup pass 3: 1 failing endpoints, 1 cells faster, 0 undone for hold, worst 0.4 ps
    ECO-REPAIR setup    setup_wns      0.4 setup_tns        0.0 hold_wns     -8.2
 
-The hold passes of eco-4 had not ended at this record. Slew and
+The first hold passes (eco-5) made the worst hold slack worse (-8.2 to
+-14.5 ps), because cells of the clock muxes lie on test-mode data paths
+and a slower flavour there delays the clock; cells that drive a clock net
+are now left alone. With that (eco-6, 46 minutes in all at 4 threads):
+
+.. code-block:: text
+
+   ECO-VT hold pass 1: 54 failing endpoints, 15 cells slower, 0 undone for setup, worst -8.2 ps
+   ECO-VT hold pass 4: 32 failing endpoints, 0 cells slower, 0 undone for setup, worst -8.2 ps
+   ECO-REPAIR hold     setup_wns      0.4 setup_tns        0.0 hold_wns     -8.2
+   ECO-REPAIR 262 cells faster, 19 slower, SLVT 20.3% of the cells
+
+Swaps close setup but not the last hold misses, whose paths have no cell
+with setup slack to spare, so hold must be met with margin before the
+route. Slew and
 capacitance are no longer repaired after routing, because a buffer needs a
 route; the tree and global-route stages keep their repair.
 

@@ -807,3 +807,15 @@ gives the same verdict as before (16 of 17 runs; only the listed miss of
 its construction (taps 383.9, 376.4 and 384.8 ps before alignment, one
 trunk buffer on the southeast tap, 56 leaf nets given a buffer for far
 sinks) so that the placement of the changed RTL could take its place.
+
+Placement of the current RTL (place-15)
+=======================================
+
+``make place`` on commit a773a47: 142,912 standard cells (24.4% SLVT)
+and 25,565 flops after synthesis, all 19 floorplan rules pass at 56.4% of
+the L's core. Setup at SS with ideal clocks and placement parasitics read
+-77.2 ps, -11.1 ns in all over 705 endpoints, the worst from
+``u_ingress1/beat_read_slot[1]`` to ``u_ingress3/beat_count[1]``. The
+``d2d_port`` crossing registers now read +315.5 ps under their bound. The
+same RTL's bench (fn-7) passes every run but the listed miss of
+``limits``.

@@ -64,3 +64,7 @@ tt-2,release bound over review seeds 1-200 and ordering seeds 1-100 on commit 0c
 tt-4,synthesis and timing of the tracker alone without wires (commit c0bcfec -95.1 ps; commit 0cd2fd1 +132.6 ps),132.6,,,,,,16721,rebuild.rst
 tt-3,bench coverage and mutants on commit 0cd2fd1 (all pass; coverage 99.81% of lines and 99.52% of branches; mutants 28 of 30 and 18 of 20),,,,,,,,rebuild.rst
 tt-5,lockstep simulation of the trackers of commits c0bcfec and 0cd2fd1 (4000000 cycles at four segment numbers; no difference),,,,,,,,rebuild.rst
+place-14,detailed placement of commit f37d810 (merged RTL; 56.6% of the L; floorplan rules pass; ideal clocks),-183.7,-7269,,,,,,rebuild.rst
+eco-6,ECO by threshold-voltage swaps on drt-13 (trial; extracted -71.1 ps setup; 262 cells faster and 19 slower),0.4,0,-8.2,,,,,rebuild.rst
+fn-7,make bench on commit a773a47 (11 of 12 runs; limits fails as the listed miss of review row E3),,,,,,,,rebuild.rst
+place-15,detailed placement of commit a773a47 (56.4% of the L; floorplan rules pass; ideal clocks; 142912 cells),-77.2,-11113,,,,,142912,rebuild.rst

@@ -27,120 +27,103 @@ and M9 over the L, without cell outlines.
 The block is **not signed off**. The last complete `signoff` run (so-2,
 `runs/signoff.rst`) judged drt-11's database, built from the RTL of commit
 2ad2e75; it gave SIGNOFF FAIL with 15 checks passing. Since then the
-function was closed in the RTL and the flow took the fixes that the
-reports called for, but no database of the current RTL has been routed or
-signed off. The rows of `signoff/pending` hold every open sign-off item
-with its figure and cause; nothing is signed off until all are closed.
-Figures below name their runs; the runs since so-2 are recorded in
-`runs/rebuild.rst` (commits 32be507 to 2c1a796 and after).
+function was closed in the RTL, the reset review's rows were worked, the
+tracker was restructured for timing and the flow took the fixes that the
+reports called for. The current RTL (commit a773a47) has been placed
+(place-15) and its tree and global route are running or next; no database
+of it has been routed or signed off. The rows of `signoff/pending` hold
+every open sign-off item with its figure and cause; nothing is signed off
+until all are closed. Figures below name their runs, which are recorded in
+`runs/rebuild.rst`.
 
 Closed:
 - Function: the link-reset handshake with a sequence echo (specification
-  section 10.6) closes the ordering hole across resets that `stale_acks`
-  showed; the concentrator serves counts of three or more first and drops
-  flagged updates anywhere in its queues (release bound with a cycle of
-  margin, review row D1); an overflow close refused at the wrap limit holds
-  the segment's header port (D7); the D3 case is in the bench. On the RTL
-  of commit 2c1a796 all 12 bench runs pass, and sign-off's coverage and
-  mutant checks pass over every run (run fn-2: mutants 28 of 30 and 20 of
-  20). They pass again on the tracker timing RTL of commit 0cd2fd1 (tt-3:
-  mutants 28 of 30 and 18 of 20). The stand-in configuration of the 11
-  passing runs is gone.
-- Message model: `make model` passes every run under five minutes,
-  including three resets of either kind on either die; with the echo, the
-  kept sequence value or the bridges' reset switched off it finds the
-  counterexamples (`model/README.rst`).
+  section 10.6) closes the ordering hole across resets; the concentrator
+  serves counts of three or more first and drops flagged updates anywhere
+  in its queues (review row D1); an overflow close refused at the wrap
+  limit holds the segment's header port (D7); the D3 case is in the bench.
+- Reset review rows E1 and E2 (a sibling write still waiting at the
+  die-link port when a core reset's message overtakes it, and the
+  die-link segment's own writes to the sibling while the link is quiet):
+  the done waits while the die-link port presents a sibling write, and the
+  quiet die-link port takes no own posted write. The message model finds
+  each case with its part of the fix switched off and passes with both;
+  the bench cases `sibling_port` and `quiet_writes` failed on the RTL
+  before the fix (run e-old) and pass at the end of `stale_acks` (fn-4).
+  The fix rests on a new requirement on the hub's die-link bridge
+  (integration notes, section 3), which neither the model nor the bench
+  checks.
+- Rows E6 and E7: the release bound is kept through the quiet state
+  (worst 7 cycles over about 3,900 quiet cycles in `stale_acks`, fn-4),
+  and integration notes section 7 gives the sibling's sequence echo.
+- Mutant survivor 18 is caught by the `review` run (rn-3).
 - Release bound over 200 `review` and 100 `ordering` seeds: worst 7 cycles
-  (run rb-2, `runs/release_bound.rst`), and the same on the RTL with the
-  trackers' own copies of the acknowledgement port registers (tt-2).
-- Size: window depth 8; the specification's section 2 gives cells and
-  flops by unit from synthesis beside the plan's budget (synth-10).
-- Setup fix at its cause: the egress port registers take a load enable on
-  the free clock instead of a clock gate whose enable came from the ready
-  input (so-2's worst path, -75.0 ps).
-- Congestion and clock estimate: hold queue 0's regfiles moved out from
-  between the switch and segment 1, where all global-route overflow lay
-  (probes A and B). Global route now needs 4 extra iterations instead of
-  11, the repair stage starts at -72.7 ps instead of -235.3 ps, and the
-  tree stage's clock estimate agrees with global route within 12 ps of
-  insertion (37 ps before) (cts-8, grt-14).
-- Supply grid: the second M8 and M9 straps are drawn by `flow/pdn.tcl`;
-  the feed points come from `scripts/feed_points.py` with VSS on the same
-  rows as VDD. Sign-off's drop check read 2.80% on VDD and 1.68% on VSS
-  on drt-12 (run p12), whose straps the ECO stage had added.
-- DRC and routing on drt-12 (p12, minimum-width trunk rule): no marker in
-  the deck's sampled windows and no routing marker, so the W.3, AUX.3 and
-  Rect Only rows are closed.
-- Hand-off: `make handoff` builds GDS, LEF of the L, netlist, SPEF, SDC per
-  mode and Liberty per corner from a final database; `make handoff-check`
-  reads each back in its consumer and compares the models with the block
-  on ten ports (5 ps); `make test-handoff-check` fails on 11 damaged views
-  (run ho-1 on drt-12, `runs/handoff.rst`).
+  (rb-2), and the same on the restructured tracker (tt-2).
+- Tracker timing: each tracker copies the acknowledgement port registers
+  and ranks a flatter concentrator, with every latency unchanged; the
+  tracker's worst placement slack went from -357.0 to -97.1 ps (tt-1).
+  The handshake registers that read receive-FIFO words now carry the FIFO
+  words' crossing bound, and the die-link egress count takes its handshake
+  from a register. The block's placement slack with ideal clocks went from
+  -357.0 ps over 2,659 endpoints (place-13) to -77.2 ps over 705
+  (place-15), where the flow's repair takes over.
+- Floorplan: place-15 passes all 19 floorplan rules at 56.4% of the L in
+  the goal's 246 um outline.
+- Tree method: the taps are aligned by trunk buffers and only the regfile
+  gates are hung by arrival, which gave 57.3 ps of skew and 330.9 ps of
+  insertion at the tree stage of place-13 against 96.0 and 349.2 ps
+  before; leaf sinks far from their buffer get one of their own (no clock
+  pin over 60 ps at TT on that tree, 84.7 ps before). On the trial route
+  (drt-13) the extracted clock matched the tree estimate (latest 348.3
+  against 357.3 ps).
+- ECO stage: setup and hold are repaired by threshold-voltage swaps on the
+  block's own extraction, so nothing is placed or routed again; on drt-13
+  setup went from -71.1 to +0.4 ps (eco-6).
+- Supply grid and DRC on drt-12 (p12): drop 2.80% on VDD and 1.68% on VSS,
+  no DRC or routing marker in the sampled windows.
+- Hand-off: `make handoff`, `make handoff-check` and `make
+  test-handoff-check` (ho-1 on drt-12, `runs/handoff.rst`).
 
 Open, each with its reason:
-- Reset review (rows E1 to E7 of `doc/design_review.rst`, from a review of
-  the closure by a reviewer with no part in it): a write to the sibling
-  still waiting at the sibling's die-link port when a core reset's message
-  overtakes it (E1, serious), and writes of the die-link segment's own
-  devices to the sibling while the link is quiet (E2, serious), broke the
-  closure. Both are fixed in the RTL and the model, with a new hub
-  requirement on the die-link bridge that neither the model nor the bench
-  checks, and the cases `sibling_port` and `quiet_writes`, now at the end
-  of the `stale_acks` run, show them (review rows E1 and E2, run fn-4).
-  Four resets in flight are not shown by the model.
-- Reset review, rows E3 to E7: E6 and E7 are closed (release bound kept
-  through the quiet state, worst 7 cycles over about 3,900 quiet cycles in
-  `stale_acks`, run fn-4; the sibling's sequence echo in the integration
-  notes). The every-run release-bound check measures no completion of the
-  die-link segment while the link is quiet (row E6). E4 and E5 rest on new
-  hub requirements (integration notes, section 7.2). E3 is a listed miss:
-  with `d2d_tx_ready` held low and 16 acknowledgement messages queued, the
-  `limits` run releases none of eight completions between segments in
-  3,340 cycles (run fn-4), and while it fails the coverage and mutant
-  checks judge nothing (fn-5, fn-6).
-- Mutant survivors 24, 92 and 105 of tt-3 (the message head's urgent flag,
-  one age order and one emptied-count term of the concentrator) have no case
+- Reset review row E3 is a listed miss: with `d2d_tx_ready` held low and
+  16 acknowledgement messages queued, the `limits` run releases none of
+  eight completions between segments in 3,340 cycles (fn-4, and again on
+  commit a773a47), and while it fails the coverage and mutant checks judge
+  nothing (fn-5, fn-6; their last figures are rn-2 and rn-3 on commit
+  631a6a1 and tt-3 on the tracker branch). E4 and E5 rest on hub
+  requirements of integration notes section 7.2, with no model or bench
+  run. The every-run release-bound check measures no completion of the
+  die-link segment while the link is quiet (row E6). Four resets in flight
+  are not shown by the model.
+- Mutant survivors 24, 92 and 105 (tt-3, the concentrator) have no case
   that shows them; survivor 1 is reached by no legal message (test plan,
-  section 4). The check passes with 28 of 30 and 18 of 20.
-- Size against the die-area goal: the concentrator's flag look-ups grew
-  each tracker by about 4,600 cells (synth-11: 144,440 cells, 19,306 um2).
-  At 53% of the L that needs a 250.7 um die, over the locked goal of
-  60,516 um2 (246 um). A smaller version (248.3 um) is held back unproven.
-  The outline in `flow/config.mk` is therefore set at the goal's 246 um,
-  where the L starts at about 55% and the own utilization check (53%)
-  would miss; its placement (place-13) passes the 19 floorplan rules at
-  59.8% of the L, and nothing later has run.
-- Clock tree: on grt-14 the latest register reads 369.0 ps against the
-  350 ps insertion limit (hold queue 3's gated entries) and the spread is
-  101.5 ps (own skew limit 80 ps); so-2's port-register skew (76.1 ps
-  against 50) and TT clock slew rows stand until a routed run of the new
-  tree is judged.
-- Timing: grt-14's repair stage ended at -12.0 ps setup and -16.5 ps hold
-  (at its 3% buffer cap) on global-route parasitics. At placement of the
-  current RTL with ideal clocks (tt-1) setup misses by 319.4 ps on the
-  `d2d_port` registers that read receive-FIFO words outside the crossing
-  bound of the constraints, by 114.1 ps on the switch egress and by 97.1 ps
-  on one tracker's message head; -29.9 ns over 1,174 endpoints, against
-  place-13's -357.0 ps and -378.1 ns over 2,659 (`runs/rebuild.rst`). No
-  tree or route of tt-1 has run. The flow's constraints leave
-  `scan_en` free, so hold repair also works on shift paths that sign-off
-  does not time (worst `u_d2d_port/remote_slot_tag[42]`).
-- ECO stage: its repair on extraction closed drt-12's setup (+1.3 ps),
-  hold (+3.4 ps) and slew, but its reroute loads the whole block (38.8 GB
-  at 4 threads) and was stopped; no routed ECO result exists.
-- Machine: the detailed router alone takes 41.3 GB at 8 threads (drt-13
-  on grt-14, still running at this landing with 10,183 violations after
-  its third iteration), so the build fits the 47 GB machine without swap
-  only with nothing else of size beside it; `make signoff` from a clean
-  checkout has not been run or timed.
+  section 4).
+- Size: 142,912 standard cells on the current RTL (place-15), against the
+  plan's 50,000 instances; the specification's section 2 gives the excess
+  by unit. The L starts at about 55% in the goal's outline, above the
+  planned 53%.
+- Clock tree on the current RTL: the tree stage of place-15 is the first
+  of the new method on a full run; skew, insertion, port-register skew and
+  TT clock slew are judged only by a routed run, and so-2's rows stand.
+- Timing: no tree, route or extraction of the current RTL yet. On the
+  trial route, setup was -71.1 ps after extraction against -12.0 ps at
+  global route, which the ECO's swaps closed, and hold stayed at -8.2 ps
+  on regfile inputs and scan inputs, which swaps cannot close (eco-6), so
+  hold must be met with margin before routing.
+- Machine: the detailed router takes 43 to 45.5 GB at 8 threads whatever
+  the heap or the maze log (drtmem), so it runs alone on the 47 GB
+  machine; `make signoff` from a clean checkout has not been run or timed.
+- Hand-off views, integration clock figures and the skew schedule still
+  rest on drt-12, before the current RTL.
 - The pictures above are of place-8 and drt-11, before the current
   outline.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figure and the run that gave it. The function rows are on the RTL of
-commit 0cd2fd1 (the tracker timing RTL); the layout rows name their run, and runs before synth-10
+figure and the run that gave it. The function rows name their run and
+commit (fn-7 is `make bench` on commit a773a47, the current RTL); the
+layout rows name their run, and runs before synth-10
 are on the RTL of commit 2ad2e75 (so-2 and drt-11 with the flow of commit
 2bc7eba, drt-12 with that of commit 02eb962, the trial runs place-11 to
 grt-14 with that of commits 030aee4 to e1d853a). `runs/signoff.csv` is
@@ -148,16 +131,16 @@ written by `signoff run --record` (so-2).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Payload per segment | 32 GB/s | 32.00 GB/s | tt-3 (`workload`) |
-| Bench runs | all pass | 12 of 12 | tt-3 |
+| Payload per segment | 32 GB/s | 32.00 GB/s | fn-7 (`workload`) |
+| Bench runs | all pass | 11 of 12 (`limits` fails, review row E3, listed miss) | fn-7 |
 | Release after the last acknowledgement | 8 cycles | worst 7 cycles over 300 seeds | tt-2 |
-| Coverage, lines and branches | 90% | passes (99.81% of lines, 99.52% of branches) | tt-3 |
-| Mutants, all and control | 85% | 28 of 30, 18 of 20 | tt-3 |
-| Synthesized cells | about 50,000 instances planned | 144,440 (124,947 before the concentrator rules) | synth-11 (synth-10) |
+| Coverage, lines and branches | 90% | not judged while `limits` fails (fn-5); 99.81% of lines, 99.52% of branches on the tracker branch | fn-5, tt-3 |
+| Mutants, all and control | 85% | not judged while `limits` fails (fn-6); 28 of 30, 18 of 20 on the tracker branch | fn-6, tt-3 |
+| Synthesized cells | about 50,000 instances planned | 142,912 (124,947 before the concentrator rules) | place-15 (synth-10) |
 | Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) set in the flow; 53% of the L would need about 62,850 um2 for synth-11 | synth-11 |
 | Starting utilization of the L | 53% | 53.1% (synth-10) | place-11 |
-| Setup at SS | 0 ps | -75.0 ps routed (so-2); -12.0 ps on global-route parasitics after repair (grt-14); -319.4 ps at placement of the current RTL | so-2, grt-14, tt-1 |
-| Hold at SS and FF, both modes | 0 ps | -23.1 ps routed (so-2); -16.5 ps on global-route parasitics (grt-14) | so-2, grt-14 |
+| Setup at SS | 0 ps | -75.0 ps routed (so-2); trial route -71.1 ps extracted, +0.4 ps after the ECO swaps (eco-6); -77.2 ps at placement of the current RTL, ideal clocks | so-2, eco-6, place-15 |
+| Hold at SS and FF, both modes | 0 ps | -23.1 ps routed (so-2); trial route -8.2 ps extracted after the ECO swaps (eco-6) | so-2, eco-6 |
 | clk_core skew outside offsets | 80 ps | 130.5 ps routed (drt-12); spread 101.5 ps on global route (grt-14) | own check on drt-12, grt-14 |
 | clk_core insertion delay | 350 ps | 403.4 ps routed (drt-12); 369.0 ps on global route (grt-14) | own check on drt-12, grt-14 |
 | clk_core port registers' skew | 50 ps | 76.1 ps SS, 65.0 TT, 59.3 FF | so-2 |

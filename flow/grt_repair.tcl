@@ -27,9 +27,12 @@
 #   the path's own bound (888.9 ps) has hundreds of ps to spare;
 # - slew and capacitance margins of 20%, since extraction gave some nets up
 #   to 20% more slew than global route (so-1: 383 ps against 320);
-# - setup and hold margins of 10 ps and a hold cap of 3%, since extraction
-#   moved the worst setup slack from -14.5 to -75.0 ps and hold from -7.1
-#   to -12.0 ps, and hold buffers stood at 5.61% of the cell area (limit 8).
+# - setup and hold margins of 10 ps, since extraction moved the worst
+#   setup slack from -14.5 to -75.0 ps and hold from -7.1 to -12.0 ps;
+# - a hold cap of 5% of the instances: at 3% the trial (grt-14) stopped at
+#   -16.5 ps, and after its route the ECO's swaps could not close the
+#   last -8.2 ps on regfile and scan inputs (eco-6). Hold buffers stood at
+#   5.61% of the cell area on drt-11 (limit 8).
 #
 # The thread count is pinned here, so that the repair repeats exactly
 # whatever NUM_CORES the make call gives.
@@ -98,7 +101,7 @@ set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 set before_hold [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
   puts "hold repair stopped: $message"
 }
 detailed_placement

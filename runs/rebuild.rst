@@ -819,3 +819,34 @@ the L's core. Setup at SS with ideal clocks and placement parasitics read
 ``d2d_port`` crossing registers now read +315.5 ps under their bound. The
 same RTL's bench (fn-7) passes every run but the listed miss of
 ``limits``.
+
+Tree stage of the current RTL (cts-11)
+======================================
+
+``make cts`` on place-15 with the new tree method, in 42 minutes (peak
+4.9 GB). The taps' register means were 385.9, 395.8 and 382.4 ps, so the
+southwest and northwest trunks took one buffer each; the regfile gates
+settled within 23.6 ps of their aim in three rounds, and 37 leaf nets took
+a buffer for far sinks. The stage's report (SS, M5 estimate of the clock
+wires):
+
+.. code-block:: text
+
+   clk_core all  registers  24351  insertion  256.9 to  333.7 ps  skew  76.7 ps
+   clk_core sw   registers  11177  insertion  266.3 to  331.1 ps  skew  64.9 ps
+   clk_core se   registers   7039  insertion  263.6 to  333.7 ps  skew  70.0 ps
+   clk_core nw   registers   6135  insertion  256.9 to  325.9 ps  skew  68.9 ps
+   clk_d2d  all  registers   1018  insertion  225.4 to  253.3 ps  skew  27.9 ps
+   clk_core register clock pin slew at most  47.9 ps
+   clk_d2d  register clock pin slew at most  62.1 ps
+   Setup at SS   wns   -51.4 ps  tns    -2742.0 ps  failing 216  (before repair -161.7, -179980.9, 3781)
+   Hold at FF    wns    -7.4 ps  tns     -210.9 ps  failing 80  (before repair -67.7, -268370.2, 15907)
+   Hold buffers  11086
+
+Insertion (333.7 ps) is inside the 350 ps limit and skew (76.7 ps) inside
+the own 80 ps, with little margin: each tap's own tree spreads 65 to 70 ps
+here, against 44 to 57 ps on place-13's probe, after the tree's repair and
+the far-sink buffers. The regfile pins sit from 18.6 ps late (hold queue
+0) to 31.3 ps early (trackers, scheduled 50). Hold repair stopped at its
+cap of 5% of the instances (RSZ-0060) with 80 endpoints left. These are
+estimates; the routed figures decide.

@@ -30,8 +30,9 @@ The block is **not signed off**. The last complete `signoff` run (so-2,
 function was closed in the RTL, the reset review's rows were worked, the
 tracker was restructured for timing and the flow took the fixes that the
 reports called for. The current RTL (commit a773a47) has been placed
-(place-15) and its tree and global route are running or next; no database
-of it has been routed or signed off. The rows of `signoff/pending` hold
+(place-15) and its tree built (cts-11, skew 76.7 ps and insertion 333.7
+ps on the estimate); its global route was running at this landing, and no
+database of it has been routed or signed off. The rows of `signoff/pending` hold
 every open sign-off item with its figure and cause; nothing is signed off
 until all are closed. Figures below name their runs, which are recorded in
 `runs/rebuild.rst`.
@@ -141,10 +142,10 @@ written by `signoff run --record` (so-2).
 | Starting utilization of the L | 53% | 53.1% (synth-10) | place-11 |
 | Setup at SS | 0 ps | -75.0 ps routed (so-2); trial route -71.1 ps extracted, +0.4 ps after the ECO swaps (eco-6); -77.2 ps at placement of the current RTL, ideal clocks | so-2, eco-6, place-15 |
 | Hold at SS and FF, both modes | 0 ps | -23.1 ps routed (so-2); trial route -8.2 ps extracted after the ECO swaps (eco-6) | so-2, eco-6 |
-| clk_core skew outside offsets | 80 ps | 130.5 ps routed (drt-12); spread 101.5 ps on global route (grt-14) | own check on drt-12, grt-14 |
-| clk_core insertion delay | 350 ps | 403.4 ps routed (drt-12); 369.0 ps on global route (grt-14) | own check on drt-12, grt-14 |
+| clk_core skew outside offsets | 80 ps | 130.5 ps routed (drt-12); 76.7 ps at the tree stage of the current RTL, estimate | own check on drt-12, cts-11 |
+| clk_core insertion delay | 350 ps | 403.4 ps routed (drt-12); 333.7 ps at the tree stage of the current RTL, estimate | own check on drt-12, cts-11 |
 | clk_core port registers' skew | 50 ps | 76.1 ps SS, 65.0 TT, 59.3 FF | so-2 |
-| Clock-pin slew at TT | 60 ps | 128.3 ps on 11 pins | so-2 |
+| Clock-pin slew at TT | 60 ps | 128.3 ps on 11 pins routed (so-2); at most 47.9 ps at SS on the tree stage of the current RTL, estimate | so-2, cts-11 |
 | Static IR drop per rail | 3% | VDD 2.80%, VSS 1.68% | p12 (drt-12) |
 | DRC and routing markers | none | none found (125 of 625 windows) | p12 (drt-12) |
 | Power at the workload | | 82.8 mW (regfiles at 1.5 mW each) | so-2 |

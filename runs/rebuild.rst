@@ -850,3 +850,17 @@ the far-sink buffers. The regfile pins sit from 18.6 ps late (hold queue
 0) to 31.3 ps early (trackers, scheduled 50). Hold repair stopped at its
 cap of 5% of the instances (RSZ-0060) with 80 endpoints left. These are
 estimates; the routed figures decide.
+
+Global route of the current RTL (grt-15)
+========================================
+
+``make global-route`` on cts-11: global route needed two extra iterations
+and ended without overflow (M2 to M7 at 38.0% of their adjusted
+capacity, 1,693,797 um of wire). The repair stage began at:
+
+.. code-block:: text
+
+   GRT-REPAIR start setup_wns -83.6 setup_tns -21183.9 hold_wns -12.9 hold_tns -333.1
+
+against -72.7 ps of setup at the start of the trial's stage (grt-14),
+with the hold cap now at 5% of the instances.

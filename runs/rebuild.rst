@@ -864,3 +864,18 @@ capacity, 1,693,797 um of wire). The repair stage began at:
 
 against -72.7 ps of setup at the start of the trial's stage (grt-14),
 with the hold cap now at 5% of the instances.
+
+Its setup repair ran from 02:23 to 03:43 (the trial's took 14 minutes)
+and ended short of its goal:
+
+.. code-block:: text
+
+   1121* |   2 |  734 | 199 | 16 | 84 | +0.1% | -39.367 | ... | 1753 | u_tracker3/u_counters/u_macro/raddr_in[2]
+   final |   2 | 1425 | 199 | 16 | 84 | +0.1% | -32.346 | ... |   89 | u_tracker3/u_counters/u_macro/raddr_in[2]
+   GRT-REPAIR setup 03:43:44 setup_wns -32.3 setup_tns -383.7 hold_wns -13.5 hold_tns -322.0
+
+The worst endpoints are the read addresses of the trackers' counter
+regfiles, whose clock the schedule places 50 ps early for the read data
+path (skew schedule, tracker_read); the early clock costs the address
+path as much. The offset is to be weighed again on routed slacks of both
+sides. The hold repair was still running at this record.

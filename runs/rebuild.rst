@@ -878,4 +878,14 @@ The worst endpoints are the read addresses of the trackers' counter
 regfiles, whose clock the schedule places 50 ps early for the read data
 path (skew schedule, tracker_read); the early clock costs the address
 path as much. The offset is to be weighed again on routed slacks of both
-sides. The hold repair was still running at this record.
+sides. The hold repair, now capped at 5% of the instances, closed hold
+with margin in 27 minutes:
+
+.. code-block:: text
+
+   GRT-REPAIR hold buffers 5361
+   GRT-REPAIR hold 04:10:42 setup_wns -32.3 setup_tns -494.0 hold_wns 7.9 hold_tns 0.0
+
+against -16.5 ps at the trial's 3% cap (grt-14). The stage took 2 hours
+in all. No detailed route of grt-15 was started, because it would not
+have ended before the session's end.

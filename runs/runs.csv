@@ -69,4 +69,4 @@ eco-6,ECO by threshold-voltage swaps on drt-13 (trial; extracted -71.1 ps setup;
 fn-7,make bench on commit a773a47 (11 of 12 runs; limits fails as the listed miss of review row E3),,,,,,,,rebuild.rst
 place-15,detailed placement of commit a773a47 (56.4% of the L; floorplan rules pass; ideal clocks; 142912 cells),-77.2,-11113,,,,,142912,rebuild.rst
 cts-11,tree stage of place-15 (new tree method; clk_core 256.9 to 333.7 ps; skew 76.7 ps; 11086 hold buffers),-51.4,-2742,-7.4,,,,,rebuild.rst
-grt-15,global route of cts-11 (2 extra iterations; no overflow; setup repair ended at -32.3 ps on the tracker regfile read addresses; hold repair running at the record),-32.3,-384,-13.5,0,,,,rebuild.rst
+grt-15,global route and repair of cts-11 (2 extra iterations; no overflow; setup worst on the tracker regfile read addresses; 5361 hold buffers),-32.3,-494,7.9,0,,,,rebuild.rst

@@ -32,9 +32,9 @@ tracker was restructured for timing and the flow took the fixes that the
 reports called for. The current RTL (commit a773a47) has been placed
 (place-15) and its tree built (cts-11, skew 76.7 ps and insertion 333.7
 ps on the estimate) and globally routed without overflow (grt-15, whose
-setup repair ended at -32.3 ps on the trackers' regfile read addresses and
-whose hold repair was running at this landing); no database of it has
-been routed or signed off. The rows of `signoff/pending` hold
+repair ended at -32.3 ps setup on the trackers' regfile read addresses and
++7.9 ps hold on global-route parasitics); no database of it has been
+routed or signed off. The rows of `signoff/pending` hold
 every open sign-off item with its figure and cause; nothing is signed off
 until all are closed. Figures below name their runs, which are recorded in
 `runs/rebuild.rst`.

@@ -1,18 +1,20 @@
-======================================
-Hand-off views of drt-12 (run ho-1)
-======================================
+===================================================
+Hand-off views of drt-16 (run ho-2; ho-1 on drt-12)
+===================================================
 
 1. Source
 =========
 
-Run ho-1 built the hand-off views from the final database of run drt-12
-(the detailed route of grt-13, after its ECO and final stages), as kept in
-the cache folder of that run. Nothing in the views was edited by hand.
+Run ho-2 built the hand-off views from the final database of run drt-16
+(the detailed route of grt-15 after its ECO eco-7 and the final stage;
+RTL of commit a773a47, flow of commit 73b4dc1), as ``make final`` left it
+in ``build/flow``. Nothing in the views was edited by hand. Run ho-1 built
+them from drt-12's database before, with the same scripts; its figures are
+replaced here.
 
 .. code-block:: sh
 
-   D=/var/cache/weft-rco/keep-drt-12
-   make -j2 handoff HANDOFF_ODB=$D/final.odb HANDOFF_GDS=$D/final.gds HANDOFF_NETLIST=$D/6_final.v
+   make handoff
    make handoff-check
    make test-handoff-check
 
@@ -20,30 +22,30 @@ The sources, as ``build/handoff/work/source.md5`` records them:
 
 .. code-block:: text
 
-   5901517f2ce9ccb5bdef7ae532fdd45c  final.odb
-   d7c397c38ecc2cfd962157e7b83817fd  final.gds
-   36d371061bef71518b24eaeb7cb524b9  6_final.v
+   4db4cde463db44b45322908d5b83c78d  build/flow/results/asap7/weft_rco/base/6_final.odb
+   ed90406daf8071b8ab71e20ac0adb8cf  build/flow/results/asap7/weft_rco/base/6_final.gds
+   b1c18d224c3ce5b32e7745d4b9eb06d4  build/flow/results/asap7/weft_rco/base/6_final.v
 
 2. Views
 ========
 
-Each view took the time in the table, on two threads a session, in the
-last build, which ran its sessions one at a time. With two at a time
-(``make -j2``) the whole build takes about 15 minutes. Peak memory is the
-resident size of the session.
+Each view took the time in the table, on two threads a session, with
+the sessions run one at a time (``make handoff`` without ``-j``) beside a
+sign-off run; the build took 16 minutes. Peak memory is the resident size of
+the session.
 
 ===========  ================================  =========  ======  ===========
 View         File                              Size       Time    Peak memory
 ===========  ================================  =========  ======  ===========
-GDS          ``weft_rco.gds``                  238 MB     0.4 s   copy
-LEF          ``weft_rco.lef``                  0.8 MB     16 s    1.1 GB
-netlist      ``weft_rco.v``                    28 MB      0.0 s   copy
-SPEF         ``weft_rco_{ss,tt,ff}.spef``      292 MB     97 s    0.8 GB
-SDC func     ``weft_rco_func.sdc``             1.8 MB     212 s   2.9 GB
-SDC shift    ``weft_rco_shift.sdc``            1.6 MB     222 s   2.9 GB
-Liberty SS   ``weft_rco_ss.lib``               3.0 MB     276 s   2.3 GB
-Liberty TT   ``weft_rco_tt.lib``               3.0 MB     281 s   2.3 GB
-Liberty FF   ``weft_rco_ff.lib``               3.0 MB     257 s   2.3 GB
+GDS          ``weft_rco.gds``                  230 MB     0.3 s   copy
+LEF          ``weft_rco.lef``                  0.8 MB     17 s    1.4 GB
+netlist      ``weft_rco.v``                    30 MB      0.0 s   copy
+SPEF         ``weft_rco_{ss,tt,ff}.spef``      313 MB     70 s    0.9 GB
+SDC func     ``weft_rco_func.sdc``             1.7 MB     172 s   3.2 GB
+SDC shift    ``weft_rco_shift.sdc``            1.6 MB     148 s   3.2 GB
+Liberty SS   ``weft_rco_ss.lib``               2.9 MB     173 s   2.6 GB
+Liberty TT   ``weft_rco_tt.lib``               2.9 MB     190 s   2.6 GB
+Liberty FF   ``weft_rco_ff.lib``               2.9 MB     184 s   2.6 GB
 ===========  ================================  =========  ======  ===========
 
 One extraction gave the three SPEF files, since the kit's RCX rules hold
@@ -52,7 +54,7 @@ one process corner:
 .. code-block:: text
 
    [INFO RCX-0440] Coupling threshhold is 0.1000 fF, coupling capacitance less than 0.1000 fF will be grounded.
-   [INFO RCX-0045] Extract 149785 nets, 1580192 rsegs, 1580192 caps, 2376453 ccs
+   [INFO RCX-0045] Extract 168117 nets, 1750822 rsegs, 1750822 caps, 2695221 ccs
 
 The SPEF keeps the divider ``/`` that OpenROAD writes, with the flat names
 as they are. OpenSTA with the netlist and OpenROAD with the database both
@@ -76,10 +78,11 @@ budgets' reference registers resolved to pins and the wildcard pin lists of
 the exceptions expanded. It drops the comments. It writes the 5% derates
 as one line without a delay type (``set_timing_derate -early 0.9500``),
 which OpenSTA reads back with the same slacks. The reference registers at
-SS are ``u_switch/g_input[1].g_read[3].stored[36]$_DFF_P_/CLK`` for
-``clk_core`` and ``u_d2d_port/u_rx_write/entry[11].entry_data[48]$_DFF_P_/CLK``
-for ``clk_d2d`` in func mode, and ``u_ingress3/port_hdr[102]$_DFF_P_/CLK``
-for ``scan_clk`` in shift mode.
+SS are ``u_ingress3/g_beat[0].stored[199]$_DFF_P_/CLK`` for ``clk_core``
+(6,948 port delays) and
+``u_d2d_port/u_rx_write/entry[1].entry_data[31]$_DFF_P_/CLK`` for
+``clk_d2d`` (268) in func mode, and ``u_tracker1/ack_hold[0]$_SDFF_PN1_/CLK``
+for ``scan_clk`` in shift mode (7,224).
 
 3. Read-back
 ============
@@ -112,21 +115,21 @@ and so does a missing result line or a non-zero exit.
 .. code-block:: text
 
    PASS gds  top cell weft_rco 246.0 x 246.0 um, empty cells fakeregfile_128x64, fakeregfile_64x64 (12 placed), 3615 of 3615 port labels
-   PASS lef  BLOCK 246.0 x 246.0 um, 3615 signal pins, obstruction boxes M1 2, M2 2, M3 2246, M4 1028, M5 1294, M6 781, M7 2, M8 2
-   PASS netlist  linked: 148566 instances, 12 regfiles, 3615 of 3615 declared ports
-   PASS spef_ss  1392 drivers without parasitics, 0 of them with a load, 0 partly annotated
+   PASS lef  BLOCK 246.0 x 246.0 um, 3615 signal pins, obstruction boxes M1 2, M2 2, M3 1902, M4 1032, M5 1602, M6 777, M7 2, M8 2
+   PASS netlist  linked: 166669 instances, 12 regfiles, 3615 of 3615 declared ports
+   PASS spef_ss  1163 drivers without parasitics, 0 of them with a load, 0 partly annotated
    PASS liberty_ss  cell weft_rco with 3615 of 3615 netlist ports
-   PASS spef_tt  1392 drivers without parasitics, 0 of them with a load, 0 partly annotated
+   PASS spef_tt  1163 drivers without parasitics, 0 of them with a load, 0 partly annotated
    PASS liberty_tt  cell weft_rco with 3615 of 3615 netlist ports
-   PASS spef_ff  1392 drivers without parasitics, 0 of them with a load, 0 partly annotated
+   PASS spef_ff  1163 drivers without parasitics, 0 of them with a load, 0 partly annotated
    PASS liberty_ff  cell weft_rco with 3615 of 3615 netlist ports
-   PASS sdc_func  clocks clk_core 1000.0 ps, clk_d2d 888.9 ps; worst slack max -25.36, worst slack min -0.56, tns max -145.64 against the source SDC's worst slack max -25.36, worst slack min -0.56, tns max -145.64; 0 helper lines
-   PASS sdc_shift  clocks scan_clk 10000.0 ps; worst slack max 6164.91, worst slack min -8.11, tns max 0.00 against the source SDC's worst slack max 6164.91, worst slack min -8.11, tns max 0.00; 0 helper lines
-   PASS liberty_compare_ss  15 judged figures of 20 in the block and 20 in the model, largest difference -2.77 ps, tolerance 5 ps
-   PASS liberty_compare_ff  15 judged figures of 20 in the block and 20 in the model, largest difference -3.67 ps, tolerance 5 ps
+   PASS sdc_func  clocks clk_core 1000.0 ps, clk_d2d 888.9 ps; worst slack max -48.55, worst slack min 4.00, tns max -870.83 against the source SDC's worst slack max -48.55, worst slack min 4.00, tns max -870.83; 0 helper lines
+   PASS sdc_shift  clocks scan_clk 10000.0 ps; worst slack max 6181.22, worst slack min 21.97, tns max 0.00 against the source SDC's worst slack max 6181.22, worst slack min 21.97, tns max 0.00; 0 helper lines
+   PASS liberty_compare_ss  15 judged figures of 20 in the block and 20 in the model, largest difference -1.99 ps, tolerance 5 ps
+   PASS liberty_compare_ff  15 judged figures of 20 in the block and 20 in the model, largest difference -2.08 ps, tolerance 5 ps
 
-The 1,392 drivers without parasitics have no load, which the check traces
-for each of them. The slacks above are those of drt-12 at SS under the
+The 1,163 drivers without parasitics have no load, which the check traces
+for each of them. The slacks above are those of drt-16 at SS under the
 project's SDC, from the hand-off sessions and not from sign-off.
 
 4. Timing model against the block
@@ -143,48 +146,50 @@ gives the figures at SS and FF (model minus block in the last columns).
 =======================  ======  =========  =========  ========  =========  =========  ========
 Port                     Figure  Block SS   Model SS   Diff SS   Block FF   Model FF   Diff FF
 =======================  ======  =========  =========  ========  =========  =========  ========
-``seg0_out_beat_ready``  setup   837.30     837.30     0.00      981.69     981.69     0.00
-``seg0_out_beat_ready``  hold    -146.54    -146.54    0.00      -120.98    -120.98    0.00
-``seg2_in_hdr_valid``    setup   993.31     993.31     0.00      1040.48    1040.48    0.00
-``seg2_in_hdr_valid``    hold    -164.76    -164.76    0.00      -131.72    -131.72    0.00
-``seg3_ack_valid``       setup   1096.40    1096.40    0.00      1104.82    1104.82    0.00
-``seg3_ack_valid``       hold    -139.58    -139.58    0.00      -131.78    -131.78    0.00
-``d2d_rx_valid``         setup   927.64     927.64     0.00      934.78     934.78     0.00
-``d2d_rx_valid``         hold    -82.92     -82.92     0.00      -66.68     -66.68     0.00
-``d2d_tx_ready``         setup   776.87     776.87     0.00      833.02     833.02     0.00
-``d2d_tx_ready``         hold    -85.44     -85.44     0.00      -65.88     -65.88     0.00
-``seg1_in_hdr_ready``    late    476.79     474.93     -1.86     307.70     306.26     -1.44
-``seg1_in_hdr_ready``    early   434.47     464.90     30.43     287.22     306.11     18.89
-``seg0_out_hdr_valid``   late    583.13     580.36     -2.77     348.55     344.88     -3.67
-``seg0_out_hdr_valid``   early   539.34     570.66     31.32     329.25     342.96     13.71
-``seg3_cpl_rel_valid``   late    420.10     419.81     -0.29     262.77     262.51     -0.26
-``seg3_cpl_rel_valid``   early   394.64     418.58     23.94     250.85     262.47     11.62
-``d2d_tx_valid``         late    427.50     427.23     -0.27     258.40     258.13     -0.27
-``d2d_tx_valid``         early   409.86     426.14     16.28     243.77     251.30     7.53
-``d2d_rx_ready``         late    376.42     376.15     -0.27     206.23     205.98     -0.25
-``d2d_rx_ready``         early   356.51     370.57     14.06     199.15     205.67     6.52
+``seg0_out_beat_ready``  setup   892.21     892.21     0.00      932.74     932.74     0.00
+``seg0_out_beat_ready``  hold    -136.45    -136.45    0.00      -124.52    -124.52    0.00
+``seg2_in_hdr_valid``    setup   891.23     891.23     0.00      991.54     991.54     0.00
+``seg2_in_hdr_valid``    hold    -39.92     -39.92     0.00      -69.55     -69.55     0.00
+``seg3_ack_valid``       setup   1046.47    1046.47    0.00      1081.10    1081.10    0.00
+``seg3_ack_valid``       hold    -94.55     -94.55     0.00      -108.48    -108.48    0.00
+``d2d_rx_valid``         setup   902.44     902.44     0.00      923.01     923.01     0.00
+``d2d_rx_valid``         hold    -52.50     -52.50     0.00      -54.81     -54.81     0.00
+``d2d_tx_ready``         setup   711.41     711.41     0.00      807.76     807.76     0.00
+``d2d_tx_ready``         hold    -129.16    -129.16    0.00      -87.61     -87.61     0.00
+``seg1_in_hdr_ready``    late    493.51     492.02     -1.49     311.15     309.93     -1.22
+``seg1_in_hdr_ready``    early   456.25     482.53     26.28     295.80     309.63     13.83
+``seg0_out_hdr_valid``   late    532.47     530.48     -1.99     324.31     322.23     -2.08
+``seg0_out_hdr_valid``   early   499.91     525.66     25.75     309.75     320.95     11.20
+``seg3_cpl_rel_valid``   late    438.13     437.01     -1.12     271.40     270.56     -0.84
+``seg3_cpl_rel_valid``   early   409.96     432.65     22.69     259.37     269.79     10.42
+``d2d_tx_valid``         late    471.78     470.93     -0.85     252.19     251.42     -0.77
+``d2d_tx_valid``         early   437.84     456.73     18.89     237.52     245.75     8.23
+``d2d_rx_ready``         late    457.48     457.14     -0.34     241.23     240.88     -0.35
+``d2d_rx_ready``         early   409.75     427.89     18.14     226.10     234.54     8.44
 =======================  ======  =========  =========  ========  =========  =========  ========
 
 The setup and hold figures of the inputs agree exactly, and the late
-clock-to-output within 3.7 ps. The early clock-to-output is not judged,
+clock-to-output within 2.1 ps. The early clock-to-output is not judged,
 because the model has one clock-to-output table per output, which is the
-late path. It is later than the block's own early path by up to 31.3 ps at
-SS and 18.9 ps at FF, so a hold check at the receiving end with the fast
-model is optimistic by up to 18.9 ps on these ports.
+late path. It is later than the block's own early path by up to 26.3 ps at
+SS and 13.8 ps at FF, so a hold check at the receiving end with the fast
+model is optimistic by up to 13.8 ps on these ports.
 
-The models hold no derate. The block with the func SDC's 5% derates on
-cells and nets gives a setup slack of 809.88 ps on ``seg0_out_beat_ready``
-at SS and a late clock-to-output of 500.63 ps on ``seg1_in_hdr_ready``,
-against 837.30 and 474.93 ps in the model, although the model was written
-with those derates in its SDC.
+The models hold no derate. In ho-1 (drt-12), the block with the func SDC's
+5% derates on cells and nets gave a setup slack of 809.88 ps on
+``seg0_out_beat_ready`` at SS and a late clock-to-output of 500.63 ps on
+``seg1_in_hdr_ready``, against 837.30 and 474.93 ps in the model, although
+the model was written with those derates in its SDC. The derated block was
+not timed again in ho-2.
 
 5. Damaged views
 ================
 
 ``make test-handoff-check`` copies one view at a time with a fault,
 beside links to the other views, and runs the checks that read it. Every
-check failed on its damaged view, and the test took 392 s. The damaged
-copies take 832 MB in ``build/handoff_damaged/``. The table gives each
+check failed on its damaged view (eleven cases), and the test took 277 s
+in ho-2 (392 s in ho-1). The damaged
+copies take 904 MB in ``build/handoff_damaged/`` (ho-2). The table gives each
 case and its damage.
 
 ===================  ================================================  ====================

@@ -70,3 +70,9 @@ fn-7,make bench on commit a773a47 (11 of 12 runs; limits fails as the listed mis
 place-15,detailed placement of commit a773a47 (56.4% of the L; floorplan rules pass; ideal clocks; 142912 cells),-77.2,-11113,,,,,142912,rebuild.rst
 cts-11,tree stage of place-15 (new tree method; clk_core 256.9 to 333.7 ps; skew 76.7 ps; 11086 hold buffers),-51.4,-2742,-7.4,,,,,rebuild.rst
 grt-15,global route and repair of cts-11 (2 extra iterations; no overflow; setup worst on the tracker regfile read addresses; 5361 hold buffers),-32.3,-494,7.9,0,,,,rebuild.rst
+drt-16,detailed route of grt-15 at 8 threads (0 violations; 109 min; peak resident 46.7 GiB with up to 9.4 GiB in swap),,,,,0,,,rebuild.rst
+eco-7,ECO by threshold-voltage swaps on drt-16 (extracted -48.2 ps setup; 609 cells faster and 2 slower; hold -11.5 ps left),-48.5,-870.8,-11.5,,,,,rebuild.rst
+clkbase,global route probe of cts-11 as the flow routes clocks (clock latest 389.5 ps on global-route parasitics),,,,0,,,,rebuild.rst
+clkm4,global route probe of cts-11 with clock nets on M4 to M7 (same figures as clkbase),,,,0,,,,rebuild.rst
+clkm5,global route probe of cts-11 with clock nets on M5 to M7 (clock latest 369.8 ps; 47 s against 2:05),,,,0,,,,rebuild.rst
+ho-2,hand-off views of drt-16's final database (every read-back passes; eleven damaged views fail),,,,,,,,handoff.rst

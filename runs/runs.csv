@@ -76,3 +76,4 @@ clkbase,global route probe of cts-11 as the flow routes clocks (clock latest 389
 clkm4,global route probe of cts-11 with clock nets on M4 to M7 (same figures as clkbase),,,,0,,,,rebuild.rst
 clkm5,global route probe of cts-11 with clock nets on M5 to M7 (clock latest 369.8 ps; 47 s against 2:05),,,,0,,,,rebuild.rst
 ho-2,hand-off views of drt-16's final database (every read-back passes; eleven damaged views fail),,,,,,,,handoff.rst
+clone,tree stage of place-15 with clock-gate clones (probe; 640 clones; latest 362.0 ps estimate against 359.9; stopped in hold repair),,,,,,,,rebuild.rst

@@ -52,19 +52,7 @@ foreach name [dict keys $names] {
   lappend nets $net
 }
 
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} {
-    continue
-  }
-  if {[$block findNet ${name}_net] ne "NULL"} {
-    utl::error FLW 924 "net ${name}_net exists already"
-  }
-  $net rename ${name}_net
-  incr renamed
-}
-puts "ECO renamed $renamed nets that shared a name with an instance"
+source $::env(WEFT_ROOT)/flow/eco_names.tcl
 
 foreach net $nets {
   puts "ECO violations on net [$net getName]"
@@ -115,8 +103,10 @@ if {$::env(ECO_REPAIR)} {
   eco_report extracted
 
   set cells_before [dict create]
+  set masters_before [dict create]
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getWidth]]
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
 
   source $::env(WEFT_ROOT)/flow/eco_vt.tcl
@@ -127,11 +117,14 @@ if {$::env(ECO_REPAIR)} {
   puts [format "ECO-REPAIR %d cells faster, %d slower, SLVT %.1f%% of the cells" $faster $slower [vt_slvt_share]]
 
   set changed 0
+  set swaps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
         [list [$inst getLocation] [[$inst getMaster] getWidth]]} {
       incr changed
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend swaps $name [[$inst getMaster] getName]
     }
   }
   if {$changed || [llength [$block getInsts]] != [dict size $cells_before]} {
@@ -143,4 +136,23 @@ if {![design_is_routed]} {
   utl::error FLW 923 "the block has unrouted nets after the ECO"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The extraction rewrites every wire in the database it reads, and drops the
+# router's patch shapes on the way: eco-7 wrote a database without any of the
+# 265,001 patches of drt-16, and sign-off's deck then found 39,446 vias on M1
+# to M2 without their enclosure (V1.M2.EN.2, run so-3). With repair on, this
+# session therefore writes only its list of swaps, and flow/eco_apply.tcl
+# applies the list and the net names to the routed database as the router
+# left it.
+if {$::env(ECO_REPAIR)} {
+  if {[llength $nets] && $::env(ECO_REROUTE)} {
+    utl::error FLW 926 "ECO_REROUTE and ECO_REPAIR together would lose the new wires"
+  }
+  set handle [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+  foreach {name master} $swaps {
+    puts $handle "$name $master"
+  }
+  close $handle
+  puts "ECO [expr {[llength $swaps] / 2}] swaps written for flow/eco_apply.tcl"
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}

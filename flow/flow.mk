@@ -66,7 +66,7 @@ PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.md5 flow/pins.tcl flow/connect_suppl
 CTS_INPUTS       = $(FLOW_STAMPS)/place.md5 flow/cts.tcl flow/scan_ports.tcl flow/flow.sdc constraints/func.sdc
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.md5 flow/global_route.tcl
 REPAIR_INPUTS    = $(FLOW_STAMPS)/grt.md5 flow/grt_repair.tcl
-ECO_INPUTS       = $(FLOW_STAMPS)/route.md5 flow/eco.tcl flow/eco_vt.tcl
+ECO_INPUTS       = $(FLOW_STAMPS)/route.md5 flow/eco.tcl flow/eco_vt.tcl flow/eco_names.tcl flow/eco_apply.tcl
 FINAL_INPUTS     = $(FLOW_STAMPS)/eco.md5 flow/final_report.tcl
 
 # Synthesis reads the settings above the floorplan section and the cell list
@@ -209,10 +209,13 @@ eco: $(FLOW_ECO_ODB)
 # Net names, and setup and hold repaired by threshold-voltage swaps on the
 # block's own extraction (flow/eco.tcl, flow/eco_vt.tcl), so that nothing
 # is routed again; rerouting the router's last violations is off
-# (ECO_REROUTE)
+# (ECO_REROUTE). The extraction rewrites the wires that it reads, so the
+# swaps are applied to the routed database in a session of their own
+# (flow/eco_apply.tcl).
 $(FLOW_ECO_ODB): $(FLOW_STAMPS)/eco.md5
 	cp $(FLOW_ROUTED_ODB) $(FLOW_RESULTS)/5_route_pre_eco.odb
 	$(call ORFS_RUN,eco,5_4_eco) ECO_THREADS=$(FLOW_ROUTE_CORES) ECO_REROUTE=0 ECO_REPAIR=$(FLOW_ECO_REPAIR)
+	$(if $(filter 1,$(FLOW_ECO_REPAIR)),$(call ORFS_RUN,eco_apply,5_4_eco_apply))
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # ----------------------------------------------------------------------------

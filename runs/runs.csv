@@ -77,3 +77,5 @@ clkm4,global route probe of cts-11 with clock nets on M4 to M7 (same figures as 
 clkm5,global route probe of cts-11 with clock nets on M5 to M7 (clock latest 369.8 ps; 47 s against 2:05),,,,0,,,,rebuild.rst
 ho-2,hand-off views of drt-16's final database (every read-back passes; eleven damaged views fail),,,,,,,,handoff.rst
 clone,tree stage of place-15 with clock-gate clones (probe; 640 clones; latest 362.0 ps estimate against 359.9; stopped in hold repair),,,,,,,,rebuild.rst
+eco-8,ECO of drt-16 with the swaps applied to the routed database as routed (605 swaps; the router's patches kept),-48.5,-870.8,-11.5,,,,,rebuild.rst
+lvs-4,signoff --only lvs on eco-8's final database (7 of 7 pass; GDS wires complete),,,,,,,,rebuild.rst

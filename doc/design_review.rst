@@ -393,9 +393,11 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        reset from a slow one. Outside it the stall is unbounded, so the
        failing run is kept and listed in ``signoff/pending``. While it
        fails, the coverage and mutant checks judge nothing (runs rn-5 and
-       rn-6, and fn-5 and fn-6 on the RTL of rows E1 and E2). Gate level
-       was not run with the case, so no gate-level row is listed for it.
-       Specification section 18 lists the stall.
+       rn-6, and fn-5 and fn-6 on the RTL of rows E1 and E2). Sign-off's
+       gate-level check runs the case on the synthesized and the final
+       netlist and fails it there in the same way, from each of its four
+       start states (run so-3 on drt-16), so both gate-level rows are
+       listed too. Specification section 18 lists the stall.
      - ``bench run +test=limits`` (long ``d2d_tx_ready`` hold): 16 writes
        from the sibling to segment 3 acknowledged with ``d2d_tx_ready``
        low, each in a message of its own, then eight completions between

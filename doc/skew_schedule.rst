@@ -4,8 +4,9 @@ weft-rco Clock Skew Schedule
 
 :Block: ``weft_rco``
 :Status: Figures from the clock-tree stage with placement parasitics
-         (section 3) and from the routed database of run drt-11 with
-         sign-off's extracted parasitics (section 4).
+         (section 3) and from the final database of run drt-16 (RTL of
+         commit a773a47, flow of commit 73b4dc1) with sign-off's
+         extracted parasitics of run so-3 (section 4).
 
 1 Clock tree
 ============
@@ -140,41 +141,59 @@ section 4 gives it on the routed block.
 4 Routed figures
 ================
 
-The figures below come from the final database of run drt-11 (flow of
-commit 2bc7eba, RTL of commit 2ad2e75), with the parasitics that the
-sign-off run on it extracted (``SS.spef`` and ``FF.spef``).
+The figures below come from the final database of run drt-16 (the
+detailed route of grt-15 after ECO eco-7; RTL of commit a773a47, flow of
+commit 73b4dc1), with the parasitics that sign-off run so-3 extracted from
+it (``SS.spef``; the kit's one set of RC rules serves every corner).
 ``scripts/offset_slack.tcl`` loads one corner a session with
 ``constraints/func.sdc``; the own clock check (``scripts/check_clock.tcl``)
-reads the SS views and SPEF alone.
+reads the SS views and SPEF alone. The read-address slacks are those of
+so-3's own timing at SS and FF.
 
 Offsets, from the own clock check at SS:
 
 ===================  ===========  ==================  ============
 Pins                 Scheduled    Measured (early)    Limit
 ===================  ===========  ==================  ============
-tracker ``rclk``     50 ps        57.6 ps (4 pins)    within 100 ps
-tracker ``wclk``     50 ps        57.6 ps (4 pins)    within 100 ps
+tracker ``rclk``     50 ps        39.7 ps (4 pins)    within 100 ps
+tracker ``wclk``     50 ps        39.8 ps (4 pins)    within 100 ps
 ===================  ===========  ==================  ============
 
-The registers without an offset spread over 146.9 ps (limit 80 ps), from
-``u_tracker0/epoch_state[44].count[0]`` (earliest) to
-``u_ingress0/g_beat[0].stored[77]`` (latest), and the latest insertion
-delay is 409.0 ps (limit 350 ps): both miss, where the tree stage had
-estimated 94.6 ps and 335.2 ps (cts-6). The routed clock wires are slower
-than the tree stage's estimate on M5.
+The registers without an offset spread over 113.9 ps (limit 80 ps), from
+``u_d2d_port/u_tx_write/entry[15].entry_data[26]`` (earliest) to
+``u_switch/g_egress[0].beat_skid[256]`` (latest), and the latest insertion
+delay is 389.1 ps (limit 350 ps): both miss. The tree stage's estimate of
+the same tree read 359.9 ps and 83.2 ps by the check's measure; the
+routed clock nets of the switch are longer than estimated, and the two
+latest registers each sit behind a far-sink buffer of their own (run
+record "Routed clock of the current RTL against its estimate").
 
-Worst slack of the paths that each offset serves:
+Worst slack of the paths that each offset serves, and of the read
+address that the read offset costs:
 
-===============  ======  ============  ============
-Offset paths     Corner  Setup         Hold
-===============  ======  ============  ============
-tracker read     SS      122.4 ps      184.1 ps
-tracker write    SS      126.7 ps      72.6 ps
-tracker read     FF      414.8 ps      173.1 ps
-tracker write    FF      423.3 ps      16.8 ps
-===============  ======  ============  ============
+=====================  ======  ============  ============
+Paths                  Corner  Setup         Hold
+=====================  ======  ============  ============
+tracker read data      SS      6.4 ps        180.8 ps
+tracker read address   SS      -29.9 ps      95.9 ps
+tracker write          SS      67.4 ps       46.9 ps
+tracker read data      FF      344.3 ps      174.2 ps
+tracker read address   FF      285.6 ps      34.1 ps
+tracker write          FF      400.5 ps      2.0 ps
+=====================  ======  ============  ============
 
-The read paths run from a regfile's ``rdata_out`` to the epoch counters
-(setup) and the row register (hold); the write paths end at ``wdata_in``,
-with the worst hold from the row register at FF (16.8 ps). All four have
-positive slack in function mode at both corners.
+The read data paths run from a regfile's ``rdata_out`` to the epoch
+counters (setup) and the row register (hold); the read address paths from
+the acknowledgement tag registers (setup) and the sweep pointer (hold) to
+``raddr_in``; the write paths end at ``wdata_in``, with the worst hold from
+the row register at FF (2.0 ps). At SS the read offset leaves 6.4 ps to
+the data and takes the address 29.9 ps short (tracker 3; 17 read-address
+endpoints under 0 in trackers 0, 1 and 3), so the offset sits too early for the address
+by more than the data has to spare: the two sides miss together by about
+23.5 ps, which no choice of the offset alone closes. The address path
+(acknowledgement tag register to the regfile's read address) needs its
+own fix.
+
+Hold buffers take 6.98% of the standard-cell area (1,677.3 of 24,028.1
+um2, 16,435 buffers, of which 1,864 are named as hold buffers), under the
+limit of 8%, by the own cell check on the same database.

@@ -38,9 +38,28 @@ Pin           Source                        Period     Pin location
 ``clk_core`` and ``clk_d2d`` are asynchronous to each other, and the block
 crosses between them only through its message FIFOs and their reset
 synchronizers. The insertion delay of
-``clk_core`` from its pin to the registers is at most 350 ps, so the hub can
-balance it with the bridges and the adapter. The figures measured on the
-routed block are recorded in runs/ and are not yet available.
+``clk_core`` from its pin to the registers is to be at most 350 ps, so the
+hub can balance it with the bridges and the adapter. The table gives the
+clock arrival at the registers' clock pins on the routed block, from the
+clock pin, as sign-off run so-3 measured it on drt-16's final database
+with its extracted parasitics (func mode, no derate). The hub balances
+its bridges and the adapter against the mean, from which the port budgets
+of section 4 count.
+
+============  ======  =========  ==========  ===========  ===========
+Clock         Corner  Registers  Mean (ps)   Earliest     Latest
+============  ======  =========  ==========  ===========  ===========
+``clk_core``  SS      24,351     293.9       255.4        361.4
+``clk_core``  TT      24,351     230.3       199.1        285.2
+``clk_core``  FF      24,351     197.4       169.5        245.1
+``clk_d2d``   SS      1,018      235.8       218.0        246.6
+``clk_d2d``   TT      1,018      175.2       157.8        183.5
+``clk_d2d``   FF      1,018      143.5       126.2        151.7
+============  ======  =========  ==========  ===========  ===========
+
+With the 5% late derate the latest ``clk_core`` register reads 389.1 ps at
+SS (own clock check), over the 350 ps that the block is to meet; this is
+open (``signoff/pending``), and a later release changes these figures.
 
 3 Resets
 ========
@@ -135,12 +154,13 @@ must leave it free.
 =====  ===========  ===================================================
 Rail   Static drop  Run
 =====  ===========  ===================================================
-VDD    2.80%        p12, drt-12's final database with the second straps
-VSS    1.68%        p12, as VDD
+VDD    2.35%        so-3, drt-16's final database (RTL of commit a773a47)
+VSS    1.45%        so-3, as VDD
 =====  ===========  ===================================================
 
-The workload's power was 82.8 mW at sign-off's default corner (run so-2,
-drt-11's database). Both figures rest on the regfiles' typical-only model
+The workload's power was 82.8 mW at sign-off's default corner on drt-11's
+database (run so-2); the power check of so-3 on drt-16's database passed,
+and its figure is to be taken from that run's record. Both figures rest on the regfiles' typical-only model
 and on the fixed 1.5 mW per regfile, so they are estimates.
 
 6 What the bridges must do
@@ -245,8 +265,9 @@ from one final database of the flow, and nothing in them is edited by hand.
 The database, its GDS and its netlist are the make variables
 ``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``, which default to
 the flow's own final results. ``make handoff-check`` reads each view back in
-the tool that consumes it. The run record Hand-off views of drt-12 gives
-the results of the first database.
+the tool that consumes it. The run record Hand-off views of drt-16 gives
+the results on the current RTL's final database (run ho-2), and those of
+drt-12 before it (ho-1).
 
 =========  ===========================  ==========================================
 View       File                         Made by
@@ -293,8 +314,8 @@ clock insertion delay is inside the model's arcs, with its early and late
 values as clock tree path attributes of each clock pin. Each output has one
 clock-to-output table, which is the late path and serves as the early one
 too, so a hold check at the receiving end with the fast model is
-optimistic by that path's spread (up to 18.9 ps on the compared ports at
-FF in run ho-1). The models hold no derate, although their SDC sets the 5%
+optimistic by that path's spread (up to 13.8 ps on the compared ports at
+FF in run ho-2, 18.9 ps in ho-1). The models hold no derate, although their SDC sets the 5%
 derates, so the hub must apply its own derates to the block's arcs.
 
 Every figure that times a path through the regfiles (the SPEF-based timing,

@@ -204,3 +204,94 @@ each pending row's text shortened to '[pending row]':
 The figures that --record wrote are in runs/signoff.csv. The project's own
 checks ran on the same database with so-2's SS parasitics (own-2, section 3
 of 'Own checks on faulty inputs') and gave the figures of own-1.
+
+so-3: the final database of drt-16 (current RTL)
+================================================
+
+``signoff run signoff/weft_rco.toml -j 8 --record --out build/signoff/so-3``
+on the final database and GDS of drt-16 after ECO eco-7 (RTL of commit
+a773a47, flow of commit 73b4dc1), started at 07:16 with the pending list
+of that commit. Its lines, in the order signoff printed them (notes left
+out, lines cut at 170 characters):
+
+.. code-block:: text
+
+   signoff 1.6d: weft_rco (block, asap7); logs in /var/cache/weft-rco/build/signoff/so-3
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  design       14 of 14 items passed, 52 s
+   OPEN  bench        16 of 17 items passed, 99 s
+           fail run/test=limits: BENCH FAIL: long d2d_tx_ready hold: completion 1292 between segments 1 and 3 not released within 400 cycles (write 1291 unacknowledged), aft
+   PASS  equiv        6 of 6 items passed, 108 s
+   OPEN  coverage     1 of 2 items passed, 112 s
+           error run: run test=limits of weft_rco_tb does not pass: BENCH FAIL: long d2d_tx_ready hold: completion 1292 between segments 1 and 3 not released within 400 cycl
+   OPEN  mutants      0 of 1 items passed, 194 s
+           error run: with no mutant on, run test=limits of weft_rco_tb does not pass on the RTL as Yosys reads it: BENCH FAIL: long d2d_tx_ready hold: completion 1292 betwe
+   PASS  rtl          6 of 6 items passed, 830 s
+   PASS  crossings    6 of 6 items passed, 854 s
+   FAIL  gatesim      22 of 24 items passed, 1380 s
+           fail synth/test=limits: fails from seed1, seed2, seed3, ones: BENCH FAIL: long d2d_tx_ready hold: completion 1292 between segments 1 and 3 not released within 400
+           fail final/test=limits: fails from seed1, seed2, seed3, ones: BENCH FAIL: long d2d_tx_ready hold: completion 1292 between segments 1 and 3 not released within 400
+   PASS  grid         7 of 7 items passed, 1547 s
+   PASS  parasitics   3 of 3 items passed, 1904 s
+   FAIL  electrical   9 of 16 items passed, 1904 s
+           fail pending/slew/func/TT: nothing fails under the pending row weft_rco:electrical:slew/func/TT: remove the row
+           fail pending/slew/shift/TT: nothing fails under the pending row weft_rco:electrical:slew/shift/TT: remove the row
+           fail pending/port_buffers: nothing fails under the pending row weft_rco:electrical:port_buffers: remove the row
+           fail slew/func/SS: 2 pins over; worst u_ingress0/_3315_/A1 0.3202 ns (at most 0.32), u_ingress0/_3309_/A1 0.32 ns (at most 0.32) [open: 234 pins over the 320 ps l
+           fail slew/func/FF: 25 pins over; worst u_switch/_45062_/B 0.3315 ns (at most 0.32), u_switch/_44866_/B 0.3314 ns (at most 0.32) [open: 65 pins over 320 ps at FF (
+           fail slew/shift/SS: 2 pins over; worst u_ingress0/_3315_/A1 0.3202 ns (at most 0.32), u_ingress0/_3309_/A1 0.32 ns (at most 0.32) [open: the same 234 pins as in f
+           fail slew/shift/FF: 25 pins over; worst u_switch/_45062_/B 0.3315 ns (at most 0.32), u_switch/_44866_/B 0.3314 ns (at most 0.32) [open: the same 65 pins as in fun
+   FAIL  slack        31 of 38 items passed, 1909 s
+           fail hold/func/TT: -0.005279 ns (at least 0), u_ingress1/port_hdr[36]$_DFF_P_/QN to u_switch/g_egress[1].hdr_skid[12]$_DFF_P_/SI; 6 of 51846 endpoints miss, by 0.
+           fail pending/hold/shift/SS: nothing fails under the pending row weft_rco:slack:hold/shift/SS: remove the row
+           fail pending/output_hold/shift/FF: nothing fails under the pending row weft_rco:slack:output_hold/shift/FF: remove the row
+           fail setup/func/SS: -0.048545 ns (at least 0), u_switch/np_stop_seen[3]$_SDFF_PN1_/QN to u_switch/g_egress[2].hdr_out[29]$_DFFE_PP_/D; 64 of 51870 endpoints miss,
+           fail hold/func/FF: -0.010122 ns (at least 0), u_hold_queue0/rel_skid_handle[1]$_DFFE_PP_/QN to u_switch/g_egress[1].hdr_skid[144]$_DFF_P_/SI; 18 of 51846 endpoint
+           fail hold/shift/TT: -0.005279 ns (at least 0), u_ingress1/port_hdr[36]$_DFF_P_/QN to u_switch/g_egress[1].hdr_skid[12]$_DFF_P_/SI; 6 of 51870 endpoints miss, by 0
+           fail hold/shift/FF: -0.010122 ns (at least 0), u_hold_queue0/rel_skid_handle[1]$_DFFE_PP_/QN to u_switch/g_egress[1].hdr_skid[144]$_DFF_P_/SI; 22 of 51870 endpoin
+   PASS  placement    4 of 4 items passed, 1910 s
+   PASS  corners      11 of 11 items passed, 1910 s
+   PASS  power        5 of 5 items passed, 5825 s
+   FAIL  drc          2 of 9 items passed, 6614 s
+           fail gds/wires: 35 wires, vias or pins of the database are missing from the GDS: on M2 at 128.814 10.143 um, on M2 at 152.754 10.917 um, on M2 at 128.814 15.237 u
+           fail rule/M2.S.2: 3 of 'Min. spacing between two M2' edges, when one edge is > 36 nm : 25nm' at (33.04, 173.01) in weft_rco, (84.63, 106.28) in weft_rco, (13.49, 
+           fail rule/M2.S.6: 903 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (197.06, 99.80) in weft_rco, (197.63, 103.28) in weft_rco, (198.28, 101.15) in w
+           fail rule/M3.S.6: 3713 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (200.69, 103.24) in weft_rco, (201.30, 103.24) in weft_rco, (201.70, 103.28) in
+           fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (37.00, 31.74) in weft_rco, (37.03, 31.74) in weft_rco; stock blocks have none
+           fail rule/V1.M2.EN.2: 39446 of 'enclosure of V1 by M2 on one side : 5nm' at (201.72, 107.27) in weft_rco, (201.72, 102.75) in weft_rco, (204.63, 107.85) in weft_r
+           fail rule/V1.S.3: 25 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm' at (33.04, 173.01) in weft_rco, (33.04, 173
+   PASS  exceptions   3 of 3 items passed, 10204 s
+   PASS  constrained  19 of 19 items passed, 10204 s
+   FAIL  clocks       11 of 16 items passed, 10204 s
+           fail pending/port_skew/func/SS/clk_core: nothing fails under the pending row weft_rco:clocks:port_skew/func/SS/clk_core: remove the row
+           fail pending/port_skew/func/TT/clk_core: nothing fails under the pending row weft_rco:clocks:port_skew/func/TT/clk_core: remove the row
+           fail pending/port_skew/func/FF/clk_core: nothing fails under the pending row weft_rco:clocks:port_skew/func/FF/clk_core: remove the row
+           fail slew/func/TT: 67.248 ps (at most 60), u_d2d_port/rx_port_entry[19]$_DFF_P_/CLK; 15 of 25369 pins over [open: 128.3 ps against 60 ps at the clock pin of u_swi
+           fail slew/shift/TT: 67.248 ps (at most 60), u_d2d_port/rx_port_entry[19]$_DFF_P_/CLK; 15 of 25369 pins over [open: the same 11 clock pins as slew/func/TT (128.3 p
+   PASS  sdc          24 of 24 items passed, 10207 s
+   FAIL  lvs          6 of 7 items passed, 10416 s
+           fail gds/wires: 35 wires, vias or pins of the database are missing from the GDS: on M2 at 128.814 10.143 um, on M2 at 152.754 10.917 um, on M2 at 128.814 15.237 u
+   PASS  ir           2 of 2 items passed, 10526 s
+   PASS  macros       11 of 11 items passed, 10529 s
+
+What it decided:
+
+* Every "nothing fails under the pending row" line is a row of so-2 that
+  this database closed: slew at TT, the scan clock's port buffer, the
+  reset input's hold in shift mode, the output hold of ``d2d_tx_data[43]``
+  and the port registers' skew at all three corners. The rows are removed.
+* New misses, each now a row with its cause: hold at TT (-5.3 ps, scan-input
+  hops), clock-pin slew at TT on one ``clk_d2d`` leaf net (67.2 ps), and
+  the gate-level runs of ``limits`` on both netlists (review row E3).
+* Setup went from -75.0 ps over 91 endpoints (so-2) to -48.5 ps over 64,
+  hold at FF from -12.0 ps over 181 to -10.1 ps over 18, slew at SS from
+  234 pins to 2, and static drop to 2.35% on VDD and 1.45% on VSS.
+* The deck's and the GDS comparison's failures came from the ECO stage,
+  which wrote a database without the router's patches (run record "Router
+  patches lost in the ECO stage"). Run lvs-4 on eco-8's database passed
+  the GDS comparison, and drc-4 on it passed the deck with no judged marker in its 125 windows.

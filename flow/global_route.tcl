@@ -21,4 +21,12 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.10
 
+# Clock nets on M5 to M7, the layer on which the tree stage estimates them
+# (flow/cts.tcl). On cts-11's database this moved the latest register 19.7
+# ps earlier on global-route parasitics and left 424 registers over 350 ps
+# instead of 1,787, with the same total wire and no overflow (probes
+# clkbase and clkm5, run record "Routed clock of the current RTL against its
+# estimate"); routed sign-off had read 389.1 ps at that register (so-3).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
+
 source $::env(WEFT_ROOT)/flow/connect_supplies.tcl

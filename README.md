@@ -39,7 +39,9 @@ router's patches; the stage now applies its swaps to the routed database as
 routed (eco-8, commit 1604161), on which the rule finds none, and on eco-8's
 database the deck (drc-4) and the layout comparison (lvs-4) pass. The rows
 of `signoff/pending` hold every open sign-off item with its figure and
-cause; nothing is signed off until all are closed. Figures below name their
+cause. Since those runs the flow changed in the ECO stage (commit 1604161)
+and in the global route's clock layers (commit b826a47), so `make signoff`
+on the current commit routes again from global route; nothing is signed off until all are closed. Figures below name their
 runs, which are recorded in `runs/rebuild.rst`, `runs/signoff.rst` and
 `runs/handoff.rst`.
 
@@ -109,8 +111,9 @@ Open, each with its reason:
   same tree reads 359.9 and 83.2 ps by that check's measure. Global-route
   probes put the excess in the switch's clock nets and two far-sink
   buffers, and holding clock nets to M5 to M7 at global route took 19.7 ps
-  off the latest register there (probes clkbase and clkm5); neither is in
-  the flow yet. Clock-gate clones did not lower the tree (probe clone).
+  off the latest register there (probes clkbase and clkm5). The clock
+  layers are in the flow since commit b826a47, for the next global route;
+  the far-sink step is not changed yet. Clock-gate clones did not lower the tree (probe clone).
   Clock-pin slew at TT is 67.2 ps on one `clk_d2d` leaf net (15 pins,
   limit 60 ps, so-3); the port registers' skew now passes at every corner.
 - Size: 142,912 standard cells on the current RTL (place-15), against the

@@ -158,9 +158,8 @@ VDD    2.35%        so-3, drt-16's final database (RTL of commit a773a47)
 VSS    1.45%        so-3, as VDD
 =====  ===========  ===================================================
 
-The workload's power was 82.8 mW at sign-off's default corner on drt-11's
-database (run so-2); the power check of so-3 on drt-16's database passed,
-and its figure is to be taken from that run's record. Both figures rest on the regfiles' typical-only model
+The workload's power was 82.45 mW at sign-off's default corner (run so-3,
+drt-16's database). Both figures rest on the regfiles' typical-only model
 and on the fixed 1.5 mW per regfile, so they are estimates.
 
 6 What the bridges must do

@@ -211,8 +211,9 @@ so-3: the final database of drt-16 (current RTL)
 ``signoff run signoff/weft_rco.toml -j 8 --record --out build/signoff/so-3``
 on the final database and GDS of drt-16 after ECO eco-7 (RTL of commit
 a773a47, flow of commit 73b4dc1), started at 07:16 with the pending list
-of that commit. Its lines, in the order signoff printed them (notes left
-out, lines cut at 170 characters):
+of that commit. It took 3 h 21 min (peak 17.8 GB, GNU time). Its lines, in
+the order signoff printed them (notes left out, lines cut at 170
+characters):
 
 .. code-block:: text
 
@@ -278,6 +279,24 @@ out, lines cut at 170 characters):
            fail gds/wires: 35 wires, vias or pins of the database are missing from the GDS: on M2 at 128.814 10.143 um, on M2 at 152.754 10.917 um, on M2 at 128.814 15.237 u
    PASS  ir           2 of 2 items passed, 10526 s
    PASS  macros       11 of 11 items passed, 10529 s
+   FAIL  routing      5 of 24 items passed, 12049 s
+           fail rules/Corner_Spacing/M2: 2710 in /var/cache/weft-rco/build/signoff/so-3/routing/violations.txt: ack_ftag[32] and rst_n at 5.427 209.115 um, beat_data[105] an
+           fail rules/Corner_Spacing/M3: 13718 in /var/cache/weft-rco/build/signoff/so-3/routing/violations.txt: _003_ and net34338 at 88.983 50.244 um, _003_ and net34338 a
+           fail rules/Corner_Spacing/M4: 5597 in /var/cache/weft-rco/build/signoff/so-3/routing/violations.txt: VDD and u_ingress1/_0147_ at 121.514 14.337 um, VSS and u_swi
+           fail rules/Corner_Spacing/M5: 440 in /var/cache/weft-rco/build/signoff/so-3/routing/violations.txt: beat_data[100] and u_switch/net30321 at 76.788 5.936 um, beat_
+           fail rules/Corner_Spacing/M6: 8 in /var/cache/weft-rco/build/signoff/so-3/routing/violations.txt: net33134 and u_switch/net27701 at 56.916 22.320 um, net33700 and
+           fail rules/Corner_Spacing/M7: 5 in /var/cache/weft-rco/build/signoff/so-3/routing/violations.txt: u_switch/net30148 at 40.880 37.488 um, u_switch/net30148 at 40.9
+           fail rules/Lef58EolKeepOut/M2: 3 in /var/cache/weft-rco/build/signoff/so-3/routing/violations.txt: u_tracker2/_06382_ at 100.899 191.736 um, u_tracker2/_06382_ at
+           fail rules/Lef58EolKeepOut/M3: 12 in /var/cache/weft-rco/build/signoff/so-3/routing/violations.txt: bus_range[56] at 53.892 33.075 um, bus_range[56] at 53.901 33.
+           fail rules/Lef58EolKeepOut/M4: 18 in /var/cache/weft-rco/build/signoff/so-3/routing/violations.txt: clknet_0_u_switch/g_input[2].posted_clock[1] at 37.017 31.728 
+           fail rules/Lef58SpacingEndOfLine/M3: 4 in /var/cache/weft-rco/build/signoff/so-3/routing/violations.txt: bus_range[56] at 53.901 33.075 um, net1168 at 98.181 9.11
+           fail rules/Lef58SpacingEndOfLine/M4: 6 in /var/cache/weft-rco/build/signoff/so-3/routing/violations.txt: clknet_0_u_switch/g_input[2].posted_clock[1] at 37.017 31
+           fail rules/Metal_Spacing/M2: 1 in /var/cache/weft-rco/build/signoff/so-3/routing/violations.txt: u_tracker2/_06382_ at 100.899 191.745 um
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL weft_rco (not signed off): 18 passed; failed: gatesim, routing, drc, lvs, slack, clocks, electrical; open: bench, coverage, mutants; not applicable: frozen, 
 
 What it decided:
 
@@ -294,4 +313,13 @@ What it decided:
 * The deck's and the GDS comparison's failures came from the ECO stage,
   which wrote a database without the router's patches (run record "Router
   patches lost in the ECO stage"). Run lvs-4 on eco-8's database passed
-  the GDS comparison, and drc-4 on it passed the deck with no judged marker in its 125 windows.
+  the GDS comparison, and drc-4 on it passed the deck with no judged
+  marker in its 125 windows.
+* The routing check (3 h 21 min, the run's longest) read 53,691 markers
+  of the router's own rules on eco-7's database, most of them corner
+  spacing on M2 to M4, the kind of shape that the lost patches fill; the
+  router had ended with none on the same wires before the ECO (drt-16).
+  That the patches account for all of them is reasoned, not measured: the
+  routing check was not run on eco-8's database, which would take over
+  three hours.
+* Power at the workload: 82.45 mW at the default corner (so-2: 82.8 mW).

@@ -29,21 +29,23 @@ built to GDS once: placed (place-15), its tree built (cts-11), globally
 routed (grt-15), routed with no router violation (drt-16), repaired by
 threshold-voltage swaps (eco-7, again as eco-8 after the fix below) and
 judged by a full `signoff run` (so-3, `runs/signoff.rst`), with the flow of
-commit 73b4dc1. so-3's checks other than routing had reported at this
-landing: 17 pass, bench, coverage and mutants are open on review row E3, and
-gatesim, electrical, slack, drc, clocks and lvs fail, partly on rows of so-2
-that this database closed (its routing check was still running). Its deck
-found 39,446 vias without their M2 enclosure, which the ECO stage had caused
-by writing the database that its extraction had rewritten, dropping the
-router's patches; the stage now applies its swaps to the routed database as
-routed (eco-8, commit 1604161), on which the rule finds none, and on eco-8's
-database the deck (drc-4) and the layout comparison (lvs-4) pass. The rows
-of `signoff/pending` hold every open sign-off item with its figure and
-cause. Since those runs the flow changed in the ECO stage (commit 1604161)
-and in the global route's clock layers (commit b826a47), so `make signoff`
-on the current commit routes again from global route; nothing is signed off until all are closed. Figures below name their
-runs, which are recorded in `runs/rebuild.rst`, `runs/signoff.rst` and
-`runs/handoff.rst`.
+commit 73b4dc1. so-3 gave SIGNOFF FAIL with 18 checks passing: bench,
+coverage and mutants are open on review row E3, and gatesim, routing, drc,
+lvs, slack, clocks and electrical fail, partly on rows of so-2 that this
+database closed. Its deck found 39,446 vias without their M2 enclosure,
+which the ECO stage had caused by writing the database that its extraction
+had rewritten, dropping the router's patches; the stage now applies its
+swaps to the routed database as routed (eco-8, commit 1604161), on which the
+rule finds none, and on eco-8's database the deck (drc-4) and the layout
+comparison (lvs-4) pass; so-3's 53,691 markers of the router's rules are
+taken to come from the same lost patches, which was not measured, because
+the routing check takes over three hours and was not run on eco-8's
+database. The rows of `signoff/pending` hold every open sign-off item with
+its figure and cause. Since those runs the flow changed in the ECO stage
+(commit 1604161) and in the global route's clock layers (commit b826a47), so
+`make signoff` on the current commit routes again from global route; nothing
+is signed off until all are closed. Figures below name their runs, which are
+recorded in `runs/rebuild.rst`, `runs/signoff.rst` and `runs/handoff.rst`.
 
 Closed:
 - Function: the link-reset handshake with a sequence echo (specification
@@ -162,11 +164,11 @@ eco-8 restored). `runs/signoff.csv` is written by `signoff run --record`
 | Static IR drop per rail | 3% | VDD 2.35%, VSS 1.45% | so-3 |
 | DRC markers | none | none in 125 of 625 windows (eco-7's database: 44,092 from the lost patches) | drc-4 (so-3) |
 | Layout against netlist | match | passes | lvs-4 |
-| Router violations | none | 0 | drt-16 |
-| Power at the workload | | check passes; figure in so-3's report | so-3 |
+| Router violations | none | 0 at the router's end (drt-16); 53,691 by sign-off's routing check on eco-7's database without patches, not run on eco-8's | drt-16, so-3 |
+| Power at the workload | | 82.45 mW (regfiles at 1.5 mW each) | so-3 |
 | Hold buffers | under 8% of cell area | 6.98% | own check on drt-16 |
 | SLVT share of instances | at most 35% | 18.00% | own check on drt-16 |
-| Full sign-off | SIGNOFF PASS | not reached: gatesim, electrical, slack and clocks fail (routing still running at this landing) | so-3 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass | so-3 |
 
 ## Use
 

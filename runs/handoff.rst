@@ -26,6 +26,24 @@ The sources, as ``build/handoff/work/source.md5`` records them:
    ed90406daf8071b8ab71e20ac0adb8cf  build/flow/results/asap7/weft_rco/base/6_final.gds
    b1c18d224c3ce5b32e7745d4b9eb06d4  build/flow/results/asap7/weft_rco/base/6_final.v
 
+Run ho-3 built the views again from eco-8's final database (the same
+swaps applied to the routed database with the router's patches, run record
+"Router patches lost in the ECO stage"), through the same make targets with
+``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST`` set to the results
+of ``build/flow2``:
+
+.. code-block:: text
+
+   06a5fc4a5ca73d01c1e9f7cfcf9b0e79  build/flow2/results/asap7/weft_rco/base/6_final.odb
+   b2e0daf20a3c18ab746c492418e3fc86  build/flow2/results/asap7/weft_rco/base/6_final.gds
+   b1c18d224c3ce5b32e7745d4b9eb06d4  build/flow2/results/asap7/weft_rco/base/6_final.v
+
+Its netlist is the same file as ho-2's, and ``make handoff-check`` printed
+the same thirteen PASS lines as for ho-2 (section 3), with the same slacks
+and model differences. The GDS of ho-2 lacks the router's patches; that of
+ho-3 is the one to hand over. The damaged-view test was not run again on
+ho-3.
+
 2. Views
 ========
 

@@ -80,3 +80,4 @@ clone,tree stage of place-15 with clock-gate clones (probe; 640 clones; latest 3
 eco-8,ECO of drt-16 with the swaps applied to the routed database as routed (605 swaps; the router's patches kept),-48.5,-870.8,-11.5,,,,,rebuild.rst
 lvs-4,signoff --only lvs on eco-8's final database (7 of 7 pass; GDS wires complete),,,,,,,,rebuild.rst
 drc-4,signoff --only drc on eco-8's final database (3 of 3 pass; no judged marker in 125 of 625 windows),,,,,0,,,rebuild.rst
+ho-3,hand-off views of eco-8's final database (every read-back passes as in ho-2),,,,,,,,handoff.rst

@@ -77,8 +77,9 @@ Closed:
 - Hand-off: `make handoff` built every view from drt-16's final database,
   and `make handoff-check` read each back in its consumer; the Liberty
   models agree with the block within 2.1 ps on the judged port figures,
-  and each of eleven damaged views fails its check (ho-2,
-  `runs/handoff.rst`).
+  and each of eleven damaged views fails its check (ho-2). ho-3 built and
+  read back the views again from eco-8's database, whose GDS keeps the
+  router's patches (`runs/handoff.rst`).
 - Hold buffers 6.98% of the standard-cell area (limit 8%) and SLVT 18.00%
   of the instances (limit 35%), own checks on drt-16; scan shift passes on
   all eight chains of the final netlist.

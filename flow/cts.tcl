@@ -519,11 +519,13 @@ estimate_parasitics -placement
 # the buffer get a buffer of their own at their centroid, once the tree is
 # legal, because legalization moves some leaf buffers out of the macros. The trunk and tap
 # nets are left alone, because the repairer's buffers on them undid the tap
-# alignment (probe repair60: 100.6 ps of skew). Only the leaf nets of the
-# clk_core taps are looked at.
+# alignment (probe repair60: 100.6 ps of skew). The leaf nets below the
+# clk_core taps and below the clk_d2d root are looked at: in so-3 the 16
+# receive-port registers of the message port sat 40 um south of their
+# clk_d2d leaf buffer (67.2 ps of slew at TT on 15 of them).
 set far_limit [expr {40 * $dbu}]
 set far_nets  0
-set queue     $tap_nets
+set queue     [concat $tap_nets [list $root(clk_d2d)]]
 while {[llength $queue]} {
   set queue [lassign $queue net]
   set driver ""

@@ -81,3 +81,4 @@ eco-8,ECO of drt-16 with the swaps applied to the routed database as routed (605
 lvs-4,signoff --only lvs on eco-8's final database (7 of 7 pass; GDS wires complete),,,,,,,,rebuild.rst
 drc-4,signoff --only drc on eco-8's final database (3 of 3 pass; no judged marker in 125 of 625 windows),,,,,0,,,rebuild.rst
 ho-3,hand-off views of eco-8's final database (every read-back passes as in ho-2),,,,,,,,handoff.rst
+cts-13,tree stage of place-15 with far-sink buffers on the clk_d2d tree too (clk_d2d clock-pin slew 36.6 ps at SS against 62.1; clk_core unchanged),-51.4,-2742,-7.4,,,,,rebuild.rst

@@ -118,7 +118,10 @@ Open, each with its reason:
   layers are in the flow since commit b826a47, for the next global route;
   the far-sink step is not changed yet. Clock-gate clones did not lower the tree (probe clone).
   Clock-pin slew at TT is 67.2 ps on one `clk_d2d` leaf net (15 pins,
-  limit 60 ps, so-3); the port registers' skew now passes at every corner.
+  limit 60 ps, so-3), whose buffer stands 40 um from its sinks; the tree
+  stage's far-sink step now covers the `clk_d2d` tree as well (cts-13:
+  36.6 ps at SS at the tree stage, against 62.1 ps), not yet routed. The
+  port registers' skew now passes at every corner.
 - Size: 142,912 standard cells on the current RTL (place-15), against the
   plan's 50,000 instances; the specification's section 2 gives the excess
   by unit. The L starts at 54.8% in the goal's outline, above the planned

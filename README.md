@@ -42,10 +42,11 @@ taken to come from the same lost patches, which was not measured, because
 the routing check takes over three hours and was not run on eco-8's
 database. The rows of `signoff/pending` hold every open sign-off item with
 its figure and cause. Since those runs the flow changed in the ECO stage
-(commit 1604161) and in the global route's clock layers (commit b826a47), so
-`make signoff` on the current commit routes again from global route; nothing
-is signed off until all are closed. Figures below name their runs, which are
-recorded in `runs/rebuild.rst`, `runs/signoff.rst` and `runs/handoff.rst`.
+(commit 1604161), the global route's clock layers (commit b826a47) and the
+tree stage's far-sink step (commit dcda184), so `make signoff` on the
+current commit builds again from the tree stage; nothing is signed off until
+all are closed. Figures below name their runs, which are recorded in
+`runs/rebuild.rst`, `runs/signoff.rst` and `runs/handoff.rst`.
 
 Closed:
 - Function: the link-reset handshake with a sequence echo (specification

@@ -558,6 +558,7 @@ while {[llength $queue]} {
     lassign [centre [$iterm getInst]] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
       lappend pins [get_pins [$iterm getName]]
+      set far_iterm $iterm
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
@@ -568,6 +569,41 @@ while {[llength $queue]} {
   set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
   insert_buffer -buffer_cell $buffer_name -load_pins $pins -location $location \
     -buffer_name clock_far_$far_nets -net_name clock_far_net_$far_nets
+  # The new buffer is driven from the leaf buffer's own input net, beside
+  # the leaf buffer and not behind it, so that its sinks stand as many
+  # buffers below the gate or tap as their neighbours. Behind the leaf
+  # buffer they came one buffer and one wire later: the two latest
+  # registers of so-3 (g_egress[0].beat_skid[256] and [1], 389.1 ps) sat
+  # 30 ps behind the next, each on a far-sink buffer of its own. The leaf
+  # buffer's input net lies below the same clock gate, so the sinks keep
+  # their gating.
+  # insert_buffer may number the name that it is given, so the buffer is
+  # found as the new driver of a moved sink
+  set far_inst NULL
+  foreach iterm [[$far_iterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set far_inst [$iterm getInst]
+    }
+  }
+  if {$far_inst ne "NULL" && ![is_buffer $far_inst]} {
+    set far_inst NULL
+  }
+  set parent   NULL
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set parent [$iterm getNet]
+    }
+  }
+  if {$far_inst eq "NULL" || $parent eq "NULL"} {
+    utl::error FLW 913 "far-sink buffer of [$net getName] or the input net of [$driver getName] not found"
+  }
+  foreach iterm [$far_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $parent
+    }
+  }
+  puts "far clock sinks: [llength $pins] sinks of [$net getName] on [$far_inst getName], driven from [$parent getName]"
   incr far_nets
 }
 puts "far clock sinks: $far_nets nets given a buffer"

@@ -83,16 +83,25 @@ if {[llength $nets] && $::env(ECO_REROUTE)} {
 # ----------------------------------------------------------------------------
 
 # Global-route parasitics miss the detailed route's detours and coupling,
-# so setup and hold are repaired once more on the block's own extraction.
+# so slew, setup and hold are repaired once more on the block's own
+# extraction.
 # The repair swaps threshold-voltage flavours only (flow/eco_vt.tcl), so
 # that nothing is placed or routed again: a detailed route of the ECO on a
 # routed block held 41.5 GB at a fifth of its first iteration (eco-2 on
 # drt-13), more than the machine leaves beside it.
 proc eco_report {label} {
   sta::delays_invalid
-  puts [format "ECO-REPAIR %-8s setup_wns %8.1f setup_tns %10.1f hold_wns %8.1f slew %5d cap %5d" $label \
+  # slew and capacitance misses at each corner: without -scenes the report
+  # and the counters read the slow corner only
+  set misses {}
+  foreach scene [get_scenes] {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits -scenes $scene
+    lappend misses $scene [regexp -all {VIOLATED} [sta::redirect_string_end]]
+  }
+  puts [format "ECO-REPAIR %-8s setup_wns %8.1f setup_tns %10.1f hold_wns %8.1f slew/cap misses %s" $label \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
-    [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    [expr {1e12 * [sta::worst_slack_cmd min]}] $misses]
 }
 
 if {$::env(ECO_REPAIR)} {
@@ -110,11 +119,18 @@ if {$::env(ECO_REPAIR)} {
   }
 
   source $::env(WEFT_ROOT)/flow/eco_vt.tcl
+  # Slew first, at both corners: on eco-8's database with so-3's
+  # parasitics this took the 2 misses at SS away (two ingress drivers one
+  # flavour faster) and left the 25 at FF at 24, 328.6 ps worst, since the
+  # switch's BUFx10 was then in its fastest flavour already (trial ecoslew)
+  set slew_faster [vt_repair_slew 4 2.0]
+  eco_report slew
   set faster [vt_repair_setup 8 2.0 30.0]
   eco_report setup
   set slower [vt_repair_hold 8 15.0]
   eco_report hold
-  puts [format "ECO-REPAIR %d cells faster, %d slower, SLVT %.1f%% of the cells" $faster $slower [vt_slvt_share]]
+  puts [format "ECO-REPAIR %d cells faster for slew, %d for setup, %d slower, SLVT %.1f%% of the cells" \
+    $slew_faster $faster $slower [vt_slvt_share]]
 
   set changed 0
   set swaps {}

@@ -219,3 +219,89 @@ proc vt_repair_hold {passes setup_floor} {
   }
   return $total
 }
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+
+# The driver of each net with a slew or capacitance miss, at either corner,
+# moves one flavour faster a pass, which raises its drive at the same
+# width; a swap that leaves its output under the hold floor is undone.
+# Sign-off run so-3 read 25 pins at FF up to 331.5 ps (one BUFx10 net of
+# 91 sinks in the switch) and 2 at SS at 320.2 ps (BUFx5 nets of ingress
+# 0), which the global-route repair had passed.
+proc vt_slew_drivers {} {
+  set drivers [dict create]
+  set unread 0
+  # Without -scenes the report reads the first scene only (trial on
+  # eco-8's database: 2 pins at the slow corner, none of the 25 at the
+  # fast one)
+  set text ""
+  foreach scene [get_scenes] {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits -scenes $scene
+    append text [sta::redirect_string_end] \n
+  }
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line match name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      incr unread
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      incr unread
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[[$inst getMaster] isBlock] || [vt_drives_clock $inst]} {
+        continue
+      }
+      dict set drivers $inst 1
+    }
+  }
+  if {$unread} {
+    utl::error FLW 932 "$unread slew or capacitance violators of the report not found in the design"
+  }
+  return [dict keys $drivers]
+}
+
+proc vt_repair_slew {passes hold_floor} {
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    sta::delays_invalid
+    set drivers [vt_slew_drivers]
+    if {![llength $drivers]} {
+      break
+    }
+    set swapped {}
+    foreach inst $drivers {
+      set next [vt_next $inst 1]
+      if {$next eq ""} {
+        continue
+      }
+      lappend swapped $inst [$inst getMaster]
+      $inst swapMaster $next
+    }
+    set undone 0
+    foreach {inst master} $swapped {
+      if {[vt_output_slack $inst min] < $hold_floor} {
+        $inst swapMaster $master
+        incr undone
+      }
+    }
+    set count [expr {[llength $swapped] / 2 - $undone}]
+    incr total $count
+    sta::delays_invalid
+    puts [format "ECO-VT slew pass %d: %d drivers with a slew or capacitance miss, %d cells faster, %d undone for hold, %d drivers left" \
+      $pass [llength $drivers] $count $undone [llength [vt_slew_drivers]]]
+    if {!$count} {
+      break
+    }
+  }
+  return $total
+}

@@ -26,7 +26,9 @@
 #   it against scan_clk and so-1 read -23.1 ps there at every corner, while
 #   the path's own bound (888.9 ps) has hundreds of ps to spare;
 # - slew and capacitance margins of 20%, since extraction gave some nets up
-#   to 20% more slew than global route (so-1: 383 ps against 320);
+#   to 20% more slew than global route (so-1: 383 ps against 320); the
+#   slew margin is 30% since so-3, which read 331.5 ps at FF on a net
+#   that global route had passed, and the slew repair runs again last;
 # - setup and hold margins of 10 ps, since extraction moved the worst
 #   setup slack from -14.5 to -75.0 ps and hold from -7.1 to -12.0 ps;
 # - a hold cap of 5% of the instances: at 3% the trial (grt-14) stopped at
@@ -50,8 +52,17 @@ proc grt_repair_status {tag} {
     $tag [clock format [clock seconds] -format %T] \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
     [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
-    > $::env(REPORTS_DIR)/5_1_grt_repair_$tag.drv
+  # each corner on its own: without -scenes the report reads the slow one
+  # only, and so-3's 25 slew misses were all at FF
+  set handle [open $::env(REPORTS_DIR)/5_1_grt_repair_$tag.drv w]
+  foreach scene [get_scenes] {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 -scenes $scene
+    set text [sta::redirect_string_end]
+    puts $handle "corner $scene\n$text"
+    puts "GRT-REPAIR $tag $scene slew/capacitance/fanout violators [regexp -all {VIOLATED} $text]"
+  }
+  close $handle
 }
 
 grt_repair_status start
@@ -83,8 +94,16 @@ estimate_parasitics -global_routing
 puts "GRT-REPAIR reset path after:"
 report_checks -path_delay max -to $reset_d -digits 1
 
+# A fanout bound for this repair only (the sign-off constraints set none).
+# The slew misses of so-3 on drt-16 sat on placement buffers of large
+# fanout: 25 pins at FF up to 331.5 ps on one BUFx10 net of 91 sinks in
+# the switch, and the 2 pins at SS on BUFx5 nets of 62 and 63 sinks in
+# ingress 0, while global route had read no slew over the limit on them.
+# 46 signal nets of drt-16 have more than 64 sinks.
+set_max_fanout 64 [current_design]
+
 global_route -start_incremental
-repair_design -verbose -slew_margin 20 -cap_margin 20
+repair_design -verbose -slew_margin 30 -cap_margin 20
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -110,6 +129,16 @@ set_dont_use $delay_cells
 puts "GRT-REPAIR hold buffers [expr {[llength [[ord::get_db_block] getInsts]] - $before_hold}]"
 estimate_parasitics -global_routing
 grt_repair_status hold
+
+# Setup and hold repair add and resize cells after the slew repair, and
+# their delay cells drive weakly, so the slew and capacitance repair runs
+# once more at the end
+global_route -start_incremental
+repair_design -verbose -slew_margin 30 -cap_margin 20
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+grt_repair_status final
 
 
 report_checks -path_delay max -fields {fanout cap slew} -digits 1

@@ -82,3 +82,4 @@ lvs-4,signoff --only lvs on eco-8's final database (7 of 7 pass; GDS wires compl
 drc-4,signoff --only drc on eco-8's final database (3 of 3 pass; no judged marker in 125 of 625 windows),,,,,0,,,rebuild.rst
 ho-3,hand-off views of eco-8's final database (every read-back passes as in ho-2),,,,,,,,handoff.rst
 cts-13,tree stage of place-15 with far-sink buffers on the clk_d2d tree too (clk_d2d clock-pin slew 36.6 ps at SS against 62.1; clk_core unchanged),-51.4,-2742,-7.4,,,,,rebuild.rst
+rt-1,signoff --only routing on eco-8's final database (6 of 6 pass; 1049 s at 6 cores),,,,,0,,,rebuild.rst

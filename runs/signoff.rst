@@ -319,7 +319,8 @@ What it decided:
   of the router's own rules on eco-7's database, most of them corner
   spacing on M2 to M4, the kind of shape that the lost patches fill; the
   router had ended with none on the same wires before the ECO (drt-16).
-  That the patches account for all of them is reasoned, not measured: the
-  routing check was not run on eco-8's database, which would take over
-  three hours.
+  Run rt-1 later ran the routing check alone on eco-8's database, which
+  keeps the patches: it passed 6 of 6 items in 17.5 minutes (run record
+  "Routing check on eco-8's database"), so the patches account for the
+  markers; in so-3 the check had shared the cores with every other check.
 * Power at the workload: 82.45 mW at the default corner (so-2: 82.8 mW).

@@ -37,10 +37,9 @@ which the ECO stage had caused by writing the database that its extraction
 had rewritten, dropping the router's patches; the stage now applies its
 swaps to the routed database as routed (eco-8, commit 1604161), on which the
 rule finds none, and on eco-8's database the deck (drc-4) and the layout
-comparison (lvs-4) pass; so-3's 53,691 markers of the router's rules are
-taken to come from the same lost patches, which was not measured, because
-the routing check takes over three hours and was not run on eco-8's
-database. The rows of `signoff/pending` hold every open sign-off item with
+comparison (lvs-4) pass; so-3's 53,691 markers of the router's rules came
+from the same lost patches, since sign-off's routing check passes on
+eco-8's database (rt-1, 17.5 minutes alone). The rows of `signoff/pending` hold every open sign-off item with
 its figure and cause. Since those runs the flow changed in the ECO stage
 (commit 1604161), the global route's clock layers (commit b826a47) and the
 tree stage's far-sink step (commit dcda184), so `make signoff` on the
@@ -169,7 +168,7 @@ eco-8 restored). `runs/signoff.csv` is written by `signoff run --record`
 | Static IR drop per rail | 3% | VDD 2.35%, VSS 1.45% | so-3 |
 | DRC markers | none | none in 125 of 625 windows (eco-7's database: 44,092 from the lost patches) | drc-4 (so-3) |
 | Layout against netlist | match | passes | lvs-4 |
-| Router violations | none | 0 at the router's end (drt-16); 53,691 by sign-off's routing check on eco-7's database without patches, not run on eco-8's | drt-16, so-3 |
+| Router violations | none | 0 at the router's end (drt-16); 53,691 by sign-off's routing check on eco-7's database without patches; routing check passes on eco-8's (6 of 6) | drt-16, so-3, rt-1 |
 | Power at the workload | | 82.45 mW (regfiles at 1.5 mW each) | so-3 |
 | Hold buffers | under 8% of cell area | 6.98% | own check on drt-16 |
 | SLVT share of instances | at most 35% | 18.00% | own check on drt-16 |

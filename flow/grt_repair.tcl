@@ -94,14 +94,8 @@ estimate_parasitics -global_routing
 puts "GRT-REPAIR reset path after:"
 report_checks -path_delay max -to $reset_d -digits 1
 
-# A fanout bound for this repair only (the sign-off constraints set none).
-# The slew misses of so-3 on drt-16 sat on placement buffers of large
-# fanout: 25 pins at FF up to 331.5 ps on one BUFx10 net of 91 sinks in
-# the switch, and the 2 pins at SS on BUFx5 nets of 62 and 63 sinks in
-# ingress 0, while global route had read no slew over the limit on them.
-# 46 signal nets of drt-16 have more than 64 sinks.
-set_max_fanout 64 [current_design]
-
+# No fanout bound: one of 64 (grt-16a) buffered 107 nets and left 2,046
+# pins at up to 415 ps of slew and setup at -156.7 ps against -92.3 ps
 global_route -start_incremental
 repair_design -verbose -slew_margin 30 -cap_margin 20
 detailed_placement

@@ -251,6 +251,27 @@ proc remove_idle_buffers {} {
   puts "removed $removed idle clock buffers"
 }
 
+# Mean clock arrival of the registers below the roots, through clock gates
+proc register_mean {roots} {
+  set total 0.0
+  set count 0
+  foreach root $roots {
+    lassign [tree_below $root] nets sinks
+    foreach sink $sinks {
+      set inst [$sink getInst]
+      set registers [list $sink]
+      if {[is_gate $inst]} {
+        lassign [tree_below [[$inst getFirstOutput] getNet]] gated_nets registers
+      }
+      foreach register $registers {
+        set total [expr {$total + [arrival $register]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$total / $count}]
+}
+
 # ----------------------------------------------------------------------------
 # Roots
 # ----------------------------------------------------------------------------
@@ -414,6 +435,126 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # ----------------------------------------------------------------------------
+# Delay chains
+# ----------------------------------------------------------------------------
+
+# The builder pads each tap's branches with delay buffers by its own delay
+# model, which the placement estimate does not follow: in probe td-base
+# the free registers of tap se came 31 ps behind its gated
+# branch, and the other two taps each took a trunk buffer to follow. Top
+# down, a delay buffer whose registers trail the tap's mean by more than
+# half a buffer is bypassed.
+set buffer_delay 15.0
+set bypassed 0
+foreach name {sw se nw} net $tap_nets {
+  set again 1
+  while {$again} {
+    set again 0
+    set tap_mean [register_mean [list $net]]
+    lassign [tree_below $net] nets sinks
+    set delays {}
+    foreach tree_net $nets {
+      set output [$tree_net getFirstOutput]
+      if {$output ne "NULL" && [string match *delaybuf_* [[$output getInst] getName]]} {
+        lappend delays [list [$output getInst] [arrival [[$output getInst] findITerm A]]]
+      }
+    }
+    set skipped [dict create]
+    foreach item [lsort -real -index 1 $delays] {
+      set delay [lindex $item 0]
+      if {[dict exists $skipped $delay]} {
+        continue
+      }
+      set output_net [[$delay getFirstOutput] getNet]
+      if {[catch {register_mean [list $output_net]} below_mean]} {
+        continue
+      }
+      set late [expr {$below_mean - $tap_mean}]
+      if {$late <= $buffer_delay / 2} {
+        continue
+      }
+      lassign [tree_below $output_net] below_nets below_sinks
+      foreach below_net $below_nets {
+        set below_output [$below_net getFirstOutput]
+        if {$below_output ne "NULL"} {
+          dict set skipped [$below_output getInst] 1
+        }
+      }
+      set input_net [[$delay findITerm A] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      puts [format "tap %s: %s bypassed, its registers %.1f ps behind the tap mean" $name [$delay getName] $late]
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output_net
+      incr bypassed
+      set again 1
+    }
+    if {$again} {
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+    }
+  }
+}
+puts "$bypassed delay buffers bypassed"
+
+# Early branches
+# The other way round, a clock gate or free-register root whose registers
+# lead the tap's mean by more than half a buffer gets buffers in front of
+# its clock pin. In probe td-farmid the registers of
+# u_tx_write entry[15] led their tap by 31 ps and set the block's
+# earliest arrival.
+set added 0
+foreach name {sw se nw} net $tap_nets {
+  set tap_mean [register_mean [list $net]]
+  lassign [tree_below $net] nets sinks
+  set units {}
+  foreach sink $sinks {
+    if {[is_gate [$sink getInst]]} {
+      lappend units [$sink getInst]
+    }
+  }
+  foreach tree_net $nets {
+    set output [$tree_net getFirstOutput]
+    if {$output ne "NULL" && [string match clkbuf_regs_* [[$output getInst] getName]]} {
+      lappend units [$output getInst]
+    }
+  }
+  foreach unit $units {
+    if {[catch {register_mean [list [[$unit getFirstOutput] getNet]]} unit_mean]} {
+      continue
+    }
+    set count [expr {int(round(($tap_mean - $unit_mean) / $buffer_delay))}]
+    if {$count <= 0} {
+      continue
+    }
+    set pin [unit_pin $unit]
+    lassign [$unit getLocation] unit_x unit_y
+    for {set index 0} {$index < $count} {incr index} {
+      set delay     [odb::dbInst_create $block $buffer clock_delay_$added]
+      set delay_net [odb::dbNet_create $block clock_delay_net_$added]
+      $delay_net setSigType CLOCK
+      $delay setLocation $unit_x $unit_y
+      $delay setPlacementStatus PLACED
+      set input_net [$pin getNet]
+      $pin disconnect
+      [$delay findITerm A] connect $input_net
+      [$delay findITerm Y] connect $delay_net
+      $pin connect $delay_net
+      incr added
+    }
+    puts [format "tap %s: %s %.1f ps ahead of the tap mean, %d buffers added" $name [$unit getName] \
+      [expr {$tap_mean - $unit_mean}] $count]
+  }
+}
+puts "$added delay buffers added"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# ----------------------------------------------------------------------------
 # Tap alignment
 # ----------------------------------------------------------------------------
 
@@ -423,27 +564,6 @@ sta::worst_slack_cmd max
 # place-13 this gave 52.5 ps of skew and 326.1 ps of insertion, against
 # 96.0 and 349.2 ps when each gated branch and register group was hung
 # anew by arrival (probes base and tapalign, run record of the rebuild).
-proc register_mean {roots} {
-  set total 0.0
-  set count 0
-  foreach root $roots {
-    lassign [tree_below $root] nets sinks
-    foreach sink $sinks {
-      set inst [$sink getInst]
-      set registers [list $sink]
-      if {[is_gate $inst]} {
-        lassign [tree_below [[$inst getFirstOutput] getNet]] gated_nets registers
-      }
-      foreach register $registers {
-        set total [expr {$total + [arrival $register]}]
-        incr count
-      }
-    }
-  }
-  return [expr {$total / $count}]
-}
-
-set buffer_delay 15.0
 set latest_tap 0.0
 foreach name {sw se nw} net $tap_nets {
   set tap_time($name) [register_mean [list $net]]
@@ -516,8 +636,8 @@ estimate_parasitics -placement
 # The builder leaves a few leaf buffers far from some of their sinks (in
 # place-13's tree, six egress skid registers 100 um from their buffer, 84.7
 # ps of slew at TT against sign-off's 60 ps). Sinks more than 40 um from
-# the buffer get a buffer of their own at their centroid, once the tree is
-# legal, because legalization moves some leaf buffers out of the macros. The trunk and tap
+# the buffer get a buffer of their own, once the tree is legal, because
+# legalization moves some leaf buffers out of the macros. The trunk and tap
 # nets are left alone, because the repairer's buffers on them undid the tap
 # alignment (probe repair60: 100.6 ps of skew). The leaf nets below the
 # clk_core taps and below the clk_d2d root are looked at: in so-3 the 16
@@ -566,7 +686,13 @@ while {[llength $queue]} {
   if {![llength $pins]} {
     continue
   }
-  set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+  # The buffer goes halfway between the leaf buffer and the far sinks. At
+  # their centroid, six such buffers stretched the parent net of
+  # g_input[3] posted_clock[2] to 93 um, with 53 ps of wire delay and
+  # 161 ps of slew at their inputs (probe td-base); beside the leaf
+  # buffer, the far registers saw up to 60.6 ps of slew (probe td-far).
+  set location [list [expr {($sum_x / [llength $pins] + $driver_x) / 2 / $dbu}] \
+    [expr {($sum_y / [llength $pins] + $driver_y) / 2 / $dbu}]]
   insert_buffer -buffer_cell $buffer_name -load_pins $pins -location $location \
     -buffer_name clock_far_$far_nets -net_name clock_far_net_$far_nets
   # The new buffer is driven from the leaf buffer's own input net, beside

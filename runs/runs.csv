@@ -83,3 +83,5 @@ drc-4,signoff --only drc on eco-8's final database (3 of 3 pass; no judged marke
 ho-3,hand-off views of eco-8's final database (every read-back passes as in ho-2),,,,,,,,handoff.rst
 cts-13,tree stage of place-15 with far-sink buffers on the clk_d2d tree too (clk_d2d clock-pin slew 36.6 ps at SS against 62.1; clk_core unchanged),-51.4,-2742,-7.4,,,,,rebuild.rst
 rt-1,signoff --only routing on eco-8's final database (6 of 6 pass; 1049 s at 6 cores),,,,,0,,,rebuild.rst
+td-balance,tree stage probe on place-15 with delay chains trimmed and balanced and far-sink buffers halfway (estimate: latest 334.4 ps; spread 65.7 ps; 52.3 ps among registers),,,,,,,,rebuild.rst
+grt-16a,global-route repair of cts-14 with a fanout bound of 64 (stopped: 2046 slew misses at up to 415 ps; setup -156.7 ps),-156.7,-84759,,0,,,,rebuild.rst

@@ -40,11 +40,13 @@ rule finds none, and on eco-8's database the deck (drc-4) and the layout
 comparison (lvs-4) pass; so-3's 53,691 markers of the router's rules came
 from the same lost patches, since sign-off's routing check passes on
 eco-8's database (rt-1, 17.5 minutes alone). The rows of `signoff/pending` hold every open sign-off item with
-its figure and cause. Since those runs the flow changed in the ECO stage
-(commit 1604161), the global route's clock layers (commit b826a47) and the
-tree stage's far-sink step (commit dcda184), so `make signoff` on the
-current commit builds again from the tree stage; nothing is signed off until
-all are closed. Figures below name their runs, which are recorded in
+its figure and cause. Since those runs the flow changed at the tree stage (commits dcda184,
+95f1fb5 and ae53463), at global route (commits b826a47 and 3ab0477) and in
+the ECO stage (commits 1604161 and 95f1fb5), so `make signoff` on the
+current commit builds again from the tree stage. That rebuild (cts-15 and
+on, `runs/rebuild.rst`) was running at this landing: its tree and global
+route are recorded, and no routed or sign-off figure of it is in this
+README. Nothing is signed off until every item below is closed. Figures below name their runs, which are recorded in
 `runs/rebuild.rst`, `runs/signoff.rst` and `runs/handoff.rst`.
 
 Closed:
@@ -108,20 +110,27 @@ Open, each with its reason:
   clock makes them later than the tree's estimate, and the swaps cannot
   slow a wire from Q to SI.
 - Slew: 2 pins at 320.2 ps at SS and 25 pins up to 331.5 ps at FF against
-  320 ps (so-3); the ECO stage repairs no slew.
+  320 ps (so-3). The ECO stage now swaps the driver of each slew miss to a
+  faster flavour at both corners (trial on eco-8's database: the two SS
+  misses go, 24 of the FF misses stay, because their buffer had no faster
+  flavour), and the global-route repair runs its slew pass with a 30%
+  margin and again after the hold repair. A fanout bound of 64 and an
+  upsizing of large-fanout drivers at global route were tried and taken
+  out (grt-16a). Not yet routed.
 - Clock tree: routed insertion 389.1 ps (limit 350) and skew 113.9 ps
-  (limit 80) by the own check on drt-16; the tree stage's estimate of the
-  same tree reads 359.9 and 83.2 ps by that check's measure. Global-route
-  probes put the excess in the switch's clock nets and two far-sink
-  buffers, and holding clock nets to M5 to M7 at global route took 19.7 ps
-  off the latest register there (probes clkbase and clkm5). The clock
-  layers are in the flow since commit b826a47, for the next global route;
-  the far-sink step is not changed yet. Clock-gate clones did not lower the tree (probe clone).
-  Clock-pin slew at TT is 67.2 ps on one `clk_d2d` leaf net (15 pins,
-  limit 60 ps, so-3), whose buffer stands 40 um from its sinks; the tree
-  stage's far-sink step now covers the `clk_d2d` tree as well (cts-13:
-  36.6 ps at SS at the tree stage, against 62.1 ps), not yet routed. The
-  port registers' skew now passes at every corner.
+  (limit 80) by the own check on drt-16. The tree stage now bypasses the
+  builder's delay buffers where their registers trail the tap, buffers
+  branches that lead it, and places far-sink buffers halfway to their
+  sinks (commit ae53463, tree-depth probes td-base to td-balance): by the
+  own check's measure its estimate reads 334.4 ps latest and 65.7 ps of
+  spread (cts-15), against 359.9 and 83.2 ps (cts-11, cts-14). With the
+  clock nets held to M5 to M7, global route read 6.8 ps above the estimate
+  on cts-14 (grt-16), against about 30 ps on grt-15. The tracker regfiles'
+  offsets come out smaller than the scheduled 50 ps at the tree stage.
+  Clock-pin slew at TT was 67.2 ps on one `clk_d2d` leaf net (15 pins,
+  limit 60 ps, so-3); the far-sink step covers the `clk_d2d` tree since
+  cts-13 (36.6 ps at SS at the tree stage, 39.0 ps in cts-15). None of
+  this is routed yet. The port registers' skew passes at every corner.
 - Size: 142,912 standard cells on the current RTL (place-15), against the
   plan's 50,000 instances; the specification's section 2 gives the excess
   by unit. The L starts at 54.8% in the goal's outline, above the planned

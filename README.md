@@ -123,9 +123,9 @@ Open, each with its reason:
   branches that lead it, and places far-sink buffers halfway to their
   sinks (commit ae53463, tree-depth probes td-base to td-balance): by the
   own check's measure its estimate reads 334.4 ps latest and 65.7 ps of
-  spread (cts-15), against 359.9 and 83.2 ps (cts-11, cts-14). With the
-  clock nets held to M5 to M7, global route read 6.8 ps above the estimate
-  on cts-14 (grt-16), against about 30 ps on grt-15. The tracker regfiles'
+  spread (cts-15), against 359.9 and 83.2 ps (cts-11, cts-14), and on
+  global-route parasitics 343.8 ps and 76.3 ps (grt-17), with the clock
+  nets held to M5 to M7. The tracker regfiles'
   offsets come out smaller than the scheduled 50 ps at the tree stage.
   Clock-pin slew at TT was 67.2 ps on one `clk_d2d` leaf net (15 pins,
   limit 60 ps, so-3); the far-sink step covers the `clk_d2d` tree since

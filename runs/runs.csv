@@ -86,4 +86,4 @@ rt-1,signoff --only routing on eco-8's final database (6 of 6 pass; 1049 s at 6 
 td-balance,tree stage probe on place-15 with delay chains trimmed and balanced and far-sink buffers halfway (estimate: latest 334.4 ps; spread 65.7 ps; 52.3 ps among registers),,,,,,,,rebuild.rst
 grt-16a,global-route repair of cts-14 with a fanout bound of 64 (stopped: 2046 slew misses at up to 415 ps; setup -156.7 ps),-156.7,-84759,,0,,,,rebuild.rst
 cts-15,tree stage of place-15 with trimmed and balanced delay chains (latest 334.4 ps and spread 65.7 ps by the own check; stage skew 47.4 ps; 7842 hold buffers; hold met),-34.0,-1028,0.0,,,,,rebuild.rst
-grt-17,global route of cts-15 (no overflow; clock latest 343.8 ps and spread 76.3 ps on global-route parasitics; repair in progress at this landing),-59.3,-9444,-14.6,0,,,,rebuild.rst
+grt-17,global route and repair of cts-15 (no overflow; clock latest 343.8 ps and spread 76.3 ps on global-route parasitics; 8266 hold buffers; no slew miss at SS or FF),-5.0,-8.2,4.0,0,,,,rebuild.rst

@@ -44,9 +44,11 @@ its figure and cause. Since those runs the flow changed at the tree stage (commi
 95f1fb5 and ae53463), at global route (commits b826a47 and 3ab0477) and in
 the ECO stage (commits 1604161 and 95f1fb5), so `make signoff` on the
 current commit builds again from the tree stage. That rebuild (cts-15 and
-on, `runs/rebuild.rst`) was running at this landing: its tree and global
-route are recorded, and no routed or sign-off figure of it is in this
-README. Nothing is signed off until every item below is closed. Figures below name their runs, which are recorded in
+on, `runs/rebuild.rst`, flow of commit ae53463) was in detailed routing
+(drt-17) at this landing: its tree stage and its global route with repair
+are recorded (grt-17: setup -5.0 ps, hold +4.0 ps, no slew miss at either
+corner, on global-route parasitics), and no routed or sign-off figure of
+it is in this README. Nothing is signed off until every item below is closed. Figures below name their runs, which are recorded in
 `runs/rebuild.rst`, `runs/signoff.rst` and `runs/handoff.rst`.
 
 Closed:
@@ -104,7 +106,9 @@ Open, each with its reason:
   arbitration from `np_stop_seen` (41 endpoints, 14 logic levels) and the
   trackers' regfile read addresses, which the read offset's early clock
   costs 29.9 ps (skew schedule, section 4). The ECO's swaps have no faster
-  flavour left on these paths.
+  flavour left on these paths. On the balanced tree the global-route
+  repair left -5.0 ps (grt-17, from `u_retire3/oldest` to tracker 3's
+  read-gate enable), not yet routed.
 - Hold: -10.1 ps at FF and -5.3 ps at TT on scan-input hops into the
   switch's latest gated registers (18 and 6 endpoints, so-3); the routed
   clock makes them later than the tree's estimate, and the swaps cannot

@@ -145,7 +145,10 @@ Open, each with its reason:
   that was added by hand (drt-16), so the build still needs it. The flow's
   stages of this build took 328 minutes and so-3 over three hours, so
   `make signoff` from a clean checkout would take about nine hours, over
-  the six-hour aim; it has not been run.
+  the six-hour aim; it has not been run. In the rebuild the tree stage took
+  41 minutes, global route 16 and its repair 97 (113 on grt-15), and
+  sign-off's routing check took 17.5 minutes alone (rt-1), where it had
+  run for over three hours among the other checks of so-3.
 - Release 1.0 has not been cut: it rests on a `make signoff` from a clean
   checkout, which has not been run.
 - The first picture is of place-8, before the current outline.

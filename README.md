@@ -45,7 +45,9 @@ its figure and cause. Since those runs the flow changed at the tree stage (commi
 the ECO stage (commits 1604161 and 95f1fb5), so `make signoff` on the
 current commit builds again from the tree stage. That rebuild (cts-15 and
 on, `runs/rebuild.rst`, flow of commit ae53463) was in detailed routing
-(drt-17) at this landing: its tree stage and its global route with repair
+(drt-17) at this landing, which ends that run, so `make final` next starts
+again at detailed routing from grt-17's database where the build folder is
+kept: its tree stage and its global route with repair
 are recorded (grt-17: setup -5.0 ps, hold +4.0 ps, no slew miss at either
 corner, on global-route parasitics), and no routed or sign-off figure of
 it is in this README. Nothing is signed off until every item below is closed. Figures below name their runs, which are recorded in

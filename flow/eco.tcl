@@ -127,7 +127,7 @@ if {$::env(ECO_REPAIR)} {
   eco_report slew
   set faster [vt_repair_setup 8 2.0 30.0]
   eco_report setup
-  set slower [vt_repair_hold 8 15.0]
+  set slower [vt_repair_hold 8 5.0 3.0]
   eco_report hold
   puts [format "ECO-REPAIR %d cells faster for slew, %d for setup, %d slower, SLVT %.1f%% of the cells" \
     $slew_faster $faster $slower [vt_slvt_share]]

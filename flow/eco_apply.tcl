@@ -30,10 +30,11 @@ foreach line $lines {
   if {$line eq ""} {
     continue
   }
-  if {[llength $line] != 2} {
+  # Names keep their escaped brackets (register names such as
+  # port_hdr\[88\]), so the line is split as text and not as a Tcl list
+  if {![regexp {^(\S+) (\S+)$} $line match name master_name]} {
     utl::error FLW 928 "unreadable swap line: $line"
   }
-  lassign $line name master_name
   set inst   [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {

@@ -30,7 +30,10 @@ proc vt_usable {name} {
 }
 
 # The next flavour in a direction (+1 faster, -1 slower) with the same
-# width, or an empty string
+# width, or an empty string. The don't-use list bars whole families from
+# insertion (SDF*, *xp*), so a family that is placed already may still
+# change its flavour: the scan flops launching so-4's last hold misses at
+# FF (-2.0 ps, Q to SI) had no slower flavour while SDF* barred them.
 proc vt_next {inst step} {
   set master [$inst getMaster]
   set parts  [vt_flavour [$master getName]]
@@ -44,7 +47,8 @@ proc vt_next {inst step} {
   }
   set name "$stem[lindex $::vt_order $index]"
   set next [[ord::get_db] findMaster $name]
-  if {$next eq "NULL" || ![vt_usable $name] || [$next getWidth] != [$master getWidth]
+  set barred [expr {![vt_usable $name] && [vt_usable [$master getName]]}]
+  if {$next eq "NULL" || $barred || [$next getWidth] != [$master getWidth]
       || ![llength [get_lib_cells -quiet */$name]]} {
     return ""
   }
@@ -164,13 +168,15 @@ proc vt_repair_setup {passes hold_floor slvt_limit} {
 # Hold
 # ----------------------------------------------------------------------------
 
-# On each failing hold path the cell with the most setup slack moves one
-# flavour slower a pass, all chosen on one timing before any swap; a swap
-# that leaves its output without setup slack is undone
-proc vt_repair_hold {passes setup_floor} {
+# On each hold path under the margin the cell with the most setup slack
+# moves one flavour slower a pass, all chosen on one timing before any
+# swap; a swap that leaves its output without setup slack is undone. The
+# margin covers the difference between this extraction and sign-off's,
+# which read 0.5 to 1.3 ps less hold slack on the same paths (eco-10)
+proc vt_repair_hold {passes setup_floor hold_margin} {
   set total 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set ends [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.0]
+    set ends [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $hold_margin]
     if {![llength $ends]} {
       break
     }
@@ -211,7 +217,7 @@ proc vt_repair_hold {passes setup_floor} {
     set count [expr {[llength $swapped] / 2 - $undone}]
     incr total $count
     sta::delays_invalid
-    puts [format "ECO-VT hold pass %d: %d failing endpoints, %d cells slower, %d undone for setup, worst %.1f ps" \
+    puts [format "ECO-VT hold pass %d: %d endpoints under the margin, %d cells slower, %d undone for setup, worst %.1f ps" \
       $pass [llength $ends] $count $undone [expr {1e12 * [sta::worst_slack_cmd min]}]]
     if {!$count} {
       break

@@ -91,7 +91,32 @@ Run own-2 repeated the same command on the same database and netlist with
 the SS parasitics of the complete sign-off run so-2 (whose body is the same
 as so-1's), on 2026-12-24: every line above came out the same.
 
-4. Not checked
+4. The routed database of drt-17
+================================
+
+``make own-checks OWN_SPEF=.../SS.spef`` on the final database of run
+drt-17 after ECO eco-9 (flow of commit 60198a0, RTL of commit a773a47),
+with the SS parasitics of sign-off run so-4, and the final netlist (run
+own-4, 20 minutes). The make target ends with status 1 on the start
+utilization of the L, which is a row of ``signoff/pending``. Every other
+check passes, the clock checks for the first time on this RTL.
+
+.. code-block:: text
+
+   PASS clock_skew  64.2 ps outside the scheduled offsets (limit 80), 64.2 ps among the 24367 sinks without one, earliest u_hold_queue3/g_entry[3].half_a[52]$_DFF_P_/CLK, latest u_switch/g_input[3].g_posted[0].stored[108]$_DFF_P_/CLK, SPEF SS.spef
+   PASS clock_offsets  2 scheduled (limit 100.0 ps each) tracker_read -32.8 ps for -50.0 over 4 pins, tracker_write -32.3 ps for -50.0 over 4 pins
+   PASS clock_insertion  332.4 ps at u_switch/g_input[3].g_posted[0].stored[108]$_DFF_P_/CLK (limit 350), 24351 register and 24 regfile clock pins
+   PASS gray_skew  worst 32.7 ps on u_d2d_port/u_tx_read/read_gray (limit 150), u_rx_write/write_gray 15.6, u_rx_read/read_gray 18.4, u_tx_write/write_gray 22.0, u_tx_read/read_gray 32.7 ps, SPEF SS.spef
+   PASS gray_delay  198.9 ps on u_d2d_port/u_rx_read/read_gray[4] against clk_d2d's 888.9 ps, margin 690.0 ps, longest from the launch clock pin 324.4 ps
+   PASS hold_buffer_share  6.85% of standard-cell area (limit under 8%), 16108 hold buffers (1867 named hold) of 1643.9 um2 in 24005.6 um2
+   PASS slvt_share  17.87% of standard-cell instances (limit 35%), 29727 SLVT of 166359
+   FAIL start_utilization  54.8% of the L (plan 53%), 20995 um2 of cells and 2996 um2 of regfiles in 43800 um2
+   PASS reset_sim  42 control outputs known in each of 64 clk_core cycles after both resets (40 cycles) ended, 42 unknown in the first cycle
+   scan_shift: PASS 8 chains, 55920 bits checked
+
+The faulty-input cases of section 2 were not run again on this database.
+
+5. Not checked
 ==============
 
 The reset simulation uses

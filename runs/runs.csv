@@ -87,3 +87,10 @@ td-balance,tree stage probe on place-15 with delay chains trimmed and balanced a
 grt-16a,global-route repair of cts-14 with a fanout bound of 64 (stopped: 2046 slew misses at up to 415 ps; setup -156.7 ps),-156.7,-84759,,0,,,,rebuild.rst
 cts-15,tree stage of place-15 with trimmed and balanced delay chains (latest 334.4 ps and spread 65.7 ps by the own check; stage skew 47.4 ps; 7842 hold buffers; hold met),-34.0,-1028,0.0,,,,,rebuild.rst
 grt-17,global route and repair of cts-15 (no overflow; clock latest 343.8 ps and spread 76.3 ps on global-route parasitics; 8266 hold buffers; no slew miss at SS or FF),-5.0,-8.2,4.0,0,,,,rebuild.rst
+drt-17,detailed route of grt-17 at 8 threads (0 violations; 94.7 min; peak resident 47.8 GB with the swap file in use),,,,,0,,,rebuild.rst
+eco-9,ECO by threshold-voltage swaps on drt-17 (extracted -34.2 ps setup; 248 cells faster; no slew or cap miss at SS or FF; 18 hold endpoints at -2.5 ps left),0.2,0.0,-2.5,,,,,rebuild.rst
+so-4,full signoff run on eco-9's final database (SIGNOFF FAIL; 21 checks pass; failed slack on hold at FF only; clocks and electrical only on pending rows to remove; open bench coverage mutants gatesim on review row E3; 1 h 49 min),0.2,0.0,-2.0,,0,24006,,signoff.rst
+own-4,own checks on eco-9's final database with so-4's SS.spef (clock skew 64.2 ps; insertion 332.4 ps; start utilization 54.8% fails),,,,,,,,own_checks.rst
+ho-4,hand-off views of eco-9's final database built and read back (17 min; Liberty models within 1.9 ps at SS and 1.5 ps at FF),,,,,,,,handoff.rst
+eco-10,ECO with flavour swaps of placed scan flip-flops on drt-17 (scratch folder; sign-off --only: hold -0.7 ps function and -1.3 ps shift at FF),0.6,0.0,-1.3,,,,,rebuild.rst
+eco-11,ECO of commit 49aba0a with a 3 ps hold margin on drt-17 (scratch folder; sign-off --only: hold met in function mode; -1.0 ps on 6 shift-mode port inputs at FF; drc and lvs pass),0.6,0.0,-1.0,,0,,,rebuild.rst

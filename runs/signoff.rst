@@ -324,3 +324,97 @@ What it decided:
   "Routing check on eco-8's database"), so the patches account for the
   markers; in so-3 the check had shared the cores with every other check.
 * Power at the workload: 82.45 mW at the default corner (so-2: 82.8 mW).
+
+so-4: the final database of drt-17 (current RTL, rebuilt flow)
+===============================================================
+
+``signoff run signoff/weft_rco.toml -j 8 --record --out build/signoff/so-4``
+on the final database and GDS of drt-17 after ECO eco-9 (RTL of commit
+a773a47, flow of commit 60198a0, run record "Detailed route of grt-17
+(drt-17) and its ECO (eco-9)"), started at 20:06 with the pending list of
+that commit. It took 1 h 49 min (peak 14.8 GB, GNU time), against 3 h 21
+min for so-3, whose routing check alone had run for over three hours on
+its markers. Its lines, in the order signoff printed them (notes left out,
+lines cut at 170 characters):
+
+.. code-block:: text
+
+   signoff 1.6d: weft_rco (block, asap7); logs in /var/cache/weft-rco/build/signoff/so-4
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  grid         7 of 7 items passed, 80 s
+   OPEN  coverage     1 of 2 items passed, 150 s
+           error run: run test=limits of weft_rco_tb does not pass: BENCH FAIL: long d2d_tx_ready hold: completion 1292 between segments 1 and 3 not released within 400 cycl
+   OPEN  bench        16 of 17 items passed, 152 s
+           fail run/test=limits: BENCH FAIL: long d2d_tx_ready hold: completion 1292 between segments 1 and 3 not released within 400 cycles (write 1291 unacknowledged), aft
+   PASS  equiv        6 of 6 items passed, 157 s
+   OPEN  mutants      0 of 1 items passed, 183 s
+           error run: with no mutant on, run test=limits of weft_rco_tb does not pass on the RTL as Yosys reads it: BENCH FAIL: long d2d_tx_ready hold: completion 1292 betwe
+   PASS  crossings    6 of 6 items passed, 193 s
+   PASS  lvs          7 of 7 items passed, 451 s
+   PASS  macros       11 of 11 items passed, 469 s
+   FAIL  electrical   13 of 17 items passed, 1072 s
+           fail pending/slew/func/SS: nothing fails under the pending row weft_rco:electrical:slew/func/SS: remove the row
+           fail pending/slew/func/FF: nothing fails under the pending row weft_rco:electrical:slew/func/FF: remove the row
+           fail pending/slew/shift/SS: nothing fails under the pending row weft_rco:electrical:slew/shift/SS: remove the row
+           fail pending/slew/shift/FF: nothing fails under the pending row weft_rco:electrical:slew/shift/FF: remove the row
+   PASS  parasitics   3 of 3 items passed, 1077 s
+   FAIL  slack        34 of 39 items passed, 1088 s
+           fail pending/setup/func/SS: nothing fails under the pending row weft_rco:slack:setup/func/SS: remove the row
+           fail pending/hold/func/TT: nothing fails under the pending row weft_rco:slack:hold/func/TT: remove the row
+           fail pending/hold/shift/TT: nothing fails under the pending row weft_rco:slack:hold/shift/TT: remove the row
+           fail hold/func/FF: -0.00203 ns (at least 0), u_ingress1/port_hdr[88]$_DFF_P_/QN to u_switch/g_input[0].g_posted[1].stored[82]$_DFF_P_/SI; 5 of 51846 endpoints mis
+           fail hold/shift/FF: -0.00203 ns (at least 0), u_ingress1/port_hdr[88]$_DFF_P_/QN to u_switch/g_input[0].g_posted[1].stored[82]$_DFF_P_/SI; 11 of 51870 endpoints m
+   PASS  corners      11 of 11 items passed, 1088 s
+   PASS  power        5 of 5 items passed, 1105 s
+   PASS  ir           2 of 2 items passed, 1435 s
+   OPEN  gatesim      22 of 24 items passed, 1815 s
+           fail synth/test=limits: fails from seed1, seed2, seed3, ones: BENCH FAIL: long d2d_tx_ready hold: completion 1292 between segments 1 and 3 not released within 400
+           fail final/test=limits: fails from seed1, seed2, seed3, ones: BENCH FAIL: long d2d_tx_ready hold: completion 1292 between segments 1 and 3 not released within 400
+   PASS  drc          3 of 3 items passed, 2037 s
+   PASS  rtl          6 of 6 items passed, 2069 s
+   PASS  exceptions   3 of 3 items passed, 6064 s
+   PASS  constrained  19 of 19 items passed, 6064 s
+   FAIL  clocks       13 of 15 items passed, 6064 s
+           fail pending/slew/func/TT: nothing fails under the pending row weft_rco:clocks:slew/func/TT: remove the row
+           fail pending/slew/shift/TT: nothing fails under the pending row weft_rco:clocks:slew/shift/TT: remove the row
+   PASS  sdc          24 of 24 items passed, 6066 s
+   PASS  routing      6 of 6 items passed, 6517 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL weft_rco (not signed off): 21 passed; failed: slack, clocks, electrical; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, l
+
+What it decided:
+
+* Setup at SS, slew at every corner, hold at TT and the clock-pin slew at
+  TT pass on this database, so their rows are removed. Setup went from
+  -48.5 ps over 64 endpoints (so-3) to +0.2 ps, slew at SS and FF from 2
+  and 25 pins over to none, and the worst clock-pin slew at TT from 67.2 to
+  45.9 ps. The port registers' skew is at most 24.2 ps for ``clk_core``
+  and 15.4 ps for ``clk_d2d`` (limits 50 and 44.4 ps).
+* Hold at FF is the one timing miss: -2.0 ps over 5 endpoints in function
+  mode and 11 in shift mode, scan-input hops and shift-mode port inputs
+  (run record "Hold at FF after eco-9 (eco-10, eco-11)" gives the cause
+  and the fix).
+* The deck (drc), the layout comparison (lvs) and the routing check pass
+  on this database, the routing check in 6,517 s among the other checks.
+* Static drop 2.35% on VDD and 1.44% on VSS (limit 3%), power at the
+  workload 82.59 mW at TT.
+* bench, coverage, mutants and both gate-level ``limits`` rows stay on
+  review row E3, unchanged.
+
+The own checks ran on the same database with so-4's ``SS.spef`` (run
+own-4, ``make own-checks``): the clock check passes for the first time on
+the current RTL (skew 64.2 ps outside the offsets against 80 ps, insertion
+332.4 ps against 350 ps, tracker offsets 32.8 and 32.3 ps early for a
+scheduled 50), the Gray-code checks, cell shares (hold buffers 6.85%, SLVT
+17.87%), the reset simulation and the scan shift pass, and the start
+utilization of the L misses (54.8% against 53%).

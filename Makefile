@@ -46,13 +46,18 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_ODB) --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # Rebuilds the block to GDS, then runs the sign-off command and the own
-# checks; every step runs, so one miss does not hide the others
+# checks; every step runs, so one miss does not hide the others. The own
+# checks extract the block themselves, so they run beside the sign-off
+# command (20 minutes of own-4 off the wall time) and print when it ends.
 STEP_TIME = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' -o
 
 signoff: final
 	@mkdir -p build/times; failed=0; \
+	$(STEP_TIME) build/times/8_own_checks.time $(MAKE) --no-print-directory own-checks > build/times/own_checks.log 2>&1 & \
+	own=$$!; \
 	$(STEP_TIME) build/times/7_signoff.time signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed=1; \
-	$(STEP_TIME) build/times/8_own_checks.time $(MAKE) --no-print-directory own-checks || failed=1; \
+	wait $$own || failed=1; \
+	cat build/times/own_checks.log; \
 	scripts/stage_times.py $(FLOW_LOGS) build/times || failed=1; \
 	test $$failed -eq 0
 

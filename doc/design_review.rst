@@ -397,7 +397,16 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        gate-level check runs the case on the synthesized and the final
        netlist and fails it there in the same way, from each of its four
        start states (run so-3 on drt-16), so both gate-level rows are
-       listed too. Specification section 18 lists the stall.
+       listed too. Specification section 18 lists the stall. An
+       eight-entry table that merges acknowledgements of one sibling tag
+       while the transmit FIFO holds was built on branch ``e3-coalesce``,
+       where every bench run passes, ``limits`` included, with coverage
+       and mutants met (runs e3-bench-3 and e3-cm-3). A review of that
+       branch left eight rows open there (F1 to F8), among them a backlog
+       that a steady stream of one tag never drains after a hold and a
+       done that waits for acknowledgements that the sibling discards, so
+       the table is not in this RTL, and no synthesis or flow run has
+       judged it.
      - ``bench run +test=limits`` (long ``d2d_tx_ready`` hold): 16 writes
        from the sibling to segment 3 acknowledged with ``d2d_tx_ready``
        low, each in a message of its own, then eight completions between

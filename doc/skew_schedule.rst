@@ -4,9 +4,9 @@ weft-rco Clock Skew Schedule
 
 :Block: ``weft_rco``
 :Status: Figures from the clock-tree stage with placement parasitics
-         (section 3) and from the final database of run drt-16 (RTL of
-         commit a773a47, flow of commit 73b4dc1) with sign-off's
-         extracted parasitics of run so-3 (section 4).
+         (section 3) and from the final database of run drt-17 (RTL of
+         commit a773a47, flow of commit 60198a0) with sign-off's
+         extracted parasitics of run so-4 (section 4).
 
 1 Clock tree
 ============
@@ -141,59 +141,53 @@ section 4 gives it on the routed block.
 4 Routed figures
 ================
 
-The figures below come from the final database of run drt-16 (the
-detailed route of grt-15 after ECO eco-7; RTL of commit a773a47, flow of
-commit 73b4dc1), with the parasitics that sign-off run so-3 extracted from
-it (``SS.spef``; the kit's one set of RC rules serves every corner).
-``scripts/offset_slack.tcl`` loads one corner a session with
-``constraints/func.sdc``; the own clock check (``scripts/check_clock.tcl``)
-reads the SS views and SPEF alone. The read-address slacks are those of
-so-3's own timing at SS and FF.
+The figures below come from the final database of run drt-17 (the
+detailed route of grt-17 after ECO eco-9; RTL of commit a773a47, flow of
+commit 60198a0), with the parasitics that sign-off run so-4 extracted from
+it (``SS.spef`` and ``FF.spef``; the kit's one set of RC rules serves every
+corner). ``scripts/offset_slack.tcl`` loads one corner a session with
+``constraints/func.sdc``, and the own clock check (``scripts/check_clock.tcl``,
+run own-4) reads the SS views and SPEF alone.
 
 Offsets, from the own clock check at SS:
 
 ===================  ===========  ==================  ============
 Pins                 Scheduled    Measured (early)    Limit
 ===================  ===========  ==================  ============
-tracker ``rclk``     50 ps        39.7 ps (4 pins)    within 100 ps
-tracker ``wclk``     50 ps        39.8 ps (4 pins)    within 100 ps
+tracker ``rclk``     50 ps        32.8 ps (4 pins)    within 100 ps
+tracker ``wclk``     50 ps        32.3 ps (4 pins)    within 100 ps
 ===================  ===========  ==================  ============
 
-The registers without an offset spread over 113.9 ps (limit 80 ps), from
-``u_d2d_port/u_tx_write/entry[15].entry_data[26]`` (earliest) to
-``u_switch/g_egress[0].beat_skid[256]`` (latest), and the latest insertion
-delay is 389.1 ps (limit 350 ps): both miss. The tree stage's estimate of
-the same tree read 359.9 ps and 83.2 ps by the check's measure; the
-routed clock nets of the switch are longer than estimated, and the two
-latest registers each sit behind a far-sink buffer of their own (run
-record "Routed clock of the current RTL against its estimate").
+The registers without an offset spread over 64.2 ps (limit 80 ps), from
+``u_hold_queue3/g_entry[3].half_a[52]`` (earliest) to
+``u_switch/g_input[3].g_posted[0].stored[108]`` (latest), and the latest
+insertion delay is 332.4 ps (limit 350 ps): both pass. The tree stage's
+estimate of the same tree read 334.4 ps and 65.7 ps by the check's
+measure (cts-15), so the estimate on M5 to M7 held after routing. The
+offsets come out 17 to 18 ps smaller than scheduled (12.9 to 30.1 ps at
+the tree stage of cts-15). The paths that they serve pass setup and hold
+at both corners, so the schedule is left as it is.
 
-Worst slack of the paths that each offset serves, and of the read
-address that the read offset costs:
+Worst slack of the paths that each offset serves, and of the read address
+that the read offset costs, by ``scripts/offset_slack.tcl`` (read
+address from so-4's own timing):
 
 =====================  ======  ============  ============
 Paths                  Corner  Setup         Hold
 =====================  ======  ============  ============
-tracker read data      SS      6.4 ps        180.8 ps
-tracker read address   SS      -29.9 ps      95.9 ps
-tracker write          SS      67.4 ps       46.9 ps
-tracker read data      FF      344.3 ps      174.2 ps
-tracker read address   FF      285.6 ps      34.1 ps
-tracker write          FF      400.5 ps      2.0 ps
+tracker read data      SS      27.7 ps       204.2 ps
+tracker write          SS      69.0 ps       49.6 ps
+tracker read data      FF      351.7 ps      182.0 ps
+tracker write          FF      402.2 ps      3.8 ps
 =====================  ======  ============  ============
 
 The read data paths run from a regfile's ``rdata_out`` to the epoch
-counters (setup) and the row register (hold); the read address paths from
-the acknowledgement tag registers (setup) and the sweep pointer (hold) to
-``raddr_in``; the write paths end at ``wdata_in``, with the worst hold from
-the row register at FF (2.0 ps). At SS the read offset leaves 6.4 ps to
-the data and takes the address 29.9 ps short (tracker 3; 17 read-address
-endpoints under 0 in trackers 0, 1 and 3), so the offset sits too early for the address
-by more than the data has to spare: the two sides miss together by about
-23.5 ps, which no choice of the offset alone closes. The address path
-(acknowledgement tag register to the regfile's read address) needs its
-own fix.
+counters (setup) and the row register (hold); the write paths end at
+``wdata_in``, with the worst hold from the row register at FF (3.8 ps).
+Setup at SS passes on every path of the block in so-4 (+0.2 ps), so the
+read address, which was 29.9 ps short on drt-16 with an offset of 39.7 ps,
+meets its setup with the smaller offset of this tree.
 
-Hold buffers take 6.98% of the standard-cell area (1,677.3 of 24,028.1
-um2, 16,435 buffers, of which 1,864 are named as hold buffers), under the
-limit of 8%, by the own cell check on the same database.
+Hold buffers take 6.85% of the standard-cell area (1,643.9 of 24,005.6
+um2, 16,108 buffers, of which 1,867 are named as hold buffers), under the
+limit of 8%, by the own cell check on the same database (own-4).

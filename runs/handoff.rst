@@ -1,6 +1,6 @@
-===================================================
-Hand-off views of drt-16 (run ho-2; ho-1 on drt-12)
-===================================================
+=============================================================
+Hand-off views of drt-17 (run ho-4; ho-2 and ho-3 on drt-16)
+=============================================================
 
 1. Source
 =========
@@ -43,6 +43,29 @@ the same thirteen PASS lines as for ho-2 (section 3), with the same slacks
 and model differences. The GDS of ho-2 lacks the router's patches; that of
 ho-3 is the one to hand over. The damaged-view test was not run again on
 ho-3.
+
+Run ho-4 built the views from the final database of drt-17 after ECO
+eco-9 (RTL of commit a773a47, flow of commit 60198a0) with ``make
+handoff`` in 17 minutes, beside sign-off run so-4, and ``make
+handoff-check`` passed every line:
+
+.. code-block:: text
+
+   4dffc176aea088da44006c4de4ca6957  build/flow/results/asap7/weft_rco/base/6_final.odb
+   a1f4fa000513005a0146b7e417552116  build/flow/results/asap7/weft_rco/base/6_final.gds
+   16522c8daa7bc64026cfbf4f68182c56  build/flow/results/asap7/weft_rco/base/6_final.v
+   PASS gds  top cell weft_rco 246.0 x 246.0 um, empty cells fakeregfile_128x64, fakeregfile_64x64 (12 placed), 3615 of 3615 port labels
+   PASS lef  BLOCK 246.0 x 246.0 um, 3615 signal pins, obstruction boxes M1 2, M2 2, M3 1902, M4 1032, M5 1602, M6 777, M7 2, M8 2
+   PASS netlist  linked: 166371 instances, 12 regfiles, 3615 of 3615 declared ports
+   PASS sdc_func  clocks clk_core 1000.0 ps, clk_d2d 888.9 ps; worst slack max 0.21, worst slack min 7.17, tns max 0.00 against the source SDC's
+   PASS sdc_shift  clocks scan_clk 10000.0 ps; worst slack max 6195.36, worst slack min 4.50, tns max 0.00 against the source SDC's
+   PASS liberty_compare_ss  15 judged figures of 20 in the block and 20 in the model, largest difference -1.92 ps, tolerance 5 ps
+   PASS liberty_compare_ff  15 judged figures of 20 in the block and 20 in the model, largest difference -1.53 ps, tolerance 5 ps
+
+The three SPEF and three Liberty lines (not shown) passed as for ho-2.
+The damaged-view test was not run on ho-4. ECO eco-11 of the current flow
+(commit 49aba0a) has not been through the hand-off; its database differs
+from eco-9's by threshold-voltage swaps only.
 
 2. Views
 ========

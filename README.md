@@ -18,40 +18,33 @@ northeast, kept free of cells, wires and straps.
 
 ![routed weft_rco](runs/final.png)
 
-The second picture is the final database of run drt-16 (`make
-final-picture`, RTL of commit a773a47): the signal wires on M4 to M7 and
-the supply straps on M8 and M9 over the L, without cell outlines.
+The second picture is the final database of run drt-17 after ECO eco-9
+(`make final-picture`, RTL of commit a773a47, flow of commit 60198a0): the
+signal wires on M4 to M7 and the supply straps on M8 and M9 over the L,
+without cell outlines.
 
 ## Status
 
-The block is **not signed off**. The current RTL (commit a773a47) has been
-built to GDS once: placed (place-15), its tree built (cts-11), globally
-routed (grt-15), routed with no router violation (drt-16), repaired by
-threshold-voltage swaps (eco-7, again as eco-8 after the fix below) and
-judged by a full `signoff run` (so-3, `runs/signoff.rst`), with the flow of
-commit 73b4dc1. so-3 gave SIGNOFF FAIL with 18 checks passing: bench,
-coverage and mutants are open on review row E3, and gatesim, routing, drc,
-lvs, slack, clocks and electrical fail, partly on rows of so-2 that this
-database closed. Its deck found 39,446 vias without their M2 enclosure,
-which the ECO stage had caused by writing the database that its extraction
-had rewritten, dropping the router's patches; the stage now applies its
-swaps to the routed database as routed (eco-8, commit 1604161), on which the
-rule finds none, and on eco-8's database the deck (drc-4) and the layout
-comparison (lvs-4) pass; so-3's 53,691 markers of the router's rules came
-from the same lost patches, since sign-off's routing check passes on
-eco-8's database (rt-1, 17.5 minutes alone). The rows of `signoff/pending` hold every open sign-off item with
-its figure and cause. Since those runs the flow changed at the tree stage (commits dcda184,
-95f1fb5 and ae53463), at global route (commits b826a47 and 3ab0477) and in
-the ECO stage (commits 1604161 and 95f1fb5), so `make signoff` on the
-current commit builds again from the tree stage. That rebuild (cts-15 and
-on, `runs/rebuild.rst`, flow of commit ae53463) was in detailed routing
-(drt-17) at this landing, which ends that run, so `make final` next starts
-again at detailed routing from grt-17's database where the build folder is
-kept: its tree stage and its global route with repair
-are recorded (grt-17: setup -5.0 ps, hold +4.0 ps, no slew miss at either
-corner, on global-route parasitics), and no routed or sign-off figure of
-it is in this README. Nothing is signed off until every item below is closed. Figures below name their runs, which are recorded in
-`runs/rebuild.rst`, `runs/signoff.rst` and `runs/handoff.rst`.
+The block is **not signed off**. The current RTL (commit a773a47) was
+rebuilt with every flow fix of the closure work (tree stage cts-15, global
+route grt-17, detailed route drt-17 without a router violation, ECO eco-9;
+flow of commit 60198a0, `runs/rebuild.rst`) and judged by a full `signoff
+run` (so-4, `runs/signoff.rst`, 1 h 49 min) and the own checks (own-4,
+`runs/own_checks.rst`). so-4 gave SIGNOFF FAIL with 21 checks passing.
+Setup, slew, capacitance, hold at SS and TT, the clocks, static drop, the
+deck, the layout comparison and the routing check pass. Two kinds of
+item are open: hold at FF, and the function rows of review row E3
+(`limits`, and with it coverage, mutants and both gate-level rows). The
+own clock check passes for the first time on this RTL, and the start
+utilization of the L misses its plan. The ECO stage was then changed
+(commit 49aba0a): its run eco-11 on drt-17's routed database, judged by
+`signoff run --only slack,electrical,drc,lvs` (eco11-t), closes hold in
+function mode and leaves six shift-mode port inputs at -1.0 ps. The flow
+folder's final database is still eco-9's, so `make final` next starts at
+the ECO stage. The rows of `signoff/pending` hold every open item with its
+figure and cause. Nothing is signed off until every item below is closed.
+Figures below name their runs, which are recorded in `runs/rebuild.rst`,
+`runs/signoff.rst`, `runs/own_checks.rst` and `runs/handoff.rst`.
 
 Closed:
 - Function: the link-reset handshake with a sequence echo (specification
@@ -73,30 +66,39 @@ Closed:
 - Release bound over 200 `review` and 100 `ordering` seeds: worst 7 cycles
   (rb-2), and the same on the restructured tracker (tt-2).
 - Gate level: sign-off's gate-level runs pass on the synthesized and the
-  final netlist for every bench run but `limits` (so-3).
-- Routing: drt-16 ended without a router violation or an antenna marker
-  after eight iterations (109 minutes).
-- Static IR drop on the current RTL: VDD 2.35%, VSS 1.45% (so-3, limit 3%).
-- Timing fixes that so-3 shows: the reset input's hold in shift mode
-  (so-2: -23.1 ps) and the output hold of `d2d_tx_data[43]` pass; the
-  scan clock port has its buffer; slew at TT passes.
-- Hand-off: `make handoff` built every view from drt-16's final database,
+  final netlist for every bench run but `limits` (so-4).
+- Setup at SS (+0.2 ps, so-4), slew and capacitance at every corner, hold
+  at SS and TT in both modes, and hold at FF in function mode on eco-11's
+  database (eco11-t).
+- Clocks: the port registers' skew at every corner (at most 24.2 ps for
+  `clk_core`, limit 50 ps) and the clock-pin slew at TT (45.9 ps, limit 60
+  ps) by so-4; by the own check (own-4) the skew outside the offsets is
+  64.2 ps (limit 80 ps) and the insertion delay 332.4 ps (limit 350 ps).
+- Routing: drt-17 ended without a router violation after eight iterations
+  (94.7 minutes), and sign-off's routing check, deck and layout comparison
+  pass on its final database (so-4), and the deck and comparison again on
+  eco-11's (eco11-t).
+- Static IR drop: VDD 2.35%, VSS 1.44% (so-4, limit 3%).
+- Hand-off: `make handoff` built every view from eco-9's final database,
   and `make handoff-check` read each back in its consumer; the Liberty
-  models agree with the block within 2.1 ps on the judged port figures,
-  and each of eleven damaged views fails its check (ho-2). ho-3 built and
-  read back the views again from eco-8's database, whose GDS keeps the
-  router's patches (`runs/handoff.rst`).
-- Hold buffers 6.98% of the standard-cell area (limit 8%) and SLVT 18.00%
-  of the instances (limit 35%), own checks on drt-16; scan shift passes on
-  all eight chains of the final netlist.
+  models agree with the block within 1.9 ps on the judged port figures
+  (ho-4). Each of eleven damaged views failed its check on ho-2's views.
+- Hold buffers 6.85% of the standard-cell area (limit 8%) and SLVT 17.87%
+  of the instances (limit 35%), own checks on drt-17 (own-4); scan shift
+  passes on all eight chains of the final netlist.
 
 Open, each with its reason:
-- Reset review row E3 is a listed miss: with `d2d_tx_ready` held low and
-  16 acknowledgement messages queued, the `limits` run releases none of
-  eight completions between segments in 3,340 cycles (fn-4, and again in
-  so-3 at RTL and gate level), and while it fails the coverage and mutant
-  checks judge nothing (their last figures are rn-2 and rn-3 on commit
-  631a6a1 and tt-3 on the tracker branch). E4 and E5 rest on hub
+- Reset review row E3 is a listed miss on this RTL: with `d2d_tx_ready`
+  held low and 16 acknowledgement messages queued, the `limits` run
+  releases none of eight completions between segments in 3,340 cycles
+  (so-4, at RTL and gate level), and while it fails the coverage and
+  mutant checks judge nothing. A coalescing table for the acknowledgements
+  of the sibling's writes was built on branch `e3-coalesce` (every bench
+  run passes there, `limits` included, with coverage and mutants met; no
+  synthesis or flow run yet). A review of it found eight open rows (F1 to
+  F8 on that branch), among them a backlog that a steady stream of one
+  tag never drains after a hold and a done that waits for acknowledgements
+  that the sibling discards, so it is not merged. E4 and E5 rest on hub
   requirements of integration notes section 7.2, with no model or bench
   run. The every-run release-bound check measures no completion of the
   die-link segment while the link is quiet (row E6). Four resets in flight
@@ -104,53 +106,27 @@ Open, each with its reason:
 - Mutant survivors 24, 92 and 105 (tt-3, the concentrator) have no case
   that shows them; survivor 1 is reached by no legal message (test plan,
   section 4).
-- Setup at SS: -48.5 ps over 64 endpoints (so-3): the switch's egress
-  arbitration from `np_stop_seen` (41 endpoints, 14 logic levels) and the
-  trackers' regfile read addresses, which the read offset's early clock
-  costs 29.9 ps (skew schedule, section 4). The ECO's swaps have no faster
-  flavour left on these paths. On the balanced tree the global-route
-  repair left -5.0 ps (grt-17, from `u_retire3/oldest` to tracker 3's
-  read-gate enable), not yet routed.
-- Hold: -10.1 ps at FF and -5.3 ps at TT on scan-input hops into the
-  switch's latest gated registers (18 and 6 endpoints, so-3); the routed
-  clock makes them later than the tree's estimate, and the swaps cannot
-  slow a wire from Q to SI.
-- Slew: 2 pins at 320.2 ps at SS and 25 pins up to 331.5 ps at FF against
-  320 ps (so-3). The ECO stage now swaps the driver of each slew miss to a
-  faster flavour at both corners (trial on eco-8's database: the two SS
-  misses go, 24 of the FF misses stay, because their buffer had no faster
-  flavour), and the global-route repair runs its slew pass with a 30%
-  margin and again after the hold repair. A fanout bound of 64 and an
-  upsizing of large-fanout drivers at global route were tried and taken
-  out (grt-16a). Not yet routed.
-- Clock tree: routed insertion 389.1 ps (limit 350) and skew 113.9 ps
-  (limit 80) by the own check on drt-16. The tree stage now bypasses the
-  builder's delay buffers where their registers trail the tap, buffers
-  branches that lead it, and places far-sink buffers halfway to their
-  sinks (commit ae53463, tree-depth probes td-base to td-balance): by the
-  own check's measure its estimate reads 334.4 ps latest and 65.7 ps of
-  spread (cts-15), against 359.9 and 83.2 ps (cts-11, cts-14), and on
-  global-route parasitics 343.8 ps and 76.3 ps (grt-17), with the clock
-  nets held to M5 to M7. The tracker regfiles'
-  offsets come out smaller than the scheduled 50 ps at the tree stage.
-  Clock-pin slew at TT was 67.2 ps on one `clk_d2d` leaf net (15 pins,
-  limit 60 ps, so-3); the far-sink step covers the `clk_d2d` tree since
-  cts-13 (36.6 ps at SS at the tree stage, 39.0 ps in cts-15). None of
-  this is routed yet. The port registers' skew passes at every corner.
+- Hold at FF: -2.0 ps over 5 endpoints in function mode and 11 in shift
+  mode on eco-9's database (so-4), scan-input hops whose launching scan
+  flip-flop the ECO could not slow while the don't-use list barred its
+  family. With that fixed and a 3 ps margin (eco-11), six shift-mode port
+  inputs stay at -1.0 ps, because the flow's SDC measures them from the
+  register nearest the mean `scan_clk` arrival on the tree stage's
+  estimate and sign-off from the one nearest the routed mean.
 - Size: 142,912 standard cells on the current RTL (place-15), against the
   plan's 50,000 instances; the specification's section 2 gives the excess
   by unit. The L starts at 54.8% in the goal's outline, above the planned
-  53% (own utilization check), because 53% would need more than the goal's
-  die area.
-- Machine: the detailed router's resident size peaked at 46.7 GiB at 8
-  threads on the 47 GiB machine, and up to 9.4 GiB went to the swap file
-  that was added by hand (drt-16), so the build still needs it. The flow's
-  stages of this build took 328 minutes and so-3 over three hours, so
-  `make signoff` from a clean checkout would take about nine hours, over
-  the six-hour aim; it has not been run. In the rebuild the tree stage took
-  41 minutes, global route 16 and its repair 97 (113 on grt-15), and
-  sign-off's routing check took 17.5 minutes alone (rt-1), where it had
-  run for over three hours among the other checks of so-3.
+  53% (own utilization check, own-4), because 53% would need more than the
+  goal's die area.
+- Machine: the detailed router's resident size peaked at 47.8 GB at 8
+  threads on the 47 GiB machine, with 7 to 8 GiB of the swap file in use
+  (drt-17), so the build still needs the swap file that was added by
+  hand. The flow's stages of this build took 293 minutes (synthesis 8,
+  placement 15, tree 41, global route 16 and its repair 97, detailed route
+  95, ECO 11, final 8) and so-4 took 109, so `make signoff` from a clean
+  checkout would take about 6 h 40 min with the own checks now beside the
+  sign-off command (commit 7ddf9fd), over the six-hour aim; it has not
+  been run.
 - Release 1.0 has not been cut: it rests on a `make signoff` from a clean
   checkout, which has not been run.
 - The first picture is of place-8, before the current outline.
@@ -159,38 +135,37 @@ Open, each with its reason:
 
 The table compares the specification's targets with the latest measured
 figure and the run that gave it. The function rows name their run and
-commit (fn-7 is `make bench` on commit a773a47, the current RTL); so-3,
-the own checks and ho-2 judged drt-16's final database (RTL of commit
-a773a47, flow of commit 73b4dc1; eco-7's database, whose router patches
-eco-8 restored). `runs/signoff.csv` is written by `signoff run --record`
-(so-3).
+commit (fn-7 is `make bench` on commit a773a47, the current RTL); so-4,
+own-4 and ho-4 judged eco-9's final database of drt-17 (RTL of commit
+a773a47, flow of commit 60198a0), and eco11-t eco-11's (flow of commit
+49aba0a). `runs/signoff.csv` is written by `signoff run --record` (so-4).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Payload per segment | 32 GB/s | 32.00 GB/s | fn-7 (`workload`), so-3 |
-| Bench runs | all pass | 11 of 12 (`limits` fails, review row E3, listed miss) | fn-7, so-3 |
-| Gate-level runs | all pass | 22 of 24 (`limits` on both netlists) | so-3 |
+| Payload per segment | 32 GB/s | 32.00 GB/s | fn-7 (`workload`), so-4 |
+| Bench runs | all pass | 16 of 17 items (`limits` fails, review row E3, listed miss) | fn-7, so-4 |
+| Gate-level runs | all pass | 22 of 24 (`limits` on both netlists) | so-4 |
 | Release after the last acknowledgement | 8 cycles | worst 7 cycles over 300 seeds | tt-2 |
-| Coverage, lines and branches | 90% | not judged while `limits` fails; 99.81% of lines, 99.52% of branches on the tracker branch | so-3, tt-3 |
-| Mutants, all and control | 85% | not judged while `limits` fails; 28 of 30, 18 of 20 on the tracker branch | so-3, tt-3 |
+| Coverage, lines and branches | 90% | not judged while `limits` fails; 99.81% of lines, 99.52% of branches on the tracker branch | so-4, tt-3 |
+| Mutants, all and control | 85% | not judged while `limits` fails; 28 of 30, 18 of 20 on the tracker branch | so-4, tt-3 |
 | Synthesized cells | about 50,000 instances planned | 142,912 | place-15 (synth-10) |
-| Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | so-3 |
-| Starting utilization of the L | 53% | 54.8% | own check on drt-16 |
-| Setup at SS | 0 ps | -48.5 ps, 64 endpoints | so-3 |
-| Hold at SS, TT and FF, both modes | 0 ps | -10.1 ps at FF, -5.3 ps at TT; SS passes | so-3 |
-| Slew | 320 ps | 2 pins at 320.2 ps (SS), 25 up to 331.5 ps (FF) | so-3 |
-| clk_core skew outside offsets | 80 ps | 113.9 ps | own check on drt-16 |
-| clk_core insertion delay | 350 ps | 389.1 ps | own check on drt-16 |
-| clk_core port registers' skew | 50 ps | passes at SS, TT and FF | so-3 |
-| Clock-pin slew at TT | 60 ps | 67.2 ps on 15 clk_d2d pins | so-3 |
-| Static IR drop per rail | 3% | VDD 2.35%, VSS 1.45% | so-3 |
-| DRC markers | none | none in 125 of 625 windows (eco-7's database: 44,092 from the lost patches) | drc-4 (so-3) |
-| Layout against netlist | match | passes | lvs-4 |
-| Router violations | none | 0 at the router's end (drt-16); 53,691 by sign-off's routing check on eco-7's database without patches; routing check passes on eco-8's (6 of 6) | drt-16, so-3, rt-1 |
-| Power at the workload | | 82.45 mW (regfiles at 1.5 mW each) | so-3 |
-| Hold buffers | under 8% of cell area | 6.98% | own check on drt-16 |
-| SLVT share of instances | at most 35% | 18.00% | own check on drt-16 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass | so-3 |
+| Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | so-4 |
+| Starting utilization of the L | 53% | 54.8% | own-4 |
+| Setup at SS | 0 ps | +0.2 ps (eco-9), +0.6 ps (eco-11) | so-4, eco11-t |
+| Hold at SS, TT and FF, both modes | 0 ps | FF: -2.0 ps (eco-9); shift mode -1.0 ps on 6 port inputs, function mode met (eco-11); SS and TT pass | so-4, eco11-t |
+| Slew and capacitance | 320 ps | no pin over at any corner | so-4, eco11-t |
+| clk_core skew outside offsets | 80 ps | 64.2 ps | own-4 |
+| clk_core insertion delay | 350 ps | 332.4 ps | own-4 |
+| clk_core port registers' skew | 50 ps | 24.2 ps at most (SS, TT and FF) | so-4 |
+| Clock-pin slew at TT | 60 ps | 45.9 ps | so-4 |
+| Static IR drop per rail | 3% | VDD 2.35%, VSS 1.44% | so-4 |
+| DRC markers | none | none in the deck's windows | so-4, eco11-t |
+| Layout against netlist | match | passes | so-4, eco11-t |
+| Router violations | none | 0 at the router's end; routing check passes (6 of 6) | drt-17, so-4 |
+| Power at the workload | | 82.59 mW at TT (regfiles at 1.5 mW each) | so-4 |
+| Hold buffers | under 8% of cell area | 6.85% | own-4 |
+| SLVT share of instances | at most 35% | 17.87% | own-4 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass | so-4 |
 
 ## Use
 
@@ -208,7 +183,7 @@ eco-8 restored). `runs/signoff.csv` is written by `signoff run --record`
 | `make check-floorplan` | the floorplan and scan-chain rules on the placed database |
 | `make own-checks` | the project's clock, Gray-pointer, cell-share, utilization, reset and scan-shift checks on the final database and netlist; `make test-own-checks` shows each failing on a bad input |
 | `make signoff` | rebuilds to GDS, then runs `signoff` in full and the own checks, and prints the wall time and peak memory of every step (`scripts/stage_times.py`; outside CI) |
-| `make handoff` | the hand-off views (GDS, LEF, netlist, SPEF, SDC, Liberty) in `build/handoff/` from the final database named by `HANDOFF_ODB`, `HANDOFF_GDS` and `HANDOFF_NETLIST` (16 minutes one session at a time, ho-2) |
+| `make handoff` | the hand-off views (GDS, LEF, netlist, SPEF, SDC, Liberty) in `build/handoff/` from the final database named by `HANDOFF_ODB`, `HANDOFF_GDS` and `HANDOFF_NETLIST` (17 minutes one session at a time, ho-4) |
 | `make handoff-check` | reads each hand-off view back in its consumer and compares the timing models with the block; `make test-handoff-check` shows each read-back failing on a damaged view |
 
 `make ci` takes about 90 minutes on 8 cores, most of it synthesis and

@@ -109,6 +109,25 @@ if {$::env(ECO_REPAIR)} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
   read_spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+
+  # The written SDC measures the shift-mode port inputs from the register
+  # nearest the mean scan_clk arrival on the tree stage's estimate, and
+  # sign-off from the one nearest the routed mean, where six of them read
+  # up to 1.0 ps short at FF while this stage saw them pass (eco11-t). The
+  # inputs get the routed reference as a second input delay, so the hold
+  # pass sees the worse of the two.
+  source /opt/signoff/sdc.tcl
+  set shift_outside [at_mean_arrival scan_clk]
+  set shift_inputs {}
+  foreach port [all_inputs] {
+    set name [get_name $port]
+    if {$name ni {scan_clk clk_core clk_d2d scan_en test_mode rst_core_n rst_d2d_n} && ![string match scan_in* $name]} {
+      lappend shift_inputs $port
+    }
+  }
+  set_input_delay {*}$shift_outside -max 3000.0 -add_delay $shift_inputs
+  set_input_delay {*}$shift_outside -min 0.0    -add_delay $shift_inputs
+  puts "ECO shift-mode inputs measured from [get_full_name [lindex $shift_outside end]]"
   eco_report extracted
 
   set cells_before [dict create]

@@ -41,81 +41,26 @@ synchronizers. The insertion delay of
 ``clk_core`` from its pin to the registers is to be at most 350 ps, so the
 hub can balance it with the bridges and the adapter. The table gives the
 clock arrival at the registers' clock pins on the routed block, from the
-clock pin, as sign-off run so-3 measured it on drt-16's final database
-with its extracted parasitics (func mode, no derate). The hub balances
+clock pin, as sign-off run so-4 measured it on the final database of
+drt-17 after ECO eco-9 with its extracted parasitics (func mode, no
+derate). The hub balances
 its bridges and the adapter against the mean, from which the port budgets
 of section 4 count.
 
 ============  ======  =========  ==========  ===========  ===========
 Clock         Corner  Registers  Mean (ps)   Earliest     Latest
 ============  ======  =========  ==========  ===========  ===========
-``clk_core``  SS      24,351     293.9       255.4        361.4
-``clk_core``  TT      24,351     230.3       199.1        285.2
-``clk_core``  FF      24,351     197.4       169.5        245.1
-``clk_d2d``   SS      1,018      235.8       218.0        246.6
-``clk_d2d``   TT      1,018      175.2       157.8        183.5
-``clk_d2d``   FF      1,018      143.5       126.2        151.7
+``clk_core``  SS      24,351     274.0       247.7        306.6
+``clk_core``  TT      24,351     213.9       192.1        245.3
+``clk_core``  FF      24,351     182.6       162.9        215.6
+``clk_d2d``   SS      1,018      227.7       212.3        239.4
+``clk_d2d``   TT      1,018      169.7       154.7        178.7
+``clk_d2d``   FF      1,018      139.4       124.4        147.6
 ============  ======  =========  ==========  ===========  ===========
 
-With the 5% late derate the latest ``clk_core`` register reads 389.1 ps at
-SS (own clock check), over the 350 ps that the block is to meet; this is
-open (``signoff/pending``), and a later release changes these figures.
-
-3 Resets
-========
-
-``rst_core_n`` resets the ``clk_core`` domain and ``rst_d2d_n`` the
-``clk_d2d`` domain. Both are active low and may change at any time relative
-to either clock, because each is synchronized inside the block. Each must
-be held low for at least 16 ``clk_core`` cycles and 16 ``clk_d2d`` cycles
-(16 ns), with both clocks running, because each reset also resets the far
-halves of the message FIFOs through the other clock. The two may be
-asserted and released in any order.
-
-The block keeps posted-write order across any sequence of resets on either
-die only with the guarantees in the table, which the hub must give. The
-handshake that relies on them is described in weft-rco Specification,
-section 10.6.
-
-==  ==========================================================================
-#   Requirement
-==  ==========================================================================
-1   The segment bridges are reset with ``rst_core_n``. A bridge returns no
-    acknowledgement of a write that it took before the block's reset,
-    because such an acknowledgement can lower the count of a new write with
-    the same tag.
-2   The die-to-die adapter delivers every write that the die-link egress
-    handed over before a link-reset message was presented on ``d2d_tx`` to
-    the sibling's die-link bridge ahead of that message, or drops it. The
-    adapter need not wait until the sibling's block has taken the write.
-3   The die-link bridge keeps taking headers and beats from the die-link
-    egress during a link reset, delivering or dropping them, so that the
-    writes for the sibling drain before the link-reset message is sent.
-4   Every write from the sibling carries its foreign tag at the die-link
-    port, and none is for the sibling, because the hub never routes a write
-    from the sibling back to it. The block takes a posted write without a
-    foreign tag to be one of the die-link segment's own devices.
-5   At most 65,535 writes from the sibling are unacknowledged on this die at
-    a time, the range of the block's counter of them.
-6   The die-link bridge presents the posted writes from the sibling in
-    arrival order, ahead of every other header and without a gap, one in
-    each cycle while it holds one. It replaces a presented header of its
-    own devices that the block has not taken by such a write. The block
-    then knows that every write from the sibling is taken once none is
-    presented, and the own posted writes that it holds while the link is
-    quiet never stop the sibling's.
-==  ==========================================================================
-
-Messages in flight to a die in reset need not be dropped. Every link-reset
-done echoes the sequence value of the link-reset message or reply it
-answers, and the block ignores a done left over from before a reset.
-
-While the link is quiet, the header ports of the three segments other than
-the die-link segment are closed, and the die-link port holds the posted
-writes of its own devices and takes at most one header every two cycles.
-The handshake ends when the sibling has
-acknowledged every write that it holds from this die, so a slow bridge on
-the sibling lengthens it.
+With the 5% late derate the latest ``clk_core`` register reads 332.4 ps
+at SS by the own clock check (run own-4), within the 350 ps that the block
+is to meet, and the registers without an offset spread over 64.2 ps.
 
 4 Port budgets
 ==============

@@ -402,7 +402,7 @@ What it decided:
   and 15.4 ps for ``clk_d2d`` (limits 50 and 44.4 ps).
 * Hold at FF is the one timing miss: -2.0 ps over 5 endpoints in function
   mode and 11 in shift mode, scan-input hops and shift-mode port inputs
-  (run record "Hold at FF after eco-9 (eco-10, eco-11)" gives the cause
+  (run record "Hold at FF after eco-9 (eco-10 to eco-12)" gives the cause
   and the fix).
 * The deck (drc), the layout comparison (lvs) and the routing check pass
   on this database, the routing check in 6,517 s among the other checks.

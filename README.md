@@ -33,15 +33,17 @@ run` (so-4, `runs/signoff.rst`, 1 h 49 min) and the own checks (own-4,
 `runs/own_checks.rst`). so-4 gave SIGNOFF FAIL with 21 checks passing.
 Setup, slew, capacitance, hold at SS and TT, the clocks, static drop, the
 deck, the layout comparison and the routing check pass. Two kinds of
-item are open: hold at FF, and the function rows of review row E3
+item were open: hold at FF, since closed by the ECO stage (eco-12), and
+the function rows of review row E3
 (`limits`, and with it coverage, mutants and both gate-level rows). The
 own clock check passes for the first time on this RTL, and the start
 utilization of the L misses its plan. The ECO stage was then changed
-(commit 49aba0a): its run eco-11 on drt-17's routed database, judged by
-`signoff run --only slack,electrical,drc,lvs` (eco11-t), closes hold in
-function mode and leaves six shift-mode port inputs at -1.0 ps. The flow
-folder's final database is still eco-9's, so `make final` next starts at
-the ECO stage. The rows of `signoff/pending` hold every open item with its
+(commits 49aba0a and 66c43d9): its run eco-12 on drt-17's routed
+database, judged by `signoff run --only slack,electrical,drc,lvs`
+(eco12-t), passes every slack and electrical item (setup +0.6 ps, hold
++0.14 ps) and the deck and layout comparison. The flow folder's final
+database is still eco-9's, so `make final` next starts at the ECO stage,
+and no full sign-off run has judged eco-12's database. The rows of `signoff/pending` hold every open item with its
 figure and cause. Nothing is signed off until every item below is closed.
 Figures below name their runs, which are recorded in `runs/rebuild.rst`,
 `runs/signoff.rst`, `runs/own_checks.rst` and `runs/handoff.rst`.
@@ -67,9 +69,12 @@ Closed:
   (rb-2), and the same on the restructured tracker (tt-2).
 - Gate level: sign-off's gate-level runs pass on the synthesized and the
   final netlist for every bench run but `limits` (so-4).
-- Setup at SS (+0.2 ps, so-4), slew and capacitance at every corner, hold
-  at SS and TT in both modes, and hold at FF in function mode on eco-11's
-  database (eco11-t).
+- Timing on eco-12's database (eco12-t): setup +0.6 ps, hold +0.14 ps,
+  both modes at SS, TT and FF, no slew or capacitance miss. On eco-9's
+  (so-4) everything but hold at FF passed. The hold slack leaves no margin
+  for the hub's flat timing, where the sign-off command's closing notes
+  (`signoff help closing`, ASAP7 at 20,000 cells and more) report hold
+  inside a block 4 to 6 ps worse than in the block alone.
 - Clocks: the port registers' skew at every corner (at most 24.2 ps for
   `clk_core`, limit 50 ps) and the clock-pin slew at TT (45.9 ps, limit 60
   ps) by so-4; by the own check (own-4) the skew outside the offsets is
@@ -77,7 +82,7 @@ Closed:
 - Routing: drt-17 ended without a router violation after eight iterations
   (94.7 minutes), and sign-off's routing check, deck and layout comparison
   pass on its final database (so-4), and the deck and comparison again on
-  eco-11's (eco11-t).
+  eco-11's and eco-12's (eco11-t, eco12-t).
 - Static IR drop: VDD 2.35%, VSS 1.44% (so-4, limit 3%).
 - Hand-off: `make handoff` built every view from eco-9's final database,
   and `make handoff-check` read each back in its consumer; the Liberty
@@ -106,13 +111,14 @@ Open, each with its reason:
 - Mutant survivors 24, 92 and 105 (tt-3, the concentrator) have no case
   that shows them; survivor 1 is reached by no legal message (test plan,
   section 4).
-- Hold at FF: -2.0 ps over 5 endpoints in function mode and 11 in shift
-  mode on eco-9's database (so-4), scan-input hops whose launching scan
+- Full sign-off of the current flow: so-4 judged eco-9's database, where
+  hold at FF missed by 2.0 ps (scan-input hops whose launching scan
   flip-flop the ECO could not slow while the don't-use list barred its
-  family. With that fixed and a 3 ps margin (eco-11), six shift-mode port
-  inputs stay at -1.0 ps, because the flow's SDC measures them from the
-  register nearest the mean `scan_clk` arrival on the tree stage's
-  estimate and sign-off from the one nearest the routed mean.
+  family, and shift-mode port inputs measured from a reference register
+  chosen on the tree stage's estimate). Both causes are fixed in the ECO
+  stage and eco-12 passes timing by `signoff run --only`, but the other
+  checks have not run on eco-12's database, and the hand-off views are
+  eco-9's.
 - Size: 142,912 standard cells on the current RTL (place-15), against the
   plan's 50,000 instances; the specification's section 2 gives the excess
   by unit. The L starts at 54.8% in the goal's outline, above the planned
@@ -137,8 +143,8 @@ The table compares the specification's targets with the latest measured
 figure and the run that gave it. The function rows name their run and
 commit (fn-7 is `make bench` on commit a773a47, the current RTL); so-4,
 own-4 and ho-4 judged eco-9's final database of drt-17 (RTL of commit
-a773a47, flow of commit 60198a0), and eco11-t eco-11's (flow of commit
-49aba0a). `runs/signoff.csv` is written by `signoff run --record` (so-4).
+a773a47, flow of commit 60198a0), eco11-t eco-11's (flow of commit
+49aba0a) and eco12-t eco-12's (flow of commit 66c43d9). `runs/signoff.csv` is written by `signoff run --record` (so-4).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -151,16 +157,16 @@ a773a47, flow of commit 60198a0), and eco11-t eco-11's (flow of commit
 | Synthesized cells | about 50,000 instances planned | 142,912 | place-15 (synth-10) |
 | Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | so-4 |
 | Starting utilization of the L | 53% | 54.8% | own-4 |
-| Setup at SS | 0 ps | +0.2 ps (eco-9), +0.6 ps (eco-11) | so-4, eco11-t |
-| Hold at SS, TT and FF, both modes | 0 ps | FF: -2.0 ps (eco-9); shift mode -1.0 ps on 6 port inputs, function mode met (eco-11); SS and TT pass | so-4, eco11-t |
-| Slew and capacitance | 320 ps | no pin over at any corner | so-4, eco11-t |
+| Setup at SS | 0 ps | +0.6 ps (eco-12); +0.2 ps (eco-9) | eco12-t, so-4 |
+| Hold at SS, TT and FF, both modes | 0 ps | +0.14 ps (eco-12); -2.0 ps at FF (eco-9) | eco12-t, so-4 |
+| Slew and capacitance | 320 ps | no pin over at any corner | so-4, eco12-t |
 | clk_core skew outside offsets | 80 ps | 64.2 ps | own-4 |
 | clk_core insertion delay | 350 ps | 332.4 ps | own-4 |
 | clk_core port registers' skew | 50 ps | 24.2 ps at most (SS, TT and FF) | so-4 |
 | Clock-pin slew at TT | 60 ps | 45.9 ps | so-4 |
 | Static IR drop per rail | 3% | VDD 2.35%, VSS 1.44% | so-4 |
-| DRC markers | none | none in the deck's windows | so-4, eco11-t |
-| Layout against netlist | match | passes | so-4, eco11-t |
+| DRC markers | none | none in the deck's windows | so-4, eco12-t |
+| Layout against netlist | match | passes | so-4, eco12-t |
 | Router violations | none | 0 at the router's end; routing check passes (6 of 6) | drt-17, so-4 |
 | Power at the workload | | 82.59 mW at TT (regfiles at 1.5 mW each) | so-4 |
 | Hold buffers | under 8% of cell area | 6.85% | own-4 |

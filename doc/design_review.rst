@@ -404,9 +404,12 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        and mutants met (runs e3-bench-3 and e3-cm-3). A review of that
        branch left eight rows open there (F1 to F8), among them a backlog
        that a steady stream of one tag never drains after a hold and a
-       done that waits for acknowledgements that the sibling discards, so
-       the table is not in this RTL, and no synthesis or flow run has
-       judged it.
+       done that waits for acknowledgements that the sibling discards.
+       Rows F1 to F3 and F6 to F8 were answered on that branch (runs
+       e3-model-10, e3-bench-5 and e3-cm-5), while F4 (the table's order
+       at the sibling's concentrator) and F5 (its timing at 1 GHz) stay
+       open. No second review has read the answers and no synthesis or
+       flow run has judged the table, so it is not in this RTL.
      - ``bench run +test=limits`` (long ``d2d_tx_ready`` hold): 16 writes
        from the sibling to segment 3 acknowledged with ``d2d_tx_ready``
        low, each in a message of its own, then eight completions between

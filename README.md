@@ -103,7 +103,12 @@ Open, each with its reason:
   synthesis or flow run yet). A review of it found eight open rows (F1 to
   F8 on that branch), among them a backlog that a steady stream of one
   tag never drains after a hold and a done that waits for acknowledgements
-  that the sibling discards, so it is not merged. E4 and E5 rest on hub
+  that the sibling discards. Six of them (F1 to F3 and F6 to F8) were then
+  answered on the branch (runs e3-model-10, e3-bench-5 and e3-cm-5 pass;
+  coverage 99.83% of lines and 99.55% of branches, mutants 28 of 30). F4,
+  the order of the table's acknowledgements at the sibling's concentrator,
+  and F5, the table's timing at 1 GHz, stay open, and no second review has
+  read the answers, so the table is not merged. E4 and E5 rest on hub
   requirements of integration notes section 7.2, with no model or bench
   run. The every-run release-bound check measures no completion of the
   die-link segment while the link is quiet (row E6). Four resets in flight

@@ -418,3 +418,19 @@ the current RTL (skew 64.2 ps outside the offsets against 80 ps, insertion
 scheduled 50), the Gray-code checks, cell shares (hold buffers 6.85%, SLVT
 17.87%), the reset simulation and the scan shift pass, and the start
 utilization of the L misses (54.8% against 53%).
+
+so-4b: an unintended repeat of so-4
+===================================
+
+A dry run of the new ``make signoff`` recipe (``make -n signoff``, to read
+the commands of commit 7ddf9fd) started the full sign-off command at 22:07
+into ``build/signoff/weft_rco``, because GNU make runs a recipe line that
+calls ``$(MAKE)`` even under ``-n``, and the sign-off command shares that
+line. It judged eco-9's final database with the pending list of that time,
+beside the ECO trials (so those shared the cores with it), and took 111.5
+minutes. Its verdict repeats so-4 item for item: SIGNOFF FAIL with hold at
+FF -2.0 ps over 5 and 11 endpoints, the same pending rows to remove, and
+bench, coverage, mutants and gatesim open on review row E3. The own checks
+did not run in it (the inner make was a dry run), and its record was not
+written to ``runs/signoff.csv``. The recipe line was not changed in this
+session, so ``make -n signoff`` still starts the sign-off command.

@@ -41,9 +41,11 @@ utilization of the L misses its plan. The ECO stage was then changed
 (commits 49aba0a and 66c43d9): its run eco-12 on drt-17's routed
 database, judged by `signoff run --only slack,electrical,drc,lvs`
 (eco12-t), passes every slack and electrical item (setup +0.6 ps, hold
-+0.14 ps) and the deck and layout comparison. The flow folder's final
-database is still eco-9's, so `make final` next starts at the ECO stage,
-and no full sign-off run has judged eco-12's database. The rows of `signoff/pending` hold every open item with its
++0.14 ps) and the deck and layout comparison. `make final` on commit
+66c43d9 repeated eco-12 in the flow folder (410 swaps, 27.5 minutes from
+the routed database), and no full sign-off run has judged that database
+yet. `make -n signoff` starts the sign-off command, because the recipe
+line that runs it also calls `$(MAKE)` (run so-4b, `runs/signoff.rst`). The rows of `signoff/pending` hold every open item with its
 figure and cause. Nothing is signed off until every item below is closed.
 Figures below name their runs, which are recorded in `runs/rebuild.rst`,
 `runs/signoff.rst`, `runs/own_checks.rst` and `runs/handoff.rst`.

@@ -51,9 +51,14 @@ early: place
 # command (20 minutes of own-4 off the wall time) and print when it ends.
 STEP_TIME = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' -o
 
+# The own checks are called through another name for make, because a recipe
+# line that names $(MAKE) runs even under make -n, and this one also starts
+# the sign-off command (run so-4b)
+SUBMAKE = $(MAKE)
+
 signoff: final
 	@mkdir -p build/times; failed=0; \
-	$(STEP_TIME) build/times/8_own_checks.time $(MAKE) --no-print-directory own-checks > build/times/own_checks.log 2>&1 & \
+	$(STEP_TIME) build/times/8_own_checks.time $(SUBMAKE) --no-print-directory own-checks > build/times/own_checks.log 2>&1 & \
 	own=$$!; \
 	$(STEP_TIME) build/times/7_signoff.time signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed=1; \
 	wait $$own || failed=1; \

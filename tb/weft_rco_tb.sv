@@ -2071,6 +2071,198 @@ module weft_rco_tb;
     wait_quiet(3000, "R9 traffic after reset");
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Back-to-back messages of several epochs of one segment
+  // ----------------------------------------------------------------------------
+  // Writes of six closed epochs of segment 1 wait at the sibling for their
+  // acknowledgements. Its bridges may acknowledge them in any order and on
+  // any port, so each of its ports takes one of a different epoch in the
+  // same cycle wherever it can. Sixteen such messages fill its transmit
+  // FIFO while its d2d_tx_ready is low, and they go out one a cycle once
+  // the ready returns. Its ports take four more in every clk_core cycle
+  // meanwhile, so twelve further messages follow without a gap. Three
+  // younger epochs of segment 1 are acknowledged at ports 0 and 3, the
+  // first while the messages arrive, the second just after the last one is
+  // taken and the third long after, and epochs of segments 0 and 3 at their
+  // own ports. The release-bound check must measure every completion
+  // between segments that waits on them.
+  localparam int STREAM_EPOCHS = 6;
+  localparam int YOUNG_EPOCHS  = 3;
+  localparam int SIBLING_FIFO  = 16;
+
+  // Fixed rows, because this simulator loses entries of an array of queues
+  // pushed inside a loop.
+  int          stream_ids[STREAM_EPOCHS][32];
+  int          stream_sent[STREAM_EPOCHS];
+  int          stream_count[STREAM_EPOCHS];
+  logic [11:0] stream_tags[STREAM_EPOCHS];
+
+  function automatic int stream_left(int e);
+    return stream_count[e] - stream_sent[e];
+  endfunction
+
+  // one message of the sibling's four ports
+  function automatic logic [63:0] stream_message(output int ids[4]);
+    logic [11:0] slot[4];
+    logic [3:0]  mask;
+    bit          used[STREAM_EPOCHS];
+    foreach (used[e]) used[e] = 1'b0;
+    mask = '0;
+    for (int k = 0; k < 4; k++) begin
+      int pick;
+      slot[k] = '0;
+      ids[k]  = -1;
+
+      // an unused epoch with the most left, else a second write of one
+      pick = -1;
+      for (int e = 0; e < STREAM_EPOCHS; e++) begin
+        if (stream_left(e) > 0 && !used[e] && (pick < 0 || stream_left(e) > stream_left(pick))) pick = e;
+      end
+      if (pick < 0) begin
+        for (int e = 0; e < STREAM_EPOCHS; e++) begin
+          if (stream_left(e) > 0 && (pick < 0 || stream_left(e) > stream_left(pick))) pick = e;
+        end
+      end
+
+      if (pick >= 0) begin
+        used[pick] = 1'b1;
+        mask[k]    = 1'b1;
+        slot[k]    = stream_tags[pick];
+        ids[k]     = stream_ids[pick][stream_sent[pick]];
+        stream_sent[pick]++;
+      end
+    end
+    return m.message(0, mask, slot);
+  endfunction
+
+  task automatic case_message_stream();
+    int          counts[STREAM_EPOCHS];
+    int          old_cpl[STREAM_EPOCHS];
+    int          young[YOUNG_EPOCHS][4];
+    int          other[YOUNG_EPOCHS][4];
+    int          young_cpl[YOUNG_EPOCHS];
+    int          young_src[YOUNG_EPOCHS];
+    logic [63:0] stream[$];
+    int          slot_ids[$];
+    int          ids[4];
+    int          messages;
+    int          epochs_sent;
+    int          pushed;
+    int          left;
+    int          mark;
+    int          refused;
+    longint      start;
+    longint      last_taken;
+    string       what;
+    what      = "back-to-back messages of six epochs";
+    counts    = '{24, 16, 30, 12, 20, 8};
+    young_src = '{2, 1, 2};
+    foreach (stream_count[e]) begin
+      stream_count[e] = counts[e];
+      stream_sent[e]  = 0;
+    end
+
+    // epochs held at the sibling
+    for (int e = 0; e < STREAM_EPOCHS; e++) begin
+      for (int k = 0; k < counts[e]; k++) stream_ids[e][k] = stim.send_write(1, -1, 1, 1'b0, 1'b1);
+      for (int k = 0; k < counts[e]; k++) wait_delivered(stream_ids[e][k]);
+      stream_tags[e] = m.pkts[stream_ids[e][0]].tag;
+      for (int k = 0; k < counts[e]; k++) begin
+        if (m.pkts[stream_ids[e][k]].tag != stream_tags[e]) begin
+          m.fail($sformatf("%s: write %0d tagged %h, the rest of its epoch %h", what, stream_ids[e][k],
+                           m.pkts[stream_ids[e][k]].tag, stream_tags[e]));
+        end
+      end
+      if (e > 0 && m.pkts[stream_ids[e][0]].epoch != (m.pkts[stream_ids[e - 1][0]].epoch + 1) % 128) begin
+        m.fail($sformatf("%s: held epoch %0d follows epoch %0d", what, m.pkts[stream_ids[e][0]].epoch,
+                         m.pkts[stream_ids[e - 1][0]].epoch));
+      end
+      old_cpl[e] = stim.send_cpl((e % 2) ? 3 : 0, (e % 2) ? 0 : 3, 0);
+      wait_accepted(old_cpl[e]);
+      cycles(12);
+    end
+
+    // younger epochs, counts of four
+    for (int r = 0; r < YOUNG_EPOCHS; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        young[r][k] = stim.send_write(1, (k % 2) ? 3 : 0, 1, 1'b0, 1'b1);
+        other[r][k] = stim.send_write((k % 2) ? 3 : 0, (k % 2) ? 0 : 3, 1, 1'b0, 1'b1);
+      end
+      for (int k = 0; k < 4; k++) wait_delivered(young[r][k]);
+      for (int k = 0; k < 4; k++) wait_delivered(other[r][k]);
+      young_cpl[r] = stim.send_cpl(young_src[r], (young_src[r] + 1) % 4, 0);
+      wait_accepted(young_cpl[r]);
+      cycles(12);
+    end
+    cycles(20);
+    foreach (old_cpl[e]) check_held(old_cpl[e], what);
+    foreach (young_cpl[r]) check_held(young_cpl[r], what);
+    foreach (old_cpl[e]) m.bound_watch[old_cpl[e]] = -1;
+    foreach (young_cpl[r]) m.bound_watch[young_cpl[r]] = -1;
+
+    // messages of the sibling's ports
+    epochs_sent = 0;
+    left        = 0;
+    foreach (counts[e]) left += counts[e];
+    while (left > 0) begin
+      logic [63:0] msg;
+      msg = stream_message(ids);
+      for (int k = 0; k < 4; k++) begin
+        bit fresh;
+        slot_ids.push_back(ids[k]);
+        fresh = msg[48 + k];
+        for (int j = 0; j < k; j++) if (msg[48 + j] && msg[12 * j +: 12] == msg[12 * k +: 12]) fresh = 1'b0;
+        if (fresh) epochs_sent++;
+      end
+      left -= $countones(msg[51:48]);
+      stream.push_back(msg);
+    end
+    messages = stream.size();
+
+    // the sibling's FIFO at once, then one message a clk_core cycle
+    mark    = rx_taken.size();
+    start   = cyc;
+    refused = 0;
+    pushed  = 0;
+    while (pushed < SIBLING_FIFO && pushed < messages) begin
+      rx_extra.push_back(stream[pushed]);
+      pushed++;
+    end
+    for (int r = 0; r < YOUNG_EPOCHS; r++) begin
+      for (int k = 0; k < 4; k++) release_ack(other[r][k], start + 2 + r);
+    end
+    for (int k = 0; k < 4; k++) release_ack(young[0][k], start + 12);
+    while (rx_extra.size() > 0 || rx_busy || pushed < messages) begin
+      cycles(1);
+      if (d2d_rx_valid && !d2d_rx_ready) refused++;
+      if (pushed < messages) begin
+        rx_extra.push_back(stream[pushed]);
+        pushed++;
+      end
+    end
+    last_taken = rx_taken[rx_taken.size() - 1];
+    for (int k = 0; k < 4; k++) begin
+      release_ack(young[1][k], last_taken + 10);
+      release_ack(young[2][k], last_taken + 300);
+    end
+    for (int i = 0; i < messages; i++) begin
+      for (int k = 0; k < 4; k++) if (slot_ids[4 * i + k] >= 0) sibling_acked(slot_ids[4 * i + k], rx_taken[mark + i]);
+    end
+    $display("bench: %s, %0d messages (%0d epochs in all) taken at d2d_rx from cycle %0d to %0d, d2d_rx_ready low in %0d cycles",
+             what, messages, epochs_sent, rx_taken[mark], last_taken, refused);
+
+    foreach (old_cpl[e]) wait_released(old_cpl[e], 1000);
+    foreach (young_cpl[r]) wait_released(young_cpl[r], 1000);
+    for (int r = 0; r < YOUNG_EPOCHS; r++) begin
+      longint last;
+      last = 0;
+      for (int k = 0; k < 4; k++) if (m.pkts[young[r][k]].acked > last) last = m.pkts[young[r][k]].acked;
+      $display("bench: %s, younger epoch %0d acknowledged at its ports by cycle %0d, completion %0d released at cycle %0d",
+               what, m.pkts[young[r][0]].epoch, last, young_cpl[r], m.pkts[young_cpl[r]].rel_valid);
+    end
+    wait_quiet(2000, what);
+  endtask
+
   task automatic test_review();
     calm();
     program_standard(2);
@@ -2122,6 +2314,7 @@ module weft_rco_tb;
     $display("bench: count of three first at every port queue done at cycle %0d", cyc);
     case_head_sweep();
     $display("bench: stored count of three ahead of an arrival done at cycle %0d", cyc);
+    case_message_stream();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -3160,6 +3353,7 @@ module weft_rco_tb;
     wait_quiet(20000, "the end of the test");
     cycles(20);
     m.evaluate(1'b1);
+    m.report_watched();
     sb.final_check();
     $display("bench: %0d packets, %0d completions checked for order, release bound measured on %0d (worst %0d cycles), %0d not measured",
              m.pkts.size(), m.order_checked, m.latency_checked, m.latency_worst, m.latency_waived);

@@ -21,6 +21,10 @@ class weft_ref_model;
   int latency_worst;
   int order_checked;
 
+  // watched completions, delay or -1
+  int     bound_watch[int];
+  longint bound_start[int];
+
   function void fail(string text);
     errors++;
     if (errors <= 40) begin
@@ -594,12 +598,10 @@ class weft_ref_model;
     int     last;
     if ((index > 0 && pkts[completions[index - 1]].accepted >= c.accepted - ISOLATION) ||
         (index + 1 < completions.size() && pkts[completions[index + 1]].accepted <= c.accepted + ISOLATION)) begin
-      latency_waived++;
-      return 1'b1;
+      return waive(c, "another completion was accepted within 8 cycles of it");
     end
     if (near_link_event(c.accepted - 16, c.rel_valid)) begin
-      latency_waived++;
-      return 1'b1;
+      return waive(c, "a link event lies near it");
     end
     entry = c.accepted + ENTRY_TIME;
     for (longint k = c.accepted; k < entry && k < stall_hist.size(); k++) begin
@@ -621,13 +623,16 @@ class weft_ref_model;
     for (longint k = start; k <= c.rel_valid; k++) begin
       if (k >= 0 && k < stall_hist.size()) begin
         if (stall_hist[k][c.src] || (egress >= 0 && stall_hist[k][4 + egress])) begin
-          latency_waived++;
-          return 1'b1;
+          return waive(c, $sformatf("its release port or egress stalled at cycle %0d", k));
         end
       end
     end
     bound = RELEASE_BOUND;
     latency_checked++;
+    if (bound_watch.exists(c.id)) begin
+      bound_watch[c.id] = int'(c.rel_valid - start);
+      bound_start[c.id] = start;
+    end
     if (c.rel_valid - start > latency_worst && !pkts[last_id].ack_by_message) begin
       latency_worst = int'(c.rel_valid - start);
       $display("bench: release of completion %0d (segment %0d) %0d cycles after cycle %0d, the acknowledgement of write %0d",
@@ -640,6 +645,41 @@ class weft_ref_model;
       return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  function automatic bit waive(weft_packet c, string reason);
+    latency_waived++;
+    if (bound_watch.exists(c.id)) begin
+      fail($sformatf("completion %0d (segment %0d) needs its release bound measured, but %s", c.id, c.src, reason));
+    end
+    return 1'b1;
+  endfunction
+
+  // watched completions report
+  function void report_watched();
+    int measured;
+    int worst;
+    int worst_id;
+    if (bound_watch.size() == 0) return;
+    measured = 0;
+    worst    = -1;
+    worst_id = -1;
+    foreach (bound_watch[id]) begin
+      if (bound_watch[id] < 0) begin
+        fail($sformatf("completion %0d (segment %0d, accepted cycle %0d) needs its release bound measured, but it was not",
+                       id, pkts[id].src, pkts[id].accepted));
+      end else begin
+        measured++;
+        $display("bench: watched completion %0d (segment %0d) released at cycle %0d, %0d cycles after cycle %0d",
+                 id, pkts[id].src, pkts[id].rel_valid, bound_watch[id], bound_start[id]);
+        if (bound_watch[id] > worst) begin
+          worst    = bound_watch[id];
+          worst_id = id;
+        end
+      end
+    end
+    $display("bench: release bound measured on %0d of %0d watched completions, worst %0d cycles (completion %0d), bound %0d",
+             measured, bound_watch.size(), worst, worst_id, RELEASE_BOUND);
   endfunction
 
   // ----------------------------------------------------------------------------

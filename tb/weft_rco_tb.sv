@@ -2330,6 +2330,87 @@ module weft_rco_tb;
     void'(stim.send_read(3, -1));
   endfunction
 
+  // ----------------------------------------------------------------------------
+  // clk_d2d reset with a handshake message owed
+  // ----------------------------------------------------------------------------
+  // In the first round the reply to the sibling's link reset waits for a
+  // write to the sibling behind a blocked die-link egress, which leaves
+  // during the reset. In the second the reply has gone and the done waits
+  // for a write from the sibling, whose acknowledgement comes during the
+  // reset. Either way the first message after the reset must be this
+  // die's own link-reset message.
+  //
+  // Each wait ends 8 cycles into the reset. The core side sees the pin
+  // about 3 cycles after it falls, and a reply or done queued before then
+  // is lost with the FIFO instead of being owed across the reset.
+  task automatic wait_first_message(int seen, string what);
+    for (int n = 0; n < 200 && sb.messages_seen == seen; n++) cycles(1);
+    if (sb.messages_seen == seen) begin
+      m.fail($sformatf("%s: no message within 200 cycles of the reset's end (cycle %0d)", what, cyc));
+      return;
+    end
+    $display("bench: %s, first message after it is %s at cycle %0d", what, sb.message_name(sb.first_message),
+             sb.first_message_cycle);
+  endtask
+
+  task automatic case_handshake_after_d2d_reset();
+    logic [11:0] none[4];
+    int          link;
+    int          w;
+    int          replies;
+    int          dones;
+    int          seen;
+    string       what;
+    calm();
+    link = int'(m.die_link);
+    none = '{12'h0, 12'h0, 12'h0, 12'h0};
+
+    // reply pending
+    what            = "clk_d2d reset with a reply pending";
+    hdr_block[link] = 1'b1;
+    w               = stim.send_write((link + 1) % 4, -1, 1);
+    wait_accepted(w);
+    cycles(20);
+    replies = sb.link_replies_seen;
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    while (rx_extra.size() > 0 || rx_busy) cycles(1);
+    cycles(30);
+    if (sb.link_replies_seen != replies || m.pkts[w].delivered >= 0) begin
+      m.fail($sformatf("%s: reply sent or write %0d delivered by cycle %0d, so the case is not set up", what, w, cyc));
+    end
+    seen = sb.messages_seen;
+    start_d2d_reset(18);
+    cycles(8);
+    hdr_block[link] = 1'b0;
+    wait_d2d_reset_end();
+    if (m.pkts[w].delivered < 0) m.fail($sformatf("%s: write %0d still inside at the reset's end (cycle %0d)", what, w, cyc));
+    wait_first_message(seen, what);
+    wait_quiet(2000, what);
+
+    // done owed
+    what = "clk_d2d reset with a done owed";
+    w    = stim.send_write(link, (link + 1) % 4, 1, 1'b1, 1'b1);
+    wait_delivered(w);
+    cycles(10);
+    replies = sb.link_replies_seen;
+    dones   = sb.link_dones_seen;
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    while (rx_extra.size() > 0 || rx_busy) cycles(1);
+    for (int n = 0; n < 100 && sb.link_replies_seen == replies; n++) cycles(1);
+    cycles(30);
+    if (sb.link_replies_seen == replies || sb.link_dones_seen != dones) begin
+      m.fail($sformatf("%s: %0d replies and %0d dones by cycle %0d with write %0d unacknowledged, so the case is not set up",
+                       what, sb.link_replies_seen - replies, sb.link_dones_seen - dones, cyc, w));
+    end
+    seen = sb.messages_seen;
+    start_d2d_reset(18);
+    release_ack(w, cyc + 8);
+    wait_d2d_reset_end();
+    if (m.pkts[w].acked < 0) m.fail($sformatf("%s: write %0d unacknowledged at the reset's end (cycle %0d)", what, w, cyc));
+    wait_first_message(seen, what);
+    wait_quiet(2000, what);
+  endtask
+
   task automatic test_resets();
     int          wh;
     int          ch;
@@ -2392,6 +2473,7 @@ module weft_rco_tb;
     cycles(300);
     traffic_on = 1'b0;
     wait_quiet(3000, "sibling link reset");
+    case_handshake_after_d2d_reset();
   endtask
 
   // ----------------------------------------------------------------------------

@@ -37,6 +37,8 @@ class weft_scoreboard;
   int           ftag_expected[int];
   int           ftag_forgiven[int];
   bit           expect_link_reset;
+  logic [63:0]  first_message;
+  longint       first_message_cycle;
   int           resets_ended;
   int           link_resets_seen;
   int           messages_seen;
@@ -48,13 +50,15 @@ class weft_scoreboard;
     for (int s = 0; s < 4; s++) begin
       for (int h = 0; h < 256; h++) handle_owner[s][h] = -1;
     end
-    expect_link_reset = 1'b0;
-    resets_ended      = 0;
-    link_resets_seen  = 0;
-    link_resets_sent  = 0;
-    link_replies_seen = 0;
-    link_dones_seen   = 0;
-    messages_seen     = 0;
+    expect_link_reset   = 1'b0;
+    first_message       = '0;
+    first_message_cycle = -1;
+    resets_ended        = 0;
+    link_resets_seen    = 0;
+    link_resets_sent    = 0;
+    link_replies_seen   = 0;
+    link_dones_seen     = 0;
+    messages_seen       = 0;
     clear_egress();
   endfunction
 
@@ -353,8 +357,15 @@ class weft_scoreboard;
     int kind;
     kind = msg[63:62];
     messages_seen++;
-    if (expect_link_reset && kind != 1) begin
-      m.fail($sformatf("first message after a reset is of kind %0d, not a link reset (cycle %0d)", kind, cyc));
+
+    // this die's own link-reset message first, never a reply or a done
+    if (expect_link_reset) begin
+      first_message       = msg;
+      first_message_cycle = cyc;
+      if (kind != 1 || msg[48]) begin
+        m.fail($sformatf("first message after a reset is %s, not this die's link-reset message (cycle %0d)",
+                         message_name(msg), cyc));
+      end
     end
     expect_link_reset = 1'b0;
     if (kind == 1 && !msg[48]) begin
@@ -389,6 +400,15 @@ class weft_scoreboard;
     end else begin
       m.fail($sformatf("message of reserved kind %0d sent at cycle %0d", kind, cyc));
     end
+  endfunction
+
+  function string message_name(logic [63:0] msg);
+    case (msg[63:62])
+      2'd0:    return "an acknowledgement message";
+      2'd1:    return msg[48] ? "a link-reset reply" : "a link-reset message";
+      2'd3:    return "a link-reset done";
+      default: return "a message of reserved kind 2";
+    endcase
   endfunction
 
   // ----------------------------------------------------------------------------

@@ -14,6 +14,8 @@ finding with its failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. R1 to R13 come from the review of the
 plan, and C1 to C5 from the review of the fixed plan. The E rows come from
 a review of the reset-ordering closure by a reviewer who had no part in it.
+Row E8 comes from a later review of the handshake after a ``clk_d2d``
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -520,3 +522,48 @@ a review of the reset-ordering closure by a reviewer who had no part in it.
        interface specification, section 2.4.
      - Document only. The bench's sibling echoes the value in every run,
        and a done with another value is not sent by any run.
+   * - E8
+     - A ``clk_d2d`` reset leaves ``done_owed``, ``announce_pending`` and
+       ``announce_reply`` in ``d2d_port`` as they were, because only the
+       core reset clears them. In the first cycle of ``link_up`` after the
+       reset, ``link_event`` and ``link_reset`` are still low, so a reply
+       that was waiting is queued at once. With no reply waiting, a done
+       that is owed and ready is queued at once. The same edge sets
+       ``announce_pending`` for this die's own link reset, which then waits
+       two cycles for ``link_event`` and ``link_reset``, so the link-reset
+       message follows three cycles later. Specification section 8.4 and
+       interface specification section 1.5 say that the link-reset message
+       comes first after a reset. A done is held back only by a link-reset
+       message that is ready to go, so it also passes one that waits while
+       writes for the sibling tagged before the reset are still inside the
+       block. The scoreboard took any message of kind 1 as the first after
+       a reset, so a reply passed.
+     - moderate
+     - Open, and the RTL is unchanged. The scoreboard now requires this
+       die's own link-reset message first after either reset, and the
+       resets run ends with a ``clk_d2d`` reset in each case. Both fail in
+       both seeds. By the RTL and specification section 10.6 the early
+       reply lets the sibling count no stale acknowledgement and release
+       nothing early, because a reply moves no count, its done is ignored
+       once the link-reset message has raised the sequence value, and no
+       foreign tag is packed between the two. The early done makes the
+       sibling count nothing stale either, since the reset emptied the
+       transmit FIFO and every write from the sibling was acknowledged
+       before it. It does end the sibling's quiet state until the
+       link-reset message arrives, at least three cycles later. A write
+       for this die that the sibling tags in that window is dropped from
+       the ordering guarantee by the link reset that follows, so a
+       completion behind it can be released before the write reaches this
+       die. With the link-reset message first the sibling would have tagged
+       none. No sibling built from this RTL was simulated, and neither the
+       message model, which keeps no completions on the sibling, nor the
+       bench shows that release.
+     - ``bench run +test=resets`` (clk_d2d reset with a reply pending, and
+       with a done owed) fails in seeds 1 and 3 (run mb-2). With a reply
+       pending, the first message after the reset was the reply, taken at
+       cycle 2625 in seed 1 and 2591 in seed 3. With a done owed it was the
+       done, at cycles 2761 and 2728. A probe build of seed 1 showed the
+       reply queued in the first cycle of ``link_up`` (cycle 2621) and the
+       done likewise (cycle 2757), each three cycles ahead of the
+       link-reset message (run mb-2p). No other run fails the stronger
+       check.

@@ -96,3 +96,5 @@ eco-10,ECO with flavour swaps of placed scan flip-flops on drt-17 (scratch folde
 eco-11,ECO of commit 49aba0a with a 3 ps hold margin on drt-17 (scratch folder; sign-off --only: hold met in function mode; -1.0 ps on 6 shift-mode port inputs at FF; drc and lvs pass),0.6,0.0,-1.0,,0,,,rebuild.rst
 eco-12,ECO of commit 66c43d9 on drt-17 with shift-mode inputs also measured from the routed mean (scratch folder; sign-off --only slack electrical drc lvs all pass; hold +0.14 ps),0.6,0.0,0.14,,0,,,rebuild.rst
 mb-1,bench on commit f5f3aa4 with the back-to-back messages case in the review run (FAIL in test=review and test=limits; worst watched release 73 cycles after its last message against 16; 62 cycles after a younger epoch's port acknowledgement against 8),,,,,,,,rebuild.rst
+mb-2,bench on commit 167c51b with the first-message check and the clk_d2d reset case in test=resets (FAIL in test=resets seeds 1 and 3 with a reply and a done first; test=review and test=limits as in mb-1),,,,,,,,rebuild.rst
+mb-2p,probe build of test=resets seed 1 outside sign-off (reply queued in the first cycle of link_up at cycle 2621 and done at 2757; each three cycles ahead of the link-reset message),,,,,,,,rebuild.rst

@@ -98,3 +98,4 @@ eco-12,ECO of commit 66c43d9 on drt-17 with shift-mode inputs also measured from
 mb-1,bench on commit f5f3aa4 with the back-to-back messages case in the review run (FAIL in test=review and test=limits; worst watched release 73 cycles after its last message against 16; 62 cycles after a younger epoch's port acknowledgement against 8),,,,,,,,rebuild.rst
 mb-2,bench on commit 167c51b with the first-message check and the clk_d2d reset case in test=resets (FAIL in test=resets seeds 1 and 3 with a reply and a done first; test=review and test=limits as in mb-1),,,,,,,,rebuild.rst
 mb-2p,probe build of test=resets seed 1 outside sign-off (reply queued in the first cycle of link_up at cycle 2621 and done at 2757; each three cycles ahead of the link-reset message),,,,,,,,rebuild.rst
+mb-cm,bench coverage and mutants on commit 57ea2d1 (SIGNOFF FAIL; bench fails in test=review and test=resets seeds 1 and 3 beside the listed test=limits; coverage and mutants open and judge nothing; 3 min 34 s),,,,,,,,rebuild.rst

@@ -43,7 +43,8 @@ hub can balance it with the bridges and the adapter. The table gives the
 clock arrival at the registers' clock pins on the routed block, from the
 clock pin, as sign-off run so-4 measured it on the final database of
 drt-17 after ECO eco-9 with its extracted parasitics (func mode, no
-derate). The hub balances
+derate). Sign-off run so-5 read the same means to 0.1 ps on the
+database after ECO eco-12, whose swaps leave the tree alone. The hub balances
 its bridges and the adapter against the mean, from which the port budgets
 of section 4 count.
 
@@ -59,7 +60,7 @@ Clock         Corner  Registers  Mean (ps)   Earliest     Latest
 ============  ======  =========  ==========  ===========  ===========
 
 With the 5% late derate the latest ``clk_core`` register reads 332.4 ps
-at SS by the own clock check (run own-4), within the 350 ps that the block
+at SS by the own clock check (runs own-4 and own-5), within the 350 ps that the block
 is to meet, and the registers without an offset spread over 64.2 ps.
 
 4 Port budgets
@@ -99,12 +100,12 @@ must leave it free.
 =====  ===========  ===================================================
 Rail   Static drop  Run
 =====  ===========  ===================================================
-VDD    2.35%        so-3, drt-16's final database (RTL of commit a773a47)
-VSS    1.45%        so-3, as VDD
+VDD    2.35%        so-5, drt-17's final database after ECO eco-12 (RTL of
+                    commit a773a47)
+VSS    1.44%        so-5, as VDD
 =====  ===========  ===================================================
 
-The workload's power was 82.45 mW at sign-off's default corner (run so-3,
-drt-16's database). Both figures rest on the regfiles' typical-only model
+The workload's power was 82.60 mW at TT (run so-5, the same database). Both figures rest on the regfiles' typical-only model
 and on the fixed 1.5 mW per regfile, so they are estimates.
 
 6 What the bridges must do

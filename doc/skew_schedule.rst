@@ -4,9 +4,9 @@ weft-rco Clock Skew Schedule
 
 :Block: ``weft_rco``
 :Status: Figures from the clock-tree stage with placement parasitics
-         (section 3) and from the final database of run drt-17 (RTL of
-         commit a773a47, flow of commit 60198a0) with sign-off's
-         extracted parasitics of run so-4 (section 4).
+         (section 3) and from the final database of run drt-17 after
+         ECO eco-12 (RTL of commit a773a47, flow of commit 66c43d9) with
+         sign-off's extracted parasitics of run so-5 (section 4).
 
 1 Clock tree
 ============
@@ -142,12 +142,12 @@ section 4 gives it on the routed block.
 ================
 
 The figures below come from the final database of run drt-17 (the
-detailed route of grt-17 after ECO eco-9; RTL of commit a773a47, flow of
-commit 60198a0), with the parasitics that sign-off run so-4 extracted from
+detailed route of grt-17 after ECO eco-12; RTL of commit a773a47, flow of
+commit 66c43d9), with the parasitics that sign-off run so-5 extracted from
 it (``SS.spef`` and ``FF.spef``; the kit's one set of RC rules serves every
 corner). ``scripts/offset_slack.tcl`` loads one corner a session with
 ``constraints/func.sdc``, and the own clock check (``scripts/check_clock.tcl``,
-run own-4) reads the SS views and SPEF alone.
+run own-5) reads the SS views and SPEF alone.
 
 Offsets, from the own clock check at SS:
 
@@ -170,24 +170,24 @@ at both corners, so the schedule is left as it is.
 
 Worst slack of the paths that each offset serves, and of the read address
 that the read offset costs, by ``scripts/offset_slack.tcl`` (read
-address from so-4's own timing):
+address from so-5's own timing):
 
 =====================  ======  ============  ============
 Paths                  Corner  Setup         Hold
 =====================  ======  ============  ============
 tracker read data      SS      27.7 ps       204.2 ps
-tracker write          SS      69.0 ps       49.6 ps
-tracker read data      FF      351.7 ps      182.0 ps
-tracker write          FF      402.2 ps      3.8 ps
+tracker write          SS      69.0 ps       56.0 ps
+tracker read data      FF      351.7 ps      182.1 ps
+tracker write          FF      402.2 ps      8.9 ps
 =====================  ======  ============  ============
 
 The read data paths run from a regfile's ``rdata_out`` to the epoch
 counters (setup) and the row register (hold); the write paths end at
-``wdata_in``, with the worst hold from the row register at FF (3.8 ps).
-Setup at SS passes on every path of the block in so-4 (+0.2 ps), so the
+``wdata_in``, with the worst hold from the row register at FF (8.9 ps).
+Setup at SS passes on every path of the block in so-5 (+0.6 ps), so the
 read address, which was 29.9 ps short on drt-16 with an offset of 39.7 ps,
 meets its setup with the smaller offset of this tree.
 
 Hold buffers take 6.85% of the standard-cell area (1,643.9 of 24,005.6
 um2, 16,108 buffers, of which 1,867 are named as hold buffers), under the
-limit of 8%, by the own cell check on the same database (own-4).
+limit of 8%, by the own cell check on the same database (own-5).

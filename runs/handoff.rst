@@ -67,6 +67,27 @@ The damaged-view test was not run on ho-4. ECO eco-11 of the current flow
 (commit 49aba0a) has not been through the hand-off; its database differs
 from eco-9's by threshold-voltage swaps only.
 
+Run ho-5 built the views from the final database of drt-17 after ECO
+eco-12 (flow of commit 66c43d9), which sign-off run so-5 judged, with
+``make handoff`` in 19 minutes beside a flow run, and ``make
+handoff-check`` passed every line. These are the views to hand over.
+
+.. code-block:: text
+
+   bb3fe30eafe75ba155f7dd63b9d7a132  build/flow/results/asap7/weft_rco/base/6_final.odb
+   fdaec351a2afc8faa669abd3bb3462b7  build/flow/results/asap7/weft_rco/base/6_final.gds
+   767720f906587e868ecc0ac2103e51ea  build/flow/results/asap7/weft_rco/base/6_final.v
+   PASS gds  top cell weft_rco 246.0 x 246.0 um, empty cells fakeregfile_128x64, fakeregfile_64x64 (12 placed), 3615 of 3615 port labels
+   PASS lef  BLOCK 246.0 x 246.0 um, 3615 signal pins, obstruction boxes M1 2, M2 2, M3 1902, M4 1032, M5 1602, M6 777, M7 2, M8 2
+   PASS netlist  linked: 166371 instances, 12 regfiles, 3615 of 3615 declared ports
+   PASS sdc_func  clocks clk_core 1000.0 ps, clk_d2d 888.9 ps; worst slack max 0.60, worst slack min 13.73, tns max 0.00 against the source SDC's
+   PASS sdc_shift  clocks scan_clk 10000.0 ps; worst slack max 6195.22, worst slack min 4.37, tns max 0.00 against the source SDC's
+   PASS liberty_compare_ss  15 judged figures of 20 in the block and 20 in the model, largest difference -1.91 ps, tolerance 5 ps
+   PASS liberty_compare_ff  15 judged figures of 20 in the block and 20 in the model, largest difference -1.54 ps, tolerance 5 ps
+
+The SPEF and Liberty lines passed as for ho-4. The damaged-view test was
+not run on ho-5.
+
 2. Views
 ========
 

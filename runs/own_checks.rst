@@ -116,6 +116,21 @@ check passes, the clock checks for the first time on this RTL.
 
 The faulty-input cases of section 2 were not run again on this database.
 
+The same checks ran on the final database after ECO eco-12 with the SS
+parasitics of sign-off run so-5 (run own-5, 20 minutes beside a flow
+run). The ECO's swaps leave the tree alone, so the clock, Gray and reset
+figures repeat own-4. The SLVT share rose from 17.87% to 17.91% (29,790 of
+166,359 instances), and the start utilization still fails.
+
+.. code-block:: text
+
+   PASS clock_skew  64.2 ps outside the scheduled offsets (limit 80), 64.2 ps among the 24367 sinks without one, ...
+   PASS clock_insertion  332.4 ps at u_switch/g_input[3].g_posted[0].stored[108]$_DFF_P_/CLK (limit 350), 24351 register and 24 regfile clock pins
+   PASS hold_buffer_share  6.85% of standard-cell area (limit under 8%), 16108 hold buffers (1867 named hold) of 1643.9 um2 in 24005.6 um2
+   PASS slvt_share  17.91% of standard-cell instances (limit 35%), 29790 SLVT of 166359
+   FAIL start_utilization  54.8% of the L (plan 53%), 20995 um2 of cells and 2996 um2 of regfiles in 43800 um2
+   scan_shift: PASS 8 chains, 55920 bits checked
+
 5. Not checked
 ==============
 

@@ -100,3 +100,7 @@ mb-1,bench on commit f5f3aa4 with the back-to-back messages case in the review r
 mb-2,bench on commit 167c51b with the first-message check and the clk_d2d reset case in test=resets (FAIL in test=resets seeds 1 and 3 with a reply and a done first; test=review and test=limits as in mb-1),,,,,,,,rebuild.rst
 mb-2p,probe build of test=resets seed 1 outside sign-off (reply queued in the first cycle of link_up at cycle 2621 and done at 2757; each three cycles ahead of the link-reset message),,,,,,,,rebuild.rst
 mb-cm,bench coverage and mutants on commit 57ea2d1 (SIGNOFF FAIL; bench fails in test=review and test=resets seeds 1 and 3 beside the listed test=limits; coverage and mutants open and judge nothing; 3 min 34 s),,,,,,,,rebuild.rst
+so-5,full signoff run on eco-12's final database (SIGNOFF OPEN; 24 checks pass; open bench coverage mutants gatesim on review row E3 only; 2 h 6 min beside other runs),0.6,0.0,0.14,,0,24006,,signoff.rst
+own-5,own checks on eco-12's final database with so-5's SS.spef (all pass but start utilization 54.8%; SLVT 17.91%),,,,,,,,own_checks.rst
+ho-5,hand-off views of eco-12's final database built and read back (19 min and about 15 for the read-back; Liberty models within 1.91 ps at SS and 1.54 ps at FF),,,,,,,,handoff.rst
+fn-8,lock design bench coverage mutants gatesim on commit 5b3ecde (bench 13 of 17; review resets seeds 1 and 3 and limits fail; coverage and mutants judge nothing),,,,,,,,signoff.rst

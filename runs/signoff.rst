@@ -434,3 +434,52 @@ bench, coverage, mutants and gatesim open on review row E3. The own checks
 did not run in it (the inner make was a dry run), and its record was not
 written to ``runs/signoff.csv``. The recipe line was not changed in this
 session, so ``make -n signoff`` still starts the sign-off command.
+
+The recipe line now calls the own checks through another name for make
+(commit 5fb51a7), and ``make -n signoff`` prints the sign-off command
+without running it.
+
+so-5: eco-12's final database
+=============================
+
+``signoff run signoff/weft_rco.toml -j 8 --record`` on the flow folder's
+final database, which ``make final`` on commit 66c43d9 built by repeating
+eco-12 on drt-17's routed database. Its bench ran on commit 3f5e61d. It
+ran beside a flow run, a routing probe and three
+bench sessions, and took 2 h 6 min, of which the routing check waited
+about 85 minutes for a slot before its second strip.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1350 s
+   PASS  slack        36 of 36 items passed, 1362 s
+   OPEN  gatesim      22 of 24 items passed, 2026 s
+           fail synth/test=limits: fails from seed1, seed2, seed3, ones: BENCH FAIL: long d2d_tx_ready hold: ...
+   PASS  drc          3 of 3 items passed, 2130 s
+   PASS  clocks       13 of 13 items passed, 6907 s
+   PASS  routing      6 of 6 items passed, 7582 s
+   figures: ... power_mw=82.598 period_ns=1 setup_slack_ns=0.0006 hold_slack_ns=0.000137 ...
+   SIGNOFF OPEN weft_rco (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+
+Every check outside the function rows passes, and for the first time
+nothing fails that is not on the pending list. Hold at FF, the one timing
+miss of so-4, now passes at +0.14 ps in both modes. The open checks are
+the rows of review row E3: run ``limits`` on the RTL and on both
+netlists, and with it coverage and mutants.
+
+=============================  ============  ============
+Figure                         so-4 (eco-9)  so-5 (eco-12)
+=============================  ============  ============
+Verdict                        FAIL          OPEN
+Checks passing                 21            24
+Setup at SS                    +0.2 ps       +0.6 ps
+Hold, worst of all corners     -2.0 ps (FF)  +0.14 ps (FF)
+clk_core port skew, worst      24.2 ps       24.2 ps
+Clock-pin slew at TT           45.9 ps       45.9 ps
+Static IR drop, VDD            2.35%         2.35%
+Power at the workload          82.59 mW      82.60 mW
+=============================  ============  ============
+
+so-5 did not judge the bench cases added after it started (review rows
+E8 and E9, runs mb-1 and mb-2), which fail on the same RTL. Run fn-8
+judged those.

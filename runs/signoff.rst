@@ -483,3 +483,27 @@ Power at the workload          82.59 mW      82.60 mW
 so-5 did not judge the bench cases added after it started (review rows
 E8 and E9, runs mb-1 and mb-2), which fail on the same RTL. Run fn-8
 judged those.
+
+fn-8: function checks with the cases of rows E8 and E9
+======================================================
+
+``signoff run --only lock,design,bench,coverage,mutants,gatesim -j 4`` on
+commit 5b3ecde, the RTL of commit a773a47 with the bench cases of review
+rows E8 (first message after a ``clk_d2d`` reset) and E9 (back-to-back
+messages), and the gate-level runs on the synthesized netlist and eco-12's
+final netlist. Both new cases fail at RTL and on both netlists, from all
+four start states, as the listed ``limits`` case does.
+
+.. code-block:: text
+
+   OPEN  bench        13 of 17 items passed, 217 s
+           fail run/test=review: BENCH FAIL: completion 23661 (segment 0, accepted cycle 121630) released at cycle 122000, 55 cycles after cycle 121945 (acknowledgement of write 23660 at cycle 121937 by message, bound 8), ...
+           fail run/test=resets,seed=1: BENCH FAIL: first message after a reset is a link-reset reply, not this die's link-reset message (cycle 2625), ...
+           fail run/test=resets,seed=3: BENCH FAIL: first message after a reset is a link-reset reply, not this die's link-reset message (cycle 2591), ...
+   FAIL  gatesim      16 of 24 items passed, 1681 s
+           fail synth/test=review: fails from seed1, seed2, seed3, ones: BENCH FAIL: completion 23661 ...
+           fail final/test=resets,seed=1: fails from seed1, seed2, seed3, ones: BENCH FAIL: first message after a reset is a link-reset reply, ...
+
+The six new gate-level items were added to ``signoff/pending`` after the
+run, with the bench rows, so the gate-level check failed here and not
+on a pending row.

@@ -504,6 +504,6 @@ four start states, as the listed ``limits`` case does.
            fail synth/test=review: fails from seed1, seed2, seed3, ones: BENCH FAIL: completion 23661 ...
            fail final/test=resets,seed=1: fails from seed1, seed2, seed3, ones: BENCH FAIL: first message after a reset is a link-reset reply, ...
 
-The six new gate-level items were added to ``signoff/pending`` after the
-run, with the bench rows, so the gate-level check failed here and not
-on a pending row.
+The bench rows were in ``signoff/pending`` for this run, and the six new
+gate-level items were added after it, so the gate-level check failed
+here instead of staying open.

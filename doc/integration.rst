@@ -202,6 +202,28 @@ completion waits, those between its own segments included. The block
 cannot tell a sibling in reset from a slow one, and it keeps every foreign
 tag, because a live sibling needs them all.
 
+7.3 Known misses of this release
+--------------------------------
+
+Two misses of the bench concern the die link, and the RTL does not yet
+address either. The design review gives both as rows E8 and E9.
+
+When the sibling returns acknowledgements of several epochs of one
+segment in messages without a gap, for example after a hold of its
+``d2d_tx_ready``, each message takes the receiving tracker one cycle per
+epoch. The completions that wait for those writes are released later
+than the bound of weft-rco Specification, section 11, at worst 73 cycles
+after the last message against 16 in the bench case (run mb-1). The
+release is late, and the order is kept.
+
+A ``clk_d2d`` reset of this die alone can send a reply or a done that was
+due before the reset ahead of this die's link-reset message. By the RTL,
+an early done lets the sibling leave its quiet state before the link
+reset arrives, and a write that the sibling tags in those few cycles
+loses its ordering guarantee. A hub that asserts ``rst_core_n`` with every
+``rst_d2d_n`` of a die avoids the case, because the core reset clears the
+state that sends them, but no run has checked that.
+
 8 Hand-off views
 ================
 
@@ -210,9 +232,9 @@ from one final database of the flow, and nothing in them is edited by hand.
 The database, its GDS and its netlist are the make variables
 ``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``HANDOFF_NETLIST``, which default to
 the flow's own final results. ``make handoff-check`` reads each view back in
-the tool that consumes it. The run record Hand-off views of drt-16 gives
-the results on the current RTL's final database (run ho-2), and those of
-drt-12 before it (ho-1).
+the tool that consumes it. The run record of the hand-off views gives
+the results on the final database after ECO eco-12 (run ho-5) and on the
+earlier ones.
 
 =========  ===========================  ==========================================
 View       File                         Made by

@@ -1076,6 +1076,18 @@ README.
   one tracker. Over 200 seeds of the review run and 100 of the ordering run
   no release came later than 7 cycles, before the trackers' port register
   copies (run rb-2) and after them (run tt-2).
+* The concentrator serves one epoch a cycle and takes from a message only
+  the slots of that epoch, so a message with four epochs of one segment
+  takes four cycles. Messages without a gap, each with several epochs of
+  one segment, fill the source queue and then the receive FIFO, and the
+  completions behind them miss the release bound. In the review run's
+  back-to-back messages case the worst came 73 cycles after its last
+  message against 16 (run mb-1, review row E9).
+* A ``clk_d2d`` reset leaves the done owed, the pending handshake message
+  and the reply flag as they were, because only the core reset clears
+  them. A reply or a done due before the reset then leaves three cycles
+  ahead of the die's link-reset message, against section 8.4 (run mb-2,
+  review row E8).
 * The message model shows the closure of section 10.6 for up to three
   resets of either kind on either die. A run with four stopped unfinished
   at its time limit. The sequence value repeats after 256 link-reset

@@ -38,8 +38,8 @@ gave **SIGNOFF OPEN**: 24 checks pass, and nothing fails that is not a row
 of `signoff/pending`. Setup, hold in both modes at SS, TT and FF, slew,
 capacitance, the clocks, static drop, the deck, the layout comparison and
 the routing check all pass. What stays open is function: the bench runs
-that fail on this RTL (review rows E3, E8 and E9), and with them coverage,
-mutants and the gate-level runs of `limits`. The own checks (own-5) pass
+that fail on this RTL (review rows E3, E8 and E9, runs so-5 and fn-8), and
+with them coverage, mutants and the gate-level runs of the same cases. The own checks (own-5) pass
 but for the start utilization of the L. The hand-off views of that
 database were built and read back (ho-5).
 

@@ -104,7 +104,13 @@ Open, each with its reason:
   placement (run e3-place-1) misses setup by about 100 ps on the table's
   own paths (worst synchronous -111.0 ps, block -288.4 ps against -77.2 ps
   for place-15), so the table needs a pipeline stage with a fifth reserve
-  entry. That restructuring is being built on branch `e3-pipe`. Row F4's
+  entry. The restructured table (runs e3p-place-1 and e3p-place-2, merged
+into the branch) meets setup on every path into it at placement with
+71 ps to spare, and its bench, coverage and mutants pass without row F4's
+case (e3p-bench-3). The path from the ingress tagging into the count of
+sibling writes inside the block grew with the larger `d2d_port` to
+-179.1 ps at placement, which needs a register and a cycle more before
+the link-reset message, so the table is still not merged. Row F4's
   bench case showed that messages of several epochs received back to back
   miss the release bound at the receiving tracker, which is row E9 here.
   E4 and E5 rest on hub requirements of integration notes section 7.2,

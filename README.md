@@ -127,7 +127,14 @@ the link-reset message, so the table is still not merged. Row F4's
   registers have only the core reset (mb-2, fn-8 in both `resets` seeds).
   By the RTL an early done can let the sibling leave its quiet state
   before the link reset, and a write that it tags then loses its ordering
-  guarantee; no run shows that release.
+  guarantee; no run shows that release. A fix is on branch `e8-reset`:
+  the three registers clear when the link drops, and a done waits while
+  this die's own link-reset message is due. Both `resets` seeds pass with
+  it, the other runs repeat fn-8 line for line (e8-3, e8-4), and the
+  message model finds the early done without the fix and passes every run
+  with it (e8-model-1 to e8-model-4). It is not merged, because the layout
+  of this release carries the RTL of commit a773a47; it waits for the
+  next rebuild.
 - While `limits`, `review` and `resets` fail, the coverage and mutant
   checks judge nothing. On the tracker branch before those cases they
   reached 99.81% of lines and 99.52% of branches, and 28 of 30 and 18 of

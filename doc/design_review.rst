@@ -582,11 +582,19 @@ reset, and row E9 from the review of the coalescing table on branch
        release at 8 cycles after a port acknowledgement and 16 after a
        message.
      - moderate
-     - Open, and the RTL is unchanged. The receiving tracker would need to
-       serve several epochs of a message in one cycle, or the bound would
-       need to grow with the messages queued ahead. The same messages one
-       every four cycles keep the bound (run f4-3 on branch
-       ``e3-coalesce``).
+     - Open, and the RTL is unchanged. Each tracker lowers one counter row
+       a cycle through its regfile's single write port, so serving more
+       epochs a cycle needs a second bank and row path on the tracker's
+       worst paths. Specification section 11 allows no exception for load.
+       A study on a copy of the RTL paced ``d2d_rx_ready`` by each
+       accepted message's number of epochs of its busiest segment, so the
+       backlog waits in the sibling's FIFO instead. It kept the bound in
+       the review run (worst 7 cycles), and the pacing logic alone met
+       setup at SS by 63.5 ps without wires (study e9-study). It holds
+       the sibling's acknowledgement ports meanwhile and puts logic
+       between the pins and the first register, against integration
+       notes section 4, so it is not built. The same messages one every
+       four cycles keep the bound (run f4-3 on branch ``e3-coalesce``).
      - ``bench run +test=review`` (back-to-back messages): the sibling
        returns 110 acknowledgements of six closed epochs of segment 1 in
        28 messages without a gap, while younger epochs are acknowledged at

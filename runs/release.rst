@@ -1,0 +1,48 @@
+==============================================
+Release run rel-1 (make signoff, clean checkout)
+==============================================
+
+Release 1.0 rests on one ``make signoff`` from a clean checkout. Run rel-1
+is that run on commit 5fb51a7, in a fresh clone whose ``build/`` began
+empty, on the 15-core machine with the swap file of the closure work. It
+started at 01:14 UTC on 26 December beside other work: a
+sign-off run (so-5) until 02:40, bench and placement runs of three
+branches, a hand-off build and probes of synthesis. The thread counts are
+the flow's pinned ones.
+
+1. Stages
+=========
+
+The table gives each stage's wall time and peak resident size, from
+``scripts/stage_times.py`` on the run's logs, with the figures of the
+closure build (drt-17, eco-12) beside them. The last column compares the
+stage's database with that of the closure build by checksum.
+
+=============================  =========  =======  ===========  ==========
+Stage                          rel-1      Peak     Closure      Database
+=============================  =========  =======  ===========  ==========
+Synthesis                      7.0 min    1.0 GB   8 min        (1)
+Floorplan                      1.3 min    1.7 GB               identical
+Placement                      13.0 min   2.9 GB   15 min       identical
+Clock tree                     39.4 min   4.8 GB   41 min       identical
+Global route                   14.8 min   5.4 GB   16 min       identical
+Global-route repair            89.5 min   5.8 GB   97 min       identical
+=============================  =========  =======  ===========  ==========
+
+(1) The synthesized netlist differs from the closure build's file, while
+the floorplan database made from it is identical.
+
+The stages after global-route repair had not ended when this record was
+written (section 2).
+
+2. Not yet run
+==============
+
+Detailed routing started at 04:05 and was still running at the landing of
+this record, followed by the ECO stage, the final stage, the sign-off
+command and the own checks. The session's end stops them. Their stamps
+are content checksums, so ``make signoff`` in the same checkout and build
+folder resumes at detailed routing, and the sign-off step then judges the
+commit that is checked out at that time. Every commit after 5fb51a7 up to
+this record changed documents, run records, the bench and
+``signoff/pending`` only, none of them an input of a flow stage.

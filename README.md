@@ -147,7 +147,11 @@ the link-reset message, so the table is still not merged. Row F4's
 - Size: 142,912 standard cells (place-15), against the plan's 50,000
   instances; the specification's section 2 gives the excess by unit. The
   L starts at 54.8% in the goal's outline, above the planned 53% (own-5),
-  because 53% would need more than the goal's die area.
+  because 53% would need more than the goal's die area. Of three synthesis
+  attempts, flat synthesis reaches 52.7% (util-flat), but the flow's
+  scripts and constraints name hierarchical instances and stop on its
+  netlist; the mapper's area script (57.8%) and the kit's adder map
+  (55.0%) do worse.
 - Machine: the detailed router's resident size peaked at 47.8 GB at 8
   threads on the 47 GiB machine, with 7 to 8 GiB of the swap file in use
   (drt-17), so the build still needs the swap file that was added by

@@ -1,6 +1,6 @@
-=============================================================
-Hand-off views of drt-17 (run ho-4; ho-2 and ho-3 on drt-16)
-=============================================================
+==================================
+Hand-off views (runs ho-1 to ho-5)
+==================================
 
 1. Source
 =========

@@ -1,6 +1,6 @@
-==============================================
+================================================
 Release run rel-1 (make signoff, clean checkout)
-==============================================
+================================================
 
 Release 1.0 rests on one ``make signoff`` from a clean checkout. Run rel-1
 is that run on commit 5fb51a7, in a fresh clone whose ``build/`` began

@@ -26,9 +26,10 @@ without cell outlines.
 ## Status
 
 The block is **not signed off**. The figures below come from commit
-738a437 and earlier, each naming its run; `runs/rebuild.rst`,
-`runs/signoff.rst`, `runs/own_checks.rst` and `runs/handoff.rst` record
-the runs.
+738a437 and earlier, each naming its run. The run records in `runs/`
+(Rebuild at window depth 8, Full sign-off runs, Own checks on faulty
+inputs, Hand-off views and Release run rel-1) and its table of runs give
+each run.
 
 The current RTL (commit a773a47) was built with every flow fix of the
 closure work: tree stage cts-15, global route grt-17, detailed route

@@ -215,7 +215,7 @@ a773a47. `runs/signoff.csv` is written by `signoff run --record` (so-5).
 | `make check-floorplan` | the floorplan and scan-chain rules on the placed database |
 | `make own-checks` | the project's clock, Gray-pointer, cell-share, utilization, reset and scan-shift checks on the final database and netlist; `make test-own-checks` shows each failing on a bad input |
 | `make signoff` | rebuilds to GDS, then runs `signoff` in full with the own checks beside it, and prints the wall time and peak memory of every step (`scripts/stage_times.py`; outside CI) |
-| `make handoff` | the hand-off views (GDS, LEF, netlist, SPEF, SDC, Liberty) in `build/handoff/` from the final database named by `HANDOFF_ODB`, `HANDOFF_GDS` and `HANDOFF_NETLIST` (17 minutes one session at a time, ho-4) |
+| `make handoff` | the hand-off views (GDS, LEF, netlist, SPEF, SDC, Liberty) in `build/handoff/` from the final database named by `HANDOFF_ODB`, `HANDOFF_GDS` and `HANDOFF_NETLIST` (19 minutes one session at a time, ho-5) |
 | `make handoff-check` | reads each hand-off view back in its consumer and compares the timing models with the block; `make test-handoff-check` shows each read-back failing on a damaged view |
 
 `make ci` takes about 90 minutes on 8 cores, most of it synthesis and

@@ -26,21 +26,35 @@ Floorplan                      1.3 min    1.7 GB               identical
 Placement                      13.0 min   2.9 GB   15 min       identical
 Clock tree                     39.4 min   4.8 GB   41 min       identical
 Global route                   14.8 min   5.4 GB   16 min       identical
-Global-route repair            89.5 min   5.8 GB   97 min       identical
+Global-route repair            89.5 min   5.5 GB   97 min       identical
+Detailed route and fill        105.6 min  46.6 GB  95 min       identical
 =============================  =========  =======  ===========  ==========
 
 (1) The synthesized netlist differs from the closure build's file, while
 the floorplan database made from it is identical.
 
-The stages after global-route repair had not ended when this record was
+Detailed routing ended without a violation after the same iterations as
+drt-17 (71,981, 16,550 and 14,008 violations after the first three), with
+a peak resident size of 47.7 GB and up to 6 GiB of the swap file in use.
+It took 10 minutes more than drt-17, with three bench sessions and two
+synthesis trials beside it.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 11:46:51, elapsed time = 01:35:58, memory = 41222.41 (MB), peak = 47710.71 (MB)
+   caae42c5bc77fd3cbc63fb6351b2234d  rel-1 routed.odb
+   caae42c5bc77fd3cbc63fb6351b2234d  drt-17 routed.odb
+
+The stages after detailed routing had not ended when this record was
 written (section 2).
 
 2. Not yet run
 ==============
 
-Detailed routing started at 04:05 and was still running at the landing of
-this record, followed by the ECO stage, the final stage, the sign-off
-command and the own checks. The session's end stops them. Their stamps
+The ECO stage started at 05:47 and was still running at the landing of
+this record, followed by the final stage, the sign-off command and the
+own checks. The session's end stops them. Their stamps
 are content checksums, so ``make signoff`` in the same checkout and build
 folder resumes at detailed routing, and the sign-off step then judges the
 commit that is checked out at that time. Every commit after 5fb51a7 up to

@@ -45,10 +45,12 @@ but for the start utilization of the L. The hand-off views of that
 database were built and read back (ho-5).
 
 A `make signoff` from a clean checkout of commit 5fb51a7 (run rel-1) was
-started for the release. Its synthesis, floorplan, placement, tree stage
-and global route repeat place-15, cts-15 and grt-17 bit for bit, as the
-checksums of their databases show. It had not reached its sign-off step
-when this commit landed, and its record is not written yet.
+started for the release. Its floorplan, placement, tree stage, global
+route and detailed route repeat place-15, cts-15, grt-17 and drt-17 bit
+for bit, as the checksums of their databases show, in 270 minutes of
+stages to the end of detailed routing. It was in its ECO stage when this
+commit landed, so its sign-off step and own checks have not run
+(Release run rel-1).
 
 Closed:
 - Timing on eco-12's database (so-5): setup +0.6 ps at SS, hold +0.14 ps

@@ -25,9 +25,9 @@ without cell outlines.
 
 ## Status
 
-The block is **not signed off**. Each figure below names its run, and
-every run named here was made on commit 5b3ecde or earlier (the RTL of
-commit a773a47 in every layout run). The run records in `runs/`
+The block is **not signed off**. Each figure below names its run, whose
+record gives its commit, and every layout figure comes from the RTL of
+commit a773a47 with the flow of commit 66c43d9 or an equal one. The run records in `runs/`
 (Rebuild at window depth 8, Full sign-off runs, Own checks on faulty
 inputs, Hand-off views and Release run rel-1) and its table of runs give
 each run.

@@ -28,6 +28,7 @@ Clock tree                     39.4 min   4.8 GB   41 min       identical
 Global route                   14.8 min   5.4 GB   16 min       identical
 Global-route repair            89.5 min   5.5 GB   97 min       identical
 Detailed route and fill        105.6 min  46.6 GB  95 min       identical
+ECO stage                      18.9 min   5.9 GB   19 min       identical
 =============================  =========  =======  ===========  ==========
 
 (1) The synthesized netlist differs from the closure build's file, while
@@ -46,15 +47,16 @@ synthesis trials beside it.
    caae42c5bc77fd3cbc63fb6351b2234d  rel-1 routed.odb
    caae42c5bc77fd3cbc63fb6351b2234d  drt-17 routed.odb
 
-The stages after detailed routing had not ended when this record was
-written (section 2).
+The ECO stage made the same 410 swaps as eco-12, and its database is the
+one that so-5 judged (checksum d95203d60be8e3825227703c1f08f7fe of the
+routed database after the swaps). The final stage had not ended when
+this record was written (section 2).
 
 2. Not yet run
 ==============
 
-The ECO stage started at 05:47 and was still running at the landing of
-this record, followed by the final stage, the sign-off command and the
-own checks. The session's end stops them. Their stamps
+The final stage started at 06:06 and was still running at the landing of
+this record, followed by the sign-off command and the own checks. The session's end stops them. Their stamps
 are content checksums, so ``make signoff`` in the same checkout and build
 folder resumes at detailed routing, and the sign-off step then judges the
 commit that is checked out at that time. Every commit after 5fb51a7 up to

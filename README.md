@@ -48,10 +48,10 @@ database were built and read back (ho-5).
 A `make signoff` from a clean checkout of commit 5fb51a7 (run rel-1) was
 started for the release. Its floorplan, placement, tree stage, global
 route and detailed route repeat place-15, cts-15, grt-17 and drt-17 bit
-for bit, as the checksums of their databases show, in 270 minutes of
-stages to the end of detailed routing. It was in its ECO stage when this
-commit landed, so its sign-off step and own checks have not run
-(Release run rel-1).
+for bit, as the checksums of their databases show, and so does its ECO
+stage repeat eco-12, in 289 minutes of stages. It was in its final stage
+when this commit landed, so its sign-off step and own checks have not
+run (Release run rel-1).
 
 Closed:
 - Timing on eco-12's database (so-5): setup +0.6 ps at SS, hold +0.14 ps

@@ -29,10 +29,16 @@ Global route                   14.8 min   5.4 GB   16 min       identical
 Global-route repair            89.5 min   5.5 GB   97 min       identical
 Detailed route and fill        105.6 min  46.6 GB  95 min       identical
 ECO stage                      18.9 min   5.9 GB   19 min       identical
+Final stage and GDS            7 min               9 min        (2)
 =============================  =========  =======  ===========  ==========
 
 (1) The synthesized netlist differs from the closure build's file, while
 the floorplan database made from it is identical.
+
+(2) The final database and netlist are identical to those that so-5
+judged and ho-5 handed off (checksums bb3fe30eafe75ba155f7dd63b9d7a132
+and 767720f906587e868ecc0ac2103e51ea). The GDS differs in its bytes, and
+no comparison of its shapes was run.
 
 Detailed routing ended without a violation after the same iterations as
 drt-17 (71,981, 16,550 and 14,008 violations after the first three), with
@@ -49,16 +55,17 @@ synthesis trials beside it.
 
 The ECO stage made the same 410 swaps as eco-12, and its database is the
 one that so-5 judged (checksum d95203d60be8e3825227703c1f08f7fe of the
-routed database after the swaps). The final stage had not ended when
-this record was written (section 2).
+routed database after the swaps). The final stage ended at 06:13.
 
 2. Not yet run
 ==============
 
-The final stage started at 06:06 and was still running at the landing of
-this record, followed by the sign-off command and the own checks. The session's end stops them. Their stamps
-are content checksums, so ``make signoff`` in the same checkout and build
-folder resumes at detailed routing, and the sign-off step then judges the
-commit that is checked out at that time. Every commit after 5fb51a7 up to
-this record changed documents, run records, the bench and
-``signoff/pending`` only, none of them an input of a flow stage.
+The sign-off step started at 06:13 and was stopped a minute later,
+together with the own checks. Its lock check printed N/A with nothing to
+compare, because the clean clone lies outside the folder that holds the
+locked limits, so its verdict could not have served the release. The stages are stamped by content, so ``make
+signoff`` in a checkout beside the lock, with ``build/`` linked to this
+run's build folder, resumes at the sign-off step. Every commit after
+5fb51a7 up to this record changed documents, run records, the bench and
+``signoff/pending`` only, none of them an input of a flow stage, so the
+sign-off step then judges the checked-out commit on this run's layout.

@@ -105,7 +105,7 @@ own-5,own checks on eco-12's final database with so-5's SS.spef (all pass but st
 ho-5,hand-off views of eco-12's final database built and read back (19 min and about 15 for the read-back; Liberty models within 1.91 ps at SS and 1.54 ps at FF),,,,,,,,handoff.rst
 fn-8,lock design bench coverage mutants gatesim on commit 5b3ecde (bench 13 of 17 and gatesim 16 of 24: review resets seeds 1 and 3 and limits fail at RTL and on both netlists; coverage and mutants judge nothing),,,,,,,,signoff.rst
 e9-study,study of review row E9 on copies of the RTL (pacing d2d_rx_ready by each message's epochs passes the review run at worst 7 cycles; sender-side packing fails; not built),,,,,,,,rebuild.rst
-rel-1,make signoff from a clean checkout of commit 5fb51a7 (in progress: synthesis to the ECO stage repeat the closure build's databases by checksum; 0 router violations; stages to the ECO stage 289 min),-5.0,-8.2,4.0,0,0,,,release.rst
+rel-1,make signoff from a clean checkout of commit 5fb51a7 (synthesis to the final stage repeat the closure build's databases by checksum; 0 router violations; stages 296 min; sign-off step stopped at its start, outside the folder with the locked limits),-5.0,-8.2,4.0,0,0,,,release.rst
 util-area,synthesis and floorplan with the mapper's area script (start utilization 57.8%),,,,,,22302,,rebuild.rst
 util-adder,synthesis and floorplan with the kit's adder map (start utilization 55.0%),,,,,,21091,,rebuild.rst
 util-flat,flat synthesis and first floorplan (start utilization 52.7%; macro placement stops on flat instance names),,,,,,20070,,rebuild.rst

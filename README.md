@@ -48,9 +48,11 @@ database were built and read back (ho-5).
 A `make signoff` from a clean checkout of commit 5fb51a7 (run rel-1) was
 started for the release. Its floorplan, placement, tree stage, global
 route and detailed route repeat place-15, cts-15, grt-17 and drt-17 bit
-for bit, as the checksums of their databases show, and so does its ECO
-stage repeat eco-12, in 289 minutes of stages. It was in its final stage
-when this commit landed, so its sign-off step and own checks have not
+for bit, as the checksums of their databases show, and its ECO and final
+stages give the database and netlist that so-5 judged, in 296 minutes of
+stages. Its sign-off step was stopped at its start, because the clone lay
+outside the folder that holds the locked limits and the lock check had
+nothing to compare, so the sign-off step and own checks of rel-1 have not
 run (Release run rel-1).
 
 Closed:

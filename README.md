@@ -162,10 +162,10 @@ the link-reset message, so the table is still not merged. Row F4's
   threads on the 47 GiB machine, with 7 to 8 GiB of the swap file in use
   (drt-17), so the build still needs the swap file that was added by
   hand. A cap on the C library's heap arenas did not shrink it
-  (drt-probe-1). The flow's stages took 293 minutes in drt-17's build and
-  so-4 took 109, so `make signoff` from a clean checkout takes about
-  6 h 40 min, over the six-hour aim; rel-1 measures it.
-- Release 1.0 has not been cut: it rests on rel-1, which has not ended.
+  (drt-probe-1). From a clean checkout the flow's stages took 296
+  minutes (rel-1) and a full sign-off run 109 to 126 minutes (so-4,
+  so-5), so `make signoff` takes about 7 hours, over the six-hour aim.
+- Release 1.0 has not been cut: rel-1's sign-off step has not run.
 - The first picture is of place-8, before the current outline.
 
 ## Targets and results

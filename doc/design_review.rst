@@ -273,9 +273,8 @@ reset, and row E9 from the review of the coalescing table on branch
      - Stated as the hub's requirements in the integration notes,
        section 3: bridges reset with ``rst_core_n``, writes delivered ahead
        of a link-reset message or dropped, the die-link bridge draining
-       during a link reset, no write for the sibling at the die-link port
-       while the link is quiet, at most 65,535 unacknowledged writes from
-       the sibling.
+       during a link reset, a foreign tag on every write from the sibling,
+       at most 65,535 unacknowledged writes from the sibling.
      - ``model/messages.m`` (``BRIDGES_RESET_WITH_CORE``, drain before the
        link-reset message), ``bench run +test=stale_acks``
    * - D9
@@ -445,10 +444,10 @@ reset, and row E9 from the review of the coalescing table on branch
        Both dies are powered up and shifted together with both
        ``rst_core_n`` low across it, which clears the owed dones and both
        FIFOs, and the adapter drops the messages to a die in reset, which
-       clears its buffer. The block relies on both. The sentences of
-       specification section 10.6 and integration notes section 3 that
-       need no hub guarantee on messages in flight now disagree with
-       requirement 2 and are still to be brought in line. Open until then.
+       clears its buffer. The block relies on both. The sentence of
+       specification section 10.6 that needs no hub guarantee on messages
+       in flight disagrees with requirement 2 and is still to be brought
+       in line. Open until then.
      - No run. The message model has no power-up with an arbitrary
        sequence value and a done in flight, and the bench never starts a
        die with one.
@@ -470,8 +469,8 @@ reset, and row E9 from the review of the coalescing table on branch
        queued after that reset echoes a value that has reached the sibling,
        which lags the latest only by the messages still on their way to it.
        The block relies on this bound, and the
-       same disagreement with specification section 10.6 and integration
-       notes section 3 as in row E4 stays open.
+       same disagreement with specification section 10.6 as in row E4
+       stays open.
      - No run. The bench's adapter never keeps a message across a reset.
    * - E6
      - Specification section 11 suspends the release bound for the whole

@@ -63,6 +63,48 @@ With the 5% late derate the latest ``clk_core`` register reads 332.4 ps
 at SS by the own clock check (runs own-4 and own-5), within the 350 ps that the block
 is to meet, and the registers without an offset spread over 64.2 ps.
 
+3 Resets
+========
+
+The block keeps posted-write order across any sequence of resets on either
+die only with the guarantees in the table, which the hub must give. The
+handshake that rests on them is described in weft-rco Specification,
+section 10.6.
+
+==  ==========================================================================
+#   Requirement
+==  ==========================================================================
+1   The segment bridges are reset with ``rst_core_n``. A bridge returns no
+    acknowledgement of a write that it took before the block's reset,
+    because such an acknowledgement can lower the count of a new write with
+    the same tag.
+2   Every write for the sibling that the die-link egress handed over before
+    a link-reset message was presented on ``d2d_tx`` is delivered to the
+    sibling's die-link bridge ahead of that message, or dropped. The hub
+    need not wait until the sibling's block has taken the write.
+3   The die-link bridge keeps taking headers and beats from the die-link
+    egress during a link reset and delivers or drops them, so that the
+    writes for the sibling drain before the link-reset message is sent.
+4   Every write from the sibling carries its foreign tag at the die-link
+    port. The block takes a posted write without a foreign tag to be one
+    of the die-link segment's own devices.
+5   At most 65,535 writes from the sibling are unacknowledged on this die at
+    a time, the range of the block's counter of them.
+6   The die-link bridge presents the posted writes from the sibling in
+    arrival order, ahead of every header of its own devices and without a
+    gap, and replaces a presented header of its own that the block has not
+    taken by such a write. The block then knows that every write from the
+    sibling has been taken once none is presented.
+==  ==========================================================================
+
+A write from the sibling whose address misses every window is sent back to
+the sibling through the die-link egress, like any header without a hit.
+After a core reset every window is empty, so every write from the sibling
+goes back until the windows are set. This die sends its done once such a
+write has left the die. Between a core reset and the write of DIE_LINK the
+die-link port is segment 0's, so a hub whose die-link bridge sits on
+another segment drops the sibling's writes that arrive meanwhile.
+
 4 Port budgets
 ==============
 
@@ -132,7 +174,7 @@ Each segment bridge must do the following:
 
 The die-link bridge, named by the DIE_LINK register, also forwards writes
 for the sibling die with their tags, and presents on its ingress the traffic
-that comes from the sibling.
+that comes from the sibling, as section 3 requires.
 
 7 The sibling die and the adapter
 =================================

@@ -152,10 +152,9 @@ The bridge must follow these rules at each segment port:
 * The own tag of every posted write is returned on an acknowledgement, with
   the foreign tag when ``segN_out_hdr_ftag_valid`` was 1. Acknowledgements
   may come in any order and on any segment's port.
-* The die-link bridge presents the posted writes from the sibling in
-  arrival order, ahead of every other header and without a gap. It may
-  replace a presented header of its own devices that the block has not
-  taken by such a write (weft-rco Integration Notes, section 3).
+* The die-link bridge may replace a presented header of its own devices
+  that the block has not taken by a posted write from the sibling (weft-rco
+  Integration Notes, section 3).
 
 The acknowledgement channel is ready in every cycle outside reset, except
 while a tracker's source queue for that port, or the message port's transmit

@@ -553,9 +553,11 @@ After either reset ends, the message port sends a link-reset message before
 any other, so the sibling die forgets the writes that this die lost. Foreign
 tags of acknowledgements accepted until it is queued are dropped, because
 the sibling clears their counts when it handles it. A received link-reset
-message is handled as a link reset and answered with a reply, and a reply is
-never answered with a link reset, so two dies never exchange resets in a
-loop. The handshake that follows is described in section 10.6.
+message is handled as a link reset and answered with a reply. While this
+die's own link-reset message still waits to be queued, that message answers
+it instead. A reply is never answered with a link reset, so two dies never
+exchange resets in a loop. The handshake that follows is described in
+section 10.6.
 
 9 Configuration
 ===============

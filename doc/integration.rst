@@ -214,10 +214,10 @@ quiet. The encoding is given in weft-rco Interface, section 2.4.
 The sequence register of each die has no reset (weft-rco Specification,
 section 10.6), so it takes an arbitrary value at power-up and whenever its
 scan chains are shifted. The acknowledgement ports of every segment stop
-while the transmit FIFO holds 12 or more messages, and the FIFO gains a
-message in each ``clk_core`` cycle in which a write from the sibling is
-acknowledged on this die. The hub must therefore give the guarantees in the
-table.
+when the transmit FIFO is nearly full (weft-rco Specification, section
+8.2), and the FIFO gains a message in each ``clk_core`` cycle in which a
+write from the sibling is acknowledged on this die. The hub must therefore
+give the guarantees in the table.
 
 ==  ==========================================================================
 #   Requirement
@@ -238,9 +238,10 @@ table.
     while ``d2d_rx_ready`` of the other die is low.
 ==  ==========================================================================
 
-While ``d2d_tx_ready`` stays low with 12 messages waiting, no acknowledgement
-is taken at any segment port, so no write on this die retires and every
-completion waits, those between its own segments included. The block
+While ``d2d_tx_ready`` stays low with the transmit FIFO nearly full, no
+acknowledgement is taken at any segment port, so no write on this die
+retires and every completion waits, those between its own segments
+included. The block
 cannot tell a sibling in reset from a slow one, and it keeps every foreign
 tag, because a live sibling needs them all.
 

@@ -285,11 +285,11 @@ queue drops at most one entry per cycle, so a flagged entry further back is
 dropped when it reaches the head. Each head keeps its epoch decoded in
 flip-flops for the flag lookups.
 
-When a port queue has two free entries left, or when the message port's
-transmit FIFO is nearly full, ``segN_ack_ready`` of that port is lowered,
-because two acknowledgements can still arrive through the ready register and
-the port register. The message queue stops the message port when two
-messages are stored.
+When a port queue has two free entries left, ``segN_ack_ready`` of that
+port is lowered, because two acknowledgements can still arrive through the
+ready register and the port register. The transmit FIFO lowers the ready of
+every port as section 8.2 gives. The message queue stops the message port
+when two messages are stored.
 
 4.2 Row read and row register
 -----------------------------
@@ -515,10 +515,12 @@ Each direction crosses between ``clk_core`` and ``clk_d2d`` through an
 asynchronous FIFO of 16 messages, whose pointers cross in Gray code through
 two-flop synchronizers. Bits [61:52] of a message are zero by format and
 are not stored. The transmit FIFO raises the hold on every acknowledgement
-port while four or fewer entries are free, and ``d2d_rx_ready`` falls while
-fewer than three are free. Every crossing is a Gray pointer or data qualified by one.
-Each pointer bus is held to a delay under one destination period
-(0.8889 ns) and 150 ps between its bits.
+port while four or fewer entries are free. ``segN_ack_ready`` falls two
+cycles after the FIFO holds 12 messages, and the acknowledgements taken
+meanwhile can fill it. ``d2d_rx_ready`` falls while fewer than three entries
+of the receive FIFO are free. Every crossing is a Gray pointer or data
+qualified by one. Each pointer bus is held to a delay under one
+destination period (0.8889 ns) and 150 ps between its bits.
 
 8.3 Link generation
 -------------------
@@ -1097,10 +1099,11 @@ README.
   reset.
 * The release bound is suspended for up to 126 cycles while a tracker sweeps
   its closed rows after a link reset.
-* Every acknowledgement port stops while the transmit FIFO holds 12
-  messages. If ``d2d_tx_ready`` stays low while writes from the sibling are
-  acknowledged, no write on the die retires and every completion waits,
-  those between its own segments included, for as long as it stays low.
+* Every acknowledgement port stops when the transmit FIFO is nearly full
+  (section 8.2). If ``d2d_tx_ready`` stays low while writes from the
+  sibling are acknowledged, no write on the die retires and every
+  completion waits, those between its own segments included, for as long
+  as it stays low.
   The hub keeps it from a sibling in reset (weft-rco Integration Notes,
   section 7.2). The limits run holds it low for 3,340 cycles and fails (runs
   rn-4 and fn-4).

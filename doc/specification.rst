@@ -823,7 +823,9 @@ released earlier:
   (port register and FIFO write, 2 clk_d2d cycles, then the Gray pointer
   register and synchronizer and the pop, 4 clk_core cycles, about 5.8 ns),
   so its bound is 16 cycles, counted from the first clk_core edge after it
-  is accepted at ``d2d_rx``. A completion that waits for acknowledgements of
+  is accepted at ``d2d_rx``. A message that arrives behind others waits in
+  the receive FIFO one clk_core cycle for each message ahead of it, and its
+  bound grows by that wait. A completion that waits for acknowledgements of
   both kinds is held to the later of their limits.
 
 The bound does not apply during a link reset's walk of the closed rows

@@ -121,10 +121,41 @@ all, shift mode      scan_clk     3.0 ns      3.0 ns       4 fF
 ===================  ===========  ==========  ===========  ==========
 
 Each input is assumed to be driven by a BUFx4 of the kit. Every output comes
-straight from a port register and every input goes straight into one, with
-no register offset on either. The hub's own paths to and from these pins
-must therefore fit in the budgets above, measured from the same mean clock
-arrival.
+straight from a port register, and the data inputs and ``segN_out_np_stop``
+go straight into one, with no register offset on either. The inputs in the
+table below reach logic before their first register, which has no offset
+either.
+
+===============================  ===============================================
+Input                            Logic before the first register
+===============================  ===============================================
+``segN_in_hdr_valid``            header take, the room counts and quiet-port
+                                 condition behind ``segN_in_hdr_ready``, and
+                                 the flag of a presented write from the sibling
+``segN_in_hdr_data[127:125]``    kind decode of the header take, with the same
+                                 paths as ``segN_in_hdr_valid``
+``segN_in_hdr_ftag_valid``       ready of the quiet die-link port and the flag
+                                 of a presented write from the sibling
+``segN_in_beat_valid``           beat count and write slot of the ingress beat
+                                 FIFO, and ``segN_in_beat_ready``
+``segN_ack_valid``               gate with ``segN_ack_ready`` into the port
+                                 register and the trackers' copies
+``segN_out_hdr_ready``           egress header take, load enables of the header
+                                 port register and skid entry, and the count of
+                                 writes for the sibling that leave the die-link
+                                 egress
+``segN_out_beat_ready``          load enables of the beat port register and skid
+                                 entry
+``segN_cpl_rel_ready``           release handle register and its skid entry
+``d2d_tx_ready``                 transmit FIFO pop and the load enables of the
+                                 ``d2d_tx`` output registers
+``d2d_rx_valid``                 gate with ``d2d_rx_ready`` into the receive
+                                 port register
+===============================  ===============================================
+
+Sign-off times the paths from these inputs through that logic with the
+input budgets above. The hub's own paths to and from the pins must
+therefore fit in the budgets, measured from the same mean clock arrival.
 
 5 Power and IR drop
 ===================

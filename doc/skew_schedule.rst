@@ -17,7 +17,7 @@ for each quadrant of the L. Each drives a single wire to its quadrant's tap,
 which is placed at the centroid of the clock pins that it serves. The three
 wires are of nearly equal length, so the taps are reached within a few
 picoseconds of each other. The trunk nets carry a non-default rule of
-double width and double spacing. The tree builder then builds and balances
+minimum width and double spacing. The tree builder then builds and balances
 everything below each tap, gated branches included.
 
 ``clk_d2d`` has its own tree from its own root mux (``u_d2d_clock_mux``),

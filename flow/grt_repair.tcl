@@ -15,7 +15,7 @@
 # form stops at -max_iterations (global route record).
 #
 # Hold repair uses the kit's delay cells, released for it only, with a
-# margin of 5 ps, and is capped at 2% of the instances in buffers; the
+# margin of 10 ps, and is capped at 5% of the instances in buffers; the
 # resizer then stops with RSZ-0060, which is caught and printed.
 #
 # Run so-1 (drt-11) called for four more steps, all here:

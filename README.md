@@ -195,6 +195,7 @@ a773a47. `runs/signoff.csv` is written by `signoff run --record` (so-5).
 | clk_core insertion delay | 350 ps | 332.4 ps | own-5 |
 | clk_core port registers' skew | 50 ps | 24.2 ps at most (SS, TT and FF) | so-5 |
 | Clock-pin slew at TT | 60 ps | 45.9 ps | so-5 |
+| Gray pointers of the message FIFOs | 150 ps bit to bit, delay under 888.9 ps | 32.7 ps bit to bit, worst delay 198.9 ps against 888.9 ps | own-5 |
 | Static IR drop per rail | 3% | VDD 2.35%, VSS 1.44% | so-5 |
 | DRC markers | none | none in the deck's windows | so-5 |
 | Layout against netlist | match | passes | so-5 |

@@ -360,8 +360,9 @@ reset, and row E9 from the review of the coalescing table on branch
        requirement 4), so the rule needs no second route decode at the port
        and also holds the own devices' writes to other segments, whose
        ports are closed meanwhile. The port's ready is registered, so while
-       quiet it opens only for a header seen one cycle earlier and still
-       presented, and takes at most one header every two cycles. The held
+       quiet it opens only in a cycle after one in which a header other
+       than an own posted write was presented and not taken, and takes at
+       most one header every two cycles. The held
        writes wait in the bridge, which lets the sibling's writes pass them
        (requirement 6), so they stop neither the done nor the sibling. The
        bench's own bridge does not reorder its headers, so no run shows a

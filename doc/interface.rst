@@ -154,11 +154,15 @@ The bridge must follow these rules at each segment port:
   may come in any order and on any segment's port.
 * The die-link bridge may replace a presented header of its own devices
   that the block has not taken by a posted write from the sibling (weft-rco
-  Integration Notes, section 3).
+  Integration Notes, section 3). A steady stream of the sibling's writes
+  keeps the die-link segment's own headers, configuration requests
+  included, waiting until it pauses.
 
 The acknowledgement channel is ready in every cycle outside reset, except
 while a tracker's source queue for that port, or the message port's transmit
-FIFO, is nearly full.
+FIFO, is nearly full, or for the few cycles in which a link-reset message,
+reply or done passes the acknowledgement messages (weft-rco Specification,
+section 10.6).
 
 ``segN_in_hdr_ready`` is also held at 0 while a counter of the segment's
 open epoch is at its limit and the wrap rule refuses that epoch's close. The
@@ -179,8 +183,10 @@ message on ``d2d_tx`` is a link-reset message. After a ``clk_core`` reset, and
 after every link reset, the header ports of every segment but the die-link
 segment stay at ready 0 until the sibling's link-reset done has arrived
 (weft-rco Specification, section 10.6). Meanwhile the die-link port takes
-no posted write without a foreign tag, and raises its ready only for a
-header that it saw presented in the cycle before.
+no posted write without a foreign tag, and raises its ready only in a cycle
+after one in which a header other than its own posted write was presented
+and not taken, so a write of the sibling that replaced that header (section
+1.4) can be taken in its first cycle.
 
 2 Formats
 =========
@@ -274,7 +280,8 @@ value of the last link-reset message or reply received, with the other
 slot bits at 0. A received message of kind 2 is ignored, and the fields
 marked 0 are not checked. A link-reset done is sent once no write from the
 sibling is unacknowledged on this die and none is presented at the
-die-link port, after every received link-reset message or reply.
+die-link port. One done answers every link-reset message and reply received
+before it is queued, and echoes the latest.
 
 2.5 Hold-queue entry
 --------------------

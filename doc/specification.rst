@@ -406,9 +406,11 @@ ready entries form a prefix of the window.
 
 Each cycle the picker releases the oldest ready entry whose egress is free,
 provided the completion side of the segment's switch input has room and the
-``segN_cpl_rel`` channel can take the handle. A released entry leaves a hole
-in the window, which the window head passes one per cycle, and slots are
-reused in queue order.
+``segN_cpl_rel`` channel can take the handle. An egress is free while its
+header skid entry is empty. Released completions leave the switch input in
+release order, so a completion can wait there behind an earlier one of its
+queue. A released entry leaves a hole in the window, which the window head
+passes one per cycle, and slots are reused in queue order.
 
 Completions with the same requester ID and tag have the same destination and
 vectors that only grow, so an older one is ready and eligible no later than
@@ -424,7 +426,8 @@ rebuilt and placed in the completion side of the segment's switch input, and
 the handle is presented on ``segN_cpl_rel_handle``. Completion data stays in
 the bridge until then. For a completion with data, the bridge sends its
 beats, marked with ``segN_in_beat_cpl``, in release order, and never inside
-another packet.
+another packet. For a completion without data, the order of its handle on
+``segN_cpl_rel`` and its header at the egress is free.
 
 7 Switch
 ========
@@ -557,9 +560,10 @@ tags of acknowledgements accepted until it is queued are dropped, because
 the sibling clears their counts when it handles it. A received link-reset
 message is handled as a link reset and answered with a reply. While this
 die's own link-reset message still waits to be queued, that message answers
-it instead. A reply is never answered with a link reset, so two dies never
-exchange resets in a loop. The handshake that follows is described in
-section 10.6.
+it instead. Link-reset messages received before the reply is queued are
+all answered by it. A reply is never answered with a link reset, so two
+dies never exchange resets in a loop. The handshake that follows is
+described in section 10.6.
 
 9 Configuration
 ===============
@@ -632,9 +636,10 @@ clear the counts they would have lowered.
 When both resets are asserted, the block does what a core reset does. The
 two may be asserted and released in either order. The link comes up when
 both have ended, and the first time it comes up after a core reset it needs
-no link reset, because the core reset cleared every count. One link-reset
-message is sent each time the link comes up, so resets that overlap send
-one, and the sibling's generation flips once.
+no link reset, because the core reset cleared every count. When one reset
+pin changes within a few cycles of the other, whether this die's generation
+flips is free. One link-reset message is sent each time the link comes up,
+so resets that overlap send one, and the sibling's generation flips once.
 
 10.5 Minimum lengths
 --------------------
@@ -692,10 +697,10 @@ reset, until the sibling's link-reset done arrives. While the link is quiet:
   die-link port stays open for the sibling's headers and for the other
   headers of its own devices. A posted write without a foreign tag is taken
   to be the segment's own, whatever its route, because a write from the
-  sibling always carries one. The port takes a header only in a cycle after
-  the one in which it was first presented, so it takes at most one header
-  every two cycles. The ports close one cycle before the generation flips,
-  so a header taken in that cycle is tagged with the old generation and
+  sibling always carries one. The port raises its ready only as weft-rco
+  Interface, section 1.5 gives, so it takes at most one header every two
+  cycles. The ports close one cycle before the generation flips, so a
+  header taken in that cycle is tagged with the old generation and
   counted before the flip.
 
 The link-reset message, or the reply, is queued only once every write to the
@@ -783,12 +788,14 @@ The release bound is 8 cycles, with no exception for load. It is counted
 from the cycle in which the last acknowledgement that a completion waited for
 is taken at a segment port (``segN_ack_valid`` and ``segN_ack_ready`` high) to
 the first cycle in which that completion's ``segN_cpl_rel_valid`` is high,
-while its egress and ``segN_cpl_rel_ready`` are free. In the table the
-acknowledgement's cycle is cycle 1, so the release must show by cycle 9.
-Each stage loads its register at the end of its cycle. The pipeline shows
-the release in cycle 7 with an exact count. With a count of three or more
-the concentrator takes the acknowledgement from its port register (section
-4.1), and the release shows in cycle 8, one cycle inside the bound.
+while its egress and ``segN_cpl_rel_ready`` are free and no earlier
+completion of its queue waits at its switch input (section 6.3). In the
+table the acknowledgement's cycle is cycle 1, so the release must show by
+cycle 9. Each stage loads its register at the end of its cycle. The
+pipeline shows the release in cycle 7 with an exact count. With a count of
+three or more the concentrator takes the acknowledgement from its port
+register (section 4.1), and the release shows in cycle 8, one cycle inside
+the bound.
 
 =====  ======================================  ======================================  ==========
 Cycle  Exact count                             Count of three or more                  Placed at
@@ -810,12 +817,12 @@ the entries already in its queue. Two or more cycles of waiting miss the
 bound, which needs the last acknowledgements of several counts of three or
 more at once on the same tracker.
 
-The count starts later in three cases, because the completion cannot be
-released earlier:
+The bound counts from a later point in three cases, because the completion
+cannot be released earlier:
 
 * A completion that arrives after its last acknowledgement reaches its
-  window and is compared within 8 cycles of the edge that accepted its
-  header, and the count starts there.
+  window and is compared within 8 cycles, and shows its release within 16
+  cycles of the edge that accepted its header.
 * Further completions freed by the same acknowledgement in one hold queue
   leave one per cycle, and each count starts at the transfer of the
   segment's previous release.
@@ -844,9 +851,12 @@ x8 PCIe port at 32 GT/s (8 lanes x 32 Gb/s). A header, a beat and an
 acknowledgement can be accepted in every cycle, and each tracker serves one
 row update per cycle, which keeps up because a segment tags at most one
 write per cycle. The figure holds while no egress is asked for more than one
-beat per cycle. The sustained workload offers traffic in a rotating
-permutation and reports the lowest segment's accepted payload bandwidth as
-``FIGURE segment_gbps``. Its measured value is recorded in runs/.
+beat per cycle. A read waits for the writes ahead of it (section 7.3), so
+with reads and writes for one fully loaded egress ``segN_np_stop`` can rise,
+and the segment then takes only the bridge's other headers. The sustained
+workload offers traffic in a rotating permutation and reports the lowest
+segment's accepted payload bandwidth as ``FIGURE segment_gbps``. Its
+measured value is recorded in runs/.
 
 13 Memories
 ===========

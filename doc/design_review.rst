@@ -211,9 +211,9 @@ reset, and row E9 from the review of the coalescing table on branch
      - The open and closing rows' sibling counters are cleared at the
        generation flip, after the increments of writes tagged before it.
        The late increment case changed with the link-reset handshake. Its
-       write no longer comes from the die-link segment, because no write for
-       the sibling may arrive there while the link is quiet (integration
-       notes, section 3). Its completion now comes through the die-link
+       write no longer comes from the die-link segment, because the
+       die-link port takes no posted write of its own devices while the
+       link is quiet (row E2). Its completion now comes through the die-link
        port, because the other ports stay closed until the sibling's done,
        and the done waits for the write's held acknowledgement.
      - ``model/messages.m`` counterexample behind a switch, and the late

@@ -63,6 +63,48 @@ With the 5% late derate the latest ``clk_core`` register reads 332.4 ps
 at SS by the own clock check (runs own-4 and own-5), within the 350 ps that the block
 is to meet, and the registers without an offset spread over 64.2 ps.
 
+3 Resets
+========
+
+The block keeps posted-write order across any sequence of resets on either
+die only with the guarantees in the table, which the hub must give. The
+handshake that rests on them is described in weft-rco Specification,
+section 10.6.
+
+==  ==========================================================================
+#   Requirement
+==  ==========================================================================
+1   The segment bridges are reset with ``rst_core_n``. A bridge returns no
+    acknowledgement of a write that it took before the block's reset,
+    because such an acknowledgement can lower the count of a new write with
+    the same tag.
+2   Every write for the sibling that the die-link egress handed over before
+    a link-reset message was presented on ``d2d_tx`` is delivered to the
+    sibling's die-link bridge ahead of that message, or dropped. The hub
+    need not wait until the sibling's block has taken the write.
+3   The die-link bridge keeps taking headers and beats from the die-link
+    egress during a link reset and delivers or drops them, so that the
+    writes for the sibling drain before the link-reset message is sent.
+4   Every write from the sibling carries its foreign tag at the die-link
+    port. The block takes a posted write without a foreign tag to be one
+    of the die-link segment's own devices.
+5   At most 65,535 writes from the sibling are unacknowledged on this die at
+    a time, the range of the block's counter of them.
+6   The die-link bridge presents the posted writes from the sibling in
+    arrival order, ahead of every header of its own devices and without a
+    gap, and replaces a presented header of its own that the block has not
+    taken by such a write. The block then knows that every write from the
+    sibling has been taken once none is presented.
+==  ==========================================================================
+
+A write from the sibling whose address misses every window is sent back to
+the sibling through the die-link egress, like any header without a hit.
+After a core reset every window is empty, so every write from the sibling
+goes back until the windows are set. This die sends its done once such a
+write has left the die. Between a core reset and the write of DIE_LINK the
+die-link port is segment 0's, so a hub whose die-link bridge sits on
+another segment drops the sibling's writes that arrive meanwhile.
+
 4 Port budgets
 ==============
 
@@ -79,10 +121,41 @@ all, shift mode      scan_clk     3.0 ns      3.0 ns       4 fF
 ===================  ===========  ==========  ===========  ==========
 
 Each input is assumed to be driven by a BUFx4 of the kit. Every output comes
-straight from a port register and every input goes straight into one, with
-no register offset on either. The hub's own paths to and from these pins
-must therefore fit in the budgets above, measured from the same mean clock
-arrival.
+straight from a port register, and the data inputs and ``segN_out_np_stop``
+go straight into one, with no register offset on either. The inputs in the
+table below reach logic before their first register, which has no offset
+either.
+
+===============================  ===============================================
+Input                            Logic before the first register
+===============================  ===============================================
+``segN_in_hdr_valid``            header take, the room counts and quiet-port
+                                 condition behind ``segN_in_hdr_ready``, and
+                                 the flag of a presented write from the sibling
+``segN_in_hdr_data[127:125]``    kind decode of the header take, with the same
+                                 paths as ``segN_in_hdr_valid``
+``segN_in_hdr_ftag_valid``       ready of the quiet die-link port and the flag
+                                 of a presented write from the sibling
+``segN_in_beat_valid``           beat count and write slot of the ingress beat
+                                 FIFO, and ``segN_in_beat_ready``
+``segN_ack_valid``               gate with ``segN_ack_ready`` into the port
+                                 register and the trackers' copies
+``segN_out_hdr_ready``           egress header take, load enables of the header
+                                 port register and skid entry, and the count of
+                                 writes for the sibling that leave the die-link
+                                 egress
+``segN_out_beat_ready``          load enables of the beat port register and skid
+                                 entry
+``segN_cpl_rel_ready``           release handle register and its skid entry
+``d2d_tx_ready``                 transmit FIFO pop and the load enables of the
+                                 ``d2d_tx`` output registers
+``d2d_rx_valid``                 gate with ``d2d_rx_ready`` into the receive
+                                 port register
+===============================  ===============================================
+
+Sign-off times the paths from these inputs through that logic with the
+input budgets above. The hub's own paths to and from the pins must
+therefore fit in the budgets, measured from the same mean clock arrival.
 
 5 Power and IR drop
 ===================
@@ -132,7 +205,7 @@ Each segment bridge must do the following:
 
 The die-link bridge, named by the DIE_LINK register, also forwards writes
 for the sibling die with their tags, and presents on its ingress the traffic
-that comes from the sibling.
+that comes from the sibling, as section 3 requires.
 
 7 The sibling die and the adapter
 =================================
@@ -172,10 +245,10 @@ quiet. The encoding is given in weft-rco Interface, section 2.4.
 The sequence register of each die has no reset (weft-rco Specification,
 section 10.6), so it takes an arbitrary value at power-up and whenever its
 scan chains are shifted. The acknowledgement ports of every segment stop
-while the transmit FIFO holds 12 or more messages, and the FIFO gains a
-message in each ``clk_core`` cycle in which a write from the sibling is
-acknowledged on this die. The hub must therefore give the guarantees in the
-table.
+when the transmit FIFO is nearly full (weft-rco Specification, section
+8.2), and the FIFO gains a message in each ``clk_core`` cycle in which a
+write from the sibling is acknowledged on this die. The hub must therefore
+give the guarantees in the table.
 
 ==  ==========================================================================
 #   Requirement
@@ -196,9 +269,10 @@ table.
     while ``d2d_rx_ready`` of the other die is low.
 ==  ==========================================================================
 
-While ``d2d_tx_ready`` stays low with 12 messages waiting, no acknowledgement
-is taken at any segment port, so no write on this die retires and every
-completion waits, those between its own segments included. The block
+While ``d2d_tx_ready`` stays low with the transmit FIFO nearly full, no
+acknowledgement is taken at any segment port, so no write on this die
+retires and every completion waits, those between its own segments
+included. The block
 cannot tell a sibling in reset from a slow one, and it keeps every foreign
 tag, because a live sibling needs them all.
 

@@ -11,7 +11,7 @@
 
 # Detailed routing of grt-11 (drt-11) ended after 20 iterations with six
 # 'Rect Only' markers on M5, all on the trunk net clock_trunk_sw, whose
-# non-default rule (double width and spacing, flow/cts.tcl) leaves
+# non-default rule (double spacing, flow/cts.tcl) leaves
 # non-rectangular shapes at two of its bends. This stage reads the nets
 # named in the router's last report, takes the non-default rule off each
 # of them, destroys their wires, routes them again globally in an

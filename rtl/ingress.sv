@@ -283,9 +283,9 @@ module ingress
   logic own_write;
   logic seen_header;
 
-  // While the link is quiet the port opens only for a header seen one cycle
-  // earlier and still presented, so a posted write of the segment's own
-  // devices is never taken then. The header after a take waits one cycle.
+  // While the link is quiet the port opens only in a cycle after one in
+  // which a header other than an own posted write was presented and not
+  // taken, and the header after a take waits one cycle.
   assign own_write   = in_hdr_valid & (in_kind == KIND_MWR) & ~in_hdr_ftag_valid;
   assign seen_header = in_hdr_valid & ~hdr_take & ~own_write;
 

@@ -171,6 +171,7 @@ module weft_rco_tb;
   bit     beat_is_cpl[4];
   int     ack_cur[4];
   longint beats_accepted[4];
+  longint headers_accepted[4];
   longint beat_idle[4];
   longint trace_from;
   longint trace_to;
@@ -317,6 +318,7 @@ module weft_rco_tb;
       stim.stream[s].delete(hdr_cur[s]);
       hdr_cur[s] = -1;
       m.accept(p, cyc);
+      headers_accepted[s]++;
       if (p.kind == 0) mwr_accepted[s]++;
     end
     if (!in_beat_valid[s])                   beat_idle[s]++;
@@ -1081,6 +1083,97 @@ module weft_rco_tb;
       end
       cycles(1);
     end
+    wait_quiet(2000, "the sustained workload");
+    case_release_burst(0);
+    case_release_burst(1);
+    case_completion_stream(0);
+    case_completion_stream(1);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Completion release and completion-only rate
+  // ----------------------------------------------------------------------------
+  // 40 completions of segment 0 freed by one acknowledgement, to two idle egresses
+  task automatic case_release_burst(int beats);
+    int     w;
+    int     ids[40];
+    longint first_rel;
+    longint last_rel;
+    longint first_out;
+    longint last_out;
+    string  what;
+    what = (beats > 0) ? "release burst of CplD" : "release burst of Cpl";
+    w = stim.send_write(1, 2, 1, 1'b0, 1'b1);
+    wait_delivered(w);
+    foreach (ids[k]) ids[k] = stim.send_cpl(0, 2 + k % 2, beats);
+    wait_accepted(ids[39], 200);
+    cycles(20);
+    foreach (ids[k]) check_held(ids[k], what);
+    release_ack(w, cyc + 2);
+    foreach (ids[k]) wait_delivered(ids[k], 200);
+
+    first_rel = m.pkts[ids[0]].rel_valid;
+    last_rel  = first_rel;
+    first_out = m.pkts[ids[0]].delivered;
+    last_out  = first_out;
+    foreach (ids[k]) begin
+      if (m.pkts[ids[k]].rel_valid < first_rel) first_rel = m.pkts[ids[k]].rel_valid;
+      if (m.pkts[ids[k]].rel_valid > last_rel)  last_rel  = m.pkts[ids[k]].rel_valid;
+      if (m.pkts[ids[k]].delivered < first_out) first_out = m.pkts[ids[k]].delivered;
+      if (m.pkts[ids[k]].delivered > last_out)  last_out  = m.pkts[ids[k]].delivered;
+    end
+    $display("bench: %s: 40 releases in %0d cycles (%0.2f a cycle), 40 headers out in %0d cycles", what,
+             last_rel - first_rel + 1, 40.0 / real'(last_rel - first_rel + 1), last_out - first_out + 1);
+    if (last_rel - first_rel > 39) begin
+      m.fail($sformatf("%s: 40 completions freed by one acknowledgement released over cycles %0d to %0d, not one a cycle",
+                       what, first_rel, last_rel));
+    end
+    if (last_out - first_out > 39) begin
+      m.fail($sformatf("%s: 40 released completions left their egresses over cycles %0d to %0d, not one a cycle",
+                       what, first_out, last_out));
+    end
+    wait_quiet(1000, what);
+  endtask
+
+  // every segment sends completions to the next one and nothing else
+  task automatic case_completion_stream(int beats);
+    longint window;
+    longint start_headers[4];
+    longint start_beats[4];
+    int     stopped[4];
+    string  what;
+    what   = (beats > 0) ? "CplD stream" : "Cpl stream";
+    window = 1000;
+    for (int k = 0; k < 300 + window; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        while (stim.stream[s].size() < 6) void'(stim.send_cpl(s, (s + 1) % 4, beats));
+      end
+      if (k == 300) begin
+        for (int s = 0; s < 4; s++) begin
+          start_headers[s] = headers_accepted[s];
+          start_beats[s]   = beats_accepted[s];
+          stopped[s]       = 0;
+        end
+      end
+      cycles(1);
+      if (k >= 300) begin
+        for (int s = 0; s < 4; s++) if (cpl_stop[s]) stopped[s]++;
+      end
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      longint headers;
+      longint moved;
+      headers = headers_accepted[s] - start_headers[s];
+      moved   = beats_accepted[s] - start_beats[s];
+      $display("bench: %s: segment %0d took %0d headers and %0d beats in %0d cycles (%0.2f headers a cycle), cpl_stop high in %0d cycles",
+               what, s, headers, moved, window, real'(headers) / real'(window), stopped[s]);
+      if (headers < window || (beats > 0 && moved < window)) begin
+        m.fail($sformatf("%s: segment %0d took %0d headers and %0d beats in %0d cycles, not one a cycle", what, s,
+                         headers, moved, window));
+      end
+    end
+    wait_quiet(2000, what);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -3483,6 +3576,7 @@ module weft_rco_tb;
       beat_is_cpl[s]      = 1'b0;
       ack_cur[s]          = -1;
       beats_accepted[s]   = 0;
+      headers_accepted[s] = 0;
       beat_idle[s]        = 0;
       beat_refused[s]     = 0;
       header_refused[s]   = 0;

@@ -291,7 +291,9 @@ module hold_queue #(
   logic [W-1:0] upper;
   logic [W-1:0] at_or_above_head;
 
-  assign can_release = (credit != 3'd0) & ~rel_skid_valid;
+  // A credit is spent in the cycle the switch returns it. The four credits
+  // then cover the four cycles from a pick to the pop of its entry and back.
+  assign can_release = ((credit != 3'd0) | cpl_credit) & ~rel_skid_valid;
 
   for (genvar i = 0; i < W; i++) begin : g_open
     assign egress_open[i] = egress_free[entry_half_a[i][A_EGRESS +: 2]];

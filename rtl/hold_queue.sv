@@ -290,6 +290,7 @@ module hold_queue #(
   logic [W-1:0] candidate;
   logic [W-1:0] upper;
   logic [W-1:0] at_or_above_head;
+  logic [W-1:0] first_ready;
 
   // A credit is spent in the cycle the switch returns it. The four credits
   // then cover the four cycles from a pick to the pop of its entry and back.
@@ -301,19 +302,25 @@ module hold_queue #(
 
   // Oldest first: positions from the window head upwards, then the wrap
   assign at_or_above_head = ~(window_head - W'(1));
-  assign candidate        = entry_ready & entry_valid & egress_open & {W{can_release}};
+  assign candidate        = entry_ready & entry_valid & egress_open;
   assign upper            = candidate & at_or_above_head;
-  assign pick             = (upper != '0) ? (upper & (~upper + W'(1))) : (candidate & (~candidate + W'(1)));
+  assign first_ready      = (upper != '0) ? (upper & (~upper + W'(1))) : (candidate & (~candidate + W'(1)));
+
+  // The credit joins after the find-first, because cpl_credit comes from a
+  // switch register and would otherwise lengthen the picker path
+  assign pick             = first_ready & {W{can_release}};
   assign release_now      = |pick;
 
   logic [62:0] picked_half_a;
 
+  // The fields are selected without the credit. Their registers are read
+  // only in the cycles after a release.
   always_comb begin
     picked_half_a = '0;
     release_slot  = '0;
     for (int i = 0; i < W; i++) begin
-      picked_half_a = picked_half_a | (entry_half_a[i] & {63{pick[i]}});
-      release_slot  = release_slot | (entry_slot[i] & {6{pick[i]}});
+      picked_half_a = picked_half_a | (entry_half_a[i] & {63{first_ready[i]}});
+      release_slot  = release_slot | (entry_slot[i] & {6{first_ready[i]}});
     end
   end
 

@@ -2263,6 +2263,81 @@ module weft_rco_tb;
     wait_quiet(2000, what);
   endtask
 
+  // Four acknowledgements a cycle, each of a different epoch of tracker 0.
+  // Segment 0 writes four times in each of 40 epochs, to segments 1, 2 and 3
+  // in turn, and a completion of another segment closes each epoch. Epochs
+  // are returned in groups of four over four cycles, one acknowledgement of
+  // each epoch of the group a cycle, so the four epochs of a group keep a
+  // count of three or more until their last acknowledgements come together.
+  localparam int STAGGER_EPOCHS = 40;
+
+  task automatic case_staggered_epochs();
+    int     w[STAGGER_EPOCHS][4];
+    int     c[STAGGER_EPOCHS];
+    int     dest;
+    longint base;
+    longint at;
+    longint last;
+    int     worst;
+    int     worst_id;
+    string  what;
+    what = "four epochs acknowledged a cycle";
+    dest = 1;
+
+    // epochs of four writes, each closed by a completion
+    base = cyc + 2;
+    for (int e = 0; e < STAGGER_EPOCHS; e++) begin
+      for (int k = 0; k < 4; k++) begin
+        w[e][k] = stim.send_write(0, dest, 1, 1'b0, 1'b1);
+        m.pkts[w[e][k]].not_before = base + 10 * e + k;
+        dest = (dest == 3) ? 1 : dest + 1;
+      end
+      c[e] = stim.send_cpl(1 + e % 3, (e % 3 == 2) ? 1 : 2 + e % 3, 0);
+      m.pkts[c[e]].not_before = base + 10 * e + 5;
+    end
+    for (int e = 0; e < STAGGER_EPOCHS; e++) begin
+      for (int k = 0; k < 4; k++) wait_delivered(w[e][k]);
+      wait_accepted(c[e]);
+    end
+    for (int e = 0; e < STAGGER_EPOCHS; e++) begin
+      if (m.pkts[w[e][0]].epoch != (m.pkts[w[0][0]].epoch + e) % 128 ||
+          m.pkts[w[e][3]].epoch != m.pkts[w[e][0]].epoch) begin
+        m.fail($sformatf("%s: writes of epoch %0d tagged %0d to %0d", what, e, m.pkts[w[e][0]].epoch,
+                         m.pkts[w[e][3]].epoch));
+      end
+    end
+    cycles(16);
+    foreach (c[e]) check_held(c[e], what);
+
+    // acknowledgement k of epoch 4g + i on port (i + k) mod 4 in cycle 4g + k
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < STAGGER_EPOCHS; e++) begin
+        for (int k = 0; k < 4; k++) if ((e % 4 + k) % 4 == p) move_ack(w[e][k], p);
+      end
+    end
+    at = cyc + 3;
+    for (int e = 0; e < STAGGER_EPOCHS; e++) begin
+      for (int k = 0; k < 4; k++) release_ack(w[e][k], at + 4 * (e / 4) + k);
+      m.bound_watch[c[e]] = -1;
+    end
+    foreach (c[e]) wait_released(c[e], 1000);
+
+    worst    = 0;
+    worst_id = -1;
+    for (int e = 0; e < STAGGER_EPOCHS; e++) begin
+      last = 0;
+      for (int k = 0; k < 4; k++) if (m.pkts[w[e][k]].acked > last) last = m.pkts[w[e][k]].acked;
+      check_release_within(c[e], last, 8, what);
+      if (m.pkts[c[e]].rel_valid - last > worst) begin
+        worst    = int'(m.pkts[c[e]].rel_valid - last);
+        worst_id = c[e];
+      end
+    end
+    $display("bench: %s, acknowledgements taken from cycle %0d to %0d, worst release %0d cycles after the last (completion %0d)",
+             what, m.pkts[w[0][0]].acked, m.pkts[w[STAGGER_EPOCHS - 1][3]].acked, worst, worst_id);
+    wait_quiet(1000, what);
+  endtask
+
   task automatic test_review();
     calm();
     program_standard(2);
@@ -2314,6 +2389,8 @@ module weft_rco_tb;
     $display("bench: count of three first at every port queue done at cycle %0d", cyc);
     case_head_sweep();
     $display("bench: stored count of three ahead of an arrival done at cycle %0d", cyc);
+    case_staggered_epochs();
+    $display("bench: four epochs acknowledged a cycle done at cycle %0d", cyc);
     case_message_stream();
   endtask
 
@@ -3072,6 +3149,139 @@ module weft_rco_tb;
     end
   endtask
 
+  // Acknowledgements without a count that the row arithmetic never sees: an
+  // epoch that no write has used since reset, a retired epoch arriving beside
+  // a live acknowledgement, the counter whose last acknowledgement took an
+  // exact count to zero, and a sibling counter acknowledged again by message.
+  task automatic case_underflow_retired();
+    logic [31:0] v;
+    int          st;
+    int          w;
+    int          c;
+    int          held;
+    int          id;
+    longint      at;
+    w = stim.send_write(0, 1, 1);
+    wait_delivered(w);
+    c = stim.send_cpl(2, 3, 0);
+    wait_released(c, 300);
+    wait_quiet(500, "retired-epoch underflow setup");
+
+    // a live acknowledgement on port 2 and one of the retired epoch on port 3
+    held = stim.send_write(0, 2, 1, 1'b0, 1'b1);
+    wait_delivered(held);
+    cycles(10);
+    at = cyc + 2;
+    release_ack(held, at);
+    id = bogus_ack(3, {2'd0, 2'd1, 7'(m.pkts[w].epoch), m.pkts[w].tag[0]}, at);
+    while (m.pkts[id].acked < 0 || m.pkts[held].acked < 0) cycles(1);
+    if (m.pkts[id].acked != m.pkts[held].acked) begin
+      m.fail($sformatf("retired-epoch underflow: acknowledgements taken at cycles %0d and %0d, not together",
+                       m.pkts[held].acked, m.pkts[id].acked));
+    end
+    cycles(40);
+    cfg_read('h024, v, st);
+    if (v[23:16] != 8'd1) m.fail($sformatf("retired-epoch underflow: ERRORS reads %h after one acknowledgement of a retired epoch", v));
+    c = stim.send_cpl(2, 3, 0);
+    wait_released(c, 300);
+    wait_quiet(500, "retired-epoch underflow");
+  endtask
+
+  // The last acknowledgement of epoch y takes its exact count to zero in the
+  // cycle in which an older epoch x with a count of three or more is served,
+  // so it is not stored and y's row keeps a count of one. A second
+  // acknowledgement of each of y's counters follows, and after a core reset
+  // a third, while y is not pending.
+  task automatic case_underflow_emptied();
+    logic [31:0] v;
+    int          st;
+    int          x[4][4];
+    int          y[4][3];
+    int          c[4][2];
+    int          ids[$];
+    longint      at;
+    for (int r = 0; r < 4; r++) begin
+      for (int k = 0; k < 4; k++) x[r][k] = stim.send_write(0, 2, 1, 1'b0, 1'b1);
+      for (int k = 0; k < 4; k++) wait_delivered(x[r][k]);
+      c[r][0] = stim.send_cpl(1, 2, 0);
+      wait_accepted(c[r][0]);
+      cycles(4);
+      for (int d = 1; d <= 3; d++) y[r][d - 1] = stim.send_write(0, d, 1, 1'b0, 1'b1);
+      for (int d = 0; d < 3; d++) wait_delivered(y[r][d]);
+      c[r][1] = stim.send_cpl(1, 2, 0);
+      wait_accepted(c[r][1]);
+      cycles(10);
+      at = cyc + 2;
+      release_ack(y[r][0], at);
+      release_ack(y[r][1], at + 10);
+      release_ack(y[r][2], at + 20);
+      release_ack(x[r][0], at + 20);
+      for (int k = 1; k < 4; k++) release_ack(x[r][k], at + 30 + k);
+      wait_released(c[r][1], 100);
+      if (m.pkts[y[r][2]].acked != m.pkts[x[r][0]].acked) begin
+        m.fail($sformatf("emptied-count underflow: acknowledgements taken at cycles %0d and %0d, not together",
+                         m.pkts[y[r][2]].acked, m.pkts[x[r][0]].acked));
+      end
+      wait_quiet(500, "emptied-count underflow setup");
+    end
+
+    for (int r = 0; r < 4; r++) begin
+      for (int d = 1; d <= 3; d++) begin
+        ids.push_back(bogus_ack(d, {2'd0, 2'(d), 7'(m.pkts[y[r][0]].epoch), m.pkts[y[r][0]].tag[0]},
+                                cyc + 30 * ids.size()));
+      end
+    end
+    foreach (ids[i]) while (m.pkts[ids[i]].acked < 0) cycles(1);
+    cycles(40);
+    cfg_read('h024, v, st);
+    if (v[23:16] != 8'd12) m.fail($sformatf("emptied-count underflow: ERRORS reads %h after 12 acknowledgements of finished counters", v));
+
+    start_core_reset(16);
+    wait_core_reset_end();
+    wait_quiet(500, "core reset before the unused-epoch underflow");
+    program_standard(1);
+    cfg_write('h002, 32'h0000_0021);
+    ids.delete();
+    for (int r = 0; r < 4; r++) begin
+      for (int d = 1; d <= 3; d++) begin
+        ids.push_back(bogus_ack(d, {2'd0, 2'(d), 7'(m.pkts[y[r][0]].epoch), 1'b0}, cyc + 30 * ids.size()));
+      end
+    end
+    foreach (ids[i]) while (m.pkts[ids[i]].acked < 0) cycles(1);
+    cycles(40);
+    cfg_read('h024, v, st);
+    if (v[23:16] != 8'd12) m.fail($sformatf("underflow after reset: ERRORS reads %h after 12 acknowledgements of epochs unused since reset", v));
+  endtask
+
+  task automatic case_underflow_messages();
+    logic [31:0] v;
+    int          st;
+    int          w[2];
+    int          c;
+    logic [11:0] slot[4];
+    for (int e = 0; e < 2; e++) begin
+      w[e] = stim.send_write(1, -1, 1);
+      wait_delivered(w[e]);
+      c = stim.send_cpl(2, 3, 0);
+      wait_accepted(c);
+      while (m.pkts[w[e]].acked < 0) cycles(1);
+      wait_released(c, 300);
+    end
+    wait_quiet(500, "message underflow setup");
+    for (int e = 0; e < 2; e++) begin
+      for (int k = 0; k < 3; k++) begin
+        slot = '{{2'd1, 2'd1, 7'(m.pkts[w[e]].epoch), m.pkts[w[e]].tag[0]}, 12'h0, 12'h0, 12'h0};
+        rx_extra.push_back(m.message(0, 4'b0001, slot));
+        m.exp_underflow++;
+        while (rx_extra.size() > 0 || rx_busy) cycles(1);
+        cycles(30);
+      end
+    end
+    cycles(10);
+    cfg_read('h024, v, st);
+    if (v[23:16] != 8'd6) m.fail($sformatf("message underflow: ERRORS reads %h after six acknowledgements of finished sibling counters", v));
+  endtask
+
   // ----------------------------------------------------------------------------
   // Configuration registers
   // ----------------------------------------------------------------------------
@@ -3145,6 +3355,9 @@ module weft_rco_tb;
     check_status_idle("after underflow");
     case_underflow_open();
     case_underflow_rows();
+    case_underflow_retired();
+    case_underflow_messages();
+    case_underflow_emptied();
     check_status_idle("after underflow in every row");
 
     // configuration writes in mid-traffic

@@ -246,6 +246,7 @@ module tracker
   logic [EPOCHS/8-1:0]  direct_high;
   logic [7:0]           direct_low;
   logic [ARRIVALS-1:0]  arrive_shared;
+  logic [EPOCH_W-1:0]   open_span;
   logic                 load_row;
   logic [EPOCH_W-1:0]   update_epoch;
   logic                 row_zero_next;
@@ -293,6 +294,8 @@ module tracker
   logic [SEGMENTS-1:0][SEGMENT_W-1:0]   head_dest;
   logic [SEGMENTS-1:0]                  head_live;
   logic [SEGMENTS-1:0]                  port_done;
+  logic [SEGMENTS-1:0]                  port_live;
+  logic [SEGMENTS-1:0]                  port_underflow;
 
   // Every stored arrival is written into a ring that never moves, and the
   // head entry has its own register. The arrival in the port register is
@@ -309,9 +312,11 @@ module tracker
     logic                                store;
     logic [ENTRY_W-1:0]                  arrive_entry;
     logic [EPOCH_W-1:0]                  ack_epoch;
-    logic [QUEUE_DEPTH-1:0][ENTRY_W-1:0] entries;
+    logic [QUEUE_DEPTH-1:0][ENTRY_W:0]   entries;
+    logic [ENTRY_W:0]                    stored_entry;
     logic [ENTRY_W-1:0]                  head_entry;
-    logic [ENTRY_W-1:0]                  next_entry;
+    logic [ENTRY_W:0]                    next_entry;
+    logic                                head_needs;
     logic [QUEUE_W-1:0]                  head;
     logic [QUEUE_W-1:0]                  head_after;
     logic [QUEUE_W-1:0]                  tail;
@@ -332,6 +337,8 @@ module tracker
     logic                                arrive_update;
     logic                                arrive_last;
     logic                                arrive_urgent;
+    logic                                arrive_pending;
+    logic                                arrive_void;
     logic                                head_many;
     logic                                head_zero;
     logic                                head_urgent;
@@ -355,6 +362,15 @@ module tracker
     assign arrive_urgent   = arrive_count == MANY && ack_epoch != open_epoch;
     assign head_urgent     = head_many && head_entry[EPOCH_W-1:0] != open_epoch;
 
+    // An acknowledgement of an epoch outside oldest-open to the open epoch,
+    // or of a zero count, has no count whatever its row holds. It is counted
+    // as an underflow here and never reaches a row, since rows of unused
+    // epochs keep their power-up contents and finished rows keep a stale
+    // total.
+    assign arrive_pending = EPOCH_W'(ack_epoch - oldest) <= open_span;
+    assign arrive_void    = arrive_count == 2'd0 || !arrive_pending;
+    assign port_live[p]   = arrive && !arrive_void;
+
     // An acknowledgement that brings an exact count to zero is not stored,
     // because its epoch's row is rewritten when the epoch next closes. The
     // count after this edge is formed here as the count array forms it,
@@ -370,7 +386,7 @@ module tracker
     // Offer
     assign port_valid     = count != '0;
     assign head_live[p]   = port_valid && !head_zero;
-    assign arrive_first   = arrive && (!head_live[p] || (arrive_urgent && !head_urgent));
+    assign arrive_first   = port_live[p] && (!head_live[p] || (arrive_urgent && !head_urgent));
 
     assign source_valid[p]        = arrive_first && !sweep_active;
     assign source_epoch[p]        = ack_epoch;
@@ -380,11 +396,20 @@ module tracker
     assign source_urgent[HEADS+p] = head_urgent;
 
     // Queue
-    assign store        = arrive && !taken[p] && !arrive_last;
+    assign store        = port_live[p] && !taken[p] && !arrive_last;
     assign head_after   = (head == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : head + 1'b1;
     assign tail_after   = (tail == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : tail + 1'b1;
-    assign next_entry   = (count > (QUEUE_W+1)'(1)) ? entries[head_after] : arrive_entry;
+    assign stored_entry = {arrive_base == MANY, arrive_entry};
+    assign next_entry   = (count > (QUEUE_W+1)'(1)) ? entries[head_after] : stored_entry;
     assign port_done[p] = taken[HEADS+p] || (port_valid && head_zero);
+
+    // An entry stored while its count read three or more is part of the row
+    // total, so its epoch cannot reach zero before it is served. Finding the
+    // flag set at the head means it had no count. A last acknowledgement
+    // that is not taken while its row register reaches zero had none either.
+    assign port_underflow[p] = (arrive && arrive_void)
+                            || (port_live[p] && !taken[p] && arrive_update && row_zero_next)
+                            || (port_valid && head_zero && head_needs);
 
     // Both outcomes of the store are formed ahead of it
     assign count_kept   = count - (QUEUE_W+1)'(port_done[p]);
@@ -409,13 +434,13 @@ module tracker
     // The head keeps its epoch decoded, so the flag lookups start from flops
     always_ff @(posedge clk) begin
       if (port_done[p]) begin
-        head_entry <= next_entry;
-        head_group <= group_of(next_entry[EPOCH_W-1:0]);
-        head_index <= index_of(next_entry[EPOCH_W-1:0]);
+        {head_needs, head_entry} <= next_entry;
+        head_group               <= group_of(next_entry[EPOCH_W-1:0]);
+        head_index               <= index_of(next_entry[EPOCH_W-1:0]);
       end else if (count == '0) begin
-        head_entry <= arrive_entry;
-        head_group <= arrive_group;
-        head_index <= arrive_index;
+        {head_needs, head_entry} <= stored_entry;
+        head_group               <= arrive_group;
+        head_index               <= arrive_index;
       end
     end
 
@@ -430,7 +455,7 @@ module tracker
     );
 
     always_ff @(posedge storage_clock) begin
-      entries[tail] <= arrive_entry;
+      entries[tail] <= stored_entry;
     end
   end
 
@@ -455,6 +480,10 @@ module tracker
   logic [REMOTE_DEPTH-1:0][MESSAGE_SLOTS-1:0]              remote_masks;
   logic [REMOTE_DEPTH-1:0][MESSAGE_SLOTS-1:0][EPOCH_W-1:0] remote_epochs;
   logic [REMOTE_DEPTH-1:0][PAIRS-1:0]                      remote_pairs;
+  logic [REMOTE_DEPTH-1:0][MESSAGE_SLOTS-1:0]              remote_needs;
+  logic [MESSAGE_SLOTS-1:0]                                slot_void;
+  logic [MESSAGE_SLOTS-1:0]                                slot_needs;
+  logic                                                    slot_underflow;
   logic [MESSAGE_SLOTS-1:0]                                head_mask;
   logic [MESSAGE_SLOTS-1:0][EPOCH_W-1:0]                   head_epochs;
   logic [PAIRS-1:0]                                        head_pairs;
@@ -471,8 +500,8 @@ module tracker
   logic [EPOCH_W+MESSAGE_SLOTS+DECREMENT_W-1:0]            next_pick;
   logic                                                    slot_taken;
   logic                                                    slot_dropped;
-  logic                                                    slot_done;
   logic                                                    slot_many;
+  logic                                                    slot_done;
   logic [EPOCHS/8-1:0]                                     slot_epoch_group;
   logic [7:0]                                              slot_epoch_index;
   logic [1:0]                                              remote_head;
@@ -489,13 +518,24 @@ module tracker
   // Acknowledgements checked against the old generation are dropped in the
   // flip cycle, together with everything already queued.
   // Those acknowledgements are still real, so they lower their counts.
+  // A slot without a count is counted and dropped on arrival, as at the
+  // ports, and a slot stored while its count read three or more must reach
+  // its row before the epoch can finish.
   for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : slot_decode
+    logic [EPOCHS/8-1:0] group;
+    logic [7:0]          index;
+
     assign slot_counted[k]      = remote_valid
                                && remote_slot_valid[k]
                                && (remote_slot_tag[k][TAG_SOURCE_LSB +: SEGMENT_W] == OWN)
                                && (remote_slot_tag[k][TAG_DEST_LSB +: SEGMENT_W] == OWN);
-    assign slot_arrive[k]       = slot_counted[k] && !link_flip;
     assign slot_arrive_epoch[k] = remote_slot_tag[k][TAG_EPOCH_LSB +: EPOCH_W];
+    assign group                = group_of(slot_arrive_epoch[k]);
+    assign index                = index_of(slot_arrive_epoch[k]);
+    assign slot_void[k]         = flag_lookup(group, index, zero_flags)
+                               || (EPOCH_W'(slot_arrive_epoch[k] - oldest) > open_span);
+    assign slot_needs[k]        = flag_lookup(group, index, many_flags);
+    assign slot_arrive[k]       = slot_counted[k] && !slot_void[k] && !link_flip;
   end
 
   assign slot_arrive_pairs = slot_pairs(slot_arrive_epoch);
@@ -559,6 +599,9 @@ module tracker
                      && flag_lookup(slot_epoch_group, slot_epoch_index, zero_flags);
   assign slot_done    = slot_taken || slot_dropped;
 
+  assign slot_underflow = (slot_counted & slot_void) != '0
+                       || (slot_dropped && (remote_needs[remote_head] & slot_group) != '0);
+
   weft_clock_gate u_remote_gate (
     .clk       (clk),
     .enable    (remote_push),
@@ -568,6 +611,7 @@ module tracker
 
   always_ff @(posedge remote_clock) begin
     remote_masks[remote_tail]  <= slot_arrive;
+    remote_needs[remote_tail]  <= slot_arrive & slot_needs;
     remote_epochs[remote_tail] <= slot_arrive_epoch;
     remote_pairs[remote_tail]  <= slot_arrive_pairs;
   end
@@ -581,6 +625,8 @@ module tracker
   decrement_t                             select_decrement;
   logic                                   conc_valid;
   logic [EPOCH_W-1:0]                     conc_epoch;
+
+  assign open_span = open_epoch - oldest;
 
   assign source_valid[SLOT]  = remote_stored && !link_flip && !slot_dropped && !sweep_active;
   assign source_epoch[SLOT]  = slot_epoch;
@@ -649,7 +695,7 @@ module tracker
   // arrival or its head, so the read enable needs no flag lookup.
   assign sweep_go   = sweep_active && !sweep_retired && !bubble;
   assign conc_valid = sweep_go
-                   || (!sweep_active && (port_arrive != '0 || head_live != '0 || source_valid[SLOT]));
+                   || (!sweep_active && (port_live != '0 || head_live != '0 || source_valid[SLOT]));
   assign conc_epoch = sweep_go ? sweep_epoch : select_epoch;
 
   // Row path of the update, decided against the open and closing epochs
@@ -1044,7 +1090,9 @@ module tracker
     end else begin
       err_underflow <= (path_row && !update_clear && row_underflow)
                     || (open_underflow != '0)
-                    || (closing_underflow != '0);
+                    || (closing_underflow != '0)
+                    || (port_underflow != '0)
+                    || slot_underflow;
     end
   end
 

@@ -295,6 +295,7 @@ module tracker
   logic [SEGMENTS-1:0]                  head_live;
   logic [SEGMENTS-1:0]                  port_done;
   logic [SEGMENTS-1:0]                  port_live;
+  logic [SEGMENTS-1:0]                  port_waiting;
   logic [SEGMENTS-1:0]                  port_underflow;
 
   // Every stored arrival is written into a ring that never moves, and the
@@ -339,7 +340,6 @@ module tracker
     logic                                arrive_urgent;
     logic                                arrive_pending;
     logic                                arrive_void;
-    logic                                head_many;
     logic                                head_zero;
     logic                                head_urgent;
 
@@ -357,10 +357,9 @@ module tracker
     assign arrive_index    = index_of(ack_epoch);
     assign arrive_count[0] = flag_lookup(arrive_group, arrive_index, count_low);
     assign arrive_count[1] = flag_lookup(arrive_group, arrive_index, count_high);
-    assign head_many       = flag_lookup(head_group, head_index, many_flags);
     assign head_zero       = flag_lookup(head_group, head_index, zero_flags);
     assign arrive_urgent   = arrive_count == MANY && ack_epoch != open_epoch;
-    assign head_urgent     = head_many && head_entry[EPOCH_W-1:0] != open_epoch;
+    assign head_urgent     = (head_needs || count > (QUEUE_W+1)'(1)) && head_entry[EPOCH_W-1:0] != open_epoch;
 
     // An acknowledgement of an epoch outside oldest-open to the open epoch,
     // or of a zero count, has no count whatever its row holds. It is counted
@@ -415,19 +414,17 @@ module tracker
     assign count_kept   = count - (QUEUE_W+1)'(port_done[p]);
     assign count_stored = count_kept + 1'b1;
     assign count_next   = store ? count_stored : count_kept;
+    assign port_waiting[p] = store ? (count_kept != '0 || arrive_base == MANY) : count_kept > (QUEUE_W+1)'(1);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count       <= '0;
-        head        <= '0;
-        tail        <= '0;
-        ack_hold[p] <= 1'b1;
+        count <= '0;
+        head  <= '0;
+        tail  <= '0;
       end else begin
-        count       <= count_next;
-        head        <= port_done[p] ? head_after : head;
-        tail        <= store ? tail_after : tail;
-        ack_hold[p] <= store ? count_stored >= (QUEUE_W+1)'(QUEUE_DEPTH - 2)
-                             : count_kept >= (QUEUE_W+1)'(QUEUE_DEPTH - 2);
+        count <= count_next;
+        head  <= port_done[p] ? head_after : head;
+        tail  <= store ? tail_after : tail;
       end
     end
 
@@ -456,6 +453,18 @@ module tracker
 
     always_ff @(posedge storage_clock) begin
       entries[tail] <= stored_entry;
+    end
+  end
+
+  // Every port stops while any port queue of this tracker holds an entry.
+  // Each stored entry costs a concentrator cycle, and the ports still
+  // deliver two acknowledgements each after the hold is set, so a stop at
+  // the first entry keeps the wait of an accepted acknowledgement short.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_hold <= '1;
+    end else begin
+      ack_hold <= {SEGMENTS{port_waiting != '0}};
     end
   end
 
@@ -500,7 +509,6 @@ module tracker
   logic [EPOCH_W+MESSAGE_SLOTS+DECREMENT_W-1:0]            next_pick;
   logic                                                    slot_taken;
   logic                                                    slot_dropped;
-  logic                                                    slot_many;
   logic                                                    slot_done;
   logic [EPOCHS/8-1:0]                                     slot_epoch_group;
   logic [7:0]                                              slot_epoch_index;
@@ -594,7 +602,6 @@ module tracker
   end
 
   // Slots of a flagged epoch are dropped without a row update
-  assign slot_many    = flag_lookup(slot_epoch_group, slot_epoch_index, many_flags);
   assign slot_dropped = remote_stored && !link_flip
                      && flag_lookup(slot_epoch_group, slot_epoch_index, zero_flags);
   assign slot_done    = slot_taken || slot_dropped;
@@ -630,7 +637,7 @@ module tracker
 
   assign source_valid[SLOT]  = remote_stored && !link_flip && !slot_dropped && !sweep_active;
   assign source_epoch[SLOT]  = slot_epoch;
-  assign source_urgent[SLOT] = slot_many && slot_epoch != open_epoch;
+  assign source_urgent[SLOT] = slot_epoch != open_epoch;
 
   // A closed epoch whose count reads three or more waits for its row total
   // to set its zero flag, so it is served first. Among equals the oldest

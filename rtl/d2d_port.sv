@@ -413,13 +413,61 @@ module d2d_port
   logic [ENTRY_W-1:0] rx_port_entry;
   logic [INDEX_W:0]   rx_free;
 
+  // Pacing of the receive port
+  //
+  // Each tracker lowers one row a cycle, so a message costs as many clk_core
+  // cycles as it has epochs of its busiest segment. The cost is counted in
+  // ninths of a clk_core cycle, and each clk_d2d cycle pays off eight. A
+  // message that may be arriving at this edge is not yet known, so it is
+  // counted at the full cost of four until its port register shows it.
+  localparam int DEBT_W       = 7;
+  localparam int CORE_SHARE   = 9;
+  localparam int D2D_SHARE    = 8;
+  localparam int DEBT_LIMIT   = CORE_SHARE;
+
+  logic [MESSAGE_SLOTS-1:0] rx_first;
+  logic [2:0]               rx_cost;
+  logic [DEBT_W-1:0]        rx_debt;
+  logic [DEBT_W:0]          rx_debt_sum;
+  logic [DEBT_W-1:0]        rx_debt_next;
+
+  always_comb begin
+    logic [MESSAGE_SLOTS-1:0]              mask;
+    logic [MESSAGE_SLOTS-1:0][SEGMENT_W-1:0] source;
+    logic [MESSAGE_SLOTS-1:0][EPOCH_W-1:0]   epoch;
+    logic [2:0]                            per_source;
+    mask = (rx_port_entry[ENTRY_W-1 -: 2] == MESSAGE_ACKS) ? rx_port_entry[SLOTS_W +: MESSAGE_SLOTS] : '0;
+    for (int k = 0; k < MESSAGE_SLOTS; k++) begin
+      source[k]   = rx_port_entry[TAG_W*k + TAG_SOURCE_LSB +: SEGMENT_W];
+      epoch[k]    = rx_port_entry[TAG_W*k + TAG_EPOCH_LSB +: EPOCH_W];
+      rx_first[k] = mask[k];
+      for (int j = 0; j < k; j++) begin
+        if (mask[j] && source[j] == source[k] && epoch[j] == epoch[k]) rx_first[k] = 1'b0;
+      end
+    end
+    rx_cost = '0;
+    for (int t = 0; t < SEGMENTS; t++) begin
+      per_source = '0;
+      for (int k = 0; k < MESSAGE_SLOTS; k++) begin
+        per_source = per_source + 3'(rx_first[k] && source[k] == SEGMENT_W'(t));
+      end
+      if (per_source > rx_cost) rx_cost = per_source;
+    end
+  end
+
+  assign rx_debt_sum  = {1'b0, rx_debt} + (rx_port_valid ? (DEBT_W+1)'(CORE_SHARE) * rx_cost : '0);
+  assign rx_debt_next = (rx_debt_sum > (DEBT_W+1)'(D2D_SHARE)) ? DEBT_W'(rx_debt_sum - (DEBT_W+1)'(D2D_SHARE)) : '0;
+
   always_ff @(posedge clk_d2d) begin
     if (!d2d_up) begin
       rx_port_valid <= 1'b0;
       d2d_rx_ready  <= 1'b0;
+      rx_debt       <= '0;
     end else begin
       rx_port_valid <= d2d_rx_valid && d2d_rx_ready;
-      d2d_rx_ready  <= rx_free >= (INDEX_W+1)'(RX_RESERVE);
+      rx_debt       <= rx_debt_next;
+      d2d_rx_ready  <= rx_free >= (INDEX_W+1)'(RX_RESERVE)
+                    && (d2d_rx_ready ? rx_debt_next + DEBT_W'(4 * CORE_SHARE) : rx_debt_next) <= DEBT_W'(DEBT_LIMIT);
     end
   end
 

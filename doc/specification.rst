@@ -259,14 +259,27 @@ Each cycle the concentrator chooses one epoch among five candidates. For
 each port the candidate is the head of its queue or the acknowledgement in
 the port register. The port register is offered instead of the head when
 the queue is empty, when the head is dropped in that cycle, or when only the
-port register belongs to a count of three or more. An offered
-acknowledgement that is not taken is stored at the tail of its queue, since
-row updates only lower counters and may be served in any order. The fifth
-candidate is the first waiting slot of the head message. Candidates are
-ranked as follows:
+port register is urgent. An offered acknowledgement that is not taken is
+stored at the tail of its queue, since row updates only lower counters and
+may be served in any order. Each entry records whether the count of its
+epoch read three or more when it was stored. The fifth candidate is the
+first waiting slot of the head message. A candidate of a closed epoch is
+urgent in the cases of the table.
 
-1. A candidate of a closed epoch whose outstanding count reads three or more
-   comes first, because only its row total can set its zero flag.
+================  ==========================================================
+Candidate         Urgent when
+================  ==========================================================
+port register     the outstanding count reads three or more
+queue head        it was stored while its count read three or more, or
+                  another entry waits behind it
+message slot      always
+================  ==========================================================
+
+An entry stored while its count read three or more is missing from every
+row total that its epoch loads, so that epoch cannot finish until it is
+served. Candidates are ranked as follows:
+
+1. An urgent candidate comes first.
 2. Among candidates of equal rank the oldest epoch, counting from oldest(t),
    comes first.
 
@@ -285,11 +298,13 @@ queue drops at most one entry per cycle, so a flagged entry further back is
 dropped when it reaches the head. Each head keeps its epoch decoded in
 flip-flops for the flag lookups.
 
-When a port queue has two free entries left, or when the message port's
-transmit FIFO is nearly full, ``segN_ack_ready`` of that port is lowered,
-because two acknowledgements can still arrive through the ready register and
-the port register. The message queue stops the message port when two
-messages are stored.
+Every ``segN_ack_ready`` is lowered while a port queue of any tracker holds
+two entries, or when it stores an entry whose count reads three or more, and
+while the message port's transmit FIFO is nearly full. Each port still
+delivers two acknowledgements through the ready register and the port
+register, so a queue holds at most four entries. The message queue stops
+the message port when two messages are stored, and ``d2d_rx_ready`` is paced
+by the cost of the received messages (section 8.2).
 
 4.2 Row read and row register
 -----------------------------
@@ -345,8 +360,18 @@ clears the count at the third. A nonzero exact total reaches the count at
 the fourth edge. The zero flag of the closing row stays clear until its late
 increments have arrived, and a flag is cleared when its epoch opens again.
 
-An update that would take a counter below zero leaves it at zero, and the
-tracker counts one underflow in the ERRORS register for that cycle.
+An acknowledgement has no count when its epoch is not pending (outside
+oldest(t) to the open epoch) or its outstanding count reads zero, whatever
+its row holds. Rows of epochs unused since reset keep their power-up
+contents, and a finished row keeps the total from before its last
+acknowledgements. Such an acknowledgement is therefore found in the cycle of
+its port register or message slot, and it is dropped there without being
+offered or stored. A queue head or message slot that was stored while its
+count read three or more and whose zero flag is set had no count either,
+and neither had an acknowledgement that is not taken in the cycle in which
+its row register reaches zero. An update that would take a counter below
+zero leaves it at zero. Each of these is an underflow, and the tracker
+counts at most one in the ERRORS register per cycle.
 
 4.6 Overflow close
 ------------------
@@ -519,6 +544,16 @@ port while four or fewer entries are free, and ``d2d_rx_ready`` falls while
 fewer than three are free. Every crossing is a Gray pointer or data qualified by one.
 Each pointer bus is held to a delay under one destination period
 (0.8889 ns) and 150 ps between its bits.
+
+``d2d_rx_ready`` is also paced by the trackers' service rate. A message
+costs one ``clk_core`` cycle for each epoch of its busiest segment, and the
+cost is kept as a debt in ninths of a ``clk_core`` cycle, from which each
+``clk_d2d`` cycle pays off eight. The ready is high only while the debt is
+at most one ``clk_core`` cycle, and a message that may be taken at the
+current edge counts as four until its port register shows its cost. A
+message therefore follows the previous one after at least one free cycle,
+and messages of four epochs of one segment come about every five ``clk_d2d``
+cycles.
 
 8.3 Link generation
 -------------------
@@ -801,10 +836,14 @@ Cycle  Exact count                             Count of three or more           
 
 The spare cycle covers an acknowledgement of a count of three or more that
 is stored in its queue rather than taken at once, which happens when
-another epoch of the same rank is chosen in its cycle. It then waits behind
-the entries already in its queue. Two or more cycles of waiting miss the
-bound, which needs the last acknowledgements of several counts of three or
-more at once on the same tracker.
+another epoch is chosen in its cycle. Such an entry stops every
+acknowledgement port (section 4.1). The stop reaches the ports two cycles
+later, so the wait of an accepted acknowledgement is set by the epochs
+taken in those cycles, and later acknowledgements are taken only once the
+queues have drained and the counts of the served epochs have become exact.
+Two or more cycles of waiting miss the bound. Acknowledgements of several
+counts of three or more of one tracker, taken in the cycles before the stop
+shows at the ports, can still wait that long (section 18).
 
 The count starts later in three cases, because the completion cannot be
 released earlier:
@@ -820,7 +859,10 @@ released earlier:
   register and synchronizer and the pop, 4 clk_core cycles, about 5.8 ns),
   so its bound is 16 cycles, counted from the first clk_core edge after it
   is accepted at ``d2d_rx``. A completion that waits for acknowledgements of
-  both kinds is held to the later of their limits.
+  both kinds is held to the later of their limits. The pacing of
+  ``d2d_rx_ready`` (section 8.2) takes a message only while at most one
+  cycle of row updates is owed for earlier messages, so its slots are served
+  within the bound.
 
 The bound does not apply during a link reset's walk of the closed rows
 (section 8.4), which takes the concentrator's cycles. It holds while the
@@ -1071,18 +1113,22 @@ The points below are open in the current RTL. Each is also listed in the
 README.
 
 * The release bound of section 11 has one cycle of margin for a count of
-  three or more. An acknowledgement that waits two cycles or more in its
-  source queue misses it, which needs updates of several epochs at once on
-  one tracker. Over 200 seeds of the review run and 100 of the ordering run
-  no release came later than 7 cycles, before the trackers' port register
-  copies (run rb-2) and after them (run tt-2).
-* The concentrator serves one epoch a cycle and takes from a message only
-  the slots of that epoch, so a message with four epochs of one segment
-  takes four cycles. Messages without a gap, each with several epochs of
-  one segment, fill the source queue and then the receive FIFO, and the
-  completions behind them miss the release bound. In the review run's
-  back-to-back messages case the worst came 73 cycles after its last
-  message against 16 (run mb-1, review row E9).
+  three or more, and the port stop of section 4.1 comes two cycles after
+  the first stored entry. Four closed epochs of one tracker with three
+  writes each, acknowledged four a cycle over three cycles with every
+  port's first acknowledgement of a different epoch, fill the queues
+  before the stop shows, and their completions are released 13 and 14
+  cycles after the last acknowledgement. A stored entry is served only from
+  the head of its queue, and each tracker lowers one row a cycle.
+* ``d2d_rx_ready`` is high in at most every other ``clk_d2d`` cycle,
+  because a message that may be taken at an edge counts at the full cost
+  of four until its port register shows it (section 8.2). Messages of one
+  epoch each are therefore taken at half the link rate, and the rest wait
+  in the sibling's transmit FIFO, which can stop the sibling's
+  acknowledgement ports.
+* Every acknowledgement port stops while a port queue of any tracker holds
+  two entries or stores an entry of a count of three or more, so one
+  tracker's backlog holds the acknowledgements of all four.
 * A ``clk_d2d`` reset leaves the done owed, the pending handshake message
   and the reply flag as they were, because only the core reset clears
   them. A reply or a done due before the reset then leaves three cycles

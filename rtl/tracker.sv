@@ -456,10 +456,11 @@ module tracker
     end
   end
 
-  // Every port stops while any port queue of this tracker holds an entry.
-  // Each stored entry costs a concentrator cycle, and the ports still
-  // deliver two acknowledgements each after the hold is set, so a stop at
-  // the first entry keeps the wait of an accepted acknowledgement short.
+  // Every port stops while any port queue of this tracker holds two entries
+  // or stores one whose count reads three or more. The ports still deliver
+  // two acknowledgements each after the hold is set, so a queue holds at
+  // most four entries, and an accepted acknowledgement waits only behind
+  // the epochs taken meanwhile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_hold <= '1;
@@ -639,8 +640,9 @@ module tracker
   assign source_epoch[SLOT]  = slot_epoch;
   assign source_urgent[SLOT] = slot_epoch != open_epoch;
 
-  // A closed epoch whose count reads three or more waits for its row total
-  // to set its zero flag, so it is served first. Among equals the oldest
+  // Urgent sources come first: an arrival whose count reads three or more,
+  // a head stored at such a count or with an entry behind it, and the
+  // message slot, each of a closed epoch. Among equals the oldest
   // epoch goes first, epochs at or above oldest-open before those that
   // wrapped below it, and every source of the chosen epoch is taken.
   // The age order needs only the epochs, so it is formed beside the flag
@@ -698,8 +700,8 @@ module tracker
     end
   end
 
-  // Some source is taken whenever one is offered. Each port offers its
-  // arrival or its head, so the read enable needs no flag lookup.
+  // Some source is taken whenever one is offered. An arrival without a
+  // count is never offered, so the read enable waits for its count lookup.
   assign sweep_go   = sweep_active && !sweep_retired && !bubble;
   assign conc_valid = sweep_go
                    || (!sweep_active && (port_live != '0 || head_live != '0 || source_valid[SLOT]));

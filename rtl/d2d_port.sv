@@ -273,10 +273,16 @@ module d2d_port
     end
   end
 
+  // A reply or done owed when the link drops answers a message that the
+  // link-reset message sent at link-up supersedes, so both are forgotten.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_quiet       <= 1'b1;
       announce_pending <= 1'b1;
+      announce_reply   <= 1'b0;
+      done_owed        <= 1'b0;
+    end else if (!link_up) begin
+      announce_pending <= core_fresh;
       announce_reply   <= 1'b0;
       done_owed        <= 1'b0;
     end else begin
@@ -307,9 +313,10 @@ module d2d_port
   // The link-reset message waits until every write to the sibling tagged
   // before the flip has left the die-link egress. The done also waits while
   // a write from the sibling is presented at the die-link port, because one
-  // that arrived ahead of the sibling's message may not be taken yet.
+  // that arrived ahead of the sibling's message may not be taken yet, and
+  // while a link-reset message or reply is pending, which must go first.
   assign announce_ready = announce_pending && !link_event && !link_reset && (sibling_inside == '0);
-  assign done_ready     = done_owed && (foreign_open == '0) && !foreign_waiting;
+  assign done_ready     = done_owed && !announce_pending && (foreign_open == '0) && !foreign_waiting;
   assign control_due    = link_up && (announce_ready || done_ready) && (tx_free > (INDEX_W+1)'(TX_RESERVE));
   assign announce       = control_due && announce_ready && !message_valid;
   assign done_push      = control_due && done_ready && !announce_ready && !message_valid;

@@ -2411,6 +2411,39 @@ module weft_rco_tb;
     wait_quiet(2000, what);
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Sibling's link reset while this die's own link-reset message waits
+  // ----------------------------------------------------------------------------
+  // After a clk_d2d reset the own message waits for a write to the sibling
+  // held at the die-link egress. The sibling's link-reset message arrives
+  // meanwhile, and the done that it is owed must not pass the own message.
+  task automatic case_done_behind_own_link_reset();
+    logic [11:0] none[4];
+    int          link;
+    int          w;
+    int          seen;
+    string       what;
+    calm();
+    link            = int'(m.die_link);
+    none            = '{12'h0, 12'h0, 12'h0, 12'h0};
+    what            = "sibling's link reset while the own one waits";
+    hdr_block[link] = 1'b1;
+    w               = stim.send_write((link + 1) % 4, -1, 1);
+    wait_accepted(w);
+    cycles(10);
+    seen = sb.messages_seen;
+    start_d2d_reset(18);
+    wait_d2d_reset_end();
+    cycles(20);
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    while (rx_extra.size() > 0 || rx_busy) cycles(1);
+    cycles(100);
+    if (m.pkts[w].delivered >= 0) m.fail($sformatf("%s: write %0d left by cycle %0d, so the case is not set up", what, w, cyc));
+    hdr_block[link] = 1'b0;
+    wait_first_message(seen, what);
+    wait_quiet(2000, what);
+  endtask
+
   task automatic test_resets();
     int          wh;
     int          ch;
@@ -2474,6 +2507,7 @@ module weft_rco_tb;
     traffic_on = 1'b0;
     wait_quiet(3000, "sibling link reset");
     case_handshake_after_d2d_reset();
+    case_done_behind_own_link_reset();
   endtask
 
   // ----------------------------------------------------------------------------

@@ -24,7 +24,7 @@ module d2d_port
   output logic                             link_quiet,
   output logic [MESSAGE_SLOTS-1:0]         err_stale_ack,
   input  logic [SEGMENTS-1:0]              sibling_tagged,
-  input  logic                             sibling_sent,
+  input  logic [SEGMENTS-1:0]              sibling_sent,
   input  logic [SEGMENTS-1:0]              foreign_tagged,
   input  logic                             foreign_waiting,
 
@@ -250,7 +250,7 @@ module d2d_port
   // Link-reset handshake
   // --------------------------------------------------------------------------
   logic [INSIDE_W-1:0]  sibling_inside;
-  logic                 sibling_sent_seen;
+  logic [SEGMENTS-1:0]  sibling_sent_seen;
   logic [FOREIGN_W-1:0] foreign_open;
   logic [FOREIGN_W+1:0] foreign_next;
   logic                 done_matches;
@@ -339,18 +339,18 @@ module d2d_port
   end
 
   // Writes to the sibling inside the block, and writes from it not yet
-  // acknowledged. A write leaving the die-link egress is counted a cycle
-  // late, because its ready input crosses the die in the same cycle; the
+  // acknowledged. Writes leaving an egress are counted a cycle late,
+  // because their ready inputs cross the die in the same cycle; the
   // link-reset message then waits one cycle longer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sibling_inside    <= '0;
-      sibling_sent_seen <= 1'b0;
+      sibling_sent_seen <= '0;
       foreign_open      <= '0;
     end else begin
       sibling_sent_seen <= sibling_sent;
       sibling_inside    <= sibling_inside + INSIDE_W'(count_ones(sibling_tagged))
-                         - INSIDE_W'(sibling_sent_seen);
+                         - INSIDE_W'(count_ones(sibling_sent_seen));
       foreign_open      <= foreign_next[FOREIGN_W+1] ? '0 : foreign_next[FOREIGN_W-1:0];
     end
   end

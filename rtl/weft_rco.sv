@@ -488,9 +488,7 @@ module weft_rco (
   logic [3:0]        foreign_presented;
   logic [3:0]        sibling_tagged;
   logic [3:0]        foreign_tagged;
-  logic              sibling_sent;
-  logic [2:0]        link_out_kind;
-  logic [11:0]       link_out_tag;
+  logic [3:0]        sibling_sent;
 
   // The die-link port stays open for the sibling's headers, and holds the
   // posted writes of its own devices.
@@ -503,10 +501,14 @@ module weft_rco (
     end
   end
 
-  assign link_out_kind = out_hdr_data[die_link][127:125];
-  assign link_out_tag  = out_hdr_tag[die_link];
-  assign sibling_sent  = out_hdr_valid[die_link] && out_hdr_ready[die_link] && (link_out_kind == weft_pkg::KIND_MWR)
-                      && (link_out_tag[11:10] == link_out_tag[9:8]);
+  // A write for the sibling is known by its tag, whatever egress DIE_LINK
+  // named when it was routed.
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      sibling_sent[t] = out_hdr_valid[t] && out_hdr_ready[t] && (out_hdr_data[t][127:125] == weft_pkg::KIND_MWR)
+                     && (out_hdr_tag[t][11:10] == out_hdr_tag[t][9:8]);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Ingress

@@ -2444,6 +2444,45 @@ module weft_rco_tb;
     wait_quiet(2000, what);
   endtask
 
+  // ----------------------------------------------------------------------------
+  // DIE_LINK moved while a write for the sibling is inside
+  // ----------------------------------------------------------------------------
+  // The write is routed to the old die-link egress and leaves it after the
+  // move, and the sibling's link reset that follows must still be answered.
+  task automatic case_die_link_moved();
+    logic [11:0] none[4];
+    int          old_link;
+    int          new_link;
+    int          w;
+    int          replies;
+    int          n;
+    string       what;
+    calm();
+    old_link = int'(m.die_link);
+    new_link = (old_link == 3) ? 1 : old_link + 1;
+    none     = '{12'h0, 12'h0, 12'h0, 12'h0};
+    what     = "DIE_LINK moved with a write for the sibling inside";
+    if (old_link == 0) m.fail($sformatf("%s: egress 0 carries the configuration responses, so the case is not set up", what));
+    hdr_block[old_link] = 1'b1;
+    w = stim.send_write((old_link + 2) % 4, -1, 1);
+    wait_accepted(w);
+    cfg_write('h001, 32'(new_link));
+    cycles(20);
+    hdr_block[old_link] = 1'b0;
+    wait_delivered(w);
+    if (m.pkts[w].egress != old_link) m.fail($sformatf("%s: write %0d left egress %0d", what, w, m.pkts[w].egress));
+    cycles(50);
+    replies = sb.link_replies_seen;
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    for (n = 0; n < 1000 && sb.link_replies_seen == replies; n++) cycles(1);
+    if (sb.link_replies_seen == replies) begin
+      m.fail($sformatf("%s: no reply within %0d cycles of the sibling's link reset (cycle %0d)", what, n, cyc));
+    end
+    wait_quiet(2000, what);
+    cfg_write('h001, 32'(old_link));
+    $display("bench: %s done at cycle %0d", what, cyc);
+  endtask
+
   task automatic test_resets();
     int          wh;
     int          ch;
@@ -2508,6 +2547,7 @@ module weft_rco_tb;
     wait_quiet(3000, "sibling link reset");
     case_handshake_after_d2d_reset();
     case_done_behind_own_link_reset();
+    case_die_link_moved();
   endtask
 
   // ----------------------------------------------------------------------------

@@ -26,6 +26,7 @@ module d2d_port
   input  logic [SEGMENTS-1:0]              sibling_tagged,
   input  logic [SEGMENTS-1:0]              sibling_sent,
   input  logic [SEGMENTS-1:0]              foreign_tagged,
+  input  logic [SEGMENTS-1:0]              foreign_sent,
   input  logic                             foreign_waiting,
 
   // Die-to-die side
@@ -251,6 +252,7 @@ module d2d_port
   // --------------------------------------------------------------------------
   logic [INSIDE_W-1:0]  sibling_inside;
   logic [SEGMENTS-1:0]  sibling_sent_seen;
+  logic [SEGMENTS-1:0]  foreign_sent_seen;
   logic [FOREIGN_W-1:0] foreign_open;
   logic [FOREIGN_W+1:0] foreign_next;
   logic                 done_matches;
@@ -339,16 +341,20 @@ module d2d_port
   end
 
   // Writes to the sibling inside the block, and writes from it not yet
-  // acknowledged. Writes leaving an egress are counted a cycle late,
-  // because their ready inputs cross the die in the same cycle; the
-  // link-reset message then waits one cycle longer.
+  // acknowledged. A write from the sibling that leaves for the sibling is
+  // never acknowledged on this die, so it is done with when it leaves.
+  // Writes leaving an egress are counted a cycle late, because their ready
+  // inputs cross the die in the same cycle; the handshake messages then
+  // wait one cycle longer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sibling_inside    <= '0;
       sibling_sent_seen <= '0;
+      foreign_sent_seen <= '0;
       foreign_open      <= '0;
     end else begin
       sibling_sent_seen <= sibling_sent;
+      foreign_sent_seen <= foreign_sent;
       sibling_inside    <= sibling_inside + INSIDE_W'(count_ones(sibling_tagged))
                          - INSIDE_W'(count_ones(sibling_sent_seen));
       foreign_open      <= foreign_next[FOREIGN_W+1] ? '0 : foreign_next[FOREIGN_W-1:0];
@@ -356,7 +362,8 @@ module d2d_port
   end
 
   assign foreign_next = {2'b00, foreign_open} + (FOREIGN_W+2)'(count_ones(foreign_tagged))
-                      - (FOREIGN_W+2)'(count_ones(ack_valid & ack_ftag_valid));
+                      - (FOREIGN_W+2)'(count_ones(ack_valid & ack_ftag_valid))
+                      - (FOREIGN_W+2)'(count_ones(foreign_sent_seen));
 
   // ==========================================================================
   // Die-to-die side

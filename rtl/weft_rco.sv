@@ -489,6 +489,7 @@ module weft_rco (
   logic [3:0]        sibling_tagged;
   logic [3:0]        foreign_tagged;
   logic [3:0]        sibling_sent;
+  logic [3:0]        foreign_sent;
 
   // The die-link port stays open for the sibling's headers, and holds the
   // posted writes of its own devices.
@@ -507,6 +508,7 @@ module weft_rco (
     for (int t = 0; t < 4; t++) begin
       sibling_sent[t] = out_hdr_valid[t] && out_hdr_ready[t] && (out_hdr_data[t][127:125] == weft_pkg::KIND_MWR)
                      && (out_hdr_tag[t][11:10] == out_hdr_tag[t][9:8]);
+      foreign_sent[t] = sibling_sent[t] && out_hdr_ftag_valid[t];
     end
   end
 
@@ -1207,6 +1209,7 @@ module weft_rco (
     .sibling_tagged    (sibling_tagged),
     .sibling_sent      (sibling_sent),
     .foreign_tagged    (foreign_tagged),
+    .foreign_sent      (foreign_sent),
     .foreign_waiting   (foreign_presented[die_link]),
     .clk_d2d           (clk_link),
     .rst_d2d_n         (rst_link_n),

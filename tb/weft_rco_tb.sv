@@ -2483,6 +2483,51 @@ module weft_rco_tb;
     $display("bench: %s done at cycle %0d", what, cyc);
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Writes from the sibling that miss every window
+  // ----------------------------------------------------------------------------
+  // Such a write leaves for the sibling and is never acknowledged on this
+  // die, so the done that the sibling is owed must not wait for it. The
+  // second round takes four of them right after a core reset, which leaves
+  // every window empty.
+  task automatic case_sibling_write_returned();
+    logic [11:0] none[4];
+    int          link;
+    int          w[4];
+    int          dones;
+    string       what;
+    calm();
+    link = int'(m.die_link);
+    none = '{12'h0, 12'h0, 12'h0, 12'h0};
+
+    what  = "write from the sibling sent back to it";
+    w[0]  = stim.send_write(link, -1, 1, 1'b1);
+    wait_delivered(w[0]);
+    if (m.pkts[w[0]].egress != link) m.fail($sformatf("%s: write %0d left egress %0d", what, w[0], m.pkts[w[0]].egress));
+    cycles(300);
+    dones = sb.link_dones_seen;
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    wait_quiet(2000, what);
+    wait_dones(dones + 1, 600);
+    if (sb.link_dones_seen != dones + 1) begin
+      m.fail($sformatf("%s: %0d dones sent by cycle %0d, one expected", what, sb.link_dones_seen - dones, cyc));
+    end
+
+    what  = "writes from the sibling after a core reset";
+    dones = sb.link_dones_seen;
+    start_core_reset(16);
+    for (int k = 0; k < 4; k++) w[k] = stim.send_write(0, -1, 1, 1'b1);
+    wait_core_reset_end();
+    wait_quiet(2000, what);
+    wait_dones(dones + 1, 600);
+    if (sb.link_dones_seen != dones + 1) begin
+      m.fail($sformatf("%s: %0d dones sent by cycle %0d, one expected", what, sb.link_dones_seen - dones, cyc));
+    end
+    m.errors_uncertain = 1'b1;
+    program_standard(link);
+    $display("bench: %s done at cycle %0d", what, cyc);
+  endtask
+
   task automatic test_resets();
     int          wh;
     int          ch;
@@ -2547,6 +2592,7 @@ module weft_rco_tb;
     wait_quiet(3000, "sibling link reset");
     case_handshake_after_d2d_reset();
     case_done_behind_own_link_reset();
+    case_sibling_write_returned();
     case_die_link_moved();
   endtask
 

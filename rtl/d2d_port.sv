@@ -22,6 +22,7 @@ module d2d_port
   input  logic                             generation,
   output logic                             link_reset,
   output logic                             link_quiet,
+  output logic                             quiet_end,
   output logic [MESSAGE_SLOTS-1:0]         err_stale_ack,
   input  logic [SEGMENTS-1:0]              sibling_tagged,
   input  logic [SEGMENTS-1:0]              sibling_sent,
@@ -280,14 +281,18 @@ module d2d_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_quiet       <= 1'b1;
+      quiet_end        <= 1'b0;
       announce_pending <= 1'b1;
       announce_reply   <= 1'b0;
       done_owed        <= 1'b0;
     end else if (!link_up) begin
+      quiet_end        <= 1'b0;
       announce_pending <= core_fresh;
       announce_reply   <= 1'b0;
       done_owed        <= 1'b0;
     end else begin
+      quiet_end <= link_quiet && !link_event_now && done_popped && done_matches && !announce_pending;
+
       if (link_event_now) begin
         link_quiet <= 1'b1;
       end else if (done_popped && done_matches && !announce_pending) begin

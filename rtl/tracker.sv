@@ -34,6 +34,7 @@ module tracker
   input  logic [EPOCH_W-1:0]                     current_epoch,
   input  logic                                   advance,
   input  logic                                   link_flip,
+  input  logic                                   sibling_clear,
   input  logic [EPOCH_W-1:0]                     oldest,
   output logic                                   close_ready,
   output logic                                   force_close,
@@ -736,15 +737,16 @@ module tracker
     end
 
     // Sibling writes counted up to the flip belong to the old generation.
-    // Their acknowledgements are discarded, so the counter restarts at zero.
-    if (link_flip) begin
+    // Their acknowledgements are discarded, so the counter is cleared once
+    // the sibling's done shows that every one of them was acknowledged.
+    if (sibling_clear) begin
       open_next[SEGMENT] = '0;
     end
   end
 
   weft_clock_gate u_open_gate (
     .clk       (clk),
-    .enable    (!rst_n || inc_open || path_open || advance || link_flip),
+    .enable    (!rst_n || inc_open || path_open || advance || sibling_clear),
     .test_mode (test_mode),
     .gclk      (open_clock)
   );
@@ -788,7 +790,7 @@ module tracker
                                                       inc_closing && (inc_dest == SEGMENT_W'(d)),
                                                       path_closing ? update_decrement[d] : '0);
     end
-    if (link_flip) begin
+    if (sibling_clear) begin
       closing_next[SEGMENT] = '0;
     end
   end
@@ -819,7 +821,7 @@ module tracker
       zero_lowered[d] = high_zero && (count[DECREMENT_W-1:0] <= update_decrement[d]);
       one_lowered[d]  = high_zero && (count[DECREMENT_W-1:0] == update_decrement[d] + DECREMENT_W'(1));
       two_lowered[d]  = high_zero && (count[DECREMENT_W-1:0] == update_decrement[d] + DECREMENT_W'(2));
-      if (link_flip && d == SEGMENT) begin
+      if (sibling_clear && d == SEGMENT) begin
         zero[d]         = 1'b1;
         one[d]          = 1'b0;
         two[d]          = 1'b0;
@@ -838,11 +840,11 @@ module tracker
   // update, so its flops need no bypass. Acknowledgement updates never wait
   // for it. Only the link-reset sweep, which updates a row in every cycle,
   // leaves out a cycle for it.
-  assign release_row = closing_settled && !path_row && !path_closing && !link_flip;
+  assign release_row = closing_settled && !path_row && !path_closing && !sibling_clear;
 
   weft_clock_gate u_closing_gate (
     .clk       (clk),
-    .enable    (advance || inc_closing || path_closing || link_flip),
+    .enable    (advance || inc_closing || path_closing || sibling_clear),
     .test_mode (test_mode),
     .gclk      (closing_clock)
   );
@@ -1203,9 +1205,9 @@ module tracker
   // Link-reset sweep
   // ==========================================================================
 
-  // After a generation flip every closed row in the macro loses its sibling
-  // counter. The sweep walks down from the newest such row and stops at
-  // oldest-open, because older rows have retired and may be reused.
+  // When the quiet state ends every closed row in the macro loses its
+  // sibling counter. The sweep walks down from the newest such row and stops
+  // at oldest-open, because older rows have retired and may be reused.
   // Each swept row goes through the row register, and its load brings the
   // outstanding count down to the cleared total.
   logic [EPOCH_W-1:0] sweep_top;
@@ -1220,7 +1222,7 @@ module tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_active <= 1'b0;
-    end else if (link_flip) begin
+    end else if (sibling_clear) begin
       sweep_active <= !sweep_empty;
       sweep_epoch  <= sweep_first;
       sweep_top    <= sweep_first;

@@ -490,6 +490,7 @@ module weft_rco (
   logic [3:0]        foreign_tagged;
   logic [3:0]        sibling_sent;
   logic [3:0]        foreign_sent;
+  logic              quiet_end;
 
   // The die-link port stays open for the sibling's headers, and holds the
   // posted writes of its own devices.
@@ -1042,6 +1043,7 @@ module weft_rco (
     .current_epoch     (current[6:0]),
     .advance           (advance[0]),
     .link_flip         (link_flip),
+    .sibling_clear     (quiet_end),
     .oldest            (oldest[6:0]),
     .close_ready       (close_ready[0]),
     .force_close       (force_close[0]),
@@ -1069,6 +1071,7 @@ module weft_rco (
     .current_epoch     (current[13:7]),
     .advance           (advance[1]),
     .link_flip         (link_flip),
+    .sibling_clear     (quiet_end),
     .oldest            (oldest[13:7]),
     .close_ready       (close_ready[1]),
     .force_close       (force_close[1]),
@@ -1096,6 +1099,7 @@ module weft_rco (
     .current_epoch     (current[20:14]),
     .advance           (advance[2]),
     .link_flip         (link_flip),
+    .sibling_clear     (quiet_end),
     .oldest            (oldest[20:14]),
     .close_ready       (close_ready[2]),
     .force_close       (force_close[2]),
@@ -1123,6 +1127,7 @@ module weft_rco (
     .current_epoch     (current[27:21]),
     .advance           (advance[3]),
     .link_flip         (link_flip),
+    .sibling_clear     (quiet_end),
     .oldest            (oldest[27:21]),
     .close_ready       (close_ready[3]),
     .force_close       (force_close[3]),
@@ -1205,6 +1210,7 @@ module weft_rco (
     .generation        (generation),
     .link_reset        (link_reset),
     .link_quiet        (link_quiet),
+    .quiet_end         (quiet_end),
     .err_stale_ack     (err_stale_ack),
     .sibling_tagged    (sibling_tagged),
     .sibling_sent      (sibling_sent),

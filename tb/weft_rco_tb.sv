@@ -1688,11 +1688,13 @@ module weft_rco_tb;
     end
     cycles(4);
     tx_block = 1'b0;
-    wait_released(c, 300);
-    cycles(80);
+    cycles(300);
+    check_held(c, "link reset");
 
-    // old-generation acknowledgements after the reset are discarded and counted
+    // Old-generation acknowledgements after the reset are discarded and
+    // counted, and the sibling's done that follows them frees the completion.
     for (int k = 2; k < 6; k++) release_ack(w[k], cyc);
+    wait_released(c, 300);
     cycles(60);
     w_after = stim.send_write(0, -1, 1, 1'b0, 1'b1);
     wait_delivered(w_after);
@@ -1995,9 +1997,9 @@ module weft_rco_tb;
   endtask
 
   // A write to the sibling tagged at each offset from a received link reset
-  // (D3). One tagged in the last cycle before the flip sends its increment
-  // after the sibling counter was cleared, and its epoch must still retire
-  // without the acknowledgement, which carries the old generation.
+  // (D3). One tagged in the last cycle before the flip carries the old
+  // generation, so its acknowledgement is discarded, and the completion
+  // behind it must still wait for that acknowledgement and the done.
   // The write comes from the three segments other than the die-link segment,
   // which takes no write for the sibling while the link is quiet. The
   // completion comes through the die-link port, the only one open until the
@@ -2028,16 +2030,11 @@ module weft_rco_tb;
       wait_delivered(w);
       c = stim.send_cpl(link, s, 0);
       wait_accepted(c);
-      if (m.pkts[w].tag[0] == old_generation) begin
-        last_old = offset;
-        wait_released(c, 300);
-        release_ack(w, cyc + 1);
-      end else begin
-        cycles(30);
-        check_held(c, $sformatf("late increment, offset %0d", offset));
-        release_ack(w, cyc + 1);
-        wait_released(c, 300);
-      end
+      if (m.pkts[w].tag[0] == old_generation) last_old = offset;
+      cycles(30);
+      check_held(c, $sformatf("late increment, offset %0d", offset));
+      release_ack(w, cyc + 1);
+      wait_released(c, 300);
       wait_quiet(1000, "late increment");
     end
     $display("bench: late increment: writes up to offset %0d carried the old generation", last_old);
@@ -3338,9 +3335,9 @@ module weft_rco_tb;
     end
   endtask
 
-  // Release bound while the link is quiet. The sibling holds a write from
-  // segment 0 after its link reset, so the die-link segment alone takes
-  // headers for some thousands of cycles. The quiet port takes no posted
+  // Release bound while the link is quiet. The sibling stays silent after
+  // its link reset, so the die-link segment alone takes headers for some
+  // thousands of cycles. The quiet port takes no posted
   // write of its own devices, so every write there comes from the sibling.
   // Completions wait on an exact count, a count of three acknowledged at
   // three ports in one cycle, and a count of three acknowledged at one port
@@ -3351,19 +3348,15 @@ module weft_rco_tb;
     logic [31:0] v;
     int          st;
     int          link;
-    int          held;
     int          measured;
     int          worst;
     string       what;
     link = int'(m.die_link);
     none = '{12'h0, 12'h0, 12'h0, 12'h0};
     what = "release bound while the link is quiet";
-    cfg_read('h024, v, st);
-    held = stim.send_write((link + 2) % 4, -1, 1, 1'b0, 1'b1);
-    wait_delivered(held);
-    cycles(10);
     rx_extra.push_back(m.message(1, 4'b0000, none));
     while (rx_extra.size() > 0 || rx_busy) cycles(1);
+    sib_silent = 1'b1;
 
     // past the link event and the sweep of the closed rows
     cycles(200);
@@ -3397,16 +3390,74 @@ module weft_rco_tb;
       cycles(20);
     end
     if (!sib_done_owed) begin
-      m.fail($sformatf("%s: the sibling answered by cycle %0d with write %0d still held", what, cyc, held));
+      m.fail($sformatf("%s: this die's reply not taken by cycle %0d", what, cyc));
     end
     $display("bench: %0d releases measured while the link was quiet, to cycle %0d, worst %0d cycles", measured, cyc, worst);
-
-    // the held write's acknowledgement is discarded, and its done ends the quiet
-    release_ack(held, cyc + 1);
+    sib_silent = 1'b0;
     wait_quiet(1000, what);
-    m.errors_uncertain = 1'b1;
-    cfg_read('h024, v, st);
-    if (v[15:8] != 8'd1) m.fail($sformatf("%s: ERRORS reads %h, one discarded acknowledgement expected", what, v));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Completions behind a write to the sibling across a link reset
+  // ----------------------------------------------------------------------------
+  // The sibling holds its acknowledgement of the write, so its done comes
+  // only after it. The first round resets clk_d2d with the write delivered,
+  // the second takes the sibling's link reset with the write still held at
+  // the die-link egress. The completion must wait for the acknowledgement,
+  // which the link reset discards, in both.
+  task automatic case_sibling_write_across_link_reset();
+    logic [11:0] none[4];
+    logic [31:0] v;
+    int          st;
+    int          link;
+    int          w;
+    int          c;
+    string       what;
+    calm();
+    link = int'(m.die_link);
+    none = '{12'h0, 12'h0, 12'h0, 12'h0};
+
+    for (int round = 0; round < 2; round++) begin
+      what = (round == 0) ? "write to the sibling across a clk_d2d reset"
+                          : "write to the sibling held inside across the sibling's link reset";
+      cfg_read('h024, v, st);
+      hdr_block[link] = (round == 1);
+      w = stim.send_write((link + 1) % 4, -1, 1, 1'b0, 1'b1);
+      if (round == 0) wait_delivered(w);
+      else            wait_accepted(w);
+      c = stim.send_cpl((link + 2) % 4, (link + 3) % 4, 0);
+      wait_accepted(c);
+      cycles(100);
+      if (round == 0) begin
+        start_d2d_reset(20);
+        wait_d2d_reset_end();
+      end else begin
+        rx_extra.push_back(m.message(1, 4'b0000, none));
+        while (rx_extra.size() > 0 || rx_busy) cycles(1);
+      end
+      cycles(250);
+      check_held(c, what);
+      if (round == 1) begin
+        hdr_block[link] = 1'b0;
+        wait_delivered(w);
+        cycles(100);
+        check_held(c, what);
+      end
+      release_ack(w, cyc + 1);
+      wait_released(c, 1000);
+      if (m.pkts[c].rel_valid >= 0 && (m.pkts[w].acked < 0 || m.pkts[c].rel_valid <= m.pkts[w].acked)) begin
+        m.fail($sformatf("%s: completion %0d released at cycle %0d, write %0d acknowledged at cycle %0d", what, c,
+                         m.pkts[c].rel_valid, w, m.pkts[w].acked));
+      end
+      $display("bench: %s, acknowledgement at cycle %0d, release at cycle %0d", what, m.pkts[w].acked,
+               m.pkts[c].rel_valid);
+      wait_quiet(2000, what);
+      m.errors_uncertain = 1'b1;
+      cfg_read('h024, v, st);
+      if (v[15:8] != 8'd1 || v[23:16] != 8'd0) begin
+        m.fail($sformatf("%s: ERRORS reads %h, one discarded acknowledgement and no underflow expected", what, v));
+      end
+    end
   endtask
 
   task automatic test_stale_acks();
@@ -3450,6 +3501,7 @@ module weft_rco_tb;
     if (v[15:8] != 8'd1) m.fail($sformatf("stale acknowledgements: ERRORS reads %h, one discarded acknowledgement expected", v));
     case_done_waits_for_foreign();
     case_quiet_release_bound();
+    case_sibling_write_across_link_reset();
   endtask
 
   // ----------------------------------------------------------------------------

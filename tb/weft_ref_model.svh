@@ -284,16 +284,6 @@ class weft_ref_model;
     return 1'b0;
   endfunction
 
-  // A write whose generation was flipped under it (accepted before a link
-  // event and not acknowledged ahead of it) is the stated ordering hole.
-  function automatic bit link_lost(weft_packet p);
-    if (!p.to_sibling) return 1'b0;
-    for (int i = 0; i < link_start.size(); i++) begin
-      if (p.accepted <= link_end[i] && (p.acked < 0 || p.acked >= link_start[i])) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
   function automatic int links_before(longint cyc);
     int n;
     n = 0;
@@ -354,7 +344,6 @@ class weft_ref_model;
 
   function automatic longint required_ack(weft_packet p);
     if (p.lost)       return -1;
-    if (link_lost(p)) return -1;
     if (p.acked >= 0) return p.acked;
     return NEVER;
   endfunction

@@ -540,34 +540,16 @@ reset, and row E9 from the review of the coalescing table on branch
        block. The scoreboard took any message of kind 1 as the first after
        a reset, so a reply passed.
      - moderate
-     - Open, and the RTL is unchanged. The scoreboard now requires this
-       die's own link-reset message first after either reset, and the
-       resets run ends with a ``clk_d2d`` reset in each case. Both fail in
-       both seeds. By the RTL and specification section 10.6 the early
-       reply lets the sibling count no stale acknowledgement and release
-       nothing early, because a reply moves no count, its done is ignored
-       once the link-reset message has raised the sequence value, and no
-       foreign tag is packed between the two. The early done makes the
-       sibling count nothing stale either, since the reset emptied the
-       transmit FIFO and every write from the sibling was acknowledged
-       before it. It does end the sibling's quiet state until the
-       link-reset message arrives, at least three cycles later. A write
-       for this die that the sibling tags in that window is dropped from
-       the ordering guarantee by the link reset that follows, so a
-       completion behind it can be released before the write reaches this
-       die. With the link-reset message first the sibling would have tagged
-       none. No sibling built from this RTL was simulated, and neither the
-       message model, which keeps no completions on the sibling, nor the
-       bench shows that release.
-     - ``bench run +test=resets`` (clk_d2d reset with a reply pending, and
-       with a done owed) fails in seeds 1 and 3 (run mb-2). With a reply
-       pending, the first message after the reset was the reply, taken at
-       cycle 2625 in seed 1 and 2591 in seed 3. With a done owed it was the
-       done, at cycles 2761 and 2728. A probe build of seed 1 showed the
-       reply queued in the first cycle of ``link_up`` (cycle 2621) and the
-       done likewise (cycle 2757), each three cycles ahead of the
-       link-reset message (run mb-2p). No other run fails the stronger
-       check.
+     - Fixed in the RTL. The three registers clear when the link drops,
+       and a pending link-reset message is kept only while the link has
+       not come up since a core reset. A done waits while this die's
+       link-reset message or reply is pending. The scoreboard requires
+       this die's own link-reset message first after either reset. The
+       netlists of this release carry the earlier RTL.
+     - ``bench run +test=resets`` passes in seeds 1 and 3 with a
+       ``clk_d2d`` reset while a reply is pending, while a done is owed,
+       and while this die's own link-reset message waits for a write at a
+       blocked die-link egress and the sibling's link reset arrives.
    * - E9
      - The concentrator of each tracker serves one epoch a cycle, and from
        the message at the head of its queue it takes only the slots that

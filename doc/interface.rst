@@ -225,7 +225,10 @@ Each header accepted at segment s is routed as follows:
 * Cpl and CplD go to the lowest-numbered segment t, other than s, whose bus
   range holds the requester's bus number.
 * Without a hit, the header goes to the sibling die, through the egress of
-  the die-link segment (DIE_LINK). This may be segment s itself.
+  the die-link segment (DIE_LINK). This may be segment s itself. A write
+  from the sibling without a hit goes back to it in the same way, tagged
+  as a write to the sibling and with its foreign tag. Its foreign tag is
+  not acknowledged on ``d2d_tx``.
 * Cfg on segment 0 is consumed by the configuration registers and answered
   on segment 0's egress (section 3.2). Cfg on segments 1 to 3, and kinds 5
   to 7 on any segment, are accepted, dropped and counted in ERRORS.
@@ -273,9 +276,11 @@ the sender's sequence value in bits [7:0] and has the other slot bits at 0.
 A link-reset done has its mask at 0 and echoes in bits [7:0] the sequence
 value of the last link-reset message or reply received, with the other
 slot bits at 0. A received message of kind 2 is ignored, and the fields
-marked 0 are not checked. A link-reset done is sent once no write from the
-sibling is unacknowledged on this die and none is presented at the
-die-link port, after every received link-reset message or reply.
+marked 0 are not checked. A link-reset done is sent after every received
+link-reset message or reply, once every write from the sibling has been
+acknowledged on this die or has left it for the sibling, none is presented
+at the die-link port, and this die has no link-reset message or reply
+pending.
 
 2.5 Hold-queue entry
 --------------------

@@ -541,21 +541,28 @@ message that is not a reply, does to the ordering state on this die:
    and may stay pending (section 3.4).
 2. The generation is flipped in the same cycle, and writes tagged from then
    on carry the new one.
-3. The sibling counter of the open row and of the closing row is cleared in
-   the cycle after the flip, together with the increments of writes tagged
-   before it. The tracker then walks the closed rows in the macro, from the
-   newest down to oldest(t), one row per cycle, and clears their sibling
-   counters. Acknowledgements wait in the source queues during the walk,
-   which takes at most 126 cycles.
-4. Later acknowledgements of the old generation are discarded.
+3. Later acknowledgements of the old generation are discarded.
+4. The sibling counters keep their writes until the link leaves the quiet
+   state. The sibling counter of the open row and of the closing row is
+   cleared in the cycle after the sibling's done ends it. The tracker then
+   walks the closed rows in the macro, from the newest down to oldest(t),
+   one row per cycle, and clears their sibling counters. Acknowledgements
+   wait in the source queues during the walk, which takes at most 126
+   cycles.
+
+A completion that waits for a write to the sibling tagged before the link
+reset is therefore released only after the sibling's done, which follows
+the sibling's acknowledgement of that write.
 
 After either reset ends, the message port sends a link-reset message before
-any other, so the sibling die forgets the writes that this die lost. Foreign
-tags of acknowledgements accepted until it is queued are dropped, because
-the sibling clears their counts when it handles it. A received link-reset
-message is handled as a link reset and answered with a reply, and a reply is
-never answered with a link reset, so two dies never exchange resets in a
-loop. The handshake that follows is described in section 10.6.
+any other, so the sibling die forgets the writes that this die lost. A reply
+or done that was owed when the ``clk_d2d`` reset began is dropped, because
+the link-reset message supersedes it. Foreign tags of acknowledgements
+accepted until it is queued are dropped, because the sibling clears their
+counts when it handles it. A received link-reset message is handled as a
+link reset and answered with a reply, and a reply is never answered with a
+link reset, so two dies never exchange resets in a loop. The handshake that
+follows is described in section 10.6.
 
 9 Configuration
 ===============
@@ -697,57 +704,68 @@ reset, until the sibling's link-reset done arrives. While the link is quiet:
 The link-reset message, or the reply, is queued only once every write to the
 sibling tagged before the link reset has left the die-link egress. A counter
 of such writes in the block is raised at tagging and lowered when a posted
-write for the sibling is taken at the die-link egress. It needs 5 bits,
-because at most 4 x 4 posted entries and the egress port and skid registers
-can hold them.
+write for the sibling, known by its tag, is taken at any egress. A write
+routed before a change of DIE_LINK leaves through the old die-link egress
+and is counted there. The counter needs 5 bits, because at most 4 x 4 posted
+entries and the egress port and skid registers can hold them.
 
 A die that receives a link-reset message or a reply owes the sibling a done.
-The done is queued once no write from the sibling is unacknowledged on this
-die, which a 16-bit counter of foreign writes follows from tagging to the
-acknowledgement at a segment port, and once no write from the sibling is
-presented at the die-link header port. A write that arrived ahead of the
-sibling's message may still wait there untaken, because the port's ready
+The done is queued once this die has no link-reset message or reply pending,
+once no write from the sibling is unacknowledged on this die, which a 16-bit
+counter of foreign writes follows from tagging to the acknowledgement at a
+segment port, and once no write from the sibling is presented at the
+die-link header port. A write from the sibling that misses every window
+leaves through the die-link egress with its foreign tag and is never
+acknowledged on this die, so the counter lowers when it is taken there. Its
+foreign tag is not returned to the sibling. A write that arrived ahead of
+the sibling's message may still wait there untaken, because the port's ready
 also falls while its switch input is full, its overflow hold is on, or the
-quiet state spaces its headers. The hub presents the sibling's writes
-ahead of every other header and without a gap (weft-rco Integration Notes,
-section 3), so a cycle without one at the port means that every such write
-has been taken and counted. The presented flag is registered from the
-port, so the done waits one cycle longer than the port needs. A done received while this die's own
-link-reset message or reply still waits to be queued is ignored, and one
-received after it ends the quiet if it echoes that message's sequence value.
-The acknowledgement ports are held for the few cycles that a ready
-link-reset message or done needs to pass the acknowledgement messages in the
-packing register.
+quiet state spaces its headers. The hub presents the sibling's writes ahead
+of every other header and without a gap (weft-rco Integration Notes, section
+3), so a cycle without one at the port means that every such write has been
+taken and counted. The presented flag is registered from the port, so the
+done waits one cycle longer than the port needs. A done received while this
+die's own link-reset message or reply still waits to be queued is ignored,
+and one received after it ends the quiet if it echoes that message's
+sequence value. The acknowledgement ports are held for the few cycles that a
+ready link-reset message or done needs to pass the acknowledgement messages
+in the packing register.
 
 The closure follows from the facts below. Every write to the sibling tagged
 before a link reset left this die ahead of the link-reset message, and the
 hub delivers it at the sibling's die-link bridge ahead of that message or
 drops it (weft-rco Integration Notes, section 3). The sibling takes it
-before its done, and its done follows the acknowledgements of every write
-it had taken, so all those from before the reset arrive while the link is
-quiet. No write to the sibling is tagged while the link is quiet, at any
-port. Segment-port acknowledgements of writes from before
-a core reset never arrive, because the bridges are reset with
-``rst_core_n``. A second link reset while the link is quiet keeps it quiet
-and leads to another link-reset message or reply, so the two-generation
-aliasing of section 8.3 does not arise from two link resets. Only the done
-that answers the latest link-reset message or reply ends the quiet state.
+before its done, and its done follows the acknowledgements of every write it
+had taken, so all those from before the reset arrive while the link is
+quiet, and their counts are cleared when it ends. No write to the sibling is
+tagged while the link is quiet, at any port, except a write from the sibling
+sent back to it. Such a write tagged after this die's link-reset message or
+reply is not covered by the sibling's done. If the done arrives first, the
+clear removes its count, and its acknowledgement is later counted as one
+without a count. Segment-port acknowledgements of writes from before a core
+reset never arrive, because the bridges are reset with ``rst_core_n``. A
+second link reset while the link is quiet keeps it quiet and leads to
+another link-reset message or reply, so the two-generation aliasing of
+section 8.3 does not arise from two link resets. Only the done that answers
+the latest link-reset message or reply ends the quiet state.
 
 The handshake also serves liveness. Once the resets stop, both links leave
-the quiet state and every count drains, because a write for the sibling is
-tagged only outside the quiet state and its acknowledgement is then counted.
-The done waits only for writes from the sibling at the die-link port. The
-quiet state never holds them, and the hub lets them pass the die-link
-segment's own headers, so they are taken once the die-link switch input
-has room and no overflow hold is on, and neither waits for the handshake.
-A hub that held the link-reset message until the block had taken the write
-could deadlock instead, because an acknowledgement behind that message can
-be what ends the overflow hold. The own posted writes that the die-link
-port holds wait in its bridge and stop none of the sibling's writes.
-When the sibling resets, its reset sends a link-reset message that this die
-answers, so a done lost in the sibling's reset is owed again. Each die
-answers at most once per received message, and neither answers a reply
-with a link reset.
+the quiet state and every count drains, because the counts of writes for the
+sibling tagged before its end are cleared when it ends, and the
+acknowledgement of every later one is counted.
+The done waits only for writes from the sibling at the die-link port and for
+this die's own link-reset message or reply, and that message waits only for
+writes to the sibling to leave the block. The quiet state never holds the
+sibling's writes, and the hub lets them pass the die-link segment's own
+headers, so they are taken once the die-link switch input has room and no
+overflow hold is on, and neither waits for the handshake. A hub that held
+the link-reset message until the block had taken the write could deadlock
+instead, because an acknowledgement behind that message can be what ends the
+overflow hold. The own posted writes that the die-link port holds wait in
+its bridge and stop none of the sibling's writes. When the sibling resets,
+its reset sends a link-reset message that this die answers, so a done lost
+in the sibling's reset is owed again. Each die answers at most once per
+received message, and neither answers a reply with a link reset.
 
 A done must name the link reset it answers, because a done sent before the
 sibling took this die's latest link-reset message or reply would otherwise
@@ -1083,18 +1101,13 @@ README.
   completions behind them miss the release bound. In the review run's
   back-to-back messages case the worst came 73 cycles after its last
   message against 16 (run mb-1, review row E9).
-* A ``clk_d2d`` reset leaves the done owed, the pending handshake message
-  and the reply flag as they were, because only the core reset clears
-  them. A reply or a done due before the reset then leaves three cycles
-  ahead of the die's link-reset message, against section 8.4 (run mb-2,
-  review row E8).
 * The message model shows the closure of section 10.6 for up to three
   resets of either kind on either die. A run with four stopped unfinished
   at its time limit. The sequence value repeats after 256 link-reset
   messages and replies of one die. No bench run takes an older done after a
   reset.
 * The release bound is suspended for up to 126 cycles while a tracker sweeps
-  its closed rows after a link reset.
+  its closed rows at the end of the quiet state.
 * Every acknowledgement port stops while the transmit FIFO holds 12
   messages. If ``d2d_tx_ready`` stays low while writes from the sibling are
   acknowledged, no write on the die retires and every completion waits,

@@ -2409,6 +2409,32 @@ module weft_rco_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // clk_d2d reset right behind the sibling's link reset
+  // ----------------------------------------------------------------------------
+  // The reset falls 0 to 4 cycles after the sibling's link-reset message is
+  // taken at d2d_rx, so the reply and the done are owed or being queued when
+  // the link drops. The first message after the reset must be this die's
+  // own link-reset message.
+  task automatic case_d2d_reset_behind_sibling_reset();
+    logic [11:0] none[4];
+    int          seen;
+    string       what;
+    calm();
+    none = '{12'h0, 12'h0, 12'h0, 12'h0};
+    for (int offset = 0; offset <= 4; offset++) begin
+      what = $sformatf("clk_d2d reset %0d cycles behind the sibling's link reset", offset);
+      rx_extra.push_back(m.message(1, 4'b0000, none));
+      while (rx_extra.size() > 0 || rx_busy) cycles(1);
+      cycles(offset);
+      seen = sb.messages_seen;
+      start_d2d_reset(18);
+      wait_d2d_reset_end();
+      wait_first_message(seen, what);
+      wait_quiet(2000, what);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Sibling's link reset while this die's own link-reset message waits
   // ----------------------------------------------------------------------------
   // After a clk_d2d reset the own message waits for a write to the sibling
@@ -2588,6 +2614,7 @@ module weft_rco_tb;
     traffic_on = 1'b0;
     wait_quiet(3000, "sibling link reset");
     case_handshake_after_d2d_reset();
+    case_d2d_reset_behind_sibling_reset();
     case_done_behind_own_link_reset();
     case_sibling_write_returned();
     case_die_link_moved();

@@ -319,8 +319,8 @@ moves, so the closing row is complete from its first cycle. The settled
 row is written to the macro in the first cycle without a row update. The
 concentrator never leaves out a cycle for it, so a long run of updates can
 delay the write. A further close is accepted only when the closing row has
-been written. Only the sweep after a link reset (section 8) takes cycles
-from the concentrator.
+been written. Only the sweep at the end of a link reset's quiet state
+(section 8.4) takes cycles from the concentrator.
 
 4.4 Outstanding counts
 ----------------------

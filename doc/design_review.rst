@@ -208,14 +208,16 @@ reset, and row E9 from the review of the coalescing table on branch
        acknowledgement carries the old generation and is discarded, so the
        epoch never retires.
      - serious
-     - The open and closing rows' sibling counters are cleared at the
-       generation flip, after the increments of writes tagged before it.
-       The late increment case changed with the link-reset handshake. Its
-       write no longer comes from the die-link segment, because no write for
-       the sibling may arrive there while the link is quiet (integration
-       notes, section 3). Its completion now comes through the die-link
-       port, because the other ports stay closed until the sibling's done,
-       and the done waits for the write's held acknowledgement.
+     - The sibling counters are cleared when the quiet state ends, long
+       after the increments of writes tagged before the flip, and the
+       completion waits for the write's acknowledgement and the sibling's
+       done. The late increment case changed with the link-reset
+       handshake. Its write no longer comes from the die-link segment,
+       because no write for the sibling may arrive there while the link
+       is quiet (integration notes, section 3). Its completion now comes
+       through the die-link port, because the other ports stay closed
+       until the sibling's done, and the done waits for the write's held
+       acknowledgement.
      - ``model/messages.m`` counterexample behind a switch, and the late
        increment case of ``bench run +test=review``, a write to the sibling
        at ten offsets from a received link reset (offsets 0 to 5 old, and a

@@ -22,10 +22,12 @@ module d2d_port
   input  logic                             generation,
   output logic                             link_reset,
   output logic                             link_quiet,
+  output logic                             quiet_end,
   output logic [MESSAGE_SLOTS-1:0]         err_stale_ack,
   input  logic [SEGMENTS-1:0]              sibling_tagged,
-  input  logic                             sibling_sent,
+  input  logic [SEGMENTS-1:0]              sibling_sent,
   input  logic [SEGMENTS-1:0]              foreign_tagged,
+  input  logic [SEGMENTS-1:0]              foreign_sent,
   input  logic                             foreign_waiting,
 
   // Die-to-die side
@@ -250,7 +252,8 @@ module d2d_port
   // Link-reset handshake
   // --------------------------------------------------------------------------
   logic [INSIDE_W-1:0]  sibling_inside;
-  logic                 sibling_sent_seen;
+  logic [SEGMENTS-1:0]  sibling_sent_seen;
+  logic [SEGMENTS-1:0]  foreign_sent_seen;
   logic [FOREIGN_W-1:0] foreign_open;
   logic [FOREIGN_W+1:0] foreign_next;
   logic                 done_matches;
@@ -273,13 +276,23 @@ module d2d_port
     end
   end
 
+  // A reply or done owed when the link drops answers a message that the
+  // link-reset message sent at link-up supersedes, so both are forgotten.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_quiet       <= 1'b1;
+      quiet_end        <= 1'b0;
       announce_pending <= 1'b1;
       announce_reply   <= 1'b0;
       done_owed        <= 1'b0;
+    end else if (!link_up) begin
+      quiet_end        <= 1'b0;
+      announce_pending <= core_fresh;
+      announce_reply   <= 1'b0;
+      done_owed        <= 1'b0;
     end else begin
+      quiet_end <= link_quiet && !link_event_now && done_popped && done_matches && !announce_pending;
+
       if (link_event_now) begin
         link_quiet <= 1'b1;
       end else if (done_popped && done_matches && !announce_pending) begin
@@ -307,9 +320,10 @@ module d2d_port
   // The link-reset message waits until every write to the sibling tagged
   // before the flip has left the die-link egress. The done also waits while
   // a write from the sibling is presented at the die-link port, because one
-  // that arrived ahead of the sibling's message may not be taken yet.
+  // that arrived ahead of the sibling's message may not be taken yet, and
+  // while a link-reset message or reply is pending, which must go first.
   assign announce_ready = announce_pending && !link_event && !link_reset && (sibling_inside == '0);
-  assign done_ready     = done_owed && (foreign_open == '0) && !foreign_waiting;
+  assign done_ready     = done_owed && !announce_pending && (foreign_open == '0) && !foreign_waiting;
   assign control_due    = link_up && (announce_ready || done_ready) && (tx_free > (INDEX_W+1)'(TX_RESERVE));
   assign announce       = control_due && announce_ready && !message_valid;
   assign done_push      = control_due && done_ready && !announce_ready && !message_valid;
@@ -332,24 +346,29 @@ module d2d_port
   end
 
   // Writes to the sibling inside the block, and writes from it not yet
-  // acknowledged. A write leaving the die-link egress is counted a cycle
-  // late, because its ready input crosses the die in the same cycle; the
-  // link-reset message then waits one cycle longer.
+  // acknowledged. A write from the sibling that leaves for the sibling is
+  // never acknowledged on this die, so it is done with when it leaves.
+  // Writes leaving an egress are counted a cycle late, because their ready
+  // inputs cross the die in the same cycle; the handshake messages then
+  // wait one cycle longer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sibling_inside    <= '0;
-      sibling_sent_seen <= 1'b0;
+      sibling_sent_seen <= '0;
+      foreign_sent_seen <= '0;
       foreign_open      <= '0;
     end else begin
       sibling_sent_seen <= sibling_sent;
+      foreign_sent_seen <= foreign_sent;
       sibling_inside    <= sibling_inside + INSIDE_W'(count_ones(sibling_tagged))
-                         - INSIDE_W'(sibling_sent_seen);
+                         - INSIDE_W'(count_ones(sibling_sent_seen));
       foreign_open      <= foreign_next[FOREIGN_W+1] ? '0 : foreign_next[FOREIGN_W-1:0];
     end
   end
 
   assign foreign_next = {2'b00, foreign_open} + (FOREIGN_W+2)'(count_ones(foreign_tagged))
-                      - (FOREIGN_W+2)'(count_ones(ack_valid & ack_ftag_valid));
+                      - (FOREIGN_W+2)'(count_ones(ack_valid & ack_ftag_valid))
+                      - (FOREIGN_W+2)'(count_ones(foreign_sent_seen));
 
   // ==========================================================================
   // Die-to-die side

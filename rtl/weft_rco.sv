@@ -488,9 +488,9 @@ module weft_rco (
   logic [3:0]        foreign_presented;
   logic [3:0]        sibling_tagged;
   logic [3:0]        foreign_tagged;
-  logic              sibling_sent;
-  logic [2:0]        link_out_kind;
-  logic [11:0]       link_out_tag;
+  logic [3:0]        sibling_sent;
+  logic [3:0]        foreign_sent;
+  logic              quiet_end;
 
   // The die-link port stays open for the sibling's headers, and holds the
   // posted writes of its own devices.
@@ -503,10 +503,15 @@ module weft_rco (
     end
   end
 
-  assign link_out_kind = out_hdr_data[die_link][127:125];
-  assign link_out_tag  = out_hdr_tag[die_link];
-  assign sibling_sent  = out_hdr_valid[die_link] && out_hdr_ready[die_link] && (link_out_kind == weft_pkg::KIND_MWR)
-                      && (link_out_tag[11:10] == link_out_tag[9:8]);
+  // A write for the sibling is known by its tag, whatever egress DIE_LINK
+  // named when it was routed.
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      sibling_sent[t] = out_hdr_valid[t] && out_hdr_ready[t] && (out_hdr_data[t][127:125] == weft_pkg::KIND_MWR)
+                     && (out_hdr_tag[t][11:10] == out_hdr_tag[t][9:8]);
+      foreign_sent[t] = sibling_sent[t] && out_hdr_ftag_valid[t];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Ingress
@@ -1038,6 +1043,7 @@ module weft_rco (
     .current_epoch     (current[6:0]),
     .advance           (advance[0]),
     .link_flip         (link_flip),
+    .sibling_clear     (quiet_end),
     .oldest            (oldest[6:0]),
     .close_ready       (close_ready[0]),
     .force_close       (force_close[0]),
@@ -1065,6 +1071,7 @@ module weft_rco (
     .current_epoch     (current[13:7]),
     .advance           (advance[1]),
     .link_flip         (link_flip),
+    .sibling_clear     (quiet_end),
     .oldest            (oldest[13:7]),
     .close_ready       (close_ready[1]),
     .force_close       (force_close[1]),
@@ -1092,6 +1099,7 @@ module weft_rco (
     .current_epoch     (current[20:14]),
     .advance           (advance[2]),
     .link_flip         (link_flip),
+    .sibling_clear     (quiet_end),
     .oldest            (oldest[20:14]),
     .close_ready       (close_ready[2]),
     .force_close       (force_close[2]),
@@ -1119,6 +1127,7 @@ module weft_rco (
     .current_epoch     (current[27:21]),
     .advance           (advance[3]),
     .link_flip         (link_flip),
+    .sibling_clear     (quiet_end),
     .oldest            (oldest[27:21]),
     .close_ready       (close_ready[3]),
     .force_close       (force_close[3]),
@@ -1201,10 +1210,12 @@ module weft_rco (
     .generation        (generation),
     .link_reset        (link_reset),
     .link_quiet        (link_quiet),
+    .quiet_end         (quiet_end),
     .err_stale_ack     (err_stale_ack),
     .sibling_tagged    (sibling_tagged),
     .sibling_sent      (sibling_sent),
     .foreign_tagged    (foreign_tagged),
+    .foreign_sent      (foreign_sent),
     .foreign_waiting   (foreign_presented[die_link]),
     .clk_d2d           (clk_link),
     .rst_d2d_n         (rst_link_n),

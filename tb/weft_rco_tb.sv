@@ -1781,11 +1781,13 @@ module weft_rco_tb;
     end
     cycles(4);
     tx_block = 1'b0;
-    wait_released(c, 300);
-    cycles(80);
+    cycles(300);
+    check_held(c, "link reset");
 
-    // old-generation acknowledgements after the reset are discarded and counted
+    // Old-generation acknowledgements after the reset are discarded and
+    // counted, and the sibling's done that follows them frees the completion.
     for (int k = 2; k < 6; k++) release_ack(w[k], cyc);
+    wait_released(c, 300);
     cycles(60);
     w_after = stim.send_write(0, -1, 1, 1'b0, 1'b1);
     wait_delivered(w_after);
@@ -2088,9 +2090,9 @@ module weft_rco_tb;
   endtask
 
   // A write to the sibling tagged at each offset from a received link reset
-  // (D3). One tagged in the last cycle before the flip sends its increment
-  // after the sibling counter was cleared, and its epoch must still retire
-  // without the acknowledgement, which carries the old generation.
+  // (D3). One tagged in the last cycle before the flip carries the old
+  // generation, so its acknowledgement is discarded, and the completion
+  // behind it must still wait for that acknowledgement and the done.
   // The write comes from the three segments other than the die-link segment,
   // which takes no write for the sibling while the link is quiet. The
   // completion comes through the die-link port, the only one open until the
@@ -2121,16 +2123,11 @@ module weft_rco_tb;
       wait_delivered(w);
       c = stim.send_cpl(link, s, 0);
       wait_accepted(c);
-      if (m.pkts[w].tag[0] == old_generation) begin
-        last_old = offset;
-        wait_released(c, 300);
-        release_ack(w, cyc + 1);
-      end else begin
-        cycles(30);
-        check_held(c, $sformatf("late increment, offset %0d", offset));
-        release_ack(w, cyc + 1);
-        wait_released(c, 300);
-      end
+      if (m.pkts[w].tag[0] == old_generation) last_old = offset;
+      cycles(30);
+      check_held(c, $sformatf("late increment, offset %0d", offset));
+      release_ack(w, cyc + 1);
+      wait_released(c, 300);
       wait_quiet(1000, "late increment");
     end
     $display("bench: late increment: writes up to offset %0d carried the old generation", last_old);
@@ -2581,6 +2578,149 @@ module weft_rco_tb;
     wait_quiet(2000, what);
   endtask
 
+  // ----------------------------------------------------------------------------
+  // clk_d2d reset right behind the sibling's link reset
+  // ----------------------------------------------------------------------------
+  // The reset falls 0 to 4 cycles after the sibling's link-reset message is
+  // taken at d2d_rx, so the reply and the done are owed or being queued when
+  // the link drops. The first message after the reset must be this die's
+  // own link-reset message.
+  task automatic case_d2d_reset_behind_sibling_reset();
+    logic [11:0] none[4];
+    int          seen;
+    string       what;
+    calm();
+    none = '{12'h0, 12'h0, 12'h0, 12'h0};
+    for (int offset = 0; offset <= 4; offset++) begin
+      what = $sformatf("clk_d2d reset %0d cycles behind the sibling's link reset", offset);
+      rx_extra.push_back(m.message(1, 4'b0000, none));
+      while (rx_extra.size() > 0 || rx_busy) cycles(1);
+      cycles(offset);
+      seen = sb.messages_seen;
+      start_d2d_reset(18);
+      wait_d2d_reset_end();
+      wait_first_message(seen, what);
+      wait_quiet(2000, what);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Sibling's link reset while this die's own link-reset message waits
+  // ----------------------------------------------------------------------------
+  // After a clk_d2d reset the own message waits for a write to the sibling
+  // held at the die-link egress. The sibling's link-reset message arrives
+  // meanwhile, and the done that it is owed must not pass the own message.
+  task automatic case_done_behind_own_link_reset();
+    logic [11:0] none[4];
+    int          link;
+    int          w;
+    int          seen;
+    string       what;
+    calm();
+    link            = int'(m.die_link);
+    none            = '{12'h0, 12'h0, 12'h0, 12'h0};
+    what            = "sibling's link reset while the own one waits";
+    hdr_block[link] = 1'b1;
+    w               = stim.send_write((link + 1) % 4, -1, 1);
+    wait_accepted(w);
+    cycles(10);
+    seen = sb.messages_seen;
+    start_d2d_reset(18);
+    wait_d2d_reset_end();
+    cycles(20);
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    while (rx_extra.size() > 0 || rx_busy) cycles(1);
+    cycles(100);
+    if (m.pkts[w].delivered >= 0) m.fail($sformatf("%s: write %0d left by cycle %0d, so the case is not set up", what, w, cyc));
+    hdr_block[link] = 1'b0;
+    wait_first_message(seen, what);
+    wait_quiet(2000, what);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // DIE_LINK moved while a write for the sibling is inside
+  // ----------------------------------------------------------------------------
+  // The write is routed to the old die-link egress and leaves it after the
+  // move, and the sibling's link reset that follows must still be answered.
+  task automatic case_die_link_moved();
+    logic [11:0] none[4];
+    int          old_link;
+    int          new_link;
+    int          w;
+    int          replies;
+    int          n;
+    string       what;
+    calm();
+    old_link = int'(m.die_link);
+    new_link = (old_link == 3) ? 1 : old_link + 1;
+    none     = '{12'h0, 12'h0, 12'h0, 12'h0};
+    what     = "DIE_LINK moved with a write for the sibling inside";
+    if (old_link == 0) m.fail($sformatf("%s: egress 0 carries the configuration responses, so the case is not set up", what));
+    hdr_block[old_link] = 1'b1;
+    w = stim.send_write((old_link + 2) % 4, -1, 1);
+    wait_accepted(w);
+    cfg_write('h001, 32'(new_link));
+    cycles(20);
+    hdr_block[old_link] = 1'b0;
+    wait_delivered(w);
+    if (m.pkts[w].egress != old_link) m.fail($sformatf("%s: write %0d left egress %0d", what, w, m.pkts[w].egress));
+    cycles(50);
+    replies = sb.link_replies_seen;
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    for (n = 0; n < 1000 && sb.link_replies_seen == replies; n++) cycles(1);
+    if (sb.link_replies_seen == replies) begin
+      m.fail($sformatf("%s: no reply within %0d cycles of the sibling's link reset (cycle %0d)", what, n, cyc));
+    end
+    wait_quiet(2000, what);
+    cfg_write('h001, 32'(old_link));
+    $display("bench: %s done at cycle %0d", what, cyc);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Writes from the sibling that miss every window
+  // ----------------------------------------------------------------------------
+  // Such a write leaves for the sibling and is never acknowledged on this
+  // die, so the done that the sibling is owed must not wait for it. The
+  // second round takes four of them right after a core reset, which leaves
+  // every window empty.
+  task automatic case_sibling_write_returned();
+    logic [11:0] none[4];
+    int          link;
+    int          w[4];
+    int          dones;
+    string       what;
+    calm();
+    link = int'(m.die_link);
+    none = '{12'h0, 12'h0, 12'h0, 12'h0};
+
+    what  = "write from the sibling sent back to it";
+    w[0]  = stim.send_write(link, -1, 1, 1'b1);
+    wait_delivered(w[0]);
+    if (m.pkts[w[0]].egress != link) m.fail($sformatf("%s: write %0d left egress %0d", what, w[0], m.pkts[w[0]].egress));
+    cycles(300);
+    dones = sb.link_dones_seen;
+    rx_extra.push_back(m.message(1, 4'b0000, none));
+    wait_quiet(2000, what);
+    wait_dones(dones + 1, 600);
+    if (sb.link_dones_seen != dones + 1) begin
+      m.fail($sformatf("%s: %0d dones sent by cycle %0d, one expected", what, sb.link_dones_seen - dones, cyc));
+    end
+
+    what  = "writes from the sibling after a core reset";
+    dones = sb.link_dones_seen;
+    start_core_reset(16);
+    for (int k = 0; k < 4; k++) w[k] = stim.send_write(0, -1, 1, 1'b1);
+    wait_core_reset_end();
+    wait_quiet(2000, what);
+    wait_dones(dones + 1, 600);
+    if (sb.link_dones_seen != dones + 1) begin
+      m.fail($sformatf("%s: %0d dones sent by cycle %0d, one expected", what, sb.link_dones_seen - dones, cyc));
+    end
+    m.errors_uncertain = 1'b1;
+    program_standard(link);
+    $display("bench: %s done at cycle %0d", what, cyc);
+  endtask
+
   task automatic test_resets();
     int          wh;
     int          ch;
@@ -2644,6 +2784,10 @@ module weft_rco_tb;
     traffic_on = 1'b0;
     wait_quiet(3000, "sibling link reset");
     case_handshake_after_d2d_reset();
+    case_d2d_reset_behind_sibling_reset();
+    case_done_behind_own_link_reset();
+    case_sibling_write_returned();
+    case_die_link_moved();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -3524,9 +3668,9 @@ module weft_rco_tb;
     end
   endtask
 
-  // Release bound while the link is quiet. The sibling holds a write from
-  // segment 0 after its link reset, so the die-link segment alone takes
-  // headers for some thousands of cycles. The quiet port takes no posted
+  // Release bound while the link is quiet. The sibling stays silent after
+  // its link reset, so the die-link segment alone takes headers for some
+  // thousands of cycles. The quiet port takes no posted
   // write of its own devices, so every write there comes from the sibling.
   // Completions wait on an exact count, a count of three acknowledged at
   // three ports in one cycle, and a count of three acknowledged at one port
@@ -3537,19 +3681,15 @@ module weft_rco_tb;
     logic [31:0] v;
     int          st;
     int          link;
-    int          held;
     int          measured;
     int          worst;
     string       what;
     link = int'(m.die_link);
     none = '{12'h0, 12'h0, 12'h0, 12'h0};
     what = "release bound while the link is quiet";
-    cfg_read('h024, v, st);
-    held = stim.send_write((link + 2) % 4, -1, 1, 1'b0, 1'b1);
-    wait_delivered(held);
-    cycles(10);
     rx_extra.push_back(m.message(1, 4'b0000, none));
     while (rx_extra.size() > 0 || rx_busy) cycles(1);
+    sib_silent = 1'b1;
 
     // past the link event and the sweep of the closed rows
     cycles(200);
@@ -3583,16 +3723,74 @@ module weft_rco_tb;
       cycles(20);
     end
     if (!sib_done_owed) begin
-      m.fail($sformatf("%s: the sibling answered by cycle %0d with write %0d still held", what, cyc, held));
+      m.fail($sformatf("%s: this die's reply not taken by cycle %0d", what, cyc));
     end
     $display("bench: %0d releases measured while the link was quiet, to cycle %0d, worst %0d cycles", measured, cyc, worst);
-
-    // the held write's acknowledgement is discarded, and its done ends the quiet
-    release_ack(held, cyc + 1);
+    sib_silent = 1'b0;
     wait_quiet(1000, what);
-    m.errors_uncertain = 1'b1;
-    cfg_read('h024, v, st);
-    if (v[15:8] != 8'd1) m.fail($sformatf("%s: ERRORS reads %h, one discarded acknowledgement expected", what, v));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Completions behind a write to the sibling across a link reset
+  // ----------------------------------------------------------------------------
+  // The sibling holds its acknowledgement of the write, so its done comes
+  // only after it. The first round resets clk_d2d with the write delivered,
+  // the second takes the sibling's link reset with the write still held at
+  // the die-link egress. The completion must wait for the acknowledgement,
+  // which the link reset discards, in both.
+  task automatic case_sibling_write_across_link_reset();
+    logic [11:0] none[4];
+    logic [31:0] v;
+    int          st;
+    int          link;
+    int          w;
+    int          c;
+    string       what;
+    calm();
+    link = int'(m.die_link);
+    none = '{12'h0, 12'h0, 12'h0, 12'h0};
+
+    for (int round = 0; round < 2; round++) begin
+      what = (round == 0) ? "write to the sibling across a clk_d2d reset"
+                          : "write to the sibling held inside across the sibling's link reset";
+      cfg_read('h024, v, st);
+      hdr_block[link] = (round == 1);
+      w = stim.send_write((link + 1) % 4, -1, 1, 1'b0, 1'b1);
+      if (round == 0) wait_delivered(w);
+      else            wait_accepted(w);
+      c = stim.send_cpl((link + 2) % 4, (link + 3) % 4, 0);
+      wait_accepted(c);
+      cycles(100);
+      if (round == 0) begin
+        start_d2d_reset(20);
+        wait_d2d_reset_end();
+      end else begin
+        rx_extra.push_back(m.message(1, 4'b0000, none));
+        while (rx_extra.size() > 0 || rx_busy) cycles(1);
+      end
+      cycles(250);
+      check_held(c, what);
+      if (round == 1) begin
+        hdr_block[link] = 1'b0;
+        wait_delivered(w);
+        cycles(100);
+        check_held(c, what);
+      end
+      release_ack(w, cyc + 1);
+      wait_released(c, 1000);
+      if (m.pkts[c].rel_valid >= 0 && (m.pkts[w].acked < 0 || m.pkts[c].rel_valid <= m.pkts[w].acked)) begin
+        m.fail($sformatf("%s: completion %0d released at cycle %0d, write %0d acknowledged at cycle %0d", what, c,
+                         m.pkts[c].rel_valid, w, m.pkts[w].acked));
+      end
+      $display("bench: %s, acknowledgement at cycle %0d, release at cycle %0d", what, m.pkts[w].acked,
+               m.pkts[c].rel_valid);
+      wait_quiet(2000, what);
+      m.errors_uncertain = 1'b1;
+      cfg_read('h024, v, st);
+      if (v[15:8] != 8'd1 || v[23:16] != 8'd0) begin
+        m.fail($sformatf("%s: ERRORS reads %h, one discarded acknowledgement and no underflow expected", what, v));
+      end
+    end
   endtask
 
   task automatic test_stale_acks();
@@ -3636,6 +3834,7 @@ module weft_rco_tb;
     if (v[15:8] != 8'd1) m.fail($sformatf("stale acknowledgements: ERRORS reads %h, one discarded acknowledgement expected", v));
     case_done_waits_for_foreign();
     case_quiet_release_bound();
+    case_sibling_write_across_link_reset();
   endtask
 
   // ----------------------------------------------------------------------------

@@ -141,9 +141,9 @@ Input                            Logic before the first register
 ``segN_ack_valid``               gate with ``segN_ack_ready`` into the port
                                  register and the trackers' copies
 ``segN_out_hdr_ready``           egress header take, load enables of the header
-                                 port register and skid entry, and the count of
-                                 writes for the sibling that leave the die-link
-                                 egress
+                                 port register and skid entry, the side queue's
+                                 read-wait flags, and the counts of writes for
+                                 the sibling and from it that leave the die
 ``segN_out_beat_ready``          load enables of the beat port register and skid
                                  entry
 ``segN_cpl_rel_ready``           release handle register and its skid entry

@@ -1221,8 +1221,11 @@ README.
   message FIFOs.
 * The longest paths after the clock tree run from the ingress beat counters
   and beat registers through the switch's input selection to the egress
-  header and beat registers (run records of the clock tree stage). The
-  egress ready inputs reach only load enables since the egress skid entry.
+  header and beat registers (run records of the clock tree stage). Since
+  the egress skid entry the egress ready inputs reach the load enables, the
+  side queue's read-wait flags and the registers that count writes for the
+  sibling, and never the arbitration (weft-rco Integration Notes, section
+  4).
 
 19 RTL freeze
 =============

@@ -2431,6 +2431,117 @@ module weft_rco_tb;
     wait_quiet(1000, what);
   endtask
 
+  // Epochs of tracker 0 whose counts read three or more are acknowledged
+  // together. Acknowledgement k of epoch e comes in cycle k on port
+  // (e + k + turn) mod 4, one a cycle at every port in use. Four epochs of
+  // three writes are all taken before the port stop reaches the pins, and
+  // their releases miss the bound on this RTL. The case is kept to show it.
+  localparam int TRIPLE_EPOCHS = 4;
+  localparam int TRIPLE_WRITES = 4;
+
+  task automatic case_triple_epochs_once(int epochs, int count, int turn, inout int late, inout int worst);
+    int     w[TRIPLE_EPOCHS][TRIPLE_WRITES];
+    int     c[TRIPLE_EPOCHS];
+    longint due[TRIPLE_EPOCHS][TRIPLE_WRITES];
+    int     dest;
+    int     src;
+    int     delayed;
+    int     own_late;
+    int     own_worst;
+    int     own_worst_id;
+    longint base;
+    longint at;
+    longint last;
+    string  what;
+    what = $sformatf("%0d epochs of %0d writes, first port %0d", epochs, count, turn);
+    dest = 1;
+
+    // epochs of tracker 0, each closed by a completion of another segment
+    base = cyc + 2;
+    for (int e = 0; e < epochs; e++) begin
+      for (int k = 0; k < count; k++) begin
+        w[e][k] = stim.send_write(0, dest, 1, 1'b0, 1'b1);
+        m.pkts[w[e][k]].not_before = base + 10 * e + k;
+        dest = (dest == 3) ? 1 : dest + 1;
+      end
+      src  = (e + 1) % 4;
+      c[e] = stim.send_cpl(src, (src + 1) % 4, 0);
+      m.pkts[c[e]].not_before = base + 10 * e + 5;
+    end
+    for (int e = 0; e < epochs; e++) begin
+      for (int k = 0; k < count; k++) wait_delivered(w[e][k]);
+      wait_accepted(c[e]);
+    end
+    for (int e = 0; e < epochs; e++) begin
+      if (m.pkts[w[e][0]].epoch != (m.pkts[w[0][0]].epoch + e) % 128 ||
+          m.pkts[w[e][count - 1]].epoch != m.pkts[w[e][0]].epoch) begin
+        m.fail($sformatf("%s: writes of epoch %0d tagged %0d to %0d", what, e, m.pkts[w[e][0]].epoch,
+                         m.pkts[w[e][count - 1]].epoch));
+      end
+    end
+    cycles(16);
+    foreach (c[e]) if (e < epochs) check_held(c[e], what);
+
+    // one acknowledgement of every epoch a cycle, each epoch on its own port
+    for (int k = 0; k < count; k++) begin
+      for (int e = 0; e < epochs; e++) move_ack(w[e][k], (e + k + turn) % 4);
+    end
+    at = cyc + 3;
+    for (int e = 0; e < epochs; e++) begin
+      for (int k = 0; k < count; k++) begin
+        due[e][k] = at + k;
+        release_ack(w[e][k], due[e][k]);
+      end
+      m.bound_watch[c[e]] = -1;
+    end
+    for (int e = 0; e < epochs; e++) wait_released(c[e], 1000);
+
+    // release against the last acknowledgement of its epoch and every older one
+    delayed      = 0;
+    own_late     = 0;
+    own_worst    = 0;
+    own_worst_id = -1;
+    last         = 0;
+    for (int e = 0; e < epochs; e++) begin
+      int delay;
+      for (int k = 0; k < count; k++) begin
+        if (m.pkts[w[e][k]].acked > last) last = m.pkts[w[e][k]].acked;
+        if (m.pkts[w[e][k]].acked > due[e][k]) delayed++;
+      end
+      delay = int'(m.pkts[c[e]].rel_valid - last);
+      check_release_within(c[e], last, 8, $sformatf("%s, %0d cycles against a bound of 8", what, delay));
+      if (delay > 8) own_late++;
+      if (delay > own_worst) begin
+        own_worst    = delay;
+        own_worst_id = c[e];
+      end
+    end
+    $display("bench: %s, acknowledgements due from cycle %0d to %0d (%0d taken late), %0d of %0d releases late, worst %0d cycles (completion %0d)",
+             what, at, at + count - 1, delayed, own_late, epochs, own_worst, own_worst_id);
+    late += own_late;
+    if (own_worst > worst) worst = own_worst;
+    wait_quiet(1000, what);
+  endtask
+
+  task automatic case_triple_epochs();
+    int late;
+    int worst;
+    late  = 0;
+    worst = 0;
+
+    // the pattern, then two to four epochs of three and four writes
+    case_triple_epochs_once(4, 3, 0, late, worst);
+    for (int epochs = 2; epochs <= 4; epochs++) begin
+      for (int count = 3; count <= 4; count++) begin
+        for (int turn = 0; turn < 4; turn++) begin
+          if (epochs != 4 || count != 3 || turn != 0) case_triple_epochs_once(epochs, count, turn, late, worst);
+        end
+      end
+    end
+    $display("bench: epochs acknowledged together, %0d releases late, worst %0d cycles against a bound of 8, done at cycle %0d",
+             late, worst, cyc);
+  endtask
+
   task automatic test_review();
     calm();
     program_standard(2);
@@ -2485,6 +2596,7 @@ module weft_rco_tb;
     case_staggered_epochs();
     $display("bench: four epochs acknowledged a cycle done at cycle %0d", cyc);
     case_message_stream();
+    case_triple_epochs();
   endtask
 
   // ----------------------------------------------------------------------------

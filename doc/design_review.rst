@@ -16,7 +16,8 @@ plan, and C1 to C5 from the review of the fixed plan. The E rows come from
 a review of the reset-ordering closure by a reviewer who had no part in it.
 Row E8 comes from a later review of the handshake after a ``clk_d2d``
 reset, and row E9 from the review of the coalescing table on branch
-``e3-coalesce`` (its row F4), whose receiving side is this RTL's.
+``e3-coalesce`` (its row F4), whose receiving side is this RTL's. Row E10
+was found by a bench probe of the port stop of specification section 4.1.
 
 .. list-table::
    :header-rows: 1
@@ -602,3 +603,30 @@ reset, and row E9 from the review of the coalescing table on branch
        worst was released 73 cycles after the last message that it needed
        (16 allowed), and one 62 cycles after a port acknowledgement of a
        younger epoch (8 allowed) (run mb-1, listed miss).
+   * - E10
+     - Four closed epochs of tracker 0 hold three writes each, so every
+       count reads three or more and each acknowledgement needs a row
+       update from the macro. The four ports return them four a cycle over
+       three cycles, with one acknowledgement of each epoch in every cycle.
+       All 12 are taken before the port stop of specification section 4.1
+       reaches the pins, two cycles after the first stored entry. The
+       tracker lowers one row a cycle, a stored entry is served only from
+       the head of its queue, and a count becomes exact three edges after
+       its row update, so the four row updates that finish the epochs fall
+       due together and are served one a cycle. Specification section 11
+       bounds the release at 8 cycles with no exception for load, and
+       interface specification section 1.4 allows acknowledgements in any
+       order on any port.
+     - moderate
+     - Open, and the RTL is unchanged. A fix needs an exact count wider
+       than two bits beside the zero flags, so that such an epoch finishes
+       without the macro's row, or a second row path, which adds a bank
+       and row logic on the tracker's worst paths as for row E9.
+     - ``bench run +test=review`` (epochs acknowledged together): the
+       pattern, then two to four epochs with counts of three and four at
+       every first port. Four epochs of three writes are released 13
+       cycles after their last acknowledgement at every first port, three
+       epochs of three 10 cycles, and two epochs of three 8 cycles. With
+       counts of four the stop reaches the ports in time and the releases
+       come within 6 cycles. 28 of the 72 watched completions miss the
+       bound (run te-1, listed miss).

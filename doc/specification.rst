@@ -1135,7 +1135,10 @@ README.
   port's first acknowledgement of a different epoch, fill the queues
   before the stop shows, and their completions are released 13 and 14
   cycles after the last acknowledgement. A stored entry is served only from
-  the head of its queue, and each tracker lowers one row a cycle.
+  the head of its queue, and each tracker lowers one row a cycle. The
+  review run keeps the pattern as a failing case, in which three such
+  epochs are released 10 cycles after their last acknowledgement and two
+  within the bound (review row E10).
 * ``d2d_rx_ready`` is high in at most every other ``clk_d2d`` cycle,
   because a message that may be taken at an edge counts at the full cost
   of four until its port register shows it (section 8.2). Messages of one

@@ -109,3 +109,5 @@ rel-1,make signoff from a clean checkout of commit 5fb51a7 (synthesis to the fin
 util-area,synthesis and floorplan with the mapper's area script (start utilization 57.8%),,,,,,22302,,rebuild.rst
 util-adder,synthesis and floorplan with the kit's adder map (start utilization 55.0%),,,,,,21091,,rebuild.rst
 util-flat,flat synthesis and first floorplan (start utilization 52.7%; macro placement stops on flat instance names),,,,,,20070,,rebuild.rst
+te-1,bench on commit 11604b2 with the case of epochs of counts of three acknowledged together in the review run (OPEN; test=review fails with 28 of 72 watched completions late and worst 13 cycles against 8; resets seeds 1 and 3 and limits as before),,,,,,,,rebuild.rst
+te-1off,bench of commit 89cada9 built outside sign-off with the call of that case left out (test=review passes; same lines as on commit 2678ee4),,,,,,,,rebuild.rst

@@ -567,26 +567,21 @@ was found by a bench probe of the port stop of specification section 4.1.
        release at 8 cycles after a port acknowledgement and 16 after a
        message.
      - moderate
-     - Open, and the RTL is unchanged. Each tracker lowers one counter row
-       a cycle through its regfile's single write port, so serving more
-       epochs a cycle needs a second bank and row path on the tracker's
-       worst paths. Specification section 11 allows no exception for load.
-       A study on a copy of the RTL paced ``d2d_rx_ready`` by each
-       accepted message's number of epochs of its busiest segment, so the
-       backlog waits in the sibling's FIFO instead. It kept the bound in
-       the review run (worst 7 cycles), and the pacing logic alone met
-       setup at SS by 63.5 ps without wires (study e9-study). It holds
-       the sibling's acknowledgement ports meanwhile and puts logic
-       between the pins and the first register, against integration
-       notes section 4, so it is not built. The same messages one every
-       four cycles keep the bound (run f4-3 on branch ``e3-coalesce``).
+     - Fixed in the RTL. ``d2d_rx_ready`` is paced by the cost of the
+       received messages. Each costs one clk_core cycle for each epoch of
+       its busiest segment, and a message is taken only while at most one
+       cycle of row updates is owed for earlier ones (specification
+       section 8.2), so the backlog waits in the sibling's transmit FIFO.
+       The cost is taken from the receive port register, so the pins
+       still go straight into registers. Messages of one epoch each are
+       taken at half the link rate (specification section 18).
      - ``bench run +test=review`` (back-to-back messages): the sibling
-       returns 110 acknowledgements of six closed epochs of segment 1 in
+       returns 108 acknowledgements of six closed epochs of segment 1 in
        28 messages without a gap, while younger epochs are acknowledged at
-       ports. Four of the nine watched completions miss the bound. The
-       worst was released 73 cycles after the last message that it needed
-       (16 allowed), and one 62 cycles after a port acknowledgement of a
-       younger epoch (8 allowed) (run mb-1, listed miss).
+       ports. ``d2d_rx_ready`` is low in 97 of the 121 cycles, and all 49
+       watched completions of the run keep the bound, worst 7 cycles (run
+       int-1). Before the pacing four of nine missed, the worst 73 cycles
+       after its last message (run mb-1).
    * - E10
      - Four closed epochs of tracker 0 hold three writes each, so every
        count reads three or more and each acknowledgement needs a row

@@ -1151,12 +1151,11 @@ README.
   the first stored entry. Four closed epochs of one tracker with three
   writes each, acknowledged four a cycle over three cycles with every
   port's first acknowledgement of a different epoch, fill the queues
-  before the stop shows, and their completions are released 13 and 14
-  cycles after the last acknowledgement. A stored entry is served only from
-  the head of its queue, and each tracker lowers one row a cycle. The
-  review run keeps the pattern as a failing case, in which three such
-  epochs are released 10 cycles after their last acknowledgement and two
-  within the bound (review row E10).
+  before the stop shows, and their completions are released 13 cycles
+  after the last acknowledgement. Three such epochs are released after 10
+  cycles and two within the bound (run te-1, review row E10). A stored
+  entry is served only from the head of its queue, and each tracker lowers
+  one row a cycle.
 * ``d2d_rx_ready`` is high in at most every other ``clk_d2d`` cycle,
   because a message that may be taken at an edge counts at the full cost
   of four until its port register shows it (section 8.2). Messages of one

@@ -136,7 +136,7 @@ set words_d2d_to_core [get_pins {u_d2d_port/remote_valid*/D u_d2d_port/remote_sl
                                  u_d2d_port/link_reset*/D u_d2d_port/link_event*/D
                                  u_d2d_port/link_quiet*/D u_d2d_port/announce_pending*/D
                                  u_d2d_port/announce_reply*/D u_d2d_port/done_owed*/D
-                                 u_d2d_port/done_echo*/D}]
+                                 u_d2d_port/done_echo*/D u_d2d_port/quiet_end*/D}]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to $words_core_to_d2d
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_d2d]  -to $words_d2d_to_core
 set_false_path -hold -from [get_clocks clk_core] -to $words_core_to_d2d

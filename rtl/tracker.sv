@@ -54,8 +54,9 @@ module tracker
   typedef logic [SEGMENTS-1:0][COUNTER_W-1:0]   row_t;
   typedef logic [SEGMENTS-1:0][DECREMENT_W-1:0] decrement_t;
 
-  // Outstanding counts: 0, 1 and 2 are exact, 3 means three or more
-  localparam logic [1:0] MANY = 2'd3;
+  // Outstanding counts: 0 to 6 are exact, 7 means seven or more
+  localparam int               COUNT_W = 3;
+  localparam logic [COUNT_W-1:0] MANY  = '1;
 
   // --------------------------------------------------------------------------
   // Counter arithmetic
@@ -144,61 +145,44 @@ module tracker
     slot_pick = {epoch, group, count_four(group)};
   endfunction
 
-  function automatic logic [1:0] total_class(
-    input logic [SEGMENTS-1:0] zero,
-    input logic [SEGMENTS-1:0] one,
-    input logic [SEGMENTS-1:0] two
-  );
-    logic single_one;
-    logic double_one;
-    logic single_two;
-    single_one = 1'b0;
-    double_one = 1'b0;
-    single_two = 1'b0;
-    for (int d = 0; d < SEGMENTS; d++) begin
-      single_one = single_one || (one[d] && &(zero | (SEGMENTS)'(1 << d)));
-      single_two = single_two || (two[d] && &(zero | (SEGMENTS)'(1 << d)));
-      for (int f = d + 1; f < SEGMENTS; f++) begin
-        double_one = double_one
-                  || (one[d] && one[f] && &(zero | (SEGMENTS)'(1 << d) | (SEGMENTS)'(1 << f)));
-      end
-    end
-    if (&zero) begin
-      total_class = 2'd0;
-    end else if (single_one) begin
-      total_class = 2'd1;
-    end else if (single_two || double_one) begin
-      total_class = 2'd2;
-    end else begin
-      total_class = MANY;
-    end
-  endfunction
-
-  function automatic logic [3:0] lowered_status(
+  // Exact total of the lowered row up to six, else MANY. A counter above
+  // the low nibble counts as MANY, which only overstates.
+  function automatic logic [COUNT_W+1:0] lowered_status(
     input row_t       row,
     input decrement_t decrement,
     input logic       clear
   );
     logic [SEGMENTS-1:0] zero;
-    logic [SEGMENTS-1:0] one;
-    logic [SEGMENTS-1:0] two;
     logic [SEGMENTS-1:0] under;
+    logic [COUNT_W+1:0]  total;
+    logic [COUNT_W-1:0]  total_class;
+    total = '0;
     for (int d = 0; d < SEGMENTS; d++) begin
-      counter_t count;
-      logic     high_zero;
+      counter_t               count;
+      logic                   high_zero;
+      logic [DECREMENT_W-1:0] left;
+      logic [COUNT_W-1:0]     part;
       count     = row[d];
       high_zero = count[COUNTER_W-1:DECREMENT_W] == '0;
       zero[d]   = high_zero && (count[DECREMENT_W-1:0] <= decrement[d]);
       under[d]  = high_zero && (count[DECREMENT_W-1:0] < decrement[d]);
-      one[d]    = high_zero && (count[DECREMENT_W-1:0] == decrement[d] + DECREMENT_W'(1));
-      two[d]    = high_zero && (count[DECREMENT_W-1:0] == decrement[d] + DECREMENT_W'(2));
+      left      = count[DECREMENT_W-1:0] - decrement[d];
       if (clear && d == SEGMENT) begin
         zero[d] = 1'b1;
-        one[d]  = 1'b0;
-        two[d]  = 1'b0;
+        part    = '0;
+      end else if (!high_zero) begin
+        part = MANY;
+      end else if (zero[d]) begin
+        part = '0;
+      end else if (left >= DECREMENT_W'(MANY)) begin
+        part = MANY;
+      end else begin
+        part = left[COUNT_W-1:0];
       end
+      total = total + (COUNT_W+2)'(part);
     end
-    lowered_status = {under != '0, &zero, total_class(zero, one, two)};
+    total_class    = (total >= (COUNT_W+2)'(MANY)) ? MANY : total[COUNT_W-1:0];
+    lowered_status = {under != '0, &zero, total_class};
   endfunction
 
   // Epoch decoded in two one-hot parts, eight epochs to a group
@@ -239,14 +223,13 @@ module tracker
   logic                 release_row;
   logic                 evict;
   logic [EPOCHS-1:0]    many_flags;
-  logic [EPOCHS-1:0]    count_low;
-  logic [EPOCHS-1:0]    count_high;
+  logic [COUNT_W-1:0][EPOCHS-1:0] count_bits;
   logic [EPOCHS/8-1:0]  held_high;
   logic [7:0]           held_low;
-  logic [1:0]           held_class;
+  logic [COUNT_W-1:0]   held_class;
   logic [EPOCHS/8-1:0]  direct_high;
   logic [7:0]           direct_low;
-  logic [ARRIVALS-1:0]  arrive_shared;
+  logic [ARRIVALS-1:0][COUNT_W-1:0] arrive_size;
   logic [EPOCH_W-1:0]   open_span;
   logic                 load_row;
   logic [EPOCH_W-1:0]   update_epoch;
@@ -303,9 +286,9 @@ module tracker
   // head entry has its own register. The arrival in the port register is
   // offered to the concentrator in its own cycle instead of the head when
   // the queue is empty, when the head is dropped, or when only the arrival
-  // has a count of three or more. It is stored only when it is not taken,
+  // has a count of seven or more. It is stored only when it is not taken,
   // at the tail, since row updates may be served in any order. This saves
-  // the row update of a count of three or more a cycle. ack_hold keeps two
+  // the row update of a count of seven or more a cycle. ack_hold keeps two
   // entries in reserve.
   for (genvar p = 0; p < SEGMENTS; p++) begin : port_queue
     logic                                arrive;
@@ -332,8 +315,8 @@ module tracker
     logic [7:0]                          arrive_index;
     logic [EPOCHS/8-1:0]                 head_group;
     logic [7:0]                          head_index;
-    logic [1:0]                          arrive_count;
-    logic [1:0]                          arrive_base;
+    logic [COUNT_W-1:0]                  arrive_count;
+    logic [COUNT_W-1:0]                  arrive_base;
     logic                                arrive_held;
     logic                                arrive_emptied;
     logic                                arrive_update;
@@ -356,8 +339,9 @@ module tracker
     // Flag lookups
     assign arrive_group    = group_of(ack_epoch);
     assign arrive_index    = index_of(ack_epoch);
-    assign arrive_count[0] = flag_lookup(arrive_group, arrive_index, count_low);
-    assign arrive_count[1] = flag_lookup(arrive_group, arrive_index, count_high);
+    for (genvar b = 0; b < COUNT_W; b++) begin : count_lookup
+      assign arrive_count[b] = flag_lookup(arrive_group, arrive_index, count_bits[b]);
+    end
     assign head_zero       = flag_lookup(head_group, head_index, zero_flags);
     assign arrive_urgent   = arrive_count == MANY && ack_epoch != open_epoch;
     assign head_urgent     = (head_needs || count > (QUEUE_W+1)'(1)) && head_entry[EPOCH_W-1:0] != open_epoch;
@@ -368,7 +352,7 @@ module tracker
     // epochs keep their power-up contents and finished rows keep a stale
     // total.
     assign arrive_pending = EPOCH_W'(ack_epoch - oldest) <= open_span;
-    assign arrive_void    = arrive_count == 2'd0 || !arrive_pending;
+    assign arrive_void    = arrive_count == '0 || !arrive_pending;
     assign port_live[p]   = arrive && !arrive_void;
 
     // An acknowledgement that brings an exact count to zero is not stored,
@@ -378,8 +362,8 @@ module tracker
     // the arrival needs no lookup of the whole array. The zero total of the
     // row register comes in last.
     assign arrive_held    = (held_high & arrive_group) != '0 && (held_low & arrive_index) != '0;
-    assign arrive_base    = arrive_held ? held_class : arrive_count;
-    assign arrive_emptied = arrive_count == 2'd0 || !arrive_base[1] || (!arrive_base[0] && arrive_shared[p]);
+    assign arrive_base    = (arrive_held && held_class < arrive_count) ? held_class : arrive_count;
+    assign arrive_emptied = arrive_count == '0 || (arrive_base != MANY && arrive_base <= arrive_size[p]);
     assign arrive_update  = load_row && update_epoch == ack_epoch;
     assign arrive_last    = arrive_emptied || (arrive_update && row_zero_next);
 
@@ -403,7 +387,7 @@ module tracker
     assign next_entry   = (count > (QUEUE_W+1)'(1)) ? entries[head_after] : stored_entry;
     assign port_done[p] = taken[HEADS+p] || (port_valid && head_zero);
 
-    // An entry stored while its count read three or more is part of the row
+    // An entry stored while its count read seven or more is part of the row
     // total, so its epoch cannot reach zero before it is served. Finding the
     // flag set at the head means it had no count. A last acknowledgement
     // that is not taken while its row register reaches zero had none either.
@@ -458,7 +442,7 @@ module tracker
   end
 
   // Every port stops while any port queue of this tracker holds two entries
-  // or stores one whose count reads three or more. The ports still deliver
+  // or stores one whose count reads seven or more. The ports still deliver
   // two acknowledgements each after the hold is set, so a queue holds at
   // most four entries, and an accepted acknowledgement waits only behind
   // the epochs taken meanwhile.
@@ -529,7 +513,7 @@ module tracker
   // flip cycle, together with everything already queued.
   // Those acknowledgements are still real, so they lower their counts.
   // A slot without a count is counted and dropped on arrival, as at the
-  // ports, and a slot stored while its count read three or more must reach
+  // ports, and a slot stored while its count read seven or more must reach
   // its row before the epoch can finish.
   for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : slot_decode
     logic [EPOCHS/8-1:0] group;
@@ -641,7 +625,7 @@ module tracker
   assign source_epoch[SLOT]  = slot_epoch;
   assign source_urgent[SLOT] = slot_epoch != open_epoch;
 
-  // Urgent sources come first: an arrival whose count reads three or more,
+  // Urgent sources come first: an arrival whose count reads seven or more,
   // a head stored at such a count or with an entry behind it, and the
   // message slot, each of a closed epoch. Among equals the oldest
   // epoch goes first, epochs at or above oldest-open before those that
@@ -837,7 +821,7 @@ module tracker
   row_t                closing_next;
   logic [SEGMENTS-1:0] closing_underflow;
   logic                closing_clock;
-  logic [1:0]          closing_class;
+  logic [COUNT_W-1:0]  closing_class;
 
   always_comb begin
     for (int d = 0; d < SEGMENTS; d++) begin
@@ -855,39 +839,15 @@ module tracker
   // Once settled the row takes no increments, so its class follows from the
   // row and the decrement without the subtraction. Both outcomes are formed
   // ahead of the late path select.
-  logic [1:0] closing_class_held;
-  logic [1:0] closing_class_lowered;
+  logic [COUNT_W+1:0] closing_status_held;
+  logic [COUNT_W+1:0] closing_status_lowered;
+  logic [COUNT_W-1:0] closing_class_held;
+  logic [COUNT_W-1:0] closing_class_lowered;
 
-  always_comb begin
-    logic [SEGMENTS-1:0] zero;
-    logic [SEGMENTS-1:0] one;
-    logic [SEGMENTS-1:0] two;
-    logic [SEGMENTS-1:0] zero_lowered;
-    logic [SEGMENTS-1:0] one_lowered;
-    logic [SEGMENTS-1:0] two_lowered;
-    for (int d = 0; d < SEGMENTS; d++) begin
-      counter_t count;
-      logic high_zero;
-      count           = closing_row[d];
-      high_zero       = count[COUNTER_W-1:DECREMENT_W] == '0;
-      zero[d]         = high_zero && (count[DECREMENT_W-1:0] == '0);
-      one[d]          = high_zero && (count[DECREMENT_W-1:0] == DECREMENT_W'(1));
-      two[d]          = high_zero && (count[DECREMENT_W-1:0] == DECREMENT_W'(2));
-      zero_lowered[d] = high_zero && (count[DECREMENT_W-1:0] <= update_decrement[d]);
-      one_lowered[d]  = high_zero && (count[DECREMENT_W-1:0] == update_decrement[d] + DECREMENT_W'(1));
-      two_lowered[d]  = high_zero && (count[DECREMENT_W-1:0] == update_decrement[d] + DECREMENT_W'(2));
-      if (sibling_clear && d == SEGMENT) begin
-        zero[d]         = 1'b1;
-        one[d]          = 1'b0;
-        two[d]          = 1'b0;
-        zero_lowered[d] = 1'b1;
-        one_lowered[d]  = 1'b0;
-        two_lowered[d]  = 1'b0;
-      end
-    end
-    closing_class_held    = total_class(zero, one, two);
-    closing_class_lowered = total_class(zero_lowered, one_lowered, two_lowered);
-  end
+  assign closing_status_held    = lowered_status(closing_row, '0, sibling_clear);
+  assign closing_status_lowered = lowered_status(closing_row, update_decrement, sibling_clear);
+  assign closing_class_held     = closing_status_held[COUNT_W-1:0];
+  assign closing_class_lowered  = closing_status_lowered[COUNT_W-1:0];
 
   assign closing_class = path_closing ? closing_class_lowered : closing_class_held;
 
@@ -949,7 +909,7 @@ module tracker
   row_t                write_data;
   logic                row_clock;
   logic                written_clock;
-  logic [1:0]          row_class_next;
+  logic [COUNT_W-1:0]  row_class_next;
 
   logic                row_valid_after;
   logic [EPOCH_W-1:0]  row_epoch_after;
@@ -1036,15 +996,15 @@ module tracker
   // Exact class, zero test and underflow of the lowered row are formed for
   // each source ahead of the bypass select, so the macro data meets only a
   // few gates on its way to the count array.
-  logic [3:0] row_status_next;
+  logic [COUNT_W+1:0] row_status_next;
 
   assign row_status_next = row_hit     ? lowered_status(row_data, update_decrement, update_clear)
                          : written_hit ? lowered_status(written_data, update_decrement, update_clear)
                          :               lowered_status(read_data, update_decrement, update_clear);
 
-  assign row_underflow  = row_status_next[3];
-  assign row_zero_next  = row_status_next[2];
-  assign row_class_next = row_status_next[1:0];
+  assign row_underflow  = row_status_next[COUNT_W+1];
+  assign row_zero_next  = row_status_next[COUNT_W];
+  assign row_class_next = row_status_next[COUNT_W-1:0];
 
   assign evict        = path_row && row_valid && !row_hit;
   assign write_enable = evict || release_row;
@@ -1112,7 +1072,7 @@ module tracker
   // ==========================================================================
   logic               load_valid;
   logic [EPOCH_W-1:0] load_epoch;
-  logic [1:0]         load_class;
+  logic [COUNT_W-1:0] load_class;
 
   // The row register and the settled closing row give exact counts. A zero
   // total of the row register clears the count in the cycle of the row read,
@@ -1133,13 +1093,12 @@ module tracker
 
   // Every arriving acknowledgement lowers its epoch's count in its own cycle,
   // straight from the ack registers and apart from the row-update service.
-  // Arrivals that share an epoch are found by pairwise compares, so each
-  // entry needs only "one" and "two or more" from the decoded hits.
-  logic [ARRIVALS-1:0]               arrive_valid;
-  logic [ARRIVALS-1:0][EPOCH_W-1:0]  arrive_epoch;
-  logic [EPOCHS/8-1:0][ARRIVALS-1:0] group_arrive;
-  logic [EPOCHS/8-1:0][ARRIVALS-1:0] group_shared;
-  logic [7:0][ARRIVALS-1:0]          index_arrive;
+  // Arrivals that share an epoch are found by pairwise compares, and each
+  // carries their number, so an epoch takes it from any one of them.
+  logic [ARRIVALS-1:0]                            arrive_valid;
+  logic [ARRIVALS-1:0][EPOCH_W-1:0]               arrive_epoch;
+  logic [EPOCHS/8-1:0][COUNT_W-1:0][ARRIVALS-1:0] group_size;
+  logic [7:0][ARRIVALS-1:0]                       index_arrive;
 
   always_comb begin
     for (int p = 0; p < SEGMENTS; p++) begin
@@ -1163,11 +1122,21 @@ module tracker
       end
     end
 
-    assign arrive_shared[i] = same != '0;
+    always_comb begin
+      logic [COUNT_W:0] size;
+      size = (COUNT_W+1)'(1);
+      for (int j = 0; j < ARRIVALS; j++) begin
+        size = size + (COUNT_W+1)'(same[j]);
+      end
+      arrive_size[i] = size[COUNT_W] ? MANY : size[COUNT_W-1:0];
+    end
 
     for (genvar h = 0; h < EPOCHS / 8; h++) begin : high
-      assign group_arrive[h][i] = arrive_valid[i] && (arrive_epoch[i][EPOCH_W-1:3] == (EPOCH_W-3)'(h));
-      assign group_shared[h][i] = group_arrive[h][i] && arrive_shared[i];
+      logic group_hit;
+      assign group_hit = arrive_valid[i] && (arrive_epoch[i][EPOCH_W-1:3] == (EPOCH_W-3)'(h));
+      for (genvar b = 0; b < COUNT_W; b++) begin : size_bit
+        assign group_size[h][b][i] = group_hit && arrive_size[i][b];
+      end
     end
 
     for (genvar l = 0; l < 8; l++) begin : low
@@ -1212,35 +1181,34 @@ module tracker
   // A zero count is final until the epoch opens again, so the zero flag is
   // the decoded count and loads never touch it.
   for (genvar e = 0; e < EPOCHS; e++) begin : epoch_state
-    logic       opening;
-    logic       direct_hit;
-    logic       load_hit;
-    logic       hit_one;
-    logic       hit_two;
-    logic [1:0] count;
-    logic [1:0] base;
-    logic [1:0] count_next;
+    logic               opening;
+    logic               direct_hit;
+    logic               load_hit;
+    logic [COUNT_W-1:0] hits;
+    logic [COUNT_W-1:0] count;
+    logic [COUNT_W-1:0] base;
+    logic [COUNT_W-1:0] count_next;
 
     assign opening    = open_high[e/8] && open_low[e%8];
     assign direct_hit = direct_high[e/8] && direct_low[e%8];
     assign load_hit   = held_high[e/8] && held_low[e%8];
 
-    assign hit_one = (group_arrive[e/8] & index_arrive[e%8]) != '0;
-    assign hit_two = (group_shared[e/8] & index_arrive[e%8]) != '0;
+    for (genvar b = 0; b < COUNT_W; b++) begin : hit_bit
+      assign hits[b] = (group_size[e/8][b] & index_arrive[e%8]) != '0;
+    end
 
-    assign base = load_hit ? held_class : count;
+    // A load can miss arrivals after its row read and never raises the count
+    assign base = (load_hit && held_class < count) ? held_class : count;
 
     always_comb begin
-      if (count == 2'd0 || direct_hit) begin
-        count_next = 2'd0;
+      if (count == '0 || direct_hit) begin
+        count_next = '0;
       end else if (base == MANY) begin
         count_next = MANY;
-      end else if (hit_two) begin
-        count_next = 2'd0;
-      end else if (hit_one) begin
-        count_next = {1'b0, base[1]};
+      end else if (hits >= base) begin
+        count_next = '0;
       end else begin
-        count_next = base;
+        count_next = base - hits;
       end
     end
 
@@ -1252,10 +1220,12 @@ module tracker
       end
     end
 
-    assign zero_flags[e] = count == 2'd0;
+    assign zero_flags[e] = count == '0;
     assign many_flags[e] = count == MANY;
-    assign count_low[e]  = count[0];
-    assign count_high[e] = count[1];
+
+    for (genvar b = 0; b < COUNT_W; b++) begin : count_bit
+      assign count_bits[b][e] = count[b];
+    end
   end
 
   // ==========================================================================

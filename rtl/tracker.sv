@@ -227,6 +227,7 @@ module tracker
   logic [EPOCHS/8-1:0]  held_high;
   logic [7:0]           held_low;
   logic [COUNT_W-1:0]   held_class;
+  logic                 held_under;
   logic [EPOCHS/8-1:0]  direct_high;
   logic [7:0]           direct_low;
   logic [ARRIVALS-1:0][COUNT_W-1:0] arrive_size;
@@ -362,7 +363,7 @@ module tracker
     // the arrival needs no lookup of the whole array. The zero total of the
     // row register comes in last.
     assign arrive_held    = (held_high & arrive_group) != '0 && (held_low & arrive_index) != '0;
-    assign arrive_base    = (arrive_held && held_class < arrive_count) ? held_class : arrive_count;
+    assign arrive_base    = (arrive_held && (held_under || held_class < arrive_count)) ? held_class : arrive_count;
     assign arrive_emptied = arrive_count == '0 || (arrive_base != MANY && arrive_base <= arrive_size[p]);
     assign arrive_update  = load_row && update_epoch == ack_epoch;
     assign arrive_last    = arrive_emptied || (arrive_update && row_zero_next);
@@ -1073,6 +1074,7 @@ module tracker
   logic               load_valid;
   logic [EPOCH_W-1:0] load_epoch;
   logic [COUNT_W-1:0] load_class;
+  logic               load_under;
 
   // The row register and the settled closing row give exact counts. A zero
   // total of the row register clears the count in the cycle of the row read,
@@ -1086,6 +1088,8 @@ module tracker
                    && !(advance && (load_epoch == current_epoch));
   assign load_epoch = load_row ? update_epoch : closing_epoch;
   assign load_class = load_row ? row_class_next : closing_class;
+  assign load_under = load_row ? (row_underflow && !update_clear)
+                               : (path_closing && closing_status_lowered[COUNT_W+1]);
 
   // --------------------------------------------------------------------------
   // Arrival decode
@@ -1160,6 +1164,7 @@ module tracker
   always_ff @(posedge clk) begin
     held_low   <= load_low;
     held_class <= load_class;
+    held_under <= load_under;
   end
 
   for (genvar h = 0; h < EPOCHS / 8; h++) begin : group_decode
@@ -1197,8 +1202,10 @@ module tracker
       assign hits[b] = (group_size[e/8][b] & index_arrive[e%8]) != '0;
     end
 
-    // A load can miss arrivals after its row read and never raises the count
-    assign base = (load_hit && held_class < count) ? held_class : count;
+    // A load can miss arrivals after its row read, so it only lowers the
+    // count. After an underflow it also raises it, because the acknowledgement
+    // without a count lowered the count but clamped at its own counter.
+    assign base = (load_hit && (held_under || held_class < count)) ? held_class : count;
 
     always_comb begin
       if (count == '0 || direct_hit) begin

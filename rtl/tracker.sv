@@ -400,7 +400,9 @@ module tracker
     assign count_kept   = count - (QUEUE_W+1)'(port_done[p]);
     assign count_stored = count_kept + 1'b1;
     assign count_next   = store ? count_stored : count_kept;
-    assign port_waiting[p] = store ? (count_kept != '0 || arrive_base == MANY) : count_kept > (QUEUE_W+1)'(1);
+    assign port_waiting[p] = store ? (count_kept != '0 || arrive_base == MANY)
+                                   : (count_kept > (QUEUE_W+1)'(1)
+                                      || (count_kept != '0 && (port_done[p] ? next_entry[ENTRY_W] : head_needs)));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -443,10 +445,12 @@ module tracker
   end
 
   // Every port stops while any port queue of this tracker holds two entries
-  // or stores one whose count reads seven or more. The ports still deliver
-  // two acknowledgements each after the hold is set, so a queue holds at
-  // most four entries, and an accepted acknowledgement waits only behind
-  // the epochs taken meanwhile.
+  // or an entry stored while its count read seven or more. The ports still
+  // deliver two acknowledgements each after the hold is set, so a queue
+  // holds at most four entries, and an accepted acknowledgement waits only
+  // behind the epochs taken meanwhile. Holding until the last such entry is
+  // served lets its row load make the count exact before the next
+  // acknowledgement reaches the port registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_hold <= '1;

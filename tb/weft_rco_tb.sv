@@ -2428,13 +2428,14 @@ module weft_rco_tb;
     wait_quiet(1000, what);
   endtask
 
-  // Epochs of tracker 0 whose counts read three or more are acknowledged
-  // together. Acknowledgement k of epoch e comes in cycle k on port
-  // (e + k + turn) mod 4, one a cycle at every port in use. Four epochs of
-  // three writes are all taken before the port stop reaches the pins, and
-  // their releases miss the bound on this RTL. The case is kept to show it.
+  // Closed epochs of tracker 0 are acknowledged together. Acknowledgement k
+  // of epoch e comes in cycle k on port (e + k + turn) mod 4, one a cycle at
+  // every port in use. Four epochs of three writes are all taken before the
+  // port stop reaches the pins. Counts of seven and ten read seven or more
+  // and need their rows.
   localparam int TRIPLE_EPOCHS = 4;
-  localparam int TRIPLE_WRITES = 4;
+  localparam int TRIPLE_WRITES = 10;
+  localparam int TRIPLE_COUNTS[4] = '{3, 4, 7, 10};
 
   task automatic case_triple_epochs_once(int epochs, int count, int turn, inout int late, inout int worst);
     int     w[TRIPLE_EPOCHS][TRIPLE_WRITES];
@@ -2458,12 +2459,12 @@ module weft_rco_tb;
     for (int e = 0; e < epochs; e++) begin
       for (int k = 0; k < count; k++) begin
         w[e][k] = stim.send_write(0, dest, 1, 1'b0, 1'b1);
-        m.pkts[w[e][k]].not_before = base + 10 * e + k;
+        m.pkts[w[e][k]].not_before = base + 20 * e + k;
         dest = (dest == 3) ? 1 : dest + 1;
       end
       src  = (e + 1) % 4;
       c[e] = stim.send_cpl(src, (src + 1) % 4, 0);
-      m.pkts[c[e]].not_before = base + 10 * e + 5;
+      m.pkts[c[e]].not_before = base + 20 * e + 12;
     end
     for (int e = 0; e < epochs; e++) begin
       for (int k = 0; k < count; k++) wait_delivered(w[e][k]);
@@ -2526,12 +2527,12 @@ module weft_rco_tb;
     late  = 0;
     worst = 0;
 
-    // the pattern, then two to four epochs of three and four writes
+    // the pattern, then two to four epochs of three, four, seven and ten writes
     case_triple_epochs_once(4, 3, 0, late, worst);
     for (int epochs = 2; epochs <= 4; epochs++) begin
-      for (int count = 3; count <= 4; count++) begin
+      foreach (TRIPLE_COUNTS[n]) begin
         for (int turn = 0; turn < 4; turn++) begin
-          if (epochs != 4 || count != 3 || turn != 0) case_triple_epochs_once(epochs, count, turn, late, worst);
+          if (epochs != 4 || TRIPLE_COUNTS[n] != 3 || turn != 0) case_triple_epochs_once(epochs, TRIPLE_COUNTS[n], turn, late, worst);
         end
       end
     end

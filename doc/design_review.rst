@@ -135,7 +135,7 @@ was found by a bench probe of the port stop of specification section 4.1.
        acknowledgements bring the count to 0, and the zero flag is set while
        one write is still in flight.
      - serious
-     - 3 means three or more. The count is reloaded from the exact row total
+     - 7 means seven or more. The count is loaded from the exact row total
        whenever the row is in the row register, and the flag is set only from
        an exact count.
      - ``model/tracker_pipeline.m``, ``bench run +test=review``, ``bench run +test=ordering``
@@ -189,7 +189,7 @@ was found by a bench probe of the port stop of specification section 4.1.
      - Every acknowledgement lowers its count at once. One that brings an
        exact count to zero is not stored, and a queue head whose epoch is
        flagged is dropped beside the served update. A closed epoch whose
-       count reads three or more is served first, and straight from the port
+       count reads seven or more is served first, and straight from the port
        register when its queue is empty, so its release shows in cycle 8 of
        the bound (specification sections 4.1 and 11).
      - ``bench run +test=review`` (queued row updates, where the count of
@@ -588,29 +588,27 @@ was found by a bench probe of the port stop of specification section 4.1.
        (16 allowed), and one 62 cycles after a port acknowledgement of a
        younger epoch (8 allowed) (run mb-1, listed miss).
    * - E10
-     - Four closed epochs of tracker 0 hold three writes each, so every
-       count reads three or more and each acknowledgement needs a row
-       update from the macro. The four ports return them four a cycle over
-       three cycles, with one acknowledgement of each epoch in every cycle.
-       All 12 are taken before the port stop of specification section 4.1
-       reaches the pins, two cycles after the first stored entry. The
-       tracker lowers one row a cycle, a stored entry is served only from
-       the head of its queue, and a count becomes exact three edges after
-       its row update, so the four row updates that finish the epochs fall
-       due together and are served one a cycle. Specification section 11
-       bounds the release at 8 cycles with no exception for load, and
-       interface specification section 1.4 allows acknowledgements in any
-       order on any port.
+     - Four closed epochs of tracker 0 hold three writes each. The four
+       ports return their acknowledgements four a cycle over three cycles,
+       with one acknowledgement of each epoch in every cycle, and all 12
+       are taken before the port stop of specification section 4.1 reaches
+       the pins. With a 2-bit count each of them needed a row update from
+       the macro, and the tracker lowers one row a cycle, so the four
+       updates that finish the epochs fell due together. Specification
+       section 11 bounds the release at 8 cycles with no exception for
+       load, and interface specification section 1.4 allows
+       acknowledgements in any order on any port.
      - moderate
-     - Open, and the RTL is unchanged. A fix needs an exact count wider
-       than two bits beside the zero flags, so that such an epoch finishes
-       without the macro's row, or a second row path, which adds a bank
-       and row logic on the tracker's worst paths as for row E9.
+     - Fixed. The outstanding count has three bits and is exact up to six
+       (specification section 4.4), so an epoch of up to six writes
+       finishes in the count array at the edge after its last port
+       register. A row load only lowers an exact count, except after an
+       underflow. An epoch of seven or more finishes through its row. The
+       ports stay stopped while a port queue holds an entry of such a
+       count, so its row load makes the count exact before the next
+       acknowledgement arrives, and the 12 acknowledgements taken before
+       the stop finish at most one such epoch (specification section 11).
      - ``bench run +test=review`` (epochs acknowledged together): the
-       pattern, then two to four epochs with counts of three and four at
-       every first port. Four epochs of three writes are released 13
-       cycles after their last acknowledgement at every first port, three
-       epochs of three 10 cycles, and two epochs of three 8 cycles. With
-       counts of four the stop reaches the ports in time and the releases
-       come within 6 cycles. 28 of the 72 watched completions miss the
-       bound (run te-1, listed miss).
+       pattern, then two to four epochs with counts of three, four, seven
+       and ten at every first port. Every release comes 6 cycles after the
+       last acknowledgement (run ex-1).

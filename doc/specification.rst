@@ -109,7 +109,9 @@ total               50,000  124,947           25,261
 
 The concentrator rules of section 4.1 came after synth-10 and add about
 4,600 cells to each tracker, 18 look-ups of a 128-wide flag vector in
-place of 4 (run synth-11: 144,440 cells and 25,396 flops in all).
+place of 4 (run synth-11: 144,440 cells and 25,396 flops in all). The 3-bit
+count of section 4.4 adds 128 flops and four more look-ups to each
+tracker, and has not been synthesized yet.
 
 The window depth is the one size parameter of the RTL. It was set to the
 lowest depth of its range (section 6.2), because every depth from 8 to 24
@@ -238,7 +240,7 @@ own stop.
 Each segment's tracker counts that segment's posted writes in flight, per
 epoch and destination. The counts of closed epochs live in one 128x64
 macro, one row per epoch of four 16-bit counters, counter d for destination
-index d. The open row, the closing row, a 2-bit outstanding count per epoch
+index d. The open row, the closing row, a 3-bit outstanding count per epoch
 and 128 zero flags are flip-flops.
 
 4.1 Concentrator
@@ -262,20 +264,20 @@ the queue is empty, when the head is dropped in that cycle, or when only the
 port register is urgent. An offered acknowledgement that is not taken is
 stored at the tail of its queue, since row updates only lower counters and
 may be served in any order. Each entry records whether the count of its
-epoch read three or more when it was stored. The fifth candidate is the
+epoch read seven or more when it was stored. The fifth candidate is the
 first waiting slot of the head message. A candidate of a closed epoch is
 urgent in the cases of the table.
 
 ================  ==========================================================
 Candidate         Urgent when
 ================  ==========================================================
-port register     the outstanding count reads three or more
-queue head        it was stored while its count read three or more, or
+port register     the outstanding count reads seven or more
+queue head        it was stored while its count read seven or more, or
                   another entry waits behind it
 message slot      always
 ================  ==========================================================
 
-An entry stored while its count read three or more is missing from every
+An entry stored while its count read seven or more is missing from every
 row total that its epoch loads, so that epoch cannot finish until it is
 served. Candidates are ranked as follows:
 
@@ -299,7 +301,7 @@ dropped when it reaches the head. Each head keeps its epoch decoded in
 flip-flops for the flag lookups.
 
 Every ``segN_ack_ready`` is lowered while a port queue of any tracker holds
-two entries, or when it stores an entry whose count reads three or more, and
+two entries or an entry stored while its count read seven or more, and
 while the message port's transmit FIFO is nearly full. Each port still
 delivers two acknowledgements through the ready register and the port
 register, so a queue holds at most four entries. The message queue stops
@@ -340,12 +342,16 @@ been written. Only the sweep at the end of a link reset's quiet state
 4.4 Outstanding counts
 ----------------------
 
-The 2-bit outstanding count of an epoch means 0, 1 or 2 writes exactly, and
-3 means three or more. An increment raises it and saturates at 3. A
-decrement lowers an exact count exactly and leaves 3 at 3. While an epoch is
-open its count reads 3. The count is reloaded from the exact total of the
-four counters when the epoch's closing row settles and whenever its row is
-in the row register.
+The 3-bit outstanding count of an epoch means 0 to 6 writes exactly, and 7
+means seven or more. An increment raises it and saturates at 7. A decrement
+lowers an exact count exactly and leaves 7 at 7. While an epoch is open its
+count reads 7. The count is loaded from the total of the four counters when
+the epoch's closing row settles and whenever its row is in the row register,
+and a counter above 15 is taken as seven. A row total misses the
+acknowledgements that wait in the queues and those taken after the row
+read, so a load only lowers the count. A load whose row update underflowed
+may also raise it, because the acknowledgement without a count lowered the
+count but stopped at zero in its own counter.
 
 4.5 Zero flags
 --------------
@@ -354,7 +360,7 @@ A zero flag says that its closed epoch has no writes in flight. It is
 decoded from the outstanding count (count zero and the epoch closed and
 settled), so it is set only from an exact count. When acknowledgements bring
 an exact count to zero, the flag is set at the edge after their port
-registers, without waiting for the row read. When the count was 3, the row
+registers, without waiting for the row read. When the count was 7, the row
 is read at the second edge after the port registers, and a zero row total
 clears the count at the third. A nonzero exact total reaches the count at
 the fourth edge. The zero flag of the closing row stays clear until its late
@@ -367,7 +373,7 @@ contents, and a finished row keeps the total from before its last
 acknowledgements. Such an acknowledgement is therefore found in the cycle of
 its port register or message slot, and it is dropped there without being
 offered or stored. A queue head or message slot that was stored while its
-count read three or more and whose zero flag is set had no count either,
+count read seven or more and whose zero flag is set had no count either,
 and neither had an acknowledgement that is not taken in the cycle in which
 its row register reaches zero. An update that would take a counter below
 zero leaves it at zero. Each of these is an underflow, and the tracker
@@ -846,12 +852,12 @@ completion of its queue waits at its switch input (section 6.3). In the
 table the acknowledgement's cycle is cycle 1, so the release must show by
 cycle 9. Each stage loads its register at the end of its cycle. The
 pipeline shows the release in cycle 7 with an exact count. With a count of
-three or more the concentrator takes the acknowledgement from its port
+seven or more the concentrator takes the acknowledgement from its port
 register (section 4.1), and the release shows in cycle 8, one cycle inside
 the bound.
 
 =====  ======================================  ======================================  ==========
-Cycle  Exact count                             Count of three or more                  Placed at
+Cycle  Exact count                             Count of seven or more                  Placed at
 =====  ======================================  ======================================  ==========
 1      port register copies in the trackers    port register copies in the trackers    centre
 2      count, zero flag                        concentrator, update register           centre
@@ -863,16 +869,22 @@ Cycle  Exact count                             Count of three or more           
 8                                              ``segN_cpl_rel_valid`` high             segment
 =====  ======================================  ======================================  ==========
 
-The spare cycle covers an acknowledgement of a count of three or more that
+An exact count needs no row update to finish. Each acknowledgement lowers
+it at the edge after its port register, and a load never raises it
+(section 4.4), so an epoch of up to six writes at its settled close meets
+the exact column whatever the queues and the other epochs hold.
+
+The spare cycle covers an acknowledgement of a count of seven or more that
 is stored in its queue rather than taken at once, which happens when
 another epoch is chosen in its cycle. Such an entry stops every
-acknowledgement port (section 4.1). The stop reaches the ports two cycles
-later, so the wait of an accepted acknowledgement is set by the epochs
-taken in those cycles, and later acknowledgements are taken only once the
-queues have drained and the counts of the served epochs have become exact.
-Two or more cycles of waiting miss the bound. Acknowledgements of several
-counts of three or more of one tracker, taken in the cycles before the stop
-shows at the ports, can still wait that long (section 18).
+acknowledgement port until it is served (section 4.1). The stop reaches the
+ports two cycles after the store, so at most 12 acknowledgements are taken
+meanwhile, and an epoch of seven or more needs seven of them to finish. An
+entry served in cycle n loads its count by the end of cycle n + 2, and the
+next acknowledgement reaches the port registers in cycle n + 3, so it finds
+the count exact once six or fewer writes are left. Two or more cycles of
+waiting miss the bound. A count of seven or more that finishes behind
+stored entries of older such counts can still wait that long (section 18).
 
 The bound counts from a later point in three cases, because the completion
 cannot be released earlier:
@@ -1147,16 +1159,11 @@ The points below are open in the current RTL. Each is also listed in the
 README.
 
 * The release bound of section 11 has one cycle of margin for a count of
-  three or more, and the port stop of section 4.1 comes two cycles after
-  the first stored entry. Four closed epochs of one tracker with three
-  writes each, acknowledged four a cycle over three cycles with every
-  port's first acknowledgement of a different epoch, fill the queues
-  before the stop shows, and their completions are released 13 and 14
-  cycles after the last acknowledgement. A stored entry is served only from
-  the head of its queue, and each tracker lowers one row a cycle. The
-  review run keeps the pattern as a failing case, in which three such
-  epochs are released 10 cycles after their last acknowledgement and two
-  within the bound (review row E10).
+  seven or more, which finishes through its row, and each tracker lowers
+  one row a cycle. Older counts of seven or more rank first, so a younger
+  one whose last acknowledgements arrive beside stored entries of two or
+  more older ones, within the 12 acknowledgements taken before the port
+  stop shows, can miss the bound. No bench case builds that pattern.
 * ``d2d_rx_ready`` is high in at most every other ``clk_d2d`` cycle,
   because a message that may be taken at an edge counts at the full cost
   of four until its port register shows it (section 8.2). Messages of one
@@ -1164,8 +1171,8 @@ README.
   in the sibling's transmit FIFO, which can stop the sibling's
   acknowledgement ports.
 * Every acknowledgement port stops while a port queue of any tracker holds
-  two entries or stores an entry of a count of three or more, so one
-  tracker's backlog holds the acknowledgements of all four.
+  two entries or an entry of a count of seven or more, so one tracker's
+  backlog holds the acknowledgements of all four.
 * The message model shows the closure of section 10.6 for up to three
   resets of either kind on either die. A run with four stopped unfinished
   at its time limit. The sequence value repeats after 256 link-reset
@@ -1208,7 +1215,8 @@ README.
 * The tracker pipeline model runs the increments one cycle later than the
   RTL and selects among every port register, with the rank of section 4.1
   but without source queues, so it does not check the RTL's own concentrator
-  timing or its dropped updates.
+  timing or its dropped updates. It keeps a 2-bit count that each load
+  replaces, not the 3-bit count of section 4.4.
 * At placement with ideal clocks (run tt-1) the tracker paths miss setup
   by at most 97.1 ps, on 183 endpoints. The worst run in tracker 1 from
   the message head's flag look-ups through the rank to ``remote_hold`` and

@@ -111,3 +111,8 @@ util-adder,synthesis and floorplan with the kit's adder map (start utilization 5
 util-flat,flat synthesis and first floorplan (start utilization 52.7%; macro placement stops on flat instance names),,,,,,20070,,rebuild.rst
 te-1,bench on commit 11604b2 with the case of epochs of counts of three acknowledged together in the review run (OPEN; test=review fails with 28 of 72 watched completions late and worst 13 cycles against 8; resets seeds 1 and 3 and limits as before),,,,,,,,rebuild.rst
 te-1off,bench of commit 89cada9 built outside sign-off with the call of that case left out (test=review passes; same lines as on commit 2678ee4),,,,,,,,rebuild.rst
+ex-0,bench of commit d6fef95 before the change of review row E10 (OPEN; test=review fails at 13 cycles against 8 and test=limits as before),,,,,,,,exact_counts.rst
+ex-1,bench of commit 1f0e5f6 with 3-bit counts and the port hold on stored counts of seven or more (test=review passes at 6 cycles; test=limits fails as before; pending row of test=review to remove),,,,,,,,exact_counts.rst
+ex-2,bench binaries of ex-0 and ex-1 with seeds 2 to 8 of review and 1 to 30 of ordering (ex-1 passes every seed; ex-0 fails every review seed and ordering seed 24),,,,,,,,exact_counts.rst
+ex-3,bench copy with epochs of 6 to 12 writes acknowledged together on the trackers of commits 1653f40 and 8ec41bf (11 cycles for four epochs of 7 and 10 writes on 1653f40; 6 cycles on 8ec41bf),,,,,,,,exact_counts.rst
+ex-4,bench of commit 1f0e5f6 on the tracker of commit 1653f40 (test=review fails with 32 late releases at 11 cycles),,,,,,,,exact_counts.rst

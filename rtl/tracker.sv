@@ -303,6 +303,7 @@ module tracker
     logic [ENTRY_W-1:0]                  head_entry;
     logic [ENTRY_W:0]                    next_entry;
     logic                                head_needs;
+    logic                                kept_needs;
     logic [QUEUE_W-1:0]                  head;
     logic [QUEUE_W-1:0]                  head_after;
     logic [QUEUE_W-1:0]                  tail;
@@ -396,13 +397,15 @@ module tracker
                             || (port_live[p] && !taken[p] && arrive_update && row_zero_next)
                             || (port_valid && head_zero && head_needs);
 
-    // Both outcomes of the store are formed ahead of it
+    // Both outcomes of the store are formed ahead of it, and so are both
+    // candidates for a kept entry of a count of seven or more
+    assign kept_needs   = port_done[p] ? (count > (QUEUE_W+1)'(1) && entries[head_after][ENTRY_W])
+                                       : (count != '0 && head_needs);
     assign count_kept   = count - (QUEUE_W+1)'(port_done[p]);
     assign count_stored = count_kept + 1'b1;
     assign count_next   = store ? count_stored : count_kept;
     assign port_waiting[p] = store ? (count_kept != '0 || arrive_base == MANY)
-                                   : (count_kept > (QUEUE_W+1)'(1)
-                                      || (count_kept != '0 && (port_done[p] ? next_entry[ENTRY_W] : head_needs)));
+                                   : (count_kept > (QUEUE_W+1)'(1) || kept_needs);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -882,9 +882,11 @@ ports two cycles after the store, so at most 12 acknowledgements are taken
 meanwhile, and an epoch of seven or more needs seven of them to finish. An
 entry served in cycle n loads its count by the end of cycle n + 2, and the
 next acknowledgement reaches the port registers in cycle n + 3, so it finds
-the count exact once six or fewer writes are left. Two or more cycles of
-waiting miss the bound. A count of seven or more that finishes behind
-stored entries of older such counts can still wait that long (section 18).
+the count exact once six or fewer writes are left. A completion waits for
+every older epoch of the tracker as well, so the one epoch of seven or
+more that can finish in those cycles outranks every urgent candidate that
+its completion does not already wait for. Two or more cycles of waiting
+miss the bound (section 18).
 
 The bound counts from a later point in three cases, because the completion
 cannot be released earlier:
@@ -1160,10 +1162,11 @@ README.
 
 * The release bound of section 11 has one cycle of margin for a count of
   seven or more, which finishes through its row, and each tracker lowers
-  one row a cycle. Older counts of seven or more rank first, so a younger
-  one whose last acknowledgements arrive beside stored entries of two or
-  more older ones, within the 12 acknowledgements taken before the port
-  stop shows, can miss the bound. No bench case builds that pattern.
+  one row a cycle. The worst case of section 11 is argued from the rank
+  and the port stop, and the bench checks it only for the patterns of
+  review row E10, with up to four epochs of up to ten writes. A queue
+  drops one flagged entry a cycle, and a message slot is always urgent,
+  and neither is covered by that argument.
 * ``d2d_rx_ready`` is high in at most every other ``clk_d2d`` cycle,
   because a message that may be taken at an edge counts at the full cost
   of four until its port register shows it (section 8.2). Messages of one

@@ -14,7 +14,9 @@ binaries of ex-0 and ex-1 with seeds 2 to 8 of ``review`` and seeds 1 to
 ``-O0``. Run ex-3 is a copy of the bench whose case of epochs acknowledged
 together runs counts of 6 to 12 writes, on the tracker of commits 1653f40
 and 8ec41bf. Run ex-4 is the bench of commit 1f0e5f6 on the tracker of
-commit 1653f40.
+commit 1653f40. Run ex-5 is sign-off's bench on commit 48b3cd3, whose
+tracker forms the kept-entry term of the port hold ahead of the rank, with
+the seeds of ex-2 on its binary.
 
 2. Case figures
 ===============
@@ -69,3 +71,27 @@ release of 13 cycles, and passed with every seed on ex-1's, at 6. Of the
 30 ``ordering`` seeds, ex-1's binary passed all, with a worst measured
 release of 6 cycles, and ex-0's failed seed 24 alone, reading 1 in
 ERRORS[23:16] where 0 was expected. That failure was not traced.
+
+Run ex-5 passed 16 of 17 items, with ``limits`` open as before, and every
+seed of ``review`` and ``ordering`` passed with a worst release of 6
+cycles. The twelve runs took 32.3 s on a machine at a load of about 9.
+Run alone at that load, ``review`` took 7.3 s on ex-0's binary and 7.5 s
+on ex-5's.
+
+4. Size
+=======
+
+The tracker was not synthesized with the kit. As a comparison only, the
+tracker of commits d6fef95 and 48b3cd3 was read with Yosys 0.69 and the
+slang front end and mapped to generic gates (``synth -flatten``), with the
+clock gate and the register file as black boxes.
+
+===============  =============  ======================
+Tracker          Generic cells  Of which reset flops
+===============  =============  ======================
+d6fef95          22,412         256 set to one
+48b3cd3          30,063         384 set to one
+===============  =============  ======================
+
+Each tracker gains 128 count flops, and most of the other 7,500 cells are
+the per-epoch decrement of the count array and the four more look-ups.

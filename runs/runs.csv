@@ -116,3 +116,4 @@ ex-1,bench of commit 1f0e5f6 with 3-bit counts and the port hold on stored count
 ex-2,bench binaries of ex-0 and ex-1 with seeds 2 to 8 of review and 1 to 30 of ordering (ex-1 passes every seed; ex-0 fails every review seed and ordering seed 24),,,,,,,,exact_counts.rst
 ex-3,bench copy with epochs of 6 to 12 writes acknowledged together on the trackers of commits 1653f40 and 8ec41bf (11 cycles for four epochs of 7 and 10 writes on 1653f40; 6 cycles on 8ec41bf),,,,,,,,exact_counts.rst
 ex-4,bench of commit 1f0e5f6 on the tracker of commit 1653f40 (test=review fails with 32 late releases at 11 cycles),,,,,,,,exact_counts.rst
+ex-5,bench of commit 48b3cd3 and the seeds of ex-2 on its binary (16 of 17 items; test=limits as before; every seed passes at 6 cycles; 32.3 s of simulation at a load of about 9),,,,,,,,exact_counts.rst

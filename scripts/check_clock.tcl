@@ -5,14 +5,16 @@
 # A sink is a register or regfile clock pin reached by clk_core, and its
 # arrival is the late rising latency at SS with the SDC's derates. The
 # schedule's offsets are taken out of each sink's arrival before the skew is
-# taken, and a measured offset is the mean arrival of its sinks less that of
-# the sinks without an offset.
+# taken. A pin's measured offset is its arrival less the mean arrival of the
+# sinks without an offset, and every pin of a row must lie within the
+# tolerance of the row's scheduled offset.
 
 source [file join [file dirname [info script]] own_check_lib.tcl]
 
-set skew_limit      80.0
-set offset_limit    100.0
-set insertion_limit 350.0
+set skew_limit       80.0
+set offset_limit     100.0
+set offset_tolerance 10.0
+set insertion_limit  350.0
 
 # ----------------------------------------------------------------------------
 # Skew schedule
@@ -207,23 +209,30 @@ result clock_skew [expr {$skew <= $skew_limit}] \
 set figures {}
 foreach row $schedule {
   lassign $row name patterns offset
-  set times {}
+  if {abs($offset) > $offset_limit} {
+    lappend problems [format "%s scheduled at %+.1f ps" $name $offset]
+  }
+  set measured {}
   dict for {pin group} $member {
-    if {$group eq $name} {
-      lappend times [dict get $arrival $pin]
+    if {$group ne $name} {
+      continue
+    }
+    set pin_offset [expr {[dict get $arrival $pin] - $reference}]
+    lappend measured $pin_offset
+    if {abs($pin_offset - $offset) > $offset_tolerance || abs($pin_offset) > $offset_limit} {
+      lappend problems [format "%s at %+.1f ps against %+.1f" $pin $pin_offset $offset]
     }
   }
-  if {![llength $times]} {
+  if {![llength $measured]} {
     continue
   }
-  set measured [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $reference}]
-  lappend figures [format "%s %+.1f ps for %+.1f over %d pins" $name $measured $offset [llength $times]]
-  if {abs($measured) > $offset_limit || abs($offset) > $offset_limit} {
-    lappend problems [format "%s offset %+.1f ps, scheduled %+.1f" $name $measured $offset]
-  }
+  lappend figures [format "%s %+.1f to %+.1f ps for %+.1f over %d pins" $name \
+    [tcl::mathfunc::min {*}$measured] [tcl::mathfunc::max {*}$measured] $offset [llength $measured]]
 }
 result clock_offsets [expr {![llength $problems]}] \
-  "[llength $schedule] scheduled (limit $offset_limit ps each) [join $figures {, }][expr {[llength $problems] ? ", [join [lrange $problems 0 4] {, }]" : ""}]"
+  [format "%d scheduled (within %.0f ps of the schedule, at most %.0f ps each) %s%s" \
+    [llength $schedule] $offset_tolerance $offset_limit [join $figures {, }] \
+    [expr {[llength $problems] ? ", [llength $problems] problems: [join [lrange $problems 0 4] {, }]" : ""}]]
 
 # ----------------------------------------------------------------------------
 # Insertion delay

@@ -67,6 +67,10 @@ expect_fail clock "clock_skew clock_offsets clock_insertion" \
     "$ROOT/scripts/own_check.sh" clock "$WORK/clock.odb" \
     SCHEDULE="$ROOT/tests/cases/skew_schedule_bad.rst" LOG="$WORK/clock.log"
 
+expect_fail offsets "clock_offsets" \
+    "$ROOT/scripts/own_check.sh" clock "$TREE" \
+    SCHEDULE="$ROOT/tests/cases/skew_schedule_off.rst" LOG="$WORK/offsets.log"
+
 make_fault gray "$TREE"
 expect_fail gray "gray_skew gray_delay" \
     "$ROOT/scripts/own_check.sh" gray "$WORK/gray.odb" LOG="$WORK/gray.log"

@@ -3,10 +3,8 @@ weft-rco Clock Skew Schedule
 =============================
 
 :Block: ``weft_rco``
-:Status: Figures from the clock-tree stage with placement parasitics
-         (section 3) and from the final database of run drt-17 after
-         ECO eco-12 (RTL of commit a773a47, flow of commit 66c43d9) with
-         sign-off's extracted parasitics of run so-5 (section 4).
+:Status: Offsets scheduled; their measured figures on the database that
+         is signed off are not measured yet (section 3).
 
 1 Clock tree
 ============
@@ -46,8 +44,12 @@ The regfile clock pins are each driven by a clock gate of their own. These
 24 gates are kept off the tree while it is built, so that the builder sees
 no macro sink. Each is then hung on the register tree net whose arrival puts
 the regfile pin at the balance point, less its scheduled offset, and the
-choice is corrected once on the measured pin arrival. Clock wires are
-estimated on M5 (19 ohm/um) during the stage.
+choice is corrected on the measured pin arrival. Near the trackers the
+tree's nets differ in arrival by up to 50 ps, so once the far-sink buffers
+are in and the tree is legal, each gate of a scheduled offset whose pin is
+more than 4 ps off its aim is trimmed with tree buffers in front of its
+clock pin, or hung again one buffer early and then trimmed. Clock wires are estimated on M5 (19
+ohm/um) during the stage.
 
 The tree builder balances each tap's tree on its own. On place-8 it put a
 chain of six delay buffers (88 ps) ahead of a northwest group of free
@@ -73,26 +75,27 @@ Offsets are early only. An offset is made by hanging the clock gate of the
 regfile on a net higher up its quadrant's tree, ahead of the balance point,
 so no other register is delayed and the insertion delay does not grow. The
 balance point is the mean clock arrival of all ``clk_core`` registers, which
-is also the reference of the port budgets. The limits are those of the
-weft-rco Specification, section 15.1.
+is also the reference of the port budgets. The limits and the tolerance are
+those of the weft-rco Specification, sections 15.1 and 15.2.
 
 The table gives the scheduled offsets.
 
 =============  ========================================  ===========  ===========================================
 Name           Clock pins                                Offset (ps)  Path served
 =============  ========================================  ===========  ===========================================
-tracker_read   ``u_tracker*/u_counters/u_macro/rclk``    -50          row read, ``rdata_out`` to the count and
+tracker_read   ``u_tracker*/u_counters/u_macro/rclk``    -20          row read, ``rdata_out`` to the count and
                                                                       zero-flag registers
-tracker_write  ``u_tracker*/u_counters/u_macro/wclk``    -50          hold on the write port (``wdata_in``,
+tracker_write  ``u_tracker*/u_counters/u_macro/wclk``    -30          hold on the write port (``wdata_in``,
                                                                       ``waddr_in``, ``wen_in``)
 =============  ========================================  ===========  ===========================================
 
 An offset is negative when the pins are clocked early.
 
 The read offset gives the row read its time back at SS and costs the same
-amount on the read address, whose source is the retire pointer. The write
-offset moves the write port's capture edge ahead of the row register that
-feeds it, which lowers the number of hold buffers on the macro inputs at FF.
+amount on the read address, whose source is the retire pointer. It is set
+midway between the setup slack of the two paths. The write offset moves the
+write port's capture edge ahead of the row register that feeds it, which
+lowers the number of hold buffers on the macro inputs at FF.
 
 No other register has an offset. The retire pointer has none, because its
 find-first starts and ends in the same register. Port registers have none,
@@ -102,92 +105,35 @@ regfiles are balanced to the register mean like the flip-flops.
 3 Measured figures
 ==================
 
-The figures below come from trial run cts-0 of ``flow/cts.tcl`` on the placed
-database of commit 990da4e (no scan flip-flops yet), after timing repair
-and detailed placement, with placement parasitics and clock wires estimated
-on M5. Latencies are the mean of early and late arrival at SS, from the
-``clk_core`` pin.
+The figures of this section are taken on the database that is signed off,
+with sign-off's extracted parasitics at SS and FF. The offsets come from
+the own clock check (``scripts/check_clock.tcl``), and the slacks from
+``scripts/offset_slack.tcl``, which loads one corner a session with
+``constraints/func.sdc``.
 
-The table gives the insertion delay and skew of the registers.
+The table gives the measured offset of each group of pins.
 
-==============  ==========  ===================  ========
-Tree            Registers   Insertion (ps)       Skew
-==============  ==========  ===================  ========
-``clk_core``    24,668      240.9 to 321.0       80.1 ps
-tap southwest   10,198      243.5 to 316.3       72.8 ps
-tap southeast   7,313       240.9 to 296.3       55.4 ps
-tap northwest   7,157       260.6 to 321.0       60.4 ps
-``clk_d2d``     1,017       210.9 to 231.6       20.7 ps
-==============  ==========  ===================  ========
+===================  ===========  ====================  ==========
+Pins                 Scheduled    Measured              Tolerance
+===================  ===========  ====================  ==========
+tracker ``rclk``     -20 ps       not measured yet      10 ps
+tracker ``wclk``     -30 ps       not measured yet      10 ps
+===================  ===========  ====================  ==========
 
-The ``clk_core`` skew misses its limit by 0.1 ps in this run. The run before
-it, with one balancing round fewer for the regfiles, gave 78.1 ps.
+The table gives the worst slack of the paths that each offset serves, and
+of the read address that the read offset costs.
 
-The table gives the measured offsets of the regfile clock pins against the
-``clk_core`` register mean, as the range over the four trackers or the
-eight hold-queue regfiles.
-
-===================  ===========  ==================
-Pins                 Scheduled    Measured (early)
-===================  ===========  ==================
-tracker ``rclk``     50 ps        31.5 to 39.6 ps
-tracker ``wclk``     50 ps        28.6 to 37.7 ps
-hold-queue clocks    none         -37.6 to 8.5 ps
-===================  ===========  ==================
-
-The setup and hold slack of each offset's paths was not measured on cts-0;
-section 4 gives it on the routed block.
-
-4 Routed figures
-================
-
-The figures below come from the final database of run drt-17 (the
-detailed route of grt-17 after ECO eco-12; RTL of commit a773a47, flow of
-commit 66c43d9), with the parasitics that sign-off run so-5 extracted from
-it (``SS.spef`` and ``FF.spef``; the kit's one set of RC rules serves every
-corner). ``scripts/offset_slack.tcl`` loads one corner a session with
-``constraints/func.sdc``, and the own clock check (``scripts/check_clock.tcl``,
-run own-5) reads the SS views and SPEF alone.
-
-Offsets, from the own clock check at SS:
-
-===================  ===========  ==================  ============
-Pins                 Scheduled    Measured (early)    Limit
-===================  ===========  ==================  ============
-tracker ``rclk``     50 ps        32.8 ps (4 pins)    within 100 ps
-tracker ``wclk``     50 ps        32.3 ps (4 pins)    within 100 ps
-===================  ===========  ==================  ============
-
-The registers without an offset spread over 64.2 ps (limit 80 ps), from
-``u_hold_queue3/g_entry[3].half_a[52]`` (earliest) to
-``u_switch/g_input[3].g_posted[0].stored[108]`` (latest), and the latest
-insertion delay is 332.4 ps (limit 350 ps): both pass. The tree stage's
-estimate of the same tree read 334.4 ps and 65.7 ps by the check's
-measure (cts-15), so the estimate on M5 to M7 held after routing. The
-offsets come out 17 to 18 ps smaller than scheduled (12.9 to 30.1 ps at
-the tree stage of cts-15). The paths that they serve pass setup and hold
-at both corners, so the schedule is left as it is.
-
-Worst slack of the paths that each offset serves, and of the read address
-that the read offset costs, by ``scripts/offset_slack.tcl`` (read
-address from so-5's own timing):
-
-=====================  ======  ============  ============
-Paths                  Corner  Setup         Hold
-=====================  ======  ============  ============
-tracker read data      SS      27.7 ps       204.2 ps
-tracker write          SS      69.0 ps       56.0 ps
-tracker read data      FF      351.7 ps      182.1 ps
-tracker write          FF      402.2 ps      8.9 ps
-=====================  ======  ============  ============
+=====================  ======  ==================  ==================
+Paths                  Corner  Setup               Hold
+=====================  ======  ==================  ==================
+tracker read data      SS      not measured yet    not measured yet
+tracker read address   SS      not measured yet    not measured yet
+tracker write          SS      not measured yet    not measured yet
+tracker read data      FF      not measured yet    not measured yet
+tracker write          FF      not measured yet    not measured yet
+=====================  ======  ==================  ==================
 
 The read data paths run from a regfile's ``rdata_out`` to the epoch
-counters (setup) and the row register (hold); the write paths end at
-``wdata_in``, with the worst hold from the row register at FF (8.9 ps).
-Setup at SS passes on every path of the block in so-5 (+0.6 ps), so the
-read address, which was 29.9 ps short on drt-16 with an offset of 39.7 ps,
-meets its setup with the smaller offset of this tree.
-
-Hold buffers take 6.85% of the standard-cell area (1,643.9 of 24,005.6
-um2, 16,108 buffers, of which 1,867 are named as hold buffers), under the
-limit of 8%, by the own cell check on the same database (own-5).
+counters (setup) and the row register (hold). The read address paths end at
+``raddr_in``, and the write paths at ``wdata_in``, ``waddr_in`` and
+``wen_in``.

@@ -992,6 +992,7 @@ insertion delay                                     at most 350 ps
 skew outside scheduled offsets                      at most 80 ps
 share of skew allotted to the trunk                 30 ps
 each scheduled offset                               at most 100 ps
+each regfile clock pin from its scheduled offset    within 10 ps
 ==================================================  ==============
 
 15.2 Skew schedule
@@ -1005,6 +1006,24 @@ find-first starts and ends in the same register. Port registers get none,
 because the port budgets count from the mean clock arrival. The skew
 schedule, kept with the routed runs in runs/, records each offset, the path
 that it serves, and its routed setup and hold slack at SS and FF.
+
+A pin's offset is its late arrival at SS, with the derates of the
+constraints, less the mean late arrival of the ``clk_core`` sinks that have
+no offset. Each regfile clock pin is to lie within 10 ps of its scheduled
+offset.
+
+The tolerance follows from how a pin is placed and from what the paths of
+its offset can absorb. A regfile's clock gate is hung on a net of the
+register tree and trimmed with whole tree buffers in front of its clock pin.
+A buffer stage takes about 15 ps at SS, so a pin lands within about 7.5 ps
+of its aim, and a tighter tolerance could not be kept. A read clock that
+lands off its offset moves as much setup slack at SS between the row read
+and the read address. The read offset is therefore set midway between the
+two paths' setup slack, which absorbs 10 ps as long as the two add up to at
+least 20 ps. A write clock that lands late takes about two thirds of the
+amount from the write port's hold at FF, the ratio of the tree's delays at
+FF and SS. At 10 ps that is about 7 ps, inside the 10 ps margin to which the
+flow repairs hold.
 
 16 Modes and scan
 =================

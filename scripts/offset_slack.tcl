@@ -35,11 +35,13 @@ set_propagated_clock [all_clocks]
 read_spef $::env(OFFSET_SPEF)
 
 # Paths of each offset: the read offset serves the row read out of the
-# macro, the write offset the write port's inputs
+# macro and costs the read address, the write offset serves the write
+# port's inputs
 set groups {
-  tracker_read  from {u_tracker*/u_counters/u_macro/rclk}
-  tracker_write to   {u_tracker*/u_counters/u_macro/wdata_in* u_tracker*/u_counters/u_macro/waddr_in*
-                      u_tracker*/u_counters/u_macro/wen_in}
+  tracker_read          from {u_tracker*/u_counters/u_macro/rclk}
+  tracker_read_address  to   {u_tracker*/u_counters/u_macro/raddr_in*}
+  tracker_write         to   {u_tracker*/u_counters/u_macro/wdata_in* u_tracker*/u_counters/u_macro/waddr_in*
+                              u_tracker*/u_counters/u_macro/wen_in}
 }
 
 foreach {name direction patterns} $groups {

@@ -193,6 +193,7 @@ a773a47. `runs/signoff.csv` is written by `signoff run --record` (so-5).
 | Slew and capacitance | 320 ps | no pin over at any corner | so-5 |
 | clk_core skew outside offsets | 80 ps | 64.2 ps | own-5 |
 | clk_core insertion delay | 350 ps | 332.4 ps | own-5 |
+| Tracker regfile clock offsets (read -20 ps, write -30 ps) | within 10 ps of the skew schedule | not measured yet | |
 | clk_core port registers' skew | 50 ps | 24.2 ps at most (SS, TT and FF) | so-5 |
 | Clock-pin slew at TT | 60 ps | 45.9 ps | so-5 |
 | Static IR drop per rail | 3% | VDD 2.35%, VSS 1.44% | so-5 |

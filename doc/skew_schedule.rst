@@ -44,12 +44,8 @@ The regfile clock pins are each driven by a clock gate of their own. These
 24 gates are kept off the tree while it is built, so that the builder sees
 no macro sink. Each is then hung on the register tree net whose arrival puts
 the regfile pin at the balance point, less its scheduled offset, and the
-choice is corrected on the measured pin arrival. Near the trackers the
-tree's nets differ in arrival by up to 50 ps, so once the far-sink buffers
-are in and the tree is legal, each gate of a scheduled offset whose pin is
-more than 4 ps off its aim is trimmed with tree buffers in front of its
-clock pin, or hung again one buffer early and then trimmed. Clock wires are estimated on M5 (19
-ohm/um) during the stage.
+choice is corrected in three rounds on the measured pin arrival. Clock
+wires are estimated on M5 (19 ohm/um) during the stage.
 
 The tree builder balances each tap's tree on its own. On place-8 it put a
 chain of six delay buffers (88 ps) ahead of a northwest group of free

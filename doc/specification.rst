@@ -1012,11 +1012,9 @@ constraints, less the mean late arrival of the ``clk_core`` sinks that have
 no offset. Each regfile clock pin is to lie within 10 ps of its scheduled
 offset.
 
-The tolerance follows from how a pin is placed and from what the paths of
-its offset can absorb. A regfile's clock gate is hung on a net of the
-register tree and trimmed with whole tree buffers in front of its clock pin.
-A buffer stage takes about 15 ps at SS, so a pin lands within about 7.5 ps
-of its aim, and a tighter tolerance could not be kept. A read clock that
+The tolerance follows from what the paths of each offset can absorb. It is
+no finer than half a buffer stage of the tree (about 7.5 ps at SS), the
+smallest step in which a regfile gate can be moved. A read clock that
 lands off its offset moves as much setup slack at SS between the row read
 and the read address. The read offset is therefore set midway between the
 two paths' setup slack, which absorbs 10 ps as long as the two add up to at

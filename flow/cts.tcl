@@ -289,9 +289,10 @@ foreach clock {clk_core clk_d2d} {
 # Clock gates
 # ----------------------------------------------------------------------------
 
-# Scheduled offsets in ps, early, by regfile instance (see the skew schedule)
+# Scheduled offsets in ps, early, by regfile clock pin (see the skew schedule)
 set schedule {
-  u_tracker*/u_counters/u_macro  50.0
+  u_tracker*/u_counters/u_macro/rclk  20.0
+  u_tracker*/u_counters/u_macro/wclk  30.0
 }
 
 set gates(clk_core) {}
@@ -311,9 +312,14 @@ foreach clock {clk_core clk_d2d} {
       continue
     }
     lappend macro_gates $inst
-    foreach {pattern offset} $schedule {
-      if {[string match $pattern [$macro getName]]} {
-        dict set offsets $inst $offset
+    foreach macro_pin [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$macro_pin getInst] ne $macro} {
+        continue
+      }
+      foreach {pattern offset} $schedule {
+        if {[string match $pattern [$macro_pin getName]]} {
+          dict set offsets $inst $offset
+        }
       }
     }
   }

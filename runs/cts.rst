@@ -185,3 +185,73 @@ from 94.6 to 63.4 ps and its hold buffers from 9,487 to 7,168; the same
 estimate gave 94.6 ps for cts-6, whose routed skew was 146.9 ps, so the
 routed figure of cts-7 is not known. Its global route is grt-12 in the
 route record.
+
+8. Tracker regfile clocks to the skew schedule (sk-base, sk-land, cts-sk1)
+==========================================================================
+
+The skew schedule gave -50 ps on the tracker regfiles' read and write
+clocks, while cts-15 built them 12.9 to 30.1 ps early at the tree stage
+and own-5 measured them 32.8 and 32.3 ps early on the routed block. The
+schedule now gives -20 ps on the read clocks and -30 ps on the write
+clocks, each pin within 10 ps (weft-rco Specification, section 15.2).
+The read offset moves toward the midpoint between the row read (27.7 ps
+of setup at SS on so-5, at 32.8 ps early) and the read address, which
+met setup there with the block at +0.6 ps and missed it by 29.9 ps on
+drt-16 at 39.7 ps early. The write offset stays near what the tree
+built, where so-5 had 8.9 ps of hold on the write port at FF and 69.0 ps
+of setup at SS.
+
+All runs started from ``make place`` in the worktree of branch
+``fix-skew``, with the RTL and flow of place-15 and rel-1, at 8 threads
+unless noted. The placed database was not compared with place-15 by
+checksum, but the tree of sk-base repeats cts-15's figures to 0.1 ps.
+
+Probe sk-base ran ``flow/cts.tcl`` of commit 4a10d7d up to the far-sink
+buffers and their legalization (4 threads). It repeats cts-15's tree:
+``clk_core`` 261.4 to 308.9 ps, skew 47.4 ps, trackers 12.9 to 30.1 ps
+early against the scheduled 50 ps, hold-queue regfiles -7.9 to 9.3 ps.
+Its balancing left the worst regfile gate 34.9 ps off after three rounds.
+Within 30 um of the tracker gates the tree's nets differ in arrival by up
+to about 50 ps (tracker 1: 269.6, 323.0 and 342.5 ps, late arrivals in
+the stage's own measure), so hanging on an existing net cannot land a
+pin within 10 ps.
+
+Probe sk-land loaded sk-base's tree and ran a landing step for every
+regfile gate: a gate more than 4 ps off its aim gets tree buffers in front
+of its clock pin, placed at the gate, or is hung again one buffer early and
+trimmed in the next round (five rounds). The tracker pins came 16.4 to
+21.1 ps early on the read clocks and 25.4 to 32.7 ps on the write clocks,
+within 4.6 ps of the schedule by the stage's measure. Landing the
+hold-queue gates too moved them to -16.7 to 2.3 ps, and ``clk_core`` read
+263.1 to 320.9 ps with 57.8 ps of skew (sk-base: 261.4 to 308.9 ps, 47.4
+ps). The hold-queue gates have no offset and were balanced already, so
+the step now acts on the gates of scheduled offsets only; which of the
+moves raised the skew was not traced.
+
+Run cts-sk1 was ``make cts`` with that step for the tracker gates only. Its
+landing rounds left the worst tracker pin 19.0, 24.0, 55.2 and 33.9 ps off
+its aim by the stage's measure, the re-hung gates landing far from their
+aim. Setup repair went from -123.0 ps over 2,753 endpoints to -30.4 ps
+(cts-15: -121.9 over 2,630 to -34.0), and hold repair stopped at its cap of
+7,842 buffers at +3.1 ps at FF. ``flow/cts.tcl`` was edited while the run
+was in its repair, and OpenROAD reads its script as it goes, so the
+stage's end report stopped on an incomplete command after ``4_cts.odb``
+was written. The clock figures come from the own clock check on that
+database instead (placement estimate with the kit's clock wire RC):
+
+=========================  ======================  ======================
+Own clock check            sk-base (cts-15 tree)   cts-sk1
+=========================  ======================  ======================
+skew outside offsets       85.3 ps                 124.1 ps
+latest clock pin           402.0 ps                410.8 ps
+tracker read pins          -41.3 to +11.8 ps       -36.6 to +64.0 ps
+tracker write pins         -40.9 to +12.2 ps       -32.6 to +64.9 ps
+=========================  ======================  ======================
+
+The check's estimate reads far later than the routed tree (own-5 on
+cts-15's routed block: 332.4 ps and 64.2 ps), but it ranks the two trees
+the same way: the landing step moved tracker pins onto distant nets whose
+wires the stage's M5 estimate underrates. It is therefore not in
+``flow/cts.tcl``; the script only aims at the new schedule, by pin. No
+tree of this session meets the 10 ps tolerance, and the offsets of the
+rebuild are listed as a miss in ``signoff/pending`` until measured.

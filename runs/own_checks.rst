@@ -33,6 +33,7 @@ insertion
 clock skew, insertion    six hold buffers ahead of one switch          skew 581 ps, insertion 1,142 ps
                          register's clock pin
 clock offsets            a -150 ps row and a row matching no pin       both rows fail
+clock offsets            tracker read clocks at 0 ps, write at -80 ps  8 pins off, fails (cts-sk1 tree)
 Gray pointer skew,       twenty hold buffers in ``write_gray`` bit 0   skew 2,222.8 ps, delay 2,622.7 ps
 delay
 hold-buffer share        9% of the cell area renamed ``hold<N>``       9.09%

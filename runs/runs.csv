@@ -109,3 +109,7 @@ rel-1,make signoff from a clean checkout of commit 5fb51a7 (synthesis to the fin
 util-area,synthesis and floorplan with the mapper's area script (start utilization 57.8%),,,,,,22302,,rebuild.rst
 util-adder,synthesis and floorplan with the kit's adder map (start utilization 55.0%),,,,,,21091,,rebuild.rst
 util-flat,flat synthesis and first floorplan (start utilization 52.7%; macro placement stops on flat instance names),,,,,,20070,,rebuild.rst
+sk-base,tree stage probe of place-15 up to the far-sink buffers with the flow of commit 4a10d7d (repeats cts-15: trackers 12.9 to 30.1 ps early at the stage; own clock check with the new schedule: pins -41.3 to +12.2 ps),,,,,,,,cts.rst
+sk-land,landing probe on sk-base's tree (tracker pins within 4.6 ps of the schedule by the stage's measure; clk_core skew 47.4 to 57.8 ps),,,,,,,,cts.rst
+cts-sk1,tree stage with the landing step for the tracker gates (end report lost to a script edit during the run; own clock check: skew 124.1 ps; tracker pins -36.6 to +64.9 ps; landing step not kept),-30.4,,3.1,,,,,cts.rst
+own-sk1,own clock check and its bad inputs on cts-sk1's tree (every case fails as it must; the project's schedule fails too),,,,,,,,own_checks.rst

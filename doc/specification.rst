@@ -1082,6 +1082,7 @@ insertion delay                                     at most 350 ps
 skew outside scheduled offsets                      at most 80 ps
 share of skew allotted to the trunk                 30 ps
 each scheduled offset                               at most 100 ps
+each regfile clock pin from its scheduled offset    within 10 ps
 ==================================================  ==============
 
 15.2 Skew schedule
@@ -1095,6 +1096,22 @@ find-first starts and ends in the same register. Port registers get none,
 because the port budgets count from the mean clock arrival. The skew
 schedule, kept with the routed runs in runs/, records each offset, the path
 that it serves, and its routed setup and hold slack at SS and FF.
+
+A pin's offset is its late arrival at SS, with the derates of the
+constraints, less the mean late arrival of the ``clk_core`` sinks that have
+no offset. Each regfile clock pin is to lie within 10 ps of its scheduled
+offset.
+
+The tolerance follows from what the paths of each offset can absorb. It is
+no finer than half a buffer stage of the tree (about 7.5 ps at SS), the
+smallest step in which a regfile gate can be moved. A read clock that
+lands off its offset moves as much setup slack at SS between the row read
+and the read address. The read offset is therefore set midway between the
+two paths' setup slack, which absorbs 10 ps as long as the two add up to at
+least 20 ps. A write clock that lands late takes about two thirds of the
+amount from the write port's hold at FF, the ratio of the tree's delays at
+FF and SS. At 10 ps that is about 7 ps, inside the 10 ps margin to which the
+flow repairs hold.
 
 16 Modes and scan
 =================

@@ -117,3 +117,7 @@ ex-2,bench binaries of ex-0 and ex-1 with seeds 2 to 8 of review and 1 to 30 of 
 ex-3,bench copy with epochs of 6 to 12 writes acknowledged together on the trackers of commits 1653f40 and 8ec41bf (11 cycles for four epochs of 7 and 10 writes on 1653f40; 6 cycles on 8ec41bf),,,,,,,,exact_counts.rst
 ex-4,bench of commit 1f0e5f6 on the tracker of commit 1653f40 (test=review fails with 32 late releases at 11 cycles),,,,,,,,exact_counts.rst
 ex-5,bench of commit 48b3cd3 and the seeds of ex-2 on its binary (16 of 17 items; test=limits as before; every seed passes at 6 cycles; 32.3 s of simulation at a load of about 9),,,,,,,,exact_counts.rst
+sk-base,tree stage probe of place-15 up to the far-sink buffers with the flow of commit 4a10d7d (repeats cts-15: trackers 12.9 to 30.1 ps early at the stage; own clock check with the new schedule: pins -41.3 to +12.2 ps),,,,,,,,cts.rst
+sk-land,landing probe on sk-base's tree (tracker pins within 4.6 ps of the schedule by the stage's measure; clk_core skew 47.4 to 57.8 ps),,,,,,,,cts.rst
+cts-sk1,tree stage with the landing step for the tracker gates (end report lost to a script edit during the run; own clock check: skew 124.1 ps; tracker pins -36.6 to +64.9 ps; landing step not kept),-30.4,,3.1,,,,,cts.rst
+own-sk1,own clock check and its bad inputs on cts-sk1's tree (every case fails as it must; the project's schedule fails too),,,,,,,,own_checks.rst

@@ -466,10 +466,11 @@ module tracker
   // Sibling-die queue
   // --------------------------------------------------------------------------
 
-  // Three messages deep: remote_hold stops the port at once, and one message
-  // can still be in its output register. The head message stays in the ring,
-  // and its own mask keeps the slots that are still waiting.
-  localparam int REMOTE_DEPTH = 3;
+  // Four messages deep: remote_hold stops the port at once, and two messages
+  // can still be in the port's output register and the tracker's own copy
+  // of it. The head message stays in the ring, and its own mask keeps the
+  // slots that are still waiting.
+  localparam int REMOTE_DEPTH = 4;
 
   // The head message offers the concentrator one candidate: the epoch of its
   // first waiting slot, with every slot of the same epoch. Equal slots are
@@ -509,9 +510,12 @@ module tracker
   logic [1:0]                                              remote_head;
   logic [1:0]                                              remote_head_after;
   logic [1:0]                                              remote_tail;
-  logic [1:0]                                              remote_count;
-  logic [1:0]                                              remote_count_kept;
-  logic [1:0]                                              remote_count_next;
+  logic [2:0]                                              remote_count;
+  logic [2:0]                                              remote_count_kept;
+  logic [2:0]                                              remote_count_next;
+  logic                                                    copy_valid;
+  logic [MESSAGE_SLOTS-1:0]                                copy_slot_valid;
+  logic [MESSAGE_SLOTS-1:0][TAG_W-1:0]                     copy_slot_tag;
   logic                                                    remote_stored;
   logic                                                    remote_push;
   logic                                                    remote_drain;
@@ -523,15 +527,34 @@ module tracker
   // A slot without a count is counted and dropped on arrival, as at the
   // ports, and a slot stored while its count read seven or more must reach
   // its row before the epoch can finish.
+  // Message copy
+  // The message port's output register lies far from three of the
+  // trackers, so each takes its own copy before the flag look-ups. A copy
+  // taken in the flip cycle is of the old generation and is not kept.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_valid <= 1'b0;
+    end else begin
+      copy_valid <= remote_valid && !link_flip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (remote_valid) begin
+      copy_slot_valid <= remote_slot_valid;
+      copy_slot_tag   <= remote_slot_tag;
+    end
+  end
+
   for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : slot_decode
     logic [EPOCHS/8-1:0] group;
     logic [7:0]          index;
 
-    assign slot_counted[k]      = remote_valid
-                               && remote_slot_valid[k]
-                               && (remote_slot_tag[k][TAG_SOURCE_LSB +: SEGMENT_W] == OWN)
-                               && (remote_slot_tag[k][TAG_DEST_LSB +: SEGMENT_W] == OWN);
-    assign slot_arrive_epoch[k] = remote_slot_tag[k][TAG_EPOCH_LSB +: EPOCH_W];
+    assign slot_counted[k]      = copy_valid
+                               && copy_slot_valid[k]
+                               && (copy_slot_tag[k][TAG_SOURCE_LSB +: SEGMENT_W] == OWN)
+                               && (copy_slot_tag[k][TAG_DEST_LSB +: SEGMENT_W] == OWN);
+    assign slot_arrive_epoch[k] = copy_slot_tag[k][TAG_EPOCH_LSB +: EPOCH_W];
     assign group                = group_of(slot_arrive_epoch[k]);
     assign index                = index_of(slot_arrive_epoch[k]);
     assign slot_void[k]         = flag_lookup(group, index, zero_flags)
@@ -546,13 +569,13 @@ module tracker
   assign head_remaining    = head_mask & ~slot_group;
   assign remote_drain      = slot_done && (head_remaining == '0);
   assign remote_push       = slot_arrive != '0;
-  assign remote_count_kept = remote_count + 2'(remote_push);
+  assign remote_count_kept = remote_count + 3'(remote_push);
   assign remote_count_next = remote_drain ? remote_count_kept - 1'b1 : remote_count_kept;
   assign remote_head_after = (remote_head == 2'(REMOTE_DEPTH - 1)) ? '0 : remote_head + 1'b1;
 
-  assign next_mask   = (remote_count > 2'd1) ? remote_masks[remote_head_after] : slot_arrive;
-  assign next_epochs = (remote_count > 2'd1) ? remote_epochs[remote_head_after] : slot_arrive_epoch;
-  assign next_pairs  = (remote_count > 2'd1) ? remote_pairs[remote_head_after] : slot_arrive_pairs;
+  assign next_mask   = (remote_count > 3'd1) ? remote_masks[remote_head_after] : slot_arrive;
+  assign next_epochs = (remote_count > 3'd1) ? remote_epochs[remote_head_after] : slot_arrive_epoch;
+  assign next_pairs  = (remote_count > 3'd1) ? remote_pairs[remote_head_after] : slot_arrive_pairs;
 
   assign head_epochs    = remote_epochs[remote_head];
   assign head_pairs     = remote_pairs[remote_head];
@@ -571,7 +594,7 @@ module tracker
       remote_hold  <= rst_n == 1'b0;
     end else begin
       remote_count <= remote_count_next;
-      remote_hold  <= remote_drain ? (remote_count_kept > 2'd2) : (remote_count_kept >= 2'd2);
+      remote_hold  <= remote_drain ? (remote_count_kept > 3'd2) : (remote_count_kept >= 3'd2);
       if (remote_drain) begin
         remote_head <= remote_head_after;
       end

@@ -121,3 +121,13 @@ sk-base,tree stage probe of place-15 up to the far-sink buffers with the flow of
 sk-land,landing probe on sk-base's tree (tracker pins within 4.6 ps of the schedule by the stage's measure; clk_core skew 47.4 to 57.8 ps),,,,,,,,cts.rst
 cts-sk1,tree stage with the landing step for the tracker gates (end report lost to a script edit during the run; own clock check: skew 124.1 ps; tracker pins -36.6 to +64.9 ps; landing step not kept),-30.4,,3.1,,,,,cts.rst
 own-sk1,own clock check and its bad inputs on cts-sk1's tree (every case fails as it must; the project's schedule fails too),,,,,,,,own_checks.rst
+hq-1,bench of commit e8ecffe on the RTL of commit 4a10d7d (workload fails: 40 releases in 49 cycles; completion-only streams at 0.80 a cycle),,,,,,,,repairs.rst
+hq-2,bench of commit 4bbd294 with the hold-queue credit repair (workload passes: 40 releases in 40 cycles; streams at 1.00 a cycle),,,,,,,,repairs.rst
+tr-1,bench of commit 9d08b48 on the RTL of commit 4a10d7d (four epochs acknowledged a cycle: worst release 87 cycles; underflow cases read 0 of 1 and 0 of 6 and 8 of 12 and 11 of 12),,,,,,,,repairs.rst
+tr-2,bench of commit b983fcc with the port stop and receive pacing and underflow count (worst release 7 cycles; underflow cases read as expected),,,,,,,,repairs.rst
+int-1,bench of commit 19a9f88 with the hold-queue and tracker and link-reset repairs merged (16 of 17; test=limits as before),,,,,,,,repairs.rst
+int-2,bench of commit 12f7b27 with the exact counts merged (16 of 17; test=limits as before),,,,,,,,repairs.rst
+sd-1,int-2's binary with 95 seed runs of seven tests (95 pass; worst release 6 cycles),,,,,,,,repairs.rst
+pipe-1,bench of commit 08b10dd with the message copy in each tracker (16 of 17; test=limits as before),,,,,,,,repairs.rst
+trial-b,placement of commit d6fef95,-320.9,-273312.8,,,,19742,147827,repairs.rst
+trial-c,placement of commit bdd4e43,-315.9,-260284.1,,,,22317,170863,repairs.rst

@@ -1,0 +1,163 @@
+==========================================
+Repairs of ordering, liveness and rate
+==========================================
+
+1. Runs
+=======
+
+The bench runs were built with Verilator 5.046 by ``signoff run
+signoff/weft_rco.toml --only lock,design,bench`` unless stated otherwise.
+The seed sweeps repeat the sign-off binary of a run with ``+seed=N``,
+two runs at a time. The placement trials are ``make place`` and ``make
+place-report`` in a build folder of their own (``FLOW_DIR``), at 8
+threads, with ideal clocks and placement parasitics at SS.
+
+=========  ============================================================
+Run        What ran
+=========  ============================================================
+hq-1       bench of commit e8ecffe (release-rate case) on the RTL of
+           commit 4a10d7d
+hq-2       bench of commit 4bbd294 (hold-queue credit repair)
+tr-1       bench of commit 9d08b48 (port stop and underflow cases) on
+           the RTL of commit 4a10d7d
+tr-2       bench of commit b983fcc (port stop, receive pacing, underflow
+           count)
+int-1      bench of commit 19a9f88, the hold-queue, tracker and
+           link-reset repairs merged
+int-2      bench of commit 12f7b27, with the exact counts of review row
+           E10 merged (run record Exact counts to six)
+sd-1       int-2's binary, seeds 1 to 40 of ``ordering``, 1 to 10 of
+           ``review``, 1 to 20 of ``resets``, 1 to 10 of
+           ``reset_lengths`` and 1 to 5 of ``stale_acks``, ``workload``
+           and ``config``
+pipe-1     bench of commit 08b10dd (message copy in each tracker)
+sd-2       sd-1's seeds on pipe-1's binary
+trial-b    placement of commit d6fef95 (before the exact counts)
+trial-c    placement of commit bdd4e43 (exact counts, before the crossing
+           bound of ``quiet_end``)
+=========  ============================================================
+
+2. Completion release rate
+==========================
+
+Each hold queue held four release credits for the four-entry completion
+side of its switch input, and a credit came back five cycles after its
+pick: the pick, ``picked_valid``, ``rel_valid`` and the push, the earliest
+pop, the ``cpl_credit`` register, and the counter. The picker therefore
+stopped in every fifth cycle. The repair spends a returned credit in the
+cycle it arrives, so the loop is four cycles long and four credits keep
+the picker busy. The find-first works on ready entries with a free egress,
+and the credit gates its result afterwards.
+
+The workload run gained two checks. After one acknowledgement frees 40
+completions of segment 0 to egresses 2 and 3 (once as Cpl, once as CplD of
+one beat), the 40 releases and the 40 headers at the egresses must each
+fit in 40 cycles. Then every segment sends completions to the next for
+1,300 cycles, and in the last 1,000 each segment must take a header, and
+for CplD a beat, in every cycle.
+
+==================================  ==============  ==============
+Measure                             hq-1            hq-2
+==================================  ==============  ==============
+40 releases                         49 cycles       40 cycles
+40 headers at the egresses          49 cycles       40 cycles
+Cpl headers in 1,000 cycles         800             1,000
+CplD headers and beats              800 and 800     1,000 and 1,000
+``segN_cpl_stop`` high              200 cycles      0
+==================================  ==============  ==============
+
+hq-1 failed the workload run with 12 errors, the first "release burst of
+Cpl: 40 completions freed by one acknowledgement released over cycles 2770
+to 2818, not one a cycle". A probe in a copy of ``switch.sv``, not kept,
+found no run in which the completion side held more than four entries. The
+loop has no spare cycle, so a bridge that presents the first data beat of a
+CplD later than the cycle after ``segN_cpl_rel_valid`` lowers the rate to
+4/(4+d) for a delay of d cycles.
+
+3. Port stop and underflow count
+================================
+
+Each port's ready fell only when its own queue had two free entries left,
+so an accepted acknowledgement could wait far beyond the bound while one
+row was lowered a cycle. The repair stops every acknowledgement port while
+a port queue of any tracker holds two entries or stores an entry of a
+count needing its row (specification section 4.1), and paces
+``d2d_rx_ready`` by the cost of the received messages (section 8.2). In
+tr-1 the new case of 160 acknowledgements of 40 epochs of tracker 0, four a
+cycle, printed "worst release 87 cycles after the last"; in tr-2 the worst
+was 7. The back-to-back messages case of review row E9 gave 49 of 49
+watched completions within the bound in tr-2, worst 7 cycles.
+
+The underflow count of ``ERRORS[23:16]`` missed three paths: a flagged
+acknowledgement dropped without a row update, an acknowledgement that
+emptied an exact count and was not stored, and rows not written since
+reset. An arrival whose epoch is not pending, or whose count reads zero,
+is now counted and dropped where it arrives. The config run gained three
+cases, read 40 cycles after each event.
+
+==================================================  ========  ====  ====
+Case                                                Expected  tr-1  tr-2
+==================================================  ========  ====  ====
+retired epoch beside a live acknowledgement         1         0     1
+sibling counters acknowledged again by message      6         0     6
+counters whose last acknowledgement emptied a count 12        8     12
+after a core reset, epochs not pending              12        11    12
+==================================================  ========  ====  ====
+
+4. Merged RTL
+=============
+
+int-1 passed 16 of 17 bench items. Only ``limits`` failed, with its
+listed cause (review row E3). Its ``review`` run printed "release bound
+measured on 49 of 49 watched completions, worst 7 cycles". On int-1's
+binary, seed 24 of ``ordering`` failed with "configuration read of index
+00000024 returned 000100cc, expected 000000cc", an underflow counted for
+an acknowledgement that had a count. It was not traced. The exact counts
+of review row E10 (int-2) pass that seed, and sd-1 passed 95 of 95 seed
+runs with the worst release 6 cycles after the last acknowledgement.
+pipe-1 gives the same verdict as int-2.
+
+5. Placement trials
+===================
+
+The table gives setup at SS with ideal clocks after placement.
+
+===========  ========  =========  =====  ==========  ==========
+Run          Cells     Cell area  SLVT   Worst       Failing
+===========  ========  =========  =====  ==========  ==========
+trial-b      147,827   19,742     24.9%  -320.9 ps   4,272
+trial-c      170,863   22,317     27.9%  -315.9 ps   4,287
+===========  ========  =========  =====  ==========  ==========
+
+Cell area is in um2, from the flow's unit report after synthesis. The
+exact counts of row E10 take each tracker from about 18,000 to 23,800
+cells and from 2,060 to 2,700 um2.
+
+The worst path in both trials ended at ``u_d2d_port/quiet_end``, which
+reads the receive FIFO's words behind the synchronized write pointer like
+``done_echo``, but was missing from the constraints' list of such
+registers and was timed as a same-cycle path from ``clk_d2d``. It now has
+the words' crossing bound. The rest of trial-c, by unit:
+
+=========================  =========  =========
+Start and end              Endpoints  Worst
+=========================  =========  =========
+d2d_port to trackers       1,830      -149.5 ps
+ingress 3 to switch        1,775      -127.1 ps
+tracker 3 to itself        176        -103.5 ps
+tracker 1 to itself        188        -98.2 ps
+=========================  =========  =========
+
+The d2d_port paths ran from the message port's output register
+(``remote_slot_tag``) through 230 ps of wire and buffers to the far
+trackers, then through the slot decode and flag look-ups to
+``slot_epoch``. Each tracker now registers its own copy of the message
+before the decode (commit 08b10dd). The ring takes a fourth entry, because
+a message can then be in the port's register and in the copy when
+``remote_hold`` rises, and a message reaches its tracker one cycle later.
+The ingress 3 paths run from the beat counters through the switch's input
+selection to the egress header registers. In trial-b they read -202.8 ps,
+so they vary with the placement, and the flow's repair after the tree
+closed the same paths at -77.2 ps on place-15.
+
+Coverage, mutants and the gate-level runs were not made on these commits.

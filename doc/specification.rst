@@ -255,7 +255,10 @@ the port cycle and the concentrator starts from flip-flops beside it. Each
 kept acknowledgement lowers its epoch's outstanding count in the cycle its
 register is valid (section 4.4). Its row update is then served by the
 concentrator, or waits for it in a source queue of five entries for its
-port, or in a queue of three messages for the message port.
+port, or in a queue of four messages for the message port. Each tracker
+takes its own copy of a received message from the message port's output
+register before it reads the slots' flags, because that register lies far
+from three of the trackers.
 
 Each cycle the concentrator chooses one epoch among five candidates. For
 each port the candidate is the head of its queue or the acknowledgement in
@@ -305,7 +308,8 @@ two entries or an entry stored while its count read seven or more, and
 while the message port's transmit FIFO is nearly full. Each port still
 delivers two acknowledgements through the ready register and the port
 register, so a queue holds at most four entries. The message queue stops
-the message port when two messages are stored, and ``d2d_rx_ready`` is paced
+the message port when two messages are stored, with two more still in the
+port's output register and the copy, and ``d2d_rx_ready`` is paced
 by the cost of the received messages (section 8.2).
 
 4.2 Row read and row register
@@ -899,7 +903,8 @@ cannot be released earlier:
   segment's previous release.
 * An acknowledgement received on ``d2d_rx`` crosses the message FIFO first
   (port register and FIFO write, 2 clk_d2d cycles, then the Gray pointer
-  register and synchronizer and the pop, 4 clk_core cycles, about 5.8 ns),
+  register and synchronizer and the pop, 4 clk_core cycles, then the
+  tracker's copy, 1 clk_core cycle, about 6.8 ns),
   so its bound is 16 cycles, counted from the first clk_core edge after it
   is accepted at ``d2d_rx``. A message that arrives behind others waits in
   the receive FIFO one clk_core cycle for each message ahead of it, and its

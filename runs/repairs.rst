@@ -115,7 +115,8 @@ binary, seed 24 of ``ordering`` failed with "configuration read of index
 an acknowledgement that had a count. It was not traced. The exact counts
 of review row E10 (int-2) pass that seed, and sd-1 passed 95 of 95 seed
 runs with the worst release 6 cycles after the last acknowledgement.
-pipe-1 gives the same verdict as int-2.
+pipe-1 gives the same verdict as int-2, and sd-2 passed the same 95 seed
+runs with the worst release again 6 cycles after the last acknowledgement.
 
 5. Placement trials
 ===================

@@ -131,3 +131,4 @@ sd-1,int-2's binary with 95 seed runs of seven tests (95 pass; worst release 6 c
 pipe-1,bench of commit 08b10dd with the message copy in each tracker (16 of 17; test=limits as before),,,,,,,,repairs.rst
 trial-b,placement of commit d6fef95,-320.9,-273312.8,,,,19742,147827,repairs.rst
 trial-c,placement of commit bdd4e43,-315.9,-260284.1,,,,22317,170863,repairs.rst
+sd-2,pipe-1's binary with the seeds of sd-1 (95 pass; worst release 6 cycles),,,,,,,,repairs.rst

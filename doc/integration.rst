@@ -276,27 +276,25 @@ included. The block
 cannot tell a sibling in reset from a slow one, and it keeps every foreign
 tag, because a live sibling needs them all.
 
-7.3 Known misses of this release
---------------------------------
+7.3 Limits of the current RTL
+-----------------------------
 
-Two misses of the bench concern the die link, and the RTL does not yet
-address either. The design review gives both as rows E8 and E9.
+A message from the sibling is taken only while at most one ``clk_core``
+cycle of row updates is owed for earlier messages, and a message that may
+be arriving counts as four epochs until its port register shows it, so
+``d2d_rx_ready`` is high in at most every other ``clk_d2d`` cycle (weft-rco
+Specification, section 8.2). A sibling that sends faster keeps the rest in
+its transmit FIFO, which stops its acknowledgement ports when it is nearly
+full, as section 7.2 describes for this die.
 
-When the sibling returns acknowledgements of several epochs of one
-segment in messages without a gap, for example after a hold of its
-``d2d_tx_ready``, each message takes the receiving tracker one cycle per
-epoch. The completions that wait for those writes are released later
-than the bound of weft-rco Specification, section 11, at worst 73 cycles
-after the last message against 16 in the bench case (run mb-1). The
-release is late, and the order is kept.
-
-A ``clk_d2d`` reset of this die alone can send a reply or a done that was
-due before the reset ahead of this die's link-reset message. By the RTL,
-an early done lets the sibling leave its quiet state before the link
-reset arrives, and a write that the sibling tags in those few cycles
-loses its ordering guarantee. A hub that asserts ``rst_core_n`` with every
-``rst_d2d_n`` of a die avoids the case, because the core reset clears the
-state that sends them, but no run has checked that.
+A write from the sibling whose address misses every window of this die
+goes back to the sibling through the die-link egress (section 3). Its
+foreign tag is never returned, so the sibling's count of that write drains
+only at its next link reset, and the sibling's completions that wait for
+it wait until then. Such a write tagged after this die's link-reset
+message or reply is also not covered by the sibling's done (weft-rco
+Specification, section 10.6). The hub's address map must therefore give
+every write of either die a window on one of them.
 
 8 Hand-off views
 ================

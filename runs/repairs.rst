@@ -132,7 +132,10 @@ trial-c      170,863   22,317     27.9%  -315.9 ps   4,287
 
 Cell area is in um2, from the flow's unit report after synthesis. The
 exact counts of row E10 take each tracker from about 18,000 to 23,800
-cells and from 2,060 to 2,700 um2.
+cells and from 2,060 to 2,700 um2. The trial global route of the placed
+block ended without overflow in both, at 39.3% of the routing resources
+and 1,724,501 um of wire in trial-b, and at 41.2% and 1,831,749 um in
+trial-c.
 
 The worst path in both trials ended at ``u_d2d_port/quiet_end``, which
 reads the receive FIFO's words behind the synchronized write pointer like

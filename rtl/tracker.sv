@@ -1086,15 +1086,23 @@ module tracker
     .wdata     (write_data)
   );
 
+  // Underflow report
+  // The sources are registered apart and joined a cycle later, because the
+  // slot and port terms end deep in the flag look-ups. The count only
+  // reaches ERRORS one cycle later.
+  logic [4:0] underflow_terms;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      err_underflow <= 1'b0;
+      underflow_terms <= '0;
+      err_underflow   <= 1'b0;
     end else begin
-      err_underflow <= (path_row && !update_clear && row_underflow)
-                    || (open_underflow != '0)
-                    || (closing_underflow != '0)
-                    || (port_underflow != '0)
-                    || slot_underflow;
+      underflow_terms <= {path_row && !update_clear && row_underflow,
+                          open_underflow != '0,
+                          closing_underflow != '0,
+                          port_underflow != '0,
+                          slot_underflow};
+      err_underflow   <= underflow_terms != '0;
     end
   end
 

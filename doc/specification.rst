@@ -1242,17 +1242,17 @@ README.
   but without source queues, so it does not check the RTL's own concentrator
   timing or its dropped updates. It keeps a 2-bit count that each load
   replaces, not the 3-bit count of section 4.4.
-* At placement with ideal clocks (run tt-1) the tracker paths miss setup
-  by at most 97.1 ps, on 183 endpoints. The worst run in tracker 1 from
-  the message head's flag look-ups through the rank to ``remote_hold`` and
-  the message head registers. The registers of ``d2d_port`` that read
-  words of the receive FIFO outside the crossing bound of the constraints
-  (``done_echo`` among them) are timed as a same-cycle path and miss by
-  319.4 ps.
-* At window depth 8 the cells need a die of about 250.7 um for 53% of the
-  L, above the die-area goal of 246 um, mostly for the concentrator's flag
-  look-ups (section 14.1). The outline is set at 246 um.
-* The block is about 2.9 times the planned instance count (section 2), mostly
+* At placement with ideal clocks (run rb-1, RTL of commit 08b10dd) setup
+  misses by 220.4 ps on 1,885 endpoints, nearly all inside the trackers:
+  from the message slot's flag look-up into the underflow report (since
+  registered in two steps), from the port registers' tags through the rank
+  to ``ack_hold`` (-120.6 ps), and from the tags into the row decrement
+  (-108.2 ps).
+* The cells fill 62.8% of the L at the start of placement against the
+  plan's 53% (rb-1), mostly for the concentrator's flag look-ups and the
+  exact counts of section 4.4. The outline is set at the die-area goal of
+  246 um.
+* The block is about 3.5 times the planned instance count (section 2), mostly
   in flip-flops and selection logic of the switch, the trackers and the
   message FIFOs.
 * The longest paths after the clock tree run from the ingress beat counters

@@ -165,3 +165,65 @@ so they vary with the placement, and the flow's repair after the tree
 closed the same paths at -77.2 ps on place-15.
 
 Coverage, mutants and the gate-level runs were not made on these commits.
+
+6. Rebuild rb-1
+===============
+
+``make global-route`` from synthesis on commit 08b10dd (RTL with the
+message copy), at the flow's pinned thread counts. Synthesis gave 173,818
+standard cells (29.2% SLVT, 26,604 flops, 22,615.6 um2), and the own
+utilization check read 62.8% of the L at the start of placement against
+the plan's 53%, so the pending row of the start utilization now gives that
+figure. The trial global route of the placed block ended without overflow
+at 40.8% of the resources and 1,818,684 um of wire. The first picture of
+the README is this placement (``make place-report``).
+
+Setup at SS after placement with ideal clocks, by unit:
+
+=========================  =========  =========
+Start and end              Endpoints  Worst
+=========================  =========  =========
+tracker 2 to itself        580        -220.4 ps
+tracker 3 to itself        546        -108.2 ps
+tracker 1 to itself        575        -107.1 ps
+ingress 3 to d2d_port      4          -103.9 ps
+tracker 0 to itself        146        -34.1 ps
+ingress 3 to switch        32         -29.6 ps
+=========================  =========  =========
+
+The message copy removed the d2d_port paths into the trackers, and the
+ingress 3 paths into the switch came out short this time. The worst path
+ran from the message slot's flag look-up (``slot_epoch_index``) through
+the slot's underflow term into ``err_underflow``, 30 cells deep. The
+underflow sources are now registered apart and joined a cycle later
+(commit 86b8ac1, run err-1 and its seeds, after rb-1 was built). The next
+paths run from the port registers' tags through the rank to ``ack_hold``
+(-120.6 ps) and into the row decrement (-108.2 ps), the logic of the port
+stop and the exact counts.
+
+The tree stage took 70.8 minutes (5.9 GB peak), against 39.4 on the
+earlier RTL. Its report at SS, M5 estimate of the clock wires:
+
+.. code-block:: text
+
+   clk_core all  registers  25379  insertion  269.6 to  318.2 ps  skew  48.6 ps
+   clk_d2d  all  registers   1025  insertion  215.9 to  239.5 ps  skew  23.6 ps
+   u_tracker3/u_counters/u_macro/wclk       offset   37.9 ps early  scheduled  30.0
+   u_tracker3/u_counters/u_macro/rclk       offset    1.7 ps early  scheduled  20.0
+   u_tracker2/u_counters/u_macro/wclk       offset   22.7 ps early  scheduled  30.0
+   u_tracker2/u_counters/u_macro/rclk       offset   21.5 ps early  scheduled  20.0
+   u_tracker1/u_counters/u_macro/wclk       offset   14.4 ps early  scheduled  30.0
+   u_tracker1/u_counters/u_macro/rclk       offset   14.6 ps early  scheduled  20.0
+   u_tracker0/u_counters/u_macro/wclk       offset   12.7 ps early  scheduled  30.0
+   u_tracker0/u_counters/u_macro/rclk       offset   12.9 ps early  scheduled  20.0
+
+Five of the eight tracker pins lie within 10 ps of the schedule by the
+stage's measure, and three miss (tracker 3 read 18.3 ps, tracker 1 write
+15.6 ps, tracker 0 write 17.3 ps off). The own clock check was not run on
+this tree. Setup repair after the tree took the worst slack from -238.6
+to -69.9 ps, with 1,824 endpoints still failing (-54.6 ns in all). Hold
+repair inserted 9,639 buffers and stopped at the flow's buffer limit
+(RSZ-0060) with -0.369 ps left, against 7,842 buffers on the earlier RTL.
+The run was stopped in global routing at the end of the session (section
+7 gives what it reached), and its databases carry the RTL of commit
+08b10dd, so the next rebuild starts again from synthesis.

@@ -224,6 +224,12 @@ this tree. Setup repair after the tree took the worst slack from -238.6
 to -69.9 ps, with 1,824 endpoints still failing (-54.6 ns in all). Hold
 repair inserted 9,639 buffers and stopped at the flow's buffer limit
 (RSZ-0060) with -0.369 ps left, against 7,842 buffers on the earlier RTL.
+``signoff run --only gatesim`` on rb-1's synthesized netlist (run gs-1)
+passed 11 of its 12 runs from all four start states. ``limits`` fails as
+at RTL (review row E3), and the final netlist's items stopped with "there
+is no file" because no final database exists. With the pending list
+naming that item, the same check read OPEN (run gs-1p).
+
 The run was stopped in global routing at the end of the session (section
 7 gives what it reached), and its databases carry the RTL of commit
 08b10dd, so the next rebuild starts again from synthesis.

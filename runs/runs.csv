@@ -135,3 +135,5 @@ sd-2,pipe-1's binary with the seeds of sd-1 (95 pass; worst release 6 cycles),,,
 err-1,bench of commit 86b8ac1 with the underflow report registered in two steps and the seeds of sd-1 on its binary (16 of 17; test=limits as before; 95 seed runs pass at worst 6 cycles),,,,,,,,repairs.rst
 rb-1 place,placement of commit 08b10dd (start utilization 62.8%; trial route without overflow),-220.4,-73437.0,,0,,22616,173818,repairs.rst
 rb-1 cts,tree stage of rb-1 (insertion 269.6 to 318.2 ps; skew 48.6 ps; three of eight tracker pins more than 10 ps off the schedule; 9639 hold buffers at the flow's limit),-69.9,-54612.6,-0.369,,,,,repairs.rst
+gs-1,gate-level runs of rb-1's synthesized netlist (11 of 12 synth runs pass from all four start states; test=limits fails as at RTL; final netlist absent),,,,,,,,repairs.rst
+gs-1p,gatesim of gs-1 again with the pending row of the absent final netlist (OPEN; every failing item listed),,,,,,,,repairs.rst

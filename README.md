@@ -12,199 +12,154 @@ two-port register-file macros in an L-shaped outline.
 
 ![placed weft_rco](runs/placed.png)
 
-The picture is the placed database of run place-8: standard cells in green,
-the twelve regfiles, and the notch for the die-to-die adapter in the
-northeast, kept free of cells, wires and straps.
+The picture is the placed database of run rb-1 (RTL of commit 08b10dd):
+standard cells in green, the twelve regfiles, and the notch for the
+die-to-die adapter in the northeast, kept free of cells, wires and straps.
 
 ![routed weft_rco](runs/final.png)
 
 The second picture is the final database of run drt-17 after ECO eco-12
-(`make final-picture`, RTL of commit a773a47, flow of commit 66c43d9): the
-signal wires on M4 to M7 and the supply straps on M8 and M9 over the L,
-without cell outlines.
+(`make final-picture`, earlier RTL of commit a773a47, flow of commit
+66c43d9): the signal wires on M4 to M7 and the supply straps on M8 and M9
+over the L, without cell outlines.
 
 ## Status
 
 The block is **not signed off**. Each figure below names its run, whose
-record gives its commit, and every layout figure comes from the RTL of
-commit a773a47 with the flow of commit 66c43d9 or an equal one. The run records in `runs/`
-(Rebuild at window depth 8, Full sign-off runs, Own checks on faulty
-inputs, Hand-off views and Release run rel-1) and its table of runs give
-each run.
+record in `runs/` gives its commit. The figures of this section were
+written at commit cb5c4c0.
 
-The current RTL (commit a773a47) was built with every flow fix of the
-closure work: tree stage cts-15, global route grt-17, detailed route
-drt-17 without a router violation, and ECO eco-12 (flow of commit
-66c43d9). A full `signoff run` on that final database (so-5, 2 h 6 min)
-gave **SIGNOFF OPEN**: 24 checks pass, and nothing fails that is not a row
-of `signoff/pending`. Setup, hold in both modes at SS, TT and FF, slew,
-capacitance, the clocks, static drop, the deck, the layout comparison and
-the routing check all pass. What stays open is function: the bench runs
-that fail on this RTL (review rows E3, E8 and E9, runs so-5 and fn-8), and
-with them coverage, mutants and the gate-level runs of the same cases. The own checks (own-5) pass
-but for the start utilization of the L. The hand-off views of that
-database were built and read back (ho-5).
+The RTL of commit 86b8ac1 carries the repairs of ordering across link
+resets, handshake liveness, release rate and bound, and the underflow
+count (run records Repairs of ordering, liveness and rate, Link-reset
+handshake and ordering, and Exact counts to six). Its bench passes every
+run but `limits` (review row E3, a listed miss), and 95 runs of seven
+tests over further seeds pass with the worst release 6 cycles after the
+last acknowledgement (err-1).
 
-A `make signoff` from a clean checkout of commit 5fb51a7 (run rel-1) was
-started for the release. Its floorplan, placement, tree stage, global
-route and detailed route repeat place-15, cts-15, grt-17 and drt-17 bit
-for bit, as the checksums of their databases show, and its ECO and final
-stages give the database and netlist that so-5 judged, in 296 minutes of
-stages. Its sign-off step was stopped at its start, because the clone lay
-outside the folder that holds the locked limits and the lock check had
-nothing to compare, so the sign-off step and own checks of rel-1 have not
-run (Release run rel-1).
+No layout of this RTL has been finished or judged by `signoff`. Run rb-1
+built the RTL of commit 08b10dd, one timing change earlier, through the
+tree stage: 173,818 cells at 62.8% of the L, no overflow in the trial
+global route, setup -69.9 ps on 1,824 endpoints after the tree's repair,
+and 9,639 hold buffers at the flow's limit (record Repairs of ordering,
+liveness and rate, section 6). Its worst paths lie inside the trackers,
+in the port stop and the exact counts. The layout, timing and power rows
+of the table below therefore still give the earlier RTL (commit a773a47,
+flow of commit 66c43d9): the full sign-off run so-5 on the final database
+of drt-17 after ECO eco-12 gave **SIGNOFF OPEN** with 24 checks passing
+and nothing failing off the pending list, the own checks own-5 passed but
+for the start utilization, and the hand-off views ho-5 were built and read
+back. Those databases were on an earlier build machine and are not at
+hand.
 
-Closed:
-- Timing on eco-12's database (so-5): setup +0.6 ps at SS, hold +0.14 ps
-  (worst, at FF), both modes at SS, TT and FF, no slew or capacitance
-  miss. The hold slack leaves no margin for the hub's flat timing, where
-  the sign-off command's closing notes (`signoff help closing`, ASAP7 at
-  20,000 cells and more) report hold inside a block 4 to 6 ps worse than
-  in the block alone.
-- Clocks: the port registers' skew at every corner (at most 24.2 ps for
-  `clk_core`, limit 50 ps) and the clock-pin slew at TT (45.9 ps, limit 60
-  ps) by so-5; by the own check (own-5) the skew outside the offsets is
-  64.2 ps (limit 80 ps) and the insertion delay 332.4 ps (limit 350 ps).
-- Routing: drt-17 ended without a router violation after eight iterations
-  (94.7 minutes); the routing check, deck and layout comparison pass on
-  eco-12's final database (so-5).
-- Static IR drop: VDD 2.35%, VSS 1.44% (so-5, limit 3%).
-- Hand-off: `make handoff` built every view from eco-12's final database,
-  and `make handoff-check` read each back in its consumer; the Liberty
-  models agree with the block within 1.91 ps on the judged port figures
-  (ho-5). Each of eleven damaged views failed its check on ho-2's views.
-- Hold buffers 6.85% of the standard-cell area (limit 8%) and SLVT 17.91%
-  of the instances (limit 35%), own checks on eco-12's database (own-5);
-  scan shift passes on all eight chains of the final netlist.
-- Function: the link-reset handshake with a sequence echo (specification
-  section 10.6) closes the ordering hole across resets; the concentrator
-  serves counts of three or more first and drops flagged updates anywhere
-  in its queues (review row D1); an overflow close refused at the wrap
-  limit holds the segment's header port (D7); the D3 case is in the bench.
-- Reset review rows E1 and E2: the done waits while the die-link port
-  presents a sibling write, and the quiet die-link port takes no own
-  posted write. The message model finds each case with its part of the fix
-  switched off and passes with both; the bench cases `sibling_port` and
-  `quiet_writes` failed on the RTL before the fix (run e-old) and pass at
-  the end of `stale_acks` (fn-4). The fix rests on a new requirement on the
-  hub's die-link bridge (integration notes, section 3), which neither the
-  model nor the bench checks.
-- Rows E6 and E7: the release bound is kept through the quiet state
-  (worst 7 cycles over about 3,900 quiet cycles in `stale_acks`, fn-4),
-  and integration notes section 7 gives the sibling's sequence echo.
-- Release bound over 200 `review` and 100 `ordering` seeds: worst 7 cycles
-  (rb-2), and the same on the restructured tracker (tt-2), before the
-  back-to-back messages case of row E9.
-- `make -n signoff` now prints the sign-off command instead of running it
-  (commit 5fb51a7, run so-4b).
+Closed on the current RTL:
+- Ordering across link resets: a write for the sibling is counted at
+  whichever egress it leaves, so a change of DIE_LINK no longer keeps the
+  link quiet. A write from the sibling sent back to it no longer holds the
+  done. The sibling counters clear when the quiet state ends, not at the
+  generation flip. After a `clk_d2d` reset the link-reset message leaves
+  first (review row E8). Each has a bench case that failed on the earlier
+  RTL (record Link-reset handshake and ordering).
+- Release bound under load: every acknowledgement port stops while a
+  tracker holds a backlog, `d2d_rx_ready` is paced by the cost of the
+  received messages (review row E9), and outstanding counts are exact up
+  to six, so four epochs acknowledged together keep the bound (review row
+  E10, worst 6 cycles, int-2).
+- Completions leave a hold queue one a cycle, and completion-only traffic
+  takes one header and one beat a cycle on every segment (hq-2).
+- `ERRORS[23:16]` counts every acknowledgement without a count in the four
+  cases of the config run (tr-2).
+- The synthesized netlist of rb-1 passes every gate-level run but `limits`
+  from all four start states (gs-1).
+- The own clock check compares each tracker regfile clock pin with its
+  scheduled offset within 10 ps, and fails on a wrong schedule (own-sk1).
 
 Open, each with its reason:
-- Review row E3 is a listed miss on this RTL: with `d2d_tx_ready` held
-  low and 16 acknowledgement messages queued, the `limits` run releases
-  none of eight completions between segments in 3,340 cycles (so-5, at
-  RTL and gate level). A coalescing table for the acknowledgements of the
-  sibling's writes is on branch `e3-coalesce`, not merged. A second review
-  found its answers to rows F1 to F3, F6 and F8 sound and F7 closed in
-  part, and added rows F9 to F11 (documents and one scoreboard gap). Its
-  placement (run e3-place-1) misses setup by about 100 ps on the table's
-  own paths (worst synchronous -111.0 ps, block -288.4 ps against -77.2 ps
-  for place-15), so the table needs a pipeline stage with a fifth reserve
-  entry. The restructured table (runs e3p-place-1 and e3p-place-2, merged
-into the branch) meets setup on every path into it at placement with
-71 ps to spare, and its bench, coverage and mutants pass without row F4's
-case (e3p-bench-3). The path from the ingress tagging into the count of
-sibling writes inside the block grew with the larger `d2d_port` to
--179.1 ps at placement, which needs a register and a cycle more before
-the link-reset message, so the table is still not merged. Row F4's
-  bench case showed that messages of several epochs received back to back
-  miss the release bound at the receiving tracker, which is row E9 here.
-  E4 and E5 rest on hub requirements of integration notes section 7.2,
-  with no model or bench run.
-- Review row E9 is a listed miss: back-to-back messages from the sibling,
-  each with up to four epochs of one segment, hold the receiving
-  tracker's concentrator, which serves one epoch a cycle. In the `review`
-  run 4 of 9 watched completions miss the bound of specification section
-  11, the worst 73 cycles after its last message against 16 (mb-1, fn-8).
-  The same messages one every four cycles keep the bound (f4-3).
-- Review row E8 is a listed miss: after a `clk_d2d` reset a waiting reply
-  or an owed done is sent three cycles ahead of this die's link-reset
-  message, against specification section 8.4, because those three
-  registers have only the core reset (mb-2, fn-8 in both `resets` seeds).
-  By the RTL an early done can let the sibling leave its quiet state
-  before the link reset, and a write that it tags then loses its ordering
-  guarantee; no run shows that release. A fix is on branch `e8-reset`:
-  the three registers clear when the link drops, and a done waits while
-  this die's own link-reset message is due. Both `resets` seeds pass with
-  it, the other runs repeat fn-8 line for line (e8-3, e8-4), and the
-  message model finds the early done without the fix and passes every run
-  with it (e8-model-1 to e8-model-4). It is not merged, because the layout
-  of this release carries the RTL of commit a773a47; it waits for the
-  next rebuild.
-- While `limits`, `review` and `resets` fail, the coverage and mutant
-  checks judge nothing. On the tracker branch before those cases they
-  reached 99.81% of lines and 99.52% of branches, and 28 of 30 and 18 of
-  20 mutants (tt-3). Mutant survivors 24, 92 and 105 (tt-3, the
-  concentrator) have no case that shows them; survivor 1 is reached by no
-  legal message (test plan, section 4).
-- The every-run release-bound check measures no completion of the
-  die-link segment while the link is quiet (row E6), and four resets in
-  flight are not shown by the model.
-- Size: 142,912 standard cells (place-15), against the plan's 50,000
-  instances; the specification's section 2 gives the excess by unit. The
-  L starts at 54.8% in the goal's outline, above the planned 53% (own-5),
-  because 53% would need more than the goal's die area. Of three synthesis
-  attempts, flat synthesis reaches 52.7% (util-flat), but the flow's
-  scripts and constraints name hierarchical instances and stop on its
-  netlist; the mapper's area script (57.8%) and the kit's adder map
-  (55.0%) do worse.
-- Machine: the detailed router's resident size peaked at 47.8 GB at 8
-  threads on the 47 GiB machine, with 7 to 8 GiB of the swap file in use
-  (drt-17), so the build still needs the swap file that was added by
-  hand. A cap on the C library's heap arenas did not shrink it
-  (drt-probe-1). From a clean checkout the flow's stages took 296
-  minutes (rel-1) and a full sign-off run 109 to 126 minutes (so-4,
-  so-5), so `make signoff` takes about 7 hours, over the six-hour aim.
-- Release 1.0 has not been cut: rel-1's sign-off step has not run.
-- The first picture is of place-8, before the current outline.
+- Review row E3 is a listed miss: with `d2d_tx_ready` held low and 16
+  acknowledgement messages queued, the `limits` run releases none of eight
+  completions between segments in 3,340 cycles (err-1, and gs-1 at gate
+  level). The hub keeps a sibling in reset from holding `d2d_tx_ready`
+  (integration notes, section 7.2). Three attempts are recorded in its
+  pending row.
+- While `limits` fails, the coverage and mutant checks judge nothing. On
+  commit 631a6a1, before that case, they reached 99.81% of lines and
+  99.52% of branches, and 29 of 30 and 20 of 20 mutants (rn-2, rn-3).
+  Survivors 24, 92 and 105 of an earlier tracker have no case that shows
+  them. The directed cases of counts of three now exercise exact counts,
+  so the stored seven-or-more path is reached only by the cases of review
+  row E10 and the message cases.
+- Layout of the current RTL: not built past the tree stage, and rb-1 was
+  stopped in global routing. The tracker paths of the port stop and the
+  exact counts (-120.6 and -108.2 ps at placement) are likely to need a
+  further RTL change, and the hold buffers reached the flow's limit. The
+  final netlist's gate-level runs, the sign-off run, the own checks and
+  the hand-off views wait for that layout.
+- Tracker regfile clock offsets (-20 ps read, -30 ps write, each within
+  10 ps): no tree built so far lands every pin within the tolerance. At
+  rb-1's tree stage three of eight pins were 15.6 to 18.3 ps off (pending
+  row `clock_offsets`).
+- Start utilization: 62.8% of the L (rb-1) against the plan's 53%. The
+  exact counts and the message copies added about 2,900 um2 of cells to
+  the 54.8% of the earlier RTL (own-5). Of three synthesis attempts on the
+  earlier RTL, flat synthesis reached 52.7% (util-flat), but the flow's
+  scripts name hierarchical instances.
+- Weaknesses of the current RTL, each in specification section 18:
+  messages of one epoch are taken at half the link rate; one tracker's
+  backlog stops every acknowledgement port; a write from the sibling that
+  misses every window is sent back with a foreign tag that is never
+  returned, and one tagged after this die's link-reset message can let a
+  completion pass it if the sibling's done comes first (integration notes,
+  section 7.3); the walk of the closed rows at the end of the quiet state
+  suspends the bound for up to 126 cycles; the completion credit loop has
+  no spare cycle for a bridge that presents a CplD's first beat late; the
+  release-bound argument of section 11 does not cover flagged entries
+  dropped one a cycle or the always-urgent message slot. The message model
+  (`make model`) was not run on the link-reset changes, and the tracker
+  pipeline model still has two-bit counts.
+- Size: 173,818 standard cells after synthesis (rb-1) against the plan's
+  50,000 instances; specification section 2 gives the excess by unit.
+- Machine: on the earlier RTL the detailed router needed 47.8 GB at 8
+  threads with a swap file on the 47 GiB machine (drt-17), and `make
+  signoff` took about 7 hours (rel-1 stages and so-5), over the six-hour
+  aim. The tree stage of the current RTL took 70.8 minutes against 39.4.
+- Release 1.0 has not been cut.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figure and the run that gave it. so-5, own-5 and ho-5 judged the final
-database of drt-17 after ECO eco-12 (RTL of commit a773a47, flow of
-commit 66c43d9). fn-8 ran the function checks on commit 5b3ecde, whose
-bench adds the cases of review rows E8 and E9 to the RTL of commit
-a773a47. `runs/signoff.csv` is written by `signoff run --record` (so-5).
+figure and the run that gave it. Rows of runs so-5, own-5, ho-5, drt-17
+and fn-8 belong to the earlier RTL of commit a773a47 (flow of commit
+66c43d9), and no layout of the current RTL has been judged. `runs/signoff.csv`
+is written by `signoff run --record` (so-5).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Payload per segment | 32 GB/s | 32.00 GB/s | so-5 (`workload`) |
-| Bench runs | all pass | 13 of 17 items (`limits`, `review` and both `resets` seeds fail, review rows E3, E8 and E9, listed misses) | fn-8 |
-| Gate-level runs | all pass | 16 of 24 (`limits`, `review` and both `resets` seeds on both netlists, as at RTL) | fn-8 |
-| Release after the last acknowledgement | 8 cycles (16 after a message) | 73 cycles after a message in the back-to-back messages case (E9); worst 7 cycles over 300 random seeds | fn-8, mb-1, tt-2 |
-| Coverage, lines and branches | 90% | not judged while bench runs fail; 99.81% of lines, 99.52% of branches on the tracker branch | fn-8, tt-3 |
-| Mutants, all and control | 85% | not judged while bench runs fail; 28 of 30, 18 of 20 on the tracker branch | fn-8, tt-3 |
-| Synthesized cells | about 50,000 instances planned | 142,912 | so-5 (synth-10) |
-| Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | so-5 |
-| Starting utilization of the L | 53% | 54.8% | own-5 |
-| Setup at SS | 0 ps | +0.6 ps | so-5 |
-| Hold at SS, TT and FF, both modes | 0 ps | +0.14 ps (FF) | so-5 |
-| Slew and capacitance | 320 ps | no pin over at any corner | so-5 |
-| clk_core skew outside offsets | 80 ps | 64.2 ps | own-5 |
-| clk_core insertion delay | 350 ps | 332.4 ps | own-5 |
-| Tracker regfile clock offsets (read -20 ps, write -30 ps) | within 10 ps of the skew schedule | not measured yet | |
-| clk_core port registers' skew | 50 ps | 24.2 ps at most (SS, TT and FF) | so-5 |
-| Clock-pin slew at TT | 60 ps | 45.9 ps | so-5 |
-| Gray pointers of the message FIFOs | 150 ps bit to bit, delay under 888.9 ps | 32.7 ps bit to bit, worst delay 198.9 ps against 888.9 ps | own-5 |
-| Static IR drop per rail | 3% | VDD 2.35%, VSS 1.44% | so-5 |
-| DRC markers | none | none in the deck's windows | so-5 |
-| Layout against netlist | match | passes | so-5 |
-| Router violations | none | 0 at the router's end; routing check passes (6 of 6) | drt-17, so-5 |
-| Power at the workload | | 82.60 mW at TT (regfiles at 1.5 mW each, estimate) | so-5 |
-| Hold buffers | under 8% of cell area | 6.85% | own-5 |
-| SLVT share of instances | at most 35% | 17.91% | own-5 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 checks pass (bench of commit 3f5e61d) | so-5 |
+| Payload per segment | 32 GB/s | 32.00 GB/s | err-1 (`workload`) |
+| Bench runs | all pass | 16 of 17 items (`limits` fails, review row E3, listed miss) | err-1 |
+| Gate-level runs | all pass | synthesized netlist: 11 of 12 runs (`limits`, as at RTL); final netlist not built | gs-1 |
+| Release after the last acknowledgement | 8 cycles (16 after a message) | worst 6 cycles over 95 seed runs and the directed cases | err-1 |
+| Coverage, lines and branches | 90% | not judged while `limits` fails; 99.81% of lines, 99.52% of branches on commit 631a6a1 | rn-2 |
+| Mutants, all and control | 85% | not judged while `limits` fails; 29 of 30, 20 of 20 on commit 631a6a1 | rn-3 |
+| Synthesized cells | about 50,000 instances planned | 173,818 | rb-1 |
+| Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | rb-1 |
+| Starting utilization of the L | 53% | 62.8% | rb-1 |
+| Setup at SS | 0 ps | -69.9 ps after the tree stage (current RTL); +0.6 ps signed off on the earlier RTL | rb-1, so-5 |
+| Hold at SS, TT and FF, both modes | 0 ps | +0.14 ps (FF), earlier RTL | so-5 |
+| Slew and capacitance | 320 ps | no pin over at any corner, earlier RTL | so-5 |
+| clk_core skew outside offsets | 80 ps | 48.6 ps at the tree stage (current RTL); 64.2 ps routed on the earlier RTL | rb-1, own-5 |
+| clk_core insertion delay | 350 ps | 318.2 ps at the tree stage (current RTL); 332.4 ps routed on the earlier RTL | rb-1, own-5 |
+| Tracker regfile clock offsets (read -20 ps, write -30 ps) | within 10 ps of the skew schedule | three of eight pins 15.6 to 18.3 ps off at the tree stage; routed figure not measured | rb-1 |
+| clk_core port registers' skew | 50 ps | 24.2 ps at most (SS, TT and FF), earlier RTL | so-5 |
+| Clock-pin slew at TT | 60 ps | 45.9 ps, earlier RTL | so-5 |
+| Gray pointers of the message FIFOs | 150 ps bit to bit, delay under 888.9 ps | 32.7 ps bit to bit, worst delay 198.9 ps against 888.9 ps, earlier RTL | own-5 |
+| Static IR drop per rail | 3% | VDD 2.35%, VSS 1.44%, earlier RTL | so-5 |
+| DRC markers | none | none in the deck's windows, earlier RTL | so-5 |
+| Layout against netlist | match | passes, earlier RTL | so-5 |
+| Router violations | none | 0 at the router's end; routing check passes (6 of 6), earlier RTL | drt-17, so-5 |
+| Power at the workload | | 82.60 mW at TT (regfiles at 1.5 mW each, estimate), earlier RTL | so-5 |
+| Hold buffers | under 8% of cell area | 6.85%, earlier RTL; 9,639 buffers at the tree stage of the current RTL | own-5, rb-1 |
+| SLVT share of instances | at most 35% | 17.91% routed on the earlier RTL; 29.2% after synthesis of the current RTL | own-5, rb-1 |
+| Full sign-off | SIGNOFF PASS | not run on the current RTL; SIGNOFF OPEN, 24 checks pass, on the earlier RTL | so-5 |
 
 ## Use
 

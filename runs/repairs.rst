@@ -95,14 +95,14 @@ reset. An arrival whose epoch is not pending, or whose count reads zero,
 is now counted and dropped where it arrives. The config run gained three
 cases, read 40 cycles after each event.
 
-==================================================  ========  ====  ====
-Case                                                Expected  tr-1  tr-2
-==================================================  ========  ====  ====
-retired epoch beside a live acknowledgement         1         0     1
-sibling counters acknowledged again by message      6         0     6
-counters whose last acknowledgement emptied a count 12        8     12
-after a core reset, epochs not pending              12        11    12
-==================================================  ========  ====  ====
+====================================================  ========  ====  ====
+Case                                                  Expected  tr-1  tr-2
+====================================================  ========  ====  ====
+retired epoch beside a live acknowledgement           1         0     1
+sibling counters acknowledged again by message        6         0     6
+counters whose last acknowledgement emptied a count   12        8     12
+after a core reset, epochs not pending                12        11    12
+====================================================  ========  ====  ====
 
 4. Merged RTL
 =============

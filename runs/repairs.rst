@@ -230,6 +230,8 @@ at RTL (review row E3), and the final netlist's items stopped with "there
 is no file" because no final database exists. With the pending list
 naming that item, the same check read OPEN (run gs-1p).
 
-The run was stopped in global routing at the end of the session (section
-7 gives what it reached), and its databases carry the RTL of commit
-08b10dd, so the next rebuild starts again from synthesis.
+Global routing of the repaired tree ended without overflow in 24.9
+minutes (6.6 GB), at 43.2% of the resources (M2 61.5%, M3 62.5%) and
+1,946,979 um of wire. The run was stopped at the start of the repair after
+global routing, at the end of the session. Its databases carry the RTL of
+commit 08b10dd, so the next rebuild starts again from synthesis.

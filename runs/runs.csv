@@ -137,3 +137,4 @@ rb-1 place,placement of commit 08b10dd (start utilization 62.8%; trial route wit
 rb-1 cts,tree stage of rb-1 (insertion 269.6 to 318.2 ps; skew 48.6 ps; three of eight tracker pins more than 10 ps off the schedule; 9639 hold buffers at the flow's limit),-69.9,-54612.6,-0.369,,,,,repairs.rst
 gs-1,gate-level runs of rb-1's synthesized netlist (11 of 12 synth runs pass from all four start states; test=limits fails as at RTL; final netlist absent),,,,,,,,repairs.rst
 gs-1p,gatesim of gs-1 again with the pending row of the absent final netlist (OPEN; every failing item listed),,,,,,,,repairs.rst
+rb-1 grt,global route of rb-1's tree (no overflow; 43.2% of the resources; stopped at the start of the repair),,,,,0,,,,repairs.rst

@@ -26,8 +26,7 @@ over the L, without cell outlines.
 ## Status
 
 The block is **not signed off**. Each figure below names its run, whose
-record in `runs/` gives its commit. The figures of this section were
-written at commit cb5c4c0.
+record in `runs/` gives its commit.
 
 The RTL of commit 86b8ac1 carries the repairs of ordering across link
 resets, handshake liveness, release rate and bound, and the underflow
@@ -39,9 +38,9 @@ last acknowledgement (err-1).
 
 No layout of this RTL has been finished or judged by `signoff`. Run rb-1
 built the RTL of commit 08b10dd, one timing change earlier, through the
-tree stage: 173,818 cells at 62.8% of the L, no overflow in the trial
-global route, setup -69.9 ps on 1,824 endpoints after the tree's repair,
-and 9,639 hold buffers at the flow's limit (record Repairs of ordering,
+tree stage and global routing: 173,818 cells at 62.8% of the L, setup
+-69.9 ps on 1,824 endpoints after the tree's repair, 9,639 hold buffers
+at the flow's limit, and a global route without overflow (record Repairs of ordering,
 liveness and rate, section 6). Its worst paths lie inside the trackers,
 in the port stop and the exact counts. The layout, timing and power rows
 of the table below therefore still give the earlier RTL (commit a773a47,
@@ -88,8 +87,8 @@ Open, each with its reason:
   them. The directed cases of counts of three now exercise exact counts,
   so the stored seven-or-more path is reached only by the cases of review
   row E10 and the message cases.
-- Layout of the current RTL: not built past the tree stage, and rb-1 was
-  stopped in global routing. The tracker paths of the port stop and the
+- Layout of the current RTL: rb-1 was stopped after global routing,
+  before its repair. The tracker paths of the port stop and the
   exact counts (-120.6 and -108.2 ps at placement) are likely to need a
   further RTL change, and the hold buffers reached the flow's limit. The
   final netlist's gate-level runs, the sign-off run, the own checks and

@@ -46,3 +46,20 @@ A signal layer above M7 in the settings failed the routing rule.
 
 Scan chains are not stitched yet, so the check holds no chain rule. Signal
 wires are judged only once a routed database is given to it.
+
+Listed misses (fc-rb1, fc-rb1-bad)
+==================================
+
+The rule check now reads ``signoff/pending``: a failing rule whose name is
+listed there as ``floorplan_NAME`` prints OPEN and does not fail the check,
+as sign-off treats its own rows. On rb-1's placed database (RTL of commit
+08b10dd) run fc-rb1 printed the lines below and ended with status 0.
+
+.. code-block:: text
+
+   OPEN utilization: 65.4% of the L's core (43800 um2), plan 53% +- 7 points (listed in signoff/pending)
+   18 passed, 1 open, 0 failed
+
+Run fc-rb1-bad repeated it with ``CHECK_PENDING`` naming a copy of the
+list without that row: the rule printed FAIL, the summary "18 passed, 0
+open, 1 failed", and the check ended with status 1.

@@ -138,3 +138,5 @@ rb-1 cts,tree stage of rb-1 (insertion 269.6 to 318.2 ps; skew 48.6 ps; three of
 gs-1,gate-level runs of rb-1's synthesized netlist (11 of 12 synth runs pass from all four start states; test=limits fails as at RTL; final netlist absent),,,,,,,,repairs.rst
 gs-1p,gatesim of gs-1 again with the pending row of the absent final netlist (OPEN; every failing item listed),,,,,,,,repairs.rst
 rb-1 grt,global route of rb-1's tree (no overflow; 43.2% of the resources; stopped at the start of the repair),,,,,0,,,,repairs.rst
+fc-rb1,floorplan rules on rb-1's placed database with the utilization row listed (18 pass; utilization 65.4% open; status 0),,,,,,,,floorplan_check.rst
+fc-rb1-bad,fc-rb1 with a pending list without the utilization row (utilization fails; status 1),,,,,,,,floorplan_check.rst

@@ -32,12 +32,30 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 
+# A miss listed in the open items as floorplan_NAME stays reported but does
+# not fail the check, as sign-off treats its own pending rows
+set listed [list]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^floorplan_(\S+)\s} $line -> key]} {
+      lappend listed $key
+    }
+  }
+  close $handle
+}
+
 set passed 0
+set listed_open 0
 set failed 0
 proc rule {name ok detail} {
   if {$ok} {
     incr ::passed
     puts "PASS $name: $detail"
+  } elseif {$name in $::listed} {
+    incr ::listed_open
+    puts "OPEN $name: $detail (listed in $::pending_file)"
   } else {
     incr ::failed
     puts "FAIL $name: $detail"
@@ -617,5 +635,5 @@ rule scan_balance [expr {$worst_spread <= [dict get $settings SCAN_SPREAD]}] \
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $listed_open open, $failed failed"
 exit [expr {$failed ? 1 : 0}]

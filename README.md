@@ -97,7 +97,10 @@ Open, each with its reason:
   10 ps): no tree built so far lands every pin within the tolerance. At
   rb-1's tree stage three of eight pins were 15.6 to 18.3 ps off (pending
   row `clock_offsets`).
-- Start utilization: 62.8% of the L (rb-1) against the plan's 53%. The
+- Start utilization: 62.8% of the L (rb-1) against the plan's 53%, and
+  65.4% of the L's core after placement against the floorplan rule's
+  53% +- 7 points, listed as `floorplan_utilization` so that the rule
+  prints OPEN in CI (fc-rb1). The
   exact counts and the message copies added about 2,900 um2 of cells to
   the 54.8% of the earlier RTL (own-5). Of three synthesis attempts on the
   earlier RTL, flat synthesis reached 52.7% (util-flat), but the flow's
@@ -173,7 +176,7 @@ is written by `signoff run --record` (so-5).
 | `make place-report` | timing, area, a trial global route and the picture of the placed block |
 | `make final-picture` | the picture of the final database (`runs/final.png`) |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the floorplan and scan-chain rules on the placed database |
+| `make check-floorplan` | the floorplan and scan-chain rules on the placed database; a rule listed in `signoff/pending` as `floorplan_NAME` prints OPEN and does not fail |
 | `make own-checks` | the project's clock, Gray-pointer, cell-share, utilization, reset and scan-shift checks on the final database and netlist; `make test-own-checks` shows each failing on a bad input |
 | `make signoff` | rebuilds to GDS, then runs `signoff` in full with the own checks beside it, and prints the wall time and peak memory of every step (`scripts/stage_times.py`; outside CI) |
 | `make handoff` | the hand-off views (GDS, LEF, netlist, SPEF, SDC, Liberty) in `build/handoff/` from the final database named by `HANDOFF_ODB`, `HANDOFF_GDS` and `HANDOFF_NETLIST` (19 minutes one session at a time, ho-5) |

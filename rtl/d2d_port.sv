@@ -252,6 +252,7 @@ module d2d_port
   // Link-reset handshake
   // --------------------------------------------------------------------------
   logic [INSIDE_W-1:0]  sibling_inside;
+  logic [SEGMENTS-1:0]  sibling_tagged_seen;
   logic [SEGMENTS-1:0]  sibling_sent_seen;
   logic [SEGMENTS-1:0]  foreign_sent_seen;
   logic [FOREIGN_W-1:0] foreign_open;
@@ -322,7 +323,8 @@ module d2d_port
   // a write from the sibling is presented at the die-link port, because one
   // that arrived ahead of the sibling's message may not be taken yet, and
   // while a link-reset message or reply is pending, which must go first.
-  assign announce_ready = announce_pending && !link_event && !link_reset && (sibling_inside == '0);
+  assign announce_ready = announce_pending && !link_event && !link_reset
+                       && (sibling_inside == '0) && (sibling_tagged_seen == '0);
   assign done_ready     = done_owed && !announce_pending && (foreign_open == '0) && !foreign_waiting;
   assign control_due    = link_up && (announce_ready || done_ready) && (tx_free > (INDEX_W+1)'(TX_RESERVE));
   assign announce       = control_due && announce_ready && !message_valid;
@@ -350,19 +352,24 @@ module d2d_port
   // never acknowledged on this die, so it is done with when it leaves.
   // Writes leaving an egress are counted a cycle late, because their ready
   // inputs cross the die in the same cycle; the handshake messages then
-  // wait one cycle longer.
+  // wait one cycle longer. Writes tagged at the ingresses are counted a
+  // cycle late too, since the ingresses lie across the die, and the
+  // link-reset message also waits for the registered tags, so it never
+  // passes a write that is not counted yet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sibling_inside    <= '0;
-      sibling_sent_seen <= '0;
-      foreign_sent_seen <= '0;
-      foreign_open      <= '0;
+      sibling_inside      <= '0;
+      sibling_tagged_seen <= '0;
+      sibling_sent_seen   <= '0;
+      foreign_sent_seen   <= '0;
+      foreign_open        <= '0;
     end else begin
-      sibling_sent_seen <= sibling_sent;
-      foreign_sent_seen <= foreign_sent;
-      sibling_inside    <= sibling_inside + INSIDE_W'(count_ones(sibling_tagged))
-                         - INSIDE_W'(count_ones(sibling_sent_seen));
-      foreign_open      <= foreign_next[FOREIGN_W+1] ? '0 : foreign_next[FOREIGN_W-1:0];
+      sibling_tagged_seen <= sibling_tagged;
+      sibling_sent_seen   <= sibling_sent;
+      foreign_sent_seen   <= foreign_sent;
+      sibling_inside      <= sibling_inside + INSIDE_W'(count_ones(sibling_tagged_seen))
+                           - INSIDE_W'(count_ones(sibling_sent_seen));
+      foreign_open        <= foreign_next[FOREIGN_W+1] ? '0 : foreign_next[FOREIGN_W-1:0];
     end
   end
 

@@ -96,20 +96,6 @@ module tracker
                + (DECREMENT_W'(bits[2]) + DECREMENT_W'(bits[3]));
   endfunction
 
-  // Equal epochs among the slots of one message, pair (k, m) for k < m
-  function automatic logic [PAIRS-1:0] slot_pairs(
-    input logic [MESSAGE_SLOTS-1:0][EPOCH_W-1:0] epochs
-  );
-    int pair;
-    pair = 0;
-    for (int k = 0; k < MESSAGE_SLOTS; k++) begin
-      for (int m = k + 1; m < MESSAGE_SLOTS; m++) begin
-        slot_pairs[pair] = epochs[k] == epochs[m];
-        pair++;
-      end
-    end
-  endfunction
-
   // First waiting slot of a message, the slots that share its epoch and
   // their number
   function automatic logic [EPOCH_W+MESSAGE_SLOTS+DECREMENT_W-1:0] slot_pick(
@@ -259,6 +245,19 @@ module tracker
     ack_tag <= ack_in_tag;
   end
 
+  // Each port's epoch is also registered decoded, so that the flag
+  // look-ups and the count array start from flops instead of decoding
+  // behind the port registers
+  logic [SEGMENTS-1:0][EPOCHS/8-1:0]      ack_group;
+  logic [SEGMENTS-1:0][7:0]               ack_index;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < SEGMENTS; p++) begin
+      ack_group[p] <= group_of(ack_in_tag[p][TAG_EPOCH_LSB +: EPOCH_W]);
+      ack_index[p] <= index_of(ack_in_tag[p][TAG_EPOCH_LSB +: EPOCH_W]);
+    end
+  end
+
   // ==========================================================================
   // Source queues
   // ==========================================================================
@@ -274,7 +273,6 @@ module tracker
   logic [SOURCES-1:0]                   taken;
 
   logic [SEGMENTS-1:0]                  port_arrive;
-  logic [SEGMENTS-1:0][EPOCH_W-1:0]     port_arrive_epoch;
   logic [SEGMENTS-1:0][SEGMENT_W-1:0]   arrive_dest;
   logic [SEGMENTS-1:0][SEGMENT_W-1:0]   head_dest;
   logic [SEGMENTS-1:0]                  head_live;
@@ -334,13 +332,12 @@ module tracker
     assign ack_epoch    = arrive_entry[EPOCH_W-1:0];
 
     assign port_arrive[p]       = arrive;
-    assign port_arrive_epoch[p] = ack_epoch;
     assign arrive_dest[p]       = arrive_entry[EPOCH_W +: SEGMENT_W];
     assign head_dest[p]         = head_entry[EPOCH_W +: SEGMENT_W];
 
     // Flag lookups
-    assign arrive_group    = group_of(ack_epoch);
-    assign arrive_index    = index_of(ack_epoch);
+    assign arrive_group    = ack_group[p];
+    assign arrive_index    = ack_index[p];
     for (genvar b = 0; b < COUNT_W; b++) begin : count_lookup
       assign arrive_count[b] = flag_lookup(arrive_group, arrive_index, count_bits[b]);
     end
@@ -546,24 +543,73 @@ module tracker
     end
   end
 
+  // Arrival matches
+  // Every pair of arrivals (ports and message slots) compares its epochs
+  // from a copy of the epochs kept for that alone, away from the fan-out of
+  // the port and message copy registers. The copy is kept inverted, so that
+  // synthesis does not merge it with them.
+  logic [ARRIVALS-1:0][EPOCH_W-1:0]  match_epoch_n;
+  logic [ARRIVALS-1:0][ARRIVALS-1:0] arrive_match;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < SEGMENTS; p++) begin
+      match_epoch_n[p] <= ~ack_in_tag[p][TAG_EPOCH_LSB +: EPOCH_W];
+    end
+    if (remote_valid) begin
+      for (int k = 0; k < MESSAGE_SLOTS; k++) begin
+        match_epoch_n[SEGMENTS+k] <= ~remote_slot_tag[k][TAG_EPOCH_LSB +: EPOCH_W];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ARRIVALS; i++) begin
+      for (int j = 0; j < ARRIVALS; j++) begin
+        arrive_match[i][j] = (j != i) && (match_epoch_n[i] == match_epoch_n[j]);
+      end
+    end
+  end
+
+  // The message copy keeps its epochs decoded as well
+  logic [MESSAGE_SLOTS-1:0][EPOCHS/8-1:0] copy_group;
+  logic [MESSAGE_SLOTS-1:0][7:0]          copy_index;
+
+  always_ff @(posedge clk) begin
+    if (remote_valid) begin
+      for (int k = 0; k < MESSAGE_SLOTS; k++) begin
+        copy_group[k] <= group_of(remote_slot_tag[k][TAG_EPOCH_LSB +: EPOCH_W]);
+        copy_index[k] <= index_of(remote_slot_tag[k][TAG_EPOCH_LSB +: EPOCH_W]);
+      end
+    end
+  end
+
   for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : slot_decode
     logic [EPOCHS/8-1:0] group;
     logic [7:0]          index;
 
+    assign group                = copy_group[k];
+    assign index                = copy_index[k];
     assign slot_counted[k]      = copy_valid
                                && copy_slot_valid[k]
                                && (copy_slot_tag[k][TAG_SOURCE_LSB +: SEGMENT_W] == OWN)
                                && (copy_slot_tag[k][TAG_DEST_LSB +: SEGMENT_W] == OWN);
     assign slot_arrive_epoch[k] = copy_slot_tag[k][TAG_EPOCH_LSB +: EPOCH_W];
-    assign group                = group_of(slot_arrive_epoch[k]);
-    assign index                = index_of(slot_arrive_epoch[k]);
     assign slot_void[k]         = flag_lookup(group, index, zero_flags)
                                || (EPOCH_W'(slot_arrive_epoch[k] - oldest) > open_span);
     assign slot_needs[k]        = flag_lookup(group, index, many_flags);
     assign slot_arrive[k]       = slot_counted[k] && !slot_void[k] && !link_flip;
   end
 
-  assign slot_arrive_pairs = slot_pairs(slot_arrive_epoch);
+  always_comb begin
+    int pair;
+    pair = 0;
+    for (int k = 0; k < MESSAGE_SLOTS; k++) begin
+      for (int m = k + 1; m < MESSAGE_SLOTS; m++) begin
+        slot_arrive_pairs[pair] = arrive_match[SEGMENTS+k][SEGMENTS+m];
+        pair++;
+      end
+    end
+  end
 
   assign remote_stored     = remote_count != '0;
   assign head_remaining    = head_mask & ~slot_group;
@@ -1135,54 +1181,47 @@ module tracker
 
   // Every arriving acknowledgement lowers its epoch's count in its own cycle,
   // straight from the ack registers and apart from the row-update service.
-  // Arrivals that share an epoch are found by pairwise compares, and each
-  // carries their number, so an epoch takes it from any one of them.
+  // Arrivals that share an epoch are found by the registered pairwise
+  // matches, and each carries their number, so an epoch takes it from any
+  // one of them.
   logic [ARRIVALS-1:0]                            arrive_valid;
-  logic [ARRIVALS-1:0][EPOCH_W-1:0]               arrive_epoch;
+  logic [ARRIVALS-1:0][EPOCHS/8-1:0]              arrival_group;
+  logic [ARRIVALS-1:0][7:0]                       arrival_index;
   logic [EPOCHS/8-1:0][COUNT_W-1:0][ARRIVALS-1:0] group_size;
   logic [7:0][ARRIVALS-1:0]                       index_arrive;
 
   always_comb begin
     for (int p = 0; p < SEGMENTS; p++) begin
       arrive_valid[p] = port_arrive[p];
-      arrive_epoch[p] = port_arrive_epoch[p];
+      arrival_group[p] = ack_group[p];
+      arrival_index[p] = ack_index[p];
     end
     for (int k = 0; k < MESSAGE_SLOTS; k++) begin
       arrive_valid[SEGMENTS+k] = slot_counted[k];
-      arrive_epoch[SEGMENTS+k] = slot_arrive_epoch[k];
+      arrival_group[SEGMENTS+k] = copy_group[k];
+      arrival_index[SEGMENTS+k] = copy_index[k];
     end
   end
 
   for (genvar i = 0; i < ARRIVALS; i++) begin : arrival
-    logic [ARRIVALS-1:0] same;
+    logic [ARRIVALS-1:0]    same;
+    logic [DECREMENT_W-1:0] others;
 
-    for (genvar j = 0; j < ARRIVALS; j++) begin : pair
-      if (j == i) begin : self
-        assign same[j] = 1'b0;
-      end else begin : other
-        assign same[j] = arrive_valid[j] && (arrive_epoch[j] == arrive_epoch[i]);
-      end
-    end
-
-    always_comb begin
-      logic [COUNT_W:0] size;
-      size = (COUNT_W+1)'(1);
-      for (int j = 0; j < ARRIVALS; j++) begin
-        size = size + (COUNT_W+1)'(same[j]);
-      end
-      arrive_size[i] = size[COUNT_W] ? MANY : size[COUNT_W-1:0];
-    end
+    // Ports and slots are counted apart, four at a time
+    assign same   = arrive_valid & arrive_match[i];
+    assign others = count_four(same[SEGMENTS-1:0]) + count_four(same[ARRIVALS-1:SEGMENTS]);
+    assign arrive_size[i] = (others >= DECREMENT_W'(MANY - 1'b1)) ? MANY : COUNT_W'(others + 1'b1);
 
     for (genvar h = 0; h < EPOCHS / 8; h++) begin : high
       logic group_hit;
-      assign group_hit = arrive_valid[i] && (arrive_epoch[i][EPOCH_W-1:3] == (EPOCH_W-3)'(h));
+      assign group_hit = arrive_valid[i] && arrival_group[i][h];
       for (genvar b = 0; b < COUNT_W; b++) begin : size_bit
         assign group_size[h][b][i] = group_hit && arrive_size[i][b];
       end
     end
 
     for (genvar l = 0; l < 8; l++) begin : low
-      assign index_arrive[l][i] = arrive_epoch[i][2:0] == 3'(l);
+      assign index_arrive[l][i] = arrival_index[i][l];
     end
   end
 

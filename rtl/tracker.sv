@@ -250,11 +250,20 @@ module tracker
   // behind the port registers
   logic [SEGMENTS-1:0][EPOCHS/8-1:0]      ack_group;
   logic [SEGMENTS-1:0][7:0]               ack_index;
+  logic [SEGMENTS-1:0][EPOCH_W-1:0]       age_epoch_n;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < SEGMENTS; p++) begin
       ack_group[p] <= group_of(ack_in_tag[p][TAG_EPOCH_LSB +: EPOCH_W]);
       ack_index[p] <= index_of(ack_in_tag[p][TAG_EPOCH_LSB +: EPOCH_W]);
+    end
+  end
+
+  // The age order and the pending test take their own inverted copy of the
+  // port epochs, so that synthesis keeps it apart from the port registers
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < SEGMENTS; p++) begin
+      age_epoch_n[p] <= ~ack_in_tag[p][TAG_EPOCH_LSB +: EPOCH_W];
     end
   end
 
@@ -269,6 +278,7 @@ module tracker
   // message of the sibling-die queue
   logic [SOURCES-1:0]                   source_valid;
   logic [SOURCES-1:0][EPOCH_W-1:0]      source_epoch;
+  logic [SOURCES-1:0][EPOCH_W-1:0]      source_age;
   logic [SOURCES-1:0]                   source_urgent;
   logic [SOURCES-1:0]                   taken;
 
@@ -296,6 +306,7 @@ module tracker
     logic                                store;
     logic [ENTRY_W-1:0]                  arrive_entry;
     logic [EPOCH_W-1:0]                  ack_epoch;
+    logic [EPOCH_W-1:0]                  age_epoch;
     logic [QUEUE_DEPTH-1:0][ENTRY_W:0]   entries;
     logic [ENTRY_W:0]                    stored_entry;
     logic [ENTRY_W-1:0]                  head_entry;
@@ -342,7 +353,8 @@ module tracker
       assign arrive_count[b] = flag_lookup(arrive_group, arrive_index, count_bits[b]);
     end
     assign head_zero       = flag_lookup(head_group, head_index, zero_flags);
-    assign arrive_urgent   = arrive_count == MANY && ack_epoch != open_epoch;
+    assign age_epoch       = ~age_epoch_n[p];
+    assign arrive_urgent   = arrive_count == MANY && age_epoch != open_epoch;
     assign head_urgent     = (head_needs || count > (QUEUE_W+1)'(1)) && head_entry[EPOCH_W-1:0] != open_epoch;
 
     // An acknowledgement of an epoch outside oldest-open to the open epoch,
@@ -350,7 +362,7 @@ module tracker
     // as an underflow here and never reaches a row, since rows of unused
     // epochs keep their power-up contents and finished rows keep a stale
     // total.
-    assign arrive_pending = EPOCH_W'(ack_epoch - oldest) <= open_span;
+    assign arrive_pending = EPOCH_W'(age_epoch - oldest) <= open_span;
     assign arrive_void    = arrive_count == '0 || !arrive_pending;
     assign port_live[p]   = arrive && !arrive_void;
 
@@ -373,9 +385,11 @@ module tracker
 
     assign source_valid[p]        = arrive_first && !sweep_active;
     assign source_epoch[p]        = ack_epoch;
+    assign source_age[p]          = age_epoch;
     assign source_urgent[p]       = arrive_urgent;
     assign source_valid[HEADS+p]  = head_live[p] && !arrive_first && !sweep_active;
     assign source_epoch[HEADS+p]  = head_entry[EPOCH_W-1:0];
+    assign source_age[HEADS+p]    = head_entry[EPOCH_W-1:0];
     assign source_urgent[HEADS+p] = head_urgent;
 
     // Queue
@@ -700,6 +714,7 @@ module tracker
 
   assign source_valid[SLOT]  = remote_stored && !link_flip && !slot_dropped && !sweep_active;
   assign source_epoch[SLOT]  = slot_epoch;
+  assign source_age[SLOT]    = slot_epoch;
   assign source_urgent[SLOT] = slot_epoch != open_epoch;
 
   // Urgent sources come first: an arrival whose count reads seven or more,
@@ -711,14 +726,14 @@ module tracker
   // lookups, and the urgent flags meet it in the last gates.
   always_comb begin
     for (int x = 0; x < SOURCES; x++) begin
-      not_wrapped[x] = source_epoch[x] >= oldest;
+      not_wrapped[x] = source_age[x] >= oldest;
     end
     for (int x = 0; x < SOURCES; x++) begin
       for (int y = 0; y < SOURCES; y++) begin
         if (not_wrapped[x] != not_wrapped[y]) begin
           older[x][y] = not_wrapped[x];
         end else begin
-          older[x][y] = source_epoch[x] <= source_epoch[y];
+          older[x][y] = source_age[x] <= source_age[y];
         end
       end
     end

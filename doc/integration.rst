@@ -140,6 +140,8 @@ Input                            Logic before the first register
                                  FIFO, and ``segN_in_beat_ready``
 ``segN_ack_valid``               gate with ``segN_ack_ready`` into the port
                                  register and the trackers' copies
+``segN_ack_tag[7:1]``            the trackers' epoch decode and the inverters
+                                 of their two inverted epoch copies
 ``segN_out_hdr_ready``           egress header take, load enables of the header
                                  port register and skid entry, the side queue's
                                  read-wait flags, and the counts of writes for

@@ -251,7 +251,11 @@ all four segment ports from the segment ports, as the ingresses load theirs,
 and sees the four slots of each received message. It keeps those
 acknowledgements whose tag names its segment as source. The copies sit with
 the trackers at the centre, so the wire from each segment's pins is taken in
-the port cycle and the concentrator starts from flip-flops beside it. Each
+the port cycle and the concentrator starts from flip-flops beside it. Beside
+each copy the tracker registers the epoch decoded for the flag lookups, an
+inverted copy of the epoch for the age order and the pending test, and
+another for the epoch matches between arrivals (section 4.4), so that none
+of them loads the port register. Each
 kept acknowledgement lowers its epoch's outstanding count in the cycle its
 register is valid (section 4.4). Its row update is then served by the
 concentrator, or waits for it in a source queue of five entries for its
@@ -348,7 +352,9 @@ been written. Only the sweep at the end of a link reset's quiet state
 
 The 3-bit outstanding count of an epoch means 0 to 6 writes exactly, and 7
 means seven or more. An increment raises it and saturates at 7. A decrement
-lowers an exact count exactly and leaves 7 at 7. While an epoch is open its
+lowers an exact count exactly and leaves 7 at 7. The acknowledgements of one
+cycle that share an epoch, at the ports and in the message slots, lower its
+count together by their number. While an epoch is open its
 count reads 7. The count is loaded from the total of the four counters when
 the epoch's closing row settles and whenever its row is in the row register,
 and a counter above 15 is taken as seven. A row total misses the
@@ -757,10 +763,11 @@ reset, until the sibling's link-reset done arrives. While the link is quiet:
 
 The link-reset message, or the reply, is queued only once every write to the
 sibling tagged before the link reset has left the die-link egress. A counter
-of such writes in the block is raised at tagging and lowered when a posted
-write for the sibling, known by its tag, is taken at any egress. A write
-routed before a change of DIE_LINK leaves through the old die-link egress
-and is counted there. The counter needs 5 bits, because at most 4 x 4 posted
+of such writes in the block is raised a cycle after tagging and lowered a
+cycle after a posted write for the sibling, known by its tag, is taken at
+any egress. The message also waits while a tagged write is on its way to
+the counter. A write routed before a change of DIE_LINK leaves through the
+old die-link egress and is counted there. The counter needs 5 bits, because at most 4 x 4 posted
 entries and the egress port and skid registers can hold them.
 
 A die that receives a link-reset message or a reply owes the sibling a done.

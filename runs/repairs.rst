@@ -235,3 +235,56 @@ minutes (6.6 GB), at 43.2% of the resources (M2 61.5%, M3 62.5%) and
 1,946,979 um of wire. The run was stopped at the start of the repair after
 global routing, at the end of the session. Its databases carry the RTL of
 commit 08b10dd, so the next rebuild starts again from synthesis.
+
+7. Tracker arrivals from registered decodes (rb-2)
+==================================================
+
+rb-1's placement failed 1,885 ``clk_core`` endpoints, all but 37 inside the
+trackers, and every tracker path began at the port registers' tags. Each
+epoch bit of ``ack_tag`` drove the pairwise epoch compares of the count
+array, the epoch decode of the flag look-ups and the concentrator's age
+order, and took 180 to 280 ps of buffering before its first gate. The worst
+count-array path ran 540 ps from the tag to the end of the pairwise
+compares and the count adder. Commits f434f5a and b9b05ca register the
+port epochs decoded beside the port registers, keep the message copy's
+epochs decoded, compare the pairs of arrivals from an inverted copy of the
+epochs kept for that alone, and give the age order and the pending test a
+second inverted copy. The d2d port counts the tagged sibling writes a
+cycle late, and the link-reset message waits for the registered tags too,
+so the handshake is cycle for cycle unchanged. Each tracker gains 276 flops.
+
+The bench runs of these commits (pre-1 on f434f5a without the age copy,
+pre-3 with it) passed 16 of 17 items, with ``limits`` failing as before
+(review row E3). The seed sweep of section 5 passed 95 of 95 runs on each
+of the three binaries, with the worst release 6 cycles after the last
+acknowledgement.
+
+Rebuild rb-2 starts from synthesis on commit b9b05ca at the flow's
+pinned thread counts. The table compares it with rb-1 at placement, with
+ideal clocks and placement parasitics at SS.
+
+===========================  ==============  ==============
+Figure                       rb-1            rb-2
+===========================  ==============  ==============
+standard cells               173,818         170,897
+cell area                    22,615.6 um2    22,737.2 um2
+flops                        26,604          27,620
+SLVT share                   29.2%           28.2%
+start utilization of the L   62.8%           63.3%
+worst setup slack            -220.4 ps       -105.0 ps
+failing endpoints            1,885           1,173
+total negative slack         -73.4 ns        -24.2 ns
+===========================  ==============  ==============
+
+The worst rb-2 paths still lie in tracker 3 (445 endpoints, -105.0 ps),
+from the decoded index through the flag look-up, the rank and the row
+decrement. The index register drives the look-ups of all 16 groups and
+three count bits and takes three buffer levels (165 ps). The other groups
+are ingress 3 to the switch (337 endpoints, -75.8 ps), which the repair
+after the tree closed on earlier placements, and seven input paths from
+``segN_ack_tag`` into tracker 3's epoch decode (-18.3 ps) behind a long
+input wire and a small inverter.
+
+The trial global route of the placed block ended without overflow, at
+38.9% of the routing resources (M2 52.5%, M3 56.1%) and 1,742,166 um of
+wire.

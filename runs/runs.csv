@@ -140,3 +140,6 @@ gs-1p,gatesim of gs-1 again with the pending row of the absent final netlist (OP
 rb-1 grt,global route of rb-1's tree (no overflow; 43.2% of the resources; stopped at the start of the repair),,,,,0,,,,repairs.rst
 fc-rb1,floorplan rules on rb-1's placed database with the utilization row listed (18 pass; utilization 65.4% open; status 0),,,,,,,,floorplan_check.rst
 fc-rb1-bad,fc-rb1 with a pending list without the utilization row (utilization fails; status 1),,,,,,,,floorplan_check.rst
+pre-1,bench of commit f434f5a (tracker arrivals from registered decodes and compares; 16 of 17; test=limits as before; 95 seed runs pass at worst 6 cycles),,,,,,,,repairs.rst
+pre-3,bench of commit b9b05ca (age order from its own epoch copy; 16 of 17; test=limits as before; 95 seed runs pass at worst 6 cycles),,,,,,,,repairs.rst
+rb-2 place,placement of commit b9b05ca (start utilization 63.3%; trial route without overflow at 38.9%),-105.0,-24209.0,,0,,22737,170897,repairs.rst

@@ -288,3 +288,29 @@ input wire and a small inverter.
 The trial global route of the placed block ended without overflow, at
 38.9% of the routing resources (M2 52.5%, M3 56.1%) and 1,742,166 um of
 wire.
+
+The tree stage took 48.8 minutes (6.1 GB peak), against 70.8 for rb-1.
+Its report at SS, M5 estimate of the clock wires:
+
+.. code-block:: text
+
+   clk_core all  registers  26395  insertion  260.6 to  314.8 ps  skew  54.2 ps
+   clk_d2d  all  registers   1025  insertion  180.0 to  191.5 ps  skew  11.5 ps
+   u_tracker3/u_counters/u_macro/wclk       offset   27.1 ps early  scheduled  30.0
+   u_tracker3/u_counters/u_macro/rclk       offset   12.5 ps early  scheduled  20.0
+   u_tracker2/u_counters/u_macro/wclk       offset   27.5 ps early  scheduled  30.0
+   u_tracker2/u_counters/u_macro/rclk       offset   12.6 ps early  scheduled  20.0
+   u_tracker1/u_counters/u_macro/wclk       offset    8.5 ps early  scheduled  30.0
+   u_tracker1/u_counters/u_macro/rclk       offset    8.9 ps early  scheduled  20.0
+   u_tracker0/u_counters/u_macro/wclk       offset   11.3 ps early  scheduled  30.0
+   u_tracker0/u_counters/u_macro/rclk       offset   11.6 ps early  scheduled  20.0
+   Setup at SS   wns   -56.3 ps  tns    -6428.0 ps  failing 516  (before repair -146.9, -86308.0, 3161)
+   Hold at FF    wns   -59.1 ps  tns    -1004.2 ps  failing 45  (before repair -95.3, -269859.4, 15837)
+   Hold buffers  9212
+
+Setup repair left 516 failing endpoints (-6.4 ns in all) against rb-1's
+1,824 (-54.6 ns). Hold repair stopped at the flow's buffer limit
+(RSZ-0060) after 9,212 buffers, this time with 45 endpoints left at FF;
+the repair after global routing has a limit of its own. Three tracker pins
+miss the schedule by more than 10 ps (tracker 1 write 21.5 ps and read
+11.1 ps, tracker 0 write 18.7 ps), all late.

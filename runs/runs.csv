@@ -143,3 +143,4 @@ fc-rb1-bad,fc-rb1 with a pending list without the utilization row (utilization f
 pre-1,bench of commit f434f5a (tracker arrivals from registered decodes and compares; 16 of 17; test=limits as before; 95 seed runs pass at worst 6 cycles),,,,,,,,repairs.rst
 pre-3,bench of commit b9b05ca (age order from its own epoch copy; 16 of 17; test=limits as before; 95 seed runs pass at worst 6 cycles),,,,,,,,repairs.rst
 rb-2 place,placement of commit b9b05ca (start utilization 63.3%; trial route without overflow at 38.9%),-105.0,-24209.0,,0,,22737,170897,repairs.rst
+rb-2 cts,tree stage of rb-2 (insertion 260.6 to 314.8 ps; skew 54.2 ps; three of eight tracker pins more than 10 ps off the schedule; 9212 hold buffers at the flow's limit with 45 hold endpoints left),-56.3,-6428.0,-59.1,,,,,repairs.rst

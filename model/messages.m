@@ -51,17 +51,25 @@ const
   SEQUENCES         : 8;
   SEQUENCE_KEPT     : true;
 
-  -- An increment to the sibling of a write tagged before a link reset is
-  -- dropped, because the reset already cleared its count.
-  DROP_STALE_INCREMENTS : true;
+  -- The sibling counters are cleared when the quiet state ends. Cleared at
+  -- the flip instead, they lose the late increments of writes tagged before
+  -- it, and those writes then fall outside the ordering guarantee.
+  CLEAR_AT_QUIET_END : true;
 
   -- A die owes no done while a write from its sibling waits untaken at its
   -- die-link header port (review row E1).
   DONE_WAITS_FOR_PORT : true;
 
+  -- A die sends no done while its own link-reset message or reply waits.
+  DONE_WAITS_FOR_ANNOUNCE : true;
+
   -- No posted write for the sibling is tagged while the link is quiet,
   -- whichever port it enters by (review row E2).
   HOLD_SIBLING_WRITES : true;
+
+  -- A write from the sibling that misses every window goes back to it
+  -- through the die-link egress. The hub's address map rules this out.
+  SIBLING_WRITES_RETURN : false;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -112,7 +120,7 @@ type
   announce_t   : enum { A_NONE, A_RESET, A_REPLY };
 
   -- acknowledgement of this die's tag, sibling to here. stale is a check
-  -- field: the write's count was cleared by a reset after it was tagged.
+  -- field: the write's count was cleared after it was tagged.
   rx_message: record
     kind       : message_kind;
     segment    : segment_t;
@@ -157,6 +165,7 @@ var
   done_owed    : boolean;
   sequence     : sequence_t;
   done_echo    : sequence_t;
+  reset_unsent : boolean;
 
   sibling_gen       : boolean;
   sibling_count     : count_t;
@@ -165,6 +174,7 @@ var
   sibling_done_owed : boolean;
   sibling_sequence  : sequence_t;
   sibling_done_echo : sequence_t;
+  sibling_reset_unsent : boolean;
 
   resets_left  : 0..RESETS;
 
@@ -234,42 +244,49 @@ begin
 end;
 
 
--- writes of this die to the sibling that have not left the die-link egress
+-- writes to the sibling that have not left the die-link egress, those from
+-- the sibling sent back included
 function sibling_writes_inside(): boolean;
 begin
   for w: write_id do
     if (writes[w].phase = W_INCREMENT | writes[w].phase = W_INSIDE)
-       & !writes[w].from_sibling & writes[w].dest = SIBLING then
+       & writes[w].dest = SIBLING then
       return true;
     endif;
   endfor;
   return false;
 end;
 
--- writes from the sibling on this die whose acknowledgement is not yet sent
+-- Writes from the sibling on this die whose acknowledgement is not yet
+-- sent. One sent back is done with once it leaves the die-link egress.
 function foreign_writes_open(): boolean;
 begin
   for w: write_id do
-    if (writes[w].phase = W_INCREMENT | writes[w].phase = W_DELIVERED
-        | writes[w].phase = W_ACKED) & writes[w].from_sibling then
-      return true;
+    if writes[w].phase = W_INCREMENT | writes[w].phase = W_INSIDE then
+      if writes[w].from_sibling then
+        return true;
+      endif;
+    elsif writes[w].phase = W_DELIVERED | writes[w].phase = W_ACKED then
+      if writes[w].from_sibling & writes[w].dest != SIBLING then
+        return true;
+      endif;
     endif;
   endfor;
   return false;
 end;
 
--- writes of this die held at the sibling and not yet acknowledged there
+-- writes from this die held at the sibling and not yet acknowledged there
 function writes_at_sibling_open(): boolean;
 begin
   for w: write_id do
-    if writes[w].phase = W_DELIVERED & !writes[w].from_sibling & writes[w].dest = SIBLING then
+    if writes[w].phase = W_DELIVERED & writes[w].dest = SIBLING then
       return true;
     endif;
   endfor;
   return false;
 end;
 
--- writes of this die waiting untaken at the sibling's die-link port
+-- writes from this die waiting untaken at the sibling's die-link port
 function writes_at_sibling_port(): boolean;
 begin
   for w: write_id do
@@ -317,6 +334,10 @@ end;
 procedure push_tx(m: tx_message);
 begin
   assert tx_fill < CHANNEL_DEPTH "tx queue overflow";
+  assert !reset_unsent | m.kind = M_LINK_RESET "message ahead of the link-reset message after a reset";
+  if m.kind = M_LINK_RESET then
+    reset_unsent := false;
+  endif;
   tx_queue[tx_fill] := m;
   tx_fill := tx_fill + 1;
 end;
@@ -324,6 +345,10 @@ end;
 procedure push_rx(m: rx_message);
 begin
   assert rx_fill < CHANNEL_DEPTH "rx queue overflow";
+  assert !sibling_reset_unsent | m.kind = M_LINK_RESET "sibling message ahead of its link-reset message after a reset";
+  if m.kind = M_LINK_RESET then
+    sibling_reset_unsent := false;
+  endif;
   rx_queue[rx_fill] := m;
   rx_fill := rx_fill + 1;
 end;
@@ -365,14 +390,14 @@ begin
   counts[s][e][t] := counts[s][e][t] - 1;
 end;
 
--- Every acknowledgement of a write of this die that is still on its way
+-- Every acknowledgement of a write to the sibling that is still on its way
 -- becomes stale: the write's count is gone.
 procedure mark_own_stale();
 begin
   for w: write_id do
     if writes[w].phase != W_IDLE & writes[w].phase != W_AT_SIBLING
        & writes[w].phase != W_DONE & writes[w].phase != W_LOST
-       & !writes[w].from_sibling & writes[w].dest = SIBLING then
+       & writes[w].dest = SIBLING then
       writes[w].stale := true;
     endif;
   endfor;
@@ -410,9 +435,18 @@ end;
 -- Link reset of this die
 -- ----------------------------------------------------------------------------
 
--- Every open epoch that holds writes is closed, the generation flips, and the
--- sibling counter of every closed epoch is cleared. Writes to the sibling of
--- the old generation fall outside the ordering guarantee from here on.
+procedure clear_sibling_counters();
+begin
+  for s: segment_t do
+    for e: epoch_t do
+      counts[s][e][1] := 0;
+    endfor;
+  endfor;
+  mark_own_stale();
+end;
+
+-- Every open epoch that holds writes is closed and the generation flips.
+-- The sibling counters keep their writes until the quiet state ends.
 procedure link_reset();
 begin
   for s: segment_t do
@@ -423,19 +457,19 @@ begin
     elsif holds_writes[s] then
       close_pending[s] := true;
     endif;
-    for e: epoch_t do
-      counts[s][e][1] := 0;
-    endfor;
   endfor;
 
-  for w: write_id do
-    if writes[w].phase != W_IDLE & writes[w].phase != W_AT_SIBLING
-       & writes[w].phase != W_DONE & writes[w].phase != W_LOST then
-      if writes[w].dest = SIBLING & writes[w].generation = generation then
-        writes[w].excused := true;
+  if !CLEAR_AT_QUIET_END | !HANDSHAKE then
+    for w: write_id do
+      if writes[w].phase != W_IDLE & writes[w].phase != W_AT_SIBLING
+         & writes[w].phase != W_DONE & writes[w].phase != W_LOST then
+        if writes[w].dest = SIBLING & writes[w].generation = generation then
+          writes[w].excused := true;
+        endif;
       endif;
-    endif;
-  endfor;
+    endfor;
+    clear_sibling_counters();
+  endif;
 
   mark_own_stale();
   generation := !generation;
@@ -444,14 +478,33 @@ begin
   endif;
 end;
 
+procedure end_quiet();
+begin
+  quiet := false;
+  if CLEAR_AT_QUIET_END then
+    clear_sibling_counters();
+  endif;
+end;
+
 -- the sibling's link reset, reduced to its count of writes to this die
 procedure sibling_link_reset();
 begin
   mark_sibling_stale();
   sibling_gen := !sibling_gen;
-  sibling_count := 0;
+  if !CLEAR_AT_QUIET_END | !HANDSHAKE then
+    sibling_count := 0;
+  endif;
   if HANDSHAKE then
     sibling_quiet := true;
+  endif;
+end;
+
+procedure sibling_end_quiet();
+begin
+  sibling_quiet := false;
+  if CLEAR_AT_QUIET_END then
+    mark_sibling_stale();
+    sibling_count := 0;
   endif;
 end;
 
@@ -488,6 +541,7 @@ begin
   done_owed := false;
   sequence := 0;
   undefine done_echo;
+  reset_unsent := false;
   sibling_gen := false;
   sibling_count := 0;
   sibling_announce := A_NONE;
@@ -495,6 +549,7 @@ begin
   sibling_done_owed := false;
   sibling_sequence := 0;
   undefine sibling_done_echo;
+  sibling_reset_unsent := false;
   resets_left := RESETS;
 end;
 
@@ -533,14 +588,22 @@ ruleset w: write_id do
     writes[w].sibling_stale := false;
     sibling_count := sibling_count + 1;
   end;
+end;
 
+-- The quiet state holds none of the sibling's writes, and one sent back is
+-- tagged as a write to the sibling.
+ruleset w: write_id; back: boolean do
   rule "tag sibling write"
-    writes[w].phase = W_AT_SIBLING
+    writes[w].phase = W_AT_SIBLING & (back -> SIBLING_WRITES_RETURN)
   ==>
   begin
     writes[w].phase := W_INCREMENT;
     writes[w].ingress := DIE_LINK;
-    writes[w].dest := 0;
+    if back then
+      writes[w].dest := SIBLING;
+    else
+      writes[w].dest := 0;
+    endif;
     writes[w].from_sibling := true;
     writes[w].epoch := current[DIE_LINK];
     writes[w].generation := generation;
@@ -548,7 +611,9 @@ ruleset w: write_id do
     writes[w].stale := false;
     holds_writes[DIE_LINK] := true;
   end;
+end;
 
+ruleset w: write_id do
   -- The increment reaches the tracker before the write can leave its
   -- egress. A write between segments is delivered in the same step.
   rule "increment arrives"
@@ -559,10 +624,8 @@ ruleset w: write_id do
     s := writes[w].ingress;
     e := writes[w].epoch;
     t := target_of(writes[w]);
-    if !(DROP_STALE_INCREMENTS & t = 1 & writes[w].stale) then
-      assert counts[s][e][t] < WRITES "counter overflow";
-      counts[s][e][t] := counts[s][e][t] + 1;
-    endif;
+    assert counts[s][e][t] < WRITES "counter overflow";
+    counts[s][e][t] := counts[s][e][t] + 1;
     if t = 1 then
       writes[w].phase := W_INSIDE;
     else
@@ -595,9 +658,9 @@ ruleset w: write_id do
   end;
 
   -- Acknowledgements are dropped while a link reset of the die's own waits to
-  -- be announced, because the die that receives it clears their counts.
+  -- be announced, because the die that receives it no longer counts them.
   rule "sibling acknowledges"
-    writes[w].phase = W_DELIVERED & writes[w].dest = SIBLING & !writes[w].from_sibling
+    writes[w].phase = W_DELIVERED & writes[w].dest = SIBLING
     & (sibling_announce = A_RESET | rx_fill < CHANNEL_DEPTH)
   ==>
   var m: rx_message;
@@ -669,8 +732,8 @@ begin
     endif;
   case M_LINK_DONE:
     assert HANDSHAKE "link-reset done without handshake";
-    if announce = A_NONE & (ECHO -> m.sequence = sequence) then
-      quiet := false;
+    if quiet & announce = A_NONE & (ECHO -> m.sequence = sequence) then
+      end_quiet();
     endif;
   else
     error "unexpected message from sibling";
@@ -701,7 +764,8 @@ begin
 end;
 
 rule "send link-reset done"
-  done_owed & !foreign_writes_open() & tx_fill < CHANNEL_DEPTH
+  done_owed & (DONE_WAITS_FOR_ANNOUNCE -> announce = A_NONE)
+  & !foreign_writes_open() & tx_fill < CHANNEL_DEPTH
   & (DONE_WAITS_FOR_PORT -> !writes_from_sibling_in_flight())
 ==>
 var m: tx_message;
@@ -753,8 +817,8 @@ begin
       sibling_done_echo := m.sequence;
     endif;
   case M_LINK_DONE:
-    if sibling_announce = A_NONE & (ECHO -> m.sequence = sibling_sequence) then
-      sibling_quiet := false;
+    if sibling_quiet & sibling_announce = A_NONE & (ECHO -> m.sequence = sibling_sequence) then
+      sibling_end_quiet();
     endif;
   else
     error "unexpected message at sibling";
@@ -786,7 +850,8 @@ begin
 end;
 
 rule "sibling sends link-reset done"
-  sibling_done_owed & !writes_at_sibling_open() & rx_fill < CHANNEL_DEPTH
+  sibling_done_owed & (DONE_WAITS_FOR_ANNOUNCE -> sibling_announce = A_NONE)
+  & !writes_at_sibling_open() & rx_fill < CHANNEL_DEPTH
   & (DONE_WAITS_FOR_PORT -> !writes_at_sibling_port())
 ==>
 var m: rx_message;
@@ -894,7 +959,8 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Acknowledgements already past this die's FIFO halves survive, and carry the
--- old generation.
+-- old generation. A reply or done still owed is dropped, because the
+-- link-reset message supersedes it.
 rule "clk_d2d reset"
   resets_left > 0
 ==>
@@ -907,6 +973,9 @@ begin
   endif;
   link_reset();
   announce := A_RESET;
+  done_owed := false;
+  undefine done_echo;
+  reset_unsent := true;
 end;
 
 rule "clk_core reset"
@@ -934,11 +1003,11 @@ begin
         clear_write(w, W_LOST);
       endif;
     case W_DELIVERED:
-      if writes[w].from_sibling then
-        clear_write(w, W_LOST);
-      elsif writes[w].dest = SIBLING & CORE_RESET_ACKS then
+      if writes[w].dest = SIBLING & CORE_RESET_ACKS then
         writes[w].excused := true;
         writes[w].stale := true;
+      elsif writes[w].from_sibling then
+        clear_write(w, W_LOST);
       elsif writes[w].dest != SIBLING & !BRIDGES_RESET_WITH_CORE then
         writes[w].excused := true;
         writes[w].stale := true;
@@ -980,6 +1049,7 @@ begin
   announce := A_RESET;
   done_owed := false;
   undefine done_echo;
+  reset_unsent := true;
   if !SEQUENCE_KEPT then
     sequence := 0;
   endif;
@@ -1001,7 +1071,7 @@ begin
   resets_left := resets_left - 1;
   for w: write_id do
     if (writes[w].phase = W_DELIVERED | writes[w].phase = W_AT_PORT)
-       & writes[w].dest = SIBLING & !writes[w].from_sibling then
+       & writes[w].dest = SIBLING then
       writes[w].phase := W_LOST;
       writes[w].excused := true;
     endif;
@@ -1011,8 +1081,10 @@ begin
     clear_tx();
   endif;
   sibling_gen := false;
+  sibling_count := 0;
   sibling_done_owed := false;
   undefine sibling_done_echo;
+  sibling_reset_unsent := true;
   if !SEQUENCE_KEPT then
     sibling_sequence := 0;
   endif;
@@ -1039,6 +1111,9 @@ begin
     clear_tx();
   endif;
   sibling_announce := A_RESET;
+  sibling_done_owed := false;
+  undefine sibling_done_echo;
+  sibling_reset_unsent := true;
 end;
 
 -- ----------------------------------------------------------------------------

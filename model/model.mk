@@ -20,6 +20,24 @@ $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
 	mkdir -p $(MODEL_BUILD)
 	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
 
+# A row read clears a count of seven only when seven acknowledgements of one
+# epoch meet in that read, which two ports never bring. That cover is taken
+# out of the runs with the 3-bit count and kept in the 2-bit copy.
+$(MODEL_BUILD)/tracker_pipeline.m: $(MODEL_SOURCE)/tracker_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e '/cover "zero flag from row read"/d' $< > $@
+	! grep -q 'cover "zero flag from row read"' $@
+
+# Two destinations with a 2-bit count and at most 3 writes
+$(MODEL_BUILD)/tracker_counts.m: $(MODEL_SOURCE)/tracker_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  DESTS        : 1;/  DESTS        : 2;/' \
+	    -e 's/^  COUNT_MAX    : 7;/  COUNT_MAX    : 3;/' \
+	    -e 's/^  WRITES_MAX   : 7;/  WRITES_MAX   : 3;/' $< > $@
+	grep -q '^  DESTS        : 2;' $@
+	grep -q '^  COUNT_MAX    : 3;' $@
+	grep -q '^  WRITES_MAX   : 3;' $@
+
 # Progress runs at 3 epochs. The two covers below need a fourth epoch, so
 # they are taken out of this copy.
 $(MODEL_BUILD)/tracker_progress.m: $(MODEL_SOURCE)/tracker_pipeline.m
@@ -27,10 +45,11 @@ $(MODEL_BUILD)/tracker_progress.m: $(MODEL_SOURCE)/tracker_pipeline.m
 	sed -e 's/^  EPOCHS       : 4;/  EPOCHS       : 3;/' \
 	    -e 's/^  CHECK_PROGRESS : false;/  CHECK_PROGRESS : true;/' \
 	    -e '/cover "row register write waits"/d' \
-	    -e '/cover "read takes written row"/d' $< > $@
+	    -e '/cover "read takes written row"/d' \
+	    -e '/cover "zero flag from row read"/d' $< > $@
 	grep -q '^  CHECK_PROGRESS : true;' $@
 
-$(MODEL_BUILD)/tracker_progress.c: $(MODEL_BUILD)/tracker_progress.m
+$(MODEL_BUILD)/tracker_pipeline.c $(MODEL_BUILD)/tracker_counts.c $(MODEL_BUILD)/tracker_progress.c: $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
 	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
 
@@ -71,7 +90,7 @@ $(MODEL_BUILD)/messages_completions.c: $(MODEL_BUILD)/messages_completions.m
 	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
 
 MODEL_RUNS := messages messages_completions messages_resets messages_resets3 \
-              tracker_pipeline tracker_progress
+              tracker_pipeline tracker_counts tracker_progress
 
 $(addprefix $(MODEL_BUILD)/,$(MODEL_RUNS)): %: %.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread

@@ -1,11 +1,12 @@
 -- ============================================================================
 -- tracker_pipeline.m : tracker update pipeline, cycle by cycle
 -- ============================================================================
--- One tracker, one rule per clk_core cycle. Left out: destinations 2 and 3,
+-- One tracker, one rule per clk_core cycle. Left out: destinations 1 to 3,
 -- ports 3 and the message port as acknowledgement sources, counter overflow
 -- and its forced close, the retire broadcast and the hold queues, resets.
--- Counters are 2 bits and at most WRITES_MAX writes are outstanding at once.
--- Progress is checked in a copy at 3 epochs, made by model.mk.
+-- Seven writes are the fewest that saturate the outstanding count. Copies
+-- made by model.mk run two destinations with a 2-bit count, and progress
+-- at 3 epochs.
 
 -- ----------------------------------------------------------------------------
 -- Sizes
@@ -13,10 +14,10 @@
 
 const
   EPOCHS       : 4;
-  DESTS        : 2;
+  DESTS        : 1;
   PORTS        : 2;
-  COUNT_MAX    : 3;
-  WRITES_MAX   : 3;
+  COUNT_MAX    : 7;
+  WRITES_MAX   : 7;
   INC_LATENCY  : 2;
 
   -- Cycles that the closing row stays in flip-flops after the close edge.
@@ -27,7 +28,8 @@ const
   -- The row register drops its row when that epoch is opened again.
   DROP_STALE_ROW : true;
 
-  -- The liveness pass takes over 8 minutes at 4 epochs.
+  -- Progress is checked at 3 epochs, because its liveness pass at 4 epochs
+  -- is too long for make model.
   CHECK_PROGRESS : false;
 
 -- ----------------------------------------------------------------------------
@@ -38,10 +40,11 @@ type
   epoch_t : 0..EPOCHS-1;
   dest_t  : 0..DESTS-1;
   port_t  : 0..PORTS-1;
-  count_t : 0..COUNT_MAX;
+  count_t   : 0..COUNT_MAX;
+  counter_t : 0..WRITES_MAX;
   stage_t : 1..INC_LATENCY;
   hold_t  : 0..HOLD_CYCLES;
-  row_t   : array [dest_t] of count_t;
+  row_t   : array [dest_t] of counter_t;
 
   ack_t: record
     valid : boolean;
@@ -120,8 +123,8 @@ begin
   return (e + EPOCHS - oldest) % EPOCHS;
 end;
 
-function row_total(r: row_t): 0..DESTS*COUNT_MAX;
-var sum: 0..DESTS*COUNT_MAX;
+function row_total(r: row_t): 0..DESTS*WRITES_MAX;
+var sum: 0..DESTS*WRITES_MAX;
 begin
   sum := 0;
   for d: dest_t do
@@ -130,7 +133,7 @@ begin
   return sum;
 end;
 
-function saturate(n: 0..DESTS*COUNT_MAX): count_t;
+function saturate(n: 0..DESTS*WRITES_MAX): count_t;
 begin
   if n >= COUNT_MAX then
     return COUNT_MAX;
@@ -172,8 +175,8 @@ begin
 end;
 
 -- writes of (e, d) that the bridge has not acknowledged yet
-function unacknowledged(e: epoch_t; d: dest_t): count_t;
-var n: count_t;
+function unacknowledged(e: epoch_t; d: dest_t): counter_t;
+var n: counter_t;
 begin
   n := exact[e][d];
   for p: port_t do
@@ -194,7 +197,7 @@ begin
   return false;
 end;
 
--- A closed epoch whose count reads three or more waits for a row total to
+-- A closed epoch whose count reads seven or more waits for a row total to
 -- set its zero flag, so the concentrator serves it ahead of exact counts.
 function urgent(e: epoch_t): boolean;
 begin
@@ -369,7 +372,7 @@ var
   update_valid  : boolean;
   update_epoch  : epoch_t;
   update        : row_t;
-  update_total  : 0..DESTS*COUNT_MAX;
+  update_total  : 0..DESTS*WRITES_MAX;
   new_read      : boolean;
   read_epoch    : epoch_t;
   port_busy     : boolean;
@@ -483,6 +486,7 @@ begin
       port_busy := true;
       outstanding[closing.epoch] := saturate(row_total(closing.row));
       zero[closing.epoch] := row_total(closing.row) = 0;
+      cover "closing row saturates count" row_total(closing.row) >= COUNT_MAX;
       clear_closing(closing);
     else
       closing.hold := closing.hold - 1;
@@ -508,7 +512,8 @@ begin
     row_reg.valid := true;
     row_reg.epoch := landing.epoch;
     row_reg.row := lowered(landing.data, landing.lower);
-    if landing.lower[0] + landing.lower[1] > 0 & outstanding[landing.epoch] = COUNT_MAX then
+    if row_total(landing.lower) > 0 & outstanding[landing.epoch] = COUNT_MAX then
+      cover "row read lowers saturated count" row_total(row_reg.row) < COUNT_MAX;
       cover "zero flag from row read" row_total(row_reg.row) = 0;
     endif;
   endif;

@@ -140,3 +140,6 @@ gs-1p,gatesim of gs-1 again with the pending row of the absent final netlist (OP
 rb-1 grt,global route of rb-1's tree (no overflow; 43.2% of the resources; stopped at the start of the repair),,,,,0,,,,repairs.rst
 fc-rb1,floorplan rules on rb-1's placed database with the utilization row listed (18 pass; utilization 65.4% open; status 0),,,,,,,,floorplan_check.rst
 fc-rb1-bad,fc-rb1 with a pending list without the utilization row (utilization fails; status 1),,,,,,,,floorplan_check.rst
+md-1,make model on commit 7d47f8b (seven runs; no error; 798 s on two threads; largest verifier messages_resets3 at 1.6 GB),,,,,,,,models.rst
+md-2,tracker pipeline model of commit 7d47f8b with two destinations and seven writes (stopped after 1571 s with 13.0 million states explored and 8.5 million queued),,,,,,,,models.rst
+md-3,messages model of commit 729213f with one setting changed (CLEAR_AT_QUIET_END false; DONE_WAITS_FOR_ANNOUNCE false; SIBLING_WRITES_RETURN true; each fails),,,,,,,,models.rst

@@ -115,9 +115,10 @@ Open, each with its reason:
   suspends the bound for up to 126 cycles; the completion credit loop has
   no spare cycle for a bridge that presents a CplD's first beat late; the
   release-bound argument of section 11 does not cover flagged entries
-  dropped one a cycle or the always-urgent message slot. The message model
-  (`make model`) was not run on the link-reset changes, and the tracker
-  pipeline model still has two-bit counts.
+  dropped one a cycle or the always-urgent message slot. The tracker
+  pipeline model saturates the 3-bit count only with one destination, and
+  reaches a zero flag set by a row read only with a 2-bit count (model
+  notes, section 2).
 - Size: 173,818 standard cells after synthesis (rb-1) against the plan's
   50,000 instances; specification section 2 gives the excess by unit.
 - Machine: on the earlier RTL the detailed router needed 47.8 GB at 8
@@ -171,7 +172,7 @@ is written by `signoff run --record` (so-5).
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make coverage`, `make mutants` | `signoff run --only coverage` and `--only mutants` over every bench run |
 | `make lint` | Verilator lint of the RTL against the kit's cell models |
-| `make model` | the Murphi models with rumur (outside CI, about 15 minutes in all on two threads, of which `messages_resets3` takes 9) |
+| `make model` | the Murphi models with rumur (outside CI, about 13 minutes in all on two threads, of which `tracker_pipeline` takes 5 and `messages_resets3` 4) |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each restarts when its inputs' content changes; `FLOW_DIR` names another build folder for a trial (`make eco` renames nets that share a cell's name, chooses threshold-voltage swaps for setup and hold on its own extraction of the routed block and applies them to the routed database as routed; a stage's stamp names its build folder, so a copied folder synthesizes again) |
 | `make place-report` | timing, area, a trial global route and the picture of the placed block |
 | `make final-picture` | the picture of the final database (`runs/final.png`) |

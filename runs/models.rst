@@ -19,6 +19,9 @@ counts, and for the other runs it was sampled every 3 s.
   outside ``make model``.
 * Run md-3 is the messages model of commit 729213f with one setting
   changed in each run, outside ``make model``.
+* Run md-4 repeats rows 2 to 11 of the counterexample table in the model
+  notes on the models of commit 7d47f8b, each with its setting and the
+  settings of its ``make model`` run, outside ``make model``.
 
 2. Results
 ==========
@@ -62,3 +65,42 @@ Setting                            Settings of       Failure                    
 ``DONE_WAITS_FOR_ANNOUNCE`` false also ran with the settings of
 ``messages``, whose one reset cannot reach the case, and gave no error
 after 3,276,875 states in 83 s.
+
+4. Earlier counterexamples again
+================================
+
+Every setting of run md-4 fails again except row 6, as the table gives. Row
+6 gives no error at three resets and fails with four. Row 11 now fails on a
+stale acknowledgement in the same way as row 13, because the count of the
+write tagged while the link is quiet is cleared when the quiet state ends.
+Row 6 also ran at three resets with ``DONE_WAITS_FOR_ANNOUNCE`` false and
+both first-message assertions taken out, and gave no error after
+40,476,161 states in 270 s, so the new done rule is not what keeps it from
+failing at three resets.
+
+==  ===============================  ===================  ==========================  ========
+#   Settings of                      Failure              States                      Time (s)
+==  ===============================  ===================  ==========================  ========
+2   messages                         stale                5,767                       under 1
+                                     acknowledgement
+3   messages                         stale segment-port   4,121                       under 1
+                                     acknowledgement
+4   messages_resets3                 stale                8,386,245                   38
+                                     acknowledgement
+5   messages_resets3                 stale                20,678,512                  107
+                                     acknowledgement
+6   messages_resets3                 none                 20,396,307                  120
+6   messages_resets3, ``RESETS`` 4   stale                9,953,382                   60
+                                     acknowledgement
+7   tracker_pipeline                 ``order``            10                          under 1
+7   tracker_counts                   ``order``            15                          under 1
+8   tracker_pipeline                 two writes on one    983,911                     60
+                                     port
+8   tracker_counts                   ``data``             411,712                     32
+9   messages                         stale                38,981                      1
+                                     acknowledgement
+10  messages                         stale                84,277                      under 1
+                                     acknowledgement
+11  messages                         stale                13,656                      under 1
+                                     acknowledgement
+==  ===============================  ===================  ==========================  ========

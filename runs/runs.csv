@@ -144,3 +144,7 @@ pre-1,bench of commit f434f5a (tracker arrivals from registered decodes and comp
 pre-3,bench of commit b9b05ca (age order from its own epoch copy; 16 of 17; test=limits as before; 95 seed runs pass at worst 6 cycles),,,,,,,,repairs.rst
 rb-2 place,placement of commit b9b05ca (start utilization 63.3%; trial route without overflow at 38.9%),-105.0,-24209.0,,0,,22737,170897,repairs.rst
 rb-2 cts,tree stage of rb-2 (insertion 260.6 to 314.8 ps; skew 54.2 ps; three of eight tracker pins more than 10 ps off the schedule; 9212 hold buffers at the flow's limit with 45 hold endpoints left),-56.3,-6428.0,-59.1,,,,,repairs.rst
+md-1,make model on commit 7d47f8b (seven runs; no error; 798 s on two threads; largest verifier messages_resets3 at 1.6 GB),,,,,,,,models.rst
+md-2,tracker pipeline model of commit 7d47f8b with two destinations and seven writes (stopped after 1571 s with 13.0 million states explored and 8.5 million queued),,,,,,,,models.rst
+md-3,messages model of commit 729213f with one setting changed (CLEAR_AT_QUIET_END false; DONE_WAITS_FOR_ANNOUNCE false; SIBLING_WRITES_RETURN true; each fails),,,,,,,,models.rst
+md-4,counterexample settings of rows 2 to 11 of the model notes again on the models of commit 7d47f8b (each fails except row 6 at three resets; row 6 fails with four),,,,,,,,models.rst

@@ -1,0 +1,106 @@
+=====================================
+Protocol models after the link reset
+=====================================
+
+1. Runs
+=======
+
+The runs below used rumur 2025.02.02 (Debian package ``rumur``) and
+``cc -O2 -mcx16`` (GCC 12.4.0) on two threads, on a machine shared with a
+layout run. Memory is the largest resident size of each verifier. For
+``messages_completions``, ``messages_resets`` and ``messages_resets3`` it
+was taken from a second run of md-1's verifiers, which gave the same state
+counts, and for the other runs it was sampled every 3 s.
+
+* Run md-1 is ``make model MODEL_BUILD=build/model MODEL_THREADS=2`` on
+  commit 7d47f8b.
+* Run md-2 is the tracker pipeline model of commit 7d47f8b with two
+  destinations (``DESTS`` 2) and its 3-bit count and seven writes, run
+  outside ``make model``.
+* Run md-3 is the messages model of commit 729213f with one setting
+  changed in each run, outside ``make model``.
+* Run md-4 repeats rows 2 to 11 of the counterexample table in the model
+  notes on the models of commit 7d47f8b, each with its setting and the
+  settings of its ``make model`` run, outside ``make model``.
+
+2. Results
+==========
+
+Every run of md-1 gave no error, every cover was reached, and the target
+ended with status 0 after 798 s, compilation included. The table gives the
+figures of each run.
+
+======================  ===========  ============  ========  ===========
+Run                     States       Rules fired   Time (s)  Memory (MB)
+======================  ===========  ============  ========  ===========
+messages                2,380,853    7,746,535     49        146
+messages_completions    456,147      1,351,956     9         32
+messages_resets         2,471,674    8,214,177     52        150
+messages_resets3        33,978,280   126,221,975   242       1,646
+tracker_pipeline        2,342,788    33,350,088    295       128
+tracker_counts          532,325      3,911,954     63        35
+tracker_progress        234,758      2,839,371     54        16
+======================  ===========  ============  ========  ===========
+
+Run md-2 was stopped after 1,571 s, with 13.0 million states explored,
+8.5 million in the queues and 1.0 GB resident. Its queues were still
+growing, so the model with the 3-bit count runs one destination, and
+``tracker_counts`` keeps two with a 2-bit count.
+
+3. Counterexamples
+==================
+
+Each run of md-3 failed as the table gives. The failures are rows 1, 12
+and 13 of the counterexample table in the model notes.
+
+=================================  ================  =============================  ==========  ========
+Setting                            Settings of       Failure                        States      Time (s)
+=================================  ================  =============================  ==========  ========
+``CLEAR_AT_QUIET_END`` false       messages          ``completions released`` and   3,330,603   114
+                                                     ``counts drain`` violated
+``DONE_WAITS_FOR_ANNOUNCE`` false  messages_resets   first message, on the sibling  298         under 1
+``SIBLING_WRITES_RETURN`` true     messages          stale acknowledgement counted  118,068     under 1
+=================================  ================  =============================  ==========  ========
+
+``DONE_WAITS_FOR_ANNOUNCE`` false also ran with the settings of
+``messages``, whose one reset cannot reach the case, and gave no error
+after 3,276,875 states in 83 s.
+
+4. Earlier counterexamples again
+================================
+
+Every setting of run md-4 fails again except row 6, as the table gives. Row
+6 gives no error at three resets and fails with four. Row 11 now fails on a
+stale acknowledgement in the same way as row 13, because the count of the
+write tagged while the link is quiet is cleared when the quiet state ends.
+Row 6 also ran at three resets with ``DONE_WAITS_FOR_ANNOUNCE`` false and
+both first-message assertions taken out, and gave no error after
+40,476,161 states in 270 s, so the new done rule is not what keeps it from
+failing at three resets.
+
+==  ===============================  ===================  ==========================  ========
+#   Settings of                      Failure              States                      Time (s)
+==  ===============================  ===================  ==========================  ========
+2   messages                         stale                5,767                       under 1
+                                     acknowledgement
+3   messages                         stale segment-port   4,121                       under 1
+                                     acknowledgement
+4   messages_resets3                 stale                8,386,245                   38
+                                     acknowledgement
+5   messages_resets3                 stale                20,678,512                  107
+                                     acknowledgement
+6   messages_resets3                 none                 20,396,307                  120
+6   messages_resets3, ``RESETS`` 4   stale                9,953,382                   60
+                                     acknowledgement
+7   tracker_pipeline                 ``order``            10                          under 1
+7   tracker_counts                   ``order``            15                          under 1
+8   tracker_pipeline                 two writes on one    983,911                     60
+                                     port
+8   tracker_counts                   ``data``             411,712                     32
+9   messages                         stale                38,981                      1
+                                     acknowledgement
+10  messages                         stale                84,277                      under 1
+                                     acknowledgement
+11  messages                         stale                13,656                      under 1
+                                     acknowledgement
+==  ===============================  ===================  ==========================  ========

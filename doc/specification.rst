@@ -615,7 +615,7 @@ any other, so the sibling die forgets the writes that this die lost. A reply
 or done that was owed when the ``clk_d2d`` reset began is dropped, because
 the link-reset message supersedes it. Foreign tags of acknowledgements
 accepted until it is queued are dropped, because the sibling clears their
-counts when it handles it. A received link-reset message is handled as a
+counts when its quiet state ends. A received link-reset message is handled as a
 link reset and answered with a reply. While this die's own link-reset
 message still waits to be queued, that message answers it instead.
 Link-reset messages received before the reply is queued are all answered
@@ -1154,7 +1154,8 @@ every completion is released and every count drains.
 and the sibling die, with both resets of both dies and the handshake of
 section 10.6, at 2 writes and up to 2 completions. It leaves out segments 2 and 3,
 payload and memory reads, counter overflow, the packing of four tags in one
-message, and the sibling die's own trackers, which it reduces to one count
+message, changes of DIE_LINK, writes from the sibling that are sent back to
+it, and the sibling die's own trackers, which it reduces to one count
 of the sibling's writes to this die and its half of the handshake. Besides
 the order of completions, it checks that no acknowledgement of a write
 tagged before a reset lowers a count on either die. Its writer decided that
@@ -1169,13 +1170,15 @@ progress properties, so that each run ends within five minutes.
 
 ``model/tracker_pipeline.m`` models one tracker cycle by cycle, with its
 macro, row register, open and closing rows, outstanding counts and zero
-flags, and only the stalls and bypasses of section 4, at 3 epochs, 2
-destinations, 2 ports and 2-bit counters with at most 3 writes outstanding.
-It leaves out destinations 2 and 3, the other ports and the message port as
-sources, counter overflow, the retire broadcast, the hold queues and resets.
-It checks that each epoch's count is where the pipeline says it is, that a
-zero flag is set only for a closed epoch with no count and no increment in
-flight, and that the 2-bit count is exact below 3. Its writer decided that
+flags, and only the stalls and bypasses of section 4, with 2 ports. It runs
+at 4 epochs with one destination, the 3-bit outstanding count and at most 7
+writes outstanding, and in a second copy at 2 destinations with a 2-bit
+count and at most 3 writes. It leaves out the other destinations, the other
+ports and the message port as sources, counter overflow, the retire
+broadcast, the hold queues and resets. It checks that each epoch's count is
+where the pipeline says it is, that a zero flag is set only for a closed
+epoch with no count and no increment in flight, and that the outstanding
+count is exact below its saturation value. Its writer decided that
 a row still in the row register from the previous lap of an epoch number is
 dropped when that number opens again, so it never overwrites the new row.
 It runs the increments two cycles behind tagging with the closing row held

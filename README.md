@@ -28,28 +28,27 @@ over the L, without cell outlines.
 The block is **not signed off**. Each figure below names its run, whose
 record in `runs/` gives its commit.
 
-The RTL of commit 86b8ac1 carries the repairs of ordering across link
+The RTL of commit b9b05ca carries the repairs of ordering across link
 resets, handshake liveness, release rate and bound, and the underflow
 count (run records Repairs of ordering, liveness and rate, Link-reset
-handshake and ordering, and Exact counts to six). Its bench passes every
-run but `limits` (review row E3, a listed miss), and 95 runs of seven
-tests over further seeds pass with the worst release 6 cycles after the
-last acknowledgement (err-1).
+handshake and ordering, and Exact counts to six), and starts the trackers'
+arrival logic from registered epoch decodes and copies (same record,
+section 7). Its bench passes every run but `limits` (review row E3, a
+listed miss), and 95 runs of seven tests over further seeds pass with the
+worst release 6 cycles after the last acknowledgement (pre-3).
 
-No layout of this RTL has been finished or judged by `signoff`. Run rb-1
-built the RTL of commit 08b10dd, one timing change earlier, through the
-tree stage and global routing: 173,818 cells at 62.8% of the L, setup
--69.9 ps on 1,824 endpoints after the tree's repair, 9,639 hold buffers
-at the flow's limit, and a global route without overflow (record Repairs of ordering,
-liveness and rate, section 6). Its worst paths lie inside the trackers,
-in the port stop and the exact counts. The layout, timing and power rows
-of the table below therefore still give the earlier RTL (commit a773a47,
-flow of commit 66c43d9): the full sign-off run so-5 on the final database
-of drt-17 after ECO eco-12 gave **SIGNOFF OPEN** with 24 checks passing
-and nothing failing off the pending list, the own checks own-5 passed but
-for the start utilization, and the hand-off views ho-5 were built and read
-back. Those databases were on an earlier build machine and are not at
-hand.
+No layout of this RTL has been finished or judged by `signoff`. Rebuild
+rb-2 of commit b9b05ca placed the block at -105.0 ps with 1,173 failing
+endpoints (rb-1, one timing change earlier: -220.4 ps and 1,885), and
+its tree stage left -56.3 ps on 516 endpoints and 45 hold endpoints at
+the flow's buffer limit (record Repairs of ordering, liveness and rate,
+section 7). The layout, timing and power rows of the table below
+therefore still give the earlier RTL (commit a773a47, flow of commit
+66c43d9): the full sign-off run so-5 on the final database of drt-17
+after ECO eco-12 gave **SIGNOFF OPEN** with 24 checks passing and nothing
+failing off the pending list, the own checks own-5 passed but for the
+start utilization, and the hand-off views ho-5 were built and read back.
+Those databases were on an earlier build machine and are not at hand.
 
 Closed on the current RTL:
 - Ordering across link resets: a write for the sibling is counted at
@@ -87,17 +86,17 @@ Open, each with its reason:
   them. The directed cases of counts of three now exercise exact counts,
   so the stored seven-or-more path is reached only by the cases of review
   row E10 and the message cases.
-- Layout of the current RTL: rb-1 was stopped after global routing,
-  before its repair. The tracker paths of the port stop and the
-  exact counts (-120.6 and -108.2 ps at placement) are likely to need a
-  further RTL change, and the hold buffers reached the flow's limit. The
-  final netlist's gate-level runs, the sign-off run, the own checks and
-  the hand-off views wait for that layout.
+- Layout of the current RTL: rb-2 was running at this landing (see the
+  run record for the stages reached). The worst paths after the tree lie
+  in tracker 3, from the decoded index through the flag look-up and the
+  rank to the row decrement. The final netlist's gate-level runs, the
+  sign-off run, the own checks and the hand-off views wait for that
+  layout.
 - Tracker regfile clock offsets (-20 ps read, -30 ps write, each within
   10 ps): no tree built so far lands every pin within the tolerance. At
-  rb-1's tree stage three of eight pins were 15.6 to 18.3 ps off (pending
-  row `clock_offsets`).
-- Start utilization: 62.8% of the L (rb-1) against the plan's 53%, and
+  rb-2's tree stage three of eight pins were 11.1 to 21.5 ps late
+  (pending row `clock_offsets`).
+- Start utilization: 63.3% of the L (rb-2) against the plan's 53%, and
   65.4% of the L's core after placement against the floorplan rule's
   53% +- 7 points, listed as `floorplan_utilization` so that the rule
   prints OPEN in CI (fc-rb1). The
@@ -118,8 +117,12 @@ Open, each with its reason:
   dropped one a cycle or the always-urgent message slot. The tracker
   pipeline model saturates the 3-bit count only with one destination, and
   reaches a zero flag set by a row read only with a 2-bit count (model
-  notes, section 2).
-- Size: 173,818 standard cells after synthesis (rb-1) against the plan's
+  notes, section 2). Two RTL comments lag the design (the d2d port's
+  note on when the sibling clears the counts of dropped foreign tags, and
+  the tracker's note on acknowledgements at the generation flip); they
+  wait for the end of the layout, because any change to the RTL files
+  restarts the flow from synthesis.
+- Size: 170,897 standard cells after synthesis (rb-2) against the plan's
   50,000 instances; specification section 2 gives the excess by unit.
 - Machine: on the earlier RTL the detailed router needed 47.8 GB at 8
   threads with a swap file on the 47 GiB machine (drt-17), and `make
@@ -143,15 +146,15 @@ is written by `signoff run --record` (so-5).
 | Release after the last acknowledgement | 8 cycles (16 after a message) | worst 6 cycles over 95 seed runs and the directed cases | err-1 |
 | Coverage, lines and branches | 90% | not judged while `limits` fails; 99.81% of lines, 99.52% of branches on commit 631a6a1 | rn-2 |
 | Mutants, all and control | 85% | not judged while `limits` fails; 29 of 30, 20 of 20 on commit 631a6a1 | rn-3 |
-| Synthesized cells | about 50,000 instances planned | 173,818 | rb-1 |
-| Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | rb-1 |
-| Starting utilization of the L | 53% | 62.8% | rb-1 |
-| Setup at SS | 0 ps | -69.9 ps after the tree stage (current RTL); +0.6 ps signed off on the earlier RTL | rb-1, so-5 |
+| Synthesized cells | about 50,000 instances planned | 170,897 | rb-2 |
+| Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | rb-2 |
+| Starting utilization of the L | 53% | 63.3% | rb-2 |
+| Setup at SS | 0 ps | -56.3 ps after the tree stage (current RTL); +0.6 ps signed off on the earlier RTL | rb-2, so-5 |
 | Hold at SS, TT and FF, both modes | 0 ps | +0.14 ps (FF), earlier RTL | so-5 |
 | Slew and capacitance | 320 ps | no pin over at any corner, earlier RTL | so-5 |
-| clk_core skew outside offsets | 80 ps | 48.6 ps at the tree stage (current RTL); 64.2 ps routed on the earlier RTL | rb-1, own-5 |
-| clk_core insertion delay | 350 ps | 318.2 ps at the tree stage (current RTL); 332.4 ps routed on the earlier RTL | rb-1, own-5 |
-| Tracker regfile clock offsets (read -20 ps, write -30 ps) | within 10 ps of the skew schedule | three of eight pins 15.6 to 18.3 ps off at the tree stage; routed figure not measured | rb-1 |
+| clk_core skew outside offsets | 80 ps | 54.2 ps at the tree stage (current RTL); 64.2 ps routed on the earlier RTL | rb-2, own-5 |
+| clk_core insertion delay | 350 ps | 314.8 ps at the tree stage (current RTL); 332.4 ps routed on the earlier RTL | rb-2, own-5 |
+| Tracker regfile clock offsets (read -20 ps, write -30 ps) | within 10 ps of the skew schedule | three of eight pins 11.1 to 21.5 ps off at the tree stage, all late; routed figure not measured | rb-2 |
 | clk_core port registers' skew | 50 ps | 24.2 ps at most (SS, TT and FF), earlier RTL | so-5 |
 | Clock-pin slew at TT | 60 ps | 45.9 ps, earlier RTL | so-5 |
 | Gray pointers of the message FIFOs | 150 ps bit to bit, delay under 888.9 ps | 32.7 ps bit to bit, worst delay 198.9 ps against 888.9 ps, earlier RTL | own-5 |
@@ -160,8 +163,8 @@ is written by `signoff run --record` (so-5).
 | Layout against netlist | match | passes, earlier RTL | so-5 |
 | Router violations | none | 0 at the router's end; routing check passes (6 of 6), earlier RTL | drt-17, so-5 |
 | Power at the workload | | 82.60 mW at TT (regfiles at 1.5 mW each, estimate), earlier RTL | so-5 |
-| Hold buffers | under 8% of cell area | 6.85%, earlier RTL; 9,639 buffers at the tree stage of the current RTL | own-5, rb-1 |
-| SLVT share of instances | at most 35% | 17.91% routed on the earlier RTL; 29.2% after synthesis of the current RTL | own-5, rb-1 |
+| Hold buffers | under 8% of cell area | 6.85%, earlier RTL; 9,212 buffers at the tree stage of the current RTL | own-5, rb-2 |
+| SLVT share of instances | at most 35% | 17.91% routed on the earlier RTL; 28.2% after synthesis of the current RTL | own-5, rb-2 |
 | Full sign-off | SIGNOFF PASS | not run on the current RTL; SIGNOFF OPEN, 24 checks pass, on the earlier RTL | so-5 |
 
 ## Use

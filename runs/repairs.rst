@@ -314,3 +314,8 @@ Setup repair left 516 failing endpoints (-6.4 ns in all) against rb-1's
 the repair after global routing has a limit of its own. Three tracker pins
 miss the schedule by more than 10 ps (tracker 1 write 21.5 ps and read
 11.1 ps, tracker 0 write 18.7 ps), all late.
+
+``signoff run --only gatesim`` on rb-2's synthesized netlist (run gs-2,
+346 s) passed 11 of its 13 items. ``limits`` fails from all four start
+states as at RTL (review row E3), and the final netlist's item stopped
+with "there is no file", both listed in the pending list.

@@ -148,3 +148,4 @@ md-1,make model on commit 7d47f8b (seven runs; no error; 798 s on two threads; l
 md-2,tracker pipeline model of commit 7d47f8b with two destinations and seven writes (stopped after 1571 s with 13.0 million states explored and 8.5 million queued),,,,,,,,models.rst
 md-3,messages model of commit 729213f with one setting changed (CLEAR_AT_QUIET_END false; DONE_WAITS_FOR_ANNOUNCE false; SIBLING_WRITES_RETURN true; each fails),,,,,,,,models.rst
 md-4,counterexample settings of rows 2 to 11 of the model notes again on the models of commit 7d47f8b (each fails except row 6 at three resets; row 6 fails with four),,,,,,,,models.rst
+gs-2,gate-level runs of rb-2's synthesized netlist (11 of 13 items; test=limits fails as at RTL; final netlist absent),,,,,,,,repairs.rst

@@ -67,15 +67,15 @@ Closed on the current RTL:
   takes one header and one beat a cycle on every segment (hq-2).
 - `ERRORS[23:16]` counts every acknowledgement without a count in the four
   cases of the config run (tr-2).
-- The synthesized netlist of rb-1 passes every gate-level run but `limits`
-  from all four start states (gs-1).
+- The synthesized netlist of rb-2 passes every gate-level run but `limits`
+  from all four start states (gs-2).
 - The own clock check compares each tracker regfile clock pin with its
   scheduled offset within 10 ps, and fails on a wrong schedule (own-sk1).
 
 Open, each with its reason:
 - Review row E3 is a listed miss: with `d2d_tx_ready` held low and 16
   acknowledgement messages queued, the `limits` run releases none of eight
-  completions between segments in 3,340 cycles (err-1, and gs-1 at gate
+  completions between segments in 3,340 cycles (pre-3, and gs-2 at gate
   level). The hub keeps a sibling in reset from holding `d2d_tx_ready`
   (integration notes, section 7.2). Three attempts are recorded in its
   pending row.
@@ -140,10 +140,10 @@ is written by `signoff run --record` (so-5).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Payload per segment | 32 GB/s | 32.00 GB/s | err-1 (`workload`) |
-| Bench runs | all pass | 16 of 17 items (`limits` fails, review row E3, listed miss) | err-1 |
-| Gate-level runs | all pass | synthesized netlist: 11 of 12 runs (`limits`, as at RTL); final netlist not built | gs-1 |
-| Release after the last acknowledgement | 8 cycles (16 after a message) | worst 6 cycles over 95 seed runs and the directed cases | err-1 |
+| Payload per segment | 32 GB/s | 32.00 GB/s | pre-3 (`workload`) |
+| Bench runs | all pass | 16 of 17 items (`limits` fails, review row E3, listed miss) | pre-3 |
+| Gate-level runs | all pass | synthesized netlist: 11 of 13 items (`limits`, as at RTL; final netlist not built) | gs-2 |
+| Release after the last acknowledgement | 8 cycles (16 after a message) | worst 6 cycles over 95 seed runs and the directed cases | pre-3 |
 | Coverage, lines and branches | 90% | not judged while `limits` fails; 99.81% of lines, 99.52% of branches on commit 631a6a1 | rn-2 |
 | Mutants, all and control | 85% | not judged while `limits` fails; 29 of 30, 20 of 20 on commit 631a6a1 | rn-3 |
 | Synthesized cells | about 50,000 instances planned | 170,897 | rb-2 |

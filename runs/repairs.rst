@@ -319,3 +319,26 @@ miss the schedule by more than 10 ps (tracker 1 write 21.5 ps and read
 346 s) passed 11 of its 13 items. ``limits`` fails from all four start
 states as at RTL (review row E3), and the final netlist's item stopped
 with "there is no file", both listed in the pending list.
+
+Global routing of the tree ended without overflow in about 17 minutes, at
+40.9% of the resources (M2 60.9%, M3 61.3%) and 1,851,178 um of wire. The
+repair stage then took 2 hours 48 minutes (8.0 GB peak). Its steps, at SS
+for setup and FF for hold, with global-route parasitics:
+
+.. code-block:: text
+
+   GRT-REPAIR start  22:36:07 setup_wns -92.9 setup_tns -29341.8 hold_wns -57.0 hold_tns -2823.1
+   GRT-REPAIR design 22:41:04 setup_wns -74.0 setup_tns -24477.9 hold_wns -55.3 hold_tns -3017.9
+   GRT-REPAIR setup  00:06:59 setup_wns -19.8 setup_tns   -118.8 hold_wns -55.3 hold_tns -3060.5
+   GRT-REPAIR hold buffers 8202
+   GRT-REPAIR hold   01:18:08 setup_wns -98.0 setup_tns -1153.9 hold_wns -42.9 hold_tns  -185.4
+   GRT-REPAIR final  01:21:46 setup_wns -66.6 setup_tns -1133.7 hold_wns -42.9 hold_tns  -185.4
+
+Setup repair took 86 minutes and hold repair 71, against 21 to 33
+minutes for setup repair at global route on the earlier RTL. Hold repair
+stopped at the stage's buffer limit with 8,202 buffers and gave back
+setup: the worst path after it runs from ``seg2_in_beat_data[232]``
+through three 100 to 160 ps delay cells into an ingress 2 beat register,
+and the next from the receive FIFO's words through six delay cells into
+``u_d2d_port/remote_slot_tag``. Detailed routing of this database started
+at 01:24 and was still running at this landing.

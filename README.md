@@ -39,10 +39,11 @@ worst release 6 cycles after the last acknowledgement (pre-3).
 
 No layout of this RTL has been finished or judged by `signoff`. Rebuild
 rb-2 of commit b9b05ca placed the block at -105.0 ps with 1,173 failing
-endpoints (rb-1, one timing change earlier: -220.4 ps and 1,885), and
-its tree stage left -56.3 ps on 516 endpoints and 45 hold endpoints at
-the flow's buffer limit (record Repairs of ordering, liveness and rate,
-section 7). The layout, timing and power rows of the table below
+endpoints (rb-1, one timing change earlier: -220.4 ps and 1,885), its
+tree stage left -56.3 ps on 516 endpoints, and its repair at global route
+ended at -66.6 ps of setup and -42.9 ps of hold, with global-route
+parasitics (record Repairs of ordering, liveness and rate, section 7).
+Its detailed routing was running at this landing. The layout, timing and power rows of the table below
 therefore still give the earlier RTL (commit a773a47, flow of commit
 66c43d9): the full sign-off run so-5 on the final database of drt-17
 after ECO eco-12 gave **SIGNOFF OPEN** with 24 checks passing and nothing
@@ -86,12 +87,13 @@ Open, each with its reason:
   them. The directed cases of counts of three now exercise exact counts,
   so the stored seven-or-more path is reached only by the cases of review
   row E10 and the message cases.
-- Layout of the current RTL: rb-2 was running at this landing (see the
-  run record for the stages reached). The worst paths after the tree lie
-  in tracker 3, from the decoded index through the flag look-up and the
-  rank to the row decrement. The final netlist's gate-level runs, the
-  sign-off run, the own checks and the hand-off views wait for that
-  layout.
+- Layout of the current RTL: rb-2 was in detailed routing at this
+  landing. Setup repair at global route reached -19.8 ps, and the capped
+  hold repair that followed gave back setup through chains of delay cells
+  on input paths and on the receive FIFO's words (-66.6 ps), while 185 ps
+  of hold misses remained (-42.9 ps worst). The ECO stage, the final
+  netlist's gate-level runs, the sign-off run, the own checks and the
+  hand-off views wait for that layout.
 - Tracker regfile clock offsets (-20 ps read, -30 ps write, each within
   10 ps): no tree built so far lands every pin within the tolerance. At
   rb-2's tree stage three of eight pins were 11.1 to 21.5 ps late
@@ -127,7 +129,9 @@ Open, each with its reason:
 - Machine: on the earlier RTL the detailed router needed 47.8 GB at 8
   threads with a swap file on the 47 GiB machine (drt-17), and `make
   signoff` took about 7 hours (rel-1 stages and so-5), over the six-hour
-  aim. The tree stage of the current RTL took 70.8 minutes against 39.4.
+  aim. On the current RTL the tree stage took 48.8 minutes and the
+  repair at global route 2 hours 48 minutes (rb-2), so a rebuild from
+  synthesis no longer fits one session.
 - Release 1.0 has not been cut.
 
 ## Targets and results
@@ -149,8 +153,8 @@ is written by `signoff run --record` (so-5).
 | Synthesized cells | about 50,000 instances planned | 170,897 | rb-2 |
 | Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | rb-2 |
 | Starting utilization of the L | 53% | 63.3% | rb-2 |
-| Setup at SS | 0 ps | -56.3 ps after the tree stage (current RTL); +0.6 ps signed off on the earlier RTL | rb-2, so-5 |
-| Hold at SS, TT and FF, both modes | 0 ps | +0.14 ps (FF), earlier RTL | so-5 |
+| Setup at SS | 0 ps | -66.6 ps after the repair at global route (current RTL); +0.6 ps signed off on the earlier RTL | rb-2, so-5 |
+| Hold at SS, TT and FF, both modes | 0 ps | -42.9 ps (FF) after the repair at global route (current RTL); +0.14 ps (FF) signed off on the earlier RTL | rb-2, so-5 |
 | Slew and capacitance | 320 ps | no pin over at any corner, earlier RTL | so-5 |
 | clk_core skew outside offsets | 80 ps | 54.2 ps at the tree stage (current RTL); 64.2 ps routed on the earlier RTL | rb-2, own-5 |
 | clk_core insertion delay | 350 ps | 314.8 ps at the tree stage (current RTL); 332.4 ps routed on the earlier RTL | rb-2, own-5 |
@@ -163,7 +167,7 @@ is written by `signoff run --record` (so-5).
 | Layout against netlist | match | passes, earlier RTL | so-5 |
 | Router violations | none | 0 at the router's end; routing check passes (6 of 6), earlier RTL | drt-17, so-5 |
 | Power at the workload | | 82.60 mW at TT (regfiles at 1.5 mW each, estimate), earlier RTL | so-5 |
-| Hold buffers | under 8% of cell area | 6.85%, earlier RTL; 9,212 buffers at the tree stage of the current RTL | own-5, rb-2 |
+| Hold buffers | under 8% of cell area | 6.85%, earlier RTL; 9,212 buffers at the tree stage and 8,202 more at global route on the current RTL | own-5, rb-2 |
 | SLVT share of instances | at most 35% | 17.91% routed on the earlier RTL; 28.2% after synthesis of the current RTL | own-5, rb-2 |
 | Full sign-off | SIGNOFF PASS | not run on the current RTL; SIGNOFF OPEN, 24 checks pass, on the earlier RTL | so-5 |
 

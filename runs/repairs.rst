@@ -342,3 +342,12 @@ through three 100 to 160 ps delay cells into an ingress 2 beat register,
 and the next from the receive FIFO's words through six delay cells into
 ``u_d2d_port/remote_slot_tag``. Detailed routing of this database started
 at 01:24 and was still running at this landing.
+
+A probe session on the repaired database (``5_1_grt.odb`` with its SDC,
+global-route parasitics, FF for hold and SS for setup) read the hold slack
+of that input path at +162.6 ps in function mode and +154.6 ps in shift
+mode, with the three delay cells in place. The cells were therefore not
+needed by the time the stage ended, and the stage's hold repair saw a
+different requirement on these inputs than the stage's own database
+gives. The cause was not found in this session. Taking such cells out
+again is a task for the ECO stage on the routed database.

@@ -63,3 +63,8 @@ as sign-off treats its own rows. On rb-1's placed database (RTL of commit
 Run fc-rb1-bad repeated it with ``CHECK_PENDING`` naming a copy of the
 list without that row: the rule printed FAIL, the summary "18 passed, 0
 open, 1 failed", and the check ended with status 1.
+
+The floorplan rules on rb-2's placed database (RTL of commit b9b05ca, run
+fc-rb2) passed 18 rules with status 0. Utilization read 64.8% of the L's
+core and printed OPEN, being listed in the pending list. The chains held
+27,420 scan flops, none off a chain.

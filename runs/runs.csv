@@ -150,3 +150,4 @@ md-3,messages model of commit 729213f with one setting changed (CLEAR_AT_QUIET_E
 md-4,counterexample settings of rows 2 to 11 of the model notes again on the models of commit 7d47f8b (each fails except row 6 at three resets; row 6 fails with four),,,,,,,,models.rst
 gs-2,gate-level runs of rb-2's synthesized netlist (11 of 13 items; test=limits fails as at RTL; final netlist absent),,,,,,,,repairs.rst
 rb-2 grt,global route and repair of rb-2's tree (no overflow at 40.9%; setup repair to -19.8 ps; hold repair stopped at 8202 buffers and gave back setup; 2 h 48 min),-66.6,-1133.7,-42.9,0,,,,repairs.rst
+fc-rb2,floorplan rules on rb-2's placed database (18 pass; utilization 64.8% open; status 0),,,,,,,,floorplan_check.rst

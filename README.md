@@ -99,9 +99,9 @@ Open, each with its reason:
   rb-2's tree stage three of eight pins were 11.1 to 21.5 ps late
   (pending row `clock_offsets`).
 - Start utilization: 63.3% of the L (rb-2) against the plan's 53%, and
-  65.4% of the L's core after placement against the floorplan rule's
+  64.8% of the L's core after placement against the floorplan rule's
   53% +- 7 points, listed as `floorplan_utilization` so that the rule
-  prints OPEN in CI (fc-rb1). The
+  prints OPEN in CI (fc-rb2). The
   exact counts and the message copies added about 2,900 um2 of cells to
   the 54.8% of the earlier RTL (own-5). Of three synthesis attempts on the
   earlier RTL, flat synthesis reached 52.7% (util-flat), but the flow's

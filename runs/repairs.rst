@@ -351,3 +351,18 @@ needed by the time the stage ended, and the stage's hold repair saw a
 different requirement on these inputs than the stage's own database
 gives. The cause was not found in this session. Taking such cells out
 again is a task for the ECO stage on the routed database.
+
+Both chains of delay cells were inserted by the hold repair of the tree
+stage: every one of them is already in its database (``4_cts.odb``). A
+second probe on that database with its SDC and placement parasitics at FF
+shows why for the receive FIFO's words. With the test controls left free,
+as the flow SDC leaves them, the storage flops and ``remote_slot_tag``
+are both clocked by ``scan_clk``, and that path has a hold check of its
+own (-56.4 ps on ``entry[14].entry_data[42]`` to ``remote_slot_tag[42]``
+through the inserted cells), while the function-mode crossing has none.
+The repair thus delays the words for a check that no sign-off mode makes
+(shift mode selects the scan input), and the words then miss the
+crossing's 888.9 ps bound in function mode. The input path's three cells
+give it +111.0 ps in function mode and +100.4 ps against the shift
+budget on that database, so they exceed what any check there asks; why
+the repair inserted three was not found.

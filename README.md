@@ -91,7 +91,10 @@ Open, each with its reason:
   landing. Setup repair at global route reached -19.8 ps, and the capped
   hold repair that followed gave back setup through chains of delay cells
   on input paths and on the receive FIFO's words (-66.6 ps), while 185 ps
-  of hold misses remained (-42.9 ps worst). The ECO stage, the final
+  of hold misses remained (-42.9 ps worst). The words' cells answer a
+  `scan_clk` hold check that the flow SDC makes with the test controls
+  free and no sign-off mode makes; the input cells exceed every check on
+  the repaired database by over 100 ps, for a reason not yet found. The ECO stage, the final
   netlist's gate-level runs, the sign-off run, the own checks and the
   hand-off views wait for that layout.
 - Tracker regfile clock offsets (-20 ps read, -30 ps write, each within

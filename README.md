@@ -43,9 +43,9 @@ endpoints (rb-1, one timing change earlier: -220.4 ps and 1,885), its
 tree stage left -56.3 ps on 516 endpoints, and its repair at global route
 ended at -66.6 ps of setup and -42.9 ps of hold, with global-route
 parasitics (record Repairs of ordering, liveness and rate, section 7).
-Its detailed routing was running at this landing. The layout, timing and power rows of the table below
-therefore still give the earlier RTL (commit a773a47, flow of commit
-66c43d9): the full sign-off run so-5 on the final database of drt-17
+Its detailed routing was running at this landing. Where the table below
+has no layout figure of the current RTL, it gives the earlier RTL (commit
+a773a47, flow of commit 66c43d9): the full sign-off run so-5 on the final database of drt-17
 after ECO eco-12 gave **SIGNOFF OPEN** with 24 checks passing and nothing
 failing off the pending list, the own checks own-5 passed but for the
 start utilization, and the hand-off views ho-5 were built and read back.
@@ -68,6 +68,10 @@ Closed on the current RTL:
   takes one header and one beat a cycle on every segment (hq-2).
 - `ERRORS[23:16]` counts every acknowledgement without a count in the four
   cases of the config run (tr-2).
+- The Murphi models follow the link-reset handshake as built and the
+  3-bit outstanding counts, and `make model` ends without an error in all
+  seven runs (md-1); each new rule's property fails with the rule switched
+  off (md-3).
 - The synthesized netlist of rb-2 passes every gate-level run but `limits`
   from all four start states (gs-2).
 - The own clock check compares each tracker regfile clock pin with its

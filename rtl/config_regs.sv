@@ -35,6 +35,7 @@ module config_regs (
 
   // Error events
   input  logic [3:0]   err_dropped,
+  input  logic [3:0]   err_unrouted,
   input  logic [3:0]   err_stale_ack,
   input  logic [3:0]   err_underflow
 );
@@ -124,16 +125,19 @@ module config_regs (
   // --------------------------------------------------------------------------
 
   // Events are registered first because they come from all four corners
-  logic [3:0] dropped_seen;
+  logic [7:0] dropped_seen;
   logic [3:0] stale_seen;
   logic [3:0] underflow_seen;
   logic [7:0] dropped_count;
   logic [7:0] stale_count;
   logic [7:0] underflow_count;
 
-  function automatic logic [7:0] count_up(input logic [7:0] count, input logic [3:0] events, input logic clear);
+  function automatic logic [7:0] count_up(input logic [7:0] count, input logic [7:0] events, input logic clear);
     logic [8:0] sum;
-    sum = (clear ? 9'd0 : {1'b0, count}) + 9'(events[0]) + 9'(events[1]) + 9'(events[2]) + 9'(events[3]);
+    sum = clear ? 9'd0 : {1'b0, count};
+    for (int k = 0; k < 8; k++) begin
+      sum = sum + 9'(events[k]);
+    end
     count_up = sum[8] ? 8'hFF : sum[7:0];
   endfunction
 
@@ -146,12 +150,12 @@ module config_regs (
       stale_count     <= '0;
       underflow_count <= '0;
     end else begin
-      dropped_seen    <= err_dropped;
+      dropped_seen    <= {err_unrouted, err_dropped};
       stale_seen      <= err_stale_ack;
       underflow_seen  <= err_underflow;
       dropped_count   <= count_up(dropped_count, dropped_seen, read_errors);
-      stale_count     <= count_up(stale_count, stale_seen, read_errors);
-      underflow_count <= count_up(underflow_count, underflow_seen, read_errors);
+      stale_count     <= count_up(stale_count, {4'd0, stale_seen}, read_errors);
+      underflow_count <= count_up(underflow_count, {4'd0, underflow_seen}, read_errors);
     end
   end
 

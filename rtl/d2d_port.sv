@@ -11,9 +11,8 @@ module d2d_port
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             test_mode,
-  input  logic [SEGMENTS-1:0]              ack_valid,
-  input  logic [SEGMENTS-1:0]              ack_ftag_valid,
-  input  logic [SEGMENTS-1:0][TAG_W-1:0]   ack_ftag,
+  input  logic [SEGMENTS-1:0]              return_valid,
+  input  logic [SEGMENTS-1:0][TAG_W-1:0]   return_ftag,
   output logic                             tx_hold,
   output logic                             remote_valid,
   output logic [MESSAGE_SLOTS-1:0]         remote_slot_valid,
@@ -27,7 +26,6 @@ module d2d_port
   input  logic [SEGMENTS-1:0]              sibling_tagged,
   input  logic [SEGMENTS-1:0]              sibling_sent,
   input  logic [SEGMENTS-1:0]              foreign_tagged,
-  input  logic [SEGMENTS-1:0]              foreign_sent,
   input  logic                             foreign_waiting,
 
   // Die-to-die side
@@ -143,13 +141,13 @@ module d2d_port
     if (!link_up || own_reset_due) begin
       message_valid <= 1'b0;
     end else begin
-      message_valid <= |(ack_valid & ack_ftag_valid);
+      message_valid <= |return_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    message_mask  <= ack_valid & ack_ftag_valid;
-    message_slots <= ack_ftag;
+    message_mask  <= return_valid;
+    message_slots <= return_ftag;
   end
 
   assign tx_push  = link_up && (announce || done_push || message_valid);
@@ -254,7 +252,6 @@ module d2d_port
   logic [INSIDE_W-1:0]  sibling_inside;
   logic [SEGMENTS-1:0]  sibling_tagged_seen;
   logic [SEGMENTS-1:0]  sibling_sent_seen;
-  logic [SEGMENTS-1:0]  foreign_sent_seen;
   logic [FOREIGN_W-1:0] foreign_open;
   logic [FOREIGN_W+1:0] foreign_next;
   logic                 done_matches;
@@ -347,10 +344,9 @@ module d2d_port
     end
   end
 
-  // Writes to the sibling inside the block, and writes from it not yet
-  // acknowledged. A write from the sibling that leaves for the sibling is
-  // never acknowledged on this die, so it is done with when it leaves.
-  // Writes leaving an egress are counted a cycle late, because their ready
+  // Writes to the sibling inside the block, and writes from it whose
+  // foreign tag has not yet reached the message register. Writes leaving
+  // an egress are counted a cycle late, because their ready
   // inputs cross the die in the same cycle; the handshake messages then
   // wait one cycle longer. Writes tagged at the ingresses are counted a
   // cycle late too, since the ingresses lie across the die, and the
@@ -361,12 +357,10 @@ module d2d_port
       sibling_inside      <= '0;
       sibling_tagged_seen <= '0;
       sibling_sent_seen   <= '0;
-      foreign_sent_seen   <= '0;
       foreign_open        <= '0;
     end else begin
       sibling_tagged_seen <= sibling_tagged;
       sibling_sent_seen   <= sibling_sent;
-      foreign_sent_seen   <= foreign_sent;
       sibling_inside      <= sibling_inside + INSIDE_W'(count_ones(sibling_tagged_seen))
                            - INSIDE_W'(count_ones(sibling_sent_seen));
       foreign_open        <= foreign_next[FOREIGN_W+1] ? '0 : foreign_next[FOREIGN_W-1:0];
@@ -374,8 +368,7 @@ module d2d_port
   end
 
   assign foreign_next = {2'b00, foreign_open} + (FOREIGN_W+2)'(count_ones(foreign_tagged))
-                      - (FOREIGN_W+2)'(count_ones(ack_valid & ack_ftag_valid))
-                      - (FOREIGN_W+2)'(count_ones(foreign_sent_seen));
+                      - (FOREIGN_W+2)'(count_ones(return_valid));
 
   // ==========================================================================
   // Die-to-die side

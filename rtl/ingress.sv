@@ -32,14 +32,14 @@ module ingress
   // Acknowledgement port
   input  logic         ack_in_valid,
   output logic         ack_in_ready,
-  input  logic [11:0]  ack_in_tag,
   input  logic [11:0]  ack_in_ftag,
   input  logic         ack_in_ftag_valid,
   input  logic         ack_hold,
-  output logic         ack_valid,
-  output logic [11:0]  ack_tag,
-  output logic [11:0]  ack_ftag,
-  output logic         ack_ftag_valid,
+
+  // Foreign tags returned to the sibling in this port's message slot
+  input  logic         message_hold,
+  output logic         return_valid,
+  output logic [11:0]  return_ftag,
 
   // Routing configuration
   input  logic [1:0]   die_link,
@@ -64,7 +64,11 @@ module ingress
   output logic [11:0]  sw_push_tag,
   output logic [11:0]  sw_push_ftag,
   output logic         sw_push_ftag_valid,
+  output logic         sw_push_unrouted,
   output logic [1:0]   sw_push_egress,
+  input  logic         sw_unrouted_pop,
+  input  logic [11:0]  sw_unrouted_ftag,
+  output logic         sw_unrouted_room,
   input  logic [2:0]   sw_posted_count,
   input  logic [2:0]   sw_read_count,
   output logic         np_stop,
@@ -95,7 +99,8 @@ module ingress
   output logic [15:0]  cfg_rid,
   output logic [7:0]   cfg_tag,
   input  logic         cfg_busy,
-  output logic         drop
+  output logic         drop,
+  output logic         drop_unrouted
 );
 
   localparam logic [1:0] OWN = 2'(SEGMENT);
@@ -194,6 +199,11 @@ module ingress
   assign dest_index = sibling ? OWN : hit_index;
   assign egress     = sibling ? die_link : hit_index;
 
+  // Write from the sibling without a destination on either die
+  logic unrouted;
+
+  assign unrouted = port_posted & port_ftag_valid & sibling;
+
   // --------------------------------------------------------------------------
   // Posted writes and memory reads into the switch
   // --------------------------------------------------------------------------
@@ -205,6 +215,7 @@ module ingress
   assign sw_push_tag        = port_posted ? {OWN, dest_index, current_epoch, generation} : 12'd0;
   assign sw_push_ftag       = (port_posted & port_ftag_valid) ? port_ftag : 12'd0;
   assign sw_push_ftag_valid = port_posted & port_ftag_valid;
+  assign sw_push_unrouted   = unrouted;
   assign sw_push_egress     = egress;
 
   // Tracker increment, one cycle after tagging
@@ -212,7 +223,7 @@ module ingress
     if (!rst_n) begin
       inc_valid <= 1'b0;
     end else begin
-      inc_valid <= port_posted;
+      inc_valid <= port_posted & ~unrouted;
     end
   end
 
@@ -258,6 +269,14 @@ module ingress
   assign cfg_rid   = port_hdr[119:104];
   assign cfg_tag   = port_hdr[103:96];
   assign drop      = port_drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_unrouted <= 1'b0;
+    end else begin
+      drop_unrouted <= unrouted;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Header ready and memory-read stop
@@ -386,8 +405,11 @@ module ingress
   // Acknowledgement port register
   // --------------------------------------------------------------------------
 
+  logic        ack_valid;
+  logic [11:0] ack_ftag;
+  logic        ack_ftag_valid;
+
   always_ff @(posedge clk) begin
-    ack_tag        <= ack_in_tag;
     ack_ftag       <= ack_in_ftag;
     ack_ftag_valid <= ack_in_ftag_valid;
   end
@@ -401,5 +423,42 @@ module ingress
       ack_in_ready <= ~ack_hold;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Foreign tag of a dropped write
+  // --------------------------------------------------------------------------
+
+  // The tag takes the port's message slot when the acknowledgement there
+  // carries none. The message port's hold is copied here a cycle late, so
+  // no path crosses the die twice. The copy still stops the tag before the
+  // acknowledgements stop, because they pass two registers on their way.
+  logic        ack_returns;
+  logic        unrouted_valid;
+  logic [11:0] unrouted_ftag;
+  logic        unrouted_hold;
+  logic        unrouted_send;
+
+  assign ack_returns   = ack_valid & ack_ftag_valid;
+  assign unrouted_send = unrouted_valid & ~ack_returns & ~unrouted_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unrouted_valid <= 1'b0;
+      unrouted_hold  <= 1'b0;
+    end else begin
+      unrouted_valid <= sw_unrouted_pop | (unrouted_valid & ~unrouted_send);
+      unrouted_hold  <= message_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sw_unrouted_pop) begin
+      unrouted_ftag <= sw_unrouted_ftag;
+    end
+  end
+
+  assign sw_unrouted_room = ~unrouted_valid | unrouted_send;
+  assign return_valid     = ack_returns | unrouted_send;
+  assign return_ftag      = ack_returns ? ack_ftag : unrouted_ftag;
 
 endmodule

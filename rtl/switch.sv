@@ -14,6 +14,7 @@ module switch (
   input  logic [3:0][11:0]  push_tag,
   input  logic [3:0][11:0]  push_ftag,
   input  logic [3:0]        push_ftag_valid,
+  input  logic [3:0]        push_unrouted,
   input  logic [3:0][1:0]   push_egress,
   output logic [3:0][2:0]   posted_count,
   output logic [3:0][2:0]   read_count,
@@ -24,6 +25,11 @@ module switch (
   input  logic [3:0]        beat_last,
   input  logic [3:0]        beat_cpl,
   output logic [3:0]        beat_pop,
+
+  // Writes from the sibling dropped at the head of their posted queue
+  input  logic [3:0]        unrouted_room,
+  output logic [3:0]        unrouted_pop,
+  output logic [3:0][11:0]  unrouted_ftag,
 
   // Released completions
   input  logic [3:0]        rel_valid,
@@ -109,6 +115,7 @@ module switch (
   logic [3:0][3:0]    lock_source;
   logic [3:0]         np_stop_seen;
   logic [3:0]         in_packet;
+  logic [3:0]         unrouted_stream;
   logic [3:0][3:0]    main_source;
   logic [3:0][3:0]    skid_source;
   logic [3:0]         hdr_take;
@@ -125,18 +132,20 @@ module switch (
     // ------------------------------------------------------------------------
 
     logic                    posted_push;
+    logic                    posted_sent;
     logic                    posted_pop;
     logic [POSTED-1:0]       posted_write_slot;
     logic [POSTED-1:0]       posted_read_slot;
     logic [POSTED-1:0]       posted_held;
     logic [POSTED-1:0]       posted_pop_slots;
     logic [2:0]              posted_number;
-    logic [POSTED-1:0][151:0] posted_entry;
+    logic [POSTED-1:0][152:0] posted_entry;
     logic [POSTED-1:0]       posted_clock;
-    logic [151:0]            posted_head;
+    logic [152:0]            posted_head;
 
     assign posted_push      = push_valid[s] & ~push_read[s];
-    assign posted_pop       = taken[s] & offer_class[s][0];
+    assign posted_sent      = taken[s] & offer_class[s][0];
+    assign posted_pop       = posted_sent | unrouted_pop[s];
     assign posted_pop_slots = posted_read_slot & {POSTED{posted_pop}};
 
     for (genvar i = 0; i < POSTED; i++) begin : g_posted
@@ -147,10 +156,10 @@ module switch (
         .gclk      (posted_clock[i])
       );
 
-      logic [151:0] stored;
+      logic [152:0] stored;
 
       always_ff @(posedge posted_clock[i]) begin
-        stored <= {push_egress[s], push_ftag_valid[s], push_ftag[s], push_tag[s], push_hdr[s]};
+        stored <= {push_unrouted[s], push_egress[s], push_ftag_valid[s], push_ftag[s], push_tag[s], push_hdr[s]};
       end
 
       assign posted_entry[i] = stored;
@@ -179,21 +188,21 @@ module switch (
     always_comb begin
       posted_head = '0;
       for (int i = 0; i < POSTED; i++) begin
-        posted_head = posted_head | (posted_entry[i] & {152{posted_read_slot[i]}});
+        posted_head = posted_head | (posted_entry[i] & {153{posted_read_slot[i]}});
       end
     end
 
-    // Registered egress of the head entry
+    // Registered egress and drop flag of the head entry
     logic [POSTED-1:0][2:0] posted_fields;
     logic [2:0]             posted_route;
 
     for (genvar i = 0; i < POSTED; i++) begin : g_posted_field
-      assign posted_fields[i] = {1'b0, posted_entry[i][151:150]};
+      assign posted_fields[i] = posted_entry[i][152:150];
     end
 
     always_ff @(posedge clk) begin
       posted_route <= next_head(posted_fields, posted_read_slot, posted_write_slot, posted_push,
-                                {1'b0, push_egress[s]}, posted_pop);
+                                {push_unrouted[s], push_egress[s]}, posted_pop);
     end
 
     // ------------------------------------------------------------------------
@@ -227,7 +236,7 @@ module switch (
     for (genvar e = 0; e < 4; e++) begin : g_shown
       assign main_from_input[e]   = main_source[e][s];
       assign skid_from_input[e]   = skid_source[e][s];
-      assign posted_pop_egress[e] = posted_pop & (offer_egress[s] == 2'(e));
+      assign posted_pop_egress[e] = posted_sent & (offer_egress[s] == 2'(e));
     end
     assign read_pop  = taken[s] & offer_class[s][2];
 
@@ -388,18 +397,20 @@ module switch (
     logic [2:0]  class_last;
     logic [2:0]  class_pick;
     logic [1:0]  posted_egress;
+    logic        posted_unrouted;
     logic [1:0]  read_egress;
     logic [1:0]  cpl_egress;
     logic        cpl_has_data;
     logic [127:0] cpl_rebuilt;
 
-    assign posted_egress = posted_route[1:0];
-    assign read_egress   = read_route[1:0];
-    assign cpl_egress    = cpl_route[2:1];
-    assign cpl_has_data  = cpl_route[0];
-    assign first_beat    = beat_valid[s] & ~in_packet[s];
+    assign posted_egress   = posted_route[1:0];
+    assign posted_unrouted = posted_route[2];
+    assign read_egress     = read_route[1:0];
+    assign cpl_egress      = cpl_route[2:1];
+    assign cpl_has_data    = cpl_route[0];
+    assign first_beat      = beat_valid[s] & ~in_packet[s];
 
-    assign eligible_posted = (posted_number != 3'd0) & first_beat & ~beat_cpl[s] & ~lock_valid[posted_egress];
+    assign eligible_posted = (posted_number != 3'd0) & first_beat & ~beat_cpl[s] & ~posted_unrouted & ~lock_valid[posted_egress];
     assign eligible_cpl    = (cpl_number != 3'd0) & (~cpl_has_data | (first_beat & beat_cpl[s])) & ~lock_valid[cpl_egress];
     assign eligible_read   = (read_number != 3'd0) & ~|read_head_mask & ~|read_head_wait & ~np_stop_seen[read_egress] & ~lock_valid[read_egress];
 
@@ -429,6 +440,10 @@ module switch (
     assign offer_ftag[s]       = posted_head[148:137] & {12{class_pick[0]}};
     assign offer_ftag_valid[s] = posted_head[149] & class_pick[0];
     assign posted_class[s]     = class_pick[0];
+
+    // Dropped write, popped with its first beat
+    assign unrouted_pop[s]  = (posted_number != 3'd0) & posted_unrouted & first_beat & ~beat_cpl[s] & unrouted_room[s];
+    assign unrouted_ftag[s] = posted_head[148:137];
 
   end
 
@@ -655,18 +670,25 @@ module switch (
     end
 
     assign taken[s]    = |taken_here;
-    assign beat_pop[s] = (|stream_here) | (taken[s] & offer_payload[s]);
+    assign beat_pop[s] = (|stream_here) | (taken[s] & offer_payload[s]) | unrouted_pop[s]
+                       | (unrouted_stream[s] & beat_valid[s]);
   end
 
   assign cfg_rsp_taken = cfg_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_packet <= '0;
+      in_packet       <= '0;
+      unrouted_stream <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (beat_pop[s]) begin
           in_packet[s] <= ~beat_last[s];
+        end
+        if (unrouted_pop[s]) begin
+          unrouted_stream[s] <= ~beat_last[s];
+        end else if (unrouted_stream[s] & beat_valid[s] & beat_last[s]) begin
+          unrouted_stream[s] <= 1'b0;
         end
       end
     end

@@ -377,10 +377,6 @@ module weft_rco (
   // --------------------------------------------------------------------------
 
   // Ingress to the ordering core
-  logic [3:0]        ack_valid;
-  logic [3:0][11:0]  ack_tag;
-  logic [3:0][11:0]  ack_ftag;
-  logic [3:0]        ack_ftag_valid;
   logic [3:0]        ack_hold;
   logic [3:0]        write_tagged;
   logic [3:0]        tag_hold;
@@ -396,6 +392,7 @@ module weft_rco (
   logic [3:0][11:0]  push_tag;
   logic [3:0][11:0]  push_ftag;
   logic [3:0]        push_ftag_valid;
+  logic [3:0]        push_unrouted;
   logic [3:0][1:0]   push_egress;
   logic [3:0][2:0]   posted_count;
   logic [3:0][2:0]   read_count;
@@ -404,6 +401,9 @@ module weft_rco (
   logic [3:0]        beat_last;
   logic [3:0]        beat_cpl;
   logic [3:0]        beat_pop;
+  logic [3:0]        unrouted_pop;
+  logic [3:0][11:0]  unrouted_ftag;
+  logic [3:0]        unrouted_room;
 
   // Ingress to the hold queues
   logic [3:0]        hq_push_b_valid;
@@ -441,6 +441,7 @@ module weft_rco (
   logic [127:0]      cfg_rsp_hdr;
   logic              cfg_rsp_taken;
   logic [3:0]        dropped;
+  logic [3:0]        dropped_unrouted;
   logic [1:0]        die_link;
   logic [5:0]        stop_level;
   logic [127:0]      mem_base;
@@ -464,6 +465,8 @@ module weft_rco (
   logic [3:0]        err_underflow;
   logic [3:0]        err_stale_ack;
   logic              tx_hold;
+  logic [3:0]        return_valid;
+  logic [3:0][11:0]  return_ftag;
   logic              remote_valid;
   logic [3:0]        remote_slot_valid;
   logic [3:0][11:0]  remote_slot_tag;
@@ -489,7 +492,6 @@ module weft_rco (
   logic [3:0]        sibling_tagged;
   logic [3:0]        foreign_tagged;
   logic [3:0]        sibling_sent;
-  logic [3:0]        foreign_sent;
   logic              quiet_end;
 
   // The die-link port stays open for the sibling's headers, and holds the
@@ -498,7 +500,7 @@ module weft_rco (
     for (int s = 0; s < 4; s++) begin
       hold_headers[s]    = link_quiet && (die_link != 2'(s));
       hold_own_writes[s] = link_quiet && (die_link == 2'(s));
-      sibling_tagged[s] = push_valid[s] && !push_read[s] && (push_tag[s][11:10] == push_tag[s][9:8]);
+      sibling_tagged[s] = push_valid[s] && !push_read[s] && !push_unrouted[s] && (push_tag[s][11:10] == push_tag[s][9:8]);
       foreign_tagged[s] = push_valid[s] && push_ftag_valid[s];
     end
   end
@@ -509,7 +511,6 @@ module weft_rco (
     for (int t = 0; t < 4; t++) begin
       sibling_sent[t] = out_hdr_valid[t] && out_hdr_ready[t] && (out_hdr_data[t][127:125] == weft_pkg::KIND_MWR)
                      && (out_hdr_tag[t][11:10] == out_hdr_tag[t][9:8]);
-      foreign_sent[t] = sibling_sent[t] && out_hdr_ftag_valid[t];
     end
   end
 
@@ -539,14 +540,12 @@ module weft_rco (
     .in_beat_cpl        (in_beat_cpl[0]),
     .ack_in_valid       (port_ack_valid[0]),
     .ack_in_ready       (port_ack_ready[0]),
-    .ack_in_tag         (port_ack_tag[0]),
     .ack_in_ftag        (port_ack_ftag[0]),
     .ack_in_ftag_valid  (port_ack_ftag_valid[0]),
     .ack_hold           (ack_hold[0]),
-    .ack_valid          (ack_valid[0]),
-    .ack_tag            (ack_tag[0]),
-    .ack_ftag           (ack_ftag[0]),
-    .ack_ftag_valid     (ack_ftag_valid[0]),
+    .message_hold       (tx_hold),
+    .return_valid       (return_valid[0]),
+    .return_ftag        (return_ftag[0]),
     .die_link           (die_link),
     .mem_base           (mem_base),
     .mem_limit          (mem_limit),
@@ -565,7 +564,11 @@ module weft_rco (
     .sw_push_tag        (push_tag[0]),
     .sw_push_ftag       (push_ftag[0]),
     .sw_push_ftag_valid (push_ftag_valid[0]),
+    .sw_push_unrouted   (push_unrouted[0]),
     .sw_push_egress     (push_egress[0]),
+    .sw_unrouted_pop    (unrouted_pop[0]),
+    .sw_unrouted_ftag   (unrouted_ftag[0]),
+    .sw_unrouted_room   (unrouted_room[0]),
     .sw_posted_count    (posted_count[0]),
     .sw_read_count      (read_count[0]),
     .np_stop            (np_stop[0]),
@@ -590,7 +593,8 @@ module weft_rco (
     .cfg_rid            (cfg_rid[0]),
     .cfg_tag            (cfg_tag[0]),
     .cfg_busy           (cfg_busy),
-    .drop               (dropped[0])
+    .drop               (dropped[0]),
+    .drop_unrouted      (dropped_unrouted[0])
   );
 
   ingress #(
@@ -615,14 +619,12 @@ module weft_rco (
     .in_beat_cpl        (in_beat_cpl[1]),
     .ack_in_valid       (port_ack_valid[1]),
     .ack_in_ready       (port_ack_ready[1]),
-    .ack_in_tag         (port_ack_tag[1]),
     .ack_in_ftag        (port_ack_ftag[1]),
     .ack_in_ftag_valid  (port_ack_ftag_valid[1]),
     .ack_hold           (ack_hold[1]),
-    .ack_valid          (ack_valid[1]),
-    .ack_tag            (ack_tag[1]),
-    .ack_ftag           (ack_ftag[1]),
-    .ack_ftag_valid     (ack_ftag_valid[1]),
+    .message_hold       (tx_hold),
+    .return_valid       (return_valid[1]),
+    .return_ftag        (return_ftag[1]),
     .die_link           (die_link),
     .mem_base           (mem_base),
     .mem_limit          (mem_limit),
@@ -641,7 +643,11 @@ module weft_rco (
     .sw_push_tag        (push_tag[1]),
     .sw_push_ftag       (push_ftag[1]),
     .sw_push_ftag_valid (push_ftag_valid[1]),
+    .sw_push_unrouted   (push_unrouted[1]),
     .sw_push_egress     (push_egress[1]),
+    .sw_unrouted_pop    (unrouted_pop[1]),
+    .sw_unrouted_ftag   (unrouted_ftag[1]),
+    .sw_unrouted_room   (unrouted_room[1]),
     .sw_posted_count    (posted_count[1]),
     .sw_read_count      (read_count[1]),
     .np_stop            (np_stop[1]),
@@ -666,7 +672,8 @@ module weft_rco (
     .cfg_rid            (cfg_rid[1]),
     .cfg_tag            (cfg_tag[1]),
     .cfg_busy           (1'b0),
-    .drop               (dropped[1])
+    .drop               (dropped[1]),
+    .drop_unrouted      (dropped_unrouted[1])
   );
 
   ingress #(
@@ -691,14 +698,12 @@ module weft_rco (
     .in_beat_cpl        (in_beat_cpl[2]),
     .ack_in_valid       (port_ack_valid[2]),
     .ack_in_ready       (port_ack_ready[2]),
-    .ack_in_tag         (port_ack_tag[2]),
     .ack_in_ftag        (port_ack_ftag[2]),
     .ack_in_ftag_valid  (port_ack_ftag_valid[2]),
     .ack_hold           (ack_hold[2]),
-    .ack_valid          (ack_valid[2]),
-    .ack_tag            (ack_tag[2]),
-    .ack_ftag           (ack_ftag[2]),
-    .ack_ftag_valid     (ack_ftag_valid[2]),
+    .message_hold       (tx_hold),
+    .return_valid       (return_valid[2]),
+    .return_ftag        (return_ftag[2]),
     .die_link           (die_link),
     .mem_base           (mem_base),
     .mem_limit          (mem_limit),
@@ -717,7 +722,11 @@ module weft_rco (
     .sw_push_tag        (push_tag[2]),
     .sw_push_ftag       (push_ftag[2]),
     .sw_push_ftag_valid (push_ftag_valid[2]),
+    .sw_push_unrouted   (push_unrouted[2]),
     .sw_push_egress     (push_egress[2]),
+    .sw_unrouted_pop    (unrouted_pop[2]),
+    .sw_unrouted_ftag   (unrouted_ftag[2]),
+    .sw_unrouted_room   (unrouted_room[2]),
     .sw_posted_count    (posted_count[2]),
     .sw_read_count      (read_count[2]),
     .np_stop            (np_stop[2]),
@@ -742,7 +751,8 @@ module weft_rco (
     .cfg_rid            (cfg_rid[2]),
     .cfg_tag            (cfg_tag[2]),
     .cfg_busy           (1'b0),
-    .drop               (dropped[2])
+    .drop               (dropped[2]),
+    .drop_unrouted      (dropped_unrouted[2])
   );
 
   ingress #(
@@ -767,14 +777,12 @@ module weft_rco (
     .in_beat_cpl        (in_beat_cpl[3]),
     .ack_in_valid       (port_ack_valid[3]),
     .ack_in_ready       (port_ack_ready[3]),
-    .ack_in_tag         (port_ack_tag[3]),
     .ack_in_ftag        (port_ack_ftag[3]),
     .ack_in_ftag_valid  (port_ack_ftag_valid[3]),
     .ack_hold           (ack_hold[3]),
-    .ack_valid          (ack_valid[3]),
-    .ack_tag            (ack_tag[3]),
-    .ack_ftag           (ack_ftag[3]),
-    .ack_ftag_valid     (ack_ftag_valid[3]),
+    .message_hold       (tx_hold),
+    .return_valid       (return_valid[3]),
+    .return_ftag        (return_ftag[3]),
     .die_link           (die_link),
     .mem_base           (mem_base),
     .mem_limit          (mem_limit),
@@ -793,7 +801,11 @@ module weft_rco (
     .sw_push_tag        (push_tag[3]),
     .sw_push_ftag       (push_ftag[3]),
     .sw_push_ftag_valid (push_ftag_valid[3]),
+    .sw_push_unrouted   (push_unrouted[3]),
     .sw_push_egress     (push_egress[3]),
+    .sw_unrouted_pop    (unrouted_pop[3]),
+    .sw_unrouted_ftag   (unrouted_ftag[3]),
+    .sw_unrouted_room   (unrouted_room[3]),
     .sw_posted_count    (posted_count[3]),
     .sw_read_count      (read_count[3]),
     .np_stop            (np_stop[3]),
@@ -818,7 +830,8 @@ module weft_rco (
     .cfg_rid            (cfg_rid[3]),
     .cfg_tag            (cfg_tag[3]),
     .cfg_busy           (1'b0),
-    .drop               (dropped[3])
+    .drop               (dropped[3]),
+    .drop_unrouted      (dropped_unrouted[3])
   );
 
   // --------------------------------------------------------------------------
@@ -835,6 +848,7 @@ module weft_rco (
     .push_tag           (push_tag),
     .push_ftag          (push_ftag),
     .push_ftag_valid    (push_ftag_valid),
+    .push_unrouted      (push_unrouted),
     .push_egress        (push_egress),
     .posted_count       (posted_count),
     .read_count         (read_count),
@@ -843,6 +857,9 @@ module weft_rco (
     .beat_last          (beat_last),
     .beat_cpl           (beat_cpl),
     .beat_pop           (beat_pop),
+    .unrouted_room      (unrouted_room),
+    .unrouted_pop       (unrouted_pop),
+    .unrouted_ftag      (unrouted_ftag),
     .rel_valid          (rel_valid),
     .rel_has_data       (rel_has_data),
     .rel_rid            (rel_rid),
@@ -1199,9 +1216,8 @@ module weft_rco (
     .clk               (clk),
     .rst_n             (rst_n),
     .test_mode         (test_mode),
-    .ack_valid         (ack_valid),
-    .ack_ftag_valid    (ack_ftag_valid),
-    .ack_ftag          (ack_ftag),
+    .return_valid      (return_valid),
+    .return_ftag       (return_ftag),
     .tx_hold           (tx_hold),
     .remote_valid      (remote_valid),
     .remote_slot_valid (remote_slot_valid),
@@ -1215,7 +1231,6 @@ module weft_rco (
     .sibling_tagged    (sibling_tagged),
     .sibling_sent      (sibling_sent),
     .foreign_tagged    (foreign_tagged),
-    .foreign_sent      (foreign_sent),
     .foreign_waiting   (foreign_presented[die_link]),
     .clk_d2d           (clk_link),
     .rst_d2d_n         (rst_link_n),
@@ -1254,6 +1269,7 @@ module weft_rco (
     .occupancy     (occupancy),
     .cpl_stop      (cpl_stop),
     .err_dropped   (dropped),
+    .err_unrouted  (dropped_unrouted),
     .err_stale_ack (err_stale_ack),
     .err_underflow (err_underflow)
   );

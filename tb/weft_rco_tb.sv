@@ -189,6 +189,7 @@ module weft_rco_tb;
   logic [63:0] rx_extra[$];
   longint      rx_taken[$];
   longint      rx_hold_until;
+  longint      sib_done_taken;
 
   // reset control
   int     core_reset_request;
@@ -318,6 +319,7 @@ module weft_rco_tb;
       stim.stream[s].delete(hdr_cur[s]);
       hdr_cur[s] = -1;
       m.accept(p, cyc);
+      sb.header_accepted(p);
       headers_accepted[s]++;
       if (p.kind == 0) mwr_accepted[s]++;
     end
@@ -447,6 +449,7 @@ module weft_rco_tb;
     core_reset_left = length;
     core_reset_age  = 0;
     core_reset_events++;
+    sib_done_taken = -1;
     m.core_reset(cyc);
     sb.core_reset(keep_stale);
     flush_bridges();
@@ -603,6 +606,7 @@ module weft_rco_tb;
       $display("bench: sibling link-reset reply taken at cycle %0d", cyc);
     end else if (rx_message[63:62] == 2'd3) begin
       $display("bench: sibling link-reset done taken at cycle %0d", cyc);
+      sib_done_taken = cyc;
     end else if (rx_message[63:62] == 2'd1) begin
       sb.link_resets_sent++;
       $display("bench: sibling link reset taken at cycle %0d", cyc);
@@ -817,6 +821,12 @@ module weft_rco_tb;
   task automatic wait_dones(int count, int limit = 100);
     for (int n = 0; n < limit && sb.link_dones_seen < count; n++) cycles(1);
   endtask
+
+  // The quiet state after a core reset ends a few cycles after the
+  // sibling's done has crossed the receive FIFO
+  function automatic bit link_quiet_seen();
+    return sib_done_taken < 0 || cyc < sib_done_taken + 12;
+  endfunction
 
   function automatic void release_ack(int id, longint at);
     m.pkts[id].hold_ack = 1'b0;
@@ -2792,25 +2802,56 @@ module weft_rco_tb;
   // ----------------------------------------------------------------------------
   // Writes from the sibling that miss every window
   // ----------------------------------------------------------------------------
-  // Such a write leaves for the sibling and is never acknowledged on this
-  // die, so the done that the sibling is owed must not wait for it. The
-  // second round takes four of them right after a core reset, which leaves
-  // every window empty.
+  // Such a write is dropped at the die-link port and counted in ERRORS, and
+  // its foreign tag goes back in a message, so the done that the sibling is
+  // owed follows that message. Two of them, of eight beats each, must be
+  // taken at one beat a cycle. The second round takes four right after a
+  // core reset, which leaves every window empty.
+  function automatic void check_not_delivered(int id, string what);
+    if (m.pkts[id].delivered >= 0) begin
+      m.fail($sformatf("%s: write %0d left egress %0d at cycle %0d", what, id, m.pkts[id].egress, m.pkts[id].delivered));
+    end
+  endfunction
+
+  task automatic check_dropped_count(int count, string what);
+    logic [31:0] v;
+    int          st;
+    cfg_read('h024, v, st);
+    if (v[7:0] != 8'(count)) begin
+      m.fail($sformatf("%s: ERRORS reads %h, %0d dropped headers expected", what, v, count));
+    end
+  endtask
+
   task automatic case_sibling_write_returned();
     logic [11:0] none[4];
+    logic [31:0] v;
+    int          st;
     int          link;
     int          w[4];
     int          dones;
+    longint      first;
+    longint      start;
     string       what;
     calm();
     link = int'(m.die_link);
     none = '{12'h0, 12'h0, 12'h0, 12'h0};
 
-    what  = "write from the sibling sent back to it";
-    w[0]  = stim.send_write(link, -1, 1, 1'b1);
-    wait_delivered(w[0]);
-    if (m.pkts[w[0]].egress != link) m.fail($sformatf("%s: write %0d left egress %0d", what, w[0], m.pkts[w[0]].egress));
+    what  = "write from the sibling that no window takes";
+    cfg_read('h024, v, st);
+    first = beats_accepted[link];
+    w[0]  = stim.send_write(link, -1, 8, 1'b1);
+    w[1]  = stim.send_write(link, -1, 8, 1'b1);
+    while (beats_accepted[link] == first) cycles(1);
+    start = cyc;
+    for (int n = 0; n < 100 && beats_accepted[link] < first + 16; n++) cycles(1);
+    if (beats_accepted[link] < first + 16 || cyc - start > 19) begin
+      m.fail($sformatf("%s: %0d of 16 beats taken in the %0d cycles from cycle %0d", what, beats_accepted[link] - first,
+                       cyc - start, start));
+    end
+    $display("bench: %s, 16 beats taken in %0d cycles from cycle %0d", what, cyc - start, start);
     cycles(300);
+    check_not_delivered(w[0], what);
+    check_not_delivered(w[1], what);
     dones = sb.link_dones_seen;
     rx_extra.push_back(m.message(1, 4'b0000, none));
     wait_quiet(2000, what);
@@ -2818,18 +2859,21 @@ module weft_rco_tb;
     if (sb.link_dones_seen != dones + 1) begin
       m.fail($sformatf("%s: %0d dones sent by cycle %0d, one expected", what, sb.link_dones_seen - dones, cyc));
     end
+    check_dropped_count(2, what);
 
     what  = "writes from the sibling after a core reset";
     dones = sb.link_dones_seen;
     start_core_reset(16);
-    for (int k = 0; k < 4; k++) w[k] = stim.send_write(0, -1, 1, 1'b1);
+    for (int k = 0; k < 4; k++) w[k] = stim.send_write(0, -1, 1 + k, 1'b1);
     wait_core_reset_end();
     wait_quiet(2000, what);
     wait_dones(dones + 1, 600);
     if (sb.link_dones_seen != dones + 1) begin
       m.fail($sformatf("%s: %0d dones sent by cycle %0d, one expected", what, sb.link_dones_seen - dones, cyc));
     end
+    for (int k = 0; k < 4; k++) check_not_delivered(w[k], what);
     m.errors_uncertain = 1'b1;
+    check_dropped_count(4, what);
     program_standard(link);
     $display("bench: %s done at cycle %0d", what, cyc);
   endtask
@@ -2901,6 +2945,7 @@ module weft_rco_tb;
     case_done_behind_own_link_reset();
     case_sibling_write_returned();
     case_die_link_moved();
+    case_unrouted_resets();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -4015,6 +4060,145 @@ module weft_rco_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Writes from the sibling after a core reset of this die
+  // ----------------------------------------------------------------------------
+  // With DIE_LINK at 0, a core reset empties every window, and the sibling
+  // writes to an address that was in segment 1's window.
+  function automatic int sibling_write_to_old_window(int beats, bit hold);
+    int w;
+    w = stim.send_write(0, -1, beats, 1'b1, hold);
+    m.pkts[w].hdr[51:20] = 32'h200 + 32'(stim.rnd(256));
+    return w;
+  endfunction
+
+  // Two such writes are taken by the quiet die-link port while its egress
+  // is held, and the link leaves the quiet state before they could leave.
+  // An own write for the sibling and a completion for the sibling follow,
+  // both tagged in segment 0's epoch 0, and only then would the sibling
+  // acknowledge the two writes if they had been sent back to it. The
+  // completion must wait for the own write's acknowledgement.
+  task automatic case_unrouted_passing();
+    int    f[2];
+    int    w;
+    int    c;
+    string what;
+    calm();
+    program_standard(0);
+    what = "completion behind an own write, writes from the sibling after a core reset";
+    start_core_reset(20);
+    hdr_block[0] = 1'b1;
+    for (int k = 0; k < 2; k++) f[k] = sibling_write_to_old_window(1, 1'b1);
+    wait_core_reset_end();
+    for (int k = 0; k < 2; k++) wait_accepted(f[k]);
+    for (int n = 0; n < 400 && link_quiet_seen(); n++) cycles(1);
+    if (link_quiet_seen()) m.fail($sformatf("%s: the link is still quiet at cycle %0d", what, cyc));
+    hdr_block[0] = 1'b0;
+    cycles(20);
+    hdr_block[0] = 1'b1;
+    w = stim.send_write(0, -1, 1);
+    wait_accepted(w);
+    cycles(4);
+    c = stim.send_cpl(2, -1, 0);
+    wait_accepted(c);
+    cycles(4);
+    for (int k = 0; k < 2; k++) release_ack(f[k], cyc + 1);
+    cycles(200);
+    check_held(c, what);
+    hdr_block[0] = 1'b0;
+    wait_released(c, 1000);
+    if (m.pkts[c].rel_valid >= 0 && (m.pkts[w].acked < 0 || m.pkts[c].rel_valid <= m.pkts[w].acked)) begin
+      m.fail($sformatf("%s: completion %0d released at cycle %0d, write %0d acknowledged at cycle %0d", what, c,
+                       m.pkts[c].rel_valid, w, m.pkts[w].acked));
+    end
+    $display("bench: %s, write %0d accepted at cycle %0d and acknowledged at cycle %0d, completion %0d accepted at cycle %0d and released at cycle %0d",
+             what, w, m.pkts[w].accepted, m.pkts[w].acked, c, m.pkts[c].accepted, m.pkts[c].rel_valid);
+    wait_quiet(2000, what);
+    for (int k = 0; k < 2; k++) check_not_delivered(f[k], what);
+    m.errors_uncertain = 1'b1;
+    check_dropped_count(2, what);
+    program_standard(0);
+  endtask
+
+  // The handshake ends while every window is empty, and one write from the
+  // sibling arrives. A sibling that carries this block would send such a
+  // write back once more, with this die's tag as its foreign tag, and never
+  // acknowledge that tag. A completion between two segments of this die
+  // must still be released.
+  task automatic case_unrouted_waiting();
+    int    f;
+    int    r;
+    int    c;
+    string what;
+    calm();
+    program_standard(0);
+    what = "completion after a write from the sibling with no window";
+    start_core_reset(20);
+    wait_core_reset_end();
+    for (int n = 0; n < 400 && link_quiet_seen(); n++) cycles(1);
+    if (link_quiet_seen()) m.fail($sformatf("%s: the link is still quiet at cycle %0d", what, cyc));
+    f = sibling_write_to_old_window(1, 1'b1);
+    wait_accepted(f);
+    cycles(100);
+    program_standard(0);
+    if (m.pkts[f].delivered >= 0) begin
+      r = stim.send_write(0, 1, 1, 1'b1);
+      m.pkts[r].ftag = m.pkts[f].tag;
+      wait_delivered(r);
+    end
+    c = stim.send_cpl(2, 3, 0);
+    wait_accepted(c);
+    wait_released(c, 5000);
+    $display("bench: %s, completion %0d accepted at cycle %0d and released at cycle %0d", what, c, m.pkts[c].accepted,
+             m.pkts[c].rel_valid);
+    wait_quiet(2000, what);
+    check_not_delivered(f, what);
+    m.errors_uncertain = 1'b1;
+    check_dropped_count(1, what);
+  endtask
+
+  // Core resets in mid-traffic while the sibling writes at the die-link
+  // port. The windows stay empty for a while after each reset, so many of
+  // the sibling's writes find no window, and the traffic runs on while
+  // they are written again.
+  task automatic case_unrouted_resets();
+    logic [31:0] v;
+    int          st;
+    int          expected;
+    int          first;
+    int          unrouted;
+    calm();
+    program_standard(0);
+    first         = m.pkts.size();
+    traffic_load  = 70;
+    sibling_share = 20;
+    ack_delay_max = 10;
+    sib_delay_max = 30;
+    traffic_on    = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      cycles(300 + stim.rnd(300));
+      start_core_reset(16 + stim.rnd(8));
+      wait_core_reset_end();
+      cycles(50 + stim.rnd(300));
+      program_standard(0);
+    end
+    cycles(300);
+    traffic_on = 1'b0;
+    release_all_holds();
+    wait_quiet(6000, "core resets with the sibling writing");
+    check_status_idle("after core resets with the sibling writing");
+    expected = m.exp_dropped;
+    m.errors_uncertain = 1'b1;
+    cfg_read('h024, v, st);
+    if (v[7:0] != m.saturated(expected)) begin
+      m.fail($sformatf("core resets with the sibling writing: ERRORS reads %h, %0d dropped headers expected", v, expected));
+    end
+    unrouted = 0;
+    for (int i = first; i < m.pkts.size(); i++) if (m.pkts[i].dropped && m.pkts[i].ftag_valid) unrouted++;
+    $display("bench: %0d core resets with the sibling writing, %0d of its writes found no window, %0d headers dropped since the last reset",
+             core_reset_events, unrouted, expected);
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Random traffic with stalls on every channel
   // ----------------------------------------------------------------------------
   task automatic test_ordering();
@@ -4083,6 +4267,7 @@ module weft_rco_tb;
     rx_busy           = 1'b0;
     rx_message        = '0;
     rx_hold_until     = 0;
+    sib_done_taken    = -1;
     sib_done_owed     = 1'b0;
     sib_done_mark     = 0;
     sib_done_echo     = '0;
@@ -4155,8 +4340,13 @@ module weft_rco_tb;
         test_stale_acks();
         test_sibling_port();
         test_quiet_writes();
+        case_unrouted_passing();
+        case_unrouted_waiting();
       end
       "ordering":      test_ordering();
+      "unrouted_passing": case_unrouted_passing();
+      "unrouted_waiting": case_unrouted_waiting();
+      "unrouted_resets":  case_unrouted_resets();
       default:         m.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

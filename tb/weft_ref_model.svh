@@ -238,17 +238,34 @@ class weft_ref_model;
   // ----------------------------------------------------------------------------
   // Header accepted at an ingress
   // ----------------------------------------------------------------------------
+  // A write from the sibling that finds no window is dropped, and its
+  // foreign tag goes back as if it had been acknowledged. One accepted while
+  // a configuration write is in flight may go either way, and it is known
+  // as dropped once its foreign tag comes back before any delivery.
   function automatic void accept(weft_packet p, longint cyc);
     int egress;
     int index;
+    int misses;
     p.accepted = cyc;
     p.era      = era;
     if (p.kind <= 3) begin
+      misses = 0;
       route_with(1'b0, p.src, p.kind, p.hdr, egress, index);
-      add_route(p, egress, index);
+      if (p.kind == 0 && p.ftag_valid && index == p.src) misses++;
+      else                                               add_route(p, egress, index);
       if (cfg_pending) begin
         route_with(1'b1, p.src, p.kind, p.hdr, egress, index);
-        add_route(p, egress, index);
+        if (p.kind == 0 && p.ftag_valid && index == p.src) misses++;
+        else                                               add_route(p, egress, index);
+      end
+      if (misses > 0 && p.route_count == 0) begin
+        p.dropped = 1'b1;
+        exp_dropped++;
+        return;
+      end
+      if (misses > 0) begin
+        p.drop_possible  = 1'b1;
+        errors_uncertain = 1'b1;
       end
       if (p.kind == 0) begin
         p.order = mwr_count[p.src];
@@ -343,7 +360,7 @@ class weft_ref_model;
   endfunction
 
   function automatic longint required_ack(weft_packet p);
-    if (p.lost)       return -1;
+    if (p.lost || p.dropped) return -1;
     if (p.acked >= 0) return p.acked;
     return NEVER;
   endfunction

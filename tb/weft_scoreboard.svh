@@ -36,6 +36,8 @@ class weft_scoreboard;
   logic [7:0]   rel_handle[4];
   int           ftag_expected[int];
   int           ftag_forgiven[int];
+  int           drop_candidate[int];
+  int           unrouted_left;
   bit           expect_link_reset;
   logic [63:0]  first_message;
   longint       first_message_cycle;
@@ -59,6 +61,7 @@ class weft_scoreboard;
     link_replies_seen   = 0;
     link_dones_seen     = 0;
     messages_seen       = 0;
+    unrouted_left       = 0;
     clear_egress();
   endfunction
 
@@ -167,7 +170,19 @@ class weft_scoreboard;
     p.delivered = cyc;
     p.egress    = t;
 
-    if (kind == 0) begin
+    // Such a write is followed on as a write to the sibling, so that what
+    // becomes of its tag is checked too. The first one fails at once and
+    // the rest are counted at the end, to keep the order checks in view.
+    if (kind == 0 && p.dropped) begin
+      unrouted_left++;
+      if (unrouted_left == 1) begin
+        m.fail($sformatf("write %0d from the sibling, which no window takes, left egress %0d at cycle %0d", id, t, cyc));
+      end
+      p.tag        = tag;
+      p.to_sibling = 1'b1;
+      sib_pending.push_back(id);
+      add_payload(t, id);
+    end else if (kind == 0) begin
       if (h !== p.hdr) m.fail($sformatf("write %0d header altered at egress %0d: %h, sent %h", id, t, h, p.hdr));
       if (tag[11:10] != p.src[1:0]) m.fail($sformatf("write %0d tag %h names source %0d, sent from %0d", id, tag, tag[11:10], p.src));
       if (!m.route_allowed(p, t, tag[9:8])) begin
@@ -339,10 +354,20 @@ class weft_scoreboard;
     if (p.era != m.era) return;
     p.acked          = cyc;
     p.ack_by_message = by_message;
-    if (p.ftag_valid && !by_message) begin
-      if (ftag_expected.exists(int'(p.ftag))) ftag_expected[int'(p.ftag)]++;
-      else                                    ftag_expected[int'(p.ftag)] = 1;
-    end
+    if (p.ftag_valid && !by_message) ftag_owed(p.ftag);
+  endfunction
+
+  function void ftag_owed(logic [11:0] f);
+    if (ftag_expected.exists(int'(f))) ftag_expected[int'(f)]++;
+    else                               ftag_expected[int'(f)] = 1;
+  endfunction
+
+  // Header accepted: a write from the sibling that no window takes owes its
+  // foreign tag at once, and one that may go either way owes it if dropped
+  function void header_accepted(weft_packet p);
+    if (p.kind != 0 || !p.ftag_valid) return;
+    if (p.dropped)       ftag_owed(p.ftag);
+    if (p.drop_possible) drop_candidate[int'(p.ftag)] = p.id;
   endfunction
 
   // ----------------------------------------------------------------------------
@@ -387,6 +412,15 @@ class weft_scoreboard;
         if (msg[48 + k]) begin
           int f;
           f = msg[12 * k +: 12];
+          if (drop_candidate.exists(f)) begin
+            weft_packet p;
+            p = m.pkts[drop_candidate[f]];
+            drop_candidate.delete(f);
+            if (p.delivered < 0 && p.era == m.era) begin
+              p.dropped = 1'b1;
+              continue;
+            end
+          end
           if (ftag_expected.exists(f) && ftag_expected[f] > 0) begin
             ftag_expected[f]--;
             if (ftag_expected[f] == 0) ftag_expected.delete(f);
@@ -475,8 +509,9 @@ class weft_scoreboard;
       end
     end
     if (missing > 8) m.fail($sformatf("%0d packets not delivered in all", missing));
+    if (unrouted_left > 1) m.fail($sformatf("%0d writes from the sibling that no window takes left an egress", unrouted_left));
     foreach (ftag_expected[f]) begin
-      m.fail($sformatf("foreign tag %h acknowledged at a segment port never returned in a message", f));
+      m.fail($sformatf("foreign tag %h owed to the sibling never returned in a message", f));
     end
     if (expect_link_reset) m.fail("no link reset message after the last reset");
     for (int t = 0; t < 4; t++) begin

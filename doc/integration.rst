@@ -97,13 +97,16 @@ section 10.6.
     sibling has been taken once none is presented.
 ==  ==========================================================================
 
-A write from the sibling whose address misses every window is sent back to
-the sibling through the die-link egress, like any header without a hit.
-After a core reset every window is empty, so every write from the sibling
-goes back until the windows are set. This die sends its done once such a
-write has left the die. Between a core reset and the write of DIE_LINK the
-die-link port is segment 0's, so a hub whose die-link bridge sits on
-another segment drops the sibling's writes that arrive meanwhile.
+A write from the sibling whose address misses every window of this die has
+no destination on either die, because the sibling found none for it
+either. The block takes it with its payload, drops it, counts it in ERRORS
+and returns its foreign tag to the sibling as if the write had been
+acknowledged (weft-rco Interface, section 2.2). After a core reset every
+window is empty, so every write from the sibling is dropped until the
+windows are set, and the sibling need not stop writing meanwhile. Between a
+core reset and the write of DIE_LINK the die-link port is segment 0's, so a
+hub whose die-link bridge sits on another segment drops the sibling's
+writes that arrive meanwhile.
 
 4 Port budgets
 ==============
@@ -144,8 +147,8 @@ Input                            Logic before the first register
                                  of their two inverted epoch copies
 ``segN_out_hdr_ready``           egress header take, load enables of the header
                                  port register and skid entry, the side queue's
-                                 read-wait flags, and the counts of writes for
-                                 the sibling and from it that leave the die
+                                 read-wait flags, and the count of writes for
+                                 the sibling that leave the die
 ``segN_out_beat_ready``          load enables of the beat port register and skid
                                  entry
 ``segN_cpl_rel_ready``           release handle register and its skid entry
@@ -288,15 +291,6 @@ be arriving counts as four epochs until its port register shows it, so
 Specification, section 8.2). A sibling that sends faster keeps the rest in
 its transmit FIFO, which stops its acknowledgement ports when it is nearly
 full, as section 7.2 describes for this die.
-
-A write from the sibling whose address misses every window of this die
-goes back to the sibling through the die-link egress (section 3). Its
-foreign tag is never returned, so the sibling's count of that write drains
-only at its next link reset, and the sibling's completions that wait for
-it wait until then. Such a write tagged after this die's link-reset
-message or reply is also not covered by the sibling's done (weft-rco
-Specification, section 10.6). The hub's address map must therefore give
-every write of either die a window on one of them.
 
 8 Hand-off views
 ================

@@ -230,10 +230,12 @@ Each header accepted at segment s is routed as follows:
 * Cpl and CplD go to the lowest-numbered segment t, other than s, whose bus
   range holds the requester's bus number.
 * Without a hit, the header goes to the sibling die, through the egress of
-  the die-link segment (DIE_LINK). This may be segment s itself. A write
-  from the sibling without a hit goes back to it in the same way, tagged
-  as a write to the sibling and with its foreign tag. Its foreign tag is
-  not acknowledged on ``d2d_tx``.
+  the die-link segment (DIE_LINK). This may be segment s itself.
+* A posted write from the sibling (``segN_in_hdr_ftag_valid`` at 1) without
+  a hit has no destination on either die. It is accepted with its payload,
+  dropped and counted in ERRORS, and it is neither tagged nor counted in an
+  epoch. Its foreign tag is returned on ``d2d_tx`` like that of an
+  acknowledgement taken at port s (section 2.4).
 * Cfg on segment 0 is consumed by the configuration registers and answered
   on segment 0's egress (section 3.2). Cfg on segments 1 to 3, and kinds 5
   to 7 on any segment, are accepted, dropped and counted in ERRORS.
@@ -273,18 +275,20 @@ Bits     Field
 [47:0]   tag slots 0 to 3, slot k in [12k+11:12k]
 =======  ==============================================================
 
-A message on ``d2d_tx`` carries the foreign tags of acknowledgements
-accepted in one ``clk_core`` cycle, the tag from segment port k in slot k.
+A message on ``d2d_tx`` carries the foreign tags returned in one
+``clk_core`` cycle. Slot k holds the foreign tag of an acknowledgement taken
+at segment port k or, in a cycle in which that acknowledgement carries none,
+the foreign tag of a write from the sibling dropped at port k (section 2.2).
 A message on ``d2d_rx`` carries own tags of writes sent to the sibling die,
 and each valid slot is one acknowledgement. A link-reset message carries
 the sender's sequence value in bits [7:0] and has the other slot bits at 0.
 A link-reset done has its mask at 0 and echoes in bits [7:0] the sequence
 value of the last link-reset message or reply received, with the other
 slot bits at 0. A received message of kind 2 is ignored, and the fields
-marked 0 are not checked. A link-reset done is sent once every write from
-the sibling has been acknowledged on this die or has left it for the
-sibling, none is presented at the die-link port, and this die has no
-link-reset message or reply pending. One done answers every link-reset
+marked 0 are not checked. A link-reset done is sent once the foreign tag of
+every write from the sibling taken on this die, acknowledged or dropped, has
+been sent ahead of it, none is presented at the die-link port, and this die
+has no link-reset message or reply pending. One done answers every link-reset
 message and reply received before it is queued, and echoes the latest.
 
 2.5 Hold-queue entry
@@ -338,7 +342,8 @@ Index        Name             Access                 Reset         Contents
 
 Bits not named in a register read as 0 and ignore writes. After reset every
 memory window and bus range is empty, so all routed traffic goes to the
-sibling die through segment 0. Each ERRORS
+sibling die through segment 0, and every posted write from the sibling is
+dropped. Each ERRORS
 count stops at 0xFF. An event in the cycle of the clearing read is counted
 after the clear. A write to a read-only register is ignored and answered
 with status 0. Any other index answers with status 1, read data 0, and a
@@ -444,5 +449,5 @@ A reset during a transfer
   and acknowledgements held in the block are lost with a ``clk_core`` reset,
   and messages in either FIFO with either reset. A ``clk_d2d`` reset alone
   leaves the segment ports running until the link comes up, and foreign tags
-  of acknowledgements accepted until the link-reset message is queued are
-  dropped. The header ports then close until the handshake ends.
+  returned until the link-reset message is queued are dropped. The header
+  ports then close until the handshake ends.

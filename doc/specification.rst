@@ -483,6 +483,21 @@ at its switch input until the first beat of its packet is present. Beats
 marked as completion data belong to released completions in release order,
 and the other beats belong to posted writes in header order.
 
+A posted write from the sibling that finds no window (weft-rco Interface,
+section 2.2) enters the posted queue marked for dropping, with no tag and no
+count. Once it heads the queue and its first beat heads the beat FIFO, it
+leaves the queue without a grant, and the rest of its beats are popped as
+they arrive, one a cycle. A memory read behind it does not wait for it. In
+the same cycle its foreign tag moves into a one-entry register of its
+ingress, and the input drops the next such write only while that register
+is empty or empties in that cycle. The register passes the tag to the
+message port's packing register in the port's own slot (section 8.1), in a
+cycle in which the acknowledgement in the port's register carries no
+foreign tag and the message port's hold on the acknowledgement ports
+(section 8.2) was off in the cycle before. The dropped write still counts
+as a write for the snapshot and close of its port cycle (section 3.2), so a
+completion at that edge may close an open epoch that holds no count.
+
 7.2 Egress grant
 ----------------
 
@@ -540,17 +555,19 @@ link reset         this die has performed a link reset (section 8.4). A
                    reply is the answer to a received link reset and causes
                    none. Both carry the sender's sequence value
 link-reset done    every write received from the sibling before its last
-                   link reset or reply has been acknowledged, and those
-                   acknowledgements were sent ahead of this message. It
-                   echoes the sequence value of that link reset or reply
+                   link reset or reply has been acknowledged or dropped,
+                   and the foreign tags of those writes were sent ahead of
+                   this message. It echoes the sequence value of that link
+                   reset or reply
 =================  =========================================================
 
 ``d2d_tx`` carries acknowledgements of the sibling's tags, which are the
-foreign tags of writes that came from the sibling and were acknowledged on
-this die. Each cycle, the foreign tags of that cycle's acknowledgements are
-packed into one message. ``d2d_rx`` carries acknowledgements of this die's
-own tags for writes sent to the sibling. Each tag of a received message is
-routed by its source field to a tracker.
+foreign tags of writes that came from the sibling and were acknowledged or
+dropped on this die. Each cycle, the foreign tags that reach the packing
+register are packed into one message, the tag from segment port k in slot
+k. ``d2d_rx`` carries acknowledgements of this die's own tags for writes
+sent to the sibling. Each tag of a received message is routed by its source
+field to a tracker.
 
 8.2 FIFOs
 ---------
@@ -613,8 +630,8 @@ the sibling's acknowledgement of that write.
 After either reset ends, the message port sends a link-reset message before
 any other, so the sibling die forgets the writes that this die lost. A reply
 or done that was owed when the ``clk_d2d`` reset began is dropped, because
-the link-reset message supersedes it. Foreign tags of acknowledgements
-accepted until it is queued are dropped, because the sibling clears their
+the link-reset message supersedes it. Foreign tags that reach the packing
+register until it is queued are dropped, because the sibling clears their
 counts when its quiet state ends. A received link-reset message is handled as a
 link reset and answered with a reply. While this die's own link-reset
 message still waits to be queued, that message answers it instead.
@@ -772,19 +789,18 @@ entries and the egress port and skid registers can hold them.
 
 A die that receives a link-reset message or a reply owes the sibling a done.
 The done is queued once this die has no link-reset message or reply pending,
-once no write from the sibling is unacknowledged on this die, which a 16-bit
-counter of foreign writes follows from tagging to the acknowledgement at a
-segment port, and once no write from the sibling is presented at the
-die-link header port. A write from the sibling that misses every window
-leaves through the die-link egress with its foreign tag and is never
-acknowledged on this die, so the counter lowers when it is taken there. Its
-foreign tag is not returned to the sibling. A write that arrived ahead of
-the sibling's message may still wait there untaken, because the port's ready
-also falls while its switch input is full, its overflow hold is on, or the
-quiet state spaces its headers. The hub presents the sibling's writes ahead
-of every other header and without a gap (weft-rco Integration Notes, section
-3), so a cycle without one at the port means that every such write has been
-taken and counted. The presented flag is registered from the port, so the
+once the foreign tag of every write from the sibling has reached the
+packing register, and once no write from the sibling is presented at the
+die-link header port. A 16-bit counter of foreign writes follows each one
+from its switch input to the packing register, whether its tag comes with
+the acknowledgement at a segment port or from a dropped write (section
+7.1), and the done never passes a message in the packing register. A write
+that arrived ahead of the sibling's message may still wait at the port
+untaken, because the port's ready also falls while its switch input is
+full, its overflow hold is on, or the quiet state spaces its headers. The
+hub presents the sibling's writes ahead of every other header and without a
+gap (weft-rco Integration Notes, section 3), so a cycle without one at the
+port means that every such write has been taken and counted. The presented flag is registered from the port, so the
 done waits one cycle longer than the port needs. A done received while this
 die's own link-reset message or reply still waits to be queued is ignored,
 and one received after it ends the quiet if it echoes that message's
@@ -799,12 +815,10 @@ drops it (weft-rco Integration Notes, section 3). The sibling takes it
 before its done, and its done follows the acknowledgements of every write it
 had taken, so all those from before the reset arrive while the link is
 quiet, and their counts are cleared when it ends. No write to the sibling is
-tagged while the link is quiet, at any port, except a write from the sibling
-sent back to it. Such a write tagged after this die's link-reset message or
-reply is not covered by the sibling's done. If the done arrives first, the
-clear removes its count, and its acknowledgement is later counted as one
-without a count. Segment-port acknowledgements of writes from before a core
-reset never arrive, because the bridges are reset with ``rst_core_n``. A
+tagged while the link is quiet, at any port, because a write from the
+sibling that finds no window is dropped and never sent back. Segment-port
+acknowledgements of writes from before a core reset never arrive, because
+the bridges are reset with ``rst_core_n``. A
 second link reset while the link is quiet keeps it quiet and leads to
 another link-reset message or reply, so the two-generation aliasing of
 section 8.3 does not arise from two link resets. Only the done that answers
@@ -814,9 +828,11 @@ The handshake also serves liveness. Once the resets stop, both links leave
 the quiet state and every count drains, because the counts of writes for the
 sibling tagged before its end are cleared when it ends, and the
 acknowledgement of every later one is counted.
-The done waits only for writes from the sibling at the die-link port and for
-this die's own link-reset message or reply, and that message waits only for
-writes to the sibling to leave the block. The quiet state never holds the
+The done waits only for writes from the sibling at the die-link port, for
+the tags of those already taken, and for this die's own link-reset message
+or reply, and that message waits only for writes to the sibling to leave
+the block. The tag of a dropped write waits only for the write's first beat
+and a free slot. The quiet state never holds the
 sibling's writes, and the hub lets them pass the die-link segment's own
 headers, so they are taken once the die-link switch input has room and no
 overflow hold is on, and neither waits for the handshake. A hub that held
@@ -1154,8 +1170,8 @@ every completion is released and every count drains.
 and the sibling die, with both resets of both dies and the handshake of
 section 10.6, at 2 writes and up to 2 completions. It leaves out segments 2 and 3,
 payload and memory reads, counter overflow, the packing of four tags in one
-message, changes of DIE_LINK, writes from the sibling that are sent back to
-it, and the sibling die's own trackers, which it reduces to one count
+message, changes of DIE_LINK, writes from the sibling that are dropped, and
+the sibling die's own trackers, which it reduces to one count
 of the sibling's writes to this die and its half of the handshake. Besides
 the order of completions, it checks that no acknowledgement of a write
 tagged before a reset lowers a count on either die. Its writer decided that
@@ -1235,13 +1251,6 @@ README.
   front of them lets a done pass a write that arrived ahead of the
   sibling's link-reset message. Neither the message model nor the bench
   checks that requirement.
-* A write from the sibling that misses every window is sent back with its
-  foreign tag, which is never returned to the sibling, so the sibling's
-  count of that write does not drain before its next link reset. If such a
-  write is tagged after this die's link-reset message or reply and the
-  sibling's done arrives first, its acknowledgement is later counted as one
-  without a count, and a completion behind it can be released before the
-  write is acknowledged (section 10.6).
 * An overflow close that the wrap rule refuses holds the whole header port
   of its segment, completions and memory reads included, until the oldest
   write of that segment is acknowledged (section 4.6). A device whose

@@ -366,3 +366,95 @@ crossing's 888.9 ps bound in function mode. The input path's three cells
 give it +111.0 ps in function mode and +100.4 ps against the shift
 budget on that database, so they exceed what any check there asks; why
 the repair inserted three was not found.
+
+8. Writes from the sibling without a window
+===========================================
+
+The runs below were built as in section 1. sb-2 is the tree of commit
+61ce3f9 with the bench files of commit 1edf495 laid over it.
+
+=====  ==================================================================
+Run    What ran
+=====  ==================================================================
+sb-1   bench of commit 61ce3f9
+sb-2   bench of commit 1edf495 on the RTL of commit 61ce3f9
+sb-3   bench of commit 1edf495
+sb-4   sb-2's binary, ``unrouted_passing``, ``unrouted_waiting`` and
+       ``unrouted_resets`` with seeds 1 to 4, each run alone
+sb-5   sb-3's binary, seeds 1 to 20 of ``ordering`` and
+       ``unrouted_resets``, 1 to 10 of ``resets``, and 1 to 5 of
+       ``stale_acks``, ``config`` and ``reset_lengths``, three at a time
+=====  ==================================================================
+
+A posted write from the sibling whose address missed every window went
+back to the sibling through the die-link egress, tagged as this die's own
+write for the sibling. Nothing answered that tag reliably. Tagged after
+this die's link-reset message or reply, it was not covered by the
+sibling's done, so the clear at the end of the quiet state removed its
+count and its late acknowledgement lowered the count of a newer own write
+with the same tag. Tagged later, a sibling that carries this block would
+send it back again and never acknowledge it. Its foreign tag was never
+returned either, so the sibling's count of it stayed up until the
+sibling's next link reset. After a core reset every window is empty, so
+every write that the sibling sent meanwhile took this path.
+
+Such a write has no destination on either die, and it is now dropped like
+an unsupported request. The ingress puts it into the switch's posted queue
+marked for dropping, with no tag and no increment. At the head of the
+queue, with its first beat at the head of the beat FIFO, the switch input
+pops it without a grant and pops the rest of its beats one a cycle. Its
+foreign tag moves into a one-entry register of the ingress, which puts it
+into the port's message slot in a cycle whose acknowledgement carries no
+foreign tag. The count of foreign writes now runs to the packing register
+for both kinds of return, so the done still follows every such tag, and
+the header is counted in ``ERRORS[7:0]``.
+
+The existing case of a write from the sibling sent back to it was changed
+to the new rule. Three cases were added: the report's two inputs at the
+end of ``stale_acks`` and four core resets in random traffic at the end of
+``resets``. On the RTL of commit 61ce3f9 (sb-4):
+
+.. code-block:: text
+
+   unrouted_passing: completion 16 released at cycle 162 while its write is unacknowledged
+   unrouted_passing: completion 16 (segment 2, accepted cycle 146) released at cycle 162, not after write 15 acknowledged at cycle 355
+   unrouted_waiting: completion 28 not released within 5000 cycles (cycle 5278)
+   unrouted_resets +seed=4: completion 745 (segment 1, accepted cycle 671) released at cycle 706, not after write 756 acknowledged at cycle 711
+   unrouted_resets +seed=1: 68 writes from the sibling that no window takes left an egress
+   unrouted_resets +seed=1: foreign tag 000000a5 owed to the sibling never returned in a message
+
+On the repaired RTL (sb-3):
+
+.. code-block:: text
+
+   write 171 accepted at cycle 5931 and acknowledged at cycle 6147, completion 172 accepted at cycle 5936 and released at cycle 6158
+   completion 214 accepted at cycle 6465 and released at cycle 6474
+   write from the sibling that no window takes, 16 beats taken in 15 cycles from cycle 3070
+   7 core resets with the sibling writing, 59 of its writes found no window, 11 headers dropped since the last reset
+
+The table gives the bench items that passed. ``limits`` fails in every
+run with the listed cause of review row E3 and the same messages.
+
+=============================  =======  =======  =======
+Measure                        sb-1     sb-2     sb-3
+=============================  =======  =======  =======
+bench items passed             16 / 17  13 / 17  16 / 17
+``resets`` seeds 1 and 3       pass     fail     pass
+``stale_acks``                 pass     fail     pass
+simulation time of the runs    27.0 s   40.0 s   28.6 s
+=============================  =======  =======  =======
+
+sb-5 passed 65 of 65 runs. Its ``unrouted_resets`` runs dropped 47 to 76
+writes from the sibling each, and ``ERRORS[7:0]`` matched the model in
+every one. In sb-4, seeds 1 to 3 of ``unrouted_resets`` fail through the
+writes sent back and the foreign tags never returned, and only seed 4
+shows a completion passing an own write, as in the report's second
+example.
+
+Not done: no synthesis or placement of this RTL, so the added logic is not
+timed. It adds one OR term to ``beat_pop`` and ``posted_pop`` of every
+switch input and two gates between the ingress port registers and the
+packing register. The message model leaves dropped writes out. A dropped
+write still counts for the snapshot of its cycle, so a completion at that
+edge can close an epoch with no count. Coverage and mutants were not run,
+since they judge nothing while ``limits`` fails.

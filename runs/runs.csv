@@ -151,3 +151,8 @@ md-4,counterexample settings of rows 2 to 11 of the model notes again on the mod
 gs-2,gate-level runs of rb-2's synthesized netlist (11 of 13 items; test=limits fails as at RTL; final netlist absent),,,,,,,,repairs.rst
 rb-2 grt,global route and repair of rb-2's tree (no overflow at 40.9%; setup repair to -19.8 ps; hold repair stopped at 8202 buffers and gave back setup; 2 h 48 min),-66.6,-1133.7,-42.9,0,,,,repairs.rst
 fc-rb2,floorplan rules on rb-2's placed database (18 pass; utilization 64.8% open; status 0),,,,,,,,floorplan_check.rst
+sb-1,bench of commit 61ce3f9 (16 of 17; limits fails as the listed miss of review row E3),,,,,,,,repairs.rst
+sb-2,bench of commit 1edf495 on the RTL of commit 61ce3f9 (13 of 17; resets seeds 1 and 3 and stale_acks fail on the cases of writes from the sibling without a window),,,,,,,,repairs.rst
+sb-3,bench of commit 1edf495 (16 of 17; limits fails as the listed miss of review row E3; runs 28.6 s),,,,,,,,repairs.rst
+sb-4,the three cases of writes from the sibling without a window run alone on sb-2's binary (all fail),,,,,,,,repairs.rst
+sb-5,seed runs on sb-3's binary (65 of 65 pass),,,,,,,,repairs.rst

@@ -572,9 +572,10 @@ was found by a bench probe of the port stop of specification section 4.1.
        its busiest segment, and a message is taken only while at most one
        cycle of row updates is owed for earlier ones (specification
        section 8.2), so the backlog waits in the sibling's transmit FIFO.
-       The cost is taken from the receive port register, so the pins
-       still go straight into registers. Messages of one epoch each are
-       taken at half the link rate (specification section 18).
+       The cost is taken from the receive port register. Until then the
+       ready set at the edge that takes a message counts that message by
+       its slot mask, so messages with one tag each are taken at one per
+       clk_core cycle.
      - ``bench run +test=review`` (back-to-back messages): the sibling
        returns 108 acknowledgements of six closed epochs of segment 1 in
        28 messages without a gap, while younger epochs are acknowledged at

@@ -152,7 +152,13 @@ Input                            Logic before the first register
 ``d2d_tx_ready``                 transmit FIFO pop and the load enables of the
                                  ``d2d_tx`` output registers
 ``d2d_rx_valid``                 gate with ``d2d_rx_ready`` into the receive
-                                 port register
+                                 port register, and the pacing that sets
+                                 ``d2d_rx_ready``
+``d2d_rx_data[51:48]``           slot mask of a message taken at this edge,
+                                 counted for the pacing that sets
+                                 ``d2d_rx_ready``
+``d2d_rx_data[63:62]``           kind decode of that count, with the same
+                                 paths as ``d2d_rx_data[51:48]``
 ===============================  ===============================================
 
 Sign-off times the paths from these inputs through that logic with the
@@ -280,14 +286,6 @@ tag, because a live sibling needs them all.
 
 7.3 Limits of the current RTL
 -----------------------------
-
-A message from the sibling is taken only while at most one ``clk_core``
-cycle of row updates is owed for earlier messages, and a message that may
-be arriving counts as four epochs until its port register shows it, so
-``d2d_rx_ready`` is high in at most every other ``clk_d2d`` cycle (weft-rco
-Specification, section 8.2). A sibling that sends faster keeps the rest in
-its transmit FIFO, which stops its acknowledgement ports when it is nearly
-full, as section 7.2 describes for this die.
 
 A write from the sibling whose address misses every window of this die
 goes back to the sibling through the die-link egress (section 3). Its

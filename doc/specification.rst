@@ -569,12 +569,17 @@ destination period (0.8889 ns) and 150 ps between its bits.
 ``d2d_rx_ready`` is also paced by the trackers' service rate. A message
 costs one ``clk_core`` cycle for each epoch of its busiest segment, and the
 cost is kept as a debt in ninths of a ``clk_core`` cycle, from which each
-``clk_d2d`` cycle pays off eight. The ready is high only while the debt is
-at most one ``clk_core`` cycle, and a message that may be taken at the
-current edge counts as four until its port register shows its cost. A
-message therefore follows the previous one after at least one free cycle,
-and messages of four epochs of one segment come about every five ``clk_d2d``
-cycles.
+``clk_d2d`` cycle pays off eight. A message is taken only while the debt of
+the earlier messages, after the payment of the edge that takes it, is at
+most one ``clk_core`` cycle. The cost is found in the receive port
+register and enters the debt one edge after the message is taken. The
+ready that is set at the edge taking a message therefore counts that
+message from its slot mask: a message with one tag costs one cycle, and
+one with more tags lowers the ready for one cycle until its cost is known.
+Messages with one tag each are taken in up to eight of every nine
+``clk_d2d`` cycles, one per ``clk_core`` cycle, which is the rate at which
+the die-link egress sends writes to the sibling. Messages of four epochs of
+one segment come about every four and a half ``clk_d2d`` cycles.
 
 8.3 Link generation
 -------------------
@@ -1199,12 +1204,6 @@ README.
   review row E10, with up to four epochs of up to ten writes. A queue
   drops one flagged entry a cycle, and a message slot is always urgent,
   and neither is covered by that argument.
-* ``d2d_rx_ready`` is high in at most every other ``clk_d2d`` cycle,
-  because a message that may be taken at an edge counts at the full cost
-  of four until its port register shows it (section 8.2). Messages of one
-  epoch each are therefore taken at half the link rate, and the rest wait
-  in the sibling's transmit FIFO, which can stop the sibling's
-  acknowledgement ports.
 * Every acknowledgement port stops while a port queue of any tracker holds
   two entries or an entry of a count of seven or more, so one tracker's
   backlog holds the acknowledgements of all four.

@@ -444,18 +444,25 @@ module d2d_port
   // Each tracker lowers one row a cycle, so a message costs as many clk_core
   // cycles as it has epochs of its busiest segment. The cost is counted in
   // ninths of a clk_core cycle, and each clk_d2d cycle pays off eight. A
-  // message that may be arriving at this edge is not yet known, so it is
-  // counted at the full cost of four until its port register shows it.
+  // message is taken only while at most one clk_core cycle is owed at the
+  // edge that takes it, after that edge's payment.
   localparam int DEBT_W       = 7;
   localparam int CORE_SHARE   = 9;
   localparam int D2D_SHARE    = 8;
-  localparam int DEBT_LIMIT   = CORE_SHARE;
+  localparam int DEBT_LIMIT   = CORE_SHARE + D2D_SHARE;
 
   logic [MESSAGE_SLOTS-1:0] rx_first;
   logic [2:0]               rx_cost;
   logic [DEBT_W-1:0]        rx_debt;
   logic [DEBT_W:0]          rx_debt_sum;
   logic [DEBT_W-1:0]        rx_debt_next;
+  logic                     rx_fits_empty;
+  logic                     rx_fits_single;
+  logic                     rx_taking;
+  logic [MESSAGE_SLOTS-1:0] rx_taking_mask;
+  logic                     rx_taking_empty;
+  logic                     rx_taking_several;
+  logic                     rx_ready_next;
 
   always_comb begin
     logic [MESSAGE_SLOTS-1:0]              mask;
@@ -484,16 +491,37 @@ module d2d_port
   assign rx_debt_sum  = {1'b0, rx_debt} + (rx_port_valid ? (DEBT_W+1)'(CORE_SHARE) * rx_cost : '0);
   assign rx_debt_next = (rx_debt_sum > (DEBT_W+1)'(D2D_SHARE)) ? DEBT_W'(rx_debt_sum - (DEBT_W+1)'(D2D_SHARE)) : '0;
 
+  // Debt left for a message taken at the next edge
+  assign rx_fits_empty  = rx_debt_next <= DEBT_W'(DEBT_LIMIT);
+  assign rx_fits_single = rx_debt_next <= DEBT_W'(DEBT_LIMIT - CORE_SHARE);
+
+  // A message taken at this edge is not in its port register yet. One with a
+  // single tag costs exactly one cycle, and one with more lowers the ready
+  // for a cycle, until its port register gives its cost. The pins reach the
+  // ready register through these few gates only.
+  assign rx_taking        = d2d_rx_valid && d2d_rx_ready;
+  assign rx_taking_mask   = (d2d_rx_data[MESSAGE_W-1 -: 2] == MESSAGE_ACKS) ? d2d_rx_data[SLOTS_W +: MESSAGE_SLOTS] : '0;
+  assign rx_taking_empty  = !rx_taking || (rx_taking_mask == '0);
+  assign rx_ready_next    = rx_taking_empty ? rx_fits_empty : !rx_taking_several && rx_fits_single;
+
+  always_comb begin
+    rx_taking_several = 1'b0;
+    for (int k = 0; k < MESSAGE_SLOTS; k++) begin
+      for (int j = 0; j < k; j++) begin
+        rx_taking_several = rx_taking_several || (rx_taking_mask[j] && rx_taking_mask[k]);
+      end
+    end
+  end
+
   always_ff @(posedge clk_d2d) begin
     if (!d2d_up) begin
       rx_port_valid <= 1'b0;
       d2d_rx_ready  <= 1'b0;
       rx_debt       <= '0;
     end else begin
-      rx_port_valid <= d2d_rx_valid && d2d_rx_ready;
+      rx_port_valid <= rx_taking;
       rx_debt       <= rx_debt_next;
-      d2d_rx_ready  <= rx_free >= (INDEX_W+1)'(RX_RESERVE)
-                    && (d2d_rx_ready ? rx_debt_next + DEBT_W'(4 * CORE_SHARE) : rx_debt_next) <= DEBT_W'(DEBT_LIMIT);
+      d2d_rx_ready  <= rx_free >= (INDEX_W+1)'(RX_RESERVE) && rx_ready_next;
     end
   end
 

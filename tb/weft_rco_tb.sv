@@ -151,6 +151,7 @@ module weft_rco_tb;
   bit  tx_block;
   int  sib_delay_max;
   bit  sib_silent;
+  bit  sib_paced;
   bit  keep_stale;
   int  np_toggle;
   bit  np_force[4];
@@ -189,6 +190,8 @@ module weft_rco_tb;
   logic [63:0] rx_extra[$];
   longint      rx_taken[$];
   longint      rx_hold_until;
+  logic [63:0] sib_fifo[$];
+  int          sib_fifo_ids[$];
 
   // reset control
   int     core_reset_request;
@@ -483,6 +486,8 @@ module weft_rco_tb;
       end
     end
 
+    if (sib_paced) sibling_ports();
+
     if (rst_core_n) begin
       for (int s = 0; s < 4; s++) drive_ingress(s);
       for (int t = 0; t < 4; t++) drive_egress(t);
@@ -546,6 +551,13 @@ module weft_rco_tb;
       sib_done_owed = 1'b0;
       return;
     end
+    if (sib_paced) begin
+      if (sib_fifo.size() == 0) return;
+      rx_message = sib_fifo.pop_front();
+      rx_ids.push_back(sib_fifo_ids.pop_front());
+      rx_busy = 1'b1;
+      return;
+    end
     if (sib_silent || cyc < rx_hold_until || sb.sib_pending.size() == 0) return;
     mask = '0;
     for (int k = 0; k < 4; k++) slot[k] = 12'(stim.rnd(4096));
@@ -573,6 +585,34 @@ module weft_rco_tb;
     end
     rx_message = m.message(0, mask, slot);
     rx_busy    = 1'b1;
+  endfunction
+
+  // Paced sibling: its bridges acknowledge one write a clk_core cycle, two
+  // cycles after delivery, and each acknowledgement goes into its transmit
+  // FIFO as a message of its own. Its ports stop while 12 messages wait.
+  localparam int SIBLING_PORT_STOP = 12;
+
+  function automatic void sibling_ports();
+    logic [11:0] slot[4];
+    int          scan;
+    int          k;
+    if (sib_fifo.size() >= SIBLING_PORT_STOP) return;
+    scan = sb.sib_pending.size();
+    if (scan > 32) scan = 32;
+    for (int i = 0; i < scan; i++) begin
+      weft_packet p;
+      p = m.pkts[sb.sib_pending[i]];
+      if (p.ack_at < 0 && !p.hold_ack) p.ack_at = p.delivered + 2;
+      if (!p.hold_ack && p.ack_at >= 0 && p.ack_at <= cyc) begin
+        foreach (slot[j]) slot[j] = '0;
+        k       = p.id % 4;
+        slot[k] = p.tag;
+        sib_fifo.push_back(m.message(0, 4'(1 << k), slot));
+        sib_fifo_ids.push_back(p.id);
+        sb.sib_pending.delete(i);
+        return;
+      end
+    end
   endfunction
 
   // The sibling answers a link reset with done once every write that it
@@ -994,6 +1034,7 @@ module weft_rco_tb;
     tx_block       = 1'b0;
     sib_delay_max  = 4;
     sib_silent     = 1'b0;
+    sib_paced      = 1'b0;
     np_random      = 1'b0;
     np_toggle      = 0;
     np_force       = '{1'b0, 1'b0, 1'b0, 1'b0};
@@ -1088,6 +1129,7 @@ module weft_rco_tb;
     case_release_burst(1);
     case_completion_stream(0);
     case_completion_stream(1);
+    case_sibling_ack_stream();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1174,6 +1216,61 @@ module weft_rco_tb;
       end
     end
     wait_quiet(2000, what);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Acknowledgements from the sibling at the die-link egress rate
+  // ----------------------------------------------------------------------------
+  // Segments 1 to 3 write outside every window, so egress 0 sends the sibling
+  // one write a cycle. The paced sibling returns each acknowledgement as a
+  // message of its own, one a cycle, and d2d_rx must keep up with the egress.
+  localparam int STREAM_WRITES = 2000;
+
+  task automatic case_sibling_ack_stream();
+    int     ids[$];
+    int     fifo_worst;
+    int     due_worst;
+    int     taken;
+    int     mark;
+    longint first;
+    longint last;
+    real    write_rate;
+    real    ack_rate;
+    string  what;
+    what = "writes for the sibling at one a cycle";
+    cfg_write('h001, 32'd0);
+    mark       = rx_taken.size();
+    fifo_worst = 0;
+    due_worst  = 0;
+    sib_paced  = 1'b1;
+    while (ids.size() < STREAM_WRITES) begin
+      for (int s = 1; s < 4; s++) begin
+        while (stim.stream[s].size() < 4 && ids.size() < STREAM_WRITES) ids.push_back(stim.send_write(s, -1, 1));
+      end
+      cycles(1);
+      if (sib_fifo.size() > fifo_worst) fifo_worst = sib_fifo.size();
+      if (sib_fifo.size() + sb.sib_pending.size() > due_worst) due_worst = sib_fifo.size() + sb.sib_pending.size();
+    end
+    foreach (ids[i]) wait_delivered(ids[i], 200);
+    first = m.pkts[ids[0]].delivered;
+    last  = first;
+    foreach (ids[i]) begin
+      if (m.pkts[ids[i]].delivered < first) first = m.pkts[ids[i]].delivered;
+      if (m.pkts[ids[i]].delivered > last)  last  = m.pkts[ids[i]].delivered;
+    end
+    taken = 0;
+    for (int i = mark; i < rx_taken.size(); i++) if (rx_taken[i] >= first && rx_taken[i] <= last) taken++;
+    write_rate = real'(STREAM_WRITES) / real'(last - first + 1);
+    ack_rate   = real'(taken) / real'(last - first + 1);
+    $display("bench: %s: %0d writes left egress 0 in cycles %0d to %0d (%0.2f a cycle), d2d_rx took %0d acknowledgements meanwhile (%0.2f a cycle), at most %0d messages in the sibling's FIFO and %0d acknowledgements waiting there",
+             what, STREAM_WRITES, first, last, write_rate, taken, ack_rate, fifo_worst, due_worst);
+    if (ack_rate < 0.95 * write_rate || fifo_worst > 4) begin
+      m.fail($sformatf("%s: d2d_rx took %0.2f acknowledgements a cycle against %0.2f writes, with up to %0d messages waiting in the sibling's FIFO",
+                       what, ack_rate, write_rate, fifo_worst));
+    end
+    wait_quiet(3000, what);
+    sib_paced = 1'b0;
+    cfg_write('h001, 32'd2);
   endtask
 
   // ----------------------------------------------------------------------------

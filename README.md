@@ -114,7 +114,7 @@ Open, each with its reason:
   earlier RTL, flat synthesis reached 52.7% (util-flat), but the flow's
   scripts name hierarchical instances.
 - Weaknesses of the current RTL, each in specification section 18:
-  messages of one epoch are taken at half the link rate; one tracker's
+  one tracker's
   backlog stops every acknowledgement port; a write from the sibling that
   misses every window is sent back with a foreign tag that is never
   returned, and one tagged after this die's link-reset message can let a

@@ -622,9 +622,12 @@ the link-reset message supersedes it. Foreign tags of acknowledgements
 accepted until it is queued are dropped, because the sibling clears their
 counts when its quiet state ends. A received link-reset message is handled as a
 link reset and answered with a reply. While this die's own link-reset
-message still waits to be queued, that message answers it instead.
-Link-reset messages received before the reply is queued are all answered
-by it. A reply is never answered with a link reset, so two dies never
+message still waits to be queued, that message answers it instead, and so
+does one queued in the cycle in which the received message is handled.
+Link-reset messages handled before the reply is queued, or in the cycle
+that queues it, are all answered by it. The link has been quiet since the
+link reset that the queued message answers, so no further answer is
+needed. A reply is never answered with a link reset, so two dies never
 exchange resets in a loop. The handshake that follows is described in
 section 10.6.
 

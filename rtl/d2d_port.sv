@@ -300,11 +300,15 @@ module d2d_port
         link_quiet <= 1'b0;
       end
 
+      // A link-reset message taken in the cycle that queues this die's own
+      // message or reply is answered by it. The link has been quiet since
+      // the link reset that the queued message answers, so both must
+      // follow the same writes.
       if (own_up && !core_fresh) begin
         announce_pending <= 1'b1;
         announce_reply   <= 1'b0;
       end else if (start_popped) begin
-        announce_pending <= 1'b1;
+        announce_pending <= !announce;
         announce_reply   <= !announce_pending || announce_reply;
       end else if (announce) begin
         announce_pending <= 1'b0;

@@ -192,6 +192,7 @@ module weft_rco_tb;
   longint      rx_hold_until;
   logic [63:0] sib_fifo[$];
   int          sib_fifo_ids[$];
+  bit          sib_in_reset;
 
   // reset control
   int     core_reset_request;
@@ -630,7 +631,7 @@ module weft_rco_tb;
   function automatic void sibling_takes_message(logic [63:0] msg);
     logic [11:0] slot[4];
     foreach (slot[k]) slot[k] = '0;
-    if (msg[63:62] != 2'd1) return;
+    if (sib_in_reset || msg[63:62] != 2'd1) return;
     if (!msg[48]) rx_extra.push_back(m.message(1, 4'b0001, slot));
     sib_done_owed = 1'b1;
     sib_done_mark = cyc;
@@ -2931,6 +2932,96 @@ module weft_rco_tb;
     $display("bench: %s done at cycle %0d", what, cyc);
   endtask
 
+  // ----------------------------------------------------------------------------
+  // clk_d2d reset of both dies
+  // ----------------------------------------------------------------------------
+  // The sibling resets with this die and drops what it owed. Its link-reset
+  // message is presented 0 to 14 clk_d2d cycles after rst_d2d_n rises, over
+  // reset lengths of 16 to 20 ns, so that the core side takes it in the
+  // cycle that queues this die's own link-reset message at some offsets.
+  // This die may send one link-reset message and at most one reply.
+  task automatic case_both_dies_reset();
+    logic [11:0] none[4];
+    int          resets;
+    int          replies;
+    int          dones;
+    int          rounds;
+    int          answered;
+    string       what;
+    calm();
+    none     = '{12'h0, 12'h0, 12'h0, 12'h0};
+    rounds   = 0;
+    answered = 0;
+    for (int length = 18; length <= 22; length++) begin
+      for (int offset = 0; offset <= 14; offset++) begin
+        what    = $sformatf("clk_d2d reset of both dies, %0d cycles long, sibling's link reset %0d cycles after", length,
+                            offset);
+        resets  = sb.link_resets_seen;
+        replies = sb.link_replies_seen;
+        dones   = sb.link_dones_seen;
+        start_d2d_reset(length);
+        sib_in_reset  = 1'b1;
+        sib_done_owed = 1'b0;
+        rx_extra.delete();
+        wait_d2d_reset_end();
+        repeat (offset) @(posedge clk_d2d);
+        sib_in_reset = 1'b0;
+        rx_extra.push_back(m.message(1, 4'b0000, none));
+        for (int n = 0; n < 400 && (sb.link_dones_seen == dones || sib_done_owed || rx_extra.size() > 0 || rx_busy); n++) begin
+          cycles(1);
+        end
+        wait_quiet(2000, what);
+        cycles(20);
+        if (sb.link_resets_seen - resets != 1 || sb.link_replies_seen - replies > 1 || sb.link_dones_seen == dones) begin
+          m.fail($sformatf("%s: %0d link-reset messages, %0d replies and %0d dones sent by cycle %0d", what,
+                           sb.link_resets_seen - resets, sb.link_replies_seen - replies, sb.link_dones_seen - dones, cyc));
+        end
+        rounds++;
+        if (sb.link_replies_seen == replies) answered++;
+      end
+    end
+    $display("bench: clk_d2d resets of both dies, %0d rounds, the sibling's link reset answered by the own one in %0d, by a reply in the rest; done at cycle %0d",
+             rounds, answered, cyc);
+  endtask
+
+  // The sibling's link-reset message twice, the second 0 to 6 clk_d2d
+  // cycles after the first is taken, so that at some gaps the second is
+  // handled in the cycle that queues the reply to the first. One or two
+  // replies may answer them.
+  task automatic case_sibling_resets_twice();
+    logic [11:0] none[4];
+    int          replies;
+    int          dones;
+    int          taken;
+    int          single;
+    string       what;
+    calm();
+    none   = '{12'h0, 12'h0, 12'h0, 12'h0};
+    single = 0;
+    for (int gap = 0; gap <= 6; gap++) begin
+      what    = $sformatf("two link-reset messages of the sibling %0d cycles apart", gap);
+      replies = sb.link_replies_seen;
+      dones   = sb.link_dones_seen;
+      taken   = rx_taken.size();
+      rx_extra.push_back(m.message(1, 4'b0000, none));
+      while (rx_taken.size() == taken) @(posedge clk_d2d);
+      repeat (gap) @(posedge clk_d2d);
+      rx_extra.push_back(m.message(1, 4'b0000, none));
+      for (int n = 0; n < 400 && (sb.link_dones_seen == dones || sib_done_owed || rx_extra.size() > 0 || rx_busy); n++) begin
+        cycles(1);
+      end
+      wait_quiet(2000, what);
+      cycles(20);
+      if (sb.link_replies_seen - replies < 1 || sb.link_replies_seen - replies > 2 || sb.link_dones_seen == dones) begin
+        m.fail($sformatf("%s: %0d replies and %0d dones sent by cycle %0d", what, sb.link_replies_seen - replies,
+                         sb.link_dones_seen - dones, cyc));
+      end
+      if (sb.link_replies_seen - replies == 1) single++;
+    end
+    $display("bench: two link-reset messages of the sibling, answered by one reply at %0d of 7 gaps; done at cycle %0d",
+             single, cyc);
+  endtask
+
   task automatic test_resets();
     int          wh;
     int          ch;
@@ -2998,6 +3089,8 @@ module weft_rco_tb;
     case_done_behind_own_link_reset();
     case_sibling_write_returned();
     case_die_link_moved();
+    case_both_dies_reset();
+    case_sibling_resets_twice();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -4183,6 +4276,7 @@ module weft_rco_tb;
     sib_done_owed     = 1'b0;
     sib_done_mark     = 0;
     sib_done_echo     = '0;
+    sib_in_reset      = 1'b0;
     keep_stale        = 1'b0;
     traffic_load      = 50;
     last_tx_ack       = -1;

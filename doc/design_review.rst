@@ -579,10 +579,12 @@ was found by a bench probe of the port stop of specification section 4.1.
      - ``bench run +test=review`` (back-to-back messages): the sibling
        returns 108 acknowledgements of six closed epochs of segment 1 in
        28 messages without a gap, while younger epochs are acknowledged at
-       ports. ``d2d_rx_ready`` is low in 97 of the 121 cycles, and all 49
-       watched completions of the run keep the bound, worst 7 cycles (run
-       int-1). Before the pacing four of nine missed, the worst 73 cycles
-       after its last message (run mb-1).
+       ports. ``d2d_rx_ready`` is low in 80 of the 107 cycles, and all 193
+       watched completions of the run keep the bound, worst 6 cycles (run
+       dd-4, commit 323d49a). Before the pacing four of nine missed, the
+       worst 73 cycles after its last message (run mb-1). ``bench run
+       +test=workload`` (writes for the sibling at one a cycle): messages
+       with one tag each are taken at 1.00 a cycle (run dd-4).
    * - E10
      - Four closed epochs of tracker 0 hold three writes each. The four
        ports return their acknowledgements four a cycle over three cycles,

@@ -366,3 +366,98 @@ crossing's 888.9 ps bound in function mode. The input path's three cells
 give it +111.0 ps in function mode and +100.4 ps against the shift
 budget on that database, so they exceed what any check there asks; why
 the repair inserted three was not found.
+
+8. Receive pacing at the egress rate and one answer per link reset
+==================================================================
+
+The runs of this section are in the table. The bench runs are the sign-off
+command of section 1 with ``-j 3``. Run dd-1 ran it without the lock check
+on a copy of the RTL of commit 61ce3f9 with the testbench of commit
+323d49a.
+
+=====  ==================================================================
+Run    What ran
+=====  ==================================================================
+dd-1   bench of commit 323d49a on the RTL of commit 61ce3f9
+dd-2   bench of the RTL and testbench of commit 323d49a, before its
+       documents
+dd-3   bench of commit 5f30250 (receive pacing only)
+dd-4   bench of commit 323d49a
+dd-5   ``d2d_port`` alone through Yosys (slang front end, ABC on the RVT
+       SS libraries) and OpenSTA with ideal clocks and no wires, on the
+       RTL of commits 61ce3f9 and 323d49a
+=====  ==================================================================
+
+The receive port counted a message that might be taken at the current
+edge as four cycles of row updates until its port register gave the real
+cost, so ``d2d_rx_ready`` fell after every message. A sibling whose
+bridges acknowledge one write a cycle, each in a message of its own, was
+then taken at 0.56 acknowledgements a cycle, and its transmit FIFO filled
+to the level that stops its acknowledgement ports. Commit 5f30250 lets the
+ready register see the message being taken: ``d2d_rx_valid``, the kind
+and the slot mask reach it through four gates. A message with one tag
+costs exactly one cycle, and one with more tags lowers the ready for a
+cycle until its port register gives the cost. The limit is the debt owed
+for earlier messages at the edge that takes a message, after that edge's
+payment, at most one ``clk_core`` cycle (nine ninths). Messages with one tag are then taken at one
+per ``clk_core`` cycle.
+
+When the core side handled a received link-reset message in the cycle
+that queued this die's own link-reset message, the branch for the
+received message kept ``announce_pending`` set, so the own message was
+queued a second time (sequence 0x43 and then 0x44 in one failing case).
+Commit 323d49a leaves ``announce_pending`` clear when an announcement goes
+out in that cycle, for the own message and for a reply alike. The link
+has been quiet since the link reset that the queued message answers, so
+that message covers the same writes. The message model already allows
+this outcome, as the interleaving in which the received message is taken
+before the send, and was not run again.
+
+The new workload case and the two new resets cases, from dd-1 and dd-4:
+
+.. code-block:: text
+
+   dd-1  writes for the sibling at one a cycle: 2000 writes left egress 0 in cycles 5567 to 7566 (1.00 a cycle),
+         d2d_rx took 1124 acknowledgements meanwhile (0.56 a cycle), at most 12 messages in the sibling's FIFO
+         and 866 acknowledgements waiting there
+   dd-1  BENCH FAIL: clk_d2d reset of both dies, 18 cycles long, sibling's link reset 0 cycles after:
+         2 link-reset messages, 0 replies and 3 dones sent by cycle 3633
+   dd-4  writes for the sibling at one a cycle: 2000 writes left egress 0 in cycles 5566 to 7565 (1.00 a cycle),
+         d2d_rx took 1998 acknowledgements meanwhile (1.00 a cycle), at most 0 messages in the sibling's FIFO
+         and 2 acknowledgements waiting there
+   dd-4  clk_d2d resets of both dies, 75 rounds, the sibling's link reset answered by the own one in 26,
+         by a reply in the rest
+
+The table compares the two RTLs under the testbench of commit 323d49a.
+The resets figures are those of seeds 1 and 3.
+
+================================================  ==============  ==============
+Measure                                           dd-1            dd-4
+================================================  ==============  ==============
+bench items passed                                13 of 17        16 of 17
+sibling acknowledgements taken a cycle            0.56            1.00
+most acknowledgements waiting at the sibling      866             2
+both-dies rounds sending two link-reset messages  10 and 7 of 75  0 and 0 of 75
+gaps with one reply for two link-reset messages   2 of 7          4 of 7
+cycles taken by the review's 28 messages          120             107
+``d2d_rx_ready`` low in that case                 96 cycles       80 cycles
+worst of 193 watched releases (review)            6 cycles        6 cycles
+================================================  ==============  ==============
+
+Run dd-3 passed 16 of 17 items with the pacing alone. In every run
+``limits`` fails as before on its long ``d2d_tx_ready`` hold (review row
+E3), with the same failures as on commit 61ce3f9.
+
+In dd-5 the path from ``d2d_rx_data[50]`` to the ready register has four
+gates (151 ps, 313.8 ps of slack against the 360 ps input budget). The
+register path into the ready register reads -288.7 ps against -514.8 ps
+on commit 61ce3f9, because the adder of the worst-case cost and its
+compare are gone. The mapping has no sizing or buffering, so both figures
+only compare the two RTLs. The flow has not been run on commit 323d49a.
+Gate-level runs, coverage, mutants and the message model were not run.
+The bench samples the sibling's FIFO once per ``clk_core`` cycle, after
+its messages have usually left, so the waiting acknowledgements are the
+better figure. The release bound with the new limit is measured only on
+the review cases. Going by the difference between dd-1 and dd-4, the
+same-cycle case of a reply is reached at 2 of the 7 gaps, which the bench
+cannot see at the pins.

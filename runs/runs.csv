@@ -151,3 +151,7 @@ md-4,counterexample settings of rows 2 to 11 of the model notes again on the mod
 gs-2,gate-level runs of rb-2's synthesized netlist (11 of 13 items; test=limits fails as at RTL; final netlist absent),,,,,,,,repairs.rst
 rb-2 grt,global route and repair of rb-2's tree (no overflow at 40.9%; setup repair to -19.8 ps; hold repair stopped at 8202 buffers and gave back setup; 2 h 48 min),-66.6,-1133.7,-42.9,0,,,,repairs.rst
 fc-rb2,floorplan rules on rb-2's placed database (18 pass; utilization 64.8% open; status 0),,,,,,,,floorplan_check.rst
+dd-1,bench of commit 323d49a on the RTL of commit 61ce3f9 (13 of 17; workload 0.56 acknowledgements a cycle; resets send a second link-reset message in 10 and 7 of 75 rounds),,,,,,,,repairs.rst
+dd-3,bench of commit 5f30250 with the receive pacing (16 of 17; test=limits as before),,,,,,,,repairs.rst
+dd-4,bench of commit 323d49a (16 of 17; test=limits as before; workload 1.00 acknowledgements a cycle),,,,,,,,repairs.rst
+dd-5,d2d_port alone through Yosys and OpenSTA without wires on commits 61ce3f9 and 323d49a (pin path into d2d_rx_ready four gates with 313.8 ps slack),,,,,,,,repairs.rst

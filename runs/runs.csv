@@ -156,3 +156,7 @@ sb-2,bench of commit 1edf495 on the RTL of commit 61ce3f9 (13 of 17; resets seed
 sb-3,bench of commit 1edf495 (16 of 17; limits fails as the listed miss of review row E3; runs 28.6 s),,,,,,,,repairs.rst
 sb-4,the three cases of writes from the sibling without a window run alone on sb-2's binary (all fail),,,,,,,,repairs.rst
 sb-5,seed runs on sb-3's binary (65 of 65 pass),,,,,,,,repairs.rst
+dd-1,bench of commit 323d49a on the RTL of commit 61ce3f9 (13 of 17; workload 0.56 acknowledgements a cycle; resets send a second link-reset message in 10 and 7 of 75 rounds),,,,,,,,repairs.rst
+dd-3,bench of commit 5f30250 with the receive pacing (16 of 17; test=limits as before),,,,,,,,repairs.rst
+dd-4,bench of commit 323d49a (16 of 17; test=limits as before; workload 1.00 acknowledgements a cycle),,,,,,,,repairs.rst
+dd-5,d2d_port alone through Yosys and OpenSTA without wires on commits 61ce3f9 and 323d49a (pin path into d2d_rx_ready four gates with 313.8 ps slack),,,,,,,,repairs.rst

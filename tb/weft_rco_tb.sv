@@ -151,6 +151,7 @@ module weft_rco_tb;
   bit  tx_block;
   int  sib_delay_max;
   bit  sib_silent;
+  bit  sib_paced;
   bit  keep_stale;
   int  np_toggle;
   bit  np_force[4];
@@ -190,6 +191,9 @@ module weft_rco_tb;
   longint      rx_taken[$];
   longint      rx_hold_until;
   longint      sib_done_taken;
+  logic [63:0] sib_fifo[$];
+  int          sib_fifo_ids[$];
+  bit          sib_in_reset;
 
   // reset control
   int     core_reset_request;
@@ -486,6 +490,8 @@ module weft_rco_tb;
       end
     end
 
+    if (sib_paced) sibling_ports();
+
     if (rst_core_n) begin
       for (int s = 0; s < 4; s++) drive_ingress(s);
       for (int t = 0; t < 4; t++) drive_egress(t);
@@ -549,6 +555,13 @@ module weft_rco_tb;
       sib_done_owed = 1'b0;
       return;
     end
+    if (sib_paced) begin
+      if (sib_fifo.size() == 0) return;
+      rx_message = sib_fifo.pop_front();
+      rx_ids.push_back(sib_fifo_ids.pop_front());
+      rx_busy = 1'b1;
+      return;
+    end
     if (sib_silent || cyc < rx_hold_until || sb.sib_pending.size() == 0) return;
     mask = '0;
     for (int k = 0; k < 4; k++) slot[k] = 12'(stim.rnd(4096));
@@ -578,6 +591,34 @@ module weft_rco_tb;
     rx_busy    = 1'b1;
   endfunction
 
+  // Paced sibling: its bridges acknowledge one write a clk_core cycle, two
+  // cycles after delivery, and each acknowledgement goes into its transmit
+  // FIFO as a message of its own. Its ports stop while 12 messages wait.
+  localparam int SIBLING_PORT_STOP = 12;
+
+  function automatic void sibling_ports();
+    logic [11:0] slot[4];
+    int          scan;
+    int          k;
+    if (sib_fifo.size() >= SIBLING_PORT_STOP) return;
+    scan = sb.sib_pending.size();
+    if (scan > 32) scan = 32;
+    for (int i = 0; i < scan; i++) begin
+      weft_packet p;
+      p = m.pkts[sb.sib_pending[i]];
+      if (p.ack_at < 0 && !p.hold_ack) p.ack_at = p.delivered + 2;
+      if (!p.hold_ack && p.ack_at >= 0 && p.ack_at <= cyc) begin
+        foreach (slot[j]) slot[j] = '0;
+        k       = p.id % 4;
+        slot[k] = p.tag;
+        sib_fifo.push_back(m.message(0, 4'(1 << k), slot));
+        sib_fifo_ids.push_back(p.id);
+        sb.sib_pending.delete(i);
+        return;
+      end
+    end
+  endfunction
+
   // The sibling answers a link reset with done once every write that it
   // received from this die before the link reset is acknowledged.
   function automatic bit sibling_done_due();
@@ -593,7 +634,7 @@ module weft_rco_tb;
   function automatic void sibling_takes_message(logic [63:0] msg);
     logic [11:0] slot[4];
     foreach (slot[k]) slot[k] = '0;
-    if (msg[63:62] != 2'd1) return;
+    if (sib_in_reset || msg[63:62] != 2'd1) return;
     if (!msg[48]) rx_extra.push_back(m.message(1, 4'b0001, slot));
     sib_done_owed = 1'b1;
     sib_done_mark = cyc;
@@ -1004,6 +1045,7 @@ module weft_rco_tb;
     tx_block       = 1'b0;
     sib_delay_max  = 4;
     sib_silent     = 1'b0;
+    sib_paced      = 1'b0;
     np_random      = 1'b0;
     np_toggle      = 0;
     np_force       = '{1'b0, 1'b0, 1'b0, 1'b0};
@@ -1098,6 +1140,7 @@ module weft_rco_tb;
     case_release_burst(1);
     case_completion_stream(0);
     case_completion_stream(1);
+    case_sibling_ack_stream();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1184,6 +1227,61 @@ module weft_rco_tb;
       end
     end
     wait_quiet(2000, what);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Acknowledgements from the sibling at the die-link egress rate
+  // ----------------------------------------------------------------------------
+  // Segments 1 to 3 write outside every window, so egress 0 sends the sibling
+  // one write a cycle. The paced sibling returns each acknowledgement as a
+  // message of its own, one a cycle, and d2d_rx must keep up with the egress.
+  localparam int STREAM_WRITES = 2000;
+
+  task automatic case_sibling_ack_stream();
+    int     ids[$];
+    int     fifo_worst;
+    int     due_worst;
+    int     taken;
+    int     mark;
+    longint first;
+    longint last;
+    real    write_rate;
+    real    ack_rate;
+    string  what;
+    what = "writes for the sibling at one a cycle";
+    cfg_write('h001, 32'd0);
+    mark       = rx_taken.size();
+    fifo_worst = 0;
+    due_worst  = 0;
+    sib_paced  = 1'b1;
+    while (ids.size() < STREAM_WRITES) begin
+      for (int s = 1; s < 4; s++) begin
+        while (stim.stream[s].size() < 4 && ids.size() < STREAM_WRITES) ids.push_back(stim.send_write(s, -1, 1));
+      end
+      cycles(1);
+      if (sib_fifo.size() > fifo_worst) fifo_worst = sib_fifo.size();
+      if (sib_fifo.size() + sb.sib_pending.size() > due_worst) due_worst = sib_fifo.size() + sb.sib_pending.size();
+    end
+    foreach (ids[i]) wait_delivered(ids[i], 200);
+    first = m.pkts[ids[0]].delivered;
+    last  = first;
+    foreach (ids[i]) begin
+      if (m.pkts[ids[i]].delivered < first) first = m.pkts[ids[i]].delivered;
+      if (m.pkts[ids[i]].delivered > last)  last  = m.pkts[ids[i]].delivered;
+    end
+    taken = 0;
+    for (int i = mark; i < rx_taken.size(); i++) if (rx_taken[i] >= first && rx_taken[i] <= last) taken++;
+    write_rate = real'(STREAM_WRITES) / real'(last - first + 1);
+    ack_rate   = real'(taken) / real'(last - first + 1);
+    $display("bench: %s: %0d writes left egress 0 in cycles %0d to %0d (%0.2f a cycle), d2d_rx took %0d acknowledgements meanwhile (%0.2f a cycle), at most %0d messages in the sibling's FIFO and %0d acknowledgements waiting there",
+             what, STREAM_WRITES, first, last, write_rate, taken, ack_rate, fifo_worst, due_worst);
+    if (ack_rate < 0.95 * write_rate || fifo_worst > 4) begin
+      m.fail($sformatf("%s: d2d_rx took %0.2f acknowledgements a cycle against %0.2f writes, with up to %0d messages waiting in the sibling's FIFO",
+                       what, ack_rate, write_rate, fifo_worst));
+    end
+    wait_quiet(3000, what);
+    sib_paced = 1'b0;
+    cfg_write('h001, 32'd2);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2878,6 +2976,96 @@ module weft_rco_tb;
     $display("bench: %s done at cycle %0d", what, cyc);
   endtask
 
+  // ----------------------------------------------------------------------------
+  // clk_d2d reset of both dies
+  // ----------------------------------------------------------------------------
+  // The sibling resets with this die and drops what it owed. Its link-reset
+  // message is presented 0 to 14 clk_d2d cycles after rst_d2d_n rises, over
+  // reset lengths of 16 to 20 ns, so that the core side takes it in the
+  // cycle that queues this die's own link-reset message at some offsets.
+  // This die may send one link-reset message and at most one reply.
+  task automatic case_both_dies_reset();
+    logic [11:0] none[4];
+    int          resets;
+    int          replies;
+    int          dones;
+    int          rounds;
+    int          answered;
+    string       what;
+    calm();
+    none     = '{12'h0, 12'h0, 12'h0, 12'h0};
+    rounds   = 0;
+    answered = 0;
+    for (int length = 18; length <= 22; length++) begin
+      for (int offset = 0; offset <= 14; offset++) begin
+        what    = $sformatf("clk_d2d reset of both dies, %0d cycles long, sibling's link reset %0d cycles after", length,
+                            offset);
+        resets  = sb.link_resets_seen;
+        replies = sb.link_replies_seen;
+        dones   = sb.link_dones_seen;
+        start_d2d_reset(length);
+        sib_in_reset  = 1'b1;
+        sib_done_owed = 1'b0;
+        rx_extra.delete();
+        wait_d2d_reset_end();
+        repeat (offset) @(posedge clk_d2d);
+        sib_in_reset = 1'b0;
+        rx_extra.push_back(m.message(1, 4'b0000, none));
+        for (int n = 0; n < 400 && (sb.link_dones_seen == dones || sib_done_owed || rx_extra.size() > 0 || rx_busy); n++) begin
+          cycles(1);
+        end
+        wait_quiet(2000, what);
+        cycles(20);
+        if (sb.link_resets_seen - resets != 1 || sb.link_replies_seen - replies > 1 || sb.link_dones_seen == dones) begin
+          m.fail($sformatf("%s: %0d link-reset messages, %0d replies and %0d dones sent by cycle %0d", what,
+                           sb.link_resets_seen - resets, sb.link_replies_seen - replies, sb.link_dones_seen - dones, cyc));
+        end
+        rounds++;
+        if (sb.link_replies_seen == replies) answered++;
+      end
+    end
+    $display("bench: clk_d2d resets of both dies, %0d rounds, the sibling's link reset answered by the own one in %0d, by a reply in the rest; done at cycle %0d",
+             rounds, answered, cyc);
+  endtask
+
+  // The sibling's link-reset message twice, the second 0 to 6 clk_d2d
+  // cycles after the first is taken, so that at some gaps the second is
+  // handled in the cycle that queues the reply to the first. One or two
+  // replies may answer them.
+  task automatic case_sibling_resets_twice();
+    logic [11:0] none[4];
+    int          replies;
+    int          dones;
+    int          taken;
+    int          single;
+    string       what;
+    calm();
+    none   = '{12'h0, 12'h0, 12'h0, 12'h0};
+    single = 0;
+    for (int gap = 0; gap <= 6; gap++) begin
+      what    = $sformatf("two link-reset messages of the sibling %0d cycles apart", gap);
+      replies = sb.link_replies_seen;
+      dones   = sb.link_dones_seen;
+      taken   = rx_taken.size();
+      rx_extra.push_back(m.message(1, 4'b0000, none));
+      while (rx_taken.size() == taken) @(posedge clk_d2d);
+      repeat (gap) @(posedge clk_d2d);
+      rx_extra.push_back(m.message(1, 4'b0000, none));
+      for (int n = 0; n < 400 && (sb.link_dones_seen == dones || sib_done_owed || rx_extra.size() > 0 || rx_busy); n++) begin
+        cycles(1);
+      end
+      wait_quiet(2000, what);
+      cycles(20);
+      if (sb.link_replies_seen - replies < 1 || sb.link_replies_seen - replies > 2 || sb.link_dones_seen == dones) begin
+        m.fail($sformatf("%s: %0d replies and %0d dones sent by cycle %0d", what, sb.link_replies_seen - replies,
+                         sb.link_dones_seen - dones, cyc));
+      end
+      if (sb.link_replies_seen - replies == 1) single++;
+    end
+    $display("bench: two link-reset messages of the sibling, answered by one reply at %0d of 7 gaps; done at cycle %0d",
+             single, cyc);
+  endtask
+
   task automatic test_resets();
     int          wh;
     int          ch;
@@ -2946,6 +3134,8 @@ module weft_rco_tb;
     case_sibling_write_returned();
     case_die_link_moved();
     case_unrouted_resets();
+    case_both_dies_reset();
+    case_sibling_resets_twice();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -4271,6 +4461,7 @@ module weft_rco_tb;
     sib_done_owed     = 1'b0;
     sib_done_mark     = 0;
     sib_done_echo     = '0;
+    sib_in_reset      = 1'b0;
     keep_stale        = 1'b0;
     traffic_load      = 50;
     last_tx_ack       = -1;

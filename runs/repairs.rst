@@ -372,7 +372,6 @@ the repair inserted three was not found.
 
 The runs below were built as in section 1. sb-2 is the tree of commit
 61ce3f9 with the bench files of commit 1edf495 laid over it.
-=======
 
 =====  ==================================================================
 Run    What ran
@@ -460,6 +459,7 @@ write still counts for the snapshot of its cycle, so a completion at that
 edge can close an epoch with no count. Coverage and mutants were not run,
 since they judge nothing while ``limits`` fails.
 
+9. Receive pacing at the egress rate and one answer per link reset
 ==================================================================
 
 The runs of this section are in the table. The bench runs are the sign-off

@@ -67,9 +67,11 @@ const
   -- whichever port it enters by (review row E2).
   HOLD_SIBLING_WRITES : true;
 
-  -- A write from the sibling that misses every window goes back to it
-  -- through the die-link egress. The hub's address map rules this out.
-  SIBLING_WRITES_RETURN : false;
+  -- A write from the sibling that misses every window of this die is
+  -- dropped with no tag and no count. Its foreign tag still goes back to
+  -- the sibling like an acknowledgement's, and the done waits for it.
+  DROP_RETURNS_TAG  : true;
+  DONE_WAITS_FOR_DROP : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -88,8 +90,9 @@ type
 
   -- W_INSIDE: a write to the sibling that has not yet left the die-link egress
   -- W_AT_PORT: it has left and waits untaken at the sibling's die-link port
+  -- W_DROPPED: a write from the sibling dropped, its foreign tag not yet sent
   write_phase  : enum { W_IDLE, W_AT_SIBLING, W_INCREMENT, W_INSIDE, W_AT_PORT,
-                        W_DELIVERED, W_ACKED, W_DONE, W_LOST };
+                        W_DELIVERED, W_ACKED, W_DROPPED, W_DONE, W_LOST };
 
   write_t: record
     phase        : write_phase;
@@ -244,8 +247,7 @@ begin
 end;
 
 
--- writes to the sibling that have not left the die-link egress, those from
--- the sibling sent back included
+-- writes to the sibling that have not left the die-link egress
 function sibling_writes_inside(): boolean;
 begin
   for w: write_id do
@@ -257,20 +259,21 @@ begin
   return false;
 end;
 
--- Writes from the sibling on this die whose acknowledgement is not yet
--- sent. One sent back is done with once it leaves the die-link egress.
+-- writes from the sibling taken on this die whose foreign tag is not yet sent
 function foreign_writes_open(): boolean;
 begin
   for w: write_id do
-    if writes[w].phase = W_INCREMENT | writes[w].phase = W_INSIDE then
+    switch writes[w].phase
+    case W_INCREMENT, W_DELIVERED, W_ACKED:
       if writes[w].from_sibling then
         return true;
       endif;
-    elsif writes[w].phase = W_DELIVERED | writes[w].phase = W_ACKED then
-      if writes[w].from_sibling & writes[w].dest != SIBLING then
+    case W_DROPPED:
+      if DONE_WAITS_FOR_DROP then
         return true;
       endif;
-    endif;
+    else
+    endswitch;
   endfor;
   return false;
 end;
@@ -396,6 +399,7 @@ procedure mark_own_stale();
 begin
   for w: write_id do
     if writes[w].phase != W_IDLE & writes[w].phase != W_AT_SIBLING
+       & writes[w].phase != W_DROPPED
        & writes[w].phase != W_DONE & writes[w].phase != W_LOST
        & writes[w].dest = SIBLING then
       writes[w].stale := true;
@@ -462,6 +466,7 @@ begin
   if !CLEAR_AT_QUIET_END | !HANDSHAKE then
     for w: write_id do
       if writes[w].phase != W_IDLE & writes[w].phase != W_AT_SIBLING
+         & writes[w].phase != W_DROPPED
          & writes[w].phase != W_DONE & writes[w].phase != W_LOST then
         if writes[w].dest = SIBLING & writes[w].generation = generation then
           writes[w].excused := true;
@@ -590,26 +595,53 @@ ruleset w: write_id do
   end;
 end;
 
--- The quiet state holds none of the sibling's writes, and one sent back is
--- tagged as a write to the sibling.
-ruleset w: write_id; back: boolean do
+-- The quiet state holds none of the sibling's writes.
+ruleset w: write_id do
   rule "tag sibling write"
-    writes[w].phase = W_AT_SIBLING & (back -> SIBLING_WRITES_RETURN)
+    writes[w].phase = W_AT_SIBLING
   ==>
   begin
     writes[w].phase := W_INCREMENT;
     writes[w].ingress := DIE_LINK;
-    if back then
-      writes[w].dest := SIBLING;
-    else
-      writes[w].dest := 0;
-    endif;
+    writes[w].dest := 0;
     writes[w].from_sibling := true;
     writes[w].epoch := current[DIE_LINK];
     writes[w].generation := generation;
     writes[w].excused := false;
     writes[w].stale := false;
     holds_writes[DIE_LINK] := true;
+  end;
+
+  -- Any write from the sibling may miss every window. The port's header
+  -- still marks the open epoch as holding writes, so a later completion
+  -- can close it with no count.
+  rule "drop sibling write"
+    writes[w].phase = W_AT_SIBLING
+  ==>
+  begin
+    writes[w].phase := W_DROPPED;
+    writes[w].from_sibling := true;
+    holds_writes[DIE_LINK] := true;
+    if !DROP_RETURNS_TAG then
+      clear_write(w, W_DONE);
+    endif;
+  end;
+
+  -- The tag goes out like a segment-port acknowledgement's, and is lost
+  -- like one until the link-reset message is queued.
+  rule "dropped write's tag returned"
+    writes[w].phase = W_DROPPED
+    & (announce = A_RESET | tx_fill < CHANNEL_DEPTH)
+  ==>
+  var m: tx_message;
+  begin
+    if announce != A_RESET then
+      m.kind := M_ACK;
+      m.generation := writes[w].foreign_gen;
+      m.stale := writes[w].sibling_stale;
+      push_tx(m);
+    endif;
+    clear_write(w, W_DONE);
   end;
 end;
 
@@ -986,7 +1018,7 @@ begin
 
   for w: write_id do
     switch writes[w].phase
-    case W_INCREMENT, W_INSIDE:
+    case W_INCREMENT, W_INSIDE, W_DROPPED:
       clear_write(w, W_LOST);
     case W_ACKED:
       if BRIDGES_RESET_WITH_CORE | writes[w].from_sibling then

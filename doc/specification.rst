@@ -1170,9 +1170,11 @@ every completion is released and every count drains.
 and the sibling die, with both resets of both dies and the handshake of
 section 10.6, at 2 writes and up to 2 completions. It leaves out segments 2 and 3,
 payload and memory reads, counter overflow, the packing of four tags in one
-message, changes of DIE_LINK, writes from the sibling that are dropped, and
-the sibling die's own trackers, which it reduces to one count
-of the sibling's writes to this die and its half of the handshake. Besides
+message, changes of DIE_LINK, and the sibling die's own trackers, which it
+reduces to one count of the sibling's writes to this die and its half of the
+handshake. Any write from the sibling may miss every window and be dropped
+(section 7.1). Its foreign tag then waits only for room in the message
+queue, not for a free slot of its port. Besides
 the order of completions, it checks that no acknowledgement of a write
 tagged before a reset lowers a count on either die. Its writer decided that
 a link reset closes only an open epoch that holds writes, since an empty one
@@ -1182,7 +1184,7 @@ acknowledgements of this die's writes held at the sibling survive a core
 reset of this die. Two completions run without resets. The runs with
 repeated resets, two and three of either kind on either die, leave out the
 completions and run at 3 epochs, and the run with three leaves out the
-progress properties, so that each run ends within five minutes.
+progress properties, whose pass alone takes over ten minutes.
 
 ``model/tracker_pipeline.m`` models one tracker cycle by cycle, with its
 macro, row register, open and closing rows, outstanding counts and zero

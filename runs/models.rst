@@ -104,3 +104,67 @@ failing at three resets.
 11  messages                         stale                13,656                      under 1
                                      acknowledgement
 ==  ===============================  ===================  ==========================  ========
+
+5. Writes from the sibling dropped
+==================================
+
+The messages model of commit 7c6ca3b drops any write from the sibling at
+the die-link port and returns its foreign tag like an acknowledgement's,
+as the RTL of commit 1edf495 does for one that misses every window. The
+runs used the tools of section 1 on a shared machine.
+
+* Run md-5 is ``make model MODEL_BUILD=build/model MODEL_THREADS=2`` on
+  commit 7c6ca3b. Memory was sampled every 3 s, and for
+  ``messages_resets`` it was taken from a second run of its verifier,
+  which gave the same state count.
+* Run md-6 is the messages model of commit 7c6ca3b with one of the two new
+  settings changed in each run, outside ``make model``, on one thread.
+
+Every run of md-5 gave no error, every cover was reached, and the target
+ended with status 0 after 965.8 s, compilation included. The tracker runs
+have the state counts of md-1. The table compares the messages runs with
+md-1.
+
+======================  ===========  ===========  ========  ========  ===========
+Run                     States md-1  States md-5  md-1 (s)  md-5 (s)  md-5 (MB)
+======================  ===========  ===========  ========  ========  ===========
+messages                2,380,853    3,009,984    49        66        175
+messages_completions    456,147      550,332      9         13        36
+messages_resets         2,471,674    3,434,425    52        74        245
+messages_resets3        33,978,280   46,630,658   242       349       2,065
+tracker_pipeline        2,342,788    2,342,788    295       304       128
+tracker_counts          532,325      532,325      63        68        35
+tracker_progress        234,758      234,758      54        59        16
+======================  ===========  ===========  ========  ========  ===========
+
+.. code-block:: text
+
+   model: messages_resets3
+   	46630658 states, 175551485 rules fired in 349s.
+
+Each run of md-6 failed as the table gives. The failures are rows 13 and
+14 of the counterexample table in the model notes.
+
+===============================  ===================================  ==========  ========
+Setting                          Failure                              States      Time (s)
+===============================  ===================================  ==========  ========
+``DROP_RETURNS_TAG`` false       ``counts drain`` violated            2,627,346   80
+``DONE_WAITS_FOR_DROP`` false    stale acknowledgement counted by     287,575     3
+                                 the sibling
+===============================  ===================================  ==========  ========
+
+.. code-block:: text
+
+   liveness property "counts drain" violated:
+   Assertion failed: done.m:831.7-62: sibling counts a stale acknowledgement
+
+In the second run the sibling's write is dropped, a core reset of the
+sibling follows, and this die's reply and done leave ahead of the write's
+foreign tag. The done ends the sibling's quiet state, and the tag then
+carries the generation that the core reset brought back. The earlier
+setting ``SIBLING_WRITES_RETURN`` of md-3 is gone with its rule, and row 13
+of the model notes now holds the first of the two new settings.
+
+``messages_resets3`` now takes 349 s, past the five minutes that the runs
+were sized for, and the whole target 966 s. Neither failing setting was
+run with more than one reset.

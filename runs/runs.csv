@@ -156,3 +156,5 @@ sb-2,bench of commit 1edf495 on the RTL of commit 61ce3f9 (13 of 17; resets seed
 sb-3,bench of commit 1edf495 (16 of 17; limits fails as the listed miss of review row E3; runs 28.6 s),,,,,,,,repairs.rst
 sb-4,the three cases of writes from the sibling without a window run alone on sb-2's binary (all fail),,,,,,,,repairs.rst
 sb-5,seed runs on sb-3's binary (65 of 65 pass),,,,,,,,repairs.rst
+md-5,make model on commit 7c6ca3b with writes from the sibling dropped (seven runs; no error; 965.8 s on two threads; messages_resets3 46.6 million states in 349 s at 2.1 GB),,,,,,,,models.rst
+md-6,messages model of commit 7c6ca3b with one setting changed (DROP_RETURNS_TAG false fails counts drain; DONE_WAITS_FOR_DROP false fails a stale acknowledgement at the sibling),,,,,,,,models.rst

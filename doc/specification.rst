@@ -494,9 +494,9 @@ is empty or empties in that cycle. The register passes the tag to the
 message port's packing register in the port's own slot (section 8.1), in a
 cycle in which the acknowledgement in the port's register carries no
 foreign tag and the message port's hold on the acknowledgement ports
-(section 8.2) was off in the cycle before. The dropped write still counts
-as a write for the snapshot and close of its port cycle (section 3.2), so a
-completion at that edge may close an open epoch that holds no count.
+(section 8.2) was off in the cycle before. The dropped write still marks
+its segment's open epoch as holding writes until that epoch closes (section
+3.2), so a completion may close an open epoch that holds no count.
 
 7.2 Egress grant
 ----------------

@@ -600,9 +600,13 @@ module tracker
   for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : slot_decode
     logic [EPOCHS/8-1:0] group;
     logic [7:0]          index;
+    logic                held;
+    logic                many;
 
     assign group                = copy_group[k];
     assign index                = copy_index[k];
+    assign held                 = (held_high & group) != '0 && (held_low & index) != '0;
+    assign many                 = flag_lookup(group, index, many_flags);
     assign slot_counted[k]      = copy_valid
                                && copy_slot_valid[k]
                                && (copy_slot_tag[k][TAG_SOURCE_LSB +: SEGMENT_W] == OWN)
@@ -610,7 +614,9 @@ module tracker
     assign slot_arrive_epoch[k] = copy_slot_tag[k][TAG_EPOCH_LSB +: EPOCH_W];
     assign slot_void[k]         = flag_lookup(group, index, zero_flags)
                                || (EPOCH_W'(slot_arrive_epoch[k] - oldest) > open_span);
-    assign slot_needs[k]        = flag_lookup(group, index, many_flags);
+    // The count as the count array forms it after the held load of this
+    // cycle, as at the ports
+    assign slot_needs[k]        = held ? ((many || held_under) && held_class == MANY) : many;
     assign slot_arrive[k]       = slot_counted[k] && !slot_void[k] && !link_flip;
   end
 

@@ -3632,6 +3632,46 @@ module weft_rco_tb;
     if (v[23:16] != 8'd6) m.fail($sformatf("message underflow: ERRORS reads %h after six acknowledgements of finished sibling counters", v));
   endtask
 
+  // The closing row of segment 1 holds one write for segment 2 and one for
+  // the sibling, and the first is acknowledged before the close. The
+  // sibling's acknowledgement is sent at a sweep of offsets, so that its
+  // slot reaches the tracker in the cycle in which the settled total of one
+  // is loaded into the count. That slot has a count.
+  task automatic case_underflow_slot_load();
+    logic [31:0] v;
+    int          st;
+    logic [11:0] slot[4];
+    cfg_read('h024, v, st);
+    for (int d = 0; d < 48; d++) begin
+      int     w;
+      int     sib;
+      int     c;
+      longint at;
+      w   = stim.send_write(1, 2, 1, 1'b0, 1'b1);
+      sib = stim.send_write(1, -1, 1, 1'b0, 1'b1);
+      wait_delivered(w);
+      wait_delivered(sib);
+      release_ack(w, cyc + 1);
+      while (m.pkts[w].acked < 0) cycles(1);
+      cycles(10);
+      at = cyc + 20 + d / 16;
+      c  = stim.send_cpl(2, 3, 0);
+      m.pkts[c].not_before = at;
+      while (cyc < at + d % 16 - 16) cycles(1);
+      slot = '{m.pkts[sib].tag, 12'h0, 12'h0, 12'h0};
+      rx_extra.push_back(m.message(0, 4'b0001, slot));
+      while (rx_extra.size() > 0 || rx_busy) cycles(1);
+      sibling_acked(sib, last_rx_transfer);
+      wait_released(c, 300);
+      wait_quiet(500, "slot at the settled load");
+      cycles(10);
+      cfg_read('h024, v, st);
+      if (v[23:16] != 8'd0) begin
+        m.fail($sformatf("slot at the settled load, offset %0d: ERRORS reads %h after acknowledgements that each had a count", d, v));
+      end
+    end
+  endtask
+
   // ----------------------------------------------------------------------------
   // Configuration registers
   // ----------------------------------------------------------------------------
@@ -3707,6 +3747,7 @@ module weft_rco_tb;
     case_underflow_rows();
     case_underflow_retired();
     case_underflow_messages();
+    case_underflow_slot_load();
     case_underflow_emptied();
     check_status_idle("after underflow in every row");
 

@@ -213,6 +213,9 @@ module tracker
   logic [EPOCHS/8-1:0]  held_high;
   logic [7:0]           held_low;
   logic [COUNT_W-1:0]   held_class;
+  logic [COUNT_W-1:0]   held_count;
+  logic [EPOCH_W-1:0]   load_epoch;
+  logic [SEGMENTS-1:0][COUNT_W-1:0] port_lowered;
   logic                 held_under;
   logic [EPOCHS/8-1:0]  direct_high;
   logic [7:0]           direct_low;
@@ -373,7 +376,7 @@ module tracker
     // the arrival needs no lookup of the whole array. The zero total of the
     // row register comes in last.
     assign arrive_held    = (held_high & arrive_group) != '0 && (held_low & arrive_index) != '0;
-    assign arrive_base    = (arrive_held && (held_under || held_class < arrive_count)) ? held_class : arrive_count;
+    assign arrive_base    = (arrive_held && (held_under || held_count < arrive_count)) ? held_count : arrive_count;
     assign arrive_emptied = arrive_count == '0 || (arrive_base != MANY && arrive_base <= arrive_size[p]);
     assign arrive_update  = load_row && update_epoch == ack_epoch;
     assign arrive_last    = arrive_emptied || (arrive_update && row_zero_next);
@@ -407,6 +410,21 @@ module tracker
     assign port_underflow[p] = (arrive && arrive_void)
                             || (port_live[p] && !taken[p] && arrive_update && row_zero_next)
                             || (port_valid && head_zero && head_needs);
+
+    // Entries of the load's epoch that lowered its count when they arrived
+    logic [QUEUE_DEPTH+1:0] lowered;
+
+    assign lowered[0] = port_live[p] && arrive_base != MANY && ack_epoch == load_epoch;
+    assign lowered[1] = port_valid && !head_needs && head_entry[EPOCH_W-1:0] == load_epoch;
+
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : ring_lowered
+      logic [QUEUE_W-1:0] offset;
+      assign offset         = (QUEUE_W'(j) >= head) ? QUEUE_W'(j) - head : QUEUE_W'(j + QUEUE_DEPTH) - head;
+      assign lowered[j + 2] = offset != '0 && (QUEUE_W+1)'(offset) < count
+                           && !entries[j][ENTRY_W] && entries[j][EPOCH_W-1:0] == load_epoch;
+    end
+
+    assign port_lowered[p] = COUNT_W'(count_four(lowered[3:0]) + count_four({1'b0, lowered[QUEUE_DEPTH+1:4]}));
 
     // Both outcomes of the store are formed ahead of it, and so are both
     // candidates for a kept entry of a count of seven or more
@@ -691,6 +709,27 @@ module tracker
 
   assign slot_underflow = (slot_counted & slot_void) != '0
                        || (slot_dropped && (remote_needs[remote_head] & slot_group) != '0);
+
+  // Waiting slots and arriving slots of the load's epoch that lowered its
+  // count when they arrived
+  logic [REMOTE_DEPTH:0][MESSAGE_SLOTS-1:0] remote_lowered;
+
+  for (genvar i = 0; i < REMOTE_DEPTH; i++) begin : queued_message
+    logic [1:0]               offset;
+    logic [MESSAGE_SLOTS-1:0] mask;
+    logic [MESSAGE_SLOTS-1:0] same;
+
+    assign offset = 2'(i) - remote_head;
+    assign mask   = (offset == '0) ? head_mask : remote_masks[i];
+    for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : slot
+      assign same[k] = remote_epochs[i][k] == load_epoch;
+    end
+    assign remote_lowered[i] = (3'(offset) < remote_count) ? (mask & ~remote_needs[i] & same) : '0;
+  end
+
+  for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : arriving_slot
+    assign remote_lowered[REMOTE_DEPTH][k] = slot_arrive[k] && !slot_needs[k] && slot_arrive_epoch[k] == load_epoch;
+  end
 
   weft_clock_gate u_remote_gate (
     .clk       (clk),
@@ -1177,9 +1216,10 @@ module tracker
   // Outstanding counts and zero flags
   // ==========================================================================
   logic               load_valid;
-  logic [EPOCH_W-1:0] load_epoch;
   logic [COUNT_W-1:0] load_class;
   logic               load_under;
+  logic [COUNT_W-1:0] lowered_total;
+  logic [COUNT_W-1:0] held_lowered;
 
   // The row register and the settled closing row give exact counts. A zero
   // total of the row register clears the count in the cycle of the row read,
@@ -1195,6 +1235,35 @@ module tracker
   assign load_class = load_row ? row_class_next : closing_class;
   assign load_under = load_row ? (row_underflow && !update_clear)
                                : (path_closing && closing_status_lowered[COUNT_W+1]);
+
+  // A row total still holds every acknowledgement that waits in a queue or
+  // sits in a port register or slot, and those that lowered the count on
+  // arrival are taken off it again. Otherwise a load would put them back
+  // into an exact count, which then waits for their row updates. They are
+  // counted beside the row read, from flops, and the difference is taken
+  // between the held registers.
+  logic [REMOTE_DEPTH:0][DECREMENT_W-1:0] message_lowered;
+  logic [DECREMENT_W:0]                   ports_lowered;
+  logic [DECREMENT_W+1:0]                 messages_lowered;
+  logic [DECREMENT_W+2:0]                 all_lowered;
+
+  always_comb begin
+    for (int i = 0; i <= REMOTE_DEPTH; i++) begin
+      message_lowered[i] = count_four(remote_lowered[i]);
+    end
+  end
+
+  assign ports_lowered    = (DECREMENT_W+1)'(port_lowered[0]) + (DECREMENT_W+1)'(port_lowered[1])
+                          + ((DECREMENT_W+1)'(port_lowered[2]) + (DECREMENT_W+1)'(port_lowered[3]));
+  assign messages_lowered = ((DECREMENT_W+2)'(message_lowered[0]) + (DECREMENT_W+2)'(message_lowered[1]))
+                          + ((DECREMENT_W+2)'(message_lowered[2]) + (DECREMENT_W+2)'(message_lowered[3]))
+                          + (DECREMENT_W+2)'(message_lowered[4]);
+  assign all_lowered      = (DECREMENT_W+3)'(ports_lowered) + (DECREMENT_W+3)'(messages_lowered);
+  assign lowered_total    = (all_lowered >= (DECREMENT_W+3)'(MANY)) ? MANY : all_lowered[COUNT_W-1:0];
+
+  assign held_count = (held_class == MANY)           ? MANY
+                    : (held_lowered >= held_class)   ? '0
+                    :                                  held_class - held_lowered;
 
   // --------------------------------------------------------------------------
   // Arrival decode
@@ -1262,6 +1331,7 @@ module tracker
   always_ff @(posedge clk) begin
     held_low   <= load_low;
     held_class <= load_class;
+    held_lowered <= lowered_total;
     held_under <= load_under;
   end
 
@@ -1303,7 +1373,7 @@ module tracker
     // A load can miss arrivals after its row read, so it only lowers the
     // count. After an underflow it also raises it, because the acknowledgement
     // without a count lowered the count but clamped at its own counter.
-    assign base = (load_hit && (held_under || held_class < count)) ? held_class : count;
+    assign base = (load_hit && (held_under || held_count < count)) ? held_count : count;
 
     always_comb begin
       if (count == '0 || direct_hit) begin

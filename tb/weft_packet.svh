@@ -55,6 +55,7 @@ class weft_packet;
   longint       ack_at;
   longint       rel_valid;
   longint       rel_taken;
+  bit           measure_crowded;
 
   function new();
     id             = -1;
@@ -95,6 +96,7 @@ class weft_packet;
     ack_at         = -1;
     rel_valid      = -1;
     rel_taken      = -1;
+    measure_crowded = 1'b0;
   endfunction
 
   function bit is_completion();

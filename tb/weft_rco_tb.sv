@@ -2543,6 +2543,7 @@ module weft_rco_tb;
   task automatic test_review();
     calm();
     program_standard(2);
+    case_ack_burst_seeds();
     case_r1();
     $display("bench: R1 done at cycle %0d", cyc);
     case_r2();
@@ -4088,6 +4089,82 @@ module weft_rco_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Bursts of acknowledgements
+  // ----------------------------------------------------------------------------
+  // Every held acknowledgement is handed to a random port at once. The one
+  // that a port presents stays at its head.
+  function automatic void release_ack_burst();
+    int moved[$];
+    for (int t = 0; t < 4; t++) begin
+      int kept[$];
+      for (int i = 0; i < sb.ack_pending[t].size(); i++) begin
+        int id;
+        id = sb.ack_pending[t][i];
+        if (i != ack_cur[t] && m.pkts[id].hold_ack) moved.push_back(id);
+        else                                        kept.push_back(id);
+        if (i == ack_cur[t]) ack_cur[t] = kept.size() - 1;
+      end
+      sb.ack_pending[t] = kept;
+    end
+    foreach (moved[i]) begin
+      release_ack(moved[i], cyc);
+      sb.ack_pending[stim.rnd(4)].push_back(moved[i]);
+    end
+  endfunction
+
+  // Posted writes between segments at 0.9 headers a cycle on every segment,
+  // and a completion between segments every three to five cycles. The
+  // bridges hold every acknowledgement for 200 to 600 cycles and then return
+  // them all together. Every completion is measured against the release
+  // bound, since nothing else shares the ports.
+  localparam int BURST_SEEDS[4]  = '{53, 34, 40, 60};
+  localparam int BURST_ROUNDS    = 20;
+
+  task automatic case_ack_bursts(int burst_seed, int rounds);
+    longint hold_end;
+    longint next_cpl;
+    stim.reseed(burst_seed);
+    next_cpl = cyc;
+    for (int r = 0; r < rounds; r++) begin
+      hold_end = cyc + 200 + stim.rnd(401);
+      while (cyc < hold_end) begin
+        for (int s = 0; s < 4; s++) begin
+          if (stim.stream[s].size() < 6 && stim.chance(90)) void'(stim.send_write(s, stim.other_segment(s), 1, 1'b0, 1'b1));
+        end
+        if (cyc >= next_cpl) begin
+          int s;
+          int c;
+          s = stim.rnd(4);
+          c = stim.send_cpl(s, stim.other_segment(s), 0);
+          if (c >= 0) m.pkts[c].measure_crowded = 1'b1;
+          next_cpl = cyc + 3 + stim.rnd(3);
+        end
+        cycles(1);
+      end
+      release_ack_burst();
+    end
+    cycles(100);
+    release_ack_burst();
+    wait_quiet(20000, "bursts of acknowledgements");
+    $display("bench: %0d bursts of acknowledgements with seed %0d done at cycle %0d", rounds, burst_seed, cyc);
+  endtask
+
+  // The first seed must start right after programming, the state from
+  // which it was chosen
+  task automatic case_ack_burst_seeds();
+    foreach (BURST_SEEDS[k]) case_ack_bursts(BURST_SEEDS[k], BURST_ROUNDS);
+  endtask
+
+  // one seed, for a search over seeds outside the listed runs
+  task automatic test_ack_bursts();
+    int rounds;
+    calm();
+    program_standard(2);
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 60;
+    case_ack_bursts(seed, rounds);
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------------------
   task automatic finish_test();
@@ -4198,6 +4275,7 @@ module weft_rco_tb;
         test_quiet_writes();
       end
       "ordering":      test_ordering();
+      "ack_bursts":    test_ack_bursts();
       default:         m.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -585,8 +585,8 @@ class weft_ref_model;
     int     bound;
     int     first;
     int     last;
-    if ((index > 0 && pkts[completions[index - 1]].accepted >= c.accepted - ISOLATION) ||
-        (index + 1 < completions.size() && pkts[completions[index + 1]].accepted <= c.accepted + ISOLATION)) begin
+    if (!c.measure_crowded && ((index > 0 && pkts[completions[index - 1]].accepted >= c.accepted - ISOLATION) ||
+        (index + 1 < completions.size() && pkts[completions[index + 1]].accepted <= c.accepted + ISOLATION))) begin
       return waive(c, "another completion was accepted within 8 cycles of it");
     end
     if (near_link_event(c.accepted - 16, c.rel_valid)) begin

@@ -15,8 +15,7 @@ class weft_stimulus;
   function new(weft_ref_model model, weft_scoreboard board, int seed);
     m         = model;
     sb        = board;
-    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
-    if (rng_state == 0) rng_state = 1;
+    reseed(seed);
     next_ftag = 0;
     for (int s = 0; s < 4; s++) next_handle[s] = 0;
   endfunction
@@ -24,6 +23,11 @@ class weft_stimulus;
   // ----------------------------------------------------------------------------
   // Random numbers
   // ----------------------------------------------------------------------------
+  function void reseed(int seed);
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    if (rng_state == 0) rng_state = 1;
+  endfunction
+
   function int rnd(int n);
     rng_state = rng_state ^ (rng_state << 13);
     rng_state = rng_state ^ (rng_state >> 7);

@@ -271,7 +271,8 @@ the queue is empty, when the head is dropped in that cycle, or when only the
 port register is urgent. An offered acknowledgement that is not taken is
 stored at the tail of its queue, since row updates only lower counters and
 may be served in any order. Each entry records whether the count of its
-epoch read seven or more when it was stored. The fifth candidate is the
+epoch read seven or more when it was stored, after any load of that cycle
+(section 4.4). The fifth candidate is the
 first waiting slot of the head message. A candidate of a closed epoch is
 urgent in the cases of the table.
 
@@ -284,9 +285,11 @@ queue head        it was stored while its count read seven or more, or
 message slot      always
 ================  ==========================================================
 
-An entry stored while its count read seven or more is missing from every
-row total that its epoch loads, so that epoch cannot finish until it is
-served. Candidates are ranked as follows:
+An entry stored while its count read seven or more never lowered the
+count, and every row total that its epoch loads still holds it, so that
+epoch cannot finish until it is served. Every other entry lowered the count
+when it arrived, and no load puts it back (section 4.4). Candidates are
+ranked as follows:
 
 1. An urgent candidate comes first.
 2. Among candidates of equal rank the oldest epoch, counting from oldest(t),
@@ -357,11 +360,17 @@ cycle that share an epoch, at the ports and in the message slots, lower its
 count together by their number. While an epoch is open its
 count reads 7. The count is loaded from the total of the four counters when
 the epoch's closing row settles and whenever its row is in the row register,
-and a counter above 15 is taken as seven. A row total misses the
-acknowledgements that wait in the queues and those taken after the row
-read, so a load only lowers the count. A load whose row update underflowed
-may also raise it, because the acknowledgement without a count lowered the
-count but stopped at zero in its own counter.
+and a counter above 15 is taken as seven. A row total still holds every
+acknowledgement of its epoch that waits in a queue or sits in a port
+register or message slot. Those among them that lowered the count when they
+arrived are counted in the cycle of the row read, from the queue entries'
+flags and the arrivals, and taken off the total before it is loaded. The
+loaded value therefore holds only writes in flight and acknowledgements
+that arrived while the count read seven or more and had not reached the row
+by the row read. Those taken in the cycle of the row read reach the next
+load of the epoch. A load only lowers the count. A load whose row update underflowed may also raise it, because the
+acknowledgement without a count lowered the count but stopped at zero in
+its own counter.
 
 4.5 Zero flags
 --------------
@@ -880,10 +889,17 @@ Cycle  Exact count                             Count of seven or more           
 8                                              ``segN_cpl_rel_valid`` high             segment
 =====  ======================================  ======================================  ==========
 
-An exact count needs no row update to finish. Each acknowledgement lowers
-it at the edge after its port register, and a load never raises it
-(section 4.4), so an epoch of up to six writes at its settled close meets
-the exact column whatever the queues and the other epochs hold.
+An exact count needs no row update for the acknowledgements that arrive
+while it is exact. Each of them lowers it at the edge after its port
+register, and no later load puts it back while it waits in a queue, because
+a load leaves out every acknowledgement that has lowered the count
+(section 4.4). An epoch whose count is exact before its last
+acknowledgements arrive therefore meets the exact column whatever the
+queues and the other epochs hold. An exact count still holds the
+acknowledgements that arrived while it read seven or more and have not
+been loaded since. Those stored in a queue are urgent and stop the ports,
+as below, and one taken in the cycle of a row read is removed by the load
+of its own update two cycles later.
 
 The spare cycle covers an acknowledgement of a count of seven or more that
 is stored in its queue rather than taken at once, which happens when
@@ -1195,10 +1211,14 @@ README.
 * The release bound of section 11 has one cycle of margin for a count of
   seven or more, which finishes through its row, and each tracker lowers
   one row a cycle. The worst case of section 11 is argued from the rank
-  and the port stop, and the bench checks it only for the patterns of
-  review row E10, with up to four epochs of up to ten writes. A queue
-  drops one flagged entry a cycle, and a message slot is always urgent,
-  and neither is covered by that argument.
+  and the port stop, not proven. The bench checks it for the patterns of
+  review row E10, with up to four epochs of up to ten writes, and for
+  acknowledgements held for 200 to 600 cycles under 0.9 headers a cycle
+  on every segment and then returned together on random ports (review
+  run, four seeds of 20 bursts, and 64 seeds of 60 bursts in run tr-6 on
+  the RTL of commit 9ca2a4c, worst release 7 cycles after the last
+  acknowledgement). A queue drops one flagged entry a cycle, and a
+  message slot is always urgent, and neither is covered by that argument.
 * ``d2d_rx_ready`` is high in at most every other ``clk_d2d`` cycle,
   because a message that may be taken at an edge counts at the full cost
   of four until its port register shows it (section 8.2). Messages of one

@@ -366,3 +366,83 @@ crossing's 888.9 ps bound in function mode. The input path's three cells
 give it +111.0 ps in function mode and +100.4 ps against the shift
 budget on that database, so they exceed what any check there asks; why
 the repair inserted three was not found.
+
+8. Loads that leave out lowered acknowledgements
+================================================
+
+Two defects of the tracker's outstanding counts were found with legal
+input on the RTL of commit 61ce3f9. Both are repaired in ``tracker.sv``.
+
+A load of an epoch's count took the row total, and that total still holds
+every acknowledgement of the epoch that waits in a queue or sits in a port
+register or message slot. Those that arrived while the count was exact had
+already lowered it. A count overstated by an acknowledgement taken in the
+cycle of a row read let the next load apply, and that load put the waiting
+acknowledgements back. The exact count then waited for their row updates,
+which lost the rank to the urgent entries of newer epochs. In the failing
+case the last acknowledgement of segment 2's epoch 94 left the count at
+one, and its zero flag was set three edges after the count took that
+acknowledgement, one edge past the bound. Commit 9ca2a4c counts, in the cycle of the row
+read, the entries and arrivals of the load's epoch that lowered the count
+(queue heads and ring entries and waiting slots without the seven-or-more
+flag, and arrivals with an exact base), and the count array and the port
+path take the held class less that number.
+
+A message slot was stored as a count of seven or more from the count as it
+stood before the held load of its cycle, while the port path forms the
+flag after it. A slot that arrived in the cycle in which a settled total
+of one was loaded was later dropped as one without a count, and
+ERRORS[23:16] counted an underflow. Commit 4a641ef forms the slot's flag
+after the held load. The port register and the queue store already did.
+
+The logic added to timing paths is a 3-bit subtraction between the held
+class and the new 3-bit register, ahead of the count array's compare and
+the port path's base. In the row-read cycle 48 epoch compares against the
+load's epoch and a sum to seven feed that register, partly from the port
+arrivals' base and the slots' flag look-ups. None of it passes through the
+rank or reaches ``ack_hold``. The slot's flag gains one look-up of the held
+load's one-hot epoch into the message queue's flags. When
+``segN_ack_ready`` falls is unchanged.
+
+=====  ==========================================================
+Run    What ran
+=====  ==========================================================
+tr-3   bench of commit 61ce3f9
+tr-4   the bench of commit 9ca2a4c on the RTL of commit 61ce3f9,
+       runs review and config, built by hand with the sign-off
+       tool's Verilator options
+tr-5   bench of commit 9ca2a4c
+tr-6   ``+test=ack_bursts`` with seeds 1 to 64 and 60 bursts each,
+       on tr-4's and tr-5's sources, three runs at a time
+=====  ==========================================================
+
+tr-4 on the RTL of 61ce3f9:
+
+.. code-block:: text
+
+   BENCH FAIL: completion 1337 (segment 0, accepted cycle 808) released at cycle 1232,
+               9 cycles after cycle 1223 (acknowledgement of write 1636 at cycle 1223, bound 8)
+   BENCH FAIL: slot at the settled load, offset 28: ERRORS reads 00010000 after
+               acknowledgements that each had a count
+
+The table compares the RTL before and after the two repairs.
+
+==========================================  ===============  ===============
+Figure                                      61ce3f9          9ca2a4c
+==========================================  ===============  ===============
+bench items passed (tr-3, tr-5)             16 of 17         16 of 17
+review run                                  fail, 4 late     pass
+config run                                  fail, 3 offsets  pass
+burst seeds that miss the bound (tr-6)      13 of 64         0 of 64
+worst release over tr-6                     11 cycles        7 cycles
+releases measured over tr-6                 not summed       382,143
+bench run time in all                       29.0 s           34.0 s
+==========================================  ===============  ===============
+
+``limits`` fails on both as listed (review row E3). The review run took
+11.1 s against 7.1 s, most of it for the bursts, and the config run 0.5 s
+against 0.4 s. The count of seven or more is still
+argued rather than proven (weft-rco Specification, section 18), and the
+sweep covers only the burst pattern. Neither synthesis nor placement was
+run on the repaired RTL, so the depth of the added logic is estimated from
+its structure only.

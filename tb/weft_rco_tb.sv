@@ -2651,6 +2651,7 @@ module weft_rco_tb;
   task automatic test_review();
     calm();
     program_standard(2);
+    case_ack_burst_seeds();
     case_r1();
     $display("bench: R1 done at cycle %0d", cyc);
     case_r2();
@@ -3867,6 +3868,46 @@ module weft_rco_tb;
     if (v[23:16] != 8'd6) m.fail($sformatf("message underflow: ERRORS reads %h after six acknowledgements of finished sibling counters", v));
   endtask
 
+  // The closing row of segment 1 holds one write for segment 2 and one for
+  // the sibling, and the first is acknowledged before the close. The
+  // sibling's acknowledgement is sent at a sweep of offsets, so that its
+  // slot reaches the tracker in the cycle in which the settled total of one
+  // is loaded into the count. That slot has a count.
+  task automatic case_underflow_slot_load();
+    logic [31:0] v;
+    int          st;
+    logic [11:0] slot[4];
+    cfg_read('h024, v, st);
+    for (int d = 0; d < 48; d++) begin
+      int     w;
+      int     sib;
+      int     c;
+      longint at;
+      w   = stim.send_write(1, 2, 1, 1'b0, 1'b1);
+      sib = stim.send_write(1, -1, 1, 1'b0, 1'b1);
+      wait_delivered(w);
+      wait_delivered(sib);
+      release_ack(w, cyc + 1);
+      while (m.pkts[w].acked < 0) cycles(1);
+      cycles(10);
+      at = cyc + 20 + d / 16;
+      c  = stim.send_cpl(2, 3, 0);
+      m.pkts[c].not_before = at;
+      while (cyc < at + d % 16 - 16) cycles(1);
+      slot = '{m.pkts[sib].tag, 12'h0, 12'h0, 12'h0};
+      rx_extra.push_back(m.message(0, 4'b0001, slot));
+      while (rx_extra.size() > 0 || rx_busy) cycles(1);
+      sibling_acked(sib, last_rx_transfer);
+      wait_released(c, 300);
+      wait_quiet(500, "slot at the settled load");
+      cycles(10);
+      cfg_read('h024, v, st);
+      if (v[23:16] != 8'd0) begin
+        m.fail($sformatf("slot at the settled load, offset %0d: ERRORS reads %h after acknowledgements that each had a count", d, v));
+      end
+    end
+  endtask
+
   // ----------------------------------------------------------------------------
   // Configuration registers
   // ----------------------------------------------------------------------------
@@ -3942,6 +3983,7 @@ module weft_rco_tb;
     case_underflow_rows();
     case_underflow_retired();
     case_underflow_messages();
+    case_underflow_slot_load();
     case_underflow_emptied();
     check_status_idle("after underflow in every row");
 
@@ -4421,6 +4463,82 @@ module weft_rco_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Bursts of acknowledgements
+  // ----------------------------------------------------------------------------
+  // Every held acknowledgement is handed to a random port at once. The one
+  // that a port presents stays at its head.
+  function automatic void release_ack_burst();
+    int moved[$];
+    for (int t = 0; t < 4; t++) begin
+      int kept[$];
+      for (int i = 0; i < sb.ack_pending[t].size(); i++) begin
+        int id;
+        id = sb.ack_pending[t][i];
+        if (i != ack_cur[t] && m.pkts[id].hold_ack) moved.push_back(id);
+        else                                        kept.push_back(id);
+        if (i == ack_cur[t]) ack_cur[t] = kept.size() - 1;
+      end
+      sb.ack_pending[t] = kept;
+    end
+    foreach (moved[i]) begin
+      release_ack(moved[i], cyc);
+      sb.ack_pending[stim.rnd(4)].push_back(moved[i]);
+    end
+  endfunction
+
+  // Posted writes between segments at 0.9 headers a cycle on every segment,
+  // and a completion between segments every three to five cycles. The
+  // bridges hold every acknowledgement for 200 to 600 cycles and then return
+  // them all together. Every completion is measured against the release
+  // bound, since nothing else shares the ports.
+  localparam int BURST_SEEDS[4]  = '{53, 34, 40, 60};
+  localparam int BURST_ROUNDS    = 20;
+
+  task automatic case_ack_bursts(int burst_seed, int rounds);
+    longint hold_end;
+    longint next_cpl;
+    stim.reseed(burst_seed);
+    next_cpl = cyc;
+    for (int r = 0; r < rounds; r++) begin
+      hold_end = cyc + 200 + stim.rnd(401);
+      while (cyc < hold_end) begin
+        for (int s = 0; s < 4; s++) begin
+          if (stim.stream[s].size() < 6 && stim.chance(90)) void'(stim.send_write(s, stim.other_segment(s), 1, 1'b0, 1'b1));
+        end
+        if (cyc >= next_cpl) begin
+          int s;
+          int c;
+          s = stim.rnd(4);
+          c = stim.send_cpl(s, stim.other_segment(s), 0);
+          if (c >= 0) m.pkts[c].measure_crowded = 1'b1;
+          next_cpl = cyc + 3 + stim.rnd(3);
+        end
+        cycles(1);
+      end
+      release_ack_burst();
+    end
+    cycles(100);
+    release_ack_burst();
+    wait_quiet(20000, "bursts of acknowledgements");
+    $display("bench: %0d bursts of acknowledgements with seed %0d done at cycle %0d", rounds, burst_seed, cyc);
+  endtask
+
+  // The first seed must start right after programming, the state from
+  // which it was chosen
+  task automatic case_ack_burst_seeds();
+    foreach (BURST_SEEDS[k]) case_ack_bursts(BURST_SEEDS[k], BURST_ROUNDS);
+  endtask
+
+  // one seed, for a search over seeds outside the listed runs
+  task automatic test_ack_bursts();
+    int rounds;
+    calm();
+    program_standard(2);
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 60;
+    case_ack_bursts(seed, rounds);
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------------------
   task automatic finish_test();
@@ -4538,6 +4656,7 @@ module weft_rco_tb;
       "unrouted_passing": case_unrouted_passing();
       "unrouted_waiting": case_unrouted_waiting();
       "unrouted_resets":  case_unrouted_resets();
+      "ack_bursts":    test_ack_bursts();
       default:         m.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -368,10 +368,9 @@ budget on that database, so they exceed what any check there asks; why
 the repair inserted three was not found.
 
 8. Writes from the sibling without a window
-====================================
+===========================================
 
-
-
+The runs below were built as in section 1. sb-2 is the tree of commit
 61ce3f9 with the bench files of commit 1edf495 laid over it.
 
 =====  ==================================================================
@@ -554,9 +553,9 @@ better figure. The release bound with the new limit is measured only on
 the review cases. Going by the difference between dd-1 and dd-4, the
 same-cycle case of a reply is reached at 2 of the 7 gaps, which the bench
 cannot see at the pins.
-=======
-8. Loads that leave out lowered acknowledgements
-================================================
+
+10. Loads that leave out lowered acknowledgements
+=================================================
 
 Two defects of the tracker's outstanding counts were found with legal
 input on the RTL of commit 61ce3f9. Both are repaired in ``tracker.sv``.

@@ -136,7 +136,8 @@ module d2d_port
   logic [INDEX_W:0]     tx_free;
 
   // Foreign tags are dropped until the link-reset message of an own reset
-  // has been queued, because the sibling clears their counts when it takes it.
+  // has been queued, because the sibling clears their counts when its quiet
+  // state ends.
   always_ff @(posedge clk) begin
     if (!link_up || own_reset_due) begin
       message_valid <= 1'b0;

@@ -550,12 +550,12 @@ module tracker
   logic                                                    remote_drain;
   logic                                                    remote_clock;
 
-  // Acknowledgements checked against the old generation are dropped in the
-  // flip cycle, together with everything already queued.
-  // Those acknowledgements are still real, so they lower their counts.
-  // A slot without a count is counted and dropped on arrival, as at the
-  // ports, and a slot stored while its count read seven or more must reach
-  // its row before the epoch can finish.
+  // The slots of the flip cycle and every queued message are dropped, because
+  // the sibling counters that they would lower are cleared when the quiet
+  // state ends. A slot without a count is counted and dropped on arrival, as
+  // at the ports, and a slot stored while its count read seven or more must
+  // reach its row before the epoch can finish.
+
   // Message copy
   // The message port's output register lies far from three of the
   // trackers, so each takes its own copy before the flag look-ups. A copy

@@ -97,13 +97,16 @@ section 10.6.
     sibling has been taken once none is presented.
 ==  ==========================================================================
 
-A write from the sibling whose address misses every window is sent back to
-the sibling through the die-link egress, like any header without a hit.
-After a core reset every window is empty, so every write from the sibling
-goes back until the windows are set. This die sends its done once such a
-write has left the die. Between a core reset and the write of DIE_LINK the
-die-link port is segment 0's, so a hub whose die-link bridge sits on
-another segment drops the sibling's writes that arrive meanwhile.
+A write from the sibling whose address misses every window of this die has
+no destination on either die, because the sibling found none for it
+either. The block takes it with its payload, drops it, counts it in ERRORS
+and returns its foreign tag to the sibling as if the write had been
+acknowledged (weft-rco Interface, section 2.2). After a core reset every
+window is empty, so every write from the sibling is dropped until the
+windows are set, and the sibling need not stop writing meanwhile. Between a
+core reset and the write of DIE_LINK the die-link port is segment 0's, so a
+hub whose die-link bridge sits on another segment drops the sibling's
+writes that arrive meanwhile.
 
 4 Port budgets
 ==============
@@ -144,15 +147,21 @@ Input                            Logic before the first register
                                  of their two inverted epoch copies
 ``segN_out_hdr_ready``           egress header take, load enables of the header
                                  port register and skid entry, the side queue's
-                                 read-wait flags, and the counts of writes for
-                                 the sibling and from it that leave the die
+                                 read-wait flags, and the count of writes for
+                                 the sibling that leave the die
 ``segN_out_beat_ready``          load enables of the beat port register and skid
                                  entry
 ``segN_cpl_rel_ready``           release handle register and its skid entry
 ``d2d_tx_ready``                 transmit FIFO pop and the load enables of the
                                  ``d2d_tx`` output registers
 ``d2d_rx_valid``                 gate with ``d2d_rx_ready`` into the receive
-                                 port register
+                                 port register, and the pacing that sets
+                                 ``d2d_rx_ready``
+``d2d_rx_data[51:48]``           slot mask of a message taken at this edge,
+                                 counted for the pacing that sets
+                                 ``d2d_rx_ready``
+``d2d_rx_data[63:62]``           kind decode of that count, with the same
+                                 paths as ``d2d_rx_data[51:48]``
 ===============================  ===============================================
 
 Sign-off times the paths from these inputs through that logic with the
@@ -277,26 +286,6 @@ retires and every completion waits, those between its own segments
 included. The block
 cannot tell a sibling in reset from a slow one, and it keeps every foreign
 tag, because a live sibling needs them all.
-
-7.3 Limits of the current RTL
------------------------------
-
-A message from the sibling is taken only while at most one ``clk_core``
-cycle of row updates is owed for earlier messages, and a message that may
-be arriving counts as four epochs until its port register shows it, so
-``d2d_rx_ready`` is high in at most every other ``clk_d2d`` cycle (weft-rco
-Specification, section 8.2). A sibling that sends faster keeps the rest in
-its transmit FIFO, which stops its acknowledgement ports when it is nearly
-full, as section 7.2 describes for this die.
-
-A write from the sibling whose address misses every window of this die
-goes back to the sibling through the die-link egress (section 3). Its
-foreign tag is never returned, so the sibling's count of that write drains
-only at its next link reset, and the sibling's completions that wait for
-it wait until then. Such a write tagged after this die's link-reset
-message or reply is also not covered by the sibling's done (weft-rco
-Specification, section 10.6). The hub's address map must therefore give
-every write of either die a window on one of them.
 
 8 Hand-off views
 ================

@@ -271,7 +271,8 @@ the queue is empty, when the head is dropped in that cycle, or when only the
 port register is urgent. An offered acknowledgement that is not taken is
 stored at the tail of its queue, since row updates only lower counters and
 may be served in any order. Each entry records whether the count of its
-epoch read seven or more when it was stored. The fifth candidate is the
+epoch read seven or more when it was stored, after any load of that cycle
+(section 4.4). The fifth candidate is the
 first waiting slot of the head message. A candidate of a closed epoch is
 urgent in the cases of the table.
 
@@ -284,9 +285,11 @@ queue head        it was stored while its count read seven or more, or
 message slot      always
 ================  ==========================================================
 
-An entry stored while its count read seven or more is missing from every
-row total that its epoch loads, so that epoch cannot finish until it is
-served. Candidates are ranked as follows:
+An entry stored while its count read seven or more never lowered the
+count, and every row total that its epoch loads still holds it, so that
+epoch cannot finish until it is served. Every other entry lowered the count
+when it arrived, and no load puts it back (section 4.4). Candidates are
+ranked as follows:
 
 1. An urgent candidate comes first.
 2. Among candidates of equal rank the oldest epoch, counting from oldest(t),
@@ -357,11 +360,17 @@ cycle that share an epoch, at the ports and in the message slots, lower its
 count together by their number. While an epoch is open its
 count reads 7. The count is loaded from the total of the four counters when
 the epoch's closing row settles and whenever its row is in the row register,
-and a counter above 15 is taken as seven. A row total misses the
-acknowledgements that wait in the queues and those taken after the row
-read, so a load only lowers the count. A load whose row update underflowed
-may also raise it, because the acknowledgement without a count lowered the
-count but stopped at zero in its own counter.
+and a counter above 15 is taken as seven. A row total still holds every
+acknowledgement of its epoch that waits in a queue or sits in a port
+register or message slot. Those among them that lowered the count when they
+arrived are counted in the cycle of the row read, from the queue entries'
+flags and the arrivals, and taken off the total before it is loaded. The
+loaded value therefore holds only writes in flight and acknowledgements
+that arrived while the count read seven or more and had not reached the row
+by the row read. Those taken in the cycle of the row read reach the next
+load of the epoch. A load only lowers the count. A load whose row update underflowed may also raise it, because the
+acknowledgement without a count lowered the count but stopped at zero in
+its own counter.
 
 4.5 Zero flags
 --------------
@@ -483,6 +492,21 @@ at its switch input until the first beat of its packet is present. Beats
 marked as completion data belong to released completions in release order,
 and the other beats belong to posted writes in header order.
 
+A posted write from the sibling that finds no window (weft-rco Interface,
+section 2.2) enters the posted queue marked for dropping, with no tag and no
+count. Once it heads the queue and its first beat heads the beat FIFO, it
+leaves the queue without a grant, and the rest of its beats are popped as
+they arrive, one a cycle. A memory read behind it does not wait for it. In
+the same cycle its foreign tag moves into a one-entry register of its
+ingress, and the input drops the next such write only while that register
+is empty or empties in that cycle. The register passes the tag to the
+message port's packing register in the port's own slot (section 8.1), in a
+cycle in which the acknowledgement in the port's register carries no
+foreign tag and the message port's hold on the acknowledgement ports
+(section 8.2) was off in the cycle before. The dropped write still marks
+its segment's open epoch as holding writes until that epoch closes (section
+3.2), so a completion may close an open epoch that holds no count.
+
 7.2 Egress grant
 ----------------
 
@@ -540,17 +564,19 @@ link reset         this die has performed a link reset (section 8.4). A
                    reply is the answer to a received link reset and causes
                    none. Both carry the sender's sequence value
 link-reset done    every write received from the sibling before its last
-                   link reset or reply has been acknowledged, and those
-                   acknowledgements were sent ahead of this message. It
-                   echoes the sequence value of that link reset or reply
+                   link reset or reply has been acknowledged or dropped,
+                   and the foreign tags of those writes were sent ahead of
+                   this message. It echoes the sequence value of that link
+                   reset or reply
 =================  =========================================================
 
 ``d2d_tx`` carries acknowledgements of the sibling's tags, which are the
-foreign tags of writes that came from the sibling and were acknowledged on
-this die. Each cycle, the foreign tags of that cycle's acknowledgements are
-packed into one message. ``d2d_rx`` carries acknowledgements of this die's
-own tags for writes sent to the sibling. Each tag of a received message is
-routed by its source field to a tracker.
+foreign tags of writes that came from the sibling and were acknowledged or
+dropped on this die. Each cycle, the foreign tags that reach the packing
+register are packed into one message, the tag from segment port k in slot
+k. ``d2d_rx`` carries acknowledgements of this die's own tags for writes
+sent to the sibling. Each tag of a received message is routed by its source
+field to a tracker.
 
 8.2 FIFOs
 ---------
@@ -569,12 +595,17 @@ destination period (0.8889 ns) and 150 ps between its bits.
 ``d2d_rx_ready`` is also paced by the trackers' service rate. A message
 costs one ``clk_core`` cycle for each epoch of its busiest segment, and the
 cost is kept as a debt in ninths of a ``clk_core`` cycle, from which each
-``clk_d2d`` cycle pays off eight. The ready is high only while the debt is
-at most one ``clk_core`` cycle, and a message that may be taken at the
-current edge counts as four until its port register shows its cost. A
-message therefore follows the previous one after at least one free cycle,
-and messages of four epochs of one segment come about every five ``clk_d2d``
-cycles.
+``clk_d2d`` cycle pays off eight. A message is taken only while the debt of
+the earlier messages, after the payment of the edge that takes it, is at
+most one ``clk_core`` cycle. The cost is found in the receive port
+register and enters the debt one edge after the message is taken. The
+ready that is set at the edge taking a message therefore counts that
+message from its slot mask: a message with one tag costs one cycle, and
+one with more tags lowers the ready for one cycle until its cost is known.
+Messages with one tag each are taken in up to eight of every nine
+``clk_d2d`` cycles, one per ``clk_core`` cycle, which is the rate at which
+the die-link egress sends writes to the sibling. Messages of four epochs of
+one segment come about every four and a half ``clk_d2d`` cycles.
 
 8.3 Link generation
 -------------------
@@ -613,13 +644,16 @@ the sibling's acknowledgement of that write.
 After either reset ends, the message port sends a link-reset message before
 any other, so the sibling die forgets the writes that this die lost. A reply
 or done that was owed when the ``clk_d2d`` reset began is dropped, because
-the link-reset message supersedes it. Foreign tags of acknowledgements
-accepted until it is queued are dropped, because the sibling clears their
+the link-reset message supersedes it. Foreign tags that reach the packing
+register until it is queued are dropped, because the sibling clears their
 counts when its quiet state ends. A received link-reset message is handled as a
 link reset and answered with a reply. While this die's own link-reset
-message still waits to be queued, that message answers it instead.
-Link-reset messages received before the reply is queued are all answered
-by it. A reply is never answered with a link reset, so two dies never
+message still waits to be queued, that message answers it instead, and so
+does one queued in the cycle in which the received message is handled.
+Link-reset messages handled before the reply is queued, or in the cycle
+that queues it, are all answered by it. The link has been quiet since the
+link reset that the queued message answers, so no further answer is
+needed. A reply is never answered with a link reset, so two dies never
 exchange resets in a loop. The handshake that follows is described in
 section 10.6.
 
@@ -772,19 +806,18 @@ entries and the egress port and skid registers can hold them.
 
 A die that receives a link-reset message or a reply owes the sibling a done.
 The done is queued once this die has no link-reset message or reply pending,
-once no write from the sibling is unacknowledged on this die, which a 16-bit
-counter of foreign writes follows from tagging to the acknowledgement at a
-segment port, and once no write from the sibling is presented at the
-die-link header port. A write from the sibling that misses every window
-leaves through the die-link egress with its foreign tag and is never
-acknowledged on this die, so the counter lowers when it is taken there. Its
-foreign tag is not returned to the sibling. A write that arrived ahead of
-the sibling's message may still wait there untaken, because the port's ready
-also falls while its switch input is full, its overflow hold is on, or the
-quiet state spaces its headers. The hub presents the sibling's writes ahead
-of every other header and without a gap (weft-rco Integration Notes, section
-3), so a cycle without one at the port means that every such write has been
-taken and counted. The presented flag is registered from the port, so the
+once the foreign tag of every write from the sibling has reached the
+packing register, and once no write from the sibling is presented at the
+die-link header port. A 16-bit counter of foreign writes follows each one
+from its switch input to the packing register, whether its tag comes with
+the acknowledgement at a segment port or from a dropped write (section
+7.1), and the done never passes a message in the packing register. A write
+that arrived ahead of the sibling's message may still wait at the port
+untaken, because the port's ready also falls while its switch input is
+full, its overflow hold is on, or the quiet state spaces its headers. The
+hub presents the sibling's writes ahead of every other header and without a
+gap (weft-rco Integration Notes, section 3), so a cycle without one at the
+port means that every such write has been taken and counted. The presented flag is registered from the port, so the
 done waits one cycle longer than the port needs. A done received while this
 die's own link-reset message or reply still waits to be queued is ignored,
 and one received after it ends the quiet if it echoes that message's
@@ -799,12 +832,10 @@ drops it (weft-rco Integration Notes, section 3). The sibling takes it
 before its done, and its done follows the acknowledgements of every write it
 had taken, so all those from before the reset arrive while the link is
 quiet, and their counts are cleared when it ends. No write to the sibling is
-tagged while the link is quiet, at any port, except a write from the sibling
-sent back to it. Such a write tagged after this die's link-reset message or
-reply is not covered by the sibling's done. If the done arrives first, the
-clear removes its count, and its acknowledgement is later counted as one
-without a count. Segment-port acknowledgements of writes from before a core
-reset never arrive, because the bridges are reset with ``rst_core_n``. A
+tagged while the link is quiet, at any port, because a write from the
+sibling that finds no window is dropped and never sent back. Segment-port
+acknowledgements of writes from before a core reset never arrive, because
+the bridges are reset with ``rst_core_n``. A
 second link reset while the link is quiet keeps it quiet and leads to
 another link-reset message or reply, so the two-generation aliasing of
 section 8.3 does not arise from two link resets. Only the done that answers
@@ -814,9 +845,11 @@ The handshake also serves liveness. Once the resets stop, both links leave
 the quiet state and every count drains, because the counts of writes for the
 sibling tagged before its end are cleared when it ends, and the
 acknowledgement of every later one is counted.
-The done waits only for writes from the sibling at the die-link port and for
-this die's own link-reset message or reply, and that message waits only for
-writes to the sibling to leave the block. The quiet state never holds the
+The done waits only for writes from the sibling at the die-link port, for
+the tags of those already taken, and for this die's own link-reset message
+or reply, and that message waits only for writes to the sibling to leave
+the block. The tag of a dropped write waits only for the write's first beat
+and a free slot. The quiet state never holds the
 sibling's writes, and the hub lets them pass the die-link segment's own
 headers, so they are taken once the die-link switch input has room and no
 overflow hold is on, and neither waits for the handshake. A hub that held
@@ -880,10 +913,17 @@ Cycle  Exact count                             Count of seven or more           
 8                                              ``segN_cpl_rel_valid`` high             segment
 =====  ======================================  ======================================  ==========
 
-An exact count needs no row update to finish. Each acknowledgement lowers
-it at the edge after its port register, and a load never raises it
-(section 4.4), so an epoch of up to six writes at its settled close meets
-the exact column whatever the queues and the other epochs hold.
+An exact count needs no row update for the acknowledgements that arrive
+while it is exact. Each of them lowers it at the edge after its port
+register, and no later load puts it back while it waits in a queue, because
+a load leaves out every acknowledgement that has lowered the count
+(section 4.4). An epoch whose count is exact before its last
+acknowledgements arrive therefore meets the exact column whatever the
+queues and the other epochs hold. An exact count still holds the
+acknowledgements that arrived while it read seven or more and have not
+been loaded since. Those stored in a queue are urgent and stop the ports,
+as below, and one taken in the cycle of a row read is removed by the load
+of its own update two cycles later.
 
 The spare cycle covers an acknowledgement of a count of seven or more that
 is stored in its queue rather than taken at once, which happens when
@@ -1154,9 +1194,11 @@ every completion is released and every count drains.
 and the sibling die, with both resets of both dies and the handshake of
 section 10.6, at 2 writes and up to 2 completions. It leaves out segments 2 and 3,
 payload and memory reads, counter overflow, the packing of four tags in one
-message, changes of DIE_LINK, writes from the sibling that are sent back to
-it, and the sibling die's own trackers, which it reduces to one count
-of the sibling's writes to this die and its half of the handshake. Besides
+message, changes of DIE_LINK, and the sibling die's own trackers, which it
+reduces to one count of the sibling's writes to this die and its half of the
+handshake. Any write from the sibling may miss every window and be dropped
+(section 7.1). Its foreign tag then waits only for room in the message
+queue, not for a free slot of its port. Besides
 the order of completions, it checks that no acknowledgement of a write
 tagged before a reset lowers a count on either die. Its writer decided that
 a link reset closes only an open epoch that holds writes, since an empty one
@@ -1166,7 +1208,7 @@ acknowledgements of this die's writes held at the sibling survive a core
 reset of this die. Two completions run without resets. The runs with
 repeated resets, two and three of either kind on either die, leave out the
 completions and run at 3 epochs, and the run with three leaves out the
-progress properties, so that each run ends within five minutes.
+progress properties, whose pass alone takes over ten minutes.
 
 ``model/tracker_pipeline.m`` models one tracker cycle by cycle, with its
 macro, row register, open and closing rows, outstanding counts and zero
@@ -1195,16 +1237,14 @@ README.
 * The release bound of section 11 has one cycle of margin for a count of
   seven or more, which finishes through its row, and each tracker lowers
   one row a cycle. The worst case of section 11 is argued from the rank
-  and the port stop, and the bench checks it only for the patterns of
-  review row E10, with up to four epochs of up to ten writes. A queue
-  drops one flagged entry a cycle, and a message slot is always urgent,
-  and neither is covered by that argument.
-* ``d2d_rx_ready`` is high in at most every other ``clk_d2d`` cycle,
-  because a message that may be taken at an edge counts at the full cost
-  of four until its port register shows it (section 8.2). Messages of one
-  epoch each are therefore taken at half the link rate, and the rest wait
-  in the sibling's transmit FIFO, which can stop the sibling's
-  acknowledgement ports.
+  and the port stop, not proven. The bench checks it for the patterns of
+  review row E10, with up to four epochs of up to ten writes, and for
+  acknowledgements held for 200 to 600 cycles under 0.9 headers a cycle
+  on every segment and then returned together on random ports (review
+  run, four seeds of 20 bursts, and 64 seeds of 60 bursts in run tr-6 on
+  the RTL of commit 9ca2a4c, worst release 7 cycles after the last
+  acknowledgement). A queue drops one flagged entry a cycle, and a
+  message slot is always urgent, and neither is covered by that argument.
 * Every acknowledgement port stops while a port queue of any tracker holds
   two entries or an entry of a count of seven or more, so one tracker's
   backlog holds the acknowledgements of all four.
@@ -1235,13 +1275,6 @@ README.
   front of them lets a done pass a write that arrived ahead of the
   sibling's link-reset message. Neither the message model nor the bench
   checks that requirement.
-* A write from the sibling that misses every window is sent back with its
-  foreign tag, which is never returned to the sibling, so the sibling's
-  count of that write does not drain before its next link reset. If such a
-  write is tagged after this die's link-reset message or reply and the
-  sibling's done arrives first, its acknowledgement is later counted as one
-  without a count, and a completion behind it can be released before the
-  write is acknowledged (section 10.6).
 * An overflow close that the wrap rule refuses holds the whole header port
   of its segment, completions and memory reads included, until the oldest
   write of that segment is acknowledged (section 4.6). A device whose

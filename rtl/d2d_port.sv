@@ -11,9 +11,8 @@ module d2d_port
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             test_mode,
-  input  logic [SEGMENTS-1:0]              ack_valid,
-  input  logic [SEGMENTS-1:0]              ack_ftag_valid,
-  input  logic [SEGMENTS-1:0][TAG_W-1:0]   ack_ftag,
+  input  logic [SEGMENTS-1:0]              return_valid,
+  input  logic [SEGMENTS-1:0][TAG_W-1:0]   return_ftag,
   output logic                             tx_hold,
   output logic                             remote_valid,
   output logic [MESSAGE_SLOTS-1:0]         remote_slot_valid,
@@ -27,7 +26,6 @@ module d2d_port
   input  logic [SEGMENTS-1:0]              sibling_tagged,
   input  logic [SEGMENTS-1:0]              sibling_sent,
   input  logic [SEGMENTS-1:0]              foreign_tagged,
-  input  logic [SEGMENTS-1:0]              foreign_sent,
   input  logic                             foreign_waiting,
 
   // Die-to-die side
@@ -138,18 +136,19 @@ module d2d_port
   logic [INDEX_W:0]     tx_free;
 
   // Foreign tags are dropped until the link-reset message of an own reset
-  // has been queued, because the sibling clears their counts when it takes it.
+  // has been queued, because the sibling clears their counts when its quiet
+  // state ends.
   always_ff @(posedge clk) begin
     if (!link_up || own_reset_due) begin
       message_valid <= 1'b0;
     end else begin
-      message_valid <= |(ack_valid & ack_ftag_valid);
+      message_valid <= |return_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    message_mask  <= ack_valid & ack_ftag_valid;
-    message_slots <= ack_ftag;
+    message_mask  <= return_valid;
+    message_slots <= return_ftag;
   end
 
   assign tx_push  = link_up && (announce || done_push || message_valid);
@@ -254,7 +253,6 @@ module d2d_port
   logic [INSIDE_W-1:0]  sibling_inside;
   logic [SEGMENTS-1:0]  sibling_tagged_seen;
   logic [SEGMENTS-1:0]  sibling_sent_seen;
-  logic [SEGMENTS-1:0]  foreign_sent_seen;
   logic [FOREIGN_W-1:0] foreign_open;
   logic [FOREIGN_W+1:0] foreign_next;
   logic                 done_matches;
@@ -300,11 +298,15 @@ module d2d_port
         link_quiet <= 1'b0;
       end
 
+      // A link-reset message taken in the cycle that queues this die's own
+      // message or reply is answered by it. The link has been quiet since
+      // the link reset that the queued message answers, so both must
+      // follow the same writes.
       if (own_up && !core_fresh) begin
         announce_pending <= 1'b1;
         announce_reply   <= 1'b0;
       end else if (start_popped) begin
-        announce_pending <= 1'b1;
+        announce_pending <= !announce;
         announce_reply   <= !announce_pending || announce_reply;
       end else if (announce) begin
         announce_pending <= 1'b0;
@@ -347,10 +349,9 @@ module d2d_port
     end
   end
 
-  // Writes to the sibling inside the block, and writes from it not yet
-  // acknowledged. A write from the sibling that leaves for the sibling is
-  // never acknowledged on this die, so it is done with when it leaves.
-  // Writes leaving an egress are counted a cycle late, because their ready
+  // Writes to the sibling inside the block, and writes from it whose
+  // foreign tag has not yet reached the message register. Writes leaving
+  // an egress are counted a cycle late, because their ready
   // inputs cross the die in the same cycle; the handshake messages then
   // wait one cycle longer. Writes tagged at the ingresses are counted a
   // cycle late too, since the ingresses lie across the die, and the
@@ -361,12 +362,10 @@ module d2d_port
       sibling_inside      <= '0;
       sibling_tagged_seen <= '0;
       sibling_sent_seen   <= '0;
-      foreign_sent_seen   <= '0;
       foreign_open        <= '0;
     end else begin
       sibling_tagged_seen <= sibling_tagged;
       sibling_sent_seen   <= sibling_sent;
-      foreign_sent_seen   <= foreign_sent;
       sibling_inside      <= sibling_inside + INSIDE_W'(count_ones(sibling_tagged_seen))
                            - INSIDE_W'(count_ones(sibling_sent_seen));
       foreign_open        <= foreign_next[FOREIGN_W+1] ? '0 : foreign_next[FOREIGN_W-1:0];
@@ -374,8 +373,7 @@ module d2d_port
   end
 
   assign foreign_next = {2'b00, foreign_open} + (FOREIGN_W+2)'(count_ones(foreign_tagged))
-                      - (FOREIGN_W+2)'(count_ones(ack_valid & ack_ftag_valid))
-                      - (FOREIGN_W+2)'(count_ones(foreign_sent_seen));
+                      - (FOREIGN_W+2)'(count_ones(return_valid));
 
   // ==========================================================================
   // Die-to-die side
@@ -444,18 +442,25 @@ module d2d_port
   // Each tracker lowers one row a cycle, so a message costs as many clk_core
   // cycles as it has epochs of its busiest segment. The cost is counted in
   // ninths of a clk_core cycle, and each clk_d2d cycle pays off eight. A
-  // message that may be arriving at this edge is not yet known, so it is
-  // counted at the full cost of four until its port register shows it.
+  // message is taken only while at most one clk_core cycle is owed at the
+  // edge that takes it, after that edge's payment.
   localparam int DEBT_W       = 7;
   localparam int CORE_SHARE   = 9;
   localparam int D2D_SHARE    = 8;
-  localparam int DEBT_LIMIT   = CORE_SHARE;
+  localparam int DEBT_LIMIT   = CORE_SHARE + D2D_SHARE;
 
   logic [MESSAGE_SLOTS-1:0] rx_first;
   logic [2:0]               rx_cost;
   logic [DEBT_W-1:0]        rx_debt;
   logic [DEBT_W:0]          rx_debt_sum;
   logic [DEBT_W-1:0]        rx_debt_next;
+  logic                     rx_fits_empty;
+  logic                     rx_fits_single;
+  logic                     rx_taking;
+  logic [MESSAGE_SLOTS-1:0] rx_taking_mask;
+  logic                     rx_taking_empty;
+  logic                     rx_taking_several;
+  logic                     rx_ready_next;
 
   always_comb begin
     logic [MESSAGE_SLOTS-1:0]              mask;
@@ -484,16 +489,37 @@ module d2d_port
   assign rx_debt_sum  = {1'b0, rx_debt} + (rx_port_valid ? (DEBT_W+1)'(CORE_SHARE) * rx_cost : '0);
   assign rx_debt_next = (rx_debt_sum > (DEBT_W+1)'(D2D_SHARE)) ? DEBT_W'(rx_debt_sum - (DEBT_W+1)'(D2D_SHARE)) : '0;
 
+  // Debt left for a message taken at the next edge
+  assign rx_fits_empty  = rx_debt_next <= DEBT_W'(DEBT_LIMIT);
+  assign rx_fits_single = rx_debt_next <= DEBT_W'(DEBT_LIMIT - CORE_SHARE);
+
+  // A message taken at this edge is not in its port register yet. One with a
+  // single tag costs exactly one cycle, and one with more lowers the ready
+  // for a cycle, until its port register gives its cost. The pins reach the
+  // ready register through these few gates only.
+  assign rx_taking        = d2d_rx_valid && d2d_rx_ready;
+  assign rx_taking_mask   = (d2d_rx_data[MESSAGE_W-1 -: 2] == MESSAGE_ACKS) ? d2d_rx_data[SLOTS_W +: MESSAGE_SLOTS] : '0;
+  assign rx_taking_empty  = !rx_taking || (rx_taking_mask == '0);
+  assign rx_ready_next    = rx_taking_empty ? rx_fits_empty : !rx_taking_several && rx_fits_single;
+
+  always_comb begin
+    rx_taking_several = 1'b0;
+    for (int k = 0; k < MESSAGE_SLOTS; k++) begin
+      for (int j = 0; j < k; j++) begin
+        rx_taking_several = rx_taking_several || (rx_taking_mask[j] && rx_taking_mask[k]);
+      end
+    end
+  end
+
   always_ff @(posedge clk_d2d) begin
     if (!d2d_up) begin
       rx_port_valid <= 1'b0;
       d2d_rx_ready  <= 1'b0;
       rx_debt       <= '0;
     end else begin
-      rx_port_valid <= d2d_rx_valid && d2d_rx_ready;
+      rx_port_valid <= rx_taking;
       rx_debt       <= rx_debt_next;
-      d2d_rx_ready  <= rx_free >= (INDEX_W+1)'(RX_RESERVE)
-                    && (d2d_rx_ready ? rx_debt_next + DEBT_W'(4 * CORE_SHARE) : rx_debt_next) <= DEBT_W'(DEBT_LIMIT);
+      d2d_rx_ready  <= rx_free >= (INDEX_W+1)'(RX_RESERVE) && rx_ready_next;
     end
   end
 

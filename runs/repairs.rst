@@ -366,3 +366,270 @@ crossing's 888.9 ps bound in function mode. The input path's three cells
 give it +111.0 ps in function mode and +100.4 ps against the shift
 budget on that database, so they exceed what any check there asks; why
 the repair inserted three was not found.
+
+8. Writes from the sibling without a window
+===========================================
+
+The runs below were built as in section 1. sb-2 is the tree of commit
+61ce3f9 with the bench files of commit 1edf495 laid over it.
+
+=====  ==================================================================
+Run    What ran
+=====  ==================================================================
+sb-1   bench of commit 61ce3f9
+sb-2   bench of commit 1edf495 on the RTL of commit 61ce3f9
+sb-3   bench of commit 1edf495
+sb-4   sb-2's binary, ``unrouted_passing``, ``unrouted_waiting`` and
+       ``unrouted_resets`` with seeds 1 to 4, each run alone
+sb-5   sb-3's binary, seeds 1 to 20 of ``ordering`` and
+       ``unrouted_resets``, 1 to 10 of ``resets``, and 1 to 5 of
+       ``stale_acks``, ``config`` and ``reset_lengths``, three at a time
+=====  ==================================================================
+
+A posted write from the sibling whose address missed every window went
+back to the sibling through the die-link egress, tagged as this die's own
+write for the sibling. Nothing answered that tag reliably. Tagged after
+this die's link-reset message or reply, it was not covered by the
+sibling's done, so the clear at the end of the quiet state removed its
+count and its late acknowledgement lowered the count of a newer own write
+with the same tag. Tagged later, a sibling that carries this block would
+send it back again and never acknowledge it. Its foreign tag was never
+returned either, so the sibling's count of it stayed up until the
+sibling's next link reset. After a core reset every window is empty, so
+every write that the sibling sent meanwhile took this path.
+
+Such a write has no destination on either die, and it is now dropped like
+an unsupported request. The ingress puts it into the switch's posted queue
+marked for dropping, with no tag and no increment. At the head of the
+queue, with its first beat at the head of the beat FIFO, the switch input
+pops it without a grant and pops the rest of its beats one a cycle. Its
+foreign tag moves into a one-entry register of the ingress, which puts it
+into the port's message slot in a cycle whose acknowledgement carries no
+foreign tag. The count of foreign writes now runs to the packing register
+for both kinds of return, so the done still follows every such tag, and
+the header is counted in ``ERRORS[7:0]``.
+
+The existing case of a write from the sibling sent back to it was changed
+to the new rule. Three cases were added: the report's two inputs at the
+end of ``stale_acks`` and four core resets in random traffic at the end of
+``resets``. On the RTL of commit 61ce3f9 (sb-4):
+
+.. code-block:: text
+
+   unrouted_passing: completion 16 released at cycle 162 while its write is unacknowledged
+   unrouted_passing: completion 16 (segment 2, accepted cycle 146) released at cycle 162, not after write 15 acknowledged at cycle 355
+   unrouted_waiting: completion 28 not released within 5000 cycles (cycle 5278)
+   unrouted_resets +seed=4: completion 745 (segment 1, accepted cycle 671) released at cycle 706, not after write 756 acknowledged at cycle 711
+   unrouted_resets +seed=1: 68 writes from the sibling that no window takes left an egress
+   unrouted_resets +seed=1: foreign tag 000000a5 owed to the sibling never returned in a message
+
+On the repaired RTL (sb-3):
+
+.. code-block:: text
+
+   write 171 accepted at cycle 5931 and acknowledged at cycle 6147, completion 172 accepted at cycle 5936 and released at cycle 6158
+   completion 214 accepted at cycle 6465 and released at cycle 6474
+   write from the sibling that no window takes, 16 beats taken in 15 cycles from cycle 3070
+   7 core resets with the sibling writing, 59 of its writes found no window, 11 headers dropped since the last reset
+
+The table gives the bench items that passed. ``limits`` fails in every
+run with the listed cause of review row E3 and the same messages.
+
+=============================  =======  =======  =======
+Measure                        sb-1     sb-2     sb-3
+=============================  =======  =======  =======
+bench items passed             16 / 17  13 / 17  16 / 17
+``resets`` seeds 1 and 3       pass     fail     pass
+``stale_acks``                 pass     fail     pass
+simulation time of the runs    27.0 s   40.0 s   28.6 s
+=============================  =======  =======  =======
+
+sb-5 passed 65 of 65 runs. Its ``unrouted_resets`` runs dropped 47 to 76
+writes from the sibling each, and ``ERRORS[7:0]`` matched the model in
+every one. In sb-4, seeds 1 to 3 of ``unrouted_resets`` fail through the
+writes sent back and the foreign tags never returned, and only seed 4
+shows a completion passing an own write, as in the report's second
+example.
+
+Not done: no synthesis or placement of this RTL, so the added logic is not
+timed. It adds one OR term to ``beat_pop`` and ``posted_pop`` of every
+switch input and two gates between the ingress port registers and the
+packing register. The message model leaves dropped writes out. A dropped
+write still counts for the snapshot of its cycle, so a completion at that
+edge can close an epoch with no count. Coverage and mutants were not run,
+since they judge nothing while ``limits`` fails.
+
+9. Receive pacing at the egress rate and one answer per link reset
+==================================================================
+
+The runs of this section are in the table. The bench runs are the sign-off
+command of section 1 with ``-j 3``. Run dd-1 ran it without the lock check
+on a copy of the RTL of commit 61ce3f9 with the testbench of commit
+323d49a.
+
+=====  ==================================================================
+Run    What ran
+=====  ==================================================================
+dd-1   bench of commit 323d49a on the RTL of commit 61ce3f9
+dd-2   bench of the RTL and testbench of commit 323d49a, before its
+       documents
+dd-3   bench of commit 5f30250 (receive pacing only)
+dd-4   bench of commit 323d49a
+dd-5   ``d2d_port`` alone through Yosys (slang front end, ABC on the RVT
+       SS libraries) and OpenSTA with ideal clocks and no wires, on the
+       RTL of commits 61ce3f9 and 323d49a
+=====  ==================================================================
+
+The receive port counted a message that might be taken at the current
+edge as four cycles of row updates until its port register gave the real
+cost, so ``d2d_rx_ready`` fell after every message. A sibling whose
+bridges acknowledge one write a cycle, each in a message of its own, was
+then taken at 0.56 acknowledgements a cycle, and its transmit FIFO filled
+to the level that stops its acknowledgement ports. Commit 5f30250 lets the
+ready register see the message being taken: ``d2d_rx_valid``, the kind
+and the slot mask reach it through four gates. A message with one tag
+costs exactly one cycle, and one with more tags lowers the ready for a
+cycle until its port register gives the cost. The limit is the debt owed
+for earlier messages at the edge that takes a message, after that edge's
+payment, at most one ``clk_core`` cycle (nine ninths). Messages with one tag are then taken at one
+per ``clk_core`` cycle.
+
+When the core side handled a received link-reset message in the cycle
+that queued this die's own link-reset message, the branch for the
+received message kept ``announce_pending`` set, so the own message was
+queued a second time (sequence 0x43 and then 0x44 in one failing case).
+Commit 323d49a leaves ``announce_pending`` clear when an announcement goes
+out in that cycle, for the own message and for a reply alike. The link
+has been quiet since the link reset that the queued message answers, so
+that message covers the same writes. The message model already allows
+this outcome, as the interleaving in which the received message is taken
+before the send, and was not run again.
+
+The new workload case and the two new resets cases, from dd-1 and dd-4:
+
+.. code-block:: text
+
+   dd-1  writes for the sibling at one a cycle: 2000 writes left egress 0 in cycles 5567 to 7566 (1.00 a cycle),
+         d2d_rx took 1124 acknowledgements meanwhile (0.56 a cycle), at most 12 messages in the sibling's FIFO
+         and 866 acknowledgements waiting there
+   dd-1  BENCH FAIL: clk_d2d reset of both dies, 18 cycles long, sibling's link reset 0 cycles after:
+         2 link-reset messages, 0 replies and 3 dones sent by cycle 3633
+   dd-4  writes for the sibling at one a cycle: 2000 writes left egress 0 in cycles 5566 to 7565 (1.00 a cycle),
+         d2d_rx took 1998 acknowledgements meanwhile (1.00 a cycle), at most 0 messages in the sibling's FIFO
+         and 2 acknowledgements waiting there
+   dd-4  clk_d2d resets of both dies, 75 rounds, the sibling's link reset answered by the own one in 26,
+         by a reply in the rest
+
+The table compares the two RTLs under the testbench of commit 323d49a.
+The resets figures are those of seeds 1 and 3.
+
+================================================  ==============  ==============
+Measure                                           dd-1            dd-4
+================================================  ==============  ==============
+bench items passed                                13 of 17        16 of 17
+sibling acknowledgements taken a cycle            0.56            1.00
+most acknowledgements waiting at the sibling      866             2
+both-dies rounds sending two link-reset messages  10 and 7 of 75  0 and 0 of 75
+gaps with one reply for two link-reset messages   2 of 7          4 of 7
+cycles taken by the review's 28 messages          120             107
+``d2d_rx_ready`` low in that case                 96 cycles       80 cycles
+worst of 193 watched releases (review)            6 cycles        6 cycles
+================================================  ==============  ==============
+
+Run dd-3 passed 16 of 17 items with the pacing alone. In every run
+``limits`` fails as before on its long ``d2d_tx_ready`` hold (review row
+E3), with the same failures as on commit 61ce3f9.
+
+In dd-5 the path from ``d2d_rx_data[50]`` to the ready register has four
+gates (151 ps, 313.8 ps of slack against the 360 ps input budget). The
+register path into the ready register reads -288.7 ps against -514.8 ps
+on commit 61ce3f9, because the adder of the worst-case cost and its
+compare are gone. The mapping has no sizing or buffering, so both figures
+only compare the two RTLs. The flow has not been run on commit 323d49a.
+Gate-level runs, coverage, mutants and the message model were not run.
+The bench samples the sibling's FIFO once per ``clk_core`` cycle, after
+its messages have usually left, so the waiting acknowledgements are the
+better figure. The release bound with the new limit is measured only on
+the review cases. Going by the difference between dd-1 and dd-4, the
+same-cycle case of a reply is reached at 2 of the 7 gaps, which the bench
+cannot see at the pins.
+
+10. Loads that leave out lowered acknowledgements
+=================================================
+
+Two defects of the tracker's outstanding counts were found with legal
+input on the RTL of commit 61ce3f9. Both are repaired in ``tracker.sv``.
+
+A load of an epoch's count took the row total, and that total still holds
+every acknowledgement of the epoch that waits in a queue or sits in a port
+register or message slot. Those that arrived while the count was exact had
+already lowered it. A count overstated by an acknowledgement taken in the
+cycle of a row read let the next load apply, and that load put the waiting
+acknowledgements back. The exact count then waited for their row updates,
+which lost the rank to the urgent entries of newer epochs. In the failing
+case the last acknowledgement of segment 2's epoch 94 left the count at
+one, and its zero flag was set three edges after the count took that
+acknowledgement, one edge past the bound. Commit 9ca2a4c counts, in the cycle of the row
+read, the entries and arrivals of the load's epoch that lowered the count
+(queue heads and ring entries and waiting slots without the seven-or-more
+flag, and arrivals with an exact base), and the count array and the port
+path take the held class less that number.
+
+A message slot was stored as a count of seven or more from the count as it
+stood before the held load of its cycle, while the port path forms the
+flag after it. A slot that arrived in the cycle in which a settled total
+of one was loaded was later dropped as one without a count, and
+ERRORS[23:16] counted an underflow. Commit 4a641ef forms the slot's flag
+after the held load. The port register and the queue store already did.
+
+The logic added to timing paths is a 3-bit subtraction between the held
+class and the new 3-bit register, ahead of the count array's compare and
+the port path's base. In the row-read cycle 48 epoch compares against the
+load's epoch and a sum to seven feed that register, partly from the port
+arrivals' base and the slots' flag look-ups. None of it passes through the
+rank or reaches ``ack_hold``. The slot's flag gains one look-up of the held
+load's one-hot epoch into the message queue's flags. When
+``segN_ack_ready`` falls is unchanged.
+
+=====  ==========================================================
+Run    What ran
+=====  ==========================================================
+tr-3   bench of commit 61ce3f9
+tr-4   the bench of commit 9ca2a4c on the RTL of commit 61ce3f9,
+       runs review and config, built by hand with the sign-off
+       tool's Verilator options
+tr-5   bench of commit 9ca2a4c
+tr-6   ``+test=ack_bursts`` with seeds 1 to 64 and 60 bursts each,
+       on tr-4's and tr-5's sources, three runs at a time
+=====  ==========================================================
+
+tr-4 on the RTL of 61ce3f9:
+
+.. code-block:: text
+
+   BENCH FAIL: completion 1337 (segment 0, accepted cycle 808) released at cycle 1232,
+               9 cycles after cycle 1223 (acknowledgement of write 1636 at cycle 1223, bound 8)
+   BENCH FAIL: slot at the settled load, offset 28: ERRORS reads 00010000 after
+               acknowledgements that each had a count
+
+The table compares the RTL before and after the two repairs.
+
+==========================================  ===============  ===============
+Figure                                      61ce3f9          9ca2a4c
+==========================================  ===============  ===============
+bench items passed (tr-3, tr-5)             16 of 17         16 of 17
+review run                                  fail, 4 late     pass
+config run                                  fail, 3 offsets  pass
+burst seeds that miss the bound (tr-6)      13 of 64         0 of 64
+worst release over tr-6                     11 cycles        7 cycles
+releases measured over tr-6                 not summed       382,143
+bench run time in all                       29.0 s           34.0 s
+==========================================  ===============  ===============
+
+``limits`` fails on both as listed (review row E3). The review run took
+11.1 s against 7.1 s, most of it for the bursts, and the config run 0.5 s
+against 0.4 s. The count of seven or more is still
+argued rather than proven (weft-rco Specification, section 18), and the
+sweep covers only the burst pattern. Neither synthesis nor placement was
+run on the repaired RTL, so the depth of the added logic is estimated from
+its structure only.

@@ -42,6 +42,7 @@ class weft_packet;
   longint       accepted;
   int           order;
   bit           dropped;
+  bit           drop_possible;
   bit           lost;
   longint       delivered;
   int           egress;
@@ -55,6 +56,7 @@ class weft_packet;
   longint       ack_at;
   longint       rel_valid;
   longint       rel_taken;
+  bit           measure_crowded;
 
   function new();
     id             = -1;
@@ -82,6 +84,7 @@ class weft_packet;
     accepted       = -1;
     order          = -1;
     dropped        = 1'b0;
+    drop_possible  = 1'b0;
     lost           = 1'b0;
     delivered      = -1;
     egress         = -1;
@@ -95,6 +98,7 @@ class weft_packet;
     ack_at         = -1;
     rel_valid      = -1;
     rel_taken      = -1;
+    measure_crowded = 1'b0;
   endfunction
 
   function bit is_completion();

@@ -151,6 +151,7 @@ module weft_rco_tb;
   bit  tx_block;
   int  sib_delay_max;
   bit  sib_silent;
+  bit  sib_paced;
   bit  keep_stale;
   int  np_toggle;
   bit  np_force[4];
@@ -189,6 +190,10 @@ module weft_rco_tb;
   logic [63:0] rx_extra[$];
   longint      rx_taken[$];
   longint      rx_hold_until;
+  longint      sib_done_taken;
+  logic [63:0] sib_fifo[$];
+  int          sib_fifo_ids[$];
+  bit          sib_in_reset;
 
   // reset control
   int     core_reset_request;
@@ -318,6 +323,7 @@ module weft_rco_tb;
       stim.stream[s].delete(hdr_cur[s]);
       hdr_cur[s] = -1;
       m.accept(p, cyc);
+      sb.header_accepted(p);
       headers_accepted[s]++;
       if (p.kind == 0) mwr_accepted[s]++;
     end
@@ -447,6 +453,7 @@ module weft_rco_tb;
     core_reset_left = length;
     core_reset_age  = 0;
     core_reset_events++;
+    sib_done_taken = -1;
     m.core_reset(cyc);
     sb.core_reset(keep_stale);
     flush_bridges();
@@ -482,6 +489,8 @@ module weft_rco_tb;
         sb.local_reset_ended();
       end
     end
+
+    if (sib_paced) sibling_ports();
 
     if (rst_core_n) begin
       for (int s = 0; s < 4; s++) drive_ingress(s);
@@ -546,6 +555,13 @@ module weft_rco_tb;
       sib_done_owed = 1'b0;
       return;
     end
+    if (sib_paced) begin
+      if (sib_fifo.size() == 0) return;
+      rx_message = sib_fifo.pop_front();
+      rx_ids.push_back(sib_fifo_ids.pop_front());
+      rx_busy = 1'b1;
+      return;
+    end
     if (sib_silent || cyc < rx_hold_until || sb.sib_pending.size() == 0) return;
     mask = '0;
     for (int k = 0; k < 4; k++) slot[k] = 12'(stim.rnd(4096));
@@ -575,6 +591,34 @@ module weft_rco_tb;
     rx_busy    = 1'b1;
   endfunction
 
+  // Paced sibling: its bridges acknowledge one write a clk_core cycle, two
+  // cycles after delivery, and each acknowledgement goes into its transmit
+  // FIFO as a message of its own. Its ports stop while 12 messages wait.
+  localparam int SIBLING_PORT_STOP = 12;
+
+  function automatic void sibling_ports();
+    logic [11:0] slot[4];
+    int          scan;
+    int          k;
+    if (sib_fifo.size() >= SIBLING_PORT_STOP) return;
+    scan = sb.sib_pending.size();
+    if (scan > 32) scan = 32;
+    for (int i = 0; i < scan; i++) begin
+      weft_packet p;
+      p = m.pkts[sb.sib_pending[i]];
+      if (p.ack_at < 0 && !p.hold_ack) p.ack_at = p.delivered + 2;
+      if (!p.hold_ack && p.ack_at >= 0 && p.ack_at <= cyc) begin
+        foreach (slot[j]) slot[j] = '0;
+        k       = p.id % 4;
+        slot[k] = p.tag;
+        sib_fifo.push_back(m.message(0, 4'(1 << k), slot));
+        sib_fifo_ids.push_back(p.id);
+        sb.sib_pending.delete(i);
+        return;
+      end
+    end
+  endfunction
+
   // The sibling answers a link reset with done once every write that it
   // received from this die before the link reset is acknowledged.
   function automatic bit sibling_done_due();
@@ -590,7 +634,7 @@ module weft_rco_tb;
   function automatic void sibling_takes_message(logic [63:0] msg);
     logic [11:0] slot[4];
     foreach (slot[k]) slot[k] = '0;
-    if (msg[63:62] != 2'd1) return;
+    if (sib_in_reset || msg[63:62] != 2'd1) return;
     if (!msg[48]) rx_extra.push_back(m.message(1, 4'b0001, slot));
     sib_done_owed = 1'b1;
     sib_done_mark = cyc;
@@ -603,6 +647,7 @@ module weft_rco_tb;
       $display("bench: sibling link-reset reply taken at cycle %0d", cyc);
     end else if (rx_message[63:62] == 2'd3) begin
       $display("bench: sibling link-reset done taken at cycle %0d", cyc);
+      sib_done_taken = cyc;
     end else if (rx_message[63:62] == 2'd1) begin
       sb.link_resets_sent++;
       $display("bench: sibling link reset taken at cycle %0d", cyc);
@@ -818,6 +863,12 @@ module weft_rco_tb;
     for (int n = 0; n < limit && sb.link_dones_seen < count; n++) cycles(1);
   endtask
 
+  // The quiet state after a core reset ends a few cycles after the
+  // sibling's done has crossed the receive FIFO
+  function automatic bit link_quiet_seen();
+    return sib_done_taken < 0 || cyc < sib_done_taken + 12;
+  endfunction
+
   function automatic void release_ack(int id, longint at);
     m.pkts[id].hold_ack = 1'b0;
     m.pkts[id].ack_at   = at;
@@ -994,6 +1045,7 @@ module weft_rco_tb;
     tx_block       = 1'b0;
     sib_delay_max  = 4;
     sib_silent     = 1'b0;
+    sib_paced      = 1'b0;
     np_random      = 1'b0;
     np_toggle      = 0;
     np_force       = '{1'b0, 1'b0, 1'b0, 1'b0};
@@ -1088,6 +1140,7 @@ module weft_rco_tb;
     case_release_burst(1);
     case_completion_stream(0);
     case_completion_stream(1);
+    case_sibling_ack_stream();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1174,6 +1227,61 @@ module weft_rco_tb;
       end
     end
     wait_quiet(2000, what);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Acknowledgements from the sibling at the die-link egress rate
+  // ----------------------------------------------------------------------------
+  // Segments 1 to 3 write outside every window, so egress 0 sends the sibling
+  // one write a cycle. The paced sibling returns each acknowledgement as a
+  // message of its own, one a cycle, and d2d_rx must keep up with the egress.
+  localparam int STREAM_WRITES = 2000;
+
+  task automatic case_sibling_ack_stream();
+    int     ids[$];
+    int     fifo_worst;
+    int     due_worst;
+    int     taken;
+    int     mark;
+    longint first;
+    longint last;
+    real    write_rate;
+    real    ack_rate;
+    string  what;
+    what = "writes for the sibling at one a cycle";
+    cfg_write('h001, 32'd0);
+    mark       = rx_taken.size();
+    fifo_worst = 0;
+    due_worst  = 0;
+    sib_paced  = 1'b1;
+    while (ids.size() < STREAM_WRITES) begin
+      for (int s = 1; s < 4; s++) begin
+        while (stim.stream[s].size() < 4 && ids.size() < STREAM_WRITES) ids.push_back(stim.send_write(s, -1, 1));
+      end
+      cycles(1);
+      if (sib_fifo.size() > fifo_worst) fifo_worst = sib_fifo.size();
+      if (sib_fifo.size() + sb.sib_pending.size() > due_worst) due_worst = sib_fifo.size() + sb.sib_pending.size();
+    end
+    foreach (ids[i]) wait_delivered(ids[i], 200);
+    first = m.pkts[ids[0]].delivered;
+    last  = first;
+    foreach (ids[i]) begin
+      if (m.pkts[ids[i]].delivered < first) first = m.pkts[ids[i]].delivered;
+      if (m.pkts[ids[i]].delivered > last)  last  = m.pkts[ids[i]].delivered;
+    end
+    taken = 0;
+    for (int i = mark; i < rx_taken.size(); i++) if (rx_taken[i] >= first && rx_taken[i] <= last) taken++;
+    write_rate = real'(STREAM_WRITES) / real'(last - first + 1);
+    ack_rate   = real'(taken) / real'(last - first + 1);
+    $display("bench: %s: %0d writes left egress 0 in cycles %0d to %0d (%0.2f a cycle), d2d_rx took %0d acknowledgements meanwhile (%0.2f a cycle), at most %0d messages in the sibling's FIFO and %0d acknowledgements waiting there",
+             what, STREAM_WRITES, first, last, write_rate, taken, ack_rate, fifo_worst, due_worst);
+    if (ack_rate < 0.95 * write_rate || fifo_worst > 4) begin
+      m.fail($sformatf("%s: d2d_rx took %0.2f acknowledgements a cycle against %0.2f writes, with up to %0d messages waiting in the sibling's FIFO",
+                       what, ack_rate, write_rate, fifo_worst));
+    end
+    wait_quiet(3000, what);
+    sib_paced = 1'b0;
+    cfg_write('h001, 32'd2);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2543,6 +2651,7 @@ module weft_rco_tb;
   task automatic test_review();
     calm();
     program_standard(2);
+    case_ack_burst_seeds();
     case_r1();
     $display("bench: R1 done at cycle %0d", cyc);
     case_r2();
@@ -2792,25 +2901,56 @@ module weft_rco_tb;
   // ----------------------------------------------------------------------------
   // Writes from the sibling that miss every window
   // ----------------------------------------------------------------------------
-  // Such a write leaves for the sibling and is never acknowledged on this
-  // die, so the done that the sibling is owed must not wait for it. The
-  // second round takes four of them right after a core reset, which leaves
-  // every window empty.
+  // Such a write is dropped at the die-link port and counted in ERRORS, and
+  // its foreign tag goes back in a message, so the done that the sibling is
+  // owed follows that message. Two of them, of eight beats each, must be
+  // taken at one beat a cycle. The second round takes four right after a
+  // core reset, which leaves every window empty.
+  function automatic void check_not_delivered(int id, string what);
+    if (m.pkts[id].delivered >= 0) begin
+      m.fail($sformatf("%s: write %0d left egress %0d at cycle %0d", what, id, m.pkts[id].egress, m.pkts[id].delivered));
+    end
+  endfunction
+
+  task automatic check_dropped_count(int count, string what);
+    logic [31:0] v;
+    int          st;
+    cfg_read('h024, v, st);
+    if (v[7:0] != 8'(count)) begin
+      m.fail($sformatf("%s: ERRORS reads %h, %0d dropped headers expected", what, v, count));
+    end
+  endtask
+
   task automatic case_sibling_write_returned();
     logic [11:0] none[4];
+    logic [31:0] v;
+    int          st;
     int          link;
     int          w[4];
     int          dones;
+    longint      first;
+    longint      start;
     string       what;
     calm();
     link = int'(m.die_link);
     none = '{12'h0, 12'h0, 12'h0, 12'h0};
 
-    what  = "write from the sibling sent back to it";
-    w[0]  = stim.send_write(link, -1, 1, 1'b1);
-    wait_delivered(w[0]);
-    if (m.pkts[w[0]].egress != link) m.fail($sformatf("%s: write %0d left egress %0d", what, w[0], m.pkts[w[0]].egress));
+    what  = "write from the sibling that no window takes";
+    cfg_read('h024, v, st);
+    first = beats_accepted[link];
+    w[0]  = stim.send_write(link, -1, 8, 1'b1);
+    w[1]  = stim.send_write(link, -1, 8, 1'b1);
+    while (beats_accepted[link] == first) cycles(1);
+    start = cyc;
+    for (int n = 0; n < 100 && beats_accepted[link] < first + 16; n++) cycles(1);
+    if (beats_accepted[link] < first + 16 || cyc - start > 19) begin
+      m.fail($sformatf("%s: %0d of 16 beats taken in the %0d cycles from cycle %0d", what, beats_accepted[link] - first,
+                       cyc - start, start));
+    end
+    $display("bench: %s, 16 beats taken in %0d cycles from cycle %0d", what, cyc - start, start);
     cycles(300);
+    check_not_delivered(w[0], what);
+    check_not_delivered(w[1], what);
     dones = sb.link_dones_seen;
     rx_extra.push_back(m.message(1, 4'b0000, none));
     wait_quiet(2000, what);
@@ -2818,20 +2958,113 @@ module weft_rco_tb;
     if (sb.link_dones_seen != dones + 1) begin
       m.fail($sformatf("%s: %0d dones sent by cycle %0d, one expected", what, sb.link_dones_seen - dones, cyc));
     end
+    check_dropped_count(2, what);
 
     what  = "writes from the sibling after a core reset";
     dones = sb.link_dones_seen;
     start_core_reset(16);
-    for (int k = 0; k < 4; k++) w[k] = stim.send_write(0, -1, 1, 1'b1);
+    for (int k = 0; k < 4; k++) w[k] = stim.send_write(0, -1, 1 + k, 1'b1);
     wait_core_reset_end();
     wait_quiet(2000, what);
     wait_dones(dones + 1, 600);
     if (sb.link_dones_seen != dones + 1) begin
       m.fail($sformatf("%s: %0d dones sent by cycle %0d, one expected", what, sb.link_dones_seen - dones, cyc));
     end
+    for (int k = 0; k < 4; k++) check_not_delivered(w[k], what);
     m.errors_uncertain = 1'b1;
+    check_dropped_count(4, what);
     program_standard(link);
     $display("bench: %s done at cycle %0d", what, cyc);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // clk_d2d reset of both dies
+  // ----------------------------------------------------------------------------
+  // The sibling resets with this die and drops what it owed. Its link-reset
+  // message is presented 0 to 14 clk_d2d cycles after rst_d2d_n rises, over
+  // reset lengths of 16 to 20 ns, so that the core side takes it in the
+  // cycle that queues this die's own link-reset message at some offsets.
+  // This die may send one link-reset message and at most one reply.
+  task automatic case_both_dies_reset();
+    logic [11:0] none[4];
+    int          resets;
+    int          replies;
+    int          dones;
+    int          rounds;
+    int          answered;
+    string       what;
+    calm();
+    none     = '{12'h0, 12'h0, 12'h0, 12'h0};
+    rounds   = 0;
+    answered = 0;
+    for (int length = 18; length <= 22; length++) begin
+      for (int offset = 0; offset <= 14; offset++) begin
+        what    = $sformatf("clk_d2d reset of both dies, %0d cycles long, sibling's link reset %0d cycles after", length,
+                            offset);
+        resets  = sb.link_resets_seen;
+        replies = sb.link_replies_seen;
+        dones   = sb.link_dones_seen;
+        start_d2d_reset(length);
+        sib_in_reset  = 1'b1;
+        sib_done_owed = 1'b0;
+        rx_extra.delete();
+        wait_d2d_reset_end();
+        repeat (offset) @(posedge clk_d2d);
+        sib_in_reset = 1'b0;
+        rx_extra.push_back(m.message(1, 4'b0000, none));
+        for (int n = 0; n < 400 && (sb.link_dones_seen == dones || sib_done_owed || rx_extra.size() > 0 || rx_busy); n++) begin
+          cycles(1);
+        end
+        wait_quiet(2000, what);
+        cycles(20);
+        if (sb.link_resets_seen - resets != 1 || sb.link_replies_seen - replies > 1 || sb.link_dones_seen == dones) begin
+          m.fail($sformatf("%s: %0d link-reset messages, %0d replies and %0d dones sent by cycle %0d", what,
+                           sb.link_resets_seen - resets, sb.link_replies_seen - replies, sb.link_dones_seen - dones, cyc));
+        end
+        rounds++;
+        if (sb.link_replies_seen == replies) answered++;
+      end
+    end
+    $display("bench: clk_d2d resets of both dies, %0d rounds, the sibling's link reset answered by the own one in %0d, by a reply in the rest; done at cycle %0d",
+             rounds, answered, cyc);
+  endtask
+
+  // The sibling's link-reset message twice, the second 0 to 6 clk_d2d
+  // cycles after the first is taken, so that at some gaps the second is
+  // handled in the cycle that queues the reply to the first. One or two
+  // replies may answer them.
+  task automatic case_sibling_resets_twice();
+    logic [11:0] none[4];
+    int          replies;
+    int          dones;
+    int          taken;
+    int          single;
+    string       what;
+    calm();
+    none   = '{12'h0, 12'h0, 12'h0, 12'h0};
+    single = 0;
+    for (int gap = 0; gap <= 6; gap++) begin
+      what    = $sformatf("two link-reset messages of the sibling %0d cycles apart", gap);
+      replies = sb.link_replies_seen;
+      dones   = sb.link_dones_seen;
+      taken   = rx_taken.size();
+      rx_extra.push_back(m.message(1, 4'b0000, none));
+      while (rx_taken.size() == taken) @(posedge clk_d2d);
+      repeat (gap) @(posedge clk_d2d);
+      rx_extra.push_back(m.message(1, 4'b0000, none));
+      for (int n = 0; n < 400 && (sb.link_dones_seen == dones || sib_done_owed || rx_extra.size() > 0 || rx_busy); n++) begin
+        cycles(1);
+      end
+      wait_quiet(2000, what);
+      cycles(20);
+      if (sb.link_replies_seen - replies < 1 || sb.link_replies_seen - replies > 2 || sb.link_dones_seen == dones) begin
+        m.fail($sformatf("%s: %0d replies and %0d dones sent by cycle %0d", what, sb.link_replies_seen - replies,
+                         sb.link_dones_seen - dones, cyc));
+      end
+      if (sb.link_replies_seen - replies == 1) single++;
+    end
+    $display("bench: two link-reset messages of the sibling, answered by one reply at %0d of 7 gaps; done at cycle %0d",
+             single, cyc);
   endtask
 
   task automatic test_resets();
@@ -2901,6 +3134,9 @@ module weft_rco_tb;
     case_done_behind_own_link_reset();
     case_sibling_write_returned();
     case_die_link_moved();
+    case_unrouted_resets();
+    case_both_dies_reset();
+    case_sibling_resets_twice();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -3632,6 +3868,46 @@ module weft_rco_tb;
     if (v[23:16] != 8'd6) m.fail($sformatf("message underflow: ERRORS reads %h after six acknowledgements of finished sibling counters", v));
   endtask
 
+  // The closing row of segment 1 holds one write for segment 2 and one for
+  // the sibling, and the first is acknowledged before the close. The
+  // sibling's acknowledgement is sent at a sweep of offsets, so that its
+  // slot reaches the tracker in the cycle in which the settled total of one
+  // is loaded into the count. That slot has a count.
+  task automatic case_underflow_slot_load();
+    logic [31:0] v;
+    int          st;
+    logic [11:0] slot[4];
+    cfg_read('h024, v, st);
+    for (int d = 0; d < 48; d++) begin
+      int     w;
+      int     sib;
+      int     c;
+      longint at;
+      w   = stim.send_write(1, 2, 1, 1'b0, 1'b1);
+      sib = stim.send_write(1, -1, 1, 1'b0, 1'b1);
+      wait_delivered(w);
+      wait_delivered(sib);
+      release_ack(w, cyc + 1);
+      while (m.pkts[w].acked < 0) cycles(1);
+      cycles(10);
+      at = cyc + 20 + d / 16;
+      c  = stim.send_cpl(2, 3, 0);
+      m.pkts[c].not_before = at;
+      while (cyc < at + d % 16 - 16) cycles(1);
+      slot = '{m.pkts[sib].tag, 12'h0, 12'h0, 12'h0};
+      rx_extra.push_back(m.message(0, 4'b0001, slot));
+      while (rx_extra.size() > 0 || rx_busy) cycles(1);
+      sibling_acked(sib, last_rx_transfer);
+      wait_released(c, 300);
+      wait_quiet(500, "slot at the settled load");
+      cycles(10);
+      cfg_read('h024, v, st);
+      if (v[23:16] != 8'd0) begin
+        m.fail($sformatf("slot at the settled load, offset %0d: ERRORS reads %h after acknowledgements that each had a count", d, v));
+      end
+    end
+  endtask
+
   // ----------------------------------------------------------------------------
   // Configuration registers
   // ----------------------------------------------------------------------------
@@ -3707,6 +3983,7 @@ module weft_rco_tb;
     case_underflow_rows();
     case_underflow_retired();
     case_underflow_messages();
+    case_underflow_slot_load();
     case_underflow_emptied();
     check_status_idle("after underflow in every row");
 
@@ -4015,6 +4292,145 @@ module weft_rco_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Writes from the sibling after a core reset of this die
+  // ----------------------------------------------------------------------------
+  // With DIE_LINK at 0, a core reset empties every window, and the sibling
+  // writes to an address that was in segment 1's window.
+  function automatic int sibling_write_to_old_window(int beats, bit hold);
+    int w;
+    w = stim.send_write(0, -1, beats, 1'b1, hold);
+    m.pkts[w].hdr[51:20] = 32'h200 + 32'(stim.rnd(256));
+    return w;
+  endfunction
+
+  // Two such writes are taken by the quiet die-link port while its egress
+  // is held, and the link leaves the quiet state before they could leave.
+  // An own write for the sibling and a completion for the sibling follow,
+  // both tagged in segment 0's epoch 0, and only then would the sibling
+  // acknowledge the two writes if they had been sent back to it. The
+  // completion must wait for the own write's acknowledgement.
+  task automatic case_unrouted_passing();
+    int    f[2];
+    int    w;
+    int    c;
+    string what;
+    calm();
+    program_standard(0);
+    what = "completion behind an own write, writes from the sibling after a core reset";
+    start_core_reset(20);
+    hdr_block[0] = 1'b1;
+    for (int k = 0; k < 2; k++) f[k] = sibling_write_to_old_window(1, 1'b1);
+    wait_core_reset_end();
+    for (int k = 0; k < 2; k++) wait_accepted(f[k]);
+    for (int n = 0; n < 400 && link_quiet_seen(); n++) cycles(1);
+    if (link_quiet_seen()) m.fail($sformatf("%s: the link is still quiet at cycle %0d", what, cyc));
+    hdr_block[0] = 1'b0;
+    cycles(20);
+    hdr_block[0] = 1'b1;
+    w = stim.send_write(0, -1, 1);
+    wait_accepted(w);
+    cycles(4);
+    c = stim.send_cpl(2, -1, 0);
+    wait_accepted(c);
+    cycles(4);
+    for (int k = 0; k < 2; k++) release_ack(f[k], cyc + 1);
+    cycles(200);
+    check_held(c, what);
+    hdr_block[0] = 1'b0;
+    wait_released(c, 1000);
+    if (m.pkts[c].rel_valid >= 0 && (m.pkts[w].acked < 0 || m.pkts[c].rel_valid <= m.pkts[w].acked)) begin
+      m.fail($sformatf("%s: completion %0d released at cycle %0d, write %0d acknowledged at cycle %0d", what, c,
+                       m.pkts[c].rel_valid, w, m.pkts[w].acked));
+    end
+    $display("bench: %s, write %0d accepted at cycle %0d and acknowledged at cycle %0d, completion %0d accepted at cycle %0d and released at cycle %0d",
+             what, w, m.pkts[w].accepted, m.pkts[w].acked, c, m.pkts[c].accepted, m.pkts[c].rel_valid);
+    wait_quiet(2000, what);
+    for (int k = 0; k < 2; k++) check_not_delivered(f[k], what);
+    m.errors_uncertain = 1'b1;
+    check_dropped_count(2, what);
+    program_standard(0);
+  endtask
+
+  // The handshake ends while every window is empty, and one write from the
+  // sibling arrives. A sibling that carries this block would send such a
+  // write back once more, with this die's tag as its foreign tag, and never
+  // acknowledge that tag. A completion between two segments of this die
+  // must still be released.
+  task automatic case_unrouted_waiting();
+    int    f;
+    int    r;
+    int    c;
+    string what;
+    calm();
+    program_standard(0);
+    what = "completion after a write from the sibling with no window";
+    start_core_reset(20);
+    wait_core_reset_end();
+    for (int n = 0; n < 400 && link_quiet_seen(); n++) cycles(1);
+    if (link_quiet_seen()) m.fail($sformatf("%s: the link is still quiet at cycle %0d", what, cyc));
+    f = sibling_write_to_old_window(1, 1'b1);
+    wait_accepted(f);
+    cycles(100);
+    program_standard(0);
+    if (m.pkts[f].delivered >= 0) begin
+      r = stim.send_write(0, 1, 1, 1'b1);
+      m.pkts[r].ftag = m.pkts[f].tag;
+      wait_delivered(r);
+    end
+    c = stim.send_cpl(2, 3, 0);
+    wait_accepted(c);
+    wait_released(c, 5000);
+    $display("bench: %s, completion %0d accepted at cycle %0d and released at cycle %0d", what, c, m.pkts[c].accepted,
+             m.pkts[c].rel_valid);
+    wait_quiet(2000, what);
+    check_not_delivered(f, what);
+    m.errors_uncertain = 1'b1;
+    check_dropped_count(1, what);
+  endtask
+
+  // Core resets in mid-traffic while the sibling writes at the die-link
+  // port. The windows stay empty for a while after each reset, so many of
+  // the sibling's writes find no window, and the traffic runs on while
+  // they are written again.
+  task automatic case_unrouted_resets();
+    logic [31:0] v;
+    int          st;
+    int          expected;
+    int          first;
+    int          unrouted;
+    calm();
+    program_standard(0);
+    first         = m.pkts.size();
+    traffic_load  = 70;
+    sibling_share = 20;
+    ack_delay_max = 10;
+    sib_delay_max = 30;
+    traffic_on    = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      cycles(300 + stim.rnd(300));
+      start_core_reset(16 + stim.rnd(8));
+      wait_core_reset_end();
+      cycles(50 + stim.rnd(300));
+      program_standard(0);
+    end
+    cycles(300);
+    traffic_on = 1'b0;
+    release_all_holds();
+    wait_quiet(6000, "core resets with the sibling writing");
+    check_status_idle("after core resets with the sibling writing");
+    expected = m.exp_dropped;
+    m.errors_uncertain = 1'b1;
+    cfg_read('h024, v, st);
+    if (v[7:0] != m.saturated(expected)) begin
+      m.fail($sformatf("core resets with the sibling writing: ERRORS reads %h, %0d dropped headers expected", v, expected));
+    end
+    unrouted = 0;
+    for (int i = first; i < m.pkts.size(); i++) if (m.pkts[i].dropped && m.pkts[i].ftag_valid) unrouted++;
+    $display("bench: %0d core resets with the sibling writing, %0d of its writes found no window, %0d headers dropped since the last reset",
+             core_reset_events, unrouted, expected);
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Random traffic with stalls on every channel
   // ----------------------------------------------------------------------------
   task automatic test_ordering();
@@ -4044,6 +4460,82 @@ module weft_rco_tb;
     calm();
     check_status_idle("after random traffic");
     cfg_read('h024, v, st);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Bursts of acknowledgements
+  // ----------------------------------------------------------------------------
+  // Every held acknowledgement is handed to a random port at once. The one
+  // that a port presents stays at its head.
+  function automatic void release_ack_burst();
+    int moved[$];
+    for (int t = 0; t < 4; t++) begin
+      int kept[$];
+      for (int i = 0; i < sb.ack_pending[t].size(); i++) begin
+        int id;
+        id = sb.ack_pending[t][i];
+        if (i != ack_cur[t] && m.pkts[id].hold_ack) moved.push_back(id);
+        else                                        kept.push_back(id);
+        if (i == ack_cur[t]) ack_cur[t] = kept.size() - 1;
+      end
+      sb.ack_pending[t] = kept;
+    end
+    foreach (moved[i]) begin
+      release_ack(moved[i], cyc);
+      sb.ack_pending[stim.rnd(4)].push_back(moved[i]);
+    end
+  endfunction
+
+  // Posted writes between segments at 0.9 headers a cycle on every segment,
+  // and a completion between segments every three to five cycles. The
+  // bridges hold every acknowledgement for 200 to 600 cycles and then return
+  // them all together. Every completion is measured against the release
+  // bound, since nothing else shares the ports.
+  localparam int BURST_SEEDS[4]  = '{53, 34, 40, 60};
+  localparam int BURST_ROUNDS    = 20;
+
+  task automatic case_ack_bursts(int burst_seed, int rounds);
+    longint hold_end;
+    longint next_cpl;
+    stim.reseed(burst_seed);
+    next_cpl = cyc;
+    for (int r = 0; r < rounds; r++) begin
+      hold_end = cyc + 200 + stim.rnd(401);
+      while (cyc < hold_end) begin
+        for (int s = 0; s < 4; s++) begin
+          if (stim.stream[s].size() < 6 && stim.chance(90)) void'(stim.send_write(s, stim.other_segment(s), 1, 1'b0, 1'b1));
+        end
+        if (cyc >= next_cpl) begin
+          int s;
+          int c;
+          s = stim.rnd(4);
+          c = stim.send_cpl(s, stim.other_segment(s), 0);
+          if (c >= 0) m.pkts[c].measure_crowded = 1'b1;
+          next_cpl = cyc + 3 + stim.rnd(3);
+        end
+        cycles(1);
+      end
+      release_ack_burst();
+    end
+    cycles(100);
+    release_ack_burst();
+    wait_quiet(20000, "bursts of acknowledgements");
+    $display("bench: %0d bursts of acknowledgements with seed %0d done at cycle %0d", rounds, burst_seed, cyc);
+  endtask
+
+  // The first seed must start right after programming, the state from
+  // which it was chosen
+  task automatic case_ack_burst_seeds();
+    foreach (BURST_SEEDS[k]) case_ack_bursts(BURST_SEEDS[k], BURST_ROUNDS);
+  endtask
+
+  // one seed, for a search over seeds outside the listed runs
+  task automatic test_ack_bursts();
+    int rounds;
+    calm();
+    program_standard(2);
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 60;
+    case_ack_bursts(seed, rounds);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -4083,9 +4575,11 @@ module weft_rco_tb;
     rx_busy           = 1'b0;
     rx_message        = '0;
     rx_hold_until     = 0;
+    sib_done_taken    = -1;
     sib_done_owed     = 1'b0;
     sib_done_mark     = 0;
     sib_done_echo     = '0;
+    sib_in_reset      = 1'b0;
     keep_stale        = 1'b0;
     traffic_load      = 50;
     last_tx_ack       = -1;
@@ -4155,8 +4649,14 @@ module weft_rco_tb;
         test_stale_acks();
         test_sibling_port();
         test_quiet_writes();
+        case_unrouted_passing();
+        case_unrouted_waiting();
       end
       "ordering":      test_ordering();
+      "unrouted_passing": case_unrouted_passing();
+      "unrouted_waiting": case_unrouted_waiting();
+      "unrouted_resets":  case_unrouted_resets();
+      "ack_bursts":    test_ack_bursts();
       default:         m.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

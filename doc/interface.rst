@@ -159,10 +159,11 @@ The bridge must follow these rules at each segment port:
   included, waiting until it pauses.
 
 The acknowledgement channel is ready in every cycle outside reset, except
-while a tracker's source queue for that port, or the message port's transmit
-FIFO, is nearly full, or for the few cycles in which a link-reset message,
-reply or done passes the acknowledgement messages (weft-rco Specification,
-section 10.6).
+while a port queue of any tracker holds two entries or an entry stored while
+its count read seven or more (weft-rco Specification, section 4.1), while the
+message port's transmit FIFO is nearly full, or for the few cycles in which
+a link-reset message, reply or done passes the acknowledgement messages
+(weft-rco Specification, section 10.6).
 
 ``segN_in_hdr_ready`` is also held at 0 while a counter of the segment's
 open epoch is at its limit and the wrap rule refuses that epoch's close. The

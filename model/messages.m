@@ -67,6 +67,9 @@ const
   -- whichever port it enters by (review row E2).
   HOLD_SIBLING_WRITES : true;
 
+  -- Writes from the sibling may miss every window of this die.
+  DROP_SIBLING_WRITES : true;
+
   -- A write from the sibling that misses every window of this die is
   -- dropped with no tag and no count. Its foreign tag still goes back to
   -- the sibling like an acknowledgement's, and the done waits for it.
@@ -616,7 +619,7 @@ ruleset w: write_id do
   -- still marks the open epoch as holding writes, so a later completion
   -- can close it with no count.
   rule "drop sibling write"
-    writes[w].phase = W_AT_SIBLING
+    DROP_SIBLING_WRITES & writes[w].phase = W_AT_SIBLING
   ==>
   begin
     writes[w].phase := W_DROPPED;

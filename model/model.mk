@@ -57,7 +57,9 @@ $(MODEL_BUILD)/tracker_pipeline.c $(MODEL_BUILD)/tracker_counts.c $(MODEL_BUILD)
 # completions then rests on the counts, which the runs still check against
 # stale acknowledgements. Two resets are checked with the progress
 # properties. Three are checked without them, because their liveness pass
-# alone takes over ten minutes.
+# alone takes over ten minutes, and without dropped writes from the sibling,
+# which take the run past five minutes. Drops are run with one reset and
+# with two.
 $(MODEL_BUILD)/messages_resets.m: $(MODEL_SOURCE)/messages.m
 	mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  EPOCHS            : 4;/  EPOCHS            : 3;/' \
@@ -70,8 +72,10 @@ $(MODEL_BUILD)/messages_resets3.m: $(MODEL_SOURCE)/messages.m
 	sed -e 's/^  EPOCHS            : 4;/  EPOCHS            : 3;/' \
 	    -e 's/^  RESETS            : 1;/  RESETS            : 3;/' \
 	    -e 's/^  COMPLETIONS_ARRIVE : true;/  COMPLETIONS_ARRIVE : false;/' \
+	    -e 's/^  DROP_SIBLING_WRITES : true;/  DROP_SIBLING_WRITES : false;/' \
 	    -e '/^liveness/,$$d' $< > $@
 	grep -q '^  RESETS            : 3;' $@
+	grep -q '^  DROP_SIBLING_WRITES : false;' $@
 	! grep -q '^liveness' $@
 
 $(MODEL_BUILD)/messages_resets.c $(MODEL_BUILD)/messages_resets3.c: $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m

@@ -1183,8 +1183,10 @@ halves survive a ``clk_d2d`` reset with the old generation, and that
 acknowledgements of this die's writes held at the sibling survive a core
 reset of this die. Two completions run without resets. The runs with
 repeated resets, two and three of either kind on either die, leave out the
-completions and run at 3 epochs, and the run with three leaves out the
-progress properties, whose pass alone takes over ten minutes.
+completions and run at 3 epochs. The run with three leaves out the
+progress properties, whose pass alone takes over ten minutes, and the
+dropped writes, which took it past five minutes. Dropped writes are run
+with one reset and with two.
 
 ``model/tracker_pipeline.m`` models one tracker cycle by cycle, with its
 macro, row register, open and closing rows, outstanding counts and zero
@@ -1227,8 +1229,9 @@ README.
   two entries or an entry of a count of seven or more, so one tracker's
   backlog holds the acknowledgements of all four.
 * The message model shows the closure of section 10.6 for up to three
-  resets of either kind on either die. A run with four stopped unfinished
-  at its time limit. The sequence value repeats after 256 link-reset
+  resets of either kind on either die, and for up to two where writes from
+  the sibling are dropped. A run with four stopped unfinished at its time
+  limit. The sequence value repeats after 256 link-reset
   messages and replies of one die. No bench run takes an older done after a
   reset.
 * The release bound is suspended for up to 126 cycles while a tracker sweeps

@@ -168,3 +168,49 @@ of the model notes now holds the first of the two new settings.
 ``messages_resets3`` now takes 349 s, past the five minutes that the runs
 were sized for, and the whole target 966 s. Neither failing setting was
 run with more than one reset.
+
+6. Three resets without dropped writes
+======================================
+
+``messages_resets3`` took 349 s in md-5, past the five minutes that a
+model run must stay under. Commit 0290c45 guards the drop rule of the
+messages model with the constant ``DROP_SIBLING_WRITES``, which the
+derivation of ``messages_resets3`` sets false. Dropped writes and their
+returned tags stay in ``messages`` with one reset and in
+``messages_resets`` with two, and counterexamples 13 and 14 of the model
+notes fail with one reset. No run now takes a dropped write through a third
+reset.
+
+Run md-7 is ``make model MODEL_BUILD=build/md-7 MODEL_THREADS=2`` on
+commit 0290c45, from an empty build folder, on the shared machine of
+section 1. Memory was sampled every 3 s.
+
+Every run of md-7 gave no error, every cover was reached, and the target
+ended with status 0 after 866.0 s, compilation included, against 965.8 s
+in md-5. ``messages_resets3`` has the 33,978,280 states of md-1 again, so
+the drop rule made the whole of its growth in md-5. The other runs have the
+state counts of md-5. The table compares the two runs.
+
+======================  ===========  ===========  ========  ========  ===========
+Run                     States md-5  States md-7  md-5 (s)  md-7 (s)  md-7 (MB)
+======================  ===========  ===========  ========  ========  ===========
+messages                3,009,984    3,009,984    66        67        175
+messages_completions    550,332      550,332      13        12        36
+messages_resets         3,434,425    3,434,425    74        78        232
+messages_resets3        46,630,658   33,978,280   349       255       1,648
+tracker_pipeline        2,342,788    2,342,788    304       298       129
+tracker_counts          532,325      532,325      68        67        35
+tracker_progress        234,758      234,758      59        60        16
+======================  ===========  ===========  ========  ========  ===========
+
+.. code-block:: text
+
+   model: messages_resets3
+   	33978280 states, 126221975 rules fired in 255s.
+   model: tracker_pipeline
+   	2342788 states, 33350088 rules fired in 298s.
+
+``tracker_pipeline`` ends 2 s under five minutes in md-7 and took 304 s in
+md-5, so on a loaded machine it can pass the limit. It was not cut here.
+The whole target still takes over ten minutes. Dropped writes with three
+resets are not checked.

@@ -158,3 +158,4 @@ sb-4,the three cases of writes from the sibling without a window run alone on sb
 sb-5,seed runs on sb-3's binary (65 of 65 pass),,,,,,,,repairs.rst
 md-5,make model on commit 7c6ca3b with writes from the sibling dropped (seven runs; no error; 965.8 s on two threads; messages_resets3 46.6 million states in 349 s at 2.1 GB),,,,,,,,models.rst
 md-6,messages model of commit 7c6ca3b with one setting changed (DROP_RETURNS_TAG false fails counts drain; DONE_WAITS_FOR_DROP false fails a stale acknowledgement at the sibling),,,,,,,,models.rst
+md-7,make model on commit 0290c45 with messages_resets3 run without dropped writes (seven runs; no error; 866.0 s on two threads; messages_resets3 34.0 million states in 255 s at 1.6 GB; tracker_pipeline 298 s),,,,,,,,models.rst

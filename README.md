@@ -186,7 +186,7 @@ is written by `signoff run --record` (so-5).
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make coverage`, `make mutants` | `signoff run --only coverage` and `--only mutants` over every bench run |
 | `make lint` | Verilator lint of the RTL against the kit's cell models |
-| `make model` | the Murphi models with rumur (outside CI, about 13 minutes in all on two threads, of which `tracker_pipeline` takes 5 and `messages_resets3` 4) |
+| `make model` | the Murphi models with rumur (outside CI, about 14 minutes in all on two threads, of which `tracker_pipeline` takes 5 and `messages_resets3` 4) |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each restarts when its inputs' content changes; `FLOW_DIR` names another build folder for a trial (`make eco` renames nets that share a cell's name, chooses threshold-voltage swaps for setup and hold on its own extraction of the routed block and applies them to the routed database as routed; a stage's stamp names its build folder, so a copied folder synthesizes again) |
 | `make place-report` | timing, area, a trial global route and the picture of the placed block |
 | `make final-picture` | the picture of the final database (`runs/final.png`) |

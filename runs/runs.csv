@@ -162,3 +162,4 @@ dd-4,bench of commit 323d49a (16 of 17; test=limits as before; workload 1.00 ack
 dd-5,d2d_port alone through Yosys and OpenSTA without wires on commits 61ce3f9 and 323d49a (pin path into d2d_rx_ready four gates with 313.8 ps slack),,,,,,,,repairs.rst
 md-5,make model on commit 7c6ca3b with writes from the sibling dropped (seven runs; no error; 965.8 s on two threads; messages_resets3 46.6 million states in 349 s at 2.1 GB),,,,,,,,models.rst
 md-6,messages model of commit 7c6ca3b with one setting changed (DROP_RETURNS_TAG false fails counts drain; DONE_WAITS_FOR_DROP false fails a stale acknowledgement at the sibling),,,,,,,,models.rst
+md-7,make model on commit 0290c45 with messages_resets3 run without dropped writes (seven runs; no error; 866.0 s on two threads; messages_resets3 34.0 million states in 255 s at 1.6 GB; tracker_pipeline 298 s),,,,,,,,models.rst

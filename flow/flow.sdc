@@ -68,15 +68,3 @@ set_input_delay  {*}$shift_outside -max 3000.0 -add_delay $shift_inputs
 set_input_delay  {*}$shift_outside -min 0.0    -add_delay $shift_inputs
 set_output_delay {*}$shift_outside -max 3000.0 -add_delay $shift_outputs
 set_output_delay {*}$shift_outside -min 0.0    -add_delay $shift_outputs
-
-# ----------------------------------------------------------------------------
-# Flop data pins under scan_clk
-# ----------------------------------------------------------------------------
-
-# scan_clk runs only in shift, where scan_en holds every scan mux on its
-# scan input, so a path that scan_clk launches never ends at a flop's D pin.
-# With scan_en free here, such paths would draw hold repair onto every input
-# port (0 ps minimum in the shift window) and onto the FIFO words between
-# the two trees. Sign-off times shift with scan_en held at 1.
-set flop_data_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
-set_false_path -from [get_clocks scan_clk] -to $flop_data_pins

@@ -4430,6 +4430,64 @@ module weft_rco_tb;
              core_reset_events, unrouted, expected);
   endtask
 
+  // A memory read of the die-link segment's own device follows a write
+  // from the sibling that no window takes. The dropped write never reaches
+  // an egress, so the read must not wait for it: first while the write's
+  // beat is held in the bridge, then while d2d_tx_ready is low and the
+  // transmit FIFO has filled with the foreign tags of earlier dropped
+  // writes. A read with no dropped write ahead of it is sent alongside as
+  // a control, from segment 1.
+  task automatic case_unrouted_read();
+    int     f[24];
+    int     r;
+    int     control;
+    int     w;
+    longint start;
+    string  what;
+    calm();
+    program_standard(0);
+
+    what     = "read behind a dropped write whose beat is held";
+    beat_gap = 100;
+    f[0]     = sibling_write_to_old_window(1, 1'b0);
+    r        = stim.send_read(0, 1);
+    control  = stim.send_read(1, 2);
+    wait_accepted(f[0]);
+    wait_accepted(r);
+    wait_accepted(control);
+    cycles(40);
+    $display("bench: %s, read %0d accepted at cycle %0d, delivered at %0d, control read %0d delivered at %0d, cycle %0d",
+             what, r, m.pkts[r].accepted, m.pkts[r].delivered, control, m.pkts[control].delivered, cyc);
+    if (m.pkts[r].delivered < 0) begin
+      m.fail($sformatf("%s: read %0d accepted at cycle %0d still waits at cycle %0d behind dropped write %0d", what, r,
+                       m.pkts[r].accepted, cyc, f[0]));
+    end
+    beat_gap = 0;
+    wait_quiet(2000, what);
+
+    what     = "read behind dropped writes while d2d_tx_ready is low";
+    tx_block = 1'b1;
+    for (int k = 0; k < 24; k++) f[k] = sibling_write_to_old_window(1, 1'b0);
+    r       = stim.send_read(0, 1);
+    w       = stim.send_write(0, 2, 1);
+    control = stim.send_read(1, 2);
+    wait_accepted(control);
+    start = cyc;
+    cycles(300);
+    $display("bench: %s, read %0d accepted at %0d delivered at %0d, own write %0d accepted at %0d delivered at %0d, control read %0d delivered at %0d, cycle %0d",
+             what, r, m.pkts[r].accepted, m.pkts[r].delivered, w, m.pkts[w].accepted, m.pkts[w].delivered, control,
+             m.pkts[control].delivered, cyc);
+    if (m.pkts[r].delivered < 0) begin
+      m.fail($sformatf("%s: read %0d (accepted at cycle %0d) still waits at cycle %0d, %0d cycles with d2d_tx_ready low",
+                       what, r, m.pkts[r].accepted, cyc, cyc - start));
+    end
+    tx_block = 1'b0;
+    wait_quiet(4000, what);
+    $display("bench: %s, read %0d delivered at cycle %0d after d2d_tx_ready rose at cycle %0d", what, r,
+             m.pkts[r].delivered, start + 300);
+    m.errors_uncertain = 1'b1;
+  endtask
+
   // ----------------------------------------------------------------------------
   // Random traffic with stalls on every channel
   // ----------------------------------------------------------------------------
@@ -4656,6 +4714,7 @@ module weft_rco_tb;
       "unrouted_passing": case_unrouted_passing();
       "unrouted_waiting": case_unrouted_waiting();
       "unrouted_resets":  case_unrouted_resets();
+      "unrouted_read":    case_unrouted_read();
       "ack_bursts":    test_ack_bursts();
       default:         m.fail($sformatf("unknown test %s", test_name));
     endcase

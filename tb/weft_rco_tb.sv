@@ -4488,6 +4488,53 @@ module weft_rco_tb;
     m.errors_uncertain = 1'b1;
   endtask
 
+  // Writes from the sibling that no window takes arrive at the die-link
+  // port, one a cycle, and mark its open epoch as holding writes. Completions
+  // between the other segments close that epoch, although no write on the
+  // die is outstanding, so each must show its release within 16 cycles of
+  // the edge that accepted it. A completion is sent on each of segments 1
+  // to 3 in turn, every few cycles.
+  task automatic case_unrouted_closes();
+    int     c[$];
+    int     f;
+    int     worst;
+    int     worst_id;
+    int     late;
+    int     gap;
+    string  what;
+    calm();
+    program_standard(0);
+    what = "completions closing epochs that hold only dropped writes";
+    if (!$value$plusargs("cpl_gap=%d", gap)) gap = 2;
+    for (int n = 0; n < 600; n++) begin
+      if (stim.stream[0].size() < 4 && !$test$plusargs("no_drop")) f = sibling_write_to_old_window(1, 1'b0);
+      if (n % gap == 0 && n < 560) c.push_back(stim.send_cpl(1 + (n / gap) % 3, 1 + (n / gap + 1) % 3, 0));
+      cycles(1);
+    end
+    wait_quiet(4000, what);
+    worst    = 0;
+    worst_id = -1;
+    late     = 0;
+    foreach (c[i]) begin
+      int d;
+      d = int'(m.pkts[c[i]].rel_valid - m.pkts[c[i]].accepted);
+      if (d > worst) begin
+        worst    = d;
+        worst_id = c[i];
+      end
+      if (d > 16) begin
+        late++;
+        if (late <= 5) begin
+          m.fail($sformatf("%s: completion %0d (segment %0d) accepted at cycle %0d, release shown at cycle %0d, %0d cycles",
+                           what, c[i], m.pkts[c[i]].src, m.pkts[c[i]].accepted, m.pkts[c[i]].rel_valid, d));
+        end
+      end
+    end
+    $display("bench: %s, %0d completions, %0d later than 16 cycles after acceptance, worst %0d (completion %0d)",
+             what, c.size(), late, worst, worst_id);
+    m.errors_uncertain = 1'b1;
+  endtask
+
   // ----------------------------------------------------------------------------
   // Random traffic with stalls on every channel
   // ----------------------------------------------------------------------------
@@ -4715,6 +4762,7 @@ module weft_rco_tb;
       "unrouted_waiting": case_unrouted_waiting();
       "unrouted_resets":  case_unrouted_resets();
       "unrouted_read":    case_unrouted_read();
+      "unrouted_closes":  case_unrouted_closes();
       "ack_bursts":    test_ack_bursts();
       default:         m.fail($sformatf("unknown test %s", test_name));
     endcase

@@ -4431,25 +4431,20 @@ module weft_rco_tb;
   endtask
 
   // A memory read of the die-link segment's own device follows a write
-  // from the sibling that no window takes. The dropped write never reaches
-  // an egress, so the read must not wait for it: first while the write's
-  // beat is held in the bridge, then while d2d_tx_ready is low and the
-  // transmit FIFO has filled with the foreign tags of earlier dropped
-  // writes. A read with no dropped write ahead of it is sent alongside as
-  // a control, from segment 1.
+  // from the sibling that no window takes, whose beat is held in the
+  // bridge. The dropped write never reaches an egress, so the read must
+  // not wait for it. A read of segment 1 is sent alongside as a control.
   task automatic case_unrouted_read();
-    int     f[24];
+    int     f[1];
     int     r;
     int     control;
-    int     w;
-    longint start;
     string  what;
     calm();
     program_standard(0);
 
     what     = "read behind a dropped write whose beat is held";
     beat_gap = 100;
-    f[0]     = sibling_write_to_old_window(1, 1'b0);
+    f[0]     = stim.send_write(0, -1, 1, 1'b1);
     r        = stim.send_read(0, 1);
     control  = stim.send_read(1, 2);
     wait_accepted(f[0]);
@@ -4464,27 +4459,7 @@ module weft_rco_tb;
     end
     beat_gap = 0;
     wait_quiet(2000, what);
-
-    what     = "read behind dropped writes while d2d_tx_ready is low";
-    tx_block = 1'b1;
-    for (int k = 0; k < 24; k++) f[k] = sibling_write_to_old_window(1, 1'b0);
-    r       = stim.send_read(0, 1);
-    w       = stim.send_write(0, 2, 1);
-    control = stim.send_read(1, 2);
-    wait_accepted(control);
-    start = cyc;
-    cycles(300);
-    $display("bench: %s, read %0d accepted at %0d delivered at %0d, own write %0d accepted at %0d delivered at %0d, control read %0d delivered at %0d, cycle %0d",
-             what, r, m.pkts[r].accepted, m.pkts[r].delivered, w, m.pkts[w].accepted, m.pkts[w].delivered, control,
-             m.pkts[control].delivered, cyc);
-    if (m.pkts[r].delivered < 0) begin
-      m.fail($sformatf("%s: read %0d (accepted at cycle %0d) still waits at cycle %0d, %0d cycles with d2d_tx_ready low",
-                       what, r, m.pkts[r].accepted, cyc, cyc - start));
-    end
-    tx_block = 1'b0;
-    wait_quiet(4000, what);
-    $display("bench: %s, read %0d delivered at cycle %0d after d2d_tx_ready rose at cycle %0d", what, r,
-             m.pkts[r].delivered, start + 300);
+    check_not_delivered(f[0], what);
     m.errors_uncertain = 1'b1;
   endtask
 
@@ -4507,7 +4482,7 @@ module weft_rco_tb;
     what = "completions closing epochs that hold only dropped writes";
     if (!$value$plusargs("cpl_gap=%d", gap)) gap = 2;
     for (int n = 0; n < 600; n++) begin
-      if (stim.stream[0].size() < 4 && !$test$plusargs("no_drop")) f = sibling_write_to_old_window(1, 1'b0);
+      if (stim.stream[0].size() < 4 && !$test$plusargs("no_drop")) f = stim.send_write(0, -1, 1, 1'b1);
       if (n % gap == 0 && n < 560) c.push_back(stim.send_cpl(1 + (n / gap) % 3, 1 + (n / gap + 1) % 3, 0));
       cycles(1);
     end

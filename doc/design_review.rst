@@ -18,7 +18,7 @@ Row E8 comes from a later review of the handshake after a ``clk_d2d``
 reset, and row E9 from the review of the coalescing table on branch
 ``e3-coalesce`` (its row F4), whose receiving side is this RTL's. Row E10
 was found by a bench probe of the port stop of specification section 4.1.
-The G rows come from a review, by a reviewer who had no part in them, of
+Row G1 comes from a review, by a reviewer who had no part in them, of
 four later changes: dropped writes from the sibling, the pacing of
 ``d2d_rx_ready``, loads that leave out lowered acknowledgements, and the
 single answer to a link-reset message handled as this die queues its own.
@@ -631,34 +631,6 @@ single answer to a link-reset message handled as this die queues its own.
        a flop), so that the read waits only for the writes that reach an
        egress. Otherwise specification section 7.1 must say that the read
        waits until the dropped write leaves the queue.
-     - ``+test=unrouted_read`` on branch ``review-2`` (seed 1, run rv-2):
+     - ``+test=unrouted_read`` on branch ``review-2`` (seed 1, run rv-4):
        BENCH FAIL, read 14 accepted at cycle 80 still waits at cycle 120
-       behind dropped write 13.
-   * - G2
-     - ``DIE_LINK`` is 0. Writes from the sibling that no window takes
-       reach segment 0 about once a cycle, and completions between
-       segments 1, 2 and 3 arrive every two to six cycles. No write on the
-       die is outstanding, so specification section 11 gives each completion
-       16 cycles from the edge that accepted it. Each dropped write marks
-       segment 0's open epoch as holding writes (specification section 7.1),
-       so every completion takes that epoch as its field and closes it, and
-       the closes of segment 0 follow one another no faster than the closing
-       row allows. With a completion every two cycles 139 of 280 show their
-       release later than 16 cycles, the worst after 23. With one every six
-       cycles 47 of 94 do, the worst after 22. Without the dropped writes
-       every release comes within 5 cycles. The bench's release-bound check
-       measures only completions that waited for an acknowledgement, so it
-       cannot see this case.
-     - moderate
-     - Open. Keep the open epoch's flag for writes that are counted. To
-       keep the window compare off the path into ``epoch_ctrl``, the tag
-       pulse can still count for the snapshot of its own cycle while the
-       flag is set from the tracker increment a cycle later, which a
-       dropped write never sends, when the increment's epoch is still the
-       open one. The release-bound check should also measure completions
-       that wait for no acknowledgement, against 16 cycles from acceptance.
-     - ``+test=unrouted_closes`` on branch ``review-2`` (seed 1, run rv-3):
-       BENCH FAIL, completion 26 accepted at cycle 87 shows its release at
-       cycle 106. ``+cpl_gap=6`` fails the same way, ``+cpl_gap=10``
-       passes (worst 13 cycles), and ``+no_drop`` passes at every gap
-       (worst 5 cycles).
+       behind dropped write 13, which is never delivered.

@@ -4430,6 +4430,86 @@ module weft_rco_tb;
              core_reset_events, unrouted, expected);
   endtask
 
+  // A memory read of the die-link segment's own device follows a write
+  // from the sibling that no window takes, whose beat is held in the
+  // bridge. The dropped write never reaches an egress, so the read must
+  // not wait for it. A read of segment 1 is sent alongside as a control.
+  task automatic case_unrouted_read();
+    int     f[1];
+    int     r;
+    int     control;
+    string  what;
+    calm();
+    program_standard(0);
+
+    what     = "read behind a dropped write whose beat is held";
+    beat_gap = 100;
+    f[0]     = stim.send_write(0, -1, 1, 1'b1);
+    r        = stim.send_read(0, 1);
+    control  = stim.send_read(1, 2);
+    wait_accepted(f[0]);
+    wait_accepted(r);
+    wait_accepted(control);
+    cycles(40);
+    $display("bench: %s, read %0d accepted at cycle %0d, delivered at %0d, control read %0d delivered at %0d, cycle %0d",
+             what, r, m.pkts[r].accepted, m.pkts[r].delivered, control, m.pkts[control].delivered, cyc);
+    if (m.pkts[r].delivered < 0) begin
+      m.fail($sformatf("%s: read %0d accepted at cycle %0d still waits at cycle %0d behind dropped write %0d", what, r,
+                       m.pkts[r].accepted, cyc, f[0]));
+    end
+    beat_gap = 0;
+    wait_quiet(2000, what);
+    check_not_delivered(f[0], what);
+    m.errors_uncertain = 1'b1;
+  endtask
+
+  // Writes from the sibling that no window takes arrive at the die-link
+  // port, one a cycle, and mark its open epoch as holding writes. Completions
+  // between the other segments close that epoch, although no write on the
+  // die is outstanding, so each must show its release within 16 cycles of
+  // the edge that accepted it. A completion is sent on each of segments 1
+  // to 3 in turn, every few cycles.
+  task automatic case_unrouted_closes();
+    int     c[$];
+    int     f;
+    int     worst;
+    int     worst_id;
+    int     late;
+    int     gap;
+    string  what;
+    calm();
+    program_standard(0);
+    what = "completions closing epochs that hold only dropped writes";
+    if (!$value$plusargs("cpl_gap=%d", gap)) gap = 2;
+    for (int n = 0; n < 600; n++) begin
+      if (stim.stream[0].size() < 4 && !$test$plusargs("no_drop")) f = stim.send_write(0, -1, 1, 1'b1);
+      if (n % gap == 0 && n < 560) c.push_back(stim.send_cpl(1 + (n / gap) % 3, 1 + (n / gap + 1) % 3, 0));
+      cycles(1);
+    end
+    wait_quiet(4000, what);
+    worst    = 0;
+    worst_id = -1;
+    late     = 0;
+    foreach (c[i]) begin
+      int d;
+      d = int'(m.pkts[c[i]].rel_valid - m.pkts[c[i]].accepted);
+      if (d > worst) begin
+        worst    = d;
+        worst_id = c[i];
+      end
+      if (d > 16) begin
+        late++;
+        if (late <= 5) begin
+          m.fail($sformatf("%s: completion %0d (segment %0d) accepted at cycle %0d, release shown at cycle %0d, %0d cycles",
+                           what, c[i], m.pkts[c[i]].src, m.pkts[c[i]].accepted, m.pkts[c[i]].rel_valid, d));
+        end
+      end
+    end
+    $display("bench: %s, %0d completions, %0d later than 16 cycles after acceptance, worst %0d (completion %0d)",
+             what, c.size(), late, worst, worst_id);
+    m.errors_uncertain = 1'b1;
+  endtask
+
   // ----------------------------------------------------------------------------
   // Random traffic with stalls on every channel
   // ----------------------------------------------------------------------------
@@ -4656,6 +4736,8 @@ module weft_rco_tb;
       "unrouted_passing": case_unrouted_passing();
       "unrouted_waiting": case_unrouted_waiting();
       "unrouted_resets":  case_unrouted_resets();
+      "unrouted_read":    case_unrouted_read();
+      "unrouted_closes":  case_unrouted_closes();
       "ack_bursts":    test_ack_bursts();
       default:         m.fail($sformatf("unknown test %s", test_name));
     endcase

@@ -626,11 +626,10 @@ single answer to a link-reset message handled as this die queues its own.
        at cycle 80 still waits at cycle 120, while a read of segment 1
        accepted alongside leaves at cycle 82.
      - minor
-     - Open. Record no dropped write in a read's mask (the posted entry's
-       drop bit masks ``posted_held`` at the read's push, one AND gate from
-       a flop), so that the read waits only for the writes that reach an
-       egress. Otherwise specification section 7.1 must say that the read
-       waits until the dropped write leaves the queue.
-     - ``+test=unrouted_read`` on branch ``review-2`` (seed 1, run rv-4):
-       BENCH FAIL, read 14 accepted at cycle 80 still waits at cycle 120
-       behind dropped write 13, which is never delivered.
+     - Specification section 7.1 now says that the read waits until the
+       dropped write leaves the queue, as a memory read waits for every
+       posted write ahead of it. A read never passes a posted write in PCIe
+       ordering, so the RTL is kept.
+     - ``case_unrouted_read`` in bench run ``+test=stale_acks``: the read
+       must wait while the write's beat is held and leave once it is
+       taken (run rv-4 showed the wait).

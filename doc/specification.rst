@@ -496,7 +496,8 @@ A posted write from the sibling that finds no window (weft-rco Interface,
 section 2.2) enters the posted queue marked for dropping, with no tag and no
 count. Once it heads the queue and its first beat heads the beat FIFO, it
 leaves the queue without a grant, and the rest of its beats are popped as
-they arrive, one a cycle. A memory read behind it does not wait for it. In
+they arrive, one a cycle. A memory read behind it waits until it leaves
+the queue, as for any posted write ahead of a read. In
 the same cycle its foreign tag moves into a one-entry register of its
 ingress, and the input drops the next such write only while that register
 is empty or empties in that cycle. The register passes the tag to the

@@ -4432,8 +4432,9 @@ module weft_rco_tb;
 
   // A memory read of the die-link segment's own device follows a write
   // from the sibling that no window takes, whose beat is held in the
-  // bridge. The dropped write never reaches an egress, so the read must
-  // not wait for it. A read of segment 1 is sent alongside as a control.
+  // bridge. The read waits until the dropped write leaves the posted queue,
+  // which needs its beat, and then leaves. A read of segment 1 is sent
+  // alongside as a control.
   task automatic case_unrouted_read();
     int     f[1];
     int     r;
@@ -4453,12 +4454,18 @@ module weft_rco_tb;
     cycles(40);
     $display("bench: %s, read %0d accepted at cycle %0d, delivered at %0d, control read %0d delivered at %0d, cycle %0d",
              what, r, m.pkts[r].accepted, m.pkts[r].delivered, control, m.pkts[control].delivered, cyc);
-    if (m.pkts[r].delivered < 0) begin
-      m.fail($sformatf("%s: read %0d accepted at cycle %0d still waits at cycle %0d behind dropped write %0d", what, r,
-                       m.pkts[r].accepted, cyc, f[0]));
+    if (m.pkts[r].delivered >= 0) begin
+      m.fail($sformatf("%s: read %0d delivered at cycle %0d, ahead of dropped write %0d, whose beat is still held",
+                       what, r, m.pkts[r].delivered, f[0]));
+    end
+    if (m.pkts[control].delivered < 0) begin
+      m.fail($sformatf("%s: control read %0d of segment 1 still waits at cycle %0d", what, control, cyc));
     end
     beat_gap = 0;
     wait_quiet(2000, what);
+    if (m.pkts[r].delivered < 0) begin
+      m.fail($sformatf("%s: read %0d never delivered after dropped write %0d left", what, r, f[0]));
+    end
     check_not_delivered(f[0], what);
     m.errors_uncertain = 1'b1;
   endtask
@@ -4731,6 +4738,8 @@ module weft_rco_tb;
         test_quiet_writes();
         case_unrouted_passing();
         case_unrouted_waiting();
+        case_unrouted_read();
+        case_unrouted_closes();
       end
       "ordering":      test_ordering();
       "unrouted_passing": case_unrouted_passing();

@@ -216,7 +216,14 @@ module tracker
   logic [COUNT_W-1:0]   held_count;
   logic [EPOCH_W-1:0]   load_epoch;
   logic [SEGMENTS-1:0][COUNT_W-1:0] port_lowered;
+  logic [SEGMENTS-1:0]  port_lowering;
   logic                 held_under;
+  logic [COUNT_W-1:0]   arrive_class_n;
+  logic [COUNT_W-1:0]   arrive_lowered_n;
+  logic                 arrive_under_n;
+  logic [COUNT_W-1:0]   arrive_held_count;
+  logic                 arrive_held_many;
+  logic                 arrive_held_under;
   logic [EPOCHS/8-1:0]  direct_high;
   logic [7:0]           direct_low;
   logic [ARRIVALS-1:0][COUNT_W-1:0] arrive_size;
@@ -253,12 +260,22 @@ module tracker
   // behind the port registers
   logic [SEGMENTS-1:0][EPOCHS/8-1:0]      ack_group;
   logic [SEGMENTS-1:0][7:0]               ack_index;
+  logic [SEGMENTS-1:0][7:0]               count_index_n;
   logic [SEGMENTS-1:0][EPOCH_W-1:0]       age_epoch_n;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < SEGMENTS; p++) begin
       ack_group[p] <= group_of(ack_in_tag[p][TAG_EPOCH_LSB +: EPOCH_W]);
       ack_index[p] <= index_of(ack_in_tag[p][TAG_EPOCH_LSB +: EPOCH_W]);
+    end
+  end
+
+  // The count array's arrival decrements take their own inverted copy of
+  // the low index, which halves the load on the look-up copy at the head of
+  // the concentrator's path
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < SEGMENTS; p++) begin
+      count_index_n[p] <= ~index_of(ack_in_tag[p][TAG_EPOCH_LSB +: EPOCH_W]);
     end
   end
 
@@ -330,8 +347,11 @@ module tracker
     logic [EPOCHS/8-1:0]                 head_group;
     logic [7:0]                          head_index;
     logic [COUNT_W-1:0]                  arrive_count;
-    logic [COUNT_W-1:0]                  arrive_base;
     logic                                arrive_held;
+    logic                                arrive_many;
+    logic                                arrive_needs;
+    logic                                arrive_take;
+    logic                                arrive_fits;
     logic                                arrive_emptied;
     logic                                arrive_update;
     logic                                arrive_last;
@@ -357,7 +377,7 @@ module tracker
     end
     assign head_zero       = flag_lookup(head_group, head_index, zero_flags);
     assign age_epoch       = ~age_epoch_n[p];
-    assign arrive_urgent   = arrive_count == MANY && age_epoch != open_epoch;
+    assign arrive_urgent   = arrive_many && age_epoch != open_epoch;
     assign head_urgent     = (head_needs || count > (QUEUE_W+1)'(1)) && head_entry[EPOCH_W-1:0] != open_epoch;
 
     // An acknowledgement of an epoch outside oldest-open to the open epoch,
@@ -375,9 +395,16 @@ module tracker
     // from the count, the held load and the other arrivals of the epoch, so
     // the arrival needs no lookup of the whole array. The zero total of the
     // row register comes in last.
+    // The base reads seven or more exactly when the held load does and
+    // either the lookup does or the load underflowed, so that flag needs no
+    // compare with the held count. Both outcomes of the base against the
+    // arrival's own number are formed ahead of the lookup.
     assign arrive_held    = (held_high & arrive_group) != '0 && (held_low & arrive_index) != '0;
-    assign arrive_base    = (arrive_held && (held_under || held_count < arrive_count)) ? held_count : arrive_count;
-    assign arrive_emptied = arrive_count == '0 || (arrive_base != MANY && arrive_base <= arrive_size[p]);
+    assign arrive_many    = arrive_count == MANY;
+    assign arrive_needs   = arrive_held ? (arrive_held_many && (arrive_many || arrive_held_under)) : arrive_many;
+    assign arrive_take    = arrive_held && (arrive_held_under || arrive_held_count < arrive_count);
+    assign arrive_fits    = arrive_take ? (arrive_held_count <= arrive_size[p]) : (arrive_count <= arrive_size[p]);
+    assign arrive_emptied = arrive_count == '0 || (!arrive_needs && arrive_fits);
     assign arrive_update  = load_row && update_epoch == ack_epoch;
     assign arrive_last    = arrive_emptied || (arrive_update && row_zero_next);
 
@@ -399,7 +426,7 @@ module tracker
     assign store        = port_live[p] && !taken[p] && !arrive_last;
     assign head_after   = (head == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : head + 1'b1;
     assign tail_after   = (tail == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : tail + 1'b1;
-    assign stored_entry = {arrive_base == MANY, arrive_entry};
+    assign stored_entry = {arrive_needs, arrive_entry};
     assign next_entry   = (count > (QUEUE_W+1)'(1)) ? entries[head_after] : stored_entry;
     assign port_done[p] = taken[HEADS+p] || (port_valid && head_zero);
 
@@ -411,20 +438,22 @@ module tracker
                             || (port_live[p] && !taken[p] && arrive_update && row_zero_next)
                             || (port_valid && head_zero && head_needs);
 
-    // Entries of the load's epoch that lowered its count when they arrived
-    logic [QUEUE_DEPTH+1:0] lowered;
+    // Entries of the load's epoch that lowered its count when they arrived.
+    // The arrival in the port register ends in the lookups, so it is kept
+    // out of the queue's sum and joins the total at its last adder.
+    logic [QUEUE_DEPTH:0] lowered;
 
-    assign lowered[0] = port_live[p] && arrive_base != MANY && ack_epoch == load_epoch;
-    assign lowered[1] = port_valid && !head_needs && head_entry[EPOCH_W-1:0] == load_epoch;
+    assign port_lowering[p] = port_live[p] && !arrive_needs && ack_epoch == load_epoch;
+    assign lowered[0]       = port_valid && !head_needs && head_entry[EPOCH_W-1:0] == load_epoch;
 
     for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : ring_lowered
       logic [QUEUE_W-1:0] offset;
       assign offset         = (QUEUE_W'(j) >= head) ? QUEUE_W'(j) - head : QUEUE_W'(j + QUEUE_DEPTH) - head;
-      assign lowered[j + 2] = offset != '0 && (QUEUE_W+1)'(offset) < count
+      assign lowered[j + 1] = offset != '0 && (QUEUE_W+1)'(offset) < count
                            && !entries[j][ENTRY_W] && entries[j][EPOCH_W-1:0] == load_epoch;
     end
 
-    assign port_lowered[p] = COUNT_W'(count_four(lowered[3:0]) + count_four({1'b0, lowered[QUEUE_DEPTH+1:4]}));
+    assign port_lowered[p] = COUNT_W'(count_four(lowered[3:0]) + count_four({2'b00, lowered[QUEUE_DEPTH:4]}));
 
     // Both outcomes of the store are formed ahead of it, and so are both
     // candidates for a kept entry of a count of seven or more
@@ -433,7 +462,7 @@ module tracker
     assign count_kept   = count - (QUEUE_W+1)'(port_done[p]);
     assign count_stored = count_kept + 1'b1;
     assign count_next   = store ? count_stored : count_kept;
-    assign port_waiting[p] = store ? (count_kept != '0 || arrive_base == MANY)
+    assign port_waiting[p] = store ? (count_kept != '0 || arrive_needs)
                                    : (count_kept > (QUEUE_W+1)'(1) || kept_needs);
 
     always_ff @(posedge clk) begin
@@ -634,7 +663,7 @@ module tracker
                                || (EPOCH_W'(slot_arrive_epoch[k] - oldest) > open_span);
     // The count as the count array forms it after the held load of this
     // cycle, as at the ports
-    assign slot_needs[k]        = held ? ((many || held_under) && held_class == MANY) : many;
+    assign slot_needs[k]        = held ? ((many || arrive_held_under) && arrive_held_many) : many;
     assign slot_arrive[k]       = slot_counted[k] && !slot_void[k] && !link_flip;
   end
 
@@ -1242,24 +1271,32 @@ module tracker
   // into an exact count, which then waits for their row updates. They are
   // counted beside the row read, from flops, and the difference is taken
   // between the held registers.
-  logic [REMOTE_DEPTH:0][DECREMENT_W-1:0] message_lowered;
-  logic [DECREMENT_W:0]                   ports_lowered;
-  logic [DECREMENT_W+1:0]                 messages_lowered;
-  logic [DECREMENT_W+2:0]                 all_lowered;
+  logic [REMOTE_DEPTH-1:0][DECREMENT_W-1:0] message_lowered;
+  logic [DECREMENT_W:0]                     ports_lowered;
+  logic [DECREMENT_W:0]                     messages_lowered;
+  logic [DECREMENT_W+1:0]                   stored_lowered;
+  logic [COUNT_W-1:0]                       stored_total;
+  logic [DECREMENT_W-1:0]                   arrivals_lowered;
+  logic [DECREMENT_W:0]                     all_lowered;
 
   always_comb begin
-    for (int i = 0; i <= REMOTE_DEPTH; i++) begin
+    for (int i = 0; i < REMOTE_DEPTH; i++) begin
       message_lowered[i] = count_four(remote_lowered[i]);
     end
   end
 
+  // Stored entries
   assign ports_lowered    = (DECREMENT_W+1)'(port_lowered[0]) + (DECREMENT_W+1)'(port_lowered[1])
                           + ((DECREMENT_W+1)'(port_lowered[2]) + (DECREMENT_W+1)'(port_lowered[3]));
-  assign messages_lowered = ((DECREMENT_W+2)'(message_lowered[0]) + (DECREMENT_W+2)'(message_lowered[1]))
-                          + ((DECREMENT_W+2)'(message_lowered[2]) + (DECREMENT_W+2)'(message_lowered[3]))
-                          + (DECREMENT_W+2)'(message_lowered[4]);
-  assign all_lowered      = (DECREMENT_W+3)'(ports_lowered) + (DECREMENT_W+3)'(messages_lowered);
-  assign lowered_total    = (all_lowered >= (DECREMENT_W+3)'(MANY)) ? MANY : all_lowered[COUNT_W-1:0];
+  assign messages_lowered = ((DECREMENT_W+1)'(message_lowered[0]) + (DECREMENT_W+1)'(message_lowered[1]))
+                          + ((DECREMENT_W+1)'(message_lowered[2]) + (DECREMENT_W+1)'(message_lowered[3]));
+  assign stored_lowered   = (DECREMENT_W+2)'(ports_lowered) + (DECREMENT_W+2)'(messages_lowered);
+  assign stored_total     = (stored_lowered >= (DECREMENT_W+2)'(MANY)) ? MANY : stored_lowered[COUNT_W-1:0];
+
+  // Arrivals, which end in the flag lookups, join at the last adder
+  assign arrivals_lowered = count_four(port_lowering) + count_four(remote_lowered[REMOTE_DEPTH]);
+  assign all_lowered      = (DECREMENT_W+1)'(stored_total) + (DECREMENT_W+1)'(arrivals_lowered);
+  assign lowered_total    = (all_lowered >= (DECREMENT_W+1)'(MANY)) ? MANY : all_lowered[COUNT_W-1:0];
 
   assign held_count = (held_class == MANY)           ? MANY
                     : (held_lowered >= held_class)   ? '0
@@ -1284,7 +1321,7 @@ module tracker
     for (int p = 0; p < SEGMENTS; p++) begin
       arrive_valid[p] = port_arrive[p];
       arrival_group[p] = ack_group[p];
-      arrival_index[p] = ack_index[p];
+      arrival_index[p] = ~count_index_n[p];
     end
     for (int k = 0; k < MESSAGE_SLOTS; k++) begin
       arrive_valid[SEGMENTS+k] = slot_counted[k];
@@ -1329,11 +1366,31 @@ module tracker
   end
 
   always_ff @(posedge clk) begin
-    held_low   <= load_low;
-    held_class <= load_class;
+    held_low     <= load_low;
+    held_class   <= load_class;
     held_lowered <= lowered_total;
-    held_under <= load_under;
+    held_under   <= load_under;
   end
+
+  // The port and slot paths take their own inverted copy of the held load,
+  // so the count array's wide fan-out stays off the queue store and the
+  // port hold
+  always_ff @(posedge clk) begin
+    arrive_class_n   <= ~load_class;
+    arrive_lowered_n <= ~lowered_total;
+    arrive_under_n   <= ~load_under;
+  end
+
+  logic [COUNT_W-1:0] arrive_class;
+  logic [COUNT_W-1:0] arrive_lowered;
+
+  assign arrive_class      = ~arrive_class_n;
+  assign arrive_lowered    = ~arrive_lowered_n;
+  assign arrive_held_many  = arrive_class == MANY;
+  assign arrive_held_under = !arrive_under_n;
+  assign arrive_held_count = (arrive_class == MANY)           ? MANY
+                           : (arrive_lowered >= arrive_class) ? '0
+                           :                                    arrive_class - arrive_lowered;
 
   for (genvar h = 0; h < EPOCHS / 8; h++) begin : group_decode
     assign load_high[h]   = load_valid && (load_epoch[EPOCH_W-1:3] == (EPOCH_W-3)'(h));

@@ -633,3 +633,68 @@ argued rather than proven (weft-rco Specification, section 18), and the
 sweep covers only the burst pattern. Neither synthesis nor placement was
 run on the repaired RTL, so the depth of the added logic is estimated from
 its structure only.
+
+The tracker logic of the two repairs was then retimed without a change at
+any port (commit a9a68ad, runs tt-1 to tt-6). The flag
+of seven or more that a port arrival stores, holds the ports with and leaves
+out of the lowered total is formed from the held class and the lookups,
+without the compare against the held count. The ports and slots read their
+own inverted copy of the held class, the lowered total and the underflow bit,
+so the subtract that feeds the 128 counts has no other load. The arrivals in
+the port registers and message slots, which end in the flag lookups, join
+the lowered total at its last adder. The count array takes its own inverted
+copy of the decoded low index, which halves the load of the decoded copy at
+the head of the concentrator's path (98 to 50 pins per bit in tt-5).
+
+=====  ==============================================================
+Run    What ran
+=====  ==============================================================
+tt-1   bench of commit 916ba04
+tt-2   bench of the retimed RTL
+tt-3   tt-1's binary, seeds 1 to 16 of ``ack_bursts``, 1 to 10 of
+       ``ordering``, 1 to 5 of ``resets`` and ``unrouted_resets``, 1 to
+       3 of ``review``, 1 and 2 of ``stale_acks`` and 1 of ``config``
+tt-4   tt-3's seeds on tt-2's binary
+tt-5   ``tracker`` with SEGMENT 3 alone through Yosys (slang front end,
+       ABC on the RVT SS libraries) and OpenSTA with ideal clocks,
+       1.0 ns and no wires, on commits b9b05ca, 916ba04 and the retimed
+       RTL, once as dd-5 and once with ABC's buffering and sizing
+tt-6   the retimed tracker and that of commit 916ba04 side by side
+       under random input, seeds 1 to 5 of 200,000 cycles for each of
+       segments 0 to 3, every output compared each cycle
+=====  ==============================================================
+
+The table gives the worst slack from the decoded port index (the start of
+every rb-3 tracker path) into the named registers in tt-5, in ps.
+
+Columns A to C use the dd-5 method on commits b9b05ca and 916ba04 and on
+the retimed RTL, and columns D to F the same with ABC's buffering.
+
+================  =======  =======  =======  =======  =======  =======
+Endpoint          A        B        C        D        E        F
+================  =======  =======  =======  =======  =======  =======
+``written_hit``   -189.0   -237.2   -190.1   7.6      -125.4   -86.4
+``row_hit``       -189.3   -183.7   -107.4   12.9     -44.4    -47.7
+``path_open``     -245.9   -228.0   -131.4   -19.5    -93.2    -9.8
+``remote_hold``   -247.1   -229.8   -295.7   -59.0    -64.6    -125.8
+``ack_hold[0]``   -680.9   -919.7   -836.6   -119.4   -251.9   -256.4
+slot epoch group  -564.0   -756.8   -576.1   -133.8   -235.6   -186.5
+update decrement  -472.3   -438.5   -370.9   -177.1   -272.1   -266.3
+macro ``raddr``   -269.9   -273.6   -167.4   -63.3    -155.6   -83.5
+``held_lowered``  none     -631.9   -61.3    none     -405.1   -63.1
+================  =======  =======  =======  =======  =======  =======
+
+The bench gave 16 of 17 on tt-1 and tt-2, and ``limits`` fails on both
+with the same message (review row E3). The 42 seed runs of tt-3 and tt-4
+give identical logs apart from run time, last ``bench:`` lines included.
+tt-6 found no difference in any output. Its stimulus is random rather
+than legal, and a mutant that dropped the lowered arrivals from the total
+was found in the first 300 cycles, while one that dropped the underflow
+term from the arrival's flag of seven or more was not found in 100,000.
+
+The unit figures have no wires and the mapping differs from run to run
+by about 100 ps on the same logic, so they only rank the RTLs. From the
+port index, ``remote_hold`` and ``ack_hold[0]`` remain worse than on
+commit b9b05ca, and the subtract still feeds the 128 counts through one
+net. Neither synthesis nor placement of the whole block was run on the
+retimed RTL.

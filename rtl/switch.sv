@@ -192,17 +192,42 @@ module switch (
       end
     end
 
-    // Registered egress and drop flag of the head entry
+    // Registered egress of the head entry
     logic [POSTED-1:0][2:0] posted_fields;
-    logic [2:0]             posted_route;
+    logic [1:0]             posted_route;
+    logic [2:0]             route_stay;
+    logic [2:0]             route_after;
+    logic                   present_stay;
+    logic                   present_after;
+    logic                   posted_ready;
+    logic                   posted_drop;
 
     for (genvar i = 0; i < POSTED; i++) begin : g_posted_field
       assign posted_fields[i] = posted_entry[i][152:150];
     end
 
+    assign route_stay    = next_head(posted_fields, posted_read_slot, posted_write_slot, posted_push,
+                                     {push_unrouted[s], push_egress[s]}, 1'b0);
+    assign route_after   = next_head(posted_fields, posted_read_slot, posted_write_slot, posted_push,
+                                     {push_unrouted[s], push_egress[s]}, 1'b1);
+    assign present_stay  = (posted_number != 3'd0) | posted_push;
+    assign present_after = (posted_number > 3'd1) | ((posted_number == 3'd1) & posted_push);
+
     always_ff @(posedge clk) begin
-      posted_route <= next_head(posted_fields, posted_read_slot, posted_write_slot, posted_push,
-                                {push_unrouted[s], push_egress[s]}, posted_pop);
+      posted_route <= posted_pop ? route_after[1:0] : route_stay[1:0];
+    end
+
+    // Head present and routed, or present and marked for dropping. Both flags
+    // are formed ahead of the pop, so the drop flag of the entry adds no gate
+    // between the beat FIFO head and the grant.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        posted_ready <= 1'b0;
+        posted_drop  <= 1'b0;
+      end else begin
+        posted_ready <= posted_pop ? (present_after & ~route_after[2]) : (present_stay & ~route_stay[2]);
+        posted_drop  <= posted_pop ? (present_after & route_after[2]) : (present_stay & route_stay[2]);
+      end
     end
 
     // ------------------------------------------------------------------------
@@ -397,20 +422,18 @@ module switch (
     logic [2:0]  class_last;
     logic [2:0]  class_pick;
     logic [1:0]  posted_egress;
-    logic        posted_unrouted;
     logic [1:0]  read_egress;
     logic [1:0]  cpl_egress;
     logic        cpl_has_data;
     logic [127:0] cpl_rebuilt;
 
-    assign posted_egress   = posted_route[1:0];
-    assign posted_unrouted = posted_route[2];
-    assign read_egress     = read_route[1:0];
-    assign cpl_egress      = cpl_route[2:1];
-    assign cpl_has_data    = cpl_route[0];
-    assign first_beat      = beat_valid[s] & ~in_packet[s];
+    assign posted_egress = posted_route;
+    assign read_egress   = read_route[1:0];
+    assign cpl_egress    = cpl_route[2:1];
+    assign cpl_has_data  = cpl_route[0];
+    assign first_beat    = beat_valid[s] & ~in_packet[s];
 
-    assign eligible_posted = (posted_number != 3'd0) & first_beat & ~beat_cpl[s] & ~posted_unrouted & ~lock_valid[posted_egress];
+    assign eligible_posted = posted_ready & first_beat & ~beat_cpl[s] & ~lock_valid[posted_egress];
     assign eligible_cpl    = (cpl_number != 3'd0) & (~cpl_has_data | (first_beat & beat_cpl[s])) & ~lock_valid[cpl_egress];
     assign eligible_read   = (read_number != 3'd0) & ~|read_head_mask & ~|read_head_wait & ~np_stop_seen[read_egress] & ~lock_valid[read_egress];
 
@@ -442,7 +465,7 @@ module switch (
     assign posted_class[s]     = class_pick[0];
 
     // Dropped write, popped with its first beat
-    assign unrouted_pop[s]  = (posted_number != 3'd0) & posted_unrouted & first_beat & ~beat_cpl[s] & unrouted_room[s];
+    assign unrouted_pop[s]  = posted_drop & first_beat & ~beat_cpl[s] & unrouted_room[s];
     assign unrouted_ftag[s] = posted_head[148:137];
 
   end

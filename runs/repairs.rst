@@ -633,3 +633,67 @@ argued rather than proven (weft-rco Specification, section 18), and the
 sweep covers only the burst pattern. Neither synthesis nor placement was
 run on the repaired RTL, so the depth of the added logic is estimated from
 its structure only.
+
+The switch input's posted stream was retimed after placement rb-3, whose
+worst path from an ingress beat FIFO head into the switch ended at
+``out_beat_valid[3]`` (-90.5 ps, 1,586 failing endpoints from ingress 1
+against 32 in rb-2). The drop flag of the head entry had added one AND
+term to ``eligible_posted``, and removing that term alone restored the
+path in a trial mapping. Each input now registers two flags a cycle ahead,
+the head present and routed and the head present and marked for dropping,
+from the same two next-head candidates that the egress register already
+picks between with the late pop. ``eligible_posted`` and ``unrouted_pop``
+each take one flag where they took the count compare and the route bit, so
+the grant cone has one term fewer than on commit b9b05ca. The ports behave
+the same in every cycle.
+
+=====  ==================================================================
+Run    What ran
+=====  ==================================================================
+st-1   bench of commit 916ba04
+st-2   bench of the retimed switch with the route's unused bit still kept
+st-3   bench of the retimed switch, and the seed set below on its binary
+       and on st-1's
+st-4   ``switch`` alone, and ``weft_rco`` with every unit except the four
+       ingresses and the switch left as a black box, through Yosys (slang
+       front end, ABC on the RVT SS libraries) and OpenSTA with ideal
+       clocks, 1.0 ns and no wires, on commits b9b05ca, 916ba04 and the
+       retimed RTL
+=====  ==================================================================
+
+The table gives the worst slack of st-4 into the named endpoints and, in
+parentheses, the cells on that path. The mapping has no buffering or
+sizing, so nets of high fanout dominate and the figures only compare RTLs.
+
+==================================================  ===============  ===============  ===============
+Path                                                b9b05ca          916ba04          retimed
+==================================================  ===============  ===============  ===============
+switch alone, beat inputs to ``out_beat_valid``     -2413.3 (13)     -3083.2 (14)     -2119.0 (14)
+switch alone, beat inputs to ``out_hdr_valid``      -2381.6 (14)     -3120.4 (14)     -1904.3 (12)
+switch alone, beat inputs to ``hdr_out``            -2353.7 (12)     -3130.7 (13)     -2248.3 (15)
+switch alone, beat inputs to ``beat_out``           -4192.7 (13)     -3891.7 (12)     -4409.9 (12)
+switch alone, beat inputs to ``beat_pop``           -2432.9 (13)     -2595.6 (13)     -2083.9 (12)
+switch alone, beat inputs to ``posted_count``       -2674.1 (16)     -2739.7 (16)     -2164.6 (14)
+ingress 1 to ``out_beat_valid``                     -1529.9 (15)     -2217.2 (15)     -1651.6 (14)
+any ingress to ``out_beat_valid``                   -2470.3 (14)     -3003.1 (15)     -2789.0 (15)
+any ingress to ``hdr_out``                          -2479.2 (14)     -2801.5 (14)     -2834.2 (14)
+any ingress to ``beat_out``                         -3900.6 (15)     -5104.8 (15)     -4556.0 (16)
+any ingress to ``in_hdr_ready``                     -2965.8 (16)     -3616.4 (16)     -2972.7 (17)
+any ingress to ``in_beat_ready``                    -2900.9 (16)     -3426.1 (18)     -2706.9 (18)
+==================================================  ===============  ===============  ===============
+
+st-1 and st-3 both passed 16 of 17 items, with ``limits`` failing for the
+listed cause only (review row E3). The seed set was ``ack_bursts`` 1 to
+16, ``ordering`` 1 to 10, ``resets`` 1 to 5, ``review`` 1 to 3,
+``stale_acks`` 1 and 2, ``config`` 1 and ``unrouted_resets`` 1 to 5. All
+42 runs passed on both binaries, and every ``bench:`` line of every run is
+identical between them.
+
+Not done: the switch alone is at or under commit b9b05ca on every valid
+and count path except ``beat_out``, whose select net of 257 loads swings
+from mapping to mapping. With the ingresses mapped together, the paths
+into ``out_beat_valid``, ``hdr_out`` and ``beat_out`` are shorter than on
+commit 916ba04 but still above commit b9b05ca. The OR terms of the drop
+pop in ``beat_pop`` and ``posted_pop`` are unchanged, since removing them
+in a trial gained nothing. No buffered mapping, synthesis of the whole
+block or placement was run.

@@ -78,6 +78,7 @@ module ingress
   output logic [255:0] sw_beat_data,
   output logic         sw_beat_last,
   output logic         sw_beat_cpl,
+  output logic         sw_beat_write,
   input  logic         sw_beat_pop,
 
   // Hold queue push
@@ -387,19 +388,68 @@ module ingress
   end
 
   // Head of the FIFO
-  logic [257:0] beat_head;
+  logic [255:0] beat_head;
 
   always_comb begin
     beat_head = '0;
     for (int i = 0; i < BEATS; i++) begin
-      beat_head = beat_head | (beat_entry[i] & {258{beat_read_slot[i]}});
+      beat_head = beat_head | (beat_entry[i][255:0] & {256{beat_read_slot[i]}});
     end
   end
 
-  assign sw_beat_valid = beat_count != 3'd0;
-  assign sw_beat_data  = beat_head[255:0];
-  assign sw_beat_last  = beat_head[256];
-  assign sw_beat_cpl   = beat_head[257];
+  // Head flags
+  // The valid, last and completion flags of the head are registered from the
+  // entry that heads the FIFO in the next cycle, with the pop as the last
+  // select, so the switch's grant starts from flops and not from the read
+  // slot's 256-bit mux. The write flag is a separate copy for the switch's
+  // drop pop, which keeps that pop off the grant's nets.
+  logic [BEATS-1:0] beat_after_slot;
+  logic [1:0]       entry_flags;
+  logic [1:0]       flags_first;
+  logic [1:0]       flags_stay;
+  logic [1:0]       flags_after;
+  logic [1:0]       flags_next;
+  logic             head_valid;
+  logic             head_write;
+  logic [1:0]       head_flags;
+
+  assign beat_after_slot = {beat_read_slot[2:0], beat_read_slot[3]};
+
+  always_comb begin
+    flags_first = '0;
+    flags_stay  = '0;
+    flags_after = '0;
+    for (int i = 0; i < BEATS; i++) begin
+      entry_flags = (in_beat_ready & beat_write_slot[i]) ? {in_beat_cpl, in_beat_last} : beat_entry[i][257:256];
+      if (i == 0) begin
+        flags_first = entry_flags;
+      end
+      flags_stay  = flags_stay | (entry_flags & {2{beat_read_slot[i]}});
+      flags_after = flags_after | (entry_flags & {2{beat_after_slot[i]}});
+    end
+  end
+
+  assign flags_next = !rst_n ? flags_first : (sw_beat_pop ? flags_after : flags_stay);
+
+  always_ff @(posedge clk) begin
+    head_flags <= flags_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_write <= 1'b0;
+    end else begin
+      head_valid <= beat_count_next != 3'd0;
+      head_write <= (beat_count_next != 3'd0) & ~flags_next[1];
+    end
+  end
+
+  assign sw_beat_valid = head_valid;
+  assign sw_beat_data  = beat_head;
+  assign sw_beat_last  = head_flags[0];
+  assign sw_beat_cpl   = head_flags[1];
+  assign sw_beat_write = head_write;
 
   // --------------------------------------------------------------------------
   // Acknowledgement port register

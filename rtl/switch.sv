@@ -24,6 +24,7 @@ module switch (
   input  logic [3:0][255:0] beat_data,
   input  logic [3:0]        beat_last,
   input  logic [3:0]        beat_cpl,
+  input  logic [3:0]        beat_write,
   output logic [3:0]        beat_pop,
 
   // Writes from the sibling dropped at the head of their posted queue
@@ -421,6 +422,8 @@ module switch (
     logic        eligible_read;
     logic [2:0]  class_last;
     logic [2:0]  class_pick;
+    logic [2:0]  class_last_n;
+    logic [2:0]  class_data;
     logic [1:0]  posted_egress;
     logic [1:0]  read_egress;
     logic [1:0]  cpl_egress;
@@ -447,6 +450,18 @@ module switch (
       end
     end
 
+    // The header and tag muxes take their own pick from an inverted copy of
+    // the last class, so the 128-bit load stays off the pick of the grant
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        class_last_n <= 3'b011;
+      end else if (taken[s]) begin
+        class_last_n <= ~class_pick;
+      end
+    end
+
+    assign class_data = 3'(rotate_pick({2'b00, eligible_read, eligible_cpl, eligible_posted}, {2'b00, ~class_last_n}));
+
     // Completion header rebuilt from its two halves
     assign cpl_rebuilt = {2'b01, cpl_has_data, 5'd0, cpl_head[87:72], cpl_head[71:64], cpl_head[63:0], 32'd0};
 
@@ -456,16 +471,17 @@ module switch (
     assign offer_egress[s]     = (posted_egress & {2{class_pick[0]}})
                                | (cpl_egress & {2{class_pick[1]}})
                                | (read_egress & {2{class_pick[2]}});
-    assign offer_hdr[s]        = ({3'b000, posted_head[124:0]} & {128{class_pick[0]}})
-                               | (cpl_rebuilt & {128{class_pick[1]}})
-                               | ({3'b001, read_head[124:0]} & {128{class_pick[2]}});
-    assign offer_tag[s]        = posted_head[136:125] & {12{class_pick[0]}};
-    assign offer_ftag[s]       = posted_head[148:137] & {12{class_pick[0]}};
-    assign offer_ftag_valid[s] = posted_head[149] & class_pick[0];
+    assign offer_hdr[s]        = ({3'b000, posted_head[124:0]} & {128{class_data[0]}})
+                               | (cpl_rebuilt & {128{class_data[1]}})
+                               | ({3'b001, read_head[124:0]} & {128{class_data[2]}});
+    assign offer_tag[s]        = posted_head[136:125] & {12{class_data[0]}};
+    assign offer_ftag[s]       = posted_head[148:137] & {12{class_data[0]}};
+    assign offer_ftag_valid[s] = posted_head[149] & class_data[0];
     assign posted_class[s]     = class_pick[0];
 
-    // Dropped write, popped with its first beat
-    assign unrouted_pop[s]  = posted_drop & first_beat & ~beat_cpl[s] & unrouted_room[s];
+    // Dropped write, popped with its first beat. The ingress's write flag is
+    // a copy of its valid and completion flags kept for this pop alone.
+    assign unrouted_pop[s]  = posted_drop & beat_write[s] & ~in_packet[s] & unrouted_room[s];
     assign unrouted_ftag[s] = posted_head[148:137];
 
   end
@@ -483,6 +499,8 @@ module switch (
     logic [4:0]   request;
     logic [4:0]   grant;
     logic [4:0]   last;
+    logic [4:0]   last_n;
+    logic [4:0]   select;
     logic         hdr_free;
     logic         beat_free;
     logic         beat_main_open;
@@ -518,6 +536,7 @@ module switch (
     end
 
     assign grant       = rotate_pick(request, last);
+    assign select      = rotate_pick(request, ~last_n);
     assign payload     = |(grant[3:0] & offer_payload);
     assign winner_last = |(grant[3:0] & beat_last);
     assign stream_beat = |(lock_source[e] & beat_valid);
@@ -542,27 +561,37 @@ module switch (
     end
 
     always_comb begin
-      hdr_mux        = cfg_rsp_hdr & {128{grant[4]}};
+      hdr_mux        = cfg_rsp_hdr & {128{select[4]}};
       tag_mux        = '0;
       ftag_mux       = '0;
       ftag_valid_mux = 1'b0;
       for (int s = 0; s < 4; s++) begin
-        hdr_mux        = hdr_mux | (offer_hdr[s] & {128{grant[s]}});
-        tag_mux        = tag_mux | (offer_tag[s] & {12{grant[s]}});
-        ftag_mux       = ftag_mux | (offer_ftag[s] & {12{grant[s]}});
-        ftag_valid_mux = ftag_valid_mux | (offer_ftag_valid[s] & grant[s]);
+        hdr_mux        = hdr_mux | (offer_hdr[s] & {128{select[s]}});
+        tag_mux        = tag_mux | (offer_tag[s] & {12{select[s]}});
+        ftag_mux       = ftag_mux | (offer_ftag[s] & {12{select[s]}});
+        ftag_valid_mux = ftag_valid_mux | (offer_ftag_valid[s] & select[s]);
       end
     end
 
     // A full skid entry is a fifth source of the beat mux, so the late grant
     // passes one select mux and no mux after the data
-    assign beat_select = (lock_valid[e] | beat_skid_valid) ? (lock_source[e] & {4{~beat_skid_valid}}) : grant[3:0];
+    assign beat_select = (lock_valid[e] | beat_skid_valid) ? (lock_source[e] & {4{~beat_skid_valid}}) : select[3:0];
     assign last_mux    = beat_skid_valid ? beat_skid[256] : (lock_valid[e] ? stream_last : winner_last);
 
     always_comb begin
       beat_mux = beat_skid[255:0] & {256{beat_skid_valid}};
       for (int s = 0; s < 4; s++) begin
         beat_mux = beat_mux | (beat_data[s] & {256{beat_select[s]}});
+      end
+    end
+
+    // The data muxes take their own grant from an inverted copy of the last
+    // grant, so their 400-bit load stays off the grant of the valid flags
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last_n <= 5'b01111;
+      end else if (move_new) begin
+        last_n <= ~grant;
       end
     end
 

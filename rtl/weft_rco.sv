@@ -400,6 +400,7 @@ module weft_rco (
   logic [3:0][255:0] beat_data;
   logic [3:0]        beat_last;
   logic [3:0]        beat_cpl;
+  logic [3:0]        beat_write;
   logic [3:0]        beat_pop;
   logic [3:0]        unrouted_pop;
   logic [3:0][11:0]  unrouted_ftag;
@@ -576,6 +577,7 @@ module weft_rco (
     .sw_beat_data       (beat_data[0]),
     .sw_beat_last       (beat_last[0]),
     .sw_beat_cpl        (beat_cpl[0]),
+    .sw_beat_write      (beat_write[0]),
     .sw_beat_pop        (beat_pop[0]),
     .hq_push_b_valid    (hq_push_b_valid[0]),
     .hq_push_b_data     (hq_push_b_data[0]),
@@ -655,6 +657,7 @@ module weft_rco (
     .sw_beat_data       (beat_data[1]),
     .sw_beat_last       (beat_last[1]),
     .sw_beat_cpl        (beat_cpl[1]),
+    .sw_beat_write      (beat_write[1]),
     .sw_beat_pop        (beat_pop[1]),
     .hq_push_b_valid    (hq_push_b_valid[1]),
     .hq_push_b_data     (hq_push_b_data[1]),
@@ -734,6 +737,7 @@ module weft_rco (
     .sw_beat_data       (beat_data[2]),
     .sw_beat_last       (beat_last[2]),
     .sw_beat_cpl        (beat_cpl[2]),
+    .sw_beat_write      (beat_write[2]),
     .sw_beat_pop        (beat_pop[2]),
     .hq_push_b_valid    (hq_push_b_valid[2]),
     .hq_push_b_data     (hq_push_b_data[2]),
@@ -813,6 +817,7 @@ module weft_rco (
     .sw_beat_data       (beat_data[3]),
     .sw_beat_last       (beat_last[3]),
     .sw_beat_cpl        (beat_cpl[3]),
+    .sw_beat_write      (beat_write[3]),
     .sw_beat_pop        (beat_pop[3]),
     .hq_push_b_valid    (hq_push_b_valid[3]),
     .hq_push_b_data     (hq_push_b_data[3]),
@@ -856,6 +861,7 @@ module weft_rco (
     .beat_data          (beat_data),
     .beat_last          (beat_last),
     .beat_cpl           (beat_cpl),
+    .beat_write         (beat_write),
     .beat_pop           (beat_pop),
     .unrouted_room      (unrouted_room),
     .unrouted_pop       (unrouted_pop),

@@ -762,3 +762,56 @@ commit 916ba04 but still above commit b9b05ca. The OR terms of the drop
 pop in ``beat_pop`` and ``posted_pop`` are unchanged, since removing them
 in a trial gained nothing. No buffered mapping, synthesis of the whole
 block or placement was run.
+
+A second pass shortened the cone itself (commit 4754a24). Each ingress
+now registers the valid, last and completion flags of its beat FIFO head
+from the entry that heads the FIFO in the next cycle, with the written
+entry bypassed from the port and the pop as the last select, so the grant
+starts from flops rather than from the read slot's 256-bit mux and the
+count compare. A separate register of the head present and not a
+completion beat feeds ``unrouted_pop`` alone, so the drop pop and its OR
+terms in ``beat_pop`` and ``posted_pop`` share no net with the eligible
+flags or the grant. The header, tag and beat data muxes take their own
+class pick and egress grant, formed from inverted register copies of the
+last class and the last grant, so the data loads stay off the grant that
+feeds ``out_beat_valid`` and ``out_hdr_valid``. The new path from the beat
+port pins is a 2:1 bypass ahead of three ingress flops.
+
+=====  ==================================================================
+Run    What ran
+=====  ==================================================================
+st-5   bench of commit 7dd44a6
+st-6   bench of commit 4754a24
+st-7   the seed set of st-3 on the binaries of st-5 and st-6
+st-8   st-4's two mappings on commit 4754a24
+=====  ==================================================================
+
+The table adds st-8 to the figures of st-4, whose retimed column also
+stands for commit 7dd44a6 (the ingress and switch RTL is the same).
+
+==================================================  ===============  ===============
+Path                                                4754a24          cells
+==================================================  ===============  ===============
+switch alone, beat inputs to ``out_beat_valid``     72.3             14
+switch alone, beat inputs to ``out_hdr_valid``      66.9             13
+switch alone, beat inputs to ``hdr_out``            -1128.6          15
+switch alone, beat inputs to ``beat_out``           -3679.9          14
+switch alone, beat inputs to ``beat_pop``           46.2             15
+switch alone, beat inputs to ``posted_count``       -231.0           16
+ingress 1 to ``out_beat_valid``                     -28.0            15
+any ingress to ``out_beat_valid``                   -28.0            15
+any ingress to ``hdr_out``                          -1779.0          14
+any ingress to ``beat_out``                         -3010.5          16
+any ingress to ``in_hdr_ready``                     -504.0           17
+any ingress to ``in_beat_ready``                    -223.6           17
+==================================================  ===============  ===============
+
+st-5 and st-6 both passed 16 of 17 items, with ``limits`` failing with
+the same message (review row E3). The 42 runs of st-7 passed on both
+binaries, and their logs are identical apart from run time and source
+path, every ``bench:`` line included. Every path of the table is now at
+or under commit b9b05ca. The flops of the switch alone into
+``out_beat_valid`` and ``beat_out`` (-4726.4 and -4635.6 ps, against
+-4690.4 and -4599.9 on b9b05ca) still end in the 257 load enables of the
+beat port register, which the mapping leaves unbuffered. No buffered
+mapping, synthesis of the whole block or placement was run.

@@ -163,3 +163,16 @@ dd-5,d2d_port alone through Yosys and OpenSTA without wires on commits 61ce3f9 a
 md-5,make model on commit 7c6ca3b with writes from the sibling dropped (seven runs; no error; 965.8 s on two threads; messages_resets3 46.6 million states in 349 s at 2.1 GB),,,,,,,,models.rst
 md-6,messages model of commit 7c6ca3b with one setting changed (DROP_RETURNS_TAG false fails counts drain; DONE_WAITS_FOR_DROP false fails a stale acknowledgement at the sibling),,,,,,,,models.rst
 md-7,make model on commit 0290c45 with messages_resets3 run without dropped writes (seven runs; no error; 866.0 s on two threads; messages_resets3 34.0 million states in 255 s at 1.6 GB; tracker_pipeline 298 s),,,,,,,,models.rst
+tr-5,bench of commit cef73a3 with the tracker repairs (16 of 17; test=limits as before),,,,,,,,repairs.rst
+tr-6,ack_bursts seeds 1 to 64 of 60 bursts on the RTL of commits 61ce3f9 and 9ca2a4c (13 of 64 miss the bound before at worst 11 cycles; none after at worst 7),,,,,,,,repairs.rst
+tt-2,bench of commit a9a68ad with the tracker retimed (16 of 17; test=limits as before; 42 seed runs identical to tt-1),,,,,,,,repairs.rst
+st-3,bench of commit 22bc425 with the switch's head flags registered (16 of 17; test=limits as before; 42 seed runs identical to st-1),,,,,,,,repairs.rst
+st-6,bench of commit 4754a24 with the beat head flags from flops and the data grant copies (16 of 17; test=limits as before; 42 seed runs identical to st-5),,,,,,,,repairs.rst
+rv-1,seed sweep of the review of the four repairs on the RTL of commit 77a149c (560 runs of unrouted_resets resets ordering reset_lengths and ack_bursts; all pass),,,,,,,,design_review.rst
+rv-4,review case of a read behind a dropped write (read waits until the write leaves the posted queue; review row G1),,,,,,,,design_review.rst
+pre-4,bench of the merged repairs (commit 2752e91; RTL as d7f768c; 16 of 17; test=limits as before),,,,,,,,repairs.rst
+sd-3,179 seed runs on pre-4's binary (all pass; worst release 7 cycles in ack_bursts seeds 28 and 49),,,,,,,,repairs.rst
+rb-3 place,placement of commit d7f768c (176035 cells; trackers from the queue heads' decoded epochs and ingress 1 to the switch's grant; stopped),-175.7,-127859.0,,,,23231,176035,repairs.rst
+sdc-1,tree stage of rb-2's netlist with the flow SDC of commit a8b970c (setup -56.3 ps as rb-2; hold repair at the cap of 9212 buffers; report stopped after 35 minutes),,,,,,,,repairs.rst
+pre-5,bench of commit 5c6d47a (16 of 17; test=limits as before; review row G1 cases pass),,,,,,,,repairs.rst
+pre-6,bench of commit 7dd44a6 (16 of 17; test=limits as before),,,,,,,,repairs.rst

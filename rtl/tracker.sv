@@ -212,12 +212,10 @@ module tracker
   logic [COUNT_W-1:0][EPOCHS-1:0] count_bits;
   logic [EPOCHS/8-1:0]  held_high;
   logic [7:0]           held_low;
-  logic [COUNT_W-1:0]   held_class;
-  logic [COUNT_W-1:0]   held_count;
   logic [EPOCH_W-1:0]   load_epoch;
+  logic [EPOCH_W-1:0]   lowered_epoch;
   logic [SEGMENTS-1:0][COUNT_W-1:0] port_lowered;
   logic [SEGMENTS-1:0]  port_lowering;
-  logic                 held_under;
   logic [COUNT_W-1:0]   arrive_class_n;
   logic [COUNT_W-1:0]   arrive_lowered_n;
   logic                 arrive_under_n;
@@ -332,7 +330,6 @@ module tracker
     logic [ENTRY_W-1:0]                  head_entry;
     logic [ENTRY_W:0]                    next_entry;
     logic                                head_needs;
-    logic                                kept_needs;
     logic [QUEUE_W-1:0]                  head;
     logic [QUEUE_W-1:0]                  head_after;
     logic [QUEUE_W-1:0]                  tail;
@@ -443,27 +440,49 @@ module tracker
     // out of the queue's sum and joins the total at its last adder.
     logic [QUEUE_DEPTH:0] lowered;
 
-    assign port_lowering[p] = port_live[p] && !arrive_needs && ack_epoch == load_epoch;
-    assign lowered[0]       = port_valid && !head_needs && head_entry[EPOCH_W-1:0] == load_epoch;
+    assign port_lowering[p] = port_live[p] && !arrive_needs && ack_epoch == lowered_epoch;
+    assign lowered[0]       = port_valid && !head_needs && head_entry[EPOCH_W-1:0] == lowered_epoch;
 
     for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : ring_lowered
       logic [QUEUE_W-1:0] offset;
       assign offset         = (QUEUE_W'(j) >= head) ? QUEUE_W'(j) - head : QUEUE_W'(j + QUEUE_DEPTH) - head;
       assign lowered[j + 1] = offset != '0 && (QUEUE_W+1)'(offset) < count
-                           && !entries[j][ENTRY_W] && entries[j][EPOCH_W-1:0] == load_epoch;
+                           && !entries[j][ENTRY_W] && entries[j][EPOCH_W-1:0] == lowered_epoch;
     end
 
     assign port_lowered[p] = COUNT_W'(count_four(lowered[3:0]) + count_four({2'b00, lowered[QUEUE_DEPTH:4]}));
 
-    // Both outcomes of the store are formed ahead of it, and so are both
-    // candidates for a kept entry of a count of seven or more
-    assign kept_needs   = port_done[p] ? (count > (QUEUE_W+1)'(1) && entries[head_after][ENTRY_W])
-                                       : (count != '0 && head_needs);
+    // Both outcomes of the store are formed ahead of it
     assign count_kept   = count - (QUEUE_W+1)'(port_done[p]);
     assign count_stored = count_kept + 1'b1;
     assign count_next   = store ? count_stored : count_kept;
-    assign port_waiting[p] = store ? (count_kept != '0 || arrive_needs)
-                                   : (count_kept > (QUEUE_W+1)'(1) || kept_needs);
+
+    // The hold reads the two take bits of this port in its last gates
+    // instead of the wide store and done nets. At most one of them is set,
+    // and a done head implies a queued entry. Each candidate includes the
+    // kept entry of a count of seven or more.
+    logic live_store;
+    logic head_dropped;
+    logic wait_stored;
+    logic wait_kept;
+    logic wait_done_stored;
+    logic wait_done_kept;
+    logic wait_head_taken;
+    logic wait_arrive_taken;
+    logic wait_untaken;
+
+    assign live_store        = port_live[p] && !arrive_last;
+    assign head_dropped      = port_valid && head_zero;
+    assign wait_stored       = count != '0 || arrive_needs;
+    assign wait_kept         = count > (QUEUE_W+1)'(1) || (count != '0 && head_needs);
+    assign wait_done_stored  = count > (QUEUE_W+1)'(1) || arrive_needs;
+    assign wait_done_kept    = count > (QUEUE_W+1)'(2) || (count > (QUEUE_W+1)'(1) && entries[head_after][ENTRY_W]);
+    assign wait_head_taken   = live_store ? wait_done_stored : wait_done_kept;
+    assign wait_arrive_taken = head_dropped ? wait_done_kept : wait_kept;
+    assign wait_untaken      = head_dropped ? wait_head_taken : (live_store ? wait_stored : wait_kept);
+    assign port_waiting[p]   = taken[HEADS+p] ? wait_head_taken
+                             : taken[p]       ? wait_arrive_taken
+                             :                  wait_untaken;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -699,6 +718,17 @@ module tracker
   assign taken_mask = (head_remaining == '0) ? next_mask : head_remaining;
   assign taken_pick = (head_remaining == '0) ? next_pick : remaining_pick;
 
+  // Both outcomes of the hold are formed ahead of the concentrator's take
+  logic remote_hold_drained;
+  logic remote_hold_kept;
+  logic remote_hold_taken;
+  logic remote_hold_untaken;
+
+  assign remote_hold_drained = remote_count_kept > 3'd2;
+  assign remote_hold_kept    = remote_count_kept >= 3'd2;
+  assign remote_hold_taken   = (head_remaining == '0) ? remote_hold_drained : remote_hold_kept;
+  assign remote_hold_untaken = (slot_dropped && head_remaining == '0) ? remote_hold_drained : remote_hold_kept;
+
   always_ff @(posedge clk) begin
     if (!rst_n || link_flip) begin
       remote_count <= '0;
@@ -707,7 +737,7 @@ module tracker
       remote_hold  <= rst_n == 1'b0;
     end else begin
       remote_count <= remote_count_next;
-      remote_hold  <= remote_drain ? (remote_count_kept > 3'd2) : (remote_count_kept >= 3'd2);
+      remote_hold  <= slot_taken ? remote_hold_taken : remote_hold_untaken;
       if (remote_drain) begin
         remote_head <= remote_head_after;
       end
@@ -751,13 +781,13 @@ module tracker
     assign offset = 2'(i) - remote_head;
     assign mask   = (offset == '0) ? head_mask : remote_masks[i];
     for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : slot
-      assign same[k] = remote_epochs[i][k] == load_epoch;
+      assign same[k] = remote_epochs[i][k] == lowered_epoch;
     end
     assign remote_lowered[i] = (3'(offset) < remote_count) ? (mask & ~remote_needs[i] & same) : '0;
   end
 
   for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : arriving_slot
-    assign remote_lowered[REMOTE_DEPTH][k] = slot_arrive[k] && !slot_needs[k] && slot_arrive_epoch[k] == load_epoch;
+    assign remote_lowered[REMOTE_DEPTH][k] = slot_arrive[k] && !slot_needs[k] && slot_arrive_epoch[k] == lowered_epoch;
   end
 
   weft_clock_gate u_remote_gate (
@@ -868,6 +898,7 @@ module tracker
   logic [SOURCES-1:0]    source_closing;
   logic                  conc_open;
   logic                  conc_closing;
+  logic                  conc_row;
 
   assign open_after          = advance ? current_epoch : open_epoch;
   assign closing_after       = advance ? open_epoch : closing_epoch;
@@ -883,6 +914,7 @@ module tracker
   assign conc_open    = sweep_go ? (sweep_epoch == open_after) : ((taken & source_open) != '0);
   assign conc_closing = closing_valid_after && !conc_open
                      && (sweep_go ? (sweep_epoch == closing_after) : ((taken & source_closing) != '0));
+  assign conc_row     = conc_valid && !conc_open && !conc_closing;
 
   // --------------------------------------------------------------------------
   // Update register
@@ -901,7 +933,7 @@ module tracker
     end else begin
       path_open    <= conc_valid && conc_open;
       path_closing <= conc_valid && conc_closing;
-      path_row     <= conc_valid && !conc_open && !conc_closing;
+      path_row     <= conc_row;
     end
   end
 
@@ -909,7 +941,14 @@ module tracker
   // register's wide fan-out. The copy has no reset, so that synthesis keeps
   // it apart, and the count array is held in reset meanwhile.
   always_ff @(posedge clk) begin
-    load_row <= conc_valid && !conc_open && !conc_closing;
+    load_row <= conc_row;
+  end
+
+  // The compares against the entries that lowered a count take their own
+  // register of the load epoch, which keeps their 48 loads off the load
+  // decode and the row register's epoch
+  always_ff @(posedge clk) begin
+    lowered_epoch <= conc_row ? conc_epoch : ((rst_n && advance) ? open_epoch : closing_epoch);
   end
 
   always_ff @(posedge clk) begin
@@ -1248,7 +1287,6 @@ module tracker
   logic [COUNT_W-1:0] load_class;
   logic               load_under;
   logic [COUNT_W-1:0] lowered_total;
-  logic [COUNT_W-1:0] held_lowered;
 
   // The row register and the settled closing row give exact counts. A zero
   // total of the row register clears the count in the cycle of the row read,
@@ -1297,10 +1335,6 @@ module tracker
   assign arrivals_lowered = count_four(port_lowering) + count_four(remote_lowered[REMOTE_DEPTH]);
   assign all_lowered      = (DECREMENT_W+1)'(stored_total) + (DECREMENT_W+1)'(arrivals_lowered);
   assign lowered_total    = (all_lowered >= (DECREMENT_W+1)'(MANY)) ? MANY : all_lowered[COUNT_W-1:0];
-
-  assign held_count = (held_class == MANY)           ? MANY
-                    : (held_lowered >= held_class)   ? '0
-                    :                                  held_class - held_lowered;
 
   // --------------------------------------------------------------------------
   // Arrival decode
@@ -1366,10 +1400,34 @@ module tracker
   end
 
   always_ff @(posedge clk) begin
-    held_low     <= load_low;
-    held_class   <= load_class;
-    held_lowered <= lowered_total;
-    held_under   <= load_under;
+    held_low <= load_low;
+  end
+
+  // Held load
+  // Each quarter of the count array takes its own copy of the held load,
+  // written only by loads of its own epochs, so the subtract of the lowered
+  // total drives 32 counts. A copy is read only after a load of its quarter.
+  localparam int QUARTERS = 4;
+
+  logic [QUARTERS-1:0][COUNT_W-1:0] held_class;
+  logic [QUARTERS-1:0][COUNT_W-1:0] held_lowered;
+  logic [QUARTERS-1:0]              held_under;
+  logic [QUARTERS-1:0][COUNT_W-1:0] held_count;
+
+  for (genvar q = 0; q < QUARTERS; q++) begin : held_quarter
+    localparam int GROUPS = EPOCHS / 8 / QUARTERS;
+
+    always_ff @(posedge clk) begin
+      if (load_high[q*GROUPS +: GROUPS] != '0) begin
+        held_class[q]   <= load_class;
+        held_lowered[q] <= lowered_total;
+        held_under[q]   <= load_under;
+      end
+    end
+
+    assign held_count[q] = (held_class[q] == MANY)            ? MANY
+                         : (held_lowered[q] >= held_class[q]) ? '0
+                         :                                      held_class[q] - held_lowered[q];
   end
 
   // The port and slot paths take their own inverted copy of the held load,
@@ -1411,6 +1469,8 @@ module tracker
   // A zero count is final until the epoch opens again, so the zero flag is
   // the decoded count and loads never touch it.
   for (genvar e = 0; e < EPOCHS; e++) begin : epoch_state
+    localparam int QUARTER = e / (EPOCHS / QUARTERS);
+
     logic               opening;
     logic               direct_hit;
     logic               load_hit;
@@ -1430,7 +1490,7 @@ module tracker
     // A load can miss arrivals after its row read, so it only lowers the
     // count. After an underflow it also raises it, because the acknowledgement
     // without a count lowered the count but clamped at its own counter.
-    assign base = (load_hit && (held_under || held_count < count)) ? held_count : count;
+    assign base = (load_hit && (held_under[QUARTER] || held_count[QUARTER] < count)) ? held_count[QUARTER] : count;
 
     always_comb begin
       if (count == '0 || direct_hit) begin

@@ -762,3 +762,68 @@ commit 916ba04 but still above commit b9b05ca. The OR terms of the drop
 pop in ``beat_pop`` and ``posted_pop`` are unchanged, since removing them
 in a trial gained nothing. No buffered mapping, synthesis of the whole
 block or placement was run.
+
+A second retiming of the same logic followed (commit a46bd6b, runs tt-7 to
+tt-14). In the unit netlist of commit 7dd44a6 the subtract of the lowered
+total from the held class still drove all 128 counts through one net per
+bit, the 48 compares against the load epoch shared the load epoch's mux
+(70 loads), and both port holds took the rank's result through the done
+and store nets of the port queues (48 loads). The held class, lowered
+total and underflow bit are now kept once for each quarter of the count
+array and written only by loads of that quarter's 32 epochs. The compares
+read their own register of the load epoch. ``port_waiting`` and
+``remote_hold`` are selected last by the take bits, from candidates formed
+ahead of the rank.
+
+=====  ==============================================================
+Run    What ran
+=====  ==============================================================
+tt-7   bench of commit 7dd44a6
+tt-8   tt-5's synthesis and timing on the retimed RTL, both mappings
+tt-9   a trial that formed the load epoch copy behind two register
+       copies instead, rejected (``held_lowered`` at -2022.5 ps and
+       -609.2 ps)
+tt-10  tt-3's seeds on tt-7's binary
+tt-11  bench of the retimed RTL
+tt-12  tt-3's seeds on tt-11's binary
+tt-13  the retimed tracker and that of commit 7dd44a6 side by side, as
+       tt-6, segments 0 and 3, seeds 1 to 3, and two mutants
+tt-14  tt-5 and tt-8 again with ABC delay targets of 950 and 1050 ps
+=====  ==============================================================
+
+The table gives the worst slack in tt-5 and tt-8, in ps, from the decoded
+port index except in the last two rows, which take any start point.
+Columns A to C use the dd-5 method on commits b9b05ca, 7dd44a6 and
+a46bd6b, and columns D to F the same with ABC's buffering.
+
+=====================  =======  =======  =======  =======  =======  =======
+Endpoint               A        B        C        D        E        F
+=====================  =======  =======  =======  =======  =======  =======
+``written_hit``        -189.0   -190.1   -195.9   7.6      -86.4    -90.0
+``row_hit``            -189.3   -107.4   -239.4   12.9     -47.7    -84.9
+``path_open``          -245.9   -131.4   -221.4   -19.5    -9.8     -58.6
+``remote_hold``        -247.1   -295.7   -387.3   -59.0    -125.8   -148.7
+``ack_hold[0]``        -680.9   -836.6   -474.6   -119.4   -256.4   -144.0
+slot epoch group       -564.0   -576.1   -1030.4  -133.8   -186.5   -206.2
+update decrement       -472.3   -370.9   -435.6   -177.1   -266.3   -259.9
+macro ``raddr``        -269.9   -167.4   -342.6   -63.3    -83.5    -181.7
+``held_lowered``       none     -61.3    -69.7    none     -63.1    -45.2
+``held_lowered``, any  none     -1600.4  -1241.5  none     -523.9   -507.7
+count array, any       -781.1   -2318.0  -887.6   -274.1   -411.3   -396.0
+=====================  =======  =======  =======  =======  =======  =======
+
+tt-7 and tt-11 gave 16 of 17, and ``limits`` fails on both with the same
+message (review row E3). The 42 seed runs of tt-10 and tt-12 give
+identical logs apart from run time, last ``bench:`` lines included. tt-13
+found no output difference. A mutant that read the wrong quarter's copy
+was found within 40 cycles, and one that dropped the kept entry's flag
+when an arrival is taken beside a dropped head was found in four of eight
+seeds.
+
+Not done: the rank's own logic is unchanged, yet its paths into
+``written_hit``, ``row_hit``, ``path_open`` and ``raddr`` moved by up to
+175 ps between mappings of B and C, and ``remote_hold`` and the slot epoch
+group remain above commit b9b05ca in both mappings. ABC gave identical
+netlists for all three delay targets in tt-14, so the spread of one
+mapping cannot be measured that way. Neither synthesis nor placement of
+the whole block was run on the retimed RTL.

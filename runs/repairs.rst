@@ -789,6 +789,8 @@ tt-12  tt-3's seeds on tt-11's binary
 tt-13  the retimed tracker and that of commit 7dd44a6 side by side, as
        tt-6, segments 0 and 3, seeds 1 to 3, and two mutants
 tt-14  tt-5 and tt-8 again with ABC delay targets of 950 and 1050 ps
+tt-15  tt-8 on a trial without either hold change
+tt-16  tt-8 on a trial with the port hold change only
 =====  ==============================================================
 
 The table gives the worst slack in tt-5 and tt-8, in ps, from the decoded
@@ -825,5 +827,10 @@ Not done: the rank's own logic is unchanged, yet its paths into
 175 ps between mappings of B and C, and ``remote_hold`` and the slot epoch
 group remain above commit b9b05ca in both mappings. ABC gave identical
 netlists for all three delay targets in tt-14, so the spread of one
-mapping cannot be measured that way. Neither synthesis nor placement of
+mapping cannot be measured that way. The two trials show it instead.
+Without either hold change (tt-15), ``remote_hold`` reached -189.6 and
+-62.1 ps and ``ack_hold[0]`` fell back to -926.2 and -222.1 ps. With the
+port hold change alone (tt-16), ``ack_hold[0]`` reached -496.1 and
+-80.9 ps, yet ``remote_hold``, whose logic was then that of commit
+7dd44a6, fell to -699.9 and -183.5 ps. Neither synthesis nor placement of
 the whole block was run on the retimed RTL.

@@ -426,7 +426,10 @@ epoch whose zero flag is set, and stops at the first closed epoch whose flag
 is clear or at the open epoch. This is a rotating find-first over the 128
 flags, starting at oldest(t), and it is fixed at one cycle. The oldest-open
 pointers of the four segments and their current epochs (56 bits) are
-broadcast to the four hold queues, where each window registers them.
+broadcast to the four hold queues, where each window registers them. Each
+retire unit loads a second copy of its pointer for its own tracker, whose
+rank and pending tests read it, so that the broadcast does not drive the
+tracker's logic.
 
 6 Hold queue
 ============

@@ -9,7 +9,8 @@ module retire
   input  logic                 rst_n,
   input  logic [EPOCHS-1:0]    zero_flags,
   input  logic [EPOCH_W-1:0]   current_epoch,
-  output logic [EPOCH_W-1:0]   oldest
+  output logic [EPOCH_W-1:0]   oldest,
+  output logic [EPOCH_W-1:0]   tracker_oldest
 );
 
   localparam int LEVELS = EPOCH_W + 1;
@@ -76,5 +77,20 @@ module retire
       oldest <= tree[LEVELS].nodes.index[0][EPOCH_W-1:0];
     end
   end
+
+  // Own copy for the segment's tracker, kept inverted so that synthesis
+  // does not merge it with the broadcast register. It sits by the tracker's
+  // rank instead of driving the broadcast across the block.
+  logic [EPOCH_W-1:0] tracker_oldest_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tracker_oldest_n <= '1;
+    end else begin
+      tracker_oldest_n <= ~tree[LEVELS].nodes.index[0][EPOCH_W-1:0];
+    end
+  end
+
+  assign tracker_oldest = ~tracker_oldest_n;
 
 endmodule

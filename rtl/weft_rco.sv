@@ -452,6 +452,7 @@ module weft_rco (
   logic [27:0]       vector;
   logic [27:0]       current;
   logic [27:0]       oldest;
+  logic [27:0]       tracker_oldest;
   logic              generation;
   logic [3:0]        advance;
   logic              link_flip;
@@ -1061,7 +1062,7 @@ module weft_rco (
     .advance           (advance[0]),
     .link_flip         (link_flip),
     .sibling_clear     (quiet_end),
-    .oldest            (oldest[6:0]),
+    .oldest            (tracker_oldest[6:0]),
     .close_ready       (close_ready[0]),
     .force_close       (force_close[0]),
     .zero_flags        (zero_flags[0]),
@@ -1089,7 +1090,7 @@ module weft_rco (
     .advance           (advance[1]),
     .link_flip         (link_flip),
     .sibling_clear     (quiet_end),
-    .oldest            (oldest[13:7]),
+    .oldest            (tracker_oldest[13:7]),
     .close_ready       (close_ready[1]),
     .force_close       (force_close[1]),
     .zero_flags        (zero_flags[1]),
@@ -1117,7 +1118,7 @@ module weft_rco (
     .advance           (advance[2]),
     .link_flip         (link_flip),
     .sibling_clear     (quiet_end),
-    .oldest            (oldest[20:14]),
+    .oldest            (tracker_oldest[20:14]),
     .close_ready       (close_ready[2]),
     .force_close       (force_close[2]),
     .zero_flags        (zero_flags[2]),
@@ -1145,7 +1146,7 @@ module weft_rco (
     .advance           (advance[3]),
     .link_flip         (link_flip),
     .sibling_clear     (quiet_end),
-    .oldest            (oldest[27:21]),
+    .oldest            (tracker_oldest[27:21]),
     .close_ready       (close_ready[3]),
     .force_close       (force_close[3]),
     .zero_flags        (zero_flags[3]),
@@ -1153,35 +1154,39 @@ module weft_rco (
   );
 
   retire u_retire0 (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .zero_flags    (zero_flags[0]),
-    .current_epoch (current[6:0]),
-    .oldest        (oldest[6:0])
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .zero_flags     (zero_flags[0]),
+    .current_epoch  (current[6:0]),
+    .oldest         (oldest[6:0]),
+    .tracker_oldest (tracker_oldest[6:0])
   );
 
   retire u_retire1 (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .zero_flags    (zero_flags[1]),
-    .current_epoch (current[13:7]),
-    .oldest        (oldest[13:7])
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .zero_flags     (zero_flags[1]),
+    .current_epoch  (current[13:7]),
+    .oldest         (oldest[13:7]),
+    .tracker_oldest (tracker_oldest[13:7])
   );
 
   retire u_retire2 (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .zero_flags    (zero_flags[2]),
-    .current_epoch (current[20:14]),
-    .oldest        (oldest[20:14])
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .zero_flags     (zero_flags[2]),
+    .current_epoch  (current[20:14]),
+    .oldest         (oldest[20:14]),
+    .tracker_oldest (tracker_oldest[20:14])
   );
 
   retire u_retire3 (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .zero_flags    (zero_flags[3]),
-    .current_epoch (current[27:21]),
-    .oldest        (oldest[27:21])
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .zero_flags     (zero_flags[3]),
+    .current_epoch  (current[27:21]),
+    .oldest         (oldest[27:21]),
+    .tracker_oldest (tracker_oldest[27:21])
   );
 
   // --------------------------------------------------------------------------

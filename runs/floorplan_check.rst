@@ -68,3 +68,9 @@ The floorplan rules on rb-2's placed database (RTL of commit b9b05ca, run
 fc-rb2) passed 18 rules with status 0. Utilization read 64.8% of the L's
 core and printed OPEN, being listed in the pending list. The chains held
 27,420 scan flops, none off a chain.
+
+On rb-4's placed database (RTL of commit 3912a34, run fc-rb4) the rules
+passed 18 with status 0. Utilization read 68.0% of the L's core and printed
+OPEN, being listed. The eight chains held 27,721 scan flops, none off a
+chain, with lengths 3,813 to 3,814 on the core root and 1,025 on the d2d
+root.

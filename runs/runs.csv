@@ -176,3 +176,9 @@ rb-3 place,placement of commit d7f768c (176035 cells; trackers from the queue he
 sdc-1,tree stage of rb-2's netlist with the flow SDC of commit a8b970c (setup -56.3 ps as rb-2; hold repair at the cap of 9212 buffers; report stopped after 35 minutes),,,,,,,,repairs.rst
 pre-5,bench of commit 5c6d47a (16 of 17; test=limits as before; review row G1 cases pass),,,,,,,,repairs.rst
 pre-6,bench of commit 7dd44a6 (16 of 17; test=limits as before),,,,,,,,repairs.rst
+pre-7,bench of commit 3912a34 (16 of 17; test=limits as before; runs take 45 s in all),,,,,,,,repairs.rst
+rb-4 place,placement of commit 3912a34 (177988 cells; start utilization 64.6%; trial route without overflow at 40.9%; trackers and retire to tracker fail; stopped),-216.6,-231694.0,,0,,23279,177988,repairs.rst
+gs-3,gate-level runs of rb-4's synthesized netlist (11 of 13 items; test=limits fails as at RTL; final netlist absent),,,,,,,,repairs.rst
+fc-rb4,floorplan rules on rb-4's placed database (18 pass; utilization 68.0% open; status 0),,,,,,,,floorplan_check.rst
+tt-place,placement of commit a46bd6b (177840 cells; retire 3 to tracker 3 worst),-164.3,-129148.9,,,,,177840,repairs.rst
+ret-1,bench of commit 3b99ce4 (16 of 17; test=limits as before; 42 seed runs identical to tt-12),,,,,,,,repairs.rst

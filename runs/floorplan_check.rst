@@ -74,3 +74,8 @@ passed 18 with status 0. Utilization read 68.0% of the L's core and printed
 OPEN, being listed. The eight chains held 27,721 scan flops, none off a
 chain, with lengths 3,813 to 3,814 on the core root and 1,025 on the d2d
 root.
+
+On rb-5's placed database (RTL of commit 675b2c2, run fc-rb5) the rules
+passed 18 with status 0, utilization again 68.0% of the L's core and OPEN
+as listed. The chains held 3,833 to 3,834 flops on the core root and 1,025
+on the d2d root, none off a chain.

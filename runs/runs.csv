@@ -182,3 +182,7 @@ gs-3,gate-level runs of rb-4's synthesized netlist (11 of 13 items; test=limits 
 fc-rb4,floorplan rules on rb-4's placed database (18 pass; utilization 68.0% open; status 0),,,,,,,,floorplan_check.rst
 tt-place,placement of commit a46bd6b (177840 cells; retire 3 to tracker 3 worst),-164.3,-129148.9,,,,,177840,repairs.rst
 ret-1,bench of commit 3b99ce4 (16 of 17; test=limits as before; 42 seed runs identical to tt-12),,,,,,,,repairs.rst
+rb-5 place,placement of commit 675b2c2 (179706 cells; start utilization 65.0%; trackers' rank worst),-218.0,-165009.3,,,,23463,179706,repairs.rst
+gs-4,gate-level runs of rb-5's synthesized netlist (11 of 13 items; test=limits fails as at RTL; final netlist absent),,,,,,,,repairs.rst
+fc-rb5,floorplan rules on rb-5's placed database (18 pass; utilization 68.0% open; status 0),,,,,,,,floorplan_check.rst
+hm-1,hold endpoints at FF before hold repair by clock and unit pair (21143; segment inputs into the ingresses about 9600 of them),,,,,,,,repairs.rst

@@ -28,117 +28,135 @@ over the L, without cell outlines.
 The block is **not signed off**. Each figure below names its run, whose
 record in `runs/` gives its commit.
 
-The RTL of commit b9b05ca carries the repairs of ordering across link
+The RTL of commit 675b2c2 carries the repairs of ordering across link
 resets, handshake liveness, release rate and bound, and the underflow
 count (run records Repairs of ordering, liveness and rate, Link-reset
-handshake and ordering, and Exact counts to six), and starts the trackers'
-arrival logic from registered epoch decodes and copies (same record,
-section 7). Its bench passes every run but `limits` (review row E3, a
-listed miss), and 95 runs of seven tests over further seeds pass with the
-worst release 6 cycles after the last acknowledgement (pre-3).
+handshake and ordering, and Exact counts to six). A write from the sibling
+that no window takes is now dropped and its foreign tag returned, the
+message port takes the sibling's acknowledgements at the egress rate, a
+load of an outstanding count leaves out the acknowledgements that already
+lowered it, and a link-reset message handled as this die queues its own
+gets one answer (same record, sections 8 to 10). The tracker, the switch
+and the retire units were then retimed without a change at any port
+(sections 10 and 11). The bench passes every run but `limits` (review row
+E3, a listed miss, ret-1), and 179 seed runs of nine tests pass with the
+worst release 7 cycles after the last acknowledgement (sd-3, on the RTL
+before the retiming; each retiming left every bench line of 42 seed runs
+unchanged).
 
-No layout of this RTL has been finished or judged by `signoff`. Rebuild
-rb-2 of commit b9b05ca placed the block at -105.0 ps with 1,173 failing
-endpoints (rb-1, one timing change earlier: -220.4 ps and 1,885), its
-tree stage left -56.3 ps on 516 endpoints, and its repair at global route
-ended at -66.6 ps of setup and -42.9 ps of hold, with global-route
-parasitics (record Repairs of ordering, liveness and rate, section 7).
-Its detailed routing was running at this landing. Where the table below
-has no layout figure of the current RTL, it gives the earlier RTL (commit
-a773a47, flow of commit 66c43d9): the full sign-off run so-5 on the final database of drt-17
-after ECO eco-12 gave **SIGNOFF OPEN** with 24 checks passing and nothing
-failing off the pending list, the own checks own-5 passed but for the
-start utilization, and the hand-off views ho-5 were built and read back.
-Those databases were on an earlier build machine and are not at hand.
+No layout of this RTL has been finished or judged by `signoff`. Placement
+judged each step of the repairs and the retiming (record Repairs, section
+11, ideal clocks at SS): rb-2 (commit b9b05ca) -105.0 ps on 1,173
+endpoints, rb-3 (the repairs merged) -175.7 ps on 3,493, rb-4 (retimed
+once) -216.6 ps on 2,812, and tt-place (the tracker retimed again) -164.3
+ps on 2,306, each time inside the trackers. rb-5 (commit 675b2c2, in which
+each tracker has its own copy of the oldest-open pointer) placed at -218.0
+ps on 2,560 endpoints: the pointer paths are down to 31 endpoints at -28.3
+ps, and the trackers' rank, from the queue heads' decoded epochs through
+the flag look-ups to the acknowledgement hold, is the limit (tracker 1
+-218.0 ps, tracker 3 -203.2 ps). Its tree stage was running at this
+landing.
+The build machine was replaced between sessions, and rb-2's databases
+(commit b9b05ca, detailed routing not finished) were lost with it. Where
+the table below has no layout figure of the current RTL, it gives the
+earlier RTL (commit a773a47, flow of commit 66c43d9): the full sign-off
+run so-5 on the final database of drt-17 after ECO eco-12 gave **SIGNOFF
+OPEN** with 24 checks passing and nothing failing off the pending list,
+the own checks own-5 passed but for the start utilization, and the
+hand-off views ho-5 were built and read back. Those databases were on an
+earlier build machine and are not at hand. No ECO script or patch of an
+earlier layout is kept outside the flow: `make eco` (threshold-voltage
+swaps on the routed database) is part of every rebuild.
 
 Closed on the current RTL:
 - Ordering across link resets: a write for the sibling is counted at
   whichever egress it leaves, so a change of DIE_LINK no longer keeps the
-  link quiet. A write from the sibling sent back to it no longer holds the
-  done. The sibling counters clear when the quiet state ends, not at the
-  generation flip. After a `clk_d2d` reset the link-reset message leaves
-  first (review row E8). Each has a bench case that failed on the earlier
-  RTL (record Link-reset handshake and ordering).
+  link quiet. The sibling counters clear when the quiet state ends, not
+  at the generation flip. After a `clk_d2d` reset the link-reset message
+  leaves first (review row E8). A write from the sibling that no window
+  takes is dropped like an unsupported request and its foreign tag
+  returned, so no count waits for it on either die and nothing passes it
+  (sb-3; a core reset in mid-traffic with the sibling writing, sd-3). Each
+  has a bench case that failed on the earlier RTL (records Link-reset
+  handshake and ordering, and Repairs, section 8).
 - Release bound under load: every acknowledgement port stops while a
   tracker holds a backlog, `d2d_rx_ready` is paced by the cost of the
-  received messages (review row E9), and outstanding counts are exact up
-  to six, so four epochs acknowledged together keep the bound (review row
-  E10, worst 6 cycles, int-2).
+  received messages (review row E9), outstanding counts are exact up to
+  six (review row E10), and a load no longer puts back acknowledgements
+  that wait in the queues, so acknowledgements held for hundreds of
+  cycles and returned together keep the bound (tr-6, sd-3, worst 7
+  cycles).
+- The message port takes one acknowledgement message per `clk_d2d`
+  cycle when each carries one tag, so a sibling that acknowledges one
+  write a cycle is served at 1.00 a cycle (dd-4).
+- A link-reset message handled in the cycle in which this die queues its
+  own link-reset message or reply gets that message as its only answer
+  (dd-4).
 - Completions leave a hold queue one a cycle, and completion-only traffic
   takes one header and one beat a cycle on every segment (hq-2).
 - `ERRORS[23:16]` counts every acknowledgement without a count in the four
-  cases of the config run (tr-2).
-- The Murphi models follow the link-reset handshake as built and the
-  3-bit outstanding counts, and `make model` ends without an error in all
-  seven runs (md-1); each new rule's property fails with the rule switched
-  off (md-3).
-- The synthesized netlist of rb-2 passes every gate-level run but `limits`
-  from all four start states (gs-2).
+  cases of the config run (tr-2), and no longer counts a message slot that
+  arrives in the cycle of its epoch's load (tr-5).
+- The Murphi models follow the link-reset handshake as built, the 3-bit
+  outstanding counts and the dropped writes, and `make model` ends
+  without an error in all seven runs (md-7); each new rule's property
+  fails with the rule switched off (md-3, md-6).
 - The own clock check compares each tracker regfile clock pin with its
   scheduled offset within 10 ps, and fails on a wrong schedule (own-sk1).
 
 Open, each with its reason:
 - Review row E3 is a listed miss: with `d2d_tx_ready` held low and 16
   acknowledgement messages queued, the `limits` run releases none of eight
-  completions between segments in 3,340 cycles (pre-3, and gs-2 at gate
-  level). The hub keeps a sibling in reset from holding `d2d_tx_ready`
-  (integration notes, section 7.2). Three attempts are recorded in its
-  pending row.
+  completions between segments in 3,340 cycles (pre-7). The hub keeps a
+  sibling in reset from holding `d2d_tx_ready` (integration notes,
+  section 7.2). Three attempts are recorded in its pending row.
 - While `limits` fails, the coverage and mutant checks judge nothing. On
   commit 631a6a1, before that case, they reached 99.81% of lines and
   99.52% of branches, and 29 of 30 and 20 of 20 mutants (rn-2, rn-3).
   Survivors 24, 92 and 105 of an earlier tracker have no case that shows
-  them. The directed cases of counts of three now exercise exact counts,
-  so the stored seven-or-more path is reached only by the cases of review
-  row E10 and the message cases.
-- Layout of the current RTL: rb-2 was in detailed routing at this
-  landing. Setup repair at global route reached -19.8 ps, and the capped
-  hold repair that followed gave back setup through chains of delay cells
-  on input paths and on the receive FIFO's words (-66.6 ps), while 185 ps
-  of hold misses remained (-42.9 ps worst). The words' cells answer a
-  `scan_clk` hold check that the flow SDC makes with the test controls
-  free and no sign-off mode makes; the input cells exceed every check on
-  the repaired database by over 100 ps, for a reason not yet found. The ECO stage, the final
-  netlist's gate-level runs, the sign-off run, the own checks and the
-  hand-off views wait for that layout.
+  them.
+- Layout of the current RTL: rb-5 misses setup by 218.0 ps at placement in
+the trackers' rank, where every retiming so far has moved the worst path
+between the flag look-ups, the rank and the holds without shortening it;
+its tree stage and the rest of the flow are still to run. The delay cells that rb-2's hold
+  repair put on the receive FIFO's words answer a `scan_clk` hold check of
+  the flow SDC, and the cells on input paths exceeded every check on
+  rb-2's repaired database by over 100 ps for a reason not yet found. An
+  exception that kept `scan_clk` out of every D pin was tried and taken
+  out again, because sign-off's shift mode times those pins (sdc-1). The
+  ECO stage, the final netlist's gate-level runs, the sign-off run, the
+  own checks and the hand-off views wait for the layout.
 - Tracker regfile clock offsets (-20 ps read, -30 ps write, each within
   10 ps): no tree built so far lands every pin within the tolerance. At
   rb-2's tree stage three of eight pins were 11.1 to 21.5 ps late
   (pending row `clock_offsets`).
-- Start utilization: 63.3% of the L (rb-2) against the plan's 53%, and
-  64.8% of the L's core after placement against the floorplan rule's
-  53% +- 7 points, listed as `floorplan_utilization` so that the rule
-  prints OPEN in CI (fc-rb2). The
-  exact counts and the message copies added about 2,900 um2 of cells to
-  the 54.8% of the earlier RTL (own-5). Of three synthesis attempts on the
-  earlier RTL, flat synthesis reached 52.7% (util-flat), but the flow's
-  scripts name hierarchical instances.
-- Weaknesses of the current RTL, each in specification section 18:
-  one tracker's
-  backlog stops every acknowledgement port; a write from the sibling that
-  misses every window is sent back with a foreign tag that is never
-  returned, and one tagged after this die's link-reset message can let a
-  completion pass it if the sibling's done comes first (integration notes,
-  section 7.3); the walk of the closed rows at the end of the quiet state
-  suspends the bound for up to 126 cycles; the completion credit loop has
-  no spare cycle for a bridge that presents a CplD's first beat late; the
-  release-bound argument of section 11 does not cover flagged entries
-  dropped one a cycle or the always-urgent message slot. The tracker
-  pipeline model saturates the 3-bit count only with one destination, and
-  reaches a zero flag set by a row read only with a 2-bit count (model
-  notes, section 2). Two RTL comments lag the design (the d2d port's
-  note on when the sibling clears the counts of dropped foreign tags, and
-  the tracker's note on acknowledgements at the generation flip); they
-  wait for the end of the layout, because any change to the RTL files
-  restarts the flow from synthesis.
-- Size: 170,897 standard cells after synthesis (rb-2) against the plan's
+- Start utilization: 65.0% at the start of placement and 68.0% of the core after it (rb-5, fc-rb5) of the L against the plan's 53%, listed as
+  `floorplan_utilization` and `start_utilization`. The exact counts, the
+  message copies and the repairs added cells to the 54.8% of the earlier
+  RTL (own-5). Of three synthesis attempts on the earlier RTL, flat
+  synthesis reached 52.7% (util-flat), but the flow's scripts name
+  hierarchical instances.
+- Weaknesses of the current RTL, each in specification section 18: one
+  tracker's backlog stops every acknowledgement port; the walk of the
+  closed rows at the end of the quiet state suspends the bound for up to
+  126 cycles; the completion credit loop has no spare cycle for a bridge
+  that presents a CplD's first beat late; the release-bound argument of
+  section 11 is not a proof and does not cover flagged entries dropped one
+  a cycle or the always-urgent message slot. The tracker pipeline model
+  saturates the 3-bit count only with one destination, and reaches a zero
+  flag set by a row read only with a 2-bit count (model notes, section
+  2); no model run takes a dropped write through a third reset; the
+  tracker pipeline run takes 298 s, at the five-minute limit (md-7).
+- Size: 179,706 standard cells after synthesis (rb-5) against the plan's
   50,000 instances; specification section 2 gives the excess by unit.
 - Machine: on the earlier RTL the detailed router needed 47.8 GB at 8
   threads with a swap file on the 47 GiB machine (drt-17), and `make
   signoff` took about 7 hours (rel-1 stages and so-5), over the six-hour
-  aim. On the current RTL the tree stage took 48.8 minutes and the
-  repair at global route 2 hours 48 minutes (rb-2), so a rebuild from
-  synthesis no longer fits one session.
+  aim. On rb-2 the tree stage took 48.8 minutes and the repair at global
+  route 2 hours 48 minutes, so a rebuild from synthesis does not fit one
+  session.
+- The bench's runs take 45 s in all, over the 40 s that the sign-off
+  command notes as its aim (pre-7, ret-1).
 - Release 1.0 has not been cut.
 
 ## Targets and results
@@ -146,26 +164,28 @@ Open, each with its reason:
 The table compares the specification's targets with the latest measured
 figure and the run that gave it. Rows of runs so-5, own-5, ho-5, drt-17
 and fn-8 belong to the earlier RTL of commit a773a47 (flow of commit
-66c43d9), and no layout of the current RTL has been judged. `runs/signoff.csv`
+66c43d9), rows of rb-2 to commit b9b05ca, before the repairs of sections 8
+to 10 of the record Repairs, and no layout of the current RTL has been
+judged. `runs/signoff.csv`
 is written by `signoff run --record` (so-5).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Payload per segment | 32 GB/s | 32.00 GB/s | pre-3 (`workload`) |
-| Bench runs | all pass | 16 of 17 items (`limits` fails, review row E3, listed miss) | pre-3 |
-| Gate-level runs | all pass | synthesized netlist: 11 of 13 items (`limits`, as at RTL; final netlist not built) | gs-2 |
-| Release after the last acknowledgement | 8 cycles (16 after a message) | worst 6 cycles over 95 seed runs and the directed cases | pre-3 |
+| Payload per segment | 32 GB/s | 32.00 GB/s | ret-1 (`workload`) |
+| Bench runs | all pass | 16 of 17 items (`limits` fails, review row E3, listed miss) | ret-1 |
+| Gate-level runs | all pass | synthesized netlist: 11 of 13 items (`limits`, as at RTL; final netlist not built) | gs-4 |
+| Release after the last acknowledgement | 8 cycles (16 after a message) | worst 7 cycles over 179 seed runs and the directed cases | sd-3 |
 | Coverage, lines and branches | 90% | not judged while `limits` fails; 99.81% of lines, 99.52% of branches on commit 631a6a1 | rn-2 |
 | Mutants, all and control | 85% | not judged while `limits` fails; 29 of 30, 20 of 20 on commit 631a6a1 | rn-3 |
-| Synthesized cells | about 50,000 instances planned | 170,897 | rb-2 |
+| Synthesized cells | about 50,000 instances planned | 179,706 | rb-5 |
 | Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | rb-2 |
-| Starting utilization of the L | 53% | 63.3% | rb-2 |
-| Setup at SS | 0 ps | -66.6 ps after the repair at global route (current RTL); +0.6 ps signed off on the earlier RTL | rb-2, so-5 |
-| Hold at SS, TT and FF, both modes | 0 ps | -42.9 ps (FF) after the repair at global route (current RTL); +0.14 ps (FF) signed off on the earlier RTL | rb-2, so-5 |
+| Starting utilization of the L | 53% | 65.0% | rb-5 |
+| Setup at SS | 0 ps | -218.0 ps at placement with ideal clocks (current RTL); -66.6 ps after the repair at global route on commit b9b05ca; +0.6 ps signed off on the earlier RTL | rb-5, rb-2, so-5 |
+| Hold at SS, TT and FF, both modes | 0 ps | not measured on the current RTL; -42.9 ps (FF) after the repair at global route on commit b9b05ca; +0.14 ps (FF) signed off on the earlier RTL | rb-2, so-5 |
 | Slew and capacitance | 320 ps | no pin over at any corner, earlier RTL | so-5 |
-| clk_core skew outside offsets | 80 ps | 54.2 ps at the tree stage (current RTL); 64.2 ps routed on the earlier RTL | rb-2, own-5 |
-| clk_core insertion delay | 350 ps | 314.8 ps at the tree stage (current RTL); 332.4 ps routed on the earlier RTL | rb-2, own-5 |
-| Tracker regfile clock offsets (read -20 ps, write -30 ps) | within 10 ps of the skew schedule | three of eight pins 11.1 to 21.5 ps off at the tree stage, all late; routed figure not measured | rb-2 |
+| clk_core skew outside offsets | 80 ps | 54.2 ps at the tree stage of commit b9b05ca; 64.2 ps routed on the earlier RTL | rb-2, own-5 |
+| clk_core insertion delay | 350 ps | 314.8 ps at the tree stage of commit b9b05ca; 332.4 ps routed on the earlier RTL | rb-2, own-5 |
+| Tracker regfile clock offsets (read -20 ps, write -30 ps) | within 10 ps of the skew schedule | three of eight pins 11.1 to 21.5 ps off at the tree stage of commit b9b05ca, all late; routed figure not measured | rb-2 |
 | clk_core port registers' skew | 50 ps | 24.2 ps at most (SS, TT and FF), earlier RTL | so-5 |
 | Clock-pin slew at TT | 60 ps | 45.9 ps, earlier RTL | so-5 |
 | Gray pointers of the message FIFOs | 150 ps bit to bit, delay under 888.9 ps | 32.7 ps bit to bit, worst delay 198.9 ps against 888.9 ps, earlier RTL | own-5 |
@@ -174,8 +194,8 @@ is written by `signoff run --record` (so-5).
 | Layout against netlist | match | passes, earlier RTL | so-5 |
 | Router violations | none | 0 at the router's end; routing check passes (6 of 6), earlier RTL | drt-17, so-5 |
 | Power at the workload | | 82.60 mW at TT (regfiles at 1.5 mW each, estimate), earlier RTL | so-5 |
-| Hold buffers | under 8% of cell area | 6.85%, earlier RTL; 9,212 buffers at the tree stage and 8,202 more at global route on the current RTL | own-5, rb-2 |
-| SLVT share of instances | at most 35% | 17.91% routed on the earlier RTL; 28.2% after synthesis of the current RTL | own-5, rb-2 |
+| Hold buffers | under 8% of cell area | 6.85%, earlier RTL; 9,212 buffers at the tree stage and 8,202 more at global route on commit b9b05ca | own-5, rb-2 |
+| SLVT share of instances | at most 35% | 17.91% routed on the earlier RTL; 24.3% after synthesis of the current RTL | own-5, rb-5 |
 | Full sign-off | SIGNOFF PASS | not run on the current RTL; SIGNOFF OPEN, 24 checks pass, on the earlier RTL | so-5 |
 
 ## Use

@@ -26,8 +26,8 @@ that are still open, and waits in its own segment's hold queue until every
 epoch in its vector has retired. Memory reads are switched without a tag.
 
 The block is one flat level with 12 two-port register-file macros, planned
-at about 50,000 placed instances. Synthesis counts 144,440 standard cells
-(run synth-11), 2.9 times the plan, for the reasons given in section 2.
+at about 50,000 placed instances. Synthesis counts 179,706 standard cells
+(run rb-5), 3.6 times the plan, for the reasons given in section 2.
 Each segment accepts one header, one beat and one acknowledgement per
 cycle, which is 32 GB/s of payload per segment (section 12). The ports, formats and registers are given in the interface
 specification, weft-rco Interface.
@@ -110,8 +110,9 @@ total               50,000  124,947           25,261
 The concentrator rules of section 4.1 came after synth-10 and add about
 4,600 cells to each tracker, 18 look-ups of a 128-wide flag vector in
 place of 4 (run synth-11: 144,440 cells and 25,396 flops in all). The 3-bit
-count of section 4.4 adds 128 flops and four more look-ups to each
-tracker, and has not been synthesized yet.
+counts of section 4.4, the registered decodes and copies of section 4.1 and
+the later repairs bring the block to 179,706 cells and 28,061 flops (run
+rb-5).
 
 The window depth is the one size parameter of the RTL. It was set to the
 lowest depth of its range (section 6.2), because every depth from 8 to 24
@@ -1304,7 +1305,7 @@ README.
   plan's 53% (rb-1), mostly for the concentrator's flag look-ups and the
   exact counts of section 4.4. The outline is set at the die-area goal of
   246 um.
-* The block is about 3.5 times the planned instance count (section 2), mostly
+* The block is about 3.6 times the planned instance count (section 2), mostly
   in flip-flops and selection logic of the switch, the trackers and the
   message FIFOs.
 * The longest paths after the clock tree run from the ingress beat counters

@@ -1295,14 +1295,13 @@ README.
   but without source queues, so it does not check the RTL's own concentrator
   timing or its dropped updates. It keeps a 2-bit count that each load
   replaces, not the 3-bit count of section 4.4.
-* At placement with ideal clocks (run rb-1, RTL of commit 08b10dd) setup
-  misses by 220.4 ps on 1,885 endpoints, nearly all inside the trackers:
-  from the message slot's flag look-up into the underflow report (since
-  registered in two steps), from the port registers' tags through the rank
-  to ``ack_hold`` (-120.6 ps), and from the tags into the row decrement
-  (-108.2 ps).
-* The cells fill 62.8% of the L at the start of placement against the
-  plan's 53% (rb-1), mostly for the concentrator's flag look-ups and the
+* At placement with ideal clocks (run rb-5, RTL of commit 675b2c2) setup
+  misses by 218.0 ps on 2,560 endpoints, 2,173 of them inside the
+  trackers: from a queue head's decoded epoch through the flag look-up of
+  section 4.1 and the rank to ``ack_hold`` and the row register, with the
+  look-up and the rank in one cycle.
+* The cells fill 65.0% of the L at the start of placement against the
+  plan's 53% (rb-5), mostly for the concentrator's flag look-ups and the
   exact counts of section 4.4. The outline is set at the die-area goal of
   246 um.
 * The block is about 3.6 times the planned instance count (section 2), mostly

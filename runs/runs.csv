@@ -186,3 +186,5 @@ rb-5 place,placement of commit 675b2c2 (179706 cells; start utilization 65.0%; t
 gs-4,gate-level runs of rb-5's synthesized netlist (11 of 13 items; test=limits fails as at RTL; final netlist absent),,,,,,,,repairs.rst
 fc-rb5,floorplan rules on rb-5's placed database (18 pass; utilization 68.0% open; status 0),,,,,,,,floorplan_check.rst
 hm-1,hold endpoints at FF before hold repair by clock and unit pair (21143; segment inputs into the ingresses about 9600 of them),,,,,,,,repairs.rst
+rb-5 cts,tree stage of rb-5 (insertion 264.1 to 335.9 ps; skew 71.8 ps; three of eight tracker pins more than 10 ps late; hold repair at the cap of 10010 buffers with 51 endpoints left; 58.7 min),-121.1,-162021.7,-26.0,,,,,repairs.rst
+hx-1,tree stage of rb-5's placement with a delay cell after each of the 1636 segment input ports (17794 hold endpoints under the margin against 19610; hold repair at the cap of 10091 buffers),,,,,,,,repairs.rst

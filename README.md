@@ -54,8 +54,10 @@ each tracker has its own copy of the oldest-open pointer) placed at -218.0
 ps on 2,560 endpoints: the pointer paths are down to 31 endpoints at -28.3
 ps, and the trackers' rank, from the queue heads' decoded epochs through
 the flag look-ups to the acknowledgement hold, is the limit (tracker 1
--218.0 ps, tracker 3 -203.2 ps). Its tree stage was running at this
-landing.
+-218.0 ps, tracker 3 -203.2 ps). Its tree stage (58.7 minutes) left
+-121.1 ps on 3,155 endpoints after setup repair and -26.0 ps of hold on 51
+endpoints at FF after the hold repair stopped at its cap of 10,010
+buffers; global routing was running at this landing.
 The build machine was replaced between sessions, and rb-2's databases
 (commit b9b05ca, detailed routing not finished) were lost with it. Where
 the table below has no layout figure of the current RTL, it gives the
@@ -128,7 +130,7 @@ its tree stage and the rest of the flow are still to run. The delay cells that r
   own checks and the hand-off views wait for the layout.
 - Tracker regfile clock offsets (-20 ps read, -30 ps write, each within
   10 ps): no tree built so far lands every pin within the tolerance. At
-  rb-2's tree stage three of eight pins were 11.1 to 21.5 ps late
+  rb-5's tree stage three of eight pins were 10.8 to 18.2 ps late
   (pending row `clock_offsets`).
 - Start utilization: 65.0% at the start of placement and 68.0% of the core after it (rb-5, fc-rb5) of the L against the plan's 53%, listed as
   `floorplan_utilization` and `start_utilization`. The exact counts, the
@@ -180,12 +182,12 @@ is written by `signoff run --record` (so-5).
 | Synthesized cells | about 50,000 instances planned | 179,706 | rb-5 |
 | Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | rb-2 |
 | Starting utilization of the L | 53% | 65.0% | rb-5 |
-| Setup at SS | 0 ps | -218.0 ps at placement with ideal clocks (current RTL); -66.6 ps after the repair at global route on commit b9b05ca; +0.6 ps signed off on the earlier RTL | rb-5, rb-2, so-5 |
-| Hold at SS, TT and FF, both modes | 0 ps | not measured on the current RTL; -42.9 ps (FF) after the repair at global route on commit b9b05ca; +0.14 ps (FF) signed off on the earlier RTL | rb-2, so-5 |
+| Setup at SS | 0 ps | -121.1 ps after the tree stage's repair (current RTL); -66.6 ps after the repair at global route on commit b9b05ca; +0.6 ps signed off on the earlier RTL | rb-5, rb-2, so-5 |
+| Hold at SS, TT and FF, both modes | 0 ps | -26.0 ps (FF) on 51 endpoints after the tree stage's capped repair (current RTL); -42.9 ps (FF) after the repair at global route on commit b9b05ca; +0.14 ps (FF) signed off on the earlier RTL | rb-5, rb-2, so-5 |
 | Slew and capacitance | 320 ps | no pin over at any corner, earlier RTL | so-5 |
-| clk_core skew outside offsets | 80 ps | 54.2 ps at the tree stage of commit b9b05ca; 64.2 ps routed on the earlier RTL | rb-2, own-5 |
-| clk_core insertion delay | 350 ps | 314.8 ps at the tree stage of commit b9b05ca; 332.4 ps routed on the earlier RTL | rb-2, own-5 |
-| Tracker regfile clock offsets (read -20 ps, write -30 ps) | within 10 ps of the skew schedule | three of eight pins 11.1 to 21.5 ps off at the tree stage of commit b9b05ca, all late; routed figure not measured | rb-2 |
+| clk_core skew outside offsets | 80 ps | 71.8 ps at the tree stage (current RTL); 54.2 ps at the tree stage of commit b9b05ca; 64.2 ps routed on the earlier RTL | rb-5, rb-2, own-5 |
+| clk_core insertion delay | 350 ps | 335.9 ps at the tree stage (current RTL); 314.8 ps at the tree stage of commit b9b05ca; 332.4 ps routed on the earlier RTL | rb-5, rb-2, own-5 |
+| Tracker regfile clock offsets (read -20 ps, write -30 ps) | within 10 ps of the skew schedule | three of eight pins 10.8 to 18.2 ps late at the tree stage (current RTL); three of eight 11.1 to 21.5 ps late on commit b9b05ca; routed figure not measured | rb-5, rb-2 |
 | clk_core port registers' skew | 50 ps | 24.2 ps at most (SS, TT and FF), earlier RTL | so-5 |
 | Clock-pin slew at TT | 60 ps | 45.9 ps, earlier RTL | so-5 |
 | Gray pointers of the message FIFOs | 150 ps bit to bit, delay under 888.9 ps | 32.7 ps bit to bit, worst delay 198.9 ps against 888.9 ps, earlier RTL | own-5 |
@@ -194,7 +196,7 @@ is written by `signoff run --record` (so-5).
 | Layout against netlist | match | passes, earlier RTL | so-5 |
 | Router violations | none | 0 at the router's end; routing check passes (6 of 6), earlier RTL | drt-17, so-5 |
 | Power at the workload | | 82.60 mW at TT (regfiles at 1.5 mW each, estimate), earlier RTL | so-5 |
-| Hold buffers | under 8% of cell area | 6.85%, earlier RTL; 9,212 buffers at the tree stage and 8,202 more at global route on commit b9b05ca | own-5, rb-2 |
+| Hold buffers | under 8% of cell area | 6.85%, earlier RTL; 10,010 buffers at the tree stage of the current RTL, at the flow's cap; 9,212 buffers at the tree stage and 8,202 more at global route on commit b9b05ca | own-5, rb-5, rb-2 |
 | SLVT share of instances | at most 35% | 17.91% routed on the earlier RTL; 24.3% after synthesis of the current RTL | own-5, rb-5 |
 | Full sign-off | SIGNOFF PASS | not run on the current RTL; SIGNOFF OPEN, 24 checks pass, on the earlier RTL | so-5 |
 

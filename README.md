@@ -117,17 +117,22 @@ Open, each with its reason:
   99.52% of branches, and 29 of 30 and 20 of 20 mutants (rn-2, rn-3).
   Survivors 24, 92 and 105 of an earlier tracker have no case that shows
   them.
-- Layout of the current RTL: rb-5 misses setup by 218.0 ps at placement in
-the trackers' rank, where every retiming so far has moved the worst path
-between the flag look-ups, the rank and the holds without shortening it;
-its tree stage and the rest of the flow are still to run. The delay cells that rb-2's hold
-  repair put on the receive FIFO's words answer a `scan_clk` hold check of
-  the flow SDC, and the cells on input paths exceeded every check on
-  rb-2's repaired database by over 100 ps for a reason not yet found. An
+- Layout of the current RTL: rb-5 misses setup by 218.0 ps at placement
+  and by 121.1 ps after the tree stage, in the trackers' rank, where each
+  retiming so far has moved the worst path between the flag look-ups, the
+  rank and the holds without shortening it (a third attempt, on branch
+  `tracker-rank`, registers the queue heads' flags a cycle ahead and has
+  not been placed; its unit figures are worse on the port paths). Hold
+  repair at the tree stage stops at the flow's cap of 5% of the instances:
+  about 4,150 of the endpoints are segment inputs into the ingress
+  registers (hm-1), and a delay cell per input port freed little of the
+  cap (hx-1). The delay cells that rb-2's hold repair put on the receive
+  FIFO's words answer a `scan_clk` hold check of the flow SDC. An
   exception that kept `scan_clk` out of every D pin was tried and taken
   out again, because sign-off's shift mode times those pins (sdc-1). The
-  ECO stage, the final netlist's gate-level runs, the sign-off run, the
-  own checks and the hand-off views wait for the layout.
+  repair at global route, detailed routing, the ECO stage, the final
+  netlist's gate-level runs, the sign-off run, the own checks and the
+  hand-off views wait for the layout.
 - Tracker regfile clock offsets (-20 ps read, -30 ps write, each within
   10 ps): no tree built so far lands every pin within the tolerance. At
   rb-5's tree stage three of eight pins were 10.8 to 18.2 ps late
@@ -155,8 +160,8 @@ its tree stage and the rest of the flow are still to run. The delay cells that r
   threads with a swap file on the 47 GiB machine (drt-17), and `make
   signoff` took about 7 hours (rel-1 stages and so-5), over the six-hour
   aim. On rb-2 the tree stage took 48.8 minutes and the repair at global
-  route 2 hours 48 minutes, so a rebuild from synthesis does not fit one
-  session.
+  route 2 hours 48 minutes, and rb-5's tree stage took 58.7 minutes, so a
+  rebuild from synthesis does not fit one session.
 - The bench's runs take 45 s in all, over the 40 s that the sign-off
   command notes as its aim (pre-7, ret-1).
 - Release 1.0 has not been cut.

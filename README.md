@@ -12,7 +12,7 @@ two-port register-file macros in an L-shaped outline.
 
 ![placed weft_rco](runs/placed.png)
 
-The picture is the placed database of run rb-2 (RTL of commit b9b05ca):
+The picture is the placed database of run rb-5 (RTL of commit 675b2c2):
 standard cells in green, the twelve regfiles, and the notch for the
 die-to-die adapter in the northeast, kept free of cells, wires and straps.
 

@@ -255,10 +255,11 @@ the trackers at the centre, so the wire from each segment's pins is taken in
 the port cycle and the concentrator starts from flip-flops beside it. Beside
 each copy the tracker registers the epoch decoded for the flag lookups, an
 inverted copy of the epoch for the age order and the pending test, another
-for the epoch matches between arrivals (section 4.4), and an inverted copy
-of the decoded low three bits for the count array's arrival decrements, so
-that none of them loads the port register and the flag lookups keep half
-the load of the decoded epoch. Each
+for the epoch matches between arrivals (section 4.4), and three more copies
+of the decoded low three bits: one for the count array's arrival
+decrements and one each for the zero and seven-or-more lookups that the
+rank reads. None of them loads the port register, and each lookup that the
+rank reads starts from its own copy. Each
 kept acknowledgement lowers its epoch's outstanding count in the cycle its
 register is valid (section 4.4). Its row update is then served by the
 concentrator, or waits for it in a source queue of five entries for its

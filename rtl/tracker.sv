@@ -226,6 +226,7 @@ module tracker
   logic [7:0]           direct_low;
   logic [ARRIVALS-1:0][COUNT_W-1:0] arrive_size;
   logic [EPOCH_W-1:0]   open_span;
+  logic                 open_wrapped;
   logic                 load_row;
   logic [EPOCH_W-1:0]   update_epoch;
   logic                 row_zero_next;
@@ -268,9 +269,29 @@ module tracker
     end
   end
 
+  // The zero and seven-or-more look-ups ahead of the concentrator's rank
+  // take their own copies of the low index, so that each copy drives one
+  // look-up without a buffer tree. Both copies have a reset and the zero
+  // copy is inverted, so that synthesis keeps them apart from the port
+  // registers and the decrements' copy. A high bit drives one gate of each
+  // look-up, so the high part is shared.
+  logic [SEGMENTS-1:0][7:0]               zero_index_n;
+  logic [SEGMENTS-1:0][7:0]               many_index;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < SEGMENTS; p++) begin
+      if (!rst_n) begin
+        zero_index_n[p] <= '1;
+        many_index[p]   <= '0;
+      end else begin
+        zero_index_n[p] <= ~index_of(ack_in_tag[p][TAG_EPOCH_LSB +: EPOCH_W]);
+        many_index[p]   <= index_of(ack_in_tag[p][TAG_EPOCH_LSB +: EPOCH_W]);
+      end
+    end
+  end
+
   // The count array's arrival decrements take their own inverted copy of
-  // the low index, which halves the load on the look-up copy at the head of
-  // the concentrator's path
+  // the low index, which halves the load on the count look-ups' copy
   always_ff @(posedge clk) begin
     for (int p = 0; p < SEGMENTS; p++) begin
       count_index_n[p] <= ~index_of(ack_in_tag[p][TAG_EPOCH_LSB +: EPOCH_W]);
@@ -344,6 +365,7 @@ module tracker
     logic [EPOCHS/8-1:0]                 head_group;
     logic [7:0]                          head_index;
     logic [COUNT_W-1:0]                  arrive_count;
+    logic                                arrive_zero;
     logic                                arrive_held;
     logic                                arrive_many;
     logic                                arrive_needs;
@@ -372,6 +394,8 @@ module tracker
     for (genvar b = 0; b < COUNT_W; b++) begin : count_lookup
       assign arrive_count[b] = flag_lookup(arrive_group, arrive_index, count_bits[b]);
     end
+    assign arrive_zero     = flag_lookup(arrive_group, ~zero_index_n[p], zero_flags);
+    assign arrive_many     = flag_lookup(arrive_group, many_index[p], many_flags);
     assign head_zero       = flag_lookup(head_group, head_index, zero_flags);
     assign age_epoch       = ~age_epoch_n[p];
     assign arrive_urgent   = arrive_many && age_epoch != open_epoch;
@@ -381,9 +405,12 @@ module tracker
     // or of a zero count, has no count whatever its row holds. It is counted
     // as an underflow here and never reaches a row, since rows of unused
     // epochs keep their power-up contents and finished rows keep a stale
-    // total.
-    assign arrive_pending = EPOCH_W'(age_epoch - oldest) <= open_span;
-    assign arrive_void    = arrive_count == '0 || !arrive_pending;
+    // total. The window can wrap, so each bound is compared apart and the
+    // wrap picks the result, which keeps the subtraction of the window span
+    // off the rank.
+    assign arrive_pending = open_wrapped ? (age_epoch >= oldest || age_epoch <= open_epoch)
+                                         : (age_epoch >= oldest && age_epoch <= open_epoch);
+    assign arrive_void    = arrive_zero || !arrive_pending;
     assign port_live[p]   = arrive && !arrive_void;
 
     // An acknowledgement that brings an exact count to zero is not stored,
@@ -397,11 +424,10 @@ module tracker
     // compare with the held count. Both outcomes of the base against the
     // arrival's own number are formed ahead of the lookup.
     assign arrive_held    = (held_high & arrive_group) != '0 && (held_low & arrive_index) != '0;
-    assign arrive_many    = arrive_count == MANY;
     assign arrive_needs   = arrive_held ? (arrive_held_many && (arrive_many || arrive_held_under)) : arrive_many;
     assign arrive_take    = arrive_held && (arrive_held_under || arrive_held_count < arrive_count);
     assign arrive_fits    = arrive_take ? (arrive_held_count <= arrive_size[p]) : (arrive_count <= arrive_size[p]);
-    assign arrive_emptied = arrive_count == '0 || (!arrive_needs && arrive_fits);
+    assign arrive_emptied = arrive_zero || (!arrive_needs && arrive_fits);
     assign arrive_update  = load_row && update_epoch == ack_epoch;
     assign arrive_last    = arrive_emptied || (arrive_update && row_zero_next);
 
@@ -814,7 +840,8 @@ module tracker
   logic                                   conc_valid;
   logic [EPOCH_W-1:0]                     conc_epoch;
 
-  assign open_span = open_epoch - oldest;
+  assign open_span    = open_epoch - oldest;
+  assign open_wrapped = open_epoch < oldest;
 
   assign source_valid[SLOT]  = remote_stored && !link_flip && !slot_dropped && !sweep_active;
   assign source_epoch[SLOT]  = slot_epoch;

@@ -16,10 +16,13 @@ source $::env(FASTROUTE_TCL)
 # Three settings with M4 to M7 at 0.10 to 0.20 then all routed without
 # overflow (runs grt-9a to grt-9c, global route record); the one below cut
 # M2's demand by a quarter against grt-5, used the least wire, and gave the
-# best setup and hold slack at the start of the repair stage.
+# best setup and hold slack at the start of the repair stage. On rb-5's
+# tree stage that setting overflowed 1,789 edges, all in the southwest
+# 60 um of the core, where the segment ports' hold buffers brought the
+# cells to 84% of the area; M4 to M7 then give up no capacity (grt-20).
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4-M7 0.10
+set_global_routing_layer_adjustment M4-M7 0.0
 
 # Clock nets on M5 to M7, the layer on which the tree stage estimates them
 # (flow/cts.tcl). On cts-11's database this moved the latest register 19.7

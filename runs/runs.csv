@@ -188,3 +188,6 @@ fc-rb5,floorplan rules on rb-5's placed database (18 pass; utilization 68.0% ope
 hm-1,hold endpoints at FF before hold repair by clock and unit pair (21143; segment inputs into the ingresses about 9600 of them),,,,,,,,repairs.rst
 rb-5 cts,tree stage of rb-5 (insertion 264.1 to 335.9 ps; skew 71.8 ps; three of eight tracker pins more than 10 ps late; hold repair at the cap of 10010 buffers with 51 endpoints left; 58.7 min),-121.1,-162021.7,-26.0,,,,,repairs.rst
 hx-1,tree stage of rb-5's placement with a delay cell after each of the 1636 segment input ports (17794 hold endpoints under the margin against 19610; hold repair at the cap of 10091 buffers),,,,,,,,repairs.rst
+grt-19,global route of rb-5's tree stage (GRT-0116: 1789 overflowing edges in the southwest corner; M4 to M7 adjustment 0.10),,,,1789,,,,repairs.rst
+grt-20,global route of rb-5's tree stage with M4 to M7 adjustment 0.0 (no overflow; 2013087 um; setup and hold at the start of its repair),-160.8,-195410.7,-19.2,0,,,,repairs.rst
+tl-place,placement of commit 3a05d19 (tracker look-ups from own index copies; 183762 cells; SLVT 25.1%),-136.2,-80143.2,,0,,23961,183762,repairs.rst

@@ -96,6 +96,42 @@ module tracker
                + (DECREMENT_W'(bits[2]) + DECREMENT_W'(bits[3]));
   endfunction
 
+  // Entries that lowered a count are summed in thermometer code (bit k set
+  // when the sum is above k), saturated at seven. A merge of two such codes
+  // is two gates deep, where a binary sum ripples.
+  localparam int TALLY_W = 7;
+
+  typedef logic [TALLY_W-1:0] tally_t;
+
+  function automatic tally_t tally_sum(input tally_t first, input tally_t second);
+    logic [TALLY_W:0] x;
+    logic [TALLY_W:0] y;
+    x = {first, 1'b1};
+    y = {second, 1'b1};
+    tally_sum = '0;
+    for (int k = 1; k <= TALLY_W; k++) begin
+      for (int i = 0; i <= k; i++) begin
+        tally_sum[k-1] = tally_sum[k-1] | (x[i] & y[k-i]);
+      end
+    end
+  endfunction
+
+  function automatic tally_t tally_four(input logic [3:0] bits);
+    tally_four = tally_sum(tally_sum(tally_t'(bits[0]), tally_t'(bits[1])),
+                           tally_sum(tally_t'(bits[2]), tally_t'(bits[3])));
+  endfunction
+
+  function automatic logic [COUNT_W-1:0] tally_count(input tally_t tally);
+    logic [TALLY_W:0] above;
+    above = {1'b0, tally};
+    tally_count = '0;
+    for (int k = 0; k < TALLY_W; k++) begin
+      if (above[k] && !above[k+1]) begin
+        tally_count = tally_count | COUNT_W'(k + 1);
+      end
+    end
+  endfunction
+
   // First waiting slot of a message, the slots that share its epoch and
   // their number
   function automatic logic [EPOCH_W+MESSAGE_SLOTS+DECREMENT_W-1:0] slot_pick(
@@ -171,6 +207,22 @@ module tracker
     lowered_status = {under != '0, &zero, total_class};
   endfunction
 
+  // Zero test of the lowered row alone, away from the class sum
+  function automatic logic lowered_zero(
+    input row_t       row,
+    input decrement_t decrement,
+    input logic       clear
+  );
+    lowered_zero = 1'b1;
+    for (int d = 0; d < SEGMENTS; d++) begin
+      if (!(clear && d == SEGMENT)) begin
+        lowered_zero = lowered_zero
+                    && row[d][COUNTER_W-1:DECREMENT_W] == '0
+                    && row[d][DECREMENT_W-1:0] <= decrement[d];
+      end
+    end
+  endfunction
+
   // Epoch decoded in two one-hot parts, eight epochs to a group
   function automatic logic [EPOCHS/8-1:0] group_of(input logic [EPOCH_W-1:0] epoch);
     group_of = (EPOCHS/8)'(1) << epoch[EPOCH_W-1:3];
@@ -214,7 +266,8 @@ module tracker
   logic [7:0]           held_low;
   logic [EPOCH_W-1:0]   load_epoch;
   logic [EPOCH_W-1:0]   lowered_epoch;
-  logic [SEGMENTS-1:0][COUNT_W-1:0] port_lowered;
+  logic [EPOCH_W-1:0]   lowered_epoch_n;
+  tally_t [SEGMENTS-1:0] port_lowered;
   logic [SEGMENTS-1:0]  port_lowering;
   logic [COUNT_W-1:0]   arrive_class_n;
   logic [COUNT_W-1:0]   arrive_lowered_n;
@@ -327,7 +380,7 @@ module tracker
   logic [SEGMENTS-1:0]                  head_live;
   logic [SEGMENTS-1:0]                  port_done;
   logic [SEGMENTS-1:0]                  port_live;
-  logic [SEGMENTS-1:0]                  port_waiting;
+  logic [1:0][SEGMENTS-1:0]             port_waiting;
   logic [SEGMENTS-1:0]                  port_underflow;
 
   // Every stored arrival is written into a ring that never moves, and the
@@ -463,7 +516,7 @@ module tracker
 
     // Entries of the load's epoch that lowered its count when they arrived.
     // The arrival in the port register ends in the lookups, so it is kept
-    // out of the queue's sum and joins the total at its last adder.
+    // out of the queue's sum and joins the total at its last merge.
     logic [QUEUE_DEPTH:0] lowered;
 
     assign port_lowering[p] = port_live[p] && !arrive_needs && ack_epoch == lowered_epoch;
@@ -476,7 +529,7 @@ module tracker
                            && !entries[j][ENTRY_W] && entries[j][EPOCH_W-1:0] == lowered_epoch;
     end
 
-    assign port_lowered[p] = COUNT_W'(count_four(lowered[3:0]) + count_four({2'b00, lowered[QUEUE_DEPTH:4]}));
+    assign port_lowered[p] = tally_sum(tally_four(lowered[3:0]), tally_four({2'b00, lowered[QUEUE_DEPTH:4]}));
 
     // Both outcomes of the store are formed ahead of it
     assign count_kept   = count - (QUEUE_W+1)'(port_done[p]);
@@ -487,28 +540,33 @@ module tracker
     // instead of the wide store and done nets. At most one of them is set,
     // and a done head implies a queued entry. Each candidate includes the
     // kept entry of a count of seven or more.
-    logic live_store;
-    logic head_dropped;
-    logic wait_stored;
-    logic wait_kept;
-    logic wait_done_stored;
-    logic wait_done_kept;
-    logic wait_head_taken;
-    logic wait_arrive_taken;
-    logic wait_untaken;
+    logic [1:0] live_store;
+    logic       head_dropped;
+    logic       wait_stored;
+    logic       wait_kept;
+    logic       wait_done_stored;
+    logic       wait_done_kept;
+    logic [1:0] wait_head_taken;
+    logic       wait_arrive_taken;
+    logic [1:0] wait_untaken;
 
-    assign live_store        = port_live[p] && !arrive_last;
     assign head_dropped      = port_valid && head_zero;
     assign wait_stored       = count != '0 || arrive_needs;
     assign wait_kept         = count > (QUEUE_W+1)'(1) || (count != '0 && head_needs);
     assign wait_done_stored  = count > (QUEUE_W+1)'(1) || arrive_needs;
     assign wait_done_kept    = count > (QUEUE_W+1)'(2) || (count > (QUEUE_W+1)'(1) && entries[head_after][ENTRY_W]);
-    assign wait_head_taken   = live_store ? wait_done_stored : wait_done_kept;
     assign wait_arrive_taken = head_dropped ? wait_done_kept : wait_kept;
-    assign wait_untaken      = head_dropped ? wait_head_taken : (live_store ? wait_stored : wait_kept);
-    assign port_waiting[p]   = taken[HEADS+p] ? wait_head_taken
-                             : taken[p]       ? wait_arrive_taken
-                             :                  wait_untaken;
+
+    // One outcome for each result of the row register's zero test, which
+    // picks between them in the hold's last gate
+    for (genvar z = 0; z < 2; z++) begin : row_outcome
+      assign live_store[z]      = port_live[p] && !arrive_emptied && !(z == 1 && arrive_update);
+      assign wait_head_taken[z] = live_store[z] ? wait_done_stored : wait_done_kept;
+      assign wait_untaken[z]    = head_dropped ? wait_head_taken[z] : (live_store[z] ? wait_stored : wait_kept);
+      assign port_waiting[z][p] = taken[HEADS+p] ? wait_head_taken[z]
+                                : taken[p]       ? wait_arrive_taken
+                                :                  wait_untaken[z];
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -561,7 +619,7 @@ module tracker
     if (!rst_n) begin
       ack_hold <= '1;
     end else begin
-      ack_hold <= {SEGMENTS{port_waiting != '0}};
+      ack_hold <= {SEGMENTS{row_zero_next ? port_waiting[1] != '0 : port_waiting[0] != '0}};
     end
   end
 
@@ -807,13 +865,13 @@ module tracker
     assign offset = 2'(i) - remote_head;
     assign mask   = (offset == '0) ? head_mask : remote_masks[i];
     for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : slot
-      assign same[k] = remote_epochs[i][k] == lowered_epoch;
+      assign same[k] = remote_epochs[i][k] == ~lowered_epoch_n;
     end
     assign remote_lowered[i] = (3'(offset) < remote_count) ? (mask & ~remote_needs[i] & same) : '0;
   end
 
   for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : arriving_slot
-    assign remote_lowered[REMOTE_DEPTH][k] = slot_arrive[k] && !slot_needs[k] && slot_arrive_epoch[k] == lowered_epoch;
+    assign remote_lowered[REMOTE_DEPTH][k] = slot_arrive[k] && !slot_needs[k] && slot_arrive_epoch[k] == ~lowered_epoch_n;
   end
 
   weft_clock_gate u_remote_gate (
@@ -973,9 +1031,15 @@ module tracker
 
   // The compares against the entries that lowered a count take their own
   // register of the load epoch, which keeps their 48 loads off the load
-  // decode and the row register's epoch
+  // decode and the row register's epoch. The port queues read one copy and
+  // the message queue an inverted one, which splits the compares in two.
+  logic [EPOCH_W-1:0] lowered_epoch_next;
+
+  assign lowered_epoch_next = conc_row ? conc_epoch : ((rst_n && advance) ? open_epoch : closing_epoch);
+
   always_ff @(posedge clk) begin
-    lowered_epoch <= conc_row ? conc_epoch : ((rst_n && advance) ? open_epoch : closing_epoch);
+    lowered_epoch   <= lowered_epoch_next;
+    lowered_epoch_n <= ~lowered_epoch_next;
   end
 
   always_ff @(posedge clk) begin
@@ -1225,7 +1289,7 @@ module tracker
     end
   end
 
-  // Exact class, zero test and underflow of the lowered row are formed for
+  // Exact class and underflow of the lowered row are formed for
   // each source ahead of the bypass select, so the macro data meets only a
   // few gates on its way to the count array.
   logic [COUNT_W+1:0] row_status_next;
@@ -1235,8 +1299,17 @@ module tracker
                          :               lowered_status(read_data, update_decrement, update_clear);
 
   assign row_underflow  = row_status_next[COUNT_W+1];
-  assign row_zero_next  = row_status_next[COUNT_W];
   assign row_class_next = row_status_next[COUNT_W-1:0];
+
+  // The zero test of the macro data is a tree of its own and meets the
+  // register sources in the last gate
+  logic row_zero_held;
+  logic row_zero_read;
+
+  assign row_zero_held = row_hit ? lowered_zero(row_data, update_decrement, update_clear)
+                                 : lowered_zero(written_data, update_decrement, update_clear);
+  assign row_zero_read = lowered_zero(read_data, update_decrement, update_clear);
+  assign row_zero_next = (row_hit || written_hit) ? row_zero_held : row_zero_read;
 
   assign evict        = path_row && row_valid && !row_hit;
   assign write_enable = evict || release_row;
@@ -1336,32 +1409,25 @@ module tracker
   // into an exact count, which then waits for their row updates. They are
   // counted beside the row read, from flops, and the difference is taken
   // between the held registers.
-  logic [REMOTE_DEPTH-1:0][DECREMENT_W-1:0] message_lowered;
-  logic [DECREMENT_W:0]                     ports_lowered;
-  logic [DECREMENT_W:0]                     messages_lowered;
-  logic [DECREMENT_W+1:0]                   stored_lowered;
-  logic [COUNT_W-1:0]                       stored_total;
-  logic [DECREMENT_W-1:0]                   arrivals_lowered;
-  logic [DECREMENT_W:0]                     all_lowered;
+  tally_t [REMOTE_DEPTH-1:0] message_lowered;
+  tally_t                    stored_lowered;
+  tally_t                    arrivals_lowered;
 
   always_comb begin
     for (int i = 0; i < REMOTE_DEPTH; i++) begin
-      message_lowered[i] = count_four(remote_lowered[i]);
+      message_lowered[i] = tally_four(remote_lowered[i]);
     end
   end
 
   // Stored entries
-  assign ports_lowered    = (DECREMENT_W+1)'(port_lowered[0]) + (DECREMENT_W+1)'(port_lowered[1])
-                          + ((DECREMENT_W+1)'(port_lowered[2]) + (DECREMENT_W+1)'(port_lowered[3]));
-  assign messages_lowered = ((DECREMENT_W+1)'(message_lowered[0]) + (DECREMENT_W+1)'(message_lowered[1]))
-                          + ((DECREMENT_W+1)'(message_lowered[2]) + (DECREMENT_W+1)'(message_lowered[3]));
-  assign stored_lowered   = (DECREMENT_W+2)'(ports_lowered) + (DECREMENT_W+2)'(messages_lowered);
-  assign stored_total     = (stored_lowered >= (DECREMENT_W+2)'(MANY)) ? MANY : stored_lowered[COUNT_W-1:0];
+  assign stored_lowered = tally_sum(tally_sum(tally_sum(port_lowered[0], port_lowered[1]),
+                                              tally_sum(port_lowered[2], port_lowered[3])),
+                                    tally_sum(tally_sum(message_lowered[0], message_lowered[1]),
+                                              tally_sum(message_lowered[2], message_lowered[3])));
 
-  // Arrivals, which end in the flag lookups, join at the last adder
-  assign arrivals_lowered = count_four(port_lowering) + count_four(remote_lowered[REMOTE_DEPTH]);
-  assign all_lowered      = (DECREMENT_W+1)'(stored_total) + (DECREMENT_W+1)'(arrivals_lowered);
-  assign lowered_total    = (all_lowered >= (DECREMENT_W+1)'(MANY)) ? MANY : all_lowered[COUNT_W-1:0];
+  // Arrivals, which end in the flag lookups, join at the last merge
+  assign arrivals_lowered = tally_sum(tally_four(port_lowering), tally_four(remote_lowered[REMOTE_DEPTH]));
+  assign lowered_total    = tally_count(tally_sum(stored_lowered, arrivals_lowered));
 
   // --------------------------------------------------------------------------
   // Arrival decode

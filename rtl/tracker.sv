@@ -267,6 +267,8 @@ module tracker
   logic [EPOCH_W-1:0]   load_epoch;
   logic [EPOCH_W-1:0]   lowered_epoch;
   logic [EPOCH_W-1:0]   lowered_epoch_n;
+  logic [EPOCH_W-1:0]   message_epoch;
+  logic [EPOCH_W-1:0]   message_epoch_n;
   tally_t [SEGMENTS-1:0] port_lowered;
   logic [SEGMENTS-1:0]  port_lowering;
   logic [COUNT_W-1:0]   arrive_class_n;
@@ -519,14 +521,17 @@ module tracker
     // out of the queue's sum and joins the total at its last merge.
     logic [QUEUE_DEPTH:0] lowered;
 
-    assign port_lowering[p] = port_live[p] && !arrive_needs && ack_epoch == lowered_epoch;
-    assign lowered[0]       = port_valid && !head_needs && head_entry[EPOCH_W-1:0] == lowered_epoch;
+    logic [EPOCH_W-1:0] epoch_copy;
+
+    assign epoch_copy       = (p < SEGMENTS / 2) ? lowered_epoch : ~lowered_epoch_n;
+    assign port_lowering[p] = port_live[p] && !arrive_needs && ack_epoch == epoch_copy;
+    assign lowered[0]       = port_valid && !head_needs && head_entry[EPOCH_W-1:0] == epoch_copy;
 
     for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : ring_lowered
       logic [QUEUE_W-1:0] offset;
       assign offset         = (QUEUE_W'(j) >= head) ? QUEUE_W'(j) - head : QUEUE_W'(j + QUEUE_DEPTH) - head;
       assign lowered[j + 1] = offset != '0 && (QUEUE_W+1)'(offset) < count
-                           && !entries[j][ENTRY_W] && entries[j][EPOCH_W-1:0] == lowered_epoch;
+                           && !entries[j][ENTRY_W] && entries[j][EPOCH_W-1:0] == epoch_copy;
     end
 
     assign port_lowered[p] = tally_sum(tally_four(lowered[3:0]), tally_four({2'b00, lowered[QUEUE_DEPTH:4]}));
@@ -865,13 +870,13 @@ module tracker
     assign offset = 2'(i) - remote_head;
     assign mask   = (offset == '0) ? head_mask : remote_masks[i];
     for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : slot
-      assign same[k] = remote_epochs[i][k] == ~lowered_epoch_n;
+      assign same[k] = remote_epochs[i][k] == ((i < REMOTE_DEPTH / 2) ? message_epoch : ~message_epoch_n);
     end
     assign remote_lowered[i] = (3'(offset) < remote_count) ? (mask & ~remote_needs[i] & same) : '0;
   end
 
   for (genvar k = 0; k < MESSAGE_SLOTS; k++) begin : arriving_slot
-    assign remote_lowered[REMOTE_DEPTH][k] = slot_arrive[k] && !slot_needs[k] && slot_arrive_epoch[k] == ~lowered_epoch_n;
+    assign remote_lowered[REMOTE_DEPTH][k] = slot_arrive[k] && !slot_needs[k] && slot_arrive_epoch[k] == message_epoch;
   end
 
   weft_clock_gate u_remote_gate (
@@ -1030,9 +1035,12 @@ module tracker
   end
 
   // The compares against the entries that lowered a count take their own
-  // register of the load epoch, which keeps their 48 loads off the load
-  // decode and the row register's epoch. The port queues read one copy and
-  // the message queue an inverted one, which splits the compares in two.
+  // registers of the load epoch, which keeps their 48 loads off the load
+  // decode and the row register's epoch. Ports 0 and 1 read one copy, ports
+  // 2 and 3 an inverted one, and the message queue two more that have a
+  // reset, so that synthesis keeps all four apart and each drives about a
+  // dozen compares. Their reset value never counts, because no entry or
+  // arrival is valid in the cycle after a reset.
   logic [EPOCH_W-1:0] lowered_epoch_next;
 
   assign lowered_epoch_next = conc_row ? conc_epoch : ((rst_n && advance) ? open_epoch : closing_epoch);
@@ -1040,6 +1048,16 @@ module tracker
   always_ff @(posedge clk) begin
     lowered_epoch   <= lowered_epoch_next;
     lowered_epoch_n <= ~lowered_epoch_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      message_epoch   <= '0;
+      message_epoch_n <= '1;
+    end else begin
+      message_epoch   <= lowered_epoch_next;
+      message_epoch_n <= ~lowered_epoch_next;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -560,6 +560,47 @@ puts "$added delay buffers added"
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# Late branches
+# A clock gate whose registers trail its tap's mean by more than 10 ps is
+# hung higher on the tap's tree, on a net about that much earlier. On
+# rb-5's tree the beat registers of ingress 0 came 54 ps after the port
+# delays' reference register at FF (their gate's leaf wire took 59 ps and
+# the gated branch three more levels), so every segment input into them
+# took a hold buffer, and the sign-off port skew limit is 50 ps.
+foreach round {1 2} {
+  set moved 0
+  foreach name {sw se nw} net $tap_nets {
+    set tap_mean   [register_mean [list $net]]
+    set candidates [tree_candidates [list $net]]
+    lassign [tree_below $net] nets sinks
+    foreach sink $sinks {
+      set unit [$sink getInst]
+      if {![is_gate $unit] || [macro_of_gate $unit] ne ""} {
+        continue
+      }
+      if {[catch {register_mean [list [[$unit getFirstOutput] getNet]]} unit_mean]} {
+        continue
+      }
+      set late [expr {$unit_mean - $tap_mean}]
+      if {$late <= 10.0} {
+        continue
+      }
+      lassign [tree_below [[$unit getFirstOutput] getNet]] own_nets own_sinks
+      set excluded [dict create]
+      foreach own_net $own_nets {
+        dict set excluded $own_net 1
+      }
+      set pin [unit_pin $unit]
+      hang $pin [expr {[arrival $pin] - $late}] $candidates $excluded
+      puts [format "tap %s: %s %.1f ps behind the tap mean, hung on %s" $name [$unit getName] $late [[$pin getNet] getName]]
+      incr moved
+    }
+  }
+  puts "late branches round $round: $moved gates hung higher"
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
 # ----------------------------------------------------------------------------
 # Tap alignment
 # ----------------------------------------------------------------------------

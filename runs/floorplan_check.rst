@@ -79,3 +79,8 @@ On rb-5's placed database (RTL of commit 675b2c2, run fc-rb5) the rules
 passed 18 with status 0, utilization again 68.0% of the L's core and OPEN
 as listed. The chains held 3,833 to 3,834 flops on the core root and 1,025
 on the d2d root, none off a chain.
+
+On rb-7's placed database (RTL of commit a9ac835, run fc-rb7) the rules
+passed 18 with status 0. Utilization read 69.9% of the L's core and printed
+OPEN as listed. The chains held 3,882 to 3,883 flops on the core root and
+1,025 on the d2d root (28,201 scan flops), none off a chain.

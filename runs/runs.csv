@@ -191,3 +191,8 @@ hx-1,tree stage of rb-5's placement with a delay cell after each of the 1636 seg
 grt-19,global route of rb-5's tree stage (GRT-0116: 1789 overflowing edges in the southwest corner; M4 to M7 adjustment 0.10),,,,1789,,,,repairs.rst
 grt-20,global route of rb-5's tree stage with M4 to M7 adjustment 0.0 (no overflow; 2013087 um; setup and hold at the start of its repair),-160.8,-195410.7,-19.2,0,,,,repairs.rst
 tl-place,placement of commit 3a05d19 (tracker look-ups from own index copies; 183762 cells; SLVT 25.1%),-136.2,-80143.2,,0,,23961,183762,repairs.rst
+th-place,placement of commit 3e8cba3 (tracker lowered count in thermometer code and row zero test picking the hold last; 190306 cells; SLVT 27.7%),-77.1,-8596.6,,0,,24741,190306,repairs.rst
+pre-8,bench on commit a9ac835 (16 of 17; test=limits fails as listed; 46 s of runs),,,,,,,,repairs.rst
+hb-1,hold buffers of rb-5's tree stage by driver and load unit (14319; 1703 on input ports; 4672 inside the switch),,,,,,,,repairs.rst
+ih-1,hold paths at FF of segment inputs on rb-5's tree stage (reference register 201.7 ps; ingress 0 beat registers 255.4 ps),,,,,,,,repairs.rst
+fc-rb7,floorplan rules on rb-7's placed database (18 pass; utilization 69.9% open),,,,,,,,floorplan_check.rst

@@ -26,8 +26,8 @@ that are still open, and waits in its own segment's hold queue until every
 epoch in its vector has retired. Memory reads are switched without a tag.
 
 The block is one flat level with 12 two-port register-file macros, planned
-at about 50,000 placed instances. Synthesis counts 179,706 standard cells
-(run rb-5), 3.6 times the plan, for the reasons given in section 2.
+at about 50,000 placed instances. Synthesis counts 190,306 standard cells
+(run th-place), 3.8 times the plan, for the reasons given in section 2.
 Each segment accepts one header, one beat and one acknowledgement per
 cycle, which is 32 GB/s of payload per segment (section 12). The ports, formats and registers are given in the interface
 specification, weft-rco Interface.
@@ -111,8 +111,8 @@ The concentrator rules of section 4.1 came after synth-10 and add about
 4,600 cells to each tracker, 18 look-ups of a 128-wide flag vector in
 place of 4 (run synth-11: 144,440 cells and 25,396 flops in all). The 3-bit
 counts of section 4.4, the registered decodes and copies of section 4.1 and
-the later repairs bring the block to 179,706 cells and 28,061 flops (run
-rb-5).
+the later repairs and the tracker's register copies bring the block to
+190,306 cells and 28,401 flops (run th-place).
 
 The window depth is the one size parameter of the RTL. It was set to the
 lowest depth of its range (section 6.2), because every depth from 8 to 24
@@ -1296,16 +1296,15 @@ README.
   but without source queues, so it does not check the RTL's own concentrator
   timing or its dropped updates. It keeps a 2-bit count that each load
   replaces, not the 3-bit count of section 4.4.
-* At placement with ideal clocks (run rb-5, RTL of commit 675b2c2) setup
-  misses by 218.0 ps on 2,560 endpoints, 2,173 of them inside the
-  trackers: from a queue head's decoded epoch through the flag look-up of
-  section 4.1 and the rank to ``ack_hold`` and the row register, with the
-  look-up and the rank in one cycle.
-* The cells fill 65.0% of the L at the start of placement against the
-  plan's 53% (rb-5), mostly for the concentrator's flag look-ups and the
-  exact counts of section 4.4. The outline is set at the die-area goal of
+* At placement with ideal clocks (run th-place, RTL of commit 3e8cba3)
+  setup misses by 77.1 ps on 437 endpoints: 229 from ingress 0's beat
+  valid through the switch's grant into the ingresses' beat write, and 195
+  inside trackers 1 to 3 (worst -45.4 ps).
+* The cells fill 69.9% of the L's core after placement against the plan's
+  53% (run fc-rb7), mostly for the concentrator's flag look-ups, their
+  register copies and the exact counts of section 4.4. The outline is set at the die-area goal of
   246 um.
-* The block is about 3.6 times the planned instance count (section 2), mostly
+* The block is about 3.8 times the planned instance count (section 2), mostly
   in flip-flops and selection logic of the switch, the trackers and the
   message FIFOs.
 * The longest paths after the clock tree run from the ingress beat counters

@@ -196,3 +196,5 @@ pre-8,bench on commit a9ac835 (16 of 17; test=limits fails as listed; 46 s of ru
 hb-1,hold buffers of rb-5's tree stage by driver and load unit (14319; 1703 on input ports; 4672 inside the switch),,,,,,,,repairs.rst
 ih-1,hold paths at FF of segment inputs on rb-5's tree stage (reference register 201.7 ps; ingress 0 beat registers 255.4 ps),,,,,,,,repairs.rst
 fc-rb7,floorplan rules on rb-7's placed database (18 pass; utilization 69.9% open),,,,,,,,floorplan_check.rst
+cts-tl,tree stage of tl-place's placement (skew 52.6 ps; insertion 281.1 to 333.7 ps; hold repair at the cap with 59 endpoints left; three of eight tracker pins 10.1 to 19.4 ps late),-132.9,-123337.3,-41.2,,,,,repairs.rst
+lg-1,tree stage of tl-place's placement with late clock-gate branches hung higher (hold repair 9145 buffers to -32.9 ps; legalization failed on 20 cells in the southwest corner; no database),,,-32.9,,,,,repairs.rst

@@ -12,7 +12,7 @@ two-port register-file macros in an L-shaped outline.
 
 ![placed weft_rco](runs/placed.png)
 
-The picture is the placed database of run rb-5 (RTL of commit 675b2c2):
+The picture is the placed database of run th-place (RTL of commit 3e8cba3, `make place-report`):
 standard cells in green, the twelve regfiles, and the notch for the
 die-to-die adapter in the northeast, kept free of cells, wires and straps.
 
@@ -28,7 +28,7 @@ over the L, without cell outlines.
 The block is **not signed off**. Each figure below names its run, whose
 record in `runs/` gives its commit.
 
-The RTL of commit 675b2c2 carries the repairs of ordering across link
+The RTL of commit a9ac835 carries the repairs of ordering across link
 resets, handshake liveness, release rate and bound, and the underflow
 count (run records Repairs of ordering, liveness and rate, Link-reset
 handshake and ordering, and Exact counts to six). A write from the sibling
@@ -38,26 +38,33 @@ load of an outstanding count leaves out the acknowledgements that already
 lowered it, and a link-reset message handled as this die queues its own
 gets one answer (same record, sections 8 to 10). The tracker, the switch
 and the retire units were then retimed without a change at any port
-(sections 10 and 11). The bench passes every run but `limits` (review row
-E3, a listed miss, ret-1), and 179 seed runs of nine tests pass with the
+(sections 10 to 12). The bench passes every run but `limits` (review row
+E3, a listed miss, pre-8), and 179 seed runs of nine tests pass with the
 worst release 7 cycles after the last acknowledgement (sd-3, on the RTL
 before the retiming; each retiming left every bench line of 42 seed runs
-unchanged).
+unchanged, and the last two also every output of a side-by-side random
+comparison of the old and new tracker).
 
 No layout of this RTL has been finished or judged by `signoff`. Placement
-judged each step of the repairs and the retiming (record Repairs, section
-11, ideal clocks at SS): rb-2 (commit b9b05ca) -105.0 ps on 1,173
-endpoints, rb-3 (the repairs merged) -175.7 ps on 3,493, rb-4 (retimed
-once) -216.6 ps on 2,812, and tt-place (the tracker retimed again) -164.3
-ps on 2,306, each time inside the trackers. rb-5 (commit 675b2c2, in which
-each tracker has its own copy of the oldest-open pointer) placed at -218.0
-ps on 2,560 endpoints: the pointer paths are down to 31 endpoints at -28.3
-ps, and the trackers' rank, from the queue heads' decoded epochs through
-the flag look-ups to the acknowledgement hold, is the limit (tracker 1
--218.0 ps, tracker 3 -203.2 ps). Its tree stage (58.7 minutes) left
--121.1 ps on 3,155 endpoints after setup repair and -26.0 ps of hold on 51
-endpoints at FF after the hold repair stopped at its cap of 10,010
-buffers; global routing was running at this landing.
+judged each step (record Repairs, sections 11 and 12, ideal clocks at SS):
+rb-5 (commit 675b2c2) -218.0 ps on 2,560 endpoints in the trackers' rank,
+tl-place (own register copies for the rank's look-ups) -136.2 ps on 1,933,
+and th-place (the lowered count in thermometer code and the read row's
+zero test picking the hold last, commit 3e8cba3) -77.1 ps on 437
+endpoints, TNS -8.6 ns, worst from ingress 0 through the switch's grant.
+rb-7 takes th-place's placement through the flow of commit ae12f77; its
+tree stage was running at this landing, with global route set to follow.
+rb-5's global route overflowed 1,789 edges in the southwest corner (grt-19),
+where the tree stage's hold buffers had brought the cells to 84% of the
+area; with M4 to M7 at their full capacity it routed without overflow
+(grt-20), and its repair was stopped to free the cores. Trial trees on
+tl-place's placement: the stage as before (cts-tl) left -132.9 ps of setup
+and stopped its hold repair at the cap with 59 endpoints at up to -41.2 ps;
+with the late clock-gate branches hung higher (lg-1) the repair reached a
+lower total with 9,145 buffers before the cap, but legalization then failed
+on 20 cells in the southwest corner (DPL-0036). A placement with soft
+blockage stripes over a third of that corner (sw-1) was running at this
+landing.
 The build machine was replaced between sessions, and rb-2's databases
 (commit b9b05ca, detailed routing not finished) were lost with it. Where
 the table below has no layout figure of the current RTL, it gives the
@@ -117,27 +124,27 @@ Open, each with its reason:
   99.52% of branches, and 29 of 30 and 20 of 20 mutants (rn-2, rn-3).
   Survivors 24, 92 and 105 of an earlier tracker have no case that shows
   them.
-- Layout of the current RTL: rb-5 misses setup by 218.0 ps at placement
-  and by 121.1 ps after the tree stage, in the trackers' rank, where each
-  retiming so far has moved the worst path between the flag look-ups, the
-  rank and the holds without shortening it (a third attempt, on branch
-  `tracker-rank`, registers the queue heads' flags a cycle ahead and has
-  not been placed; its unit figures are worse on the port paths). Hold
-  repair at the tree stage stops at the flow's cap of 5% of the instances:
-  about 4,150 of the endpoints are segment inputs into the ingress
-  registers (hm-1), and a delay cell per input port freed little of the
-  cap (hx-1). The delay cells that rb-2's hold repair put on the receive
-  FIFO's words answer a `scan_clk` hold check of the flow SDC. An
-  exception that kept `scan_clk` out of every D pin was tried and taken
-  out again, because sign-off's shift mode times those pins (sdc-1). The
-  repair at global route, detailed routing, the ECO stage, the final
+- Layout of the current RTL: th-place misses setup by 77.1 ps on 437
+  endpoints at placement, from ingress 0 through the switch's grant into
+  the ingresses' beat write and inside trackers 1 to 3; the tree stage,
+  global route and its repair, detailed routing, the ECO stage, the final
   netlist's gate-level runs, the sign-off run, the own checks and the
-  hand-off views wait for the layout.
+  hand-off views wait for rb-7. Hold repair at the tree stage stops at the
+  flow's cap of 5% of the instances. Of rb-5's 14,319 hold buffers only
+  1,703 sit on input ports, one a port, and the rest serve paths inside
+  the units, 4,672 of them inside the switch (hb-1); the clock branches of
+  those paths were not measured. An earlier reading (hm-1) that the input
+  ports used up the cap was wrong. The southwest corner, where the ports of
+  segments 0 and 2 meet and the placer packs the ingresses and the switch,
+  fills up with the tree stage's buffers (grt-19, lg-1). An exception that
+  kept `scan_clk` out of every D pin was tried and taken out again,
+  because sign-off's shift mode times those pins (sdc-1).
 - Tracker regfile clock offsets (-20 ps read, -30 ps write, each within
   10 ps): no tree built so far lands every pin within the tolerance. At
-  rb-5's tree stage three of eight pins were 10.8 to 18.2 ps late
+  cts-tl's tree stage three of eight pins were 10.1 to 19.4 ps late
   (pending row `clock_offsets`).
-- Start utilization: 65.0% at the start of placement and 68.0% of the core after it (rb-5, fc-rb5) of the L against the plan's 53%, listed as
+- Start utilization: 69.9% of the L's core after placement (fc-rb7, on
+  th-place's database) against the plan's 53%, listed as
   `floorplan_utilization` and `start_utilization`. The exact counts, the
   message copies and the repairs added cells to the 54.8% of the earlier
   RTL (own-5). Of three synthesis attempts on the earlier RTL, flat
@@ -154,7 +161,7 @@ Open, each with its reason:
   flag set by a row read only with a 2-bit count (model notes, section
   2); no model run takes a dropped write through a third reset; the
   tracker pipeline run takes 298 s, at the five-minute limit (md-7).
-- Size: 179,706 standard cells after synthesis (rb-5) against the plan's
+- Size: 190,306 standard cells after synthesis (th-place) against the plan's
   50,000 instances; specification section 2 gives the excess by unit.
 - Machine: on the earlier RTL the detailed router needed 47.8 GB at 8
   threads with a swap file on the 47 GiB machine (drt-17), and `make
@@ -162,8 +169,8 @@ Open, each with its reason:
   aim. On rb-2 the tree stage took 48.8 minutes and the repair at global
   route 2 hours 48 minutes, and rb-5's tree stage took 58.7 minutes, so a
   rebuild from synthesis does not fit one session.
-- The bench's runs take 45 s in all, over the 40 s that the sign-off
-  command notes as its aim (pre-7, ret-1).
+- The bench's runs take 46 s in all, over the 40 s that the sign-off
+  command notes as its aim (pre-8).
 - Release 1.0 has not been cut.
 
 ## Targets and results
@@ -172,27 +179,28 @@ The table compares the specification's targets with the latest measured
 figure and the run that gave it. Rows of runs so-5, own-5, ho-5, drt-17
 and fn-8 belong to the earlier RTL of commit a773a47 (flow of commit
 66c43d9), rows of rb-2 to commit b9b05ca, before the repairs of sections 8
-to 10 of the record Repairs, and no layout of the current RTL has been
-judged. `runs/signoff.csv`
+to 10 of the record Repairs, rows of rb-5 to commit 675b2c2 and of cts-tl
+to commit 3a05d19, before the last tracker retiming. No layout of the
+current RTL has gone past placement. `runs/signoff.csv`
 is written by `signoff run --record` (so-5).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Payload per segment | 32 GB/s | 32.00 GB/s | ret-1 (`workload`) |
-| Bench runs | all pass | 16 of 17 items (`limits` fails, review row E3, listed miss) | ret-1 |
+| Payload per segment | 32 GB/s | 32.00 GB/s | pre-8 (`workload`) |
+| Bench runs | all pass | 16 of 17 items (`limits` fails, review row E3, listed miss) | pre-8 |
 | Gate-level runs | all pass | synthesized netlist: 11 of 13 items (`limits`, as at RTL; final netlist not built) | gs-4 |
 | Release after the last acknowledgement | 8 cycles (16 after a message) | worst 7 cycles over 179 seed runs and the directed cases | sd-3 |
 | Coverage, lines and branches | 90% | not judged while `limits` fails; 99.81% of lines, 99.52% of branches on commit 631a6a1 | rn-2 |
 | Mutants, all and control | 85% | not judged while `limits` fails; 29 of 30, 20 of 20 on commit 631a6a1 | rn-3 |
-| Synthesized cells | about 50,000 instances planned | 179,706 | rb-5 |
+| Synthesized cells | about 50,000 instances planned | 190,306 | th-place |
 | Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | rb-2 |
-| Starting utilization of the L | 53% | 65.0% | rb-5 |
-| Setup at SS | 0 ps | -121.1 ps after the tree stage's repair (current RTL); -66.6 ps after the repair at global route on commit b9b05ca; +0.6 ps signed off on the earlier RTL | rb-5, rb-2, so-5 |
-| Hold at SS, TT and FF, both modes | 0 ps | -26.0 ps (FF) on 51 endpoints after the tree stage's capped repair (current RTL); -42.9 ps (FF) after the repair at global route on commit b9b05ca; +0.14 ps (FF) signed off on the earlier RTL | rb-5, rb-2, so-5 |
+| Starting utilization of the L | 53% | 69.9% of the L's core after placement (current RTL); 65.0% at the start of placement of rb-5 | fc-rb7, rb-5 |
+| Setup at SS | 0 ps | -77.1 ps at placement with ideal clocks (current RTL); -132.9 ps after the tree stage's repair on tl-place's RTL; -121.1 ps after the tree stage's repair of rb-5; -66.6 ps after the repair at global route on commit b9b05ca; +0.6 ps signed off on the earlier RTL | th-place, cts-tl, rb-5, rb-2, so-5 |
+| Hold at SS, TT and FF, both modes | 0 ps | -41.2 ps (FF) on 59 endpoints after the tree stage's capped repair on tl-place's RTL; -26.0 ps (FF) on 51 endpoints for rb-5; -42.9 ps (FF) after the repair at global route on commit b9b05ca; +0.14 ps (FF) signed off on the earlier RTL | cts-tl, rb-5, rb-2, so-5 |
 | Slew and capacitance | 320 ps | no pin over at any corner, earlier RTL | so-5 |
-| clk_core skew outside offsets | 80 ps | 71.8 ps at the tree stage (current RTL); 54.2 ps at the tree stage of commit b9b05ca; 64.2 ps routed on the earlier RTL | rb-5, rb-2, own-5 |
-| clk_core insertion delay | 350 ps | 335.9 ps at the tree stage (current RTL); 314.8 ps at the tree stage of commit b9b05ca; 332.4 ps routed on the earlier RTL | rb-5, rb-2, own-5 |
-| Tracker regfile clock offsets (read -20 ps, write -30 ps) | within 10 ps of the skew schedule | three of eight pins 10.8 to 18.2 ps late at the tree stage (current RTL); three of eight 11.1 to 21.5 ps late on commit b9b05ca; routed figure not measured | rb-5, rb-2 |
+| clk_core skew outside offsets | 80 ps | 52.6 ps at the tree stage on tl-place's RTL; 71.8 ps at the tree stage of rb-5; 54.2 ps at the tree stage of commit b9b05ca; 64.2 ps routed on the earlier RTL | cts-tl, rb-5, rb-2, own-5 |
+| clk_core insertion delay | 350 ps | 333.7 ps at the tree stage on tl-place's RTL; 335.9 ps at the tree stage of rb-5; 314.8 ps at the tree stage of commit b9b05ca; 332.4 ps routed on the earlier RTL | cts-tl, rb-5, rb-2, own-5 |
+| Tracker regfile clock offsets (read -20 ps, write -30 ps) | within 10 ps of the skew schedule | three of eight pins 10.1 to 19.4 ps late at the tree stage on tl-place's RTL; three of eight 10.8 to 18.2 ps late for rb-5; three of eight 11.1 to 21.5 ps late on commit b9b05ca; routed figure not measured | cts-tl, rb-5, rb-2 |
 | clk_core port registers' skew | 50 ps | 24.2 ps at most (SS, TT and FF), earlier RTL | so-5 |
 | Clock-pin slew at TT | 60 ps | 45.9 ps, earlier RTL | so-5 |
 | Gray pointers of the message FIFOs | 150 ps bit to bit, delay under 888.9 ps | 32.7 ps bit to bit, worst delay 198.9 ps against 888.9 ps, earlier RTL | own-5 |
@@ -201,8 +209,8 @@ is written by `signoff run --record` (so-5).
 | Layout against netlist | match | passes, earlier RTL | so-5 |
 | Router violations | none | 0 at the router's end; routing check passes (6 of 6), earlier RTL | drt-17, so-5 |
 | Power at the workload | | 82.60 mW at TT (regfiles at 1.5 mW each, estimate), earlier RTL | so-5 |
-| Hold buffers | under 8% of cell area | 6.85%, earlier RTL; 10,010 buffers at the tree stage of the current RTL, at the flow's cap; 9,212 buffers at the tree stage and 8,202 more at global route on commit b9b05ca | own-5, rb-5, rb-2 |
-| SLVT share of instances | at most 35% | 17.91% routed on the earlier RTL; 24.3% after synthesis of the current RTL | own-5, rb-5 |
+| Hold buffers | under 8% of cell area | 6.85%, earlier RTL; 10,158 buffers at the tree stage on tl-place's RTL and 10,010 for rb-5, at the flow's cap; 9,212 buffers at the tree stage and 8,202 more at global route on commit b9b05ca | own-5, cts-tl, rb-5, rb-2 |
+| SLVT share of instances | at most 35% | 17.91% routed on the earlier RTL; 27.7% after synthesis of the current RTL | own-5, th-place |
 | Full sign-off | SIGNOFF PASS | not run on the current RTL; SIGNOFF OPEN, 24 checks pass, on the earlier RTL | so-5 |
 
 ## Use

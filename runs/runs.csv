@@ -199,3 +199,4 @@ fc-rb7,floorplan rules on rb-7's placed database (18 pass; utilization 69.9% ope
 cts-tl,tree stage of tl-place's placement (skew 52.6 ps; insertion 281.1 to 333.7 ps; hold repair at the cap with 59 endpoints left; three of eight tracker pins 10.1 to 19.4 ps late),-132.9,-123337.3,-41.2,,,,,repairs.rst
 lg-1,tree stage of tl-place's placement with late clock-gate branches hung higher (hold repair 9145 buffers to -32.9 ps; legalization failed on 20 cells in the southwest corner; no database),,,-32.9,,,,,repairs.rst
 bl-1,tree stage of tl-place's placement with the builder's -balance_levels (builder messages and endpoint counts identical to cts-tl; stopped),,,,,,,,repairs.rst
+sw-1 place,placement of th-place's synthesis with soft blockage stripes over a third of the southwest 48 um (branch place-sw),-96.9,-19343.9,,0,,,,repairs.rst

@@ -63,8 +63,10 @@ and stopped its hold repair at the cap with 59 endpoints at up to -41.2 ps;
 with the late clock-gate branches hung higher (lg-1) the repair reached a
 lower total with 9,145 buffers before the cap, but legalization then failed
 on 20 cells in the southwest corner (DPL-0036). A placement with soft
-blockage stripes over a third of that corner (sw-1) was running at this
-landing.
+blockage stripes over a third of that corner (sw-1, branch `place-sw`)
+read -96.9 ps on 859 endpoints; its tree stage, which also pads the
+`clk_d2d` root to the `clk_core` register mean for the shift-mode crossings
+of the message port, was running at this landing.
 The build machine was replaced between sessions, and rb-2's databases
 (commit b9b05ca, detailed routing not finished) were lost with it. Where
 the table below has no layout figure of the current RTL, it gives the

@@ -200,3 +200,4 @@ cts-tl,tree stage of tl-place's placement (skew 52.6 ps; insertion 281.1 to 333.
 lg-1,tree stage of tl-place's placement with late clock-gate branches hung higher (hold repair 9145 buffers to -32.9 ps; legalization failed on 20 cells in the southwest corner; no database),,,-32.9,,,,,repairs.rst
 bl-1,tree stage of tl-place's placement with the builder's -balance_levels (builder messages and endpoint counts identical to cts-tl; stopped),,,,,,,,repairs.rst
 sw-1 place,placement of th-place's synthesis with soft blockage stripes over a third of the southwest 48 um (branch place-sw),-96.9,-19343.9,,0,,,,repairs.rst
+rb-7 cts,tree stage of rb-7 in progress at landing (setup -49.4 ps on 1922 endpoints before repair; hold repair at 1467 buffers with remote_slot_tag at -76.1 ps; no database yet),-49.4,,-76.1,,,,,repairs.rst

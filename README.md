@@ -53,7 +53,9 @@ and th-place (the lowered count in thermometer code and the read row's
 zero test picking the hold last, commit 3e8cba3) -77.1 ps on 437
 endpoints, TNS -8.6 ns, worst from ingress 0 through the switch's grant.
 rb-7 takes th-place's placement through the flow of commit ae12f77; its
-tree stage was running at this landing, with global route set to follow.
+tree stage was in its hold repair at this landing (1,467 buffers so far,
+the message port's `remote_slot_tag` at -76.1 ps), with global route set to
+follow.
 rb-5's global route overflowed 1,789 edges in the southwest corner (grt-19),
 where the tree stage's hold buffers had brought the cells to 84% of the
 area; with M4 to M7 at their full capacity it routed without overflow

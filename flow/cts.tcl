@@ -638,6 +638,54 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # ----------------------------------------------------------------------------
+# clk_d2d root padding
+# ----------------------------------------------------------------------------
+
+# In shift and capture mode both roots pass scan_clk, and the message
+# port's paths between its clk_d2d and clk_core registers are timed as
+# scan_clk paths. The clk_d2d tree is much shorter than the clk_core tree
+# (rb-7's tree stage: the message port's remote_slot_tag, a clk_core
+# register fed from clk_d2d registers, was the worst hold endpoint at
+# -76.1 ps, and hold repair did not move it). The clk_d2d root therefore
+# gets buffers behind its mux gate until its register mean sits within
+# half a buffer of the clk_core register mean. In function mode the two
+# clocks are asynchronous and the crossings are bounded without clock
+# latency, and the message port's port delays follow the tree's mean.
+set core_mean [register_mean $tap_nets]
+set d2d_mean  [register_mean [list $root(clk_d2d)]]
+set d2d_count [expr {int(round(($core_mean - $d2d_mean) / $buffer_delay))}]
+set d2d_mux   [[$root(clk_d2d) getFirstOutput] getInst]
+lassign [$d2d_mux getLocation] d2d_x d2d_y
+set d2d_loads {}
+foreach iterm [$root(clk_d2d) getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend d2d_loads $iterm
+  }
+}
+set d2d_net $root(clk_d2d)
+for {set index 0} {$index < $d2d_count} {incr index} {
+  set pad [odb::dbInst_create $block $buffer clock_pad_d2d_$index]
+  set net [odb::dbNet_create $block clock_pad_net_d2d_$index]
+  $net setSigType CLOCK
+  $pad setLocation $d2d_x $d2d_y
+  $pad setPlacementStatus PLACED
+  [$pad findITerm A] connect $d2d_net
+  [$pad findITerm Y] connect $net
+  set d2d_net $net
+}
+if {$d2d_count > 0} {
+  foreach iterm $d2d_loads {
+    $iterm disconnect
+    $iterm connect $d2d_net
+  }
+}
+puts [format "clk_d2d mean %.1f ps against clk_core mean %.1f ps, %d root buffers added" \
+  $d2d_mean $core_mean [expr {max($d2d_count, 0)}]]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+puts [format "clk_d2d mean after padding %.1f ps" [register_mean [list $root(clk_d2d)]]]
+
+# ----------------------------------------------------------------------------
 # Regfile clocks
 # ----------------------------------------------------------------------------
 

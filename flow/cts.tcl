@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock trunk, trees, offsets and repair after the tree
+# cts.tcl : clock trunk, trees, offsets and setup repair after the tree
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -862,45 +862,9 @@ set before_hold  [slack_summary min fast]
 repair_timing_helper -setup -max_iterations 120
 write_db $::env(RESULTS_DIR)/4_cts_setup.odb
 
-# The kit's delay cells are released for hold repair only
-set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-set before_hold_insts [llength [$block getInsts]]
-# Hold repair is capped too: in cts-3 it took the failing endpoints' total
-# from -221.8 ns to -14.7 ns in 8,230 iterations (+2.2% area), then spent
-# 11,000 more and 4.4% more area without gain, at a worst of -87.3 ps on
-# one scan input, and was stopped. In cts-4 -max_iterations 8000 did not
-# stop it (12,760 iterations seen). The cap is therefore on buffers: at 5%
-# of the instances the resizer stops with RSZ-0060, which is caught, and
-# what is left goes to the ECO stage and the open list.
-if {[catch {repair_timing_helper -hold -max_buffer_percent 5} message]} {
-  puts "hold repair stopped: $message"
-}
-set hold_buffers [expr {[llength [$block getInsts]] - $before_hold_insts}]
-set_dont_use $delay_cells
+# Hold repair, the scan chains' new order and the legal tree stage follow in
+# flow/cts_hold.tcl, so that a change there does not build the tree again
 
-detailed_placement
-check_placement -verbose
-
-set unplaced 0
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
-    incr unplaced
-  }
-}
-if {$unplaced} {
-  utl::error FLW 912 "$unplaced instances are not placed"
-}
-
-source $::env(WEFT_ROOT)/flow/connect_supplies.tcl
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Results
-# ----------------------------------------------------------------------------
-
-write_db $::env(RESULTS_DIR)/4_cts.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/4_cts.sdc
 
 # ----------------------------------------------------------------------------
 # Report
@@ -957,6 +921,4 @@ set hold  [slack_summary min fast]
 puts "\nClock buffers and trunk cells  $clock_insts"
 puts [format "Setup at SS   wns %7.1f ps  tns %10.1f ps  failing %d  (before repair %.1f, %.1f, %d)" \
   {*}$setup {*}$before_setup]
-puts [format "Hold at FF    wns %7.1f ps  tns %10.1f ps  failing %d  (before repair %.1f, %.1f, %d)" \
-  {*}$hold {*}$before_hold]
-puts "Hold buffers  $hold_buffers"
+puts [format "Hold at FF    wns %7.1f ps  tns %10.1f ps  failing %d  (before hold repair)" {*}$hold]

@@ -20,6 +20,7 @@ FLOW_SYNTH_V       := $(FLOW_DIR)/synth.v
 FLOW_FLOORPLAN_ODB := $(FLOW_DIR)/floorplan.odb
 FLOW_PLACED_ODB    := $(FLOW_DIR)/placed.odb
 FLOW_GLOBAL_ODB    := $(FLOW_DIR)/global_placed.odb
+FLOW_CTS_SETUP_ODB := $(FLOW_DIR)/cts_setup.odb
 FLOW_CTS_ODB       := $(FLOW_DIR)/cts.odb
 FLOW_GRT_RAW_ODB   := $(FLOW_DIR)/global_routed_unrepaired.odb
 FLOW_GRT_ODB       := $(FLOW_DIR)/global_routed.odb
@@ -64,6 +65,7 @@ FLOORPLAN_INPUTS = $(FLOW_SYNTH_V) flow/config.mk flow/flow.sdc constraints/func
 PLACE_INPUTS     = $(FLOW_STAMPS)/floorplan.md5 flow/pins.tcl flow/connect_supplies.tcl \
                    flow/global_place.tcl flow/scan_stitch.tcl
 CTS_INPUTS       = $(FLOW_STAMPS)/place.md5 flow/cts.tcl flow/scan_ports.tcl flow/flow.sdc constraints/func.sdc
+CTS_HOLD_INPUTS  = $(FLOW_STAMPS)/cts_setup.md5 flow/cts_hold.tcl flow/scan_reorder.tcl flow/connect_supplies.tcl
 GRT_INPUTS       = $(FLOW_STAMPS)/cts.md5 flow/global_route.tcl
 REPAIR_INPUTS    = $(FLOW_STAMPS)/grt.md5 flow/grt_repair.tcl
 ECO_INPUTS       = $(FLOW_STAMPS)/route.md5 flow/eco.tcl flow/eco_vt.tcl flow/eco_names.tcl flow/eco_apply.tcl
@@ -84,8 +86,11 @@ $(FLOW_STAMPS)/floorplan.md5: $(FLOW_SYNTH_V) flow-force
 $(FLOW_STAMPS)/place.md5: $(FLOW_FLOORPLAN_ODB) flow-force
 	$(call content_stamp,$(PLACE_INPUTS))
 
-$(FLOW_STAMPS)/cts.md5: $(FLOW_PLACED_ODB) flow-force
+$(FLOW_STAMPS)/cts_setup.md5: $(FLOW_PLACED_ODB) flow-force
 	$(call content_stamp,$(CTS_INPUTS))
+
+$(FLOW_STAMPS)/cts.md5: $(FLOW_CTS_SETUP_ODB) flow-force
+	$(call content_stamp,$(CTS_HOLD_INPUTS))
 
 $(FLOW_STAMPS)/grt.md5: $(FLOW_CTS_ODB) flow-force
 	$(call content_stamp,$(GRT_INPUTS))
@@ -166,12 +171,19 @@ place-report: $(FLOW_PLACED_ODB)
 
 cts: $(FLOW_CTS_ODB)
 
-# The project's own tree, repair and legalization in one session
-# Setup repair after the tree works on the worst 5% of the failing
-# endpoints: over all 3,546 of place-8 it had not ended after 40 minutes
-$(FLOW_CTS_ODB): $(FLOW_STAMPS)/cts.md5
+# The project's own tree and its setup repair, then in a second step the
+# scan chains' order by leaf clock net, hold repair and legalization, each
+# step with its database. Setup repair after the tree works on the worst 5%
+# of the failing endpoints: over all 3,546 of place-8 it had not ended
+# after 40 minutes
+$(FLOW_CTS_SETUP_ODB): $(FLOW_STAMPS)/cts_setup.md5
 	cp flow/flow.sdc $(FLOW_RESULTS)/3_place.sdc
 	$(call ORFS_RUN,cts,4_1_cts) TNS_END_PERCENT=5
+	cp $(FLOW_RESULTS)/4_cts_setup.odb $@
+
+$(FLOW_CTS_ODB): $(FLOW_STAMPS)/cts.md5
+	cp $(FLOW_CTS_SETUP_ODB) $(FLOW_RESULTS)/4_cts_setup.odb
+	$(call ORFS_RUN,cts_hold,4_2_cts_hold) TNS_END_PERCENT=5
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 
 # ----------------------------------------------------------------------------

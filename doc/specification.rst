@@ -1132,6 +1132,12 @@ to M7, under a non-default rule, runs from the mux to one tap in each of the
 three quadrants. The tree builder balances everything below the taps, gated
 branches included. Macro clock pins are moved onto the register tree after
 it is built. ``clk_d2d`` has its own small tree along the notch edges.
+In shift mode both roots carry ``scan_clk``, so the message port's paths
+between its ``clk_d2d`` and ``clk_core`` registers are timed; the
+``clk_d2d`` root is therefore padded with buffers behind its mux gate
+towards the ``clk_core`` register mean. In function mode the two clocks
+are asynchronous, and the padding only moves the message port's port
+budgets, which follow the tree's mean.
 
 The table gives the clock targets for ``clk_core``.
 
@@ -1189,6 +1195,12 @@ Every flip-flop is a scan flip-flop, on one of 8 chains between
 ``scan_in[k]`` and ``scan_out[k]``. A chain never mixes the two functional
 domains, and none ends on a synchronizer's first stage. In shift mode
 ``test_mode`` opens every clock gate.
+
+Placement stitches each chain in a serpentine by location. Once the tree
+is built, the tree stage keeps each chain's flops, head and tail, and
+regroups its inner flops by leaf clock net, the groups in a serpentine
+over their centroids, so that most hops from QN to SI, which have no
+logic, join two flops of one leaf net and need no hold buffer.
 
 17 Protocol models
 ==================

@@ -7,7 +7,6 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts_setup.odb 3_place.sdc
-source $::env(WEFT_ROOT)/flow/scan_ports.tcl
 source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]

@@ -272,6 +272,43 @@ while {$again} {
 }
 
 # ----------------------------------------------------------------------------
+# Long hops
+# ----------------------------------------------------------------------------
+
+# A hop between groups can be long, and its wire then loads the QN net of
+# a flop whose QN also drives function logic: in rb-8's first hold step a
+# tracker count flop's QN net reached 45.3 fF and 570.8 ps of slew at SS,
+# and 209 of the 247 paths under -100 ps of setup started there. A hop
+# longer than 20 um therefore gets a buffer beside the flop that drives
+# it, so that the long wire hangs on the buffer.
+set ::reorder_hop_limit [expr {20 * $::reorder_dbu}]
+set ::reorder_hop_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set ::reorder_hops 0
+foreach order $::reorder_new {
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set flop     [lindex $order $index]
+    set previous [lindex $order [expr {$index - 1}]]
+    lassign [::reorder_centre $flop] x y
+    lassign [::reorder_centre $previous] px py
+    if {abs($x - $px) + abs($y - $py) <= $::reorder_hop_limit} {
+      continue
+    }
+    set si     [$flop findITerm SI]
+    set buffer [odb::dbInst_create $::reorder_block $::reorder_hop_master scan_hop_buffer_$::reorder_hops]
+    set net    [odb::dbNet_create $::reorder_block scan_hop_net_$::reorder_hops]
+    lassign [$previous getLocation] lx ly
+    $buffer setLocation $lx $ly
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$si getNet]
+    $si disconnect
+    [$buffer findITerm Y] connect $net
+    $si connect $net
+    incr ::reorder_hops
+  }
+}
+puts "scan_reorder: $::reorder_hops hops longer than 20 um given a buffer beside their driver"
+
+# ----------------------------------------------------------------------------
 # Check and report
 # ----------------------------------------------------------------------------
 

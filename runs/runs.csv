@@ -201,3 +201,9 @@ lg-1,tree stage of tl-place's placement with late clock-gate branches hung highe
 bl-1,tree stage of tl-place's placement with the builder's -balance_levels (builder messages and endpoint counts identical to cts-tl; stopped),,,,,,,,repairs.rst
 sw-1 place,placement of th-place's synthesis with soft blockage stripes over a third of the southwest 48 um (branch place-sw),-96.9,-19343.9,,0,,,,repairs.rst
 rb-7 cts,tree stage of rb-7 in progress at landing (setup -49.4 ps on 1922 endpoints before repair; hold repair at 1467 buffers with remote_slot_tag at -76.1 ps; no database yet),-49.4,,-76.1,,,,,repairs.rst
+rb-8 cts,tree stage of rb-7's placement with the clk_d2d root padded (9 buffers); hold repair from -79.2 ps to -5.3 ps and -18.9 ps total after 8470 iterations then without gain; stopped,,,-5.3,,,,,repairs.rst
+hk-1,hold endpoints under the 10 ps margin at FF on rb-8's setup database by pin kind (clk_core: 13698 SI and 5717 D pins),,,,,,,,repairs.rst
+ro-1,scan chains reordered by leaf clock net on rb-8's setup database (hops on one leaf net 8560 to 25562 of 28393; chain wire 43237 to 76893 um),,,,,,,,repairs.rst
+rb-8h1,tree stage hold step with the new chain order on rb-8's setup database (4663 hold buffers in 617 s; one QN net with a long hop),-202.5,-48461.1,0.0,,,,,repairs.rst
+sw-2,th-place's synthesis with southwest stripes through the tree stage and hold step (4835 hold buffers; placement -91.2 ps on 693 endpoints),-92.3,-15686.1,0.0,,,,,repairs.rst
+rb-8h2,tree stage hold step with a buffer on each hop over 20 um (173; 4660 hold buffers; setup -36.1 ps before hold repair),-57.1,-7065.5,0.0,,,,,repairs.rst

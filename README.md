@@ -52,23 +52,29 @@ tl-place (own register copies for the rank's look-ups) -136.2 ps on 1,933,
 and th-place (the lowered count in thermometer code and the read row's
 zero test picking the hold last, commit 3e8cba3) -77.1 ps on 437
 endpoints, TNS -8.6 ns, worst from ingress 0 through the switch's grant.
-rb-7 takes th-place's placement through the flow of commit ae12f77; its
-tree stage was in its hold repair at this landing (1,467 buffers so far,
-the message port's `remote_slot_tag` at -76.1 ps), with global route set to
-follow.
-rb-5's global route overflowed 1,789 edges in the southwest corner (grt-19),
-where the tree stage's hold buffers had brought the cells to 84% of the
-area; with M4 to M7 at their full capacity it routed without overflow
-(grt-20), and its repair was stopped to free the cores. Trial trees on
-tl-place's placement: the stage as before (cts-tl) left -132.9 ps of setup
+rb-8 takes th-place's placement through the current flow (record
+Repairs, section 13). The `clk_d2d` root is padded towards the
+`clk_core` register mean, since shift mode times the message port's
+crossings as `scan_clk` paths, and once the tree is built the scan chains
+are reordered by leaf clock net. Two thirds of the hold work had been scan
+hops from QN to SI (13,698 of 20,450 `clk_core` endpoints under the 10 ps
+margin at FF on rb-8's tree, hk-1); with the new order the tree stage's
+hold repair needs 4,660 buffers, ends in about ten minutes and leaves no
+endpoint under zero at FF, where every earlier tree stage stopped at the
+cap of 5% of the instances after one to two hours with endpoints left.
+Setup after the tree stage is -57.1 ps on 452 endpoints at SS with
+placement parasitics (rb-8h2). Global route ended without overflow
+(grt-21, 2,074,832 um of wire), and its repair began from -72.5 ps of
+setup (TNS -13.2 ns) and -8.2 ps of hold. That repair was running
+at the time of this commit.
+Earlier trial trees on tl-place's placement: the stage as before (cts-tl) left -132.9 ps of setup
 and stopped its hold repair at the cap with 59 endpoints at up to -41.2 ps;
 with the late clock-gate branches hung higher (lg-1) the repair reached a
 lower total with 9,145 buffers before the cap, but legalization then failed
-on 20 cells in the southwest corner (DPL-0036). A placement with soft
-blockage stripes over a third of that corner (sw-1, branch `place-sw`)
-read -96.9 ps on 859 endpoints; its tree stage, which also pads the
-`clk_d2d` root to the `clk_core` register mean for the shift-mode crossings
-of the message port, was running at this landing.
+on 20 cells in the southwest corner (DPL-0036). Soft blockage stripes over
+a third of that corner (sw-2) gave nothing at the tree stage that rb-8
+lacks, with a slower placement (-91.2 ps on 693 endpoints), and are not in
+the flow.
 The build machine was replaced between sessions, and rb-2's databases
 (commit b9b05ca, detailed routing not finished) were lost with it. Where
 the table below has no layout figure of the current RTL, it gives the
@@ -128,21 +134,19 @@ Open, each with its reason:
   99.52% of branches, and 29 of 30 and 20 of 20 mutants (rn-2, rn-3).
   Survivors 24, 92 and 105 of an earlier tracker have no case that shows
   them.
-- Layout of the current RTL: th-place misses setup by 77.1 ps on 437
-  endpoints at placement, from ingress 0 through the switch's grant into
-  the ingresses' beat write and inside trackers 1 to 3; the tree stage,
-  global route and its repair, detailed routing, the ECO stage, the final
-  netlist's gate-level runs, the sign-off run, the own checks and the
-  hand-off views wait for rb-7. Hold repair at the tree stage stops at the
-  flow's cap of 5% of the instances. Of rb-5's 14,319 hold buffers only
-  1,703 sit on input ports, one a port, and the rest serve paths inside
-  the units, 4,672 of them inside the switch (hb-1); the clock branches of
-  those paths were not measured. An earlier reading (hm-1) that the input
-  ports used up the cap was wrong. The southwest corner, where the ports of
-  segments 0 and 2 meet and the placer packs the ingresses and the switch,
-  fills up with the tree stage's buffers (grt-19, lg-1). An exception that
-  kept `scan_clk` out of every D pin was tried and taken out again,
-  because sign-off's shift mode times those pins (sdc-1).
+- Layout of the current RTL: rb-8 misses setup by 57.1 ps on 452
+  endpoints after the tree stage (placement parasitics) and by 72.5 ps at
+  the start of the repair at global route; detailed routing, the ECO
+  stage, the final netlist's gate-level runs, the sign-off run, the own
+  checks and the hand-off views wait for it. The segment inputs into
+  ingresses 0, 2 and 3 still need a hold buffer each (about 1,200 an
+  ingress under the margin at FF, hk-1), because their beat registers are
+  clocked later than the port delays' reference register (ih-1). The tree
+  stage's far-sink buffers can add over 100 ps to a leaf net (105.3 ps at
+  FF in hm-2); the scan order no longer puts hops across them, but their
+  registers remain late. An exception that kept `scan_clk` out of every D
+  pin was tried and taken out again, because sign-off's shift mode times
+  those pins (sdc-1).
 - Tracker regfile clock offsets (-20 ps read, -30 ps write, each within
   10 ps): no tree built so far lands every pin within the tolerance. At
   cts-tl's tree stage three of eight pins were 10.1 to 19.4 ps late
@@ -184,8 +188,9 @@ figure and the run that gave it. Rows of runs so-5, own-5, ho-5, drt-17
 and fn-8 belong to the earlier RTL of commit a773a47 (flow of commit
 66c43d9), rows of rb-2 to commit b9b05ca, before the repairs of sections 8
 to 10 of the record Repairs, rows of rb-5 to commit 675b2c2 and of cts-tl
-to commit 3a05d19, before the last tracker retiming. No layout of the
-current RTL has gone past placement. `runs/signoff.csv`
+to commit 3a05d19, before the last tracker retiming. Rows of rb-8h2 and
+grt-21 belong to the current RTL (commit a9ac835), whose layout has not
+gone past global route. `runs/signoff.csv`
 is written by `signoff run --record` (so-5).
 
 | Target | Limit | Result | Run |
@@ -199,8 +204,8 @@ is written by `signoff run --record` (so-5).
 | Synthesized cells | about 50,000 instances planned | 190,306 | th-place |
 | Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | rb-2 |
 | Starting utilization of the L | 53% | 69.9% of the L's core after placement (current RTL); 65.0% at the start of placement of rb-5 | fc-rb7, rb-5 |
-| Setup at SS | 0 ps | -77.1 ps at placement with ideal clocks (current RTL); -132.9 ps after the tree stage's repair on tl-place's RTL; -121.1 ps after the tree stage's repair of rb-5; -66.6 ps after the repair at global route on commit b9b05ca; +0.6 ps signed off on the earlier RTL | th-place, cts-tl, rb-5, rb-2, so-5 |
-| Hold at SS, TT and FF, both modes | 0 ps | -41.2 ps (FF) on 59 endpoints after the tree stage's capped repair on tl-place's RTL; -26.0 ps (FF) on 51 endpoints for rb-5; -42.9 ps (FF) after the repair at global route on commit b9b05ca; +0.14 ps (FF) signed off on the earlier RTL | cts-tl, rb-5, rb-2, so-5 |
+| Setup at SS | 0 ps | -72.5 ps at the start of the repair at global route and -57.1 ps after the tree stage (current RTL, rb-8); -77.1 ps at placement with ideal clocks (th-place); -132.9 ps after the tree stage's repair on tl-place's RTL; -121.1 ps after the tree stage's repair of rb-5; -66.6 ps after the repair at global route on commit b9b05ca; +0.6 ps signed off on the earlier RTL | grt-21, rb-8h2, th-place, cts-tl, rb-5, rb-2, so-5 |
+| Hold at SS, TT and FF, both modes | 0 ps | -8.2 ps (FF) at the start of the repair at global route and 0.0 ps (FF, no endpoint under zero) after the tree stage's repair (current RTL, rb-8); -41.2 ps (FF) on 59 endpoints after the tree stage's capped repair on tl-place's RTL; -26.0 ps (FF) on 51 endpoints for rb-5; -42.9 ps (FF) after the repair at global route on commit b9b05ca; +0.14 ps (FF) signed off on the earlier RTL | grt-21, rb-8h2, cts-tl, rb-5, rb-2, so-5 |
 | Slew and capacitance | 320 ps | no pin over at any corner, earlier RTL | so-5 |
 | clk_core skew outside offsets | 80 ps | 52.6 ps at the tree stage on tl-place's RTL; 71.8 ps at the tree stage of rb-5; 54.2 ps at the tree stage of commit b9b05ca; 64.2 ps routed on the earlier RTL | cts-tl, rb-5, rb-2, own-5 |
 | clk_core insertion delay | 350 ps | 333.7 ps at the tree stage on tl-place's RTL; 335.9 ps at the tree stage of rb-5; 314.8 ps at the tree stage of commit b9b05ca; 332.4 ps routed on the earlier RTL | cts-tl, rb-5, rb-2, own-5 |
@@ -213,7 +218,7 @@ is written by `signoff run --record` (so-5).
 | Layout against netlist | match | passes, earlier RTL | so-5 |
 | Router violations | none | 0 at the router's end; routing check passes (6 of 6), earlier RTL | drt-17, so-5 |
 | Power at the workload | | 82.60 mW at TT (regfiles at 1.5 mW each, estimate), earlier RTL | so-5 |
-| Hold buffers | under 8% of cell area | 6.85%, earlier RTL; 10,158 buffers at the tree stage on tl-place's RTL and 10,010 for rb-5, at the flow's cap; 9,212 buffers at the tree stage and 8,202 more at global route on commit b9b05ca | own-5, cts-tl, rb-5, rb-2 |
+| Hold buffers | under 8% of cell area | 4,660 buffers at the tree stage (current RTL, rb-8h2); 6.85%, earlier RTL; 10,158 buffers at the tree stage on tl-place's RTL and 10,010 for rb-5, at the flow's cap; 9,212 buffers at the tree stage and 8,202 more at global route on commit b9b05ca | rb-8h2, own-5, cts-tl, rb-5, rb-2 |
 | SLVT share of instances | at most 35% | 17.91% routed on the earlier RTL; 27.7% after synthesis of the current RTL | own-5, th-place |
 | Full sign-off | SIGNOFF PASS | not run on the current RTL; SIGNOFF OPEN, 24 checks pass, on the earlier RTL | so-5 |
 

@@ -207,3 +207,5 @@ ro-1,scan chains reordered by leaf clock net on rb-8's setup database (hops on o
 rb-8h1,tree stage hold step with the new chain order on rb-8's setup database (4663 hold buffers in 617 s; one QN net with a long hop),-202.5,-48461.1,0.0,,,,,repairs.rst
 sw-2,th-place's synthesis with southwest stripes through the tree stage and hold step (4835 hold buffers; placement -91.2 ps on 693 endpoints),-92.3,-15686.1,0.0,,,,,repairs.rst
 rb-8h2,tree stage hold step with a buffer on each hop over 20 um (173; 4660 hold buffers; setup -36.1 ps before hold repair),-57.1,-7065.5,0.0,,,,,repairs.rst
+grt-21,global route of rb-8h2 (no overflow; 2074832 um; setup and hold at the start of its repair),-72.5,-13177.9,-8.2,0,,,,repairs.rst
+ck-1,own clock check on rb-8h2's tree stage with the placement estimate (skew 101.5 ps; insertion 448.3 ps; five of eight tracker pins off the schedule),,,,,,,,repairs.rst

@@ -149,7 +149,7 @@ Open, each with its reason:
   those pins (sdc-1).
 - Tracker regfile clock offsets (-20 ps read, -30 ps write, each within
   10 ps): no tree built so far lands every pin within the tolerance. On
-  rb-8's tree stage five of eight pins were 13.9 to 24.1 ps late by the
+  rb-8's tree stage five of eight pins were 11.0 to 24.1 ps late by the
   own check with the placement estimate (ck-1); the routed figure waits
   for detailed routing (pending row `clock_offsets`).
 - Start utilization: 69.9% of the L's core after placement (fc-rb7, on
@@ -210,7 +210,7 @@ is written by `signoff run --record` (so-5).
 | Slew and capacitance | 320 ps | no pin over at any corner, earlier RTL | so-5 |
 | clk_core skew outside offsets | 80 ps | 101.5 ps at the tree stage of the current RTL by the own check with the placement estimate (rb-8h2); 52.6 ps at the tree stage on tl-place's RTL; 71.8 ps at the tree stage of rb-5; 54.2 ps at the tree stage of commit b9b05ca; 64.2 ps routed on the earlier RTL | ck-1, cts-tl, rb-5, rb-2, own-5 |
 | clk_core insertion delay | 350 ps | 448.3 ps at the tree stage of the current RTL by the own check with the placement estimate (rb-8h2); 333.7 ps at the tree stage on tl-place's RTL; 335.9 ps at the tree stage of rb-5; 314.8 ps at the tree stage of commit b9b05ca; 332.4 ps routed on the earlier RTL | ck-1, cts-tl, rb-5, rb-2, own-5 |
-| Tracker regfile clock offsets (read -20 ps, write -30 ps) | within 10 ps of the skew schedule | five of eight pins 13.9 to 24.1 ps late at the tree stage of the current RTL by the own check with the placement estimate (rb-8h2); three of eight pins 10.1 to 19.4 ps late at the tree stage on tl-place's RTL; three of eight 10.8 to 18.2 ps late for rb-5; three of eight 11.1 to 21.5 ps late on commit b9b05ca; routed figure not measured | ck-1, cts-tl, rb-5, rb-2 |
+| Tracker regfile clock offsets (read -20 ps, write -30 ps) | within 10 ps of the skew schedule | five of eight pins 11.0 to 24.1 ps late at the tree stage of the current RTL by the own check with the placement estimate (rb-8h2); three of eight pins 10.1 to 19.4 ps late at the tree stage on tl-place's RTL; three of eight 10.8 to 18.2 ps late for rb-5; three of eight 11.1 to 21.5 ps late on commit b9b05ca; routed figure not measured | ck-1, cts-tl, rb-5, rb-2 |
 | clk_core port registers' skew | 50 ps | 24.2 ps at most (SS, TT and FF), earlier RTL | so-5 |
 | Clock-pin slew at TT | 60 ps | 45.9 ps, earlier RTL | so-5 |
 | Gray pointers of the message FIFOs | 150 ps bit to bit, delay under 888.9 ps | 32.7 ps bit to bit, worst delay 198.9 ps against 888.9 ps, earlier RTL | own-5 |

@@ -210,3 +210,4 @@ rb-8h2,tree stage hold step with a buffer on each hop over 20 um (173; 4660 hold
 grt-21,global route of rb-8h2 (no overflow; 2074832 um; setup and hold at the start of its repair),-72.5,-13177.9,-8.2,0,,,,repairs.rst
 ck-1,own clock check on rb-8h2's tree stage with the placement estimate (skew 101.5 ps; insertion 448.3 ps; five of eight tracker pins off the schedule),,,,,,,,repairs.rst
 gr-ns,repair at global route of grt-21 without its setup step (196 hold buffers; 15 minutes),-78.4,-15500.7,8.5,0,,,,repairs.rst
+rb-8 grt repair,repair at global route of grt-21 with its setup step (2 h 48 min; 195 hold buffers; hold met at FF),-12.7,-223.6,8.5,0,,,,repairs.rst

@@ -65,8 +65,12 @@ cap of 5% of the instances after one to two hours with endpoints left.
 Setup after the tree stage is -57.1 ps on 452 endpoints at SS with
 placement parasitics (rb-8h2). Global route ended without overflow
 (grt-21, 2,074,832 um of wire), and its repair began from -72.5 ps of
-setup (TNS -13.2 ns) and -8.2 ps of hold. That repair was running
-at the time of this commit.
+setup (TNS -13.2 ns) and -8.2 ps of hold. The repair ended at -12.7 ps
+of setup (TNS -0.22 ns, inside tracker 3) with hold met at FF and 195 more
+hold buffers, with global-route parasitics, after 2 hours 48 minutes (rb-8
+grt repair); its database, build/flow/global_routed.odb of the flow of
+commit e9e16e9, waits for detailed routing, which was not started
+because it would not have ended within the session.
 Earlier trial trees on tl-place's placement: the stage as before (cts-tl) left -132.9 ps of setup
 and stopped its hold repair at the cap with 59 endpoints at up to -41.2 ps;
 with the late clock-gate branches hung higher (lg-1) the repair reached a
@@ -134,9 +138,9 @@ Open, each with its reason:
   99.52% of branches, and 29 of 30 and 20 of 20 mutants (rn-2, rn-3).
   Survivors 24, 92 and 105 of an earlier tracker have no case that shows
   them.
-- Layout of the current RTL: rb-8 misses setup by 57.1 ps on 452
-  endpoints after the tree stage (placement parasitics) and by 72.5 ps at
-  the start of the repair at global route; detailed routing, the ECO
+- Layout of the current RTL: rb-8 misses setup by 12.7 ps (TNS -0.22
+  ns) after the repair at global route, with hold met at FF; detailed
+  routing, the ECO
   stage, the final netlist's gate-level runs, the sign-off run, the own
   checks and the hand-off views wait for it. The segment inputs into
   ingresses 0, 2 and 3 still need a hold buffer each (about 1,200 an
@@ -175,9 +179,10 @@ Open, each with its reason:
 - Machine: on the earlier RTL the detailed router needed 47.8 GB at 8
   threads with a swap file on the 47 GiB machine (drt-17), and `make
   signoff` took about 7 hours (rel-1 stages and so-5), over the six-hour
-  aim. On rb-2 the tree stage took 48.8 minutes and the repair at global
-  route 2 hours 48 minutes, and rb-5's tree stage took 58.7 minutes, so a
-  rebuild from synthesis does not fit one session.
+  aim. On rb-8 the tree stage's first step took about 56 minutes, its
+  hold step 17.7 minutes, global route 17.5 minutes and the repair at
+  global route 2 hours 48 minutes (2 hours 32 of them in its setup
+  repair), so a rebuild from synthesis does not fit one session.
 - The bench's runs take 46 s in all, over the 40 s that the sign-off
   command notes as its aim (pre-8).
 - Release 1.0 has not been cut.
@@ -205,8 +210,8 @@ is written by `signoff run --record` (so-5).
 | Synthesized cells | about 50,000 instances planned | 190,306 | th-place |
 | Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | rb-2 |
 | Starting utilization of the L | 53% | 69.9% of the L's core after placement (current RTL); 65.0% at the start of placement of rb-5 | fc-rb7, rb-5 |
-| Setup at SS | 0 ps | -72.5 ps at the start of the repair at global route and -57.1 ps after the tree stage (current RTL, rb-8); -77.1 ps at placement with ideal clocks (th-place); -132.9 ps after the tree stage's repair on tl-place's RTL; -121.1 ps after the tree stage's repair of rb-5; -66.6 ps after the repair at global route on commit b9b05ca; +0.6 ps signed off on the earlier RTL | grt-21, rb-8h2, th-place, cts-tl, rb-5, rb-2, so-5 |
-| Hold at SS, TT and FF, both modes | 0 ps | -8.2 ps (FF) at the start of the repair at global route and 0.0 ps (FF, no endpoint under zero) after the tree stage's repair (current RTL, rb-8); -41.2 ps (FF) on 59 endpoints after the tree stage's capped repair on tl-place's RTL; -26.0 ps (FF) on 51 endpoints for rb-5; -42.9 ps (FF) after the repair at global route on commit b9b05ca; +0.14 ps (FF) signed off on the earlier RTL | grt-21, rb-8h2, cts-tl, rb-5, rb-2, so-5 |
+| Setup at SS | 0 ps | -12.7 ps (TNS -0.22 ns) after the repair at global route, -72.5 ps at its start and -57.1 ps after the tree stage (current RTL, rb-8); -77.1 ps at placement with ideal clocks (th-place); -132.9 ps after the tree stage's repair on tl-place's RTL; -121.1 ps after the tree stage's repair of rb-5; -66.6 ps after the repair at global route on commit b9b05ca; +0.6 ps signed off on the earlier RTL | rb-8 grt repair, grt-21, rb-8h2, th-place, cts-tl, rb-5, rb-2, so-5 |
+| Hold at SS, TT and FF, both modes | 0 ps | +8.5 ps (FF) after the repair at global route, -8.2 ps (FF) at its start and 0.0 ps (FF, no endpoint under zero) after the tree stage's repair (current RTL, rb-8); -41.2 ps (FF) on 59 endpoints after the tree stage's capped repair on tl-place's RTL; -26.0 ps (FF) on 51 endpoints for rb-5; -42.9 ps (FF) after the repair at global route on commit b9b05ca; +0.14 ps (FF) signed off on the earlier RTL | rb-8 grt repair, grt-21, rb-8h2, cts-tl, rb-5, rb-2, so-5 |
 | Slew and capacitance | 320 ps | no pin over at any corner, earlier RTL | so-5 |
 | clk_core skew outside offsets | 80 ps | 101.5 ps at the tree stage of the current RTL by the own check with the placement estimate (rb-8h2); 52.6 ps at the tree stage on tl-place's RTL; 71.8 ps at the tree stage of rb-5; 54.2 ps at the tree stage of commit b9b05ca; 64.2 ps routed on the earlier RTL | ck-1, cts-tl, rb-5, rb-2, own-5 |
 | clk_core insertion delay | 350 ps | 448.3 ps at the tree stage of the current RTL by the own check with the placement estimate (rb-8h2); 333.7 ps at the tree stage on tl-place's RTL; 335.9 ps at the tree stage of rb-5; 314.8 ps at the tree stage of commit b9b05ca; 332.4 ps routed on the earlier RTL | ck-1, cts-tl, rb-5, rb-2, own-5 |
@@ -219,7 +224,7 @@ is written by `signoff run --record` (so-5).
 | Layout against netlist | match | passes, earlier RTL | so-5 |
 | Router violations | none | 0 at the router's end; routing check passes (6 of 6), earlier RTL | drt-17, so-5 |
 | Power at the workload | | 82.60 mW at TT (regfiles at 1.5 mW each, estimate), earlier RTL | so-5 |
-| Hold buffers | under 8% of cell area | 4,660 buffers at the tree stage (current RTL, rb-8h2); 6.85%, earlier RTL; 10,158 buffers at the tree stage on tl-place's RTL and 10,010 for rb-5, at the flow's cap; 9,212 buffers at the tree stage and 8,202 more at global route on commit b9b05ca | rb-8h2, own-5, cts-tl, rb-5, rb-2 |
+| Hold buffers | under 8% of cell area | 4,660 buffers at the tree stage and 195 at global route (current RTL, rb-8h2 and its repair at global route); 6.85%, earlier RTL; 10,158 buffers at the tree stage on tl-place's RTL and 10,010 for rb-5, at the flow's cap; 9,212 buffers at the tree stage and 8,202 more at global route on commit b9b05ca | rb-8h2, own-5, cts-tl, rb-5, rb-2 |
 | SLVT share of instances | at most 35% | 17.91% routed on the earlier RTL; 27.7% after synthesis of the current RTL | own-5, th-place |
 | Full sign-off | SIGNOFF PASS | not run on the current RTL; SIGNOFF OPEN, 24 checks pass, on the earlier RTL | so-5 |
 

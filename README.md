@@ -194,9 +194,10 @@ figure and the run that gave it. Rows of runs so-5, own-5, ho-5, drt-17
 and fn-8 belong to the earlier RTL of commit a773a47 (flow of commit
 66c43d9), rows of rb-2 to commit b9b05ca, before the repairs of sections 8
 to 10 of the record Repairs, rows of rb-5 to commit 675b2c2 and of cts-tl
-to commit 3a05d19, before the last tracker retiming. Rows of rb-8h2 and
-grt-21 belong to the current RTL (commit a9ac835), whose layout has not
-gone past global route. `runs/signoff.csv`
+to commit 3a05d19, before the last tracker retiming. Rows of rb-8h2,
+grt-21 and rb-8's repair at global route belong to the current RTL
+(commit a9ac835, flow of commit e9e16e9), whose layout has not gone past
+global route. `runs/signoff.csv`
 is written by `signoff run --record` (so-5).
 
 | Target | Limit | Result | Run |

@@ -148,7 +148,10 @@ Open, each with its reason:
   clocked later than the port delays' reference register (ih-1). The tree
   stage's far-sink buffers can add over 100 ps to a leaf net (105.3 ps at
   FF in hm-2); the scan order no longer puts hops across them, but their
-  registers remain late. An exception that kept `scan_clk` out of every D
+  registers remain late. The scan order after the tree adds 33,656 um of
+  chain wire and 173 buffers on hops over 20 um (ro-1, rb-8h2), and the
+  clk_d2d padding's estimate of 15 ps a buffer left its register mean
+  26.6 ps short of clk_core's (rb-8). An exception that kept `scan_clk` out of every D
   pin was tried and taken out again, because sign-off's shift mode times
   those pins (sdc-1).
 - Tracker regfile clock offsets (-20 ps read, -30 ps write, each within

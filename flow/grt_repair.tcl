@@ -9,10 +9,16 @@
 # setup, then hold, each followed by legalization and an incremental route.
 #
 # Setup repair runs the resizer's LEGACY phase on the worst 5% of the
-# failing endpoints. On grt-9b's database it took the worst slack from
-# -206.5 to -16.7 ps and ended by itself in 20 minutes; the default phase
-# sequence, tried on grt-6, had not ended after 137 minutes, and neither
-# form stops at -max_iterations (global route record).
+# failing endpoints, capped at 60 iterations. On grt-9b's database it took
+# the worst slack from -206.5 to -16.7 ps and ended by itself in 20
+# minutes; the default phase sequence, tried on grt-6, had not ended after
+# 137 minutes (global route record). Uncapped on the current RTL it took
+# 2 hours 32 minutes to reach -12.7 ps (rb-8): each iteration updates the
+# required times of the whole block (13 s). With the cap the stage ends in
+# 42 minutes at -18.7 ps (gr-f, Repairs record, section 14); a cap of 20
+# gave -24.1 ps (gr-e). The phase's closing threshold-voltage swaps run
+# after the cap. A larger -max_repairs_per_pass stops OpenROAD 26Q2 on an
+# assertion in the timer (gr-c, gr-d).
 #
 # Hold repair uses the kit's delay cells, released for it only, with a
 # margin of 10 ps, and is capped at 5% of the instances in buffers; the
@@ -104,7 +110,7 @@ estimate_parasitics -global_routing
 grt_repair_status design
 
 global_route -start_incremental
-repair_timing -setup -phases LEGACY -repair_tns 5 -setup_margin 10
+repair_timing -setup -phases LEGACY -repair_tns 5 -setup_margin 10 -max_iterations 60 -verbose
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

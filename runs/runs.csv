@@ -211,3 +211,11 @@ grt-21,global route of rb-8h2 (no overflow; 2074832 um; setup and hold at the st
 ck-1,own clock check on rb-8h2's tree stage with the placement estimate (skew 101.5 ps; insertion 448.3 ps; five of eight tracker pins off the schedule),,,,,,,,repairs.rst
 gr-ns,repair at global route of grt-21 without its setup step (196 hold buffers; 15 minutes),-78.4,-15500.7,8.5,0,,,,repairs.rst
 rb-8 grt repair,repair at global route of grt-21 with its setup step (2 h 48 min; 195 hold buffers; hold met at FF),-12.7,-223.6,8.5,0,,,,repairs.rst
+rb-9 place,placement of commit 16fc5b7 (RTL of commit a9ac835) from synthesis on a new machine (as th-place),-77.1,,,,,,,repairs.rst
+rb-9 cts,tree stage of rb-9 (42.8 and 17.4 minutes; 4660 hold buffers; as rb-8h2),-57.1,-7065.5,0.0,,,,,repairs.rst
+rb-9 grt,global route of rb-9 (no overflow; 2074832 um; 17.4 minutes; as grt-21),-72.5,-13177.9,-8.2,0,,,,repairs.rst
+pl-a,probe: setup repair on rb-9's placed database with ideal clocks (114 iterations; 2 minutes),8.8,,,,,,,repairs.rst
+pl-i,probe: pl-a capped at 20 iterations (57 iterations),-2.1,,,,,,,repairs.rst
+gr-c,repair at global route of rb-9 with -max_repairs_per_pass 10 (stopped on an assertion in the timer),,,,,,,,repairs.rst
+gr-e,repair at global route of rb-9 with the setup repair capped at 20 iterations (36 minutes; hold met at FF),-24.1,-1175.4,8.5,0,,,,repairs.rst
+gr-f,repair at global route of rb-9 with the setup repair capped at 60 iterations (42 minutes; 195 hold buffers; hold met at FF; commit 422e9cc),-18.7,-829.8,8.5,0,,,,repairs.rst

@@ -29,6 +29,12 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_JOBS)
 
+# One-line RTL faults, each put into a copy of the RTL, that a named bench
+# run must fail (tests/cases/bench_faults.sh); about three minutes a fault
+.PHONY: bench-faults ci-bench-faults
+bench-faults:
+	tests/cases/bench_faults.sh build/bench-faults
+
 include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -95,7 +101,7 @@ test-own-checks:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-bench ci-coverage ci-mutants ci-scan-cases ci-place ci-early ci-floorplan
+CI_STEPS := ci-bench ci-coverage ci-mutants ci-bench-faults ci-scan-cases ci-place ci-early ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -117,6 +123,8 @@ ci-coverage:
 
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/ci-mutants -j $(SIGNOFF_JOBS)
+
+ci-bench-faults: bench-faults
 
 ci-scan-cases:
 	tests/cases/scan_broken_chain.sh

@@ -448,10 +448,19 @@ class weft_scoreboard;
   // ----------------------------------------------------------------------------
   // Configuration responses
   // ----------------------------------------------------------------------------
+  // A configuration request carries its sequence number in the low byte of
+  // the requester ID and in the tag: the tag is the high byte XOR the low
+  // byte times 0xB5. The first four requests of a run (low bytes 0 to 3,
+  // tags 0x00, 0xB5, 0x6A, 0x1F) already set and clear each of the eight
+  // tag bits, so an answer that loses or moves a tag bit names no request.
+  function automatic logic [7:0] cfg_tag_mix(logic [7:0] low);
+    return 8'(low * 8'hB5);
+  endfunction
+
   function automatic void config_response(int t, logic [127:0] h, logic [11:0] tag, bit ftag_valid, longint cyc);
     int         seq;
     weft_packet p;
-    seq = {h[103:96], h[111:104]};
+    seq = {h[103:96] ^ cfg_tag_mix(h[111:104]), h[111:104]};
     if (t != 0) m.fail($sformatf("configuration response at egress %0d", t));
     if (!cfg_by_seq.exists(seq)) begin
       m.fail($sformatf("configuration response for unknown request %0d at cycle %0d", seq, cyc));

@@ -165,7 +165,7 @@ class weft_stimulus;
     p.hdr[127:125] = 3'd4;
     p.hdr[124]     = write;
     p.hdr[119:104] = {8'hFE, 8'(seq)};
-    p.hdr[103:96]  = 8'(seq >> 8);
+    p.hdr[103:96]  = 8'(seq >> 8) ^ sb.cfg_tag_mix(8'(seq));
     p.hdr[73:64]   = 10'(index);
     p.hdr[31:0]    = data;
     p.cfg_write    = write;

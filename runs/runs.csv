@@ -219,3 +219,4 @@ pl-i,probe: pl-a capped at 20 iterations (57 iterations),-2.1,,,,,,,repairs.rst
 gr-c,repair at global route of rb-9 with -max_repairs_per_pass 10 (stopped on an assertion in the timer),,,,,,,,repairs.rst
 gr-e,repair at global route of rb-9 with the setup repair capped at 20 iterations (36 minutes; hold met at FF),-24.1,-1175.4,8.5,0,,,,repairs.rst
 gr-f,repair at global route of rb-9 with the setup repair capped at 60 iterations (42 minutes; 195 hold buffers; hold met at FF; commit 422e9cc),-18.7,-829.8,8.5,0,,,,repairs.rst
+drt-18,detailed routing of gr-f at 12 threads (stopped by the end of the session in iteration 4; 26808 violations after iteration 3; log lost with the machine),,,,,26808,,,repairs.rst

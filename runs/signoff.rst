@@ -507,3 +507,40 @@ four start states, as the listed ``limits`` case does.
 The bench rows were in ``signoff/pending`` for this run, and the six new
 gate-level items were added after it, so the gate-level check failed
 here instead of staying open.
+
+bf-0, bf-1 and fn-9: the tag of configuration answers
+=====================================================
+
+The fault: in ``rtl/ingress.sv``, line 271, the configuration answer's
+tag taken from header bits [102:96] instead of [103:96], so bit 7 of the
+tag that segment 0's answers carry is always 0.
+
+=====  ==============================================================
+Run    What was run
+=====  ==============================================================
+bf-0   ``tests/cases/bench_faults.sh`` of commit 37899bc with the
+       bench of commit 6ff59cf, where a request's tag is the high
+       byte of its sequence number
+bf-1   ``make bench-faults`` on commit 37899bc
+fn-9   ``make bench`` (``signoff run --only lock,design,bench``, 4 jobs)
+       on the tree of commit 37899bc, unchanged RTL
+=====  ==============================================================
+
+.. code-block:: text
+
+   bf-0   fault 1 (rtl/ingress.sv:271): survives +test=config
+          0 of 1 faults caught
+   bf-1   fault 1 (rtl/ingress.sv:271): caught by +test=config: BENCH FAIL: configuration response for unknown request 32769 at cycle 34
+          1 of 1 faults caught
+   fn-9   PASS  lock         2 of 2 items passed, 0 s
+          PASS  design       14 of 14 items passed, 9 s
+          OPEN  bench        16 of 17 items passed, 104 s
+                  fail run/test=limits: BENCH FAIL: long d2d_tx_ready hold: completion 1292 between segments 1 and 3 not released within 400 cycles (write 1291 unacknowledged), ...
+
+bf-0 exits with an error, as the case must on a bench that misses the
+fault. In bf-1 the second request of the config run (sequence number 1,
+tag 0xB5) is answered with tag 0x35, which decodes to sequence number
+32,769, and the run fails. bf-1 took 2 minutes 46 seconds, most of it
+the bench's C++ build. fn-9 fails only the listed ``limits`` run of
+review row E3, as pre-8 did, and its twelve runs took 31.3 s of
+simulation in all on this machine (pre-8 took 46 s on the earlier one).

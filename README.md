@@ -63,14 +63,22 @@ hold repair needs 4,660 buffers, ends in about ten minutes and leaves no
 endpoint under zero at FF, where every earlier tree stage stopped at the
 cap of 5% of the instances after one to two hours with endpoints left.
 Setup after the tree stage is -57.1 ps on 452 endpoints at SS with
-placement parasitics (rb-8h2). Global route ended without overflow
-(grt-21, 2,074,832 um of wire), and its repair began from -72.5 ps of
-setup (TNS -13.2 ns) and -8.2 ps of hold. The repair ended at -12.7 ps
-of setup (TNS -0.22 ns, inside tracker 3) with hold met at FF and 195 more
-hold buffers, with global-route parasitics, after 2 hours 48 minutes (rb-8
-grt repair); its database, build/flow/global_routed.odb of the flow of
-commit e9e16e9, waits for detailed routing, which was not started
-because it would not have ended within the session.
+placement parasitics (rb-8h2). The build machine was then replaced and
+rb-8's databases were lost; rb-9 rebuilt the block from synthesis and
+repeated every figure of rb-8 up to global route (record Repairs, section
+14). Global route ends without overflow (2,074,832 um of wire), and its
+repair begins from -72.5 ps of setup (TNS -13.2 ns) and -8.2 ps of hold.
+Uncapped, that repair's setup step took 2 hours 32 minutes to reach
+-12.7 ps (rb-8), since each of its 685 iterations updates the required
+times of the whole block; capped at 60 iterations (gr-f, now the flow's
+setting) the stage ends in 42 minutes at -18.7 ps of setup (TNS -0.83
+ns) with hold met at FF and 195 more hold buffers, with global-route
+parasitics.
+Detailed routing of gr-f's database at the flow's 12 threads (drt-18)
+left 106,760 violations after its first iteration, against 61,000 to
+72,000 in earlier routes at 8 threads, then 29,528 and 26,808; it was
+stopped by the end of its session in its fourth iteration, and the build
+machine has since been replaced, so no database of rb-9 remains.
 Earlier trial trees on tl-place's placement: the stage as before (cts-tl) left -132.9 ps of setup
 and stopped its hold repair at the cap with 59 endpoints at up to -41.2 ps;
 with the late clock-gate branches hung higher (lg-1) the repair reached a
@@ -126,6 +134,13 @@ Closed on the current RTL:
   fails with the rule switched off (md-3, md-6).
 - The own clock check compares each tracker regfile clock pin with its
   scheduled offset within 10 ps, and fails on a wrong schedule (own-sk1).
+- Every configuration answer must return its request's requester ID and
+  tag, and the tags of each run's first four configuration requests set
+  and clear all eight tag bits. With the answer's tag taken from header
+  bits [102:96] instead of [103:96] in the ingresses, the config run
+  fails on its second request (bf-1); `make bench-faults`, a step of
+  `make ci`, repeats that case, and it reports the fault as surviving on
+  the bench of commit 6ff59cf (bf-0).
 
 Open, each with its reason:
 - Review row E3 is a listed miss: with `d2d_tx_ready` held low and 16
@@ -138,11 +153,14 @@ Open, each with its reason:
   99.52% of branches, and 29 of 30 and 20 of 20 mutants (rn-2, rn-3).
   Survivors 24, 92 and 105 of an earlier tracker have no case that shows
   them.
-- Layout of the current RTL: rb-8 misses setup by 12.7 ps (TNS -0.22
-  ns) after the repair at global route, with hold met at FF; detailed
-  routing, the ECO
-  stage, the final netlist's gate-level runs, the sign-off run, the own
-  checks and the hand-off views wait for it. The segment inputs into
+- Layout of the current RTL: no route of it has finished (drt-18 was
+  stopped in its fourth iteration), and the databases of rb-9 were lost
+  with the build machine. Detailed routing, the ECO stage, the final
+  netlist's gate-level runs, the sign-off run, the own checks and the
+  hand-off views wait for a rebuild, whose stages up to the repair at
+  global route take about 2 hours 30 minutes (rb-9, gr-f). Whether 12
+  routing threads with the swap file in use or gr-f's database caused
+  drt-18's slow first iterations was not found. The segment inputs into
   ingresses 0, 2 and 3 still need a hold buffer each (about 1,200 an
   ingress under the margin at FF, hk-1), because their beat registers are
   clocked later than the port delays' reference register (ih-1). The tree
@@ -179,15 +197,18 @@ Open, each with its reason:
   tracker pipeline run takes 298 s, at the five-minute limit (md-7).
 - Size: 190,306 standard cells after synthesis (th-place) against the plan's
   50,000 instances; specification section 2 gives the excess by unit.
-- Machine: on the earlier RTL the detailed router needed 47.8 GB at 8
-  threads with a swap file on the 47 GiB machine (drt-17), and `make
-  signoff` took about 7 hours (rel-1 stages and so-5), over the six-hour
-  aim. On rb-8 the tree stage's first step took about 56 minutes, its
-  hold step 17.7 minutes, global route 17.5 minutes and the repair at
-  global route 2 hours 48 minutes (2 hours 32 of them in its setup
-  repair), so a rebuild from synthesis does not fit one session.
-- The bench's runs take 46 s in all, over the 40 s that the sign-off
-  command notes as its aim (pre-8).
+- Machine: detailed routing needs the whole 47 GiB machine and a swap
+  file (drt-17 needed 47.8 GB at 8 threads; drt-18 at the flow's 12
+  threads had about 17 GB of swap in use in its second iteration), and
+  `make signoff` took about 7 hours on the earlier RTL (rel-1 stages and
+  so-5), over the six-hour aim. rb-9's stages from
+  synthesis to the repair at global route took about 2 hours 30 minutes
+  (synthesis to placement 31, tree stage 60, global route 17, repair at
+  global route 42 minutes), so a rebuild to the final database
+  and a full sign-off run still do not fit one session.
+- The bench's runs took 46 s in all on the earlier build machine, over
+  the 40 s that the sign-off command notes as its aim (pre-8); on this
+  one they took 31.3 s (fn-9), so the figure depends on the machine.
 - Release 1.0 has not been cut.
 
 ## Targets and results
@@ -214,8 +235,8 @@ is written by `signoff run --record` (so-5).
 | Synthesized cells | about 50,000 instances planned | 190,306 | th-place |
 | Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | rb-2 |
 | Starting utilization of the L | 53% | 69.9% of the L's core after placement (current RTL); 65.0% at the start of placement of rb-5 | fc-rb7, rb-5 |
-| Setup at SS | 0 ps | -12.7 ps (TNS -0.22 ns) after the repair at global route, -72.5 ps at its start and -57.1 ps after the tree stage (current RTL, rb-8); -77.1 ps at placement with ideal clocks (th-place); -132.9 ps after the tree stage's repair on tl-place's RTL; -121.1 ps after the tree stage's repair of rb-5; -66.6 ps after the repair at global route on commit b9b05ca; +0.6 ps signed off on the earlier RTL | rb-8 grt repair, grt-21, rb-8h2, th-place, cts-tl, rb-5, rb-2, so-5 |
-| Hold at SS, TT and FF, both modes | 0 ps | +8.5 ps (FF) after the repair at global route, -8.2 ps (FF) at its start and 0.0 ps (FF, no endpoint under zero) after the tree stage's repair (current RTL, rb-8); -41.2 ps (FF) on 59 endpoints after the tree stage's capped repair on tl-place's RTL; -26.0 ps (FF) on 51 endpoints for rb-5; -42.9 ps (FF) after the repair at global route on commit b9b05ca; +0.14 ps (FF) signed off on the earlier RTL | rb-8 grt repair, grt-21, rb-8h2, cts-tl, rb-5, rb-2, so-5 |
+| Setup at SS | 0 ps | -18.7 ps (TNS -0.83 ns) after the flow's repair at global route, capped at 60 iterations, with -72.5 ps at its start and -57.1 ps after the tree stage (current RTL, gr-f on rb-9); -12.7 ps (TNS -0.22 ns) after the uncapped repair (rb-8); -77.1 ps at placement with ideal clocks (th-place); -132.9 ps after the tree stage's repair on tl-place's RTL; -121.1 ps after the tree stage's repair of rb-5; -66.6 ps after the repair at global route on commit b9b05ca; +0.6 ps signed off on the earlier RTL | gr-f, rb-9, rb-8 grt repair, grt-21, rb-8h2, th-place, cts-tl, rb-5, rb-2, so-5 |
+| Hold at SS, TT and FF, both modes | 0 ps | +8.5 ps (FF) after the repair at global route, -8.2 ps (FF) at its start and 0.0 ps (FF, no endpoint under zero) after the tree stage's repair (current RTL, gr-f and rb-9, as in rb-8); -41.2 ps (FF) on 59 endpoints after the tree stage's capped repair on tl-place's RTL; -26.0 ps (FF) on 51 endpoints for rb-5; -42.9 ps (FF) after the repair at global route on commit b9b05ca; +0.14 ps (FF) signed off on the earlier RTL | gr-f, rb-9, rb-8 grt repair, grt-21, rb-8h2, cts-tl, rb-5, rb-2, so-5 |
 | Slew and capacitance | 320 ps | no pin over at any corner, earlier RTL | so-5 |
 | clk_core skew outside offsets | 80 ps | 101.5 ps at the tree stage of the current RTL by the own check with the placement estimate (rb-8h2); 52.6 ps at the tree stage on tl-place's RTL; 71.8 ps at the tree stage of rb-5; 54.2 ps at the tree stage of commit b9b05ca; 64.2 ps routed on the earlier RTL | ck-1, cts-tl, rb-5, rb-2, own-5 |
 | clk_core insertion delay | 350 ps | 448.3 ps at the tree stage of the current RTL by the own check with the placement estimate (rb-8h2); 333.7 ps at the tree stage on tl-place's RTL; 335.9 ps at the tree stage of rb-5; 314.8 ps at the tree stage of commit b9b05ca; 332.4 ps routed on the earlier RTL | ck-1, cts-tl, rb-5, rb-2, own-5 |
@@ -228,7 +249,7 @@ is written by `signoff run --record` (so-5).
 | Layout against netlist | match | passes, earlier RTL | so-5 |
 | Router violations | none | 0 at the router's end; routing check passes (6 of 6), earlier RTL | drt-17, so-5 |
 | Power at the workload | | 82.60 mW at TT (regfiles at 1.5 mW each, estimate), earlier RTL | so-5 |
-| Hold buffers | under 8% of cell area | 4,660 buffers at the tree stage and 195 at global route (current RTL, rb-8h2 and its repair at global route); 6.85%, earlier RTL; 10,158 buffers at the tree stage on tl-place's RTL and 10,010 for rb-5, at the flow's cap; 9,212 buffers at the tree stage and 8,202 more at global route on commit b9b05ca | rb-8h2, own-5, cts-tl, rb-5, rb-2 |
+| Hold buffers | under 8% of cell area | 4,660 buffers at the tree stage and 195 at global route (current RTL, rb-8h2 and its repair at global route, repeated by rb-9 and gr-f); 6.85%, earlier RTL; 10,158 buffers at the tree stage on tl-place's RTL and 10,010 for rb-5, at the flow's cap; 9,212 buffers at the tree stage and 8,202 more at global route on commit b9b05ca | rb-8h2, rb-9, gr-f, own-5, cts-tl, rb-5, rb-2 |
 | SLVT share of instances | at most 35% | 17.91% routed on the earlier RTL; 27.7% after synthesis of the current RTL | own-5, th-place |
 | Full sign-off | SIGNOFF PASS | not run on the current RTL; SIGNOFF OPEN, 24 checks pass, on the earlier RTL | so-5 |
 
@@ -236,9 +257,10 @@ is written by `signoff run --record` (so-5).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): bench, coverage and mutants over every bench run, the scan fault case, the flow through detailed placement, early sign-off and the floorplan and scan-chain rules on the placed database |
+| `make ci` | the test command (what `.ci/run` calls): bench, coverage and mutants over every bench run, the bench fault cases, the scan fault case, the flow through detailed placement, early sign-off and the floorplan and scan-chain rules on the placed database |
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make coverage`, `make mutants` | `signoff run --only coverage` and `--only mutants` over every bench run |
+| `make bench-faults` | puts each one-line RTL fault of `tests/cases/bench_faults.sh` into a copy of the RTL and requires its bench run to fail as expected (about three minutes a fault) |
 | `make lint` | Verilator lint of the RTL against the kit's cell models |
 | `make model` | the Murphi models with rumur (outside CI, about 14 minutes in all on two threads, of which `tracker_pipeline` takes 5 and `messages_resets3` 4) |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | flow stages; each restarts when its inputs' content changes; `FLOW_DIR` names another build folder for a trial (`make eco` renames nets that share a cell's name, chooses threshold-voltage swaps for setup and hold on its own extraction of the routed block and applies them to the routed database as routed; a stage's stamp names its build folder, so a copied folder synthesizes again) |

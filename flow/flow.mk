@@ -9,11 +9,12 @@ FLOW_CORES      := 8
 # Global route runs with five threads, so that three layer settings can
 # be judged side by side on the 15-core machine with the same figures that
 # the build gives. Detailed routing and the ECO stage load the whole block
-# (about 39 GB at 4 threads, 47 to 48 GB at 8 and at 12 with swap) and run
-# alone on the 47 GB machine at twelve threads: detailed routing took 73 to
-# 81 minutes at 12 (drt-11, drt-12) against 95 to 106 at 8 (drt-17, rel-1).
+# (about 39 GB at 4 threads, 47 to 48 GB at 8 with swap) and run alone on
+# the 47 GB machine at eight threads: at twelve, drt-18 on the current RTL
+# left 106,760 violations after its first iteration (61,000 to 72,000 at 8)
+# and held about 17 GB of swap, and was slower than drt-17's 95 minutes at 8.
 FLOW_GRT_CORES   := 5
-FLOW_ROUTE_CORES := 12
+FLOW_ROUTE_CORES := 8
 # The ECO stage repairs on its own extraction of the routed block
 FLOW_ECO_REPAIR  := 1
 

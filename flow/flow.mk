@@ -9,10 +9,10 @@ FLOW_CORES      := 8
 # Global route runs with five threads, so that three layer settings can
 # be judged side by side on the 15-core machine with the same figures that
 # the build gives. Detailed routing and the ECO stage load the whole block
-# (about 39 GB at 4 threads, 47 to 48 GB at 8 with swap) and run alone on
-# the 47 GB machine at eight threads: at twelve, drt-18 on the current RTL
-# left 106,760 violations after its first iteration (61,000 to 72,000 at 8)
-# and held about 17 GB of swap, and was slower than drt-17's 95 minutes at 8.
+# and run alone on the 47 GB machine at eight threads. On the current RTL
+# the router gives the same violation counts at 8 and 12 threads (drt-18,
+# drt-19) and fills the machine's memory at either, with about 16 GB of
+# swap in use at 8 and 17 GB at 12.
 FLOW_GRT_CORES   := 5
 FLOW_ROUTE_CORES := 8
 # The ECO stage repairs on its own extraction of the routed block

@@ -220,3 +220,6 @@ gr-c,repair at global route of rb-9 with -max_repairs_per_pass 10 (stopped on an
 gr-e,repair at global route of rb-9 with the setup repair capped at 20 iterations (36 minutes; hold met at FF),-24.1,-1175.4,8.5,0,,,,repairs.rst
 gr-f,repair at global route of rb-9 with the setup repair capped at 60 iterations (42 minutes; 195 hold buffers; hold met at FF; commit 422e9cc),-18.7,-829.8,8.5,0,,,,repairs.rst
 drt-18,detailed routing of gr-f at 12 threads (stopped by the end of the session in iteration 4; 26808 violations after iteration 3; log lost with the machine),,,,,26808,,,repairs.rst
+rb-10 cts,tree stage of rb-10 (commit f2eb99a; RTL of commit a9ac835; 56.4 and 21.1 minutes; 4660 hold buffers; as rb-9),-57.1,-7065.5,0.0,,,,,repairs.rst
+rb-10 grt,global route and its repair for rb-10 (no overflow; 2074832 um; 19.0 and 48.8 minutes; 195 hold buffers; as gr-f),-18.7,-829.8,8.5,0,,,,repairs.rst
+drt-19,detailed routing of rb-10 at 8 threads (stopped at the start of iteration 2; 106760 and 29528 violations after iterations 0 and 1 as in drt-18; resident peak 47.8 GB with up to 16 GB of swap),,,,,29528,,,repairs.rst

@@ -74,11 +74,20 @@ times of the whole block; capped at 60 iterations (gr-f, now the flow's
 setting) the stage ends in 42 minutes at -18.7 ps of setup (TNS -0.83
 ns) with hold met at FF and 195 more hold buffers, with global-route
 parasitics.
-Detailed routing of gr-f's database at the flow's 12 threads (drt-18)
-left 106,760 violations after its first iteration, against 61,000 to
-72,000 in earlier routes at 8 threads, then 29,528 and 26,808; it was
-stopped by the end of its session in its fourth iteration, and the build
-machine has since been replaced, so no database of rb-9 remains.
+Detailed routing of gr-f's database at 12 threads (drt-18) left 106,760
+violations after its first iteration, against 61,000 to 72,000 in earlier
+routes, then 29,528 and 26,808; it was stopped by the end of its session
+in its fourth iteration, and that database was lost with the build
+machine. rb-10 rebuilt the block from synthesis with the flow of commit
+f2eb99a (detailed routing at 8 threads) and repeated rb-9 and gr-f figure
+for figure up to the repair at global route (record Repairs, section 15).
+Its detailed routing (drt-19) gave the same counts as drt-18, 106,760 and
+29,528 violations after iterations 0 and 1, so the thread count does not
+change the route. Those iterations took 43 and 59 minutes, against 24 and
+28 for drt-17 on the earlier RTL, with the router's resident size at the
+machine's 47.8 GB and up to 16 GB of the swap file in use. drt-19 was
+stopped at the start of its third iteration so that the session could end
+between runs; rb-10's global-route database is kept in the build folder.
 Earlier trial trees on tl-place's placement: the stage as before (cts-tl) left -132.9 ps of setup
 and stopped its hold repair at the cap with 59 endpoints at up to -41.2 ps;
 with the late clock-gate branches hung higher (lg-1) the repair reached a
@@ -153,14 +162,18 @@ Open, each with its reason:
   99.52% of branches, and 29 of 30 and 20 of 20 mutants (rn-2, rn-3).
   Survivors 24, 92 and 105 of an earlier tracker have no case that shows
   them.
-- Layout of the current RTL: no route of it has finished (drt-18 was
-  stopped in its fourth iteration), and the databases of rb-9 were lost
-  with the build machine. Detailed routing, the ECO stage, the final
-  netlist's gate-level runs, the sign-off run, the own checks and the
-  hand-off views wait for a rebuild, whose stages up to the repair at
-  global route take about 2 hours 30 minutes (rb-9, gr-f). Whether 12
-  routing threads with the swap file in use or gr-f's database caused
-  drt-18's slow first iterations was not found. The segment inputs into
+- Layout of the current RTL: no route of it has finished. drt-18 (12
+  threads) and drt-19 (8 threads, on rb-10's rebuild) were stopped in
+  their fourth and third iterations with 26,808 and 29,528 violations
+  left, since the route, at up to an hour an iteration with the swap
+  file in use, did not fit the session after the rebuild's 3 hours up
+  to the repair at global route (rb-10). The ECO stage, the final netlist's
+  gate-level runs, the sign-off run, the own checks and the hand-off
+  views have not been run on this RTL. The route's first iterations
+  leave 106,760 and 29,528 violations at 8 or 12 threads, against 71,981
+  and 16,550 on the earlier RTL (drt-17), whose global route had 23% less
+  wire; the cause of the count and of the memory was not measured apart
+  from that. The segment inputs into
   ingresses 0, 2 and 3 still need a hold buffer each (about 1,200 an
   ingress under the margin at FF, hk-1), because their beat registers are
   clocked later than the port delays' reference register (ih-1). The tree
@@ -198,14 +211,15 @@ Open, each with its reason:
 - Size: 190,306 standard cells after synthesis (th-place) against the plan's
   50,000 instances; specification section 2 gives the excess by unit.
 - Machine: detailed routing needs the whole 47 GiB machine and a swap
-  file (drt-17 needed 47.8 GB at 8 threads; drt-18 at the flow's 12
-  threads had about 17 GB of swap in use in its second iteration), and
+  file (drt-17 needed 47.8 GB at 8 threads; drt-19 on the current RTL
+  held the machine's 47.8 GB and up to 16 GB of swap at 8 threads, and
+  drt-18 about 17 GB of swap at 12), and
   `make signoff` took about 7 hours on the earlier RTL (rel-1 stages and
-  so-5), over the six-hour aim. rb-9's stages from
-  synthesis to the repair at global route took about 2 hours 30 minutes
-  (synthesis to placement 31, tree stage 60, global route 17, repair at
-  global route 42 minutes), so a rebuild to the final database
-  and a full sign-off run still do not fit one session.
+  so-5), over the six-hour aim. rb-10's stages from synthesis to the
+  repair at global route took about 3 hours on this machine (synthesis
+  to placement 37, tree stage 78, global route 19, repair at global
+  route 49 minutes; rb-9 took 2 hours 30 minutes), so a rebuild to the
+  final database and a full sign-off run do not fit one session.
 - The bench's runs took 46 s in all on the earlier build machine, over
   the 40 s that the sign-off command notes as its aim (pre-8); on this
   one they took 31.3 s (fn-9), so the figure depends on the machine.
@@ -220,8 +234,9 @@ and fn-8 belong to the earlier RTL of commit a773a47 (flow of commit
 to 10 of the record Repairs, rows of rb-5 to commit 675b2c2 and of cts-tl
 to commit 3a05d19, before the last tracker retiming. Rows of rb-8h2,
 grt-21 and rb-8's repair at global route belong to the current RTL
-(commit a9ac835, flow of commit e9e16e9), whose layout has not gone past
-global route. `runs/signoff.csv`
+(commit a9ac835, flow of commit e9e16e9), and rows of rb-9, gr-f and
+rb-10 to the same RTL with the flows of commits 422e9cc and f2eb99a;
+its layout has not gone past global route. `runs/signoff.csv`
 is written by `signoff run --record` (so-5).
 
 | Target | Limit | Result | Run |
@@ -235,8 +250,8 @@ is written by `signoff run --record` (so-5).
 | Synthesized cells | about 50,000 instances planned | 190,306 | th-place |
 | Die area (goal) | 60,516 um2 | 60,516 um2 (246 um) | rb-2 |
 | Starting utilization of the L | 53% | 69.9% of the L's core after placement (current RTL); 65.0% at the start of placement of rb-5 | fc-rb7, rb-5 |
-| Setup at SS | 0 ps | -18.7 ps (TNS -0.83 ns) after the flow's repair at global route, capped at 60 iterations, with -72.5 ps at its start and -57.1 ps after the tree stage (current RTL, gr-f on rb-9); -12.7 ps (TNS -0.22 ns) after the uncapped repair (rb-8); -77.1 ps at placement with ideal clocks (th-place); -132.9 ps after the tree stage's repair on tl-place's RTL; -121.1 ps after the tree stage's repair of rb-5; -66.6 ps after the repair at global route on commit b9b05ca; +0.6 ps signed off on the earlier RTL | gr-f, rb-9, rb-8 grt repair, grt-21, rb-8h2, th-place, cts-tl, rb-5, rb-2, so-5 |
-| Hold at SS, TT and FF, both modes | 0 ps | +8.5 ps (FF) after the repair at global route, -8.2 ps (FF) at its start and 0.0 ps (FF, no endpoint under zero) after the tree stage's repair (current RTL, gr-f and rb-9, as in rb-8); -41.2 ps (FF) on 59 endpoints after the tree stage's capped repair on tl-place's RTL; -26.0 ps (FF) on 51 endpoints for rb-5; -42.9 ps (FF) after the repair at global route on commit b9b05ca; +0.14 ps (FF) signed off on the earlier RTL | gr-f, rb-9, rb-8 grt repair, grt-21, rb-8h2, cts-tl, rb-5, rb-2, so-5 |
+| Setup at SS | 0 ps | -18.7 ps (TNS -0.83 ns) after the flow's repair at global route, capped at 60 iterations, with -72.5 ps at its start and -57.1 ps after the tree stage (current RTL, gr-f on rb-9, repeated by rb-10); -12.7 ps (TNS -0.22 ns) after the uncapped repair (rb-8); -77.1 ps at placement with ideal clocks (th-place); -132.9 ps after the tree stage's repair on tl-place's RTL; -121.1 ps after the tree stage's repair of rb-5; -66.6 ps after the repair at global route on commit b9b05ca; +0.6 ps signed off on the earlier RTL | gr-f, rb-9, rb-10, rb-8 grt repair, grt-21, rb-8h2, th-place, cts-tl, rb-5, rb-2, so-5 |
+| Hold at SS, TT and FF, both modes | 0 ps | +8.5 ps (FF) after the repair at global route, -8.2 ps (FF) at its start and 0.0 ps (FF, no endpoint under zero) after the tree stage's repair (current RTL, gr-f and rb-9, as in rb-8 and rb-10); -41.2 ps (FF) on 59 endpoints after the tree stage's capped repair on tl-place's RTL; -26.0 ps (FF) on 51 endpoints for rb-5; -42.9 ps (FF) after the repair at global route on commit b9b05ca; +0.14 ps (FF) signed off on the earlier RTL | gr-f, rb-9, rb-10, rb-8 grt repair, grt-21, rb-8h2, cts-tl, rb-5, rb-2, so-5 |
 | Slew and capacitance | 320 ps | no pin over at any corner, earlier RTL | so-5 |
 | clk_core skew outside offsets | 80 ps | 101.5 ps at the tree stage of the current RTL by the own check with the placement estimate (rb-8h2); 52.6 ps at the tree stage on tl-place's RTL; 71.8 ps at the tree stage of rb-5; 54.2 ps at the tree stage of commit b9b05ca; 64.2 ps routed on the earlier RTL | ck-1, cts-tl, rb-5, rb-2, own-5 |
 | clk_core insertion delay | 350 ps | 448.3 ps at the tree stage of the current RTL by the own check with the placement estimate (rb-8h2); 333.7 ps at the tree stage on tl-place's RTL; 335.9 ps at the tree stage of rb-5; 314.8 ps at the tree stage of commit b9b05ca; 332.4 ps routed on the earlier RTL | ck-1, cts-tl, rb-5, rb-2, own-5 |
@@ -247,7 +262,7 @@ is written by `signoff run --record` (so-5).
 | Static IR drop per rail | 3% | VDD 2.35%, VSS 1.44%, earlier RTL | so-5 |
 | DRC markers | none | none in the deck's windows, earlier RTL | so-5 |
 | Layout against netlist | match | passes, earlier RTL | so-5 |
-| Router violations | none | 0 at the router's end; routing check passes (6 of 6), earlier RTL | drt-17, so-5 |
+| Router violations | none | current RTL: 29,528 after iteration 1 when stopped (drt-19); 0 at the router's end and routing check passes (6 of 6), earlier RTL | drt-19, drt-17, so-5 |
 | Power at the workload | | 82.60 mW at TT (regfiles at 1.5 mW each, estimate), earlier RTL | so-5 |
 | Hold buffers | under 8% of cell area | 4,660 buffers at the tree stage and 195 at global route (current RTL, rb-8h2 and its repair at global route, repeated by rb-9 and gr-f); 6.85%, earlier RTL; 10,158 buffers at the tree stage on tl-place's RTL and 10,010 for rb-5, at the flow's cap; 9,212 buffers at the tree stage and 8,202 more at global route on commit b9b05ca | rb-8h2, rb-9, gr-f, own-5, cts-tl, rb-5, rb-2 |
 | SLVT share of instances | at most 35% | 17.91% routed on the earlier RTL; 27.7% after synthesis of the current RTL | own-5, th-place |

@@ -223,3 +223,4 @@ drt-18,detailed routing of gr-f at 12 threads (stopped by the end of the session
 rb-10 cts,tree stage of rb-10 (commit f2eb99a; RTL of commit a9ac835; 56.4 and 21.1 minutes; 4660 hold buffers; as rb-9),-57.1,-7065.5,0.0,,,,,repairs.rst
 rb-10 grt,global route and its repair for rb-10 (no overflow; 2074832 um; 19.0 and 48.8 minutes; 195 hold buffers; as gr-f),-18.7,-829.8,8.5,0,,,,repairs.rst
 drt-19,detailed routing of rb-10 at 8 threads (stopped at the start of iteration 2; 106760 and 29528 violations after iterations 0 and 1 as in drt-18; resident peak 47.8 GB with up to 16 GB of swap),,,,,29528,,,repairs.rst
+drt-p4,probe: detailed routing of rb-10 at 4 threads (stopped at 10% of iteration 0; 23.0 GB resident there against 23.8 GB for drt-19 at 8 threads),,,,,,,,repairs.rst

@@ -173,7 +173,10 @@ Open, each with its reason:
   leave 106,760 and 29,528 violations at 8 or 12 threads, against 71,981
   and 16,550 on the earlier RTL (drt-17), whose global route had 23% less
   wire; the cause of the count and of the memory was not measured apart
-  from that. The segment inputs into
+  from that. The router's memory grows with what it has routed and
+  hardly with its threads (23.0 GB at 4 and 23.8 GB at 8 threads at 10%
+  of iteration 0, drt-p4), so fewer threads would not keep it out of the
+  swap file. The segment inputs into
   ingresses 0, 2 and 3 still need a hold buffer each (about 1,200 an
   ingress under the margin at FF, hk-1), because their beat registers are
   clocked later than the port delays' reference register (ih-1). The tree
